@@ -14,6 +14,11 @@ package rtmr_pkg;
   localparam int PARITY_SYMBOLS = 16;
   localparam int CORRECTABLE = 8;
 
+  // Decoder latencies, cycles from start to first output
+  localparam int KES_LATENCY = 4 * (2 * CORRECTABLE + 1) + 1;
+  localparam int CHIEN_LATENCY = 4;
+  localparam int VERDICT_LATENCY = CHIEN_LATENCY + CODE_SYMBOLS / 2;
+
   // Fixed delay of the FEC domain, input word to output word
   localparam int FEC_DELAY = 206;
 
