@@ -1,0 +1,1 @@
+# Retimer reference model
