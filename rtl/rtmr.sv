@@ -203,6 +203,7 @@ module rtmr
   ) u_regs (
     .clk               (bc_clk),
     .rst_n             (bc_rst_sync_n),
+    .test_mode         (test_mode),
     .reg_req           (reg_req),
     .reg_write         (reg_write),
     .reg_addr          (reg_addr),
@@ -248,7 +249,8 @@ module rtmr
 
   // Configuration into core_clk: fec_request, hop_rewrite, switch_timeout
   rtmr_cfg_sink #(
-    .WIDTH(10)
+    .WIDTH      (10),
+    .RESET_VALUE({8'd16, 1'b1, 1'b0})
   ) u_core_cfg (
     .clk        (core_clk),
     .rst_n      (core_rst_sync_n),
@@ -263,7 +265,8 @@ module rtmr
 
   // Configuration into tx_clk: lag
   rtmr_cfg_sink #(
-    .WIDTH(6)
+    .WIDTH      (6),
+    .RESET_VALUE(6'(LAG_DEFAULT))
   ) u_tx_cfg (
     .clk        (tx_clk),
     .rst_n      (tx_rst_sync_n),

@@ -24,16 +24,17 @@ case $unit in
            $sram/RM_IHPSG13_2P_256x16_c2_bm_bist.v
            rtl/rtmr_sram_2p.sv rtl/rtmr_mbist.sv tests/unit/tb_mbist.sv" ;;
   regs)
-    files="rtl/rtmr_pkg.sv rtl/rtmr_sync.sv rtl/rtmr_clock_gate.sv
-           rtl/rtmr_regs.sv rtl/rtmr_cfg_sink.sv rtl/rtmr_stat_snap.sv
-           $cells/sg13g2_stdcell.v
-           tests/unit/tb_regs.sv" ;;
+    files="$cells/sg13g2_udp.v $cells/sg13g2_stdcell.v
+           rtl/rtmr_pkg.sv rtl/rtmr_sync.sv rtl/rtmr_reset_sync.sv
+           rtl/rtmr_clock_gate.sv rtl/rtmr_regs.sv rtl/rtmr_cfg_sink.sv
+           rtl/rtmr_stat_snap.sv tests/unit/tb_regs.sv" ;;
   bc)
     files="$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
            $sram/RM_IHPSG13_2P_256x16_c2_bm_bist.v
+           $cells/sg13g2_udp.v $cells/sg13g2_stdcell.v
            rtl/rtmr_sram_2p.sv rtl/rtmr_mbist.sv rtl/rtmr_sync.sv
-           rtl/rtmr_clock_gate.sv $cells/sg13g2_stdcell.v
-           rtl/rtmr_crc16.sv rtl/rtmr_bc.sv tests/unit/tb_bc.sv" ;;
+           rtl/rtmr_clock_gate.sv rtl/rtmr_crc16.sv rtl/rtmr_bc.sv
+           tests/unit/tb_bc.sv" ;;
   tap)
     files="rtl/rtmr_sync.sv rtl/rtmr_tap.sv tests/unit/tb_tap.sv" ;;
   *)
