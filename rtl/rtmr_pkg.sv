@@ -25,7 +25,7 @@ package rtmr_pkg;
   // Transmit buffer
   localparam int LAG_DEFAULT = 12;
   localparam int LAG_MIN = 8;
-  localparam int LAG_MAX = 32;
+  localparam int LAG_MAX = 20;
   localparam int SLIP_WINDOW = 6;
 
   // Scan
