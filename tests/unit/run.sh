@@ -36,7 +36,8 @@ case $unit in
            rtl/rtmr_clock_gate.sv rtl/rtmr_crc16.sv rtl/rtmr_bc.sv
            tests/unit/tb_bc.sv" ;;
   tap)
-    files="rtl/rtmr_sync.sv rtl/rtmr_tap.sv tests/unit/tb_tap.sv" ;;
+    files="rtl/rtmr_sync.sv rtl/rtmr_reset_sync.sv rtl/rtmr_tap.sv
+           tests/unit/tb_tap.sv" ;;
   *)
     echo "unknown unit: $unit (mbist, regs, bc or tap)" >&2
     exit 2 ;;
@@ -69,4 +70,4 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   exit 1
 }
 echo "unit $unit: running with seed $seed"
-"$build/obj/Vtb_$unit" +verilator+seed+$seed +verilator+rand+reset+2
+"$build/obj/Vtb_$unit" +verilator+seed+$seed +verilator+rand+reset+2 +cases=$root/tests/cases

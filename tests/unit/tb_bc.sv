@@ -1,0 +1,622 @@
+// Back-channel unit testbench
+
+`timescale 1ns / 1ps
+
+module tb_bc;
+
+  localparam int MAX_PACKET = 64;
+  localparam int MAX_REPLY = 63;
+  localparam int QUEUE_WORDS = 256;
+  localparam int HEADROOM = 64;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b1;
+
+  always #40 clk = !clk;
+
+  logic [15:0] bc_rx_data = '0;
+  logic        bc_rx_valid = 1'b0;
+  logic        bc_rx_last = 1'b0;
+  logic [15:0] bc_tx_data;
+  logic        bc_tx_valid;
+  logic        bc_tx_last;
+  logic [15:0] local_data = '0;
+  logic        local_push = 1'b0;
+  logic        local_end = 1'b0;
+  logic [8:0]  local_level;
+  logic [5:0]  local_open_len;
+  logic        stat_forwarded;
+  logic        stat_crc_error;
+  logic        stat_drop;
+  logic        stat_local_sent;
+  logic        stat_local_drop;
+  logic        bist_req_reg = 1'b0;
+  logic        bist_req_tap = 1'b0;
+  logic        bist_busy;
+  logic        bist_done;
+  logic [1:0]  bist_fail;
+
+  rtmr_bc dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .test_mode      (1'b0),
+    .bc_rx_data     (bc_rx_data),
+    .bc_rx_valid    (bc_rx_valid),
+    .bc_rx_last     (bc_rx_last),
+    .bc_tx_data     (bc_tx_data),
+    .bc_tx_valid    (bc_tx_valid),
+    .bc_tx_last     (bc_tx_last),
+    .local_data     (local_data),
+    .local_push     (local_push),
+    .local_end      (local_end),
+    .local_level    (local_level),
+    .local_open_len (local_open_len),
+    .stat_forwarded (stat_forwarded),
+    .stat_crc_error (stat_crc_error),
+    .stat_drop      (stat_drop),
+    .stat_local_sent(stat_local_sent),
+    .stat_local_drop(stat_local_drop),
+    .bist_req_reg   (bist_req_reg),
+    .bist_req_tap   (bist_req_tap),
+    .bist_busy      (bist_busy),
+    .bist_done      (bist_done),
+    .bist_fail      (bist_fail)
+  );
+
+  int errors = 0;
+
+  task automatic fail(input string text);
+    $display("FAIL: %s (at %0t)", text, $time);
+    errors = errors + 1;
+  endtask
+
+  // CRC-16/CCITT-FALSE over 16-bit words, written independently of the RTL
+  function automatic logic [15:0] crc_word(input logic [15:0] crc, input logic [15:0] word);
+    logic [15:0] value;
+    value = crc ^ word;
+    for (int step = 0; step < 16; step++) begin
+      value = value[15] ? ((value << 1) ^ 16'h1021) : (value << 1);
+    end
+    return value;
+  endfunction
+
+  typedef logic [15:0] packet_t[$];
+
+  function automatic logic [15:0] crc_of(input packet_t words);
+    logic [15:0] crc;
+    crc = 16'hFFFF;
+    foreach (words[index]) crc = crc_word(crc, words[index]);
+    return crc;
+  endfunction
+
+  // Expected output, one queue per source
+  packet_t expected_far[$];
+  packet_t expected_local[$];
+  int expected_crc_errors = 0;
+  int expected_drops = 0;
+  int expected_local_drops = 0;
+
+  // Count the event pulses
+  int count_forwarded = 0;
+  int count_crc_errors = 0;
+  int count_drops = 0;
+  int count_local_sent = 0;
+  int count_local_drops = 0;
+
+  always @(posedge clk) begin
+    if (stat_forwarded) count_forwarded = count_forwarded + 1;
+    if (stat_crc_error) count_crc_errors = count_crc_errors + 1;
+    if (stat_drop) count_drops = count_drops + 1;
+    if (stat_local_sent) count_local_sent = count_local_sent + 1;
+    if (stat_local_drop) count_local_drops = count_local_drops + 1;
+  end
+
+  // Far queue level as seen from the ports: words in, minus words out and
+  // minus the words of each packet discarded at its end
+  int far_level = 0;
+  int far_level_max = 0;
+  int rx_words = 0;
+  logic rx_packet_kept;
+
+  // Collect output packets and check each against its stream
+  packet_t current;
+  int far_out = 0;
+  int local_out = 0;
+  int output_words = 0;
+  int level_history[$];
+  bit check_order = 1;
+  bit track_level = 0;
+
+  // Keep the far level of the last cycles for the reply rule
+  always @(posedge clk) begin
+    level_history.push_back(far_level);
+    if (level_history.size() > 6) void'(level_history.pop_front());
+  end
+
+  always @(posedge clk) begin
+    if (bc_tx_valid) begin
+      output_words = output_words + 1;
+      current.push_back(bc_tx_data);
+      if (current.size() > 0 && current[0][15:8] == 8'hFA) far_level = far_level - 1;
+      if (current.size() == 1 && bc_tx_data[15:8] == 8'h1C && track_level && expected_local.size() != 0) begin
+        check_reply_room(expected_local[0].size());
+      end
+      if (bc_tx_last) begin
+        check_packet(current);
+        current = {};
+      end else if (current.size() > MAX_PACKET) begin
+        fail("output packet longer than 64 words");
+        current = {};
+      end
+    end
+  end
+
+  // The reply was chosen three or four cycles before its first word, and
+  // the level moves by at most one word a cycle, so the lowest level of the
+  // last cycles bounds the level at the choice from below. The level seen
+  // at the ports also counts up to four words that are in the unit's input
+  // register or between its read and its output.
+  localparam int PORT_SLACK = 4;
+
+  task automatic check_reply_room(input int reply_words);
+    int lowest;
+    lowest = QUEUE_WORDS;
+    foreach (level_history[index]) begin
+      if (level_history[index] < lowest) lowest = level_history[index];
+    end
+    if (QUEUE_WORDS - lowest + PORT_SLACK < reply_words + HEADROOM) begin
+      fail($sformatf("reply of %0d words with CRC started with at most %0d far words free", reply_words, QUEUE_WORDS - lowest));
+    end
+  endtask
+
+  task automatic check_packet(input packet_t packet);
+    packet_t expected;
+    if (crc_of(packet) != 16'd0) begin
+      fail($sformatf("packet of %0d words starting 0x%04h leaves with a bad CRC", packet.size(), packet[0]));
+    end
+    if (!check_order) return;
+    if (packet[0][15:8] == 8'h1C) begin
+      if (expected_local.size() == 0) begin
+        fail($sformatf("unexpected local reply 0x%04h", packet[0]));
+        return;
+      end
+      expected = expected_local.pop_front();
+      local_out = local_out + 1;
+    end else begin
+      if (expected_far.size() == 0) begin
+        fail($sformatf("unexpected far packet 0x%04h", packet[0]));
+        return;
+      end
+      expected = expected_far.pop_front();
+      far_out = far_out + 1;
+    end
+    if (packet != expected) begin
+      fail($sformatf("packet 0x%04h: %0d words out, %0d expected, or a word differs",
+                     packet[0], packet.size(), expected.size()));
+    end
+  endtask
+
+  // Drive one far packet word by word, with gaps where asked
+  task automatic far_word(input logic [15:0] word, input logic last);
+    @(negedge clk);
+    bc_rx_valid = 1'b1;
+    bc_rx_data = word;
+    bc_rx_last = last;
+    @(negedge clk);
+    bc_rx_valid = 1'b0;
+    bc_rx_last = 1'b0;
+  endtask
+
+  task automatic far_packet(input packet_t packet, input bit expect_kept, input bit expect_crc_error);
+    for (int index = 0; index < packet.size(); index++) begin
+      @(negedge clk);
+      bc_rx_valid = 1'b1;
+      bc_rx_data = packet[index];
+      bc_rx_last = (index == packet.size() - 1);
+      far_level = far_level + 1;
+      if (far_level > far_level_max) far_level_max = far_level;
+    end
+    if (expect_kept) begin
+      expected_far.push_back(packet);
+    end else begin
+      far_level = far_level - packet.size();
+      if (expect_crc_error) expected_crc_errors = expected_crc_errors + 1;
+      else expected_drops = expected_drops + 1;
+    end
+  endtask
+
+  task automatic far_idle(input int cycles);
+    @(negedge clk);
+    bc_rx_valid = 1'b0;
+    bc_rx_last = 1'b0;
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  // A good packet with its CRC word, first word tagged
+  function automatic packet_t make_packet(input int data_words, input logic [15:0] first);
+    packet_t packet;
+    packet.push_back(first);
+    for (int index = 1; index < data_words; index++) packet.push_back(16'($urandom));
+    packet.push_back(crc_of(packet));
+    return packet;
+  endfunction
+
+  // Local writes, paced like register accesses
+  packet_t open_reply;
+  bit open_bad = 0;
+
+  task automatic local_word(input logic [15:0] word);
+    int level;
+    @(negedge clk);
+    level = local_level;
+    local_data = word;
+    local_push = 1'b1;
+    @(negedge clk);
+    local_push = 1'b0;
+    repeat (2) @(negedge clk);
+
+    // Predict from the level whether the word fits
+    if (open_bad || open_reply.size() >= MAX_REPLY ||
+        (open_reply.size() == 0 && level + 3 > QUEUE_WORDS) ||
+        (open_reply.size() != 0 && level + 2 > QUEUE_WORDS)) begin
+      open_bad = 1;
+    end else begin
+      open_reply.push_back(word);
+    end
+    if (check_order && local_open_len != open_reply.size()) begin
+      fail($sformatf("local_open_len %0d, expected %0d", local_open_len, open_reply.size()));
+    end
+  endtask
+
+  task automatic local_close();
+    @(negedge clk);
+    local_end = 1'b1;
+    @(negedge clk);
+    local_end = 1'b0;
+    repeat (2) @(negedge clk);
+    if (open_bad) begin
+      expected_local_drops = expected_local_drops + 1;
+    end else if (open_reply.size() != 0) begin
+      open_reply.push_back(crc_of(open_reply));
+      expected_local.push_back(open_reply);
+    end
+    open_reply = {};
+    open_bad = 0;
+    if (check_order && local_open_len != 0) fail("local_open_len not 0 after LOCAL_END");
+  endtask
+
+  // Wait until both queues have drained and all output is seen
+  task automatic drain(input string name);
+    int cycles;
+    cycles = 0;
+    while ((expected_far.size() != 0 || expected_local.size() != 0 || local_level != 0) && cycles < 20000) begin
+      @(negedge clk);
+      cycles = cycles + 1;
+    end
+    repeat (8) @(negedge clk);
+    if (expected_far.size() != 0) fail($sformatf("%s: %0d far packets never left", name, expected_far.size()));
+    if (expected_local.size() != 0) fail($sformatf("%s: %0d replies never left", name, expected_local.size()));
+    if (local_level != 0) fail($sformatf("%s: local level %0d after draining", name, local_level));
+  endtask
+
+  task automatic check_counts(input string name);
+    if (count_forwarded != far_out) fail($sformatf("%s: %0d forwarded pulses for %0d far packets", name, count_forwarded, far_out));
+    if (count_local_sent != local_out) fail($sformatf("%s: %0d local sent pulses for %0d replies", name, count_local_sent, local_out));
+    if (count_crc_errors != expected_crc_errors) fail($sformatf("%s: %0d CRC errors, expected %0d", name, count_crc_errors, expected_crc_errors));
+    if (count_drops != expected_drops) fail($sformatf("%s: %0d drops, expected %0d", name, count_drops, expected_drops));
+    if (count_local_drops != expected_local_drops) fail($sformatf("%s: %0d local drops, expected %0d", name, count_local_drops, expected_local_drops));
+    $display("bc: %s: forwarded %0d, CRC errors %0d, drops %0d, local sent %0d, local drops %0d, far level peak %0d",
+             name, count_forwarded, count_crc_errors, count_drops, count_local_sent, count_local_drops, far_level_max);
+  endtask
+
+  // Replay the generated vector files
+  string cases_dir;
+
+  task automatic run_vector_files();
+    int far_file;
+    int local_file;
+    int expect_file;
+    string line;
+    int value;
+    int gap;
+    packet_t packet;
+    packet_t expected_packets[$];
+    int meta_file;
+    string key;
+    int meta_forwarded;
+    int meta_crc_errors;
+    int meta_drops;
+    int meta_local_sent;
+    int meta_local_drops;
+    int base_forwarded;
+    int base_local_sent;
+    int base_crc;
+    int base_drops;
+    int base_local_drops;
+
+    base_forwarded = count_forwarded;
+    base_local_sent = count_local_sent;
+    base_crc = count_crc_errors;
+    base_drops = count_drops;
+    base_local_drops = count_local_drops;
+
+    // Expected packets of each stream, whole
+    expect_file = $fopen({cases_dir, "/bc_far.expect.hex"}, "r");
+    if (expect_file == 0) begin
+      fail("cannot open bc_far.expect.hex");
+      return;
+    end
+    packet = {};
+    while ($fgets(line, expect_file)) begin
+      if (line.len() == 0 || line[0] == "#") continue;
+      if ($sscanf(line, "%h", value) != 1) continue;
+      packet.push_back(value[15:0]);
+      if (value[16]) begin
+        expected_far.push_back(packet);
+        packet = {};
+      end
+    end
+    $fclose(expect_file);
+    expect_file = $fopen({cases_dir, "/bc_local.expect.hex"}, "r");
+    packet = {};
+    while ($fgets(line, expect_file)) begin
+      if (line.len() == 0 || line[0] == "#") continue;
+      if ($sscanf(line, "%h", value) != 1) continue;
+      packet.push_back(value[15:0]);
+      if (value[16]) begin
+        expected_local.push_back(packet);
+        packet = {};
+      end
+    end
+    $fclose(expect_file);
+    meta_file = $fopen({cases_dir, "/bc.meta"}, "r");
+    while ($fgets(line, meta_file)) begin
+      if (line[0] == "#") continue;
+      if ($sscanf(line, "%s %d", key, value) != 2) continue;
+      if (key == "forwarded") meta_forwarded = value;
+      if (key == "crc_errors") meta_crc_errors = value;
+      if (key == "drops") meta_drops = value;
+      if (key == "local_sent") meta_local_sent = value;
+      if (key == "local_drops") meta_local_drops = value;
+    end
+    $fclose(meta_file);
+    $display("bc: vector files: %0d far packets and %0d replies expected", expected_far.size(), expected_local.size());
+
+    // Drive both files at once: far words each cycle, local writes paced
+    far_file = $fopen({cases_dir, "/bc_far.hex"}, "r");
+    local_file = $fopen({cases_dir, "/bc_local.hex"}, "r");
+    fork
+      begin
+        string far_line;
+        int far_value;
+        int far_gap;
+        while ($fgets(far_line, far_file)) begin
+          if (far_line.len() == 0 || far_line[0] == "#") continue;
+          if ($sscanf(far_line, "gap %d", far_gap) == 1) begin
+            far_idle(far_gap);
+            continue;
+          end
+          if ($sscanf(far_line, "%h", far_value) != 1) continue;
+          @(negedge clk);
+          bc_rx_valid = 1'b1;
+          bc_rx_data = far_value[15:0];
+          bc_rx_last = far_value[16];
+        end
+        far_idle(1);
+      end
+      begin
+        string local_line;
+        int local_value;
+        while ($fgets(local_line, local_file)) begin
+          if (local_line.len() == 0 || local_line[0] == "#") continue;
+          if (local_line.substr(0, 2) == "end") begin
+            @(negedge clk);
+            local_end = 1'b1;
+            @(negedge clk);
+            local_end = 1'b0;
+            repeat (2) @(negedge clk);
+          end else if ($sscanf(local_line, "%h", local_value) == 1) begin
+            @(negedge clk);
+            local_data = local_value[15:0];
+            local_push = 1'b1;
+            @(negedge clk);
+            local_push = 1'b0;
+            repeat (2) @(negedge clk);
+          end
+        end
+      end
+    join
+    $fclose(far_file);
+    $fclose(local_file);
+    expected_crc_errors = expected_crc_errors + meta_crc_errors;
+    expected_drops = expected_drops + meta_drops;
+    expected_local_drops = expected_local_drops + meta_local_drops;
+    drain("vector files");
+    if (count_forwarded - base_forwarded != meta_forwarded) fail("vector files: BC_FORWARDED differs from the file");
+    if (count_local_sent - base_local_sent != meta_local_sent) fail("vector files: LOCAL_SENT differs from the file");
+  endtask
+
+  // Full-rate far traffic with replies pushed alongside
+  task automatic run_full_rate(input int packets, input int replies, input int reply_words);
+    fork
+      begin
+        for (int index = 0; index < packets; index++) begin
+          far_packet(make_packet(1 + ($urandom % (MAX_PACKET - 1)), 16'hFA00 | 16'(index % 256)), 1, 0);
+        end
+        far_idle(1);
+      end
+      begin
+        repeat (50) @(negedge clk);
+        for (int reply = 0; reply < replies; reply++) begin
+          int words;
+          words = (reply_words != 0) ? reply_words : 1 + ($urandom % MAX_REPLY);
+          local_word(16'h1C00 | 16'(reply % 256));
+          for (int index = 1; index < words; index++) local_word(16'($urandom));
+          local_close();
+        end
+      end
+    join
+  endtask
+
+  // Reply rule, checked exactly at the choice inside the unit
+  int reply_choices = 0;
+  int rule_margin_min = 1000;
+
+  always @(posedge clk) begin
+    if (rst_n && dut.boundary && dut.local_ready && !dut.bist_hold) begin
+      int free;
+      int needed;
+      free = QUEUE_WORDS - dut.far_used;
+      needed = int'(dut.head_words) + 1 + HEADROOM;
+      reply_choices = reply_choices + 1;
+      if (free - needed < rule_margin_min) rule_margin_min = free - needed;
+      if (free < needed) fail($sformatf("reply of %0d words started with %0d far words free", dut.head_words, free));
+    end
+  end
+
+  // BIST from either source in mid-traffic
+  task automatic run_bist(input bit from_tap, input logic [1:0] expected_fail, input string name);
+    int cycles;
+    if (from_tap) bist_req_tap = !bist_req_tap;
+    else bist_req_reg = !bist_req_reg;
+    cycles = 0;
+    @(posedge clk);
+    while (!bist_busy && cycles < 100) begin
+      @(posedge clk);
+      cycles = cycles + 1;
+    end
+    while (bist_busy && cycles < 20000) begin
+      @(posedge clk);
+      cycles = cycles + 1;
+    end
+    $display("bc: %s: done %b fail %b after %0d cycles", name, bist_done, bist_fail, cycles);
+    if (!bist_done || bist_fail !== expected_fail) fail($sformatf("%s: done %b fail %b, expected fail %b", name, bist_done, bist_fail, expected_fail));
+  endtask
+
+  // Stuck bit in the far queue memory
+  logic stuck = 1'b0;
+
+  always @(clk) begin
+    if (stuck) dut.u_far_ram.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[99][3] = 1'b1;
+  end
+
+  initial begin
+    if (!$value$plusargs("cases=%s", cases_dir)) cases_dir = "tests/cases";
+    #1;
+    rst_n = 1'b0;
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (4) @(negedge clk);
+    if (bc_tx_valid || local_level != 0 || bist_busy || bist_done) fail("outputs not idle after reset");
+
+    // Single packets: good, shortest, longest, bad CRC, too long
+    $display("bc: single far packets");
+    far_packet(make_packet(1, 16'hFA01), 1, 0);
+    far_idle(3);
+    far_packet(make_packet(63, 16'hFA02), 1, 0);
+    far_idle(3);
+    begin
+      packet_t bad;
+      bad = make_packet(10, 16'hFA03);
+      bad[4] = bad[4] ^ 16'h0100;
+      far_packet(bad, 0, 1);
+      far_idle(3);
+      bad = make_packet(10, 16'hFA04);
+      bad[10] = bad[10] ^ 16'h8000;
+      far_packet(bad, 0, 1);
+    end
+    far_packet(make_packet(64, 16'hFA05), 0, 0);
+    far_packet(make_packet(99, 16'hFA06), 0, 0);
+    far_packet(make_packet(5, 16'hFA07), 1, 0);
+    far_idle(1);
+    drain("single packets");
+    check_counts("single packets");
+
+    // Single replies: shortest, longest, too long, empty close
+    $display("bc: single local replies");
+    local_word(16'h1C01);
+    local_close();
+    local_word(16'h1C02);
+    for (int index = 1; index < MAX_REPLY; index++) local_word(16'(index * 7));
+    local_close();
+    local_word(16'h1C03);
+    for (int index = 1; index <= MAX_REPLY; index++) local_word(16'(index));
+    local_close();
+    local_close();
+    drain("single replies");
+    check_counts("single replies");
+
+    // The generated vectors
+    run_vector_files();
+    check_counts("vector files");
+
+    // Full-rate far traffic with replies: no far packet is dropped, and
+    // replies wait for room
+    $display("bc: full-rate far traffic with replies");
+    track_level = 1;
+    far_level = 0;
+    far_level_max = 0;
+    run_full_rate(120, 40, 0);
+    drain("full rate");
+    check_counts("full rate");
+    $display("bc: %0d reply choices, smallest margin over the rule %0d words", reply_choices, rule_margin_min);
+
+    // Fill the local queue while full-rate far traffic keeps the replies waiting
+    $display("bc: local queue overflow");
+    run_full_rate(150, 12, MAX_REPLY);
+    drain("local overflow");
+    check_counts("local overflow");
+    if (expected_local_drops == 0) fail("local overflow: the queue never filled");
+
+    // Memory BIST from the register file, then from the TAP, in mid-traffic
+    $display("bc: memory BIST");
+    track_level = 0;
+    check_order = 0;
+    fork
+      run_full_rate(30, 4, 0);
+      begin
+        repeat (400) @(negedge clk);
+        run_bist(0, 2'b00, "BIST from the registers");
+      end
+    join
+    repeat (200) @(negedge clk);
+    if (bc_tx_valid) fail("output still busy after the BIST");
+    expected_far = {};
+    expected_local = {};
+    expected_drops = count_drops;
+    expected_local_drops = count_local_drops;
+    far_level = 0;
+    far_level_max = 0;
+    far_out = count_forwarded;
+    local_out = count_local_sent;
+    expected_crc_errors = count_crc_errors;
+    open_reply = {};
+    open_bad = 0;
+    check_order = 1;
+    $display("bc: after BIST, queues emptied; traffic resumes");
+    run_full_rate(20, 3, 0);
+    drain("after BIST");
+    check_counts("after BIST");
+    stuck = 1'b1;
+    run_bist(1, 2'b01, "BIST from the TAP with a stuck bit in the far queue");
+    stuck = 1'b0;
+    run_full_rate(10, 2, 0);
+    drain("after the second BIST");
+    check_counts("after the second BIST");
+
+    if (errors == 0) begin
+      $display("PASS: bc");
+    end else begin
+      $display("FAIL: bc, %0d errors", errors);
+      $fatal(1, "bc failed");
+    end
+    $finish;
+  end
+
+  initial begin
+    #100ms;
+    $display("FAIL: bc timed out");
+    $fatal(1, "timeout");
+  end
+
+endmodule
