@@ -1,0 +1,384 @@
+Link retimer interface
+======================
+
+Everything here is seen at the ports of ``rtmr``. The code, the decoder, the
+transmit buffer and the power sequences behind these ports are specified in
+*Link retimer datapath*.
+
+Ports
+-----
+
+Inputs are timed with the input delay and outputs with the output delay
+shown, against the clock named. Every port takes 16 ns in the ``shift``
+mode, where every clock runs at 40 ns. Asynchronous inputs pass a
+synchronizer inside the block.
+
+=============== ===== === ======== =========== ==================================================
+port            width dir clock    delay       meaning
+=============== ===== === ======== =========== ==================================================
+``core_clk``    1     in           7.2727 ns   recovered receive clock
+``core_rst_n``  1     in  async                reset of the core_clk domain, active low
+``rx_data``     64    in  core_clk 2.9 ns      forward word from the upstream PHY
+``rx_valid``    1     in  core_clk 2.9 ns      ``rx_data`` holds a word
+``tx_clk``      1     in           7.2727 ns   local transmit reference
+``tx_rst_n``    1     in  async                reset of the tx_clk domain, active low
+``tx_data``     64    out tx_clk   3.3 ns      forward word to the downstream PHY
+``tx_valid``    1     out tx_clk   3.3 ns      ``tx_data`` holds a word of a block
+``bc_clk``      1     in           80 ns       back-channel and register clock
+``bc_rst_n``    1     in  async                reset of the bc_clk domain, active low
+``bc_rx_data``  16    in  bc_clk   40 ns       far-end packet word (east side)
+``bc_rx_valid`` 1     in  bc_clk   40 ns       ``bc_rx_data`` holds a word
+``bc_rx_last``  1     in  bc_clk   40 ns       the word is the last of its packet
+``bc_tx_data``  16    out bc_clk   40 ns       packet word to the near end (west side)
+``bc_tx_valid`` 1     out bc_clk   40 ns       ``bc_tx_data`` holds a word
+``bc_tx_last``  1     out bc_clk   40 ns       the word is the last of its packet
+``reg_req``     1     in  bc_clk   40 ns       access request, held until ``reg_ack``
+``reg_write``   1     in  bc_clk   40 ns       1 for a write, 0 for a read
+``reg_addr``    12    in  bc_clk   40 ns       register word address
+``reg_wdata``   32    in  bc_clk   40 ns       write data
+``reg_ack``     1     out bc_clk   40 ns       one cycle, ends the access
+``reg_rdata``   32    out bc_clk   40 ns       read data, valid with ``reg_ack``
+``fec_pwr_en``  1     out core_clk 1.82 ns     request for ``VDD_FEC``
+``fec_pwr_ok``  1     in  async    1.82 ns     ``VDD_FEC`` is up
+``tck``         1     in           40 ns       test clock
+``tms``         1     in  tck      10 ns       test mode select, sampled on the rising edge
+``tdi``         1     in  tck      10 ns       test data in, sampled on the rising edge
+``tdo``         1     out tck      10 ns       test data out, changes on the falling edge
+``trst_n``      1     in  async                TAP reset, active low
+``test_mode``   1     in  static               scan and test configuration
+``scan_en``     1     in  (shift)  16 ns       1 shifts the scan chains
+``scan_in``     32    in  (shift)  16 ns       scan chain inputs
+``scan_out``    32    out (shift)  16 ns       scan chain outputs
+=============== ===== === ======== =========== ==================================================
+
+The delays of 1.82 ns and 10 ns are 25% of the clock period. ``fec_pwr_ok``
+is synchronized, and its delay only bounds the path to the synchronizer. The
+resets are asserted asynchronously and released through two flops of their
+own clock. With ``test_mode`` at 1 the resets act directly, and scan shifts
+at 25 MHz with ``scan_en`` at 1. In functional operation ``test_mode`` and
+``scan_en`` are 0.
+
+Forward stream
+--------------
+
+A forward block is 120 words of 64 bits. Word 0 is the header, with the sync
+field 32'hD847_2EB5 in bits 31:0 and type, virtual channel, sequence and hop
+count in bytes 4 to 7. Words 1 to 111 carry data and words 112 to 119 the
+parity of the four interleaved codewords. Everything but the sync field is
+scrambled on the line. *Link retimer datapath*, section Code and line format,
+gives the code, the byte and lane order and the scrambler.
+
+The upstream PHY drives one word per ``core_clk`` cycle with ``rx_valid``
+high. The line is serial with bit 0 of ``rx_data`` first, and blocks may
+start at any bit offset. ``rx_valid`` low means no
+word in that cycle and drops lock at once. The receiver then hunts again, and
+the block that was in progress leaves as a fill block.
+
+``tx_valid`` is low while ``tx_rst_n`` is asserted and until the read side
+starts reading, and high for every word after that. ``tx_data`` has no
+meaning while ``tx_valid`` is low. Every block on ``tx_data`` starts with
+word 0 and carries the unscrambled sync field in bits 31:0 of it. A data
+block leaves corrected in FEC mode and as received in bypass, and every
+other block slot carries the fill block. A block on ``tx_data`` is shorter
+than 120 words or mixes data and fill words only in these cases:
+
+- A slip sends the rest of the current block as fill words (the words of the
+  fill block with the same index).
+- A descriptor start during a self-framed fill block cuts that fill block
+  short (relock, below).
+
+No block leaves partly written by a mode change. A DROP block leaves as a
+fill block.
+
+Relock
+~~~~~~
+
+When the upstream link is cut and resumes at a new block phase, the receiver
+keeps passing blocks on the old phase until four sync fields in a row are
+missing, then drops lock and hunts. Blocks passed on before the loss of lock
+are framed on the old phase and are handled like any other block. After the
+third sync field at the new phase the receiver passes blocks on again, and
+their descriptors carry start addresses on the new phase. The transmit side
+realigns to the new phase at the first new descriptor. Until then it sends
+self-framed fill blocks on the old phase, and the first new descriptor start
+cuts the fill block in progress short. The gap and a block broken by
+``rx_valid`` low leave as fill. From the first new block on, the output is
+bit-exact again.
+
+Register port
+-------------
+
+You reach every register through the register port on ``bc_clk``. The host
+raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable
+and holds them until ``reg_ack``. ``reg_ack`` is high for exactly one cycle
+and ends the access, and for a read ``reg_rdata`` is valid in that cycle.
+The host drops ``reg_req`` in the cycle after ``reg_ack`` and keeps it low
+for at least one cycle. Every access gets exactly one ``reg_ack``, within 4
+cycles unless it is held off (see Resets and Where requests meet).
+``reg_ack`` is never given while ``bc_rst_n`` is asserted or while the logic
+behind the addressed register is in reset.
+
+``reg_addr`` is a word address. Undefined addresses read 0, and writes to
+them and to read-only registers are acknowledged and ignored. Write-only
+registers read 0, and bits outside the fields read 0. A read-write register
+reads back the value it holds, after clamping.
+
+Registers
+---------
+
+===== ================= ==== ============== =================================================
+addr  name              acc  reset value    fields and side effects
+===== ================= ==== ============== =================================================
+0x000 ID                RO   32'h524D_5452  identifier
+0x001 PARAMS            RO   32'h0000_CE02  [3:0] P, [15:8] ``FEC_DELAY`` (for P = 2, 206)
+0x002 CONTROL           RW   32'h0000_0002  [0] fec_request (1 asks for FEC mode), [1]
+                                            hop_rewrite (1 rewrites the hop count)
+0x003 LATENCY           RW   32'h0000_000C  [5:0] lag in words, a written value below 8
+                                            stores 8 and one above 21 stores 21
+0x004 SWITCH_TIMEOUT    RW   32'h0000_0010  [7:0] blocks before a forced switch, 0 acts as 1
+0x010 STATUS            RO   see below      [0] rx_locked, [1] fec_path, [4:2]
+                                            power_state, [5] core_in_reset, [6]
+                                            tx_in_reset, [7] snapshot_busy, [8] bist_busy
+0x011 SNAPSHOT          WO                  any write captures every counter
+0x020 DATA_BLOCKS       RO   0              [15:0] snapshot, core_clk
+0x021 FILL_BLOCKS       RO   0              [15:0] snapshot, core_clk
+0x022 CORRECTED_SYMBOLS RO   0              [15:0] snapshot, core_clk
+0x023 UNCORRECTABLE     RO   0              [15:0] snapshot, core_clk
+0x024 LOCK_LOSSES       RO   0              [15:0] snapshot, core_clk
+0x025 FORCED_SWITCHES   RO   0              [15:0] snapshot, core_clk
+0x026 LOST_BLOCKS       RO   0              [15:0] snapshot, core_clk
+0x028 SLIPS             RO   0              [15:0] snapshot, tx_clk
+0x029 SENT_BLOCKS       RO   0              [15:0] snapshot, tx_clk
+0x030 BC_FORWARDED      RO   0              [15:0] snapshot, bc_clk
+0x031 BC_CRC_ERRORS     RO   0              [15:0] snapshot, bc_clk
+0x032 BC_DROPS          RO   0              [15:0] snapshot, bc_clk
+0x033 LOCAL_SENT        RO   0              [15:0] snapshot, bc_clk
+0x034 LOCAL_DROPS       RO   0              [15:0] snapshot, bc_clk
+0x038 LOCAL_DATA        WO                  [15:0] appends a word to the open reply
+0x039 LOCAL_END         WO                  closes the open reply
+0x03A LOCAL_STATUS      RO   0              [8:0] words in use in the local queue,
+                                            length and CRC words included, [14:9]
+                                            data words of the open reply
+0x040 BIST_CONTROL      WO                  writing 1 to [0] starts every BIST controller
+0x041 BIST_STATUS       RO   0              [9:0] done, [25:16] fail, per macro
+===== ================= ==== ============== =================================================
+
+STATUS is read live through synchronizers, so it lags its source by a few
+cycles. It reads 0 after every reset when no domain is in reset.
+``fec_path`` is 1 while blocks are tagged FEC, and ``power_state`` holds the
+power controller's state code. ``core_in_reset`` and ``tx_in_reset`` are 1
+while that domain is in reset as seen in ``bc_clk``. ``snapshot_busy`` is 1
+from a SNAPSHOT write until both clock domains have captured their counters.
+``bist_busy`` is 1 while any BIST controller runs.
+
+The macro order of BIST_STATUS is delay buffers 0 to 3, transmit buffer 0 to
+3, far queue, local queue. A done bit is 1 once its controller has finished,
+and the fail bit beside it is 1 if that macro failed. Both stay until the
+next start or the controller's reset. The bits of the delay buffers read 0
+while the FEC domain is clamped.
+
+Every counter is 16 bits wide and wraps. A read returns the value captured by
+the last SNAPSHOT, so a read never sees a counter change, and all counters
+read after one SNAPSHOT belong together. Each domain captures its counters
+within a few of its own cycles after the SNAPSHOT write. The counts are
+these:
+
+================= ===========================================================
+counter           counts
+================= ===========================================================
+DATA_BLOCKS       blocks passed on by the receiver whose word 0 is not the
+                  fill header
+FILL_BLOCKS       blocks passed on whose word 0 is the fill header
+CORRECTED_SYMBOLS symbols corrected in codewords found correctable
+UNCORRECTABLE     codewords found uncorrectable
+LOCK_LOSSES       losses of lock, by four missing sync fields or by
+                  ``rx_valid`` low while locked
+FORCED_SWITCHES   forced switches from FEC to bypass
+LOST_BLOCKS       data blocks tagged DROP
+SLIPS             slips of the read side
+SENT_BLOCKS       data blocks started on ``tx_data``
+BC_FORWARDED      far-end packets forwarded on ``bc_tx``
+BC_CRC_ERRORS     far-end packets discarded for their CRC
+BC_DROPS          far-end packets discarded as too long or for lack of room
+LOCAL_SENT        local replies sent on ``bc_tx``
+LOCAL_DROPS       local replies discarded
+================= ===========================================================
+
+A configuration write (CONTROL, LATENCY, SWITCH_TIMEOUT) is held in
+``bc_clk`` and passed to ``core_clk`` and ``tx_clk`` by a toggle handshake.
+It arrives there within 8 ``bc_clk`` cycles after its ``reg_ack`` unless the
+destination is in reset. The power controller takes it as described in
+*Link retimer datapath*, section Mode changes.
+
+Back channel
+------------
+
+A packet has 2 to 64 words of 16 bits. Its last word is the CRC-16/CCITT-FALSE
+(polynomial 0x1021, initial value 0xFFFF, no reflection, no final XOR) of
+all the words before it, taken most significant bit first, so a CRC over the
+whole packet leaves 0. ``bc_rx_last`` and ``bc_tx_last`` mark the CRC word.
+``bc_rx_valid`` qualifies each far-end word, and idle cycles may fall
+between the words of a packet.
+
+Far-end packets enter the far queue (``u_far_ram``, 256 words). A packet is
+discarded whole when it has more than 64 words or when one of its words
+arrives with the far queue full (``BC_DROPS``), or when its CRC is wrong
+(``BC_CRC_ERRORS``). A discarded packet's words up to its last one are
+ignored. A good packet is forwarded whole, CRC word included, in arrival
+order, only after its last word has been checked. It leaves on ``bc_tx`` one
+word per cycle with ``bc_tx_valid`` high throughout and ``bc_tx_last`` on
+the CRC word. A packet of one word is outside the format, and which of the
+two counters counts its discard is not specified.
+
+Local replies are written through the register port. LOCAL_DATA appends a
+word to the open reply in the local queue (``u_local_ram``, 256 words), and
+LOCAL_END closes it. A reply takes a length word, its data words and its
+CRC word in the queue, and a closed reply of 1 to 63 words is sent with its
+CRC. A word that does not fit, because the reply already has 63 words or
+the queue would keep no room for the reply's length and CRC words, marks
+the open reply bad. LOCAL_END then discards it whole and frees its words
+(``LOCAL_DROPS``). LOCAL_END with no words is ignored and counts nothing.
+
+``bc_tx`` carries one packet at a time, and a packet is never interrupted.
+At each packet boundary the merge chooses:
+
+1. the oldest closed local reply of L words, if the far queue has at least
+   L + 65 words free (the reply, its CRC word and one longest packet),
+2. otherwise the oldest checked far-end packet,
+3. otherwise nothing until the next cycle.
+
+Free space is 256 minus every word the far queue holds, the packet being
+received and the unsent words of the packet being sent included. While a
+reply is sent, far-end words keep arriving at up to one per cycle. The rule
+keeps room for those and for one whole longest packet, so the far queue
+never overflows at full rate, and a reply waits for gaps in the far-end
+traffic instead.
+
+Resets
+------
+
+Each reset may be asserted alone at any time. No port accepts a transfer
+while the logic behind it is in reset. Each domain leaves reset two edges of
+its own clock after its reset port rises.
+
+``core_rst_n``. The receiver drops lock and ignores ``rx_data``. The power
+controller returns to state 0 at once, with the clamps on, the FEC reset
+asserted and ``fec_pwr_en`` low, so the switch turns ``VDD_FEC`` off. The
+write pointer stops, and the read side discards the descriptors it holds.
+The block being sent may end in fill words, fill blocks follow, and
+``SLIPS`` may count slips whose number is not specified. Core counters and
+their snapshot are cleared, and an access to 0x020 to 0x026 or to SNAPSHOT
+is held off. After the reset the core domain reloads the held
+configuration, the receiver hunts and locks, and blocks go by the bypass
+path. If ``fec_request`` is 1 the FEC-on sequence runs again, starting with
+the wait for ``fec_pwr_ok`` low, and FEC mode returns at a block boundary.
+The first data block sent after the reset is the first one received after
+it, and every block from then on is whole.
+
+``tx_rst_n``. ``tx_valid`` is low. The read side, the tx counters and their
+snapshot and the port B BIST are cleared, and an access to 0x028, 0x029 or
+SNAPSHOT is held off. The core side keeps writing. After the reset the tx
+domain reloads the lag, the read side starts at the write pointer less the
+lag and sends self-framed fill blocks until the first descriptor start it
+reaches. Blocks whose start passed during the reset are not sent.
+
+``bc_rst_n``. No ``reg_ack`` is given and ``reg_req`` is ignored. The
+registers return to their reset values, the bc counters and their snapshot
+are cleared, the open local reply, both queues and the packet being sent are
+lost without being counted, ``bc_tx_valid`` is low and far-end words are
+ignored. While the bc reset is asserted, ``core_clk`` and ``tx_clk`` ignore
+the configuration handshake and keep their values. When it ends they reload,
+so the defaults apply there too. FEC mode then ends by the mode-change rule
+(``fec_request`` is 0), and a lag other than 12 changes back with a slip if
+it moves by more than 6 words. The rest of a far-end packet cut by the reset
+arrives as a packet of its own and is discarded by its CRC or length.
+
+``trst_n``. The TAP goes to Test-Logic-Reset with IDCODE selected. ``tms``
+is ignored on the first two rising edges of ``tck`` after ``trst_n`` rises,
+so the TAP stays in Test-Logic-Reset on them, where ``tms`` at 1 would also
+leave it. A running BIST and the BIST results are not affected.
+
+FEC reset. The power controller asserts it in the FEC-off sequence and after
+a core reset, always with the clamps already on, and with ``test_mode`` at 1
+it follows ``core_rst_n``. It clears ``u_fec`` including the delay-buffer
+BIST results. The first block tagged FEC after the FEC-on sequence is the
+first block through the cleared domain.
+
+An access in the first cycle after a reset ends is served as soon as the
+logic behind it has left reset, and gets exactly one ``reg_ack``. After
+``bc_rst_n`` that is two ``bc_clk`` edges later. After ``core_rst_n`` or
+``tx_rst_n`` an access to that domain's registers waits until its
+``STATUS`` bit has fallen, and a read then returns 0. A configuration write
+in that cycle is acknowledged at once, and the destination ends with the
+written value whichever of reload and transfer comes first.
+
+Where requests meet
+-------------------
+
+============================================ ==============================================
+case                                         outcome
+============================================ ==============================================
+CONTROL written during an FEC-on or FEC-off  acknowledged at once, taken when the sequence
+sequence or while a switch is pending        ends
+CONTROL written twice during a sequence      only the last value is taken, so 1 then 0
+                                             during an FEC-off sequence does nothing more,
+                                             and 0 then 1 turns FEC on again after it
+SWITCH_TIMEOUT written during a sequence     used from the next sequence
+hop_rewrite changed in traffic               applies from the first header that reaches the
+                                             rewrite after the value arrives, and a header
+                                             is rewritten whole or not at all
+LATENCY written in traffic                   the slip check uses the new lag at once, so a
+                                             change of more than 6 words gives one slip and
+                                             realigns, and a smaller one moves only the
+                                             window until the next slip or tx reset
+LATENCY written outside 8 to 21              bits [5:0] are clamped and the clamped value
+                                             reads back
+configuration written while its destination  acknowledged at once, taken by the reload when
+is in reset                                  the destination leaves reset
+counter read while counting                  returns the last snapshot, never a changing
+                                             count
+read of 0x020 to 0x029 while a capture is on ``reg_ack`` held off until that domain's
+the way                                      capture has arrived, so the read returns it
+SNAPSHOT while ``snapshot_busy`` is 1        ``reg_ack`` held off until the capture in
+                                             progress has arrived, then a new capture
+SNAPSHOT while core or tx is in reset        ``reg_ack`` held off until both domains are
+                                             out of reset, then captured
+read of 0x020 to 0x029 while its domain is   ``reg_ack`` held off until the domain is out
+in reset                                     of reset, then the cleared snapshot (0)
+any access while ``bc_rst_n`` is asserted    no ``reg_ack`` until two ``bc_clk`` edges after
+                                             the reset ends, then served once
+LOCAL_DATA with the local queue full or the  marks the open reply bad, and LOCAL_END
+reply at 63 words                            discards it whole (``LOCAL_DROPS``)
+LOCAL_DATA while a reply is being sent       appended to the open reply, the reply being
+                                             sent is not affected
+LOCAL_END with no words                      ignored, nothing counted
+far-end word arriving with the far queue     its packet is discarded whole (``BC_DROPS``),
+full                                         packets already checked are not affected
+local reply and far-end packet ready at one  the reply goes first if the space rule holds
+packet boundary
+BIST start during traffic                    the transmit side sends fill blocks while a
+                                             transmit-buffer controller runs, data blocks
+                                             that meet the delay-buffer BIST leave with
+                                             unspecified content, and the back channel
+                                             drops far-end packets (``BC_DROPS``), sends
+                                             nothing and loses its queues while its BIST
+                                             runs
+BIST start while a run is busy (register or  each controller ignores a start while it is
+TAP, or both)                                busy, and a finished one starts again
+BIST start while ``VDD_FEC`` is off          delay-buffer done and fail bits stay 0, the
+                                             other six macros are tested, and the FEC
+                                             part of the run ends by a time-out 20,000
+                                             core cycles after the start, so
+                                             ``bist_busy`` falls when the other
+                                             controllers are done or at the time-out
+``bc_rst_n`` alone                           the defaults apply in ``core_clk`` and
+                                             ``tx_clk`` through the reload
+``fec_pwr_ok`` high when FEC is turned on    ``fec_pwr_en`` rises only after it has been
+again                                        seen low, and the clamps release only after it
+                                             has been high for 64 settle cycles
+``fec_pwr_ok`` falling during the settle     the settle count starts again when it rises
+count
+============================================ ==============================================
+
+If you need the traffic intact, run the memory BIST with the link sending
+fill or with the FEC domain idle. A start reaches all four controllers together.

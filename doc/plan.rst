@@ -1,0 +1,719 @@
+Link retimer datapath
+=====================
+
+The link retimer regenerates the forward link of an automotive video
+repeater and carries its back channel. Forward data arrives from the upstream
+PHY on the west side as 64-bit words on the recovered clock ``core_clk``. The
+block aligns and descrambles the words, corrects each block with a
+Reed-Solomon decoder, rewrites the hop count, rebuilds the parity and sends
+the block through an elastic buffer to the downstream PHY on the east side on
+the local reference ``tx_clk``. Back-channel packets travel the other way on
+``bc_clk``, and you configure the block through a request and acknowledge
+register port on the same clock. It is one flat level (top module ``rtmr``) in IHP
+SG13G2 at 137.5 MHz with ten two-port SRAMs, and its FEC engine sits on a
+switched supply, ``VDD_FEC``.
+
+The ports, registers, back channel and the outcome of colliding requests are
+specified in *Link retimer interface*. How the block sits in the chip is
+described in *Link retimer integration*.
+
+Units
+-----
+
+======================================= ======= ======== ========================================
+unit (instance)                         supply  clock    job
+======================================= ======= ======== ========================================
+``rtmr_rx`` (``u_rx``)                  VDD     core     input register, aligner and lock,
+                                                         descrambler, fill detection, tagging,
+                                                         slot counter, descriptors, fan-out
+``rtmr_fec`` (``u_fec``)                VDD_FEC core     four lanes of syndromes, delay buffer,
+                                                         Chien and Forney, correction, header
+                                                         rewrite and re-encoder, one solver
+                                                         for all lanes, branch clock gates, BIST
+``rtmr_iso_clamp`` (``u_clamp_*``)      VDD     none     one AND gate per ``u_fec`` output
+``rtmr_bypass`` (``u_bypass``)          VDD     core     three-stage pipeline around the region
+``rtmr_txbuf`` (``u_txbuf``)            VDD     core, tx transmit buffer, pointers, descriptors,
+                                                         read side, slips, transmit-buffer BIST
+``rtmr_tx`` (``u_tx``)                  VDD     tx       fill regeneration, scrambler, output
+``rtmr_bc`` (``u_bc``)                  VDD     bc       CRC check, far and local queues, merge
+``rtmr_regs`` (``u_regs``)              VDD     bc       register port, configuration, snapshots
+``rtmr_power_ctrl`` (``u_power_ctrl``)  VDD     core     FEC supply sequences, clamps, FEC reset,
+                                                         mode changes
+``rtmr_tap`` (``u_tap``)                VDD     tck      IEEE 1149.1 test access port
+======================================= ======= ======== ========================================
+
+Kit cells are used only through wrappers: ``rtmr_sram_2p``,
+``rtmr_clock_gate`` (``sg13g2_slgcp_1``), ``rtmr_sync`` (two flops),
+``rtmr_reset_sync`` and ``rtmr_iso_clamp`` (``sg13g2_and2_1``). Everything
+inside ``u_fec`` is on ``VDD_FEC`` and everything else on ``VDD``.
+
+Every ``core_clk`` cycle brings one word. The receive unit tags each block at
+word 0 as FEC, BYPASS or DROP (see Mode changes). FEC-tagged data blocks leave
+``u_fec`` through the clamps exactly ``FEC_DELAY`` cycles after they enter it,
+BYPASS-tagged data blocks pass the bypass pipeline unchanged, and fill and
+DROP blocks take neither path. The transmit side regenerates fill where the
+block descriptor says so and scrambles every block again.
+
+Code and line format
+--------------------
+
+A block is 120 words of 64 bits (960 bytes) and holds four byte-interleaved
+RS(240,224) codewords over GF(2^8), shortened from (255,239), each with 224
+data and 16 parity symbols, correcting t = 8 symbol errors. Blocks follow
+each other back to back, one every 120 core cycles.
+
+============= ===============================================================
+item          choice
+============= ===============================================================
+field         p(x) = x^8 + x^4 + x^3 + x^2 + 1 (0x11D), primitive element
+              alpha = 0x02, bit i of a byte is the coefficient of alpha^i
+generator     g(x) = (x + alpha^0)(x + alpha^1) ... (x + alpha^15), first
+              root alpha^0 (b = 0)
+encoding      systematic, c(x) = m(x) x^16 + (m(x) x^16 mod g(x))
+byte order    byte b of a word is ``rx_data[8b+7:8b]``, byte 0 first in time
+lanes         block byte j = 8w + b belongs to lane j mod 4 = b mod 4 as its
+              symbol s = j div 4 = 2w + (b div 4)
+symbol index  symbol s is the coefficient of x^(239-s), so symbol 0 is sent
+              first, symbols 0 to 223 are data, words 112 to 119 are parity
+============= ===============================================================
+
+Word w therefore carries symbol 2w of lanes 0 to 3 in bytes 0 to 3 and symbol
+2w+1 of lanes 0 to 3 in bytes 4 to 7. Word 0 is the header.
+
+====== ====== ====== =========================================================
+byte   lane   symbol field
+====== ====== ====== =========================================================
+0 to 3 0 to 3 0      sync field 0xB5, 0x2E, 0x47, 0xD8 (``rx_data[31:0]`` =
+                     32'hD847_2EB5), never scrambled
+4      0      1      type
+5      1      1      virtual channel
+6      2      1      sequence
+7      3      1      hop count
+====== ====== ====== =========================================================
+
+In a legal data header bit 7 of each of bytes 4 to 7 is 0. The fill header
+is the sync field followed by 0xFF in bytes 4 to 7 (64'hFFFF_FFFF_D847_2EB5).
+A fill block is the fill header, words 1 to 111 all zero, and in words 112 to
+119 the parity of its four codewords, which the RTL computes at elaboration.
+A received block is fill only when its whole descrambled word 0 equals the
+fill header. A fill block with a damaged header is therefore decoded as data,
+which costs only power. The reverse loses a block, so it must be far rarer.
+The fill header differs from every legal data header in bit 7 of each of its
+four non-sync bytes, and these bytes are symbols of four different
+codewords. A data header becomes fill only if four symbol errors, one in
+each codeword, all set their byte to exactly 0xFF.
+
+The scrambler is additive and frame-synchronous. Its keystream comes from
+the LFSR x^15 + x^14 + 1. The 15-bit state s is set to all ones at bit 0 of
+word 0 of every block, and each step outputs s[14] XOR s[13] and shifts that
+bit in (``s <= {s[13:0], bit}``). Keystream bit k (k = 0 to 7679) is XORed
+into block bit k, which is bit k mod 64 of word k div 64. Bits 0 to 31 of
+word 0 are not XORed, but the LFSR steps through them. The same keystream
+descrambles on receive and scrambles on transmit, and parity is always
+computed on unscrambled data.
+
+In FEC mode, when ``CONTROL.hop_rewrite`` is 1, the hop count (lane 3,
+symbol 1) becomes {bit 7, bits 6:0 + 1 mod 128} after correction and before
+re-encoding. The rewrite applies to every FEC-path data block, because the
+header leaves before the verdict of its codeword is known.
+
+Receive alignment and lock
+--------------------------
+
+The line is serial with bit 0 of ``rx_data`` first. The aligner keeps the
+current and the previous word as a 128-bit window, previous word in the low
+half, and takes its output word at a bit offset k from 0 to 63 (window bits
+k+63 down to k). While hunting it compares the sync field at all 64 offsets
+in every cycle. It locks when the sync field is seen at the same offset three
+times, 120 words apart. The block whose word 0 carries the third sighting is
+the first block passed on. Once locked, a sync field that is missing at the
+expected word 0 is counted, and the fourth miss in a row drops lock at that
+word 0 and restarts the hunt (``LOCK_LOSSES``). A block with a missing sync
+field is still passed on while lock holds, and its sync bytes are corrected
+like any other symbols. ``rx_valid`` low drops lock at once. A block once
+started is always completed to 120 words, and a block broken by ``rx_valid``
+low is marked fill in its descriptor.
+
+Decoding
+--------
+
+Each lane computes its 16 syndromes S_i = c(alpha^i), i = 0 to 15, by Horner
+steps at P symbols per cycle. A key-equation solver, the reformulated
+inversionless Berlekamp-Massey array (riBM, 3t+1 = 25 cells, 2t = 16
+iterations of one cycle each), serves the four lanes in turn and holds each
+lane's locator Lambda and evaluator Omega until the Chien search takes them.
+The Chien search visits positions s = 0 to 239 (location X = alpha^(239-s)),
+P per cycle in transmission order, and the Forney step gives each error
+value from Omega(X^-1) and Lambda'(X^-1) in the solver's own form. A codeword
+is uncorrectable when the number of roots found differs from deg Lambda or
+deg Lambda exceeds 8.
+
+The decoder parallelism P is the top-level parameter ``P``, symbols per
+cycle per lane in the syndrome and Chien units. P = 2 exactly carries the
+line and is the design. P = 4 is kept only if the first synthesis leaves room
+within the planned 31,000 cells. Decoder capacity is 4P bytes per cycle.
+
+The schedule for P = 2 counts core cycles from word 0 entering the lanes.
+The solver and search latencies are the package constants ``KES_LATENCY``,
+``CHIEN_LATENCY`` and ``VERDICT_LATENCY``.
+
+=============================================================== =============================
+step                                                            cycles, within one or two
+=============================================================== =============================
+syndromes, two symbols per cycle per lane                       0 to 119
+solver, lanes 0 to 3 in turn, a load and 16 iterations each     121 to 190 (KES_LATENCY 69)
+Chien search and Forney, four lanes together                    error values 194 to 313
+verdict of every lane                                           314 (VERDICT_LATENCY 124)
+word w leaves the FEC domain                                    FEC_DELAY + w = 206 + w
+first parity word (112) leaves the re-encoder                   318
+=============================================================== =============================
+
+The received symbols wait in the lane's delay SRAM, and error values are
+applied as the data is read out. The search produces the value for position
+s a fixed number of cycles before symbol s leaves the delay buffer, so the
+values wait in a delay line of fixed length rather than in a queue. A queue
+of t entries would not do, because a burst across a block boundary puts
+eight errors at the end of one codeword and eight at the start of the next
+within that window.
+
+The verdict comes only after the last position has been searched, long
+after the header and most data have left. ``FEC_DELAY`` is therefore the
+smallest delay at which every lane's verdict reaches the re-encoder before
+it emits word 112. The re-encoder rebuilds the 16 parity symbols over the
+data as it leaves and, for an uncorrectable codeword, inverts all 16 of
+them. Because error values are applied before the verdict, a data symbol of
+an uncorrectable codeword leaves either as received or changed at a root
+that the search found, at most eight of them, and as received where the
+search found no root.
+
+Forward latency
+---------------
+
+Latency is counted from the ``core_clk`` edge that samples word 0 on
+``rx_data`` to the ``tx_clk`` edge that launches it on ``tx_data``, with both
+clocks at the same period. The testbench prints it as ``FIGURE
+fec_latency_cycles`` and ``FIGURE bypass_latency_cycles``.
+
+=================================================== ========= =========
+stage                                               FEC mode  bypass
+=================================================== ========= =========
+input register, aligner, descrambler, fan-out       5         5
+FEC domain (``FEC_DELAY``) or bypass pipeline       206       3
+clamps                                              0
+transmit-buffer write register                      1         1
+wait in the buffer for the write pointer                      203
+Gray-coded write pointer into ``tx_clk``            3         3
+lag (``LATENCY`` at its reset value)                12        12
+SRAM read and read register                         2         2
+scrambler and output register                       2         2
+total                                               231       231
+=================================================== ========= =========
+
+The transmit buffer is addressed by slot, the value of a free-running 8-bit
+counter that advances every core cycle. The word that leaves the receive
+unit in cycle t is written at address slot(t) by whichever path carries it.
+One write pointer serves both modes, wp = slot - ``FEC_DELAY`` (mod 256),
+which is the address the FEC path writes in the current cycle. It advances
+by one every cycle in both modes and through fill, and it is Gray coded into
+``tx_clk``. The read side follows it at one lag. A word is read at the same
+time whichever path wrote it, so the latency is equal in both modes by
+construction, and a mode change moves neither the pointer nor the lag. The
+bypass path writes about 202 words ahead of the pointer, so unread words
+span 205 + lag of the 256. Even at the largest lag and the edge of the slip
+window, 24 words remain before the bypass path could overwrite unread data.
+
+You set the lag through ``LATENCY``. The latency is at most ``FEC_DELAY`` +
+13 + lag core cycles, and the specification's limit of 240 cycles therefore
+bounds the lag at 227 - ``FEC_DELAY``, which is 21, and ``LATENCY`` writes
+are clamped to 8 to 21. The Gray crossing takes two or three cycles
+depending on the phase of the two clocks, so a measurement may come out one
+cycle below the budget.
+
+Transmit buffer
+---------------
+
+The buffer holds 256 words of 64 bits in four SRAMs, ``u_txbuf/u_ram0`` to
+``u_ram3``. SRAM k holds bytes k and k+4 of each word, the two symbols of
+lane k. Port A writes in ``core_clk`` through a write register, from the
+clamped FEC output at address wp or from the bypass pipeline at its own
+address. Port B reads in ``tx_clk``, and its data goes straight into a flop.
+
+At word 119 of every block the receive unit pushes a descriptor {start
+address, fill} into a four-entry queue that is Gray coded into ``tx_clk``.
+The start address is the slot of word 0. The fill bit is 1 for a fill block,
+for a DROP block and for a block broken by ``rx_valid`` low.
+
+The read address rp follows the synchronized write pointer at the lag set by
+``LATENCY``. When rp reaches the start address of the oldest descriptor, a
+120-word block starts, read from the SRAMs or generated as fill. When a block
+ends and no descriptor starts there, the transmit side sends a self-framed
+fill block, so ``tx_data`` always carries whole blocks. A descriptor start
+that arrives during a self-framed fill block cuts it short, which is how the
+output realigns after the receiver relocks at a new block phase.
+
+The read side measures the level wp_sync - rp in ``tx_clk``. A level outside
+lag +/- 6 words is a slip. The read side then sets rp back to wp_sync - lag,
+sends the rest of the current block as fill words, starts the next block at
+the next descriptor and counts the slip in ``SLIPS``. The same window serves
+both modes. ``tx_clk`` follows the recovered clock on average because the
+chip's transmit PLL tracks it, so the window only absorbs phase wander.
+
+Mode changes
+------------
+
+The mode is decided on the write side, in ``core_clk``, by the power
+controller. The receive unit tags each block at its word 0 from two levels of
+the power controller as FEC, BYPASS or DROP. A switch from bypass to FEC
+takes effect at the first block boundary after the FEC-on sequence has
+finished, and nothing is lost, because the first FEC-path write comes after
+the last bypass write.
+
+A switch from FEC to bypass cannot always be lossless. The FEC path writes a
+block from ``FEC_DELAY`` cycles after its word 0, so the last words of blocks
+n-2 and n-1 would be written by the FEC path while the bypass path already
+writes block n. Blocks n-2 and n-1 can go by neither path.
+
+- Normal switch. At each block boundary n after the request is taken, if
+  blocks n-2 and n-1 were both fill, block n is tagged BYPASS. Fill blocks
+  start no FEC work, so nothing is lost.
+- Forced switch. Let r be the first boundary after the request is taken and
+  N the value of ``SWITCH_TIMEOUT`` (0 counts as 1). If no normal switch has
+  happened at boundaries r to r+N, then at k = r+N blocks k and k+1 are
+  tagged DROP and block k+2 is the first BYPASS block. ``FORCED_SWITCHES``
+  counts the switch and ``LOST_BLOCKS`` each DROP-tagged data block, so
+  exactly two blocks are lost when both are data. A DROP-tagged fill block
+  is not lost.
+
+DROP blocks are written by neither path, and their descriptors say fill, so
+they leave as fill blocks and no block leaves half written. The switch to
+bypass is the first part of the FEC-off sequence, and the switch to FEC the
+last part of the FEC-on sequence. The power controller takes
+``CONTROL.fec_request`` and ``SWITCH_TIMEOUT`` together when it starts a
+sequence. A write during a sequence is taken when the sequence ends, and the
+latest value wins.
+
+Power domains and sequences
+---------------------------
+
+The FEC domain is ``u_fec``: syndromes, solver, delay buffers, Chien and
+Forney, correction, header rewrite, re-encoder and their BIST. The header
+rewrite is inside the domain because it changes symbols that the re-encoder
+covers, so the forward stream crosses the domain boundary only twice, into
+the lanes at the west edge and out of the re-encoders at the east edge.
+Every ``u_fec`` output is active high and passes an AND clamp to 0 in the
+always-on region (``u_clamp_word``, 64 bits, and ``u_clamp_control``, 16
+bits). Inputs into the domain need no clamp, and both domains run at the
+same voltage, so there are no level shifters. The switch is outside the
+block. ``fec_pwr_en`` asks for ``VDD_FEC``, and ``fec_pwr_ok`` reports it up
+through a two-flop synchronizer.
+
+========== ===================================================================
+sequence   steps in order
+========== ===================================================================
+FEC off    switch to bypass (normal or forced), wait until the FEC path is empty
+           (``FEC_DELAY`` + 120 cycles after the last FEC block's word 0),
+           stop the FEC root clock, enable the clamps, assert the FEC reset,
+           deassert ``fec_pwr_en``
+FEC on     wait until the synchronized ``fec_pwr_ok`` is low, assert
+           ``fec_pwr_en``, wait for the synchronized ``fec_pwr_ok`` high,
+           count 64 settle cycles and go back to that wait whenever
+           ``fec_pwr_ok`` falls, run the FEC clock, release the FEC reset
+           after 4 cycles of clock, release the clamps, tag FEC from the
+           next block boundary
+========== ===================================================================
+
+The first step of the FEC-on sequence guards against a stale power-good.
+When the FEC domain is turned on again shortly after it was turned off, the
+switch may still report the old rail as good while it is falling. The
+controller also runs the FEC-on sequence after a core reset when the
+reloaded ``fec_request`` is 1. ``STATUS.power_state`` reports its state.
+
+==== ============ ============================================================
+code state        meaning
+==== ============ ============================================================
+0    off          ``VDD_FEC`` off, clamps on, FEC reset asserted, blocks BYPASS
+1    powering     the FEC-on sequence up to the first FEC block
+2    on, bypass   domain on, blocks BYPASS, FEC path draining
+3    on, FEC      blocks tagged FEC
+4    switching    request for bypass taken, waiting for a normal or forced
+                  switch
+5    dropping     forced switch, the two blocks tagged DROP
+6    stopping     the rest of the FEC-off sequence
+==== ============ ============================================================
+
+Code 7 is not used. While ``test_mode`` is 1 the controller holds its
+state and outputs (clamp enable, ``fec_pwr_en``, FEC reset and the path
+levels) and ignores every functional input, so scan shifting can never
+switch the rail or release a clamp.
+
+Fill and idle power
+-------------------
+
+Fill is regenerated, not decoded. A fill block writes no SRAM and starts no
+decoder work, and the transmit side generates it in its slot, so whole
+branches can stop near the clock root.
+
+====================================== ====================== ==================================
+clock gate                             place                  open while
+====================================== ====================== ==================================
+FEC root (``u_fec_root_gate``)         always-on, west edge   the domain is on and a data block
+                                       of the FEC region      is in the FEC path or draining, a
+                                                              sequence step needs the clock, or
+                                                              the FEC BIST runs
+syndrome, Chien and Forney, re-encode  lane band, beside the  that stage holds a data block
+(one each per lane)                    branch
+solver                                 solver column          the solver works on a block
+bypass pipeline                        south channel          a valid word is in the pipeline
+transmit-buffer write and read regs    east column            a data slot
+always-on BIST controllers             beside each one        a test runs
+configuration and status registers     north strip            an update
+====================================== ====================== ==================================
+
+With the link sending fill, only the receive aligner and descriptor logic,
+the slot counter and pointers, the transmit fill generator and scrambler and
+the clock trunks run. Standard-cell power must then be at most 15% of the
+workload's. Without the always-on gates their flops alone would take about
+16% of full load.
+
+Memories
+--------
+
+All ten macros are ``RM_IHPSG13_2P_256x16_c2_bm_bist`` (419.95 by 136.97 um,
+every signal pin on the bottom edge in R0, Metal1 to Metal4 blocked). Each
+is ``u_macro`` inside an ``rtmr_sram_2p`` wrapper, named below (the delay
+buffers one level deeper, ``u_delay/u_ram/u_macro``), with ``A_DLY`` and
+``B_DLY`` tied to 1.
+
+============================= ======= =============== =============== ==========================
+instance                      supply  port A          port B          content
+============================= ======= =============== =============== ==========================
+``u_fec/u_lane0/u_delay``     VDD_FEC write, core_clk read, core_clk  lane 0's received symbols
+``u_fec/u_lane1/u_delay``     VDD_FEC write, core_clk read, core_clk  lane 1's received symbols
+``u_fec/u_lane2/u_delay``     VDD_FEC write, core_clk read, core_clk  lane 2's received symbols
+``u_fec/u_lane3/u_delay``     VDD_FEC write, core_clk read, core_clk  lane 3's received symbols
+``u_txbuf/u_ram0``            VDD     write, core_clk read, tx_clk    bytes 0 and 4 of a word
+``u_txbuf/u_ram1``            VDD     write, core_clk read, tx_clk    bytes 1 and 5 of a word
+``u_txbuf/u_ram2``            VDD     write, core_clk read, tx_clk    bytes 2 and 6 of a word
+``u_txbuf/u_ram3``            VDD     write, core_clk read, tx_clk    bytes 3 and 7 of a word
+``u_bc/u_far_ram``            VDD     write, bc_clk   read, bc_clk    far-end packets
+``u_bc/u_local_ram``          VDD     write, bc_clk   read, bc_clk    local replies
+============================= ======= =============== =============== ==========================
+
+Clock to data out is 5.14 ns at the slow corner, so read data goes straight
+into a flop with no logic in front of it. Address hold at the pins is up to
+0.85 ns, so hold repair must keep its margin there. The Liberty times read
+data from ``A_CLK`` and ``B_CLK`` only, so each ``*_BIST_CLK`` is tied to
+its port's functional clock.
+
+Clocks, resets and crossings
+----------------------------
+
+============ =========== ====================== ==================================================
+clock        period      source                 entry and tree
+============ =========== ====================== ==================================================
+``core_clk`` 7.2727 ns   upstream PHY           west edge, always-on trunk to the east zone through
+                                                the south channel, FEC tree below the root gate
+                                                with all its buffers inside the region
+``tx_clk``   7.2727 ns   transmit PLL           east edge, east zone only
+``bc_clk``   80 ns       back-channel PHY       north edge, north strip
+``tck``      40 ns       test controller        north edge, north strip
+============ =========== ====================== ==================================================
+
+The four clocks are mutually asynchronous, and none is divided or generated
+inside the block. Each clock domain has its own active-low reset, asserted
+asynchronously and released through an ``rtmr_reset_sync`` (two flops). The
+FEC reset comes from the power controller. With ``test_mode`` at 1 every
+reset synchronizer passes its raw port, and the FEC reset follows
+``core_rst_n``.
+
+A core reset clears the receive unit and its lock, the slot counter, the
+write side of the transmit buffer, the bypass, the power controller (which
+powers the FEC domain down) and the core counters. A tx reset clears the
+read side, the transmit unit, the port B BIST and the tx counters. A bc reset
+returns the registers to their reset values and clears the back channel, its
+queues, its BIST and the bc counters. ``trst_n`` resets only the TAP, and the
+FEC reset clears all of ``u_fec``, its BIST results included.
+The outcome of each reset alone at the ports is given in *Link retimer
+interface*, section Resets.
+
+========================================== ====================================================
+crossing                                   scheme
+========================================== ====================================================
+core_clk to tx_clk, data and descriptors   qualified by the Gray-coded write and descriptor
+                                           pointers, synchronized in tx_clk
+bc_clk to core_clk and tx_clk, settings    held registers, toggle handshake, reload on reset
+                                           release
+bc_clk reset state to core_clk and tx_clk  synchronizer, the toggle is ignored while asserted
+core_clk and tx_clk reset state to bc_clk  synchronizer
+core_clk and tx_clk counters to bc_clk     snapshot with request and acknowledge toggles
+bc_clk and tck BIST requests               toggles synchronized into each controller's clock,
+                                           results static after done
+``fec_pwr_ok`` and the reset ports         synchronizers
+========================================== ====================================================
+
+The constraints bound each crossing with ``set_max_delay
+-ignore_clock_latency`` of at most one destination period and set
+``set_false_path -hold`` on it.
+
+Modes
+-----
+
+=========== ==================== =========================================================
+mode        clocks               held by case analysis
+=========== ==================== =========================================================
+``fec``     functional periods   clamps passing, FEC path, ``scan_en`` 0, ``test_mode`` 0
+``bypass``  functional periods   clamps on, bypass path, ``test_mode`` 0
+``shift``   every clock 40 ns    ``test_mode`` 1, ``scan_en`` 1, clamp enable and
+                                 ``fec_pwr_en`` at their power state
+``mbist``   functional periods   BIST enables on, ``test_mode`` 0
+=========== ==================== =========================================================
+
+Case analysis on inner pins names the leaf pins of flops whose names
+synthesis keeps.
+
+Test
+----
+
+Scan is mux-D, swapped in after the floorplan and stitched by location after
+global placement into 32 chains (``scan_in[31:0]``, ``scan_out[31:0]``) of
+at most 400 flops. Each chain lies within one power domain and one clock
+domain, so no lockup latches are needed, and the FEC chains leave the domain
+through clamps. The TAP, the first stage of every synchronizer and the power
+controller's state and output flops stay out of the chains. ``test_mode``
+opens every clock gate through its ``SCE`` pin, passes the raw reset ports,
+and freezes the power controller. ``scan_en`` gets its own buffer tree. The
+RTL holds the scan ports with the outputs tied low.
+
+Memory BIST runs March C- (``{w0} up{r0,w1} up{r1,w0} down{r0,w1}
+down{r1,w0} {r0}``) with backgrounds 0x0000 and 0xFFFF on every macro
+through its BIST pins, each port in its own clock and at speed, 10 x 256
+cycles per port.
+
+===================== ======== =================================================
+controller            clock    macros
+===================== ======== =================================================
+``u_fec/u_bist``      core_clk delay buffers, port A then port B
+``u_txbuf/u_bist_a``  core_clk transmit buffer, port A
+``u_txbuf/u_bist_b``  tx_clk   transmit buffer, port B after port A is done
+``u_bc/u_bist``       bc_clk   both queues, port A then port B
+===================== ======== =================================================
+
+The transmit-buffer ports run in turn with the idle port's ``MEN`` and
+``BIST_MEN`` low, because the macro has no conflict handling between its
+ports, and no access is made in the cycle before or after a ``*_BIST_EN``
+change. A running BIST holds the FEC root gate open, and the transmit side
+sends fill blocks while either transmit-buffer controller runs. Results stay
+static after done until the next start or reset.
+
+The TAP follows IEEE 1149.1. It samples ``tms`` and ``tdi`` on the rising
+edge of ``tck`` and changes ``tdo`` on the falling edge. The instruction
+register has 4 bits and captures 4'b0101.
+
+============== ========== ======================================================
+instruction    code       data register
+============== ========== ======================================================
+IDCODE         0001       32 bits, 32'h1000_4D53, the instruction after reset
+MBIST_START    0100       1 bit, Update-DR with 1 starts every BIST controller
+MBIST_STATUS   0101       20 bits captured, [9:0] done and [19:10] fail per macro
+BYPASS         1111       1 bit, also selected by every other code
+============== ========== ======================================================
+
+Floorplan
+---------
+
+The die is 1.6:1, long east-west, and its area follows from 47% utilization
+on the final layout, counting standard cells (without fill, decap or tap
+cells) plus macros over the core area. The core is sized from the final cell
+area, not the synthesized one, because scan swap, clock tree and repair add
+cells after synthesis.
+
+.. code-block:: text
+
+   final cells = (synthesized area + 14.5 um2 x flops) x 1.2
+   core area   = (final cells + 10 x 419.95 x 136.97 um2) / 0.47
+   die         = W x H with W = 1.6 H and (W - 60)(H - 60) = core area
+
+The 30 um margin on each side holds the pins and the north taps. The first
+estimate, 830,000 um2 of final cells and 575,206 um2 of macros, gives a core
+of 2.99 mm2 and a die of 2,265 by 1,415 um. The first synthesis replaces the
+estimate, and you enter its figures in the table below. The RTL freeze
+fixes the outline.
+
+=========================================== ================== ======= ==========
+measured at the first synthesis (P = 2)     cells              flops   area um2
+=========================================== ================== ======= ==========
+synthesized                                 not yet measured
+final cells, core and die                   not yet measured
+=========================================== ================== ======= ==========
+
+=============== ======= ====================== =====================================
+zone            supply  place (core x 30 to    content
+                        2,235, y 30 to 1,385)
+=============== ======= ====================== =====================================
+west zone       VDD     x 30 to 230            ``rx_`` pins and ``core_clk``,
+                                               aligner, descrambler, fan-out, FEC
+                                               root gate, ``bc_tx_`` pins at the top
+south channel   VDD     x 230 to 1,600,        bypass pipeline, always-on
+                        y 30 to 140            ``core_clk`` trunk
+FEC region      VDD_FEC x 230 to 1,600,        four lane bands of 250 um, lane 0
+                        y 140 to 1,140         lowest, solver column in the middle
+north strip     VDD     x 230 to 1,600,        both back-channel SRAMs at the north
+                        y 1,140 to 1,385       edge (R0, pins south), back channel,
+                                               registers, TAP, power controller
+east column     VDD     x 1,600 to 1,775       clamps along the region's east edge,
+                                               transmit write side and BIST, buses
+east SRAM       VDD     x 1,775 to 2,235       four transmit SRAMs, two above and
+column                                         two below a gap of about 200 um that
+                                               holds the scrambler, output registers
+                                               and ``tx_`` pins
+=============== ======= ====================== =====================================
+
+An SRAM slot is 237 um tall: the macro (136.97 um), a 20 um halo and an 80
+um channel in front of its pins. It sets the lane band at 250 um, the north
+strip at 245 um, and the east SRAM column's four slots and gap at 1,148 of
+the 1,355 um. The east SRAM column is 460 um wide for the macro and its two
+halos (459.95 um), and ``tx_clk`` and ``bc_rx_`` pins sit on its east edge.
+Each lane band holds its delay SRAM in R0 along the band's top edge, pins
+facing the band's rows, the syndrome unit at the band's west end next to its
+input, its slice of the solver in the middle, and Chien and Forney,
+correction and re-encoder along the rest, with the correction next to the
+SRAM's read pins. Lane k leaves the region's east edge near the height of
+transmit SRAM k. The 64-bit stream thus enters the region at the west edge,
+leaves at the east edge and crosses no SRAM on Metal1 to Metal4, and the
+vertical buses in the east column run beside the SRAMs, never over them.
+
+The FEC region is an exclusive fence. No always-on cell is placed in it and
+no always-on net is routed through it. Clock and repair buffers on nets
+inside it join its group, and buffers on always-on nets are legalized
+outside it. The pin channels in front of the SRAMs stay free of unrelated
+logic. A project script holds the placed design to these rules after every
+stage that adds cells.
+
+Power grid
+----------
+
+The grid is sized for the specification's IR-drop limit of 2% at 1.25 times
+the workload's power. Static drop is linear in current, so this is 1.6%, or
+19.2 mV at 1.2 V, at the workload's power, for each of ``VDD``, ``VDD_FEC``
+and ``VSS``. The design is flat, so the limit is the block's whole share,
+and timing across levels is the same run as the top's.
+
+============= ================================================================
+layer         use
+============= ================================================================
+TopMetal2     power only, horizontal: the 14 north taps, one header per rail
+              along the north strip, tie straps over the FEC region
+TopMetal1     vertical straps of ``VDD_FEC`` and ``VSS`` over the FEC region
+              and of ``VDD`` and ``VSS`` elsewhere. ``VDD_FEC`` straps cross
+              the north strip to reach the region, and ``VDD`` straps pass
+              over the region to the south channel, both without cuts to what
+              they pass over
+Metal5        horizontal macro grid over each SRAM, joining its Metal4
+              ``VDD!``, ``VDDARRAY!`` and ``VSS!`` bars to its domain's rail
+Metal1        followpins, ``VDD_FEC`` inside the FEC region
+============= ================================================================
+
+Current enters only at the taps, TopMetal2 pins of 60 by 20 um on the north
+edge: four ``VDD``, four ``VDD_FEC`` within the FEC region's east-west
+extent, and six ``VSS`` spread along the edge. Without them the grid would
+be a closed network that no current enters, as *Power Planning:
+Connectivity, Grid Creation, Checks and Handoff* (section 4, Supply entry)
+points out. Below the taps each rail has a TopMetal2 header 20 um tall
+across its extent in the north strip, centred 30 um (``VSS``), 55 um
+(``VDD_FEC``) and 80 um (``VDD``) below the taps' centre line. A tap reaches its own header through a TopMetal1
+jumper 50 um wide that passes under the other headers without cuts, and
+every TopMetal1 strap of the rail starts at its header. Tie straps of
+``VDD_FEC`` and ``VSS`` on TopMetal2 at the lane-band boundaries spread
+uneven current between straps and are left out of the estimate.
+
+Cell supply pins are connected by domain, those inside ``u_fec`` to
+``VDD_FEC``. A blanket connection by pin name would short the two supplies
+by name, as section 13 of the same guide warns. The forum thread *DRC
+Violations on Auto-generated layout using Innovus* shows the opposite
+failure, where its first reply traces short markers on VDD to cell supply
+pins that were not tied to the global supply net.
+
+As read from the kit's technology LEF (``sg13g2_tech.lef``), the sheet
+resistances are 0.135 ohm/sq on Metal1, 0.103 ohm/sq on Metal2 to Metal5,
+0.021 ohm/sq on TopMetal1 and 0.0145 ohm/sq on TopMetal2. A cut is 20 ohm on
+Via1 to Via4 (0.19 um, spaced 0.22 um in a row and 0.29 um in an array),
+4 ohm on TopVia1 (0.42 um, spaced 0.42 um) and 2.2 ohm on TopVia2 (0.9 um,
+spaced 1.06 um).
+
+The first estimate of the workload is 95 mW, about 53 mA on ``VDD_FEC``
+over the FEC region (1.37 mm2, 38.7 mA/mm2), 28 mA on ``VDD`` over the
+always-on zones (1.62 mm2, 17.3 mA/mm2) and 81 mA returning on ``VSS``. Each
+crossing needs a cut array, because a single Via1 cut is worth 20 ohm. The
+arrays follow the bound per axis of section 9.2 of the guide, floor((span -
+2 x enclosure + spacing) / (cut + spacing)), which you can use to check any
+crossing, and the project's supply trace counts them against this table.
+
+=================================================== =========================== ==============
+crossing                                            array                       resistance
+=================================================== =========================== ==============
+tap or header to 50 um jumper (TopVia2)             25 x 10 = 250               0.009 ohm
+header to 10 um strap (TopVia2)                     5 x 10 = 50                 0.044 ohm
+header to 8 um strap (TopVia2)                      4 x 10 = 40                 0.055 ohm
+10 um strap to followpin (TopVia1, Via4 to Via1)    11, then 24 on each layer   3.70 ohm
+8 um strap to followpin                             9, then 19 on each layer    4.65 ohm
+10 um strap to 5 um Metal5 macro strap (TopVia1)    11 x 6 = 66                 0.061 ohm
+Metal5 strap to 4.42 um or 2.81 um bar (Via4)       10 x 9 = 90 or 10 x 6 = 60  0.22 or 0.33 ohm
+=================================================== =========================== ==============
+
+The followpin is 0.44 um wide, so its cuts stand in one row, and the Metal5
+pad under TopVia1 is widened to 0.62 um to enclose a cut. Each macro has
+Metal5 straps 5 um wide for each rail, crossing both its ``VDD!`` bars
+(y 0 to 47 um) and its ``VDDARRAY!`` bars (y 53 to 137 um).
+
+A strap fed at one end carries the current I_s of its share of the zone. It
+drops I_s x R over its unloaded length L_u and half of I_s x R over the
+loaded length L_l, with R = 0.021 / w ohm per um. The straps dominate, so
+they get most of the budget. The rest goes to the taps, jumpers and headers
+(tap current split both ways along a 20 um header), the strap cuts, and the
+followpins between straps (j x r x (p/2)^2 / 2 at mid-pitch, with j the
+current per um of rail over two rows of 3.78 um).
+
+.. code-block:: text
+
+   VDD_FEC  7 straps, w 10 um, pitch 196 um, I_s = 53 / 7 = 7.57 mA
+            L_u = 210 um (header to region), L_l = 1,000 um
+            strap   7.57 x 0.021 / 10 x (210 + 500)           11.29 mV
+            entry   13.25 mA a tap, jumper 55 um, header       0.95 mV
+            cuts    7.57 mA x 0.044 ohm                        0.33 mV
+            rails   0.45 mV followpin, 0.22 mV stack           0.67 mV
+            total                                             13.2 mV
+   VSS      as VDD_FEC over the region, pitch 200 um elsewhere
+            region straps, cuts and rails                     12.3 mV
+            return of the north strip and south channel        1.17 mV
+            entry   13.5 mA a tap, jumper 30 um, header        0.86 mV
+            total                                             14.3 mV
+   VDD      w 8 um, pitch 200 um, one strap in the west zone
+            west zone, 4.48 mA below the header, L_l = 1,295 um
+            strap   4.48 x 0.021 / 8 x 1,295 / 2              7.62 mV
+            entry   7 mA a tap, jumper 80 um, header           0.71 mV
+            cuts and rails                                     0.58 mV
+            total                                              8.9 mV
+            south channel over the region, 0.37 mA a strap     1.21 mV
+
+========== ============= ============= =================== ====================
+rail       strap width   pitch         drop at workload    reserve of 19.2 mV
+========== ============= ============= =================== ====================
+VDD_FEC    10 um         196 um        13.2 mV             6.0 mV
+VSS        10 um         196 to 200 um 14.3 mV             4.9 mV
+VDD        8 um          200 um        8.9 mV              10.3 mV
+========== ============= ============= =================== ====================
+
+The reserve covers current that is not uniform, the solver column and the
+syndrome trees in the region and the receive aligner in the west zone. The
+``VDD`` reserve holds the west zone at twice the average density (17.1 mV).
+Over the FEC region TopMetal1 carries 14% power metal (10 + 10 + 8 um every
+200 um), and 9% elsewhere. A ``VDD_FEC`` coverage of 3.5%, the first guess,
+would spend the whole budget on the straps. Every current stays below a
+tenth of the LEF's average current-density limits (0.76 mA/um on a
+``VDD_FEC`` strap against 15 mA/um).
+
+This is a hand estimate that sizes the grid. As section 11 of the guide
+says, it is not a result. Sign-off's grid and ir checks measure the drop on
+each rail from the taps with the workload's activity, and a project script
+traces each rail from its taps to every cell and macro supply pin and counts
+the cuts at every strap crossing.
