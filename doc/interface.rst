@@ -134,7 +134,7 @@ addr  name              acc  reset value    fields and side effects
 0x002 CONTROL           RW   32'h0000_0002  [0] fec_request (1 asks for FEC mode), [1]
                                             hop_rewrite (1 rewrites the hop count)
 0x003 LATENCY           RW   32'h0000_000C  [5:0] lag in words, a written value below 8
-                                            stores 8 and one above 21 stores 21
+                                            stores 8 and one above 20 stores 20
 0x004 SWITCH_TIMEOUT    RW   32'h0000_0010  [7:0] blocks before a forced switch, 0 acts as 1
 0x010 STATUS            RO   see below      [0] rx_locked, [1] fec_path, [4:2]
                                             power_state, [5] core_in_reset, [6]
@@ -331,7 +331,7 @@ LATENCY written in traffic                   the slip check uses the new lag at 
                                              change of more than 6 words gives one slip and
                                              realigns, and a smaller one moves only the
                                              window until the next slip or tx reset
-LATENCY written outside 8 to 21              bits [5:0] are clamped and the clamped value
+LATENCY written outside 8 to 20              bits [5:0] are clamped and the clamped value
                                              reads back
 configuration written while its destination  acknowledged at once, taken by the reload when
 is in reset                                  the destination leaves reset

@@ -220,14 +220,15 @@ time whichever path wrote it, so the latency is equal in both modes by
 construction, and a mode change moves neither the pointer nor the lag. The
 bypass path writes about 202 words ahead of the pointer, so unread words
 span 205 + lag of the 256. Even at the largest lag and the edge of the slip
-window, 24 words remain before the bypass path could overwrite unread data.
+window, 25 words remain before the bypass path could overwrite unread data.
 
 You set the lag through ``LATENCY``. The latency is at most ``FEC_DELAY`` +
-13 + lag core cycles, and the specification's limit of 240 cycles therefore
-bounds the lag at 227 - ``FEC_DELAY``, which is 21, and ``LATENCY`` writes
-are clamped to 8 to 21. The Gray crossing takes two or three cycles
-depending on the phase of the two clocks, so a measurement may come out one
-cycle below the budget.
+13 + lag core cycles, so the specification's limit of 240 cycles bounds the
+lag at 227 - ``FEC_DELAY``, which is 21. ``LATENCY`` writes are clamped to 8
+to 20 (``LAG_MIN`` and ``LAG_MAX``), which keeps one cycle of margin for the
+Gray crossing. That crossing takes two or three cycles depending on the phase
+of the two clocks, so a measurement may also come out one cycle below the
+budget.
 
 Transmit buffer
 ---------------
