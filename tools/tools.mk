@@ -1,0 +1,49 @@
+# Tool commands
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_CELL := RM_IHPSG13_2P_256x16_c2_bm_bist
+
+# Synthesis: gatesyn runs tools/synth.tcl, which takes its inputs from these
+SYNTH_DIR ?= $(FLOW_DIR)/synth
+SYNTH_NETLIST ?= $(SYNTH_DIR)/rtmr.v
+SYNTH_ENV = \
+  SLOW_LIB=$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  SRAM_SLOW_LIB=$(SRAM_VIEWS)/lib/$(SRAM_CELL)_slow_1p08V_125C.lib \
+  TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+  SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  SRAM_LEF=$(SRAM_VIEWS)/lef/$(SRAM_CELL).lef \
+  NUM_CORES=$(FLOW_THREADS) \
+  DECODE_PARALLELISM=$(DECODE_PARALLELISM) \
+  RTL_FILES="$(RTL_FILES)" \
+  SDC_DIR=/opt/signoff \
+  SDC_FILE=$(FLOW_SDC) \
+  SYNTH_DIR=$(SYNTH_DIR) \
+  SYNTH_NETLIST=$(SYNTH_NETLIST)
+SYNTHESIZE = mkdir -p $(SYNTH_DIR) && $(SYNTH_ENV) gatesyn --run-record $(SYNTH_DIR)/run.json \
+  tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; false)
+
+# Layout: the stock OpenROAD flow, run by laypnr with the project's settings.
+# The synthesized netlist is handed in as the flow's own, which make must not rebuild
+LAYOUT_EXE := $(shell command -v laypnr)
+LAYOUT_RESULTS = $(abspath $(FLOW_DIR))/results/ihp-sg13g2/rtmr/base
+LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) \
+  WORK_HOME=$(abspath $(FLOW_DIR)) \
+  OPENROAD_EXE=$(LAYOUT_EXE) \
+  NUM_CORES=$(FLOW_THREADS) \
+  SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
+  FLOW_SDC=$(abspath $(FLOW_SDC)) \
+  -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
+
+# A layout script of the project's own, in the router's Tcl
+LAYOUT_TCL = $(LAYOUT_EXE) -exit -no_splash
+
+# Pictures of a layout, which the router does not draw
+PICTURE_TCL = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
+
+# Simulation: one run of the simulator on a file list, in four states
+SIMULATE = poppy sim
+
+# Equivalence of a netlist with the RTL, from a job file
+PROVE = eqcheck --config
