@@ -52,21 +52,25 @@ module rtmr_mbist #(
   logic       descending_next;
   logic       element_end;
   logic       port_end;
+  logic       address_terminal;
+  logic       terminal_next;
 
   // Element properties
   assign paired = (element != 3'd0) && (element != LAST_ELEMENT);
   assign descending = (element == 3'd3) || (element == 3'd4);
-  assign element_end = (!paired || second_op) && (descending ? (bist_addr == 8'd0) : (bist_addr == 8'hFF));
+  assign element_end = (!paired || second_op) && address_terminal;
   assign port_end = element_end && (element == LAST_ELEMENT);
   assign descending_next = (element == 3'd2) || (element == 3'd3);
 
-  // Step through the elements
+  // Step through the elements. The last address of an element is flagged
+  // a cycle ahead, from the current address, to keep the compare short.
   always_comb begin
     state_next = state;
     element_next = element;
     second_op_next = 1'b0;
     addr_next = bist_addr;
     access_next = 1'b0;
+    terminal_next = 1'b0;
     case (state)
       IDLE: begin
         if (start) begin
@@ -90,6 +94,7 @@ module rtmr_mbist #(
         access_next = 1'b1;
         if (paired && !second_op) begin
           second_op_next = 1'b1;
+          terminal_next = address_terminal;
         end else if (port_end) begin
           state_next = LEAVE;
           access_next = 1'b0;
@@ -98,8 +103,10 @@ module rtmr_mbist #(
           addr_next = descending_next ? 8'hFF : 8'd0;
         end else if (descending) begin
           addr_next = bist_addr - 8'd1;
+          terminal_next = (bist_addr == 8'd1);
         end else begin
           addr_next = bist_addr + 8'd1;
+          terminal_next = (bist_addr == 8'hFE);
         end
       end
       LEAVE: begin
@@ -138,6 +145,7 @@ module rtmr_mbist #(
       bist_wen <= 1'b0;
       bist_ren <= 1'b0;
       bist_addr <= 8'd0;
+      address_terminal <= 1'b0;
       write_data <= 1'b0;
     end else begin
       state <= state_next;
@@ -145,6 +153,7 @@ module rtmr_mbist #(
       element <= element_next;
       second_op <= second_op_next;
       bist_addr <= addr_next;
+      address_terminal <= terminal_next;
       bist_men <= access_next;
       bist_wen <= write_next;
       bist_ren <= read_next;

@@ -30,7 +30,9 @@ module tb_regs;
   logic tx_clk = 1'b0;
 
   always #40 bc_clk = !bc_clk;
-  always #3.636 core_clk = !core_clk;
+  logic core_clk_run = 1'b1;
+
+  always #3.636 core_clk = !core_clk && core_clk_run;
   always #3.651 tx_clk = !tx_clk;
 
   // Start the resets high and assert them at once, so that every
@@ -541,6 +543,26 @@ module tb_regs;
     settle();
     write_reg(ADDR_SNAPSHOT, 32'h0);
     check_counters("snapshot while counting stopped");
+
+    // With core_clk stopped the snapshot stays busy, and its reads wait
+    $display("regs: snapshot busy while core_clk is stopped");
+    @(negedge core_clk);
+    core_clk_run = 1'b0;
+    write_reg(ADDR_SNAPSHOT, 32'h0);
+    expect_read(ADDR_STATUS, 32'h080, "STATUS with a snapshot in flight");
+    fork
+      begin
+        access(1'b0, 12'h020, 32'd0, value, waited);
+      end
+      begin
+        repeat (20) @(posedge bc_clk);
+        core_clk_run = 1'b1;
+      end
+    join
+    $display("regs: read of DATA_BLOCKS during the snapshot: reg_ack after %0d cycles", waited);
+    if (waited < 20) fail("snapshot register read while its copy was in flight");
+    if (value !== {16'd0, core_model[0]}) fail("DATA_BLOCKS wrong after a delayed snapshot");
+    expect_read(ADDR_STATUS, 32'h000, "STATUS after the snapshot");
 
     // Held acknowledge while a domain is in reset
     $display("regs: accesses held while a domain is in reset");
