@@ -1,0 +1,45 @@
+# Layout settings of the retimer
+
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = rtmr
+export DESIGN_NICKNAME = rtmr
+
+FLOW_SCRIPTS := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+
+# Netlist and constraints, handed in by the project's make
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE ?= $(FLOW_SDC)
+
+# SRAM views, in both timing corners
+SRAM_NAME = RM_IHPSG13_2P_256x16_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+export CORNERS = slow fast
+
+# Die and core: (synthesized area + 14.5 um2 per flop) x 1.2, plus the ten
+# SRAMs, fill 47% of the core, and the die is 1.6 times as wide as tall
+export DIE_AREA = 0 0 2406.72 1504.44
+export CORE_AREA = 30.24 30.24 2376.48 1474.20
+
+# Floorplan: FEC fence, SRAMs, pins, then scan flops ahead of the grid
+export MAKE_TRACKS = $(FLOW_SCRIPTS)tracks.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)floorplan.tcl
+export PRE_PDN_TCL = $(FLOW_SCRIPTS)scan_swap.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)pdn.tcl
+
+# Routing layers: TopMetal2 carries power only
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)fastroute.tcl
+
+# Placement: chains stitched by location, then new buffers sorted by domain
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)scan_stitch.tcl
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)domain_fix.tcl
+
+# Hold margin at the SRAM inputs, whose address hold is up to 0.85 ns
+export HOLD_SLACK_MARGIN = 0.1

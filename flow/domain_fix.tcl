@@ -1,0 +1,150 @@
+# Supply domain of added cells
+
+set block [ord::get_db_block]
+set fec_group [$block findGroup fec]
+set fec_box [lindex [[$block findRegion fec] getBoundaries] 0]
+
+proc supply_of {inst} {
+  set property [odb::dbStringProperty_find $inst supply]
+  return [expr {$property eq "NULL" ? "" : [$property getValue]}]
+}
+
+# The supply of the cell that drives a net, looking through added cells
+proc driver_supply {net depth} {
+  if {$net eq "NULL" || $depth > 32} {
+    return VDD
+  }
+  if {[llength [$net getBTerms]] > 0} {
+    return VDD
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set supply [supply_of $inst]
+    if {$supply ne ""} {
+      return $supply
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} {
+        return [driver_supply [$input getNet] [expr {$depth + 1}]]
+      }
+    }
+  }
+  return VDD
+}
+
+# The supplies of all cells that a net reaches, looking through added cells
+proc load_supplies {net depth} {
+  if {$net eq "NULL" || $depth > 32} {
+    return VDD
+  }
+  set supplies {}
+  if {[llength [$net getBTerms]] > 0} {
+    lappend supplies VDD
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set supply [supply_of $inst]
+    if {$supply ne ""} {
+      lappend supplies $supply
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal]} {
+        lappend supplies {*}[load_supplies [$output getNet] [expr {$depth + 1}]]
+      }
+    }
+  }
+  return [lsort -unique $supplies]
+}
+
+# Classify each added cell: it belongs to the FEC domain when the FEC domain
+# drives its net, or when only FEC cells read it; else it is always on
+set added {}
+foreach inst [$block getInsts] {
+  if {[supply_of $inst] eq "" && ![[$inst getMaster] isBlock]} {
+    lappend added $inst
+  }
+}
+set fec_cells {}
+set aon_cells {}
+foreach inst $added {
+  set supply VDD
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [driver_supply [$iterm getNet] 0] eq "VDD_FEC"} {
+      set supply VDD_FEC
+    }
+    if {[$iterm isOutputSignal] && [load_supplies [$iterm getNet] 0] eq "VDD_FEC"} {
+      set supply VDD_FEC
+    }
+  }
+  if {$supply eq "VDD_FEC"} {
+    lappend fec_cells $inst
+  } else {
+    lappend aon_cells $inst
+  }
+}
+foreach inst $fec_cells {
+  odb::dbStringProperty_create $inst supply VDD_FEC
+}
+foreach inst $aon_cells {
+  odb::dbStringProperty_create $inst supply VDD
+}
+
+# Move FEC cells into the fence under a u_fec/ name, which the supply rule
+# joins to VDD_FEC, and take always-on cells out of it to the nearest side
+set gap 4800
+set moved 0
+set fec_supply [$block findNet VDD_FEC]
+foreach inst $fec_cells {
+  if {[$inst getGroup] ne "NULL"} {
+    [$inst getGroup] removeInst $inst
+  }
+  $fec_group addInst $inst
+  $inst rename "u_fec\\/[$inst getName]"
+  foreach iterm [$inst getITerms] {
+    if {$fec_supply ne "NULL" && [[$iterm getMTerm] getSigType] eq "POWER"} {
+      $iterm disconnect
+      $iterm connect $fec_supply
+    }
+  }
+  set box [$inst getBBox]
+  set x [expr {min(max([$box xMin], [$fec_box xMin]), [$fec_box xMax] - [$box getDX])}]
+  set y [expr {min(max([$box yMin], [$fec_box yMin]), [$fec_box yMax] - [$box getDY])}]
+  if {$x != [$box xMin] || $y != [$box yMin]} {
+    $inst setLocation $x $y
+    incr moved
+  }
+}
+set aon_supply [$block findNet VDD]
+foreach inst $aon_cells {
+  if {[$inst getGroup] eq $fec_group} {
+    $fec_group removeInst $inst
+  }
+  foreach iterm [$inst getITerms] {
+    if {$aon_supply ne "NULL" && [[$iterm getMTerm] getSigType] eq "POWER"} {
+      $iterm disconnect
+      $iterm connect $aon_supply
+    }
+  }
+  set box [$inst getBBox]
+  if {[$box xMax] <= [$fec_box xMin] || [$box xMin] >= [$fec_box xMax] ||
+      [$box yMax] <= [$fec_box yMin] || [$box yMin] >= [$fec_box yMax]} {
+    continue
+  }
+  set sides [list \
+    [list [expr {[$box xMax] - [$fec_box xMin] + $gap}] [expr {[$fec_box xMin] - $gap - [$box getDX]}] [$box yMin]] \
+    [list [expr {[$fec_box xMax] - [$box xMin] + $gap}] [expr {[$fec_box xMax] + $gap}] [$box yMin]] \
+    [list [expr {[$box yMax] - [$fec_box yMin] + $gap}] [$box xMin] [expr {[$fec_box yMin] - $gap - [$box getDY]}]] \
+    [list [expr {[$fec_box yMax] - [$box yMin] + $gap}] [$box xMin] [expr {[$fec_box yMax] + $gap}]]]
+  lassign [lindex [lsort -integer -index 0 $sides] 0] distance x y
+  $inst setLocation $x $y
+  incr moved
+}
+global_connect
+puts "Domains of added cells: [llength $fec_cells] to the FEC fence, [llength $aon_cells] always on, $moved moved"

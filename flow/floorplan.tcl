@@ -1,0 +1,217 @@
+# Floorplan of the retimer
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+set site_width 0.48
+set row_height 3.78
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Zones around the FEC region, in microns. The FEC domain holds about 70% of
+# the standard-cell area, so the always-on zones are kept to what their
+# logic, channels and SRAM slots need
+set west_zone 120
+set south_channel 80
+set north_strip 245
+set east_column 150
+set sram_column 460
+
+# Put the region's edges on the site grid and its top and bottom on VSS rails,
+# which lie between every second row, so that no VDD rail meets a VDD_FEC one
+set site_count [expr {round($west_zone / $site_width)}]
+set fec_x0 [expr {$core_x0 + $site_count * $site_width}]
+set site_count [expr {round(($core_x1 - $sram_column - $east_column - $core_x0) / $site_width)}]
+set fec_x1 [expr {$core_x0 + $site_count * $site_width}]
+set pair_count [expr {round($south_channel / (2 * $row_height))}]
+set fec_y0 [expr {$core_y0 + $pair_count * 2 * $row_height}]
+set pair_count [expr {round(($core_y1 - $north_strip - $core_y0) / (2 * $row_height))}]
+set fec_y1 [expr {$core_y0 + $pair_count * 2 * $row_height}]
+set band_height [expr {($fec_y1 - $fec_y0) / 4}]
+puts [format "FEC region: x %.2f to %.2f, y %.2f to %.2f, lane bands of %.2f um" $fec_x0 $fec_x1 $fec_y0 $fec_y1 $band_height]
+
+# Make the FEC region an exclusive fence holding every cell of u_fec
+set region [odb::dbRegion_create $block fec]
+odb::dbBox_create $region [dbu $fec_x0] [dbu $fec_y0] [dbu $fec_x1] [dbu $fec_y1]
+$region setRegionType EXCLUSIVE
+set group [odb::dbGroup_create $region fec]
+foreach cell [get_cells u_fec/*] {
+  $group addInst [sta::sta_to_db_inst $cell]
+}
+puts "FEC fence: [llength [$group getInsts]] cells"
+
+# Record the supply of each cell that synthesis named, so that cells which
+# layout adds can be told apart; those added so far are sorted by their nets
+foreach inst [$block getInsts] {
+  if {[regexp {^(u_|_[0-9]+_)} [$inst getName]]} {
+    set supply [expr {[$inst getGroup] eq $group ? "VDD_FEC" : "VDD"}]
+    odb::dbStringProperty_create $inst supply $supply
+  }
+}
+source [file join [file dirname [info script]] domain_fix.tcl]
+
+# Split the rows at the region's sides, with a gap that keeps the
+# VDD and VDD_FEC rails apart
+set fence_gap 4.8
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_y0 [expr {[$box yMin] / double($dbu)}]
+  if {$row_y0 < $fec_y0 || $row_y0 >= $fec_y1} {
+    continue
+  }
+  set site [$row getSite]
+  set orient [$row getOrient]
+  set name [$row getName]
+  set row_x0 [expr {[$box xMin] / double($dbu)}]
+  set row_x1 [expr {[$box xMax] / double($dbu)}]
+  odb::dbRow_destroy $row
+  foreach {piece x0 x1} [list w $row_x0 [expr {$fec_x0 - $fence_gap}] \
+                             f $fec_x0 $fec_x1 \
+                             e [expr {$fec_x1 + $fence_gap}] $row_x1] {
+    set sites [expr {round(($x1 - $x0) / $site_width)}]
+    odb::dbRow_create $block ${name}_$piece $site [dbu $x0] [dbu $row_y0] $orient HORIZONTAL $sites [dbu $site_width]
+  }
+}
+
+# Place an SRAM with its halo, which takes the rows away, and a soft
+# blockage over the channel in front of its pins
+set ::halo 20
+set ::pin_channel 80
+proc place_sram {inst x y orient} {
+  set halo $::halo
+  set pin_channel $::pin_channel
+  set master [$inst getMaster]
+  set width [expr {[$master getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set height [expr {[$master getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set x [expr {round($x / 0.48) * 0.48}]
+  $inst setOrient $orient
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus FIRM
+  odb::dbBox_create $inst [dbu $halo] [dbu $halo] [dbu $halo] [dbu $halo]
+  if {$orient eq "R0"} {
+    set channel_y0 [expr {$y - $halo - $pin_channel}]
+    set channel_y1 [expr {$y - $halo}]
+  } else {
+    set channel_y0 [expr {$y + $height + $halo}]
+    set channel_y1 [expr {$y + $height + $halo + $pin_channel}]
+  }
+  set blockage [odb::dbBlockage_create [ord::get_db_block] [dbu $x] [dbu $channel_y0] \
+                  [dbu [expr {$x + $width}]] [dbu $channel_y1]]
+  $blockage setSoft
+  puts "[$inst getName]: $orient at ([format %.2f $x], [format %.2f $y]), pins facing [expr {$orient eq "R0" ? "south" : "north"}]"
+}
+
+# Find each SRAM by its instance path
+proc find_sram {pattern} {
+  set found {}
+  foreach cell [get_cells $pattern -filter "ref_name == RM_IHPSG13_2P_256x16_c2_bm_bist"] {
+    lappend found [sta::sta_to_db_inst $cell]
+  }
+  if {[llength $found] == 0} {
+    utl::error FLW 900 "No SRAM matches $pattern."
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+# Delay SRAMs: lane k's along the top of band k, pins facing the band's
+# rows, against the region's east edge so that the solver column stays open
+set sram_height 136.97
+set sram_width 419.95
+set lane 0
+foreach inst [find_sram u_fec/u_lane*/u_delay*] {
+  set band_top [expr {$fec_y0 + ($lane + 1) * $band_height}]
+  set y [expr {floor(($band_top - $sram_height - $core_y0) / $row_height) * $row_height + $core_y0}]
+  set x [expr {$fec_x1 - $::halo - $sram_width}]
+  place_sram $inst $x $y R0
+  incr lane
+}
+
+# Transmit SRAMs: against the east edge, two below and two above a gap at
+# mid-height, pins facing the gap; SRAM k lies level with lane band k
+set gap_height 200
+set mid_y [expr {($core_y0 + $core_y1) / 2}]
+set x [expr {$core_x1 - $sram_width}]
+set slot [expr {$sram_height + $::halo + $::pin_channel}]
+set tx_rams [find_sram u_txbuf/u_ram*]
+set tx_rows [list \
+  [list [expr {$mid_y - $gap_height / 2 - $sram_height - $slot}] MX] \
+  [list [expr {$mid_y - $gap_height / 2 - $sram_height}] MX] \
+  [list [expr {$mid_y + $gap_height / 2}] R0] \
+  [list [expr {$mid_y + $gap_height / 2 + $slot}] R0]]
+foreach inst $tx_rams place $tx_rows {
+  lassign $place y orient
+  if {$orient eq "MX"} {
+    set y [expr {floor(($y - $core_y0) / $row_height) * $row_height + $core_y0}]
+  } else {
+    set y [expr {ceil(($y - $core_y0) / $row_height) * $row_height + $core_y0}]
+  }
+  place_sram $inst $x $y $orient
+}
+
+# Back-channel queues: at the north edge, pins facing south into the strip,
+# the local queue towards the west and the far-end queue towards the east
+set y [expr {$core_y1 - $sram_height}]
+place_sram [find_sram u_bc/u_local_ram*] [expr {$fec_x0 + 100}] $y R0
+place_sram [find_sram u_bc/u_far_ram*] [expr {$fec_x1 - 100 - $sram_width}] $y R0
+
+cut_rows -halo_width_x $::halo -halo_width_y $::halo
+
+# Keep the output clamps in a column just outside the region's east edge
+set clamp_x0 [expr {$fec_x1 + $fence_gap}]
+set clamp_x1 [expr {$clamp_x0 + 30}]
+set clamp_region [odb::dbRegion_create $block clamps]
+odb::dbBox_create $clamp_region [dbu $clamp_x0] [dbu $fec_y0] [dbu $clamp_x1] [dbu $fec_y1]
+$clamp_region setRegionType INCLUSIVE
+set clamp_group [odb::dbGroup_create $clamp_region clamps]
+foreach cell [get_cells u_clamp_*] {
+  $clamp_group addInst [sta::sta_to_db_inst $cell]
+}
+puts "Clamps: [llength [$clamp_group getInsts]] cells east of the region"
+
+# Fix the FEC root clock gate on the always-on side of the region's west edge
+set gate [sta::sta_to_db_inst [get_cells u_fec_root_gate/*]]
+set gate_width [expr {[[$gate getMaster] getWidth] / double($dbu)}]
+set x [expr {round(($fec_x0 - $fence_gap - $gate_width - 10 * $site_width - $core_x0) / $site_width) * $site_width + $core_x0}]
+set y [expr {round((($fec_y0 + $fec_y1) / 2 - $core_y0) / (2 * $row_height)) * 2 * $row_height + $core_y0}]
+$gate setOrient R0
+$gate setLocation [dbu $x] [dbu $y]
+$gate setPlacementStatus FIRM
+
+# Place the pins by interface and edge: forward receive west, forward
+# transmit east, both at mid-height; the back channel at the top of its
+# PHY's side; the register port, test and supply switch north
+set die [$block getDieArea]
+set die_y1 [expr {[$die yMax] / double($dbu)}]
+set die_x1 [expr {[$die xMax] / double($dbu)}]
+set mid_lo [expr {$mid_y - $gap_height / 2 + 10}]
+set mid_hi [expr {$mid_y + $gap_height / 2 - 10}]
+set top_lo [expr {$fec_y1 + 10}]
+set top_hi [expr {$die_y1 - 40}]
+set_io_pin_constraint -region left:$mid_lo-$mid_hi \
+  -pin_names [get_ports {rx_data[*] rx_valid core_clk core_rst_n}]
+set_io_pin_constraint -region right:$mid_lo-$mid_hi \
+  -pin_names [get_ports {tx_data[*] tx_valid tx_clk tx_rst_n}]
+set_io_pin_constraint -region right:$top_lo-$top_hi \
+  -pin_names [get_ports {bc_rx_data[*] bc_rx_valid bc_rx_last}]
+set_io_pin_constraint -region left:$top_lo-$top_hi \
+  -pin_names [get_ports {bc_tx_data[*] bc_tx_valid bc_tx_last}]
+set_io_pin_constraint -region top:[expr {$fec_x0 - 100}]-[expr {$die_x1 - 100}] \
+  -pin_names [get_ports {reg_* bc_clk bc_rst_n fec_pwr_* tck tms tdi tdo trst_n test_mode scan_*}]
+set pairs {}
+for {set index 0} {$index < 32} {incr index} {
+  lappend pairs -group_pins [list "scan_in\[$index\]" "scan_out\[$index\]"]
+}
+place_pins -hor_layers Metal3 -ver_layers Metal2 -corner_avoidance 40 {*}$pairs
+
+# Fix the pins so that later steps keep them
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    $bpin setPlacementStatus FIRM
+  }
+}

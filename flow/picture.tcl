@@ -1,0 +1,19 @@
+# Layout picture
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# Draw cells, macros and the fence without the supply straps, which hide them
+set options {}
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
+  lappend options -display_option [list Layers/$layer false]
+}
+save_image -width 2400 {*}$options $::env(PICTURE_FILE)
+
+# Draw the placement density as a heat map beside it
+save_image -width 2400 {*}$options -display_option {{Heat Maps/Placement Density} true} \
+  [file rootname $::env(PICTURE_FILE)]_density.png

@@ -1,0 +1,249 @@
+# Scan chain stitching
+
+set block [ord::get_db_block]
+set chain_count 32
+set chain_limit 400
+
+proc db_name {inst} {
+  return [sta::get_full_name [sta::db_inst_to_sta $inst]]
+}
+
+# Trace a clock pin back through buffers, inverters and clock gates to its
+# port, counting inversions, so that one chain keeps to one clock and edge
+proc clock_source {iterm} {
+  set inverted 0
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} {
+      return none
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return "[$bterm getName]:$inverted"
+      }
+    }
+    set driver {}
+    foreach net_iterm [$net getITerms] {
+      if {[$net_iterm isOutputSignal]} {
+        set driver $net_iterm
+      }
+    }
+    if {$driver eq {}} {
+      return none
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match *inv* $master]} {
+      set inverted [expr {1 - $inverted}]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      return none
+    }
+    set net [$input getNet]
+  }
+  return none
+}
+
+# Sort the scan flops by supply domain and clock
+set fec_group [$block findGroup fec]
+array set members {}
+set flop_count 0
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] eq "NULL"} {
+    continue
+  }
+  set domain [expr {[$inst getGroup] eq $fec_group ? "fec" : "aon"}]
+  set clock [clock_source [$inst findITerm CLK]]
+  if {$clock eq "none"} {
+    utl::error FLW 920 "No clock port reaches [db_name $inst]."
+  }
+  lappend members([list $domain $clock]) $inst
+  incr flop_count
+}
+
+# Give each group chains in proportion to its flops, each within the limit,
+# then hand the rest of the 32 ports to the groups with the longest chains
+set groups [lsort [array names members]]
+array set chains_of {}
+set used 0
+foreach key $groups {
+  set chains_of($key) [expr {int(ceil([llength $members($key)] / double($chain_limit)))}]
+  incr used $chains_of($key)
+}
+if {$used > $chain_count} {
+  utl::error FLW 921 "$flop_count scan flops need $used chains of at most $chain_limit."
+}
+while {$used < $chain_count} {
+  set longest {}
+  foreach key $groups {
+    set length [expr {[llength $members($key)] / double($chains_of($key))}]
+    if {$longest eq {} || $length > [lindex $longest 1]} {
+      set longest [list $key $length]
+    }
+  }
+  incr chains_of([lindex $longest 0])
+  incr used
+}
+
+# Cut each group into upright strips of equal count by x; in each strip the
+# chain runs down its west half and back up its east half, so that both of
+# its ends lie near the scan pins on the north edge
+proc by_x {a b} {
+  return [expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}]
+}
+proc by_y {a b} {
+  return [expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}]
+}
+set chains {}
+foreach key $groups {
+  set flops [lsort -command by_x $members($key)]
+  set count $chains_of($key)
+  set total [llength $flops]
+  for {set index 0} {$index < $count} {incr index} {
+    set first [expr {$index * $total / $count}]
+    set last [expr {($index + 1) * $total / $count - 1}]
+    set strip [lrange $flops $first $last]
+    set half [expr {[llength $strip] / 2}]
+    set down [lsort -decreasing -command by_y [lrange $strip 0 [expr {$half - 1}]]]
+    set up [lsort -command by_y [lrange $strip $half end]]
+    lappend chains [list $key [concat $down $up]]
+  }
+}
+
+# Pair the chains with the scan ports from west to east
+proc port_x {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+set ports {}
+for {set index 0} {$index < $chain_count} {incr index} {
+  lappend ports [list $index [port_x "scan_in\[$index\]"]]
+}
+set ports [lsort -integer -index 1 $ports]
+proc chain_x {chain} {
+  return [lindex [[lindex [lindex $chain 1] 0] getLocation] 0]
+}
+set chains [lsort -command {apply {{a b} {expr {[chain_x $a] - [chain_x $b]}}}} $chains]
+
+# Find the clamp enable, which every FEC output passes
+set clamp [sta::sta_to_db_inst [lindex [get_cells u_clamp_word/*] 0]]
+set clamp_enable [[$clamp findITerm B] getNet]
+set fec_box [lindex [[$block findRegion fec] getBoundaries] 0]
+
+# Link each flop's Q to the next one's scan input
+proc q_net {inst} {
+  set q [$inst findITerm Q]
+  set net [$q getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "scan_q_[$inst getId]"]
+    $q connect $net
+  }
+  return $net
+}
+# Remove the cells that drove a scan output's tie-off and now drive nothing
+proc remove_unread {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0 || [llength [$net getITerms]] != 1} {
+    return
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  foreach input $inputs {
+    remove_unread $input
+  }
+}
+
+set clamp_master [[ord::get_db] findMaster sg13g2_and2_1]
+foreach chain $chains port $ports {
+  lassign $chain key flops
+  set index [lindex $port 0]
+  set scan_in [$block findBTerm "scan_in\[$index\]"]
+  set scan_out [$block findBTerm "scan_out\[$index\]"]
+
+  set net [$scan_in getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in_net_$index"]
+    $scan_in connect $net
+  }
+  foreach inst $flops {
+    [$inst findITerm SCD] connect $net
+    set net [q_net $inst]
+  }
+
+  # End an FEC chain through a clamp just outside the region's top edge
+  if {[lindex $key 0] eq "fec"} {
+    set end [odb::dbInst_create $block $clamp_master "u_clamp_scan_$index"]
+    odb::dbStringProperty_create $end supply VDD
+    lassign [[lindex $flops end] getLocation] x y
+    $end setLocation $x [expr {[$fec_box yMax] + 8000}]
+    $end setPlacementStatus PLACED
+    [$end findITerm A] connect $net
+    [$end findITerm B] connect $clamp_enable
+    set net [odb::dbNet_create $block "scan_out_clamped_$index"]
+    [$end findITerm X] connect $net
+  }
+
+  # Take the port off its tie cell and drive it from the chain's end
+  set tie_net [$scan_out getNet]
+  $scan_out disconnect
+  remove_unread $tie_net
+  $scan_out connect $net
+  puts "Chain $index: [llength $flops] flops, [lindex $key 0] domain, clock [lindex $key 1]"
+}
+puts "Scan: $flop_count flops in [llength $chains] chains"
+
+# Buffer scan_en as a tree that follows the chains: eight flops of a chain
+# to a buffer, then eight buffers to one of the next level, up to the port
+set first_flop [lindex [lindex [lindex $chains 0] 1] 0]
+set scan_en_net [[$first_flop findITerm SCE] getNet]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+set nodes {}
+foreach chain $chains {
+  foreach inst [lindex $chain 1] {
+    lappend nodes [$inst findITerm SCE]
+  }
+}
+set level 0
+set buffers 0
+while {[llength $nodes] > 8} {
+  set parents {}
+  for {set first 0} {$first < [llength $nodes]} {incr first 8} {
+    set group [lrange $nodes $first [expr {$first + 7}]]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_en_tree_${level}_[expr {$first / 8}]"]
+    set net [odb::dbNet_create $block "scan_en_net_${level}_[expr {$first / 8}]"]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm X] connect $net
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    lappend parents [$buffer findITerm A]
+    incr buffers
+  }
+  set nodes $parents
+  incr level
+}
+foreach iterm $nodes {
+  $iterm connect $scan_en_net
+}
+puts "Scan enable: $buffers buffers in $level levels"
+
+# Sort the cells that timing-driven placement added by supply domain
+source [file join [file dirname [info script]] domain_fix.tcl]

@@ -1,0 +1,947 @@
+# Floorplan and scan check of the placed retimer
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(PLACE_DEF)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set passed 0
+set failed 0
+
+proc report_item {ok item detail} {
+  if {$ok} {
+    incr ::passed
+    puts "PASS $item: $detail"
+  } else {
+    incr ::failed
+    puts "FAIL $item: $detail"
+  }
+}
+
+proc um {value} {
+  return [format %.2f [expr {$value / double($::dbu)}]]
+}
+
+proc plain_name {object} {
+  return [string map {\\ ""} [$object getName]]
+}
+
+# Read the flow's settings
+set settings [dict create]
+set config [open $::env(FLOW_CONFIG)]
+while {[gets $config line] >= 0} {
+  if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+    dict set settings $name $value
+  }
+}
+close $config
+
+# Limits from the specification and the plan
+set utilization_limit 0.47
+set aspect_ratio 1.6
+set halo 20.0
+set pin_channel 80.0
+set chain_count 32
+set chain_limit 400
+set fanout_limit 8
+
+puts "Checking [file tail $::env(PLACE_DEF)] against the floorplan and scan targets"
+
+# Outline and utilization: standard cells and macros over the core
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set ratio [expr {[$die dx] / double([$die dy])}]
+report_item [expr {abs($ratio - $aspect_ratio) <= 0.02}] outline \
+  "die [um [$die dx]] x [um [$die dy]] um, [format %.3f $ratio]:1 against $aspect_ratio:1, long east-west"
+set cell_area 0.0
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  } elseif {![$master isFiller] && ![string match *tap* [$master getName]]} {
+    lappend cells $inst
+  }
+  if {![$master isFiller]} {
+    set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
+  }
+}
+set utilization [expr {$cell_area / ([$core dx] * double([$core dy]))}]
+report_item [expr {$utilization <= $utilization_limit}] utilization \
+  "[format %.1f [expr {100 * $utilization}]]% of the core in cells and macros, limit [expr {100 * $utilization_limit}]%"
+
+# Routing layers: signals up to TopMetal1, and TopMetal2 for power only
+set top_layer [dict get $settings MAX_ROUTING_LAYER]
+report_item [expr {$top_layer eq "TopMetal1"}] routing_layers \
+  "signals on [dict get $settings MIN_ROUTING_LAYER] to $top_layer"
+set signal_on_top 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    foreach shape [$wire getShapes] {
+      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "TopMetal2"} {
+        incr signal_on_top
+      }
+    }
+  }
+}
+report_item [expr {$signal_on_top == 0}] power_only_top "$signal_on_top signal shapes on TopMetal2"
+
+# The FEC region and its lane bands
+set region [$block findRegion fec]
+if {$region eq "NULL"} {
+  report_item 0 fec_region "no region named fec"
+  puts "$passed passed, $failed failed"
+  exit 1
+}
+set fec [lindex [$region getBoundaries] 0]
+report_item [expr {[$region getRegionType] eq "EXCLUSIVE"}] fec_fence \
+  "region fec ([um [$fec xMin]], [um [$fec yMin]]) to ([um [$fec xMax]], [um [$fec yMax]]), [$region getRegionType]"
+set band [expr {[$fec dy] / 4.0}]
+set core_mid [expr {([$core yMin] + [$core yMax]) / 2.0}]
+
+proc overlaps {box x0 y0 x1 y1} {
+  return [expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}]
+}
+proc inside {box outer} {
+  return [expr {[$box xMin] >= [$outer xMin] && [$box xMax] <= [$outer xMax] &&
+                [$box yMin] >= [$outer yMin] && [$box yMax] <= [$outer yMax]}]
+}
+
+# Macros: place, orientation and the side their pins face
+report_item [expr {[llength $macros] == 10}] macro_count "[llength $macros] SRAMs"
+foreach inst $macros {
+  set name [plain_name $inst]
+  set box [$inst getBBox]
+  set orient [$inst getOrient]
+  set where "[um [$box xMin]], [um [$box yMin]] $orient"
+  if {[regexp {^u_fec/u_lane(\d)/u_delay} $name -> lane]} {
+    set band_top [expr {[$fec yMin] + ($lane + 1) * $band}]
+    set ok [expr {$orient eq "R0" && [inside $box $fec] &&
+                  [$box yMax] <= $band_top && $band_top - [$box yMax] <= 4 * $dbu}]
+    report_item $ok macro:$name "$where, against the top of lane band $lane, pins south into the band"
+  } elseif {[regexp {^u_txbuf/u_ram(\d)} $name -> lane]} {
+    set band_y0 [expr {[$fec yMin] + $lane * $band}]
+    set center [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set facing_gap [expr {($orient eq "R0" && [$box yMin] > $core_mid) || ($orient eq "MX" && [$box yMax] < $core_mid)}]
+    set ok [expr {$facing_gap && abs([$box xMax] - [$core xMax]) <= $dbu &&
+                  $center >= $band_y0 && $center <= $band_y0 + $band}]
+    report_item $ok macro:$name "$where, east edge, level with lane band $lane, pins facing the mid-height gap"
+  } elseif {[regexp {^u_bc/u_(far|local)_ram} $name]} {
+    set ok [expr {$orient eq "R0" && abs([$box yMax] - [$core yMax]) <= $dbu}]
+    report_item $ok macro:$name "$where, on the north edge, pins facing south"
+  } else {
+    report_item 0 macro:$name "$where, not a planned SRAM"
+  }
+}
+
+# Halos: no cell within 20 um of a macro. Channels: 80 um more in front of
+# the pins, inside the core, clear of other macros and held by a soft blockage
+set halo_dbu [expr {round($halo * $dbu)}]
+set channel_dbu [expr {round($pin_channel * $dbu)}]
+set soft {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    lappend soft [$blockage getBBox]
+  }
+}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $halo_dbu}]
+  set y0 [expr {[$box yMin] - $halo_dbu}]
+  set x1 [expr {[$box xMax] + $halo_dbu}]
+  set y1 [expr {[$box yMax] + $halo_dbu}]
+  set intruders 0
+  foreach cell $cells {
+    if {[overlaps [$cell getBBox] $x0 $y0 $x1 $y1]} {
+      incr intruders
+    }
+  }
+  report_item [expr {$intruders == 0}] halo:[plain_name $inst] "$intruders cells within $halo um"
+  if {[$inst getOrient] eq "R0"} {
+    set channel [list [$box xMin] [expr {$y0 - $channel_dbu}] [$box xMax] $y0]
+  } else {
+    set channel [list [$box xMin] $y1 [$box xMax] [expr {$y1 + $channel_dbu}]]
+  }
+  lassign $channel cx0 cy0 cx1 cy1
+  set clear [expr {$cy0 >= [$core yMin] && $cy1 <= [$core yMax]}]
+  foreach other $macros {
+    if {$other ne $inst && [overlaps [$other getBBox] $cx0 $cy0 $cx1 $cy1]} {
+      set clear 0
+    }
+  }
+  set held 0
+  foreach blockage $soft {
+    if {[$blockage xMin] <= $cx0 && [$blockage xMax] >= $cx1 && [$blockage yMin] <= $cy0 && [$blockage yMax] >= $cy1} {
+      set held 1
+    }
+  }
+  report_item [expr {$clear && $held}] channel:[plain_name $inst] \
+    "y [um $cy0] to [um $cy1] in front of the pins, clear [expr {$clear ? "yes" : "no"}], soft blockage [expr {$held ? "yes" : "no"}]"
+}
+
+# Pins by interface and edge
+proc pin_side {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set die [[ord::get_db_block] getDieArea]
+  if {[$box xMin] <= [$die xMin]} {
+    return [list left [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+  } elseif {[$box xMax] >= [$die xMax]} {
+    return [list right [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+  } elseif {[$box yMax] >= [$die yMax]} {
+    return [list top [expr {([$box xMin] + [$box xMax]) / 2.0}]]
+  } elseif {[$box yMin] <= [$die yMin]} {
+    return [list bottom [expr {([$box xMin] + [$box xMax]) / 2.0}]]
+  }
+  return [list none 0]
+}
+set quarter [expr {[$die dy] / 4.0}]
+set interfaces {
+  {rx_* core_clk core_rst_n} left middle
+  {tx_* tx_clk tx_rst_n} right middle
+  {bc_rx_*} right top
+  {bc_tx_*} left top
+  {reg_* bc_clk bc_rst_n fec_pwr_* tck tms tdi tdo trst_n test_mode scan_*} top any
+}
+array set expected {}
+foreach {patterns side part} $interfaces {
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]] && ![info exists expected([$bterm getName])]} {
+        set expected([$bterm getName]) [list $side $part]
+      }
+    }
+  }
+}
+set misplaced {}
+set unplanned {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  if {![info exists expected($name)]} {
+    lappend unplanned $name
+    continue
+  }
+  lassign $expected($name) side part
+  lassign [pin_side $bterm] actual position
+  set ok [expr {$actual eq $side}]
+  if {$part eq "middle" && abs($position - ([$die yMin] + [$die yMax]) / 2.0) > $quarter} {
+    set ok 0
+  }
+  if {$part eq "top" && $position < [$fec yMax]} {
+    set ok 0
+  }
+  if {!$ok} {
+    lappend misplaced "$name ($actual)"
+  }
+}
+report_item [expr {[llength $misplaced] == 0 && [llength $unplanned] == 0}] pin_sides \
+  "[array size expected] signal pins; misplaced: [expr {[llength $misplaced] ? [lrange $misplaced 0 7] : "none"}]; unplanned: [expr {[llength $unplanned] ? $unplanned : "none"}]"
+
+# Supply taps: TopMetal2 on the north edge, 4 VDD, 4 VDD_FEC over the region, 6 VSS
+foreach {net count} {VDD 4 VDD_FEC 4 VSS 6} {
+  set taps 0
+  set good 0
+  set bterm [$block findBTerm $net]
+  if {$bterm ne "NULL"} {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        incr taps
+        set on_edge [expr {[$box yMax] >= [$die yMax] && [[$box getTechLayer] getName] eq "TopMetal2"}]
+        if {$net eq "VDD_FEC" && ([$box xMin] < [$fec xMin] || [$box xMax] > [$fec xMax])} {
+          set on_edge 0
+        }
+        incr good $on_edge
+      }
+    }
+  }
+  report_item [expr {$taps == $count && $good == $count}] taps:$net "$good of $taps taps on TopMetal2 at the north edge, $count planned"
+}
+
+# Fence: every u_fec cell inside the region and in its group, no other cell in it
+set fec_group [$block findGroup fec]
+set outside {}
+set strangers {}
+set fec_cells 0
+foreach inst [concat $cells $macros] {
+  set name [plain_name $inst]
+  set box [$inst getBBox]
+  if {[string match u_fec/* $name]} {
+    incr fec_cells
+    if {[$inst getGroup] ne $fec_group || ![inside $box $fec]} {
+      lappend outside $name
+    }
+  } elseif {[$inst getGroup] eq $fec_group || [overlaps $box [$fec xMin] [$fec yMin] [$fec xMax] [$fec yMax]]} {
+    lappend strangers $name
+  }
+}
+report_item [expr {[llength $outside] == 0}] fence_members \
+  "$fec_cells u_fec cells; outside the fence: [expr {[llength $outside] ? [lrange $outside 0 5] : "none"}]"
+report_item [expr {[llength $strangers] == 0}] fence_exclusive \
+  "always-on cells in the fence: [expr {[llength $strangers] ? "[llength $strangers], such as [lrange $strangers 0 5]" : "none"}]"
+
+# Supplies: the fence's cells on VDD_FEC, all others on VDD
+set wrong_supply {}
+foreach inst [concat $cells $macros] {
+  set want [expr {[string match u_fec/* [plain_name $inst]] ? "VDD_FEC" : "VDD"}]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "POWER"} {
+      set net [$iterm getNet]
+      set have [expr {$net eq "NULL" ? "none" : [$net getName]}]
+      if {$have ne $want} {
+        lappend wrong_supply "[plain_name $inst]/[[$iterm getMTerm] getName]=$have"
+      }
+    }
+  }
+}
+report_item [expr {[llength $wrong_supply] == 0}] supplies \
+  "power pins on the wrong rail: [expr {[llength $wrong_supply] ? "[llength $wrong_supply], such as [lrange $wrong_supply 0 3]" : "none"}]"
+
+# Clamps: outside the fence, the output clamps along its east edge, and
+# every FEC signal that leaves the domain read only by a clamp
+set clamp_faults {}
+set clamp_count 0
+foreach inst $cells {
+  set name [plain_name $inst]
+  if {![string match u_clamp_* $name]} {
+    continue
+  }
+  incr clamp_count
+  set box [$inst getBBox]
+  if {[overlaps $box [$fec xMin] [$fec yMin] [$fec xMax] [$fec yMax]]} {
+    lappend clamp_faults "$name inside"
+  } elseif {[string match u_clamp_scan_* $name]} {
+    if {[$box yMin] > [$fec yMax] + 40 * $dbu} {
+      lappend clamp_faults "$name far from the region"
+    }
+  } elseif {[$box xMin] < [$fec xMax] || [$box xMax] > [$fec xMax] + 40 * $dbu} {
+    lappend clamp_faults "$name not at the east edge"
+  }
+}
+set unclamped {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set from_fec 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match u_fec/* [plain_name [$iterm getInst]]]} {
+      set from_fec 1
+    }
+  }
+  if {!$from_fec} {
+    continue
+  }
+  if {[llength [$net getBTerms]] > 0} {
+    lappend unclamped [$net getName]
+  }
+  foreach iterm [$net getITerms] {
+    set reader [plain_name [$iterm getInst]]
+    if {[$iterm isInputSignal] && ![string match u_fec/* $reader] && ![string match u_clamp_* $reader]} {
+      lappend unclamped "[$net getName] -> $reader"
+    }
+  }
+}
+report_item [expr {[llength $clamp_faults] == 0 && $clamp_count > 0}] clamps \
+  "$clamp_count clamps; misplaced: [expr {[llength $clamp_faults] ? [lrange $clamp_faults 0 5] : "none"}]"
+report_item [expr {[llength $unclamped] == 0}] fec_outputs \
+  "FEC signals read outside the domain without a clamp: [expr {[llength $unclamped] ? "[llength $unclamped], such as [lrange $unclamped 0 3]" : "none"}]"
+
+# Scan: trace each chain from scan_in through the flops to scan_out
+proc clock_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set inverted 0
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return "[$bterm getName]:$inverted"
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        if {[string match *inv* [[$driver getMaster] getName]]} {
+          set inverted [expr {1 - $inverted}]
+        }
+        foreach pin {A CLK} {
+          if {[$driver findITerm $pin] ne "NULL"} {
+            set next [[$driver findITerm $pin] getNet]
+            break
+          }
+        }
+      }
+    }
+    set net $next
+  }
+  return none
+}
+# The scan inputs and ports that a net reaches through buffers, inverters
+# and clamps, and whether a clamp lies on the way
+proc chain_targets {net} {
+  set found {}
+  set clamped 0
+  set nets [list $net]
+  for {set depth 0} {$depth < 16 && [llength $nets] > 0} {incr depth} {
+    set next_nets {}
+    foreach net $nets {
+      foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+          lappend found [list port [$bterm getName]]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+          lappend found [list flop $inst]
+        } elseif {[string match u_clamp_* [plain_name $inst]] || [regexp {_(buf|inv)_} [[$inst getMaster] getName]]} {
+          if {[string match u_clamp_* [plain_name $inst]]} {
+            set clamped 1
+          }
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next_nets [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next_nets
+  }
+  return [list $found $clamped]
+}
+set scan_flops 0
+foreach inst $cells {
+  if {[$inst findITerm SCD] ne "NULL"} {
+    incr scan_flops
+  }
+}
+set chained 0
+set chain_faults {}
+set longest 0
+for {set index 0} {$index < $chain_count} {incr index} {
+  set bterm [$block findBTerm "scan_in\[$index\]"]
+  set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+  set length 0
+  set kinds {}
+  set clamped 0
+  set ended 0
+  for {set step 0} {$step < 10000 && $net ne "NULL"} {incr step} {
+    lassign [chain_targets $net] targets passed_clamp
+    if {[llength $targets] != 1} {
+      break
+    }
+    lassign [lindex $targets 0] kind object
+    if {$kind eq "port"} {
+      set ended [expr {$object eq "scan_out\[$index\]"}]
+      set clamped $passed_clamp
+      break
+    }
+    incr length
+    lappend kinds "[expr {[string match u_fec/* [plain_name $object]] ? "fec" : "aon"}] [clock_of $object]"
+    set net [[$object findITerm Q] getNet]
+  }
+  set kinds [lsort -unique $kinds]
+  incr chained $length
+  set longest [expr {max($longest, $length)}]
+  if {!$ended} {
+    lappend chain_faults "chain $index does not reach scan_out\[$index\]"
+  } elseif {$length == 0 || $length > $chain_limit} {
+    lappend chain_faults "chain $index holds $length flops"
+  } elseif {[llength $kinds] != 1} {
+    lappend chain_faults "chain $index mixes $kinds"
+  } elseif {[string match fec* [lindex $kinds 0]] && !$clamped} {
+    lappend chain_faults "chain $index leaves the FEC domain without a clamp"
+  }
+}
+report_item [expr {[llength $chain_faults] == 0}] scan_chains \
+  "$chain_count chains, longest $longest of at most $chain_limit; faults: [expr {[llength $chain_faults] ? [lrange $chain_faults 0 5] : "none"}]"
+report_item [expr {$chained == $scan_flops && $scan_flops > 0}] scan_coverage "$chained of $scan_flops scan flops in chains"
+
+# Flops that must stay out of the chains
+set wrongly_scanned {}
+foreach inst $cells {
+  set name [plain_name $inst]
+  if {[$inst findITerm SCD] ne "NULL" && ([string match u_tap/* $name] || [string match u_power_ctrl/* $name] || [string match */stage1* $name])} {
+    lappend wrongly_scanned $name
+  }
+}
+report_item [expr {[llength $wrongly_scanned] == 0}] scan_exclusions \
+  "TAP, power controller and synchronizer first stages in chains: [expr {[llength $wrongly_scanned] ? [lrange $wrongly_scanned 0 5] : "none"}]"
+
+# Scan enable: a tree of buffers and inverter pairs from the port to every
+# scan flop, no net of it over the fanout limit
+set reached 0
+set inverted_sce 0
+set widest 0
+set nets {}
+set scan_en [$block findBTerm scan_en]
+if {$scan_en ne "NULL" && [$scan_en getNet] ne "NULL"} {
+  set nets [list [list [$scan_en getNet] 0]]
+}
+for {set depth 0} {$depth < 32 && [llength $nets] > 0} {incr depth} {
+  set next_nets {}
+  foreach entry $nets {
+    lassign $entry net parity
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr loads
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SCE" && [$inst findITerm SCD] ne "NULL"} {
+        if {$parity} {
+          incr inverted_sce
+        } else {
+          incr reached
+        }
+      } elseif {[regexp {_(buf|inv)_} $master -> kind]} {
+        set next_parity [expr {$kind eq "inv" ? 1 - $parity : $parity}]
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next_nets [list [$output getNet] $next_parity]
+          }
+        }
+      }
+    }
+    set widest [expr {max($widest, $loads)}]
+  }
+  set nets $next_nets
+}
+report_item [expr {$reached == $scan_flops && $inverted_sce == 0 && $widest <= $fanout_limit}] scan_enable \
+  "scan_en reaches $reached of $scan_flops scan flops ($inverted_sce inverted), widest net $widest loads, limit $fanout_limit"
+
+puts "$passed passed, $failed failed"
+  exit 1
+}
+set fec [lindex [$region getBoundaries] 0]
+report_item [expr {[$region getRegionType] eq "EXCLUSIVE"}] fec_fence \
+  "region fec ([um [$fec xMin]], [um [$fec yMin]]) to ([um [$fec xMax]], [um [$fec yMax]]), [$region getRegionType]"
+set band [expr {[$fec dy] / 4.0}]
+set core_mid [expr {([$core yMin] + [$core yMax]) / 2.0}]
+
+proc overlaps {box x0 y0 x1 y1} {
+  return [expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}]
+}
+proc inside {box outer} {
+  return [expr {[$box xMin] >= [$outer xMin] && [$box xMax] <= [$outer xMax] &&
+                [$box yMin] >= [$outer yMin] && [$box yMax] <= [$outer yMax]}]
+}
+
+# Macros: place, orientation and the side their pins face
+report_item [expr {[llength $macros] == 10}] macro_count "[llength $macros] SRAMs"
+foreach inst $macros {
+  set name [plain_name $inst]
+  set box [$inst getBBox]
+  set orient [$inst getOrient]
+  set where "[um [$box xMin]], [um [$box yMin]] $orient"
+  if {[regexp {^u_fec/u_lane(\d)/u_delay} $name -> lane]} {
+    set band_top [expr {[$fec yMin] + ($lane + 1) * $band}]
+    set ok [expr {$orient eq "R0" && [inside $box $fec] &&
+                  [$box yMax] <= $band_top && $band_top - [$box yMax] <= 4 * $dbu}]
+    report_item $ok macro:$name "$where, against the top of lane band $lane, pins south into the band"
+  } elseif {[regexp {^u_txbuf/u_ram(\d)} $name -> lane]} {
+    set band_y0 [expr {[$fec yMin] + $lane * $band}]
+    set center [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set facing_gap [expr {($orient eq "R0" && [$box yMin] > $core_mid) || ($orient eq "MX" && [$box yMax] < $core_mid)}]
+    set ok [expr {$facing_gap && abs([$box xMax] - [$core xMax]) <= $dbu &&
+                  $center >= $band_y0 && $center <= $band_y0 + $band}]
+    report_item $ok macro:$name "$where, east edge, level with lane band $lane, pins facing the mid-height gap"
+  } elseif {[regexp {^u_bc/u_(far|local)_ram} $name]} {
+    set ok [expr {$orient eq "R0" && abs([$box yMax] - [$core yMax]) <= $dbu}]
+    report_item $ok macro:$name "$where, on the north edge, pins facing south"
+  } else {
+    report_item 0 macro:$name "$where, not a planned SRAM"
+  }
+}
+
+# Halos: no cell within 20 um of a macro. Channels: 80 um more in front of
+# the pins, inside the core, clear of other macros and held by a soft blockage
+set halo_dbu [expr {round($halo * $dbu)}]
+set channel_dbu [expr {round($pin_channel * $dbu)}]
+set soft {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    lappend soft [$blockage getBBox]
+  }
+}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $halo_dbu}]
+  set y0 [expr {[$box yMin] - $halo_dbu}]
+  set x1 [expr {[$box xMax] + $halo_dbu}]
+  set y1 [expr {[$box yMax] + $halo_dbu}]
+  set intruders 0
+  foreach cell $cells {
+    if {[overlaps [$cell getBBox] $x0 $y0 $x1 $y1]} {
+      incr intruders
+    }
+  }
+  report_item [expr {$intruders == 0}] halo:[plain_name $inst] "$intruders cells within $halo um"
+  if {[$inst getOrient] eq "R0"} {
+    set channel [list [$box xMin] [expr {$y0 - $channel_dbu}] [$box xMax] $y0]
+  } else {
+    set channel [list [$box xMin] $y1 [$box xMax] [expr {$y1 + $channel_dbu}]]
+  }
+  lassign $channel cx0 cy0 cx1 cy1
+  set clear [expr {$cy0 >= [$core yMin] && $cy1 <= [$core yMax]}]
+  foreach other $macros {
+    if {$other ne $inst && [overlaps [$other getBBox] $cx0 $cy0 $cx1 $cy1]} {
+      set clear 0
+    }
+  }
+  set held 0
+  foreach blockage $soft {
+    if {[$blockage xMin] <= $cx0 && [$blockage xMax] >= $cx1 && [$blockage yMin] <= $cy0 && [$blockage yMax] >= $cy1} {
+      set held 1
+    }
+  }
+  report_item [expr {$clear && $held}] channel:[plain_name $inst] \
+    "y [um $cy0] to [um $cy1] in front of the pins, clear [expr {$clear ? "yes" : "no"}], soft blockage [expr {$held ? "yes" : "no"}]"
+}
+
+# Pins by interface and edge
+proc pin_side {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set die [[ord::get_db_block] getDieArea]
+  if {[$box xMin] <= [$die xMin]} {
+    return [list left [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+  } elseif {[$box xMax] >= [$die xMax]} {
+    return [list right [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+  } elseif {[$box yMax] >= [$die yMax]} {
+    return [list top [expr {([$box xMin] + [$box xMax]) / 2.0}]]
+  } elseif {[$box yMin] <= [$die yMin]} {
+    return [list bottom [expr {([$box xMin] + [$box xMax]) / 2.0}]]
+  }
+  return [list none 0]
+}
+set quarter [expr {[$die dy] / 4.0}]
+set interfaces {
+  {rx_* core_clk core_rst_n} left middle
+  {tx_* tx_clk tx_rst_n} right middle
+  {bc_rx_*} right top
+  {bc_tx_*} left top
+  {reg_* bc_clk bc_rst_n fec_pwr_* tck tms tdi tdo trst_n test_mode scan_*} top any
+}
+array set expected {}
+foreach {patterns side part} $interfaces {
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]] && ![info exists expected([$bterm getName])]} {
+        set expected([$bterm getName]) [list $side $part]
+      }
+    }
+  }
+}
+set misplaced {}
+set unplanned {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  if {![info exists expected($name)]} {
+    lappend unplanned $name
+    continue
+  }
+  lassign $expected($name) side part
+  lassign [pin_side $bterm] actual position
+  set ok [expr {$actual eq $side}]
+  if {$part eq "middle" && abs($position - ([$die yMin] + [$die yMax]) / 2.0) > $quarter} {
+    set ok 0
+  }
+  if {$part eq "top" && $position < [$fec yMax]} {
+    set ok 0
+  }
+  if {!$ok} {
+    lappend misplaced "$name ($actual)"
+  }
+}
+report_item [expr {[llength $misplaced] == 0 && [llength $unplanned] == 0}] pin_sides \
+  "[array size expected] signal pins; misplaced: [expr {[llength $misplaced] ? [lrange $misplaced 0 7] : "none"}]; unplanned: [expr {[llength $unplanned] ? $unplanned : "none"}]"
+
+# Supply taps: TopMetal2 on the north edge, 4 VDD, 4 VDD_FEC over the region, 6 VSS
+foreach {net count} {VDD 4 VDD_FEC 4 VSS 6} {
+  set taps 0
+  set good 0
+  set bterm [$block findBTerm $net]
+  if {$bterm ne "NULL"} {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        incr taps
+        set on_edge [expr {[$box yMax] >= [$die yMax] && [[$box getTechLayer] getName] eq "TopMetal2"}]
+        if {$net eq "VDD_FEC" && ([$box xMin] < [$fec xMin] || [$box xMax] > [$fec xMax])} {
+          set on_edge 0
+        }
+        incr good $on_edge
+      }
+    }
+  }
+  report_item [expr {$taps == $count && $good == $count}] taps:$net "$good of $taps taps on TopMetal2 at the north edge, $count planned"
+}
+
+# Fence: every u_fec cell inside the region and in its group, no other cell in it
+set fec_group [$block findGroup fec]
+set outside {}
+set strangers {}
+set fec_cells 0
+foreach inst [concat $cells $macros] {
+  set name [plain_name $inst]
+  set box [$inst getBBox]
+  if {[string match u_fec/* $name]} {
+    incr fec_cells
+    if {[$inst getGroup] ne $fec_group || ![inside $box $fec]} {
+      lappend outside $name
+    }
+  } elseif {[$inst getGroup] eq $fec_group || [overlaps $box [$fec xMin] [$fec yMin] [$fec xMax] [$fec yMax]]} {
+    lappend strangers $name
+  }
+}
+report_item [expr {[llength $outside] == 0}] fence_members \
+  "$fec_cells u_fec cells; outside the fence: [expr {[llength $outside] ? [lrange $outside 0 5] : "none"}]"
+report_item [expr {[llength $strangers] == 0}] fence_exclusive \
+  "always-on cells in the fence: [expr {[llength $strangers] ? "[llength $strangers], such as [lrange $strangers 0 5]" : "none"}]"
+
+# Supplies: the fence's cells on VDD_FEC, all others on VDD
+set wrong_supply {}
+foreach inst [concat $cells $macros] {
+  set want [expr {[string match u_fec/* [plain_name $inst]] ? "VDD_FEC" : "VDD"}]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "POWER"} {
+      set net [$iterm getNet]
+      set have [expr {$net eq "NULL" ? "none" : [$net getName]}]
+      if {$have ne $want} {
+        lappend wrong_supply "[plain_name $inst]/[[$iterm getMTerm] getName]=$have"
+      }
+    }
+  }
+}
+report_item [expr {[llength $wrong_supply] == 0}] supplies \
+  "power pins on the wrong rail: [expr {[llength $wrong_supply] ? "[llength $wrong_supply], such as [lrange $wrong_supply 0 3]" : "none"}]"
+
+# Clamps: outside the fence, the output clamps along its east edge, and
+# every FEC signal that leaves the domain read only by a clamp
+set clamp_faults {}
+set clamp_count 0
+foreach inst $cells {
+  set name [plain_name $inst]
+  if {![string match u_clamp_* $name]} {
+    continue
+  }
+  incr clamp_count
+  set box [$inst getBBox]
+  if {[overlaps $box [$fec xMin] [$fec yMin] [$fec xMax] [$fec yMax]]} {
+    lappend clamp_faults "$name inside"
+  } elseif {[string match u_clamp_scan_* $name]} {
+    if {[$box yMin] > [$fec yMax] + 40 * $dbu} {
+      lappend clamp_faults "$name far from the region"
+    }
+  } elseif {[$box xMin] < [$fec xMax] || [$box xMax] > [$fec xMax] + 40 * $dbu} {
+    lappend clamp_faults "$name not at the east edge"
+  }
+}
+set unclamped {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set from_fec 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match u_fec/* [plain_name [$iterm getInst]]]} {
+      set from_fec 1
+    }
+  }
+  if {!$from_fec} {
+    continue
+  }
+  if {[llength [$net getBTerms]] > 0} {
+    lappend unclamped [$net getName]
+  }
+  foreach iterm [$net getITerms] {
+    set reader [plain_name [$iterm getInst]]
+    if {[$iterm isInputSignal] && ![string match u_fec/* $reader] && ![string match u_clamp_* $reader]} {
+      lappend unclamped "[$net getName] -> $reader"
+    }
+  }
+}
+report_item [expr {[llength $clamp_faults] == 0 && $clamp_count > 0}] clamps \
+  "$clamp_count clamps; misplaced: [expr {[llength $clamp_faults] ? [lrange $clamp_faults 0 5] : "none"}]"
+report_item [expr {[llength $unclamped] == 0}] fec_outputs \
+  "FEC signals read outside the domain without a clamp: [expr {[llength $unclamped] ? "[llength $unclamped], such as [lrange $unclamped 0 3]" : "none"}]"
+
+# Scan: trace each chain from scan_in through the flops to scan_out
+proc clock_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set inverted 0
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return "[$bterm getName]:$inverted"
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        if {[string match *inv* [[$driver getMaster] getName]]} {
+          set inverted [expr {1 - $inverted}]
+        }
+        foreach pin {A CLK} {
+          if {[$driver findITerm $pin] ne "NULL"} {
+            set next [[$driver findITerm $pin] getNet]
+            break
+          }
+        }
+      }
+    }
+    set net $next
+  }
+  return none
+}
+# The scan inputs and ports that a net reaches through buffers, inverters
+# and clamps, and whether a clamp lies on the way
+proc chain_targets {net} {
+  set found {}
+  set clamped 0
+  set nets [list $net]
+  for {set depth 0} {$depth < 16 && [llength $nets] > 0} {incr depth} {
+    set next_nets {}
+    foreach net $nets {
+      foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+          lappend found [list port [$bterm getName]]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+          lappend found [list flop $inst]
+        } elseif {[string match u_clamp_* [plain_name $inst]] || [regexp {_(buf|inv)_} [[$inst getMaster] getName]]} {
+          if {[string match u_clamp_* [plain_name $inst]]} {
+            set clamped 1
+          }
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next_nets [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next_nets
+  }
+  return [list $found $clamped]
+}
+set scan_flops 0
+foreach inst $cells {
+  if {[$inst findITerm SCD] ne "NULL"} {
+    incr scan_flops
+  }
+}
+set chained 0
+set chain_faults {}
+set longest 0
+for {set index 0} {$index < $chain_count} {incr index} {
+  set bterm [$block findBTerm "scan_in\[$index\]"]
+  set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+  set length 0
+  set kinds {}
+  set clamped 0
+  set ended 0
+  for {set step 0} {$step < 10000 && $net ne "NULL"} {incr step} {
+    lassign [chain_targets $net] targets passed_clamp
+    if {[llength $targets] != 1} {
+      break
+    }
+    lassign [lindex $targets 0] kind object
+    if {$kind eq "port"} {
+      set ended [expr {$object eq "scan_out\[$index\]"}]
+      set clamped $passed_clamp
+      break
+    }
+    incr length
+    lappend kinds "[expr {[string match u_fec/* [plain_name $object]] ? "fec" : "aon"}] [clock_of $object]"
+    set net [[$object findITerm Q] getNet]
+  }
+  set kinds [lsort -unique $kinds]
+  incr chained $length
+  set longest [expr {max($longest, $length)}]
+  if {!$ended} {
+    lappend chain_faults "chain $index does not reach scan_out\[$index\]"
+  } elseif {$length == 0 || $length > $chain_limit} {
+    lappend chain_faults "chain $index holds $length flops"
+  } elseif {[llength $kinds] != 1} {
+    lappend chain_faults "chain $index mixes $kinds"
+  } elseif {[string match fec* [lindex $kinds 0]] && !$clamped} {
+    lappend chain_faults "chain $index leaves the FEC domain without a clamp"
+  }
+}
+report_item [expr {[llength $chain_faults] == 0}] scan_chains \
+  "$chain_count chains, longest $longest of at most $chain_limit; faults: [expr {[llength $chain_faults] ? [lrange $chain_faults 0 5] : "none"}]"
+report_item [expr {$chained == $scan_flops && $scan_flops > 0}] scan_coverage "$chained of $scan_flops scan flops in chains"
+
+# Flops that must stay out of the chains
+set wrongly_scanned {}
+foreach inst $cells {
+  set name [plain_name $inst]
+  if {[$inst findITerm SCD] ne "NULL" && ([string match u_tap/* $name] || [string match u_power_ctrl/* $name] || [string match */stage1* $name])} {
+    lappend wrongly_scanned $name
+  }
+}
+report_item [expr {[llength $wrongly_scanned] == 0}] scan_exclusions \
+  "TAP, power controller and synchronizer first stages in chains: [expr {[llength $wrongly_scanned] ? [lrange $wrongly_scanned 0 5] : "none"}]"
+
+# Scan enable: a buffer tree from the port to every scan flop, no net of it
+# over the fanout limit
+set reached 0
+set widest 0
+set nets {}
+set scan_en [$block findBTerm scan_en]
+if {$scan_en ne "NULL" && [$scan_en getNet] ne "NULL"} {
+  set nets [list [$scan_en getNet]]
+}
+for {set depth 0} {$depth < 32 && [llength $nets] > 0} {incr depth} {
+  set next_nets {}
+  foreach net $nets {
+    set widest [expr {max($widest, [llength [$net getITerms]])}]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SCE" && [$inst findITerm SCD] ne "NULL"} {
+        incr reached
+      } elseif {[regexp {_buf_} [[$inst getMaster] getName]]} {
+        lappend next_nets [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  set nets $next_nets
+}
+report_item [expr {$reached == $scan_flops && $widest <= $fanout_limit + 1}] scan_enable \
+  "scan_en reaches $reached of $scan_flops scan flops through buffers, widest net [expr {$widest - 1}] loads, limit $fanout_limit"
+
+puts "$passed passed, $failed failed"
+if {$failed > 0} {
+  exit 1
+}
