@@ -154,9 +154,10 @@ module tb_bc;
   // The reply was chosen three or four cycles before its first word, and
   // the level moves by at most one word a cycle, so the lowest level of the
   // last cycles bounds the level at the choice from below. The level seen
-  // at the ports also counts up to four words that are in the unit's input
-  // register or between its read and its output.
-  localparam int PORT_SLACK = 4;
+  // at the ports also counts up to five words that the unit does not: two on
+  // their way in (the port and the input register) and three between its
+  // read and its output.
+  localparam int PORT_SLACK = 5;
 
   task automatic check_reply_room(input int reply_words);
     int lowest;
@@ -493,11 +494,59 @@ module tb_bc;
     if (!bist_done || bist_fail !== expected_fail) fail($sformatf("%s: done %b fail %b, expected fail %b", name, bist_done, bist_fail, expected_fail));
   endtask
 
-  // Stuck bit in the far queue memory
+  // Check the macro rule on every port: no access on the edge before, at
+  // and after the first edge that samples a new BIST_EN
+  logic [3:0] en_now;
+  logic [3:0] access_now;
+  logic [3:0] en_history [3];
+  logic [3:0] access_history [3];
+
+  assign en_now = {dut.u_local_ram.b_bist_en, dut.u_local_ram.a_bist_en,
+                   dut.u_far_ram.b_bist_en, dut.u_far_ram.a_bist_en};
+  assign access_now = {dut.u_local_ram.b_bist_en ? dut.u_local_ram.b_bist_men : dut.u_local_ram.b_men,
+                       dut.u_local_ram.a_bist_en ? dut.u_local_ram.a_bist_men : dut.u_local_ram.a_men,
+                       dut.u_far_ram.b_bist_en ? dut.u_far_ram.b_bist_men : dut.u_far_ram.b_men,
+                       dut.u_far_ram.a_bist_en ? dut.u_far_ram.a_bist_men : dut.u_far_ram.a_men};
+
+  initial begin
+    for (int index = 0; index < 3; index++) begin
+      en_history[index] = '0;
+      access_history[index] = '0;
+    end
+  end
+
+  int bist_en_changes = 0;
+
+  always @(posedge clk) begin
+    en_history[2] <= en_history[1];
+    en_history[1] <= en_history[0];
+    en_history[0] <= en_now;
+    access_history[2] <= access_history[1];
+    access_history[1] <= access_history[0];
+    access_history[0] <= access_now;
+    for (int port = 0; port < 4; port++) begin
+      if (en_history[1][port] != en_history[2][port]) begin
+        if (port == 0) bist_en_changes = bist_en_changes + 1;
+        if (access_history[0][port] || access_history[1][port] || access_history[2][port]) begin
+          fail($sformatf("port %0d of the queues accessed next to a BIST_EN change", port));
+        end
+      end
+    end
+  end
+
+  // Count cycles in which a complete reply waits for far-queue room
+  int reply_wait_cycles = 0;
+
+  always @(posedge clk) begin
+    if (dut.head_valid && !dut.local_ready) reply_wait_cycles = reply_wait_cycles + 1;
+  end
+
+  // Stuck bit in the far queue memory, present while the BIST runs so
+  // that the traffic after it stays clean
   logic stuck = 1'b0;
 
   always @(clk) begin
-    if (stuck) dut.u_far_ram.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[99][3] = 1'b1;
+    if (stuck && bist_busy) dut.u_far_ram.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[99][3] = 1'b1;
   end
 
   initial begin
@@ -559,7 +608,9 @@ module tb_bc;
     run_full_rate(120, 40, 0);
     drain("full rate");
     check_counts("full rate");
-    $display("bc: %0d reply choices, smallest margin over the rule %0d words", reply_choices, rule_margin_min);
+    $display("bc: %0d reply choices, smallest margin over the rule %0d words, replies waited %0d cycles",
+             reply_choices, rule_margin_min, reply_wait_cycles);
+    if (reply_wait_cycles == 0) fail("full rate: no reply ever waited for room");
 
     // Fill the local queue while full-rate far traffic keeps the replies waiting
     $display("bc: local queue overflow");
@@ -597,9 +648,30 @@ module tb_bc;
     run_full_rate(20, 3, 0);
     drain("after BIST");
     check_counts("after BIST");
+    // One-word packets (0xFFFF is its own CRC) arrive in every cycle across
+    // the whole second BIST, so that a packet starts at each BIST_EN change
+    check_order = 0;
     stuck = 1'b1;
-    run_bist(1, 2'b01, "BIST from the TAP with a stuck bit in the far queue");
+    fork
+      begin
+        for (int index = 0; index < 12000; index++) far_packet('{16'hFFFF}, 0, 0);
+        far_idle(1);
+      end
+      run_bist(1, 2'b01, "BIST from the TAP with a stuck bit in the far queue");
+    join
     stuck = 1'b0;
+    if (bist_en_changes != 4) fail($sformatf("far port A saw %0d BIST_EN changes in two runs, expected 4", bist_en_changes));
+    repeat (200) @(negedge clk);
+    expected_far = {};
+    expected_local = {};
+    expected_drops = count_drops;
+    expected_local_drops = count_local_drops;
+    expected_crc_errors = count_crc_errors;
+    far_out = count_forwarded;
+    local_out = count_local_sent;
+    far_level = 0;
+    far_level_max = 0;
+    check_order = 1;
     run_full_rate(10, 2, 0);
     drain("after the second BIST");
     check_counts("after the second BIST");
