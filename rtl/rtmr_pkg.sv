@@ -19,8 +19,10 @@ package rtmr_pkg;
   localparam int CHIEN_LATENCY = 4;
   localparam int VERDICT_LATENCY = CHIEN_LATENCY + CODE_SYMBOLS / 2;
 
-  // Fixed delay of the FEC domain, input word to output word
-  localparam int FEC_DELAY = 206;
+  // Fixed delay of the FEC domain, input word to output word. The solver
+  // starts one cycle after the input register takes word 119, and the first
+  // parity word leaves in the cycle of the last verdict.
+  localparam int FEC_DELAY = (BLOCK_WORDS + 1) + KES_LATENCY + VERDICT_LATENCY - DATA_WORDS;
 
   // Transmit buffer
   localparam int LAG_DEFAULT = 12;
