@@ -92,7 +92,8 @@ module rtmr_bc (
 
   assign bist_busy = bist_pending || bist_running;
 
-  // Controller clocked only while it runs
+  // Controller clocked only while it runs, and during reset so that it
+  // takes its reset values even where the reset net never changes
   logic        bist_clk;
   logic        bist_port_b;
   logic        bist_en;
@@ -109,7 +110,7 @@ module rtmr_bc (
 
   rtmr_clock_gate u_bist_gate (
     .clk      (clk),
-    .enable   (bist_start || bist_running),
+    .enable   (bist_start || bist_running || !rst_n),
     .test_mode(test_mode),
     .gclk     (bist_clk)
   );

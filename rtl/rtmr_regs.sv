@@ -187,6 +187,13 @@ module rtmr_regs
     end
   end
 
+  // Keep every clock gate open during reset, so that the registers behind
+  // it take their reset values even where the reset net never changes, as
+  // in a two-state simulation that starts in reset
+  logic in_reset;
+
+  assign in_reset = !rst_n;
+
   // Configuration registers, clocked only on a write
   logic       config_write;
   logic       config_clk;
@@ -200,7 +207,7 @@ module rtmr_regs
 
   rtmr_clock_gate u_config_gate (
     .clk      (clk),
-    .enable   (config_write),
+    .enable   (config_write || in_reset),
     .test_mode(test_mode),
     .gclk     (config_clk)
   );
@@ -301,7 +308,7 @@ module rtmr_regs
 
   rtmr_clock_gate u_held_gate (
     .clk      (clk),
-    .enable   (core_start || tx_start),
+    .enable   (core_start || tx_start || in_reset),
     .test_mode(test_mode),
     .gclk     (held_clk)
   );
@@ -350,7 +357,7 @@ module rtmr_regs
 
   rtmr_clock_gate u_count_gate (
     .clk      (clk),
-    .enable   (|bc_event),
+    .enable   ((|bc_event) || in_reset),
     .test_mode(test_mode),
     .gclk     (count_clk)
   );
@@ -368,7 +375,7 @@ module rtmr_regs
   // Freeze the back-channel counters with every snapshot
   rtmr_clock_gate u_frozen_gate (
     .clk      (clk),
-    .enable   (snapshot_take),
+    .enable   (snapshot_take || in_reset),
     .test_mode(test_mode),
     .gclk     (frozen_clk)
   );

@@ -10,7 +10,7 @@ module tb_mbist;
   localparam int FAULT_BIT = 5;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic start = 1'b0;
   logic busy;
   logic done;
@@ -115,17 +115,19 @@ module tb_mbist;
   end
 
   always @(negedge clk) begin
-    if (a_en_history[1] != a_en_history[2] && (a_access_history != 3'b000)) begin
-      $display("FAIL: port A access next to a BIST_EN change at %0t", $time);
-      errors = errors + 1;
-    end
-    if (b_en_history[1] != b_en_history[2] && (b_access_history != 3'b000)) begin
-      $display("FAIL: port B access next to a BIST_EN change at %0t", $time);
-      errors = errors + 1;
-    end
-    if (a_bist_en && b_bist_en) begin
-      $display("FAIL: both ports in BIST at %0t", $time);
-      errors = errors + 1;
+    if (rst_n) begin
+      if (a_en_history[1] != a_en_history[2] && (a_access_history != 3'b000)) begin
+        $display("FAIL: port A access next to a BIST_EN change at %0t", $time);
+        errors = errors + 1;
+      end
+      if (b_en_history[1] != b_en_history[2] && (b_access_history != 3'b000)) begin
+        $display("FAIL: port B access next to a BIST_EN change at %0t", $time);
+        errors = errors + 1;
+      end
+      if (a_bist_en && b_bist_en) begin
+        $display("FAIL: both ports in BIST at %0t", $time);
+        errors = errors + 1;
+      end
     end
   end
 
@@ -219,6 +221,8 @@ module tb_mbist;
 
   initial begin
     $display("mbist: two macros, March C- on port A then port B");
+    #1;
+    rst_n = 1'b0;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
     repeat (3) @(negedge clk);

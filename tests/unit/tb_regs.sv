@@ -20,7 +20,7 @@ module tb_regs;
   localparam logic [11:0] ADDR_BIST_CONTROL   = 12'h040;
   localparam logic [11:0] ADDR_BIST_STATUS    = 12'h041;
   localparam logic [31:0] ID_VALUE = 32'h524D_5452;
-  localparam logic [31:0] PARAMS_VALUE = 32'h0000_CE02;
+  localparam logic [31:0] PARAMS_VALUE = {16'd0, 8'(FEC_DELAY), 8'h02};
   localparam logic [9:0] CORE_DEFAULT = {8'd16, 1'b1, 1'b0};
   localparam logic [5:0] TX_DEFAULT = 6'd12;
 
@@ -214,18 +214,26 @@ module tb_regs;
   int local_ends = 0;
   logic [15:0] last_local_data;
 
+  // Registers take their reset values at the first edge when a two-state
+  // simulation starts in reset, so the checks begin after it
+  logic started = 1'b0;
+
   always @(posedge bc_clk) begin
-    if (reg_ack) begin
+    started <= 1'b1;
+  end
+
+  always @(posedge bc_clk) begin
+    if (started && reg_ack) begin
       if (!bc_rst_sync_n) fail("reg_ack in reset");
       if (!reg_req) fail("reg_ack without a request");
       acks_this_request = acks_this_request + 1;
       if (acks_this_request > 1) fail("second reg_ack for one request");
     end
-    if (local_push) begin
+    if (started && local_push) begin
       local_pushes = local_pushes + 1;
       last_local_data = local_data;
     end
-    if (local_end) local_ends = local_ends + 1;
+    if (started && local_end) local_ends = local_ends + 1;
   end
 
   // One access by the protocol; returns the cycles waited for reg_ack
