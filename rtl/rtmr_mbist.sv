@@ -137,7 +137,6 @@ module rtmr_mbist #(
       wait_count <= 1'b0;
       element <= 3'd0;
       second_op <= 1'b0;
-      port_b <= 1'b0;
       busy <= 1'b0;
       done <= 1'b0;
       bist_en <= 1'b0;
@@ -160,18 +159,29 @@ module rtmr_mbist #(
       write_data <= data_next;
       bist_en <= (state_next == ENTER) || (state_next == MARCH) || (state_next == LEAVE);
       if (state == IDLE && start) begin
-        port_b <= 1'b0;
         busy <= 1'b1;
         done <= 1'b0;
-      end
-      if (state == EXIT && TWO_PORTS && !port_b) begin
-        port_b <= 1'b1;
       end
       if (state == EXIT && (!TWO_PORTS || port_b)) begin
         busy <= 1'b0;
         done <= 1'b1;
       end
     end
+  end
+
+  // Port under test, port B after port A
+  if (TWO_PORTS) begin : g_two_ports
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        port_b <= 1'b0;
+      end else if (state == IDLE && start) begin
+        port_b <= 1'b0;
+      end else if (state == EXIT && !port_b) begin
+        port_b <= 1'b1;
+      end
+    end
+  end else begin : g_one_port
+    assign port_b = 1'b0;
   end
 
   // Drive every data bit from one flop

@@ -88,6 +88,77 @@ module tb_mbist;
     );
   end
 
+  // One-port controller on a third macro, started with the first
+  logic        single_busy;
+  logic        single_done;
+  logic        single_fail;
+  logic        single_port_b;
+  logic        single_en;
+  logic        single_men;
+  logic        single_wen;
+  logic        single_ren;
+  logic [7:0]  single_addr;
+  logic [15:0] single_din;
+  logic [15:0] single_dout;
+  int          single_accesses = 0;
+
+  rtmr_mbist #(
+    .MACROS   (1),
+    .TWO_PORTS(0)
+  ) dut_single (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .start    (start),
+    .busy     (single_busy),
+    .done     (single_done),
+    .fail     (single_fail),
+    .port_b   (single_port_b),
+    .bist_en  (single_en),
+    .bist_men (single_men),
+    .bist_wen (single_wen),
+    .bist_ren (single_ren),
+    .bist_addr(single_addr),
+    .bist_din (single_din),
+    .bist_dout(single_dout)
+  );
+
+  rtmr_sram_2p u_single_ram (
+    .a_clk      (clk),
+    .a_men      (1'b0),
+    .a_wen      (1'b0),
+    .a_ren      (1'b0),
+    .a_addr     (8'd0),
+    .a_din      (16'd0),
+    .a_dout     (single_dout),
+    .a_bist_en  (single_en),
+    .a_bist_men (single_men),
+    .a_bist_wen (single_wen),
+    .a_bist_ren (single_ren),
+    .a_bist_addr(single_addr),
+    .a_bist_din (single_din),
+    .b_clk      (clk),
+    .b_men      (1'b0),
+    .b_wen      (1'b0),
+    .b_ren      (1'b0),
+    .b_addr     (8'd0),
+    .b_din      (16'd0),
+    .b_dout     (),
+    .b_bist_en  (1'b0),
+    .b_bist_men (1'b0),
+    .b_bist_wen (1'b0),
+    .b_bist_ren (1'b0),
+    .b_bist_addr(8'd0),
+    .b_bist_din (16'd0)
+  );
+
+  always @(posedge clk) begin
+    if (rst_n && single_en && single_men) single_accesses <= single_accesses + 1;
+    if (rst_n && single_port_b) begin
+      $display("FAIL: one-port controller selected port B at %0t", $time);
+      errors <= errors + 1;
+    end
+  end
+
   // Check the datasheet rule: no access on the edge before, at and after
   // the first edge that samples a new BIST_EN, per port
   logic [2:0] a_en_history = '0;
@@ -170,6 +241,7 @@ module tb_mbist;
     int cycles;
     a_reads = 0;
     a_writes = 0;
+    single_accesses = 0;
     b_reads = 0;
     b_writes = 0;
     busy_lead = 0;
@@ -201,6 +273,12 @@ module tb_mbist;
         b_reads != ACCESSES_PER_PORT / 2 || b_writes != ACCESSES_PER_PORT / 2) begin
       $display("FAIL: %s: access counts differ from March C- (%0d reads and %0d writes a port)",
                name, ACCESSES_PER_PORT / 2, ACCESSES_PER_PORT / 2);
+      errors = errors + 1;
+    end
+
+    // The one-port controller tests port A alone, in half the time
+    if (!single_done || single_busy || single_fail !== 1'b0 || single_accesses != ACCESSES_PER_PORT) begin
+      $display("FAIL: %s: one-port controller done %b fail %b after %0d accesses", name, single_done, single_fail, single_accesses);
       errors = errors + 1;
     end
 
