@@ -8,12 +8,14 @@ read_lef $::env(SC_LEF)
 read_lef $::env(SRAM_LEF)
 set_thread_count $::env(NUM_CORES)
 
-# Bar clock gates from inferred logic, the scan flops that layout swaps in,
-# and the cells the kit keeps for layout
+# Bar the scan flops that layout swaps in, latches, three-state and hold
+# cells, and the cells the kit keeps for layout. Free the clock gate cell,
+# which the library bars, because the RTL places it through its wrapper
 set_dont_use {
-  sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+  sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
   sg13g2_sdf* sg13g2_dl* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp
 }
+unset_dont_use sg13g2_slgcp_1
 
 # Keep every register under its source name and polarity, so that the
 # equivalence check and the sign-off checks pair them with the RTL
@@ -34,7 +36,7 @@ set MODE flow
 read_sdc -read_dir $::env(SDC_DIR) $::env(SDC_FILE)
 
 # Keep the instantiated clock gates and clamps, also those that stay enabled
-set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
+set_dont_touch [get_cells -hierarchical *u_cell -filter "ref_name == sg13g2_slgcp_1"]
 set_dont_touch [get_cells -hierarchical u_clamp_*]
 
 synthesize -stages $::env(SYNTH_DIR)/stages
