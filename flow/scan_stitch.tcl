@@ -203,45 +203,98 @@ foreach chain $chains port $ports {
 }
 puts "Scan: $flop_count flops in [llength $chains] chains"
 
-# Buffer scan_en as a tree that follows the chains: eight flops of a chain
-# to a buffer, then eight buffers to one of the next level, up to the port
+# Buffer scan_en as a tree: eight flops of a chain to a buffer, then eight
+# neighbouring buffers of one domain to one of the next level, in the order
+# of a Z curve over their places, until the port drives at most eight
+proc z_order {x y} {
+  set code 0
+  set x [expr {$x / 10000}]
+  set y [expr {$y / 10000}]
+  for {set bit 0} {$bit < 12} {incr bit} {
+    set code [expr {$code | ((($x >> $bit) & 1) << (2 * $bit)) | ((($y >> $bit) & 1) << (2 * $bit + 1))}]
+  }
+  return $code
+}
+proc add_buffer {level index master group} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "scan_en_tree_${level}_$index"]
+  set net [odb::dbNet_create $block "scan_en_net_${level}_$index"]
+  set sum_x 0
+  set sum_y 0
+  foreach node $group {
+    set iterm [lindex $node 0]
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm X] connect $net
+  set x [expr {$sum_x / [llength $group]}]
+  set y [expr {$sum_y / [llength $group]}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return [list [$buffer findITerm A] [lindex [lindex $group 0] 1] $x $y]
+}
+
 set first_flop [lindex [lindex [lindex $chains 0] 1] 0]
 set scan_en_net [[$first_flop findITerm SCE] getNet]
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
 set nodes {}
+set index 0
 foreach chain $chains {
-  foreach inst [lindex $chain 1] {
-    lappend nodes [$inst findITerm SCE]
+  set domain [lindex [lindex $chain 0] 0]
+  set flops [lindex $chain 1]
+  for {set first 0} {$first < [llength $flops]} {incr first 8} {
+    set group {}
+    foreach inst [lrange $flops $first [expr {$first + 7}]] {
+      lappend group [list [$inst findITerm SCE] $domain]
+    }
+    lappend nodes [add_buffer 0 $index sg13g2_buf_2 $group]
+    incr index
   }
 }
-set level 0
-set buffers 0
+set buffers $index
+set level 1
 while {[llength $nodes] > 8} {
   set parents {}
-  for {set first 0} {$first < [llength $nodes]} {incr first 8} {
-    set group [lrange $nodes $first [expr {$first + 7}]]
-    set buffer [odb::dbInst_create $block $buffer_master "scan_en_tree_${level}_[expr {$first / 8}]"]
-    set net [odb::dbNet_create $block "scan_en_net_${level}_[expr {$first / 8}]"]
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $group {
-      lassign [[$iterm getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-      $iterm disconnect
-      $iterm connect $net
+  set index 0
+  set mixed [expr {[llength [lsearch -all -index 1 $nodes fec]] <= 8 && [llength [lsearch -all -index 1 $nodes aon]] <= 8}]
+  foreach domain {fec aon} {
+    set domain_nodes [lsearch -all -inline -index 1 $nodes $domain]
+    if {$mixed && $domain eq "aon"} {
+      set domain_nodes $nodes
+    } elseif {$mixed} {
+      continue
     }
-    [$buffer findITerm X] connect $net
-    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-    $buffer setPlacementStatus PLACED
-    lappend parents [$buffer findITerm A]
-    incr buffers
+    if {[llength $domain_nodes] <= 8 && !$mixed} {
+      lappend parents {*}$domain_nodes
+      continue
+    }
+    set ordered {}
+    foreach node $domain_nodes {
+      lappend ordered [list [z_order [lindex $node 2] [lindex $node 3]] $node]
+    }
+    set ordered [lsort -integer -index 0 $ordered]
+    for {set first 0} {$first < [llength $ordered]} {incr first 8} {
+      set group {}
+      foreach entry [lrange $ordered $first [expr {$first + 7}]] {
+        lappend group [lindex $entry 1]
+      }
+      set master [expr {$level == 1 ? "sg13g2_buf_4" : "sg13g2_buf_8"}]
+      set parent [add_buffer $level $index $master $group]
+      if {$mixed} {
+        lset parent 1 aon
+      }
+      lappend parents $parent
+      incr index
+      incr buffers
+    }
   }
   set nodes $parents
   incr level
 }
-foreach iterm $nodes {
-  $iterm connect $scan_en_net
+foreach node $nodes {
+  [lindex $node 0] connect $scan_en_net
 }
 puts "Scan enable: $buffers buffers in $level levels"
 
