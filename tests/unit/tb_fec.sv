@@ -14,7 +14,7 @@ module tb_fec;
   localparam int BIST_TIMEOUT = 20000;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic [63:0] in_word = '0;
   logic in_valid = 1'b0;
   logic in_first = 1'b0;
@@ -69,6 +69,22 @@ module tb_fec;
   int blocks_in = 0;
   int resets = 0;
   logic checking = 1'b0;
+
+  // Branch clock enables, for the idle check
+  int enabled_cycles [4];
+  logic [3:0] branch_enable;
+
+  assign branch_enable = {dut.u_lane0.reencode_enable || dut.u_lane1.reencode_enable ||
+                          dut.u_lane2.reencode_enable || dut.u_lane3.reencode_enable,
+                          dut.chien_enable, dut.kes_enable, dut.syndrome_enable};
+
+  always @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      if (branch_enable[i] === 1'b1) begin
+        enabled_cycles[i]++;
+      end
+    end
+  end
 
   task automatic fail(input string message);
     errors++;
@@ -173,7 +189,9 @@ module tb_fec;
     $readmemh({dir, "/stats.hex"}, stats);
     $display("tb_fec: P = %0d, FEC_DELAY = %0d, %0d cycles, %0d blocks", P, FEC_DELAY, cycles, blocks);
 
-    // Reset
+    // Reset with a falling edge, so that flops behind a closed gate see it too
+    #1;
+    rst_n = 1'b0;
     repeat (4) @(negedge clk);
     rst_n <= 1'b1;
     checking <= 1'b1;
@@ -199,6 +217,14 @@ module tb_fec;
     if (stat_index != blocks) begin
       fail($sformatf("%0d of %0d block counts came out", stat_index, blocks));
     end
+    // Every branch clock stops once the last block has left
+    checks++;
+    if (branch_enable !== 4'd0) begin
+      fail($sformatf("branch clocks still enabled after the last block: %b", branch_enable));
+    end
+    $display("clock enabled for %0d syndrome, %0d solver, %0d search and %0d re-encode cycles over %0d blocks",
+             enabled_cycles[0], enabled_cycles[1], enabled_cycles[2], enabled_cycles[3], blocks);
+
     if (resets != cuts) begin
       fail($sformatf("%0d resets cut blocks, the vectors have %0d", resets, cuts));
     end
