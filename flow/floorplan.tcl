@@ -201,11 +201,20 @@ set_io_pin_constraint -region right:$top_lo-$top_hi \
   -pin_names [get_ports {bc_rx_data[*] bc_rx_valid bc_rx_last}]
 set_io_pin_constraint -region left:$top_lo-$top_hi \
   -pin_names [get_ports {bc_tx_data[*] bc_tx_valid bc_tx_last}]
-set_io_pin_constraint -region top:[expr {$fec_x0 - 100}]-[expr {$die_x1 - 100}] \
-  -pin_names [get_ports {reg_* bc_clk bc_rst_n fec_pwr_* tck tms tdi tdo trst_n test_mode scan_*}]
+set north_x0 [expr {$fec_x0 + 300}]
+set north_x1 [expr {$fec_x1 - 300}]
+set_io_pin_constraint -region top:$north_x0-$north_x1 \
+  -pin_names [get_ports {reg_* bc_clk bc_rst_n fec_pwr_* tck tms tdi tdo trst_n test_mode scan_en}]
+
+# Spread the scan pins along the north edge in pairs, one slot for each
+# chain, because the chains are stitched in strips from west to east
+set slot_width [expr {($die_x1 - 80) / 32}]
 set pairs {}
 for {set index 0} {$index < 32} {incr index} {
-  lappend pairs -group_pins [list "scan_in\[$index\]" "scan_out\[$index\]"]
+  set slot_x0 [expr {40 + $index * $slot_width}]
+  set pair [list "scan_in\[$index\]" "scan_out\[$index\]"]
+  set_io_pin_constraint -region top:$slot_x0-[expr {$slot_x0 + $slot_width - 4}] -pin_names [get_ports $pair]
+  lappend pairs -group_pins $pair
 }
 place_pins -hor_layers Metal3 -ver_layers Metal2 -corner_avoidance 40 {*}$pairs
 
