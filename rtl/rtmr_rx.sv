@@ -1,0 +1,384 @@
+// Receive aligner, descrambler and fan-out
+
+module rtmr_rx
+  import rtmr_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [63:0] rx_data,
+  input  logic        rx_valid,
+  input  logic        path_fec,
+  input  logic        path_drop,
+  output logic [7:0]  slot,
+  output logic [63:0] fec_word,
+  output logic        fec_valid,
+  output logic        fec_first,
+  output logic        fec_wake,
+  output logic [63:0] byp_word,
+  output logic        byp_valid,
+  output logic [7:0]  byp_addr,
+  output logic        desc_push,
+  output logic [7:0]  desc_addr,
+  output logic        desc_fill,
+  output logic        block_start,
+  output logic        block_fill,
+  output logic        locked,
+  output logic        stat_data_block,
+  output logic        stat_fill_block,
+  output logic        stat_lock_loss,
+  output logic        stat_lost_block
+);
+
+  localparam int LAST_WORD = BLOCK_WORDS - 1;
+
+  // Lock states
+  localparam logic [1:0] SEARCH = 2'd0;
+  localparam logic [1:0] VERIFY = 2'd1;
+  localparam logic [1:0] LOCKED = 2'd2;
+
+  // Key of word 0, to recognize the fill header before descrambling
+  function automatic logic [63:0] first_key();
+    logic [14:0] state;
+    logic [63:0] key;
+    state = 15'h7FFF;
+    for (int step = 0; step < 64; step++) begin
+      key[step] = state[14] ^ state[13];
+      state = {state[13:0], key[step]};
+    end
+    return {key[63:32], 32'h0};
+  endfunction
+
+  localparam logic [63:0] FILL_ON_LINE = FILL_HEADER ^ first_key();
+
+  // Input register and previous word
+  logic [63:0] raw_word;
+  logic [63:0] raw_previous;
+  logic        raw_valid;
+  logic        raw_previous_valid;
+
+  always_ff @(posedge clk) begin
+    raw_word <= rx_data;
+    raw_previous <= raw_word;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      raw_valid <= 1'b0;
+      raw_previous_valid <= 1'b0;
+    end else begin
+      raw_valid <= rx_valid;
+      raw_previous_valid <= raw_valid;
+    end
+  end
+
+  // Bit-slip window, earlier word in the low bits
+  logic [127:0] window;
+  logic [63:0]  sync_hit;
+  logic [5:0]   offset;
+
+  assign window = {raw_word, raw_previous};
+
+  for (genvar position = 0; position < 64; position++) begin : g_hunt
+    assign sync_hit[position] = (window[position +: 32] == SYNC_FIELD);
+  end
+
+  // Aligned word and sync hits at every offset
+  logic [63:0] aligned;
+  logic        aligned_valid;
+  logic [63:0] sync_seen;
+
+  always_ff @(posedge clk) begin
+    aligned <= 64'(window >> offset);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      aligned_valid <= 1'b0;
+      sync_seen <= '0;
+    end else begin
+      aligned_valid <= raw_valid && raw_previous_valid;
+      sync_seen <= sync_hit;
+    end
+  end
+
+  // Lowest offset that shows the sync field
+  logic       found;
+  logic [5:0] found_offset;
+
+  assign found = |sync_seen;
+
+  always_comb begin
+    found_offset = 6'd0;
+    for (int position = 63; position >= 0; position--) begin
+      if (sync_seen[position]) begin
+        found_offset = 6'(position);
+      end
+    end
+  end
+
+  // Hunt, verify and keep lock
+  logic [1:0] lock_state;
+  logic [1:0] lock_state_next;
+  logic [6:0] position;
+  logic [6:0] position_next;
+  logic [1:0] hits;
+  logic [1:0] hits_next;
+  logic [1:0] misses;
+  logic [1:0] misses_next;
+  logic [5:0] offset_next;
+  logic       boundary;
+  logic       sync_ok;
+  logic       block_begin;
+  logic       lock_lost;
+
+  assign boundary = (position == 7'd0);
+  assign sync_ok = (aligned[31:0] == SYNC_FIELD);
+
+  always_comb begin
+    lock_state_next = lock_state;
+    offset_next = offset;
+    position_next = (position == 7'(LAST_WORD)) ? 7'd0 : position + 7'd1;
+    hits_next = hits;
+    misses_next = misses;
+    block_begin = 1'b0;
+    lock_lost = 1'b0;
+    if (!aligned_valid) begin
+      lock_state_next = SEARCH;
+      lock_lost = (lock_state == LOCKED);
+    end else begin
+      case (lock_state)
+        SEARCH: begin
+          if (found) begin
+            lock_state_next = VERIFY;
+            offset_next = found_offset;
+            position_next = 7'd1;
+            hits_next = 2'd1;
+          end
+        end
+        VERIFY: begin
+          if (boundary && sync_ok && hits == 2'd2) begin
+            lock_state_next = LOCKED;
+            misses_next = 2'd0;
+            block_begin = 1'b1;
+          end else if (boundary && sync_ok) begin
+            hits_next = hits + 2'd1;
+          end else if (boundary && found) begin
+            offset_next = found_offset;
+            position_next = 7'd1;
+            hits_next = 2'd1;
+          end else if (boundary) begin
+            lock_state_next = SEARCH;
+          end
+        end
+        default: begin
+          if (boundary && sync_ok) begin
+            misses_next = 2'd0;
+            block_begin = 1'b1;
+          end else if (boundary && misses == 2'd3) begin
+            lock_state_next = SEARCH;
+            lock_lost = 1'b1;
+          end else if (boundary) begin
+            misses_next = misses + 2'd1;
+            block_begin = 1'b1;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lock_state <= SEARCH;
+      offset <= 6'd0;
+      position <= 7'd0;
+      hits <= 2'd0;
+      misses <= 2'd0;
+      locked <= 1'b0;
+    end else begin
+      lock_state <= lock_state_next;
+      offset <= offset_next;
+      position <= position_next;
+      hits <= hits_next;
+      misses <= misses_next;
+      locked <= (lock_state_next == LOCKED);
+    end
+  end
+
+  // Descrambler keystream by word position
+  logic [63:0] key;
+
+  rtmr_keystream u_keystream (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .first  (boundary),
+    .advance(1'b1),
+    .key    (key)
+  );
+
+  // Block tag at word 0
+  logic tag_fill;
+  logic tag_fec;
+  logic tag_bypass;
+
+  assign tag_fill = (aligned == FILL_ON_LINE);
+  assign tag_fec = path_fec && !path_drop && !tag_fill;
+  assign tag_bypass = !path_fec && !path_drop && !tag_fill;
+
+  // Finish every started block, so downstream always sees 120 words
+  logic       emitting;
+  logic [6:0] emit_position;
+  logic       block_fec;
+  logic       block_bypass;
+  logic       block_void;
+  logic       block_broken;
+  logic       word_fec;
+  logic       word_bypass;
+  logic       word_last;
+
+  assign word_fec = block_begin ? tag_fec : (emitting && block_fec);
+  assign word_bypass = block_begin ? tag_bypass : (emitting && block_bypass);
+  assign word_last = !block_begin && emitting && (emit_position == 7'(LAST_WORD));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      emitting <= 1'b0;
+      emit_position <= 7'd0;
+      block_fec <= 1'b0;
+      block_bypass <= 1'b0;
+      block_void <= 1'b0;
+      block_broken <= 1'b0;
+    end else if (block_begin) begin
+      emitting <= 1'b1;
+      emit_position <= 7'd1;
+      block_fec <= tag_fec;
+      block_bypass <= tag_bypass;
+      block_void <= tag_fill || path_drop;
+      block_broken <= 1'b0;
+    end else if (emitting) begin
+      emitting <= !word_last;
+      emit_position <= emit_position + 7'd1;
+      if (!aligned_valid) begin
+        block_broken <= 1'b1;
+      end
+    end
+  end
+
+  // Descrambled word and its flags
+  logic [63:0] descrambled;
+  logic        descrambled_fec;
+  logic        descrambled_bypass;
+  logic        descrambled_first;
+  logic        descrambled_last;
+  logic        descrambled_void;
+
+  // Send zeros for the words of a broken block, since rx_data has no
+  // meaning while rx_valid is low and the FEC lanes still take them
+  always_ff @(posedge clk) begin
+    if (word_fec || word_bypass) begin
+      descrambled <= (aligned ^ key) & {64{aligned_valid}};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      descrambled_fec <= 1'b0;
+      descrambled_bypass <= 1'b0;
+      descrambled_first <= 1'b0;
+      descrambled_last <= 1'b0;
+      descrambled_void <= 1'b0;
+    end else begin
+      descrambled_fec <= word_fec;
+      descrambled_bypass <= word_bypass;
+      descrambled_first <= block_begin;
+      descrambled_last <= word_last;
+      descrambled_void <= block_void || block_broken || !aligned_valid;
+    end
+  end
+
+  // Delay stage, which gives the FEC clock two cycles of warning
+  logic [63:0] delayed;
+  logic        delayed_fec;
+  logic        delayed_bypass;
+  logic        delayed_first;
+  logic        delayed_last;
+  logic        delayed_void;
+
+  always_ff @(posedge clk) begin
+    if (descrambled_fec || descrambled_bypass) begin
+      delayed <= descrambled;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delayed_fec <= 1'b0;
+      delayed_bypass <= 1'b0;
+      delayed_first <= 1'b0;
+      delayed_last <= 1'b0;
+      delayed_void <= 1'b0;
+    end else begin
+      delayed_fec <= descrambled_fec;
+      delayed_bypass <= descrambled_bypass;
+      delayed_first <= descrambled_first;
+      delayed_last <= descrambled_last;
+      delayed_void <= descrambled_void;
+    end
+  end
+
+  // Fan-out registers, one set for the FEC lanes and one for the bypass
+  always_ff @(posedge clk) begin
+    if (delayed_fec) begin
+      fec_word <= delayed;
+    end
+    if (delayed_bypass) begin
+      byp_word <= delayed;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot <= 8'd0;
+      fec_valid <= 1'b0;
+      fec_first <= 1'b0;
+      fec_wake <= 1'b0;
+      byp_valid <= 1'b0;
+      desc_push <= 1'b0;
+      desc_addr <= 8'd0;
+      desc_fill <= 1'b0;
+    end else begin
+      slot <= slot + 8'd1;
+      fec_valid <= delayed_fec;
+      fec_first <= delayed_fec && delayed_first;
+      fec_wake <= word_fec || descrambled_fec || delayed_fec;
+      byp_valid <= delayed_bypass;
+      desc_push <= delayed_last;
+      if (delayed_last) begin
+        desc_addr <= slot - 8'(LAST_WORD - 1);
+        desc_fill <= delayed_void;
+      end
+    end
+  end
+
+  // The bypass word leaves with the slot it is written to
+  assign byp_addr = slot;
+
+  // Block and lock events
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_start <= 1'b0;
+      block_fill <= 1'b0;
+      stat_data_block <= 1'b0;
+      stat_fill_block <= 1'b0;
+      stat_lock_loss <= 1'b0;
+      stat_lost_block <= 1'b0;
+    end else begin
+      block_start <= block_begin;
+      block_fill <= block_begin && tag_fill;
+      stat_data_block <= block_begin && !tag_fill;
+      stat_fill_block <= block_begin && tag_fill;
+      stat_lock_loss <= lock_lost;
+      stat_lost_block <= block_begin && !tag_fill && path_drop;
+    end
+  end
+
+endmodule

@@ -1,0 +1,462 @@
+// Receive unit testbench
+`timescale 1ns/1ps
+
+module tb_rx;
+  import rtmr_pkg::*;
+
+  localparam int MAX_RAW = 16384;
+  localparam int MAX_BLOCKS = 128;
+  localparam int LATENCY = 5;
+
+  localparam int TAG_FEC = 0;
+  localparam int TAG_BYPASS = 1;
+  localparam int TAG_DROP = 2;
+
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic [63:0] rx_data = '0;
+  logic        rx_valid = 1'b0;
+  logic        path_fec = 1'b1;
+  logic        path_drop = 1'b0;
+  logic [7:0]  slot;
+  logic [63:0] fec_word;
+  logic        fec_valid;
+  logic        fec_first;
+  logic        fec_wake;
+  logic [63:0] byp_word;
+  logic        byp_valid;
+  logic [7:0]  byp_addr;
+  logic        desc_push;
+  logic [7:0]  desc_addr;
+  logic        desc_fill;
+  logic        block_start;
+  logic        block_fill;
+  logic        locked;
+  logic        stat_data_block;
+  logic        stat_fill_block;
+  logic        stat_lock_loss;
+  logic        stat_lost_block;
+
+  rtmr_rx u_dut (.*);
+
+  always #4 clk = !clk;
+
+  int cycle = 0;
+  int errors = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // Keystream as the contract states it, one bit at a time
+  logic [63:0] key [BLOCK_WORDS];
+
+  initial begin
+    logic [14:0] state;
+    logic        bit_out;
+    state = 15'h7FFF;
+    for (int index = 0; index < 64 * BLOCK_WORDS; index++) begin
+      bit_out = state[14] ^ state[13];
+      state = {state[13:0], bit_out};
+      key[index / 64][index % 64] = bit_out;
+    end
+    key[0][31:0] = 32'h0;
+  end
+
+  // Raw words as sampled by the unit, and the cycle of each
+  logic [63:0] raw [MAX_RAW];
+  int          raw_cycle [MAX_RAW];
+  int          raw_count = 0;
+
+  // Expected blocks, in order
+  int exp_raw [MAX_BLOCKS];
+  int exp_offset [MAX_BLOCKS];
+  int exp_tag [MAX_BLOCKS];
+  bit exp_fill [MAX_BLOCKS];
+  bit exp_broken [MAX_BLOCKS];
+  int exp_count = 0;
+  int checked = 0;
+
+  // Expected event counts
+  int want_data = 0;
+  int want_fill = 0;
+  int want_lost = 0;
+  int want_losses = 0;
+
+  task automatic expect_block(int raw_index, int offset, int tag, bit fill, bit broken);
+    exp_raw[exp_count] = raw_index;
+    exp_offset[exp_count] = offset;
+    exp_tag[exp_count] = tag;
+    exp_fill[exp_count] = fill;
+    exp_broken[exp_count] = broken;
+    exp_count++;
+    if (fill) begin
+      want_fill++;
+    end else begin
+      want_data++;
+      if (tag == TAG_DROP) begin
+        want_lost++;
+      end
+    end
+  endtask
+
+  // Drive one word, sampled at the next rising edge
+  task automatic feed(logic [63:0] word, bit valid);
+    @(negedge clk);
+    rx_data = word;
+    rx_valid = valid;
+    @(posedge clk);
+    if (valid) begin
+      raw[raw_count] = word;
+      raw_cycle[raw_count] = cycle;
+      raw_count++;
+    end
+  endtask
+
+  task automatic gap(int cycles);
+    for (int index = 0; index < cycles; index++) begin
+      feed({$urandom, $urandom}, 1'b0);
+    end
+  endtask
+
+  // Plain block of a kind: D data, F fill, N data header one byte off
+  // the fill header, G fill header with one bit flipped, X data with a bad sync
+  logic [63:0] plain [BLOCK_WORDS];
+
+  task automatic make_block(byte kind, int number);
+    for (int word = 1; word < BLOCK_WORDS; word++) begin
+      plain[word] = (kind == "F") ? 64'd0 : {$urandom, $urandom};
+    end
+    case (kind)
+      "F": plain[0] = FILL_HEADER;
+      "N": plain[0] = {8'h7F, 8'hFF, 8'hFF, 8'hFF, SYNC_FIELD};
+      "G": plain[0] = FILL_HEADER ^ 64'h0000_0100_0000_0000;
+      "X": plain[0] = {8'h01, 8'(number), 8'h00, 8'h01, SYNC_FIELD ^ 32'h0001_0000};
+      default: plain[0] = {8'h03, 8'(number), 8'h02, 8'h01, SYNC_FIELD};
+    endcase
+  endtask
+
+  // Send whole blocks delayed by offset bits, with random bits ahead and
+  // one spare word behind. Returns the raw index of each block's word 0.
+  int block_raw [64];
+  int segment_block = -1;
+  int segment_word = 0;
+  logic [63:0] carry;
+
+  task automatic send_segment(int offset, string kinds, int gap_block = -1, int gap_word = 0);
+    logic [63:0] aligned;
+    logic [127:0] pair;
+    carry = {$urandom, $urandom};
+    for (int block = 0; block < kinds.len(); block++) begin
+      make_block(kinds[block], block);
+      block_raw[block] = raw_count;
+      for (int word = 0; word < BLOCK_WORDS; word++) begin
+        segment_block = block;
+        segment_word = word;
+        if (block == gap_block && word == gap_word) begin
+          gap(2);
+        end
+        aligned = plain[word] ^ key[word];
+        pair = {aligned, carry} << offset;
+        feed(pair[127:64], 1'b1);
+        carry = aligned;
+      end
+    end
+    aligned = {$urandom, $urandom};
+    pair = {aligned, carry} << offset;
+    feed(pair[127:64], 1'b1);
+    segment_block = -1;
+  endtask
+
+  function automatic logic [63:0] expected_word(int raw_index, int offset, int word);
+    logic [127:0] window;
+    window = {raw[raw_index + word + 1], raw[raw_index + word]};
+    return 64'(window >> offset) ^ key[word];
+  endfunction
+
+  // Words written by either path, by slot, as the transmit buffer sees them
+  logic [63:0] slot_word [256];
+  int          slot_source [256];
+  int          slot_cycle [256];
+  int          fec_first_slot = -1;
+  int          got_data = 0;
+  int          got_fill = 0;
+  int          got_lost = 0;
+  int          got_losses = 0;
+  int          block_starts [$];
+  bit          wake_history [3];
+
+  task automatic fail(string text);
+    $display("ERROR at cycle %0d: %s", cycle, text);
+    errors++;
+  endtask
+
+  initial begin
+    for (int index = 0; index < 256; index++) begin
+      slot_source[index] = -1;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (rst_n) begin
+      slot_cycle[slot] = cycle - 1;
+      if (byp_addr !== slot) begin
+        fail("bypass address differs from the slot");
+      end
+      if (fec_valid && byp_valid) begin
+        fail("both paths valid in one cycle");
+      end
+      if (fec_valid) begin
+        slot_word[slot] = fec_word;
+        slot_source[slot] = TAG_FEC;
+      end
+      if (byp_valid) begin
+        slot_word[slot] = byp_word;
+        slot_source[slot] = TAG_BYPASS;
+      end
+      if (fec_first) begin
+        fec_first_slot = slot;
+      end
+      if (fec_first && !fec_valid) begin
+        fail("fec_first without fec_valid");
+      end
+
+      // The FEC clock needs two cycles of warning and stays awake through the block
+      if (fec_valid && !(fec_wake && wake_history[0] && wake_history[1])) begin
+        fail("fec_valid without two cycles of fec_wake before it");
+      end
+      wake_history[1] = wake_history[0];
+      wake_history[0] = fec_wake;
+
+      if (block_start) begin
+        block_starts.push_back(cycle - 1);
+      end
+      got_data += stat_data_block;
+      got_fill += stat_fill_block;
+      got_lost += stat_lost_block;
+      got_losses += stat_lock_loss;
+      if (stat_lock_loss && locked) begin
+        fail("lock loss counted while still locked");
+      end
+      if (desc_push) begin
+        record_block();
+      end
+    end
+  end
+
+  // Record each block as it comes out, checked against the plan at the end
+  logic [63:0] got_word [MAX_BLOCKS][BLOCK_WORDS];
+  int          got_source [MAX_BLOCKS][BLOCK_WORDS];
+  int          got_cycle [MAX_BLOCKS];
+  int          got_start [MAX_BLOCKS];
+  bit          got_first_ok [MAX_BLOCKS];
+  bit          got_desc_fill [MAX_BLOCKS];
+  int          got_count = 0;
+
+  task automatic record_block();
+    logic [7:0] addr;
+    if (got_count >= MAX_BLOCKS) begin
+      fail("too many blocks");
+      return;
+    end
+    got_cycle[got_count] = slot_cycle[desc_addr];
+    got_start[got_count] = (block_starts.size() == 0) ? -1 : block_starts.pop_front();
+    got_first_ok[got_count] = (fec_first_slot == desc_addr);
+    got_desc_fill[got_count] = desc_fill;
+    for (int word = 0; word < BLOCK_WORDS; word++) begin
+      addr = desc_addr + 8'(word);
+      got_word[got_count][word] = slot_word[addr];
+      got_source[got_count][word] = slot_source[addr];
+      slot_source[addr] = -1;
+    end
+    got_count++;
+  endtask
+
+  // Fill or DROP blocks write nothing, data blocks write all 120 words on
+  // their tagged path, and word 0 leaves LATENCY cycles after it was sampled
+  task automatic check_blocks();
+    int want_source;
+    int mismatches;
+    if (got_count != exp_count) begin
+      fail($sformatf("%0d blocks came out, %0d expected", got_count, exp_count));
+    end
+    for (int index = 0; index < got_count && index < exp_count; index++) begin
+      if (got_cycle[index] - raw_cycle[exp_raw[index]] != LATENCY) begin
+        fail($sformatf("block %0d: word 0 left %0d cycles after it was sampled, expected %0d",
+                       index, got_cycle[index] - raw_cycle[exp_raw[index]], LATENCY));
+      end
+      if (got_start[index] != got_cycle[index] - 2) begin
+        fail($sformatf("block %0d: block_start at %0d, not at tagging time", index, got_start[index]));
+      end
+      if (got_desc_fill[index] != (exp_fill[index] || exp_broken[index] || exp_tag[index] == TAG_DROP)) begin
+        fail($sformatf("block %0d: desc_fill %0b", index, got_desc_fill[index]));
+      end
+      want_source = (exp_fill[index] || exp_tag[index] == TAG_DROP) ? -1 : exp_tag[index];
+      if (want_source == TAG_FEC && !got_first_ok[index]) begin
+        fail($sformatf("block %0d: fec_first not on word 0", index));
+      end
+      mismatches = 0;
+      for (int word = 0; word < BLOCK_WORDS; word++) begin
+        if (got_source[index][word] != want_source) begin
+          mismatches++;
+        end else if (want_source >= 0 && !exp_broken[index] &&
+                     got_word[index][word] !== expected_word(exp_raw[index], exp_offset[index], word)) begin
+          mismatches++;
+        end
+      end
+      if (mismatches != 0) begin
+        fail($sformatf("block %0d: %0d words wrong or on the wrong path", index, mismatches));
+      end
+      checked++;
+    end
+  endtask
+
+  // Change path levels in the middle of a block, well away from a tag
+  task automatic set_path(int tag);
+    path_fec = (tag == TAG_FEC);
+    path_drop = (tag == TAG_DROP);
+  endtask
+
+  // Wait until the segment being sent is in the middle of a block
+  task automatic wait_block(int block);
+    while (segment_block != block || segment_word < 60) begin
+      @(posedge clk);
+    end
+  endtask
+
+  int phase_start;
+  int old_phase;
+
+  initial begin
+    $display("tb_rx: aligner, lock, descrambler and tagging");
+    repeat (3) @(posedge clk);
+    rst_n = 1'b1;
+    gap(3);
+
+    // Offset 0: lock on the third sync, tags, fill, a break by rx_valid
+    $display("tb_rx: offset 0, tags FEC, BYPASS and DROP, a break by rx_valid");
+    fork
+      send_segment(0, "DDDFDDFDFDDDDDD", 9, 50);
+      begin
+        set_path(TAG_FEC);
+        wait_block(4);
+        set_path(TAG_BYPASS);
+        wait_block(6);
+        set_path(TAG_DROP);
+        wait_block(8);
+        set_path(TAG_FEC);
+        wait_block(13);
+        set_path(TAG_BYPASS);
+      end
+    join
+    phase_start = block_raw[0];
+    // Blocks 0 and 1 are verified, block 2 locks; block 9 breaks and
+    // blocks 10 and 11 verify again
+    expect_at(2, 0, TAG_FEC, 0, 0);
+    expect_at(3, 0, TAG_FEC, 1, 0);
+    expect_at(4, 0, TAG_FEC, 0, 0);
+    expect_at(5, 0, TAG_BYPASS, 0, 0);
+    expect_at(6, 0, TAG_BYPASS, 1, 0);
+    expect_at(7, 0, TAG_DROP, 0, 0);
+    expect_at(8, 0, TAG_DROP, 1, 0);
+    expect_at(9, 0, TAG_FEC, 0, 1);
+    want_losses++;
+    expect_at(12, 0, TAG_FEC, 0, 0);
+    expect_at(13, 0, TAG_FEC, 0, 0);
+    expect_at(14, 0, TAG_BYPASS, 0, 0);
+
+    // Phase jump to offset 41: three blocks go on at the old phase, the
+    // fourth miss loses lock, and the new phase locks on its third sync after that
+    $display("tb_rx: phase jump to offset 41, loss after four misses, relock");
+    old_phase = block_raw[14] + BLOCK_WORDS;
+    fork
+      send_segment(41, "DDDDDDNFGFXXXXDDDXXXDD");
+      begin
+        wait_block(4);
+        set_path(TAG_FEC);
+      end
+    join
+    for (int miss = 0; miss < 3; miss++) begin
+      expect_at_raw(old_phase + miss * BLOCK_WORDS, 0, TAG_BYPASS, 0);
+    end
+    want_losses++;
+    // The fourth miss falls at raw old_phase + 360; block 3 of the new
+    // phase is the first sync after it
+    if (block_raw[3] <= old_phase + 3 * BLOCK_WORDS || block_raw[2] > old_phase + 3 * BLOCK_WORDS) begin
+      fail("scenario arithmetic: block 3 is not the first sync after the loss");
+    end
+    expect_at(5, 41, TAG_FEC, 0, 0);
+    expect_at(6, 41, TAG_FEC, 0, 0);
+    expect_at(7, 41, TAG_FEC, 1, 0);
+    expect_at(8, 41, TAG_FEC, 0, 0);
+    expect_at(9, 41, TAG_FEC, 1, 0);
+    // Four bad syncs: three blocks still pass, the fourth loses lock
+    expect_at(10, 41, TAG_FEC, 0, 0);
+    expect_at(11, 41, TAG_FEC, 0, 0);
+    expect_at(12, 41, TAG_FEC, 0, 0);
+    want_losses++;
+    expect_at(16, 41, TAG_FEC, 0, 0);
+    // Three bad syncs and a good one keep lock
+    for (int block = 17; block < 22; block++) begin
+      expect_at(block, 41, TAG_FEC, 0, 0);
+    end
+
+    // More offsets, each after a drop of rx_valid between blocks
+    $display("tb_rx: offsets 63, 1 and 17 after drops of rx_valid");
+    gap(3);
+    want_losses++;
+    send_segment(63, "DDDFD");
+    expect_at(2, 63, TAG_FEC, 0, 0);
+    expect_at(3, 63, TAG_FEC, 1, 0);
+    expect_at(4, 63, TAG_FEC, 0, 0);
+    gap(2);
+    want_losses++;
+    send_segment(1, "DDDD");
+    expect_at(2, 1, TAG_FEC, 0, 0);
+    expect_at(3, 1, TAG_FEC, 0, 0);
+    gap(2);
+    want_losses++;
+    set_path(TAG_BYPASS);
+    send_segment(17, "FDDD");
+    expect_at(2, 17, TAG_BYPASS, 0, 0);
+    expect_at(3, 17, TAG_BYPASS, 0, 0);
+    gap(10);
+    want_losses++;
+
+    // Compare with the plan
+    check_blocks();
+    if (got_data != want_data || got_fill != want_fill || got_lost != want_lost) begin
+      fail($sformatf("counts data %0d fill %0d lost %0d, expected %0d %0d %0d",
+                     got_data, got_fill, got_lost, want_data, want_fill, want_lost));
+    end
+    if (got_losses != want_losses) begin
+      fail($sformatf("%0d lock losses, expected %0d", got_losses, want_losses));
+    end
+    $display("tb_rx: %0d blocks checked, %0d data, %0d fill, %0d lost, %0d lock losses",
+             checked, got_data, got_fill, got_lost, got_losses);
+    if (errors == 0) begin
+      $display("PASS: tb_rx");
+    end else begin
+      $display("FAIL: tb_rx, %0d errors", errors);
+      $fatal(1, "tb_rx failed");
+    end
+    $finish;
+  end
+
+  // Expectation of a block of the last segment
+  task automatic expect_at(int block, int offset, int tag, bit fill, bit broken);
+    expect_block(block_raw[block], offset, tag, fill, broken);
+  endtask
+
+  task automatic expect_at_raw(int raw_index, int offset, int tag, bit fill);
+    expect_block(raw_index, offset, tag, fill, 1'b0);
+  endtask
+
+  // Bound the run
+  initial begin
+    #2ms;
+    $display("FAIL: tb_rx timed out");
+    $fatal(1, "timeout");
+  end
+
+endmodule
