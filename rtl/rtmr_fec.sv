@@ -98,12 +98,10 @@ module rtmr_fec
   assign kes_enable = kes_start || (kes_left != 8'd0);
   assign chien_enable = kes_done || (chien_left != 8'd0);
 
-  // Start time and hop rewrite setting of each block waiting for its
-  // read-out. Blocks come at least BLOCK_WORDS cycles apart, so two entries
-  // cover READ_OFFSET.
+  // Start time of each block waiting for its read-out. Blocks come at
+  // least BLOCK_WORDS cycles apart, so two entries cover READ_OFFSET.
   logic [7:0] cycle;
   logic [7:0] stamp [2];
-  logic       stamp_hop [2];
   logic       stamp_write;
   logic       stamp_read;
   logic [1:0] stamp_count;
@@ -134,20 +132,12 @@ module rtmr_fec
   always_ff @(posedge clk) begin
     if (stamp_push) begin
       stamp[stamp_write] <= cycle;
-      stamp_hop[stamp_write] <= cfg_hop_rewrite;
     end
   end
 
   // Read-out word count
   logic       read_active;
   logic [6:0] read_word;
-  logic       hop_rewrite;
-
-  always_ff @(posedge clk) begin
-    if (read_launch) begin
-      hop_rewrite <= stamp_hop[stamp_read];
-    end
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -271,7 +261,7 @@ module rtmr_fec
     .correct_valid  (stage[2][0]),
     .correct_first  (stage[2][1]),
     .correct_parity (stage[2][2]),
-    .hop_rewrite    (hop_rewrite),
+    .hop_rewrite    (cfg_hop_rewrite),
     .out_symbols    (lane_out[0]),
     .bist_busy      (bist_busy),
     .bist_en        (bist_en),
@@ -311,7 +301,7 @@ module rtmr_fec
     .correct_valid  (stage[2][0]),
     .correct_first  (stage[2][1]),
     .correct_parity (stage[2][2]),
-    .hop_rewrite    (hop_rewrite),
+    .hop_rewrite    (cfg_hop_rewrite),
     .out_symbols    (lane_out[1]),
     .bist_busy      (bist_busy),
     .bist_en        (bist_en),
@@ -351,7 +341,7 @@ module rtmr_fec
     .correct_valid  (stage[2][0]),
     .correct_first  (stage[2][1]),
     .correct_parity (stage[2][2]),
-    .hop_rewrite    (hop_rewrite),
+    .hop_rewrite    (cfg_hop_rewrite),
     .out_symbols    (lane_out[2]),
     .bist_busy      (bist_busy),
     .bist_en        (bist_en),
@@ -392,7 +382,7 @@ module rtmr_fec
     .correct_valid  (stage[2][0]),
     .correct_first  (stage[2][1]),
     .correct_parity (stage[2][2]),
-    .hop_rewrite    (hop_rewrite),
+    .hop_rewrite    (cfg_hop_rewrite),
     .out_symbols    (lane_out[3]),
     .bist_busy      (bist_busy),
     .bist_en        (bist_en),

@@ -68,6 +68,13 @@ module tb_fec;
   int stat_index = 0;
   int blocks_in = 0;
   int resets = 0;
+
+  // Hop rewrite setting of each block, applied while its header passes the
+  // rewrite, some FEC_DELAY cycles after word 0 entered
+  localparam int HOP_LEAD = FEC_DELAY - BLOCK_WORDS / 2;
+  int hop_edges [$];
+  logic hop_settings [$];
+  logic block_hop;
   logic checking = 1'b0;
 
   // Branch clock enables, for the idle check
@@ -104,6 +111,8 @@ module tb_fec;
                  blocks_in * BLOCK_WORDS - out_index);
       end
       in_edges.delete();
+      hop_edges.delete();
+      hop_settings.delete();
       out_index = blocks_in * BLOCK_WORDS;
       stat_index = blocks_in;
     end
@@ -113,7 +122,13 @@ module tb_fec;
         in_edges.push_back(edge_count);
         if (in_first) begin
           blocks_in++;
+          hop_edges.push_back(edge_count);
+          hop_settings.push_back(block_hop);
         end
+      end
+      if (hop_edges.size() != 0 && edge_count - hop_edges[0] == HOP_LEAD) begin
+        cfg_hop_rewrite <= hop_settings.pop_front();
+        void'(hop_edges.pop_front());
       end
 
       if (out_valid === 1'b1) begin
@@ -203,7 +218,7 @@ module tb_fec;
       rst_n <= !stimulus[i][67];
       in_valid <= stimulus[i][64];
       in_first <= stimulus[i][65];
-      cfg_hop_rewrite <= stimulus[i][66];
+      block_hop <= stimulus[i][66];
       in_word <= stimulus[i][63:0];
     end
     @(negedge clk);
