@@ -36,8 +36,13 @@ LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_SDC=$(abspath $(FLOW_SDC)) \
   -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
-# A layout script of the project's own, in the router's Tcl
+# A layout script of the project's own, in the router's Tcl, and the views
+# that a script reading a DEF needs
 LAYOUT_TCL = $(LAYOUT_EXE) -exit -no_splash
+LAYOUT_VIEWS = \
+  TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+  SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  ADDITIONAL_LEFS=$(SRAM_VIEWS)/lef/$(SRAM_CELL).lef
 
 # Pictures of a layout, which the router does not draw
 PICTURE_TCL = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
