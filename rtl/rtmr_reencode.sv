@@ -107,10 +107,12 @@ module rtmr_reencode #(
     if (!rst_n) begin
       encode_valid <= 1'b0;
       encode_parity <= 1'b0;
+      encode_data <= 1'b0;
       out_parity <= 1'b0;
     end else begin
       encode_valid <= correct_valid;
       encode_parity <= correct_parity;
+      encode_data <= correct_valid && !correct_parity;
       out_parity <= encode_parity;
     end
   end
@@ -118,7 +120,6 @@ module rtmr_reencode #(
   // Rebuild the parity over the data words. With both leads held at zero
   // the step is a plain shift, which sends the parity out and leaves the
   // remainder cleared for the next block, so word 0 needs no clear of its own.
-  assign encode_data = encode_valid && !encode_parity;
   assign lead_even = encode_data ? (corrected_q[7:0] ^ remainder[15*8 +: 8]) : 8'd0;
   assign lead_odd = encode_data ? (corrected_q[15:8] ^ remainder[14*8 +: 8]) : 8'd0;
 
