@@ -22,10 +22,8 @@ module rtmr_fec
   output logic [3:0]  bist_fail
 );
 
-  // Schedule, in cycles after word 0 is at the input. The syndromes are
-  // complete one cycle after the input register takes word 119. Reads start
-  // four cycles before the output: macro access, read register, correction
-  // register, output register.
+  // Schedule in cycles after word 0 is at the input. Reads start four
+  // cycles ahead of the output: macro, read, correction and output registers.
   localparam int SYNDROMES_READY = BLOCK_WORDS + 1;
   localparam int READ_OFFSET = FEC_DELAY - 4;
   localparam int GAP = FEC_DELAY - 5;

@@ -74,7 +74,7 @@ module rtmr_fec_lane #(
     .gclk     (chien_clk)
   );
 
-  // The re-encode branch also holds the error values from the first one the search gives
+  // Re-encode branch, from the first error value on
   assign reencode_enable = err_valid || stage_busy;
 
   rtmr_clock_gate u_reencode_gate (
