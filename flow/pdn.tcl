@@ -34,10 +34,10 @@ add_pdn_stripe -grid fec_rails -layer Metal1 -width 0.44 -followpins
 # that TopMetal1 can reach VDD!, VDDARRAY! and VSS!
 define_pdn_grid -macro -name fec_srams -voltage_domains FEC -instances {u_fec.*u_macro$} \
   -grid_over_boundary
-add_pdn_stripe -grid fec_srams -layer Metal5 -width 4.0 -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid fec_srams -layer Metal5 -width 5.0 -pitch 20.0 -offset 4.0
 add_pdn_connect -grid fec_srams -layers {Metal4 Metal5}
 define_pdn_grid -macro -name srams -voltage_domains CORE -default -grid_over_boundary
-add_pdn_stripe -grid srams -layer Metal5 -width 4.0 -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid srams -layer Metal5 -width 5.0 -pitch 20.0 -offset 4.0
 add_pdn_connect -grid srams -layers {Metal4 Metal5}
 
 pdngen
@@ -65,81 +65,118 @@ set fec_x0 [expr {[$fec xMin] / double($dbu)}]
 set fec_y0 [expr {[$fec yMin] / double($dbu)}]
 set fec_x1 [expr {[$fec xMax] / double($dbu)}]
 
-# TopMetal2 bars along the north edge, one for each rail; VDD_FEC only over
-# the region's width. The taps stand above them at the die's edge
-set bar_width 10.0
-set vss_bar [expr {$core_y1 - 8.0}]
-set vdd_bar [expr {$vss_bar - $bar_width - 4.0}]
-set fec_bar [expr {$vdd_bar - $bar_width - 4.0}]
-supply_shape VSS TopMetal2 $core_x0 $vss_bar $core_x1 [expr {$vss_bar + $bar_width}]
-supply_shape VDD TopMetal2 $core_x0 $vdd_bar $core_x1 [expr {$vdd_bar + $bar_width}]
-supply_shape VDD_FEC TopMetal2 $fec_x0 $fec_bar $fec_x1 [expr {$fec_bar + $bar_width}]
+set fec_y1 [expr {[$fec yMax] / double($dbu)}]
 
-# TopMetal1 straps, in sets of VSS, VDD and a third strap that is VDD_FEC over
-# the region and VDD elsewhere. Every strap runs up to the die's edge; VDD
-# straps cross the region without a cut, to feed the south channel
-set strap_width 7.0
-set strap_pitch 168.0
-set tap_top $die_y1
+# Headers: one TopMetal2 header 20 um tall for each rail across the north
+# strip, VDD_FEC only over the region's width, centred 30, 55 and 80 um
+# below the taps' centre line
+set tap_width 60.0
+set tap_height 20.0
+set tap_center [expr {$die_y1 - $tap_height / 2}]
+set header_height 20.0
+set header_y0 [dict create \
+  VSS [expr {$tap_center - 30 - $header_height / 2}] \
+  VDD_FEC [expr {$tap_center - 55 - $header_height / 2}] \
+  VDD [expr {$tap_center - 80 - $header_height / 2}]]
+set header_x [dict create VSS [list $core_x0 $core_x1] VDD_FEC [list $fec_x0 $fec_x1] VDD [list $core_x0 $core_x1]]
+foreach net {VSS VDD_FEC VDD} {
+  set y0 [dict get $header_y0 $net]
+  lassign [dict get $header_x $net] x0 x1
+  supply_shape $net TopMetal2 $x0 $y0 $x1 [expr {$y0 + $header_height}]
+}
+
+# TopMetal1 straps, each starting at its rail's header: over the region
+# VDD_FEC and VSS 10 um wide and VDD 8 um wide every 196 um, VDD passing
+# over the region without cuts to feed the south channel; elsewhere VSS
+# 10 um and VDD 8 um every 200 um, with one pair in the west zone
 set ::straps {}
-for {set x [expr {$core_x0 + 20.0}]} {$x + $strap_width < $core_x1} {set x [expr {$x + $strap_pitch}]} {
-  foreach offset {0 56 112} {
-    set x0 [expr {$x + $offset}]
-    set x1 [expr {$x0 + $strap_width}]
-    if {$x1 > $core_x1} {
-      continue
-    }
-    set net VDD
-    set y0 [expr {$core_y0 - 2.0}]
-    if {$offset == 0} {
-      set net VSS
-    } elseif {$offset == 112 && $x0 > $fec_x0 + 5 && $x1 < $fec_x1 - 5} {
-      set net VDD_FEC
-      set y0 $fec_y0
-    }
-    supply_shape $net TopMetal1 $x0 $y0 $x1 $tap_top
-    lappend ::straps [list $net $x0 $x1]
-  }
+proc add_strap {net x0 width y0} {
+  set y1 [expr {[dict get $::header_y0 $net] + $::header_height}]
+  supply_shape $net TopMetal1 $x0 $y0 [expr {$x0 + $width}] $y1
+  lappend ::straps [list $net $x0 [expr {$x0 + $width}] $y0 $y1]
+}
+set ::header_y0 $header_y0
+set ::header_height $header_height
+set bottom [expr {$core_y0 - 2.0}]
+add_strap VSS [expr {$core_x0 + 20}] 10.0 $bottom
+add_strap VDD [expr {$core_x0 + 70}] 8.0 $bottom
+for {set x [expr {$fec_x0 + 30}]} {$x + 150 < $fec_x1} {set x [expr {$x + 196}]} {
+  add_strap VDD_FEC $x 10.0 $fec_y0
+  add_strap VSS [expr {$x + 65}] 10.0 $bottom
+  add_strap VDD [expr {$x + 130}] 8.0 $bottom
+}
+for {set x [expr {$fec_x1 + 30}]} {$x + 110 < $core_x1} {set x [expr {$x + 200}]} {
+  add_strap VSS $x 10.0 $bottom
+  add_strap VDD [expr {$x + 100}] 8.0 $bottom
 }
 
-# Taps: TopMetal2 pins at the north edge over straps of their own rail,
-# four for VDD_FEC over the region, four for VDD over the always-on zones
-# and six for VSS spread along the edge
-proc pick_strap {net target} {
-  set best {}
+# Tie straps of VDD_FEC and VSS on TopMetal2 at the lane-band boundaries,
+# which share current between the straps of the region
+set band_height [expr {($fec_y1 - $fec_y0) / 4}]
+for {set band 1} {$band < 4} {incr band} {
+  set y [expr {$fec_y0 + $band * $band_height}]
+  supply_shape VDD_FEC TopMetal2 $fec_x0 [expr {$y - 12}] $fec_x1 [expr {$y - 2}]
+  supply_shape VSS TopMetal2 $fec_x0 [expr {$y + 2}] $fec_x1 [expr {$y + 12}]
+}
+
+# Taps: TopMetal2 pins of 60 by 20 um on the north edge, each joined to its
+# header by a TopMetal1 jumper 50 um wide that passes the other headers
+# without cuts. Four VDD_FEC taps lie over the region, four VDD taps over
+# the always-on zones and six VSS taps along the edge
+set jumper_width 50.0
+set clearance 3.0
+proc jumper_fits {net x0 x1} {
+  set y0 [dict get $::header_y0 $net]
   foreach strap $::straps {
-    lassign $strap strap_net x0 x1
-    if {$strap_net ne $net || [info exists ::taken($x0)]} {
-      continue
-    }
-    set distance [expr {abs(($x0 + $x1) / 2 - $target)}]
-    if {$best eq {} || $distance < [lindex $best 0]} {
-      set best [list $distance $x0 $x1]
+    lassign $strap strap_net strap_x0 strap_x1 strap_y0 strap_y1
+    if {$strap_net ne $net && $strap_x0 < $x1 + $::clearance && $strap_x1 > $x0 - $::clearance && $strap_y1 > $y0} {
+      return 0
     }
   }
-  set ::taken([lindex $best 1]) 1
-  return [lrange $best 1 2]
+  foreach tap $::taps {
+    lassign $tap tap_x0 tap_x1
+    if {$tap_x0 < $x1 + $::clearance + 5 && $tap_x1 > $x0 - $::clearance - 5} {
+      return 0
+    }
+  }
+  return 1
 }
-
-set tap_height 12.0
+set ::taps {}
+set ::clearance $clearance
 set fec_width [expr {$fec_x1 - $fec_x0}]
 set core_width [expr {$core_x1 - $core_x0}]
 set tap_targets [list \
   VDD_FEC [expr {$fec_x0 + $fec_width / 8}] VDD_FEC [expr {$fec_x0 + 3 * $fec_width / 8}] \
   VDD_FEC [expr {$fec_x0 + 5 * $fec_width / 8}] VDD_FEC [expr {$fec_x0 + 7 * $fec_width / 8}] \
-  VDD [expr {($core_x0 + $fec_x0) / 2}] VDD [expr {$fec_x0 + $fec_width / 3}] \
+  VDD [expr {$core_x0 + 60}] VDD [expr {$fec_x0 + $fec_width / 3}] \
   VDD [expr {$fec_x0 + 2 * $fec_width / 3}] VDD [expr {($fec_x1 + $core_x1) / 2}]]
 for {set index 0} {$index < 6} {incr index} {
   lappend tap_targets VSS [expr {$core_x0 + ($index + 0.5) * $core_width / 6}]
 }
-set tap_width [expr {$strap_width + 4.0}]
 foreach {net target} $tap_targets {
-  lassign [pick_strap $net $target] x0 x1
-  set center [expr {($x0 + $x1) / 2}]
-  set tap_x0 [expr {$center - $tap_width / 2}]
-  set tap_x1 [expr {$center + $tap_width / 2}]
-  set tap_y0 [expr {$die_y1 - $tap_height}]
-  supply_shape $net TopMetal2 $tap_x0 $tap_y0 $tap_x1 $die_y1
+  set placed 0
+  for {set step 0} {$step < 400 && !$placed} {incr step} {
+    set offset [expr {($step % 2 ? 1 : -1) * (($step + 1) / 2) * 2.0}]
+    set x0 [expr {$target + $offset - $tap_width / 2}]
+    set x1 [expr {$x0 + $tap_width}]
+    set jumper_x0 [expr {$x0 + ($tap_width - $jumper_width) / 2}]
+    set jumper_x1 [expr {$jumper_x0 + $jumper_width}]
+    if {$x0 < $core_x0 || $x1 > $core_x1} {
+      continue
+    }
+    if {$net eq "VDD_FEC" && ($x0 < $fec_x0 || $x1 > $fec_x1)} {
+      continue
+    }
+    if {[jumper_fits $net $jumper_x0 $jumper_x1]} {
+      set placed 1
+    }
+  }
+  if {!$placed} {
+    utl::error FLW 930 "No room for a $net tap near x $target."
+  }
+  lappend ::taps [list $x0 $x1]
+  supply_shape $net TopMetal2 $x0 [expr {$die_y1 - $tap_height}] $x1 $die_y1
+  supply_shape $net TopMetal1 $jumper_x0 [dict get $header_y0 $net] $jumper_x1 $die_y1
   set net_object [$block findNet $net]
   set bterm [$block findBTerm $net]
   if {$bterm eq "NULL"} {
@@ -149,9 +186,9 @@ foreach {net target} $tap_targets {
     $bterm setSpecial
   }
   set bpin [odb::dbBPin_create $bterm]
-  odb::dbBox_create $bpin [$tech findLayer TopMetal2] [dbu $tap_x0] [dbu $tap_y0] [dbu $tap_x1] [dbu $die_y1]
+  odb::dbBox_create $bpin [$tech findLayer TopMetal2] [dbu $x0] [dbu [expr {$die_y1 - $tap_height}]] [dbu $x1] [dbu $die_y1]
   $bpin setPlacementStatus FIRM
-  puts "Tap $net at x $center"
+  puts [format "Tap %s at x %.2f" $net [expr {($x0 + $x1) / 2}]]
 }
 
 # Join the layers where shapes of one net cross: rails and SRAM stripes to
