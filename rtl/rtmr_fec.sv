@@ -65,7 +65,12 @@ module rtmr_fec
     end
   end
 
-  assign syndrome_enable = in_valid || syndrome_valid;
+  // Branch clocks also run during reset, so that the registers behind them
+  // take their reset values even where the reset net never changes
+  logic in_reset;
+
+  assign in_reset = !rst_n;
+  assign syndrome_enable = in_valid || syndrome_valid || in_reset;
 
   // Solver and search clock windows. Each stays open one cycle past the
   // unit's last output pulse, so that the pulse is cleared before the clock stops.
@@ -93,8 +98,8 @@ module rtmr_fec
     end
   end
 
-  assign kes_enable = kes_start || (kes_left != 8'd0);
-  assign chien_enable = kes_done || (chien_left != 8'd0);
+  assign kes_enable = kes_start || (kes_left != 8'd0) || in_reset;
+  assign chien_enable = kes_done || (chien_left != 8'd0) || in_reset;
 
   // Start time of each block waiting for its read-out. Blocks come at
   // least BLOCK_WORDS cycles apart, so two entries cover READ_OFFSET.

@@ -74,8 +74,8 @@ module rtmr_fec_lane #(
     .gclk     (chien_clk)
   );
 
-  // Re-encode branch, from the first error value on
-  assign reencode_enable = err_valid || stage_busy;
+  // Re-encode branch, from the first error value on, and during reset
+  assign reencode_enable = err_valid || stage_busy || !rst_n;
 
   rtmr_clock_gate u_reencode_gate (
     .clk      (clk),

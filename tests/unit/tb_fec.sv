@@ -14,7 +14,7 @@ module tb_fec;
   localparam int BIST_TIMEOUT = 20000;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b1;
+  logic rst_n = 1'b0;
   logic [63:0] in_word = '0;
   logic in_valid = 1'b0;
   logic in_first = 1'b0;
@@ -204,9 +204,7 @@ module tb_fec;
     $readmemh({dir, "/stats.hex"}, stats);
     $display("tb_fec: P = %0d, FEC_DELAY = %0d, %0d cycles, %0d blocks", P, FEC_DELAY, cycles, blocks);
 
-    // Reset with a falling edge, so that flops behind a closed gate see it too
-    #1;
-    rst_n = 1'b0;
+    // Reset from the start, with no edge on the reset net
     repeat (4) @(negedge clk);
     rst_n <= 1'b1;
     checking <= 1'b1;
