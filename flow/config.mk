@@ -22,8 +22,8 @@ export CORNERS = slow fast
 
 # Die and core: (synthesized area + 14.5 um2 per flop) x 1.2, plus the ten
 # SRAMs, fill 47% of the core, and the die is 1.6 times as wide as tall
-export DIE_AREA = 0 0 2406.72 1504.44
-export CORE_AREA = 30.24 30.24 2376.48 1474.20
+export DIE_AREA = 0 0 2396.16 1496.88
+export CORE_AREA = 30.24 30.24 2365.92 1466.64
 
 # Floorplan: FEC fence, SRAMs, pins, then scan flops ahead of the grid
 export MAKE_TRACKS = $(FLOW_SCRIPTS)tracks.tcl
