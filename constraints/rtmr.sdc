@@ -1,0 +1,136 @@
+# Link retimer timing constraints
+
+# Select the mode: fec, bypass, shift, mbist, or flow (fec without case analysis on the test pins)
+if {![info exists MODE]} {
+  if {[info exists ::env(MODE)]} {
+    set MODE $::env(MODE)
+  } else {
+    set MODE flow
+  }
+}
+source /opt/signoff/sdc.tcl
+
+# Clocks
+if {$MODE eq "shift"} {
+  set core_period 40.0
+  set tx_period 40.0
+  set bc_period 40.0
+  set tck_period 40.0
+  set setup_uncertainty 1.2
+} else {
+  set core_period 7.2727
+  set tx_period 7.2727
+  set bc_period 80.0
+  set tck_period 40.0
+  set setup_uncertainty 0.2182
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name tx_clk -period $tx_period [get_ports tx_clk]
+create_clock -name bc_clk -period $bc_period [get_ports bc_clk]
+create_clock -name tck -period $tck_period [get_ports tck]
+
+# Uncertainty: 3% of the period for setup, 50 ps for hold
+set_clock_uncertainty -setup $setup_uncertainty [get_clocks {core_clk tx_clk}]
+if {$MODE eq "shift"} {
+  set_clock_uncertainty -setup $setup_uncertainty [get_clocks {bc_clk tck}]
+} else {
+  set_clock_uncertainty -setup 2.4 [get_clocks bc_clk]
+  set_clock_uncertainty -setup 1.2 [get_clocks tck]
+}
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# On-chip variation, 5% early and late on cells and nets
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Drivers and loads at every port
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# Ports by interface
+set rx_inputs [get_ports {rx_data[*] rx_valid}]
+set tx_outputs [get_ports {tx_data[*] tx_valid}]
+set bc_inputs [get_ports {bc_rx_data[*] bc_rx_valid bc_rx_last reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set bc_outputs [get_ports {bc_tx_data[*] bc_tx_valid bc_tx_last reg_ack reg_rdata[*]}]
+set jtag_inputs [get_ports {tms tdi}]
+set jtag_outputs [get_ports tdo]
+set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
+set test_outputs [get_ports {scan_out[*]}]
+set reset_inputs [get_ports {core_rst_n tx_rst_n bc_rst_n trst_n}]
+
+if {$MODE eq "shift"} {
+  # Shift: every port takes 16 ns of the 40 ns tester cycle
+  set_input_delay -max 16.0 {*}[at_mean_arrival core_clk] [get_ports {rx_data[*] rx_valid core_rst_n fec_pwr_ok test_mode scan_en scan_in[*]}]
+  set_input_delay -min 0.0 {*}[at_mean_arrival core_clk] [get_ports {rx_data[*] rx_valid core_rst_n fec_pwr_ok test_mode scan_en scan_in[*]}]
+  set_input_delay -max 16.0 {*}[at_mean_arrival tx_clk] [get_ports tx_rst_n]
+  set_input_delay -min 0.0 {*}[at_mean_arrival tx_clk] [get_ports tx_rst_n]
+  set_input_delay -max 16.0 {*}[at_mean_arrival bc_clk] [concat $bc_inputs [get_ports bc_rst_n]]
+  set_input_delay -min 0.0 {*}[at_mean_arrival bc_clk] [concat $bc_inputs [get_ports bc_rst_n]]
+  set_input_delay -max 16.0 {*}[at_mean_arrival tck] [get_ports {tms tdi trst_n}]
+  set_input_delay -min 0.0 {*}[at_mean_arrival tck] [get_ports {tms tdi trst_n}]
+  set_output_delay -max 16.0 {*}[at_mean_arrival core_clk] [get_ports {fec_pwr_en scan_out[*]}]
+  set_output_delay -min 0.0 {*}[at_mean_arrival core_clk] [get_ports {fec_pwr_en scan_out[*]}]
+  set_output_delay -max 16.0 {*}[at_mean_arrival tx_clk] $tx_outputs
+  set_output_delay -min 0.0 {*}[at_mean_arrival tx_clk] $tx_outputs
+  set_output_delay -max 16.0 {*}[at_mean_arrival bc_clk] $bc_outputs
+  set_output_delay -min 0.0 {*}[at_mean_arrival bc_clk] $bc_outputs
+  set_output_delay -max 16.0 {*}[at_mean_arrival tck] $jtag_outputs
+  set_output_delay -min 0.0 {*}[at_mean_arrival tck] $jtag_outputs
+} else {
+  # Forward receive from the upstream PHY
+  set_input_delay -max 2.9 {*}[at_mean_arrival core_clk] $rx_inputs
+  set_input_delay -min 0.0 {*}[at_mean_arrival core_clk] $rx_inputs
+
+  # Forward transmit to the downstream PHY
+  set_output_delay -max 3.3 {*}[at_mean_arrival tx_clk] $tx_outputs
+  set_output_delay -min 0.0 {*}[at_mean_arrival tx_clk] $tx_outputs
+
+  # Back channel and register port
+  set_input_delay -max 40.0 {*}[at_mean_arrival bc_clk] $bc_inputs
+  set_input_delay -min 0.0 {*}[at_mean_arrival bc_clk] $bc_inputs
+  set_output_delay -max 40.0 {*}[at_mean_arrival bc_clk] $bc_outputs
+  set_output_delay -min 0.0 {*}[at_mean_arrival bc_clk] $bc_outputs
+
+  # JTAG, a quarter of the tck period
+  set_input_delay -max 10.0 {*}[at_mean_arrival tck] $jtag_inputs
+  set_input_delay -min 0.0 {*}[at_mean_arrival tck] $jtag_inputs
+  set_output_delay -max 10.0 {*}[at_mean_arrival tck] $jtag_outputs
+  set_output_delay -min 0.0 {*}[at_mean_arrival tck] $jtag_outputs
+
+  # Test pins and the switch enable, a quarter of the core_clk period
+  set_input_delay -max 1.818 {*}[at_mean_arrival core_clk] $test_inputs
+  set_input_delay -min 0.0 {*}[at_mean_arrival core_clk] $test_inputs
+  set_output_delay -max 1.818 {*}[at_mean_arrival core_clk] [concat $test_outputs [get_ports fec_pwr_en]]
+  set_output_delay -min 0.0 {*}[at_mean_arrival core_clk] [concat $test_outputs [get_ports fec_pwr_en]]
+
+  # Reset ports and the power-good are asynchronous: each reaches only a synchronizer,
+  # so bound it to one period of the destination clock and drop its hold check
+  set_max_delay 7.2727 -from [get_ports {core_rst_n tx_rst_n fec_pwr_ok}]
+  set_false_path -hold -from [get_ports {core_rst_n tx_rst_n fec_pwr_ok}]
+  set_max_delay 40.0 -from [get_ports trst_n]
+  set_false_path -hold -from [get_ports trst_n]
+  set_max_delay 80.0 -from [get_ports bc_rst_n]
+  set_false_path -hold -from [get_ports bc_rst_n]
+
+  # Clock-domain crossings: every crossing ends in a synchronizer or is held data qualified by one,
+  # so bound each to one destination period without clock latency, and drop its hold check
+  foreach {from to period} {
+    core_clk tx_clk 7.2727
+    core_clk bc_clk 80.0
+    core_clk tck 40.0
+    tx_clk core_clk 7.2727
+    tx_clk bc_clk 80.0
+    tx_clk tck 40.0
+    bc_clk core_clk 7.2727
+    bc_clk tx_clk 7.2727
+    bc_clk tck 40.0
+    tck core_clk 7.2727
+    tck tx_clk 7.2727
+    tck bc_clk 80.0
+  } {
+    set_max_delay $period -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
+    set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+  }
+}
