@@ -237,8 +237,49 @@ proc add_buffer {level index master group} {
   return [list [$buffer findITerm A] [lindex [lindex $group 0] 1] $x $y]
 }
 
-set first_flop [lindex [lindex [lindex $chains 0] 1] 0]
-set scan_en_net [[$first_flop findITerm SCE] getNet]
+# Take down the buffers that timing-driven placement put on scan_en, and
+# join every scan enable pin to the port again, so that the tree is built
+# from the port and not hung below the placer's own
+set scan_en_net [[$block findBTerm scan_en] getNet]
+set layout_buffers {}
+set nets [list $scan_en_net]
+while {[llength $nets] > 0} {
+  set next_nets {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [$inst findITerm SCD] ne "NULL"} {
+        continue
+      }
+      if {[odb::dbStringProperty_find $inst supply] ne "NULL" || ![regexp {_(buf|inv)_} [[$inst getMaster] getName]]} {
+        utl::error FLW 922 "scan_en reaches [$inst getName], which is no buffer added by layout."
+      }
+      lappend layout_buffers $inst
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend next_nets [$output getNet]
+        }
+      }
+    }
+  }
+  set nets $next_nets
+}
+foreach chain $chains {
+  foreach inst [lindex $chain 1] {
+    set sce [$inst findITerm SCE]
+    $sce disconnect
+    $sce connect $scan_en_net
+  }
+}
+foreach inst $layout_buffers {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+  }
+  odb::dbInst_destroy $inst
+}
 set nodes {}
 set index 0
 foreach chain $chains {
@@ -296,7 +337,7 @@ while {[llength $nodes] > 8} {
 foreach node $nodes {
   [lindex $node 0] connect $scan_en_net
 }
-puts "Scan enable: $buffers buffers in $level levels"
+puts "Scan enable: [llength $layout_buffers] placement buffers removed, $buffers buffers in $level levels"
 
 # Sort the cells that timing-driven placement added by supply domain
 source [file join [file dirname [info script]] domain_fix.tcl]
