@@ -130,7 +130,7 @@ Registers
 addr  name              acc  reset value    fields and side effects
 ===== ================= ==== ============== =================================================
 0x000 ID                RO   32'h524D_5452  identifier
-0x001 PARAMS            RO   32'h0000_CE02  [3:0] P, [15:8] ``FEC_DELAY`` (for P = 2, 206)
+0x001 PARAMS            RO   32'h0000_CA02  [3:0] P, [15:8] ``FEC_DELAY`` (for P = 2, 202)
 0x002 CONTROL           RW   32'h0000_0002  [0] fec_request (1 asks for FEC mode), [1]
                                             hop_rewrite (1 rewrites the hop count)
 0x003 LATENCY           RW   32'h0000_000C  [5:0] lag in words, a written value below 8

@@ -164,8 +164,8 @@ syndromes, two symbols per cycle per lane                       0 to 119
 solver, lanes 0 to 3 in turn, a load and 16 iterations each     121 to 190 (KES_LATENCY 69)
 Chien search and Forney, four lanes together                    error values 194 to 313
 verdict of every lane                                           314 (VERDICT_LATENCY 124)
-word w leaves the FEC domain                                    FEC_DELAY + w = 206 + w
-first parity word (112) leaves the re-encoder                   318
+word w leaves the FEC domain                                    FEC_DELAY + w = 202 + w
+first parity word (112) leaves the re-encoder                   314
 =============================================================== =============================
 
 The received symbols wait in the lane's delay SRAM, and error values are
@@ -198,15 +198,15 @@ fec_latency_cycles`` and ``FIGURE bypass_latency_cycles``.
 stage                                               FEC mode  bypass
 =================================================== ========= =========
 input register, aligner, descrambler, fan-out       5         5
-FEC domain (``FEC_DELAY``) or bypass pipeline       206       3
+FEC domain (``FEC_DELAY``) or bypass pipeline       202       3
 clamps                                              0
 transmit-buffer write register                      1         1
-wait in the buffer for the write pointer                      203
+wait in the buffer for the write pointer                      199
 Gray-coded write pointer into ``tx_clk``            3         3
 lag (``LATENCY`` at its reset value)                12        12
 SRAM read and read register                         2         2
 scrambler and output register                       2         2
-total                                               231       231
+total                                               227       227
 =================================================== ========= =========
 
 The transmit buffer is addressed by slot, the value of a free-running 8-bit
@@ -224,9 +224,9 @@ window, 25 words remain before the bypass path could overwrite unread data.
 
 You set the lag through ``LATENCY``. The latency is at most ``FEC_DELAY`` +
 13 + lag core cycles, so the specification's limit of 240 cycles bounds the
-lag at 227 - ``FEC_DELAY``, which is 21. ``LATENCY`` writes are clamped to 8
-to 20 (``LAG_MIN`` and ``LAG_MAX``), which keeps one cycle of margin for the
-Gray crossing. That crossing takes two or three cycles depending on the phase
+lag at 227 - ``FEC_DELAY``, which is 25 with ``FEC_DELAY`` = 202. ``LATENCY`` writes are clamped to 8
+to 20 (``LAG_MIN`` and ``LAG_MAX``), which keeps five cycles of margin for the
+Gray crossing and for a later change of ``FEC_DELAY``. That crossing takes two or three cycles depending on the phase
 of the two clocks, so a measurement may also come out one cycle below the
 budget.
 
