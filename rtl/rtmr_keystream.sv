@@ -51,30 +51,48 @@ module rtmr_keystream (
   localparam output_map_t OUTPUT_MAP = output_map();
   localparam state_map_t STATE_MAP = state_map();
 
+  // Key and next state of word 0, from the seed, with the sync field clear
+  function automatic logic [63:0] seed_key();
+    logic [63:0] key_bits;
+    key_bits = 64'd0;
+    for (int index = 32; index < 64; index++) begin
+      key_bits[index] = ^(SEED & OUTPUT_MAP[index]);
+    end
+    return key_bits;
+  endfunction
+
+  function automatic logic [14:0] seed_next();
+    logic [14:0] state_bits;
+    for (int index = 0; index < 15; index++) begin
+      state_bits[index] = ^(SEED & STATE_MAP[index]);
+    end
+    return state_bits;
+  endfunction
+
+  localparam logic [63:0] SEED_KEY = seed_key();
+  localparam logic [14:0] SEED_NEXT = seed_next();
+
   logic [14:0] state;
-  logic [14:0] current;
   logic [14:0] state_next;
   logic [63:0] stream;
 
-  // Restart from the seed at word 0
-  assign current = first ? SEED : state;
-
+  // Run the maps from the state register alone and pick word 0's
+  // constants after them, so that first only drives the last mux
   for (genvar index = 0; index < 64; index++) begin : g_key
-    assign stream[index] = ^(current & OUTPUT_MAP[index]);
+    assign stream[index] = ^(state & OUTPUT_MAP[index]);
   end
 
   for (genvar index = 0; index < 15; index++) begin : g_state
-    assign state_next[index] = ^(current & STATE_MAP[index]);
+    assign state_next[index] = ^(state & STATE_MAP[index]);
   end
 
-  // Leave the sync field of word 0 clear
-  assign key = {stream[63:32], stream[31:0] & {32{!first}}};
+  assign key = first ? SEED_KEY : stream;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= SEED;
     end else if (advance) begin
-      state <= state_next;
+      state <= first ? SEED_NEXT : state_next;
     end
   end
 

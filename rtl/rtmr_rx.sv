@@ -271,10 +271,16 @@ module rtmr_rx
   logic        descrambled_last;
   logic        descrambled_void;
 
-  // Send zeros for the words of a broken block, since rx_data has no
-  // meaning while rx_valid is low and the FEC lanes still take them
+  // Load at each expected word 0 and through data blocks, from registers
+  // alone, since the tag of word 0 comes too late to enable 64 flops. Send
+  // zeros for the words of a broken block, since rx_data has no meaning
+  // while rx_valid is low and the FEC lanes still take them.
+  logic descramble_load;
+
+  assign descramble_load = boundary || (emitting && (block_fec || block_bypass));
+
   always_ff @(posedge clk) begin
-    if (word_fec || word_bypass) begin
+    if (descramble_load) begin
       descrambled <= (aligned ^ key) & {64{aligned_valid}};
     end
   end
