@@ -424,7 +424,7 @@ module tb_txbuf;
   endtask
 
   // ---------------------------------------------------------------------
-  // Scenario helpers
+  // Scenario steps
 
   task automatic core_cycles(int count);
     repeat (count) @(posedge core_clk);
