@@ -285,9 +285,9 @@ module rtmr
   ) u_core_stat (
     .clk        (core_clk),
     .rst_n      (core_rst_sync_n),
-    .increment  ({{2'b0, stat_lost_block},
-                  {2'b0, stat_forced_switch},
-                  {2'b0, stat_lock_loss},
+    .increment  ({{5'b0, stat_lost_block},
+                  {5'b0, stat_forced_switch},
+                  {5'b0, stat_lock_loss},
                   (fec_stat_valid ? {3'b0, fec_stat_uncorrectable} : 6'd0),
                   (fec_stat_valid ? fec_stat_corrected : 6'd0),
                   {5'b0, stat_fill_block},
