@@ -1,0 +1,78 @@
+# Link retimer build
+
+SHELL := /bin/bash
+BUILD := build
+SIGNOFF_CONFIG := signoff/rtmr.toml
+THREADS ?= 8
+
+.PHONY: all ci refmodel-test cases cases-check bench signoff-function signoff-early \
+        synth floorplan place check-floorplan place-picture clean
+
+all: place
+
+# Reference model and vectors
+refmodel-test:
+	python3 model/selftest.py
+
+cases:
+	python3 model/gen_cases.py tests/cases
+
+cases-check:
+	python3 model/gen_cases.py --check tests/cases
+
+# Bench on the RTL, as sign-off runs it
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+# Sign-off checks that need only the sources
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+
+# Layout through placement
+FLOW_DIR ?= $(BUILD)/flow
+FLOW_THREADS ?= $(THREADS)
+DECODE_PARALLELISM ?= 2
+FLOW_SDC ?= constraints/rtmr.sdc
+RTL_PACKAGES := rtl/rtmr_pkg.sv rtl/rtmr_gf_pkg.sv
+RTL_FILES ?= $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(wildcard rtl/*.sv))
+include tools/tools.mk
+
+FLOOR_DB := $(LAYOUT_RESULTS)/2_floorplan.odb
+PLACE_DB := $(LAYOUT_RESULTS)/3_place.odb
+PLACE_DEF := $(LAYOUT_RESULTS)/3_place.def
+
+synth: $(SYNTH_NETLIST)
+floorplan: $(FLOOR_DB)
+place: $(PLACE_DEF)
+
+# Synthesis
+$(SYNTH_NETLIST): $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl
+	$(SYNTHESIZE)
+
+# Floorplan, scan swap and grid, from the netlist
+$(FLOOR_DB): $(SYNTH_NETLIST) flow/config.mk flow/tracks.tcl flow/fastroute.tcl \
+             flow/floorplan.tcl flow/domain_fix.tcl flow/scan_swap.tcl flow/pdn.tcl
+	mkdir -p $(LAYOUT_RESULTS)
+	cp $(SYNTH_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	$(LAYOUT) do-1_synth do-floorplan
+
+# Global placement, scan stitching, repair and legal placement, from the floorplan
+$(PLACE_DEF): $(FLOOR_DB) flow/scan_stitch.tcl flow/domain_fix.tcl
+	$(LAYOUT) do-place
+	ODB_FILE=$(PLACE_DB) DEF_FILE=$@ $(LAYOUT_TCL) $(FLOW_HOME)/scripts/write_def.tcl
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(PLACE_DEF)
+	$(LAYOUT_VIEWS) FLOW_CONFIG=flow/config.mk PLACE_DEF=$(PLACE_DEF) $(LAYOUT_TCL) scripts/check_floorplan.tcl
+
+# Pictures of the placed design
+place-picture: $(PLACE_DEF)
+	$(LAYOUT_VIEWS) PICTURE_DEF=$(PLACE_DEF) PICTURE_FILE=$(FLOW_DIR)/place.png $(PICTURE_TCL) flow/picture.tcl
+
+# Constraints and taps on the placed design, in every mode
+signoff-early: $(PLACE_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(BUILD)/signoff/early
+
+clean:
+	rm -rf $(BUILD)/flow $(BUILD)/signoff
