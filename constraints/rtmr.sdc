@@ -134,3 +134,41 @@ if {$MODE eq "shift"} {
     set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
   }
 }
+
+# Mode settings. Each register named here keeps its source name in the netlist
+set fec_pass [get_pins {u_power_ctrl/fec_pass*/Q}]
+set path_fec [get_pins {u_power_ctrl/path_fec*/Q}]
+set bist_enables [get_pins {u_fec/u_bist/bist_en*/Q u_txbuf/u_bist_a/bist_en*/Q u_txbuf/u_bist_b/bist_en*/Q u_bc/u_bist/bist_en*/Q}]
+switch $MODE {
+  fec {
+    # Functional FEC mode: test pins low, clamps passing, blocks on the FEC path, BIST off
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
+    set_case_analysis 1 $fec_pass
+    set_case_analysis 1 $path_fec
+    set_case_analysis 0 $bist_enables
+  }
+  bypass {
+    # Bypass with VDD_FEC off: clamps closed, blocks on the bypass path, BIST off
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
+    set_case_analysis 0 $fec_pass
+    set_case_analysis 0 $path_fec
+    set_case_analysis 0 $bist_enables
+  }
+  shift {
+    # Scan shift with the FEC domain on: test_mode freezes the power controller, so its
+    # clamp enable stays at the on state through the test
+    set_case_analysis 1 [get_ports {test_mode scan_en}]
+    set_case_analysis 1 $fec_pass
+  }
+  mbist {
+    # Memory BIST at speed: every controller drives its macros' BIST pins, clamps passing
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
+    set_case_analysis 1 $fec_pass
+    set_case_analysis 1 $bist_enables
+  }
+  default {
+    # Layout flow: test_mode is static in every functional mode and its reset bypass is
+    # timed in shift at 40 ns, so hold it low; scan_en stays free so that shift paths get hold repair
+    set_case_analysis 0 [get_ports test_mode]
+  }
+}
