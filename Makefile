@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/rtmr.toml
 THREADS ?= 8
 
 .PHONY: all ci refmodel-test cases cases-check bench signoff-function signoff-early \
-        synth floorplan place check-floorplan place-picture clean
+        synth floorplan place check-floorplan place-picture place-timing clean
 
 all: place
 
@@ -69,6 +69,16 @@ check-floorplan: $(PLACE_DEF)
 # Pictures of the placed design
 place-picture: $(PLACE_DEF)
 	$(LAYOUT_VIEWS) PICTURE_DEF=$(PLACE_DEF) PICTURE_FILE=$(FLOW_DIR)/place.png $(PICTURE_TCL) flow/picture.tcl
+
+# Placed timing at the slow corner in every mode
+MODES := fec bypass shift mbist
+place-timing: $(PLACE_DEF)
+	rm -f $(FLOW_DIR)/place_timing.txt
+	for mode in $(MODES); do \
+	  $(LAYOUT_VIEWS) MODE=$$mode REPORT_DEF=$(PLACE_DEF) REPORT_SDC=$(FLOW_SDC) \
+	    REPORT_FILE=$(FLOW_DIR)/place_timing.txt $(LAYOUT_TCL) flow/report_modes.tcl > $(FLOW_DIR)/place_timing_$$mode.log || exit 1; \
+	done
+	cat $(FLOW_DIR)/place_timing.txt
 
 # Constraints and taps on the placed design, in every mode
 signoff-early: $(PLACE_DEF)
