@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/rtmr.toml
 THREADS ?= 8
 
 .PHONY: all ci refmodel-test cases cases-check bench signoff-function signoff-early \
-        synth floorplan place check-floorplan place-picture place-timing clean
+        synth floorplan place check-floorplan place-picture place-timing layout-picture clean
 
 all: place
 
@@ -69,6 +69,12 @@ check-floorplan: $(PLACE_DEF)
 # Pictures of the placed design
 place-picture: $(PLACE_DEF)
 	$(LAYOUT_VIEWS) PICTURE_DEF=$(PLACE_DEF) PICTURE_FILE=$(FLOW_DIR)/place.png $(PICTURE_TCL) flow/picture.tcl
+
+# The README's layout picture, from the newest layout
+PICTURE_DEF ?= $(PLACE_DEF)
+layout-picture: $(PICTURE_DEF)
+	$(LAYOUT_VIEWS) PICTURE_DEF=$(PICTURE_DEF) PICTURE_FILE=doc/layout.png PICTURE_WIDTH=640 $(PICTURE_TCL) flow/picture.tcl
+	rm -f doc/layout_density.png
 
 # Placed timing at the slow corner in every mode
 MODES := fec bypass shift mbist

@@ -12,8 +12,12 @@ set options {}
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
   lappend options -display_option [list Layers/$layer false]
 }
-save_image -width 2400 {*}$options $::env(PICTURE_FILE)
+set width 2400
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width {*}$options $::env(PICTURE_FILE)
 
 # Draw the placement density as a heat map beside it
-save_image -width 2400 {*}$options -display_option {{Heat Maps/Placement Density} true} \
+save_image -width $width {*}$options -display_option {{Heat Maps/Placement Density} true} \
   [file rootname $::env(PICTURE_FILE)]_density.png
