@@ -9,7 +9,7 @@ module rtmr_kes
   input  logic              start,
   input  logic [4*16*8-1:0] syndromes,
   output logic              done,
-  // lambda is all zero when deg Lambda exceeds 8.
+  // lambda is all zero when deg Lambda exceeds 8 or differs from the register length.
   // omega is the riBM evaluator: e = X^-16 omega(X^-1) / Lambda_odd(X^-1).
   output logic [4*9*8-1:0]  lambda,
   output logic [4*8*8-1:0]  omega
@@ -119,9 +119,26 @@ module rtmr_kes
 
   // Lane result: evaluator in cells 0 to 7, locator in cells 8 to 16
   logic overflow;
+  logic higher;
+  logic solved;
 
   assign overflow = |delta[CELLS*8-1:RESULT_BYTES*8];
-  assign result = {overflow ? {LAMBDA_BITS{1'b0}} : delta[RESULT_BYTES*8-1:OMEGA_BITS], delta[OMEGA_BITS-1:0]};
+
+  // Keep the locator only when its degree is the register length (16 - order) / 2.
+  // A shorter locator passes the root count test although the syndromes fit no
+  // pattern of 8 or fewer errors.
+  always_comb begin
+    higher = overflow;
+    solved = 1'b0;
+    for (int i = RESULT_BYTES - 1; i >= CORRECTABLE; i--) begin
+      if (!higher && (delta[i*8 +: 8] != 8'h00) && (order == 6'(SYNDROMES - 2 * (i - CORRECTABLE)))) begin
+        solved = 1'b1;
+      end
+      higher = higher | (delta[i*8 +: 8] != 8'h00);
+    end
+  end
+
+  assign result = {solved ? delta[RESULT_BYTES*8-1:OMEGA_BITS] : {LAMBDA_BITS{1'b0}}, delta[OMEGA_BITS-1:0]};
 
   // Publish all four lanes together
   always_ff @(posedge clk) begin

@@ -99,7 +99,7 @@ def syndromes(word):
 # Decoder
 
 def berlekamp_massey(s):
-    """Return Lambda with Lambda_0 = 1."""
+    """Return Lambda with Lambda_0 = 1 and the register length L."""
     current = [1] + [0] * (2 * T)
     previous = [1] + [0] * (2 * T)
     length = 0
@@ -124,7 +124,7 @@ def berlekamp_massey(s):
         else:
             shift += 1
         current = update
-    return current
+    return current, length
 
 
 def high_evaluator(lam, s):
@@ -170,19 +170,24 @@ def classic_values(lam, s):
     return values
 
 
-def decode(s):
-    """Expected solver result and search result for one lane."""
-    lam = berlekamp_massey(s)
+def decode(s, length_rule=True):
+    """Expected solver result and search result for one lane.
+
+    The solver gives Lambda = 0 when deg Lambda exceeds 8 or, under the
+    length rule, differs from the register length.
+    """
+    lam, length = berlekamp_massey(s)
+    failed = degree(lam) > T or (length_rule and degree(lam) != length)
     if degree(lam) > T:
         lam = [0] * (T + 1)
         om = [0] * T
-        overflow = True
     else:
         lam = lam[:T + 1]
         om = high_evaluator(lam, s)
-        overflow = False
+    if failed:
+        lam = [0] * (T + 1)
     values, uncorrectable, corrected = search(lam, om)
-    return lam, om, overflow, values, uncorrectable, corrected
+    return lam, om, failed, values, uncorrectable, corrected
 
 
 # Vector files
@@ -218,6 +223,34 @@ def check_correctable(s, errors, result):
         sys.exit("model: a pattern of %d errors was not recovered" % len(errors))
 
 
+# Lanes whose syndromes are changed after the errors: (block, lane): (errors, syndrome)
+# where None draws it at random. Changing S0 of 4 errors keeps Lambda and Omega
+# and raises L to 5.
+CHANGED_LANES = {
+    (6, 2): (4, 0),
+    (7, 3): (7, 0),
+    (8, 0): (1, 0),
+    (9, 1): (None, None),
+    (10, 2): (None, None),
+    (11, 3): (None, None),
+    (12, 0): (None, None),
+}
+
+
+def short_locator(rng, count, index):
+    """Syndromes of a correctable pattern with one syndrome changed, drawn
+    until deg Lambda is below the register length and the root count alone
+    would call the lane correctable."""
+    for _ in range(1000):
+        word, _ = received_word(rng, count or rng.randrange(1, T + 1))
+        s = syndromes(word)
+        s[rng.randrange(PARITY) if index is None else index] ^= rng.randrange(1, 256)
+        lam, length = berlekamp_massey(s)
+        if degree(lam) != length and not decode(s, length_rule=False)[4]:
+            return s
+    sys.exit("model: no syndromes with deg Lambda below L found for %s errors" % count)
+
+
 def write_kes(folder, seed, cases, flip):
     rng = random.Random(seed)
     syndrome_lines = []
@@ -225,6 +258,7 @@ def write_kes(folder, seed, cases, flip):
     error_lines = []
     miscorrected = 0
     overflows = 0
+    short = 0
     for n in range(cases):
         lanes_s = []
         lanes_expected = []
@@ -245,15 +279,30 @@ def write_kes(folder, seed, cases, flip):
             if heavy:
                 zeros = {3: 15, 4: 11, 5: 13}[n]
                 s = [0] * zeros + [rng.randrange(1, 256) for _ in range(PARITY - zeros)]
+
+            # Raise the register length above deg Lambda by changing one syndrome
+            changed = (n, lane) in CHANGED_LANES
+            if changed:
+                s = short_locator(rng, *CHANGED_LANES[(n, lane)])
             result = decode(s)
-            if not heavy and len(errors) <= T:
+            lam, om, failed, values, uncorrectable, corrected = result
+            if changed and not (failed and uncorrectable):
+                sys.exit("model: block %d lane %d has L above deg Lambda and was not flagged" % (n, lane))
+            if not changed and not heavy and len(errors) <= T:
                 check_correctable(s, errors, result)
-            elif not result[4]:
+            elif not uncorrectable:
                 miscorrected += 1
+
+            # Every lane called correctable must leave as a codeword
+            if not uncorrectable and syndromes(values) != s:
+                sys.exit("model: block %d lane %d called correctable is not a codeword after correction"
+                         % (n, lane))
             lanes_s.append(s)
-            lam, om, overflow, values, uncorrectable, corrected = result
-            overflows += int(overflow)
-            lanes_expected += lam + om + [int(overflow)]
+            if failed and degree(berlekamp_massey(s)[0]) > T:
+                overflows += 1
+            elif failed:
+                short += 1
+            lanes_expected += lam + om + [int(failed)]
             error_lines.append(error_line(values, uncorrectable, corrected))
         flat = [b for s in lanes_s for b in s]
         if flip and n == cases // 2:
@@ -265,7 +314,8 @@ def write_kes(folder, seed, cases, flip):
     write_lines(folder, "kes_errors.hex", error_lines)
     write_lines(folder, "kes_count.hex", ["%08x" % cases])
     print("model: %d blocks of four lanes, 0 to 10 errors per lane" % cases)
-    print("model: %d lanes with deg Lambda over %d, %d miscorrected" % (overflows, T, miscorrected))
+    print("model: %d lanes with deg Lambda over %d, %d with deg Lambda below L, %d miscorrected"
+          % (overflows, T, short, miscorrected))
 
 
 def roots_polynomial(exponents, scale=1):
@@ -280,11 +330,12 @@ def chien_cases(rng):
     """(name, Lambda, Omega) pairs."""
     cases = []
 
-    # Decoded patterns with a scale, as the solver gives them
+    # Decoded patterns with a scale, as the solver gives them. The length rule
+    # is left out so that some heavy patterns still bring a locator.
     for count in list(range(0, T + 1)) + [9, 10, 9, 10, 12, 16]:
         word, _ = received_word(rng, count)
         s = syndromes(word)
-        lam, om, overflow, _, _, _ = decode(s)
+        lam, om, _, _, _, _ = decode(s, length_rule=False)
         scale = rng.randrange(1, 256)
         lam = [mul(scale, c) for c in lam]
         om = [mul(scale, c) for c in om]

@@ -105,7 +105,7 @@ module kes_tb;
     if (want[17*8]) begin
       if (lambda[k*72 +: 72] !== '0) begin
         failures++;
-        $display("FAIL block %0d lane %0d: lambda %h, expected zero for deg Lambda over 8",
+        $display("FAIL block %0d lane %0d: lambda %h, expected zero for a failed solve",
                  n, k, lambda[k*72 +: 72]);
       end
       return;
