@@ -146,7 +146,9 @@ The Chien search visits positions s = 0 to 239 (location X = alpha^(239-s)),
 P per cycle in transmission order, and the Forney step gives each error
 value from Omega(X^-1) and Lambda'(X^-1) in the solver's own form. A codeword
 is uncorrectable when the number of roots found differs from deg Lambda or
-deg Lambda exceeds 8.
+deg Lambda exceeds 8. It is also uncorrectable when deg Lambda differs from
+the length L of the Berlekamp-Massey register, because such syndromes fit no
+pattern of 8 or fewer errors even when every root lies in the codeword.
 
 The decoder parallelism P is the top-level parameter ``P``, symbols per
 cycle per lane in the syndrome and Chien units. P = 2 exactly carries the

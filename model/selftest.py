@@ -139,6 +139,27 @@ def test_decoder(trials):
         beyond += rs.decode(received).uncorrectable
     check(beyond >= 198, f"16-error patterns flagged: {beyond} of 200")
 
+    # Add c x^m g(x) / (x + 1), which changes S0 alone, to 4 errors
+    burst = [rs.GENERATOR[0]]
+    for value in rs.GENERATOR[1:-1]:
+        burst.append(value ^ burst[-1])
+    shape_ok = True
+    flagged = 0
+    for _ in range(50):
+        code = rs.encode([rng.randrange(256) for _ in range(rs.DATA_SYMBOLS)])
+        received = list(code)
+        for symbol in rng.sample(range(rs.LENGTH), 4):
+            received[symbol] ^= rng.randrange(1, 256)
+        first = rng.randrange(rs.LENGTH - len(burst) + 1)
+        scale = rng.randrange(1, 256)
+        for offset, value in enumerate(burst):
+            received[first + offset] ^= gf.mul(scale, value)
+        decoded = rs.decode(received)
+        shape_ok &= decoded.locator_degree == 4 and decoded.roots == 4 and decoded.register_length == 5
+        flagged += decoded.uncorrectable
+    check(shape_ok, "4 errors with S0 changed: deg Lambda 4 with 4 roots, register length 5")
+    check(flagged == 50, f"4 errors with S0 changed flagged uncorrectable: {flagged} of 50")
+
 
 def test_scrambler():
     section("Scrambler, PRBS15 x^15 + x^14 + 1")

@@ -150,7 +150,10 @@ def decode(received):
             errors[position] = value
 
     # Verdict
-    if locator_degree > CORRECTABLE or result.roots != locator_degree or not valid:
+    # Flag deg Lambda unlike the register length too. No pattern of 8 or fewer
+    # errors gives such syndromes, even when every root lies in the code.
+    if (locator_degree > CORRECTABLE or locator_degree != length
+            or result.roots != locator_degree or not valid):
         result.uncorrectable = True
         return result
     result.errors = errors
