@@ -63,8 +63,10 @@ module rtmr_bc (
     .out  (tap_req_sync)
   );
 
-  // Take the TAP toggle as found for three cycles after reset
-  assign bist_request = settle[2] && ((bist_req_reg != reg_req_seen) || (tap_req_sync != tap_req_seen));
+  // Start on a rising request only, so that the fall of a source reset
+  // starts nothing. The TAP level is taken as found for three cycles after
+  // a bc reset.
+  assign bist_request = settle[2] && ((bist_req_reg && !reg_req_seen) || (tap_req_sync && !tap_req_seen));
 
   // Start only between packets, so that no packet leaves cut short
   assign bist_start = bist_pending && read_idle;

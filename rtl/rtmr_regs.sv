@@ -388,7 +388,7 @@ module rtmr_regs
     end
   end
 
-  // Local reply words and memory BIST start
+  // Local reply words and a one-cycle BIST request
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       local_data <= 16'd0;
@@ -398,11 +398,9 @@ module rtmr_regs
     end else begin
       local_push <= take_write && (reg_addr == ADDR_LOCAL_DATA);
       local_end <= take_write && (reg_addr == ADDR_LOCAL_END);
+      bist_req <= take_write && (reg_addr == ADDR_BIST_CONTROL) && reg_wdata[0];
       if (take_write && reg_addr == ADDR_LOCAL_DATA) begin
         local_data <= reg_wdata[15:0];
-      end
-      if (take_write && reg_addr == ADDR_BIST_CONTROL && reg_wdata[0]) begin
-        bist_req <= !bist_req;
       end
     end
   end

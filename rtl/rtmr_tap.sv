@@ -121,12 +121,22 @@ module rtmr_tap (
     end
   end
 
-  // Flip the BIST request on an update of MBIST_START with a 1
+  // Hold the BIST request for four cycles after an update of MBIST_START
+  // with a 1, so that bc_clk at twice the period samples it through its
+  // synchronizer
+  logic [1:0] request_count;
+
   always_ff @(posedge tck or negedge rst_n) begin
     if (!rst_n) begin
       bist_req <= 1'b0;
+      request_count <= 2'd0;
     end else if (state == UPDATE_DR && instruction == MBIST_START && dr_shift[0]) begin
-      bist_req <= !bist_req;
+      bist_req <= 1'b1;
+      request_count <= 2'd3;
+    end else if (request_count != 2'd0) begin
+      request_count <= request_count - 2'd1;
+    end else begin
+      bist_req <= 1'b0;
     end
   end
 

@@ -68,7 +68,7 @@ module rtmr_txbuf
   logic [1:0]  request_sync;
   logic [1:0]  request_last;
   logic [1:0]  arm_count;
-  logic        request_toggle;
+  logic        request_rise;
   logic [1:0]  bist_phase;
   logic [2:0]  lead_count;
   logic [PORT_COUNT_BITS-1:0] port_count;
@@ -107,8 +107,10 @@ module rtmr_txbuf
     .out  (b_done_core)
   );
 
-  // Ignore the request toggles until the synchronizer holds their level
-  assign request_toggle = (arm_count == 2'd3) && (request_sync != request_last);
+  // Start on a rising request only. A falling one comes at the end of a
+  // request or from a source reset. Edges are ignored until the
+  // synchronizer holds the source level after a core reset.
+  assign request_rise = (arm_count == 2'd3) && ((request_sync & ~request_last) != 2'b00);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -137,7 +139,7 @@ module rtmr_txbuf
       a_start <= 1'b0;
       case (bist_phase)
         BIST_IDLE: begin
-          if (request_toggle) begin
+          if (request_rise) begin
             bist_phase <= BIST_LEAD_IN;
             bist_running <= 1'b1;
             lead_count <= 3'd0;
@@ -184,7 +186,7 @@ module rtmr_txbuf
     end else begin
       fec_done_last <= fec_bist_done;
       fec_bist_start <= 1'b0;
-      if (request_toggle && !fec_bist_hold) begin
+      if (request_rise && !fec_bist_hold) begin
         fec_bist_hold <= 1'b1;
         hold_count <= 15'd0;
       end else if (fec_bist_hold) begin

@@ -3,6 +3,7 @@
 #
 # Usage: tests/unit/run.sh UNIT [SEED]
 #        tests/unit/run.sh --files UNIT   (print the file list for another simulator)
+# UNIT_BUILD moves the build folder.
 
 set -e
 
@@ -43,7 +44,7 @@ case $unit in
     exit 2 ;;
 esac
 
-build=$root/build/ctl/unit/$unit
+build=${UNIT_BUILD:-$root/build/ctl/unit}/$unit
 mkdir -p "$build"
 list=$build/files.f
 : > "$list"

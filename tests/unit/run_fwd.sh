@@ -6,7 +6,8 @@
 #
 # txbuf_pointer runs the txbuf bench with a forced jump of the Gray write
 # pointer and passes only if the crossing assertion stops it.
-# Extra plusargs for the testbench go in PLUSARGS.
+# Extra plusargs for the testbench go in PLUSARGS, and UNIT_BUILD moves the
+# build folder.
 
 set -e
 
@@ -47,7 +48,7 @@ case $unit in
     exit 2 ;;
 esac
 
-build=$root/build/fwd/unit/$unit
+build=${UNIT_BUILD:-$root/build/fwd/unit}/$unit
 mkdir -p "$build"
 list=$build/files.f
 : > "$list"

@@ -475,11 +475,26 @@ module tb_bc;
     end
   end
 
+  // Request pulses as the sources drive them: the register file for one
+  // bc_clk cycle, the TAP for four TCK cycles at no fixed phase
+  task automatic request_bist(input bit from_tap);
+    if (from_tap) begin
+      #13;
+      bist_req_tap = 1'b1;
+      #160;
+      bist_req_tap = 1'b0;
+    end else begin
+      @(negedge clk);
+      bist_req_reg = 1'b1;
+      @(negedge clk);
+      bist_req_reg = 1'b0;
+    end
+  endtask
+
   // BIST from either source in mid-traffic
   task automatic run_bist(input bit from_tap, input logic [1:0] expected_fail, input string name);
     int cycles;
-    if (from_tap) bist_req_tap = !bist_req_tap;
-    else bist_req_reg = !bist_req_reg;
+    request_bist(from_tap);
     cycles = 0;
     @(posedge clk);
     while (!bist_busy && cycles < 100) begin
@@ -533,6 +548,50 @@ module tb_bc;
       end
     end
   end
+
+  // A source reset after an odd number of requests leaves the request
+  // falling, as an old toggle source would after one request. The rise
+  // starts a BIST in an idle link; the fall, in mid-traffic, must start
+  // nothing, so that every packet of that traffic is forwarded.
+  int bist_starts = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && dut.bist_start) bist_starts = bist_starts + 1;
+  end
+
+  task automatic source_reset(input bit from_tap, input string name);
+    int starts_before;
+    int cycles;
+    starts_before = bist_starts;
+    @(negedge clk);
+    if (from_tap) bist_req_tap = 1'b1;
+    else bist_req_reg = 1'b1;
+    cycles = 0;
+    while (!bist_busy && cycles < 100) begin
+      @(negedge clk);
+      cycles = cycles + 1;
+    end
+    while (bist_busy && cycles < 20000) begin
+      @(negedge clk);
+      cycles = cycles + 1;
+    end
+    if (bist_starts != starts_before + 1) fail($sformatf("%s: %0d BIST starts for one rising request", name, bist_starts - starts_before));
+    repeat (20) @(negedge clk);
+    starts_before = bist_starts;
+    fork
+      run_full_rate(20, 3, 0);
+      begin
+        repeat (300) @(negedge clk);
+        #7;
+        if (from_tap) bist_req_tap = 1'b0;
+        else bist_req_reg = 1'b0;
+      end
+    join
+    drain(name);
+    check_counts(name);
+    if (bist_starts != starts_before) fail($sformatf("%s: the falling request started %0d BIST runs", name, bist_starts - starts_before));
+    else $display("bc: %s: the falling request started nothing", name);
+  endtask
 
   // Count cycles in which a complete reply waits for far-queue room
   int reply_wait_cycles = 0;
@@ -675,6 +734,11 @@ module tb_bc;
     run_full_rate(10, 2, 0);
     drain("after the second BIST");
     check_counts("after the second BIST");
+
+    // A source reset after one request, from either source
+    $display("bc: source reset after an odd number of requests");
+    source_reset(0, "register source reset");
+    source_reset(1, "TAP source reset");
 
     if (errors == 0) begin
       $display("PASS: bc");

@@ -236,6 +236,38 @@ module tb_regs;
     if (started && local_end) local_ends = local_ends + 1;
   end
 
+  // The BIST request is one cycle from a flop, in the cycle of its reg_ack
+  int bist_pulses = 0;
+  int bist_high_cycles = 0;
+  logic bist_req_last = 1'b0;
+
+  always @(posedge bc_clk) begin
+    if (started && bc_rst_sync_n) begin
+      if (bist_req === 1'b1) begin
+        bist_high_cycles = bist_high_cycles + 1;
+        if (!bist_req_last) bist_pulses = bist_pulses + 1;
+        if (reg_ack !== 1'b1) fail("bist_req high outside the reg_ack cycle of its write");
+      end
+      bist_req_last = bist_req;
+    end
+  end
+
+  always @(bist_req) begin
+    if (started && bc_rst_sync_n && bc_clk !== 1'b1) fail("bist_req changed away from a rising edge of bc_clk");
+  end
+
+  task automatic expect_bist_pulses(input int pulses, input string name);
+    repeat (2) @(posedge bc_clk);
+    if (bist_pulses != pulses || bist_high_cycles != pulses) begin
+      fail($sformatf("%s: bist_req rose %0d times and was high %0d cycles, expected %0d one-cycle pulses",
+                     name, bist_pulses, bist_high_cycles, pulses));
+    end else begin
+      $display("regs: %s: %0d one-cycle BIST requests", name, pulses);
+    end
+    bist_pulses = 0;
+    bist_high_cycles = 0;
+  endtask
+
   // One access by the protocol; returns the cycles waited for reg_ack
   task automatic access(input logic write, input logic [11:0] addr, input logic [31:0] wdata,
                         output logic [31:0] rdata, output int waited);
@@ -492,12 +524,18 @@ module tb_regs;
 
     // BIST start and status
     $display("regs: BIST control and status");
+    bist_pulses = 0;
+    bist_high_cycles = 0;
     write_reg(ADDR_BIST_CONTROL, 32'h0);
-    if (bist_req !== 1'b0) fail("BIST_CONTROL written 0 toggled bist_req");
+    write_reg(ADDR_BIST_CONTROL, 32'hFFFF_FFFE);
+    expect_read(ADDR_BIST_CONTROL, 32'h0, "BIST_CONTROL read");
+    expect_bist_pulses(0, "BIST_CONTROL written with bit 0 clear, and read");
     write_reg(ADDR_BIST_CONTROL, 32'h1);
-    if (bist_req !== 1'b1) fail("BIST_CONTROL written 1 did not toggle bist_req");
+    expect_bist_pulses(1, "BIST_CONTROL written 1");
     write_reg(ADDR_BIST_CONTROL, 32'h1);
-    if (bist_req !== 1'b0) fail("second BIST_CONTROL write did not toggle bist_req");
+    write_reg(ADDR_BIST_CONTROL, 32'h8000_0003);
+    if (bist_req !== 1'b0) fail("bist_req still high after two writes");
+    expect_bist_pulses(2, "BIST_CONTROL written 1 twice");
     bist_fail = 10'b11_0000_0101;
     bist_done = 10'b00_1111_0001;
     settle();

@@ -103,8 +103,32 @@ module tb_tap;
     end
   endtask
 
+  // bist_req changes only just after a rising edge of TCK, or in reset,
+  // once the first reset has set it
+  int request_rises = 0;
+  bit reset_done = 1'b0;
+
+  always @(bist_req) begin
+    if (reset_done && rst_n === 1'b1 && tck !== 1'b1) fail("bist_req changed away from a rising edge of TCK");
+    if (bist_req === 1'b1) request_rises = request_rises + 1;
+  end
+
+  // Count the rising edges of TCK that see bist_req high, from the edge that leaves Update-DR
+  task automatic expect_request(input int cycles, input string name);
+    int high;
+    high = (bist_req === 1'b1) ? 1 : 0;
+    repeat (8) begin
+      @(posedge tck);
+      #1;
+      if (bist_req === 1'b1) high = high + 1;
+    end
+    if (high != cycles) fail($sformatf("%s: bist_req high for %0d TCK cycles, expected %0d", name, high, cycles));
+    else $display("tap: %s: bist_req high for %0d TCK cycles", name, high);
+  endtask
+
   logic [31:0] captured;
   logic unused;
+  int rises_before;
 
   initial begin
     $display("tap: reset by trst_n");
@@ -114,6 +138,7 @@ module tb_tap;
     trst_n = 1'b1;
     repeat (3) @(negedge tck);
     if (tdo !== 1'b0 || bist_req !== 1'b0) fail("outputs not at reset values");
+    reset_done = 1'b1;
     step(1'b0);
 
     // IDCODE is selected by reset
@@ -152,14 +177,31 @@ module tb_tap;
     load_instruction(4'b0000, "code 0000");
     expect_dr(32'h0000_0003, 3, 32'h0000_0006, "code 0000 acts as BYPASS");
 
-    // MBIST_START flips the request only on an update with a 1
+    // MBIST_START raises the request for four cycles on an update with a 1
     load_instruction(MBIST_START, "MBIST_START");
+    rises_before = request_rises;
     expect_dr(32'h0, 1, 32'h0, "MBIST_START written 0");
-    if (bist_req !== 1'b0) fail("MBIST_START with 0 flipped bist_req");
+    expect_request(0, "MBIST_START written 0");
     expect_dr(32'h1, 1, 32'h0, "MBIST_START written 1");
-    if (bist_req !== 1'b1) fail("MBIST_START with 1 did not flip bist_req");
+    expect_request(4, "MBIST_START written 1");
     expect_dr(32'h1, 1, 32'h0, "MBIST_START written 1 again");
-    if (bist_req !== 1'b0) fail("second MBIST_START did not flip bist_req");
+    expect_request(4, "MBIST_START written 1 again");
+    if (request_rises != rises_before + 2) fail($sformatf("%0d request pulses for two starts", request_rises - rises_before));
+
+    // trst_n during a request ends it at once
+    expect_dr(32'h1, 1, 32'h0, "MBIST_START written 1 before trst_n");
+    @(negedge tck);
+    trst_n = 1'b0;
+    #1;
+    if (bist_req !== 1'b0) fail("trst_n did not end the BIST request");
+    repeat (2) @(negedge tck);
+    trst_n = 1'b1;
+    repeat (3) @(negedge tck);
+    step(1'b0);
+    expect_request(0, "after trst_n");
+    load_instruction(MBIST_START, "MBIST_START");
+    expect_dr(32'h1, 1, 32'h0, "MBIST_START written 1 after trst_n");
+    expect_request(4, "MBIST_START written 1 after trst_n");
 
     // MBIST_STATUS captures synchronized done and the fail flags of done macros
     load_instruction(MBIST_STATUS, "MBIST_STATUS");

@@ -491,20 +491,53 @@ module tb_txbuf;
     end
   end
 
-  // Run one BIST from a request toggle; the FEC side answers after
-  // fec_answer cycles, or never when it is negative
-  task automatic run_bist(bit from_tap, int fec_answer, int hold_low, int hold_high,
+  // Request pulses as the sources drive them: the register file for one
+  // bc_clk cycle, the TAP for four TCK cycles. With hold_level the request
+  // stays high, as a toggle source leaves it after an odd number of requests.
+  task automatic request_bist(bit from_tap, bit hold_level);
+    #5.3;
+    if (from_tap) begin
+      bist_req_tap = 1'b1;
+      if (!hold_level) begin
+        #160;
+        bist_req_tap = 1'b0;
+      end
+    end else begin
+      bist_req_reg = 1'b1;
+      if (!hold_level) begin
+        #80;
+        bist_req_reg = 1'b0;
+      end
+    end
+  endtask
+
+  // Count the starts seen on either side
+  int busy_rises = 0;
+  int hold_rises = 0;
+  logic busy_last = 1'b0;
+  logic hold_last = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n) begin
+      if (bist_busy && !busy_last) busy_rises++;
+      if (fec_bist_hold && !hold_last) hold_rises++;
+    end
+    busy_last <= bist_busy;
+    hold_last <= fec_bist_hold;
+  end
+
+  // Run one BIST from a request; the FEC side answers after fec_answer
+  // cycles, or never when it is negative
+  task automatic run_bist(bit from_tap, bit hold_level, int fec_answer, int hold_low, int hold_high,
                           logic [3:0] want_fail);
     int  hold_cycles;
     int  start_after;
     bit  a_was_done;
     hold_cycles = 0;
     start_after = -1;
-    if (from_tap) begin
-      bist_req_tap = !bist_req_tap;
-    end else begin
-      bist_req_reg = !bist_req_reg;
-    end
+    fork
+      request_bist(from_tap, hold_level);
+    join_none
     while (!fec_bist_hold) begin
       @(posedge core_clk);
     end
@@ -540,6 +573,49 @@ module tb_txbuf;
       fail($sformatf("BIST done %0b fail %b, expected fail %b", bist_done, bist_fail, want_fail));
     end
     $display("tb_txbuf: BIST from %s: hold %0d cycles, fail %b", from_tap ? "TAP" : "register", hold_cycles, bist_fail);
+  endtask
+
+  // Raise a request and leave it high through its BIST, then drop it in
+  // mid-traffic, as a source reset after an odd number of toggles would
+  task automatic source_reset(bit from_tap, string name);
+    int busy_before;
+    int hold_before;
+    $display("tb_txbuf: %s source reset after an odd number of requests", name);
+    quiet = 1'b1;
+    lossy_window = 1'b1;
+    for (int index = 0; index < 200; index++) begin
+      send("F");
+    end
+    busy_before = busy_rises;
+    run_bist(from_tap, 1'b1, 3000, 3010, 3020, 4'b0000);
+    if (busy_rises != busy_before + 1) begin
+      fail($sformatf("%s: %0d transmit-buffer BIST runs for one request", name, busy_rises - busy_before));
+    end
+    plan.delete();
+    drain_plan();
+    send("DDD");
+    flush();
+    lossy_window = 1'b0;
+    busy_before = busy_rises;
+    hold_before = hold_rises;
+    send("DDDDDDDD");
+    while (plan.size() > 4) begin
+      @(posedge core_clk);
+    end
+    #3.1;
+    if (from_tap) begin
+      bist_req_tap = 1'b0;
+    end else begin
+      bist_req_reg = 1'b0;
+    end
+    flush();
+    quiet = 1'b0;
+    if (busy_rises != busy_before || hold_rises != hold_before) begin
+      fail($sformatf("%s source reset: the falling request started %0d transmit-buffer and %0d FEC BIST runs",
+                     name, busy_rises - busy_before, hold_rises - hold_before));
+    end else begin
+      $display("tb_txbuf: %s source reset started nothing", name);
+    end
   endtask
 
   // Change LATENCY with traffic running and check the new latency. The
@@ -681,7 +757,7 @@ module tb_txbuf;
     end
     fec_bist_done = 1'b1;
     core_cycles(FEC_DELAY + 2 * BLOCK_WORDS + 50);
-    run_bist(1'b0, 3000, 3010, 3020, 4'b0000);
+    run_bist(1'b0, 1'b0, 3000, 3010, 3020, 4'b0000);
     drain_plan();
     lossy_window = 1'b0;
     send("DDD");
@@ -696,7 +772,7 @@ module tb_txbuf;
       send("F");
     end
     force u_txbuf.b_lane_dout[1][5] = 1'b0;
-    run_bist(1'b1, -1, 20000, 20006, 4'b0010);
+    run_bist(1'b1, 1'b0, -1, 20000, 20006, 4'b0010);
     release u_txbuf.b_lane_dout[1][5];
     plan.delete();
     drain_plan();
@@ -735,6 +811,11 @@ module tb_txbuf;
     send("DDDD");
     flush();
     expect_latency("after a tx reset", TAG_FEC, 225.0, 240.0);
+
+    // A source reset after one request: the request falls in mid-traffic
+    // and must start nothing, so that no data block is lost
+    source_reset(1'b0, "register");
+    source_reset(1'b1, "TAP");
 
     // Totals
     if (sent_counted != data_blocks) begin
