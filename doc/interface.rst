@@ -43,7 +43,8 @@ port            width dir clock    delay       meaning
 ``tck``         1     in           40 ns       test clock
 ``tms``         1     in  tck      10 ns       test mode select, sampled on the rising edge
 ``tdi``         1     in  tck      10 ns       test data in, sampled on the rising edge
-``tdo``         1     out tck      10 ns       test data out, changes on the falling edge
+``tdo``         1     out tck      10 ns       test data out, changes on the falling edge,
+                                               0 outside Shift-IR and Shift-DR
 ``trst_n``      1     in  async                TAP reset, active low
 ``test_mode``   1     in  static               scan and test configuration
 ``scan_en``     1     in  (shift)  16 ns       1 shifts the scan chains
@@ -83,7 +84,8 @@ other block slot carries the fill block. A block on ``tx_data`` is shorter
 than 120 words or mixes data and fill words only in these cases:
 
 - A slip sends the rest of the current block as fill words (the words of the
-  fill block with the same index).
+  fill block with the same index). A block whose start falls inside that
+  rest is dropped and not sent.
 - A descriptor start during a self-framed fill block cuts that fill block
   short (relock, below).
 
@@ -135,7 +137,8 @@ addr  name              acc  reset value    fields and side effects
                                             hop_rewrite (1 rewrites the hop count)
 0x003 LATENCY           RW   32'h0000_000C  [5:0] lag in words, a written value below 8
                                             stores 8 and one above 20 stores 20
-0x004 SWITCH_TIMEOUT    RW   32'h0000_0010  [7:0] blocks before a forced switch, 0 acts as 1
+0x004 SWITCH_TIMEOUT    RW   32'h0000_0010  [7:0] blocks before a forced switch, a written
+                                            0 stores 1
 0x010 STATUS            RO   see below      [0] rx_locked, [1] fec_path, [4:2]
                                             power_state, [5] core_in_reset, [6]
                                             tx_in_reset, [7] snapshot_busy, [8] bist_busy
@@ -166,10 +169,28 @@ addr  name              acc  reset value    fields and side effects
 STATUS is read live through synchronizers, so it lags its source by a few
 cycles. It reads 0 after every reset when no domain is in reset.
 ``fec_path`` is 1 while blocks are tagged FEC, and ``power_state`` holds the
-power controller's state code. ``core_in_reset`` and ``tx_in_reset`` are 1
-while that domain is in reset as seen in ``bc_clk``. ``snapshot_busy`` is 1
-from a SNAPSHOT write until both clock domains have captured their counters.
-``bist_busy`` is 1 while any BIST controller runs.
+power controller's state code from the table below. ``core_in_reset`` and
+``tx_in_reset`` are 1 while that domain is in reset as seen in ``bc_clk``.
+``snapshot_busy`` is 1 from a SNAPSHOT write until both clock domains have
+captured their counters. ``bist_busy`` is 1 while any BIST controller runs.
+
+==== ============ ============================================================
+code state        meaning
+==== ============ ============================================================
+0    off          ``VDD_FEC`` off, clamps on, FEC reset asserted, blocks
+                  tagged BYPASS
+1    powering     FEC-on sequence
+2    on, bypass   domain on, blocks tagged BYPASS, waiting for the FEC path
+                  to drain and a running BIST to end before the FEC-off
+                  sequence
+3    on, FEC      blocks tagged FEC
+4    switching    bypass requested, waiting for two fill blocks or the
+                  time-out
+5    dropping     forced switch, two blocks tagged DROP
+6    stopping     FEC-off sequence: clock, clamps, reset, supply
+==== ============ ============================================================
+
+Code 7 is not used.
 
 The macro order of BIST_STATUS is delay buffers 0 to 3, transmit buffer 0 to
 3, far queue, local queue. A done bit is 1 once its controller has finished,
@@ -177,11 +198,23 @@ and the fail bit beside it is 1 if that macro failed. Both stay until the
 next start or the controller's reset. The bits of the delay buffers read 0
 while the FEC domain is clamped.
 
+A BIST is requested by writing BIST_CONTROL with bit 0 at 1, or by an
+Update-DR of the TAP's MBIST_START with 1 (*Link retimer datapath*, section
+Test). The register file raises its request for one ``bc_clk`` cycle and the
+TAP for four ``tck`` cycles, so that ``bc_clk`` at twice the ``tck`` period
+sees it through its synchronizer. Each controller starts on the rising edge
+of a request only. A reset of the register file or of the TAP can end a
+request early, and that falling edge starts nothing. After its own reset
+each controller takes the request level as found for three cycles, so a
+request that rises in those cycles is not seen there.
+
 Every counter is 16 bits wide and wraps. A read returns the value captured by
 the last SNAPSHOT, so a read never sees a counter change, and all counters
 read after one SNAPSHOT belong together. Each domain captures its counters
-within a few of its own cycles after the SNAPSHOT write. The counts are
-these:
+within a few of its own cycles after the SNAPSHOT write, and a read of that
+domain's counters waits for the copy, as does a second SNAPSHOT. After a
+reset of ``core_clk``, ``tx_clk`` or ``bc_clk``, that domain's counters read
+0 until the next SNAPSHOT. The counts are these:
 
 ================= ===========================================================
 counter           counts
@@ -223,21 +256,26 @@ between the words of a packet.
 Far-end packets enter the far queue (``u_far_ram``, 256 words). A packet is
 discarded whole when it has more than 64 words or when one of its words
 arrives with the far queue full (``BC_DROPS``), or when its CRC is wrong
-(``BC_CRC_ERRORS``). A discarded packet's words up to its last one are
-ignored. A good packet is forwarded whole, CRC word included, in arrival
-order, only after its last word has been checked. It leaves on ``bc_tx`` one
-word per cycle with ``bc_tx_valid`` high throughout and ``bc_tx_last`` on
-the CRC word. A packet of one word is outside the format, and which of the
-two counters counts its discard is not specified.
+(``BC_CRC_ERRORS``). Room is decided word by word as the words arrive, not
+for the whole packet at its first word, so a packet is kept when every one
+of its words finds the queue not full. A discarded packet's words up to its
+last one are ignored. A good packet is forwarded whole, CRC word included,
+in arrival order, only after its last word has been checked. It leaves on
+``bc_tx`` one word per cycle with ``bc_tx_valid`` high throughout and
+``bc_tx_last`` on the CRC word. A packet of one word is checked like any
+other: 0xFFFF is its own CRC, so it passes and is forwarded, and any other
+single word counts in ``BC_CRC_ERRORS``.
 
 Local replies are written through the register port. LOCAL_DATA appends a
 word to the open reply in the local queue (``u_local_ram``, 256 words), and
-LOCAL_END closes it. A reply takes a length word, its data words and its
-CRC word in the queue, and a closed reply of 1 to 63 words is sent with its
-CRC. A word that does not fit, because the reply already has 63 words or
-the queue would keep no room for the reply's length and CRC words, marks
-the open reply bad. LOCAL_END then discards it whole and frees its words
-(``LOCAL_DROPS``). LOCAL_END with no words is ignored and counts nothing.
+LOCAL_END closes it. Each reply is stored as a length word ahead of its data
+words and its CRC word, and a closed reply of 1 to 63 words is sent with its
+CRC (the length word is not sent). The level in LOCAL_STATUS counts every
+word held, length and CRC words and the open reply included. A reply's
+first word fits when level + 3 <= 256, and each later word when level + 2 <=
+256. A word that does not fit, or a 64th word, marks the open reply bad.
+LOCAL_END then discards it whole and frees its words (``LOCAL_DROPS``).
+LOCAL_END with no words is ignored and counts nothing.
 
 ``bc_tx`` carries one packet at a time, and a packet is never interrupted.
 At each packet boundary the merge chooses:
@@ -254,6 +292,13 @@ keeps room for those and for one whole longest packet, so the far queue
 never overflows at full rate, and a reply waits for gaps in the far-end
 traffic instead.
 
+A back-channel BIST waits until the packet being sent has ended, sends
+nothing more, and empties both queues when it starts. Far-end packets that
+arrive from the request until the run has ended are discarded and count in
+``BC_DROPS``. A reply that is open when the run starts, or written during
+it, counts in ``LOCAL_DROPS`` when LOCAL_END closes it. Far-end packets and
+closed replies still waiting in the queues are lost without a count.
+
 Resets
 ------
 
@@ -268,10 +313,12 @@ write pointer stops, and the read side discards the descriptors it holds.
 The block being sent may end in fill words, fill blocks follow, and
 ``SLIPS`` may count slips whose number is not specified. Core counters and
 their snapshot are cleared, and an access to 0x020 to 0x026 or to SNAPSHOT
-is held off. After the reset the core domain reloads the held
-configuration, the receiver hunts and locks, and blocks go by the bypass
-path. If ``fec_request`` is 1 the FEC-on sequence runs again, starting with
-the wait for ``fec_pwr_ok`` low, and FEC mode returns at a block boundary.
+is held off. After the reset the read side sets its address at the lag
+once, when the restarted write pointer has reached it, like a slip that
+``SLIPS`` does not count. The core domain reloads the held configuration,
+the receiver hunts and locks, and blocks go by the bypass path. If
+``fec_request`` is 1 the FEC-on sequence runs again, starting with the wait
+for ``fec_pwr_ok`` low, and FEC mode returns at a block boundary.
 The first data block sent after the reset is the first one received after
 it, and every block from then on is whole.
 
@@ -296,7 +343,8 @@ arrives as a packet of its own and is discarded by its CRC or length.
 ``trst_n``. The TAP goes to Test-Logic-Reset with IDCODE selected. ``tms``
 is ignored on the first two rising edges of ``tck`` after ``trst_n`` rises,
 so the TAP stays in Test-Logic-Reset on them, where ``tms`` at 1 would also
-leave it. A running BIST and the BIST results are not affected.
+leave it. A running BIST and the BIST results are not affected, and no BIST
+starts.
 
 FEC reset. The power controller asserts it in the FEC-off sequence and after
 a core reset, always with the clamps already on, and with ``test_mode`` at 1
@@ -360,9 +408,7 @@ BIST start during traffic                    the transmit side sends fill blocks
                                              transmit-buffer controller runs, data blocks
                                              that meet the delay-buffer BIST leave with
                                              unspecified content, and the back channel
-                                             drops far-end packets (``BC_DROPS``), sends
-                                             nothing and loses its queues while its BIST
-                                             runs
+                                             stops as given in Back channel
 BIST start while a run is busy (register or  each controller ignores a start while it is
 TAP, or both)                                busy, and a finished one starts again
 BIST start while ``VDD_FEC`` is off          delay-buffer done and fail bits stay 0, the
