@@ -8,12 +8,25 @@ PACKAGE = os.path.join(os.path.dirname(__file__), "..", "..", "rtl", "rtmr_pkg.s
 
 
 def package_constant(name, path=PACKAGE):
+    """Value of an integer localparam, following the constants its expression names."""
     with open(path, encoding="utf-8") as source:
         text = source.read()
-    match = re.search(r"localparam\s+int\s+" + name + r"\s*=\s*(\d+)\s*;", text)
-    if not match:
-        raise LookupError(f"{name} not found in {path}")
-    return int(match.group(1))
+    expressions = dict(re.findall(r"localparam\s+int\s+(\w+)\s*=\s*([^;]+);", text))
+    values = {}
+
+    def value(constant):
+        if constant not in expressions:
+            raise LookupError(f"{constant} not found in {path}")
+        if constant not in values:
+            expression = expressions[constant]
+            if not re.fullmatch(r"[\w\s()+\-*/]+", expression):
+                raise LookupError(f"{constant} has an expression the model cannot read: {expression}")
+            names = set(re.findall(r"[A-Za-z_]\w*", expression))
+            scope = {other: value(other) for other in names}
+            values[constant] = int(eval(expression.replace("/", "//"), {"__builtins__": {}}, scope))
+        return values[constant]
+
+    return value(name)
 
 
 def budget(fec_delay, lag):

@@ -122,7 +122,7 @@ def decode(code):
         if poly_eval(locator, inverse) == 0:
             numerator = mul(location, poly_eval(evaluator, inverse))
             errors[position] = mul(numerator, inv(poly_eval(derivative, inverse)))
-    uncorrectable = length > CORRECTABLE or degree > CORRECTABLE or len(errors) != degree
+    uncorrectable = length > CORRECTABLE or degree != length or len(errors) != degree
     return errors, uncorrectable, length
 
 
