@@ -20,6 +20,11 @@ cases:
 cases-check:
 	python3 model/gen_cases.py --check tests/cases
 
+# The test command: everything that CI runs on a clean clone
+ci: cases-check refmodel-test
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	$(MAKE) place check-floorplan signoff-early
+
 # Bench on the RTL, as sign-off runs it
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
