@@ -750,6 +750,7 @@ module rtmr_tb;
     int byp_words;
     int fec_first;
     int byp_first;
+    int either_words;
     if (expect_pending.size() == 0) begin
       fail($sformatf("unexpected data block on tx_data, word 0 %h", tx_block[0]));
       return;
@@ -761,7 +762,10 @@ module rtmr_tb;
     byp_words = 0;
     fec_first = -1;
     byp_first = -1;
+    either_words = 0;
     for (int i = 0; i < BLOCK; i++) begin
+      if (tx_block[i] === item.fec[first + i] || tx_block[i] === item.byp[first + i])
+        either_words++;
       if (tx_block[i] === item.fec[first + i])
         fec_words++;
       else if (fec_first < 0)
@@ -771,8 +775,7 @@ module rtmr_tb;
       else if (byp_first < 0)
         byp_first = i;
     end
-    if (fec_words > 0 && byp_words > 0 && fec_words + byp_words >= BLOCK + 1 &&
-        fec_words < BLOCK && byp_words < BLOCK) begin
+    if (either_words == BLOCK && fec_words < BLOCK && byp_words < BLOCK) begin
       fail($sformatf("data block %0d of %s left partly corrected and partly bypassed",
                      expect_index[entry], item.name));
       return;
@@ -904,6 +907,8 @@ module rtmr_tb;
     start = $realtime;
     forever begin
       reg_rd(ADDR_STATUS, status);
+      if (status[4:2] > 3'd5)
+        fail($sformatf("STATUS.power_state reads %0d, codes 6 and 7 are not used", status[4:2]));
       if (status[bit_index] === value)
         break;
       if ($realtime - start > timeout_ns) begin
@@ -1326,6 +1331,7 @@ module rtmr_tb;
     int mark;
     int latency;
     real request_time;
+    real pair_time;
     real block_time;
     id = load_case("modes", 1'b1);
     if (id < 0)
@@ -1347,14 +1353,36 @@ module rtmr_tb;
       fail("blocks still leave bypassed after the switch to FEC");
     expect_equal("blocks lost switching to FEC", lost_entries.size(), 0);
 
-    note("FEC to bypass after two fill blocks");
+    // A single fill block between data must not end FEC mode; a pair must
+    note("FEC to bypass: data, one fill block, data, then two fill blocks");
+    traffic_data_only = 1'b1;
+    mark = rx_data_played + 3;
+    while (rx_data_played < mark)
+      @(negedge core_clk);
     reg_wr(ADDR_CONTROL, 32'h2);
+    request_time = reg_ack_time;
+    mark = rx_fill_played + 1;
+    traffic_fill_pending = 1;
+    while (rx_fill_played < mark)
+      @(negedge core_clk);
+    mark = rx_data_played + 2;
+    while (rx_data_played < mark)
+      @(negedge core_clk);
+    mark = rx_fill_played + 2;
     traffic_fill_pending = 2;
+    while (rx_fill_played < mark)
+      @(negedge core_clk);
+    pair_time = $realtime;
+    traffic_data_only = 1'b0;
     wait_status(STATUS_FEC_PATH, 1'b0, 60000.0, "normal switch to bypass");
     wait_matches(4);
     if (last_variant != VARIANT_BYPASS)
       fail("blocks still leave corrected after the switch to bypass");
     expect_equal("blocks lost in the normal switch to bypass", lost_entries.size(), 0);
+    foreach (match_entry[m])
+      if (match_variant[m] == VARIANT_BYPASS && expect_time[match_entry[m]] > request_time &&
+          expect_time[match_entry[m]] < pair_time)
+        fail("a block left bypassed before two fill blocks in a row had arrived");
 
     note("FEC on again");
     fec_on();
@@ -1381,6 +1409,8 @@ module rtmr_tb;
       if (lost_entries[1] != lost_entries[0] + 1)
         fail("the two lost blocks are not consecutive");
       block_time = BLOCK * core_period;
+      note($sformatf("first dropped block arrived %0.2f blocks after the request was acknowledged",
+                     (expect_time[lost_entries[0]] - request_time) / block_time));
       if (expect_time[lost_entries[0]] < request_time + 3.5 * block_time ||
           expect_time[lost_entries[0]] > request_time + 6.5 * block_time)
         fail($sformatf("first dropped block arrived %0.2f blocks after the request, not 4 to 6",
@@ -1500,7 +1530,8 @@ module rtmr_tb;
     end
     expect_equal("SENT_BLOCKS read right after a tx reset", pending_value, 0);
     reg_check(ADDR_LATENCY, 32'(lag), 32'hFFFF_FFFF, "LATENCY after a tx reset");
-    close_window(VARIANT_FEC, 4, 3, "tx reset");
+    // Lost: the block cut by the reset and those starting during it or during the reload
+    close_window(VARIANT_FEC, 4, 4, "tx reset");
     latency_expected = last_latency();
     note($sformatf("latency %0d core cycles at LATENCY %0d after the tx reset", latency_expected, lag));
   endtask
@@ -1510,9 +1541,15 @@ module rtmr_tb;
     real release_time;
     logic [31:0] status;
     int mark;
+    int fill_every;
     note($sformatf("core_rst_n alone, %s", access_after ? "access in the first bc_clk cycle after"
                                                         : "read of a core_clk register during it"));
+    // Keep data on the line after the reset, so that every block lost to
+    // the hunt and lock is a data block
+    fill_every = traffic_fill_every;
+    traffic_fill_every = 0;
     wait_matches(1);
+    traffic_fill_pending = 0;
     repeat (53) @(negedge core_clk);
     open_window(1'b1);
     latency_expected = -1;
@@ -1541,10 +1578,13 @@ module rtmr_tb;
     wait_status(STATUS_FEC_PATH, 1'b1, 60000.0, "FEC after a core reset");
     mark = match_latency.size();
     close_window(VARIANT_FEC, 4, 8, "core reset");
-    for (int k = window_mark; k < lost_entries.size(); k++)
-      if (expect_time[lost_entries[k]] > release_time + (3 * BLOCK + 10) * core_period)
+    for (int k = window_mark; k < lost_entries.size(); k++) begin
+      note($sformatf("lost block received %0d core cycles after the core reset ended",
+                     $rtoi((expect_time[lost_entries[k]] - release_time) / core_period)));
+      if (expect_time[lost_entries[k]] > release_time + (2 * BLOCK + 10) * core_period)
         fail($sformatf("a data block received %0d core cycles after the core reset ended was lost",
                        $rtoi((expect_time[lost_entries[k]] - release_time) / core_period)));
+    end
 
     // The write pointer restarts, so the level may settle anywhere in the slip window
     for (int m = mark; m < match_latency.size(); m++)
@@ -1553,6 +1593,7 @@ module rtmr_tb;
                        latency_before, SLIP_WINDOW));
     note($sformatf("latency %0d core cycles after the core reset", last_latency()));
     latency_expected = last_latency();
+    traffic_fill_every = fill_every;
   endtask
 
   // bc_clk reset alone; the defaults then apply in core_clk and tx_clk
@@ -1684,13 +1725,15 @@ module rtmr_tb;
     traffic_on = 1'b1;
     wait_matches(2);
 
+    // Hold power-good low for one block time, so that a settle count that
+    // was not restarted lets FEC in at least one block boundary too early
     note("FEC on with a power-good glitch during the settle count");
     reg_wr(ADDR_CONTROL, 32'h3);
     while (supply_good !== 1'b1)
       @(negedge core_clk);
     repeat (30) @(negedge core_clk);
     supply_glitch = 1'b1;
-    repeat (4) @(negedge core_clk);
+    repeat (BLOCK) @(negedge core_clk);
     supply_glitch = 1'b0;
     glitch_end = $realtime;
     wait_status(STATUS_FEC_PATH, 1'b1, 60000.0, "FEC on after the glitch");
@@ -1725,7 +1768,7 @@ module rtmr_tb;
                      (supply_en_rise - supply_ok_fall) / core_period,
                      (first_fec - supply_ok_rise) / core_period));
 
-    note("test_mode and scan_en with FEC on");
+    note("test_mode and scan_en with FEC on; FEC off asked for and power-good dropped meanwhile");
     supply_fall_cycles = 40;
     stop_traffic();
     wait_delivered(60000.0);
@@ -1735,11 +1778,22 @@ module rtmr_tb;
     supply_freeze_watch = 1'b1;
     test_mode = 1'b1;
     scan_en = 1'b1;
-    repeat (400) begin
-      @(negedge core_clk);
-      for (int c = 0; c < SCAN_CHAINS; c++)
-        scan_in[c] = 1'($urandom);
-    end
+    fork
+      begin
+        repeat (1200) begin
+          @(negedge core_clk);
+          for (int c = 0; c < SCAN_CHAINS; c++)
+            scan_in[c] = 1'($urandom);
+        end
+      end
+      begin
+        reg_wr(ADDR_CONTROL, 32'h2);
+        repeat (100) @(negedge core_clk);
+        supply_glitch = 1'b1;
+        repeat (20) @(negedge core_clk);
+        supply_glitch = 1'b0;
+      end
+    join
     scan_en = 1'b0;
     scan_in = '0;
     @(negedge core_clk);
