@@ -529,8 +529,6 @@ module rtmr_tb;
   int    match_variant[$];
   real   match_time[$];
   int    match_latency[$];
-  int    latency_fec = -1;
-  int    latency_bypass = -1;
   int    variant_changes = 0;
   int    last_variant = -1;
 
@@ -725,10 +723,6 @@ module rtmr_tb;
         fail($sformatf("latency %0d core cycles is above %0d", latency, LATENCY_LIMIT));
       if (latency_expected >= 0 && latency != latency_expected)
         fail($sformatf("latency %0d core cycles, expected %0d", latency, latency_expected));
-      if (variant == VARIANT_FEC && latency_fec < 0)
-        latency_fec = latency;
-      if (variant == VARIANT_BYPASS && latency_bypass < 0)
-        latency_bypass = latency;
     end
     if (last_variant >= 0 && variant != last_variant) begin
       variant_changes++;
@@ -1226,6 +1220,7 @@ module rtmr_tb;
   task automatic test_bypass();
     int work;
     int id;
+    int latency;
     work = load_case("workload", 1'b1);
     id = load_case("bypass", 1'b0);
     if (work < 0 || id < 0)
@@ -1237,9 +1232,9 @@ module rtmr_tb;
     for (int b = 0; b < 8; b++)
       play_block(work, b);
     wait_delivered(50000.0);
-    latency_bypass = latency_constant(0);
-    $display("FIGURE bypass_latency_cycles %0d", latency_bypass);
-    if (latency_bypass < 0)
+    latency = latency_constant(0);
+    $display("FIGURE bypass_latency_cycles %0d", latency);
+    if (latency < 0)
       fail("no latency measured");
 
     note("restarting the forward path for the slipped stream");
@@ -2327,6 +2322,9 @@ module rtmr_tb;
 
 
   task automatic end_run();
+    note($sformatf("tx_data: %0d data blocks (%0d as expected), %0d fill blocks, %0d fill blocks cut short, %0d blocks broken, %0d cut by tx_rst_n",
+                   tx_data_blocks, match_entry.size(), tx_fill_blocks, tx_aborted_fill, tx_broken,
+                   tx_reset_cuts));
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
