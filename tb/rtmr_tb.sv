@@ -997,9 +997,39 @@ module rtmr_tb;
   int          bc_far_seen = 0;
   int          bc_local_seen = 0;
 
+  // Far queue level as the merge rule counts it: words held, the packet
+  // being received and the unsent words of the packet being sent
+  localparam int BC_QUEUE_WORDS = 256;
+  localparam int BC_LONGEST = 64;
+  localparam int BC_RULE_SLACK = 6;
+  bit          bc_rule_check = 1'b0;
+  int          bc_far_level = 0;
+  int          bc_far_receiving = 0;
+  logic [15:0] bc_far_crc = 16'hFFFF;
+  int          bc_reply_margin = BC_QUEUE_WORDS;
+  real         bc_reply_closed[$];
+  real         bc_reply_wait = 0.0;
+
+  always @(posedge bc_clk) begin
+    if (bc_rule_check && bc_rx_valid === 1'b1) begin
+      if (bc_far_receiving < BC_LONGEST)
+        bc_far_level++;
+      bc_far_receiving++;
+      bc_far_crc = crc16_word(bc_far_crc, bc_rx_data);
+      if (bc_rx_last === 1'b1) begin
+        if (bc_far_receiving > BC_LONGEST || bc_far_crc != 16'h0000)
+          bc_far_level -= (bc_far_receiving > BC_LONGEST) ? BC_LONGEST : bc_far_receiving;
+        bc_far_receiving = 0;
+        bc_far_crc = 16'hFFFF;
+      end
+    end
+  end
+
   always @(negedge bc_clk) begin
     if (bc_monitor_on) begin
       if (bc_tx_valid === 1'b1) begin
+        if (bc_rule_check)
+          bc_merge_word();
         bc_packet.push_back({bc_tx_last, bc_tx_data});
         if (bc_tx_last === 1'b1)
           bc_packet_done();
@@ -1009,6 +1039,33 @@ module rtmr_tb;
       end
     end
   end
+
+  // A far-end word leaves the queue; a local reply may start only with room
+  // for itself, its CRC word and one longest packet, less the words that
+  // can arrive between the choice and its first word on bc_tx
+  function automatic void bc_merge_word();
+    logic [15:0] first;
+    int length;
+    int margin;
+    first = bc_packet.size() > 0 ? bc_packet[0][15:0] : bc_tx_data;
+    if (first[15:8] == 8'hFA) begin
+      bc_far_level--;
+    end else if (bc_packet.size() == 0 && bc_local_lengths.size() > 0) begin
+      length = bc_local_lengths[0] - 1;
+      margin = BC_QUEUE_WORDS - bc_far_level - (length + 1 + BC_LONGEST);
+      if (trace)
+        note($sformatf("local reply of %0d words starts, far queue level %0d", length, bc_far_level));
+      if (bc_reply_closed.size() > 0 && $realtime - bc_reply_closed[0] > bc_reply_wait)
+        bc_reply_wait = $realtime - bc_reply_closed[0];
+      if (bc_reply_closed.size() > 0)
+        void'(bc_reply_closed.pop_front());
+      if (margin < bc_reply_margin)
+        bc_reply_margin = margin;
+      if (margin < -BC_RULE_SLACK)
+        fail($sformatf("local reply of %0d words started with %0d far queue words free",
+                       length, BC_QUEUE_WORDS - bc_far_level));
+    end
+  endfunction
 
   function automatic bit bc_packet_is(ref logic [16:0] expect_words[$], ref int lengths[$]);
     if (lengths.size() == 0 || lengths[0] != bc_packet.size())
@@ -2188,6 +2245,7 @@ module rtmr_tb;
                    forwarded, crc_errors, drops, local_sent, local_drops));
 
     start_up(1'b1);
+    bc_rule_check = 1'b1;
     fork
       begin
         note("far-end packets at full rate");
@@ -2233,8 +2291,9 @@ module rtmr_tb;
       @(negedge bc_clk);
     expect_equal("far-end packets still expected", bc_far_lengths.size(), 0);
     expect_equal("local replies still expected", bc_local_lengths.size(), 0);
-    note($sformatf("%0d far-end packets and %0d local replies left on bc_tx in order",
-                   bc_far_seen, bc_local_seen));
+    note($sformatf("%0d far-end packets and %0d local replies left on bc_tx in order; smallest room beyond the merge rule %0d words",
+                   bc_far_seen, bc_local_seen, bc_reply_margin));
+    expect_equal("far queue level at the end", bc_far_level, 0);
     repeat (10) @(negedge bc_clk);
     snapshot();
     counter_check(ADDR_BC_FORWARDED, forwarded, "BC_FORWARDED");
@@ -2243,6 +2302,66 @@ module rtmr_tb;
     counter_check(ADDR_LOCAL_SENT, local_sent, "LOCAL_SENT");
     counter_check(ADDR_LOCAL_DROPS, local_drops, "LOCAL_DROPS");
     reg_check(ADDR_LOCAL_STATUS, 32'h0, 32'hFFFF_FFFF, "LOCAL_STATUS at the end");
+
+    // Replies closed while far-end packets of 64 words stream in without a
+    // gap: each reply sent grows the far queue by its length, so the third
+    // must wait for the end of the stream
+    note("three 63-word replies written during 20 far-end packets of 64 words, no gap");
+    bc_reply_margin = BC_QUEUE_WORDS;
+    bc_reply_wait = 0.0;
+    fork
+      begin
+        for (int p = 0; p < 20; p++) begin
+          crc = 16'hFFFF;
+          for (int w = 0; w < 64; w++) begin
+            logic [15:0] word;
+            word = w == 0 ? 16'hFA80 + 16'(p) : (w == 63 ? crc : 16'((p * 40503 + w * 31337) >> 3));
+            if (w < 63)
+              crc = crc16_word(crc, word);
+            bc_far_expect.push_back({w == 63, word});
+            bc_rx_valid = 1'b1;
+            bc_rx_data = word;
+            bc_rx_last = w == 63;
+            @(negedge bc_clk);
+          end
+          bc_far_lengths.push_back(64);
+        end
+        bc_rx_valid = 1'b0;
+        bc_rx_last = 1'b0;
+      end
+      begin
+        logic [15:0] reply_crc;
+        for (int r = 0; r < 3; r++) begin
+          reply_crc = 16'hFFFF;
+          for (int w = 0; w < 63; w++) begin
+            logic [15:0] word;
+            word = w == 0 ? 16'h1C80 + 16'(r) : 16'((r * 27191 + w * 52711) >> 2);
+            reply_crc = crc16_word(reply_crc, word);
+            bc_local_expect.push_back({1'b0, word});
+            reg_wr(ADDR_LOCAL_DATA, {16'h0, word});
+          end
+          bc_local_expect.push_back({1'b1, reply_crc});
+          bc_local_lengths.push_back(64);
+          reg_wr(ADDR_LOCAL_END, 32'h0);
+          bc_reply_closed.push_back(reg_ack_time);
+        end
+      end
+    join
+    start = $realtime;
+    while ((bc_far_lengths.size() > 0 || bc_local_lengths.size() > 0) && $realtime - start < 200000.0)
+      @(negedge bc_clk);
+    expect_equal("far-end packets still expected", bc_far_lengths.size(), 0);
+    expect_equal("local replies still expected", bc_local_lengths.size(), 0);
+    note($sformatf("%0d far-end packets and %0d local replies in all; smallest room beyond the merge rule %0d words; longest wait of a reply %0.0f bc_clk cycles",
+                   bc_far_seen, bc_local_seen, bc_reply_margin, bc_reply_wait / 80.0));
+    if (bc_reply_wait < 64 * 80.0)
+      fail("no reply waited for room in the far queue");
+    expect_equal("far queue level at the end", bc_far_level, 0);
+    repeat (10) @(negedge bc_clk);
+    snapshot();
+    counter_check(ADDR_BC_FORWARDED, forwarded + 20, "BC_FORWARDED");
+    counter_check(ADDR_BC_DROPS, drops, "BC_DROPS");
+    counter_check(ADDR_LOCAL_SENT, local_sent + 3, "LOCAL_SENT");
   endtask
 
   // Hunt, lock, phase jump and relock; then slips with tx_clk fast
