@@ -34,6 +34,7 @@ LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(FLOW_THREADS) \
   SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
   FLOW_SDC=$(abspath $(FLOW_SDC)) \
+  ROUTER_SETTINGS=$(abspath tools/layout.mk) \
   -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
 # A layout script of the project's own, in the router's Tcl, and the views
