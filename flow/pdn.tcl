@@ -125,11 +125,16 @@ for {set band 1} {$band < 4} {incr band} {
 # the always-on zones and six VSS taps along the edge
 set jumper_width 50.0
 set clearance 3.0
+
+# A jumper may overlap a strap of its own rail but must otherwise keep clear
+# of every strap, because a narrow gap to its own rail breaks TopMetal1 spacing
 proc jumper_fits {net x0 x1} {
   set y0 [dict get $::header_y0 $net]
   foreach strap $::straps {
     lassign $strap strap_net strap_x0 strap_x1 strap_y0 strap_y1
-    if {$strap_net ne $net && $strap_x0 < $x1 + $::clearance && $strap_x1 > $x0 - $::clearance && $strap_y1 > $y0} {
+    set near [expr {$strap_x0 < $x1 + $::clearance && $strap_x1 > $x0 - $::clearance && $strap_y1 > $y0}]
+    set overlapping [expr {$strap_x0 < $x1 && $strap_x1 > $x0}]
+    if {$near && ($strap_net ne $net || !$overlapping)} {
       return 0
     }
   }
