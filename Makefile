@@ -6,7 +6,8 @@ SIGNOFF_CONFIG := signoff/rtmr.toml
 THREADS ?= 8
 
 .PHONY: all ci refmodel-test cases cases-check bench signoff-function signoff-early \
-        synth floorplan place check-floorplan place-picture place-timing layout-picture clean
+        synth floorplan place check-floorplan place-picture place-timing layout-picture \
+        cts global-route route final check-final route-picture clean
 
 all: place
 
@@ -69,7 +70,7 @@ $(PLACE_DEF): $(FLOOR_DB) flow/scan_stitch.tcl flow/domain_fix.tcl
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(PLACE_DEF)
-	$(LAYOUT_VIEWS) FLOW_CONFIG=flow/config.mk PLACE_DEF=$(PLACE_DEF) $(LAYOUT_TCL) scripts/check_floorplan.tcl
+	$(LAYOUT_VIEWS) FLOW_CONFIG=flow/config.mk LAYOUT_DEF=$(PLACE_DEF) $(LAYOUT_TCL) scripts/check_floorplan.tcl
 
 # Pictures of the placed design
 place-picture: $(PLACE_DEF)
@@ -90,6 +91,50 @@ place-timing: $(PLACE_DEF)
 	    REPORT_FILE=$(FLOW_DIR)/place_timing.txt $(LAYOUT_TCL) flow/report_modes.tcl > $(FLOW_DIR)/place_timing_$$mode.log || exit 1; \
 	done
 	cat $(FLOW_DIR)/place_timing.txt
+
+# Clock trees and timing repair behind them, from the placement
+CTS_DB := $(LAYOUT_RESULTS)/4_cts.odb
+GRT_DB := $(LAYOUT_RESULTS)/5_1_grt.odb
+ROUTE_DB := $(LAYOUT_RESULTS)/5_route.odb
+FINAL_DIR := $(FLOW_DIR)/final
+FINAL_DEF := $(FINAL_DIR)/rtmr.def
+
+cts: $(CTS_DB)
+global-route: $(GRT_DB)
+route: $(ROUTE_DB)
+final: $(FINAL_DEF)
+
+$(CTS_DB): $(PLACE_DEF) flow/pre_cts.tcl flow/scan_port_buffers.tcl flow/clock_trunk.tcl \
+           flow/domain_legalize.tcl flow/post_cts.tcl flow/clock_corners.tcl flow/scan_mode.tcl \
+           tools/layout.mk
+	$(LAYOUT) do-cts
+
+# Global routing with repair and antenna diodes, where a run is judged
+# before detailed routing
+$(GRT_DB): $(CTS_DB) flow/pre_global_route.tcl flow/scan_mode.tcl flow/physical_cells.tcl
+	$(LAYOUT) do-5_1_grt
+
+# Detailed routing and fill cells
+$(ROUTE_DB): $(GRT_DB)
+	$(LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database and its DEF and netlist, the GDS merged with the SRAM's, and
+# the copies that sign-off reads
+$(FINAL_DEF): $(ROUTE_DB)
+	$(LAYOUT) do-finish do-gds
+	mkdir -p $(FINAL_DIR)
+	cp $(LAYOUT_RESULTS)/6_final.gds $(FINAL_DIR)/rtmr.gds
+	cp $(LAYOUT_RESULTS)/6_final.v $(FINAL_DIR)/rtmr.v
+	cp $(LAYOUT_RESULTS)/6_final.sdc $(FINAL_DIR)/rtmr.sdc
+	cp $(LAYOUT_RESULTS)/6_final.def $@
+
+# Floorplan, domain and scan targets on the final layout
+check-final: $(FINAL_DEF)
+	$(LAYOUT_VIEWS) FLOW_CONFIG=flow/config.mk LAYOUT_DEF=$(FINAL_DEF) $(LAYOUT_TCL) scripts/check_floorplan.tcl
+
+# Picture of the routed design
+route-picture: $(FINAL_DEF)
+	$(LAYOUT_VIEWS) PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=$(FLOW_DIR)/route.png $(PICTURE_TCL) flow/picture.tcl
 
 # Constraints and taps on the placed design, in every mode
 signoff-early: $(PLACE_DEF)

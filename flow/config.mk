@@ -43,3 +43,30 @@ export POST_RESIZE_TCL = $(FLOW_SCRIPTS)domain_fix.tcl
 
 # Hold margin at the SRAM inputs, whose address hold is up to 0.85 ns
 export HOLD_SLACK_MARGIN = 0.1
+
+# Clock trees: the scan ports get their buffers, core_clk's trunk is laid by
+# hand through the south channel, and the builder fills in below it. No
+# buffer distance is given, because the trunk spans the die and a distance
+# of 150 um doubled the tree's depth
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)pre_cts.tcl
+export CTS_CLUSTER_SIZE = 8
+
+# Port budgets follow the tree: the step repairs timing only after the
+# constraints have been read again with the tree built, and in scan shift too
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)post_cts.tcl
+export LAYOUT_SDC_FILE = $(FLOW_SDC)
+
+# Global routing, with antenna repair, and detailed routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)physical_cells.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)physical_cells.tcl
+
+# Fill cells only: decap cells placed after routing break Metal1 spacing.
+# The fill step writes its database before its own hook, so the fill cells
+# take their supply ahead of the final report instead
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)physical_cells.tcl
+
+# Settings that only the router takes
+-include $(ROUTER_SETTINGS)

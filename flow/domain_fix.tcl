@@ -108,7 +108,7 @@ foreach inst $fec_cells {
   $fec_group addInst $inst
   $inst rename "u_fec\\/[$inst getName]"
   foreach iterm [$inst getITerms] {
-    if {$fec_supply ne "NULL" && [[$iterm getMTerm] getSigType] eq "POWER"} {
+    if {$fec_supply ne "NULL" && [[$iterm getMTerm] getSigType] eq "POWER" && [$iterm getNet] ne $fec_supply} {
       $iterm disconnect
       $iterm connect $fec_supply
     }
@@ -127,7 +127,7 @@ foreach inst $aon_cells {
     $fec_group removeInst $inst
   }
   foreach iterm [$inst getITerms] {
-    if {$aon_supply ne "NULL" && [[$iterm getMTerm] getSigType] eq "POWER"} {
+    if {$aon_supply ne "NULL" && [[$iterm getMTerm] getSigType] eq "POWER" && [$iterm getNet] ne $aon_supply} {
       $iterm disconnect
       $iterm connect $aon_supply
     }

@@ -5,7 +5,7 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
-read_def $::env(PLACE_DEF)
+read_def $::env(LAYOUT_DEF)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -30,6 +30,28 @@ proc plain_name {object} {
   return [string map {\\ ""} [$object getName]]
 }
 
+# The wire segments of a routed net, each as {layer x0 y0 x1 y1}
+proc wire_segments {net} {
+  set segments {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $segments
+  }
+  set shapes [odb::new_dbWireShapeItr]
+  set shape [odb::new_dbShape]
+  odb::dbWireShapeItr_begin $shapes $wire
+  while {[odb::dbWireShapeItr_next $shapes $shape]} {
+    if {![odb::dbShape_isVia $shape]} {
+      lappend segments [list [[odb::dbShape_getTechLayer $shape] getName] \
+                          [odb::dbShape_xMin $shape] [odb::dbShape_yMin $shape] \
+                          [odb::dbShape_xMax $shape] [odb::dbShape_yMax $shape]]
+    }
+  }
+  odb::delete_dbWireShapeItr $shapes
+  odb::delete_dbShape $shape
+  return $segments
+}
+
 # Read the flow's settings
 set settings [dict create]
 set config [open $::env(FLOW_CONFIG)]
@@ -49,7 +71,7 @@ set chain_count 32
 set chain_limit 400
 set fanout_limit 8
 
-puts "Checking [file tail $::env(PLACE_DEF)] against the floorplan and scan targets"
+puts "Checking [file tail $::env(LAYOUT_DEF)] against the floorplan and scan targets"
 
 # Outline and utilization: standard cells and macros over the core
 set die [$block getDieArea]
@@ -84,12 +106,9 @@ foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "TopMetal2"} {
-        incr signal_on_top
-      }
+  foreach segment [wire_segments $net] {
+    if {[lindex $segment 0] eq "TopMetal2"} {
+      incr signal_on_top
     }
   }
 }
@@ -350,7 +369,8 @@ foreach net [$block getNets] {
   }
   foreach iterm [$net getITerms] {
     set reader [plain_name [$iterm getInst]]
-    if {[$iterm isInputSignal] && ![string match u_fec/* $reader] && ![string match u_clamp_* $reader]} {
+    set diode [expr {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"}]
+    if {[$iterm isInputSignal] && !$diode && ![string match u_fec/* $reader] && ![string match u_clamp_* $reader]} {
       lappend unclamped "[$net getName] -> $reader"
     }
   }
@@ -359,6 +379,77 @@ report_item [expr {[llength $clamp_faults] == 0 && $clamp_count > 0}] clamps \
   "$clamp_count clamps; misplaced: [expr {[llength $clamp_faults] ? [lrange $clamp_faults 0 5] : "none"}]"
 report_item [expr {[llength $unclamped] == 0}] fec_outputs \
   "FEC signals read outside the domain without a clamp: [expr {[llength $unclamped] ? "[llength $unclamped], such as [lrange $unclamped 0 3]" : "none"}]"
+
+# Clock trees: trace each clock from its port through buffers, inverters and
+# clock gates. Below the FEC root gate every cell must stand in the fence; no
+# cell of an always-on tree may, and on a routed layout no always-on clock
+# wire may cross it, so that core_clk reaches the east zone by the south channel
+proc tree_cell {inst} {
+  return [expr {[$inst findITerm D] eq "NULL" && [regexp {_(buf|inv|slgcp|lgcp)_} [[$inst getMaster] getName]]}]
+}
+set fec_tree_cells 0
+set fec_tree_outside {}
+set aon_tree_cells 0
+set aon_tree_inside {}
+set aon_clock_nets {}
+foreach clock {core_clk tx_clk bc_clk tck} {
+  set bterm [$block findBTerm $clock]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set nets [list [list [$bterm getNet] 0]]
+  while {[llength $nets] > 0} {
+    lassign [lindex $nets 0] net below_gate
+    set nets [lrange $nets 1 end]
+    if {!$below_gate} {
+      lappend aon_clock_nets $net
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![tree_cell [$iterm getInst]]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set name [plain_name $inst]
+      set fec_side [expr {$below_gate || [string match u_fec_root_gate/* $name]}]
+      if {$below_gate} {
+        incr fec_tree_cells
+        if {![inside [$inst getBBox] $fec]} {
+          lappend fec_tree_outside $name
+        }
+      } elseif {![string match u_fec_root_gate/* $name]} {
+        incr aon_tree_cells
+        if {[overlaps [$inst getBBox] [$fec xMin] [$fec yMin] [$fec xMax] [$fec yMax]]} {
+          lappend aon_tree_inside $name
+        }
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [list [$output getNet] $fec_side]
+        }
+      }
+    }
+  }
+}
+report_item [expr {$fec_tree_cells > 0 && [llength $fec_tree_outside] == 0}] fec_clock_tree \
+  "$fec_tree_cells cells below the FEC root gate; outside the fence: [expr {[llength $fec_tree_outside] ? [lrange $fec_tree_outside 0 5] : "none"}]"
+report_item [expr {[llength $aon_tree_inside] == 0}] aon_clock_trees \
+  "$aon_tree_cells always-on clock cells; in the fence: [expr {[llength $aon_tree_inside] ? [lrange $aon_tree_inside 0 5] : "none"}]"
+set routed 0
+set crossing {}
+foreach net $aon_clock_nets {
+  foreach segment [wire_segments $net] {
+    set routed 1
+    lassign $segment layer x0 y0 x1 y1
+    if {$x0 < [$fec xMax] && $x1 > [$fec xMin] && $y0 < [$fec yMax] && $y1 > [$fec yMin]} {
+      lappend crossing [$net getName]
+      break
+    }
+  }
+}
+if {$routed} {
+  report_item [expr {[llength $crossing] == 0}] aon_clock_wires \
+    "[llength $aon_clock_nets] always-on clock nets; wired over the fence: [expr {[llength $crossing] ? "[llength $crossing], such as [lrange $crossing 0 5]" : "none"}]"
+}
 
 # Scan: trace each chain from scan_in through the flops to scan_out
 proc clock_of {inst} {
@@ -408,7 +499,7 @@ proc chain_targets {net} {
         set inst [$iterm getInst]
         if {[[$iterm getMTerm] getName] eq "SCD"} {
           lappend found [list flop $inst]
-        } elseif {[string match u_clamp_* [plain_name $inst]] || [regexp {_(buf|inv)_} [[$inst getMaster] getName]]} {
+        } elseif {[string match u_clamp_* [plain_name $inst]] || [regexp {_(buf|inv|dlygate4sd\d)_} [[$inst getMaster] getName]]} {
           if {[string match u_clamp_* [plain_name $inst]]} {
             set clamped 1
           }
@@ -511,7 +602,7 @@ for {set depth 0} {$depth < 32 && [llength $nets] > 0} {incr depth} {
         } else {
           incr reached
         }
-      } elseif {[regexp {_(buf|inv)_} $master -> kind]} {
+      } elseif {[regexp {_(buf|inv|dlygate4sd\d)_} $master -> kind]} {
         set next_parity [expr {$kind eq "inv" ? 1 - $parity : $parity}]
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {

@@ -1,0 +1,30 @@
+# Timing repair behind the clock tree
+
+source [file join [file dirname [info script]] clock_corners.tcl]
+
+# Read the constraints again with the tree built, so that every port budget
+# counts from its clock's mean arrival at the registers, as the flow's own
+# mode beside scan shift
+set_mode flow
+set ::clock_tree_built 1
+source $::env(LAYOUT_SDC_FILE)
+set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] scan_mode.tcl]
+estimate_parasitics -placement
+puts "Before repair: setup [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns,\
+ hold [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns"
+
+# Repair setup and hold in both modes at both corners, then sort and
+# legalize the new cells
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report where the tree and the repair leave timing
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_clock_skew
+report_design_area

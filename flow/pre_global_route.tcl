@@ -1,0 +1,13 @@
+# Global routing set-up
+
+source [file join [file dirname [info script]] domain_legalize.tcl]
+
+# Set the layer resources again, since the routing step starts from a
+# database and not from the floorplan's session
+source $::env(FASTROUTE_TCL)
+
+# Time scan shift beside the flow's mode, whose constraints the clock-tree
+# step wrote
+set_mode flow
+read_sdc $::env(RESULTS_DIR)/4_cts.sdc
+source [file join [file dirname [info script]] scan_mode.tcl]
