@@ -449,8 +449,10 @@ bc_clk to core_clk and tx_clk, settings    held registers, toggle handshake, rel
 bc_clk reset state to core_clk and tx_clk  synchronizer, the toggle is ignored while asserted
 core_clk and tx_clk reset state to bc_clk  synchronizer
 core_clk and tx_clk counters to bc_clk     snapshot with request and acknowledge toggles
-bc_clk and tck BIST requests               toggles synchronized into each controller's clock,
-                                           results static after done
+bc_clk and tck BIST requests               pulses from a flop, synchronized into each
+                                           controller's clock and taken on their rising edge,
+                                           so a source reset starts nothing; results static
+                                           after done
 ``fec_pwr_ok`` and the reset ports         synchronizers
 ========================================== ====================================================
 
