@@ -134,7 +134,7 @@ check-final: $(FINAL_DEF)
 
 # Picture of the routed design
 route-picture: $(FINAL_DEF)
-	$(LAYOUT_VIEWS) PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=$(FLOW_DIR)/route.png $(PICTURE_TCL) flow/picture.tcl
+	$(LAYOUT_VIEWS) PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=$(FLOW_DIR)/route.png PICTURE_WIRES=1 $(PICTURE_TCL) flow/picture.tcl
 
 # Constraints and taps on the placed design, in every mode
 signoff-early: $(PLACE_DEF)

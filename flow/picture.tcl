@@ -12,6 +12,14 @@ set options {}
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
   lappend options -display_option [list Layers/$layer false]
 }
+# On a routed design, draw the signal and clock wires and leave out the
+# supply nets and the fill cells instead
+if {[info exists ::env(PICTURE_WIRES)]} {
+  set options {}
+  foreach control {Nets/Power Nets/Ground {Instances/Physical/Fill cell}} {
+    lappend options -display_option [list $control false]
+  }
+}
 set width 2400
 if {[info exists ::env(PICTURE_WIDTH)]} {
   set width $::env(PICTURE_WIDTH)

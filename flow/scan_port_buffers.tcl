@@ -5,7 +5,7 @@
 # scan port that now meets logic directly a buffer of its own
 set block [ord::get_db_block]
 set port_cell sg13g2_buf_1
-set buffered 0
+set buffers {}
 foreach port [get_ports {scan_in[*] scan_out[*]}] {
   set bterm [$block findBTerm [get_full_name $port]]
   set net [$bterm getNet]
@@ -18,12 +18,18 @@ foreach port [get_ports {scan_in[*] scan_out[*]}] {
     continue
   }
   if {[$bterm getIoType] eq "INPUT"} {
-    insert_buffer -buffer_cell $port_cell -net [get_nets -of_objects $port] \
-      -buffer_name scan_port -net_name scan_port
+    lappend buffers [insert_buffer -buffer_cell $port_cell -net [get_nets -of_objects $port] \
+                       -buffer_name scan_port -net_name scan_port]
   } else {
-    insert_buffer -buffer_cell $port_cell -load_pins $port -buffer_name scan_port -net_name scan_port
+    lappend buffers [insert_buffer -buffer_cell $port_cell -load_pins $port \
+                       -buffer_name scan_port -net_name scan_port]
   }
-  incr buffered
 }
+
+# Sort them by domain and legalize, then keep them through timing repair,
+# which takes out a lone buffer behind an input that it did not put in itself
 detailed_placement
-puts "Scan ports: $buffered buffers"
+foreach buffer $buffers {
+  set_dont_touch $buffer
+}
+puts "Scan ports: [llength $buffers] buffers"
