@@ -53,3 +53,7 @@ SIMULATE = poppy sim
 
 # Equivalence of a netlist with the RTL, from a job file
 PROVE = eqcheck --config
+
+# Simulation of a gate-level netlist, with the kit's cell models and
+# without their timing blocks
+SIMULATE_NETLIST = $(SIMULATE) -nospecify --threads 4
