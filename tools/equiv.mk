@@ -1,0 +1,13 @@
+# Equivalence check of a netlist with the RTL
+
+# eqcheck on a job from tools/equiv.yaml, with the reference written by
+# gatesyn and the stages of the synthesis that made the netlist as hints
+EQUIV_THREADS ?= 4
+PROVE_NETLIST = \
+  RTL_FILES="$(RTL_FILES)" \
+  DECODE_PARALLELISM=$(DECODE_PARALLELISM) \
+  STDCELL_LIB=$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  SRAM_LIB=$(SRAM_VIEWS)/lib/$(SRAM_CELL)_slow_1p08V_125C.lib \
+  SYNTH_STAGES=$(SYNTH_DIR)/stages \
+  EQUIV_THREADS=$(EQUIV_THREADS) \
+  tools/equiv.sh
