@@ -140,5 +140,17 @@ route-picture: $(FINAL_DEF)
 signoff-early: $(PLACE_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(BUILD)/signoff/early
 
+# Placed netlist proved equal to the RTL
+include tools/equiv.mk
+PLACE_NETLIST := $(LAYOUT_RESULTS)/3_place.v
+EQUIV_NETLIST ?= $(PLACE_NETLIST)
+.PHONY: equiv
+
+$(PLACE_NETLIST): $(PLACE_DEF)
+	ODB_FILE=$(PLACE_DB) VERILOG_FILE=$@ $(LAYOUT_TCL) $(FLOW_HOME)/scripts/write_verilog.tcl
+
+equiv: $(EQUIV_NETLIST)
+	$(PROVE_NETLIST) $(EQUIV_NETLIST) $(FLOW_DIR)/equiv
+
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff
