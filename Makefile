@@ -152,5 +152,22 @@ $(PLACE_NETLIST): $(PLACE_DEF)
 equiv: $(EQUIV_NETLIST)
 	$(PROVE_NETLIST) $(EQUIV_NETLIST) $(FLOW_DIR)/equiv
 
+# The project's netlist simulations: scan shift through every chain and the
+# four-state runs, on the final netlist unless NETLIST names another
+NETSIM_DIR := $(BUILD)/netsim
+NETLIST ?= $(FINAL_DIR)/rtmr.v
+.PHONY: scan-shift xprop-bypass xprop-reset netsim
+
+scan-shift:
+	python3 scripts/scan_shift.py --simulator "$(SIMULATE_NETLIST)" --build $(NETSIM_DIR)/scan_shift $(NETLIST)
+
+xprop-bypass:
+	python3 scripts/xprop_bypass.py --simulator "$(SIMULATE_NETLIST)" --build $(NETSIM_DIR)/xprop_bypass $(NETLIST)
+
+xprop-reset:
+	python3 scripts/xprop_reset.py --simulator "$(SIMULATE_NETLIST)" --build $(NETSIM_DIR)/xprop_reset $(NETLIST)
+
+netsim: scan-shift xprop-bypass xprop-reset
+
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff
