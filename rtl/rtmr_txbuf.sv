@@ -666,8 +666,20 @@ module rtmr_txbuf
     .bist_dout(b_lane_dout)
   );
 
+  // Take port A's fail flags into tx_clk when port B starts, since they are
+  // static once A's synchronized done has risen
+  logic [3:0] a_fail_tx;
+
+  always_ff @(posedge tx_clk or negedge tx_rst_n) begin
+    if (!tx_rst_n) begin
+      a_fail_tx <= 4'b0000;
+    end else if (b_start) begin
+      a_fail_tx <= a_fail;
+    end
+  end
+
   assign bist_done = b_done;
-  assign bist_fail = a_fail | b_fail;
+  assign bist_fail = a_fail_tx | b_fail;
 
   // Check the crossing in simulation: away from a reset of either side,
   // the synchronized write pointer moves at most one step a tx cycle
