@@ -51,9 +51,12 @@ PICTURE_TCL = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
 # Simulation: one run of the simulator on a file list, in four states
 SIMULATE = poppy sim
 
-# Equivalence of a netlist with the RTL, from a job file
-PROVE = eqcheck --config
-
 # Simulation of a gate-level netlist, with the kit's cell models and
 # without their timing blocks
 SIMULATE_NETLIST = $(SIMULATE) -nospecify --threads 4
+
+# Simulation of one unit testbench, as a command in which {files}, {top} and
+# {seed} stand for the file list, the bench and the seed. The decoder benches
+# set no time unit, so they get the one of their Verilator build
+SIMULATE_UNIT = $(SIMULATE) -f {files} --top {top} --seed {seed} --timescale 1ns/1ps \
+  --threads 2 --build-threads 2
