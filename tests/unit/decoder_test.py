@@ -42,7 +42,8 @@ def main():
                         help="corrupt one input bit (kes) or one expected bit (chien_forney)")
     parser.add_argument("--command",
                         help="simulator command in place of Verilator, in which {files} stands for "
-                             "the file list and {top} for the bench; it runs in the test folder")
+                             "the file list, {top} for the bench and {seed} for the seed; it runs in "
+                             "the test folder")
     parser.add_argument("--build", help="test folder")
     args = parser.parse_args()
 
@@ -70,7 +71,7 @@ def main():
 
     # Build and run
     if args.command:
-        command = shlex.split(args.command.format(files=files, top=top))
+        command = shlex.split(args.command.format(files=files, top=top, seed=args.seed))
         status = run(command, folder, os.path.join(folder, "sim.log"))
     else:
         build = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-j", "4", "-Wno-fatal", "-Wno-lint",

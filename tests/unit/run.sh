@@ -3,7 +3,9 @@
 #
 # Usage: tests/unit/run.sh UNIT [SEED]
 #        tests/unit/run.sh --files UNIT   (print the file list for another simulator)
-# UNIT_BUILD moves the build folder.
+# UNIT_BUILD moves the build folder. UNIT_SIMULATOR runs another simulator in
+# place of Verilator: {files}, {top} and {seed} in it stand for the file list,
+# the bench and the seed.
 
 set -e
 
@@ -59,6 +61,15 @@ done
 if [ -n "$list_only" ]; then
   echo "$list"
   exit 0
+fi
+
+# Run in another simulator
+if [ -n "$UNIT_SIMULATOR" ]; then
+  command=$(echo "$UNIT_SIMULATOR" | sed -e "s|{files}|$list|g" -e "s|{top}|tb_$unit|g" -e "s|{seed}|$seed|g")
+  echo "unit $unit: running $command"
+  cd "$build"
+  # shellcheck disable=SC2086
+  exec $command +cases=$root/tests/cases
 fi
 
 # Compile and run

@@ -1,7 +1,11 @@
 #!/bin/sh
 # Run the FEC domain testbench
 #
-# Usage: tests/unit/run_fec.sh verilator|poppy [P] [SEED]
+# Usage: tests/unit/run_fec.sh verilator|other [P] [SEED]
+#
+# other runs the simulator command in UNIT_SIMULATOR, in which {files}, {top}
+# and {seed} stand for the file list, the bench and the seed. UNIT_BUILD moves
+# the build folder.
 
 set -e
 
@@ -11,7 +15,7 @@ seed=${3:-1}
 root=$(cd "$(dirname "$0")/../.." && pwd)
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-build=$root/build/fec/unit/$simulator-p$p
+build=${UNIT_BUILD:-$root/build/fec/unit}/$simulator-p$p
 mkdir -p "$build"
 
 # Vectors from the reference script
@@ -46,10 +50,18 @@ case $simulator in
     }
     echo "fec: running"
     "$build/obj/Vtb_fec" +vectors="$build/vectors" +verilator+seed+$seed +verilator+rand+reset+2 ;;
-  poppy)
-    echo "fec: running in the four-state simulator, P = $p"
-    poppy sim -f "$list" --top tb_fec -G P=$p --seed "$seed" +vectors="$build/vectors" ;;
+  other)
+    if [ -z "$UNIT_SIMULATOR" ]; then
+      echo "FAIL: fec: no simulator command in UNIT_SIMULATOR"
+      exit 2
+    fi
+    echo "-GP=$p" >> "$list"
+    command=$(echo "$UNIT_SIMULATOR" | sed -e "s|{files}|$list|g" -e "s|{top}|tb_fec|g" -e "s|{seed}|$seed|g")
+    echo "fec: running $command, P = $p"
+    cd "$build"
+    # shellcheck disable=SC2086
+    $command +vectors="$build/vectors" ;;
   *)
-    echo "unknown simulator: $simulator (verilator or poppy)" >&2
+    echo "unknown simulator: $simulator (verilator or other)" >&2
     exit 2 ;;
 esac

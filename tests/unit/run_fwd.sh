@@ -7,7 +7,9 @@
 # txbuf_pointer runs the txbuf bench with a forced jump of the Gray write
 # pointer and passes only if the crossing assertion stops it.
 # Extra plusargs for the testbench go in PLUSARGS, and UNIT_BUILD moves the
-# build folder.
+# build folder. UNIT_SIMULATOR runs another simulator in place of Verilator:
+# {files}, {top} and {seed} in it stand for the file list, the bench and the
+# seed.
 
 set -e
 
@@ -70,24 +72,31 @@ if [ -n "$list_only" ]; then
   exit 0
 fi
 
-# Compile with assertions on, then run
-echo "unit $unit: building in $build"
-verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
-  -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD \
-  --top-module tb_$unit -f "$list" --Mdir "$build/obj" > "$build/build.log" 2>&1 || {
-  tail -40 "$build/build.log"
-  echo "FAIL: $unit does not build"
-  exit 1
-}
-echo "unit $unit: running with seed $seed"
+# Compile with assertions on, or take another simulator
+if [ -n "$UNIT_SIMULATOR" ]; then
+  bench=$(echo "$UNIT_SIMULATOR" | sed -e "s|{files}|$list|g" -e "s|{top}|tb_$unit|g" -e "s|{seed}|$seed|g")
+  echo "unit $unit: running $bench"
+  cd "$build"
+else
+  echo "unit $unit: building in $build"
+  verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
+    -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD \
+    --top-module tb_$unit -f "$list" --Mdir "$build/obj" > "$build/build.log" 2>&1 || {
+    tail -40 "$build/build.log"
+    echo "FAIL: $unit does not build"
+    exit 1
+  }
+  bench="$build/obj/Vtb_$unit +verilator+seed+$seed +verilator+rand+reset+2"
+  echo "unit $unit: running with seed $seed"
+fi
 if [ -z "$expect_pointer_error" ]; then
   # shellcheck disable=SC2086
-  exec "$build/obj/Vtb_$unit" +verilator+seed+$seed +verilator+rand+reset+2 $PLUSARGS
+  exec $bench $PLUSARGS
 fi
 
 # The bench must stop on the assertion, and only there
 # shellcheck disable=SC2086
-"$build/obj/Vtb_$unit" +verilator+seed+$seed +verilator+rand+reset+2 $PLUSARGS > "$build/pointer.log" 2>&1 && {
+$bench $PLUSARGS > "$build/pointer.log" 2>&1 && {
   tail -5 "$build/pointer.log"
   echo "FAIL: txbuf_pointer: the forced pointer jump was not caught"
   exit 1
