@@ -30,6 +30,17 @@ ci: cases-check refmodel-test
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
+# Unit testbenches in Verilator, or in the four-state simulator
+UNIT_JOBS ?= 4
+UNIT_DIR ?= $(BUILD)/unit
+.PHONY: unit unit-4state
+
+unit:
+	@python3 tests/unit/run_all.py --build $(UNIT_DIR) --jobs $(UNIT_JOBS)
+
+unit-4state:
+	@python3 tests/unit/run_all.py --build $(UNIT_DIR) --jobs $(UNIT_JOBS) --simulator '$(SIMULATE_UNIT)'
+
 # Sign-off checks that need only the sources
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
