@@ -1,0 +1,56 @@
+Layout runs
+===========
+
+Each row is a run of the layout flow that decided something, with its record
+beside it. Setup (WNS, TNS) and hold are the worst slack over every mode and
+corner. Where sign-off's timing groups ran, the figures are sign-off's: the
+four modes of ``constraints/rtmr.sdc`` at the slow, typical and fast corners
+with extracted parasitics. Otherwise they are the flow's own: the same file
+without a mode, at the slow and fast corners, on the wires of the stage
+reached. Overflow is that of global routing against the layers' real
+capacity, the DRC count the router's markers, and area and utilization count
+standard cells and SRAMs over the core, without fill.
+
+=== ================ ================ ========= ======== ========== ======== ===== =========== =====
+run commit           stage reached    WNS (ns)  TNS (ns) hold (ns)  overflow DRC   area (um2)  util
+=== ================ ================ ========= ======== ========== ======== ===== =========== =====
+001 c3ec6b8, trunk   clock tree,      -0.41     -0.59    -0.33      --       --    1,481,435   44.2%
+    (scratch)        before repair
+002 c3ec6b8, trunk   detailed route   +1.04     0        +0.10      0        3     1,492,136   44.5%
+003 c3ec6b8, grid    final, floorplan +0.90     0        not run    0        0     1,488,482   44.4%
+                     check fails
+04a c3ec6b8, corners final, sign-off  +0.861    0        -1.046     0        0     1,487,713   44.3%
+                     timing
+04b 4addf68          final, sign-off  met       0        met        0        0     1,490,612   44.4%
+                     timing
+04c cdfc497          final, sign-off  +0.452    0        +0.017     0        0     1,487,557   44.3%
+                     timing, layout
+=== ================ ================ ========= ======== ========== ======== ===== =========== =====
+
+The first four rows ran on working copies of c3ec6b8 with the change named
+in the commit column. Run 001's figures are the flow's right after the tree,
+before any repair, on placement estimates, run 002's are the flow's after
+repair at global routing, and run 003's setup is the flow's final report on
+extracted wires. Runs 04a to 04c are the three sign-off runs of record 004,
+and 04c is also the layout run of record 005. Of run 04b only the verdicts
+were kept.
+
+The whole flow from floorplan to GDS takes about a minute and a half on 8
+threads (clock trees 27 s, global routing 7 s, detailed routing 6 s, final
+report 5 s, GDS merge 11 s), sign-off's timing groups 5 minutes and its
+layout groups 4.
+
+========================== ==================================================
+record                     what it decided
+========================== ==================================================
+001-clock-trunk.rst        core_clk's trunk laid by hand through the south
+                           channel, skew bound 0.2 ns, no buffer distance
+002-first-route.rst        grid jumpers kept clear of their own straps, fill
+                           supply before the final report
+003-clock-corners.rst      corner buffers keep always-on clock nets off the
+                           FEC region
+004-signoff-timing.rst     scan shift timed beside the flow's mode, buffers
+                           at the scan ports kept through repair
+005-signoff-layout.rst     final layout passes placement, macros, grid,
+                           routing and antenna
+========================== ==================================================
