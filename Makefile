@@ -24,7 +24,8 @@ cases-check:
 # The test command: everything that CI runs on a clean clone
 ci: cases-check refmodel-test
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
-	$(MAKE) place check-floorplan signoff-early
+	$(MAKE) unit
+	$(MAKE) place check-floorplan equiv signoff-early
 
 # Bench on the RTL, as sign-off runs it
 bench:
