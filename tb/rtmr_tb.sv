@@ -54,6 +54,7 @@ module rtmr_tb;
   localparam logic [31:0] IDCODE = 32'h1000_4D53;
 
   localparam int SETTLE_CYCLES = 64;
+  localparam int MARCH_CYCLES = 2 * 10 * 256;
   localparam int LATENCY_LIMIT = 240;
   localparam int SLIP_WINDOW_WORDS = 6;
   localparam int PARAMS_FEC_DELAY = 206;
@@ -1475,6 +1476,18 @@ module rtmr_tb;
     snapshot();
     counter_check(ADDR_LOST_BLOCKS, 2, "LOST_BLOCKS");
     counter_check(ADDR_FORCED_SWITCHES, 1, "FORCED_SWITCHES");
+
+    note("a core reset clears the core counters");
+    tolerate_slip = 1'b1;
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    repeat (20) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    wait_status(STATUS_LOCKED, 1'b1, 20000.0, "lock after the core reset");
+    snapshot();
+    for (int a = 'h20; a <= 'h26; a++)
+      if (a != 'h21)
+        counter_check(12'(a), 0, $sformatf("counter 0x%03h after a core reset with fill only", a));
   endtask
 
   // Inside a reset window blocks may be lost, and a block may end in fill words
@@ -1908,6 +1921,9 @@ module rtmr_tb;
     logic [31:0] value;
     logic [63:0] status;
     real start;
+    real done_delay;
+    real done_txbuf;
+    real done_queues;
     int fills;
     work = load_case("workload", 1'b1);
     if (work < 0)
@@ -1922,14 +1938,35 @@ module rtmr_tb;
     reg_wr(ADDR_BIST_CONTROL, 32'h1);
     start = reg_ack_time;
     wait_status(STATUS_BIST_BUSY, 1'b1, 20000.0, "BIST started by register");
+    done_delay = -1.0;
+    done_txbuf = -1.0;
+    done_queues = -1.0;
     forever begin
-      repeat (50) @(negedge bc_clk);
       reg_rd(ADDR_BIST_STATUS, value);
+      if (value[3:0] == 4'hF && done_delay < 0.0)
+        done_delay = reg_ack_time - start;
+      if (value[7:4] == 4'hF && done_txbuf < 0.0)
+        done_txbuf = reg_ack_time - start;
+      if (value[9:8] == 2'h3 && done_queues < 0.0)
+        done_queues = reg_ack_time - start;
       if (value[9:0] == 10'h3FF || $realtime - start > 2.0e6)
         break;
     end
     note($sformatf("BIST_STATUS 0x%08h after %0.1f us", value, ($realtime - start) / 1000.0));
     expect_equal("BIST_STATUS done", value[9:0], 10'h3FF);
+
+    // Each controller runs March C- on two ports, 10 x 256 cycles a port
+    note($sformatf("done after %0.0f core_clk cycles (delay buffers), %0.0f (transmit buffer), %0.0f bc_clk cycles (queues)",
+                   done_delay / core_period, done_txbuf / core_period, done_queues / 80.0));
+    if (done_delay < MARCH_CYCLES * core_period || done_delay > 1.5 * MARCH_CYCLES * core_period)
+      fail($sformatf("delay-buffer BIST done after %0.0f core_clk cycles, March C- on two ports takes %0d",
+                     done_delay / core_period, MARCH_CYCLES));
+    if (done_txbuf < MARCH_CYCLES * core_period || done_txbuf > 1.5 * MARCH_CYCLES * core_period)
+      fail($sformatf("transmit-buffer BIST done after %0.0f core_clk cycles, March C- on two ports takes %0d",
+                     done_txbuf / core_period, MARCH_CYCLES));
+    if (done_queues < MARCH_CYCLES * 80.0 || done_queues > 1.5 * MARCH_CYCLES * 80.0)
+      fail($sformatf("queue BIST done after %0.0f bc_clk cycles, March C- on two ports takes %0d",
+                     done_queues / 80.0, MARCH_CYCLES));
     expect_equal("BIST_STATUS fail", value[25:16], 0);
     reg_check(ADDR_STATUS, 32'h0, 32'h1 << STATUS_BIST_BUSY, "STATUS.bist_busy after BIST");
     reg_check(ADDR_BIST_STATUS, value, 32'hFFFF_FFFF, "BIST_STATUS held after done");
@@ -2306,25 +2343,29 @@ module rtmr_tb;
     // Replies closed while far-end packets of 64 words stream in without a
     // gap: each reply sent grows the far queue by its length, so the third
     // must wait for the end of the stream
-    note("three 63-word replies written during 20 far-end packets of 64 words, no gap");
+    note("three 63-word replies written during 22 far-end packets of 64 words, one with a bad CRC, no gap");
     bc_reply_margin = BC_QUEUE_WORDS;
     bc_reply_wait = 0.0;
     fork
       begin
-        for (int p = 0; p < 20; p++) begin
+        for (int p = 0; p < 22; p++) begin
           crc = 16'hFFFF;
           for (int w = 0; w < 64; w++) begin
             logic [15:0] word;
             word = w == 0 ? 16'hFA80 + 16'(p) : (w == 63 ? crc : 16'((p * 40503 + w * 31337) >> 3));
+            if (w == 63 && p == 10)
+              word = ~crc;
             if (w < 63)
               crc = crc16_word(crc, word);
-            bc_far_expect.push_back({w == 63, word});
+            if (p != 10)
+              bc_far_expect.push_back({w == 63, word});
             bc_rx_valid = 1'b1;
             bc_rx_data = word;
             bc_rx_last = w == 63;
             @(negedge bc_clk);
           end
-          bc_far_lengths.push_back(64);
+          if (p != 10)
+            bc_far_lengths.push_back(64);
         end
         bc_rx_valid = 1'b0;
         bc_rx_last = 1'b0;
@@ -2359,9 +2400,20 @@ module rtmr_tb;
     expect_equal("far queue level at the end", bc_far_level, 0);
     repeat (10) @(negedge bc_clk);
     snapshot();
-    counter_check(ADDR_BC_FORWARDED, forwarded + 20, "BC_FORWARDED");
+    counter_check(ADDR_BC_FORWARDED, forwarded + 21, "BC_FORWARDED");
+    counter_check(ADDR_BC_CRC_ERRORS, crc_errors + 1, "BC_CRC_ERRORS");
     counter_check(ADDR_BC_DROPS, drops, "BC_DROPS");
     counter_check(ADDR_LOCAL_SENT, local_sent + 3, "LOCAL_SENT");
+    counter_check(ADDR_LOCAL_DROPS, local_drops, "LOCAL_DROPS");
+
+    note("a bc reset clears the back-channel counters");
+    @(negedge bc_clk);
+    bc_rst_n = 1'b0;
+    repeat (4) @(negedge bc_clk);
+    bc_rst_n = 1'b1;
+    snapshot();
+    for (int a = 'h30; a <= 'h34; a++)
+      counter_check(12'(a), 0, $sformatf("counter 0x%03h after a bc reset", a));
   endtask
 
   // Hunt, lock, phase jump and relock; then slips with tx_clk fast
@@ -2437,6 +2489,16 @@ module rtmr_tb;
       fail($sformatf("%0d blocks broken by %0d slips", slip_damaged, slips));
     expect_equal("data blocks lost other than by a slip", lost_entries.size() - lost_mark,
                  slip_damaged);
+
+    note("a tx reset clears the tx counters");
+    @(negedge tx_clk);
+    tx_rst_n = 1'b0;
+    repeat (20) @(negedge tx_clk);
+    tx_rst_n = 1'b1;
+    repeat (2 * BLOCK) @(negedge tx_clk);
+    snapshot();
+    counter_check(ADDR_SLIPS, 0, "SLIPS after a tx reset");
+    counter_check(ADDR_SENT_BLOCKS, 0, "SENT_BLOCKS after a tx reset with fill only");
   endtask
 
 
