@@ -2,10 +2,6 @@
 
 source [file join [file dirname [info script]] domain_legalize.tcl]
 
-# Set the layer resources again, since the routing step starts from a
-# database and not from the floorplan's session
-source $::env(FASTROUTE_TCL)
-
 # Time scan shift beside the flow's mode, whose constraints the clock-tree
 # step wrote
 set_mode flow
