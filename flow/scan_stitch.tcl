@@ -164,6 +164,35 @@ proc remove_unread {net} {
   }
 }
 
+# Keep the output gates in the top rows of the core, beside the north SRAMs
+# and their halos, whose rows are cut
+set gate_master [[ord::get_db] findMaster sg13g2_and2_1]
+set gate_width [$gate_master getWidth]
+set core [$block getCoreArea]
+set gate_y [expr {[$core yMax] - 2 * [$gate_master getHeight]}]
+set north_keepouts {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set halo [$inst getHalo]
+  set margin [expr {$halo eq "NULL" ? 0 : [$halo xMin]}]
+  if {[$box yMax] + $margin > $gate_y} {
+    lappend north_keepouts [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]]
+  }
+}
+proc clear_of_srams {x width keepouts} {
+  foreach keepout $keepouts {
+    lassign $keepout x0 x1
+    if {$x + $width > $x0 && $x < $x1} {
+      set x [expr {$x + $width / 2 - $x0 < $x1 - $x - $width / 2 ? $x0 - $width : $x1}]
+    }
+  }
+  return $x
+}
+set output_gates {}
+
 set clamp_master [[ord::get_db] findMaster sg13g2_and2_1]
 foreach chain $chains port $ports {
   lassign $chain key flops
@@ -194,6 +223,18 @@ foreach chain $chains port $ports {
     [$end findITerm X] connect $net
   }
 
+  # Gate the chain's end with test_mode next to its port, so that the port
+  # stays 0 in functional mode, where the last flop has no reset
+  set gate [odb::dbInst_create $block $gate_master "u_scan_out_gate_$index"]
+  odb::dbStringProperty_create $gate supply VDD
+  set x [expr {[port_x "scan_out\[$index\]"] - $gate_width / 2}]
+  $gate setLocation [clear_of_srams $x $gate_width $north_keepouts] $gate_y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $net
+  lappend output_gates $gate
+  set net [odb::dbNet_create $block "scan_out_gated_$index"]
+  [$gate findITerm X] connect $net
+
   # Take the port off its tie cell and drive it from the chain's end
   set tie_net [$scan_out getNet]
   $scan_out disconnect
@@ -202,6 +243,33 @@ foreach chain $chains port $ports {
   puts "Chain $index: [llength $flops] flops, [lindex $key 0] domain, clock [lindex $key 1]"
 }
 puts "Scan: $flop_count flops in [llength $chains] chains"
+
+# Feed test_mode to the output gates through one buffer for every eight of
+# them, west to east. Timing repair passes over test_mode, which the
+# constraints hold constant, so the port would otherwise keep all of them
+set test_mode [[$block findBTerm test_mode] getNet]
+if {$test_mode eq "NULL"} {
+  utl::error FLW 923 "The test_mode port has no net."
+}
+set enable_master [[ord::get_db] findMaster sg13g2_buf_2]
+for {set first 0} {$first < [llength $output_gates]} {incr first 8} {
+  set group [lrange $output_gates $first [expr {$first + 7}]]
+  set index [expr {$first / 8}]
+  set buffer [odb::dbInst_create $block $enable_master "u_scan_out_enable_$index"]
+  odb::dbStringProperty_create $buffer supply VDD
+  set net [odb::dbNet_create $block "scan_out_enable_$index"]
+  set sum_x 0
+  foreach gate $group {
+    incr sum_x [lindex [$gate getLocation] 0]
+    [$gate findITerm B] connect $net
+  }
+  set x [expr {$sum_x / [llength $group]}]
+  $buffer setLocation [clear_of_srams $x [$enable_master getWidth] $north_keepouts] $gate_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $test_mode
+  [$buffer findITerm X] connect $net
+}
+puts "Scan outputs: [llength $output_gates] gated by test_mode through [expr {([llength $output_gates] + 7) / 8}] buffers"
 
 # Buffer scan_en as a tree: eight flops of a chain to a buffer, then eight
 # neighbouring buffers of one domain to one of the next level, in the order

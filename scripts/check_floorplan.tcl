@@ -478,8 +478,8 @@ proc clock_of {inst} {
   }
   return none
 }
-# The scan inputs and ports that a net reaches through buffers, inverters
-# and clamps, and whether a clamp lies on the way
+# The scan inputs and ports that a net reaches through buffers, inverters,
+# clamps and output gates, and whether a clamp lies on the way
 proc chain_targets {net} {
   set found {}
   set clamped 0
@@ -499,7 +499,8 @@ proc chain_targets {net} {
         set inst [$iterm getInst]
         if {[[$iterm getMTerm] getName] eq "SCD"} {
           lappend found [list flop $inst]
-        } elseif {[string match u_clamp_* [plain_name $inst]] || [regexp {_(buf|inv|dlygate4sd\d)_} [[$inst getMaster] getName]]} {
+        } elseif {[string match u_clamp_* [plain_name $inst]] || [string match u_scan_out_gate_* [plain_name $inst]] ||
+                  [regexp {_(buf|inv|dlygate4sd\d)_} [[$inst getMaster] getName]]} {
           if {[string match u_clamp_* [plain_name $inst]]} {
             set clamped 1
           }
@@ -562,6 +563,76 @@ for {set index 0} {$index < $chain_count} {incr index} {
 report_item [expr {[llength $chain_faults] == 0}] scan_chains \
   "$chain_count chains, longest $longest of at most $chain_limit; faults: [expr {[llength $chain_faults] ? [lrange $chain_faults 0 5] : "none"}]"
 report_item [expr {$chained == $scan_flops && $scan_flops > 0}] scan_coverage "$chained of $scan_flops scan flops in chains"
+
+# Scan outputs: each port driven, through buffers, by its own AND gate
+# with test_mode, outside the fence and near the port, so that it is 0 in
+# functional mode. A port above a north SRAM gets its gate beside the SRAM's
+# halo, up to 230 um along the edge and 40 um in from it
+set gate_reach 300.0
+proc source_of {net} {
+  set inverted 0
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName] $inverted]
+      }
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return [list none "" $inverted]
+    }
+    if {![regexp {_(buf|inv|dlygate4sd\d)_} [[$driver getMaster] getName] -> kind]} {
+      return [list cell $driver $inverted]
+    }
+    if {$kind eq "inv"} {
+      set inverted [expr {1 - $inverted}]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return [list none "" $inverted]
+}
+set gated 0
+set gate_faults {}
+for {set index 0} {$index < $chain_count} {incr index} {
+  set port "scan_out\[$index\]"
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    lappend gate_faults "$port has no net"
+    continue
+  }
+  lassign [source_of [$bterm getNet]] kind gate inverted
+  if {$kind ne "cell" || $inverted || [plain_name $gate] ne "u_scan_out_gate_$index" ||
+      ![string match sg13g2_and2_* [[$gate getMaster] getName]]} {
+    set what [expr {$kind eq "cell" ? [plain_name $gate] : ($kind eq "port" ? "port $gate" : "nothing")}]
+    lappend gate_faults "$port driven by $what[expr {$inverted ? " inverted" : ""}]"
+    continue
+  }
+  set enables 0
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isInputSignal] && [source_of [$iterm getNet]] eq {port test_mode 0}} {
+      incr enables
+    }
+  }
+  set box [$gate getBBox]
+  set port_box [[lindex [$bterm getBPins] 0] getBBox]
+  set distance [expr {abs([$box xCenter] - [$port_box xCenter]) + abs([$box yCenter] - [$port_box yCenter])}]
+  if {$enables != 1} {
+    lappend gate_faults "[plain_name $gate] not enabled by test_mode"
+  } elseif {[overlaps $box [$fec xMin] [$fec yMin] [$fec xMax] [$fec yMax]]} {
+    lappend gate_faults "[plain_name $gate] in the fence"
+  } elseif {$distance > $gate_reach * $dbu} {
+    lappend gate_faults "[plain_name $gate] [um $distance] um from its port"
+  } else {
+    incr gated
+  }
+}
+report_item [expr {$gated == $chain_count}] scan_outputs \
+  "$gated of $chain_count scan outputs gated by test_mode within $gate_reach um; faults: [expr {[llength $gate_faults] ? "[llength $gate_faults], such as [lrange $gate_faults 0 3]" : "none"}]"
 
 # Flops that must stay out of the chains
 set wrongly_scanned {}

@@ -299,7 +299,12 @@ def is_clamp(netlist, name):
     return "u_clamp" in name and re.match(r"sg13g2_and2_", netlist.master(name)) is not None
 
 
-# Scan inputs and outputs reached through buffers, inverters and clamps
+def is_output_gate(netlist, name):
+    return "u_scan_out_gate" in name and re.match(r"sg13g2_and2_", netlist.master(name)) is not None
+
+
+# Scan inputs and outputs reached through buffers, inverters, clamps and the
+# test_mode gates in front of the scan outputs
 def reach(netlist, net):
     found = []
     stack = [(net, 0, None)]
@@ -322,6 +327,8 @@ def reach(netlist, net):
                 stack.append((netlist.net(cell, "Y"), inverted ^ 1, clamp))
             elif pin == "A" and is_clamp(netlist, cell):
                 stack.append((netlist.net(cell, "X"), inverted, cell))
+            elif pin == "A" and is_output_gate(netlist, cell):
+                stack.append((netlist.net(cell, "X"), inverted, clamp))
     return found
 
 
