@@ -125,6 +125,7 @@ the reset ports directly to the flops, and freezes the power controller, so
 the FEC domain keeps the power state it had. To test the FEC chains, turn
 the FEC domain on through ``CONTROL`` before raising ``test_mode``. With
 ``VDD_FEC`` off, the FEC chains read 0 at their outputs through the clamps.
+While ``test_mode`` is 0, every ``scan_out`` reads 0.
 Keep ``test_mode`` and ``scan_en`` at 0 in operation, and set the power
 state you want to test before you raise ``test_mode``.
 

@@ -487,7 +487,9 @@ through clamps. The TAP, the first stage of every synchronizer and the power
 controller's state and output flops stay out of the chains. ``test_mode``
 opens every clock gate through its ``SCE`` pin, passes the raw reset ports,
 and freezes the power controller. ``scan_en`` gets its own buffer tree. The
-RTL holds the scan ports with the outputs tied low.
+RTL holds the scan ports with the outputs tied low, and after stitching each
+chain leaves through an AND gate with ``test_mode``, so every ``scan_out``
+reads 0 in operation, as in the RTL.
 
 Memory BIST runs March C- (``{w0} up{r0,w1} up{r1,w0} down{r0,w1}
 down{r1,w0} {r0}``) with backgrounds 0x0000 and 0xFFFF on every macro
