@@ -118,12 +118,13 @@ final: $(FINAL_DEF)
 
 $(CTS_DB): $(PLACE_DEF) flow/pre_cts.tcl flow/scan_port_buffers.tcl flow/clock_trunk.tcl \
            flow/domain_legalize.tcl flow/post_cts.tcl flow/clock_corners.tcl flow/scan_mode.tcl \
-           tools/layout.mk
+           flow/sram_hold.tcl tools/layout.mk
 	$(LAYOUT) do-cts
 
 # Global routing with repair and antenna diodes, where a run is judged
 # before detailed routing
-$(GRT_DB): $(CTS_DB) flow/pre_global_route.tcl flow/scan_mode.tcl flow/physical_cells.tcl
+$(GRT_DB): $(CTS_DB) flow/pre_global_route.tcl flow/scan_mode.tcl flow/sram_hold.tcl \
+           flow/physical_cells.tcl
 	$(LAYOUT) do-5_1_grt
 
 # Detailed routing and fill cells
@@ -163,6 +164,37 @@ $(PLACE_NETLIST): $(PLACE_DEF)
 
 equiv: $(EQUIV_NETLIST)
 	$(PROVE_NETLIST) $(EQUIV_NETLIST) $(FLOW_DIR)/equiv
+
+# Project checks of the final layout that sign-off does not make: idle
+# power, supply trace with cut count, and utilization with the clock trees
+OWNCHECK_DIR ?= $(BUILD)/owncheck
+OWNCHECK_DEF ?= $(FINAL_DIR)/rtmr.def
+OWNCHECK_NETLIST ?= $(FINAL_DIR)/rtmr.v
+OWNCHECK_SDC ?= constraints/rtmr.sdc
+OWNCHECK_THREADS ?= 4
+OWNCHECK_LAYOUT = $(LAYOUT_TCL) -threads $(OWNCHECK_THREADS)
+OWNCHECK_VIEWS = $(LAYOUT_VIEWS) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
+TYP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_VIEWS)/lib/$(SRAM_CELL)_typ_1p20V_25C.lib
+SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_VIEWS)/lib/$(SRAM_CELL)_slow_1p08V_125C.lib
+FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_VIEWS)/lib/$(SRAM_CELL)_fast_1p32V_m55C.lib
+.PHONY: idle-power supply-trace clock-report owncheck
+
+# Standard-cell power with the link sending fill against the workload's
+idle-power: $(OWNCHECK_DEF) $(OWNCHECK_NETLIST)
+	$(OWNCHECK_VIEWS) TYP_LIBS="$(TYP_LIBS)" python3 scripts/idle_power.py --netlist $(OWNCHECK_NETLIST) \
+	  --def $(OWNCHECK_DEF) --sdc $(OWNCHECK_SDC) --build $(OWNCHECK_DIR)/idle_power \
+	  --simulator "$(SIMULATE_NETLIST)" --layout "$(OWNCHECK_LAYOUT)"
+
+# Each rail from its taps to every supply pin, and the cuts at each crossing
+supply-trace: $(OWNCHECK_DEF)
+	$(LAYOUT_VIEWS) LAYOUT_DEF=$(OWNCHECK_DEF) $(OWNCHECK_LAYOUT) scripts/supply_trace.tcl
+
+# Utilization, and skew and insertion delay of each clock and domain
+clock-report: $(OWNCHECK_DEF)
+	$(OWNCHECK_VIEWS) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" CLOCK_SDC=$(OWNCHECK_SDC) \
+	  CLOCK_BUILD=$(OWNCHECK_DIR)/clock_report LAYOUT_DEF=$(OWNCHECK_DEF) $(OWNCHECK_LAYOUT) scripts/clock_report.tcl
+
+owncheck: idle-power supply-trace clock-report
 
 # The project's netlist simulations: scan shift through every chain and the
 # four-state runs, on the final netlist unless NETLIST names another
