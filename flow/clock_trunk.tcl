@@ -1,7 +1,6 @@
 # Clock trunk of core_clk
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set trunk_cell sg13g2_buf_16
 set trunk_step 300.0
 
@@ -113,12 +112,11 @@ set feeder_net [[[sta::sta_to_db_inst $feeder] findITerm X] getNet]
 $tap_input disconnect
 $tap_input connect $feeder_net
 
-# Keep the trunk as laid, so that the tree builder builds below it
-foreach buffer [concat $trunk [list $tap]] {
-  set_dont_touch $buffer
-}
+# Legalize the trunk, then keep it as laid, so that the tree builder builds
+# below it
 detailed_placement
 foreach buffer [concat $trunk [list $tap]] {
+  set_dont_touch $buffer
   lassign [[sta::sta_to_db_inst $buffer] getLocation] x y
   puts [format "Trunk %s at (%.1f, %.1f)" [get_full_name $buffer] [microns $x] [microns $y]]
 }

@@ -10,6 +10,7 @@ set ::clock_tree_built 1
 source $::env(LAYOUT_SDC_FILE)
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] scan_mode.tcl]
+source [file join [file dirname [info script]] sram_hold.tcl]
 estimate_parasitics -placement
 puts "Before repair: setup [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns,\
  hold [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns"

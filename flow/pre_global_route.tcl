@@ -7,3 +7,4 @@ source [file join [file dirname [info script]] domain_legalize.tcl]
 set_mode flow
 read_sdc $::env(RESULTS_DIR)/4_cts.sdc
 source [file join [file dirname [info script]] scan_mode.tcl]
+source [file join [file dirname [info script]] sram_hold.tcl]
