@@ -25,6 +25,10 @@ run commit           stage reached    WNS (ns)  TNS (ns) hold (ns)  overflow DRC
                      timing
 04c cdfc497          final, sign-off  +0.452    0        +0.017     0        0     1,487,557   44.3%
                      timing, layout
+06a 087a8d4, scan    final, sign-off  not kept  0        -0.003     0        0     1,487,047   44.3%
+    output gates     timing
+06b d976f27          final, sign-off  +0.770    0        +0.076     0        0     1,495,689   44.6%
+                     timing, layout
 === ================ ================ ========= ======== ========== ======== ===== =========== =====
 
 The first four rows ran on working copies of c3ec6b8 with the change named
@@ -32,13 +36,15 @@ in the commit column. Run 001's figures are the flow's right after the tree,
 before any repair, on placement estimates, run 002's are the flow's after
 repair at global routing, and run 003's setup is the flow's final report on
 extracted wires. Runs 04a to 04c are the three sign-off runs of record 004,
-and 04c is also the layout run of record 005. Of run 04b only the verdicts
-were kept.
+and 04c is also the layout run of record 005. Run 06a ran with the scan
+output gates before they were committed (82418af), and 06b is the current
+layout. Of runs 04b and 06a only the verdicts and the failing lines were
+kept.
 
-The whole flow from floorplan to GDS takes about a minute and a half on 8
-threads (clock trees 27 s, global routing 7 s, detailed routing 6 s, final
-report 5 s, GDS merge 11 s), sign-off's timing groups 5 minutes and its
-layout groups 4.
+The whole flow from floorplan to GDS takes one and a half to two minutes on
+8 threads (clock trees 27 to 40 s, global routing 7 to 25 s, detailed
+routing 6 to 8 s, final report 5 s, GDS merge 11 s), sign-off's timing
+groups 4 to 5 minutes and its layout groups 4 to 5.
 
 ========================== ==================================================
 record                     what it decided
@@ -53,4 +59,5 @@ record                     what it decided
                            at the scan ports kept through repair
 005-signoff-layout.rst     final layout passes placement, macros, grid,
                            routing and antenna
+006-sram-hold.rst          0.1 ns more hold asked for at the SRAM inputs
 ========================== ==================================================
