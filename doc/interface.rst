@@ -239,7 +239,7 @@ LOCAL_DROPS       local replies discarded
 
 A configuration write (CONTROL, LATENCY, SWITCH_TIMEOUT) is held in
 ``bc_clk`` and passed to ``core_clk`` and ``tx_clk`` by a toggle handshake.
-It arrives there within 8 ``bc_clk`` cycles after its ``reg_ack`` unless the
+It arrives there within 12 ``bc_clk`` cycles after its ``reg_ack`` unless the
 destination is in reset. The power controller takes it as described in
 *Link retimer datapath*, section Mode changes.
 

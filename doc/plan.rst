@@ -228,7 +228,11 @@ You set the lag through ``LATENCY``. The latency is at most ``FEC_DELAY`` +
 13 + lag core cycles, so the specification's limit of 240 cycles bounds the
 lag at 227 - ``FEC_DELAY``, which is 25 with ``FEC_DELAY`` = 202. ``LATENCY`` writes are clamped to 8
 to 20 (``LAG_MIN`` and ``LAG_MAX``), which keeps five cycles of margin for the
-Gray crossing and for a later change of ``FEC_DELAY``. That crossing takes two or three cycles depending on the phase
+Gray crossing and for a later change of ``FEC_DELAY``. Phase wander moves the
+read level within the slip window of plus or minus 6 words, and the latency
+with it. The bench measures 225 cycles at the reset lag of 12, so the largest
+lag of 20 gives 233 cycles and at most 239 at the edge of the window, also
+after a core reset, when the read side settles anywhere in the window. That crossing takes two or three cycles depending on the phase
 of the two clocks, so a measurement may also come out one cycle below the
 budget.
 
