@@ -213,5 +213,14 @@ xprop-reset:
 
 netsim: scan-shift xprop-bypass xprop-reset
 
+# Whole sign-off from a clean checkout: every layout stage to GDS, the sign-off
+# command in all four modes, and the project's own scripts on the final layout
+.PHONY: signoff
+signoff: $(FINAL_DEF)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	$(MAKE) -k check-final netsim owncheck || status=1; \
+	exit $$status
+
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff
