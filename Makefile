@@ -23,7 +23,7 @@ cases-check:
 
 # The test command: everything that CI runs on a clean clone
 ci: cases-check refmodel-test
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
 	$(MAKE) unit
 	$(MAKE) place check-floorplan equiv signoff-early
 
