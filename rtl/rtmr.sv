@@ -313,6 +313,7 @@ module rtmr
   rtmr_rx u_rx (
     .clk            (core_clk),
     .rst_n          (core_rst_sync_n),
+    .test_mode      (test_mode),
     .rx_data        (rx_data),
     .rx_valid       (rx_valid),
     .path_fec       (path_fec),

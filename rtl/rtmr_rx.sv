@@ -5,6 +5,7 @@ module rtmr_rx
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic [63:0] rx_data,
   input  logic        rx_valid,
   input  logic        path_fec,
@@ -55,8 +56,9 @@ module rtmr_rx
   logic [63:0] raw_previous;
   logic        raw_valid;
   logic        raw_previous_valid;
+  logic        hunt_clk;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge hunt_clk) begin
     raw_word <= rx_data;
     raw_previous <= raw_word;
   end
@@ -87,17 +89,23 @@ module rtmr_rx
   logic        aligned_valid;
   logic [63:0] sync_seen;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge hunt_clk) begin
     aligned <= 64'(window >> offset);
+  end
+
+  always_ff @(posedge hunt_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sync_seen <= '0;
+    end else begin
+      sync_seen <= sync_hit;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       aligned_valid <= 1'b0;
-      sync_seen <= '0;
     end else begin
       aligned_valid <= raw_valid && raw_previous_valid;
-      sync_seen <= sync_hit;
     end
   end
 
@@ -204,11 +212,13 @@ module rtmr_rx
     end
   end
 
-  // Descrambler keystream by word position
+  // Descrambler keystream by word position, clocked with the descrambled
+  // word. It restarts at every boundary, so it runs only where it is used.
   logic [63:0] key;
+  logic        descramble_clk;
 
   rtmr_keystream u_keystream (
-    .clk    (clk),
+    .clk    (descramble_clk),
     .rst_n  (rst_n),
     .first  (boundary),
     .advance(1'b1),
@@ -263,6 +273,24 @@ module rtmr_rx
     end
   end
 
+  // Stop the hunt registers while locked on fill. They load from word 117
+  // to word 0, so that word 0 and the word after it are aligned from fresh
+  // input words. Any other state, a data block or a valid flag low keeps
+  // them running, since a lock loss or a data block can only begin at a
+  // boundary or after rx_valid falls.
+  logic hunt_enable;
+
+  assign hunt_enable = (lock_state != LOCKED) || !raw_valid || !raw_previous_valid ||
+                       (emitting && (block_fec || block_bypass)) ||
+                       (position == 7'd0) || (position >= 7'(LAST_WORD - 2));
+
+  rtmr_clock_gate u_hunt_gate (
+    .clk      (clk),
+    .enable   (hunt_enable),
+    .test_mode(test_mode),
+    .gclk     (hunt_clk)
+  );
+
   // Descrambled word and its flags
   logic [63:0] descrambled;
   logic        descrambled_fec;
@@ -272,17 +300,22 @@ module rtmr_rx
   logic        descrambled_void;
 
   // Load at each expected word 0 and through data blocks, from registers
-  // alone, since the tag of word 0 comes too late to enable 64 flops. Send
+  // alone, since the tag of word 0 comes too late for the clock gate. Send
   // zeros for the words of a broken block, since rx_data has no meaning
   // while rx_valid is low and the FEC lanes still take them.
   logic descramble_load;
 
   assign descramble_load = boundary || (emitting && (block_fec || block_bypass));
 
-  always_ff @(posedge clk) begin
-    if (descramble_load) begin
-      descrambled <= (aligned ^ key) & {64{aligned_valid}};
-    end
+  rtmr_clock_gate u_descramble_gate (
+    .clk      (clk),
+    .enable   (descramble_load),
+    .test_mode(test_mode),
+    .gclk     (descramble_clk)
+  );
+
+  always_ff @(posedge descramble_clk) begin
+    descrambled <= (aligned ^ key) & {64{aligned_valid}};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -309,10 +342,17 @@ module rtmr_rx
   logic        delayed_last;
   logic        delayed_void;
 
-  always_ff @(posedge clk) begin
-    if (descrambled_fec || descrambled_bypass) begin
-      delayed <= descrambled;
-    end
+  logic delay_clk;
+
+  rtmr_clock_gate u_delay_gate (
+    .clk      (clk),
+    .enable   (descrambled_fec || descrambled_bypass),
+    .test_mode(test_mode),
+    .gclk     (delay_clk)
+  );
+
+  always_ff @(posedge delay_clk) begin
+    delayed <= descrambled;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -332,13 +372,29 @@ module rtmr_rx
   end
 
   // Fan-out registers, one set for the FEC lanes and one for the bypass
-  always_ff @(posedge clk) begin
-    if (delayed_fec) begin
-      fec_word <= delayed;
-    end
-    if (delayed_bypass) begin
-      byp_word <= delayed;
-    end
+  logic fec_clk;
+  logic bypass_clk;
+
+  rtmr_clock_gate u_fec_gate (
+    .clk      (clk),
+    .enable   (delayed_fec),
+    .test_mode(test_mode),
+    .gclk     (fec_clk)
+  );
+
+  rtmr_clock_gate u_bypass_gate (
+    .clk      (clk),
+    .enable   (delayed_bypass),
+    .test_mode(test_mode),
+    .gclk     (bypass_clk)
+  );
+
+  always_ff @(posedge fec_clk) begin
+    fec_word <= delayed;
+  end
+
+  always_ff @(posedge bypass_clk) begin
+    byp_word <= delayed;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -32,8 +32,9 @@ cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 # Collect the sources of each unit
 case $unit in
   rx)
-    files="rtl/rtmr_pkg.sv rtl/rtmr_keystream.sv rtl/rtmr_rx.sv
-           tests/unit/tb_rx.sv" ;;
+    files="$cells/sg13g2_udp.v $cells/sg13g2_stdcell.v
+           rtl/rtmr_pkg.sv rtl/rtmr_clock_gate.sv rtl/rtmr_keystream.sv
+           rtl/rtmr_rx.sv tests/unit/tb_rx.sv" ;;
   power_ctrl)
     files="rtl/rtmr_pkg.sv rtl/rtmr_sync.sv rtl/rtmr_power_ctrl.sv
            tests/unit/tb_power_ctrl.sv" ;;

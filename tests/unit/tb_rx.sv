@@ -14,6 +14,7 @@ module tb_rx;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
+  logic        test_mode = 1'b0;
   logic [63:0] rx_data = '0;
   logic        rx_valid = 1'b0;
   logic        path_fec = 1'b1;
@@ -143,7 +144,8 @@ module tb_rx;
   int segment_word = 0;
   logic [63:0] carry;
 
-  task automatic send_segment(int offset, string kinds, int gap_block = -1, int gap_word = 0);
+  task automatic send_segment(int offset, string kinds, int gap_block = -1, int gap_word = 0,
+                              int gap_cycles = 2);
     logic [63:0] aligned;
     logic [127:0] pair;
     carry = {$urandom, $urandom};
@@ -154,7 +156,7 @@ module tb_rx;
         segment_block = block;
         segment_word = word;
         if (block == gap_block && word == gap_word) begin
-          gap(2);
+          gap(gap_cycles);
         end
         aligned = plain[word] ^ key[word];
         pair = {aligned, carry} << offset;
@@ -311,6 +313,87 @@ module tb_rx;
     end
   endtask
 
+  // Hunt registers as they would be if clocked on every edge. Wherever the
+  // unit reads one of them, the gated copy must hold the same value.
+  localparam logic [1:0] LOCK_SEARCH = 2'd0;
+  localparam logic [1:0] LOCK_LOCKED = 2'd2;
+
+  logic [63:0]  model_raw_word;
+  logic [63:0]  model_raw_previous;
+  logic [63:0]  model_aligned;
+  logic [63:0]  model_sync_seen;
+  logic [127:0] model_window;
+  logic [127:0] model_window_last;
+  logic [127:0] window_last;
+  int           hunt_checks = 0;
+
+  assign model_window = {model_raw_word, model_raw_previous};
+
+  always @(posedge clk) begin
+    model_window_last <= model_window;
+    window_last <= u_dut.window;
+    model_raw_word <= rx_data;
+    model_raw_previous <= model_raw_word;
+    model_aligned <= 64'(model_window >> u_dut.offset);
+    for (int position = 0; position < 64; position++) begin
+      model_sync_seen[position] <= (model_window[position +: 32] == SYNC_FIELD);
+    end
+  end
+
+  always @(negedge clk) begin
+    if (rst_n && cycle > 4 && u_dut.aligned_valid) begin
+      if ((u_dut.boundary && u_dut.lock_state != LOCK_SEARCH) || u_dut.descramble_load) begin
+        hunt_checks++;
+        if (u_dut.aligned !== model_aligned) begin
+          fail("aligned word read while its clock was stopped");
+        end
+      end
+      if (u_dut.lock_state != LOCK_LOCKED) begin
+        hunt_checks++;
+        if (u_dut.sync_seen !== model_sync_seen || window_last[94:0] !== model_window_last[94:0]) begin
+          fail("sync hits read while their clock was stopped");
+        end
+      end
+    end
+  end
+
+  // Edges of each gated clock, counted over a measured stretch
+  int measure_from = -1;
+  int measure_cycles = 0;
+  int hunt_edges = 0;
+  int descramble_edges = 0;
+  int delay_edges = 0;
+  int fanout_edges = 0;
+
+  function automatic bit measuring();
+    return measure_from >= 0 && cycle >= measure_from && cycle < measure_from + measure_cycles;
+  endfunction
+
+  always @(posedge u_dut.hunt_clk) begin
+    hunt_edges += measuring();
+  end
+
+  always @(posedge u_dut.descramble_clk) begin
+    descramble_edges += measuring();
+  end
+
+  always @(posedge u_dut.delay_clk) begin
+    delay_edges += measuring();
+  end
+
+  always @(posedge u_dut.fec_clk or posedge u_dut.bypass_clk) begin
+    fanout_edges += measuring();
+  end
+
+  task automatic measure_blocks(int blocks);
+    hunt_edges = 0;
+    descramble_edges = 0;
+    delay_edges = 0;
+    fanout_edges = 0;
+    measure_cycles = blocks * BLOCK_WORDS;
+    measure_from = cycle + 1;
+  endtask
+
   // Change path levels in the middle of a block, well away from a tag
   task automatic set_path(int tag);
     path_fec = (tag == TAG_FEC);
@@ -423,6 +506,58 @@ module tb_rx;
     gap(10);
     want_losses++;
 
+    // Locked on fill, the hunt registers load on four words of each block,
+    // the descrambler on word 0 and the later stages never. Data after
+    // fill, a break inside a fill block and a phase jump out of fill must
+    // still be seen.
+    $display("tb_rx: offset 23, fill with data between, a one-cycle break inside a fill block, then a jump out of fill");
+    set_path(TAG_FEC);
+    fork
+      send_segment(23, "DDDFFFFFFDFFFFDDFFFF", 11, 70, 1);
+      begin
+        wait_block(4);
+        measure_blocks(4);
+        while (cycle < measure_from + measure_cycles) begin
+          @(posedge clk);
+        end
+        if (hunt_edges != 16 || descramble_edges != 4 || delay_edges != 0 || fanout_edges != 0) begin
+          fail($sformatf("over four fill blocks: %0d hunt, %0d descrambler, %0d delay, %0d fan-out clock edges, expected 16, 4, 0, 0",
+                         hunt_edges, descramble_edges, delay_edges, fanout_edges));
+        end
+        $display("tb_rx: four fill blocks took %0d hunt, %0d descrambler, %0d delay and %0d fan-out clock edges",
+                 hunt_edges, descramble_edges, delay_edges, fanout_edges);
+      end
+    join
+    expect_at(2, 23, TAG_FEC, 0, 0);
+    for (int block = 3; block < 9; block++) begin
+      expect_at(block, 23, TAG_FEC, 1, 0);
+    end
+    expect_at(9, 23, TAG_FEC, 0, 0);
+    expect_at(10, 23, TAG_FEC, 1, 0);
+    expect_at(11, 23, TAG_FEC, 1, 1);
+    want_losses++;
+    expect_at(14, 23, TAG_FEC, 0, 0);
+    expect_at(15, 23, TAG_FEC, 0, 0);
+    for (int block = 16; block < 20; block++) begin
+      expect_at(block, 23, TAG_FEC, 1, 0);
+    end
+    old_phase = block_raw[19] + BLOCK_WORDS;
+    send_segment(50, "FFFFFFFDFD");
+    for (int miss = 0; miss < 3; miss++) begin
+      expect_at_raw(old_phase + miss * BLOCK_WORDS, 23, TAG_FEC, 0);
+    end
+    want_losses++;
+    if (block_raw[3] <= old_phase + 3 * BLOCK_WORDS || block_raw[2] > old_phase + 3 * BLOCK_WORDS) begin
+      fail("scenario arithmetic: block 3 is not the first sync after the loss");
+    end
+    expect_at(5, 50, TAG_FEC, 1, 0);
+    expect_at(6, 50, TAG_FEC, 1, 0);
+    expect_at(7, 50, TAG_FEC, 0, 0);
+    expect_at(8, 50, TAG_FEC, 1, 0);
+    expect_at(9, 50, TAG_FEC, 0, 0);
+    gap(10);
+    want_losses++;
+
     // Compare with the plan
     check_blocks();
     if (got_data != want_data || got_fill != want_fill || got_lost != want_lost) begin
@@ -434,6 +569,7 @@ module tb_rx;
     end
     $display("tb_rx: %0d blocks checked, %0d data, %0d fill, %0d lost, %0d lock losses",
              checked, got_data, got_fill, got_lost, got_losses);
+    $display("tb_rx: %0d reads of gated hunt registers checked", hunt_checks);
     if (errors == 0) begin
       $display("PASS: tb_rx");
     end else begin
