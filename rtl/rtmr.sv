@@ -254,6 +254,7 @@ module rtmr
   ) u_core_cfg (
     .clk        (core_clk),
     .rst_n      (core_rst_sync_n),
+    .test_mode  (test_mode),
     .src_rst_n  (bc_rst_sync_n),
     .hold_data  ({cfg_switch_timeout, cfg_hop_rewrite, cfg_fec_request}),
     .hold_toggle(cfg_core_toggle),
@@ -270,6 +271,7 @@ module rtmr
   ) u_tx_cfg (
     .clk        (tx_clk),
     .rst_n      (tx_rst_sync_n),
+    .test_mode  (test_mode),
     .src_rst_n  (bc_rst_sync_n),
     .hold_data  (cfg_lag),
     .hold_toggle(cfg_tx_toggle),
@@ -285,6 +287,7 @@ module rtmr
   ) u_core_stat (
     .clk        (core_clk),
     .rst_n      (core_rst_sync_n),
+    .test_mode  (test_mode),
     .increment  ({{5'b0, stat_lost_block},
                   {5'b0, stat_forced_switch},
                   {5'b0, stat_lock_loss},
@@ -303,6 +306,7 @@ module rtmr
   ) u_tx_stat (
     .clk        (tx_clk),
     .rst_n      (tx_rst_sync_n),
+    .test_mode  (test_mode),
     .increment  ({{5'b0, stat_sent_block}, {5'b0, stat_slip}}),
     .snap_toggle(snap_tx_toggle),
     .ack_toggle (snap_tx_ack),

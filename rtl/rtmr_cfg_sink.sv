@@ -6,6 +6,7 @@ module rtmr_cfg_sink #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
   input  logic             src_rst_n,
   input  logic [WIDTH-1:0] hold_data,
   input  logic             hold_toggle,
@@ -60,11 +61,20 @@ module rtmr_cfg_sink #(
   end
 
   // Capture the held copy, which is static while the toggle is in flight
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic capture_clk;
+
+  rtmr_clock_gate u_capture_gate (
+    .clk      (clk),
+    .enable   ((source_ready && !reload_needed && toggle_sync != toggle_seen) || !rst_n),
+    .test_mode(test_mode),
+    .gclk     (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       data <= RESET_VALUE;
       loaded <= 1'b0;
-    end else if (source_ready && !reload_needed && toggle_sync != toggle_seen) begin
+    end else begin
       data <= hold_data;
       loaded <= 1'b1;
     end

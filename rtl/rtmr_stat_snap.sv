@@ -5,6 +5,7 @@ module rtmr_stat_snap #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   test_mode,
   input  logic [COUNTERS*6-1:0]  increment,
   input  logic                   snap_toggle,
   output logic                   ack_toggle,
@@ -16,10 +17,19 @@ module rtmr_stat_snap #(
   logic toggle_seen;
   logic [2:0] settle;
   logic take;
+  logic count_clk;
+  logic snapshot_clk;
 
-  // Count events, wrapping at 16 bits
+  // Count events, wrapping at 16 bits, clocked only on an event
+  rtmr_clock_gate u_count_gate (
+    .clk      (clk),
+    .enable   ((|increment) || !rst_n),
+    .test_mode(test_mode),
+    .gclk     (count_clk)
+  );
+
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge count_clk or negedge rst_n) begin
       if (!rst_n) begin
         count[index*16 +: 16] <= 16'd0;
       end else begin
@@ -53,10 +63,17 @@ module rtmr_stat_snap #(
   assign take = settle[2] && (toggle_sync != toggle_seen);
 
   // Copy all counters at once
-  always_ff @(posedge clk or negedge rst_n) begin
+  rtmr_clock_gate u_snapshot_gate (
+    .clk      (clk),
+    .enable   (take || !rst_n),
+    .test_mode(test_mode),
+    .gclk     (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk or negedge rst_n) begin
     if (!rst_n) begin
       snapshot <= '0;
-    end else if (take) begin
+    end else begin
       snapshot <= count;
     end
   end

@@ -155,6 +155,7 @@ module tb_regs;
   ) u_core_cfg (
     .clk        (core_clk),
     .rst_n      (core_rst_sync_n),
+    .test_mode  (1'b0),
     .src_rst_n  (bc_rst_sync_n),
     .hold_data  ({cfg_switch_timeout, cfg_hop_rewrite, cfg_fec_request}),
     .hold_toggle(cfg_core_toggle),
@@ -170,6 +171,7 @@ module tb_regs;
   ) u_tx_cfg (
     .clk        (tx_clk),
     .rst_n      (tx_rst_sync_n),
+    .test_mode  (1'b0),
     .src_rst_n  (bc_rst_sync_n),
     .hold_data  (cfg_lag),
     .hold_toggle(cfg_tx_toggle),
@@ -184,6 +186,7 @@ module tb_regs;
   ) u_core_stat (
     .clk        (core_clk),
     .rst_n      (core_rst_sync_n),
+    .test_mode  (1'b0),
     .increment  (core_increment),
     .snap_toggle(snap_core_toggle),
     .ack_toggle (snap_core_ack),
@@ -195,6 +198,7 @@ module tb_regs;
   ) u_tx_stat (
     .clk        (tx_clk),
     .rst_n      (tx_rst_sync_n),
+    .test_mode  (1'b0),
     .increment  (tx_increment),
     .snap_toggle(snap_tx_toggle),
     .ack_toggle (snap_tx_ack),
@@ -330,6 +334,8 @@ module tb_regs;
   logic [15:0] tx_model [2];
   logic core_counting = 1'b0;
   logic tx_counting = 1'b0;
+  logic core_sparse = 1'b0;
+  logic tx_sparse = 1'b0;
   int core_step = 0;
   int tx_step = 0;
 
@@ -340,6 +346,12 @@ module tb_regs;
     if (core_counting) begin
       for (int index = 0; index < 7; index++) begin
         core_increment[index*6 +: 6] = 6'((core_step * (index + 3)) % 64);
+      end
+      core_step = core_step + 1;
+    end else if (core_sparse) begin
+      core_increment = '0;
+      if (core_step % 9 == 0) begin
+        core_increment[((core_step / 9) % 7)*6 +: 6] = 6'(1 + (core_step / 9) % 5);
       end
       core_step = core_step + 1;
     end else begin
@@ -362,6 +374,12 @@ module tb_regs;
     if (tx_counting) begin
       tx_increment = {6'(tx_step % 2), 6'd63};
       tx_step = tx_step + 1;
+    end else if (tx_sparse) begin
+      tx_increment = '0;
+      if (tx_step % 11 == 0) begin
+        tx_increment[((tx_step / 11) % 2)*6 +: 6] = 6'd1;
+      end
+      tx_step = tx_step + 1;
     end else begin
       tx_increment = '0;
     end
@@ -374,6 +392,45 @@ module tb_regs;
       end
     end
   end
+
+  // Edges of the gated clocks in the counters and configuration sinks,
+  // with the cycles that carry an event. Watching starts and stops only
+  // while no event or transfer is under way.
+  logic gate_watch = 1'b0;
+  int core_event_cycles = 0;
+  int tx_event_cycles = 0;
+  int core_count_edges = 0;
+  int tx_count_edges = 0;
+  int core_snapshot_edges = 0;
+  int tx_snapshot_edges = 0;
+  int core_capture_edges = 0;
+  int tx_capture_edges = 0;
+
+  task automatic clear_edges();
+    core_event_cycles = 0;
+    tx_event_cycles = 0;
+    core_count_edges = 0;
+    tx_count_edges = 0;
+    core_snapshot_edges = 0;
+    tx_snapshot_edges = 0;
+    core_capture_edges = 0;
+    tx_capture_edges = 0;
+  endtask
+
+  always @(posedge core_clk) begin
+    core_event_cycles += (gate_watch && core_rst_sync_n && core_increment != '0);
+  end
+
+  always @(posedge tx_clk) begin
+    tx_event_cycles += (gate_watch && tx_rst_sync_n && tx_increment != '0);
+  end
+
+  always @(posedge u_core_stat.count_clk) core_count_edges += gate_watch;
+  always @(posedge u_tx_stat.count_clk) tx_count_edges += gate_watch;
+  always @(posedge u_core_stat.snapshot_clk) core_snapshot_edges += gate_watch;
+  always @(posedge u_tx_stat.snapshot_clk) tx_snapshot_edges += gate_watch;
+  always @(posedge u_core_cfg.capture_clk) core_capture_edges += gate_watch;
+  always @(posedge u_tx_cfg.capture_clk) tx_capture_edges += gate_watch;
 
   // Back-channel events, counted in the testbench too
   logic [15:0] bc_model [5];
@@ -494,6 +551,21 @@ module tb_regs;
     settle();
     expect_config({8'd5, 1'b0, 1'b1}, 6'd20, "after three quick writes");
 
+    // An isolated write clocks the copy in its own destination once
+    clear_edges();
+    gate_watch = 1'b1;
+    write_reg(ADDR_LATENCY, 32'd15);
+    settle();
+    gate_watch = 1'b0;
+    expect_config({8'd5, 1'b0, 1'b1}, 6'd15, "after one LATENCY write");
+    $display("regs: one LATENCY write clocked the core copy %0d and the tx copy %0d times",
+             core_capture_edges, tx_capture_edges);
+    if (core_capture_edges != 0 || tx_capture_edges != 1) begin
+      fail("configuration copies clocked other than once by their own transfer");
+    end
+    write_reg(ADDR_LATENCY, 32'd20);
+    settle();
+
     // Live status, synchronized
     $display("regs: status");
     status_locked = 1'b1;
@@ -581,6 +653,35 @@ module tb_regs;
     settle();
     write_reg(ADDR_SNAPSHOT, 32'h0);
     check_counters("second snapshot");
+
+    // Sparse events: each counter clock runs only in cycles with an event,
+    // and each snapshot clock once a snapshot
+    $display("regs: sparse events");
+    clear_edges();
+    gate_watch = 1'b1;
+    for (int round = 0; round < 3; round++) begin
+      core_sparse = 1'b1;
+      tx_sparse = 1'b1;
+      repeat (40) @(posedge bc_clk);
+      core_sparse = 1'b0;
+      tx_sparse = 1'b0;
+      settle();
+      write_reg(ADDR_SNAPSHOT, 32'h0);
+      check_counters($sformatf("sparse events, round %0d", round));
+    end
+    gate_watch = 1'b0;
+    $display("regs: counter clocks ran %0d and %0d times for %0d and %0d cycles with events, snapshot clocks %0d and %0d times",
+             core_count_edges, tx_count_edges, core_event_cycles, tx_event_cycles,
+             core_snapshot_edges, tx_snapshot_edges);
+    if (core_event_cycles < 100 || tx_event_cycles < 100) begin
+      fail("too few sparse events");
+    end
+    if (core_count_edges != core_event_cycles || tx_count_edges != tx_event_cycles) begin
+      fail("a counter clock ran in a cycle without an event, or missed one");
+    end
+    if (core_snapshot_edges != 3 || tx_snapshot_edges != 3) begin
+      fail("a snapshot clock ran other than once a snapshot");
+    end
 
     // Snapshot reads wait for the copy; status shows it busy meanwhile
     core_counting = 1'b1;
