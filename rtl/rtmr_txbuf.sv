@@ -90,6 +90,7 @@ module rtmr_txbuf
   logic [3:0][15:0] a_lane_dout;
   logic        b_busy;
   logic        b_done;
+  logic [7:0]  taint;
 
   rtmr_sync #(
     .WIDTH(2)
@@ -124,10 +125,20 @@ module rtmr_txbuf
     end
   end
 
+  // Clock the sequencer only from a request to the end of a run
+  logic sequence_clk;
+
+  rtmr_clock_gate u_sequence_gate (
+    .clk      (core_clk),
+    .enable   (request_rise || bist_running || fec_bist_hold || (taint != 8'd0) || !core_rst_n),
+    .test_mode(test_mode),
+    .gclk     (sequence_clk)
+  );
+
   // Run port A, then port B, as one controller. Port B reports back
   // through a synchronizer, and a reset of tx_clk alone must not leave the
   // write side waiting, hence the time-out.
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge sequence_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       bist_phase <= BIST_IDLE;
       lead_count <= 3'd0;
@@ -177,7 +188,7 @@ module rtmr_txbuf
 
   // Hold the FEC clock for the delay-buffer BIST and start it after the
   // same lead. It ends on its done, or by the time-out when the domain is off.
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge sequence_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       fec_bist_hold <= 1'b0;
       fec_bist_start <= 1'b0;
@@ -253,13 +264,31 @@ module rtmr_txbuf
   logic [2:0]  desc_write;
   logic [2:0]  desc_write_next;
   logic [2:0]  desc_write_gray;
-  logic [7:0]  taint;
+  logic        desc_clk;
 
   assign desc_write_next = desc_write + 3'd1;
 
-  // Mark fill every block that a BIST run may have overwritten or starved.
-  // Entries reset to fill, so a pointer caught in a reset reads no data.
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  // Mark fill every block that a BIST run may have overwritten or starved
+  always_ff @(posedge sequence_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      taint <= 8'd0;
+    end else if (bist_running) begin
+      taint <= 8'(TAINT_CYCLES);
+    end else if (taint != 8'd0) begin
+      taint <= taint - 8'd1;
+    end
+  end
+
+  // Clock the queue on a push only. Entries reset to fill, so a pointer
+  // caught in a reset reads no data.
+  rtmr_clock_gate u_desc_gate (
+    .clk      (core_clk),
+    .enable   (desc_push || !core_rst_n),
+    .test_mode(test_mode),
+    .gclk     (desc_clk)
+  );
+
+  always_ff @(posedge desc_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       for (int entry = 0; entry < 4; entry++) begin
         entry_addr[entry] <= 8'd0;
@@ -267,19 +296,11 @@ module rtmr_txbuf
       entry_fill <= 4'hF;
       desc_write <= 3'd0;
       desc_write_gray <= 3'd0;
-      taint <= 8'd0;
     end else begin
-      if (bist_running) begin
-        taint <= 8'(TAINT_CYCLES);
-      end else if (taint != 8'd0) begin
-        taint <= taint - 8'd1;
-      end
-      if (desc_push) begin
-        entry_addr[desc_write[1:0]] <= desc_addr;
-        entry_fill[desc_write[1:0]] <= desc_fill || bist_running || (taint != 8'd0);
-        desc_write <= desc_write_next;
-        desc_write_gray <= 3'(binary_to_gray({5'd0, desc_write_next}));
-      end
+      entry_addr[desc_write[1:0]] <= desc_addr;
+      entry_fill[desc_write[1:0]] <= desc_fill || bist_running || (taint != 8'd0);
+      desc_write <= desc_write_next;
+      desc_write_gray <= 3'(binary_to_gray({5'd0, desc_write_next}));
     end
   end
 
@@ -625,12 +646,31 @@ module rtmr_txbuf
     .b_bist_din (b_bist_din)
   );
 
-  // Port A BIST in core_clk, then port B in tx_clk once A is done
+  // Port A BIST in core_clk, then port B in tx_clk once A is done. Each
+  // controller is clocked from its start to its done, after which every
+  // register it holds is static.
+  logic bist_a_clk;
+  logic bist_b_clk;
+
+  rtmr_clock_gate u_bist_a_gate (
+    .clk      (core_clk),
+    .enable   (a_start || a_busy || !core_rst_n),
+    .test_mode(test_mode),
+    .gclk     (bist_a_clk)
+  );
+
+  rtmr_clock_gate u_bist_b_gate (
+    .clk      (tx_clk),
+    .enable   (b_start || b_busy || !tx_rst_n),
+    .test_mode(test_mode),
+    .gclk     (bist_b_clk)
+  );
+
   rtmr_mbist #(
     .MACROS   (4),
     .TWO_PORTS(1'b0)
   ) u_bist_a (
-    .clk      (core_clk),
+    .clk      (bist_a_clk),
     .rst_n    (core_rst_n),
     .start    (a_start),
     .busy     (a_busy),
@@ -650,7 +690,7 @@ module rtmr_txbuf
     .MACROS   (4),
     .TWO_PORTS(1'b0)
   ) u_bist_b (
-    .clk      (tx_clk),
+    .clk      (bist_b_clk),
     .rst_n    (tx_rst_n),
     .start    (b_start),
     .busy     (b_busy),
@@ -670,7 +710,7 @@ module rtmr_txbuf
   // static once A's synchronized done has risen
   logic [3:0] a_fail_tx;
 
-  always_ff @(posedge tx_clk or negedge tx_rst_n) begin
+  always_ff @(posedge bist_b_clk or negedge tx_rst_n) begin
     if (!tx_rst_n) begin
       a_fail_tx <= 4'b0000;
     end else if (b_start) begin

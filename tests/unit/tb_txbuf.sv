@@ -12,6 +12,7 @@ module tb_txbuf;
   localparam int TAG_FEC = 0;
   localparam int TAG_BYPASS = 1;
   localparam int TAG_DROP = 2;
+  localparam int MARCH_ACCESSES = 10 * 256;
 
   logic        core_clk = 1'b0;
   logic        tx_clk = 1'b0;
@@ -526,6 +527,37 @@ module tb_txbuf;
     hold_last <= fec_bist_hold;
   end
 
+  // Gated clocks: the BIST controllers and their sequencer stay stopped
+  // while no BIST runs, and the descriptor queue is clocked once a push
+  bit gate_watch = 1'b0;
+  int idle_bist_edges = 0;
+  int desc_edges = 0;
+  int desc_pushes = 0;
+  int bist_a_edges = 0;
+  int bist_b_edges = 0;
+
+  always @(posedge u_txbuf.bist_a_clk) begin
+    idle_bist_edges += (gate_watch && core_rst_n);
+    bist_a_edges++;
+  end
+
+  always @(posedge u_txbuf.bist_b_clk) begin
+    idle_bist_edges += (gate_watch && tx_rst_n);
+    bist_b_edges++;
+  end
+
+  always @(posedge u_txbuf.sequence_clk) begin
+    idle_bist_edges += (gate_watch && core_rst_n);
+  end
+
+  always @(posedge u_txbuf.desc_clk) begin
+    desc_edges += (gate_watch && core_rst_n);
+  end
+
+  always @(posedge core_clk) begin
+    desc_pushes += (gate_watch && core_rst_n && desc_push);
+  end
+
   // Run one BIST from a request; the FEC side answers after fec_answer
   // cycles, or never when it is negative
   task automatic run_bist(bit from_tap, bit hold_level, int fec_answer, int hold_low, int hold_high,
@@ -535,6 +567,8 @@ module tb_txbuf;
     bit  a_was_done;
     hold_cycles = 0;
     start_after = -1;
+    bist_a_edges = 0;
+    bist_b_edges = 0;
     fork
       request_bist(from_tap, hold_level);
     join_none
@@ -572,7 +606,11 @@ module tb_txbuf;
     if (!bist_done || bist_fail != want_fail) begin
       fail($sformatf("BIST done %0b fail %b, expected fail %b", bist_done, bist_fail, want_fail));
     end
-    $display("tb_txbuf: BIST from %s: hold %0d cycles, fail %b", from_tap ? "TAP" : "register", hold_cycles, bist_fail);
+    $display("tb_txbuf: BIST from %s: hold %0d cycles, fail %b, %0d and %0d controller clock edges",
+             from_tap ? "TAP" : "register", hold_cycles, bist_fail, bist_a_edges, bist_b_edges);
+    if (bist_a_edges < MARCH_ACCESSES || bist_b_edges < MARCH_ACCESSES) begin
+      fail("a BIST controller was clocked for fewer cycles than its March takes");
+    end
   endtask
 
   // Raise a request and leave it high through its BIST, then drop it in
@@ -656,6 +694,7 @@ module tb_txbuf;
     source_on = 1'b1;
     core_cycles(20);
     cfg_loaded = 1'b1;
+    gate_watch = 1'b1;
 
     // Bypass, then FEC from a block boundary with nothing lost
     $display("tb_txbuf: bypass path, then FEC");
@@ -747,6 +786,17 @@ module tb_txbuf;
     send("DDD");
     flush();
     expect_latency("after the drift", TAG_BYPASS, 225.0, 240.0);
+
+    // Traffic alone clocks neither BIST controller
+    gate_watch = 1'b0;
+    $display("tb_txbuf: without BIST, %0d BIST clock edges; %0d descriptor clock edges for %0d pushes",
+             idle_bist_edges, desc_edges, desc_pushes);
+    if (idle_bist_edges != 0) begin
+      fail("a BIST controller or its sequencer was clocked with no BIST running");
+    end
+    if (desc_pushes < 20 || desc_edges != desc_pushes) begin
+      fail("the descriptor queue was clocked other than once a push");
+    end
 
     // BIST from the register, with the FEC side answering
     $display("tb_txbuf: BIST from the register request");
