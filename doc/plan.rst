@@ -372,13 +372,22 @@ syndrome, Chien and Forney, re-encode  lane band, beside the  that stage holds a
 solver                                 solver column          the solver works on a block
 bypass pipeline                        south channel          a valid word is in the pipeline
 transmit-buffer write and read regs    east column            a data slot
-always-on BIST controllers             beside each one        a test runs
-configuration and status registers     north strip            an update
+always-on BIST controllers and the     beside each one        a test runs, and the transmit
+transmit-buffer BIST sequencer                                buffer's fill marking after it
+receive input, window and sync-hit     west zone              always, but from word 117 to
+registers                                                     word 0 while locked on fill
+receive descrambler and fan-out        west zone              a word is loaded
+descriptor queue                       east column            a descriptor is pushed
+counters and their snapshots           beside each domain     an event, or a snapshot
+configuration copies in each domain    beside each domain     a transfer
+configuration registers                north strip            an update
 ====================================== ====================== ==================================
 
-With the link sending fill, only the receive aligner and descriptor logic,
-the slot counter and pointers, the transmit fill generator and scrambler and
-the clock trunks run. Standard-cell power must then be at most 15% of the
+Every gate also stays open while its domain is in reset, so that a reset
+reaches the registers behind it. With the link sending fill, only the
+receive aligner at the block boundary and the descriptor logic, the slot
+counter and pointers, the transmit fill generator and scrambler and the
+clock trunks run. Standard-cell power must then be at most 15% of the
 workload's. Without the always-on gates their flops alone would take about
 16% of full load.
 
