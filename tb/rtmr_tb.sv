@@ -58,6 +58,7 @@ module rtmr_tb;
   localparam int LATENCY_LIMIT = 240;
   localparam int SLIP_WINDOW_WORDS = 6;
   localparam int PARAMS_FEC_DELAY = 202;
+  localparam int CONFIG_ARRIVAL_CYCLES = 12;
 
   // Ports
   logic                   core_clk = 1'b0;
@@ -438,6 +439,55 @@ module rtmr_tb;
     rx_idle_words.delete();
     for (int i = last_start - BLOCK + 1; i <= last_start; i++)
       rx_idle_words.push_back(item.rx[i]);
+    rx_idle_aligned = 1'b0;
+    rx_idle_fill = 1'b1;
+    return 1;
+  endfunction
+
+  // Queue blocks of a case (or fill blocks, given as -1) as one serial
+  // stream after a short lead-in, at a bit offset that grows by extra_bits
+  // from word jump_word on, so that extra_bits bits repeat there. The last
+  // block must be fill, and the idle stream continues it at the new offset.
+  function automatic bit play_jump(input int case_id, input int blocks[$], input int offset_bits,
+                                   input int jump_word, input int extra_bits);
+    forward_case item;
+    word_t line[$];
+    int tags[$];
+    word_t previous;
+    int shift;
+    int entry;
+    item = cases[case_id];
+    if (blocks.size() == 0 || blocks[blocks.size() - 1] >= 0 ||
+        offset_bits + extra_bits > 63 || offset_bits < 0 || extra_bits < 0) begin
+      fail("play_jump: the stream must end in a fill block and stay within one word of offset");
+      return 0;
+    end
+    for (int i = BLOCK - 20; i < BLOCK; i++) begin
+      line.push_back(fill_words[i]);
+      tags.push_back(-1);
+    end
+    foreach (blocks[k]) begin
+      if (blocks[k] < 0 || item.block_is_fill[blocks[k]])
+        entry = -2;
+      else
+        entry = add_expect(case_id, item.block_data[blocks[k]]);
+      for (int i = 0; i < BLOCK; i++) begin
+        line.push_back(blocks[k] < 0 ? fill_words[i] : item.rx[item.block_first[blocks[k]] + i]);
+        tags.push_back(i == 0 ? entry : -1);
+      end
+    end
+    previous = '0;
+    shift = offset_bits;
+    foreach (line[w]) begin
+      shift = w < jump_word ? offset_bits : offset_bits + extra_bits;
+      rx_words.push_back((line[w] << shift) | (previous >> (64 - shift)));
+      rx_tags.push_back(tags[w]);
+      previous = line[w];
+    end
+    rx_idle_words.delete();
+    for (int i = 0; i < BLOCK; i++)
+      rx_idle_words.push_back((fill_words[i] << shift) |
+                              (fill_words[(i + BLOCK - 1) % BLOCK] >> (64 - shift)));
     rx_idle_aligned = 1'b0;
     rx_idle_fill = 1'b1;
     return 1;
@@ -1378,10 +1428,60 @@ module rtmr_tb;
     counter_check(ADDR_CORRECTED, cases[id].get("corrected_symbols", -1), "CORRECTED_SYMBOLS");
   endtask
 
+  // Judge a switch to bypass asked for right after two fill blocks, with
+  // data blocks only from then on. The request reaches core_clk within
+  // CONFIG_ARRIVAL_CYCLES bc_clk cycles of its acknowledge, and its first
+  // boundary r follows the moment it is taken. Taken before the first data
+  // block after the pair (block 0), a normal switch is due there; taken
+  // later, r is block 1 or after, and the forced switch drops blocks
+  // r + timeout and the one after. Return 1 for a forced switch.
+  function automatic bit check_pair_switch(input real pair_time, input real request_time,
+                                           input int timeout, input int lost_mark);
+    int first;
+    int latest;
+    int found;
+    int dropped;
+    first = -1;
+    latest = -1;
+    foreach (expect_time[e]) begin
+      if (first < 0 && expect_time[e] > pair_time)
+        first = e;
+      if (latest < 0 && expect_time[e] > request_time + CONFIG_ARRIVAL_CYCLES * 80.0 + 10 * core_period)
+        latest = e;
+    end
+    if (first < 0 || latest < 0) begin
+      fail("no data blocks after the fill pair to judge the switch by");
+      return 0;
+    end
+    if (lost_entries.size() == lost_mark) begin
+      found = -1;
+      foreach (match_entry[m])
+        if (match_entry[m] == first)
+          found = m;
+      if (found < 0 || match_variant[found] != VARIANT_BYPASS)
+        fail("no block lost after the fill pair, yet the first data block after it did not leave bypassed");
+      else
+        note("normal switch at the first data block after the fill pair");
+      return 0;
+    end
+    dropped = lost_entries[lost_mark] - first;
+    note($sformatf("forced switch dropped data blocks %0d and %0d after the fill pair, the request was acknowledged %0.2f blocks after it",
+                   dropped, dropped + 1, (request_time - pair_time) / (BLOCK * core_period)));
+    if (dropped < timeout + 1)
+      fail($sformatf("forced switch dropped block %0d after the fill pair at SWITCH_TIMEOUT %0d: a request taken before block 0 switches normally there, and one taken later drops block %0d or a later one",
+                     dropped, timeout, timeout + 1));
+    if (dropped > latest - first + 1 + timeout)
+      fail($sformatf("forced switch dropped block %0d after the fill pair at SWITCH_TIMEOUT %0d, later than block %0d that the arrival of the request allows",
+                     dropped, timeout, latest - first + 1 + timeout));
+    return 1;
+  endfunction
+
   // Mode changes in both directions in mid-traffic
   task automatic test_modes();
     int id;
     int mark;
+    int lost_mark;
+    bit forced;
     int latency;
     real request_time;
     real pair_time;
@@ -1476,6 +1576,39 @@ module rtmr_tb;
     snapshot();
     counter_check(ADDR_LOST_BLOCKS, 2, "LOST_BLOCKS");
     counter_check(ADDR_FORCED_SWITCHES, 1, "FORCED_SWITCHES");
+
+    // A request taken before the first data block after two fill blocks
+    // must switch there without loss. Taken after it, the time-out counts
+    // from the next boundary, so the first dropped block comes at least
+    // SWITCH_TIMEOUT + 1 blocks after that data block.
+    note("FEC on again, then bypass asked for right after two fill blocks, SWITCH_TIMEOUT = 2");
+    traffic_on = 1'b1;
+    fec_on();
+    wait_matches(2);
+    reg_wr(ADDR_SWITCH_TIMEOUT, 32'd2);
+    traffic_data_only = 1'b1;
+    mark = rx_data_played + 3;
+    while (rx_data_played < mark)
+      @(negedge core_clk);
+    lost_mark = lost_entries.size();
+    mark = rx_fill_played + 2;
+    traffic_fill_pending = 2;
+    while (rx_fill_played < mark)
+      @(negedge core_clk);
+    pair_time = $realtime;
+    allow_skip = 2;
+    reg_wr(ADDR_CONTROL, 32'h2);
+    request_time = reg_ack_time;
+    wait_status(STATUS_FEC_PATH, 1'b0, 60000.0, "switch to bypass after two fill blocks");
+    wait_matches(4);
+    allow_skip = 0;
+    traffic_data_only = 1'b0;
+    stop_traffic();
+    wait_delivered(100000.0);
+    forced = check_pair_switch(pair_time, request_time, 2, lost_mark);
+    snapshot();
+    counter_check(ADDR_LOST_BLOCKS, forced ? 4 : 2, "LOST_BLOCKS after the second switch");
+    counter_check(ADDR_FORCED_SWITCHES, forced ? 2 : 1, "FORCED_SWITCHES after the second switch");
 
     note("a core reset clears the core counters");
     tolerate_slip = 1'b1;
@@ -1980,12 +2113,31 @@ module rtmr_tb;
     wait_delivered(60000.0);
 
     note("BIST through the TAP");
-    only_fill = 1'b1;
     jtag_step(1'b0, 1'b0, status[0]);
+    tap_bist("BIST started by the TAP");
+
+    note("corrected traffic after the second BIST");
+    for (int b = 10; b < 20; b++)
+      play_block(work, b);
+    wait_delivered(60000.0);
+    note($sformatf("%0d data blocks left bit-exact", match_entry.size()));
+
+    // The TAP holds its request for four tck cycles, so every update of
+    // MBIST_START with 1 gives the controllers a new rising edge
+    note("BIST through the TAP a second time");
+    tap_bist("second BIST started by the TAP");
+  endtask
+
+  // One BIST run started by an update of MBIST_START, from Run-Test/Idle,
+  // followed through MBIST_STATUS
+  task automatic tap_bist(input string what);
+    logic [63:0] status;
+    real start;
+    only_fill = 1'b1;
     jtag_ir(IR_MBIST_START, status[3:0]);
     jtag_dr(64'h1, 1, status);
     start = $realtime;
-    wait_status(STATUS_BIST_BUSY, 1'b1, 20000.0, "BIST started by the TAP");
+    wait_status(STATUS_BIST_BUSY, 1'b1, 20000.0, what);
     jtag_ir(IR_MBIST_STATUS, status[3:0]);
     forever begin
       repeat (100) @(negedge tck);
@@ -1996,14 +2148,11 @@ module rtmr_tb;
     note($sformatf("MBIST_STATUS 0x%05h after %0.1f us", status[19:0], ($realtime - start) / 1000.0));
     expect_equal("MBIST_STATUS done", status[9:0], 10'h3FF);
     expect_equal("MBIST_STATUS fail", status[19:10], 0);
+    if ($realtime - start < MARCH_CYCLES * 80.0)
+      fail($sformatf("MBIST_STATUS done after %0.0f bc_clk cycles, the queues' March C- takes %0d",
+                     ($realtime - start) / 80.0, MARCH_CYCLES));
     reg_check(ADDR_BIST_STATUS, 32'h0000_03FF, 32'h03FF_03FF, "BIST_STATUS after the TAP run");
     only_fill = 1'b0;
-
-    note("corrected traffic after the second BIST");
-    for (int b = 10; b < 20; b++)
-      play_block(work, b);
-    wait_delivered(60000.0);
-    note($sformatf("%0d data blocks left bit-exact", match_entry.size()));
   endtask
 
   // Test access port
@@ -2500,6 +2649,26 @@ module rtmr_tb;
     snapshot();
     counter_check(ADDR_SLIPS, 0, "SLIPS after a tx reset");
     counter_check(ADDR_SENT_BLOCKS, 0, "SENT_BLOCKS after a tx reset with fill only");
+
+    // Sightings at offset 11 in fill blocks 0 and 1, then 9 bits repeat in
+    // block 1, so blocks 2 to 4 carry the sync field at offset 20 in the
+    // same word. Block 4 holds the third sighting there and must be the
+    // first block passed on.
+    note("hunt from a core reset: two sightings at offset 11, a jump of 9 bits, data from the third sighting at offset 20");
+    rx_idle_fill = 1'b0;
+    wait_rx_idle();
+    restart_forward();
+    tolerate_slip = 1'b0;
+    allow_skip = 0;
+    mark = match_entry.size();
+    if (!play_jump(work, '{-1, -1, -1, -1, 4, 5, 6, 7, -1}, 11, 20 + BLOCK + 60, 9))
+      return;
+    wait_delivered(60000.0);
+    note($sformatf("%0d data blocks left bit-exact after the jump, the first from block 4", match_entry.size() - mark));
+    reg_check(ADDR_STATUS, 32'h1 << STATUS_LOCKED, 32'h1 << STATUS_LOCKED, "STATUS.rx_locked after the jump");
+    snapshot();
+    counter_check(ADDR_DATA_BLOCKS, 4, "DATA_BLOCKS after the jump");
+    counter_check(ADDR_LOCK_LOSSES, 0, "LOCK_LOSSES after a jump before lock");
   endtask
 
 
