@@ -1975,23 +1975,24 @@ module rtmr_tb;
     @(negedge core_clk);
     supply_freeze_watch = 1'b1;
     test_mode = 1'b1;
+
+    // Offer the power controller its functional inputs while test_mode holds it
+    reg_wr(ADDR_CONTROL, 32'h2);
+    repeat (100) @(negedge core_clk);
+    supply_glitch = 1'b1;
+    repeat (20) @(negedge core_clk);
+    supply_glitch = 1'b0;
+
+    // Shift random data. In a netlist the chains scramble every scanned
+    // register, so the port monitors rest until the functional reset
+    reg_monitor_on = 1'b0;
+    bc_monitor_on = 1'b0;
     scan_en = 1'b1;
-    fork
-      begin
-        repeat (1200) begin
-          @(negedge core_clk);
-          for (int c = 0; c < SCAN_CHAINS; c++)
-            scan_in[c] = 1'($urandom);
-        end
-      end
-      begin
-        reg_wr(ADDR_CONTROL, 32'h2);
-        repeat (100) @(negedge core_clk);
-        supply_glitch = 1'b1;
-        repeat (20) @(negedge core_clk);
-        supply_glitch = 1'b0;
-      end
-    join
+    repeat (1200) begin
+      @(negedge core_clk);
+      for (int c = 0; c < SCAN_CHAINS; c++)
+        scan_in[c] = 1'($urandom);
+    end
     scan_en = 1'b0;
     scan_in = '0;
     @(negedge core_clk);
@@ -2002,6 +2003,8 @@ module rtmr_tb;
 
     note("functional reset after the test, then traffic");
     restart_all();
+    bc_packet.delete();
+    bc_monitor_on = 1'b1;
     tx_monitor_on = 1'b1;
     fec_on();
     accept_bypass = 1'b0;
