@@ -296,8 +296,9 @@ they leave as fill blocks and no block leaves half written. The switch to
 bypass is the first part of the FEC-off sequence, and the switch to FEC the
 last part of the FEC-on sequence. The power controller takes
 ``CONTROL.fec_request`` and ``SWITCH_TIMEOUT`` together when it starts a
-sequence, which it does at the first block start after the new value has
-reached ``core_clk``. A write during a sequence is taken when the sequence ends, and the
+sequence. It starts the FEC-on sequence as soon as the request reaches
+``core_clk``, and takes an FEC-off request only at the first block start
+after that, since every path change is decided at a block start. A write during a sequence is taken when the sequence ends, and the
 latest value wins.
 
 Power domains and sequences
