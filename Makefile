@@ -69,7 +69,8 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl
 
 # Floorplan, scan swap and grid, from the netlist
 $(FLOOR_DB): $(SYNTH_NETLIST) flow/config.mk flow/tracks.tcl flow/fastroute.tcl \
-             flow/floorplan.tcl flow/domain_fix.tcl flow/scan_swap.tcl flow/pdn.tcl
+             flow/floorplan.tcl flow/domain_fix.tcl flow/scan_swap.tcl flow/pdn.tcl \
+             flow/grid_cuts.tcl
 	mkdir -p $(LAYOUT_RESULTS)
 	cp $(SYNTH_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
 	cp $(FLOW_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc

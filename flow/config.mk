@@ -25,11 +25,13 @@ export CORNERS = slow fast
 export DIE_AREA = 0 0 2396.16 1496.88
 export CORE_AREA = 30.24 30.24 2365.92 1466.64
 
-# Floorplan: FEC fence, SRAMs, pins, then scan flops ahead of the grid
+# Floorplan: FEC fence, SRAMs, pins, then scan flops ahead of the grid, and
+# the grid's TopVia1 arrays after it
 export MAKE_TRACKS = $(FLOW_SCRIPTS)tracks.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)floorplan.tcl
 export PRE_PDN_TCL = $(FLOW_SCRIPTS)scan_swap.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)grid_cuts.tcl
 
 # Routing layers: TopMetal2 carries power only
 export MIN_ROUTING_LAYER = Metal2

@@ -88,10 +88,18 @@ foreach net {VSS VDD_FEC VDD} {
 # TopMetal1 straps, each starting at its rail's header: over the region
 # VDD_FEC and VSS 10 um wide and VDD 8 um wide every 196 um, VDD passing
 # over the region without cuts to feed the south channel; elsewhere VSS
-# 10 um and VDD 8 um every 200 um, with one pair in the west zone
+# 10 um and VDD 8 um every 200 um, with one pair in the west zone. The VDD
+# header is the lowest, so VDD straps go on past it to 2 um beyond the
+# core's top rail, room for the cuts onto that rail: the rows and the north
+# SRAMs' Metal5 stripes above the VDD header have no other way to VDD than
+# a tap's jumper
 set ::straps {}
+set ::strap_top [expr {$core_y1 + 2.0}]
 proc add_strap {net x0 width y0} {
   set y1 [expr {[dict get $::header_y0 $net] + $::header_height}]
+  if {$net eq "VDD"} {
+    set y1 $::strap_top
+  }
   supply_shape $net TopMetal1 $x0 $y0 [expr {$x0 + $width}] $y1
   lappend ::straps [list $net $x0 [expr {$x0 + $width}] $y0 $y1]
 }
@@ -126,15 +134,17 @@ for {set band 1} {$band < 4} {incr band} {
 set jumper_width 50.0
 set clearance 3.0
 
-# A jumper may overlap a strap of its own rail but must otherwise keep clear
-# of every strap, because a narrow gap to its own rail breaks TopMetal1 spacing
+# A jumper may cover a strap of its own rail but must otherwise keep clear
+# of every strap, because a narrow gap to its own rail breaks TopMetal1
+# spacing, and a strap that sticks out of a jumper gets no cuts of its own
+# to the header or the followpins under it
 proc jumper_fits {net x0 x1} {
   set y0 [dict get $::header_y0 $net]
   foreach strap $::straps {
     lassign $strap strap_net strap_x0 strap_x1 strap_y0 strap_y1
     set near [expr {$strap_x0 < $x1 + $::clearance && $strap_x1 > $x0 - $::clearance && $strap_y1 > $y0}]
-    set overlapping [expr {$strap_x0 < $x1 && $strap_x1 > $x0}]
-    if {$near && ($strap_net ne $net || !$overlapping)} {
+    set covered [expr {$strap_x0 >= $x0 && $strap_x1 <= $x1}]
+    if {$near && ($strap_net ne $net || !$covered)} {
       return 0
     }
   }
