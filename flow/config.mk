@@ -20,10 +20,11 @@ export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
 export CORNERS = slow fast
 
-# Die and core: (synthesized area + 14.5 um2 per flop) x 1.2, plus the ten
-# SRAMs, fill 47% of the core, and the die is 1.6 times as wide as tall
-export DIE_AREA = 0 0 2396.16 1496.88
-export CORE_AREA = 30.24 30.24 2365.92 1466.64
+# Die and core: the final layout's standard cells without fill and the ten
+# SRAMs, 1,495,700 um2 at run 06b, fill at most 47% of a core of whole rows
+# and sites, 371 by 4,750, and the die is 1.6 times as wide as tall
+export DIE_AREA = 0 0 2340.48 1462.86
+export CORE_AREA = 30.24 30.24 2310.24 1432.62
 
 # Floorplan: FEC fence, SRAMs, pins, then scan flops ahead of the grid, and
 # the grid's TopVia1 arrays after it

@@ -139,18 +139,15 @@ set mid_y [expr {($core_y0 + $core_y1) / 2}]
 set x [expr {$core_x1 - $sram_width}]
 set slot [expr {$sram_height + $::halo + $::pin_channel}]
 set tx_rams [find_sram u_txbuf/u_ram*]
-set tx_rows [list \
-  [list [expr {$mid_y - $gap_height / 2 - $sram_height - $slot}] MX] \
-  [list [expr {$mid_y - $gap_height / 2 - $sram_height}] MX] \
-  [list [expr {$mid_y + $gap_height / 2}] R0] \
-  [list [expr {$mid_y + $gap_height / 2 + $slot}] R0]]
-foreach inst $tx_rams place $tx_rows {
-  lassign $place y orient
-  if {$orient eq "MX"} {
-    set y [expr {floor(($y - $core_y0) / $row_height) * $row_height + $core_y0}]
-  } else {
-    set y [expr {ceil(($y - $core_y0) / $row_height) * $row_height + $core_y0}]
-  }
+
+# Put the two next to the gap on rows away from it, and the outer two a
+# whole slot beyond them, so that rounding to the rows never shortens a
+# channel
+set y1 [expr {floor(($mid_y - $gap_height / 2 - $sram_height - $core_y0) / $row_height) * $row_height + $core_y0}]
+set y0 [expr {floor(($y1 - $slot - $core_y0) / $row_height) * $row_height + $core_y0}]
+set y2 [expr {ceil(($mid_y + $gap_height / 2 - $core_y0) / $row_height) * $row_height + $core_y0}]
+set y3 [expr {ceil(($y2 + $slot - $core_y0) / $row_height) * $row_height + $core_y0}]
+foreach inst $tx_rams y [list $y0 $y1 $y2 $y3] orient {MX MX R0 R0} {
   place_sram $inst $x $y $orient
 }
 
