@@ -26,8 +26,8 @@ export CORNERS = slow fast
 export DIE_AREA = 0 0 2340.48 1462.86
 export CORE_AREA = 30.24 30.24 2310.24 1432.62
 
-# Floorplan: FEC fence, SRAMs, pins, then scan flops ahead of the grid, and
-# the grid's TopVia1 arrays after it
+# Floorplan: FEC fence, SRAMs, unit fences, pins, then scan flops ahead of
+# the grid, and the grid's TopVia1 arrays after it
 export MAKE_TRACKS = $(FLOW_SCRIPTS)tracks.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)floorplan.tcl
 export PRE_PDN_TCL = $(FLOW_SCRIPTS)scan_swap.tcl

@@ -148,3 +148,27 @@ foreach inst $aon_cells {
 }
 global_connect
 puts "Domains of added cells: [llength $fec_cells] to the FEC fence, [llength $aon_cells] always on, $moved moved"
+
+# Let always-on cells that stand in a unit's fence join it, so that the
+# legalizer keeps them there instead of pushing them out of the zone
+set joined 0
+foreach name {north east} {
+  set region [$block findRegion $name]
+  set group [$block findGroup $name]
+  if {$region eq "NULL" || $group eq "NULL"} {
+    continue
+  }
+  set box [lindex [$region getBoundaries] 0]
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set cell_box [$inst getBBox]
+    if {[$cell_box xMin] >= [$box xMin] && [$cell_box xMax] <= [$box xMax] &&
+        [$cell_box yMin] >= [$box yMin] && [$cell_box yMax] <= [$box yMax]} {
+      $group addInst $inst
+      incr joined
+    }
+  }
+}
+puts "Unit fences: $joined always-on cells joined the fence they stand in"

@@ -171,6 +171,120 @@ foreach cell [get_cells u_clamp_*] {
 }
 puts "Clamps: [llength [$clamp_group getInsts]] cells east of the region"
 
+# Fence the units of the slow clocks in the north strip: the back channel,
+# registers, TAP, power controller and every register of bc_clk and tck. Fence
+# the tx_clk logic in the east SRAM column. The fences leave a band along the
+# die's edge to the pins' buffers, and the placer keeps every other cell out
+# of them
+proc unit_fence {name x0 y0 x1 y1 patterns clocks} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region $name]
+  set registers [dict create]
+  foreach clock $clocks {
+    foreach cell [all_registers -clock [get_clocks $clock] -cells] {
+      dict set registers [sta::sta_to_db_inst $cell] 1
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} {
+      continue
+    }
+    if {[dict exists $registers $inst]} {
+      $group addInst $inst
+      continue
+    }
+    set inst_name [string map {\\ ""} [$inst getName]]
+    foreach pattern $patterns {
+      if {[string match $pattern $inst_name]} {
+        $group addInst $inst
+        break
+      }
+    }
+  }
+  return $group
+}
+set pin_band 25
+set fences [list \
+  [unit_fence north $fec_x0 $fec_y1 $fec_x1 [expr {$core_y1 - $pin_band}] \
+     {u_bc/* u_regs/* u_tap/* u_power_ctrl/* u_bc_rst/* u_tck_rst/*} {bc_clk tck}] \
+  [unit_fence east [expr {$core_x1 - $sram_column}] $core_y0 [expr {$core_x1 - $pin_band}] $core_y1 \
+     {u_tx/* u_tx_cfg/* u_tx_stat/* u_tx_rst/*} {tx_clk}]]
+
+# Take the logic that synthesis left unnamed into the fence of the cells it
+# shares nets with, by majority and in rounds, so that the placer does not
+# push it out of the zone. Named cells of other units vote against, and nets
+# of more than 16 pins, such as resets, do not count
+set fec_group [$block findGroup fec]
+set label [dict create]
+set unnamed {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getGroup] eq $fec_group} {
+    continue
+  }
+  if {[$inst getGroup] ne "NULL"} {
+    dict set label $inst [[$inst getGroup] getName]
+  } elseif {[string match u_* [$inst getName]]} {
+    dict set label $inst none
+  } else {
+    lappend unnamed $inst
+  }
+}
+for {set round 1} {$round <= 30} {incr round} {
+  set changes {}
+  foreach inst $unnamed {
+    set votes [dict create]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 16} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour ne $inst && [dict exists $label $neighbour]} {
+          dict incr votes [dict get $label $neighbour]
+        }
+      }
+    }
+    set best none
+    set best_count 0
+    set tied 0
+    dict for {name count} $votes {
+      if {$count > $best_count} {
+        set best $name
+        set best_count $count
+        set tied 0
+      } elseif {$count == $best_count} {
+        set tied 1
+      }
+    }
+    if {$best_count > 0 && !$tied && (![dict exists $label $inst] || [dict get $label $inst] ne $best)} {
+      lappend changes $inst $best
+    }
+  }
+  foreach {inst name} $changes {
+    dict set label $inst $name
+  }
+  if {[llength $changes] == 0} {
+    break
+  }
+}
+foreach group $fences {
+  set taken 0
+  foreach inst $unnamed {
+    if {[dict exists $label $inst] && [dict get $label $inst] eq [$group getName]} {
+      $group addInst $inst
+      incr taken
+    }
+  }
+  set box [lindex [[$group getRegion] getBoundaries] 0]
+  puts [format "Fence %s: x %.2f to %.2f, y %.2f to %.2f, %d cells, %d of them unnamed" [$group getName] \
+          [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] \
+          [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}] [llength [$group getInsts]] $taken]
+}
+
 # Fix the FEC root clock gate on the always-on side of the region's west edge
 set gate [sta::sta_to_db_inst [get_cells u_fec_root_gate/*]]
 set gate_width [expr {[[$gate getMaster] getWidth] / double($dbu)}]

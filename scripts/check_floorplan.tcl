@@ -689,5 +689,46 @@ for {set depth 0} {$depth < 32 && [llength $nets] > 0} {incr depth} {
 report_item [expr {$reached == $scan_flops && $inverted_sce == 0 && $widest <= $fanout_limit}] scan_enable \
   "scan_en reaches $reached of $scan_flops scan flops ($inverted_sce inverted), widest net $widest loads, limit $fanout_limit"
 
+# Zones of the always-on units: the back channel, registers, TAP and power
+# controller with every register of bc_clk and tck in the north strip above
+# the region, and the transmit side with every register of tx_clk east of it.
+# Tie cells and antenna diodes take the name of the pin they serve, such as a
+# north SRAM's, and are left out
+set zones [dict create \
+  north [list [$fec xMin] [$fec yMax] [$fec xMax] [$core yMax] {bc_clk tck} \
+           {u_bc/* u_regs/* u_tap/* u_power_ctrl/* u_bc_rst/* u_tck_rst/*}] \
+  east [list [$fec xMax] [$core yMin] [$core xMax] [$core yMax] {tx_clk} \
+          {u_txbuf/* u_tx/* u_tx_cfg/* u_tx_stat/* u_tx_rst/*}]]
+dict for {zone rule} $zones {
+  lassign $rule x0 y0 x1 y1 clocks patterns
+  set members 0
+  set strays {}
+  foreach inst $cells {
+    if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL" || [regexp {_tie(hi|lo)$} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set name [plain_name $inst]
+    set member 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set member 1
+      }
+    }
+    if {!$member && [$inst findITerm D] ne "NULL" && [$inst findITerm CLK] ne "NULL"} {
+      set member [expr {[lindex [split [clock_of $inst] :] 0] in $clocks}]
+    }
+    if {!$member} {
+      continue
+    }
+    incr members
+    set box [$inst getBBox]
+    if {[$box xMin] < $x0 || [$box xMax] > $x1 || [$box yMin] < $y0 || [$box yMax] > $y1} {
+      lappend strays $name
+    }
+  }
+  report_item [expr {$members > 0 && [llength $strays] == 0}] zone:$zone \
+    "$members cells of [join $patterns {, }] and registers of [join $clocks {, }] in x [um $x0] to [um $x1], y [um $y0] to [um $y1]; outside: [expr {[llength $strays] ? "[llength $strays], such as [lrange $strays 0 3]" : "none"}]"
+}
+
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0 ? 1 : 0}]
