@@ -118,7 +118,7 @@ route: $(ROUTE_DB)
 final: $(FINAL_DEF)
 
 $(CTS_DB): $(PLACE_DEF) flow/pre_cts.tcl flow/scan_port_buffers.tcl flow/clock_trunk.tcl \
-           flow/domain_legalize.tcl flow/post_cts.tcl flow/clock_corners.tcl flow/scan_mode.tcl \
+           flow/domain_legalize.tcl flow/post_cts.tcl flow/fence_corners.tcl flow/scan_mode.tcl \
            flow/sram_hold.tcl tools/layout.mk
 	$(LAYOUT) do-cts
 
@@ -129,7 +129,7 @@ $(GRT_DB): $(CTS_DB) flow/pre_global_route.tcl flow/scan_mode.tcl flow/sram_hold
 	$(LAYOUT) do-5_1_grt
 
 # Detailed routing and fill cells
-$(ROUTE_DB): $(GRT_DB)
+$(ROUTE_DB): $(GRT_DB) flow/fence_routes.tcl
 	$(LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database and its DEF and netlist, the GDS merged with the SRAM's, and

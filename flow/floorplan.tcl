@@ -79,6 +79,15 @@ foreach row [$block getRows] {
   }
 }
 
+# Keep cells out of a square at each corner of the region, where the router
+# closes all layers to always-on wires, which would otherwise cut across it
+set corner_square 20.0
+foreach {x0 y0} [list $fec_x0 $fec_y0 [expr {$fec_x1 - $corner_square}] $fec_y0 \
+                   $fec_x0 [expr {$fec_y1 - $corner_square}] \
+                   [expr {$fec_x1 - $corner_square}] [expr {$fec_y1 - $corner_square}]] {
+  odb::dbBlockage_create $block [dbu $x0] [dbu $y0] [dbu [expr {$x0 + $corner_square}]] [dbu [expr {$y0 + $corner_square}]]
+}
+
 # Place an SRAM with its halo, which takes the rows away, and a soft
 # blockage over the channel in front of its pins
 set ::halo 20
@@ -159,11 +168,13 @@ place_sram [find_sram u_bc/u_far_ram*] [expr {$fec_x1 - 100 - $sram_width}] $y R
 
 cut_rows -halo_width_x $::halo -halo_width_y $::halo
 
-# Keep the output clamps in a column just outside the region's east edge
+# Keep the output clamps in a column just outside the region's east edge,
+# clear of its corners, where a clamp's wire to the north strip or the
+# south channel would cut across the region
 set clamp_x0 [expr {$fec_x1 + $fence_gap}]
 set clamp_x1 [expr {$clamp_x0 + 30}]
 set clamp_region [odb::dbRegion_create $block clamps]
-odb::dbBox_create $clamp_region [dbu $clamp_x0] [dbu $fec_y0] [dbu $clamp_x1] [dbu $fec_y1]
+odb::dbBox_create $clamp_region [dbu $clamp_x0] [dbu [expr {$fec_y0 + 20}]] [dbu $clamp_x1] [dbu [expr {$fec_y1 - 20}]]
 $clamp_region setRegionType INCLUSIVE
 set clamp_group [odb::dbGroup_create $clamp_region clamps]
 foreach cell [get_cells u_clamp_*] {

@@ -1,6 +1,6 @@
 # Timing repair behind the clock tree
 
-source [file join [file dirname [info script]] clock_corners.tcl]
+source [file join [file dirname [info script]] fence_corners.tcl]
 
 # Read the constraints again with the tree built, so that every port budget
 # counts from its clock's mean arrival at the registers, as the flow's own

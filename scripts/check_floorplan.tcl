@@ -30,7 +30,8 @@ proc plain_name {object} {
   return [string map {\\ ""} [$object getName]]
 }
 
-# The wire segments of a routed net, each as {layer x0 y0 x1 y1}
+# The wire segments of a routed net, each as {layer x0 y0 x1 y1}, and the
+# same as their centre lines
 proc wire_segments {net} {
   set segments {}
   set wire [$net getWire]
@@ -50,6 +51,16 @@ proc wire_segments {net} {
   odb::delete_dbWireShapeItr $shapes
   odb::delete_dbShape $shape
   return $segments
+}
+
+proc centre_lines {net} {
+  set lines {}
+  foreach segment [wire_segments $net] {
+    lassign $segment layer x0 y0 x1 y1
+    set half [expr {min($x1 - $x0, $y1 - $y0) / 2}]
+    lappend lines [list $layer [expr {$x0 + $half}] [expr {$y0 + $half}] [expr {$x1 - $half}] [expr {$y1 - $half}]]
+  }
+  return $lines
 }
 
 # Read the flow's settings
@@ -434,10 +445,12 @@ report_item [expr {$fec_tree_cells > 0 && [llength $fec_tree_outside] == 0}] fec
   "$fec_tree_cells cells below the FEC root gate; outside the fence: [expr {[llength $fec_tree_outside] ? [lrange $fec_tree_outside 0 5] : "none"}]"
 report_item [expr {[llength $aon_tree_inside] == 0}] aon_clock_trees \
   "$aon_tree_cells always-on clock cells; in the fence: [expr {[llength $aon_tree_inside] ? [lrange $aon_tree_inside 0 5] : "none"}]"
+# A wire lies over the fence when its centre line enters it. The fence's
+# edges lie on routing tracks, and wire on such a track runs along the edge
 set routed 0
 set crossing {}
 foreach net $aon_clock_nets {
-  foreach segment [wire_segments $net] {
+  foreach segment [centre_lines $net] {
     set routed 1
     lassign $segment layer x0 y0 x1 y1
     if {$x0 < [$fec xMax] && $x1 > [$fec xMin] && $y0 < [$fec yMax] && $y1 > [$fec yMin]} {
@@ -449,6 +462,43 @@ foreach net $aon_clock_nets {
 if {$routed} {
   report_item [expr {[llength $crossing] == 0}] aon_clock_wires \
     "[llength $aon_clock_nets] always-on clock nets; wired over the fence: [expr {[llength $crossing] ? "[llength $crossing], such as [lrange $crossing 0 5]" : "none"}]"
+}
+
+# Always-on signal nets, which have no pin on an FEC cell, keep their wires
+# off the fence too
+set clock_net_set [dict create]
+foreach net $aon_clock_nets {
+  dict set clock_net_set $net 1
+}
+set aon_signal_nets 0
+set crossing {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $clock_net_set $net] || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  set fec_pin 0
+  foreach iterm [$net getITerms] {
+    if {[string match u_fec/* [plain_name [$iterm getInst]]]} {
+      set fec_pin 1
+      break
+    }
+  }
+  if {$fec_pin} {
+    continue
+  }
+  incr aon_signal_nets
+  foreach segment [centre_lines $net] {
+    set routed 1
+    lassign $segment layer x0 y0 x1 y1
+    if {$x0 < [$fec xMax] && $x1 > [$fec xMin] && $y0 < [$fec yMax] && $y1 > [$fec yMin]} {
+      lappend crossing [plain_name $net]
+      break
+    }
+  }
+}
+if {$routed} {
+  report_item [expr {[llength $crossing] == 0}] aon_signal_wires \
+    "$aon_signal_nets always-on signal nets; wired over the fence: [expr {[llength $crossing] ? "[llength $crossing], such as [lrange $crossing 0 5]" : "none"}]"
 }
 
 # Scan: trace each chain from scan_in through the flops to scan_out
