@@ -29,6 +29,18 @@ run commit           stage reached    WNS (ns)  TNS (ns) hold (ns)  overflow DRC
     output gates     timing
 06b d976f27          final, sign-off  +0.770    0        +0.076     0        0     1,495,689   44.6%
                      timing, layout
+09a 013ebb5, unit    global route     not kept  --       --         3,282    --    --          --
+    regions          fails                                          nets
+07a 013ebb5, unit    final report     not kept  --       --         0        0     not kept    --
+    fences           stops on VDD
+10a 013ebb5, corner  final, floorplan not kept  not kept not run    0        0     not kept    46.6%
+    buffers          check fails
+10b d3d9144 RTL,     final, floorplan not kept  not kept not run    0        0     not kept    46.5% to
+    fence routes     check fails                                                               46.8%
+10c d3d9144 RTL,     final, sign-off  +0.509    0        +0.084     0        0     1,490,393   46.6%
+    this layout      timing, layout
+10d d3d9144, same    final            +0.94     0        not run    0        0     1,483,466   44.2%
+    netlist
 === ================ ================ ========= ======== ========== ======== ===== =========== =====
 
 The first four rows ran on working copies of c3ec6b8 with the change named
@@ -37,14 +49,22 @@ before any repair, on placement estimates, run 002's are the flow's after
 repair at global routing, and run 003's setup is the flow's final report on
 extracted wires. Runs 04a to 04c are the three sign-off runs of record 004,
 and 04c is also the layout run of record 005. Run 06a ran with the scan
-output gates before they were committed (82418af), and 06b is the current
-layout. Of runs 04b and 06a only the verdicts and the failing lines were
-kept.
+output gates before they were committed (82418af), and 06b is the layout
+before the smaller die. Of runs 04b and 06a only the verdicts and the
+failing lines were kept. Runs 09a to 10c ran on working copies with the
+flow changes of records 007 to 010, on the netlist of the RTL named. Run 09a
+failed with 3,282 nets over one edge of its south-east corner. Run 10b
+stands for seven runs. Run 10c is the current layout, and 10d is the flow of
+d3d9144 on 10c's netlist, to compare with; its setup slack is the flow's
+final report.
 
 The whole flow from floorplan to GDS takes one and a half to two minutes on
 8 threads (clock trees 27 to 40 s, global routing 7 to 25 s, detailed
 routing 6 to 8 s, final report 5 s, GDS merge 11 s), sign-off's timing
-groups 4 to 5 minutes and its layout groups 4 to 5.
+groups 4 to 5 minutes and its layout groups 4 to 5. Since run 10c it takes
+2.3 to 2.6 minutes on 8 threads and 3.3 on 4, of which about 20 s route the
+always-on nets again before detailed routing, and sign-off's timing groups
+took 7 minutes with other jobs on the machine.
 
 ========================== ==================================================
 record                     what it decided
@@ -60,4 +80,12 @@ record                     what it decided
 005-signoff-layout.rst     final layout passes placement, macros, grid,
                            routing and antenna
 006-sram-hold.rst          0.1 ns more hold asked for at the SRAM inputs
+007-grid-cuts.rst          six rows of TopVia1 cuts over the macro straps,
+                           jumpers that cover their own straps, VDD straps
+                           up to the core's top
+008-outline.rst            die and core from the final cell area
+009-unit-fences.rst        north and east units fenced, with their unnamed
+                           logic
+010-fence-wires.rst        always-on nets routed around the FEC region
+011-signoff-10c.rst        sign-off timing and layout checks of run 10c
 ========================== ==================================================
