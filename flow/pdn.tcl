@@ -128,10 +128,11 @@ for {set band 1} {$band < 4} {incr band} {
 }
 
 # Taps: TopMetal2 pins of 60 by 20 um on the north edge, each joined to its
-# header by a TopMetal1 jumper 50 um wide that passes the other headers
-# without cuts. Four VDD_FEC taps lie over the region, four VDD taps over
-# the always-on zones and six VSS taps along the edge
-set jumper_width 50.0
+# header by a TopMetal1 jumper that passes the other headers without cuts.
+# Four VDD_FEC taps lie over the region, four VDD taps over the always-on
+# zones and six VSS taps along the edge. The jumper is 28 um wide, because
+# TopMetal1 wider than 30 um needs slits (rule Slt.c.TM1)
+set jumper_width 28.0
 set clearance 3.0
 
 # A jumper may cover a strap of its own rail but must otherwise keep clear
