@@ -224,6 +224,14 @@ set fences [list \
   [unit_fence east [expr {$core_x1 - $sram_column}] $core_y0 [expr {$core_x1 - $pin_band}] $core_y1 \
      {u_tx/* u_tx_cfg/* u_tx_stat/* u_tx_rst/*} {tx_clk}]]
 
+# Keep the core reset synchronizer in the west zone beside the clock and
+# reset pins, where its clock arrives first and the receive unit's resets are
+# near. Left to the placer, it went to the fence's north-east corner, and its
+# reset reached the receive unit around the fence 2.2 ns late
+set reset_half 40
+lappend fences [unit_fence core_reset [expr {$core_x0 + $pin_band}] [expr {$mid_y - $reset_half}] \
+                  [expr {$fec_x0 - $fence_gap - $site_width}] [expr {$mid_y + $reset_half}] {u_core_rst/*} {}]
+
 # Take the logic that synthesis left unnamed into the fence of the cells it
 # shares nets with, by majority and in rounds, so that the placer does not
 # push it out of the zone. Named cells of other units vote against, and nets
