@@ -41,6 +41,8 @@ run commit           stage reached    WNS (ns)  TNS (ns) hold (ns)  overflow DRC
     this layout      timing, layout
 10d d3d9144, same    final            +0.94     0        not run    0        0     1,483,466   44.2%
     netlist
+13a 322671e, reset   final, sign-off  +0.085    0        +0.066     --       0     not kept    --
+    synchronizer     timing
 === ================ ================ ========= ======== ========== ======== ===== =========== =====
 
 The first four rows ran on working copies of c3ec6b8 with the change named
@@ -56,7 +58,7 @@ flow changes of records 007 to 010, on the netlist of the RTL named. Run 09a
 failed with 3,282 nets over one edge of its south-east corner. Run 10b
 stands for seven runs. Run 10c is the current layout, and 10d is the flow of
 d3d9144 on 10c's netlist, to compare with; its setup slack is the flow's
-final report.
+final report. Run 13a is record 013's, whose overflow and area were not kept.
 
 The whole flow from floorplan to GDS takes one and a half to two minutes on
 8 threads (clock trees 27 to 40 s, global routing 7 to 25 s, detailed
@@ -88,4 +90,5 @@ record                     what it decided
                            logic
 010-fence-wires.rst        always-on nets routed around the FEC region
 011-signoff-10c.rst        sign-off timing and layout checks of run 10c
+013-reset-recovery.rst     core reset synchronizer fenced in the west zone
 ========================== ==================================================
