@@ -142,6 +142,57 @@ $(FINAL_DEF): $(ROUTE_DB)
 	cp $(LAYOUT_RESULTS)/6_final.sdc $(FINAL_DIR)/rtmr.sdc
 	cp $(LAYOUT_RESULTS)/6_final.def $@
 
+# Hand-off views of the final layout: the abstract, a timing model and the
+# extracted wires of each corner, the netlist, and the constraints with one
+# file for each mode. Each corner is written in a session of its own,
+# because with several corners loaded the fast model takes the slow
+# clock-to-output. The models take the flow's mode, in which test_mode is
+# low and scan_en free, so only scan_out has no arc
+VIEWS_DIR := $(FINAL_DIR)/views
+VIEWS_MODE ?= flow
+VIEWS_CORNERS := slow typ fast
+VIEWS_LIBS_slow = $(SLOW_LIBS)
+VIEWS_LIBS_typ = $(TYP_LIBS)
+VIEWS_LIBS_fast = $(FAST_LIBS)
+VIEWS_SDC := $(FLOW_DIR)/views_timing.sdc
+VIEWS_ENV = $(LAYOUT_VIEWS) VIEW_DIR=$(VIEWS_DIR) VIEW_DEF=$(FINAL_DEF)
+VIEWS_FILES := $(VIEWS_DIR)/rtmr.lef $(VIEWS_CORNERS:%=$(VIEWS_DIR)/rtmr_%.lib) $(VIEWS_DIR)/rtmr.v \
+  $(VIEWS_DIR)/rtmr.sdc $(MODES:%=$(VIEWS_DIR)/rtmr_%.sdc)
+.PHONY: views
+
+views: $(VIEWS_FILES)
+	$(LAYOUT_VIEWS) VIEW_DIR=$(VIEWS_DIR) VIEW_WORK=$(FLOW_DIR) $(LAYOUT_TCL) flow/check_views.tcl
+	ls -l --time-style=+%H:%M:%S $(VIEWS_DIR)
+
+$(VIEWS_DIR)/rtmr.lef: $(FINAL_DEF) flow/abstract.tcl
+	mkdir -p $(VIEWS_DIR)
+	$(VIEWS_ENV) VIEW_LEF=$@ $(LAYOUT_TCL) flow/abstract.tcl > $(FLOW_DIR)/views_abstract.log
+
+# The models' constraints leave out the input drivers, which the model
+# would add to every arc from a clock port
+$(VIEWS_SDC): constraints/rtmr.sdc
+	grep -v '^set_driving_cell' $< > $@
+
+# A timing model and SPEF of one corner
+$(VIEWS_DIR)/rtmr_%.lib: $(FINAL_DEF) $(VIEWS_SDC) flow/views.tcl
+	mkdir -p $(VIEWS_DIR)
+	$(VIEWS_ENV) VIEW_CORNER=$* VIEW_LIBS="$(VIEWS_LIBS_$*)" VIEW_MODE=$(VIEWS_MODE) VIEW_SDC=$(VIEWS_SDC) \
+	  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules $(LAYOUT_TCL) flow/views.tcl > $(FLOW_DIR)/views_$*.log \
+	  || (tail -20 $(FLOW_DIR)/views_$*.log; false)
+	grep -e '^Timing' -e '^Wrote' $(FLOW_DIR)/views_$*.log
+
+$(VIEWS_DIR)/rtmr.v: $(FINAL_DEF)
+	mkdir -p $(VIEWS_DIR)
+	cp $(FINAL_DIR)/rtmr.v $@
+
+$(VIEWS_DIR)/rtmr.sdc: constraints/rtmr.sdc
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# Each mode's constraints set MODE and read the copy beside them
+$(VIEWS_DIR)/rtmr_%.sdc: $(VIEWS_DIR)/rtmr.sdc
+	printf '# Link retimer constraints, %s mode\n\nset MODE %s\nsource [file join [file dirname [info script]] rtmr.sdc]\n' $* $* > $@
+
 # Floorplan, domain and scan targets on the final layout
 check-final: $(FINAL_DEF)
 	$(LAYOUT_VIEWS) FLOW_CONFIG=flow/config.mk LAYOUT_DEF=$(FINAL_DEF) $(LAYOUT_TCL) scripts/check_floorplan.tcl
