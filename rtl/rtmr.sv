@@ -254,7 +254,6 @@ module rtmr
   ) u_core_cfg (
     .clk        (core_clk),
     .rst_n      (core_rst_sync_n),
-    .test_mode  (test_mode),
     .src_rst_n  (bc_rst_sync_n),
     .hold_data  ({cfg_switch_timeout, cfg_hop_rewrite, cfg_fec_request}),
     .hold_toggle(cfg_core_toggle),
@@ -271,7 +270,6 @@ module rtmr
   ) u_tx_cfg (
     .clk        (tx_clk),
     .rst_n      (tx_rst_sync_n),
-    .test_mode  (test_mode),
     .src_rst_n  (bc_rst_sync_n),
     .hold_data  (cfg_lag),
     .hold_toggle(cfg_tx_toggle),

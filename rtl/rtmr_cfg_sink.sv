@@ -6,7 +6,6 @@ module rtmr_cfg_sink #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             test_mode,
   input  logic             src_rst_n,
   input  logic [WIDTH-1:0] hold_data,
   input  logic             hold_toggle,
@@ -60,21 +59,18 @@ module rtmr_cfg_sink #(
     end
   end
 
-  // Capture the held copy, which is static while the toggle is in flight
-  logic capture_clk;
+  // Capture the held copy, which is static while the toggle is in flight.
+  // The copy is loaded by an enable, not a clock gate: a gated branch here
+  // put these registers, which lie on port paths, over the clock skew limit
+  logic capture;
 
-  rtmr_clock_gate u_capture_gate (
-    .clk      (clk),
-    .enable   ((source_ready && !reload_needed && toggle_sync != toggle_seen) || !rst_n),
-    .test_mode(test_mode),
-    .gclk     (capture_clk)
-  );
+  assign capture = source_ready && !reload_needed && toggle_sync != toggle_seen;
 
-  always_ff @(posedge capture_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       data <= RESET_VALUE;
       loaded <= 1'b0;
-    end else begin
+    end else if (capture) begin
       data <= hold_data;
       loaded <= 1'b1;
     end

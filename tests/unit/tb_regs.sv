@@ -155,7 +155,6 @@ module tb_regs;
   ) u_core_cfg (
     .clk        (core_clk),
     .rst_n      (core_rst_sync_n),
-    .test_mode  (1'b0),
     .src_rst_n  (bc_rst_sync_n),
     .hold_data  ({cfg_switch_timeout, cfg_hop_rewrite, cfg_fec_request}),
     .hold_toggle(cfg_core_toggle),
@@ -171,7 +170,6 @@ module tb_regs;
   ) u_tx_cfg (
     .clk        (tx_clk),
     .rst_n      (tx_rst_sync_n),
-    .test_mode  (1'b0),
     .src_rst_n  (bc_rst_sync_n),
     .hold_data  (cfg_lag),
     .hold_toggle(cfg_tx_toggle),
@@ -429,8 +427,8 @@ module tb_regs;
   always @(posedge u_tx_stat.count_clk) tx_count_edges += gate_watch;
   always @(posedge u_core_stat.snapshot_clk) core_snapshot_edges += gate_watch;
   always @(posedge u_tx_stat.snapshot_clk) tx_snapshot_edges += gate_watch;
-  always @(posedge u_core_cfg.capture_clk) core_capture_edges += gate_watch;
-  always @(posedge u_tx_cfg.capture_clk) tx_capture_edges += gate_watch;
+  always @(posedge core_clk) core_capture_edges += (gate_watch && u_core_cfg.capture);
+  always @(posedge tx_clk) tx_capture_edges += (gate_watch && u_tx_cfg.capture);
 
   // Back-channel events, counted in the testbench too
   logic [15:0] bc_model [5];
@@ -551,17 +549,17 @@ module tb_regs;
     settle();
     expect_config({8'd5, 1'b0, 1'b1}, 6'd20, "after three quick writes");
 
-    // An isolated write clocks the copy in its own destination once
+    // An isolated write loads the copy in its own destination once
     clear_edges();
     gate_watch = 1'b1;
     write_reg(ADDR_LATENCY, 32'd15);
     settle();
     gate_watch = 1'b0;
     expect_config({8'd5, 1'b0, 1'b1}, 6'd15, "after one LATENCY write");
-    $display("regs: one LATENCY write clocked the core copy %0d and the tx copy %0d times",
+    $display("regs: one LATENCY write loaded the core copy %0d and the tx copy %0d times",
              core_capture_edges, tx_capture_edges);
     if (core_capture_edges != 0 || tx_capture_edges != 1) begin
-      fail("configuration copies clocked other than once by their own transfer");
+      fail("configuration copies loaded other than once by their own transfer");
     end
     write_reg(ADDR_LATENCY, 32'd20);
     settle();
