@@ -381,7 +381,6 @@ registers                                                     word 0 while locke
 receive descrambler and fan-out        west zone              a word is loaded
 descriptor queue                       east column            a descriptor is pushed
 counters and their snapshots           beside each domain     an event, or a snapshot
-configuration copies in each domain    beside each domain     a transfer
 configuration registers                north strip            an update
 ====================================== ====================== ==================================
 
