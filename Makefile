@@ -90,9 +90,9 @@ place-picture: $(PLACE_DEF)
 	$(LAYOUT_VIEWS) PICTURE_DEF=$(PLACE_DEF) PICTURE_FILE=$(FLOW_DIR)/place.png $(PICTURE_TCL) flow/picture.tcl
 
 # The README's layout picture, from the newest layout
-PICTURE_DEF ?= $(PLACE_DEF)
+PICTURE_DEF ?= $(FINAL_DEF)
 layout-picture: $(PICTURE_DEF)
-	$(LAYOUT_VIEWS) PICTURE_DEF=$(PICTURE_DEF) PICTURE_FILE=doc/layout.png PICTURE_WIDTH=640 $(PICTURE_TCL) flow/picture.tcl
+	$(LAYOUT_VIEWS) PICTURE_DEF=$(PICTURE_DEF) PICTURE_FILE=doc/layout.png PICTURE_WIDTH=640 PICTURE_WIRES=1 $(PICTURE_TCL) flow/picture.tcl
 	rm -f doc/layout_density.png
 
 # Placed timing at the slow corner in every mode
