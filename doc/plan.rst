@@ -556,16 +556,27 @@ cells after synthesis.
 
 The 30 um margin on each side holds the pins and the north taps. The first
 estimate, 830,000 um2 of final cells and 575,206 um2 of macros, gives a core
-of 2.99 mm2 and a die of 2,265 by 1,415 um. The first synthesis replaces the
-estimate, and you enter its figures in the table below. The RTL freeze
-fixes the outline.
+of 2.99 mm2 and a die of 2,265 by 1,415 um. The first synthesis replaced the
+estimate, and the die was sized again from the final cell area of a routed
+layout. The RTL freeze (commit 615c614) fixes the outline below.
 
-=========================================== ================== ======= ==========
-measured at the first synthesis (P = 2)     cells              flops   area um2
-=========================================== ================== ======= ==========
-synthesized                                 not yet measured
-final cells, core and die                   not yet measured
-=========================================== ================== ======= ==========
+============================================= ============ ======= ===================
+measured                                      cells        flops   area um2
+============================================= ============ ======= ===================
+first synthesis, P = 2                        44,332       7,149   730,799 cells
+first synthesis, P = 4                        63,790       8,445   976,585 cells
+synthesis at the freeze, P = 2                43,729       7,155
+final layout at the freeze (fill left out)    53,495       7,155   918,449 cells and
+                                                                   575,206 macros
+core at the freeze                                                 2,280.00 x 1,402.38 um
+die at the freeze                                                  2,340.48 x 1,462.86 um
+============================================= ============ ======= ===================
+
+The final layout fills 46.7% of the core. The always-on zones are narrower
+than in the first estimate, because the FEC domain holds about 70% of the
+standard-cell area: the west zone is 120 um, the south channel 80 um and the
+east column 150 um, while the north strip (245 um) and the SRAM column
+(460 um) keep their sizes. The FEC region takes the rest.
 
 =============== ======= ====================== =====================================
 zone            supply  place (core x 30 to    content
