@@ -43,6 +43,14 @@ run commit           stage reached    WNS (ns)  TNS (ns) hold (ns)  overflow DRC
     netlist
 13a 322671e, reset   final, sign-off  +0.085    0        +0.066     --       0     not kept    --
     synchronizer     timing
+12a 013ebb5          whole sign-off,  +0.770    0        +0.076     0        0     1,495,689   44.6%
+                     3 checks fail
+14a 322671e          whole sign-off,  -2.214    -19.04   +0.060     0        0     1,499,249   46.9%
+                     3 checks fail
+14b 7ec10b1          whole sign-off,  +0.085    0        +0.066     0        0     1,490,492   46.6%
+                     clocks fails
+14c 615c614          whole sign-off,  +0.684    0        +0.091     0        0     1,493,655   46.7%
+                     SIGNOFF PASS
 === ================ ================ ========= ======== ========== ======== ===== =========== =====
 
 The first four rows ran on working copies of c3ec6b8 with the change named
@@ -58,7 +66,9 @@ flow changes of records 007 to 010, on the netlist of the RTL named. Run 09a
 failed with 3,282 nets over one edge of its south-east corner. Run 10b
 stands for seven runs. Run 10c is the current layout, and 10d is the flow of
 d3d9144 on 10c's netlist, to compare with; its setup slack is the flow's
-final report. Run 13a is record 013's, whose overflow and area were not kept.
+final report. Run 13a is record 013's, whose overflow and area were not kept. Runs 12a and 14a to 14c are whole runs of ``make signoff`` on clean
+checkouts (records 012 and 014); their DRC column is the router's, and
+the kit's DRC deck found 14 markers in run 12a and none after it.
 
 The whole flow from floorplan to GDS takes one and a half to two minutes on
 8 threads (clock trees 27 to 40 s, global routing 7 to 25 s, detailed
@@ -90,5 +100,9 @@ record                     what it decided
                            logic
 010-fence-wires.rst        always-on nets routed around the FEC region
 011-signoff-10c.rst        sign-off timing and layout checks of run 10c
+012-first-signoff.rst      first whole sign-off: bench's power run on the
+                           netlist, TopMetal1 jumpers over 30 um
 013-reset-recovery.rst     core reset synchronizer fenced in the west zone
+014-signoff-release.rst    whole runs to SIGNOFF PASS: configuration copies
+                           load by an enable
 ========================== ==================================================
