@@ -196,7 +196,7 @@ module tb_power_ctrl;
     end
   endtask
 
-  // On sequence with the contract's order and spacing
+  // On sequence with the specification's order and spacing
   task automatic check_on_sequence(string name);
     int good_cycle;
     int clock_cycle;

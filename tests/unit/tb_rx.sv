@@ -49,7 +49,7 @@ module tb_rx;
     cycle <= cycle + 1;
   end
 
-  // Keystream as the contract states it, one bit at a time
+  // Keystream as the specification states it, one bit at a time
   logic [63:0] key [BLOCK_WORDS];
 
   initial begin

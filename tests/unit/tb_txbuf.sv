@@ -127,7 +127,7 @@ module tb_txbuf;
     errors++;
   endtask
 
-  // Keystream as the contract states it, one bit at a time
+  // Keystream as the specification states it, one bit at a time
   logic [63:0] key [BLOCK_WORDS];
 
   initial begin
