@@ -28,6 +28,14 @@ set_design_rules -same_polarity
 set_flatten_separator /
 set_keep_hierarchy -in_place rtmr_fec
 
+# Keep every module for a count of cells by unit when SYNTH_COUNT_UNITS is
+# 1. That run only counts: no logic is shared across a unit's border, so it
+# comes out larger than the flat netlist that the layout takes
+set count_units [expr {[info exists ::env(SYNTH_COUNT_UNITS)] && $::env(SYNTH_COUNT_UNITS) eq "1"}]
+if {$count_units} {
+  set_keep_hierarchy -all
+}
+
 # Read the sources
 read_rtl -top rtmr -parameter P=$::env(DECODE_PARALLELISM) {*}$::env(RTL_FILES)
 
@@ -48,3 +56,6 @@ report_results > $::env(SYNTH_DIR)/results.txt
 report_cell_usage -flat > $::env(SYNTH_DIR)/cells.txt
 report_estimate > $::env(SYNTH_DIR)/estimate.txt
 report_checks -path_count 20 > $::env(SYNTH_DIR)/paths.txt
+if {$count_units} {
+  report_cell_usage > $::env(SYNTH_DIR)/cells_by_module.txt
+}
