@@ -152,8 +152,9 @@ pattern of 8 or fewer errors even when every root lies in the codeword.
 
 The decoder parallelism P is the top-level parameter ``P``, symbols per
 cycle per lane in the syndrome and Chien units. P = 2 exactly carries the
-line and is the design. P = 4 is kept only if the first synthesis leaves room
-within the planned 31,000 cells. Decoder capacity is 4P bytes per cycle.
+line and is the design. P = 4 was synthesized with the first count and came
+out 44% larger (section Floorplan), so it is not used. Decoder capacity is 4P
+bytes per cycle.
 
 The schedule for P = 2 counts core cycles from word 0 entering the lanes.
 The solver and search latencies are the package constants ``KES_LATENCY``,
@@ -539,6 +540,91 @@ MBIST_STATUS   0101       20 bits captured, [9:0] done and [19:10] fail per macr
 BYPASS         1111       1 bit, also selected by every other code
 ============== ========== ======================================================
 
+Cell count
+----------
+
+The specification estimated about 31,000 cells for the block, and this plan
+gave no split by unit. Synthesis at the freeze gives 43,729 standard cells
+for P = 2 (sign-off run of 615c614), 41% more. The flat netlist names its
+registers by unit, but not most of the always-on gates, so the count by unit
+comes from a second synthesis of the same RTL that keeps every module.
+``make synth-units`` runs it and counts its cells by instance path. The
+table sets each unit beside what this plan fixed for its size. Clock gates
+count with the unit that they serve.
+
+=================================== ================================ ======= ===== ====================================
+unit                                instances                        cells   flops what this plan fixed
+=================================== ================================ ======= ===== ====================================
+syndromes, 4 lanes                  ``u_fec/u_lane*/u_syndrome``     3,351   512   16 syndromes, two symbols a cycle
+delay buffer control, 4 lanes       ``u_fec/u_lane*/u_delay``        364     64    one SRAM a lane
+solver                              ``u_fec/u_kes``                  12,865  1,375 riBM of 25 cells, one iteration a
+                                                                                   cycle, four lanes in turn
+Chien and Forney, 4 lanes           ``u_fec/u_lane*/u_chien``        11,840  1,100 two positions a cycle
+correction and re-encoder, 4 lanes  ``u_fec/u_lane*/u_reencode``     3,203   720   16 parity symbols, two symbols a
+                                                                                   cycle
+error delay lines, lane registers   ``u_fec/u_lane*``                476     448   error values wait for their symbols
+delay buffer BIST                   ``u_fec/u_bist``                 302     97    March C-, both ports
+FEC wrapper                         ``u_fec``                        463     85    domain input and output registers
+FEC domain                                                           32,864  4,401
+receive                             ``u_rx``                         2,922   600   sync search at 64 offsets,
+                                                                                   descrambler, fan-out
+clamps and FEC root gate            ``u_clamp_*``,                   92      0     one AND gate per ``u_fec`` output
+                                    ``u_fec_root_gate``
+bypass                              ``u_bypass``                     222     219   three stages around the region
+transmit buffer                     ``u_txbuf``                      1,796   541   pointers, descriptors, read side,
+                                                                                   BIST
+transmit                            ``u_tx``                         632     81    fill regeneration, scrambler
+back channel                        ``u_bc``                         3,240   552   CRC, two queues, merge, BIST
+registers                           ``u_regs``                       1,278   307   register file, held configuration
+configuration copies and counters   ``u_core_cfg``, ``u_tx_cfg``,    843     336   nine 16-bit counters with snapshots
+                                    ``u_core_stat``, ``u_tx_stat``
+power control                       ``u_power_ctrl``                 343     46    FEC supply sequences, mode changes
+TAP                                 ``u_tap``                        277     68    IEEE 1149.1
+reset synchronizers, top level      ``u_*_rst``, ``rtmr``            82      8
+always-on side                                                       11,727  2,758
+block                                                                44,591  7,159
+=================================== ================================ ======= ===== ====================================
+
+The estimate missed the decoder's GF(2^8) arithmetic. The FEC domain alone
+holds more cells than the whole estimate, and the solver with the four Chien
+and Forney units holds 24,705 cells, 55% of the block. Each of the solver's
+25 cells has two general multipliers, so 11,490 of its 12,865 cells are
+logic, about 230 for each multiplier with its adder and load multiplexer.
+Each Chien and Forney unit searches two positions a cycle and needs for each
+of them an inverse table and a general multiplier for the Forney step,
+beside 51 constant multipliers that step and evaluate the 17 terms: 2,685
+gates a lane. The syndrome units and re-encoders are built of constant
+multipliers and XOR trees and take 6,554 cells together. The always-on side
+takes 11,727 cells, a quarter of the block, half of them in the back channel
+and the receive unit. The planned size is therefore about 43,700 cells after
+synthesis and 53,500 placed for P = 2, below the ceiling of 62,000 cells in
+the specification's limits.
+
+The counting run is 862 cells larger than the flat one, because no logic
+may cross a kept border. Its registers are the same but for the
+``verdict_valid`` register of each Chien and Forney unit, which nothing
+reads and the flat run removes. Each kept module ties its own constants,
+and most of the rest are buffers and inverters, since a driver can no longer
+serve two units.
+
+===================== ======== ============ ==========
+cells                 flat     counting run difference
+===================== ======== ============ ==========
+registers             7,155    7,159        +4
+tie cells             4        52           +48
+buffers               1,901    2,352        +451
+inverters             4,633    4,919        +286
+other gates           30,036   30,109       +73
+total                 43,729   44,591       +862
+===================== ======== ============ ==========
+
+Layout adds 9,766 cells to the flat netlist, for 53,495 placed cells
+without fill. Of them, 7,511 are buffers and inverters of the clock trees,
+the scan enable tree and timing repair, 1,609 are tie cells for the reset
+pins of the 4,706 registers without reset, a few pins to each, 552 are hold
+delay cells, and 94 are the scan output gates, antenna diodes and other
+gates.
+
 Floorplan
 ---------
 
@@ -565,7 +651,7 @@ measured                                      cells        flops   area um2
 ============================================= ============ ======= ===================
 first synthesis, P = 2                        44,332       7,149   730,799 cells
 first synthesis, P = 4                        63,790       8,445   976,585 cells
-synthesis at the freeze, P = 2                43,729       7,155
+synthesis at the freeze, P = 2                43,729       7,155   726,042 cells
 final layout at the freeze (fill left out)    53,495       7,155   918,449 cells and
                                                                    575,206 macros
 core at the freeze                                                 2,280.00 x 1,402.38 um
@@ -574,45 +660,61 @@ die at the freeze                                                  2,340.48 x 1,
 
 The final layout fills 46.7% of the core. The always-on zones are narrower
 than in the first estimate, because the FEC domain holds about 70% of the
-standard-cell area: the west zone is 120 um, the south channel 80 um and the
-east column 150 um, while the north strip (245 um) and the SRAM column
-(460 um) keep their sizes. The FEC region takes the rest.
+standard-cell area: the west zone is 120 um, the south channel 83.16 um (80
+um in whole pairs of rows) and the east column 150.08 um, while the north
+strip (245.70 um) and the SRAM column (460 um) keep their sizes. The FEC
+region takes the rest. The figures in the table are measured from the final
+DEF of the sign-off run of 615c614: its regions and fences, and the
+lower-left corners of the SRAMs.
 
-=============== ======= ====================== =====================================
-zone            supply  place (core x 30 to    content
-                        2,235, y 30 to 1,385)
-=============== ======= ====================== =====================================
-west zone       VDD     x 30 to 230            ``rx_`` pins and ``core_clk``,
-                                               aligner, descrambler, fan-out, FEC
-                                               root gate, ``bc_tx_`` pins at the top
-south channel   VDD     x 230 to 1,600,        bypass pipeline, always-on
-                        y 30 to 140            ``core_clk`` trunk
-FEC region      VDD_FEC x 230 to 1,600,        four lane bands of 250 um, lane 0
-                        y 140 to 1,140         lowest, solver column in the middle
-north strip     VDD     x 230 to 1,600,        both back-channel SRAMs at the north
-                        y 1,140 to 1,385       edge (R0, pins south), back channel,
-                                               registers, TAP, power controller
-east column     VDD     x 1,600 to 1,775       clamps along the region's east edge,
-                                               transmit write side and BIST, buses
-east SRAM       VDD     x 1,775 to 2,235       four transmit SRAMs, two above and
-column                                         two below a gap of about 200 um that
-                                               holds the scrambler, output registers
-                                               and ``tx_`` pins
-=============== ======= ====================== =====================================
+================ ======= ========================= ==========================================
+zone             supply  place in um (core x 30.24 content
+                         to 2,310.24, y 30.24 to
+                         1,432.62)
+================ ======= ========================= ==========================================
+west zone        VDD     x 30.24 to 150.24         ``rx_`` pins and ``core_clk`` at
+                                                   mid-height, aligner, descrambler,
+                                                   fan-out, FEC root gate at (132.48,
+                                                   650.16), core reset synchronizer fenced
+                                                   at x 55.24 to 144.96, y 691.43 to
+                                                   771.43, ``bc_tx_`` pins at the top
+south channel    VDD     x 150.24 to 1,700.16,     bypass pipeline, always-on ``core_clk``
+                         y 30.24 to 113.40         trunk
+FEC region       VDD_FEC x 150.24 to 1,700.16,     four lane bands of 268.38 um, lane 0
+                         y 113.40 to 1,186.92,     lowest, delay SRAM k against the east
+                         exclusive fence           edge at x 1,260.00 and y 241.92, 510.30,
+                                                   778.68 and 1,047.06 (R0, pins south)
+north strip      VDD     x 150.24 to 1,700.16,     local queue SRAM at (250.08, 1,295.65)
+                         y 1,186.92 to 1,432.62,   and far queue SRAM at (1,180.32,
+                         fence up to y 1,407.62    1,295.65), R0, pins south, back channel,
+                                                   registers, TAP, power controller
+east column      VDD     x 1,700.16 to 1,850.24    clamps in a region at x 1,704.96 to
+                                                   1,734.96, y 133.40 to 1,166.92,
+                                                   transmit write side and BIST, buses
+east SRAM column VDD     x 1,850.24 to 2,310.24,   transmit SRAMs at x 1,890.24, 0 and 1
+                         fence up to x 2,285.24    at y 253.26 and 491.40 (MX, pins
+                                                   north), 2 and 3 at y 831.60 and
+                                                   1,069.74 (R0, pins south), around a gap
+                                                   from y 628.37 to 831.60 that holds the
+                                                   scrambler, output registers and ``tx_``
+                                                   pins
+================ ======= ========================= ==========================================
 
 An SRAM slot is 237 um tall: the macro (136.97 um), a 20 um halo and an 80
-um channel in front of its pins. It sets the lane band at 250 um, the north
-strip at 245 um, and the east SRAM column's four slots and gap at 1,148 of
-the 1,355 um. The east SRAM column is 460 um wide for the macro and its two
-halos (459.95 um), and ``tx_clk`` and ``bc_rx_`` pins sit on its east edge.
-Each lane band holds its delay SRAM in R0 along the band's top edge, pins
-facing the band's rows, the syndrome unit at the band's west end next to its
-input, its slice of the solver in the middle, and Chien and Forney,
-correction and re-encoder along the rest, with the correction next to the
-SRAM's read pins. Lane k leaves the region's east edge near the height of
-transmit SRAM k. The 64-bit stream thus enters the region at the west edge,
-leaves at the east edge and crosses no SRAM on Metal1 to Metal4, and the
-vertical buses in the east column run beside the SRAMs, never over them.
+um channel in front of its pins. It fits the lane band of 268.38 um and the
+north strip of 245.70 um, and the east SRAM column's four slots and gap take
+1,148 of its 1,402.38 um. The east SRAM column is 460 um wide for the macro
+and its two halos (459.95 um), and ``tx_clk`` and ``bc_rx_`` pins sit on its
+east edge. The fences of the north strip and the east SRAM column stop 25 um
+short of the core's edge, where the pins' buffers stand. Each lane band
+holds its delay SRAM in R0 along the band's top edge, pins facing the band's
+rows, the syndrome unit at the band's west end next to its input, its slice
+of the solver in the middle, and Chien and Forney, correction and
+re-encoder along the rest, with the correction next to the SRAM's read
+pins. Lane k leaves the region's east edge near the height of transmit SRAM
+k. The 64-bit stream thus enters the region at the west edge, leaves at the
+east edge and crosses no SRAM on Metal1 to Metal4, and the vertical buses in
+the east column run beside the SRAMs, never over them.
 
 The FEC region is an exclusive fence. No always-on cell is placed in it and
 no always-on net is routed through it. Clock and repair buffers on nets
