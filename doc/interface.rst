@@ -9,23 +9,24 @@ Ports
 -----
 
 Inputs are timed with the input delay and outputs with the output delay
-shown, against the clock named. Every port takes 16 ns in the ``shift``
-mode, where every clock runs at 40 ns. Asynchronous inputs pass a
-synchronizer inside the block.
+shown, against the clock named. Each delay counts from that clock's mean
+arrival at the block's registers, not from its clock pin. Every port takes
+16 ns in the ``shift`` mode, where every clock runs at 40 ns. Asynchronous
+inputs pass a synchronizer inside the block.
 
 =============== ===== === ======== =========== ==================================================
 port            width dir clock    delay       meaning
 =============== ===== === ======== =========== ==================================================
 ``core_clk``    1     in           7.2727 ns   recovered receive clock
-``core_rst_n``  1     in  async                reset of the core_clk domain, active low
+``core_rst_n``  1     in  async    7.27 ns max reset of the core_clk domain, active low
 ``rx_data``     64    in  core_clk 2.9 ns      forward word from the upstream PHY
 ``rx_valid``    1     in  core_clk 2.9 ns      ``rx_data`` holds a word
 ``tx_clk``      1     in           7.2727 ns   local transmit reference
-``tx_rst_n``    1     in  async                reset of the tx_clk domain, active low
+``tx_rst_n``    1     in  async    7.27 ns max reset of the tx_clk domain, active low
 ``tx_data``     64    out tx_clk   3.3 ns      forward word to the downstream PHY
 ``tx_valid``    1     out tx_clk   3.3 ns      ``tx_data`` holds a word of a block
 ``bc_clk``      1     in           80 ns       back-channel and register clock
-``bc_rst_n``    1     in  async                reset of the bc_clk domain, active low
+``bc_rst_n``    1     in  async    80 ns max   reset of the bc_clk domain, active low
 ``bc_rx_data``  16    in  bc_clk   40 ns       far-end packet word (east side)
 ``bc_rx_valid`` 1     in  bc_clk   40 ns       ``bc_rx_data`` holds a word
 ``bc_rx_last``  1     in  bc_clk   40 ns       the word is the last of its packet
@@ -39,23 +40,24 @@ port            width dir clock    delay       meaning
 ``reg_ack``     1     out bc_clk   40 ns       one cycle, ends the access
 ``reg_rdata``   32    out bc_clk   40 ns       read data, valid with ``reg_ack``
 ``fec_pwr_en``  1     out core_clk 1.82 ns     request for ``VDD_FEC``
-``fec_pwr_ok``  1     in  async    1.82 ns     ``VDD_FEC`` is up
+``fec_pwr_ok``  1     in  async    7.27 ns max ``VDD_FEC`` is up
 ``tck``         1     in           40 ns       test clock
 ``tms``         1     in  tck      10 ns       test mode select, sampled on the rising edge
 ``tdi``         1     in  tck      10 ns       test data in, sampled on the rising edge
 ``tdo``         1     out tck      10 ns       test data out, changes on the falling edge,
                                                0 outside Shift-IR and Shift-DR
-``trst_n``      1     in  async                TAP reset, active low
+``trst_n``      1     in  async    40 ns max   TAP reset, active low
 ``test_mode``   1     in  static               scan and test configuration
 ``scan_en``     1     in  (shift)  16 ns       1 shifts the scan chains
 ``scan_in``     32    in  (shift)  16 ns       scan chain inputs
-``scan_out``    32    out (shift)  16 ns       scan chain outputs
+``scan_out``    32    out (shift)  16 ns       scan chain outputs, 0 while ``test_mode`` is 0
 =============== ===== === ======== =========== ==================================================
 
-The delays of 1.82 ns and 10 ns are 25% of the clock period. ``fec_pwr_ok``
-is synchronized, and its delay only bounds the path to the synchronizer. The
-resets are asserted asynchronously and released through two flops of their
-own clock. With ``test_mode`` at 1 the resets act directly, and scan shifts
+The delays of 1.82 ns and 10 ns are 25% of the clock period. The resets and
+``fec_pwr_ok`` reach only synchronizers, so each has a maximum delay of one
+period of its clock to them and no hold check. The resets are asserted
+asynchronously and released through two flops of their own clock. With
+``test_mode`` at 1 the resets act directly, and scan shifts
 at 25 MHz with ``scan_en`` at 1. In functional operation ``test_mode`` and
 ``scan_en`` are 0.
 
@@ -112,18 +114,25 @@ Register port
 
 You reach every register through the register port on ``bc_clk``. The host
 raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable
-and holds them until ``reg_ack``. ``reg_ack`` is high for exactly one cycle
-and ends the access, and for a read ``reg_rdata`` is valid in that cycle.
-The host drops ``reg_req`` in the cycle after ``reg_ack`` and keeps it low
-for at least one cycle. Every access gets exactly one ``reg_ack``, within 4
-cycles unless it is held off (see Resets and Where requests meet).
-``reg_ack`` is never given while ``bc_rst_n`` is asserted or while the logic
-behind the addressed register is in reset.
+and holds them until ``reg_ack``. The block samples them on the rising edge
+of ``bc_clk``, and ``reg_ack`` rises on the first edge that samples
+``reg_req`` high, so it is high in the cycle after the one in which the host
+raised ``reg_req``. An access that is held off (see Resets and Where
+requests meet) gets its ``reg_ack`` on the first edge after the hold ends.
+``reg_ack`` is high for exactly one cycle and ends the access, and for a
+read ``reg_rdata`` is valid in that cycle. ``reg_rdata`` then keeps its
+value until the next access, and a write sets it to 0. The host drops
+``reg_req`` in the cycle after ``reg_ack`` and keeps it low for at least one
+cycle. A ``reg_req`` that stays high after ``reg_ack`` starts no second
+access, so every access gets exactly one ``reg_ack``. ``reg_ack`` is never
+given while ``bc_rst_n`` is asserted or while the logic behind the
+addressed register is in reset.
 
 ``reg_addr`` is a word address. Undefined addresses read 0, and writes to
 them and to read-only registers are acknowledged and ignored. Write-only
-registers read 0, and bits outside the fields read 0. A read-write register
-reads back the value it holds, after clamping.
+registers read 0, and bits outside the fields read 0 and are ignored when
+written. A read-write register reads back the value it holds, after
+clamping.
 
 Registers
 ---------
@@ -135,10 +144,11 @@ addr  name              acc  reset value    fields and side effects
 0x001 PARAMS            RO   32'h0000_CA02  [3:0] P, [15:8] ``FEC_DELAY`` (for P = 2, 202)
 0x002 CONTROL           RW   32'h0000_0002  [0] fec_request (1 asks for FEC mode), [1]
                                             hop_rewrite (1 rewrites the hop count)
-0x003 LATENCY           RW   32'h0000_000C  [5:0] lag in words, a written value below 8
+0x003 LATENCY           RW   32'h0000_000C  [5:0] lag in words. A write takes bits [5:0]
+                                            alone, so 0x48 stores 8, and a value below 8
                                             stores 8 and one above 20 stores 20
-0x004 SWITCH_TIMEOUT    RW   32'h0000_0010  [7:0] blocks before a forced switch, a written
-                                            0 stores 1
+0x004 SWITCH_TIMEOUT    RW   32'h0000_0010  [7:0] blocks before a forced switch. A write
+                                            takes bits [7:0] alone, and 0 stores 1
 0x010 STATUS            RO   see below      [0] rx_locked, [1] fec_path, [4:2]
                                             power_state, [5] core_in_reset, [6]
                                             tx_in_reset, [7] snapshot_busy, [8] bist_busy
@@ -256,11 +266,13 @@ between the words of a packet.
 Far-end packets enter the far queue (``u_far_ram``, 256 words). A packet is
 discarded whole when it has more than 64 words or when one of its words
 arrives with the far queue full (``BC_DROPS``), or when its CRC is wrong
-(``BC_CRC_ERRORS``). Room is decided word by word as the words arrive, not
-for the whole packet at its first word, so a packet is kept when every one
-of its words finds the queue not full. A discarded packet's words up to its
-last one are ignored. A good packet is forwarded whole, CRC word included,
-in arrival order, only after its last word has been checked. It leaves on
+(``BC_CRC_ERRORS``). A packet discarded for its length or for room counts
+in ``BC_DROPS`` alone, whatever its CRC. Room is decided word by word as the
+words arrive, not for the whole packet at its first word, so a packet is
+kept when every one of its words finds the queue not full. A discarded
+packet's words up to its last one are ignored. A good packet is forwarded
+whole, CRC word included, in arrival order, only after its last word has
+been checked. It leaves on
 ``bc_tx`` one word per cycle with ``bc_tx_valid`` high throughout and
 ``bc_tx_last`` on the CRC word. A packet of one word is checked like any
 other: 0xFFFF is its own CRC, so it passes and is forwarded, and any other
@@ -338,7 +350,12 @@ the configuration handshake and keep their values. When it ends they reload,
 so the defaults apply there too. FEC mode then ends by the mode-change rule
 (``fec_request`` is 0), and a lag other than 12 changes back with a slip if
 it moves by more than 6 words. The rest of a far-end packet cut by the reset
-arrives as a packet of its own and is discarded by its CRC or length.
+arrives as a packet of its own and is discarded by its CRC or length. The
+register file synchronizes the reset state of ``core_clk`` and ``tx_clk``
+again from reset, so for the first two edges after it leaves reset it takes
+both domains as in reset: a ``STATUS`` read served then has
+``core_in_reset`` and ``tx_in_reset`` at 1, and an access to their counters
+or to SNAPSHOT waits.
 
 ``trst_n``. The TAP goes to Test-Logic-Reset with IDCODE selected. ``tms``
 is ignored on the first two rising edges of ``tck`` after ``trst_n`` rises,
@@ -354,7 +371,9 @@ first block through the cleared domain.
 
 An access in the first cycle after a reset ends is served as soon as the
 logic behind it has left reset, and gets exactly one ``reg_ack``. After
-``bc_rst_n`` that is two ``bc_clk`` edges later. After ``core_rst_n`` or
+``bc_rst_n``, ``reg_ack`` rises on the third ``bc_clk`` edge after the port
+rises, and on the fifth for a counter of ``core_clk`` or ``tx_clk`` (0x020
+to 0x026, 0x028, 0x029) or SNAPSHOT. After ``core_rst_n`` or
 ``tx_rst_n`` an access to that domain's registers waits until its
 ``STATUS`` bit has fallen, and a read then returns 0. A configuration write
 in that cycle is acknowledged at once, and the destination ends with the
@@ -385,16 +404,20 @@ configuration written while its destination  acknowledged at once, taken by the 
 is in reset                                  the destination leaves reset
 counter read while counting                  returns the last snapshot, never a changing
                                              count
-read of 0x020 to 0x029 while a capture is on ``reg_ack`` held off until that domain's
-the way                                      capture has arrived, so the read returns it
+access to 0x020 to 0x026 (core) or 0x028,    ``reg_ack`` held off until that domain's
+0x029 (tx) while that domain's capture is    capture has arrived, so a read returns it.
+on the way                                   0x027 is undefined and never held off
 SNAPSHOT while ``snapshot_busy`` is 1        ``reg_ack`` held off until the capture in
                                              progress has arrived, then a new capture
 SNAPSHOT while core or tx is in reset        ``reg_ack`` held off until both domains are
                                              out of reset, then captured
-read of 0x020 to 0x029 while its domain is   ``reg_ack`` held off until the domain is out
-in reset                                     of reset, then the cleared snapshot (0)
-any access while ``bc_rst_n`` is asserted    no ``reg_ack`` until two ``bc_clk`` edges after
-                                             the reset ends, then served once
+access to 0x020 to 0x026 or 0x028, 0x029     ``reg_ack`` held off until the domain is out
+while that domain is in reset                of reset, then a read returns the cleared
+                                             snapshot (0)
+any access while ``bc_rst_n`` is asserted    no ``reg_ack`` before the third ``bc_clk``
+                                             edge after the port rises, or the fifth for
+                                             a core or tx counter or SNAPSHOT, then
+                                             served once
 LOCAL_DATA with the local queue full or the  marks the open reply bad, and LOCAL_END
 reply at 63 words                            discards it whole (``LOCAL_DROPS``)
 LOCAL_DATA while a reply is being sent       appended to the open reply, the reply being
