@@ -23,6 +23,7 @@ def tests(simulator, build, seed):
         table.append((unit, [os.path.join(HERE, "run.sh"), unit, str(seed)]))
     for unit in ["rx", "power_ctrl", "txbuf", "txbuf_pointer"]:
         table.append((unit, [os.path.join(HERE, "run_fwd.sh"), unit, str(seed)]))
+    table.append(("status", [os.path.join(HERE, "run_status.sh"), str(seed)]))
     for p in [2, 4]:
         kind = "other" if simulator else "verilator"
         table.append(("fec_p%d" % p, [os.path.join(HERE, "run_fec.sh"), kind, str(p), str(seed)]))

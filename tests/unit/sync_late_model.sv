@@ -1,0 +1,59 @@
+// Two-flop synchronizer with a random late cycle
+
+// Stands in for rtl/rtmr_sync.sv in the status test. A bit whose input has
+// changed may keep its old value in the first stage for one more cycle, drawn
+// independently for every bit and every change, as a metastable first stage
+// can. Only instances whose path holds the text given by +late_sync= do this
+// (every instance without the plusarg); the others behave like the RTL.
+module rtmr_sync #(
+  parameter int WIDTH = 1,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] in,
+  output logic [WIDTH-1:0] out
+);
+
+  logic [WIDTH-1:0] stage1;
+  logic [WIDTH-1:0] stage2;
+  logic [WIDTH-1:0] held;
+  bit               random_late;
+  string            scope;
+  string            path;
+
+  // Pick the instances that draw late cycles
+  initial begin
+    path = $sformatf("%m");
+    random_late = 1'b1;
+    if ($value$plusargs("late_sync=%s", scope)) begin
+      random_late = 1'b0;
+      for (int start = 0; start + scope.len() <= path.len(); start++) begin
+        if (path.substr(start, start + scope.len() - 1) == scope) begin
+          random_late = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1 <= RESET_VALUE;
+      stage2 <= RESET_VALUE;
+      held <= '0;
+    end else begin
+      for (int index = 0; index < WIDTH; index++) begin
+        if (random_late && in[index] != stage1[index] && !held[index] && $urandom_range(1) == 1) begin
+          held[index] <= 1'b1;
+        end else begin
+          stage1[index] <= in[index];
+          held[index] <= 1'b0;
+        end
+      end
+      stage2 <= stage1;
+    end
+  end
+
+  assign out = stage2;
+
+endmodule
