@@ -8,164 +8,401 @@ transmit clock. The back channel runs the other way, from the far end on the
 east side to the near end on the west side. The register port, the supply
 switch handshake, the test access and all supply taps are on the north edge,
 and the south edge has no pins. The block is flat and is handed over as one
-hard macro with its own power grid.
+hard macro with its own power grid. Its outline is the die of *Link retimer
+datapath*, section Floorplan, 1.6 times as wide as it is tall.
+
+Every figure below that a layout run can change comes from the sign-off run
+of 615c614, from its final DEF, its sign-off reports and the output of the
+project's scripts in the same run. A later sign-off replaces them here.
 
 Pins
 ----
 
-============== ================= =========================================================
-edge           place             pins
-============== ================= =========================================================
-west           middle            ``rx_data[63:0]``, ``rx_valid``, ``core_clk``,
-                                 ``core_rst_n``
-west           top               ``bc_tx_data[15:0]``, ``bc_tx_valid``, ``bc_tx_last``
-east           middle, in the    ``tx_data[63:0]``, ``tx_valid``, ``tx_clk``,
-               SRAM column gap   ``tx_rst_n``
-east           top               ``bc_rx_data[15:0]``, ``bc_rx_valid``, ``bc_rx_last``
-north          over the north    ``reg_*``, ``bc_clk``, ``bc_rst_n``, ``fec_pwr_en``,
-               strip             ``fec_pwr_ok``, ``tck``, ``tms``, ``tdi``, ``tdo``,
-                                 ``trst_n``, ``test_mode``, ``scan_en``,
-                                 ``scan_in[31:0]``, ``scan_out[31:0]``
-north          die edge          14 supply taps on TopMetal2
-============== ================= =========================================================
+The abstract carries the pins of the final DEF. Signals use Metal2 on the
+north edge and Metal3 on the east and west edges, each pin 0.20 by 0.72 um
+with its long side across the edge, and TopMetal2 carries power only. A
+position is the pin's centre along its edge, in um from the lower-left
+corner of the die. Route each interface to its own edge without crossing
+the block, so that a clock and the data it times arrive together.
 
-You find the layer and position of every pin in the LEF abstract. Signals use
-Metal1 to TopMetal1, and TopMetal2 carries power only. Each clock pin sits
-with the interface it times, so the PHY's clock and data reach the block
-together. Route the chip-level nets of each interface to its edge without
-crossing the block. The block is timed with every input driven by
-``sg13g2_buf_4`` and every output loading 20 fF, with the input and output
-delays of *Link retimer interface*, section Ports. The chip must keep its
-paths to and from the pins within those delays.
+West edge, Metal3:
+
+================= === ===== ========================
+port              dir width y (um)
+================= === ===== ========================
+``rx_data``       in  64    642.18 to 695.10
+``rx_valid``      in  1     695.94
+``core_rst_n``    in  1     769.02
+``core_clk``      in  1     821.10
+``bc_tx_last``    out 1     1,197.42
+``bc_tx_valid``   out 1     1,198.26
+``bc_tx_data``    out 16    1,199.10 to 1,223.46
+================= === ===== ========================
+
+East edge, Metal3, in the gap between the transmit SRAMs and above them:
+
+================= === ===== ========================
+port              dir width y (um)
+================= === ===== ========================
+``tx_data``       out 64    642.18 to 695.94
+``tx_valid``      out 1     657.30
+``tx_clk``        in  1     776.58
+``tx_rst_n``      in  1     821.10
+``bc_rx_data``    in  16    1,315.02 to 1,388.94
+``bc_rx_valid``   in  1     1,316.70
+``bc_rx_last``    in  1     1,323.42
+================= === ===== ========================
+
+North edge, Metal2:
+
+================= === ===== ========================================
+port              dir width x (um)
+================= === ===== ========================================
+``scan_en``       in  1     450.72
+``reg_wdata``     in  32    451.68 to 1,394.40
+``bc_clk``        in  1     796.32
+``reg_addr``      in  12    1,052.64 to 1,088.16
+``reg_rdata``     out 32    1,053.60 to 1,157.28
+``fec_pwr_en``    out 1     1,090.08
+``test_mode``     in  1     1,097.76
+``reg_ack``       out 1     1,099.68
+``reg_req``       in  1     1,100.64
+``reg_write``     in  1     1,113.12
+``fec_pwr_ok``    in  1     1,125.60
+``trst_n``        in  1     1,395.36
+``bc_rst_n``      in  1     1,396.32
+``tdo``           out 1     1,397.28
+``tms``           in  1     1,398.24
+``tck``           in  1     1,399.20
+``tdi``           in  1     1,400.16
+``scan_in``       in  32    86.88 (chain 0) to 2,294.88 (chain 31)
+``scan_out``      out 32    85.92 (chain 0) to 2,293.92 (chain 31)
+================= === ===== ========================================
+
+The two scan pins of chain k lie side by side in a slot of 70.64 um from x
+40 + 70.64 k. That makes 324 signal pins. The meaning and timing of each port are in *Link
+retimer interface*, section Ports.
 
 Supplies
 --------
 
-============ ===== ========================================== ==============================
-rail         taps  where on the north edge                    feeds
-============ ===== ========================================== ==============================
-``VDD``      4     spread over the always-on zones            everything outside ``u_fec``
-``VDD_FEC``  4     within the FEC region's east-west extent   ``u_fec`` and its four SRAMs
-``VSS``      6     spread along the edge                      everything
-============ ===== ========================================== ==============================
+The block has 14 supply taps, all TopMetal2 pins of 60 by 20 um at the north
+edge of the die (y 1,442.86 to 1,462.86). The ``VDD_FEC`` taps lie over the
+FEC region and the ``VDD`` taps over the always-on zones.
 
-Every tap is a TopMetal2 pin of 60 by 20 um at the die edge. Connect each
-tap to its rail by abutment with TopMetal2 of at least the tap's width. Each
-rail may drop up to the specification's 2% inside the block at 1.25 times
-the workload's power, and the chip's drop up to the taps adds to that.
-``VDD`` and ``VDD_FEC`` run at 1.2 V, and ``VDD_FEC`` must never be tied to
-``VDD``, because the block switches its FEC domain off through the chip's
-supply switch.
+=========== ====================================================================
+rail        taps, x from and to (um)
+=========== ====================================================================
+``VDD``     64.24 to 124.24, 636.88 to 696.88, 1,157.52 to 1,217.52,
+            1,975.20 to 2,035.20
+``VDD_FEC`` 313.98 to 373.98, 701.46 to 761.46, 1,090.94 to 1,150.94,
+            1,482.42 to 1,542.42
+``VSS``     190.24 to 250.24, 570.24 to 630.24, 950.24 to 1,010.24,
+            1,330.24 to 1,390.24, 1,710.24 to 1,770.24, 2,096.24 to 2,156.24
+=========== ====================================================================
 
-The switch connects ``VDD_FEC`` to the chip's supply when ``fec_pwr_en`` is
-high and reports the rail with ``fec_pwr_ok``. The block expects this of it:
+Feed every tap from the north with TopMetal2 at least as wide as the tap,
+and keep the chip's other TopMetal2 off the block, which the abstract
+obstructs. The block's grid was analysed with all 14 taps as its only
+sources, so a tap left open moves its current to the others and raises the
+drop. ``VDD`` and ``VSS`` come from the chip's always-on grid. ``VDD_FEC``
+comes from the output of the chip's switch and must never be tied to
+``VDD``. Both run at 1.2 V, so the block has no level shifters.
 
-- ``fec_pwr_en`` is a glitch-free level from a ``core_clk`` flop. It is low
-  while ``core_rst_n`` is asserted and holds its value while ``test_mode``
-  is 1.
-- ``fec_pwr_ok`` rises only when ``VDD_FEC`` is within its operating range
-  after ``fec_pwr_en`` has risen, and stays high while ``fec_pwr_en`` stays
-  high. The block does not watch for a fall while the FEC domain runs.
-- After ``fec_pwr_en`` falls, ``fec_pwr_ok`` may stay high while the rail
-  discharges, for any time, but it must fall before the switch reports the
-  next ramp. The block asserts ``fec_pwr_en`` again only after it has seen
-  ``fec_pwr_ok`` low.
-- The ramp may take any time. The block waits for ``fec_pwr_ok`` and then
-  for 64 ``core_clk`` cycles (465 ns) of settling, and it restarts that
-  count if ``fec_pwr_ok`` falls.
-- ``fec_pwr_ok`` is synchronized by two ``core_clk`` flops, so it must hold
-  each level for at least two ``core_clk`` periods to be seen.
+Sign-off's power check measured 63.36 mW on the workload run (sustained
+FEC-on video with error bursts at the correction limit) at the typical
+corner. The check splits it by instance, as the grid connects them. Every
+cell and SRAM inside ``u_fec`` draws from ``VDD_FEC``, every other one from
+``VDD``, and ``VSS`` returns both.
 
-The clamps on every FEC output are enabled before ``fec_pwr_en`` falls and
-released only after the settle count, so the rail may collapse at any time
-after ``fec_pwr_en`` falls.
+=========== =========== ============== =================== ===============
+rail        power (mW)  current (mA)   current at 1.25     cells and SRAMs
+                        at the         times the workload
+                        workload       (mA)
+=========== =========== ============== =================== ===============
+``VDD_FEC`` 40.66       33.9           42.4                ``u_fec``
+``VDD``     22.71       18.9           23.7                the rest
+``VSS``     63.36       52.8           66.0                all
+=========== =========== ============== =================== ===============
 
-Clocks and resets
+The specification allows a static drop of 2% on each rail at 1.25 times
+the workload's power. The block is flat, so it was held to the whole 2%,
+and no part of the limit was kept back for a level above it. Static drop is
+linear in current, so the limit is 1.6% at the workload's power, where
+sign-off's ir check measured it from ideal sources at the taps.
+
+=========== ================ ============== ===============================
+rail        worst drop (mV)  % of 1.2 V     % at 1.25 times the workload,
+                                            against 2%
+=========== ================ ============== ===============================
+``VDD``     9.15             0.76           0.95
+``VDD_FEC`` 12.86            1.07           1.34
+``VSS``     10.78            0.90           1.12
+=========== ================ ============== ===============================
+
+The figures check against each other. The power of the two supplies adds
+up, to rounding, to the 63.36 mW that ``VSS`` returns, each current is its
+power over 1.2 V, and each percentage is its drop over 1.2 V. The drop of the chip's own grid from its supply to
+the taps comes on top of the block's. The block leaves 0.66% of its 2%
+unused on its worst rail (``VDD_FEC``), so the chip's budget must hold the
+chip's drop to the taps and the block's drop together.
+
+FEC supply switch
 -----------------
 
-============ ============ ========================================================
-clock        frequency    what the chip provides
-============ ============ ========================================================
-``core_clk`` 137.5 MHz    the clock recovered by the upstream PHY, with ``rx_data``
-                          and ``rx_valid`` launched from it
-``tx_clk``   137.5 MHz    the transmit PLL output, which follows the recovered
-                          clock in frequency on average
-``bc_clk``   12.5 MHz     the back-channel PHY clock, also used by the register host
-``tck``      up to 25 MHz the test clock of the chip's JTAG chain
-============ ============ ========================================================
+The switch is outside the block. ``fec_pwr_en`` asks for ``VDD_FEC`` and
+``fec_pwr_ok`` reports that it is up. ``fec_pwr_en`` comes from a
+``core_clk`` flop, so it is free of glitches. It is low while ``core_rst_n``
+is asserted and keeps its value while ``test_mode`` is 1. ``fec_pwr_ok``
+passes two ``core_clk`` flops, so each of its levels must last at least two
+``core_clk`` periods (14.5 ns) to be seen.
+
+The power controller changes the supply in these steps, counted in
+``core_clk`` cycles:
+
+========== ===================================================================
+change     steps in order
+========== ===================================================================
+FEC on     wait at least 4 cycles and until ``fec_pwr_ok`` is seen low, raise
+           ``fec_pwr_en``, wait for ``fec_pwr_ok`` high for as long as it
+           takes, count 64 settle cycles (465 ns), run the FEC clock for 4
+           cycles with the FEC reset asserted, release the FEC reset, after 4
+           more cycles release the clamps, and tag blocks FEC from the next
+           block start
+FEC off    switch to bypass at a block start (after two fill blocks, or
+           forced after ``SWITCH_TIMEOUT`` blocks), wait until the FEC path is
+           empty (``FEC_DELAY`` + 8 cycles after its last word) and any
+           delay-buffer BIST has ended, stop the FEC clock, after 4 cycles
+           enable the clamps, after 4 more assert the FEC reset, and after 4
+           more drop ``fec_pwr_en``
+========== ===================================================================
+
+The switch must therefore do this:
+
+- Connect ``VDD_FEC`` while ``fec_pwr_en`` is high. The ramp may take any
+  time, and ``fec_pwr_ok`` rises only when ``VDD_FEC`` is within its
+  operating range.
+- Keep ``VDD_FEC`` up for as long as ``fec_pwr_en`` is high. The block
+  watches ``fec_pwr_ok`` only during the settle count, which starts again
+  from 0 when ``fec_pwr_ok`` falls and rises again. After the count the
+  block trusts the rail, and a collapse of ``VDD_FEC`` is a fault of the
+  chip. The clamps then pass the unknown outputs of the domain to the
+  transmit buffer until software clears ``CONTROL.fec_request`` or the chip
+  asserts ``core_rst_n``, which closes the clamps at once.
+- Disconnect ``VDD_FEC`` at any time after ``fec_pwr_en`` falls. By then the
+  clamps have been closed for 8 cycles (58 ns) and the FEC reset asserted
+  for 4, so the rail may collapse at once.
+- Drop ``fec_pwr_ok`` at some time after ``fec_pwr_en`` falls. It may stay
+  high while the rail discharges (a stale power-good), but the next FEC-on
+  sequence raises ``fec_pwr_en`` only after it has seen ``fec_pwr_ok`` low.
+  A ``fec_pwr_ok`` that never falls keeps the FEC domain off.
+
+A core reset closes the clamps, asserts the FEC reset and drops
+``fec_pwr_en`` together, asynchronously. Every ``u_fec`` output, 80 in the
+RTL and 20 scan chain ends, passes an AND clamp to 0 in the always-on
+region, so the always-on logic reads 0 from a domain that is off.
+
+Clocks and port budgets
+-----------------------
 
 The four clocks are asynchronous to each other, and none is divided or
-generated inside the block, so each port is timed to the clock it enters
-with. The transmit buffer absorbs the phase wander between ``tx_clk`` and
-the recovered clock within 6 words (44 ns) either side of the set lag. A
-frequency offset that is not tracked out causes slips, each of which costs
-the block in flight.
+generated inside the block, so each port is timed to the clock that it
+enters with. Every input is timed with ``sg13g2_buf_4`` driving it and
+every output with 20 fF of load. Minimum delays are 0 ns on every port.
 
-The four resets ``core_rst_n``, ``tx_rst_n``, ``bc_rst_n`` and ``trst_n``
-are active low and independent. Each may be asserted at any time, with or
-without its clock, and released at any time, because the block synchronizes
-the release. Hold all four asserted at power-up until ``VDD`` is stable and
-the clocks run. The FEC domain needs no reset from the chip.
+============ ========== ================== ====================================
+clock        period     interface          maximum delay at the block's ports
+============ ========== ================== ====================================
+``core_clk`` 7.2727 ns  forward receive    2.9 ns on ``rx_data``, ``rx_valid``
+``core_clk`` 7.2727 ns  supply switch      1.818 ns on ``fec_pwr_en``
+``tx_clk``   7.2727 ns  forward transmit   3.3 ns on ``tx_data``, ``tx_valid``
+``bc_clk``   80 ns      back channel,      40 ns on ``bc_rx_*``, ``bc_tx_*``,
+                        register port      ``reg_*``
+``tck``      40 ns      JTAG               10 ns on ``tms``, ``tdi``, ``tdo``
+============ ========== ================== ====================================
 
-Test access
------------
+``core_clk`` is the clock recovered by the upstream PHY, and ``rx_data``
+and ``rx_valid`` are launched from it. ``tx_clk`` comes from the transmit
+PLL, which follows the recovered clock in frequency on average. The
+transmit buffer absorbs phase wander within 6 words (44 ns) either side of
+the set lag, and a frequency offset that is not tracked out causes slips,
+each of which costs the block in flight. ``bc_clk`` is the back-channel PHY
+clock, also used by the register host, and ``tck`` the test clock of the
+chip's JTAG chain, at most 25 MHz.
+
+Each delay counts from the clock's mean arrival at the block's registers,
+not from its pin, so the chip's clock tree must balance the block's own
+insertion delay. The asynchronous inputs (the four resets and
+``fec_pwr_ok``) reach only synchronizers and are bounded by one period of
+their clock, with no hold check. In scan shift every clock runs at 40 ns
+and every port takes 16 ns.
+
+============ ========== =========== ==========
+clock        mean arrival at the registers (ns)
+------------ ---------------------------------
+\            slow       typical     fast
+============ ========== =========== ==========
+``core_clk`` 2.471      1.563       1.061
+``tx_clk``   0.910      0.583       0.398
+``bc_clk``   0.879      0.556       0.373
+``tck``      0.635      0.392       0.259
+============ ========== =========== ==========
+
+Resets
+------
+
+The four resets are active low and independent. Each may be asserted at any
+time, with or without its clock, and released at any time, because the
+block synchronizes the release with two flops of its clock. Hold all four
+asserted at power-up until ``VDD`` is stable and the clocks run. The FEC
+domain needs no reset from the chip, because the power controller gives it
+its own. No port accepts a transfer while the logic behind it is in reset.
+*Link retimer interface*, section Resets, gives the full outcome of each.
+
+================ ==========================================================
+reset            a reset of that domain alone
+================ ==========================================================
+``core_rst_n``   The receiver drops lock, the FEC domain is switched off at
+                 once, and the write side of the transmit buffer stops, so
+                 ``tx_data`` carries fill blocks. After it the receiver
+                 locks again, blocks go by the bypass path, and the FEC-on
+                 sequence runs again if ``CONTROL.fec_request`` is 1.
+``tx_rst_n``     ``tx_valid`` is low and the read side restarts. The core
+                 side keeps writing, and the output starts again with fill
+                 blocks up to the next block start.
+``bc_rst_n``     The registers return to their reset values, both
+                 back-channel queues are emptied and ``bc_tx_valid`` is low.
+                 When it ends ``core_clk`` and ``tx_clk`` take the default
+                 configuration, so FEC mode ends.
+``trst_n``       The TAP returns to Test-Logic-Reset. A running BIST goes on.
+================ ==========================================================
+
+Test access port
+----------------
 
 The TAP joins the chip's JTAG chain through ``tck``, ``tms``, ``tdi``,
-``tdo`` and ``trst_n``. It has a 4-bit instruction register, IDCODE
-32'h1000_4D53 after reset, and the instructions of *Link retimer datapath*,
-section Test, among them the memory BIST start and status. ``tdo`` changes on
-the falling edge of ``tck``, and after ``trst_n`` rises ``tms`` must stay 1
-for two ``tck`` cycles.
+``tdo`` and ``trst_n``. It has a 4-bit instruction register and selects
+IDCODE 32'h1000_4D53 after reset. ``tdo`` changes on the falling edge of
+``tck`` and is driven to 0 outside Shift-IR and Shift-DR, never left
+floating, so it must not share a wire with another ``tdo``. ``trst_n`` is
+released through two ``tck`` flops, so the TAP ignores ``tms`` on the first
+two rising edges of ``tck`` after ``trst_n`` rises. Keep ``tms`` at 1 on
+them.
 
-Scan uses 32 chains of at most 400 flops on ``scan_in[31:0]`` and
-``scan_out[31:0]``, shifted at 25 MHz with ``test_mode`` and ``scan_en`` at
-1 and all four clocks running at 40 ns. Each chain lies within one clock
-domain and one power domain. ``test_mode`` opens every clock gate, passes
-the reset ports directly to the flops, and freezes the power controller, so
-the FEC domain keeps the power state it had. To test the FEC chains, turn
-the FEC domain on through ``CONTROL`` before raising ``test_mode``. With
-``VDD_FEC`` off, the FEC chains read 0 at their outputs through the clamps.
-While ``test_mode`` is 0, every ``scan_out`` reads 0.
-Keep ``test_mode`` and ``scan_en`` at 0 in operation, and set the power
-state you want to test before you raise ``test_mode``.
+Scan test
+---------
+
+Scan uses 32 mux-D chains on ``scan_in[31:0]`` and ``scan_out[31:0]``. Each
+chain lies within one power domain and one clock domain, and the FEC chains
+end through clamps. The TAP, the first stage of every synchronizer and the
+power controller's state and output flops stay out of the chains, so 6,986
+of the 7,155 flops are scanned.
+
+========= ============ ============================================ ========== =======
+domain    clock        chains                                       flops each flops
+========= ============ ============================================ ========== =======
+VDD_FEC   ``core_clk`` 1, 3, 4, 6 to 11, 13 to 15, 17, 18, 20, 21,  219, 220   4,397
+                       23 to 26
+VDD       ``core_clk`` 0, 5, 19, 27 to 29                           223, 224   1,341
+VDD       ``bc_clk``   2, 12, 16, 22                                208, 209   833
+VDD       ``tx_clk``   30, 31                                       207, 208   415
+========= ============ ============================================ ========== =======
+
+Drive the test pins as follows:
+
+- ``test_mode`` is static. Keep it at 0 in operation, where every
+  ``scan_out`` reads 0. Raise it for the whole test and set the power state
+  you want before you raise it, because it opens every clock gate, hands
+  the reset ports straight to the flops, and freezes the power controller,
+  so the FEC domain keeps its power state. To test the FEC chains, turn the
+  FEC domain on through ``CONTROL`` first. With ``VDD_FEC`` off they read 0
+  through their clamps.
+- ``scan_en`` is 1 to shift and 0 to capture, with all four clocks at
+  40 ns. The longest chain needs 224 shift cycles (8.96 us).
+- Hold the four reset ports high while shifting, since under ``test_mode``
+  they reach the flops directly.
+
+The project's scan shift simulation shifts every chain on the final netlist
+with the FEC domain on and off.
+
+Memory BIST
+-----------
+
+Memory BIST runs March C- on all ten SRAMs, each port in its own clock and at
+speed. You start it by writing 1 to bit 0 of ``BIST_CONTROL``, or through
+the TAP with an Update-DR of ``MBIST_START`` holding 1, which keeps its
+request up for four ``tck`` cycles. A start reaches all four controllers
+together. You read the result in ``BIST_STATUS`` (done in [9:0], fail in
+[25:16]) or in the 20-bit ``MBIST_STATUS`` register of the TAP (done in
+[9:0], fail in [19:10]). *Link retimer datapath*, section Test, lists the
+instructions.
+
+==================== ============ ================== ========================================
+controller           clock        macros             cycles of its clock
+==================== ============ ================== ========================================
+``u_fec/u_bist``     ``core_clk`` 4 delay buffers    5,132 for both ports, from 4 cycles after
+                                                     the request is seen
+``u_txbuf/u_bist_a`` ``core_clk`` transmit buffer,   2,566, from 4 cycles after the request is
+                                  port A             seen
+``u_txbuf/u_bist_b`` ``tx_clk``   transmit buffer,   2,566, once the done of port A has
+                                  port B             reached ``tx_clk``
+``u_bc/u_bist``      ``bc_clk``   2 back-channel     5,132 (410.6 us) for both ports, once the
+                                  queues             packet being sent has ended
+==================== ============ ================== ========================================
+
+The back-channel queues take the longest, so a whole run ends about 411 us
+after the start. The testbench measured 411.3 us from the ``reg_ack`` of the
+``BIST_CONTROL`` write to ``BIST_STATUS`` reading all ten done bits. During
+a run ``tx_data`` carries fill blocks while the transmit buffer is under
+test, and the back channel discards far-end packets while its queues are.
+With ``VDD_FEC`` off, the delay-buffer part
+ends by a time-out 20,000 ``core_clk`` cycles after the start and its done
+and fail bits stay 0. Run BIST with the link sending fill if you need the
+traffic intact.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from the routed database. Each view comes
-with the run that supports it. A check that did not run is listed as not
-run and supports no claim, as *Power Planning: Connectivity, Grid Creation,
-Checks and Handoff* (section 15, Acceptance, restore proof and handoff)
-requires.
+``make views`` writes the hand-off views of the final layout under
+``build/flow/final/views``, after ``make final`` has built the layout and a
+sign-off run its IR reports. Each view comes with the run that supports it,
+and a check that did not run supports no claim, as *Power Planning:
+Connectivity, Grid Creation, Checks and Handoff* (section 15, Acceptance,
+restore proof and handoff) requires.
 
-============== ===============================================================
-view           content
-============== ===============================================================
-GDS            the merged layout with the ten SRAM macros
-LEF            abstract with size, pins, the 14 supply taps on their nets and
-               obstructions on every layer over the block
-Liberty        timing model of the block at the slow corner (1.08 V, 125 C)
-               and the fast corner
-netlist        Verilog after scan insertion and repair, with supply
-               connections for the UPF
-SPEF           parasitics of the routed block at each corner
-SDC            constraints of the ``fec``, ``bypass``, ``shift`` and ``mbist``
-               modes
-UPF            supplies ``VDD``, ``VDD_FEC`` and ``VSS``, the two domains,
-               their power states and the clamp strategy on the existing
-               clamp cells
-timing reports setup and hold in every mode at both corners with extracted
-               parasitics
-IR reports     static drop on ``VDD``, ``VDD_FEC`` and ``VSS`` at the
-               workload's power
-============== ===============================================================
+=============================================== ==================================================
+file                                            content
+=============================================== ==================================================
+``rtmr.gds``                                    the merged layout with the ten SRAMs
+``rtmr.lef``                                    abstract with the outline, the 324 signal pins, the 14
+                                                supply taps and obstructions over the block
+``rtmr_slow.lib``, ``rtmr_typ.lib``,            timing model of each corner, built in the ``fec``
+``rtmr_fast.lib``                               mode
+``rtmr.v``                                      netlist after scan insertion and repair
+``rtmr.upf``                                    supplies ``VDD``, ``VDD_FEC`` and ``VSS``, the two
+                                                domains, their power states and the clamp strategy
+                                                on the existing clamp cells
+``rtmr_slow.spef``, ``rtmr_typ.spef``,          parasitics of the routed block at each corner
+``rtmr_fast.spef``
+``rtmr_fec.sdc``, ``rtmr_bypass.sdc``,          constraints of each mode in plain SDC
+``rtmr_shift.sdc``, ``rtmr_mbist.sdc``
+``ir/``                                         sign-off's static IR reports of ``VDD``,
+                                                ``VDD_FEC`` and ``VSS`` at the workload's power
+``supply_trace.txt``                            each rail traced from its taps to every cell and
+                                                SRAM supply pin, with the cuts counted at every
+                                                strap crossing
+=============================================== ==================================================
+
+The Liberty models leave out the timing exceptions given with ``-through``
+or ``-to``, among them the maximum delays of the clock-domain crossings, so
+a model can be tighter than the constraints on those paths. Each SPEF
+carries the wires extracted with the kit's one RC model, so the three
+corners' files differ only in rounding.
 
 Every extra supply adds an owner, a source, a set of pins and a set of
-crossings, as section 13 of the same guide puts it, and the hand-off names
-each of them for ``VDD_FEC``. Its owner is the chip's switch. Its source is
-the four north taps. It feeds the cells of ``u_fec`` and the four delay
-SRAMs, and it crosses the north strip on TopMetal1 without cuts. Cell supply
-pins in the netlist and the layout are tied by domain, never by a blanket
-rule on the pin name, which would join the two rails. The forum thread *DRC
-Violations on Auto-generated layout using Innovus* shows such a fault
-surfacing as short markers on the supply net.
+crossings, as section 13 of the same guide puts it, and the views name each
+of them for ``VDD_FEC``. Its owner is the chip's switch and its source the
+four north taps. It feeds the cells of ``u_fec`` and the four delay SRAMs,
+and it crosses the north strip on TopMetal1 without cuts. Cell supply pins
+in the netlist and the layout are tied by domain, never by a blanket rule
+on the pin name, which would join the two rails.
