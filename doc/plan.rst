@@ -592,8 +592,8 @@ and Forney units holds 24,705 cells, 55% of the block. Each of the solver's
 logic, about 230 for each multiplier with its adder and load multiplexer.
 Each Chien and Forney unit searches two positions a cycle and needs for each
 of them an inverse table and a general multiplier for the Forney step,
-beside 51 constant multipliers that step and evaluate the 17 terms: 2,685
-gates a lane. The syndrome units and re-encoders are built of constant
+beside 51 constant multipliers that step and evaluate the 17 terms, 2,685
+gates a lane in all. The syndrome units and re-encoders are built of constant
 multipliers and XOR trees and take 6,554 cells together. The always-on side
 takes 11,727 cells, a quarter of the block, half of them in the back channel
 and the receive unit. The planned size is therefore about 43,700 cells after
