@@ -85,9 +85,11 @@ synth-units:
 	    } \
 	    cells[unit]++; total++; \
 	    if ($$1 ~ /dfrbp/) { flops[unit]++; registers++ } } \
-	  END { for (unit in cells) printf "%-24s %6d cells %5d flops\n", unit, cells[unit], flops[unit] | "sort"; \
+	  END { if (total == 0) { print "no cells counted in " FILENAME > "/dev/stderr"; exit 1 } \
+	    for (unit in cells) printf "%-24s %6d cells %5d flops\n", unit, cells[unit], flops[unit] | "sort"; \
 	    close("sort"); printf "%-24s %6d cells %5d flops\n", "total", total, registers }' $(UNITS_DIR)/rtmr.v \
-	  | tee $(UNITS_DIR)/cells_by_unit.txt
+	  > $(UNITS_DIR)/cells_by_unit.txt
+	@cat $(UNITS_DIR)/cells_by_unit.txt
 
 # Floorplan, scan swap and grid, from the netlist
 $(FLOOR_DB): $(SYNTH_NETLIST) flow/config.mk flow/tracks.tcl flow/fastroute.tcl \
