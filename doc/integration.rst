@@ -340,9 +340,9 @@ instructions.
 ==================== ============ ================== ========================================
 controller           clock        macros             cycles of its clock
 ==================== ============ ================== ========================================
-``u_fec/u_bist``     ``core_clk`` 4 delay buffers    5,132 for both ports, from 4 cycles after
+``u_fec/u_bist``     ``core_clk`` 4 delay buffers    5,132 for both ports, from 5 cycles after
                                                      the request is seen
-``u_txbuf/u_bist_a`` ``core_clk`` transmit buffer,   2,566, from 4 cycles after the request is
+``u_txbuf/u_bist_a`` ``core_clk`` transmit buffer,   2,566, from 5 cycles after the request is
                                   port A             seen
 ``u_txbuf/u_bist_b`` ``tx_clk``   transmit buffer,   2,566, once the done of port A has
                                   port B             reached ``tx_clk``
