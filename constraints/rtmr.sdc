@@ -62,22 +62,68 @@ set reset_inputs [get_ports {core_rst_n tx_rst_n bc_rst_n trst_n}]
 
 if {$MODE eq "shift"} {
   # Shift: every port takes 16 ns of the 40 ns tester cycle
-  set_input_delay -max 16.0 {*}[at_mean_arrival core_clk] [get_ports {rx_data[*] rx_valid core_rst_n fec_pwr_ok test_mode scan_en scan_in[*]}]
-  set_input_delay -min 0.0 {*}[at_mean_arrival core_clk] [get_ports {rx_data[*] rx_valid core_rst_n fec_pwr_ok test_mode scan_en scan_in[*]}]
+  set_input_delay -max 16.0 {*}[at_mean_arrival core_clk] [get_ports {rx_data[*] rx_valid core_rst_n fec_pwr_ok test_mode scan_en}]
+  set_input_delay -min 0.0 {*}[at_mean_arrival core_clk] [get_ports {rx_data[*] rx_valid core_rst_n fec_pwr_ok test_mode scan_en}]
   set_input_delay -max 16.0 {*}[at_mean_arrival tx_clk] [get_ports tx_rst_n]
   set_input_delay -min 0.0 {*}[at_mean_arrival tx_clk] [get_ports tx_rst_n]
   set_input_delay -max 16.0 {*}[at_mean_arrival bc_clk] [concat $bc_inputs [get_ports bc_rst_n]]
   set_input_delay -min 0.0 {*}[at_mean_arrival bc_clk] [concat $bc_inputs [get_ports bc_rst_n]]
   set_input_delay -max 16.0 {*}[at_mean_arrival tck] [get_ports {tms tdi trst_n}]
   set_input_delay -min 0.0 {*}[at_mean_arrival tck] [get_ports {tms tdi trst_n}]
-  set_output_delay -max 16.0 {*}[at_mean_arrival core_clk] [get_ports {fec_pwr_en scan_out[*]}]
-  set_output_delay -min 0.0 {*}[at_mean_arrival core_clk] [get_ports {fec_pwr_en scan_out[*]}]
+  set_output_delay -max 16.0 {*}[at_mean_arrival core_clk] [get_ports fec_pwr_en]
+  set_output_delay -min 0.0 {*}[at_mean_arrival core_clk] [get_ports fec_pwr_en]
   set_output_delay -max 16.0 {*}[at_mean_arrival tx_clk] $tx_outputs
   set_output_delay -min 0.0 {*}[at_mean_arrival tx_clk] $tx_outputs
   set_output_delay -max 16.0 {*}[at_mean_arrival bc_clk] $bc_outputs
   set_output_delay -min 0.0 {*}[at_mean_arrival bc_clk] $bc_outputs
   set_output_delay -max 16.0 {*}[at_mean_arrival tck] $jtag_outputs
   set_output_delay -min 0.0 {*}[at_mean_arrival tck] $jtag_outputs
+
+  # Time each scan port on the clock of its own chain. Stitching pairs chains with
+  # ports by place, so the clock is read from the registers that the port reaches,
+  # and a port that reaches none, or registers of two clocks, stops the read
+  set register_clock [dict create]
+  foreach clock [all_clocks] {
+    foreach cell [all_registers -clock $clock -cells] {
+      dict lappend register_clock [get_full_name $cell] [get_name $clock]
+    }
+  }
+  set scan_inputs [dict create]
+  set scan_outputs [dict create]
+  foreach port [get_ports {scan_in[*] scan_out[*]}] {
+    set name [get_full_name $port]
+    if {[string match scan_in* $name]} {
+      set side inputs
+      set cells [get_fanout -from $port -flat -endpoints_only -only_cells]
+    } else {
+      set side outputs
+      set cells [get_fanin -to $port -flat -startpoints_only -only_cells]
+    }
+    set clocks {}
+    foreach cell $cells {
+      set cell_name [get_full_name $cell]
+      if {[dict exists $register_clock $cell_name]} {
+        lappend clocks {*}[dict get $register_clock $cell_name]
+      }
+    }
+    set clocks [lsort -unique $clocks]
+    if {[llength $clocks] != 1} {
+      error "$name reaches registers of [llength $clocks] clocks {$clocks}, where its scan chain needs exactly one"
+    }
+    dict lappend scan_$side [lindex $clocks 0] $port
+  }
+
+  # Give the scan ports the shift budget on their chain clocks
+  dict for {clock ports} $scan_inputs {
+    set outside [at_mean_arrival $clock]
+    set_input_delay -max 16.0 {*}$outside $ports
+    set_input_delay -min 0.0 {*}$outside $ports
+  }
+  dict for {clock ports} $scan_outputs {
+    set outside [at_mean_arrival $clock]
+    set_output_delay -max 16.0 {*}$outside $ports
+    set_output_delay -min 0.0 {*}$outside $ports
+  }
 } else {
   # Forward receive from the upstream PHY
   set_input_delay -max 2.9 {*}[at_mean_arrival core_clk] $rx_inputs
