@@ -1,10 +1,12 @@
 // Two-flop synchronizer with a random late cycle
 
 // Stands in for rtl/rtmr_sync.sv in the status test. A bit whose input has
-// changed may keep its old value in the first stage for one more cycle, drawn
-// independently for every bit and every change, as a metastable first stage
-// can. Only instances whose path holds the text given by +late_sync= do this
-// (every instance without the plusarg); the others behave like the RTL.
+// changed since the last edge may keep its old value in the first stage for
+// one more cycle, drawn independently for every bit and every change, as a
+// metastable first stage can. An input that stands still, as when the
+// synchronizer leaves reset, is taken at once. Only instances whose path
+// holds the text given by +late_sync= do this (every instance without the
+// plusarg); the others behave like the RTL.
 module rtmr_sync #(
   parameter int WIDTH = 1,
   parameter logic [WIDTH-1:0] RESET_VALUE = '0
@@ -18,6 +20,7 @@ module rtmr_sync #(
   logic [WIDTH-1:0] stage1;
   logic [WIDTH-1:0] stage2;
   logic [WIDTH-1:0] held;
+  logic [WIDTH-1:0] previous;
   bit               random_late;
   string            scope;
   string            path;
@@ -36,6 +39,11 @@ module rtmr_sync #(
     end
   end
 
+  // Follow the input through resets too
+  always_ff @(posedge clk) begin
+    previous <= in;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1 <= RESET_VALUE;
@@ -43,7 +51,8 @@ module rtmr_sync #(
       held <= '0;
     end else begin
       for (int index = 0; index < WIDTH; index++) begin
-        if (random_late && in[index] != stage1[index] && !held[index] && $urandom_range(1) == 1) begin
+        if (random_late && in[index] != stage1[index] && in[index] != previous[index] && !held[index] &&
+            $urandom_range(1) == 1) begin
           held[index] <= 1'b1;
         end else begin
           stage1[index] <= in[index];

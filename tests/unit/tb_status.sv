@@ -12,8 +12,13 @@ module tb_status;
   localparam logic [11:0] ADDR_SWITCH_TIMEOUT = 12'h004;
   localparam logic [11:0] ADDR_STATUS         = 12'h010;
 
-  // Age limit of a power state read, in bc_clk cycles before reg_ack
+  // Age limit of a power state read, in bc_clk cycles before reg_ack. A
+  // state from before a core reset may still be read until CORE_RESET_LIMIT
+  // cycles after core_rst_n rises, and state 0 until BC_RESET_LIMIT cycles
+  // after bc_rst_n rises.
   localparam int AGE_LIMIT = 8;
+  localparam int CORE_RESET_LIMIT = 10;
+  localparam int BC_RESET_LIMIT = 5;
 
   // Ports
   logic        core_clk = 1'b0;
@@ -305,6 +310,10 @@ module tb_status;
   int repeats;
   int reads = 0;
   real largest_age = 0.0;
+  real largest_after_reset = 0.0;
+  real core_reset_start = -1.0e9;
+  real core_reset_end = -1.0e9;
+  real bc_reset_end = -1.0e9;
 
   function automatic string path_text();
     string text = "";
@@ -345,6 +354,28 @@ module tb_status;
       return;
     end
 
+    if (fec_path != (code == 3 || code == 4)) begin
+      fail($sformatf("%s: STATUS.fec_path %0d read with power_state %0d", phase, fec_path, code));
+    end
+    if (in_reset && (code != 0 || fec_path)) begin
+      fail($sformatf("%s: STATUS.core_in_reset 1 read with power_state %0d and fec_path %0d",
+                     phase, code, fec_path));
+    end
+
+    // The copy's reset value, just after a bc reset
+    if (code == 0 && ack_edge <= bc_reset_end + BC_RESET_LIMIT * BC_PERIOD) begin
+      return;
+    end
+
+    // A state from before a core reset, read soon after it
+    if (state_now != 3'(code) && held_until[code] <= core_reset_start + 0.01 &&
+        ack_edge >= core_reset_start && ack_edge <= core_reset_end + CORE_RESET_LIMIT * BC_PERIOD) begin
+      if ((ack_edge - core_reset_end) / BC_PERIOD > largest_after_reset) begin
+        largest_after_reset = (ack_edge - core_reset_end) / BC_PERIOD;
+      end
+      return;
+    end
+
     found = -1;
     for (int index = position; index < path.size(); index++) begin
       if (path[index] == code) begin
@@ -368,19 +399,14 @@ module tb_status;
     end
     position = found;
 
-    if (fec_path != (code == 3 || code == 4)) begin
-      fail($sformatf("%s: STATUS.fec_path %0d read with power_state %0d", phase, fec_path, code));
-    end
-    if (in_reset && (code != 0 || fec_path)) begin
-      fail($sformatf("%s: STATUS.core_in_reset 1 read with power_state %0d and fec_path %0d",
-                     phase, code, fec_path));
-    end
-
     age = (state_now == 3'(code)) ? 0.0 : (ack_edge - held_until[code]) / BC_PERIOD;
     if (age > largest_age) begin
       largest_age = age;
     end
-    if (age > AGE_LIMIT) begin
+    if (held_until[code] < 0.0 && state_now != 3'(code)) begin
+      fail($sformatf("%s: STATUS.power_state %0d read, which the controller has never held",
+                     phase, code));
+    end else if (age > AGE_LIMIT) begin
       fail($sformatf("%s: STATUS.power_state %0d was last held %0.1f bc_clk cycles before reg_ack",
                      phase, code, age));
     end
@@ -418,7 +444,8 @@ module tb_status;
         done = 0;
       end
       if ($realtime - started > 60000.0) begin
-        fail($sformatf("%s: power state %0d not reached, STATUS 0x%08h", phase, final_code, value));
+        fail($sformatf("%s: power state %0d not reached, STATUS 0x%08h, the controller holds %0d",
+                       phase, final_code, value, state_now));
         break;
       end
     end
@@ -426,22 +453,36 @@ module tb_status;
     $display("status: %-28s reads %0s", phase, heard);
   endtask
 
-  // Pulse core_rst_n for 1 to 40 core cycles at a random time
-  task automatic core_reset_later(input real within_ns);
+  // Pulse core_rst_n at a random time, for a random number of core cycles
+  task automatic core_reset_later(input real within_ns, input int shortest, input int longest);
     reset_running = 1'b1;
     fork
       begin
-        real asserted;
         #($urandom_range(int'(within_ns)) * 1.0 + 0.37);
-        asserted = $realtime;
+        core_reset_start = $realtime;
         core_rst_n = 1'b0;
-        #((1 + $urandom_range(39)) * CORE_PERIOD);
+        #($urandom_range(longest, shortest) * CORE_PERIOD);
         core_rst_n = 1'b1;
+        core_reset_end = $realtime;
         quiet_from = $realtime;
         reset_running = 1'b0;
-        $display("status: core reset from %0.1f to %0.1f ns", asserted, quiet_from);
+        $display("status: core reset from %0.1f to %0.1f ns", core_reset_start, core_reset_end);
       end
     join_none
+  endtask
+
+  // Pulse bc_rst_n for 1 to 6 bc_clk cycles, with no access meanwhile
+  task automatic bc_reset();
+    real asserted;
+    #($urandom_range(80000) / 1000.0);
+    asserted = $realtime;
+    bc_rst_n = 1'b0;
+    #($urandom_range(480, 80) * 1.0);
+    bc_rst_n = 1'b1;
+    bc_reset_end = $realtime;
+    quiet_from = $realtime;
+    $display("status: bc reset from %0.1f to %0.1f ns", asserted, bc_reset_end);
+    @(negedge bc_clk);
   endtask
 
   int on_path[$] = '{0, 1, 3};
@@ -512,18 +553,28 @@ module tb_status;
       end
     end
 
-    // Core reset during the FEC-on sequence, then during the FEC-off one
+    // Core reset during the FEC-on sequence, then during the FEC-off one. The
+    // first is long enough for bc_clk to see the configuration reload that
+    // follows it, and the second can be as short as one cycle.
     send_fill = 1'b0;
     write_register(ADDR_SWITCH_TIMEOUT, 1);
     write_register(ADDR_CONTROL, 32'h3);
-    core_reset_later(1500.0);
+    core_reset_later(1500.0, 24, 60);
     follow("core reset in FEC on", after_reset_on, 1'b1);
     write_register(ADDR_CONTROL, 32'h2);
-    core_reset_later(4000.0);
+    core_reset_later(4000.0, 1, 40);
     follow("core reset in FEC off", after_reset_off, 1'b0);
+
+    // A bc reset with FEC on restores fec_request 0, so the domain goes off
+    write_register(ADDR_CONTROL, 32'h3);
+    follow("FEC on before bc reset", on_path, 1'b1);
+    bc_reset();
+    follow("bc reset, then FEC off", off_forced, 1'b0);
 
     $display("status: %0d STATUS reads, oldest power state %0.1f bc_clk cycles before reg_ack",
              reads, largest_age);
+    $display("status: state from before a core reset read up to %0.1f bc_clk cycles after it",
+             largest_after_reset);
     if (errors == 0) begin
       $display("PASS: status");
     end else begin
