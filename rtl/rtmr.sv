@@ -228,6 +228,7 @@ module rtmr
     .snap_tx_toggle    (snap_tx_toggle),
     .snap_tx_ack       (snap_tx_ack),
     .snap_tx_counts    (snap_tx_counts),
+    .core_clk          (core_clk),
     .status_locked     (rx_locked),
     .status_fec_path   (path_fec),
     .status_power_state(power_state),

@@ -41,7 +41,8 @@ module rtmr_regs
   input  logic            snap_tx_ack,
   input  logic [16*2-1:0] snap_tx_counts,
 
-  // Live status
+  // Live status, with the power state and FEC path level in core_clk
+  input  logic            core_clk,
   input  logic            status_locked,
   input  logic            status_fec_path,
   input  logic [2:0]      status_power_state,
@@ -114,21 +115,99 @@ module rtmr_regs
     .out  ({snap_tx_ack_sync, snap_core_ack_sync, tx_reload_sync, tx_ack_sync, core_reload_sync, core_ack_sync})
   );
 
-  // Synchronize live status and BIST progress
+  // Synchronize single-bit status and BIST progress
   logic       locked_sync;
-  logic       fec_path_sync;
-  logic [2:0] power_state_sync;
   logic [2:0] bist_busy_sync;
   logic [9:0] bist_done_sync;
 
   rtmr_sync #(
-    .WIDTH(18)
+    .WIDTH(14)
   ) u_status_sync (
     .clk  (clk),
     .rst_n(rst_n),
-    .in   ({bist_done, bist_busy, status_power_state, status_fec_path, status_locked}),
-    .out  ({bist_done_sync, bist_busy_sync, power_state_sync, fec_path_sync, locked_sync})
+    .in   ({bist_done, bist_busy, status_locked}),
+    .out  ({bist_done_sync, bist_busy_sync, locked_sync})
   );
+
+  // Copy the power state and FEC path level whole in core_clk, and reload
+  // the copy only when bc_clk has taken the last one, so that a read never
+  // mixes the bits of two states
+  logic [3:0] status_copy;
+  logic       status_toggle;
+  logic       status_seen;
+  logic       status_ack_sync;
+  logic       status_bc_ready;
+  logic [5:0] status_settle;
+  logic       status_settled;
+  logic       status_load;
+
+  // Acknowledge and bc reset state into core_clk
+  rtmr_sync #(
+    .WIDTH(2)
+  ) u_status_ack_sync (
+    .clk  (core_clk),
+    .rst_n(core_rst_state_n),
+    .in   ({rst_n, status_seen}),
+    .out  ({status_bc_ready, status_ack_sync})
+  );
+
+  // While bc_clk is in reset, reload the copy every cycle and leave the
+  // toggle at 1, so that bc_clk takes a fresh copy when it leaves reset
+  assign status_settled = (status_settle == 6'd56);
+  assign status_load = status_settled && (!status_bc_ready || status_ack_sync == status_toggle);
+
+  // Wait 56 core cycles (five bc_clk cycles) after a core reset before the
+  // first load, because the reset can cut short a toggle that bc_clk has
+  // still to take. By then bc_clk has taken it and its acknowledge is back.
+  always_ff @(posedge core_clk or negedge core_rst_state_n) begin
+    if (!core_rst_state_n) begin
+      status_settle <= 6'd0;
+      status_toggle <= 1'b0;
+    end else begin
+      if (!status_settled) begin
+        status_settle <= status_settle + 6'd1;
+      end
+      if (status_load) begin
+        status_toggle <= !status_toggle || !status_bc_ready;
+      end
+    end
+  end
+
+  // The copy has no reset, so that a core reset cannot change it while
+  // bc_clk takes it. Nothing reads it before its first load.
+  always_ff @(posedge core_clk) begin
+    if (status_load) begin
+      status_copy <= {status_fec_path, status_power_state};
+    end
+  end
+
+  // Take the copy when its toggle changes. While the core domain is in
+  // reset, show state 0 and follow the toggle without taking the copy.
+  logic       status_toggle_sync;
+  logic [3:0] status_held;
+  logic [3:0] status_shown;
+
+  rtmr_sync u_status_toggle_sync (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .in   (status_toggle),
+    .out  (status_toggle_sync)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_seen <= 1'b0;
+      status_held <= 4'd0;
+    end else if (!core_ready) begin
+      status_seen <= status_toggle_sync;
+      status_held <= 4'd0;
+    end else if (status_toggle_sync != status_seen) begin
+      status_seen <= status_toggle_sync;
+      status_held <= status_copy;
+    end
+  end
+
+  assign status_shown = core_ready ? status_held : 4'd0;
 
   // Snapshot progress per domain
   logic core_snap_busy;
@@ -430,8 +509,8 @@ module rtmr_regs
       end
       ADDR_STATUS: begin
         read_value[0] = locked_sync;
-        read_value[1] = fec_path_sync;
-        read_value[4:2] = power_state_sync;
+        read_value[1] = status_shown[3];
+        read_value[4:2] = status_shown[2:0];
         read_value[5] = !core_ready;
         read_value[6] = !tx_ready;
         read_value[7] = snapshot_busy;
