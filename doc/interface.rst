@@ -176,13 +176,30 @@ addr  name              acc  reset value    fields and side effects
 0x041 BIST_STATUS       RO   0              [9:0] done, [25:16] fail, per macro
 ===== ================= ==== ============== =================================================
 
-STATUS is read live through synchronizers, so it lags its source by a few
-cycles. It reads 0 after every reset when no domain is in reset.
-``fec_path`` is 1 while blocks are tagged FEC, and ``power_state`` holds the
-power controller's state code from the table below. ``core_in_reset`` and
-``tx_in_reset`` are 1 while that domain is in reset as seen in ``bc_clk``.
-``snapshot_busy`` is 1 from a SNAPSHOT write until both clock domains have
-captured their counters. ``bist_busy`` is 1 while any BIST controller runs.
+STATUS is read live, so each field lags its source by a few cycles. It reads
+0 after every reset when no domain is in reset. ``fec_path`` is 1 while
+blocks are tagged FEC, and ``power_state`` holds the power controller's state
+code from the table below. ``core_in_reset`` and ``tx_in_reset`` are 1 while
+that domain is in reset as seen in ``bc_clk``. ``snapshot_busy`` is 1 from a
+SNAPSHOT write until both clock domains have captured their counters.
+``bist_busy`` is 1 while any BIST controller runs.
+
+``power_state`` and ``fec_path`` cross into ``bc_clk`` together, as one copy
+that is renewed about every four ``bc_clk`` cycles, so a read never mixes the
+bits of two states, even in the middle of a sequence. The code you read is
+one that the power controller held at some time in the 8 ``bc_clk`` cycles
+before ``reg_ack``, and ``fec_path`` is the value that went with it, which is
+1 exactly in states 3 and 4. Successive reads follow the order of the
+sequences in *Link retimer datapath*, section Mode changes. They can miss a
+state that lasts less than the time between them, such as 6, or 4 and 2 in a
+normal switch. The other fields are independent single bits.
+
+Resets change this as follows. While ``core_in_reset`` is 1,
+``power_state`` and ``fec_path`` read 0. A core reset shorter than about two
+``bc_clk`` cycles can pass without ``core_in_reset`` rising, and after any
+core reset the state from before it can still be read until 10 ``bc_clk``
+cycles after ``core_rst_n`` rises. After a bc reset both fields read 0 until
+5 ``bc_clk`` cycles after ``bc_rst_n`` rises.
 
 ==== ============ ============================================================
 code state        meaning

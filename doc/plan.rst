@@ -464,6 +464,10 @@ bc_clk to core_clk and tx_clk, settings    held registers, toggle handshake, rel
 bc_clk reset state to core_clk and tx_clk  synchronizer, the toggle is ignored while asserted
 core_clk and tx_clk reset state to bc_clk  synchronizer
 core_clk and tx_clk counters to bc_clk     snapshot with request and acknowledge toggles
+power state and FEC path level to bc_clk   one held copy in core_clk, reloaded after each
+                                           acknowledge and taken after the request toggle
+                                           changes
+receive lock to bc_clk                     synchronizer
 bc_clk and tck BIST requests               pulses from a flop, synchronized into each
                                            controller's clock and taken on their rising edge,
                                            so a source reset starts nothing; results static

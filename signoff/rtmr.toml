@@ -92,8 +92,13 @@ reason = "memory BIST request pulses and done and busy levels"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_power_ctrl.state", "u_power_ctrl.path_fec", "u_rx.locked"]
-reason = "status bits read through the register port; each bit is synchronized alone, so a read during a change may mix old and new bits of the power state"
+from = ["u_rx.locked"]
+reason = "receive lock, a single status bit read through the register port"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.status_toggle", "u_regs.status_seen"]
+reason = "power state copy handshake: request and acknowledge toggles"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -115,6 +120,11 @@ reason = "held configuration, captured by the destination after its synchronized
 scheme = "qualified"
 from = ["u_core_stat.snapshot", "u_tx_stat.snapshot"]
 reason = "counter snapshots, held from the capture and read only after the synchronized acknowledge toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.status_copy"]
+reason = "power state and FEC path level, copied together in core_clk only after the last copy was acknowledged, and taken in bc_clk after the synchronized request toggle changes, so a read never mixes two states"
 
 [[crossing]]
 scheme = "qualified"
