@@ -130,6 +130,7 @@ module tb_regs;
     .snap_tx_toggle    (snap_tx_toggle),
     .snap_tx_ack       (snap_tx_ack),
     .snap_tx_counts    (snap_tx_counts),
+    .core_clk          (core_clk),
     .status_locked     (status_locked),
     .status_fec_path   (status_fec_path),
     .status_power_state(status_power_state),
