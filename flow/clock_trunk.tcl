@@ -20,6 +20,7 @@ set fec [lindex [[$block findRegion fec] getBoundaries] 0]
 set fec_x0 [microns [$fec xMin]]
 set fec_y0 [microns [$fec yMin]]
 set fec_x1 [microns [$fec xMax]]
+set fec_y1 [microns [$fec yMax]]
 set west_x [expr {([microns [$core xMin]] + $fec_x0) / 2}]
 set channel_y [expr {([microns [$core yMin]] + $fec_y0) / 2}]
 set sram_x0 [microns [$core xMax]]
@@ -46,8 +47,11 @@ set port_box [[lindex [$port getBPins] 0] getBBox]
 set port_y [microns [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
 set east_loads {}
 set south_loads {}
+set north_loads {}
 set east_y 0.0
 set south_x 0.0
+set north_x 0.0
+set north_y 0.0
 foreach iterm [$port_net getITerms] {
   if {[$iterm isOutputSignal]} {
     continue
@@ -62,6 +66,10 @@ foreach iterm [$port_net getITerms] {
   } elseif {$y < $fec_y0 && $x > $fec_x0} {
     lappend south_loads $pin
     set south_x [expr {$south_x + $x}]
+  } elseif {$y > $fec_y1 && $x > $fec_x0} {
+    lappend north_loads $pin
+    set north_x [expr {$north_x + $x}]
+    set north_y [expr {$north_y + $y}]
   }
 }
 if {[llength $east_loads] == 0 || [llength $south_loads] == 0} {
@@ -112,12 +120,25 @@ set feeder_net [[[sta::sta_to_db_inst $feeder] findITerm X] getNet]
 $tap_input disconnect
 $tap_input connect $feeder_net
 
+# Give the north strip a tap of its own in the west zone at the strip's
+# height, fed from the pin, so that neither of its nets passes the fence.
+# Left on the port net with the west zone, its loads pulled a branch of the
+# west zone's tree up to the north strip and back
+set taps [list $tap]
+if {[llength $north_loads] > 0} {
+  set north_x $west_x
+  set north_y [expr {$north_y / [llength $north_loads]}]
+  lappend taps [insert_buffer -buffer_cell $trunk_cell -load_pins $north_loads -location [list $north_x $north_y] \
+                  -buffer_name core_clk_north -net_name core_clk_north]
+}
+
 # Legalize the trunk, then keep it as laid, so that the tree builder builds
 # below it
 detailed_placement
-foreach buffer [concat $trunk [list $tap]] {
+foreach buffer [concat $trunk $taps] {
   set_dont_touch $buffer
   lassign [[sta::sta_to_db_inst $buffer] getLocation] x y
   puts [format "Trunk %s at (%.1f, %.1f)" [get_full_name $buffer] [microns $x] [microns $y]]
 }
-puts "core_clk trunk: [llength $trunk] buffers to [llength $east_loads] east loads, a tap for [llength $south_loads] south loads"
+puts "core_clk trunk: [llength $trunk] buffers to [llength $east_loads] east loads, a tap for [llength $south_loads] south loads,\
+ a tap for [llength $north_loads] north loads"

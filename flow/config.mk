@@ -47,10 +47,16 @@ export POST_RESIZE_TCL = $(FLOW_SCRIPTS)domain_fix.tcl
 # Hold margin at the SRAM inputs, whose address hold is up to 0.85 ns
 export HOLD_SLACK_MARGIN = 0.1
 
-# Clock trees: the scan ports get their buffers, core_clk's trunk is laid by
-# hand through the south channel, and the builder fills in below it. No
-# buffer distance is given, because the trunk spans the die and a distance
-# of 150 um doubled the tree's depth
+# Repair slew and capacitance with a fifth to spare. Estimated wires left an
+# SRAM output at 75 fF against its 64 fF limit once routed and extracted
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
+# Clock trees: the scan ports get their buffers, each clock gate is split by
+# place, core_clk's trunk is laid by hand through the south channel with
+# taps for the south channel and the north strip, and the builder fills in
+# below it. No buffer distance is given, because the trunk spans the die and
+# a distance of 150 um doubled the tree's depth
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)pre_cts.tcl
 export CTS_CLUSTER_SIZE = 8
 

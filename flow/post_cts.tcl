@@ -1,5 +1,6 @@
 # Timing repair behind the clock tree
 
+source [file join [file dirname [info script]] clock_drive.tcl]
 source [file join [file dirname [info script]] fence_corners.tcl]
 
 # Read the constraints again with the tree built, so that every port budget

@@ -2,4 +2,5 @@
 
 source [file join [file dirname [info script]] domain_legalize.tcl]
 source [file join [file dirname [info script]] scan_port_buffers.tcl]
+source [file join [file dirname [info script]] clock_gates.tcl]
 source [file join [file dirname [info script]] clock_trunk.tcl]
