@@ -35,11 +35,11 @@ proc fault {text} {
   puts "FAULT $text"
 }
 
-# Limits: the specification's utilization, and sign-off's clock rule of
-# 2% of the period or 300 ps about the mean arrival, whichever is larger
+# Limits: the specification's utilization, and the project's own 300 ps
+# about the mean arrival for every register of every clock and domain,
+# tighter than sign-off's rule for the port registers
 set utilization_limit 47.0
-set skew_share 0.02
-set skew_floor 0.3
+set skew_limit 0.3
 
 puts "Reporting [file tail $::env(LAYOUT_DEF)]"
 
@@ -160,8 +160,7 @@ set root_gate u_fec_root_gate/u_cell
 set rows {}
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
-  set period [sta::time_sta_ui [$clock period]]
-  set limit [expr {max($skew_share * $period, $skew_floor)}]
+  set limit $skew_limit
   set sinks [dict create]
   set macros [dict create]
   foreach edge {rise fall} {
