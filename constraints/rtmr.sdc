@@ -49,6 +49,45 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# Mode settings, ahead of the port budgets, which count from the mean clock
+# arrival under them. Each register named here keeps its source name in the netlist
+set fec_pass [get_pins {u_power_ctrl/fec_pass*/Q}]
+set path_fec [get_pins {u_power_ctrl/path_fec*/Q}]
+set bist_enables [get_pins {u_fec/u_bist/bist_en*/Q u_txbuf/u_bist_a/bist_en*/Q u_txbuf/u_bist_b/bist_en*/Q u_bc/u_bist/bist_en*/Q}]
+switch $MODE {
+  fec {
+    # Functional FEC mode: test pins low, clamps passing, blocks on the FEC path, BIST off
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
+    set_case_analysis 1 $fec_pass
+    set_case_analysis 1 $path_fec
+    set_case_analysis 0 $bist_enables
+  }
+  bypass {
+    # Bypass with VDD_FEC off: clamps closed, blocks on the bypass path, BIST off
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
+    set_case_analysis 0 $fec_pass
+    set_case_analysis 0 $path_fec
+    set_case_analysis 0 $bist_enables
+  }
+  shift {
+    # Scan shift with the FEC domain on: test_mode freezes the power controller, so its
+    # clamp enable stays at the on state through the test
+    set_case_analysis 1 [get_ports {test_mode scan_en}]
+    set_case_analysis 1 $fec_pass
+  }
+  mbist {
+    # Memory BIST at speed: every controller drives its macros' BIST pins, clamps passing
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
+    set_case_analysis 1 $fec_pass
+    set_case_analysis 1 $bist_enables
+  }
+  default {
+    # Layout flow: test_mode is static in every functional mode and its reset bypass is
+    # timed in shift at 40 ns, so hold it low; scan_en stays free so that shift paths get hold repair
+    set_case_analysis 0 [get_ports test_mode]
+  }
+}
+
 # Ports by interface
 set rx_inputs [get_ports {rx_data[*] rx_valid}]
 set tx_outputs [get_ports {tx_data[*] tx_valid}]
@@ -178,43 +217,5 @@ if {$MODE eq "shift"} {
   } {
     set_max_delay $period -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
     set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
-  }
-}
-
-# Mode settings. Each register named here keeps its source name in the netlist
-set fec_pass [get_pins {u_power_ctrl/fec_pass*/Q}]
-set path_fec [get_pins {u_power_ctrl/path_fec*/Q}]
-set bist_enables [get_pins {u_fec/u_bist/bist_en*/Q u_txbuf/u_bist_a/bist_en*/Q u_txbuf/u_bist_b/bist_en*/Q u_bc/u_bist/bist_en*/Q}]
-switch $MODE {
-  fec {
-    # Functional FEC mode: test pins low, clamps passing, blocks on the FEC path, BIST off
-    set_case_analysis 0 [get_ports {test_mode scan_en}]
-    set_case_analysis 1 $fec_pass
-    set_case_analysis 1 $path_fec
-    set_case_analysis 0 $bist_enables
-  }
-  bypass {
-    # Bypass with VDD_FEC off: clamps closed, blocks on the bypass path, BIST off
-    set_case_analysis 0 [get_ports {test_mode scan_en}]
-    set_case_analysis 0 $fec_pass
-    set_case_analysis 0 $path_fec
-    set_case_analysis 0 $bist_enables
-  }
-  shift {
-    # Scan shift with the FEC domain on: test_mode freezes the power controller, so its
-    # clamp enable stays at the on state through the test
-    set_case_analysis 1 [get_ports {test_mode scan_en}]
-    set_case_analysis 1 $fec_pass
-  }
-  mbist {
-    # Memory BIST at speed: every controller drives its macros' BIST pins, clamps passing
-    set_case_analysis 0 [get_ports {test_mode scan_en}]
-    set_case_analysis 1 $fec_pass
-    set_case_analysis 1 $bist_enables
-  }
-  default {
-    # Layout flow: test_mode is static in every functional mode and its reset bypass is
-    # timed in shift at 40 ns, so hold it low; scan_en stays free so that shift paths get hold repair
-    set_case_analysis 0 [get_ports test_mode]
   }
 }

@@ -14,5 +14,11 @@ foreach corner $::env(CORNERS) {
 }
 set_mode shift
 set_propagated_clock [all_clocks]
+
+# Stop if the shift mode did not take the 40 ns shift clocks
+set shift_period [sta::time_sta_ui [[get_clocks core_clk] period]]
+if {abs($shift_period - 40.0) > 0.01} {
+  utl::error FLW 951 "The shift mode reads core_clk at $shift_period ns, not the shift clock's 40 ns."
+}
 set_mode flow
 puts "Timing modes: [llength [get_modes]], scenes: [join [lmap scene [sta::scenes] {$scene name}] {, }]"
