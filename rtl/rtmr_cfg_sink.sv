@@ -17,8 +17,7 @@ module rtmr_cfg_sink #(
 
   logic toggle_sync;
   logic source_ready;
-  logic toggle_seen;
-  logic reload_needed;
+  logic listening;
 
   // Synchronize the request and the source reset
   rtmr_sync u_toggle_sync (
@@ -35,27 +34,17 @@ module rtmr_cfg_sink #(
     .out  (source_ready)
   );
 
-  // Follow the request without taking data until a reload has been asked
-  // for. Both synchronizers fill on the same edges, so the first cycle with
-  // source_ready high also sees a valid toggle.
+  // Acknowledge every toggle. While the source is in reset, and in the first
+  // cycle after either reset, take it without data: that ends a transfer cut
+  // short by the reset, and ignores the toggle that the synchronizer fills
+  // with.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      toggle_seen <= 1'b0;
       ack_toggle <= 1'b0;
-      reload <= 1'b0;
-      reload_needed <= 1'b1;
-    end else if (!source_ready) begin
-      toggle_seen <= toggle_sync;
+      listening <= 1'b0;
+    end else begin
       ack_toggle <= toggle_sync;
-      reload_needed <= 1'b1;
-    end else if (reload_needed) begin
-      toggle_seen <= toggle_sync;
-      ack_toggle <= toggle_sync;
-      reload <= !reload;
-      reload_needed <= 1'b0;
-    end else if (toggle_sync != toggle_seen) begin
-      toggle_seen <= toggle_sync;
-      ack_toggle <= toggle_sync;
+      listening <= source_ready;
     end
   end
 
@@ -64,7 +53,7 @@ module rtmr_cfg_sink #(
   // put these registers, which lie on port paths, over the clock skew limit
   logic capture;
 
-  assign capture = source_ready && !reload_needed && toggle_sync != toggle_seen;
+  assign capture = listening && source_ready && toggle_sync != ack_toggle;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -73,6 +62,19 @@ module rtmr_cfg_sink #(
     end else if (capture) begin
       data <= hold_data;
       loaded <= 1'b1;
+    end
+  end
+
+  // Ask for a reload from reset, and while the source is in reset, until a
+  // transfer is captured. It is a level, not a toggle, so that a reset
+  // shorter than a source cycle cannot hide it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reload <= 1'b1;
+    end else if (!source_ready) begin
+      reload <= 1'b1;
+    end else if (capture) begin
+      reload <= 1'b0;
     end
   end
 

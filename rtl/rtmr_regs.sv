@@ -322,10 +322,11 @@ module rtmr_regs
   end
 
   // Transfer requests: a write, or a reload asked for by the destination.
-  // Both start pending, because a destination can flip its reload before
-  // these synchronizers have sampled the old value after a bc reset.
-  logic core_reload_seen;
-  logic tx_reload_seen;
+  // The reload is a level that stays up until the destination has captured
+  // a transfer, so a transfer starts whenever it is seen and none is in
+  // flight. A second transfer that meets its late fall carries the same
+  // held values. Both start pending after a bc reset, so that the defaults
+  // go out without waiting for the reload level to cross.
   logic core_pending;
   logic tx_pending;
   logic core_in_flight;
@@ -333,13 +334,11 @@ module rtmr_regs
   logic core_start;
   logic tx_start;
 
-  assign core_start = core_pending && !core_in_flight && core_ready;
-  assign tx_start = tx_pending && !tx_in_flight && tx_ready;
+  assign core_start = (core_pending || core_reload_sync) && !core_in_flight && core_ready;
+  assign tx_start = (tx_pending || tx_reload_sync) && !tx_in_flight && tx_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      core_reload_seen <= 1'b0;
-      tx_reload_seen <= 1'b0;
       core_pending <= 1'b1;
       tx_pending <= 1'b1;
       core_in_flight <= 1'b0;
@@ -347,20 +346,13 @@ module rtmr_regs
       cfg_core_toggle <= 1'b0;
       cfg_tx_toggle <= 1'b0;
     end else begin
-      core_reload_seen <= core_reload_sync;
-      tx_reload_seen <= tx_reload_sync;
-
-      // Collect requests
+      // Collect writes
       if (config_write && (reg_addr == ADDR_CONTROL || reg_addr == ADDR_SWITCH_TIMEOUT)) begin
-        core_pending <= 1'b1;
-      end else if (core_reload_sync != core_reload_seen) begin
         core_pending <= 1'b1;
       end else if (core_start) begin
         core_pending <= 1'b0;
       end
       if (config_write && reg_addr == ADDR_LATENCY) begin
-        tx_pending <= 1'b1;
-      end else if (tx_reload_sync != tx_reload_seen) begin
         tx_pending <= 1'b1;
       end else if (tx_start) begin
         tx_pending <= 1'b0;
