@@ -270,6 +270,13 @@ It arrives there within 12 ``bc_clk`` cycles after its ``reg_ack`` unless the
 destination is in reset. The power controller takes it as described in
 *Link retimer datapath*, section Mode changes.
 
+A destination that leaves reset asks for the held values and keeps asking
+until it has taken a transfer, so a reset of ``core_clk`` or ``tx_clk``
+alone, however short, ends with the values that the registers hold. Until
+they arrive the destination runs on the reset values, and neither the
+FEC-on sequence nor the read side starts. A transfer can be repeated, which
+changes nothing because it carries the same values.
+
 Back channel
 ------------
 
@@ -344,8 +351,9 @@ The block being sent may end in fill words, fill blocks follow, and
 their snapshot are cleared, and an access to 0x020 to 0x026 or to SNAPSHOT
 is held off. After the reset the read side sets its address at the lag
 once, when the restarted write pointer has reached it, like a slip that
-``SLIPS`` does not count. The core domain reloads the held configuration,
-the receiver hunts and locks, and blocks go by the bypass path. If
+``SLIPS`` does not count. The core domain reloads the held configuration
+after a reset of any length, one too short to show in ``core_in_reset``
+included. The receiver hunts and locks, and blocks go by the bypass path. If
 ``fec_request`` is 1 the FEC-on sequence runs again, starting with the wait
 for ``fec_pwr_ok`` low, and FEC mode returns at a block boundary.
 The first data block sent after the reset is the first one received after
@@ -353,10 +361,10 @@ it, and every block from then on is whole.
 
 ``tx_rst_n``. ``tx_valid`` is low. The read side, the tx counters and their
 snapshot and the port B BIST are cleared, and an access to 0x028, 0x029 or
-SNAPSHOT is held off. The core side keeps writing. After the reset the tx
-domain reloads the lag, the read side starts at the write pointer less the
-lag and sends self-framed fill blocks until the first descriptor start it
-reaches. Blocks whose start passed during the reset are not sent.
+SNAPSHOT is held off. The core side keeps writing. After a reset of any
+length the tx domain reloads the lag, the read side starts at the write
+pointer less the lag and sends self-framed fill blocks until the first
+descriptor start it reaches. Blocks whose start passed during the reset are not sent.
 
 ``bc_rst_n``. No ``reg_ack`` is given and ``reg_req`` is ignored. The
 registers return to their reset values, the bc counters and their snapshot

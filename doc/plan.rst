@@ -459,8 +459,9 @@ crossing                                   scheme
 ========================================== ====================================================
 core_clk to tx_clk, data and descriptors   qualified by the Gray-coded write and descriptor
                                            pointers, synchronized in tx_clk
-bc_clk to core_clk and tx_clk, settings    held registers, toggle handshake, reload on reset
-                                           release
+bc_clk to core_clk and tx_clk, settings    held registers, toggle handshake, and a reload
+                                           request level that the destination's reset sets
+                                           and its next capture clears
 bc_clk reset state to core_clk and tx_clk  synchronizer, the toggle is ignored while asserted
 core_clk and tx_clk reset state to bc_clk  synchronizer
 core_clk and tx_clk counters to bc_clk     snapshot with request and acknowledge toggles
