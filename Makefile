@@ -142,7 +142,7 @@ route: $(ROUTE_DB)
 final: $(FINAL_DEF)
 
 $(CTS_DB): $(PLACE_DEF) flow/pre_cts.tcl flow/scan_port_buffers.tcl flow/clock_gates.tcl flow/clock_trunk.tcl \
-           flow/domain_legalize.tcl flow/post_cts.tcl flow/clock_drive.tcl flow/fence_corners.tcl flow/scan_mode.tcl \
+           flow/domain_legalize.tcl flow/post_cts.tcl flow/clock_drive.tcl flow/clock_fence.tcl flow/clock_balance.tcl flow/fence_corners.tcl flow/scan_mode.tcl \
            flow/sram_hold.tcl tools/layout.mk
 	$(LAYOUT) do-cts
 
