@@ -27,16 +27,21 @@ setup path. The copies now load by an enable (commit 615c614); they held
 0.03 mW of the fill power, so the idle ratio hardly moves.
 
 =============================== ============ ============ ============
-figure                          322671e      7ec10b1      615c614 
+figure                          322671e      7ec10b1      615c614
 =============================== ============ ============ ============
 sign-off checks failed          3            1            0             
-worst setup or recovery (ns)    -2.214       +0.085         RS4
-worst hold (ns)                 +0.060       +0.066         RH4
-port skew, core_clk (ns)        0.555        0.544        RP4
-DRC markers                     0            0            RD4
-utilization                     46.9%        46.6%          RU4
-idle power                      10.0%        10.0%          RI4
+worst setup or recovery (ns)    -2.214       +0.085       +0.684
+worst hold (ns)                 +0.060       +0.066       +0.091
+port skew, core_clk (ns)        0.555        0.544        0.367
+DRC markers                     0            0            0
+utilization                     46.9%        46.6%        46.7%
+idle power                      10.0%        10.0%        10.6%
 =============================== ============ ============ ============
+
+The figures of 615c614 are taken from that run's report: setup at the slow
+corner (recovery's worst was +0.850 ns, on the tx reset), hold at the fast
+corner, and the port skew of the fec mode (0.446 ns in shift, whose limit
+is 1.2 ns).
 
 The run of commit 615c614 gave ``SIGNOFF PASS rtmr: 29 passed; not
 applicable: frozen, rebuilt, levels, faults, record`` in 34 minutes on 10
