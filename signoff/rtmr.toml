@@ -78,7 +78,7 @@ reason = "a domain's synchronized reset, taken into another domain only through 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.cfg_core_toggle", "u_regs.cfg_tx_toggle", "u_core_cfg.ack_toggle", "u_tx_cfg.ack_toggle", "u_core_cfg.reload", "u_tx_cfg.reload"]
-reason = "configuration handshake: request, acknowledge and reload toggles"
+reason = "configuration handshake: request and acknowledge toggles, and the destination's reload request level"
 
 [[crossing]]
 scheme = "synchroniser"
