@@ -25,6 +25,7 @@ def tests(simulator, build, seed):
         table.append((unit, [os.path.join(HERE, "run_fwd.sh"), unit, str(seed)]))
     table.append(("status", [os.path.join(HERE, "run_status.sh"), str(seed)]))
     table.append(("reload", [os.path.join(HERE, "run_reload.sh"), str(seed)]))
+    table.append(("snapshot", [os.path.join(HERE, "run_snapshot.sh"), str(seed)]))
     for unit in ["bypass_path", "fec_clocks_p2", "fec_clocks_p4"]:
         table.append((unit, [os.path.join(HERE, "run_idle.sh"), unit, str(seed)]))
     for p in [2, 4]:
