@@ -286,6 +286,7 @@ module rtmr
   ) u_core_stat (
     .clk        (core_clk),
     .rst_n      (core_rst_sync_n),
+    .src_rst_n  (bc_rst_sync_n),
     .test_mode  (test_mode),
     .increment  ({{5'b0, stat_lost_block},
                   {5'b0, stat_forced_switch},
@@ -305,6 +306,7 @@ module rtmr
   ) u_tx_stat (
     .clk        (tx_clk),
     .rst_n      (tx_rst_sync_n),
+    .src_rst_n  (bc_rst_sync_n),
     .test_mode  (test_mode),
     .increment  ({{5'b0, stat_sent_block}, {5'b0, stat_slip}}),
     .snap_toggle(snap_tx_toggle),

@@ -5,6 +5,7 @@ module rtmr_stat_snap #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   src_rst_n,
   input  logic                   test_mode,
   input  logic [COUNTERS*6-1:0]  increment,
   input  logic                   snap_toggle,
@@ -14,8 +15,10 @@ module rtmr_stat_snap #(
 
   logic [COUNTERS*16-1:0] count;
   logic toggle_sync;
+  logic toggle_late;
   logic toggle_seen;
-  logic [2:0] settle;
+  logic source_ready;
+  logic [3:0] settle;
   logic take;
   logic count_clk;
   logic snapshot_clk;
@@ -38,7 +41,7 @@ module rtmr_stat_snap #(
     end
   end
 
-  // Synchronize the snapshot request
+  // Synchronize the snapshot request and the bc reset state
   rtmr_sync u_toggle_sync (
     .clk  (clk),
     .rst_n(rst_n),
@@ -46,21 +49,40 @@ module rtmr_stat_snap #(
     .out  (toggle_sync)
   );
 
-  // Take the request state as found for three cycles after reset, so that a
-  // toggle left over from before the reset is acknowledged without a copy
+  rtmr_sync u_source_sync (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .in   (src_rst_n),
+    .out  (source_ready)
+  );
+
+  // Compare the request one cycle behind the bc reset state, so that the
+  // toggle's fall at a bc reset always arrives after the reset and starts no
+  // capture. While bc_clk is in reset the seen copy follows the toggle
+  // without a copy, ready for the first SNAPSHOT after it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      settle <= 3'b000;
+      toggle_late <= 1'b0;
       toggle_seen <= 1'b0;
       ack_toggle <= 1'b0;
     end else begin
-      settle <= {settle[1:0], 1'b1};
-      toggle_seen <= toggle_sync;
-      ack_toggle <= toggle_sync;
+      toggle_late <= toggle_sync;
+      toggle_seen <= toggle_late;
+      ack_toggle <= toggle_late;
     end
   end
 
-  assign take = settle[2] && (toggle_sync != toggle_seen);
+  // Take the request state as found for four cycles after reset, so that a
+  // toggle left over from before the reset is acknowledged without a copy
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle <= 4'b0000;
+    end else begin
+      settle <= {settle[2:0], 1'b1};
+    end
+  end
+
+  assign take = settle[3] && source_ready && (toggle_late != toggle_seen);
 
   // Copy all counters at once
   rtmr_clock_gate u_snapshot_gate (

@@ -72,7 +72,7 @@ reason = "JTAG reset port, asserted asynchronously and released through its sync
 [[crossing]]
 scheme = "reset"
 from = ["u_bc_rst.stage2", "u_core_rst.stage2", "u_tx_rst.stage2", "u_txbuf.core_alive"]
-reason = "a domain's synchronized reset, taken into another domain only through a synchronizer, so that reg_ack waits and configuration reloads"
+reason = "a domain's synchronized reset, taken into another domain only through a synchronizer, so that reg_ack waits, configuration reloads and a bc reset starts no counter capture"
 
 # Single-bit controls and status
 [[crossing]]

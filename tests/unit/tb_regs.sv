@@ -185,6 +185,7 @@ module tb_regs;
   ) u_core_stat (
     .clk        (core_clk),
     .rst_n      (core_rst_sync_n),
+    .src_rst_n  (bc_rst_sync_n),
     .test_mode  (1'b0),
     .increment  (core_increment),
     .snap_toggle(snap_core_toggle),
@@ -197,6 +198,7 @@ module tb_regs;
   ) u_tx_stat (
     .clk        (tx_clk),
     .rst_n      (tx_rst_sync_n),
+    .src_rst_n  (bc_rst_sync_n),
     .test_mode  (1'b0),
     .increment  (tx_increment),
     .snap_toggle(snap_tx_toggle),
