@@ -241,7 +241,10 @@ read after one SNAPSHOT belong together. Each domain captures its counters
 within a few of its own cycles after the SNAPSHOT write, and a read of that
 domain's counters waits for the copy, as does a second SNAPSHOT. After a
 reset of ``core_clk``, ``tx_clk`` or ``bc_clk``, that domain's counters read
-0 until the next SNAPSHOT. The counts are these:
+0 until the next SNAPSHOT. A bc reset changes neither the core and tx
+counters nor their snapshots, so after it their reads return the last
+SNAPSHOT taken before it, whatever the number of SNAPSHOT writes. The counts
+are these:
 
 ================= ===========================================================
 counter           counts
@@ -372,7 +375,10 @@ are cleared, the open local reply, both queues and the packet being sent are
 lost without being counted, ``bc_tx_valid`` is low and far-end words are
 ignored. While the bc reset is asserted, ``core_clk`` and ``tx_clk`` ignore
 the configuration handshake and keep their values. When it ends they reload,
-so the defaults apply there too. FEC mode then ends by the mode-change rule
+so the defaults apply there too. The core and tx counters keep counting and
+their snapshots hold the last SNAPSHOT, and no capture starts until the next
+SNAPSHOT write after the reset. A SNAPSHOT write that meets the reset is
+covered in Where requests meet. FEC mode then ends by the mode-change rule
 (``fec_request`` is 0), and a lag other than 12 changes back with a slip if
 it moves by more than 6 words. The rest of a far-end packet cut by the reset
 arrives as a packet of its own and is discarded by its CRC or length. The
@@ -439,6 +445,11 @@ SNAPSHOT while core or tx is in reset        ``reg_ack`` held off until both dom
 access to 0x020 to 0x026 or 0x028, 0x029     ``reg_ack`` held off until the domain is out
 while that domain is in reset                of reset, then a read returns the cleared
                                              snapshot (0)
+SNAPSHOT write cut by ``bc_rst_n``           not captured if ``bc_rst_n`` falls before
+                                             ``reg_ack`` rises, captured if it falls after
+                                             ``reg_ack`` has fallen, and while ``reg_ack``
+                                             is high each of ``core_clk`` and ``tx_clk``
+                                             keeps either that capture or the one before
 any access while ``bc_rst_n`` is asserted    no ``reg_ack`` before the third ``bc_clk``
                                              edge after the port rises, or the fifth for
                                              a core or tx counter or SNAPSHOT, then

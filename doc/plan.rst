@@ -462,7 +462,10 @@ core_clk to tx_clk, data and descriptors   qualified by the Gray-coded write and
 bc_clk to core_clk and tx_clk, settings    held registers, toggle handshake, and a reload
                                            request level that the destination's reset sets
                                            and its next capture clears
-bc_clk reset state to core_clk and tx_clk  synchronizer, the toggle is ignored while asserted
+bc_clk reset state to core_clk and tx_clk  synchronizer, the configuration and snapshot
+                                           toggles are ignored while asserted, and the
+                                           snapshot toggle is compared a cycle later so
+                                           that its fall at the reset starts no capture
 core_clk and tx_clk reset state to bc_clk  synchronizer
 core_clk and tx_clk counters to bc_clk     snapshot with request and acknowledge toggles
 power state and FEC path level to bc_clk   one held copy in core_clk, reloaded after each
