@@ -93,3 +93,9 @@ foreach gate $gates {
 global_connect
 detailed_placement
 puts "Clock gates: [llength $gates] placed by their registers, with $copies copies"
+
+# Repair slew and capacitance again, since the copies' enable and test
+# nets now reach across their zones
+estimate_parasitics -placement
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+detailed_placement
