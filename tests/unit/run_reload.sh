@@ -58,13 +58,17 @@ fi
 
 plusargs="+cases=$root/tests/cases $PLUSARGS"
 
-# Run in another simulator
+# Run in another simulator, once for each scope of late cycles
 if [ -n "$UNIT_SIMULATOR" ]; then
   command=$(echo "$UNIT_SIMULATOR" | sed -e "s|{files}|$list|g" -e "s|{top}|tb_reload|g" -e "s|{seed}|$seed|g")
-  echo "unit reload: running $command"
   cd "$build"
-  # shellcheck disable=SC2086
-  exec $command $plusargs
+  result=0
+  for scope in u_regs _cfg; do
+    echo "unit reload: running $command, late synchronizer cycles in $scope"
+    # shellcheck disable=SC2086
+    $command $plusargs +late_sync=$scope || result=1
+  done
+  exit $result
 fi
 
 # Compile with assertions on, and run
