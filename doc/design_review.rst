@@ -7,6 +7,9 @@ below is a case that the plan failed, with the change that answers it and
 the test or run that covers it. R13 to R17 were found later against the
 plan and are answered in *Link retimer datapath* and *Link retimer
 interface*. R18 and R19 were found while the design was built and tested.
+R20 to R25 were found after the first sign-off: by the project's clock
+report, by reading the crossing list, the constraints and the mutant report
+against the specification, and by whole-block tests of short resets.
 
 === ======== ============================ ============================== ===========================
 id  severity failing case                 fix                            test or run
@@ -110,4 +113,50 @@ R19 medium   The verdict missed decoder   The solver also declares       solver 
              changing, so a word was      length
              called correctable and left
              miscorrected
+R20 medium   The receive unit's always-on Each always-on clock gate is   ``make clock-report``: every
+             ``core_clk`` registers       split by zone and 400 um        clock and domain within
+             reached 0.434 ns from the    square and placed at its        0.300 ns of its mean arrival
+             clock's mean arrival at the  registers before the trunk is   at the slow and fast corners
+             slow corner: the placer left laid, the north strip gets a
+             their clock gates in the     trunk tap, clock cells join
+             east column, the trunk fed   the unit fence of their loads,
+             them from its east end, and  stretched cells are upsized,
+             the tree builder kept its    and the FEC root gate's clock
+             cells out of the unit fences is delayed to the always-on
+             and balanced each side of    side's mean arrival
+             the FEC root gate alone
+R21 medium   STATUS read the power state  The state and the FEC path     unit test ``status``: STATUS
+             through one synchronizer per level cross as one held copy,  read through both power
+             bit, so a read during a      renewed only after bc_clk has  sequences with a synchronizer
+             power change could return a  acknowledged the last one      model that delays each bit by
+             code the sequence never                                     a random extra cycle; it
+             holds (6 or 2 between 3 and                                 fails on the old RTL
+             4)
+R22 low      In ``shift`` the scan ports  Each scan port is timed on the sign-off timing of ``shift``
+             of the ``tx_clk`` and        clock of the registers it      at every corner
+             ``bc_clk`` chains were timed reaches, found by query, and a
+             against ``core_clk``, whose  port that reaches none or two
+             tree showed 1.76 ns of hold  clocks stops the read
+             where 0.071 ns is real
+R23 low      Three mutants survived       Unit benches check those       unit tests ``bypass_path``
+             because no test checked the  behaviours cycle by cycle; the and ``fec_clocks``, each
+             specified behaviours they    stage-busy mutant is proved to seen to fail on its mutant
+             break: no bypass write over  change no signal, since a
+             fill, DROP and FEC blocks,   read lasts at least 120 cycles
+             and no branch clock over
+             fill
+R24 high     A core or tx reset shorter   The reload request is a level  unit test ``reload``: 100
+             than a bc_clk cycle lost the that the destination's reset   resets of 1 to 8 cycles at
+             configuration reload: the    sets and only a captured       random phases, with a
+             toggle cleared by the reset  transfer clears                register access in the first
+             flipped back before bc_clk                                  cycle after each; it fails
+             saw it, so FEC never came                                   on the old RTL
+             back with ``fec_request``
+             at 1
+R25 medium   A bc reset after an odd      Each counter unit takes the bc unit test ``snapshot``: bc
+             number of SNAPSHOT writes    reset state through its own    resets of every length and
+             flipped the request toggle   synchronizer, starts no        phase, also across a
+             back, so the core and tx     capture while it is asserted,  SNAPSHOT handshake, with
+             counters were captured again and compares the toggle one    late synchronizer cycles; it
+             without a write              cycle behind it                fails on the old RTL
 === ======== ============================ ============================== ===========================
