@@ -26,6 +26,8 @@ if {[info exists ::env(PICTURE_WIDTH)]} {
 }
 save_image -width $width {*}$options $::env(PICTURE_FILE)
 
-# Draw the placement density as a heat map beside it
-save_image -width $width {*}$options -display_option {{Heat Maps/Placement Density} true} \
-  [file rootname $::env(PICTURE_FILE)]_density.png
+# Draw the placement density of a placed design as a heat map beside it
+if {![info exists ::env(PICTURE_WIRES)]} {
+  save_image -width $width {*}$options -display_option {{Heat Maps/Placement Density} true} \
+    [file rootname $::env(PICTURE_FILE)]_density.png
+}
