@@ -166,56 +166,128 @@ $(FINAL_DEF): $(ROUTE_DB)
 	cp $(LAYOUT_RESULTS)/6_final.sdc $(FINAL_DIR)/rtmr.sdc
 	cp $(LAYOUT_RESULTS)/6_final.def $@
 
-# Hand-off views of the final layout: the abstract, a timing model and the
-# extracted wires of each corner, the netlist, and the constraints with one
-# file for each mode. Each corner is written in a session of its own,
-# because with several corners loaded the fast model takes the slow
-# clock-to-output. The models take the flow's mode, in which test_mode is
-# low and scan_en free, so only scan_out has no arc
+# Hand-off views of the final layout: the GDS, the abstract, a timing model
+# and the extracted wires of each corner, the netlist with its UPF, the
+# constraints of each mode standing alone, and sign-off's IR reports with
+# the supply trace. Each corner is written in a session of its own, because
+# with several corners loaded the fast model takes the slow clock-to-output.
+# The models take the fec mode, which holds test_mode and scan_en low, so
+# neither has an arc and nor has scan_out. VIEWS_SIGNOFF names the sign-off
+# run whose IR reports are handed over
 VIEWS_DIR := $(FINAL_DIR)/views
-VIEWS_MODE ?= flow
+VIEWS_WORK := $(FLOW_DIR)/views
+VIEWS_MODE ?= fec
 VIEWS_CORNERS := slow typ fast
+VIEWS_THREADS ?= 4
+VIEWS_SIGNOFF ?= $(BUILD)/signoff/rtmr
 VIEWS_LIBS_slow = $(SLOW_LIBS)
 VIEWS_LIBS_typ = $(TYP_LIBS)
 VIEWS_LIBS_fast = $(FAST_LIBS)
-VIEWS_SDC := $(FLOW_DIR)/views_timing.sdc
-VIEWS_ENV = $(LAYOUT_VIEWS) VIEW_DIR=$(VIEWS_DIR) VIEW_DEF=$(FINAL_DEF)
-VIEWS_FILES := $(VIEWS_DIR)/rtmr.lef $(VIEWS_CORNERS:%=$(VIEWS_DIR)/rtmr_%.lib) $(VIEWS_DIR)/rtmr.v \
-  $(VIEWS_DIR)/rtmr.sdc $(MODES:%=$(VIEWS_DIR)/rtmr_%.sdc)
+
+# Wire capacitance of each corner against the extraction, as sign-off's
+# corners take it
+VIEWS_CAPACITANCE_slow := 1.12
+VIEWS_CAPACITANCE_typ := 1
+VIEWS_CAPACITANCE_fast := 0.88
+
+VIEWS_SDC := $(VIEWS_WORK)/views_timing.sdc
+VIEWS_LAYOUT = $(LAYOUT_TCL) -threads $(VIEWS_THREADS)
+VIEWS_ENV = $(LAYOUT_VIEWS) VIEW_DIR=$(VIEWS_DIR) VIEW_WORK=$(VIEWS_WORK) VIEW_DEF=$(FINAL_DEF) \
+  VIEW_LIBS_slow="$(VIEWS_LIBS_slow)" VIEW_LIBS_typ="$(VIEWS_LIBS_typ)" VIEW_LIBS_fast="$(VIEWS_LIBS_fast)"
+VIEWS_FILES := $(VIEWS_DIR)/rtmr.gds $(VIEWS_DIR)/rtmr.lef $(VIEWS_DIR)/rtmr.v $(VIEWS_DIR)/rtmr.upf \
+  $(VIEWS_CORNERS:%=$(VIEWS_DIR)/rtmr_%.lib) $(VIEWS_CORNERS:%=$(VIEWS_DIR)/rtmr_%.spef) \
+  $(MODES:%=$(VIEWS_DIR)/rtmr_%.sdc) $(VIEWS_DIR)/ir/drop.txt $(VIEWS_DIR)/supply_trace.txt
+VIEWS_CHECKS := $(MODES:%=$(VIEWS_WORK)/sdc_%.pass)
 .PHONY: views
 
-views: $(VIEWS_FILES)
-	$(LAYOUT_VIEWS) VIEW_DIR=$(VIEWS_DIR) VIEW_WORK=$(FLOW_DIR) $(LAYOUT_TCL) flow/check_views.tcl
-	ls -l --time-style=+%H:%M:%S $(VIEWS_DIR)
+views: $(VIEWS_FILES) $(VIEWS_CHECKS)
+	$(VIEWS_ENV) VIEW_CAPACITANCE_slow=$(VIEWS_CAPACITANCE_slow) VIEW_CAPACITANCE_typ=$(VIEWS_CAPACITANCE_typ) \
+	  VIEW_CAPACITANCE_fast=$(VIEWS_CAPACITANCE_fast) VIEW_MODES="$(MODES)" \
+	  $(VIEWS_LAYOUT) flow/check_views.tcl | tee $(VIEWS_WORK)/check_views.log
+	grep -q '^PASS views' $(VIEWS_WORK)/check_views.log
+	ls -l --time-style=+%H:%M:%S $(VIEWS_DIR) $(VIEWS_DIR)/ir
+
+$(VIEWS_DIR)/rtmr.gds: $(FINAL_DEF)
+	mkdir -p $(VIEWS_DIR)
+	cp $(FINAL_DIR)/rtmr.gds $@
 
 $(VIEWS_DIR)/rtmr.lef: $(FINAL_DEF) flow/abstract.tcl
-	mkdir -p $(VIEWS_DIR)
-	$(VIEWS_ENV) VIEW_LEF=$@ $(LAYOUT_TCL) flow/abstract.tcl > $(FLOW_DIR)/views_abstract.log
-
-# The models' constraints leave out the input drivers, which the model
-# would add to every arc from a clock port
-$(VIEWS_SDC): constraints/rtmr.sdc
-	grep -v '^set_driving_cell' $< > $@
-
-# A timing model and SPEF of one corner
-$(VIEWS_DIR)/rtmr_%.lib: $(FINAL_DEF) $(VIEWS_SDC) flow/views.tcl
-	mkdir -p $(VIEWS_DIR)
-	$(VIEWS_ENV) VIEW_CORNER=$* VIEW_LIBS="$(VIEWS_LIBS_$*)" VIEW_MODE=$(VIEWS_MODE) VIEW_SDC=$(VIEWS_SDC) \
-	  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules $(LAYOUT_TCL) flow/views.tcl > $(FLOW_DIR)/views_$*.log \
-	  || (tail -20 $(FLOW_DIR)/views_$*.log; false)
-	grep -e '^Timing' -e '^Wrote' $(FLOW_DIR)/views_$*.log
+	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
+	$(VIEWS_ENV) VIEW_LEF=$@ $(VIEWS_LAYOUT) flow/abstract.tcl > $(VIEWS_WORK)/abstract.log \
+	  || (tail -20 $(VIEWS_WORK)/abstract.log; false)
+	grep '^Wrote' $(VIEWS_WORK)/abstract.log
 
 $(VIEWS_DIR)/rtmr.v: $(FINAL_DEF)
 	mkdir -p $(VIEWS_DIR)
 	cp $(FINAL_DIR)/rtmr.v $@
 
-$(VIEWS_DIR)/rtmr.sdc: constraints/rtmr.sdc
+$(VIEWS_DIR)/rtmr.upf: constraints/rtmr.upf
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-# Each mode's constraints set MODE and read the copy beside them
-$(VIEWS_DIR)/rtmr_%.sdc: $(VIEWS_DIR)/rtmr.sdc
-	printf '# Link retimer constraints, %s mode\n\nset MODE %s\nsource [file join [file dirname [info script]] rtmr.sdc]\n' $* $* > $@
+# The models' constraints leave out the input drivers, which the model
+# would add to every arc from a clock port
+$(VIEWS_SDC): constraints/rtmr.sdc
+	mkdir -p $(VIEWS_WORK)
+	grep -v '^set_driving_cell' $< > $@
+
+# A timing model and SPEF of one corner
+$(VIEWS_DIR)/rtmr_%.lib $(VIEWS_DIR)/rtmr_%.spef: $(FINAL_DEF) $(VIEWS_SDC) flow/views.tcl
+	mkdir -p $(VIEWS_DIR)
+	$(VIEWS_ENV) VIEW_CORNER=$* VIEW_LIBS="$(VIEWS_LIBS_$*)" VIEW_CAPACITANCE=$(VIEWS_CAPACITANCE_$*) \
+	  VIEW_MODE=$(VIEWS_MODE) VIEW_SDC=$(VIEWS_SDC) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  $(VIEWS_LAYOUT) flow/views.tcl > $(VIEWS_WORK)/views_$*.log \
+	  || (tail -20 $(VIEWS_WORK)/views_$*.log; false)
+	grep -e '^Timing' -e '^Wrote' $(VIEWS_WORK)/views_$*.log
+
+# Each mode's constraints written out from the source with the sign-off
+# helper, then read back alone in a fresh session and compared with the
+# source: every port delay, clock, case value and exception, and the slack
+# at every endpoint
+VIEWS_SPEF := $(VIEWS_CORNERS:%=$(VIEWS_DIR)/rtmr_%.spef)
+
+$(VIEWS_DIR)/rtmr_%.sdc: $(VIEWS_SPEF) constraints/rtmr.sdc flow/views_sdc.tcl flow/sdc_facts.tcl
+	$(VIEWS_ENV) VIEW_MODE=$* VIEW_SOURCE_SDC=constraints/rtmr.sdc \
+	  $(VIEWS_LAYOUT) flow/views_sdc.tcl > $(VIEWS_WORK)/sdc_$*.log \
+	  || (tail -20 $(VIEWS_WORK)/sdc_$*.log; false)
+	grep -e '^Recorded' -e '^Wrote' $(VIEWS_WORK)/sdc_$*.log
+
+$(VIEWS_WORK)/sdc_%.pass: $(VIEWS_DIR)/rtmr_%.sdc flow/check_sdc.tcl flow/sdc_facts.tcl
+	rm -f $@
+	$(VIEWS_ENV) VIEW_MODE=$* VIEW_SDC=$< $(VIEWS_LAYOUT) flow/check_sdc.tcl > $(VIEWS_WORK)/check_sdc_$*.log \
+	  || (grep -e FAULT -e FAIL $(VIEWS_WORK)/check_sdc_$*.log | head -20; false)
+	grep -e '^Facts' -e '^Slack' -e '^PASS' $(VIEWS_WORK)/check_sdc_$*.log
+	touch $@
+
+# Sign-off's static IR drop of each rail, with the limit that it was held to,
+# and sign-off's report, which names the layout that it judged
+VIEWS_IR_RAILS := VDD VDD_FEC VSS
+$(VIEWS_DIR)/ir/drop.txt: $(VIEWS_IR_RAILS:%=$(VIEWS_SIGNOFF)/ir/%.log) $(VIEWS_SIGNOFF)/report.json \
+                          signoff/rtmr.limits.toml
+	mkdir -p $(@D)
+	cp $(VIEWS_SIGNOFF)/report.json $(@D)
+	for rail in $(VIEWS_IR_RAILS); do \
+	  cp $(VIEWS_SIGNOFF)/ir/$$rail.log $(VIEWS_SIGNOFF)/ir/$$rail.voltage.csv $(@D) || exit 1; \
+	done
+	limit=$$(sed -n 's/^ir_drop_pct *= *//p' signoff/rtmr.limits.toml); \
+	{ echo "Static IR drop of the final layout at the workload's power, from sign-off's ir check."; \
+	  echo "The specification allows 2% at 1.25 times the workload's power, which is $$limit%"; \
+	  echo "at the workload's power, because static drop is linear in current."; \
+	  echo; \
+	  printf '%-8s %10s %16s %9s %10s\n' rail "power mW" "worst drop mV" "drop %" "limit %"; \
+	  for rail in $(VIEWS_IR_RAILS); do \
+	    awk -F': *' -v rail=$$rail -v limit=$$limit '/^Total power/ { power = $$2 * 1000 } \
+	      /^Worstcase IR drop/ { drop = $$2 * 1000 } /^Percentage drop/ { percent = $$2 + 0 } \
+	      END { printf "%-8s %10.1f %16.2f %9.2f %10s\n", rail, power, drop, percent, limit }' $(@D)/$$rail.log; \
+	  done; } > $@
+	cat $@
+
+# The supply trace with its cut counts
+$(VIEWS_DIR)/supply_trace.txt: $(FINAL_DEF) scripts/supply_trace.tcl
+	mkdir -p $(VIEWS_DIR)
+	$(MAKE) -s --no-print-directory supply-trace OWNCHECK_DEF=$(FINAL_DEF) -o $(FINAL_DEF) > $@.part
+	mv $@.part $@
+	tail -1 $@
 
 # Floorplan, domain and scan targets on the final layout
 check-final: $(FINAL_DEF)

@@ -5,21 +5,38 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
-foreach lib $::env(VIEW_LIBS) {
-  read_liberty $lib
-}
 read_def $::env(VIEW_DEF)
 set corner $::env(VIEW_CORNER)
 set stem $::env(VIEW_DIR)/rtmr_$corner
 puts "Writing the $corner views of [file tail $::env(VIEW_DEF)]"
 
-# Extract the routed wires with the platform's rules. The rules hold one
-# process model, so the corners' SPEF files differ only in rounding
+# Extract the routed wires with the platform's rules before any library is
+# read, since the libraries move the extraction's node splits slightly. The
+# rules hold one process model, so every corner gets the same wires
 define_process_corner -ext_model_index 0 $corner
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $stem.spef
+
+# Scale the corner's wire capacitance in the file's unit, as sign-off does:
+# the most at slow, the least at fast, resistance unchanged
+set file [open $stem.spef]
+set spef [read $file]
+close $file
+if {![regsub {\n\*C_UNIT 1 PF\n} $spef "\n*C_UNIT $::env(VIEW_CAPACITANCE) PF\n" spef]} {
+  puts "Error: no capacitance unit of 1 PF in $stem.spef"
+  exit 1
+}
+set file [open $stem.spef w]
+puts -nonewline $file $spef
+close $file
+unset spef
+puts "Wrote $stem.spef with a capacitance unit of $::env(VIEW_CAPACITANCE) PF"
+
+# Time the corner with its own libraries and wires
+foreach lib $::env(VIEW_LIBS) {
+  read_liberty $lib
+}
 read_spef $stem.spef
-puts "Wrote $stem.spef"
 
 # Read the constraints with the clocks through their trees. The copy has
 # no driving cell, because the model would add the clock port's driver to
