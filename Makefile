@@ -113,12 +113,6 @@ check-floorplan: $(PLACE_DEF)
 place-picture: $(PLACE_DEF)
 	$(LAYOUT_VIEWS) PICTURE_DEF=$(PLACE_DEF) PICTURE_FILE=$(FLOW_DIR)/place.png $(PICTURE_TCL) flow/picture.tcl
 
-# The README's layout picture, from the newest layout
-PICTURE_DEF ?= $(FINAL_DEF)
-layout-picture: $(PICTURE_DEF)
-	$(LAYOUT_VIEWS) PICTURE_DEF=$(PICTURE_DEF) PICTURE_FILE=doc/layout.png PICTURE_WIDTH=640 PICTURE_WIRES=1 $(PICTURE_TCL) flow/picture.tcl
-	rm -f doc/layout_density.png
-
 # Placed timing at the slow corner in every mode
 MODES := fec bypass shift mbist
 place-timing: $(PLACE_DEF)
@@ -296,6 +290,20 @@ check-final: $(FINAL_DEF)
 # Picture of the routed design
 route-picture: $(FINAL_DEF)
 	$(LAYOUT_VIEWS) PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=$(FLOW_DIR)/route.png PICTURE_WIRES=1 $(PICTURE_TCL) flow/picture.tcl
+
+# The README's pictures, from the final layout unless PICTURE_DEF names
+# another: the floorplan with its fences, SRAMs, pins and supply taps, drawn
+# from the objects that a query of the layout writes out, and the routed
+# layout with its signal wires
+PICTURE_DEF ?= $(FINAL_DEF)
+PICTURE_DATA ?= $(FLOW_DIR)/floorplan_picture.txt
+PYTHON_EXE ?= python3
+layout-picture: $(PICTURE_DEF)
+	mkdir -p $(dir $(PICTURE_DATA))
+	$(LAYOUT_VIEWS) PICTURE_DEF=$(PICTURE_DEF) PICTURE_DATA=$(PICTURE_DATA) $(PICTURE_TCL) flow/floorplan_picture.tcl
+	$(PYTHON_EXE) flow/floorplan_picture.py $(PICTURE_DATA) doc/layout.png
+	$(LAYOUT_VIEWS) PICTURE_DEF=$(PICTURE_DEF) PICTURE_FILE=doc/layout_routed.png PICTURE_WIDTH=640 PICTURE_WIRES=1 \
+	  $(PICTURE_TCL) flow/picture.tcl
 
 # Constraints and taps on the placed design, in every mode
 signoff-early: $(PLACE_DEF)
