@@ -232,6 +232,28 @@ set reset_half 40
 lappend fences [unit_fence core_reset [expr {$core_x0 + $pin_band}] [expr {$mid_y - $reset_half}] \
                   [expr {$fec_x0 - $fence_gap - $site_width}] [expr {$mid_y + $reset_half}] {u_core_rst/*} {}]
 
+# Keep the logic that the synchronizer drives, the test-mode reset mux, in
+# the same fence. The vote on unnamed logic left the mux in the north fence,
+# so the reset went up to the north strip before it spread, and its repair
+# buffers wound around the FEC region to the receive unit
+set reset_group [$block findGroup core_reset]
+set reset_logic 0
+foreach inst [$reset_group getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set other [$load getInst]
+      if {[$other getGroup] eq "NULL" && [$other findITerm CLK] eq "NULL" && ![[$other getMaster] isBlock]} {
+        $reset_group addInst $other
+        incr reset_logic
+      }
+    }
+  }
+}
+puts "Fence core_reset: $reset_logic cells behind the synchronizer joined it"
+
 # Take the logic that synthesis left unnamed into the fence of the cells it
 # shares nets with, by majority and in rounds, so that the placer does not
 # push it out of the zone. Named cells of other units vote against, and nets
