@@ -9,6 +9,21 @@ proc supply_of {inst} {
   return [expr {$property eq "NULL" ? "" : [$property getValue]}]
 }
 
+# Cells that keep the place that their own step gave them: clock tree
+# cells, trunk and corner buffers, and buffers at the ports
+proc placed_by_own_step {inst} {
+  if {[$inst isDoNotTouch] || [regexp {^(clkbuf_|fence_corner|scan_port|core_clk_)} [$inst getName]]} {
+    return 1
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]] > 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # The supply of the cell that drives a net, looking through added cells
 proc driver_supply {net depth} {
   if {$net eq "NULL" || $depth > 32} {
@@ -172,3 +187,55 @@ foreach name {north east} {
   }
 }
 puts "Unit fences: $joined always-on cells joined the fence they stand in"
+
+# Take each always-on cell added since the last sort that stands just
+# outside a unit fence into it, at the middle of the pins it connects, when
+# that middle lies inside. The repair puts its new cells on legal sites
+# outside the fences, so a hold buffer between a north-strip register and
+# an SRAM pin stood in the pin band and drove 440 um of wire from a buf_1
+set pulled 0
+set reach [expr {30 * [$block getDbUnitsPerMicron]}]
+foreach inst $aon_cells {
+  if {[$inst getGroup] ne "NULL" || [placed_by_own_step $inst]} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst} {
+        continue
+      }
+      set box [[$other getInst] getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    continue
+  }
+  set x [expr {round($sum_x / $count)}]
+  set y [expr {round($sum_y / $count)}]
+  foreach name {north east} {
+    set region [$block findRegion $name]
+    if {$region eq "NULL"} {
+      continue
+    }
+    set box [lindex [$region getBoundaries] 0]
+    lassign [$inst getLocation] cell_x cell_y
+    set distance [expr {max([$box xMin] - $cell_x, $cell_x - [$box xMax], [$box yMin] - $cell_y, $cell_y - [$box yMax])}]
+    if {$distance < $reach && $x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+      $inst setLocation $x $y
+      [$block findGroup $name] addInst $inst
+      incr pulled
+      break
+    }
+  }
+}
+puts "Unit fences: $pulled added always-on cells taken into the fence of their pins"
