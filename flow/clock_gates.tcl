@@ -95,7 +95,18 @@ detailed_placement
 puts "Clock gates: [llength $gates] placed by their registers, with $copies copies"
 
 # Repair slew and capacitance again, since the copies' enable and test
-# nets now reach across their zones
+# nets now reach across their zones. Keep the scan enable tree as it was
+# built, whose leaves drive more than the library's fanout of 8 by design
+set scan_en_nets {}
+foreach net [$block getNets] {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match scan_en_tree* [[$iterm getInst] getName]]} {
+      lappend scan_en_nets [sta::db_net_to_sta $net]
+    }
+  }
+}
+set_dont_touch $scan_en_nets
 estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+unset_dont_touch $scan_en_nets
 detailed_placement
