@@ -66,11 +66,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)post_cts.tcl
 export LAYOUT_SDC_FILE = $(FLOW_SDC)
 
-# Global routing, with antenna repair, and detailed routing, which takes
-# the always-on nets around the fence
+# Global routing, with antenna repair, and detailed routing, which first
+# repairs slew and capacitance once more and takes the always-on nets
+# around the fence
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)physical_cells.tcl
-export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)fence_routes.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)pre_detail_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)physical_cells.tcl
 
 # Fill cells only: decap cells placed after routing break Metal1 spacing.
