@@ -51,6 +51,13 @@ run commit           stage reached    WNS (ns)  TNS (ns) hold (ns)  overflow DRC
                      clocks fails
 14c 615c614          whole sign-off,  +0.684    0        +0.091     0        0     1,493,655   46.7%
                      SIGNOFF PASS
+15a 7357dc2          whole sign-off,  not kept  not kept not kept   --       --    not kept    --
+                     electrical fails
+15b 1be68b2          whole sign-off,  not kept  not kept not kept   --       --    not kept    --
+                     electrical fails
+15c acc0f1a          whole sign-off,  +0.506    0        +0.061     0        0     1,490,287   46.6%
+                     SIGNOFF PASS,
+                     every script
 === ================ ================ ========= ======== ========== ======== ===== =========== =====
 
 The first four rows ran on working copies of c3ec6b8 with the change named
@@ -66,9 +73,12 @@ flow changes of records 007 to 010, on the netlist of the RTL named. Run 09a
 failed with 3,282 nets over one edge of its south-east corner. Run 10b
 stands for seven runs. Run 10c is the current layout, and 10d is the flow of
 d3d9144 on 10c's netlist, to compare with; its setup slack is the flow's
-final report. Run 13a is record 013's, whose overflow and area were not kept. Runs 12a and 14a to 14c are whole runs of ``make signoff`` on clean
-checkouts (records 012 and 014); their DRC column is the router's, and
-the kit's DRC deck found 14 markers in run 12a and none after it.
+final report. Run 13a is record 013's, whose overflow and area were not kept. Runs 12a, 14a to 14c and 15a to 15c are whole runs of ``make signoff`` on
+clean checkouts (records 012, 014 and 015); their DRC column is the
+router's, and the kit's DRC deck found 14 markers in run 12a and none after
+it. Of runs 15a and 15b only the verdicts and the failing lines were kept.
+Run 15c is the closure's run with every project script passing, in 38
+minutes 41 s on 8 threads.
 
 The whole flow from floorplan to GDS takes one and a half to two minutes on
 8 threads (clock trees 27 to 40 s, global routing 7 to 25 s, detailed
@@ -76,7 +86,8 @@ routing 6 to 8 s, final report 5 s, GDS merge 11 s), sign-off's timing
 groups 4 to 5 minutes and its layout groups 4 to 5. Since run 10c it takes
 2.3 to 2.6 minutes on 8 threads and 3.3 on 4, of which about 20 s route the
 always-on nets again before detailed routing, and sign-off's timing groups
-took 7 minutes with other jobs on the machine.
+took 7 minutes with other jobs on the machine. In run 15c the layout stages from
+floorplan to GDS took 266 s together on 8 threads.
 
 ========================== ==================================================
 record                     what it decided
@@ -105,4 +116,7 @@ record                     what it decided
 013-reset-recovery.rst     core reset synchronizer fenced in the west zone
 014-signoff-release.rst    whole runs to SIGNOFF PASS: configuration copies
                            load by an enable
+015-closure.rst            clock gates split by zone and balanced, STATUS,
+                           reload and snapshot fixes; whole sign-off with
+                           every project script passing
 ========================== ==================================================
