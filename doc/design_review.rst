@@ -114,11 +114,11 @@ R19 medium   The verdict missed decoder   The solver also declares       solver 
              called correctable and left
              miscorrected
 R20 medium   The receive unit's always-on Each always-on clock gate is   ``make clock-report``: every
-             ``core_clk`` registers       split by zone and 400 um        clock and domain within
-             reached 0.434 ns from the    square and placed at its        0.300 ns of its mean arrival
-             clock's mean arrival at the  registers before the trunk is   at the slow and fast corners
-             slow corner: the placer left laid, the north strip gets a
-             their clock gates in the     trunk tap, clock cells join
+             ``core_clk`` registers       split by zone and 400 um       clock and domain within
+             reached 0.434 ns from the    square and placed at its       0.300 ns of its mean arrival
+             clock's mean arrival at the  registers before the trunk is  at the slow and fast corners
+             slow corner: the placer left laid, the north strip gets a   (0.140 ns at worst in the
+             their clock gates in the     trunk tap, clock cells join    whole sign-off of acc0f1a)
              east column, the trunk fed   the unit fence of their loads,
              them from its east end, and  stretched cells are upsized,
              the tree builder kept its    and the FEC root gate's clock

@@ -12,8 +12,10 @@ hard macro with its own power grid. Its outline is the die of *Link retimer
 datapath*, section Floorplan, 1.6 times as wide as it is tall.
 
 Every figure below that a layout run can change comes from the sign-off run
-of 615c614, from its final DEF, its sign-off reports and the output of the
-project's scripts in the same run. A later sign-off replaces them here.
+of commit acc0f1a recorded in *Layout runs* (run 15c): its final DEF and
+abstract, its sign-off reports and the output of the project's scripts in
+the same run. The release run of 1.0 reproduced the same layout. A later
+sign-off replaces them here.
 
 Pins
 ----
@@ -30,13 +32,13 @@ West edge, Metal3:
 ================= === ===== ========================
 port              dir width y (um)
 ================= === ===== ========================
-``rx_data``       in  64    642.18 to 695.10
-``rx_valid``      in  1     695.94
-``core_rst_n``    in  1     769.02
+``rx_valid``      in  1     642.18
+``rx_data``       in  64    643.02 to 695.94
+``core_rst_n``    in  1     820.26
 ``core_clk``      in  1     821.10
-``bc_tx_last``    out 1     1,197.42
-``bc_tx_valid``   out 1     1,198.26
-``bc_tx_data``    out 16    1,199.10 to 1,223.46
+``bc_tx_last``    out 1     1,198.26
+``bc_tx_valid``   out 1     1,201.62
+``bc_tx_data``    out 16    1,208.34 to 1,243.62
 ================= === ===== ========================
 
 East edge, Metal3, in the gap between the transmit SRAMs and above them:
@@ -44,13 +46,13 @@ East edge, Metal3, in the gap between the transmit SRAMs and above them:
 ================= === ===== ========================
 port              dir width y (um)
 ================= === ===== ========================
-``tx_data``       out 64    642.18 to 695.94
-``tx_valid``      out 1     657.30
-``tx_clk``        in  1     776.58
+``tx_data``       out 64    642.18 to 695.10
+``tx_valid``      out 1     695.94
+``tx_clk``        in  1     708.54
 ``tx_rst_n``      in  1     821.10
-``bc_rx_data``    in  16    1,315.02 to 1,388.94
-``bc_rx_valid``   in  1     1,316.70
-``bc_rx_last``    in  1     1,323.42
+``bc_rx_data``    in  16    1,289.82 to 1,325.10
+``bc_rx_last``    in  1     1,341.90
+``bc_rx_valid``   in  1     1,371.30
 ================= === ===== ========================
 
 North edge, Metal2:
@@ -59,28 +61,29 @@ North edge, Metal2:
 port              dir width x (um)
 ================= === ===== ========================================
 ``scan_en``       in  1     450.72
-``reg_wdata``     in  32    451.68 to 1,394.40
-``bc_clk``        in  1     796.32
-``reg_addr``      in  12    1,052.64 to 1,088.16
-``reg_rdata``     out 32    1,053.60 to 1,157.28
+``reg_wdata``     in  32    451.68 to 1,372.32
+``bc_clk``        in  1     826.08
+``tms``           in  1     956.64
+``trst_n``        in  1     960.48
+``tdi``           in  1     961.44
+``tdo``           out 1     964.32
+``bc_rst_n``      in  1     966.24
+``tck``           in  1     977.76
+``fec_pwr_ok``    in  1     1,060.32
 ``fec_pwr_en``    out 1     1,090.08
-``test_mode``     in  1     1,097.76
-``reg_ack``       out 1     1,099.68
-``reg_req``       in  1     1,100.64
-``reg_write``     in  1     1,113.12
-``fec_pwr_ok``    in  1     1,125.60
-``trst_n``        in  1     1,395.36
-``bc_rst_n``      in  1     1,396.32
-``tdo``           out 1     1,397.28
-``tms``           in  1     1,398.24
-``tck``           in  1     1,399.20
-``tdi``           in  1     1,400.16
-``scan_in``       in  32    86.88 (chain 0) to 2,294.88 (chain 31)
-``scan_out``      out 32    85.92 (chain 0) to 2,293.92 (chain 31)
+``test_mode``     in  1     1,105.44
+``reg_rdata``     out 32    1,127.52 to 1,400.16
+``reg_addr``      in  12    1,153.44 to 1,385.76
+``reg_write``     in  1     1,369.44
+``reg_req``       in  1     1,395.36
+``reg_ack``       out 1     1,399.20
+``scan_in``       in  32    105.12 (chain 0) to 2,295.84 (chain 31)
+``scan_out``      out 32    106.08 (chain 0) to 2,294.88 (chain 31)
 ================= === ===== ========================================
 
-The two scan pins of chain k lie side by side in a slot of 70.64 um from x
-40 + 70.64 k. That makes 324 signal pins. The meaning and timing of each port are in *Link
+The two scan pins of each chain lie side by side, 0.96 um apart, in chain
+order from west to east, each pair above the part of the die where its
+chain runs. That makes 324 signal pins. The meaning and timing of each port are in *Link
 retimer interface*, section Ports.
 
 Supplies
@@ -109,7 +112,7 @@ drop. ``VDD`` and ``VSS`` come from the chip's always-on grid. ``VDD_FEC``
 comes from the output of the chip's switch and must never be tied to
 ``VDD``. Both run at 1.2 V, so the block has no level shifters.
 
-Sign-off's power check measured 63.36 mW on the workload run (sustained
+Sign-off's power check measured 62.76 mW on the workload run (sustained
 FEC-on video with error bursts at the correction limit) at the typical
 corner. The check splits it by instance, as the grid connects them. Every
 cell and SRAM inside ``u_fec`` draws from ``VDD_FEC``, every other one from
@@ -120,9 +123,9 @@ rail        power (mW)  current (mA)   current at 1.25     cells and SRAMs
                         at the         times the workload
                         workload       (mA)
 =========== =========== ============== =================== ===============
-``VDD_FEC`` 40.66       33.9           42.4                ``u_fec``
-``VDD``     22.71       18.9           23.7                the rest
-``VSS``     63.36       52.8           66.0                all
+``VDD_FEC`` 40.49       33.7           42.2                ``u_fec``
+``VDD``     22.27       18.6           23.2                the rest
+``VSS``     62.76       52.3           65.4                all
 =========== =========== ============== =================== ===============
 
 The specification allows a static drop of 2% on each rail at 1.25 times
@@ -135,15 +138,15 @@ sign-off's ir check measured it from ideal sources at the taps.
 rail        worst drop (mV)  % of 1.2 V     % at 1.25 times the workload,
                                             against 2%
 =========== ================ ============== ===============================
-``VDD``     9.15             0.76           0.95
-``VDD_FEC`` 12.86            1.07           1.34
-``VSS``     10.78            0.90           1.12
+``VDD``     8.91             0.74           0.93
+``VDD_FEC`` 11.8             0.98           1.23
+``VSS``     11.4             0.95           1.19
 =========== ================ ============== ===============================
 
 The figures check against each other. The power of the two supplies adds
-up, to rounding, to the 63.36 mW that ``VSS`` returns, each current is its
+up, to rounding, to the 62.76 mW that ``VSS`` returns, each current is its
 power over 1.2 V, and each percentage is its drop over 1.2 V. The drop of the chip's own grid from its supply to
-the taps comes on top of the block's. The block leaves 0.66% of its 2%
+the taps comes on top of the block's. The block leaves 0.77% of its 2%
 unused on its worst rail (``VDD_FEC``), so the chip's budget must hold the
 chip's drop to the taps and the block's drop together.
 
@@ -238,14 +241,14 @@ their clock, with no hold check. In scan shift every clock runs at 40 ns
 and every port takes 16 ns.
 
 ============ ========== =========== ==========
-clock        mean arrival at the registers (ns)
+clock        sign-off's mean arrival (ns)
 ------------ ---------------------------------
 \            slow       typical     fast
 ============ ========== =========== ==========
-``core_clk`` 2.471      1.563       1.061
-``tx_clk``   0.910      0.583       0.398
-``bc_clk``   0.879      0.556       0.373
-``tck``      0.635      0.392       0.259
+``core_clk`` 2.287      1.445       0.978
+``tx_clk``   0.946      0.594       0.392
+``bc_clk``   0.910      0.573       0.381
+``tck``      0.602      0.379       0.253
 ============ ========== =========== ==========
 
 Resets
@@ -295,17 +298,17 @@ Scan test
 Scan uses 32 mux-D chains on ``scan_in[31:0]`` and ``scan_out[31:0]``. Each
 chain lies within one power domain and one clock domain, and the FEC chains
 end through clamps. The TAP, the first stage of every synchronizer and the
-power controller's state and output flops stay out of the chains, so 6,986
-of the 7,155 flops are scanned.
+power controller's state and output flops stay out of the chains, so 7,003
+of the 7,173 registers are scanned.
 
 ========= ============ ============================================ ========== =======
 domain    clock        chains                                       flops each flops
 ========= ============ ============================================ ========== =======
-VDD_FEC   ``core_clk`` 1, 3, 4, 6 to 11, 13 to 15, 17, 18, 20, 21,  219, 220   4,397
-                       23 to 26
-VDD       ``core_clk`` 0, 5, 19, 27 to 29                           223, 224   1,341
-VDD       ``bc_clk``   2, 12, 16, 22                                208, 209   833
-VDD       ``tx_clk``   30, 31                                       207, 208   415
+VDD_FEC   ``core_clk`` 2, 4 to 11, 13 to 16, 18, 19, 21, 22,        219, 220   4,397
+                       24 to 26
+VDD       ``core_clk`` 0, 3, 20, 27 to 29                           226        1,356
+VDD       ``bc_clk``   1, 12, 17, 23                                208, 209   833
+VDD       ``tx_clk``   30, 31                                       208, 209   417
 ========= ============ ============================================ ========== =======
 
 Drive the test pins as follows:
@@ -318,7 +321,7 @@ Drive the test pins as follows:
   FEC domain on through ``CONTROL`` first. With ``VDD_FEC`` off they read 0
   through their clamps.
 - ``scan_en`` is 1 to shift and 0 to capture, with all four clocks at
-  40 ns. The longest chain needs 224 shift cycles (8.96 us).
+  40 ns. The longest chain needs 226 shift cycles (9.04 us).
 - Hold the four reset ports high while shifting, since under ``test_mode``
   they reach the flops directly.
 
@@ -393,11 +396,56 @@ file                                            content
                                                 strap crossing
 =============================================== ==================================================
 
-The Liberty models leave out the timing exceptions given with ``-through``
-or ``-to``, among them the maximum delays of the clock-domain crossings, so
-a model can be tighter than the constraints on those paths. Each SPEF
-carries the wires extracted with the kit's one RC model, so the three
-corners' files differ only in rounding.
+Each Liberty model is built in the ``fec`` mode, the mode of operation
+with the FEC engine on: ``test_mode`` and ``scan_en`` are held at 0 and the
+BIST enables off by case analysis, the FEC path is selected, and the
+inputs have no driving cell, since the model would add the clock port's
+driver to every arc. It is built in a session of its own for each corner,
+since with several corners loaded the fast model takes the slow corner's
+clock-to-output. The models therefore hold no arc for the 50 pins that
+``fec`` leaves constant or unread: ``scan_out[31:0]`` (0 while
+``test_mode`` is 0), ``scan_en``, ``test_mode`` and ``reg_wdata[31:16]``,
+which no register field takes. Time scan and BIST with the matching mode's
+SDC and the netlist with its SPEF, not with the models.
+
+The models leave out the 24 exceptions between clocks that the constraints
+give each crossing (a ``set_max_delay -ignore_clock_latency`` of one
+destination period and a ``set_false_path -hold`` for each of the 12
+ordered pairs of the four clocks), because the model's writer drops
+exceptions given with ``-to``. That changes no arc of a functional port,
+since each of them is captured or launched by the clock that it is timed
+to. It does change the scan inputs of the chains that run on another
+clock than ``core_clk``, which ``fec`` times against ``core_clk``:
+``scan_in[1]``, ``[12]``, ``[17]`` and ``[23]`` have setup and hold arcs to
+``bc_clk``, and ``scan_in[30]`` and ``[31]`` to ``tx_clk``, where the
+constraints bound them by one period and check no hold. The 10 exceptions
+on the asynchronous inputs are kept: ``core_rst_n``, ``tx_rst_n``,
+``fec_pwr_ok``, ``trst_n`` and ``bc_rst_n`` each have a setup arc to their
+own clock and no hold arc.
+
+Each SPEF carries the wires extracted once with the kit's extraction
+rules, which hold a single process model (no corner and no temperature of
+their own). The three files are the same but for their capacitance unit,
+``*C_UNIT`` 1.12 PF in ``rtmr_slow.spef``, 1 PF in ``rtmr_typ.spef`` and
+0.88 PF in ``rtmr_fast.spef``, which scales every wire capacitance as
+sign-off's corners take it. Resistance is the same in all three.
+
+Points to know when using the views:
+
+- The SDC files name internal clock pins of port registers as reference
+  points for the port budgets, so they are meant for timing the block flat,
+  with ``rtmr.v`` and a SPEF, not for the abstract alone. The reference
+  pins were chosen with every corner loaded.
+- The SPEF and the DEF hold the 17 antenna diodes that the router placed,
+  which the netlist leaves out, since they have no logic function.
+- The UPF names the FEC domain by its instance ``u_fec``, as in the RTL. The
+  netlist is flat, so there ``u_fec`` is not an instance but the prefix of
+  every cell name of the domain (``\u_fec/...``): a tool that reads the UPF
+  with ``rtmr.v`` must take the domain's cells by that prefix.
+- The slack that each model's own run prints (``make views``) differs
+  slightly from sign-off's, since it is timed with the model's constraints
+  and its own extraction: 0.495 ns of setup at the slow corner against
+  sign-off's 0.506 ns.
 
 Every extra supply adds an owner, a source, a set of pins and a set of
 crossings, as section 13 of the same guide puts it, and the views name each

@@ -662,18 +662,26 @@ first synthesis, P = 4                        63,790       8,445   976,585 cells
 synthesis at the freeze, P = 2                43,729       7,155   726,042 cells
 final layout at the freeze (fill left out)    53,495       7,155   918,449 cells and
                                                                    575,206 macros
+synthesis of release 1.0 (commit acc0f1a)     43,642       7,173   not kept
+final layout of release 1.0 (fill left out)   53,059       7,173   915,082 cells and
+                                                                   575,206 macros
 core at the freeze                                                 2,280.00 x 1,402.38 um
 die at the freeze                                                  2,340.48 x 1,462.86 um
 ============================================= ============ ======= ===================
 
-The final layout fills 46.7% of the core. The always-on zones are narrower
+The final layout fills 46.7% of the core at the freeze and 46.6% in
+release 1.0. The changes after the freeze (the STATUS power state, the
+reload request and the snapshot reset of design review R21, R24 and R25)
+added 18 registers, and the release layout holds 436 standard cells fewer
+than that of the freeze; the outline is unchanged. The always-on zones are narrower
 than in the first estimate, because the FEC domain holds about 70% of the
 standard-cell area: the west zone is 120 um, the south channel 83.16 um (80
 um in whole pairs of rows) and the east column 150.08 um, while the north
 strip (245.70 um) and the SRAM column (460 um) keep their sizes. The FEC
 region takes the rest. The figures in the table are measured from the final
 DEF of the sign-off run of 615c614: its regions and fences, and the
-lower-left corners of the SRAMs.
+lower-left corners of the SRAMs. The final DEF of release 1.0 (commit
+acc0f1a) holds the same regions, SRAM corners and FEC root gate.
 
 ================ ======= ========================= ==========================================
 zone             supply  place in um (core x 30.24 content
