@@ -565,6 +565,14 @@ module tb_status;
     core_reset_later(4000.0, 1, 40);
     follow("core reset in FEC off", after_reset_off, 1'b0);
 
+    // A core reset of 1 to 4 cycles in the FEC-on sequence, shorter than a
+    // bc_clk cycle: the reload still follows it, so the sequence restarts
+    write_register(ADDR_CONTROL, 32'h3);
+    core_reset_later(1500.0, 1, 4);
+    follow("short core reset in FEC on", after_reset_on, 1'b1);
+    write_register(ADDR_CONTROL, 32'h2);
+    follow("FEC off after the short core reset", off_forced, 1'b0);
+
     // A bc reset with FEC on restores fec_request 0, so the domain goes off
     write_register(ADDR_CONTROL, 32'h3);
     follow("FEC on before bc reset", on_path, 1'b1);
