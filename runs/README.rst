@@ -58,6 +58,10 @@ run commit           stage reached    WNS (ns)  TNS (ns) hold (ns)  overflow DRC
 15c acc0f1a          whole sign-off,  +0.506    0        +0.061     0        0     1,490,287   46.6%
                      SIGNOFF PASS,
                      every script
+16a 30c3f65, v1.0    release run,     +0.506    0        +0.061     0        0     1,490,287   46.6%
+                     SIGNOFF PASS,
+                     every script,
+                     views pass
 === ================ ================ ========= ======== ========== ======== ===== =========== =====
 
 The first four rows ran on working copies of c3ec6b8 with the change named
@@ -78,7 +82,10 @@ clean checkouts (records 012, 014 and 015); their DRC column is the
 router's, and the kit's DRC deck found 14 markers in run 12a and none after
 it. Of runs 15a and 15b only the verdicts and the failing lines were kept.
 Run 15c is the closure's run with every project script passing, in 38
-minutes 41 s on 8 threads.
+minutes 41 s on 8 threads. Run 16a is the release run of 1.0 (record 016),
+``make signoff`` and ``make views`` on a clean checkout of the tagged commit,
+in 41 minutes 55 s and 2 minutes 5 s on 8 threads; its layout is byte for
+byte that of run 15c.
 
 The whole flow from floorplan to GDS takes one and a half to two minutes on
 8 threads (clock trees 27 to 40 s, global routing 7 to 25 s, detailed
@@ -119,4 +126,6 @@ record                     what it decided
 015-closure.rst            clock gates split by zone and balanced, STATUS,
                            reload and snapshot fixes; whole sign-off with
                            every project script passing
+016-release.rst            release 1.0: sign-off, project scripts and views
+                           on a clean checkout of the tagged commit
 ========================== ==================================================

@@ -15,7 +15,8 @@ switches off for short cables.
 ![Floorplan of the final layout](doc/layout.png)
 
 The floorplan of release 1.0, drawn by `make layout-picture` from a query of
-the final layout of commit acc0f1a: the FEC region on `VDD_FEC` with its
+the final layout of commit acc0f1a, which the release run rebuilt byte for
+byte: the FEC region on `VDD_FEC` with its
 fence and its four delay SRAMs against its east edge, the always-on zones on
 `VDD` with their fences (west zone with the core reset synchronizer, south
 channel, north strip with the two back-channel SRAMs, east column with the
@@ -30,14 +31,17 @@ The same layout with its signal wires, drawn by the same target.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. It holds the RTL frozen at commit
+Release 1.0 is commit 30c3f65, tagged `v1.0`. It holds the RTL frozen at commit
 615c614 with the three fixes that the closure's review asked for (the
 STATUS power state, the reload request and the snapshot reset; design
 review R21, R24 and R25), and the layout flow of commit acc0f1a, whose whole
 sign-off is run 15c in `runs/` (record 015). A clean checkout builds the
 signed-off layout with `make signoff` and the hand-off views with
-`make views`. The release run on a clean checkout of the tagged commit is
-recorded in `runs/` once it has run.
+`make views`. The release run, run 16a (record 016), did both on a clean
+checkout of 30c3f65 with 8 threads in 44 minutes: SIGNOFF PASS with 30
+checks passed, every project script passing, and `PASS views`. Its layout
+is byte for byte that of run 15c. Later commits on the main line change
+tests and documents only.
 
 | view | file under `build/flow/final/views/` | built by |
 |---|---|---|
@@ -58,9 +62,9 @@ in the chip and what each view leaves out.
 
 ## Targets and results
 
-Every figure below comes from one run of `make signoff` on a clean checkout
-of commit acc0f1a, run 15c in `runs/` (record 015): the sign-off command in
-all four modes at the slow (1.08 V, 125 C), typical and fast corners with
+Every figure below comes from the release run, run 16a in `runs/` (record
+016): `make signoff` on a clean checkout of commit 30c3f65, that is the
+sign-off command in all four modes at the slow (1.08 V, 125 C), typical and fast corners with
 extracted parasitics and 5% derates, then the project's own scripts on the
 same layout.
 
@@ -86,11 +90,11 @@ same layout.
 
 ## What is closed and what is open
 
-Closed: sign-off gives **SIGNOFF PASS** for `rtmr` on commit acc0f1a, in
-all four modes (`fec`, `bypass`, `shift`, `mbist`) at the slow, typical and
-fast corners: 29 checks passed, and `frozen`, `rebuilt`, `levels`, `faults`
-and `record` had nothing to judge (`record` because that run wrote
-`runs/signoff.csv`). Every project script passed on the same layout: scan
+Closed: sign-off gives **SIGNOFF PASS** for `rtmr` on release 1.0, commit
+30c3f65, in all four modes (`fec`, `bypass`, `shift`, `mbist`) at the slow,
+typical and fast corners: 30 checks passed, among them `record`, which found
+the figures that run 15c of acc0f1a wrote to `runs/signoff.csv` unchanged,
+and `frozen`, `rebuilt`, `levels` and `faults` had nothing to judge. Every project script passed on the same layout: scan
 shift through all 32 chains in both power states, the two four-state runs,
 idle power, the supply trace, the clock report and utilization, and the
 floorplan, domain and scan check of the final layout. `signoff/pending` is
@@ -121,8 +125,10 @@ Known weaknesses, listed rather than hidden:
   the same).
 - The power state that STATUS shows can hold the state before a core reset
   for up to about 10 `bc_clk` cycles after its release.
-- The unit test `status` lengthens its core resets to 24 to 60 cycles, so
-  the STATUS crossing is not tested across shorter core resets.
+- In release 1.0 the unit test `status` made its core resets in the FEC-on
+  sequence 24 to 60 cycles long. A later commit (202d2b4) adds one of 1 to
+  4 cycles, which passes on seeds 1 to 8 and fails on the RTL before the
+  reload fix.
 - The clock tree is balanced on placement estimates, which differed from
   the extracted arrivals by about 0.1 ns in the runs that were compared; the
   worst register stands at 0.140 ns of the 0.300 ns allowed.
