@@ -76,3 +76,19 @@ the worst three setup, hold and recovery endpoints of every mode at the
 slow and fast corners, listed in record 015, are the same with the same
 slack. Every figure of run 15c therefore stands for the release, and the
 README's figures are this run's.
+
+The release bars
+----------------
+
+``signoff run signoff/rtmr.toml -j 8 --release --out build/signoff/release``
+then ran on the same checkout and layout, in 17 minutes 36 s, with a CI run
+of ``.ci/run`` on a clone of the main line beside it for its first
+9 minutes::
+
+   SIGNOFF PASS rtmr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its DRC group ran the kit's main decks but not the kit's extra rules, and
+said so (``note: the kit's extra rules were not run: this is a release of
+over 10,000 cells``), which is why it took 790 s against the 2,192 s of the
+run above. The run of ``make signoff`` above did run the extra rules, six
+decks, and passed them.
