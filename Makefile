@@ -370,7 +370,8 @@ xprop-reset:
 netsim: scan-shift xprop-bypass xprop-reset
 
 # Whole sign-off from a clean checkout: every layout stage to GDS, the sign-off
-# command in all four modes, and the project's own scripts on the final layout.
+# command in all four modes, and the project's own scripts on the final layout,
+# then the same for the ECO of release 1.0 on its own layout.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change of the figures
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
@@ -378,7 +379,11 @@ signoff: $(FINAL_DEF)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k check-final netsim owncheck || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff
+
+# The ECO of release 1.0
+include eco/eco.mk
