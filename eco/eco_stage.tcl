@@ -125,7 +125,8 @@ proc new_net {name} {
 
 # Pick, for an existing signal, the net in its buffer tree with the most
 # room for another load. Buffers inside the FEC fence are passed by, since
-# their outputs are on the switched supply
+# their outputs are on the switched supply. A port's own net is left out,
+# so that its input buffers stay its only loads
 proc with_room {net} {
   set fec_group [[ord::get_db_block] findGroup fec]
   set candidates [list $net]
@@ -146,11 +147,17 @@ proc with_room {net} {
   set best NULL
   set best_room -1
   foreach candidate $candidates {
+    if {[llength [$candidate getBTerms]] > 0} {
+      continue
+    }
     set room [expr {$::fanout_limit - [sink_count $candidate]}]
     if {$room > $best_room} {
       set best $candidate
       set best_room $room
     }
+  }
+  if {$best eq "NULL"} {
+    fail "no net behind the buffers of [$net getName]"
   }
   if {$best_room >= 1} {
     return $best
@@ -159,14 +166,14 @@ proc with_room {net} {
   # Buffer a full net: the buffer takes one of its loads, and its output
   # has room for the new ones
   set moved NULL
-  foreach iterm [$net getITerms] {
+  foreach iterm [$best getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
       set moved $iterm
       break
     }
   }
   if {$moved eq "NULL"} {
-    fail "no load of the full net [$net getName] can move behind a buffer"
+    fail "no load of the full net [$best getName] can move behind a buffer"
   }
   incr ::fanout_buffers
   set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::env(ECO_BUFFER)] \
@@ -178,12 +185,12 @@ proc with_room {net} {
   lappend ::new_insts $buffer
   set output [odb::dbNet_create [ord::get_db_block] "${::prefix}_fanout_net_$::fanout_buffers"]
   lappend ::created_nets $output
-  [$buffer findITerm A] connect $net
+  [$buffer findITerm A] connect $best
   [$buffer findITerm X] connect $output
   $moved disconnect
   $moved connect $output
-  dict set ::touched [$net getName] 1
-  report "buffered [$net getName]: [[$moved getInst] getName]/[[$moved getMTerm] getName] moves behind [$buffer getName]"
+  dict set ::touched [$best getName] 1
+  report "buffered [$best getName]: [[$moved getInst] getName]/[[$moved getMTerm] getName] moves behind [$buffer getName]"
   return $output
 }
 
@@ -204,6 +211,15 @@ proc resolve {reference} {
       set bterm [[ord::get_db_block] findBTerm [lindex $reference 1]]
       if {$bterm eq "NULL"} {
         fail "no port [lindex $reference 1]"
+      }
+
+      # Take the signal behind the port's input buffers, which must stay its
+      # only loads but for antenna diodes
+      foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isInputSignal] && ![is_buffer [$iterm getInst]] &&
+            [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+          fail "port [lindex $reference 1] drives [[$iterm getInst] getName] without a buffer"
+        }
       }
       return [with_room [$bterm getNet]]
     }
@@ -322,6 +338,33 @@ foreach connection $connections {
   set net [resolve $reference]
   [[inst_named $name] findITerm $pin] connect $net
   dict set touched [$net getName] 1
+}
+# Buffer the new nets that synthesis left over the fanout limit, which the
+# flow's repair would have split
+foreach net $created_nets {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] <= $fanout_limit} {
+    continue
+  }
+  incr fanout_buffers
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_BUFFER)] "${prefix}_fanout_$fanout_buffers"]
+  $group addInst $buffer
+  lappend new_insts $buffer
+  set output [odb::dbNet_create $block "${prefix}_fanout_net_$fanout_buffers"]
+  lappend created_nets $output
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  foreach iterm [lrange $loads [expr {$fanout_limit - 1}] end] {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  dict set touched [$output getName] 1
+  report "buffered [$net getName]: [expr {[llength $loads] - $fanout_limit + 1}] of its [llength $loads] loads move behind [$buffer getName]"
 }
 report "[llength $new_insts] cells added"
 
