@@ -198,22 +198,28 @@ Resets change this as follows. Count the rising edges of ``bc_clk`` after
 ``core_rst_n`` falls, the first edge after the fall being edge 1. Every
 STATUS read acknowledged on edge 4 or later returns ``power_state`` and
 ``fec_path`` as 0, or as a state that the power controller has held since
-``core_rst_n`` fell, with the ``fec_path`` that went with it. This holds for a
-core reset of any length, down to one ``core_clk`` cycle at any phase against
-``bc_clk``. A read acknowledged on edges 1 to 3 can still return the state
-from before the reset. The register file catches the reset in a flop that the
-reset clears and that stays cleared until its two-flop synchronizer has shown
-it, and shows 0 from then until it has taken the first copy of the state
-loaded after the reset. It has taken that copy by the tenth edge after
-``core_rst_n`` rises, so from the eleventh edge on every read again returns a
-state held in the 8 ``bc_clk`` cycles before ``reg_ack``. While
-``core_in_reset`` is 1, both fields read 0. ``core_in_reset`` is 1 on reads
-acknowledged from edge 3 on if ``core_rst_n`` is still low on edge 2, and a
-shorter core reset may or may not set it. After a bc reset both fields read
-0 until 5 ``bc_clk`` cycles after ``bc_rst_n`` rises. Release 1.0 lacks the
-catch flop, so there the state from before a core reset can still be read
-until 10 ``bc_clk`` cycles after ``core_rst_n`` rises, also after a core
-reset too short for ``core_in_reset`` to show.
+``core_rst_n`` fell, with the ``fec_path`` that went with it. This holds for
+a core reset of any length, down to one ``core_clk`` cycle at any phase
+against ``bc_clk``. A read acknowledged on edges 1 to 3 can still return the
+state from before the reset. The register file catches the reset in two
+``bc_clk`` flops that it clears, whose output rises again on the second edge
+after the core domain leaves reset, and takes that output through a
+two-flop synchronizer. From then on it shows 0 until it has taken the first
+copy of the state loaded after the reset. It has taken that copy by the
+tenth edge after ``core_rst_n`` rises, so from the eleventh edge on every
+read again returns a state held in the 8 ``bc_clk`` cycles before
+``reg_ack``.
+
+While ``core_in_reset`` is 1, both fields read 0. ``core_in_reset`` is 1 on
+a read if the core domain was in reset on both the third and the second
+``bc_clk`` edge before ``reg_ack``, and 0 if it was out of reset on both. The
+core domain is in reset from the fall of ``core_rst_n`` to the second
+``core_clk`` edge after it rises, so a shorter core reset may or may not set
+it. After a bc reset both fields read 0 until 5 ``bc_clk`` cycles after
+``bc_rst_n`` rises. Release 1.0 lacks the two flops, so there the state from
+before a core reset can still be read until 10 ``bc_clk`` cycles after
+``core_rst_n`` rises, also after a core reset too short for
+``core_in_reset`` to show.
 
 ==== ============ ============================================================
 code state        meaning

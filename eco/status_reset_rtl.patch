@@ -1,25 +1,30 @@
 diff --git a/rtl/rtmr_regs.sv b/rtl/rtmr_regs.sv
-index 6501c3c..2d1f770 100644
+index 6501c3c..c0d0061 100644
 --- a/rtl/rtmr_regs.sv
 +++ b/rtl/rtmr_regs.sv
-@@ -207,7 +207,42 @@ module rtmr_regs
+@@ -207,7 +207,47 @@ module rtmr_regs
      end
    end
  
 -  assign status_shown = core_ready ? status_held : 4'd0;
-+  // Catch every core reset, however short, in a reset synchronizer of
-+  // bc_clk. Its output falls with the reset and stays low until the second
-+  // bc_clk edge after it, so the synchronizer behind it always takes it.
++  // Catch every core reset, however short, in two flops that it clears. The
++  // second falls with the reset and rises on the second bc_clk edge after
++  // it, so the synchronizer behind it always takes it. No test bypass is
++  // needed, since the flops only blank read data.
++  logic status_core_caught;
 +  logic status_core_steady;
 +  logic status_core_steady_sync;
 +  logic status_blank;
 +
-+  rtmr_reset_sync u_status_core_rst (
-+    .clk       (clk),
-+    .rst_n     (core_rst_state_n),
-+    .test_mode (test_mode),
-+    .rst_sync_n(status_core_steady)
-+  );
++  always_ff @(posedge clk or negedge core_rst_state_n) begin
++    if (!core_rst_state_n) begin
++      status_core_caught <= 1'b0;
++      status_core_steady <= 1'b0;
++    end else begin
++      status_core_caught <= 1'b1;
++      status_core_steady <= status_core_caught;
++    end
++  end
 +
 +  rtmr_sync u_status_reset_sync (
 +    .clk  (clk),
