@@ -114,14 +114,19 @@ def main():
             sys.exit(f"FAIL: changed register {name} is not in the start layout")
         print(f"eco cones: changed register {name}")
 
-    # Nets of unchanged registers' inputs, which the start layout holds too
+    # Nets of unchanged registers' inputs, which the start layout holds too.
+    # Where several registers take a net, prefer one in the changed
+    # registers' own unit, whose copy of the net runs nearby
     targets = set(added) | set(changed)
+    unit = sorted(targets)[0].split("/")[0] + "/"
     anchors = {}
     for name in new.registers():
         if name in targets or name not in start.master:
             continue
         for pin, net in new.pins[name].items():
-            if directions[(new.master[name], pin)] == "INPUT" and pin != "CLK" and net not in anchors:
+            if directions[(new.master[name], pin)] != "INPUT" or pin == "CLK":
+                continue
+            if net not in anchors or (name.startswith(unit) and not anchors[net][0].startswith(unit)):
                 anchors[net] = (name, pin)
 
     # Walk each target input back to its leaves

@@ -19,7 +19,7 @@ include tools/eco.mk
 # out around each new cell to make room
 ECO_SETTINGS = \
   ECO_PREFIX=eco1 \
-  ECO_UNSCANNED="*/stage1*" \
+  ECO_UNSCANNED="*/stage1* u_regs/status_core_caught*" \
   ECO_CLOCK_LEAVES="clknet_leaf_*_bc_clk" \
   ECO_SCAN_ENABLE="scan_en_net_*" \
   ECO_FILL_WINDOW=30 \

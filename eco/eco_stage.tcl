@@ -414,13 +414,27 @@ for {set round 0} {$round < 8} {incr round} {
   }
 }
 
-# Pick the net of a signal nearest a cell, among those with room
-proc nearest_with_room {inst pattern} {
+# Pick the net of a signal nearest a cell, among those with room. For a
+# clock, take only leaves that already clock flops, whose arrival the tree
+# has balanced; leaves that feed only clock gates arrive early
+proc clocks_flops {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match *dfrbp* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc nearest_with_room {inst pattern {flops_only 0}} {
   lassign [inst_center $inst] x y
   set best NULL
   set best_distance 0
   foreach net [[ord::get_db_block] getNets] {
     if {![string match $pattern [$net getName]] || [sink_count $net] >= $::fanout_limit} {
+      continue
+    }
+    if {$flops_only && ![clocks_flops $net]} {
       continue
     }
     set driver [driver_of $net]
@@ -438,56 +452,6 @@ proc nearest_with_room {inst pattern} {
     fail "no net matching $pattern with room near [$inst getName]"
   }
   return $best
-}
-
-# Clock the new registers from the nearest leaf of their clock tree
-foreach register $added_registers {
-  set inst [inst_named [lindex $register 0]]
-  set net [nearest_with_room $inst $::env(ECO_CLOCK_LEAVES)]
-  [$inst findITerm CLK] connect $net
-  dict set touched [$net getName] 1
-  report "clock of [$inst getName] from [$net getName]"
-}
-
-# Stitch the new scan flops into the chain of the nearest scan flop on the
-# same clock tree, ahead of it
-if {[llength $scanned] > 0} {
-  set first [lindex $scanned 0]
-  lassign [inst_center $first] x y
-  set after NULL
-  set after_distance 0
-  foreach inst [$group getInsts] {
-    if {[lsearch -exact $new_insts $inst] >= 0 || [$inst findITerm SCD] eq "NULL"} {
-      continue
-    }
-    set clock [[$inst findITerm CLK] getNet]
-    if {$clock eq "NULL" || ![string match $::env(ECO_CLOCK_LEAVES) [$clock getName]]} {
-      continue
-    }
-    lassign [inst_center $inst] ix iy
-    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
-    if {$after eq "NULL" || $distance < $after_distance} {
-      set after $inst
-      set after_distance $distance
-    }
-  }
-  if {$after eq "NULL"} {
-    fail "no scan flop on the clock tree to stitch ahead of"
-  }
-  set chain_in [[$after findITerm SCD] getNet]
-  [$after findITerm SCD] disconnect
-  dict set touched [$chain_in getName] 1
-  set previous $chain_in
-  foreach inst $scanned {
-    [$inst findITerm SCD] connect $previous
-    set previous [[$inst findITerm Q] getNet]
-    set enable [nearest_with_room $inst $::env(ECO_SCAN_ENABLE)]
-    [$inst findITerm SCE] connect $enable
-    dict set touched [$enable getName] 1
-    dict set touched [$previous getName] 1
-  }
-  [$after findITerm SCD] connect $previous
-  report "stitched [lmap inst $scanned {$inst getName}] ahead of [$after getName]"
 }
 
 # Make room: take out the fill cells around each new cell
@@ -549,6 +513,57 @@ foreach inst $new_insts {
 report [format "new cells moved %.1f um on average and %.1f um at most from their targets" \
   [expr {$displacement / [llength $new_insts]}] $largest]
 report "placed [llength $new_insts] cells; [dict size $held] cells held"
+
+# Clock the new registers, where they now stand, from the nearest leaf of
+# their clock tree
+foreach register $added_registers {
+  set inst [inst_named [lindex $register 0]]
+  set net [nearest_with_room $inst $::env(ECO_CLOCK_LEAVES) 1]
+  [$inst findITerm CLK] connect $net
+  dict set touched [$net getName] 1
+  report "clock of [$inst getName] from [$net getName]"
+}
+
+# Stitch the new scan flops into the chain of the nearest scan flop on the
+# same clock tree, ahead of it
+if {[llength $scanned] > 0} {
+  set first [lindex $scanned 0]
+  lassign [inst_center $first] x y
+  set after NULL
+  set after_distance 0
+  foreach inst [$group getInsts] {
+    if {[lsearch -exact $new_insts $inst] >= 0 || [$inst findITerm SCD] eq "NULL"} {
+      continue
+    }
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock eq "NULL" || ![string match $::env(ECO_CLOCK_LEAVES) [$clock getName]]} {
+      continue
+    }
+    lassign [inst_center $inst] ix iy
+    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+    if {$after eq "NULL" || $distance < $after_distance} {
+      set after $inst
+      set after_distance $distance
+    }
+  }
+  if {$after eq "NULL"} {
+    fail "no scan flop on the clock tree to stitch ahead of"
+  }
+  set chain_in [[$after findITerm SCD] getNet]
+  [$after findITerm SCD] disconnect
+  dict set touched [$chain_in getName] 1
+  set previous $chain_in
+  foreach inst $scanned {
+    [$inst findITerm SCD] connect $previous
+    set previous [[$inst findITerm Q] getNet]
+    set enable [nearest_with_room $inst $::env(ECO_SCAN_ENABLE)]
+    [$inst findITerm SCE] connect $enable
+    dict set touched [$enable getName] 1
+    dict set touched [$previous getName] 1
+  }
+  [$after findITerm SCD] connect $previous
+  report "stitched [lmap inst $scanned {$inst getName}] ahead of [$after getName]"
+}
 
 # Route again every net whose pins changed
 set rerouted 0
