@@ -118,8 +118,8 @@ except = [
   "u_regs.status_blank$_DFFE_PP0P_",
   "u_regs.u_status_reset_sync.stage2$_DFF_PP0_",
   "u_regs.u_status_reset_sync.stage1$_DFF_PP0_",
-  "u_regs.u_status_core_rst.stage2$_DFF_PP0_",
-  "u_regs.u_status_core_rst.stage1$_DFF_PP0_",
+  "u_regs.status_core_steady$_DFF_PP0_",
+  "u_regs.status_core_caught$_DFF_PP0_",
   # nets of the start layout routed again
   "_00001_",
   "_00002_",
@@ -127,31 +127,28 @@ except = [
   "_00049_",
   "_00052_",
   "_00093_",
+  "_00094_",
   "_00096_",
-  "_00270_",
-  "_00271_",
   "_00272_",
-  "_00275_",
+  "_00274_",
   "_00277_",
-  "_00284_",
-  "_00627_",
   "_00629_",
   "_00656_",
   "_00657_",
   "_00658_",
   "_00659_",
-  "_00662_",
-  "_00705_",
-  "_00713_",
-  "_00722_",
+  "_00726_",
   "_00879_",
   "_00880_",
+  "_00891_",
   "_00893_",
   "_00899_",
   "_00909_",
   "_00933_",
   "_00934_",
   "_00936_",
+  "_00942_",
+  "_00943_",
   "_01041_",
   "_01044_",
   "_01064_",
@@ -163,12 +160,12 @@ except = [
   "_01082_",
   "_01085_",
   "_01086_",
-  "_01089_",
   "_01100_",
   "_01107_",
+  "_01110_",
   "_01114_",
+  "_01115_",
   "_01116_",
-  "_01120_",
   "_01122_",
   "_01125_",
   "_01129_",
@@ -270,31 +267,48 @@ except = [
   "_01256_",
   "_01257_",
   "_01313_",
+  "_01344_",
   "_01363_",
   "_01463_",
+  "_01485_",
+  "_01496_",
+  "_01501_",
   "_01687_",
   "_01688_",
   "_01691_",
-  "_01746_",
+  "_01694_",
+  "_01695_",
   "_01753_",
+  "_01774_",
+  "_02029_",
   "_02133_",
   "_06101_",
+  "_06137_",
   "_06173_",
   "_06177_",
   "_06191_",
-  "_06239_",
-  "_06268_",
   "_06635_",
   "_06723_",
+  "_06726_",
   "_06904_",
-  "_06929_",
+  "_07009_",
   "_07288_",
   "_08472_",
   "_08631_",
-  "clknet_leaf_5_bc_clk",
-  "clknet_leaf_6_bc_clk",
-  "clknet_leaf_77_bc_clk",
+  "clknet_leaf_22_bc_clk",
+  "clknet_leaf_24_bc_clk",
+  "clknet_leaf_26_bc_clk",
+  "clknet_leaf_2__00305_",
+  "clknet_leaf_67_bc_clk",
+  "clknet_leaf_75_bc_clk",
+  "clknet_leaf_7__00307_",
+  "clknet_leaf_80_bc_clk",
+  "clknet_leaf_81_bc_clk",
   "net12327",
+  "net12334",
+  "net12354",
+  "net12380",
+  "net1383",
   "net13868",
   "net13947",
   "net14036",
@@ -302,48 +316,40 @@ except = [
   "net15358",
   "net15379",
   "net15406",
+  "net15466",
   "net15494",
   "net15500",
   "net15501",
+  "net16204",
   "net16232",
-  "net16484",
-  "net16488",
   "net16492",
   "net16493",
-  "net16509",
   "net16620",
-  "net16990",
   "net16995",
   "net16997",
-  "net17049",
-  "net17138",
   "net17378",
+  "net17449",
   "net17542",
+  "net17666",
   "net17746",
   "net17910",
   "net17912",
   "net18128",
+  "net18252",
   "net18320",
   "net18559",
-  "net19323",
   "net19659",
   "net19670",
   "net19671",
-  "net19672",
-  "net19682",
+  "net19686",
   "net19699",
-  "net19865",
   "net20105",
   "net20140",
   "net20185",
   "net20186",
   "net20187",
-  "net20481",
   "net20509",
   "net516",
-  "net520",
-  "net5634",
-  "net5635",
   "net6015",
   "net6017",
   "net6018",
@@ -363,18 +369,18 @@ except = [
   "net6378",
   "net6379",
   "net6380",
+  "net6382",
   "net6383",
   "net6384",
   "net6387",
   "net6478",
   "net6486",
   "net6489",
+  "net6493",
   "net6500",
   "net6503",
   "net6504",
   "net6508",
-  "net6576",
-  "net6597",
   "net6603",
   "net6604",
   "net6605",
@@ -382,18 +388,19 @@ except = [
   "net6608",
   "net6609",
   "net6610",
-  "net6734",
   "net6746",
   "net6796",
   "net6802",
+  "net6804",
   "net6812",
+  "net6814",
   "net6815",
   "net6819",
   "net6822",
   "net6852",
   "net7238",
   "net7249",
-  "net7307",
+  "net7282",
   "net7923",
   "net8641",
   "net8737",
@@ -401,22 +408,23 @@ except = [
   "net8746",
   "net8747",
   "net8748",
+  "net8896",
   "net8945",
   "net905",
   "net9111",
   "net9116",
-  "net9200",
   "net9203",
+  "net9204",
   "net9235",
   "net9236",
   "reg_rdata[5]",
+  "scan_en_net_0_583",
   "scan_en_net_0_659",
-  "scan_en_net_0_660",
   "scan_en_net_0_661",
   "u_bc.far_commit[0]",
   "u_bc.far_commit[1]",
   "u_bc.far_commit[2]",
-  "u_bc.far_commit[3]",
+  "u_bc.far_wr[3]",
   "u_bc.far_wr[6]",
   "u_bc.local_rd[0]",
   "u_bc.local_rd[1]",
@@ -426,13 +434,12 @@ except = [
   "u_bc.local_wr[2]",
   "u_bc.local_wr[3]",
   "u_bc.local_wr[4]",
-  "u_bc.local_wr[7]",
   "u_bc.rx_data_q[0]",
   "u_bc.rx_data_q[12]",
   "u_bc.rx_data_q[14]",
   "u_bc.rx_data_q[1]",
-  "u_bc.rx_data_q[2]",
-  "u_bc.u_bist.done",
+  "u_bc.rx_data_q[9]",
+  "u_clamp_control.out[2]",
   "u_core_stat.snapshot[100]",
   "u_core_stat.snapshot[17]",
   "u_core_stat.snapshot[18]",
@@ -461,7 +468,7 @@ except = [
   "u_core_stat.snapshot[97]",
   "u_core_stat.snapshot[98]",
   "u_core_stat.snapshot[99]",
-  "u_regs.bc_count[8]",
+  "u_regs.bc_frozen[0]",
   "u_regs.bc_frozen[17]",
   "u_regs.bc_frozen[18]",
   "u_regs.bc_frozen[19]",
@@ -482,7 +489,6 @@ except = [
   "u_regs.bc_frozen[66]",
   "u_regs.bc_frozen[67]",
   "u_regs.bc_frozen[68]",
-  "u_regs.cfg_lag[5]",
   "u_regs.latency_lag[1]",
   "u_regs.latency_lag[4]",
   "u_regs.latency_lag[5]",
@@ -494,13 +500,15 @@ except = [
   "u_regs.switch_blocks[1]",
   "u_regs.switch_blocks[2]",
   "u_regs.switch_blocks[3]",
+  "u_regs.u_handshake_sync.stage2[2]",
   "u_regs.u_handshake_sync.stage2[5]",
+  "u_regs.u_status_sync.stage2[11]",
   "u_regs.u_status_sync.stage2[5]",
   "u_regs.u_status_sync.stage2[6]",
   "u_regs.u_status_sync.stage2[7]",
   "u_regs.u_status_sync.stage2[8]",
   "u_regs.u_status_toggle_sync.stage2",
-  "u_tap.dr_shift[0]",
+  "u_tap.dr_shift[1]",
   "u_tap.ir_shift[3]",
   "u_tap.u_done_sync.stage2[0]",
   "u_tx_stat.snapshot[17]",
@@ -582,8 +590,8 @@ reason = "JTAG reset port, asserted asynchronously and released through its sync
 [[crossing]]
 scheme = "reset"
 from = ["u_core_rst.stage2"]
-to = ["u_regs.u_status_core_rst.stage1", "u_regs.u_status_core_rst.stage2"]
-reason = "the core domain's synchronized reset clears a reset synchronizer of bc_clk, so that a core reset of one core_clk cycle is caught; its output is taken through a two-flop synchronizer before it blanks the power state"
+to = ["u_regs.status_core_caught", "u_regs.status_core_steady"]
+reason = "the core domain's synchronized reset clears two bc_clk flops in a chain, so that a core reset of one core_clk cycle is caught and held until the second bc_clk edge after it; their output is taken through a two-flop synchronizer before it blanks the power state"
 
 # Reset state of one domain read in another
 [[crossing]]
@@ -661,13 +669,13 @@ reason = "port A's BIST fail flags, static after A's done, taken into tx_clk whe
 
 # The ECO's own targets, beside the specification's
 
-# The patch's fan-in cones hold 234 gates for the four read-data registers
-# and the five new registers. Six buffers give full nets of the start layout
-# room for the new loads (two register outputs and four outputs of the
-# register-address input buffers), and one splits a cone net of nine loads
+# The patch's fan-in cones hold 230 gates for the four read-data registers
+# and the five new registers, and six buffers give full nets of the start
+# layout room for the new loads (two register outputs and four outputs of
+# the register-address input buffers)
 [[goal]]
 figure = "cells_added"
-max = 246
+max = 241
 
 # The old fan-in cones of the four read-data registers, where nothing else
 # reads them
@@ -684,9 +692,10 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The 241 new nets, the 185 nets whose pins changed, and the 128 nets whose
-# Metal1 or Metal2 wires pass over a new cell, less those that came out as
-# before. Every other net is held, which the layers above show
+# The 241 new nets, the nets whose pins changed, and the nets whose Metal1
+# or Metal2 wires pass over a new cell, less those that came out as
+# before; 639 in the ECO run of 0dd309b. Every other net is held, which the
+# layers above show
 [[goal]]
 figure = "nets_rerouted"
 max = 660
