@@ -14,7 +14,8 @@ ECO_STAGE_ENV = \
   MIN_ROUTING_LAYER=Metal2 \
   MAX_ROUTING_LAYER=TopMetal1 \
   FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" \
-  ECO_BUFFER=sg13g2_buf_2
+  ECO_BUFFER=sg13g2_buf_2 \
+  ECO_CLOCK_BUFFER=sg13g2_buf_8
 ECO_STAGE = $(ECO_STAGE_ENV) $(ECO_SETTINGS) $(LAYOUT_TCL) eco/eco_stage.tcl
 
 # The flow's final report and GDS merge, on the ECO's database as a variant
