@@ -395,28 +395,33 @@ set region [lindex [[$group getRegion] getBoundaries] 0]
 foreach box [[$group getRegion] getBoundaries] {
   report "region [[$group getRegion] getName] box [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]"
 }
-for {set round 0} {$round < 8} {incr round} {
-  foreach inst $new_insts {
-    set points [connected_points $inst]
-    if {[llength $points] == 0} {
-      continue
+proc center_cells {insts rounds region} {
+  for {set round 0} {$round < $rounds} {incr round} {
+    foreach inst $insts {
+      set points [connected_points $inst]
+      if {[llength $points] == 0} {
+        continue
+      }
+      set x 0
+      set y 0
+      foreach point $points {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+      }
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      set x [expr {min(max(round($x / [llength $points]), [$region xMin]), [$region xMax] - 10 * $dbu)}]
+      set y [expr {min(max(round($y / [llength $points]), [$region yMin]), [$region yMax] - 10 * $dbu)}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
     }
-    set x 0
-    set y 0
-    foreach point $points {
-      set x [expr {$x + [lindex $point 0]}]
-      set y [expr {$y + [lindex $point 1]}]
-    }
-    set x [expr {min(max(round($x / [llength $points]), [$region xMin]), [$region xMax] - 10 * $dbu)}]
-    set y [expr {min(max(round($y / [llength $points]), [$region yMin]), [$region yMax] - 10 * $dbu)}]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
   }
 }
+center_cells $new_insts 8 $region
 
-# Pick the net of a signal nearest a cell, among those with room. For a
-# clock, take only leaves that already clock flops, whose arrival the tree
-# has balanced; leaves that feed only clock gates arrive early
+# Pick the net of a signal nearest a cell, among those with room whose
+# driver stands in the cell's own fence. For a clock, take only leaves that
+# already clock flops, whose arrival the tree has balanced; leaves that feed
+# only clock gates arrive early
 proc clocks_flops {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [string match *dfrbp* [[[$iterm getInst] getMaster] getName]]} {
@@ -428,6 +433,8 @@ proc clocks_flops {net} {
 
 proc nearest_with_room {inst pattern {flops_only 0}} {
   lassign [inst_center $inst] x y
+  set fec_group [[ord::get_db_block] findGroup fec]
+  set region [lindex [[[$inst getGroup] getRegion] getBoundaries] 0]
   set best NULL
   set best_distance 0
   foreach net [[ord::get_db_block] getNets] {
@@ -438,10 +445,13 @@ proc nearest_with_room {inst pattern {flops_only 0}} {
       continue
     }
     set driver [driver_of $net]
-    if {$driver eq "NULL"} {
+    if {$driver eq "NULL" || [[$driver getInst] getGroup] eq $fec_group} {
       continue
     }
     lassign [inst_center [$driver getInst]] dx dy
+    if {$dx < [$region xMin] || $dx > [$region xMax] || $dy < [$region yMin] || $dy > [$region yMax]} {
+      continue
+    }
     set distance [expr {abs($dx - $x) + abs($dy - $y)}]
     if {$best eq "NULL" || $distance < $best_distance} {
       set best $net
@@ -453,6 +463,36 @@ proc nearest_with_room {inst pattern {flops_only 0}} {
   }
   return $best
 }
+
+# Clock the new registers through a buffer of their own at their centre,
+# fed by the nearest leaf of their clock tree with room. The leaves by the
+# register file are full, and one load more keeps a leaf's slew
+set registers [lmap register $added_registers {inst_named [lindex $register 0]}]
+set x 0
+set y 0
+foreach inst $registers {
+  lassign [$inst getLocation] rx ry
+  set x [expr {$x + $rx}]
+  set y [expr {$y + $ry}]
+}
+set clock_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_CLOCK_BUFFER)] "${prefix}_clock_buffer"]
+$group addInst $clock_buffer
+$clock_buffer setLocation [expr {$x / [llength $registers]}] [expr {$y / [llength $registers]}]
+$clock_buffer setPlacementStatus PLACED
+lappend new_insts $clock_buffer
+set leaf [nearest_with_room $clock_buffer $::env(ECO_CLOCK_LEAVES)]
+[$clock_buffer findITerm A] connect $leaf
+dict set touched [$leaf getName] 1
+set clock_net [new_net clock]
+[$clock_buffer findITerm X] connect $clock_net
+foreach inst $registers {
+  [$inst findITerm CLK] connect $clock_net
+}
+lassign [inst_center [[driver_of $leaf] getInst]] lx ly
+lassign [inst_center $clock_buffer] bx by
+report [format "clock of %d new registers through %s from %s, driven %.0f um away" [llength $registers] \
+  [$clock_buffer getName] [$leaf getName] [expr {(abs($lx - $bx) + abs($ly - $by)) / double($dbu)}]]
+lappend registers $clock_buffer
 
 # Make room: take out the fill cells around each new cell
 set fill_masters [split $::env(FILL_CELLS)]
@@ -479,7 +519,8 @@ foreach inst [$block getInsts] {
 }
 report "took out $removed_fill fill cells"
 
-# Legalize the new cells with every other cell held in place
+# Legalize the new cells with every other cell held in place, the new
+# registers and their clock buffer first, so that they keep their places
 set held [dict create]
 foreach inst [$block getInsts] {
   if {[lsearch -exact $new_insts $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
@@ -497,7 +538,19 @@ set count [llength $new_insts]
 report [format "targets from x %.0f to %.0f (middle half %.0f to %.0f), y %.0f to %.0f (middle half %.0f to %.0f) um" \
   [lindex $xs 0] [lindex $xs end] [lindex $xs [expr {$count / 4}]] [lindex $xs [expr {3 * $count / 4}]] \
   [lindex $ys 0] [lindex $ys end] [lindex $ys [expr {$count / 4}]] [lindex $ys [expr {3 * $count / 4}]]]
+foreach inst $new_insts {
+  if {[lsearch -exact $registers $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+  }
+}
 detailed_placement
+foreach inst $new_insts {
+  $inst setPlacementStatus [expr {[lsearch -exact $registers $inst] < 0 ? "PLACED" : "LOCKED"}]
+}
+detailed_placement
+foreach inst $registers {
+  $inst setPlacementStatus PLACED
+}
 set displacement 0
 set largest 0
 foreach inst $new_insts {
@@ -513,16 +566,6 @@ foreach inst $new_insts {
 report [format "new cells moved %.1f um on average and %.1f um at most from their targets" \
   [expr {$displacement / [llength $new_insts]}] $largest]
 report "placed [llength $new_insts] cells; [dict size $held] cells held"
-
-# Clock the new registers, where they now stand, from the nearest leaf of
-# their clock tree
-foreach register $added_registers {
-  set inst [inst_named [lindex $register 0]]
-  set net [nearest_with_room $inst $::env(ECO_CLOCK_LEAVES) 1]
-  [$inst findITerm CLK] connect $net
-  dict set touched [$net getName] 1
-  report "clock of [$inst getName] from [$net getName]"
-}
 
 # Stitch the new scan flops into the chain of the nearest scan flop on the
 # same clock tree, ahead of it
@@ -676,6 +719,7 @@ foreach line $swept {
 foreach register $added_registers {
   puts $record "clock_sink [lindex $register 0]"
 }
+puts $record "clock_sink [$clock_buffer getName]"
 set new_names [lmap net $created_nets {$net getName}]
 set same 0
 foreach name [lsort [dict keys $touched]] {
