@@ -120,6 +120,7 @@ except = [
   "u_regs.u_status_reset_sync.stage1$_DFF_PP0_",
   "u_regs.status_core_steady$_DFF_PP0_",
   "u_regs.status_core_caught$_DFF_PP0_",
+  "eco1_clock_buffer",
   # nets of the start layout routed again
   "_00001_",
   "_00002_",
@@ -127,11 +128,11 @@ except = [
   "_00049_",
   "_00052_",
   "_00093_",
-  "_00094_",
   "_00096_",
-  "_00272_",
   "_00274_",
   "_00277_",
+  "_00284_",
+  "_00294_",
   "_00629_",
   "_00656_",
   "_00657_",
@@ -160,6 +161,7 @@ except = [
   "_01082_",
   "_01085_",
   "_01086_",
+  "_01089_",
   "_01100_",
   "_01107_",
   "_01110_",
@@ -275,7 +277,6 @@ except = [
   "_01501_",
   "_01687_",
   "_01688_",
-  "_01691_",
   "_01694_",
   "_01695_",
   "_01753_",
@@ -283,11 +284,8 @@ except = [
   "_02029_",
   "_02133_",
   "_06101_",
-  "_06137_",
   "_06173_",
-  "_06177_",
   "_06191_",
-  "_06635_",
   "_06723_",
   "_06726_",
   "_06904_",
@@ -295,21 +293,15 @@ except = [
   "_07288_",
   "_08472_",
   "_08631_",
-  "clknet_leaf_22_bc_clk",
-  "clknet_leaf_24_bc_clk",
-  "clknet_leaf_26_bc_clk",
   "clknet_leaf_2__00305_",
   "clknet_leaf_67_bc_clk",
+  "clknet_leaf_6_bc_clk",
   "clknet_leaf_75_bc_clk",
   "clknet_leaf_7__00307_",
-  "clknet_leaf_80_bc_clk",
-  "clknet_leaf_81_bc_clk",
   "net12327",
-  "net12334",
   "net12354",
   "net12380",
   "net1383",
-  "net13868",
   "net13947",
   "net14036",
   "net15325",
@@ -325,6 +317,7 @@ except = [
   "net16492",
   "net16493",
   "net16620",
+  "net16983",
   "net16995",
   "net16997",
   "net17378",
@@ -388,6 +381,7 @@ except = [
   "net6608",
   "net6609",
   "net6610",
+  "net6743",
   "net6746",
   "net6796",
   "net6802",
@@ -395,12 +389,11 @@ except = [
   "net6812",
   "net6814",
   "net6815",
-  "net6819",
   "net6822",
   "net6852",
   "net7238",
   "net7249",
-  "net7282",
+  "net7307",
   "net7923",
   "net8641",
   "net8737",
@@ -435,7 +428,6 @@ except = [
   "u_bc.local_wr[3]",
   "u_bc.local_wr[4]",
   "u_bc.rx_data_q[0]",
-  "u_bc.rx_data_q[12]",
   "u_bc.rx_data_q[14]",
   "u_bc.rx_data_q[1]",
   "u_bc.rx_data_q[9]",
@@ -523,7 +515,7 @@ except = [
   "eco1_*",
 ]
 # end of the except list
-reason = "STATUS power state blanked after a core reset: the read-data registers reg_rdata[1] to [4] take new fan-in cones, and four new bc_clk registers join the clock tree"
+reason = "STATUS power state blanked after a core reset: the read-data registers reg_rdata[1] to [4] take new fan-in cones, whose old cones are removed, five new bc_clk registers join the clock tree through one new clock buffer on an existing leaf, and the nets whose pins changed or whose low wires pass over a new cell are routed again"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
@@ -670,12 +662,13 @@ reason = "port A's BIST fail flags, static after A's done, taken into tx_clk whe
 # The ECO's own targets, beside the specification's
 
 # The patch's fan-in cones hold 230 gates for the four read-data registers
-# and the five new registers, and six buffers give full nets of the start
+# and the five new registers. Six buffers give full nets of the start
 # layout room for the new loads (two register outputs and four outputs of
-# the register-address input buffers)
+# the register-address input buffers), and one clock buffer feeds the new
+# registers from a leaf with room
 [[goal]]
 figure = "cells_added"
-max = 241
+max = 242
 
 # The old fan-in cones of the four read-data registers, where nothing else
 # reads them
@@ -694,7 +687,7 @@ max = 0
 
 # The 241 new nets, the nets whose pins changed, and the nets whose Metal1
 # or Metal2 wires pass over a new cell, less those that came out as
-# before; 639 in the ECO run of 0dd309b. Every other net is held, which the
+# before; 631 in the ECO run of ac497d5. Every other net is held, which the
 # layers above show
 [[goal]]
 figure = "nets_rerouted"
