@@ -62,6 +62,10 @@ run commit           stage reached    WNS (ns)  TNS (ns) hold (ns)  overflow DRC
                      SIGNOFF PASS,
                      every script,
                      views pass
+17a 98489d1, ECO     ECO of 1.0,      +0.506    0        +0.061     --       0     1,491,750   46.7%
+                     SIGNOFF PASS
+                     (rtmr_eco1),
+                     every script
 === ================ ================ ========= ======== ========== ======== ===== =========== =====
 
 The first four rows ran on working copies of c3ec6b8 with the change named
@@ -85,7 +89,10 @@ Run 15c is the closure's run with every project script passing, in 38
 minutes 41 s on 8 threads. Run 16a is the release run of 1.0 (record 016),
 ``make signoff`` and ``make views`` on a clean checkout of the tagged commit,
 in 41 minutes 55 s and 2 minutes 5 s on 8 threads; its layout is byte for
-byte that of run 15c.
+byte that of run 15c. Run 17a is the ECO of release 1.0 (record 017),
+``make eco-signoff`` with ``--record`` on the working tree of 98489d1, in
+36 minutes 38 s on 8 threads; the ECO stage routes only the changed nets
+with every other net held, so it has no global-route overflow of its own.
 
 The whole flow from floorplan to GDS takes one and a half to two minutes on
 8 threads (clock trees 27 to 40 s, global routing 7 to 25 s, detailed
@@ -128,4 +135,6 @@ record                     what it decided
                            every project script passing
 016-release.rst            release 1.0: sign-off, project scripts and views
                            on a clean checkout of the tagged commit
+017-eco1.rst               release 1.1: the STATUS fix as an ECO of release
+                           1.0's database, with unchanged wires held
 ========================== ==================================================

@@ -16,3 +16,20 @@ rtmr,setup_slack_ns,0.506491
 rtmr,synth_cells,43642
 rtmr,timed_endpoints,70925
 rtmr,wire_length_um,3.53131e+06
+rtmr_eco1,bench_bypass_latency_cycles,225
+rtmr_eco1,bench_bytes_per_cycle,8
+rtmr_eco1,bench_fec_latency_cycles,225
+rtmr_eco1,cell_area_um2,916544
+rtmr_eco1,core_area_um2,3.19743e+06
+rtmr_eco1,die_area_um2,3.42379e+06
+rtmr_eco1,excepted_endpoints,1066
+rtmr_eco1,exceptions,21
+rtmr_eco1,hold_slack_ns,0.060641
+rtmr_eco1,latency_mode_difference,0
+rtmr_eco1,max_delays_ns,127.273
+rtmr_eco1,period_ns,7.2727
+rtmr_eco1,power_mw,62.7817
+rtmr_eco1,setup_slack_ns,0.506491
+rtmr_eco1,synth_cells,43780
+rtmr_eco1,timed_endpoints,70973
+rtmr_eco1,wire_length_um,3.56511e+06

@@ -685,7 +685,7 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The 241 new nets, the nets whose pins changed, and the nets whose Metal1
+# The 242 new nets, the nets whose pins changed, and the nets whose Metal1
 # or Metal2 wires pass over a new cell, less those that came out as
 # before; 631 in the ECO run of ac497d5. Every other net is held, which the
 # layers above show
