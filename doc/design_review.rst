@@ -160,3 +160,85 @@ R25 medium   A bc reset after an odd      Each counter unit takes the bc unit te
              counters were captured again and compares the toggle one    late synchronizer cycles; it
              without a write              cycle behind it                fails on the old RTL
 === ======== ============================ ============================== ===========================
+
+Release 1.1
+-----------
+
+Release 1.1 is an ECO of release 1.0 that changes what STATUS shows after a
+core reset. R26 is the fault that it answers. E1 to E5 were found in the
+change request before it was written, by working cases through it against
+the interface, the register file's RTL and the ECO method. E6 to E12 were
+found afterwards in the stated change and its test plan, before the patch
+was committed, by working short resets, handshake timing, late
+synchronizer cycles and overlapping resets through the register file.
+
+=== ======== ============================ ============================== ===========================
+id  severity failing case                 fix                            test or run
+=== ======== ============================ ============================== ===========================
+R26 high     On release 1.0 a core reset  Two ``bc_clk`` flops that the  unit test ``status_reset``
+             of 1 to 60 cycles in state 3 core reset clears catch every  (ECO patch): it fails on
+             leaves the old copy in       reset; their output is         release 1.0's RTL (seeds
+             ``status_copy``: a read on   synchronized, and the fields   1 to 3) and final netlist
+             the fifth ``bc_clk`` edge    show 0 until a copy is taken   with reads on edge 5 of
+             after the fall returns state on a rising toggle, the first  states held before the
+             3 with ``fec_path`` 1, and   after the reset                fall, and passes on the
+             software skips its FEC                                      patched RTL (seeds 1 to 8)
+             request                                                     and the ECO's final netlist
+E1  high     A one-cycle reset just       The edge count is set by the   ``status_reset`` with late
+             before a ``bc_clk`` edge,    drawn crossing (edge 4); the   cycles at every first
+             caught late: a read on the   caught reset reaches read data stage, the catch's
+             third edge still showed      and ``reg_ack`` only through   synchronizer included, on
+             state 3; gating read data    flops; the blank ends only on  RTL and on the ECO's final
+             from the raw reset could mix a copy loaded after the reset  netlist; sign-off's
+             bits or double ``reg_ack``                                  crossings check
+E2  medium   "No state from before the    The rule is stated by time: 0  ``status_reset`` checks each
+             reset" forbids the 0 that    or a state held since the      read against the power
+             follows a reset in state 0,  fall, with its ``fec_path``    controller's history since
+             and a stale 1 cannot be told                                the fall
+             from a new one
+E3  high     Rerouting moves neighbours   Every net whose pins did not   sign-off of ``rtmr_eco1``:
+             and clock trunks, so a       change and whose Metal1 or     ``frozen`` holds every layer
+             bound on rerouted nets from  Metal2 wires miss the new      but for the named nets, and
+             the patch alone fails        cells is held while the rest   the ``nets_rerouted`` goal
+                                          is routed
+E4  medium   A setting added to the       The frozen flow, tools files,  ``make signoff`` checks the
+             shared synthesis or make     design file and make rules     MD5 sums in
+             include changes the rebuilt  stay as they are; the ECO has  ``runs/release-1.0.md5``
+             1.0 netlist, and ``record``  its own make include and       before the ECO stage and
+             allows 2%, so the ECO would  tools file; release 1.0's      stops on a difference
+             start from a drifted layout  sums are committed
+E5  medium   The test reset the block in  Resets in every state 0 to 6,  ``status_reset``: rounds
+             states 0 to 4 only, never in forced switches in some rounds aimed at each state, state 5
+             state 5, where 1.0 also                                     by a time-out during video
+             shows a stale code
+E6  high     The late-cycle model can     The catch is two flops in a    ``status_reset`` with late
+             drop a catch flop that stays chain, whose output stays low  cycles on the catch's
+             low for one ``bc_clk`` edge, until the second edge after    synchronizer; a copy whose
+             so a correct design failed   the reset ends, so a late      single catch flop is set on
+             the test in about 4 of 10    first stage still takes it     every edge fails it
+             one-cycle rounds
+E7  medium   From edge 4 the check took   From the eleventh edge after   ``status_reset`` fails on a
+             0 without limit, so a blank  ``core_rst_n`` rises, 0 must   copy that clears the blank
+             that never ends passed       meet the 8-cycle age rule, and when ``core_ready`` rises
+                                          rounds with ``fec_request`` at
+                                          1 must read another state by
+                                          edge 17
+E8  medium   One core reset a round and   Rounds with a second reset     ``status_reset``
+             no bc reset left the         near the first reload after a
+             hardest cases unrun          reset, and bc resets around,
+                                          inside and across a core reset
+E9  low      The ``core_in_reset``        Stated by the reset state on   ``status_reset`` checks
+             sentence did not allow a     the second and third edges     ``core_in_reset`` by that
+             late first stage             before ``reg_ack``             rule
+E10 low      "About 9 cycles" for the end The bound is stated exactly:   ``status_reset``
+             of the blank could not be    from the eleventh edge after
+             checked                      ``core_rst_n`` rises
+E11 low      The stated condition of the  Any core reset that            ``status_reset`` on release
+             1.0 fault (toggle 1 seen)    ``core_in_reset`` does not     1.0
+             was too narrow               show, whatever the toggle
+E12 low      The crossing list, the plan  Crossing entry and reason for  sign-off's crossings check;
+             and the scan notes did not   the catch, the plan's crossing ``make scan-shift`` on the
+             describe the catch           table and scan notes updated;  ECO's netlist
+                                          its first stages stay out of
+                                          the chains
+=== ======== ============================ ============================== ===========================

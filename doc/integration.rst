@@ -14,8 +14,48 @@ datapath*, section Floorplan, 1.6 times as wide as it is tall.
 Every figure below that a layout run can change comes from the sign-off run
 of commit acc0f1a recorded in *Layout runs* (run 15c): its final DEF and
 abstract, its sign-off reports and the output of the project's scripts in
-the same run. The release run of 1.0 reproduced the same layout. A later
-sign-off replaces them here.
+the same run. The release run of 1.0 reproduced the same layout. Release
+1.1 changes only what the next section lists.
+
+Release 1.1
+-----------
+
+Release 1.1 is an ECO of release 1.0 in the register file. It changes what
+STATUS shows after a core reset, as *Link retimer interface*, section
+Registers, states: from the fourth ``bc_clk`` edge after ``core_rst_n``
+falls, ``power_state`` and ``fec_path`` read 0 or a state held since the
+fall, for a reset of any length. Release 1.0 can show the state from before
+the reset for up to 10 ``bc_clk`` cycles after ``core_rst_n`` rises, so
+software that reads STATUS after a core reset must allow for it there.
+
+The ECO was made on release 1.0's routed database, with no spare cells, so
+it adds cells on every layer (run 17a in *Layout runs*). Each hand-off view
+of release 1.1 is built by ``make views`` from the ECO's layout under
+``build/eco/final/views``, beside release 1.0's.
+
+================= ===================================================================
+view              release 1.1 against release 1.0
+================= ===================================================================
+netlist           242 cells added and 95 removed, all in the register file's fence
+                  in the north strip; no cell of release 1.0 moved or resized. Five
+                  new registers (``u_regs/status_core_caught``,
+                  ``u_regs/status_core_steady``, ``u_regs/u_status_reset_sync/stage1``
+                  and ``stage2``, ``u_regs/status_blank``) make 7,178 registers, of
+                  which 7,006 are scanned: ``status_core_steady``, ``stage2`` and
+                  ``status_blank`` join one ``bc_clk`` chain, 3 flops longer
+GDS, SPEF         the new cells and the wires of 389 nets of release 1.0 routed again,
+                  all in and near the north strip; every other net keeps its wires
+timing models     rebuilt from the ECO's layout; sign-off's worst slacks are those of
+                  release 1.0 within 2 ps
+abstract          unchanged: outline, every pin and tap and the obstructions equal
+                  release 1.0's, which ``make views`` checks
+constraints, UPF  unchanged in the source. Each mode's written-out SDC names other
+                  reference registers for ``core_clk``, ``bc_clk`` and ``tck``, the
+                  ones nearest each clock's mean arrival, which the ECO moved by under
+                  1 ps; every delay, case value and exception is as in release 1.0
+IR drop           unchanged to 0.01% (``VDD`` 0.74%, ``VDD_FEC`` 0.98%, ``VSS``
+                  0.95%)
+================= ===================================================================
 
 Pins
 ----

@@ -14,20 +14,57 @@ switches off for short cables.
 
 ![Floorplan of the final layout](doc/layout.png)
 
-The floorplan of release 1.0, drawn by `make layout-picture` from a query of
-the final layout of commit acc0f1a, which the release run rebuilt byte for
-byte: the FEC region on `VDD_FEC` with its
+The floorplan of release 1.1, drawn by `make layout-picture
+PICTURE_DEF=build/eco/final/rtmr.def` from a query of the ECO's final
+layout: the FEC region on `VDD_FEC` with its
 fence and its four delay SRAMs against its east edge, the always-on zones on
 `VDD` with their fences (west zone with the core reset synchronizer, south
 channel, north strip with the two back-channel SRAMs, east column with the
 output clamps, and the SRAM column with the four transmit-buffer SRAMs), the
 signal pins by interface on the west, north and east edges, and the 14
 supply taps on TopMetal2 along the north edge. The shading is the density
-of placed cells in 20 um bins.
+of placed cells in 20 um bins. Release 1.0 looks the same but for the
+register file's cells in the north strip.
 
 ![Routed layout](doc/layout_routed.png)
 
 The same layout with its signal wires, drawn by the same target.
+
+## Release 1.1
+
+Release 1.1 is the first ECO of release 1.0. It changes what STATUS shows
+after a core reset: from the fourth `bc_clk` edge after `core_rst_n`
+falls, `power_state` and `fec_path` read 0 or a state that the power
+controller has held since the fall, for a reset of any length down to one
+`core_clk` cycle, where release 1.0 could show the state from before the
+reset, such as FEC on, for up to 10 `bc_clk` cycles after it ended
+(*Link retimer interface*, section Registers; design review R26). The
+frozen design is untouched: the RTL change and its test are patches in
+`eco/` that make applies to a copy under `build/eco/src`, and the ECO stage
+(`eco/eco_stage.tcl`) works on release 1.0's final database, which
+`make signoff` first rebuilds and holds to the MD5 sums of
+`runs/release-1.0.md5`. It copies the changed registers' fan-in cones from
+the patched copy's synthesis into the database, sweeps the old cones,
+places the new cells in the register file's fence with every other cell
+held, holds the wires of every net that the change does not touch, and
+routes the rest. It is judged by its own sign-off configuration,
+`signoff/rtmr_eco1.toml`, with the specification's limits and a `frozen`
+table whose start is release 1.0's final layout.
+
+Its figures come from the ECO run 17a in `runs/` (record 017): `make
+eco-signoff` on commit 98489d1 with 8 threads, which ran the ECO's
+sign-off with `--record`, the project's scripts on the ECO's layout and the
+STATUS core-reset test on both final netlists.
+
+| ECO target | bound and reason | measured | status |
+|---|---|---|---|
+| cells added | at most 242: 230 cone gates, 5 registers, 6 buffers for full nets, 1 clock buffer | 242 | met |
+| cells removed | at most 95: the old cones of `reg_rdata[1]` to `[4]` | 95 | met |
+| cells resized, cells moved | 0 | 0 and 0 | met |
+| nets routed again | at most 660: new nets, nets whose pins changed, nets with Metal1 or Metal2 wires over a new cell | 631 | met |
+| wires of every other net, all 13 layers | unchanged (`frozen`, layers) | unchanged | met |
+| ports, pins, pin order, outline, placement, clock tree | unchanged but for the removed cone cells and the 5 registers and 1 buffer added to the clock tree | as bounded | met |
+| STATUS core-reset test | fails on release 1.0, passes on release 1.1 | fails on 1.0's RTL and final netlist, passes on 1.1's RTL (seeds 1 to 8) and final netlist | met |
 
 ## Release 1.0
 
@@ -35,15 +72,20 @@ Release 1.0 is commit 30c3f65, tagged `v1.0`. It holds the RTL frozen at commit
 615c614 with the three fixes that the closure's review asked for (the
 STATUS power state, the reload request and the snapshot reset; design
 review R21, R24 and R25), and the layout flow of commit acc0f1a, whose whole
-sign-off is run 15c in `runs/` (record 015). A clean checkout builds the
-signed-off layout with `make signoff` and the hand-off views with
-`make views`. The release run, run 16a (record 016), did both on a clean
-checkout of 30c3f65 with 8 threads in 44 minutes: SIGNOFF PASS with 30
-checks passed, every project script passing, and `PASS views`. Its layout
-is byte for byte that of run 15c. Later commits on the main line change
-tests and documents only.
+sign-off is run 15c in `runs/` (record 015). The release run, run 16a
+(record 016), built and signed it off on a clean checkout of 30c3f65 with
+8 threads in 44 minutes: SIGNOFF PASS with 30 checks passed, every project
+script passing, and `PASS views`. Its layout is byte for byte that of run
+15c. Release 1.0 stays buildable from the main line: `make signoff` rebuilds
+its database first, byte for byte at 8 threads, stops if its synthesized
+netlist, final DEF or final netlist differ from the sums in
+`runs/release-1.0.md5`, and signs it off before it makes the ECO.
 
-| view | file under `build/flow/final/views/` | built by |
+`make views` writes the views of release 1.0 under `build/flow/final/views/`
+and those of release 1.1 under `build/eco/final/views/`, with the same
+files in each:
+
+| view | file | built by |
 |---|---|---|
 | layout, merged with the ten SRAMs | `rtmr.gds` | `make views` (after `make signoff`) |
 | abstract: pins as placed, the 14 TopMetal2 taps, obstructions | `rtmr.lef` | `make views` |
@@ -62,35 +104,44 @@ in the chip and what each view leaves out.
 
 ## Targets and results
 
-Every figure below comes from the release run, run 16a in `runs/` (record
-016): `make signoff` on a clean checkout of commit 30c3f65, that is the
-sign-off command in all four modes at the slow (1.08 V, 125 C), typical and fast corners with
-extracted parasitics and 5% derates, then the project's own scripts on the
-same layout.
+The figures of release 1.1 come from the ECO run 17a in `runs/` (record
+017), those of release 1.0 from its release run 16a (record 016): each the
+sign-off command in all four modes at the slow (1.08 V, 125 C), typical and
+fast corners with extracted parasitics and 5% derates, then the project's
+own scripts on the same layout.
 
-| target | specification | measured | status |
-|---|---|---|---|
-| sustained throughput | 8 bytes per core cycle | 8.0 (`workload` run) | met |
-| forward latency, FEC on | at most 240 core cycles | 225 | met |
-| forward latency, bypass | equal to FEC on | 225 | met |
-| setup, all four modes, slow corner | slack at least 0 with 3% uncertainty and 5% derates | +0.506 ns | met |
-| hold, all four modes, every corner | slack at least 0 with 50 ps uncertainty | +0.061 ns | met |
-| core reset recovery, slow corner | slack at least 0 | +1.092 ns | met |
-| static IR drop at the workload | at most 1.6% (2% at 1.25 times the workload) | VDD 0.74%, VDD_FEC 0.98%, VSS 0.95% | met |
-| idle power, standard cells with fill | at most 15% of full load | 10.3% (6.50 of 62.83 mW, typical corner) | met |
-| utilization | 47% of the core | 46.6% | met |
-| outline | 1.6:1, long east-west, 3,370,000 to 3,435,000 um2 | die 2,340.48 x 1,462.86 um, 3,423,795 um2 | met |
-| cells | about 31,000 planned, 62,000 ceiling | 43,642 synthesized, 53,059 placed (without fill) | under the ceiling |
-| layers | signals on Metal1 to TopMetal1, TopMetal2 power only | 0 signal shapes on TopMetal2 | met |
-| DRC, LVS, antennas, routing | no marker | 0 | met |
-| scan, BIST, four-state runs | chains shift, BIST passes on the final netlist, no output unknown | 32 chains in both power states, ten macros, bypass bit-exact with the FEC outputs unknown | met |
-| coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 98.7% and 96.0%; 93% and 90% | met |
-| port skew, sign-off | port registers within 0.5 ns of their clock's mean for core_clk and tx_clk (1.2 ns in `shift`) | core_clk 0.155 ns | met |
-| clock skew, project report | every register within 0.300 ns of its domain's mean, every clock and domain, slow and fast (the project's own limit) | 0.140 ns at worst (core_clk always-on, slow) | met |
+| target | specification | release 1.1 | release 1.0 | status |
+|---|---|---|---|---|
+| sustained throughput | 8 bytes per core cycle | 8.0 (`workload` run) | 8.0 | met |
+| forward latency, FEC on | at most 240 core cycles | 225 | 225 | met |
+| forward latency, bypass | equal to FEC on | 225 | 225 | met |
+| setup, all four modes, slow corner | slack at least 0 with 3% uncertainty and 5% derates | +0.506 ns | +0.506 ns | met |
+| hold, all four modes, every corner | slack at least 0 with 50 ps uncertainty | +0.061 ns | +0.061 ns | met |
+| core reset recovery, slow corner | slack at least 0 | +1.093 ns | +1.092 ns | met |
+| static IR drop at the workload | at most 1.6% (2% at 1.25 times the workload) | VDD 0.74%, VDD_FEC 0.98%, VSS 0.95% | the same | met |
+| idle power, standard cells with fill | at most 15% of full load | 10.4% (6.52 of 62.85 mW, typical corner) | 10.3% | met |
+| utilization | 47% of the core | 46.65% | 46.61% | met |
+| outline | 1.6:1, long east-west, 3,370,000 to 3,435,000 um2 | die 2,340.48 x 1,462.86 um, 3,423,795 um2 | the same | met |
+| cells | about 31,000 planned, 62,000 ceiling | 53,206 placed (without fill) | 53,059 placed, 43,642 synthesized | under the ceiling |
+| layers | signals on Metal1 to TopMetal1, TopMetal2 power only | 0 signal shapes on TopMetal2 | the same | met |
+| DRC, LVS, antennas, routing | no marker | 0 | 0 | met |
+| scan, BIST, four-state runs | chains shift, BIST passes on the final netlist, no output unknown | 32 chains in both power states, ten macros, bypass bit-exact with the FEC outputs unknown | the same | met |
+| coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 98.7% and 96.1%; 93% and 90% | 98.7% and 96.0%; 93% and 90% | met |
+| port skew, sign-off | port registers within 0.5 ns of their clock's mean for core_clk and tx_clk (1.2 ns in `shift`) | core_clk 0.155 ns | 0.155 ns | met |
+| clock skew, project report | every register within 0.300 ns of its domain's mean, every clock and domain, slow and fast (the project's own limit) | 0.142 ns at worst (core_clk always-on, slow) | 0.140 ns | met |
 
 ## What is closed and what is open
 
-Closed: sign-off gives **SIGNOFF PASS** for `rtmr` on release 1.0, commit
+Closed: sign-off gives **SIGNOFF PASS** for `rtmr_eco1`, the ECO of release
+1.0, in run 17a of commit 98489d1: 30 checks passed in all four modes, among
+them `frozen`, which found ports, pins, pin order, outline, placement, the
+clock tree and the wires of all 13 layers as in release 1.0 but for the
+listed changes, and `goals`, which holds the ECO's five targets; `record`
+took the figures of that run into `runs/signoff.csv`. Every project script
+passed on the ECO's layout, and the STATUS core-reset test passed on its
+final netlist and failed, as it must, on release 1.0's.
+
+Closed for release 1.0: sign-off gives **SIGNOFF PASS** for `rtmr` on commit
 30c3f65, in all four modes (`fec`, `bypass`, `shift`, `mbist`) at the slow,
 typical and fast corners: 30 checks passed, among them `record`, which found
 the figures that run 15c of acc0f1a wrote to `runs/signoff.csv` unchanged,
@@ -123,8 +174,21 @@ Known weaknesses, listed rather than hidden:
   that the reset is clearing, and at the start of a bc reset a receiver may
   take the defaults at its start rather than its end (the final values are
   the same).
-- The power state that STATUS shows can hold the state before a core reset
-  for up to about 10 `bc_clk` cycles after its release.
+- In release 1.0 the power state that STATUS shows can hold the state
+  before a core reset for up to about 10 `bc_clk` cycles after its release.
+  Release 1.1 fixes this.
+- Sign-off's mutant draw of release 1.1's patched copy holds no mutant of
+  the new register-file lines. The STATUS core-reset test was shown to fail
+  on two wrong fixes made by hand (the blank cleared when `core_ready`
+  rises, and a single catch flop set again on every edge).
+- The STATUS core-reset test draws late synchronizer cycles only on RTL. On
+  the netlists it sees the timing of real two-flop synchronizers alone.
+- The ECO's new cells moved up to 148 um from the centre of their
+  connections in legalization, because the north strip is full near the
+  register file; every path they form runs on `bc_clk` with more than 25 ns
+  of setup slack. A receive path that passes the north strip,
+  `u_rx/fec_wake`, lost 0.18 ns of setup slack (+0.716 to +0.534 ns) to the
+  coupling of the new wires.
 - In release 1.0 the unit test `status` made its core resets in the FEC-on
   sequence 24 to 60 cycles long. A later commit (202d2b4) adds one of 1 to
   4 cycles, which passes on seeds 1 to 8 and fails on the RTL before the
@@ -148,19 +212,22 @@ You need the installed tools named in `tools/README.rst` (synthesis, router,
 simulator, equivalence checker), OpenROAD-flow-scripts in `$FLOW_HOME`, the
 IHP SG13G2 kit in `$PDK_ROOT`, Verilator, Python 3, KLayout, and the sign-off
 command `signoff`, which judges the design. The test command, which `.ci/run`
-calls on a clean clone, is `make ci`.
+calls on a clean clone, is `make ci eco-ci`.
 
 | command | what it does |
 |---|---|
 | `make ci` | vectors and model self-test, bench, mutants and coverage through sign-off, unit tests, flow through placement, floorplan check, equivalence of the placed netlist, sign-off's constraint checks on it |
+| `make eco-ci` | the patched copy of release 1.1, its design and bench through sign-off, and the STATUS core-reset test on its RTL and on release 1.0's |
 | `make bench` | the bench on the RTL, all twelve runs |
 | `make unit` | the unit tests |
 | `make place`, `make final` | the layout through placement, or to the final DEF, GDS and netlist, each stage saved under `build/flow` |
-| `make signoff` | everything to GDS from a clean checkout, the sign-off command in all four modes, and the project's own scripts |
+| `make signoff` | release 1.0 to GDS from a clean checkout, the sign-off command in all four modes and the project's own scripts on it, then the same for its ECO, release 1.1 |
+| `make eco` | release 1.1's layout: the patched copy, its synthesis, the ECO stage on release 1.0's final database and the final report, under `build/eco` |
+| `make eco-signoff` | the ECO's sign-off, the project's scripts on its layout and the STATUS core-reset test on both final netlists |
 | `make netsim` | scan shift through every chain and the two four-state runs, on the final netlist |
 | `make owncheck` | idle power ratio, supply trace with cut count, utilization and clock report |
 | `make check-final` | floorplan, domain and scan targets on the final layout |
-| `make views` | hand-off views of the final layout: LEF, Liberty and SPEF per corner, netlist, SDC per mode |
+| `make views` | hand-off views of both final layouts: LEF, Liberty and SPEF per corner, netlist, SDC per mode, and the check that release 1.1's abstract equals release 1.0's |
 
 `make views` needs the final layout and the sign-off run's IR reports, so
 run it after `make signoff`; the Release 1.0 section lists what it writes.
@@ -172,6 +239,7 @@ command. `doc/integration.rst` says how the block sits in the chip.
 | folder | content |
 |---|---|
 | `doc/` | specification (`plan.rst`), interface, integration notes, design review |
+| `eco/` | release 1.1: the RTL and test patches, the ECO stage and its make rules |
 | `model/` | Python reference model and vector generator |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | top-level bench |
