@@ -66,6 +66,11 @@ run commit           stage reached    WNS (ns)  TNS (ns) hold (ns)  overflow DRC
                      SIGNOFF PASS
                      (rtmr_eco1),
                      every script
+18a a74c992, v1.1    release run of   +0.506    0        +0.061     --       0     1,491,750   46.7%
+                     1.1, both levels
+                     SIGNOFF PASS,
+                     every script,
+                     views pass
 === ================ ================ ========= ======== ========== ======== ===== =========== =====
 
 The first four rows ran on working copies of c3ec6b8 with the change named
@@ -93,6 +98,10 @@ byte that of run 15c. Run 17a is the ECO of release 1.0 (record 017),
 ``make eco-signoff`` with ``--record`` on the working tree of 98489d1, in
 36 minutes 38 s on 8 threads; the ECO stage routes only the changed nets
 with every other net held, so it has no global-route overflow of its own.
+Run 18a is the release run of 1.1 (record 018), ``make signoff`` and ``make
+views`` on a clean checkout of the tagged commit, in 66 minutes 15 s and 3
+minutes 3 s on 8 threads; both layouts are byte for byte those of runs 15c
+and 17a.
 
 The whole flow from floorplan to GDS takes one and a half to two minutes on
 8 threads (clock trees 27 to 40 s, global routing 7 to 25 s, detailed
@@ -137,4 +146,6 @@ record                     what it decided
                            on a clean checkout of the tagged commit
 017-eco1.rst               release 1.1: the STATUS fix as an ECO of release
                            1.0's database, with unchanged wires held
+018-release-1.1.rst        release 1.1: both levels' sign-off, project scripts
+                           and views on a clean checkout of the tagged commit
 ========================== ==================================================

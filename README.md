@@ -51,10 +51,18 @@ routes the rest. It is judged by its own sign-off configuration,
 `signoff/rtmr_eco1.toml`, with the specification's limits and a `frozen`
 table whose start is release 1.0's final layout.
 
-Its figures come from the ECO run 17a in `runs/` (record 017): `make
-eco-signoff` on commit 98489d1 with 8 threads, which ran the ECO's
-sign-off with `--record`, the project's scripts on the ECO's layout and the
-STATUS core-reset test on both final netlists.
+Release 1.1 is commit a74c992, tagged `v1.1`. Its figures come from the
+ECO run 17a in `runs/` (record 017): `make eco-signoff` on commit 98489d1
+with 8 threads, which ran the ECO's sign-off with `--record`, the project's
+scripts on the ECO's layout and the STATUS core-reset test on both final
+netlists. The release run, run 18a (record 018), ran `make signoff` and
+`make views` on a clean checkout of a74c992 in 66 and 3 minutes on 8
+threads: SIGNOFF PASS for `rtmr` (30 checks) and for `rtmr_eco1` (31,
+`record` included), every project script passing on both layouts, the
+STATUS core-reset test failing on release 1.0's final netlist and passing on
+the ECO's, and `PASS views` for both with the ECO's abstract equal to
+release 1.0's. Both layouts are byte for byte those of runs 15c and 17a.
+Later commits on the main line change records and documents only.
 
 | ECO target | bound and reason | measured | status |
 |---|---|---|---|
