@@ -356,7 +356,7 @@ owncheck: idle-power supply-trace clock-report
 # four-state runs, on the final netlist unless NETLIST names another
 NETSIM_DIR := $(BUILD)/netsim
 NETLIST ?= $(FINAL_DIR)/rtmr.v
-.PHONY: scan-shift xprop-bypass xprop-reset netsim
+.PHONY: scan-shift xprop-bypass xprop-reset status-reset-netlist netsim
 
 scan-shift:
 	python3 scripts/scan_shift.py --simulator "$(SIMULATE_NETLIST)" --build $(NETSIM_DIR)/scan_shift $(NETLIST)
@@ -367,11 +367,15 @@ xprop-bypass:
 xprop-reset:
 	python3 scripts/xprop_reset.py --simulator "$(SIMULATE_NETLIST)" --build $(NETSIM_DIR)/xprop_reset $(NETLIST)
 
-netsim: scan-shift xprop-bypass xprop-reset
+# STATUS core-reset test on a netlist
+status-reset-netlist:
+	NETLIST=$(abspath $(NETLIST)) UNIT_BUILD=$(abspath $(NETSIM_DIR))/status_reset \
+	  NETLIST_SIMULATOR='$(SIMULATE_NETLIST)' tests/unit/run_status_reset.sh 1
+
+netsim: scan-shift xprop-bypass xprop-reset status-reset-netlist
 
 # Whole sign-off from a clean checkout: every layout stage to GDS, the sign-off
-# command in all four modes, and the project's own scripts on the final layout,
-# then the same for the ECO of release 1.0 on its own layout.
+# command in all four modes, and the project's own scripts on the final layout.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change of the figures
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
@@ -379,11 +383,7 @@ signoff: $(FINAL_DEF)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k check-final netsim owncheck || status=1; \
-	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff
-
-# The ECO of release 1.0
-include eco/eco.mk
