@@ -744,6 +744,188 @@ outside it. The pin channels in front of the SRAMs stay free of unrelated
 logic. A project script holds the placed design to these rules after every
 stage that adds cells.
 
+Spare cells
+-----------
+
+Release 2.0 carries spare cells, so that a later fix can be made in the
+metal layers alone, with every cell where it was. A metal fix cannot add,
+remove, resize or move a cell, so the spares must be near the logic that a
+fix is likely to touch, on the supply of that logic, and of the kinds that
+such a fix needs.
+
+Room
+~~~~
+
+Spares count in utilization, which stays at most 47% in the outline of
+release 1.0. The core is 2,280.00 by 1,402.38 um, so 47% is 1,502,790 um2
+of standard cells and SRAMs. A trial layout of release 2.0's RTL without
+spares and reset trees (commit 9391f81, run 19a) holds 1,493,604 um2, or
+46.71%, which leaves 9,186 um2. The timing and power repairs vary by up to
+about 3,000 um2 between layouts whose inputs differ in a few cells, and the
+reset trees below add a few hundred, so the spares are held to about
+5,100 um2 and about 4,000 um2 stays free.
+
+Mix
+~~~
+
+Release 1.1's fix maps by hand onto these cells:
+
+========================================== ===================================
+part of the fix                            cells
+========================================== ===================================
+catch and steady flops, cleared by the     2 scan flops with reset, data of
+core reset state                           the first from a tie-high
+two-flop synchronizer                      2 scan flops with reset
+blank flop and its set and clear terms     1 scan flop with reset, 3 NAND2,
+                                           1 NOR2, 1 inverter
+read enable ``core_ready`` and not blank   1 NAND2, 1 NOR2
+antenna repair of the longer new wires     2 antenna diodes
+========================================== ===================================
+
+That is 5 flops, 4 NAND2, 2 NOR2, 1 inverter, a tie-high and 2 diodes,
+about 400 um2 in all, of which the flops are 318 um2. A metal fix cannot
+add an antenna diode, so every group carries one. The FEC domain's logic
+is mostly XOR trees, so its groups carry an XOR2 and an XNOR2. Three mixes
+serve all zones:
+
+============ ============================================================ =======
+mix          cells                                                        um2
+============ ============================================================ =======
+control      3 flops, 2 NAND2, 2 NOR2, 2 inverters, 1 BUF8, 1 MUX2,        346.5
+             1 XOR2, 1 AOI21, 1 OAI21, 1 diode, 4 tie-low, 1 tie-high
+general      1 flop, 2 NAND2, 2 NOR2, 2 inverters, 1 BUF4, 1 MUX2,         188.7
+             1 AOI21, 1 OAI21, 1 diode, 3 tie-low, 1 tie-high
+FEC          1 flop, 2 NAND2, 2 NOR2, 2 inverters, 1 BUF4, 1 MUX2,         225.0
+             1 XOR2, 1 XNOR2, 1 AOI21, 1 OAI21, 1 diode, 4 tie-low,
+             1 tie-high
+============ ============================================================ =======
+
+The flops are ``sg13g2_sdfrbpq_1``, the gates the kit's smallest of each
+kind (``sg13g2_a21oi_1`` and ``sg13g2_o21ai_1`` for AOI21 and OAI21), and
+the diode ``sg13g2_antennanp``. Each tie cell drives at most 8 inputs, the
+fanout limit.
+
+Groups
+~~~~~~
+
+The groups are weighted to the units where a metal fix is likeliest: the
+register file, the power controller and the back channel in the north
+strip, the aligner in the west zone and south channel, and the transmit
+control in the SRAM column. Two control groups stand nearest the register
+file and one nearest the power controller, so a fix of release 1.1's size
+finds its six flops and gates within about 350 um of the register file.
+
+================ ======== ======= ======= ======= ===================================
+zone             supply   groups  control cells   where
+================ ======== ======= ======= ======= ===================================
+FEC region       VDD_FEC  8       0       152     one in each half of each lane band,
+                                                  the east ones west of the delay
+                                                  SRAM's halo
+north strip      VDD      5       3       92      at the middle of the strip's logic
+west zone        VDD      2       0       32      at the middle of the zone's logic
+south channel    VDD      3       0       48      at the middle of the channel's logic
+east column      VDD      2       0       32      at the middle of the column's logic
+east SRAM column VDD      3       0       48      below, beside and above the gap
+total                     23      3       404     5,104 um2
+================ ======== ======= ======= ======= ===================================
+
+In the always-on zones each group's site is found from the placed logic of
+its zone: the sites start spread along the zone's long side and move to
+the middle of the cells nearest them. A site that falls into an SRAM, its
+halo or a pin channel moves to the nearest free point of its zone. The
+SRAM column's gap holds the transmit logic in the pin channels of the two
+SRAMs beside it, so a group may stand there, but no group stands in a free
+pin channel in front of an SRAM.
+
+Distance
+~~~~~~~~
+
+The FEC region is 1,549.92 by 1,073.52 um, so the 8 groups stand 775 um
+apart along a band and 268 um across the bands. No cell of the region is
+then farther than 387 + 134 = 521 um from a group, along the wires' two
+directions. The always-on zones are strips 80 to 245 um wide, in which
+2 or 3 groups stand at most 700 um apart along the strip, or 350 um plus
+half the strip's width from any cell. The check allows 550 um on both
+rails, for the groups' and cells' moves in legalization. At the slow
+corner a wire of 550 um has 1.14 kOhm and 95 fF with the flow's wire
+values, so its own delay is 0.05 ns, and a spare NAND2 driving it takes
+about 0.5 ns, against the cycle of 7.27 ns (80 ns for ``bc_clk``). Where a
+fix needs more, the group's strong buffer drives the long wire.
+
+The zones' shapes leave one class of cells farther away: the buffers and
+hold cells at the pins of the transmit SRAMs, which stand along the east
+half of each SRAM's pin edge, up to 600 um from a group. Nothing else is
+farther than 550 um.
+
+Build rules
+~~~~~~~~~~~
+
+The spares are added after global placement, ahead of the reset trees and
+the scan stitch, by ``flow/spares.tcl``:
+
+- Each spare is named ``UNIT/spare_gG_KIND_N``, after the unit that most
+  named cells around its group belong to (``u_regs/spare_g11_flop_0``).
+- Every gate input and the antenna diode's pin are tied low through a tie
+  cell of the group, and every output is left open.
+- Each flop has its data tied low and its reset held high through the
+  group's tie cells. Its clock pin is joined to the root of the clock that
+  most of its 16 nearest registers use (the port, or below the FEC root
+  gate for the FEC groups), so the tree builder balances it with the
+  registers around it and a metal fix needs no new clock wiring. The scan
+  stitch then takes every spare flop into a chain of its own clock and
+  domain.
+- FEC spares and their tie cells are named under ``u_fec/``, join the FEC
+  fence's group and are marked ``VDD_FEC``, like the domain's own cells, so
+  that the domain fix before each legalization keeps them in the fence.
+- The gates, tie cells and tie nets are marked ``dont_touch``, so that
+  repair and resizing neither use nor remove them. The flops are not,
+  because the tree builder must reach their clock pins.
+
+``make check-final`` holds the final layout to this section: the count and
+kind of spares by zone and group, the supply pin of each spare as
+connected, the fence, the tie-offs and open outputs, and the distance from
+every placed cell to the nearest group on its rail.
+
+Reset trees
+-----------
+
+The core reset and the FEC reset are each laid as a tree by
+``flow/reset_trees.tcl`` after global placement, in place of the buffers
+that placement and repair would string on them. Every net of a tree has at
+most 8 loads. A branch is built from its loads up: eight neighbours in a
+Z-order over their places go to a buffer at their middle, level by level
+(``sg13g2_buf_2`` at the loads, ``sg13g2_buf_8`` above).
+
+The core reset leaves its synchronizer and test-mode choice in the west
+zone for the always-on ``core_clk`` registers. A trial layout counted 614
+loads: 134 in the west zone, 37 in the south channel, 92 in the north
+strip and 351 in the east column. The tree has no branch in the FEC region,
+whose registers are reset only by the FEC reset of the power sequence.
+
+============== ==========================================================
+part           place
+============== ==========================================================
+root buffer    beside the synchronizer's choice in the west zone fence
+west branch    the west zone's loads, driven by the root buffer
+north trunk    one buffer at the west zone's top, 20 um above the FEC
+               region, driving the north strip's branch
+south trunk    buffers at most 400 um apart from the west zone's foot
+               along the south channel to the east column, each taking the
+               branches whose tops are nearest it
+south branch   the south channel's loads, on the trunk
+east branch    the east column's loads, at the trunk's east end
+============== ==========================================================
+
+The FEC reset leaves the power controller's test-mode choice in the north
+strip. A root buffer beside it drives one entry buffer inside the FEC
+fence, 12 um below its north edge and clear of the delay SRAMs' halos, and
+the entry buffer drives the top of the domain's tree. Every buffer below
+the root buffer is an FEC cell on ``VDD_FEC`` inside the fence.
+
+The trees' levels, buffer counts, arrival spreads and recovery and removal
+slack at each corner are reported by ``make reset-report`` on the final
+layout.
+
 Power grid
 ----------
 
