@@ -39,9 +39,10 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)fastroute.tcl
 
-# Placement: chains stitched by location, then new buffers sorted by domain
+# Placement: spare cells and reset trees laid, chains stitched by location,
+# then new buffers sorted by domain
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)post_global_place.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)domain_fix.tcl
 
 # Hold margin at the SRAM inputs, whose address hold is up to 0.85 ns

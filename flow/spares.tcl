@@ -1,0 +1,432 @@
+# Spare cells
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# Groups by zone and their mixes, as the plan's section Spare cells derives
+# them. A control group stands nearest the unit named beside it
+set spare_zones {
+  fec    {groups 8 control {} grid {2 4}}
+  north  {groups 5 control {u_regs u_regs u_power_ctrl}}
+  west   {groups 2 control {}}
+  south  {groups 3 control {}}
+  column {groups 2 control {}}
+  sram   {groups 3 control {}}
+}
+set spare_mixes {
+  control {flop 3 nand2 2 nor2 2 inv 2 buf8 1 mux2 1 xor2 1 aoi21 1 oai21 1 diode 1}
+  general {flop 1 nand2 2 nor2 2 inv 2 buf4 1 mux2 1 aoi21 1 oai21 1 diode 1}
+  fec     {flop 1 nand2 2 nor2 2 inv 2 buf4 1 mux2 1 xor2 1 xnor2 1 aoi21 1 oai21 1 diode 1}
+}
+set spare_masters {
+  flop sg13g2_sdfrbpq_1 nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 inv sg13g2_inv_1
+  buf8 sg13g2_buf_8 buf4 sg13g2_buf_4 mux2 sg13g2_mux2_1 xor2 sg13g2_xor2_1 xnor2 sg13g2_xnor2_1
+  aoi21 sg13g2_a21oi_1 oai21 sg13g2_o21ai_1 diode sg13g2_antennanp
+}
+set tie_fanout 8
+
+proc microns {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Find the zones from the fences and the core
+set core [$block getCoreArea]
+set fec_box [lindex [[$block findRegion fec] getBoundaries] 0]
+set east_box [lindex [[$block findRegion east] getBoundaries] 0]
+set fec_group [$block findGroup fec]
+set north_group [$block findGroup north]
+set east_group [$block findGroup east]
+proc zone_of {x y} {
+  global fec_box east_box
+  if {$x >= [$east_box xMin]} {
+    return sram
+  }
+  if {$x >= [$fec_box xMax]} {
+    return column
+  }
+  if {$x < [$fec_box xMin]} {
+    return west
+  }
+  if {$y < [$fec_box yMin]} {
+    return south
+  }
+  if {$y >= [$fec_box yMax]} {
+    return north
+  }
+  return fec
+}
+
+# Collect the placed logic of each zone, leaving out physical cells
+proc logic_cell {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && ![regexp {_(fill|decap|antenna|tap)} [$master getName]]}]
+}
+array set zone_cells {}
+foreach inst [$block getInsts] {
+  if {![logic_cell $inst]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {[$inst getGroup] eq $fec_group} {
+    set zone fec
+  } else {
+    set zone [zone_of $x $y]
+    if {$zone eq "fec"} {
+      continue
+    }
+  }
+  lappend zone_cells($zone) [list $x $y $inst]
+}
+
+# Obstacles for a group's site: SRAMs with their halos, and every blockage,
+# the pin channels in front of the SRAMs included
+set obstacles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set halo [$inst getHalo]
+    set margin [expr {$halo eq "NULL" ? 0 : [$halo xMin]}]
+    lappend obstacles [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                         [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Move a site out of every obstacle to the nearest free point of its zone,
+# searching rings of growing radius around it
+proc blocked {x y} {
+  global obstacles
+  set clearance [expr {8 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  foreach box $obstacles {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 - $clearance && $x < $x1 + $clearance && $y > $y0 - $clearance && $y < $y1 + $clearance} {
+      return 1
+    }
+  }
+  return 0
+}
+proc free_site {x y zone} {
+  if {![blocked $x $y]} {
+    return [list $x $y]
+  }
+  set step [expr {4 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  for {set ring 1} {$ring <= 100} {incr ring} {
+    set radius [expr {$ring * $step}]
+    for {set index 0} {$index < 32} {incr index} {
+      set angle [expr {$index * 3.14159265 / 16}]
+      set cx [expr {round($x + $radius * cos($angle))}]
+      set cy [expr {round($y + $radius * sin($angle))}]
+      if {[zone_of $cx $cy] eq $zone && ![blocked $cx $cy]} {
+        return [list $cx $cy]
+      }
+    }
+  }
+  utl::error FLW 940 "No free site for a spare group near ([microns $x], [microns $y]) in zone $zone."
+}
+
+# Choose each zone's sites as the centres of its logic: start from cells
+# spread along the zone's long side and move each centre to the middle of
+# the cells nearest it, so that every cell is near a group
+proc zone_sites {cells count} {
+  set xs [lsort -integer [lmap cell $cells {lindex $cell 0}]]
+  set ys [lsort -integer [lmap cell $cells {lindex $cell 1}]]
+  set wide [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0]}]
+  set sorted [lsort -integer -index [expr {$wide ? 0 : 1}] $cells]
+  set total [llength $sorted]
+  set centres {}
+  for {set index 0} {$index < $count} {incr index} {
+    set cell [lindex $sorted [expr {(2 * $index + 1) * $total / (2 * $count)}]]
+    lappend centres [lrange $cell 0 1]
+  }
+  for {set round 0} {$round < 20} {incr round} {
+    set sums [lrepeat $count {0 0 0}]
+    foreach cell $cells {
+      lassign $cell x y
+      set best 0
+      set best_distance {}
+      for {set index 0} {$index < $count} {incr index} {
+        lassign [lindex $centres $index] cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$best_distance eq {} || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+      }
+      lassign [lindex $sums $best] sx sy n
+      lset sums $best [list [expr {$sx + $x}] [expr {$sy + $y}] [expr {$n + 1}]]
+    }
+    set next {}
+    foreach sum $sums centre $centres {
+      lassign $sum sx sy n
+      lappend next [expr {$n == 0 ? $centre : [list [expr {round($sx / double($n))}] [expr {round($sy / double($n))}]]}]
+    }
+    if {$next eq $centres} {
+      break
+    }
+    set centres $next
+  }
+  return $centres
+}
+
+# Sites on a grid over a box, column by column, such as one in each half
+# of every lane band
+proc grid_sites {box columns rows} {
+  set sites {}
+  for {set column 0} {$column < $columns} {incr column} {
+    for {set row 0} {$row < $rows} {incr row} {
+      lappend sites [list [expr {round([$box xMin] + ($column + 0.5) * [$box dx] / $columns)}] \
+                          [expr {round([$box yMin] + ($row + 0.5) * [$box dy] / $rows)}]]
+    }
+  }
+  return $sites
+}
+
+# Name a group after the unit that most of the named cells around it belong
+# to, two levels deep in the FEC domain
+proc unit_near {cells x y} {
+  set ranked {}
+  foreach cell $cells {
+    lassign $cell cx cy inst
+    set name [string map {"\\/" /} [$inst getName]]
+    set depth [llength [split $name /]]
+    if {![regexp {^u_} $name] || $depth < 2 || ([string match u_fec/* $name] && $depth < 3)} {
+      continue
+    }
+    lappend ranked [list [expr {abs($cx - $x) + abs($cy - $y)}] $name]
+  }
+  set votes [dict create]
+  foreach entry [lrange [lsort -integer -index 0 $ranked] 0 31] {
+    set parts [split [lindex $entry 1] /]
+    set unit [lindex $parts 0]
+    if {$unit eq "u_fec" && [llength $parts] > 2} {
+      set unit u_fec/[lindex $parts 1]
+    }
+    dict incr votes $unit
+  }
+  set best {}
+  dict for {unit count} $votes {
+    if {$best eq {} || $count > [lindex $best 1]} {
+      set best [list $unit $count]
+    }
+  }
+  return [lindex $best 0]
+}
+
+# The clock net that a register's clock comes from: the port, or the FEC
+# root gate's output inside the domain, looking through gates and buffers
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return $net
+    }
+    set driver {}
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq {}} {
+      return NULL
+    }
+    if {[string match u_fec_root_gate* [$driver getName]]} {
+      return $net
+    }
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return NULL
+    }
+    set net [$input getNet]
+  }
+  return NULL
+}
+
+# The clock root that most of the 16 registers nearest a site share
+proc clock_near {cells x y} {
+  set ranked {}
+  foreach cell $cells {
+    lassign $cell cx cy inst
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$inst findITerm Q] eq "NULL" || [$clock getNet] eq "NULL"} {
+      continue
+    }
+    lappend ranked [list [expr {abs($cx - $x) + abs($cy - $y)}] $clock]
+  }
+  set votes [dict create]
+  foreach entry [lrange [lsort -integer -index 0 $ranked] 0 15] {
+    set root [clock_root [lindex $entry 1]]
+    if {$root ne "NULL"} {
+      dict incr votes $root
+    }
+  }
+  set best {}
+  dict for {root count} $votes {
+    if {$best eq {} || $count > [lindex $best 1]} {
+      set best [list $root $count]
+    }
+  }
+  if {$best eq {}} {
+    utl::error FLW 941 "No clocked register near ([microns $x], [microns $y])."
+  }
+  return [lindex $best 0]
+}
+
+# Tie cells of a group: a new one each time the last has its fanout
+proc tie_pin {kind} {
+  global tie_state tie_fanout group_prefix group_supply group_fence site_x site_y db block
+  if {![info exists tie_state($kind)] || [lindex $tie_state($kind) 1] >= $tie_fanout} {
+    set master [$db findMaster [expr {$kind eq "low" ? "sg13g2_tielo" : "sg13g2_tiehi"}]]
+    set count [expr {[info exists tie_state(count_$kind)] ? $tie_state(count_$kind) : 0}]
+    set name "${group_prefix}tie[expr {$kind eq "low" ? "lo" : "hi"}]_$count"
+    set tie [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block [string map {"\\/" _} $name]_net]
+    [$tie findITerm [expr {$kind eq "low" ? "L_LO" : "L_HI"}]] connect $net
+    set_spare_cell $tie
+    lappend ::spare_held $tie $net
+    set tie_state(count_$kind) [expr {$count + 1}]
+    set tie_state($kind) [list $net 0]
+  }
+  lassign $tie_state($kind) net used
+  set tie_state($kind) [list $net [expr {$used + 1}]]
+  return $net
+}
+
+# Place a new spare beside the last one, row by row around the site
+proc set_spare_cell {inst} {
+  global group_supply group_fence site_x site_y spare_cursor block
+  lassign $spare_cursor x y row_end
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  if {$x + $width > $row_end} {
+    set x [expr {$row_end - 30 * [$block getDbUnitsPerMicron]}]
+    set y [expr {$y + $height}]
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set spare_cursor [list [expr {$x + $width}] $y $row_end]
+  odb::dbStringProperty_create $inst supply $group_supply
+  if {$group_fence ne "NULL"} {
+    $group_fence addInst $inst
+  }
+}
+
+# Build the groups zone by zone
+set spare_held {}
+set spare_count 0
+set spare_area 0
+set group_index 0
+set flop_master [$db findMaster [dict get $spare_masters flop]]
+foreach {zone setting} $spare_zones {
+  if {![info exists zone_cells($zone)]} {
+    utl::error FLW 942 "Zone $zone holds no placed logic for spare cells."
+  }
+  set cells $zone_cells($zone)
+  set count [dict get $setting groups]
+  set sites {}
+  if {[dict exists $setting grid]} {
+    set centres [grid_sites $fec_box {*}[dict get $setting grid]]
+  } else {
+    set centres [zone_sites $cells $count]
+  }
+  foreach centre $centres {
+    lappend sites [free_site {*}$centre $zone]
+  }
+
+  # Give the control mix to the free site nearest each control unit's middle
+  set mixes [lrepeat $count [expr {$zone eq "fec" ? "fec" : "general"}]]
+  foreach unit [dict get $setting control] {
+    set sum_x 0.0
+    set sum_y 0.0
+    set n 0
+    foreach cell $cells {
+      if {[string match "$unit\\\\/*" [[lindex $cell 2] getName]]} {
+        set sum_x [expr {$sum_x + [lindex $cell 0]}]
+        set sum_y [expr {$sum_y + [lindex $cell 1]}]
+        incr n
+      }
+    }
+    if {$n == 0} {
+      utl::error FLW 943 "No cell of $unit in zone $zone for a control group."
+    }
+    set best {}
+    foreach site $sites mix $mixes index [lsearch -all $mixes *] {
+      if {$mix eq "control"} {
+        continue
+      }
+      set distance [expr {abs([lindex $site 0] - $sum_x / $n) + abs([lindex $site 1] - $sum_y / $n)}]
+      if {$best eq {} || $distance < [lindex $best 0]} {
+        set best [list $distance $index]
+      }
+    }
+    lset mixes [lindex $best 1] control
+  }
+
+  foreach site $sites mix $mixes {
+    lassign $site site_x site_y
+    set unit [unit_near $cells $site_x $site_y]
+    set group_prefix "[string map {/ \\/} $unit]\\/spare_g${group_index}_"
+    if {$zone eq "fec"} {
+      set group_supply VDD_FEC
+      set group_fence $fec_group
+    } else {
+      set group_supply VDD
+      set group_fence [expr {$zone eq "north" ? $north_group : ($zone eq "sram" ? $east_group : "NULL")}]
+    }
+    set row_width [expr {30 * $dbu}]
+    set spare_cursor [list [expr {$site_x - $row_width / 2}] $site_y [expr {$site_x + $row_width / 2}]]
+    array unset tie_state
+    set clock [clock_near $cells $site_x $site_y]
+    set kinds {}
+    dict for {kind number} [dict get $spare_mixes $mix] {
+      set master [$db findMaster [dict get $spare_masters $kind]]
+      for {set index 0} {$index < $number} {incr index} {
+        set inst [odb::dbInst_create $block $master "${group_prefix}${kind}_$index"]
+        set_spare_cell $inst
+        incr spare_count
+        set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight]}]
+
+        # Hold a flop's reset off and its data low, clocked from the tree
+        # of its neighbours; gates keep every input tied
+        if {$kind eq "flop"} {
+          [$inst findITerm CLK] connect $clock
+          [$inst findITerm D] connect [tie_pin low]
+          [$inst findITerm RESET_B] connect [tie_pin high]
+          continue
+        }
+        lappend spare_held $inst
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal]} {
+            $iterm connect [tie_pin low]
+          }
+        }
+      }
+      lappend kinds "$number $kind"
+    }
+    foreach kind {low high} {
+      if {[info exists tie_state(count_$kind)]} {
+        incr spare_count $tie_state(count_$kind)
+        set master [$db findMaster [expr {$kind eq "low" ? "sg13g2_tielo" : "sg13g2_tiehi"}]]
+        set spare_area [expr {$spare_area + $tie_state(count_$kind) * [$master getWidth] * [$master getHeight]}]
+      }
+    }
+    puts [format "Spare group %d: %s, %s mix, %s at (%.1f, %.1f), clock %s" $group_index $zone $mix $unit \
+            [microns $site_x] [microns $site_y] [$clock getName]]
+    incr group_index
+  }
+}
+
+# Keep repair and resizing off the gates, the tie cells and their nets once
+# they are wired. The flops stay free, because the tree builder must reach
+# their clock pins
+global_connect
+foreach object $spare_held {
+  $object setDoNotTouch 1
+}
+puts [format "Spares: %d groups, %d cells, %.0f um2" $group_index $spare_count [expr {$spare_area / double($dbu * $dbu)}]]
