@@ -5,7 +5,7 @@ BUILD := build
 SIGNOFF_CONFIG := signoff/rtmr.toml
 THREADS ?= 8
 
-.PHONY: all ci refmodel-test cases cases-check bench signoff-function signoff-early \
+.PHONY: all ci refmodel-test cases cases-check bench signoff-function signoff-early check-floorplan-fault \
         synth floorplan place check-floorplan place-picture place-timing layout-picture \
         cts global-route route final check-final route-picture clean
 
@@ -25,7 +25,7 @@ cases-check:
 ci: cases-check refmodel-test
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
 	$(MAKE) unit
-	$(MAKE) place check-floorplan equiv signoff-early
+	$(MAKE) place check-floorplan check-floorplan-fault equiv signoff-early
 
 # Bench on the RTL, as sign-off runs it
 bench:
@@ -101,13 +101,25 @@ $(FLOOR_DB): $(SYNTH_NETLIST) flow/config.mk flow/tracks.tcl flow/fastroute.tcl 
 	$(LAYOUT) do-1_synth do-floorplan
 
 # Global placement, scan stitching, repair and legal placement, from the floorplan
-$(PLACE_DEF): $(FLOOR_DB) flow/scan_stitch.tcl flow/domain_fix.tcl
+$(PLACE_DEF): $(FLOOR_DB) flow/post_global_place.tcl flow/spares.tcl flow/reset_trees.tcl flow/scan_stitch.tcl flow/domain_fix.tcl
 	$(LAYOUT) do-place
 	ODB_FILE=$(PLACE_DB) DEF_FILE=$@ $(LAYOUT_TCL) $(FLOW_HOME)/scripts/write_def.tcl
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(PLACE_DEF)
 	$(LAYOUT_VIEWS) FLOW_CONFIG=flow/config.mk LAYOUT_DEF=$(PLACE_DEF) $(LAYOUT_TCL) scripts/check_floorplan.tcl
+
+# The floorplan check on a copy of the layout with one FEC spare moved to
+# VDD, which it must fail by its supply items alone
+CHECK_FAULT_DEF ?= $(PLACE_DEF)
+check-floorplan-fault: $(CHECK_FAULT_DEF)
+	$(LAYOUT_VIEWS) LAYOUT_DEF=$(CHECK_FAULT_DEF) FAULT_DEF=$(FLOW_DIR)/spare_fault.def $(LAYOUT_TCL) scripts/spare_fault.tcl
+	$(LAYOUT_VIEWS) FLOW_CONFIG=flow/config.mk LAYOUT_DEF=$(FLOW_DIR)/spare_fault.def $(LAYOUT_TCL) scripts/check_floorplan.tcl \
+	  > $(FLOW_DIR)/spare_fault.log 2>&1; status=$$?; grep '^FAIL' $(FLOW_DIR)/spare_fault.log; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL spares:supply' $(FLOW_DIR)/spare_fault.log && \
+	   ! grep '^FAIL' $(FLOW_DIR)/spare_fault.log | grep -v -q -e '^FAIL supplies:' -e '^FAIL spares:supply:'; then \
+	  echo "the floorplan check fails the FEC spare on VDD, as it must"; \
+	else echo "FAIL: the floorplan check does not fail the FEC spare on VDD by its supply items alone"; exit 1; fi
 
 # Pictures of the placed design
 place-picture: $(PLACE_DEF)

@@ -688,6 +688,9 @@ report_item [expr {$gated == $chain_count}] scan_outputs \
 set wrongly_scanned {}
 foreach inst $cells {
   set name [plain_name $inst]
+  if {[string match */spare_* $name]} {
+    continue
+  }
   if {[$inst findITerm SCD] ne "NULL" && ([string match u_tap/* $name] || [string match u_power_ctrl/* $name] || [string match */stage1* $name])} {
     lappend wrongly_scanned $name
   }
@@ -778,6 +781,294 @@ dict for {zone rule} $zones {
   }
   report_item [expr {$members > 0 && [llength $strays] == 0}] zone:$zone \
     "$members cells of [join $patterns {, }] and registers of [join $clocks {, }] in x [um $x0] to [um $x1], y [um $y0] to [um $y1]; outside: [expr {[llength $strays] ? "[llength $strays], such as [lrange $strays 0 3]" : "none"}]"
+}
+
+# Spare cells: groups and mixes by zone as the plan's section Spare cells
+# lays them out, each group on the rail of its zone and inside its fence,
+# every gate input and flop data and reset pin on a tie cell of its own
+# group, every gate output open, and every placed cell within the plan's
+# distance of a group on its own rail
+set spare_plan {
+  fec    {8 0}
+  north  {5 3}
+  west   {2 0}
+  south  {3 0}
+  column {2 0}
+  sram   {3 0}
+}
+set spare_mixes {
+  control {flop 3 nand2 2 nor2 2 inv 2 buf8 1 mux2 1 xor2 1 aoi21 1 oai21 1 diode 1}
+  general {flop 1 nand2 2 nor2 2 inv 2 buf4 1 mux2 1 aoi21 1 oai21 1 diode 1}
+  fec     {flop 1 nand2 2 nor2 2 inv 2 buf4 1 mux2 1 xor2 1 xnor2 1 aoi21 1 oai21 1 diode 1}
+}
+set spare_masters {
+  flop sg13g2_sdfrbpq_1 nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 inv sg13g2_inv_1
+  buf8 sg13g2_buf_8 buf4 sg13g2_buf_4 mux2 sg13g2_mux2_1 xor2 sg13g2_xor2_1 xnor2 sg13g2_xnor2_1
+  aoi21 sg13g2_a21oi_1 oai21 sg13g2_o21ai_1 diode sg13g2_antennanp
+  tielo sg13g2_tielo tiehi sg13g2_tiehi
+}
+set spare_distance {VDD_FEC 550 VDD 550}
+set sram_pin_distance 600
+set north_box [lindex [[$block findRegion north] getBoundaries] 0]
+set east_box [lindex [[$block findRegion east] getBoundaries] 0]
+proc spare_zone {x y} {
+  global fec east_box
+  if {$x >= [$east_box xMin]} {
+    return sram
+  }
+  if {$x >= [$fec xMax]} {
+    return column
+  }
+  if {$x < [$fec xMin]} {
+    return west
+  }
+  if {$y < [$fec yMin]} {
+    return south
+  }
+  if {$y >= [$fec yMax]} {
+    return north
+  }
+  return fec
+}
+
+# The SRAM column's gap, between the two transmit SRAMs whose pins face
+# it, holds the transmit logic in its pin channels, so a group may stand there
+set gap_y0 0
+set gap_y1 0
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$east_box xMin]} {
+    continue
+  }
+  if {[$inst getOrient] eq "MX" && [$box yMax] > $gap_y0} {
+    set gap_y0 [$box yMax]
+  }
+  if {[$inst getOrient] eq "R0" && ($gap_y1 == 0 || [$box yMin] < $gap_y1)} {
+    set gap_y1 [$box yMin]
+  }
+}
+
+# Collect the spares by group
+array set spare_groups {}
+foreach inst $cells {
+  if {[regexp {/spare_g([0-9]+)_([a-z0-9]+)_[0-9]+$} [plain_name $inst] -> group kind]} {
+    lappend spare_groups($group) [list $kind $inst]
+  }
+}
+set group_faults {}
+set kind_faults {}
+set supply_faults {}
+set fence_faults {}
+set tie_faults {}
+set zone_groups [dict create]
+set group_sites {}
+foreach group [lsort -integer [array names spare_groups]] {
+  set members $spare_groups($group)
+  set sum_x 0.0
+  set sum_y 0.0
+  set kinds [dict create]
+  foreach member $members {
+    lassign $member kind inst
+    set box [$inst getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    dict incr kinds $kind
+    if {![dict exists $spare_masters $kind] || [[$inst getMaster] getName] ne [dict get $spare_masters $kind]} {
+      lappend kind_faults "[plain_name $inst]=[[$inst getMaster] getName]"
+    }
+  }
+  set centre_x [expr {$sum_x / [llength $members]}]
+  set centre_y [expr {$sum_y / [llength $members]}]
+  set zone [spare_zone $centre_x $centre_y]
+  set rail [expr {$zone eq "fec" ? "VDD_FEC" : "VDD"}]
+  lappend group_sites [list $rail $centre_x $centre_y $group]
+
+  # Mix: the general or FEC mix, or the control mix, with the tie cells
+  # that its inputs need at eight loads each
+  set mix [expr {[dict exists $kinds flop] && [dict get $kinds flop] == 3 ? "control" : ($zone eq "fec" ? "fec" : "general")}]
+  dict lappend zone_groups $zone $mix
+  set want [dict get $spare_mixes $mix]
+  set low 0
+  set high 0
+  dict for {kind number} $want {
+    set master [[ord::get_db] findMaster [dict get $spare_masters $kind]]
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+        if {$kind eq "flop" && [$mterm getName] eq "RESET_B"} {
+          incr high $number
+        } elseif {$kind ne "flop" || [$mterm getName] eq "D"} {
+          incr low $number
+        }
+      }
+    }
+  }
+  dict set want tielo [expr {($low + 7) / 8}]
+  dict set want tiehi [expr {($high + 7) / 8}]
+  foreach kind [lsort -unique [concat [dict keys $want] [dict keys $kinds]]] {
+    set have [expr {[dict exists $kinds $kind] ? [dict get $kinds $kind] : 0}]
+    set need [expr {[dict exists $want $kind] ? [dict get $want $kind] : 0}]
+    if {$have != $need} {
+      lappend group_faults "g$group $kind $have of $need"
+    }
+  }
+
+  # Rail, fence and the pin channels and halos in front of the SRAMs
+  foreach member $members {
+    lassign $member kind inst
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "POWER"} {
+        set net [$iterm getNet]
+        set have [expr {$net eq "NULL" ? "none" : [$net getName]}]
+        if {$have ne $rail} {
+          lappend supply_faults "[plain_name $inst]/[[$iterm getMTerm] getName]=$have in zone $zone"
+        }
+      }
+    }
+    set in_fec [expr {[$inst getGroup] eq $fec_group && [inside $box $fec]}]
+    if {($rail eq "VDD_FEC") != $in_fec} {
+      lappend fence_faults "[plain_name $inst] [expr {$in_fec ? "in" : "outside"}] the FEC fence"
+    }
+    if {$zone eq "north" && ![inside $box $north_box]} {
+      lappend fence_faults "[plain_name $inst] outside the north fence"
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box yMin] >= $gap_y0 && [$box yMax] <= $gap_y1 && [$box xMin] >= [$east_box xMin]} {
+      continue
+    }
+    if {[$blockage isSoft] && $centre_x > [$box xMin] && $centre_x < [$box xMax] && $centre_y > [$box yMin] && $centre_y < [$box yMax]} {
+      lappend fence_faults "g$group centre in the pin channel at ([um [$box xMin]], [um [$box yMin]])"
+    }
+  }
+
+  # Tie-offs: each input on a tie cell of this group, outputs open; a flop
+  # takes data low, reset high, its clock from a port and its output only
+  # into a scan input or a scan output's gate
+  foreach member $members {
+    lassign $member kind inst
+    if {$kind eq "tielo" || $kind eq "tiehi"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pin [$mterm getName]
+      set net [$iterm getNet]
+      set name "[plain_name $inst]/$pin"
+      if {$kind eq "flop" && $pin in {SCD SCE}} {
+        continue
+      }
+      if {$kind eq "flop" && $pin eq "CLK"} {
+        if {$net eq "NULL" || [clock_of $inst] eq "none"} {
+          lappend tie_faults "$name reaches no clock port"
+        }
+        continue
+      }
+      if {$kind eq "flop" && $pin eq "Q"} {
+        if {$net ne "NULL"} {
+          foreach load [$net getITerms] {
+            if {![$load isOutputSignal] && [[$load getMTerm] getName] ni {SCD A}} {
+              lappend tie_faults "$name drives [plain_name [$load getInst]]/[[$load getMTerm] getName]"
+            }
+          }
+        }
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+          lappend tie_faults "$name drives [expr {[llength [$net getITerms]] - 1}] pins"
+        }
+        continue
+      }
+      set want_tie [expr {$kind eq "flop" && $pin eq "RESET_B" ? "tiehi" : "tielo"}]
+      set tie {}
+      if {$net ne "NULL"} {
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            set tie [$other getInst]
+          }
+        }
+      }
+      if {$tie eq {} || ![regexp "/spare_g${group}_${want_tie}_\[0-9\]+\$" [plain_name $tie]]} {
+        lappend tie_faults "$name not on a $want_tie of its group"
+      }
+    }
+  }
+}
+
+# Count the groups by zone against the plan
+dict for {zone setting} $spare_plan {
+  lassign $setting count control
+  set mixes [expr {[dict exists $zone_groups $zone] ? [dict get $zone_groups $zone] : {}}]
+  set have_control [llength [lsearch -all $mixes control]]
+  if {[llength $mixes] != $count || $have_control != $control} {
+    lappend group_faults "$zone [llength $mixes] groups with $have_control control, planned $count with $control"
+  }
+}
+foreach zone [dict keys $zone_groups] {
+  if {![dict exists $spare_plan $zone]} {
+    lappend group_faults "zone $zone holds groups that the plan has not"
+  }
+}
+set spare_total 0
+foreach group [array names spare_groups] {
+  incr spare_total [llength $spare_groups($group)]
+}
+report_item [expr {[array size spare_groups] > 0 && [llength $group_faults] == 0 && [llength $kind_faults] == 0}] spares:count \
+  "$spare_total spare cells in [array size spare_groups] groups ([join [lmap zone [dict keys $spare_plan] {expr {[dict exists $zone_groups $zone] ? "$zone [llength [dict get $zone_groups $zone]]" : "$zone 0"}}] {, }]); faults: [expr {[llength $group_faults] + [llength $kind_faults] ? [lrange [concat $group_faults $kind_faults] 0 5] : "none"}]"
+report_item [expr {[array size spare_groups] > 0 && [llength $supply_faults] == 0}] spares:supply \
+  "spares on a rail other than their zone's: [expr {[llength $supply_faults] ? "[llength $supply_faults], such as [lrange $supply_faults 0 3]" : "none"}]"
+report_item [expr {[array size spare_groups] > 0 && [llength $fence_faults] == 0}] spares:fence \
+  "spares outside their fence or in a pin channel: [expr {[llength $fence_faults] ? "[llength $fence_faults], such as [lrange $fence_faults 0 3]" : "none"}]"
+report_item [expr {[array size spare_groups] > 0 && [llength $tie_faults] == 0}] spares:ties \
+  "spare pins not tied or not open as planned: [expr {[llength $tie_faults] ? "[llength $tie_faults], such as [lrange $tie_faults 0 3]" : "none"}]"
+
+# Distance: from every placed logic cell to the nearest group of its rail
+set far [dict create]
+set worst [dict create VDD_FEC {0 none} VDD {0 none}]
+foreach inst $cells {
+  set name [plain_name $inst]
+  if {[string match */spare_* $name] || [[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+    continue
+  }
+  set rail [expr {[string match u_fec/* $name] ? "VDD_FEC" : "VDD"}]
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set nearest {}
+  foreach site $group_sites {
+    lassign $site site_rail site_x site_y
+    if {$site_rail eq $rail} {
+      set distance [expr {abs($site_x - $x) + abs($site_y - $y)}]
+      if {$nearest eq {} || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+  }
+  if {$nearest eq {}} {
+    dict lappend far $rail $name
+    continue
+  }
+  if {$nearest > [lindex [dict get $worst $rail] 0]} {
+    dict set worst $rail [list $nearest $name]
+  }
+  set limit [dict get $spare_distance $rail]
+  if {[regexp {^u_txbuf/u_ram[0-9]+/u_macro_[0-9]+$} $name]} {
+    set limit $sram_pin_distance
+  }
+  if {$nearest > $limit * $dbu} {
+    dict lappend far $rail $name
+  }
+}
+foreach rail {VDD_FEC VDD} {
+  lassign [dict get $worst $rail] distance name
+  set beyond [expr {[dict exists $far $rail] ? [dict get $far $rail] : {}}]
+  report_item [expr {[llength $group_sites] > 0 && [llength $beyond] == 0}] spares:distance:$rail \
+    "farthest cell [um $distance] um from a group on its rail ($name), limit [dict get $spare_distance $rail] um, $sram_pin_distance um for the cells at the transmit SRAMs' pins; beyond: [expr {[llength $beyond] ? "[llength $beyond], such as [lrange $beyond 0 3]" : "none"}]"
 }
 
 puts "$passed passed, $failed failed"
