@@ -345,7 +345,7 @@ OWNCHECK_VIEWS = $(LAYOUT_VIEWS) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
 TYP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_VIEWS)/lib/$(SRAM_CELL)_typ_1p20V_25C.lib
 SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_VIEWS)/lib/$(SRAM_CELL)_slow_1p08V_125C.lib
 FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_VIEWS)/lib/$(SRAM_CELL)_fast_1p32V_m55C.lib
-.PHONY: idle-power supply-trace clock-report owncheck
+.PHONY: idle-power supply-trace clock-report reset-report owncheck
 
 # Standard-cell power with the link sending fill against the workload's
 idle-power: $(OWNCHECK_DEF) $(OWNCHECK_NETLIST)
@@ -362,7 +362,11 @@ clock-report: $(OWNCHECK_DEF)
 	$(OWNCHECK_VIEWS) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" CLOCK_SDC=$(OWNCHECK_SDC) \
 	  CLOCK_BUILD=$(OWNCHECK_DIR)/clock_report LAYOUT_DEF=$(OWNCHECK_DEF) $(OWNCHECK_LAYOUT) scripts/clock_report.tcl
 
-owncheck: idle-power supply-trace clock-report
+reset-report: $(OWNCHECK_DEF)
+	$(OWNCHECK_VIEWS) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" RESET_SDC=$(OWNCHECK_SDC) \
+	  RESET_BUILD=$(OWNCHECK_DIR)/reset_report LAYOUT_DEF=$(OWNCHECK_DEF) $(OWNCHECK_LAYOUT) scripts/reset_report.tcl
+
+owncheck: idle-power supply-trace clock-report reset-report
 
 # The project's netlist simulations: scan shift through every chain and the
 # four-state runs, on the final netlist unless NETLIST names another

@@ -101,6 +101,7 @@ proc tree_buffer {prefix level index master nodes fence supply} {
     $iterm connect $net
   }
   [$buffer findITerm X] connect $net
+  lappend ::reset_tree_objects $buffer $net
   set x [expr {$sum_x / [llength $nodes]}]
   set y [expr {$sum_y / [llength $nodes]}]
   $buffer setLocation $x $y
@@ -168,6 +169,8 @@ proc zone_of {x y} {
   }
   return fec
 }
+
+set reset_tree_objects {}
 
 # Find the core reset: the test-mode choice behind the core reset
 # synchronizer, which drives the always-on core_clk registers
@@ -339,3 +342,12 @@ set fec_top_buffer [tree_buffer fec_reset_root t 0 $branch_master [list $entry] 
 puts [format "FEC reset tree: from %s at (%.1f, %.1f), entering at (%.1f, %.1f)" [$fec_driver getName] \
         [microns $driver_x] [microns $driver_y] [microns $entry_x] [microns $entry_y]]
 global_connect
+
+# Keep repair off the trees: left free, power recovery shrank their buffers
+# and slew and fanout repair then strung chains of its own below them, 23
+# levels deep on the core reset
+lappend reset_tree_objects $core_root $fec_root
+foreach object $reset_tree_objects {
+  $object setDoNotTouch 1
+}
+puts "Reset trees: [llength $reset_tree_objects] buffers and nets held from repair"
