@@ -204,12 +204,17 @@ VIEWS_FILES := $(VIEWS_DIR)/rtmr.gds $(VIEWS_DIR)/rtmr.lef $(VIEWS_DIR)/rtmr.v $
   $(VIEWS_CORNERS:%=$(VIEWS_DIR)/rtmr_%.lib) $(VIEWS_CORNERS:%=$(VIEWS_DIR)/rtmr_%.spef) \
   $(MODES:%=$(VIEWS_DIR)/rtmr_%.sdc) $(VIEWS_DIR)/ir/drop.txt $(VIEWS_DIR)/supply_trace.txt
 VIEWS_CHECKS := $(MODES:%=$(VIEWS_WORK)/sdc_%.pass)
+
+# The chip's floorplan takes the block as release 1.0 was, so the abstract's
+# pins and taps are held to release 1.0's
+RELEASE_PINS := tests/cases/release-1.0-abstract-pins.txt
 .PHONY: views
 
 views: $(VIEWS_FILES) $(VIEWS_CHECKS)
 	$(VIEWS_ENV) VIEW_CAPACITANCE_slow=$(VIEWS_CAPACITANCE_slow) VIEW_CAPACITANCE_typ=$(VIEWS_CAPACITANCE_typ) \
 	  VIEW_CAPACITANCE_fast=$(VIEWS_CAPACITANCE_fast) VIEW_MODES="$(MODES)" \
 	  $(VIEWS_LAYOUT) flow/check_views.tcl | tee $(VIEWS_WORK)/check_views.log
+	python3 scripts/abstract_pins.py compare $(RELEASE_PINS) $(VIEWS_DIR)/rtmr.lef
 	grep -q '^PASS views' $(VIEWS_WORK)/check_views.log
 	ls -l --time-style=+%H:%M:%S $(VIEWS_DIR) $(VIEWS_DIR)/ir
 
