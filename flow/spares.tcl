@@ -5,19 +5,21 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # Groups by zone and their mixes, as the plan's section Spare cells derives
-# them. A control group stands nearest the unit named beside it
+# them. A control group stands at the middle of the cells of the unit named
+# beside it, or of one part of them along the zone when a unit is named
+# more than once, and is clocked as that unit's registers are
 set spare_zones {
-  fec    {groups 8 control {} grid {2 4}}
-  north  {groups 5 control {u_regs u_regs u_power_ctrl}}
-  west   {groups 2 control {}}
-  south  {groups 3 control {}}
-  column {groups 2 control {}}
-  sram   {groups 3 control {}}
+  fec    {groups 8 control {} grid {2 4} row 48}
+  north  {groups 5 control {u_regs u_regs u_power_ctrl} row 30}
+  west   {groups 2 control {u_rx} row 30}
+  south  {groups 3 control {u_rx} row 30}
+  column {groups 2 control {} row 30}
+  sram   {groups 3 control {} row 30}
 }
 set spare_mixes {
   control {flop 3 nand2 2 nor2 2 inv 2 buf8 1 mux2 1 xor2 1 aoi21 1 oai21 1 diode 1}
   general {flop 1 nand2 2 nor2 2 inv 2 buf4 1 mux2 1 aoi21 1 oai21 1 diode 1}
-  fec     {flop 1 nand2 2 nor2 2 inv 2 buf4 1 mux2 1 xor2 1 xnor2 1 aoi21 1 oai21 1 diode 1}
+  fec     {flop 1 nand2 2 nor2 2 inv 2 buf4 1 mux2 1 xor2 2 xnor2 2 aoi21 1 oai21 1 diode 1}
 }
 set spare_masters {
   flop sg13g2_sdfrbpq_1 nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 inv sg13g2_inv_1
@@ -91,26 +93,70 @@ foreach inst [$block getInsts] {
                          [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
   }
 }
+
+# The SRAM column's gap, between the two transmit SRAMs whose pins face it,
+# holds the transmit logic in its pin channels, so a group may stand there
+set gap_y0 0
+set gap_y1 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {![[$inst getMaster] isBlock] || [$box xMin] < [$east_box xMin]} {
+    continue
+  }
+  if {[$inst getOrient] eq "MX" && [$box yMax] > $gap_y0} {
+    set gap_y0 [$box yMax]
+  }
+  if {[$inst getOrient] eq "R0" && ($gap_y1 == 0 || [$box yMin] < $gap_y1)} {
+    set gap_y1 [$box yMin]
+  }
+}
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
+  if {[$box xMin] >= [$east_box xMin] && [$box yMin] >= $gap_y0 && [$box yMax] <= $gap_y1} {
+    continue
+  }
   lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
 # Move a site out of every obstacle to the nearest free point of its zone,
-# searching rings of growing radius around it
+# searching rings of growing radius around it. A group's cells stand in
+# rows above its site, and the whole footprint with a margin must be free
 proc blocked {x y} {
-  global obstacles
-  set clearance [expr {8 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  global obstacles footprint
+  lassign $footprint half height margin
+  set left [expr {$x - $half - $margin}]
+  set right [expr {$x + $half + $margin}]
+  set bottom [expr {$y - $margin}]
+  set top [expr {$y + $height + $margin}]
   foreach box $obstacles {
     lassign $box x0 y0 x1 y1
-    if {$x > $x0 - $clearance && $x < $x1 + $clearance && $y > $y0 - $clearance && $y < $y1 + $clearance} {
+    if {$right > $x0 && $left < $x1 && $top > $y0 && $bottom < $y1} {
       return 1
     }
   }
   return 0
 }
+proc zone_box {zone} {
+  global core fec_box east_box
+  set north_box [lindex [[[ord::get_db_block] findRegion north] getBoundaries] 0]
+  switch $zone {
+    fec {return [list [$fec_box xMin] [$fec_box yMin] [$fec_box xMax] [$fec_box yMax]]}
+    north {return [list [$north_box xMin] [$north_box yMin] [$north_box xMax] [$north_box yMax]]}
+    west {return [list [$core xMin] [$core yMin] [$fec_box xMin] [$core yMax]]}
+    south {return [list [$fec_box xMin] [$core yMin] [$fec_box xMax] [$fec_box yMin]]}
+    column {return [list [$fec_box xMax] [$core yMin] [$east_box xMin] [$core yMax]]}
+    sram {return [list [$east_box xMin] [$east_box yMin] [$east_box xMax] [$east_box yMax]]}
+  }
+}
+proc fits {x y zone} {
+  global footprint
+  lassign $footprint half height margin
+  lassign [zone_box $zone] x0 y0 x1 y1
+  return [expr {$x - $half - $margin >= $x0 && $x + $half + $margin <= $x1 && $y - $margin >= $y0 &&
+                $y + $height + $margin <= $y1 && ![blocked $x $y]}]
+}
 proc free_site {x y zone} {
-  if {![blocked $x $y]} {
+  if {[fits $x $y $zone]} {
     return [list $x $y]
   }
   set step [expr {4 * [[ord::get_db_block] getDbUnitsPerMicron]}]
@@ -120,7 +166,7 @@ proc free_site {x y zone} {
       set angle [expr {$index * 3.14159265 / 16}]
       set cx [expr {round($x + $radius * cos($angle))}]
       set cy [expr {round($y + $radius * sin($angle))}]
-      if {[zone_of $cx $cy] eq $zone && ![blocked $cx $cy]} {
+      if {[fits $cx $cy $zone]} {
         return [list $cx $cy]
       }
     }
@@ -130,16 +176,20 @@ proc free_site {x y zone} {
 
 # Choose each zone's sites as the centres of its logic: start from cells
 # spread along the zone's long side and move each centre to the middle of
-# the cells nearest it, so that every cell is near a group
-proc zone_sites {cells count} {
+# the cells nearest it, so that every cell is near a group. The control
+# groups' sites stay where they are given
+proc long_axis {cells} {
   set xs [lsort -integer [lmap cell $cells {lindex $cell 0}]]
   set ys [lsort -integer [lmap cell $cells {lindex $cell 1}]]
-  set wide [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0]}]
-  set sorted [lsort -integer -index [expr {$wide ? 0 : 1}] $cells]
+  return [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+}
+proc zone_sites {cells count fixed} {
+  set sorted [lsort -integer -index [long_axis $cells] $cells]
   set total [llength $sorted]
-  set centres {}
-  for {set index 0} {$index < $count} {incr index} {
-    set cell [lindex $sorted [expr {(2 * $index + 1) * $total / (2 * $count)}]]
+  set centres $fixed
+  set moving [expr {$count - [llength $fixed]}]
+  for {set index 0} {$index < $moving} {incr index} {
+    set cell [lindex $sorted [expr {(2 * $index + 1) * $total / (2 * $moving)}]]
     lappend centres [lrange $cell 0 1]
   }
   for {set round 0} {$round < 20} {incr round} {
@@ -159,8 +209,8 @@ proc zone_sites {cells count} {
       lassign [lindex $sums $best] sx sy n
       lset sums $best [list [expr {$sx + $x}] [expr {$sy + $y}] [expr {$n + 1}]]
     }
-    set next {}
-    foreach sum $sums centre $centres {
+    set next $fixed
+    foreach sum [lrange $sums [llength $fixed] end] centre [lrange $centres [llength $fixed] end] {
       lassign $sum sx sy n
       lappend next [expr {$n == 0 ? $centre : [list [expr {round($sx / double($n))}] [expr {round($sy / double($n))}]]}]
     }
@@ -305,7 +355,7 @@ proc set_spare_cell {inst} {
   set width [[$inst getMaster] getWidth]
   set height [[$inst getMaster] getHeight]
   if {$x + $width > $row_end} {
-    set x [expr {$row_end - 30 * [$block getDbUnitsPerMicron]}]
+    set x [expr {$row_end - $::row_width}]
     set y [expr {$y + $height}]
   }
   $inst setLocation $x $y
@@ -329,48 +379,75 @@ foreach {zone setting} $spare_zones {
   }
   set cells $zone_cells($zone)
   set count [dict get $setting groups]
-  set sites {}
+
+  # Fix a control site at the middle of its unit's cells, or of each part
+  # of them along the zone when the unit is named more than once
+  set fixed {}
+  set fixed_units {}
+  set control [dict get $setting control]
+  foreach unit [lsort -unique $control] {
+    set unit_cells {}
+    foreach cell $cells {
+      if {[string match "$unit\\\\/*" [[lindex $cell 2] getName]]} {
+        lappend unit_cells $cell
+      }
+    }
+    if {[llength $unit_cells] == 0} {
+      utl::error FLW 943 "No cell of $unit in zone $zone for a control group."
+    }
+    set unit_cells [lsort -integer -index [long_axis $cells] $unit_cells]
+    set parts [llength [lsearch -all $control $unit]]
+    for {set part 0} {$part < $parts} {incr part} {
+      set first [expr {$part * [llength $unit_cells] / $parts}]
+      set last [expr {($part + 1) * [llength $unit_cells] / $parts - 1}]
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach cell [lrange $unit_cells $first $last] {
+        set sum_x [expr {$sum_x + [lindex $cell 0]}]
+        set sum_y [expr {$sum_y + [lindex $cell 1]}]
+      }
+      set n [expr {$last - $first + 1}]
+      lappend fixed [list [expr {round($sum_x / $n)}] [expr {round($sum_y / $n)}]]
+      lappend fixed_units [list $unit [lrange $unit_cells $first $last]]
+    }
+  }
+  # Footprint of the zone's largest group, in rows of the zone's width, with
+  # 8 um to spare for legalization, which moved flops of a group beside a
+  # pin channel into it when 3 um were left: the FEC groups lie in two rows
+  set row_width [expr {[dict get $setting row] * $dbu}]
+  set widest 0
+  foreach mix [concat [expr {$zone eq "fec" ? "fec" : "general"}] [expr {[llength $control] ? "control" : ""}]] {
+    set width 0
+    dict for {kind number} [dict get $spare_mixes $mix] {
+      set master [$db findMaster [dict get $spare_masters $kind]]
+      incr width [expr {$number * [$master getWidth]}]
+    }
+    set widest [expr {max($widest, $width + 6 * [[$db findMaster sg13g2_tielo] getWidth])}]
+  }
+  set rows [expr {int(ceil($widest / double($row_width)))}]
+  set footprint [list [expr {$row_width / 2}] [expr {$rows * [$flop_master getHeight]}] [expr {8 * $dbu}]]
+
   if {[dict exists $setting grid]} {
     set centres [grid_sites $fec_box {*}[dict get $setting grid]]
   } else {
-    set centres [zone_sites $cells $count]
+    set centres [zone_sites $cells $count $fixed]
   }
+  set sites {}
   foreach centre $centres {
     lappend sites [free_site {*}$centre $zone]
   }
 
-  # Give the control mix to the free site nearest each control unit's middle
-  set mixes [lrepeat $count [expr {$zone eq "fec" ? "fec" : "general"}]]
-  foreach unit [dict get $setting control] {
-    set sum_x 0.0
-    set sum_y 0.0
-    set n 0
-    foreach cell $cells {
-      if {[string match "$unit\\\\/*" [[lindex $cell 2] getName]]} {
-        set sum_x [expr {$sum_x + [lindex $cell 0]}]
-        set sum_y [expr {$sum_y + [lindex $cell 1]}]
-        incr n
-      }
-    }
-    if {$n == 0} {
-      utl::error FLW 943 "No cell of $unit in zone $zone for a control group."
-    }
-    set best {}
-    foreach site $sites mix $mixes index [lsearch -all $mixes *] {
-      if {$mix eq "control"} {
-        continue
-      }
-      set distance [expr {abs([lindex $site 0] - $sum_x / $n) + abs([lindex $site 1] - $sum_y / $n)}]
-      if {$best eq {} || $distance < [lindex $best 0]} {
-        set best [list $distance $index]
-      }
-    }
-    lset mixes [lindex $best 1] control
-  }
-
-  foreach site $sites mix $mixes {
+  foreach site $sites index [lsearch -all $sites *] {
     lassign $site site_x site_y
-    set unit [unit_near $cells $site_x $site_y]
+    if {$index < [llength $fixed_units]} {
+      set mix control
+      lassign [lindex $fixed_units $index] unit unit_cells
+      set clock [clock_near $unit_cells $site_x $site_y]
+    } else {
+      set mix [expr {$zone eq "fec" ? "fec" : "general"}]
+      set unit [unit_near $cells $site_x $site_y]
+      set clock [clock_near $cells $site_x $site_y]
+    }
     set group_prefix "[string map {/ \\/} $unit]\\/spare_g${group_index}_"
     if {$zone eq "fec"} {
       set group_supply VDD_FEC
@@ -379,10 +456,8 @@ foreach {zone setting} $spare_zones {
       set group_supply VDD
       set group_fence [expr {$zone eq "north" ? $north_group : ($zone eq "sram" ? $east_group : "NULL")}]
     }
-    set row_width [expr {30 * $dbu}]
     set spare_cursor [list [expr {$site_x - $row_width / 2}] $site_y [expr {$site_x + $row_width / 2}]]
     array unset tie_state
-    set clock [clock_near $cells $site_x $site_y]
     set kinds {}
     dict for {kind number} [dict get $spare_mixes $mix] {
       set master [$db findMaster [dict get $spare_masters $kind]]
