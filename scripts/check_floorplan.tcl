@@ -791,15 +791,15 @@ dict for {zone rule} $zones {
 set spare_plan {
   fec    {8 0}
   north  {5 3}
-  west   {2 0}
-  south  {3 0}
+  west   {2 1}
+  south  {3 1}
   column {2 0}
   sram   {3 0}
 }
 set spare_mixes {
   control {flop 3 nand2 2 nor2 2 inv 2 buf8 1 mux2 1 xor2 1 aoi21 1 oai21 1 diode 1}
   general {flop 1 nand2 2 nor2 2 inv 2 buf4 1 mux2 1 aoi21 1 oai21 1 diode 1}
-  fec     {flop 1 nand2 2 nor2 2 inv 2 buf4 1 mux2 1 xor2 1 xnor2 1 aoi21 1 oai21 1 diode 1}
+  fec     {flop 1 nand2 2 nor2 2 inv 2 buf4 1 mux2 1 xor2 2 xnor2 2 aoi21 1 oai21 1 diode 1}
 }
 set spare_masters {
   flop sg13g2_sdfrbpq_1 nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 inv sg13g2_inv_1
@@ -809,8 +809,12 @@ set spare_masters {
 }
 set spare_distance {VDD_FEC 550 VDD 550}
 set sram_pin_distance 600
+set shadow_distance 650
 set north_box [lindex [[$block findRegion north] getBoundaries] 0]
 set east_box [lindex [[$block findRegion east] getBoundaries] 0]
+proc um_dbu {microns} {
+  return [expr {round($microns * $::dbu)}]
+}
 proc spare_zone {x y} {
   global fec east_box
   if {$x >= [$east_box xMin]} {
@@ -845,6 +849,30 @@ foreach inst $macros {
   }
   if {[$inst getOrient] eq "R0" && ($gap_y1 == 0 || [$box yMin] < $gap_y1)} {
     set gap_y1 [$box yMin]
+  }
+}
+
+# Keep-outs of the spares: the SRAMs' halos and the free pin channels, the
+# two in front of the outer transmit SRAMs, which hold no logic. A group is
+# centred in no pin channel but the gap's, though legalization may push a
+# cell into a channel where the unit's own logic stands
+set spare_keepouts {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set margin [um_dbu $halo]
+  lappend spare_keepouts [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}] "the halo of [plain_name $inst]"]
+}
+set channel_sites {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {![$blockage isSoft] || ([$box yMin] >= $gap_y0 && [$box yMax] <= $gap_y1 && [$box xMin] >= [$east_box xMin])} {
+    continue
+  }
+  set what "the pin channel at ([um [$box xMin]], [um [$box yMin]])"
+  lappend channel_sites [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $what]
+  if {[$box xMin] >= [$east_box xMin]} {
+    lappend spare_keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] "the free $what"]
   }
 }
 
@@ -933,13 +961,19 @@ foreach group [lsort -integer [array names spare_groups]] {
       lappend fence_faults "[plain_name $inst] outside the north fence"
     }
   }
-  foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    if {[$box yMin] >= $gap_y0 && [$box yMax] <= $gap_y1 && [$box xMin] >= [$east_box xMin]} {
-      continue
+  foreach channel $channel_sites {
+    lassign $channel x0 y0 x1 y1 what
+    if {$centre_x > $x0 && $centre_x < $x1 && $centre_y > $y0 && $centre_y < $y1} {
+      lappend fence_faults "g$group centred in $what"
     }
-    if {[$blockage isSoft] && $centre_x > [$box xMin] && $centre_x < [$box xMax] && $centre_y > [$box yMin] && $centre_y < [$box yMax]} {
-      lappend fence_faults "g$group centre in the pin channel at ([um [$box xMin]], [um [$box yMin]])"
+  }
+  foreach member $members {
+    set box [[lindex $member 1] getBBox]
+    foreach keepout $spare_keepouts {
+      lassign $keepout x0 y0 x1 y1 what
+      if {[overlaps $box $x0 $y0 $x1 $y1]} {
+        lappend fence_faults "[plain_name [lindex $member 1]] in $what"
+      }
     }
   }
 
@@ -1000,6 +1034,57 @@ foreach group [lsort -integer [array names spare_groups]] {
   }
 }
 
+# Clocks: a control group's flops on the clock of most registers of the
+# unit it is named after, another group's on the clock of most of the 16
+# registers nearest it
+set registers {}
+foreach inst $cells {
+  set name [plain_name $inst]
+  if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm Q] ne "NULL" && ![string match */spare_* $name]} {
+    set box [$inst getBBox]
+    lappend registers [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}] $name $inst]
+  }
+}
+proc majority_clock {insts} {
+  set votes [dict create]
+  foreach inst $insts {
+    dict incr votes [lindex [split [clock_of $inst] :] 0]
+  }
+  set best {}
+  dict for {clock count} $votes {
+    if {$best eq {} || $count > [lindex $best 1]} {
+      set best [list $clock $count]
+    }
+  }
+  return [lindex $best 0]
+}
+set clock_faults {}
+foreach site $group_sites {
+  lassign $site rail centre_x centre_y group
+  set flops [lmap member $spare_groups($group) {expr {[lindex $member 0] eq "flop" ? [lindex $member 1] : [continue]}}]
+  if {[llength $flops] == 0} {
+    continue
+  }
+  if {[llength $flops] == 3} {
+    regexp {^(.*)/spare_g} [plain_name [lindex $flops 0]] -> unit
+    set near [lmap register $registers {expr {[string match $unit/* [lindex $register 2]] ? [lindex $register 3] : [continue]}}]
+    set basis "unit $unit"
+  } else {
+    set ranked [lmap register $registers {list [expr {abs([lindex $register 0] - $centre_x) + abs([lindex $register 1] - $centre_y)}] [lindex $register 3]}]
+    set near [lmap entry [lrange [lsort -real -index 0 $ranked] 0 15] {lindex $entry 1}]
+    set basis "the 16 registers nearest it"
+  }
+  set want [majority_clock $near]
+  foreach flop $flops {
+    set have [lindex [split [clock_of $flop] :] 0]
+    if {$want eq "" || $have ne $want} {
+      lappend clock_faults "[plain_name $flop] on $have, $basis on $want"
+    }
+  }
+}
+report_item [expr {[array size spare_groups] > 0 && [llength $clock_faults] == 0}] spares:clocks \
+  "spare flops on another clock than their group's unit or neighbours: [expr {[llength $clock_faults] ? "[llength $clock_faults], such as [lrange $clock_faults 0 3]" : "none"}]"
+
 # Count the groups by zone against the plan
 dict for {zone setting} $spare_plan {
   lassign $setting count control
@@ -1027,7 +1112,17 @@ report_item [expr {[array size spare_groups] > 0 && [llength $fence_faults] == 0
 report_item [expr {[array size spare_groups] > 0 && [llength $tie_faults] == 0}] spares:ties \
   "spare pins not tied or not open as planned: [expr {[llength $tie_faults] ? "[llength $tie_faults], such as [lrange $tie_faults 0 3]" : "none"}]"
 
-# Distance: from every placed logic cell to the nearest group of its rail
+# Distance: from every placed logic cell to the nearest group of its rail.
+# Below each delay SRAM, in its pin channel and the 30 um of rows under it,
+# no group fits, so the cells there get a limit of their own
+set delay_shadows {}
+foreach inst $macros {
+  if {[string match u_fec/* [plain_name $inst]]} {
+    set box [$inst getBBox]
+    set bottom [expr {max([$fec yMin], [$box yMin] - [um_dbu [expr {$halo + $pin_channel + 30}]])}]
+    lappend delay_shadows [list [$box xMin] $bottom [$fec xMax] [$box yMin]]
+  }
+}
 set far [dict create]
 set worst [dict create VDD_FEC {0 none} VDD {0 none}]
 foreach inst $cells {
@@ -1057,8 +1152,16 @@ foreach inst $cells {
     dict set worst $rail [list $nearest $name]
   }
   set limit [dict get $spare_distance $rail]
-  if {[regexp {^u_txbuf/u_ram[0-9]+/u_macro_[0-9]+$} $name]} {
+  if {[regexp {^u_txbuf/u_ram[0-9]+/u_macro_[0-9]+$} $name] && [regexp {_tie(hi|lo)$} [[$inst getMaster] getName]]} {
     set limit $sram_pin_distance
+  }
+  if {$rail eq "VDD_FEC"} {
+    foreach shadow $delay_shadows {
+      lassign $shadow x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        set limit $shadow_distance
+      }
+    }
   }
   if {$nearest > $limit * $dbu} {
     dict lappend far $rail $name
@@ -1068,7 +1171,7 @@ foreach rail {VDD_FEC VDD} {
   lassign [dict get $worst $rail] distance name
   set beyond [expr {[dict exists $far $rail] ? [dict get $far $rail] : {}}]
   report_item [expr {[llength $group_sites] > 0 && [llength $beyond] == 0}] spares:distance:$rail \
-    "farthest cell [um $distance] um from a group on its rail ($name), limit [dict get $spare_distance $rail] um, $sram_pin_distance um for the cells at the transmit SRAMs' pins; beyond: [expr {[llength $beyond] ? "[llength $beyond], such as [lrange $beyond 0 3]" : "none"}]"
+    "farthest cell [um $distance] um from a group on its rail ($name), limit [dict get $spare_distance $rail] um, $shadow_distance um below a delay SRAM, $sram_pin_distance um for the tie cells at the transmit SRAMs' pins; beyond: [expr {[llength $beyond] ? "[llength $beyond], such as [lrange $beyond 0 3]" : "none"}]"
 }
 
 puts "$passed passed, $failed failed"
