@@ -78,6 +78,7 @@ if {$fec_root eq "NULL"} {
 proc walk {net} {
   set levels {}
   set loads {}
+  set ::tree_buffers {}
   set nets [list $net]
   while {[llength $nets] > 0} {
     set next {}
@@ -90,6 +91,7 @@ proc walk {net} {
         set inst [$iterm getInst]
         if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
           incr buffers
+          lappend ::tree_buffers $inst
           lappend next [output_net $inst]
         } else {
           lappend loads $iterm
@@ -150,6 +152,22 @@ foreach {tree net} $roots {
     continue
   }
   set buffers [tcl::mathop::+ {*}$levels]
+
+  # Every buffer is one that the tree script laid, at the size it laid:
+  # sg13g2_buf_2 at the loads and sg13g2_buf_8 above them
+  set foreign {}
+  foreach inst $::tree_buffers {
+    set name [string map {\\ ""} [$inst getName]]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(u_fec/)?(core|fec)_reset_[a-z0-9_]+$} $name]} {
+      lappend foreign "$name ($master)"
+    } elseif {$master ne ([regexp {_0_[0-9]+$} $name] ? "sg13g2_buf_2" : "sg13g2_buf_8")} {
+      lappend foreign "$name resized to $master"
+    }
+  }
+  if {[llength $foreign] > 0} {
+    fault "the $tree reset holds [llength $foreign] buffers other than those laid, such as [lrange $foreign 0 3]"
+  }
   puts [format "%s reset: root net %s, %d loads (%d reset pins), %d buffers in %d levels (%s from the root)" $tree \
           [$net getName] [llength $loads] [llength $reset_pins] $buffers [llength $levels] [join $levels {, }]]
   foreach corner $corners {
