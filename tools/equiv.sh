@@ -48,6 +48,18 @@ if grep -q -e '^ *scan_out[,)]' -e '^ *output.* scan_out;' "$folder/inputs/rtmr_
   exit 1
 fi
 
+# Refuse registers that nothing reads while scan_en is 0, other than the
+# spare flops of placement (u_regs/spare_g11_flop_0, for example). The copy
+# is checked here because eqcheck lets unread registers through when
+# registers are free, and its unread key only excuses them from a reset
+echo "equiv: unread registers of the copy"
+python3 "$tools/unread_registers.py" --held-low scan_en \
+  --let-through '.*/spare_g[0-9]+_flop_[0-9]+' \
+  --lib "$STDCELL_LIB" --lib "$SRAM_LIB" "$folder/inputs/rtmr_netlist.v" || {
+  echo "FAIL: equiv: the netlist holds unread registers that are not spares"
+  exit 1
+}
+
 # Fill in the job
 sed -e "s|@STDCELL_LIB@|$STDCELL_LIB|" \
     -e "s|@SRAM_LIB@|$SRAM_LIB|" \
