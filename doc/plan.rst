@@ -763,7 +763,7 @@ spares and reset trees (commit 9391f81, run 19a) holds 1,493,604 um2, or
 46.71%, which leaves 9,186 um2. The timing and power repairs vary by up to
 about 3,000 um2 between layouts whose inputs differ in a few cells, and the
 reset trees below add a few hundred, so the spares are held to about
-5,100 um2 and about 4,000 um2 stays free.
+5,700 um2.
 
 Mix
 ~~~
@@ -785,20 +785,21 @@ antenna repair of the longer new wires     2 antenna diodes
 That is 5 flops, 4 NAND2, 2 NOR2, 1 inverter, a tie-high and 2 diodes,
 about 400 um2 in all, of which the flops are 318 um2. A metal fix cannot
 add an antenna diode, so every group carries one. The FEC domain's logic
-is mostly XOR trees, so its groups carry an XOR2 and an XNOR2. Three mixes
-serve all zones:
+is mostly XOR trees, and folding an 8-bit value into a symbol takes 8
+two-input XORs, so each FEC group carries two XOR2 and two XNOR2. Three
+mixes serve all zones:
 
-============ ============================================================ =======
-mix          cells                                                        um2
-============ ============================================================ =======
-control      3 flops, 2 NAND2, 2 NOR2, 2 inverters, 1 BUF8, 1 MUX2,        346.5
+============ ============================================================ ===== =======
+mix          cells                                                        count um2
+============ ============================================================ ===== =======
+control      3 flops, 2 NAND2, 2 NOR2, 2 inverters, 1 BUF8, 1 MUX2,        20    346.6
              1 XOR2, 1 AOI21, 1 OAI21, 1 diode, 4 tie-low, 1 tie-high
-general      1 flop, 2 NAND2, 2 NOR2, 2 inverters, 1 BUF4, 1 MUX2,         188.7
+general      1 flop, 2 NAND2, 2 NOR2, 2 inverters, 1 BUF4, 1 MUX2,         16    188.7
              1 AOI21, 1 OAI21, 1 diode, 3 tie-low, 1 tie-high
-FEC          1 flop, 2 NAND2, 2 NOR2, 2 inverters, 1 BUF4, 1 MUX2,         225.0
-             1 XOR2, 1 XNOR2, 1 AOI21, 1 OAI21, 1 diode, 4 tie-low,
+FEC          1 flop, 2 NAND2, 2 NOR2, 2 inverters, 1 BUF4, 1 MUX2,         21    254.0
+             2 XOR2, 2 XNOR2, 1 AOI21, 1 OAI21, 1 diode, 4 tie-low,
              1 tie-high
-============ ============================================================ =======
+============ ============================================================ ===== =======
 
 The flops are ``sg13g2_sdfrbpq_1``, the gates the kit's smallest of each
 kind (``sg13g2_a21oi_1`` and ``sg13g2_o21ai_1`` for AOI21 and OAI21), and
@@ -808,54 +809,69 @@ fanout limit.
 Groups
 ~~~~~~
 
-The groups are weighted to the units where a metal fix is likeliest: the
-register file, the power controller and the back channel in the north
-strip, the aligner in the west zone and south channel, and the transmit
-control in the SRAM column. Two control groups stand nearest the register
-file and one nearest the power controller, so a fix of release 1.1's size
-finds its six flops and gates within about 350 um of the register file.
+The groups are weighted to the units where a metal fix is likeliest. A
+control group stands at the middle of the placed cells of the unit that it
+serves and takes that unit's clock: two for the register file, one at the
+middle of each half of its cells along the strip, one for the power
+controller on ``core_clk``, and one for the aligner in each of the west
+zone and the south channel. The register file's two groups then hold six
+``bc_clk`` flops, as many as a fix of release 1.1's size needs and one
+more. The other groups stand where they cover the rest of their zone.
 
 ================ ======== ======= ======= ======= ===================================
 zone             supply   groups  control cells   where
 ================ ======== ======= ======= ======= ===================================
-FEC region       VDD_FEC  8       0       152     one in each half of each lane band,
-                                                  the east ones west of the delay
-                                                  SRAM's halo
-north strip      VDD      5       3       92      at the middle of the strip's logic
-west zone        VDD      2       0       32      at the middle of the zone's logic
-south channel    VDD      3       0       48      at the middle of the channel's logic
-east column      VDD      2       0       32      at the middle of the column's logic
+FEC region       VDD_FEC  8       0       168     one in each half of each lane band,
+                                                  the east ones beside the delay
+                                                  SRAM's pin channel
+north strip      VDD      5       3       92      register file (2), power
+                                                  controller, and two more
+west zone        VDD      2       1       36      aligner, and one more
+south channel    VDD      3       1       52      aligner, and two more
+east column      VDD      2       0       32      over the column's logic
 east SRAM column VDD      3       0       48      below, beside and above the gap
-total                     23      3       404     5,104 um2
+total                     23      5       428     5,652 um2
 ================ ======== ======= ======= ======= ===================================
 
-In the always-on zones each group's site is found from the placed logic of
-its zone: the sites start spread along the zone's long side and move to
-the middle of the cells nearest them. A site that falls into an SRAM, its
-halo or a pin channel moves to the nearest free point of its zone. The
-SRAM column's gap holds the transmit logic in the pin channels of the two
-SRAMs beside it, so a group may stand there, but no group stands in a free
-pin channel in front of an SRAM.
+In the always-on zones the other sites are found from the placed logic of
+their zone: they start spread along the zone's long side and move to the
+middle of the cells nearest them, with the control sites held where they
+are. A group's cells stand in rows above its site, 30 um wide (48 um in
+the FEC region, so that a group fits in two rows), and the whole footprint,
+with 8 um to spare for legalization, must lie in its zone and clear of the
+SRAMs, their halos and the pin channels. A site that is not clear moves to
+the nearest point of its zone that is. The SRAM column's gap holds the
+transmit logic in the pin channels of the two SRAMs beside it, so a group
+may stand there. No spare stands in the free pin channels in front of the
+outer transmit SRAMs, and no group is centred in any other pin channel,
+though legalization may push a cell into a channel where the unit's own
+logic stands.
 
 Distance
 ~~~~~~~~
 
-The FEC region is 1,549.92 by 1,073.52 um, so the 8 groups stand 775 um
-apart along a band and 268 um across the bands. No cell of the region is
-then farther than 387 + 134 = 521 um from a group, along the wires' two
-directions. The always-on zones are strips 80 to 245 um wide, in which
-2 or 3 groups stand at most 700 um apart along the strip, or 350 um plus
-half the strip's width from any cell. The check allows 550 um on both
-rails, for the groups' and cells' moves in legalization. At the slow
-corner a wire of 550 um has 1.14 kOhm and 95 fF with the flow's wire
-values, so its own delay is 0.05 ns, and a spare NAND2 driving it takes
-about 0.5 ns, against the cycle of 7.27 ns (80 ns for ``bc_clk``). Where a
-fix needs more, the group's strong buffer drives the long wire.
+The FEC region is 1,549.92 by 1,073.52 um, and each lane band 268.38 um
+tall. The west groups stand at a quarter of the region's width, 388 um
+from its west edge, at the middle of each band, so no cell of the west
+half is farther than 388 + 134 = 522 um from one. The delay SRAM, its halo
+and its channel fill the east part of each band above the bottom 28 um,
+so the east groups stand just west of the channel, about 475 um from the
+region's east edge, and the cells at the east end of a band's lowest rows
+are about 475 + 77 = 552 um from them. The always-on zones are strips 80 to
+245 um wide. In the longest, the west zone and the east column of 1,402 um,
+2 groups stand up to about 830 um apart, or about 415 um plus half the
+strip's width from any cell. The check allows 550 um on both rails.
 
-The zones' shapes leave one class of cells farther away: the buffers and
-hold cells at the pins of the transmit SRAMs, which stand along the east
-half of each SRAM's pin edge, up to 600 um from a group. Nothing else is
-farther than 550 um.
+At the slow corner a wire of 550 um has 1.14 kOhm and 95 fF with the
+flow's wire values, so its own delay is 0.05 ns, and a spare NAND2
+driving it takes about 0.5 ns. A spare put into an existing net may need
+the way out and back, 1,100 um, which costs 0.2 ns in the wire and about
+0.9 ns with the NAND2 driving it, or about 0.3 ns from the group's strong
+buffer, against the cycle of 7.27 ns (80 ns for ``bc_clk``).
+
+One class of cells stands farther away: the tie cells at the pins of the
+transmit SRAMs, which take the name of the pin they serve and stand along
+the east half of each SRAM's pin edge, up to 600 um from a group.
 
 Build rules
 ~~~~~~~~~~~
@@ -863,17 +879,18 @@ Build rules
 The spares are added after global placement, ahead of the reset trees and
 the scan stitch, by ``flow/spares.tcl``:
 
-- Each spare is named ``UNIT/spare_gG_KIND_N``, after the unit that most
-  named cells around its group belong to (``u_regs/spare_g11_flop_0``).
+- Each spare is named ``UNIT/spare_gG_KIND_N``. A control group takes the
+  name of the unit it serves, and another group that of the unit that most
+  named cells around it belong to (``u_regs/spare_g9_flop_0``).
 - Every gate input and the antenna diode's pin are tied low through a tie
   cell of the group, and every output is left open.
 - Each flop has its data tied low and its reset held high through the
   group's tie cells. Its clock pin is joined to the root of the clock that
-  most of its 16 nearest registers use (the port, or below the FEC root
-  gate for the FEC groups), so the tree builder balances it with the
-  registers around it and a metal fix needs no new clock wiring. The scan
-  stitch then takes every spare flop into a chain of its own clock and
-  domain.
+  its unit, or most of its 16 nearest registers, use (the port, or below
+  the FEC root gate for the FEC groups), so the tree builder balances it
+  with the registers around it and a metal fix needs no new clock wiring.
+  The scan stitch then takes every spare flop into a chain of its own
+  clock and domain.
 - FEC spares and their tie cells are named under ``u_fec/``, join the FEC
   fence's group and are marked ``VDD_FEC``, like the domain's own cells, so
   that the domain fix before each legalization keeps them in the fence.
@@ -881,10 +898,18 @@ the scan stitch, by ``flow/spares.tcl``:
   repair and resizing neither use nor remove them. The flops are not,
   because the tree builder must reach their clock pins.
 
+A metal fix must clear ``dont_touch`` on the spares it uses before it
+rewires them, since the database refuses to disconnect a pin of such a
+cell, and DEF does not keep the mark, so a fix works on the database. A
+spare flop that takes the place of a synchronizer's first stage or of the
+first flop that catches a reset must leave its chain, by joining the
+previous flop's output to the next flop's scan input.
+
 ``make check-final`` holds the final layout to this section: the count and
-kind of spares by zone and group, the supply pin of each spare as
-connected, the fence, the tie-offs and open outputs, and the distance from
-every placed cell to the nearest group on its rail.
+kind of spares by zone and group, the clock of each spare flop against its
+unit's or its neighbours', the supply pin of each spare as connected, the
+fence, halos and pin channels, the tie-offs and open outputs, and the
+distance from every placed cell to the nearest group on its rail.
 
 Reset trees
 -----------
@@ -922,9 +947,13 @@ fence, 12 um below its north edge and clear of the delay SRAMs' halos, and
 the entry buffer drives the top of the domain's tree. Every buffer below
 the root buffer is an FEC cell on ``VDD_FEC`` inside the fence.
 
-The trees' levels, buffer counts, arrival spreads and recovery and removal
+The trees' buffers and nets are marked ``dont_touch``. Left to the flow,
+power recovery shrank the trees' buffers, and slew and fanout repair then
+strung chains of its own below them, 23 levels deep on the core reset. The
+trees' levels, buffer counts, arrival spreads and recovery and removal
 slack at each corner are reported by ``make reset-report`` on the final
-layout.
+layout, which fails if a tree holds a buffer that it did not lay or at
+another size.
 
 Power grid
 ----------

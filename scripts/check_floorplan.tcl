@@ -809,7 +809,6 @@ set spare_masters {
 }
 set spare_distance {VDD_FEC 550 VDD 550}
 set sram_pin_distance 600
-set shadow_distance 650
 set north_box [lindex [[$block findRegion north] getBoundaries] 0]
 set east_box [lindex [[$block findRegion east] getBoundaries] 0]
 proc um_dbu {microns} {
@@ -1112,17 +1111,7 @@ report_item [expr {[array size spare_groups] > 0 && [llength $fence_faults] == 0
 report_item [expr {[array size spare_groups] > 0 && [llength $tie_faults] == 0}] spares:ties \
   "spare pins not tied or not open as planned: [expr {[llength $tie_faults] ? "[llength $tie_faults], such as [lrange $tie_faults 0 3]" : "none"}]"
 
-# Distance: from every placed logic cell to the nearest group of its rail.
-# Below each delay SRAM, in its pin channel and the 30 um of rows under it,
-# no group fits, so the cells there get a limit of their own
-set delay_shadows {}
-foreach inst $macros {
-  if {[string match u_fec/* [plain_name $inst]]} {
-    set box [$inst getBBox]
-    set bottom [expr {max([$fec yMin], [$box yMin] - [um_dbu [expr {$halo + $pin_channel + 30}]])}]
-    lappend delay_shadows [list [$box xMin] $bottom [$fec xMax] [$box yMin]]
-  }
-}
+# Distance: from every placed logic cell to the nearest group of its rail
 set far [dict create]
 set worst [dict create VDD_FEC {0 none} VDD {0 none}]
 foreach inst $cells {
@@ -1155,14 +1144,7 @@ foreach inst $cells {
   if {[regexp {^u_txbuf/u_ram[0-9]+/u_macro_[0-9]+$} $name] && [regexp {_tie(hi|lo)$} [[$inst getMaster] getName]]} {
     set limit $sram_pin_distance
   }
-  if {$rail eq "VDD_FEC"} {
-    foreach shadow $delay_shadows {
-      lassign $shadow x0 y0 x1 y1
-      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-        set limit $shadow_distance
-      }
-    }
-  }
+
   if {$nearest > $limit * $dbu} {
     dict lappend far $rail $name
   }
@@ -1171,7 +1153,7 @@ foreach rail {VDD_FEC VDD} {
   lassign [dict get $worst $rail] distance name
   set beyond [expr {[dict exists $far $rail] ? [dict get $far $rail] : {}}]
   report_item [expr {[llength $group_sites] > 0 && [llength $beyond] == 0}] spares:distance:$rail \
-    "farthest cell [um $distance] um from a group on its rail ($name), limit [dict get $spare_distance $rail] um, $shadow_distance um below a delay SRAM, $sram_pin_distance um for the tie cells at the transmit SRAMs' pins; beyond: [expr {[llength $beyond] ? "[llength $beyond], such as [lrange $beyond 0 3]" : "none"}]"
+    "farthest cell [um $distance] um from a group on its rail ($name), limit [dict get $spare_distance $rail] um, $sram_pin_distance um for the tie cells at the transmit SRAMs' pins; beyond: [expr {[llength $beyond] ? "[llength $beyond], such as [lrange $beyond 0 3]" : "none"}]"
 }
 
 puts "$passed passed, $failed failed"
