@@ -41,8 +41,12 @@ case $unit in
   tap)
     files="rtl/rtmr_sync.sv rtl/rtmr_reset_sync.sv rtl/rtmr_tap.sv
            tests/unit/tb_tap.sv" ;;
+  status_catch)
+    files="$cells/sg13g2_udp.v $cells/sg13g2_stdcell.v
+           rtl/rtmr_pkg.sv tests/unit/sync_late_model.sv rtl/rtmr_reset_sync.sv
+           rtl/rtmr_clock_gate.sv rtl/rtmr_regs.sv tests/unit/tb_status_catch.sv" ;;
   *)
-    echo "unknown unit: $unit (mbist, regs, bc or tap)" >&2
+    echo "unknown unit: $unit (mbist, regs, bc, tap or status_catch)" >&2
     exit 2 ;;
 esac
 

@@ -19,7 +19,7 @@ def tests(simulator, build, seed):
     Every test builds in a folder of its own under build, named after it.
     """
     table = []
-    for unit in ["mbist", "regs", "bc", "tap"]:
+    for unit in ["mbist", "regs", "bc", "tap", "status_catch"]:
         table.append((unit, [os.path.join(HERE, "run.sh"), unit, str(seed)]))
     for unit in ["rx", "power_ctrl", "txbuf", "txbuf_pointer"]:
         table.append((unit, [os.path.join(HERE, "run_fwd.sh"), unit, str(seed)]))
