@@ -338,6 +338,18 @@ $(PLACE_NETLIST): $(PLACE_DEF)
 equiv: $(EQUIV_NETLIST)
 	$(PROVE_NETLIST) $(EQUIV_NETLIST) $(FLOW_DIR)/equiv
 
+# Mutants made by hand in copies under build/mutants: sign-off's survivors
+# and those of the STATUS catch, each judged by its unit test, the
+# equivalence runs of their units and the lockstep sweep of survivor 108
+MUTANT_DIR ?= $(BUILD)/mutants
+MUTANT_PROOFS := 11 108 shown_ready clear_ready
+.PHONY: mutant-check
+
+mutant-check:
+	python3 tests/mutants/mutants.py catch all
+	for name in $(MUTANT_PROOFS); do $(PROVE_MUTANT) $$name $(MUTANT_DIR)/equiv_$$name || exit 1; done
+	MUTANT_BUILD=$(MUTANT_DIR) tests/mutants/run_lockstep.sh 108 +phases=4
+
 # Project checks of the final layout that sign-off does not make: idle
 # power, supply trace with cut count, and utilization with the clock trees
 OWNCHECK_DIR ?= $(BUILD)/owncheck
