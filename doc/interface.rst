@@ -194,8 +194,9 @@ sequences in *Link retimer datapath*, section Mode changes. They can miss a
 state that lasts less than the time between them, such as 6, or 4 and 2 in a
 normal switch. The other fields are independent single bits.
 
-Resets change this as follows. Count the rising edges of ``bc_clk`` after
-``core_rst_n`` falls, the first edge after the fall being edge 1. Every
+In releases 1.1 and 2.0 resets change this as follows. Count the rising
+edges of ``bc_clk`` after ``core_rst_n`` falls, the first edge after the
+fall being edge 1. Every
 STATUS read acknowledged on edge 4 or later returns ``power_state`` and
 ``fec_path`` as 0, or as a state that the power controller has held since
 ``core_rst_n`` fell, with the ``fec_path`` that went with it. This holds for

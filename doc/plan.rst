@@ -472,7 +472,7 @@ power state and FEC path level to bc_clk   one held copy in core_clk, reloaded a
                                            acknowledge and taken after the request toggle
                                            changes
 core_clk reset state to bc_clk, for the    two bc_clk flops in a chain that the reset clears
-power state (release 1.1)                  asynchronously, released on the second edge after
+power state (releases 1.1 and 2.0)         asynchronously, released on the second edge after
                                            it, and a two-flop synchronizer behind them
 receive lock to bc_clk                     synchronizer
 bc_clk and tck BIST requests               pulses from a flop, synchronized into each
@@ -510,9 +510,9 @@ global placement into 32 chains (``scan_in[31:0]``, ``scan_out[31:0]``) of
 at most 400 flops. Each chain lies within one power domain and one clock
 domain, so no lockup latches are needed, and the FEC chains leave the domain
 through clamps. The TAP, the first stage of every synchronizer and the power
-controller's state and output flops stay out of the chains, and in release
-1.1 so does the first of the two flops that catch the core reset for the
-power state. ``test_mode``
+controller's state and output flops stay out of the chains, and in releases
+1.1 and 2.0 so does the first of the two flops that catch the core reset for
+the power state. ``test_mode``
 opens every clock gate through its ``SCE`` pin, passes the raw reset ports,
 and freezes the power controller. ``scan_en`` gets its own buffer tree. The
 RTL holds the scan ports with the outputs tied low, and after stitching each
