@@ -242,3 +242,58 @@ E12 low      The crossing list, the plan  Crossing entry and reason for  sign-of
                                           its first stages stay out of
                                           the chains
 === ======== ============================ ============================== ===========================
+
+Release 2.0
+-----------
+
+Release 2.0 holds the change of release 1.1 in its RTL. R27 records the
+fold. R28 to R30 answer the mutants that no test had been shown to catch:
+sign-off's survivors 11 and 108, which had been judged by reading, and a
+mutant of the new register-file lines that the STATUS core-reset test passes
+in CI. Sign-off's draw of release 2.0's RTL holds no mutant of the new
+lines, so 15 were made by hand. Every mutant named here is applied to a copy
+of the RTL under ``build/mutants`` by ``tests/mutants/mutants.py``, and
+``make mutant-check`` repeats each test and run below.
+
+Sign-off's mutant check runs only the bench in ``tb/``, so none of these
+unit tests or runs changes its count. It still finds 28 of 30 mutants caught
+and 18 of 20 in control logic, with survivors 11, 15, 99 and 108. The unit
+test ``fec_clocks`` still catches 15 on release 2.0's RTL, and 99 stays as
+R23 gives it.
+
+=== ======== ============================ ============================== ===========================
+id  severity failing case                 fix                            test or run
+=== ======== ============================ ============================== ===========================
+R27 high     Release 1.1 held the fix of  The two catch flops, their     unit test ``status_reset``
+             R26 as an ECO patch of       synchronizer and the blank     in CI, on the RTL at seed
+             release 1.0, so the RTL of   flop are in                    1; make will run the same
+             the main line still had the  ``rtl/rtmr_regs.sv``, and the  test on release 2.0's final
+             fault                        STATUS core-reset test is a    netlist, which has not been
+                                          unit test                      done yet
+R28 low      Survivor 11                  None in the RTL: the core      unit test ``regs``, which
+             (``u_core_cfg.loaded`` stuck receiver loads its data and    reads the flag during a
+             at 1) was judged by reading  its flag together, so while    core reset, fails on it;
+             the RTL alone                the flag is 0 ``fec_request``  the equivalence checker
+                                          is 0 and the power controller  proves ``core_cfg_power``
+                                          starts nothing                 equal with and without it
+                                                                         from reset on
+R29 low      Survivor 108                 None in the RTL: while         lockstep sweep of
+             (``u_regs.core_pending``     core_clk runs, the core        ``regs_core_cfg`` beside
+             never reset) was judged by   receiver raises its reload     the mutant: no port differs
+             reading the RTL alone        level during the bc reset, and in 183,040 bc resets, nor
+                                          the level has crossed by the   with core_clk at 50 ns; it
+                                          edge on which ``core_ready``   differs at 55 ns, with
+                                          rises, so the same transfer    core_clk stopped, and in
+                                          starts on the same edge        the equivalence checker,
+                                                                         whose clocks are free. No
+                                                                         unit test can catch it
+R30 low      With the caught reset left   A unit test of the register    unit test ``status_catch``
+             out of the read data, a read file aims short core resets at fails on it, on release
+             on edge 4 after a core reset every bc_clk phase and checks  1.0's register file and on
+             too short for ``core_ready`` every read from the fall on    10 of 15 catch mutants;
+             to fall, behind a late                                      ``status_reset`` catches
+             synchronizer cycle, showed                                  one more, and 4 stay with
+             the old state, and                                          their reasons
+             ``status_reset`` passed at
+             its CI seed
+=== ======== ============================ ============================== ===========================

@@ -174,10 +174,14 @@ Known weaknesses, listed rather than hidden:
   at 1) and 108 (`u_regs.core_pending` never reset). The unit test
   `fec_clocks` catches 15, since it looks inside the block where the
   sign-off bench sees only the ports. Survivor 99 was shown to change no
-  signal (design review R23). Survivors 11 and 108 were judged by reading
-  the RTL to change no behaviour that the specification states; no test or
-  proof shows it. The bypass valid stuck at 1, a survivor of the freeze's
-  draw, is caught by the unit test `bypass_path`.
+  signal (design review R23). The unit test `regs` catches 11, and the
+  equivalence checker proves that it changes no output of the core
+  configuration receiver and the power controller together (R28). No test
+  catches 108: a lockstep sweep of the register file and the core receiver
+  finds no port changed while core_clk runs at a period of 50 ns or less,
+  but no proof covers it (R29). `make mutant-check` repeats these runs. The
+  bypass valid stuck at 1, a survivor of the freeze's draw, is caught by the
+  unit test `bypass_path`.
 - A counter read that meets the start of a core or tx reset may return bits
   that the reset is clearing, and at the start of a bc reset a receiver may
   take the defaults at its start rather than its end (the final values are
@@ -188,7 +192,15 @@ Known weaknesses, listed rather than hidden:
 - Sign-off's mutant draw of release 1.1's patched copy holds no mutant of
   the new register-file lines. The STATUS core-reset test was shown to fail
   on two wrong fixes made by hand (the blank cleared when `core_ready`
-  rises, and a single catch flop set again on every edge).
+  rises, and a single catch flop set again on every edge). The draw of
+  release 2.0's RTL holds none either. Of 15 mutants of those lines made by
+  hand, the unit tests `status_catch` and `status_reset` catch 11, and 4
+  stay with their reasons (R30).
+- A bc reset while core_clk is stopped is not seen by the core domain. If
+  the configuration toggle stood at 1 before it, the core domain keeps the
+  programmed configuration when core_clk runs again, while the registers
+  read their defaults. The interface does not say whether core_clk may
+  stop, and no test checks the configuration after such a reset.
 - The STATUS core-reset test draws late synchronizer cycles only on RTL. On
   the netlists it sees the timing of real two-flop synchronizers alone.
 - The ECO's new cells moved up to 148 um from the centre of their
@@ -228,6 +240,7 @@ calls on a clean clone, is `make ci eco-ci`.
 | `make eco-ci` | the patched copy of release 1.1, its design and bench through sign-off, and the STATUS core-reset test on its RTL and on release 1.0's |
 | `make bench` | the bench on the RTL, all twelve runs |
 | `make unit` | the unit tests |
+| `make mutant-check` | mutants made by hand in copies of the RTL, sign-off's survivors and those of the STATUS catch, each judged by its unit test, an equivalence run or the lockstep sweep |
 | `make place`, `make final` | the layout through placement, or to the final DEF, GDS and netlist, each stage saved under `build/flow` |
 | `make signoff` | release 1.0 to GDS from a clean checkout, the sign-off command in all four modes and the project's own scripts on it, then the same for its ECO, release 1.1 |
 | `make eco` | release 1.1's layout: the patched copy, its synthesis, the ECO stage on release 1.0's final database and the final report, under `build/eco` |
