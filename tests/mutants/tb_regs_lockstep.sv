@@ -222,9 +222,9 @@ module tb_regs_lockstep;
   endtask
 
   // One case: both resets, an optional earlier transfer, a CONTROL write
-  // ending lead bc_clk cycles before the bc reset, the bc reset at start ns
-  // into a cycle for width ns, a core reset placed by overlap, then a read
-  // and a write of CONTROL after it
+  // taken lead bc_clk cycles before the cycle of the bc reset (none if lead
+  // is negative), the bc reset at start ns into that cycle for width ns, a
+  // core reset placed by overlap, then reads and a write after it
   task automatic run_case(input int parity, input int lead, input real start, input real width,
                           input int overlap, input real phase, input bit stop_core);
     real base;
@@ -251,7 +251,7 @@ module tb_regs_lockstep;
     end
     @(posedge bc_clk);
     base = $realtime;
-    fall = base + (lead + 4) * BC_PERIOD + start;
+    fall = base + (lead + 2) * BC_PERIOD + start;
     rise = fall + width;
 
     // Write, bc reset and core reset as three processes
