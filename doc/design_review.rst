@@ -297,3 +297,25 @@ R30 low      With the caught reset left   A unit test of the register    unit te
              ``status_reset`` passed at
              its CI seed
 === ======== ============================ ============================== ===========================
+
+The runs behind R28 to R30 end with these lines on commit 3cbe9f6, all
+from ``make mutant-check`` but the three one-phase sweeps. The equivalence
+checker's own verdicts are in ``tools/log_excerpts.rst``. Survivor 11, unit test ``regs`` and the proof::
+
+   FAIL: core configuration not at reset values in reset (at 157480000)
+   PASS: mutant_equiv 11: core_cfg_power with the mutant equals the RTL from reset on
+
+Survivor 108, the sweep at four core_clk phases, then at one phase with
+core_clk at 50 ns, at 55 ns and stopped across each bc reset
+(``tests/mutants/run_lockstep.sh 108 +phases=1`` with ``+core_period_ns=50``,
+``+core_period_ns=55`` or ``+stop_core``)::
+
+   lockstep: 183040 cases, 327112645 comparisons, 0 cases with a difference
+   lockstep: 45760 cases, 16376652 comparisons, 0 cases with a difference
+   lockstep: 45760 cases, 16131265 comparisons, 4 cases with a difference
+   lockstep: case 39 (transfers 0, lead -1, start 78.2 ns, width 0.5 ns, core reset 0, phase 27.50 ns) differs at 429115.0 ns, RTL/copy: cfg_core_toggle 00000001/00000000
+   lockstep: 45760 cases, 80961260 comparisons, 10660 cases with a difference
+
+The mutant of R30, unit test ``status_catch``::
+
+   FAIL: STATUS read on edge 4 after core_rst_n fell shows power_state 2, held before the fall (at 39721.0 ns)
