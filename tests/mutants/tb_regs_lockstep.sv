@@ -40,7 +40,7 @@ module tb_regs_lockstep;
     end
   end
 
-  // Shared inputs. The resets start high, so that every case asserts them
+  // Common inputs. The resets start high, so that every case asserts them
   // with an edge that the asynchronous resets see
   logic        bc_rst_n = 1'b1;
   logic        core_rst_n = 1'b1;
@@ -222,18 +222,18 @@ module tb_regs_lockstep;
   endtask
 
   // One case: both resets, an optional earlier transfer, a CONTROL write
-  // taken lead bc_clk cycles before the cycle of the bc reset (none if lead
+  // taken gap bc_clk cycles before the cycle of the bc reset (none if gap
   // is negative), the bc reset at start ns into that cycle for width ns, a
   // core reset placed by overlap, then reads and a write after it
-  task automatic run_case(input int parity, input int lead, input real start, input real width,
+  task automatic run_case(input int parity, input int gap, input real start, input real width,
                           input int overlap, input real phase, input bit stop_core);
     real base;
     real fall;
     real rise;
 
     differed = 1'b0;
-    case_name = $sformatf("transfers %0d, lead %0d, start %.1f ns, width %.1f ns, core reset %0d, phase %.2f ns",
-                          parity, lead, start, width, overlap, phase);
+    case_name = $sformatf("transfers %0d, gap %0d, start %.1f ns, width %.1f ns, core reset %0d, phase %.2f ns",
+                          parity, gap, start, width, overlap, phase);
 
     // Both resets, with core_clk moved to its phase
     @(negedge bc_clk);
@@ -251,13 +251,13 @@ module tb_regs_lockstep;
     end
     @(posedge bc_clk);
     base = $realtime;
-    fall = base + (lead + 2) * BC_PERIOD + start;
+    fall = base + (gap + 2) * BC_PERIOD + start;
     rise = fall + width;
 
     // Write, bc reset and core reset as three processes
     fork
       begin
-        if (lead >= 0) begin
+        if (gap >= 0) begin
           wait_until(base + 2.0 * BC_PERIOD - 40.0 - 1.0);
           reg_req = 1'b1;
           reg_write = 1'b1;
@@ -316,7 +316,7 @@ module tb_regs_lockstep;
   endtask
 
   // Sweep every combination
-  int  leads [11] = '{-1, 0, 1, 2, 3, 4, 5, 6, 7, 8, 10};
+  int  gaps [11] = '{-1, 0, 1, 2, 3, 4, 5, 6, 7, 8, 10};
   real widths [13] = '{0.5, 1.0, 3.0, 7.0, 15.0, 30.0, 60.0, 79.0, 81.0, 100.0, 160.0, 250.0, 500.0};
   int  phases = 4;
   bit  stop_core = 1'b0;
@@ -327,16 +327,16 @@ module tb_regs_lockstep;
     stop_core = $test$plusargs("stop_core");
     expect_difference = $test$plusargs("expect_difference");
     if (stop_core) $display("lockstep: core_clk stopped across every bc reset");
-    $display("lockstep: %0d leads, %0d widths, 40 starts, 4 core resets, 2 parities, %0d core_clk phases",
-             $size(leads), $size(widths), phases);
+    $display("lockstep: %0d gaps, %0d widths, 40 starts, 4 core resets, 2 parities, %0d core_clk phases",
+             $size(gaps), $size(widths), phases);
 
     for (int parity = 0; parity < 2; parity++) begin
-      for (int lead_index = 0; lead_index < $size(leads); lead_index++) begin
+      for (int gap_index = 0; gap_index < $size(gaps); gap_index++) begin
         for (int width_index = 0; width_index < $size(widths); width_index++) begin
           for (int overlap = 0; overlap < 4; overlap++) begin
             for (int start_index = 0; start_index < 40; start_index++) begin
               for (int phase_index = 0; phase_index < phases; phase_index++) begin
-                run_case(parity, leads[lead_index], 2.0 * start_index + 0.25, widths[width_index], overlap,
+                run_case(parity, gaps[gap_index], 2.0 * start_index + 0.25, widths[width_index], overlap,
                          core_period * (phase_index + 0.5) / phases, stop_core);
               end
             end
