@@ -299,8 +299,9 @@ R30 low      With the caught reset left   A unit test of the register    unit te
 === ======== ============================ ============================== ===========================
 
 The runs behind R28 to R30 end with these lines on commit 3cbe9f6, all
-from ``make mutant-check`` but the three one-phase sweeps. The equivalence
-checker's own verdicts are in ``tools/log_excerpts.rst``. Survivor 11, unit test ``regs`` and the proof::
+from ``make mutant-check`` but the three one-phase sweeps. The sweep at 55
+ns was repeated on commit 37b4c0a, whose bench names its cases differently. The
+equivalence checker's own verdicts are in ``tools/log_excerpts.rst``. Survivor 11, unit test ``regs`` and the proof::
 
    FAIL: core configuration not at reset values in reset (at 157480000)
    PASS: mutant_equiv 11: core_cfg_power with the mutant equals the RTL from reset on
@@ -313,7 +314,7 @@ core_clk at 50 ns, at 55 ns and stopped across each bc reset
    lockstep: 183040 cases, 327112645 comparisons, 0 cases with a difference
    lockstep: 45760 cases, 16376652 comparisons, 0 cases with a difference
    lockstep: 45760 cases, 16131265 comparisons, 4 cases with a difference
-   lockstep: case 39 (transfers 0, lead -1, start 78.2 ns, width 0.5 ns, core reset 0, phase 27.50 ns) differs at 429115.0 ns, RTL/copy: cfg_core_toggle 00000001/00000000
+   lockstep: case 39 (transfers 0, gap -1, start 78.2 ns, width 0.5 ns, core reset 0, phase 27.50 ns) differs at 429115.0 ns, RTL/copy: cfg_core_toggle 00000001/00000000
    lockstep: 45760 cases, 80961260 comparisons, 10660 cases with a difference
 
 The mutant of R30, unit test ``status_catch``::
