@@ -298,10 +298,11 @@ R30 low      With the caught reset left   A unit test of the register    unit te
              its CI seed
 === ======== ============================ ============================== ===========================
 
-The runs behind R28 to R30 end with these lines on commit 3cbe9f6, all
-from ``make mutant-check`` but the three one-phase sweeps. The sweep at 55
-ns was repeated on commit 37b4c0a, whose bench names its cases differently. The
-equivalence checker's own verdicts are in ``tools/log_excerpts.rst``. Survivor 11, unit test ``regs`` and the proof::
+The runs behind R28 to R30 end with these lines on commit 3cbe9f6, all from
+``make mutant-check`` but the three one-phase sweeps. The sweep at 55 ns was
+repeated on commit 37b4c0a, whose bench names its cases differently. The
+equivalence checker's own verdicts are in ``tools/log_excerpts.rst``.
+Survivor 11, unit test ``regs`` and the proof::
 
    FAIL: core configuration not at reset values in reset (at 157480000)
    PASS: mutant_equiv 11: core_cfg_power with the mutant equals the RTL from reset on
