@@ -266,10 +266,10 @@ id  severity failing case                 fix                            test or
 === ======== ============================ ============================== ===========================
 R27 high     Release 1.1 held the fix of  The two catch flops, their     unit test ``status_reset``
              R26 as an ECO patch of       synchronizer and the blank     in CI, on the RTL at seed
-             release 1.0, so the RTL of   flop are in                    1; make will run the same
-             the main line still had the  ``rtl/rtmr_regs.sv``, and the  test on release 2.0's final
-             fault                        STATUS core-reset test is a    netlist, which has not been
-                                          unit test                      done yet
+             release 1.0, so the RTL of   flop are in                    1; ``make signoff`` runs it
+             the main line still had the  ``rtl/rtmr_regs.sv``, and the  on release 2.0's final
+             fault                        STATUS core-reset test is a    netlist, where it passes
+                                          unit test                      (records 019 and 020)
 R28 low      Survivor 11                  None in the RTL: the core      unit test ``regs``, which
              (``u_core_cfg.loaded`` stuck receiver loads its data and    reads the flag during a
              at 1) was judged by reading  its flag together, so while    core reset, fails on it;
@@ -321,3 +321,93 @@ core_clk at 50 ns, at 55 ns and stopped across each bc reset
 The mutant of R30, unit test ``status_catch``::
 
    FAIL: STATUS read on edge 4 after core_rst_n fell shows power_state 2, held before the fall (at 39721.0 ns)
+
+Release 2.0 also adds spare cells and designed reset trees. The change was
+reviewed by reading
+before work began, against the requirements, the plan, the release notes
+of 1.0 and 1.1, the flow's floorplan, supply and equivalence settings and
+the sign-off command's notes on ECOs and spares (S1 to S5). The plan's
+sections Spare cells and Reset trees were then reviewed with the first
+layout built from them, by working metal fixes, scan chains and reset
+timing through the layout (T1 to T9). The plan and the flow were changed as
+the table says before the release was built.
+
+=== ======== ============================ ============================== ===========================
+id  severity failing case                 fix                            test or run
+=== ======== ============================ ============================== ===========================
+S1  high     A distance of 150 um from    The count follows from the     ``make check-final``:
+             every cell to a group cannot room below 47% and a hand      count, kind, clock,
+             be met: the SRAM column's    mapping of release 1.1's fix;  distance on both rails;
+             gap has no free row, and     groups weighted to the control the plan's derivation
+             about 60 groups of 180 um2   units, allowed in the gap's
+             each would leave one flop a  channels; the distance derived
+             group                        from the spacing (550 um) and
+                                          checked against the slow
+                                          corner's wire delay, with the
+                                          farther tie cells named
+S2  high     FEC cells join ``VDD_FEC``   FEC spares and their tie cells ``make check-floorplan-fault``
+             by their ``u_fec/`` name,    are named under ``u_fec/``,    fails on an FEC spare moved
+             and the domain fix moves a   join the fence's group and     to ``VDD``; ``spares:supply``
+             cell with no driver or no    carry the ``VDD_FEC`` mark,    and ``spares:fence`` pass on
+             load out of the fence, so    which the domain fix keeps     the final layout; sign-off's
+             tie cells and spares landed                                 lvs and grid
+             on ``VDD`` or outside
+S3  high     The core reset has no load   The core reset tree serves the ``make reset-report``: each
+             in the FEC region; a branch  always-on loads only; the FEC  tree apart at both corners;
+             there would bypass the power reset has a tree of its own    sign-off's recovery and
+             sequence                     from the power controller,     removal; the bench's power
+                                          entering the fence from the    sequences and the four-state
+                                          north                          bypass run
+S4  medium   A metal fix cannot add an    An antenna diode in every      the antenna check of the
+             antenna diode, and release   group, counted in the area     metal-only ECO that follows;
+             1.1's ECO needed two                                        not run in release 2.0
+S5  medium   The equivalence job holds    Found otherwise by run: with   CI's equivalence of the
+             ``scan_en`` at 0, so a spare free registers the checker     placed netlist; the runs
+             flop is unread, and unread   passed every unread register,  with an extra unread
+             registers were expected to   spare or not. A step of the    register, chained or not,
+             be refused                   job now refuses every unread   and with a spare renamed,
+                                          register but the spare flops,  which fail (``tools/``
+                                          by name                        README)
+T1  high     All five north groups were   A control group takes the      ``spares:clocks`` in
+             on ``bc_clk``, so a fix in   clock of the unit it serves;   ``make check-final``
+             the power controller found   the power controller's is on
+             no ``core_clk`` flop nearer  ``core_clk``
+             than 416 um
+T2  medium   The register file's control  One control group at the       ``make check-final``; not
+             groups stood at its centre,  middle of each half of the     met for the STATUS logic,
+             619 um from the STATUS logic register file's cells. The     whose six nearest ``bc_clk``
+             at its east end for two of   strip's east end, beside the   spare flops stand 583 to
+             the five flops               far SRAM, holds the power      737 um away (record 019)
+                                          controller's group, and the
+                                          room below 47% holds no third
+T3  medium   The aligner had one spare    A control group for the        ``spares:count`` (west and
+             flop within 550 um in the    aligner in the west zone and   south hold one control group
+             west zone and south channel  one in the south channel       each)
+T4  medium   Repair rebuilt both reset    The trees' buffers and nets    ``make reset-report`` fails
+             trees: the core reset ran    are held from repair           on a buffer the tree did not
+             7 to 23 buffers deep, its                                   lay; it found 209 and 308 on
+             root buffer shrunk to                                       the rebuilt trees
+             buf_2, and the FEC root
+             buffer was removed
+T5  low      The east FEC groups spilled  A site must hold the group's   ``spares:fence`` checks every
+             into the delay SRAMs' pin    whole footprint with 8 um to   spare cell against halos and
+             channels, which the check,   spare                          free channels and every
+             testing group centres only,                                 group's centre against the
+             did not see                                                 channels
+T6  low      The distance text named      The text gives the measured    ``spares:distance``
+             buffers where the far cells  spacing and the out-and-back
+             were tie cells, excused any  wire; only tie cells at the
+             cell named after an SRAM     transmit SRAMs' pins are
+             pin, and took a fix's wire   excused
+             one way only
+T7  low      ``dont_touch`` stops a metal The plan says that a metal fix not run in release 2.0; the
+             fix from rewiring a spare,   clears it on the spares it     metal-only ECO that follows
+             and DEF does not keep it     uses and works on the database
+T8  low      A spare flop in the role of  The plan gives the metal step  not run in release 2.0; the
+             a reset catch or first       that takes a spare out of its  scan shift of the ECO that
+             synchronizer stage would     chain                          uses one
+             stay in its chain
+T9  low      An FEC group made at most    Two XOR2 and two XNOR2 in each ``spares:count``
+             three XORs, and an 8-bit     FEC group
+             fold needs eight
+=== ======== ============================ ============================== ===========================
