@@ -22,6 +22,7 @@ macros = []
 cells = []
 pins = []
 supplies = []
+spares = []
 with open(args.data) as data:
     for line in data:
         fields = line.split()
@@ -40,6 +41,8 @@ with open(args.data) as data:
             pins.append((fields[1], [float(value) for value in fields[2:6]]))
         elif kind == "supply":
             supplies.append((fields[1], [float(value) for value in fields[2:6]]))
+        elif kind == "spare":
+            spares.append((fields[1], [float(value) for value in fields[2:6]]))
 print(f"Read {len(regions)} regions, {len(macros)} macros, {len(cells)} cells, "
       f"{len(pins)} pin shapes and {len(supplies)} supply pins")
 if die is None or not regions or not macros or not cells or not pins or not supplies:
@@ -64,6 +67,7 @@ styles = {
     "tap_VDD": ("#d62728", "#d62728", 1, 0, True),
     "tap_VDD_FEC": ("#1f5fbf", "#1f5fbf", 1, 0, True),
     "tap_VSS": ("#222222", "#222222", 1, 0, True),
+    "spare": ("#e8e01c", "#5a5400", 2, 0, True),
     "pin_receive": ("#0e7c61", "#0e7c61", 0, 0, True),
     "pin_transmit": ("#0e7c61", "#0e7c61", 0, 0, True),
     "pin_back_channel": ("#7a5195", "#7a5195", 0, 0, True),
@@ -185,6 +189,14 @@ for name, master, box in macros:
         sys.exit(f"Macro {name} ({master}) belongs to no SRAM group")
 print(f"SRAMs: {len(macros)}")
 
+# Mark each spare group with a square of at least 24 um about its middle
+for group, box in spares:
+    half = max(12.0, (box[2] - box[0]) / 2, (box[3] - box[1]) / 2)
+    x = (box[0] + box[2]) / 2
+    y = (box[1] + box[3]) / 2
+    add_box("spare", (x - half, y - half, x + half, y + half))
+print(f"Spare groups: {len(spares)}")
+
 # Draw the supply taps by net
 for net, box in supplies:
     add_box("tap_" + net, box)
@@ -281,6 +293,7 @@ legend = [
      ("tap_VDD", "VDD tap"), ("tap_VDD_FEC", "VDD_FEC tap"), ("tap_VSS", "VSS tap")],
     [("fec_cells_2", "FEC cells"), ("vdd_cells_2", f"always-on cells (density in {bin_size:.0f} um bins)"),
      ("fec_fence", "FEC fence, VDD_FEC"), ("zone_fence", "always-on fences, VDD")],
+    [("spare", "spare cell groups")],
 ]
 swatch = 0.9 * label_height
 for row, entries in enumerate(legend):
@@ -311,7 +324,7 @@ for name in styles:
     view.insert_layer(view.end_layers(), node)
 view.max_hier()
 margin_x = 120.0
-target = db.DBox(die_x0 - margin_x, die_y0 - 150, die_x1 + margin_x, die_y1 + 150)
+target = db.DBox(die_x0 - margin_x, die_y0 - 150 - 1.5 * label_height * (len(legend) - 2), die_x1 + margin_x, die_y1 + 150)
 height = round(args.width * target.height() / target.width())
 view.save_image_with_options(args.picture, args.width, height, 0, 3, 0, target, False)
 print(f"Wrote {args.picture}, {args.width} by {height} pixels")

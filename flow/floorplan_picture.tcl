@@ -54,6 +54,26 @@ foreach inst [$block getInsts] {
 }
 puts "Instances by supply: $counts"
 
+# Write the box of each spare group
+set spares [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {/spare_g([0-9]+)_} [$inst getName] -> group]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {![dict exists $spares $group]} {
+    dict set spares $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    continue
+  }
+  lassign [dict get $spares $group] x0 y0 x1 y1
+  dict set spares $group [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                            [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+}
+dict for {group box} $spares {
+  puts $out "spare $group [join [lmap value $box {format %.3f [expr {$value / double($dbu)}]}]]"
+}
+puts "Spare groups: [dict size $spares]"
+
 # Write the signal pins by name and the supply pins by net
 foreach bterm [$block getBTerms] {
   set kind [expr {[$bterm getSigType] in {POWER GROUND} ? "supply" : "pin"}]
