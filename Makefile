@@ -93,7 +93,7 @@ synth-units:
 
 # Floorplan, scan swap and grid, from the netlist
 $(FLOOR_DB): $(SYNTH_NETLIST) flow/config.mk flow/tracks.tcl flow/fastroute.tcl \
-             flow/floorplan.tcl flow/domain_fix.tcl flow/scan_swap.tcl flow/pdn.tcl \
+             flow/floorplan.tcl flow/pins.txt flow/domain_fix.tcl flow/scan_swap.tcl flow/pdn.tcl \
              flow/grid_cuts.tcl
 	mkdir -p $(LAYOUT_RESULTS)
 	cp $(SYNTH_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
@@ -206,8 +206,9 @@ VIEWS_FILES := $(VIEWS_DIR)/rtmr.gds $(VIEWS_DIR)/rtmr.lef $(VIEWS_DIR)/rtmr.v $
 VIEWS_CHECKS := $(MODES:%=$(VIEWS_WORK)/sdc_%.pass)
 
 # The chip's floorplan takes the block as release 1.0 was, so the abstract's
-# pins and taps are held to release 1.0's
-RELEASE_PINS := tests/cases/release-1.0-abstract-pins.txt
+# pins and taps are held to release 1.0's, from which the floorplan places
+# the pins
+RELEASE_PINS := flow/pins.txt
 .PHONY: views
 
 views: $(VIEWS_FILES) $(VIEWS_CHECKS)

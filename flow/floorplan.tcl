@@ -335,40 +335,37 @@ $gate setOrient R0
 $gate setLocation [dbu $x] [dbu $y]
 $gate setPlacementStatus FIRM
 
-# Place the pins by interface and edge: forward receive west, forward
-# transmit east, both at mid-height; the back channel at the top of its
-# PHY's side; the register port, test and supply switch north
-set die [$block getDieArea]
-set die_y1 [expr {[$die yMax] / double($dbu)}]
-set die_x1 [expr {[$die xMax] / double($dbu)}]
-set mid_lo [expr {$mid_y - $gap_height / 2 + 10}]
-set mid_hi [expr {$mid_y + $gap_height / 2 - 10}]
-set top_lo [expr {$fec_y1 + 10}]
-set top_hi [expr {$die_y1 - 40}]
-set_io_pin_constraint -region left:$mid_lo-$mid_hi \
-  -pin_names [get_ports {rx_data[*] rx_valid core_clk core_rst_n}]
-set_io_pin_constraint -region right:$mid_lo-$mid_hi \
-  -pin_names [get_ports {tx_data[*] tx_valid tx_clk tx_rst_n}]
-set_io_pin_constraint -region right:$top_lo-$top_hi \
-  -pin_names [get_ports {bc_rx_data[*] bc_rx_valid bc_rx_last}]
-set_io_pin_constraint -region left:$top_lo-$top_hi \
-  -pin_names [get_ports {bc_tx_data[*] bc_tx_valid bc_tx_last}]
-set north_x0 [expr {$fec_x0 + 300}]
-set north_x1 [expr {$fec_x1 - 300}]
-set_io_pin_constraint -region top:$north_x0-$north_x1 \
-  -pin_names [get_ports {reg_* bc_clk bc_rst_n fec_pwr_* tck tms tdi tdo trst_n test_mode scan_en}]
-
-# Spread the scan pins along the north edge in pairs, one slot for each
-# chain, because the chains are stitched in strips from west to east
-set slot_width [expr {($die_x1 - 80) / 32}]
-set pairs {}
-for {set index 0} {$index < 32} {incr index} {
-  set slot_x0 [expr {40 + $index * $slot_width}]
-  set pair [list "scan_in\[$index\]" "scan_out\[$index\]"]
-  set_io_pin_constraint -region top:$slot_x0-[expr {$slot_x0 + $slot_width - 4}] -pin_names [get_ports $pair]
-  lappend pairs -group_pins $pair
+# Place every signal pin where release 1.0 has it, so that the block drops
+# into the chip's floorplan as it is. Release 1.0 placed them by interface
+# and edge: forward receive west and forward transmit east at mid-height,
+# the back channel at the top of its PHY's side, the register port, test,
+# supply switch and scan pins north, each chain's pair side by side
+set pin_table [file join [file dirname [info script]] pins.txt]
+set tech [[ord::get_db] getTech]
+set placed 0
+set table [open $pin_table]
+while {[gets $table line] >= 0} {
+  set fields [split [regsub -all {\s+} [string trim $line] " "] " "]
+  if {[llength $fields] != 7 || [lindex $fields 2] ne "RECT" || [lindex $fields 0] in {VDD VDD_FEC VSS}} {
+    continue
+  }
+  lassign $fields name layer_name rect x0 y0 x1 y1
+  set bterm [$block findBTerm $name]
+  set layer [$tech findLayer $layer_name]
+  if {$bterm eq "NULL" || $layer eq "NULL"} {
+    utl::error FLW 901 "Pin $name on $layer_name of [file tail $pin_table] is not in the design."
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $layer [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+  incr placed
 }
-place_pins -hor_layers Metal3 -ver_layers Metal2 -corner_avoidance 40 {*}$pairs
+close $table
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+    utl::error FLW 902 "Pin [$bterm getName] has no place in [file tail $pin_table]."
+  }
+}
+puts "Pins: $placed placed as in release 1.0"
 
 # Fix the pins so that later steps keep them
 foreach bterm [$block getBTerms] {
