@@ -71,6 +71,15 @@ run commit           stage reached    WNS (ns)  TNS (ns) hold (ns)  overflow DRC
                      SIGNOFF PASS,
                      every script,
                      views pass
+19a 9391f81, fold    final            +0.50     0        not run    0        --    1,493,604   46.71%
+    alone (scratch)
+19b 4074214 to       final, floorplan not kept  not kept not run    0        --    not kept    46.76% to
+    23dd033, spares  check, reset                                                              47.13%
+    and trees        report
+19c 23dd033          whole sign-off   +0.410    0        +0.076     0        0     1,496,277   46.80%
+                     with --record,
+                     SIGNOFF PASS,
+                     every script
 === ================ ================ ========= ======== ========== ======== ===== =========== =====
 
 The first four rows ran on working copies of c3ec6b8 with the change named
@@ -102,6 +111,12 @@ Run 18a is the release run of 1.1 (record 018), ``make signoff`` and ``make
 views`` on a clean checkout of the tagged commit, in 66 minutes 15 s and 3
 minutes 3 s on 8 threads; both layouts are byte for byte those of runs 15c
 and 17a.
+Runs 19a to 19c are record 019's. Run 19a is the flow of release 1.1 on
+the RTL with the STATUS fix, in a folder of its own, and its setup slack is
+the flow's final report. Runs 19b stand for the layouts of the working
+copies between the commits named, of which only the floorplan check's and
+scripts' verdicts were kept. Run 19c is the whole sign-off of release 2.0's
+layout, with every project script.
 
 The whole flow from floorplan to GDS takes one and a half to two minutes on
 8 threads (clock trees 27 to 40 s, global routing 7 to 25 s, detailed
@@ -148,4 +163,6 @@ record                     what it decided
                            1.0's database, with unchanged wires held
 018-release-1.1.rst        release 1.1: both levels' sign-off, project scripts
                            and views on a clean checkout of the tagged commit
+019-release-2.0.rst        release 2.0: spare cells and reset trees by script,
+                           the reset trees held from repair, utilization
 ========================== ==================================================

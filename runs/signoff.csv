@@ -2,20 +2,20 @@ name,figure,value
 rtmr,bench_bypass_latency_cycles,225
 rtmr,bench_bytes_per_cycle,8
 rtmr,bench_fec_latency_cycles,225
-rtmr,cell_area_um2,915082
+rtmr,cell_area_um2,921071
 rtmr,core_area_um2,3.19743e+06
 rtmr,die_area_um2,3.42379e+06
-rtmr,excepted_endpoints,1054
+rtmr,excepted_endpoints,1066
 rtmr,exceptions,21
-rtmr,hold_slack_ns,0.060641
+rtmr,hold_slack_ns,0.076388
 rtmr,latency_mode_difference,0
 rtmr,max_delays_ns,127.273
 rtmr,period_ns,7.2727
-rtmr,power_mw,62.757
-rtmr,setup_slack_ns,0.506491
-rtmr,synth_cells,43642
-rtmr,timed_endpoints,70925
-rtmr,wire_length_um,3.53131e+06
+rtmr,power_mw,63.1524
+rtmr,setup_slack_ns,0.410493
+rtmr,synth_cells,43780
+rtmr,timed_endpoints,71113
+rtmr,wire_length_um,3.58513e+06
 rtmr_eco1,bench_bypass_latency_cycles,225
 rtmr_eco1,bench_bytes_per_cycle,8
 rtmr_eco1,bench_fec_latency_cycles,225
