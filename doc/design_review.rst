@@ -373,13 +373,12 @@ T1  high     All five north groups were   A control group takes the      ``spare
              the power controller found   the power controller's is on
              no ``core_clk`` flop nearer  ``core_clk``
              than 416 um
-T2  medium   The register file's control  One control group at the       ``make check-final``; not
-             groups stood at its centre,  middle of each half of the     met for the STATUS logic,
-             619 um from the STATUS logic register file's cells. The     whose six nearest ``bc_clk``
-             at its east end for two of   strip's east end, beside the   spare flops stand 583 to
-             the five flops               far SRAM, holds the power      737 um away (record 019)
-                                          controller's group, and the
-                                          room below 47% holds no third
+T2  medium   The register file's control  One control group at the       ``make check-final``; met
+             groups stood at its centre,  middle of each half of the     in part: the STATUS logic
+             619 um from the STATUS logic register file's cells          has three ``bc_clk`` spare
+             at its east end for two of                                  flops within 48 um, the
+             the five flops                                              fourth and fifth at 634 and
+                                                                         720 um (record 019)
 T3  medium   The aligner had one spare    A control group for the        ``spares:count`` (west and
              flop within 550 um in the    aligner in the west zone and   south hold one control group
              west zone and south channel  one in the south channel       each)

@@ -14,91 +14,82 @@ switches off for short cables.
 
 ![Floorplan of the final layout](doc/layout.png)
 
-The floorplan of release 1.1, drawn by `make layout-picture
-PICTURE_DEF=build/eco/final/rtmr.def` from a query of the ECO's final
-layout: the FEC region on `VDD_FEC` with its
-fence and its four delay SRAMs against its east edge, the always-on zones on
+The floorplan of release 2.0, drawn by `make layout-picture` from a query
+of the final layout of run 19c: the FEC region on `VDD_FEC` with its fence
+and its four delay SRAMs against its east edge, the always-on zones on
 `VDD` with their fences (west zone with the core reset synchronizer, south
 channel, north strip with the two back-channel SRAMs, east column with the
-output clamps, and the SRAM column with the four transmit-buffer SRAMs), the
-signal pins by interface on the west, north and east edges, and the 14
-supply taps on TopMetal2 along the north edge. The shading is the density
-of placed cells in 20 um bins. Release 1.0 looks the same but for the
-register file's cells in the north strip.
+output clamps, and the SRAM column with the four transmit-buffer SRAMs),
+the 23 groups of spare cells, the signal pins by interface on the west,
+north and east edges, and the 14 supply taps on TopMetal2 along the north
+edge. The shading is the density of placed cells in 20 um bins. Releases
+1.0 and 1.1 look the same without the spare groups.
 
 ![Routed layout](doc/layout_routed.png)
 
 The same layout with its signal wires, drawn by the same target.
 
-## Release 1.1
+## Release 2.0
 
-Release 1.1 is the first ECO of release 1.0. It changes what STATUS shows
-after a core reset: from the fourth `bc_clk` edge after `core_rst_n`
-falls, `power_state` and `fec_path` read 0 or a state that the power
-controller has held since the fall, for a reset of any length down to one
-`core_clk` cycle, where release 1.0 could show the state from before the
-reset, such as FEC on, for up to 10 `bc_clk` cycles after it ended
-(*Link retimer interface*, section Registers; design review R26). The
-frozen design is untouched: the RTL change and its test are patches in
-`eco/` that make applies to a copy under `build/eco/src`, and the ECO stage
-(`eco/eco_stage.tcl`) works on release 1.0's final database, which
-`make signoff` first rebuilds and holds to the MD5 sums of
-`runs/release-1.0.md5`. It copies the changed registers' fan-in cones from
-the patched copy's synthesis into the database, sweeps the old cones,
-places the new cells in the register file's fence with every other cell
-held, holds the wires of every net that the change does not touch, and
-routes the rest. It is judged by its own sign-off configuration,
-`signoff/rtmr_eco1.toml`, with the specification's limits and a `frozen`
-table whose start is release 1.0's final layout.
+Release 2.0 is the block's second tape-out, a full build of level `rtmr`
+from its RTL with the specification's limits unchanged, in the outline and
+with the pins and taps of release 1.0, so that it drops into the chip's
+floorplan as it is. It differs from release 1.1 in three ways:
 
-Release 1.1 is commit a74c992, tagged `v1.1`. Its figures come from the
-ECO run 17a in `runs/` (record 017): `make eco-signoff` on commit 98489d1
-with 8 threads, which ran the ECO's sign-off with `--record`, the project's
-scripts on the ECO's layout and the STATUS core-reset test on both final
-netlists. The release run, run 18a (record 018), ran `make signoff` and
-`make views` on a clean checkout of a74c992 in 66 and 3 minutes on 8
-threads: SIGNOFF PASS for `rtmr` (30 checks) and for `rtmr_eco1` (31,
-`record` included), every project script passing on both layouts, the
-STATUS core-reset test failing on release 1.0's final netlist and passing on
-the ECO's, and `PASS views` for both with the ECO's abstract equal to
-release 1.0's. Both layouts are byte for byte those of runs 15c and 17a.
-Later commits on the main line change records and documents only.
+- Release 1.1's STATUS fix is in the RTL (*Link retimer interface*,
+  section Registers; design review R26 and R27), and the STATUS core-reset
+  test runs in CI with the unit tests and on the final netlist.
+- 428 spare cells in 23 groups (5,652 um2) stand near the logic that a
+  metal-only fix is likely to touch, on its supply, tied off and with their
+  flops clocked and in the scan chains (*Link retimer datapath*, section
+  Spare cells). `make check-final` holds the layout to that plan.
+- The core and FEC resets are laid as trees by script, by zone, the core
+  reset with no branch in the FEC region and the FEC reset entering its
+  fence from the north (section Reset trees), in place of the chains that
+  timing repair strung; `make reset-report` reports them.
 
-| ECO target | bound and reason | measured | status |
+Its figures come from run 19c in `runs/` (record 019), on the layout of the
+current main line: the sign-off command with `--record` and every project
+script. The release run and the tag `v2.0` are recorded once they are made.
+
+| release 2.0 target | bound and reason | measured (run 19c) | status |
 |---|---|---|---|
-| cells added | at most 242: 230 cone gates, 5 registers, 6 buffers for full nets, 1 clock buffer | 242 | met |
-| cells removed | at most 95: the old cones of `reg_rdata[1]` to `[4]` | 95 | met |
-| cells resized, cells moved | 0 | 0 and 0 | met |
-| nets routed again | at most 660: new nets, nets whose pins changed, nets with Metal1 or Metal2 wires over a new cell | 631 | met |
-| wires of every other net, all 13 layers | unchanged (`frozen`, layers) | unchanged | met |
-| ports, pins, pin order, outline, placement, clock tree | unchanged but for the removed cone cells and the 5 registers and 1 buffer added to the clock tree | as bounded | met |
-| STATUS core-reset test | fails on release 1.0, passes on release 1.1 | fails on 1.0's RTL and final netlist, passes on 1.1's RTL (seeds 1 to 8) and final netlist | met |
+| spare cells by zone | the plan's 23 groups: 8 in the FEC region on `VDD_FEC`, 5 in the north strip (3 of them for the register file and the power controller), 2 in the west zone, 3 in the south channel, 2 in the east column, 3 in the SRAM column | 428 cells, 5,652 um2, each on its zone's rail and in its fence | met |
+| distance to a group on the cell's own rail | at most 550 um, 600 um for the tie cells at the transmit SRAMs' pins | 525 um on `VDD_FEC`, 541 um on `VDD` | met |
+| spare tie-offs and clocks | every gate input on a tie cell of its group, outputs open, flops on their unit's or neighbours' clock, in a chain of their own clock and domain | as bounded, 33 flops in the 32 chains | met |
+| pins and taps | those of release 1.0 | all 324 signal pins placed from release 1.0's table | met; the abstract is checked in the release run |
+| core reset tree | from its synchronizer by zone, no branch in the FEC region | 101 buffers in 10 levels; recovery +4.080 ns at slow, removal +0.465 ns at fast | met |
+| FEC reset tree | from the power controller into the fence from the north, buffers on `VDD_FEC` | 145 buffers in 5 levels; recovery +4.556 ns at slow, removal +0.519 ns at fast | met |
+| STATUS core-reset test | passes on the RTL and on the final netlist | passes on both | met |
 
-## Release 1.0
+## Releases 1.1 and 1.0
 
-Release 1.0 is commit 30c3f65, tagged `v1.0`. It holds the RTL frozen at commit
-615c614 with the three fixes that the closure's review asked for (the
-STATUS power state, the reload request and the snapshot reset; design
-review R21, R24 and R25), and the layout flow of commit acc0f1a, whose whole
-sign-off is run 15c in `runs/` (record 015). The release run, run 16a
-(record 016), built and signed it off on a clean checkout of 30c3f65 with
-8 threads in 44 minutes: SIGNOFF PASS with 30 checks passed, every project
-script passing, and `PASS views`. Its layout is byte for byte that of run
-15c. Release 1.0 stays buildable from the main line: `make signoff` rebuilds
-its database first, byte for byte at 8 threads, stops if its synthesized
-netlist, final DEF or final netlist differ from the sums in
-`runs/release-1.0.md5`, and signs it off before it makes the ECO.
+Release 1.1 (commit a74c992, tag `v1.1`) is the all-layer ECO of release
+1.0 that fixed STATUS after a core reset (records 017 and 018). Release 1.0
+(commit 30c3f65, tag `v1.0`) is the first tape-out (records 015 and 016).
+Neither builds from the main line, whose RTL holds the fix. Rebuild them
+from their tags, each on a clean checkout:
 
-`make views` writes the views of release 1.0 under `build/flow/final/views/`
-and those of release 1.1 under `build/eco/final/views/`, with the same
-files in each:
+    git worktree add ../rtmr-1.0 v1.0 && cd ../rtmr-1.0 && make signoff THREADS=8 && make views THREADS=8
+    git worktree add ../rtmr-1.1 v1.1 && cd ../rtmr-1.1 && make signoff THREADS=8 && make views THREADS=8
+
+At `v1.1`, `make signoff` rebuilds release 1.0 byte for byte, holds it to
+the sums in `runs/release-1.0.md5`, makes the ECO on its database and signs
+off both; `make views` builds both sets of views. Release 1.1's ECO
+scripts stay in `eco/` on the main line for the next ECO; its patches, make
+rules and sign-off configuration live at its tag.
+
+## Hand-off views
+
+`make views` writes the views of the final layout under
+`build/flow/final/views/`:
 
 | view | file | built by |
 |---|---|---|
 | layout, merged with the ten SRAMs | `rtmr.gds` | `make views` (after `make signoff`) |
 | abstract: pins as placed, the 14 TopMetal2 taps, obstructions | `rtmr.lef` | `make views` |
 | timing model of each corner, `fec` mode | `rtmr_slow.lib`, `rtmr_typ.lib`, `rtmr_fast.lib` | `make views` |
-| netlist with scan stitched | `rtmr.v` | `make views` |
+| netlist with scan stitched and the spare cells | `rtmr.v` | `make views` |
 | power intent: `VDD`, `VDD_FEC`, `VSS`, clamps | `rtmr.upf` | `make views` |
 | parasitics of each corner | `rtmr_slow.spef`, `rtmr_typ.spef`, `rtmr_fast.spef` | `make views` |
 | constraints of each mode, standing alone | `rtmr_fec.sdc`, `rtmr_bypass.sdc`, `rtmr_shift.sdc`, `rtmr_mbist.sdc` | `make views` |
@@ -106,66 +97,58 @@ files in each:
 | supply trace with cut counts | `supply_trace.txt` | `make views` |
 
 `make views` ends with a read-back check (`PASS views`) that every view is
-complete and agrees with the others and with the source constraints.
-*Link retimer integration* (`doc/integration.rst`) says how the block sits
-in the chip and what each view leaves out.
+complete and agrees with the others and with the source constraints, and
+with the check that the abstract's pins and taps equal release 1.0's
+(`tests/cases/release-1.0-abstract-pins.txt`). *Link retimer integration*
+(`doc/integration.rst`) says how the block sits in the chip, what each view
+leaves out and what the spare cells look like to the integrator.
 
 ## Targets and results
 
-The figures of release 1.1 come from the ECO run 17a in `runs/` (record
-017), those of release 1.0 from its release run 16a (record 016): each the
-sign-off command in all four modes at the slow (1.08 V, 125 C), typical and
-fast corners with extracted parasitics and 5% derates, then the project's
-own scripts on the same layout.
+The figures of release 2.0 come from run 19c in `runs/` (record 019), those
+of release 1.1 from its release run 18a (record 018): each the sign-off
+command in all four modes at the slow (1.08 V, 125 C), typical and fast
+corners with extracted parasitics and 5% derates, then the project's own
+scripts on the same layout.
 
-| target | specification | release 1.1 | release 1.0 | status |
+| target | specification | release 2.0 | release 1.1 | status |
 |---|---|---|---|---|
 | sustained throughput | 8 bytes per core cycle | 8.0 (`workload` run) | 8.0 | met |
 | forward latency, FEC on | at most 240 core cycles | 225 | 225 | met |
 | forward latency, bypass | equal to FEC on | 225 | 225 | met |
-| setup, all four modes, slow corner | slack at least 0 with 3% uncertainty and 5% derates | +0.506 ns | +0.506 ns | met |
-| hold, all four modes, every corner | slack at least 0 with 50 ps uncertainty | +0.061 ns | +0.061 ns | met |
-| core reset recovery, slow corner | slack at least 0 | +1.093 ns | +1.092 ns | met |
-| static IR drop at the workload | at most 1.6% (2% at 1.25 times the workload) | VDD 0.74%, VDD_FEC 0.98%, VSS 0.95% | the same | met |
-| idle power, standard cells with fill | at most 15% of full load | 10.4% (6.52 of 62.85 mW, typical corner) | 10.3% | met |
-| utilization | 47% of the core | 46.65% | 46.61% | met |
+| setup, all four modes, slow corner | slack at least 0 with 3% uncertainty and 5% derates | +0.410 ns | +0.506 ns | met |
+| hold, all four modes, every corner | slack at least 0 with 50 ps uncertainty | +0.076 ns | +0.061 ns | met |
+| reset recovery, all four modes, slow corner | slack at least 0 | +2.001 ns (`shift`), +2.607 ns in the functional modes | +1.093 ns | met |
+| static IR drop at the workload | at most 1.6% (2% at 1.25 times the workload) | VDD 0.64%, VDD_FEC 1.06%, VSS 0.99% | 0.74%, 0.98%, 0.95% | met |
+| idle power, standard cells with fill | at most 15% of full load | 10.7% (6.79 of 63.17 mW, typical corner) | 10.4% | met |
+| utilization | 47% of the core | 46.80% | 46.65% | met |
 | outline | 1.6:1, long east-west, 3,370,000 to 3,435,000 um2 | die 2,340.48 x 1,462.86 um, 3,423,795 um2 | the same | met |
-| cells | about 31,000 planned, 62,000 ceiling | 53,206 placed (without fill) | 53,059 placed, 43,642 synthesized | under the ceiling |
+| cells | about 31,000 planned, 62,000 ceiling | 53,315 placed (without fill), 43,780 synthesized | 53,206 placed | under the ceiling |
 | layers | signals on Metal1 to TopMetal1, TopMetal2 power only | 0 signal shapes on TopMetal2 | the same | met |
 | DRC, LVS, antennas, routing | no marker | 0 | 0 | met |
 | scan, BIST, four-state runs | chains shift, BIST passes on the final netlist, no output unknown | 32 chains in both power states, ten macros, bypass bit-exact with the FEC outputs unknown | the same | met |
-| coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 98.7% and 96.1%; 93% and 90% | 98.7% and 96.0%; 93% and 90% | met |
-| port skew, sign-off | port registers within 0.5 ns of their clock's mean for core_clk and tx_clk (1.2 ns in `shift`) | core_clk 0.155 ns | 0.155 ns | met |
-| clock skew, project report | every register within 0.300 ns of its domain's mean, every clock and domain, slow and fast (the project's own limit) | 0.142 ns at worst (core_clk always-on, slow) | 0.140 ns | met |
+| coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 98.7% and 96.1%; 93% and 90% | 98.7% and 96.1%; 93% and 90% | met |
+| clock skew, project report | every register within 0.300 ns of its domain's mean, every clock and domain, slow and fast (the project's own limit) | 0.159 ns at worst (core_clk always-on, slow) | 0.142 ns | met |
 
 ## What is closed and what is open
 
-Closed: sign-off gives **SIGNOFF PASS** for `rtmr_eco1`, the ECO of release
-1.0, in run 17a of commit 98489d1: 30 checks passed in all four modes, among
-them `frozen`, which found ports, pins, pin order, outline, placement, the
-clock tree and the wires of all 13 layers as in release 1.0 but for the
-listed changes, and `goals`, which holds the ECO's five targets; `record`
-took the figures of that run into `runs/signoff.csv`. Every project script
-passed on the ECO's layout, and the STATUS core-reset test passed on its
-final netlist and failed, as it must, on release 1.0's.
+Closed for release 2.0: sign-off gives **SIGNOFF PASS** for `rtmr` in run
+19c, on the layout of commit 23dd033 (whose flow every later commit keeps),
+in all four modes (`fec`, `bypass`, `shift`, `mbist`) at the slow, typical
+and fast corners: 29 checks passed, `record` renewed `runs/signoff.csv`
+from that run, and `frozen`, `rebuilt`, `levels` and `faults` had nothing
+to judge. Every project script passed on the same layout: scan shift
+through all 32 chains in both power states, the two four-state runs, the
+STATUS core-reset test on the final netlist, idle power, the supply trace,
+the clock report, the reset report, and the floorplan, domain, scan and
+spare check of the final layout (63 of 63), which fails, as it must, on a
+copy with one FEC spare on `VDD`. CI's equivalence of the placed netlist
+passes with the 33 spare flops let through by name. `signoff/pending` is
+empty.
 
-Closed for release 1.0: sign-off gives **SIGNOFF PASS** for `rtmr` on commit
-30c3f65, in all four modes (`fec`, `bypass`, `shift`, `mbist`) at the slow,
-typical and fast corners: 30 checks passed, among them `record`, which found
-the figures that run 15c of acc0f1a wrote to `runs/signoff.csv` unchanged,
-and `frozen`, `rebuilt`, `levels` and `faults` had nothing to judge. Every project script passed on the same layout: scan
-shift through all 32 chains in both power states, the two four-state runs,
-idle power, the supply trace, the clock report and utilization, and the
-floorplan, domain and scan check of the final layout. `signoff/pending` is
-empty. The hand-off views of that layout pass their read-back check.
-
-The RTL was frozen at commit 615c614 (the die, the core and the final cell
-area are in *Link retimer datapath*, section Floorplan). Three changes
-followed, each with its reason from the review in its commit: the STATUS
-power state crosses to `bc_clk` as a held copy qualified by a synchronized
-toggle (R21), the configuration reload request is a level that a short
-reset cannot lose (R24), and each counter unit takes the bc reset as its
-snapshot's source reset (R25).
+Open: the release run of 2.0 on a clean checkout, with `make views` and
+the abstract's check against release 1.0's pins and taps, is still to be
+made; the tag `v2.0` waits for it.
 
 Known weaknesses, listed rather than hidden:
 
@@ -188,7 +171,7 @@ Known weaknesses, listed rather than hidden:
   the same).
 - In release 1.0 the power state that STATUS shows can hold the state
   before a core reset for up to about 10 `bc_clk` cycles after its release.
-  Release 1.1 fixes this.
+  Releases 1.1 and 2.0 fix this.
 - Sign-off's mutant draw of release 1.1's patched copy holds no mutant of
   the new register-file lines. The STATUS core-reset test was shown to fail
   on two wrong fixes made by hand (the blank cleared when `core_ready`
@@ -203,11 +186,9 @@ Known weaknesses, listed rather than hidden:
   stop, and no test checks the configuration after such a reset.
 - The STATUS core-reset test draws late synchronizer cycles only on RTL. On
   the netlists it sees the timing of real two-flop synchronizers alone.
-- The ECO's new cells moved up to 148 um from the centre of their
-  connections in legalization, because the north strip is full near the
-  register file; every path they form runs on `bc_clk` with more than 25 ns
-  of setup slack. A receive path that passes the north strip,
-  `u_rx/fec_wake`, lost 0.18 ns of setup slack (+0.716 to +0.534 ns) to the
+- In release 1.1 the ECO's new cells moved up to 148 um from the centre of
+  their connections in legalization, because the north strip is full near
+  the register file, and `u_rx/fec_wake` lost 0.18 ns of setup slack to the
   coupling of the new wires.
 - In release 1.0 the unit test `status` made its core resets in the FEC-on
   sequence 24 to 60 cycles long. A later commit (202d2b4) adds one of 1 to
@@ -215,11 +196,22 @@ Known weaknesses, listed rather than hidden:
   reload fix.
 - The clock tree is balanced on placement estimates, which differed from
   the extracted arrivals by about 0.1 ns in the runs that were compared; the
-  worst register stands at 0.140 ns of the 0.300 ns allowed.
-- The core reset reaches the receive unit through a chain of 30 buffers that
-  the timing repair strung; it keeps +1.092 ns of recovery slack.
-- Utilization is 46.6% against the target of 47%, with little room for
-  later cells.
+  worst register stands at 0.159 ns of the 0.300 ns allowed.
+- Utilization is 46.80% against the target of 47%: about 6,500 um2 of room
+  is left, and the repairs vary by about 3,000 um2 between layouts whose
+  inputs differ in a few cells. A layout of the same spares with its pins
+  placed afresh filled 46.99%. A metal-only fix adds no cell.
+- The STATUS logic at the register file's east end has three `bc_clk`
+  spare flops within 48 um, and the fourth and fifth that a fix of release
+  1.1's size needs at 634 and 720 um, beyond the plan's 550 um (design
+  review T2); on an 80 ns clock the longer wire costs about 1.2 ns.
+- No metal-only fix has been made on release 2.0's database, so the antenna
+  repair of its longer wires by the spare diodes (S4), the clearing of the
+  spares' `dont_touch` (T7) and the unchaining of a spare flop (T8) are
+  untried.
+- In two of the trial layouts the detailed router wired one always-on net
+  up to 0.25 um inside the FEC fence beside a corner square, which the
+  floorplan check failed; run 19c has none, but the cause is not mended.
 - The hand-off views have the limits listed in *Link retimer integration*,
   section Hand-off views: the timing models leave out the crossings'
   exceptions and time the `bc_clk` and `tx_clk` chains' scan inputs against
@@ -232,26 +224,25 @@ You need the installed tools named in `tools/README.rst` (synthesis, router,
 simulator, equivalence checker), OpenROAD-flow-scripts in `$FLOW_HOME`, the
 IHP SG13G2 kit in `$PDK_ROOT`, Verilator, Python 3, KLayout, and the sign-off
 command `signoff`, which judges the design. The test command, which `.ci/run`
-calls on a clean clone, is `make ci eco-ci`.
+calls on a clean clone, is `make ci`.
 
 | command | what it does |
 |---|---|
-| `make ci` | vectors and model self-test, bench, mutants and coverage through sign-off, unit tests, flow through placement, floorplan check, equivalence of the placed netlist, sign-off's constraint checks on it |
-| `make eco-ci` | the patched copy of release 1.1, its design and bench through sign-off, and the STATUS core-reset test on its RTL and on release 1.0's |
+| `make ci` | vectors and model self-test, bench, mutants and coverage through sign-off, unit tests, flow through placement, floorplan and spare check and its fault case, equivalence of the placed netlist, sign-off's constraint checks on it |
 | `make bench` | the bench on the RTL, all twelve runs |
 | `make unit` | the unit tests |
 | `make mutant-check` | mutants made by hand in copies of the RTL, sign-off's survivors and those of the STATUS catch, each judged by its unit test, an equivalence run or the lockstep sweep |
 | `make place`, `make final` | the layout through placement, or to the final DEF, GDS and netlist, each stage saved under `build/flow` |
-| `make signoff` | release 1.0 to GDS from a clean checkout, the sign-off command in all four modes and the project's own scripts on it, then the same for its ECO, release 1.1 |
-| `make eco` | release 1.1's layout: the patched copy, its synthesis, the ECO stage on release 1.0's final database and the final report, under `build/eco` |
-| `make eco-signoff` | the ECO's sign-off, the project's scripts on its layout and the STATUS core-reset test on both final netlists |
-| `make netsim` | scan shift through every chain and the two four-state runs, on the final netlist |
-| `make owncheck` | idle power ratio, supply trace with cut count, utilization and clock report |
-| `make check-final` | floorplan, domain and scan targets on the final layout |
-| `make views` | hand-off views of both final layouts: LEF, Liberty and SPEF per corner, netlist, SDC per mode, and the check that release 1.1's abstract equals release 1.0's |
+| `make signoff` | the layout to GDS from a clean checkout, the sign-off command in all four modes and the project's own scripts on it |
+| `make netsim` | scan shift through every chain, the two four-state runs and the STATUS core-reset test, on the final netlist |
+| `make owncheck` | idle power ratio, supply trace with cut count, utilization and clock report, reset report |
+| `make check-final` | floorplan, domain, scan and spare targets on the final layout |
+| `make check-floorplan-fault` | the floorplan check on a copy with one FEC spare moved to `VDD`, which it must fail |
+| `make reset-report` | the core and FEC reset trees: levels, buffers, arrival spread, recovery and removal at both corners |
+| `make views` | hand-off views of the final layout: LEF, Liberty and SPEF per corner, netlist, SDC per mode, and the check that the abstract's pins and taps equal release 1.0's |
 
 `make views` needs the final layout and the sign-off run's IR reports, so
-run it after `make signoff`; the Release 1.0 section lists what it writes.
+run it after `make signoff`; the section Hand-off views lists what it writes.
 The views' constraints stand alone and need no file of the sign-off
 command. `doc/integration.rst` says how the block sits in the chip.
 
@@ -260,7 +251,7 @@ command. `doc/integration.rst` says how the block sits in the chip.
 | folder | content |
 |---|---|
 | `doc/` | specification (`plan.rst`), interface, integration notes, design review |
-| `eco/` | release 1.1: the RTL and test patches, the ECO stage and its make rules |
+| `eco/` | scripts of release 1.1's ECO stage, kept for the next ECO (cone copy, held wires, frozen lists, abstract compare) |
 | `model/` | Python reference model and vector generator |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | top-level bench |
