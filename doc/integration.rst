@@ -12,60 +12,68 @@ hard macro with its own power grid. Its outline is the die of *Link retimer
 datapath*, section Floorplan, 1.6 times as wide as it is tall.
 
 Every figure below that a layout run can change comes from the sign-off run
-of commit acc0f1a recorded in *Layout runs* (run 15c): its final DEF and
-abstract, its sign-off reports and the output of the project's scripts in
-the same run. The release run of 1.0 reproduced the same layout. Release
-1.1 changes only what the next section lists.
+of release 2.0 recorded in *Layout runs* (run 19c, record 019), on the layout
+that the main line builds. The figures are read from its final DEF, its
+sign-off reports and the output of the project's scripts on the same
+layout. The release run (run 20a) builds the same layout again, byte for
+byte. Every pin and supply tap stands where release 1.0 has it (section
+Pins).
 
-Release 1.1
------------
+Releases
+--------
 
-Release 1.1 is an ECO of release 1.0 in the register file. It changes what
-STATUS shows after a core reset, as *Link retimer interface*, section
-Registers, states: from the fourth ``bc_clk`` edge after ``core_rst_n``
-falls, ``power_state`` and ``fec_path`` read 0 or a state held since the
-fall, for a reset of any length. Release 1.0 can show the state from before
-the reset for up to 10 ``bc_clk`` cycles after ``core_rst_n`` rises, so
-software that reads STATUS after a core reset must allow for it there.
-
-The ECO was made on release 1.0's routed database, with no spare cells, so
-it adds cells on every layer (run 17a in *Layout runs*). Each hand-off view
-of release 1.1 is built by ``make views`` from the ECO's layout under
-``build/eco/final/views``, beside release 1.0's.
+Release 2.0 is a full build of the block from its RTL. The STATUS fix of
+release 1.1 is part of that RTL, so the interface behaves as in release
+1.1, and STATUS after a core reset reads as *Link retimer interface*,
+section Registers, states for both releases. The layout adds 428 spare
+cells in 23 groups (5,652 um2), so that a later fix can be made in the
+metal layers alone (section Spare cells), and lays the core and FEC resets
+as designed trees (section Resets).
 
 ================= ===================================================================
-view              release 1.1 against release 1.0
+view              release 2.0 against releases 1.0 and 1.1
 ================= ===================================================================
-netlist           242 cells added and 95 removed, all in the register file's fence
-                  in the north strip; no cell of release 1.0 moved or resized. Five
-                  new registers (``u_regs/status_core_caught``,
-                  ``u_regs/status_core_steady``, ``u_regs/u_status_reset_sync/stage1``
-                  and ``stage2``, ``u_regs/status_blank``) make 7,178 registers, of
-                  which 7,006 are scanned: ``status_core_steady``, ``stage2`` and
-                  ``status_blank`` join one ``bc_clk`` chain, 3 flops longer
-GDS, SPEF         the new cells and the wires of 389 nets of release 1.0 routed again,
-                  all in and near the north strip; every other net keeps its wires
-timing models     rebuilt from the ECO's layout; sign-off's worst slacks are those of
-                  release 1.0 within 2 ps
-abstract          unchanged: outline, every pin and tap and the obstructions equal
-                  release 1.0's, which ``make views`` checks
-constraints, UPF  unchanged in the source. Each mode's written-out SDC names other
-                  reference registers for ``core_clk``, ``bc_clk`` and ``tck``, the
-                  ones nearest each clock's mean arrival, which the ECO moved by under
-                  1 ps; every delay, case value and exception is as in release 1.0
-IR drop           unchanged to 0.01% (``VDD`` 0.74%, ``VDD_FEC`` 0.98%, ``VSS``
-                  0.95%)
+netlist           placed, repaired and stitched anew, and the names of repair
+                  buffers and scan nets differ from both. It adds 405 spare cells
+                  (the 23 spare antenna diodes are in the layout only) and the 246
+                  buffers of the two reset trees, with 53,315 cells placed without
+                  fill against 53,206 in release 1.1. The 7,178 registers of
+                  release 1.1 and 33 spare flops make 7,211 flops, of which 7,039
+                  are scanned. The chains are longer, and nine of them have
+                  another clock or domain (section Scan test)
+GDS, SPEF         rebuilt, with every cell placed and every net routed anew
+timing models     rebuilt. Sign-off's worst setup slack in ``fec`` at the slow
+                  corner is 0.410 ns (0.506 ns in releases 1.0 and 1.1), and the
+                  mean clock arrivals have changed (section Clocks and port
+                  budgets)
+abstract          held to the outline, pins and taps of release 1.0 by
+                  ``make views``, which fails on any difference
+constraints, UPF  unchanged in the source. The written-out SDC of each mode takes
+                  its reference registers from the new layout
+power, IR drop    63.15 mW on the workload (62.76 mW in release 1.0, 62.78 mW in
+                  1.1). ``VDD`` 0.64%, ``VDD_FEC`` 1.06% and ``VSS`` 0.99% of
+                  1.2 V at the workload's power, against 0.74%, 0.98% and 0.95%
+                  in releases 1.0 and 1.1 (section Supplies)
 ================= ===================================================================
+
+Release 1.1 was an ECO of release 1.0 on every layer, made on release 1.0's
+routed database without spare cells, and it changed only the register
+file's STATUS logic. Release 1.0 can show the power state from before a
+core reset for up to 10 ``bc_clk`` cycles after ``core_rst_n`` rises, so
+software that may run on it must allow for that. Both releases stay
+buildable from their tags, ``v1.0`` and ``v1.1``.
 
 Pins
 ----
 
-The abstract carries the pins of the final DEF. Signals use Metal2 on the
-north edge and Metal3 on the east and west edges, each pin 0.20 by 0.72 um
-with its long side across the edge, and TopMetal2 carries power only. A
-position is the pin's centre along its edge, in um from the lower-left
-corner of the die. Route each interface to its own edge without crossing
-the block, so that a clock and the data it times arrive together.
+The abstract carries the pins of the final DEF. The tables give release
+1.0's positions, and ``make views`` holds the abstract of every later
+release to them and fails on any pin or tap that differs. Signals use
+Metal2 on the north edge and Metal3 on the east and west edges, each pin
+0.20 by 0.72 um with its long side across the edge, and TopMetal2 carries
+power only. A position is the pin's centre along its edge, in um from the
+lower-left corner of the die. Route each interface to its own edge without
+crossing the block, so that a clock and the data it times arrive together.
 
 West edge, Metal3:
 
@@ -122,9 +130,8 @@ port              dir width x (um)
 ================= === ===== ========================================
 
 The two scan pins of each chain lie side by side, 0.96 um apart, in chain
-order from west to east, each pair above the part of the die where its
-chain runs. That makes 324 signal pins. The meaning and timing of each port are in *Link
-retimer interface*, section Ports.
+order from west to east. That makes 324 signal pins. The meaning and timing
+of each port are in *Link retimer interface*, section Ports.
 
 Supplies
 --------
@@ -152,7 +159,7 @@ drop. ``VDD`` and ``VSS`` come from the chip's always-on grid. ``VDD_FEC``
 comes from the output of the chip's switch and must never be tied to
 ``VDD``. Both run at 1.2 V, so the block has no level shifters.
 
-Sign-off's power check measured 62.76 mW on the workload run (sustained
+Sign-off's power check measured 63.15 mW on the workload run (sustained
 FEC-on video with error bursts at the correction limit) at the typical
 corner. The check splits it by instance, as the grid connects them. Every
 cell and SRAM inside ``u_fec`` draws from ``VDD_FEC``, every other one from
@@ -163,9 +170,9 @@ rail        power (mW)  current (mA)   current at 1.25     cells and SRAMs
                         at the         times the workload
                         workload       (mA)
 =========== =========== ============== =================== ===============
-``VDD_FEC`` 40.49       33.7           42.2                ``u_fec``
-``VDD``     22.27       18.6           23.2                the rest
-``VSS``     62.76       52.3           65.4                all
+``VDD_FEC`` 40.53       33.8           42.2                ``u_fec``
+``VDD``     22.63       18.9           23.6                the rest
+``VSS``     63.15       52.6           65.8                all
 =========== =========== ============== =================== ===============
 
 The specification allows a static drop of 2% on each rail at 1.25 times
@@ -178,17 +185,18 @@ sign-off's ir check measured it from ideal sources at the taps.
 rail        worst drop (mV)  % of 1.2 V     % at 1.25 times the workload,
                                             against 2%
 =========== ================ ============== ===============================
-``VDD``     8.91             0.74           0.93
-``VDD_FEC`` 11.8             0.98           1.23
-``VSS``     11.4             0.95           1.19
+``VDD``     7.69             0.64           0.80
+``VDD_FEC`` 12.77            1.06           1.33
+``VSS``     11.94            0.99           1.24
 =========== ================ ============== ===============================
 
 The figures check against each other. The power of the two supplies adds
-up, to rounding, to the 62.76 mW that ``VSS`` returns, each current is its
-power over 1.2 V, and each percentage is its drop over 1.2 V. The drop of the chip's own grid from its supply to
-the taps comes on top of the block's. The block leaves 0.77% of its 2%
-unused on its worst rail (``VDD_FEC``), so the chip's budget must hold the
-chip's drop to the taps and the block's drop together.
+up, to rounding, to the 63.15 mW that ``VSS`` returns, each current is its
+power over 1.2 V, and each percentage is its drop over 1.2 V. The drop of
+the chip's own grid from its supply to the taps comes on top of the
+block's. The block leaves 0.67% of its 2% unused on its worst rail
+(``VDD_FEC``), so the chip's budget must hold the chip's drop to the taps
+and the block's drop together.
 
 FEC supply switch
 -----------------
@@ -285,10 +293,10 @@ clock        sign-off's mean arrival (ns)
 ------------ ---------------------------------
 \            slow       typical     fast
 ============ ========== =========== ==========
-``core_clk`` 2.287      1.445       0.978
-``tx_clk``   0.946      0.594       0.392
-``bc_clk``   0.910      0.573       0.381
-``tck``      0.602      0.379       0.253
+``core_clk`` 2.139      1.358       0.919
+``tx_clk``   1.130      0.705       0.465
+``bc_clk``   0.806      0.511       0.341
+``tck``      0.500      0.315       0.210
 ============ ========== =========== ==========
 
 Resets
@@ -320,6 +328,39 @@ reset            a reset of that domain alone
 ``trst_n``       The TAP returns to Test-Logic-Reset. A running BIST goes on.
 ================ ==========================================================
 
+Inside the block the core reset and the FEC reset each reach their
+registers through a tree that is laid after global placement and held from
+repair. Every net of a tree has at most 8 loads, which a buffer at their
+middle drives, ``sg13g2_buf_2`` at the loads and ``sg13g2_buf_8`` above.
+The core reset tree starts at its synchronizer and test-mode choice in the
+west zone and serves only the always-on ``core_clk`` registers: a branch
+for the west zone, a trunk up the west zone to the north strip, and a trunk
+along the south channel to the east column. It has no branch in the FEC
+region, whose registers are reset only by the FEC reset of the power
+sequence. The FEC reset tree starts at the power controller's test-mode
+choice in the north strip, and one entry buffer takes it into the FEC fence
+from the north. Every buffer below its root buffer is on ``VDD_FEC``
+inside the fence.
+
+The project's reset report gives each tree on the final layout in the
+``fec`` mode. Arrivals are those of the reset's release at the reset pins,
+and the slacks are the worst recovery and removal checks among them.
+
+====== ====== ====== ======= ======== ======== ======== ========== =========
+tree   loads  levels buffers corner   first    last     recovery   removal
+                                      arrival  arrival  slack      slack
+                                      (ns)     (ns)     (ns)       (ns)
+====== ====== ====== ======= ======== ======== ======== ========== =========
+core   614    10     101     slow     3.198    4.755    +4.080     +1.280
+\      \      \      \       fast     1.366    2.079    +5.833     +0.465
+FEC    995    5      145     slow     3.415    4.153    +4.556     +1.353
+\      \      \      \       fast     1.500    1.818    +6.026     +0.519
+====== ====== ====== ======= ======== ======== ======== ========== =========
+
+The release spreads over the core reset's loads by 1.557 ns at the slow
+corner and 0.713 ns at the fast one, and over the FEC reset's by 0.738 ns
+and 0.318 ns.
+
 Test access port
 ----------------
 
@@ -337,18 +378,20 @@ Scan test
 
 Scan uses 32 mux-D chains on ``scan_in[31:0]`` and ``scan_out[31:0]``. Each
 chain lies within one power domain and one clock domain, and the FEC chains
-end through clamps. The TAP, the first stage of every synchronizer and the
-power controller's state and output flops stay out of the chains, so 7,003
-of the 7,173 registers are scanned.
+end through clamps. The TAP, the first stage of every synchronizer, the
+power controller's state and output flops and, as in release 1.1, the first
+of the two flops that catch the core reset for STATUS
+(``u_regs/status_core_caught``) stay out of the chains. Of the 7,211 flops
+7,039 are scanned, 7,006 of the 7,178 registers and all 33 spare flops.
 
 ========= ============ ============================================ ========== =======
 domain    clock        chains                                       flops each flops
 ========= ============ ============================================ ========== =======
-VDD_FEC   ``core_clk`` 2, 4 to 11, 13 to 16, 18, 19, 21, 22,        219, 220   4,397
-                       24 to 26
-VDD       ``core_clk`` 0, 3, 20, 27 to 29                           226        1,356
-VDD       ``bc_clk``   1, 12, 17, 23                                208, 209   833
-VDD       ``tx_clk``   30, 31                                       208, 209   417
+VDD_FEC   ``core_clk`` 1, 4 to 11, 13 to 15, 17, 18, 20, 21,        220, 221   4,405
+                       23 to 26
+VDD       ``core_clk`` 0, 2, 19, 27 to 29                           228, 229   1,370
+VDD       ``bc_clk``   3, 12, 16, 22                                211        844
+VDD       ``tx_clk``   30, 31                                       210        420
 ========= ============ ============================================ ========== =======
 
 Drive the test pins as follows:
@@ -361,7 +404,7 @@ Drive the test pins as follows:
   FEC domain on through ``CONTROL`` first. With ``VDD_FEC`` off they read 0
   through their clamps.
 - ``scan_en`` is 1 to shift and 0 to capture, with all four clocks at
-  40 ns. The longest chain needs 226 shift cycles (9.04 us).
+  40 ns. The longest chain needs 229 shift cycles (9.16 us).
 - Hold the four reset ports high while shifting, since under ``test_mode``
   they reach the flops directly.
 
@@ -403,6 +446,72 @@ ends by a time-out 20,000 ``core_clk`` cycles after the start and its done
 and fail bits stay 0. Run BIST with the link sending fill if you need the
 traffic intact.
 
+Spare cells
+-----------
+
+Release 2.0 carries 428 spare cells in 23 groups (5,652 um2), so that a
+later fix can be made in the metal layers alone, with every cell where it
+is. *Link retimer datapath*, section Spare cells, derives their number,
+mix and places. Each group stands near the logic of its zone and on that
+logic's supply. The FEC groups stand inside the FEC region on ``VDD_FEC``,
+and the always-on groups on ``VDD``.
+
+================ ======== ====== ===== ==========================================
+zone             supply   groups cells spare flops
+================ ======== ====== ===== ==========================================
+FEC region       VDD_FEC  8      168   8 on ``core_clk`` below the FEC root gate
+north strip      VDD      5      92    8 on ``bc_clk``, 3 on ``core_clk``
+west zone        VDD      2      36    4 on ``core_clk``
+south channel    VDD      3      52    5 on ``core_clk``
+east column      VDD      2      32    2 on ``core_clk``
+east SRAM column VDD      3      48    3 on ``tx_clk``
+total                     23     428   33
+================ ======== ====== ===== ==========================================
+
+The 428 cells are 33 flops (``sg13g2_sdfrbpq_1``), 46 NAND2, 46 NOR2, 46
+inverters, 5 BUF8, 18 BUF4, 23 MUX2, 21 XOR2, 16 XNOR2, 23 AOI21, 23
+OAI21, 23 antenna diodes and 105 tie cells. Each is named
+``UNIT/spare_gG_KIND_N`` after the unit that it serves or that most cells
+around it belong to, its group and its kind, for example
+``u_regs/spare_g9_flop_0`` or ``u_fec/u_lane1/spare_g0_xor2_0``. In the
+netlist and the layout you will find them as follows:
+
+- Every gate input and every antenna diode is tied low through a tie cell
+  of its group, and every output is left open.
+- Each spare flop has its data tied low and its reset tied high. Its clock
+  comes from the clock tree of its unit or of most of the registers around
+  it, so it is balanced with them, and the scan stitch takes it into a
+  chain of its own clock and domain. The chains are longer for that
+  (section Scan test).
+- The FEC spares and their tie cells are named under ``u_fec/`` and are
+  powered from ``VDD_FEC`` like the rest of the domain.
+- ``rtmr.v`` holds the 405 spares other than the antenna diodes. The 23
+  diodes, like the router's, are in the DEF, the SPEF and the GDS only.
+
+The spares draw power while the block runs. All 428 cells leak, and the 33
+flops load their clock trees. The 25 always-on flops are clocked whenever
+their clock runs, and the 8 FEC flops stop with the FEC root gate when the
+FEC domain is off. In sign-off's power check of the workload the spare
+cells draw 0.15 mW, almost all of it in the flops' clock pins, and the
+buffers and wires that clock them count with the clock trees. Every power,
+IR-drop and clock figure in this document includes them. With the link
+sending fill and the FEC domain on, the project's idle-power check measures
+6.788 mW of standard-cell power, 10.7% of the 63.171 mW that it measures on
+the workload. The clock report counts the spare flops among the sinks of
+their clocks, and its largest offset from a clock's mean arrival is
+0.159 ns (the always-on ``core_clk`` registers at the slow corner).
+
+The spare flops are registers that nothing reads and that the RTL does not
+have. The project's equivalence step refuses every unread register but
+these, which it lets through by name, and an equivalence check of your own
+between ``rtmr.v`` and the RTL must do the same.
+
+A metal fix first clears ``dont_touch`` on the spares that it uses, since
+the database refuses to rewire them otherwise (*Link retimer datapath*,
+section Spare cells). A spare flop that takes the place of a
+synchronizer's first stage or of the first flop that catches a reset
+leaves its chain, which is then one flop shorter.
+
 Hand-off views
 --------------
 
@@ -421,7 +530,8 @@ file                                            content
                                                 supply taps and obstructions over the block
 ``rtmr_slow.lib``, ``rtmr_typ.lib``,            timing model of each corner, built in the ``fec``
 ``rtmr_fast.lib``                               mode
-``rtmr.v``                                      netlist after scan insertion and repair
+``rtmr.v``                                      netlist after scan insertion and repair, with the
+                                                spare cells
 ``rtmr.upf``                                    supplies ``VDD``, ``VDD_FEC`` and ``VSS``, the two
                                                 domains, their power states and the clamp strategy
                                                 on the existing clamp cells
@@ -440,7 +550,7 @@ Each Liberty model is built in the ``fec`` mode, the mode of operation
 with the FEC engine on: ``test_mode`` and ``scan_en`` are held at 0 and the
 BIST enables off by case analysis, the FEC path is selected, and the
 inputs have no driving cell, since the model would add the clock port's
-driver to every arc. It is built in a session of its own for each corner,
+driver to every arc. It is built in a timer run of its own for each corner,
 since with several corners loaded the fast model takes the slow corner's
 clock-to-output. The models therefore hold no arc for the 50 pins that
 ``fec`` leaves constant or unread: ``scan_out[31:0]`` (0 while
@@ -456,7 +566,7 @@ exceptions given with ``-to``. That changes no arc of a functional port,
 since each of them is captured or launched by the clock that it is timed
 to. It does change the scan inputs of the chains that run on another
 clock than ``core_clk``, which ``fec`` times against ``core_clk``:
-``scan_in[1]``, ``[12]``, ``[17]`` and ``[23]`` have setup and hold arcs to
+``scan_in[3]``, ``[12]``, ``[16]`` and ``[22]`` have setup and hold arcs to
 ``bc_clk``, and ``scan_in[30]`` and ``[31]`` to ``tx_clk``, where the
 constraints bound them by one period and check no hold. The 10 exceptions
 on the asynchronous inputs are kept: ``core_rst_n``, ``tx_rst_n``,
@@ -476,16 +586,19 @@ Points to know when using the views:
   points for the port budgets, so they are meant for timing the block flat,
   with ``rtmr.v`` and a SPEF, not for the abstract alone. The reference
   pins were chosen with every corner loaded.
-- The SPEF and the DEF hold the 17 antenna diodes that the router placed,
-  which the netlist leaves out, since they have no logic function.
+- The SPEF and the DEF hold 44 antenna diodes, the 21 that the router
+  placed and the 23 of the spare groups, which the netlist leaves out,
+  since they have no logic function.
 - The UPF names the FEC domain by its instance ``u_fec``, as in the RTL. The
   netlist is flat, so there ``u_fec`` is not an instance but the prefix of
   every cell name of the domain (``\u_fec/...``): a tool that reads the UPF
   with ``rtmr.v`` must take the domain's cells by that prefix.
 - The slack that each model's own run prints (``make views``) differs
-  slightly from sign-off's, since it is timed with the model's constraints
-  and its own extraction: 0.495 ns of setup at the slow corner against
-  sign-off's 0.506 ns.
+  from sign-off's, since it is timed with the model's constraints and its
+  own extraction. In release 1.0 (run 15c) it was 0.495 ns of setup at the
+  slow corner against sign-off's 0.506 ns. On the layout of run 19c it is
+  0.209 ns against 0.410 ns, and hold at the fast corner 0.055 ns against
+  0.076 ns; the paths behind the difference have not been traced.
 
 Every extra supply adds an owner, a source, a set of pins and a set of
 crossings, as section 13 of the same guide puts it, and the views name each
