@@ -381,7 +381,7 @@ clock-report: $(OWNCHECK_DEF)
 	  CLOCK_BUILD=$(OWNCHECK_DIR)/clock_report LAYOUT_DEF=$(OWNCHECK_DEF) $(OWNCHECK_LAYOUT) scripts/clock_report.tcl
 
 reset-report: $(OWNCHECK_DEF)
-	$(OWNCHECK_VIEWS) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" RESET_SDC=$(OWNCHECK_SDC) \
+	$(OWNCHECK_VIEWS) SLOW_LIBS="$(SLOW_LIBS)" TYP_LIBS="$(TYP_LIBS)" FAST_LIBS="$(FAST_LIBS)" RESET_SDC=$(OWNCHECK_SDC) \
 	  RESET_BUILD=$(OWNCHECK_DIR)/reset_report LAYOUT_DEF=$(OWNCHECK_DEF) $(OWNCHECK_LAYOUT) scripts/reset_report.tcl
 
 owncheck: idle-power supply-trace clock-report reset-report

@@ -17,7 +17,7 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
-set corners {slow fast}
+set corners {slow typ fast}
 define_corners {*}$corners
 foreach corner $corners {
   foreach lib $::env([string toupper $corner]_LIBS) {
@@ -209,9 +209,9 @@ foreach row $rows {
 puts ""
 
 set seconds [expr {[clock seconds] - $started}]
-if {[llength $rows] == 4 && [llength $failures] == 0} {
+if {[llength $rows] == 6 && [llength $failures] == 0} {
   puts "PASS reset report: [llength $rows] rows, $seconds s"
   exit 0
 }
-puts "FAIL reset report: [llength $rows] rows of 4, [llength $failures] faults, $seconds s"
+puts "FAIL reset report: [llength $rows] rows of 6, [llength $failures] faults, $seconds s"
 exit 1
