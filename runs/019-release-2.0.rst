@@ -116,6 +116,11 @@ clock report, largest offset from the mean      0.142 ns                0.159 ns
 floorplan check                                 56 of 56                63 of 63
 =============================================== ======================= =======================
 
+At the typical corner, which the reset report takes since e01d4be, the
+core reset has a spread of 1.018 ns, recovery +5.200 ns and removal
++0.779 ns, and the FEC reset 0.476 ns, +5.491 ns and +0.812 ns, on the
+same layout.
+
 Release 1.1's tree figures are walks of its final DEF from the same roots:
 repair buffered both resets there, and no project script reported them.
 The layout of 8bde917, with its pins placed afresh, had +0.406 ns of

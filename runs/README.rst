@@ -80,6 +80,10 @@ run commit           stage reached    WNS (ns)  TNS (ns) hold (ns)  overflow DRC
                      with --record,
                      SIGNOFF PASS,
                      every script
+20a 45ab3b7, v2.0    release run,     +0.410    0        +0.076     0        0     1,496,277   46.80%
+                     SIGNOFF PASS,
+                     every script,
+                     views pass
 === ================ ================ ========= ======== ========== ======== ===== =========== =====
 
 The first four rows ran on working copies of c3ec6b8 with the change named
@@ -116,7 +120,10 @@ the RTL with the STATUS fix, in a folder of its own, and its setup slack is
 the flow's final report. Runs 19b stand for the layouts of the working
 copies between the commits named, of which only the floorplan check's and
 scripts' verdicts were kept. Run 19c is the whole sign-off of release 2.0's
-layout, with every project script.
+layout, with every project script. Run 20a is the release run of 2.0
+(record 020), ``make signoff`` and ``make views`` on a clean checkout of
+the tagged commit, in 31 minutes 56 s and 1 minute 49 s on 8 threads; its
+layout is byte for byte that of run 19c.
 
 The whole flow from floorplan to GDS takes one and a half to two minutes on
 8 threads (clock trees 27 to 40 s, global routing 7 to 25 s, detailed
@@ -165,4 +172,6 @@ record                     what it decided
                            and views on a clean checkout of the tagged commit
 019-release-2.0.rst        release 2.0: spare cells and reset trees by script,
                            the reset trees held from repair, utilization
+020-release-2.0-run.rst    release 2.0: sign-off, project scripts and views
+                           on a clean checkout of the tagged commit
 ========================== ==================================================

@@ -48,16 +48,23 @@ floorplan as it is. It differs from release 1.1 in three ways:
   fence from the north (section Reset trees), in place of the chains that
   timing repair strung; `make reset-report` reports them.
 
-Its figures come from run 19c in `runs/` (record 019), on the layout of the
-current main line: the sign-off command with `--record` and every project
-script. The release run and the tag `v2.0` are recorded once they are made.
+Release 2.0 is commit 45ab3b7, tagged `v2.0`. Its figures come from run 19c
+in `runs/` (record 019): the sign-off command with `--record` and every
+project script on the layout of commit 23dd033, whose flow the release
+keeps. The release run, run 20a (record 020), ran `make signoff` and `make
+views` on a clean checkout of 45ab3b7 in 32 and 2 minutes on 8 threads:
+SIGNOFF PASS for `rtmr` with 30 checks, `lock` and `record` among them,
+every project script passing, `PASS views`, and the abstract's pins and
+taps equal to release 1.0's. Its synthesized netlist, final DEF and final
+netlist are byte for byte those of run 19c. Later commits on the main line
+change records, documents and the reset report's corners only.
 
 | release 2.0 target | bound and reason | measured (run 19c) | status |
 |---|---|---|---|
 | spare cells by zone | the plan's 23 groups: 8 in the FEC region on `VDD_FEC`, 5 in the north strip (3 of them for the register file and the power controller), 2 in the west zone, 3 in the south channel, 2 in the east column, 3 in the SRAM column | 428 cells, 5,652 um2, each on its zone's rail and in its fence | met |
 | distance to a group on the cell's own rail | at most 550 um, 600 um for the tie cells at the transmit SRAMs' pins | 525 um on `VDD_FEC`, 541 um on `VDD` | met |
 | spare tie-offs and clocks | every gate input on a tie cell of its group, outputs open, flops on their unit's or neighbours' clock, in a chain of their own clock and domain | as bounded, 33 flops in the 32 chains | met |
-| pins and taps | those of release 1.0 | all 324 signal pins placed from release 1.0's table | met; the abstract is checked in the release run |
+| pins and taps | those of release 1.0 | the abstract's 327 pins and taps equal release 1.0's (run 20a, `make views`) | met |
 | core reset tree | from its synchronizer by zone, no branch in the FEC region | 101 buffers in 10 levels; recovery +4.080 ns at slow, removal +0.465 ns at fast | met |
 | FEC reset tree | from the power controller into the fence from the north, buffers on `VDD_FEC` | 145 buffers in 5 levels; recovery +4.556 ns at slow, removal +0.519 ns at fast | met |
 | STATUS core-reset test | passes on the RTL and on the final netlist | passes on both | met |
@@ -68,16 +75,16 @@ Release 1.1 (commit a74c992, tag `v1.1`) is the all-layer ECO of release
 1.0 that fixed STATUS after a core reset (records 017 and 018). Release 1.0
 (commit 30c3f65, tag `v1.0`) is the first tape-out (records 015 and 016).
 Neither builds from the main line, whose RTL holds the fix. Rebuild them
-from their tags, each on a clean checkout:
+from their commits (or tags), each on a clean checkout:
 
-    git worktree add ../rtmr-1.0 v1.0 && cd ../rtmr-1.0 && make signoff THREADS=8 && make views THREADS=8
-    git worktree add ../rtmr-1.1 v1.1 && cd ../rtmr-1.1 && make signoff THREADS=8 && make views THREADS=8
+    git worktree add ../rtmr-1.0 30c3f65 && cd ../rtmr-1.0 && make signoff THREADS=8 && make views THREADS=8
+    git worktree add ../rtmr-1.1 a74c992 && cd ../rtmr-1.1 && make signoff THREADS=8 && make views THREADS=8
 
-At `v1.1`, `make signoff` rebuilds release 1.0 byte for byte, holds it to
+At release 1.1, `make signoff` rebuilds release 1.0 byte for byte, holds it to
 the sums in `runs/release-1.0.md5`, makes the ECO on its database and signs
 off both; `make views` builds both sets of views. Release 1.1's ECO
 scripts stay in `eco/` on the main line for the next ECO; its patches, make
-rules and sign-off configuration live at its tag.
+rules and sign-off configuration live at its commit.
 
 ## Hand-off views
 
@@ -99,7 +106,7 @@ rules and sign-off configuration live at its tag.
 `make views` ends with a read-back check (`PASS views`) that every view is
 complete and agrees with the others and with the source constraints, and
 with the check that the abstract's pins and taps equal release 1.0's
-(`tests/cases/release-1.0-abstract-pins.txt`). *Link retimer integration*
+(`flow/pins.txt`, from which the floorplan also places the pins). *Link retimer integration*
 (`doc/integration.rst`) says how the block sits in the chip, what each view
 leaves out and what the spare cells look like to the integrator.
 
@@ -132,23 +139,24 @@ scripts on the same layout.
 
 ## What is closed and what is open
 
-Closed for release 2.0: sign-off gives **SIGNOFF PASS** for `rtmr` in run
-19c, on the layout of commit 23dd033 (whose flow every later commit keeps),
-in all four modes (`fec`, `bypass`, `shift`, `mbist`) at the slow, typical
-and fast corners: 29 checks passed, `record` renewed `runs/signoff.csv`
-from that run, and `frozen`, `rebuilt`, `levels` and `faults` had nothing
-to judge. Every project script passed on the same layout: scan shift
-through all 32 chains in both power states, the two four-state runs, the
-STATUS core-reset test on the final netlist, idle power, the supply trace,
-the clock report, the reset report, and the floorplan, domain, scan and
-spare check of the final layout (63 of 63), which fails, as it must, on a
-copy with one FEC spare on `VDD`. CI's equivalence of the placed netlist
-passes with the 33 spare flops let through by name. `signoff/pending` is
-empty.
+Closed for release 2.0: sign-off gives **SIGNOFF PASS** for `rtmr` on
+commit 45ab3b7 in its release run 20a, in all four modes (`fec`, `bypass`,
+`shift`, `mbist`) at the slow, typical and fast corners: 30 checks passed,
+among them `lock` and `record`, which found the figures that run 19c wrote
+to `runs/signoff.csv` unchanged, and `frozen`, `rebuilt`, `levels` and
+`faults` had nothing to judge. Every project script passed on the same
+layout: scan shift through all 32 chains in both power states, the two
+four-state runs, the STATUS core-reset test on the final netlist, idle
+power, the supply trace, the clock report, the reset report, and the
+floorplan, domain, scan and spare check of the final layout (63 of 63),
+which fails, as it must, on a copy with one FEC spare on `VDD`. The
+hand-off views pass their read-back check, and the abstract's pins and
+taps equal release 1.0's. CI's equivalence of the placed netlist passes
+with the 33 spare flops let through by name. `signoff/pending` is empty.
 
-Open: the release run of 2.0 on a clean checkout, with `make views` and
-the abstract's check against release 1.0's pins and taps, is still to be
-made; the tag `v2.0` waits for it.
+Open: nothing that release 2.0 was asked for, but for the weaknesses
+below, among them design review T2 met in part and the metal-only fix not
+yet tried.
 
 Known weaknesses, listed rather than hidden:
 
@@ -238,7 +246,7 @@ calls on a clean clone, is `make ci`.
 | `make owncheck` | idle power ratio, supply trace with cut count, utilization and clock report, reset report |
 | `make check-final` | floorplan, domain, scan and spare targets on the final layout |
 | `make check-floorplan-fault` | the floorplan check on a copy with one FEC spare moved to `VDD`, which it must fail |
-| `make reset-report` | the core and FEC reset trees: levels, buffers, arrival spread, recovery and removal at both corners |
+| `make reset-report` | the core and FEC reset trees: levels, buffers, arrival spread, recovery and removal at the slow, typical and fast corners |
 | `make views` | hand-off views of the final layout: LEF, Liberty and SPEF per corner, netlist, SDC per mode, and the check that the abstract's pins and taps equal release 1.0's |
 
 `make views` needs the final layout and the sign-off run's IR reports, so
