@@ -598,7 +598,11 @@ Points to know when using the views:
   own extraction. In release 1.0 (run 15c) it was 0.495 ns of setup at the
   slow corner against sign-off's 0.506 ns. On the layout of run 19c it is
   0.209 ns against 0.410 ns, and hold at the fast corner 0.055 ns against
-  0.076 ns; the paths behind the difference have not been traced.
+  0.076 ns. The worst setup path is the same in both,
+  ``u_rx/stat_lost_block`` to ``u_core_stat/count[111]``, a status bit
+  that crosses from the west zone to the north strip, so the difference
+  lies in the view's own extraction and clock arrivals on that path; it
+  has not been traced further.
 
 Every extra supply adds an owner, a source, a set of pins and a set of
 crossings, as section 13 of the same guide puts it, and the views name each

@@ -127,7 +127,10 @@ The layout of 8bde917, with its pins placed afresh, had +0.406 ns of
 recovery in ``shift`` at the slow corner, where the reset ports reach the
 registers through the test-mode choice and the whole tree against the 16 ns
 input budget; with release 1.0's pins it is +2.001 ns. The worst setup path
-of run 19c is in ``fec`` at the slow corner, +0.410 ns.
+of run 19c is in ``fec`` at the slow corner, +0.410 ns, from
+``u_rx/stat_lost_block`` to ``u_core_stat/count[111]``: a status bit that
+crosses from the west zone to the north strip. The timing model's own run
+in ``make views`` times the same path at +0.209 ns.
 
 The spares by zone and kind in run 19c:
 
