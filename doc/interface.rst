@@ -396,7 +396,8 @@ are cleared, the open local reply, both queues and the packet being sent are
 lost without being counted, ``bc_tx_valid`` is low and far-end words are
 ignored. While the bc reset is asserted, ``core_clk`` and ``tx_clk`` ignore
 the configuration handshake and keep their values. When it ends they reload,
-so the defaults apply there too. The core and tx counters keep counting and
+so the defaults apply there too, in a stopped domain once its clock runs
+again (see Stopped clocks). The core and tx counters keep counting and
 their snapshots hold the last SNAPSHOT, and no capture starts until the next
 SNAPSHOT write after the reset. A SNAPSHOT write that meets the reset is
 covered in Where requests meet. FEC mode then ends by the mode-change rule
@@ -408,6 +409,46 @@ again from reset, so for the first two edges after it leaves reset it takes
 both domains as in reset: a ``STATUS`` read served then has
 ``core_in_reset`` and ``tx_in_reset`` at 1, and an access to their counters
 or to SNAPSHOT waits.
+
+Stopped clocks
+~~~~~~~~~~~~~~
+
+``core_clk`` and ``tx_clk`` may stop and start again at any time, with or
+without a reset of their domain. ``core_clk`` is recovered from the line, so
+it stops whenever the upstream link is lost. A domain whose clock is stopped
+keeps its state and moves no handshake until its clock runs again, and a
+reset asserted meanwhile takes effect as usual. In release 2.1 a bc reset
+while ``core_clk`` or ``tx_clk`` is stopped has these outcomes, whatever
+transfers came before it:
+
+- Configuration. From the third edge of the destination's clock after it
+  runs again, the destination runs on the values that the registers hold,
+  the defaults or what was written after the reset.
+- Snapshots. The core and tx snapshots stay those of the last SNAPSHOT
+  before the reset. A SNAPSHOT still to be captured in the stopped domain
+  when ``bc_rst_n`` falls is captured once the clock runs, and no other
+  capture starts until the next SNAPSHOT write.
+- STATUS. From the fifth ``bc_clk`` edge after ``bc_rst_n`` rises,
+  ``power_state`` and ``fec_path`` show the last copy that ``bc_clk`` took
+  before the reset. With ``core_clk`` stopped that is the state that the
+  power controller holds, or the one it held before it when the clock
+  stopped less than about four ``bc_clk`` cycles after the controller
+  changed state.
+- Counter reads. A read of the stopped domain's counters, or a SNAPSHOT,
+  waits while its clock stays stopped only if a SNAPSHOT is still to be
+  captured there, and is then acknowledged once the capture has arrived.
+  Otherwise it is served on the fifth ``bc_clk`` edge after ``bc_rst_n``
+  rises, as after any bc reset.
+
+Release 2.0 behaves so only while the destination's acknowledge stands at
+0: when it stood at 1 (an odd number of transfers since the previous bc
+reset, counting the transfer that every bc reset starts and any reload
+after a core or tx reset), no write followed the reset and the clock ran
+again after the bc side had started its first transfer, the destination kept
+the programmed values while the registers read their defaults, a counter
+read waited for the stopped clock and was followed by a capture that nobody
+asked for, and with the STATUS copy's toggle at 0 ``power_state`` and
+``fec_path`` read 0 until ``core_clk`` ran again.
 
 ``trst_n``. The TAP goes to Test-Logic-Reset with IDCODE selected. ``tms``
 is ignored on the first two rising edges of ``tck`` after ``trst_n`` rises,
@@ -499,6 +540,16 @@ BIST start while ``VDD_FEC`` is off          delay-buffer done and fail bits sta
                                              controllers are done or at the time-out
 ``bc_rst_n`` alone                           the defaults apply in ``core_clk`` and
                                              ``tx_clk`` through the reload
+``bc_rst_n`` while ``core_clk`` or ``tx_clk`` as given in Stopped clocks: the defaults
+is stopped                                   apply from the third edge after the clock
+                                             runs again, the snapshots and STATUS keep
+                                             their last values (release 2.1)
+configuration write that meets the restart   the destination ends with the written value,
+of a stopped clock after a bc reset          whichever of the reset's transfer and the
+                                             write's it takes first
+SNAPSHOT while ``core_clk`` or ``tx_clk`` is acknowledged as usual, and captured there
+stopped                                      once the clock runs; a read of that domain's
+                                             counters or another SNAPSHOT waits for it
 ``fec_pwr_ok`` high when FEC is turned on    ``fec_pwr_en`` rises only after it has been
 again                                        seen low, and the clamps release only after it
                                              has been high for 64 settle cycles
