@@ -472,8 +472,12 @@ power state and FEC path level to bc_clk   one held copy in core_clk, reloaded a
                                            acknowledge and taken after the request toggle
                                            changes
 core_clk reset state to bc_clk, for the    two bc_clk flops in a chain that the reset clears
-power state (releases 1.1 and 2.0)         asynchronously, released on the second edge after
+power state (releases 1.1 to 2.1)          asynchronously, released on the second edge after
                                            it, and a two-flop synchronizer behind them
+core_clk and tx_clk reset state at the bc  ORed with the bc reset at the reset pins of the
+side of their handshakes (release 2.1)     snapshot toggles, the STATUS copy, its blank flag
+                                           and the caught-reset synchronizer, so that these
+                                           are reset only while both resets are asserted
 receive lock to bc_clk                     synchronizer
 bc_clk and tck BIST requests               pulses from a flop, synchronized into each
                                            controller's clock and taken on their rising edge,
@@ -954,6 +958,95 @@ trees' levels, buffer counts, arrival spreads and recovery and removal
 slack at each corner are reported by ``make reset-report`` on the final
 layout, which fails if a tree holds a buffer that it did not lay or at
 another size.
+
+ECO notes
+---------
+
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.1 mends, in the metal layers alone, what a bc reset does while
+``core_clk`` or ``tx_clk`` is stopped (*Link retimer interface*, section
+Stopped clocks). In release 2.0 the bc reset returns the bc side of every
+handshake with those clocks to its reset state, while the stopped side keeps
+its acknowledge, so the bc side can take a stale acknowledge for a finished
+transfer. The fix changes three things in ``rtmr_regs``:
+
+- Each configuration transfer sets its request toggle to the inverse of the
+  synchronized acknowledge, in place of the inverse of the toggle. The two
+  are the same whenever the last transfer has ended, so only the first
+  transfer after a bc reset, or after a destination reset that ended a
+  transfer early, can differ. After a bc reset the new toggle always
+  differs from what the stopped destination holds, and the destination
+  captures the held values when its clock runs. After a destination reset
+  it can, for about three destination cycles, equal the acknowledge still
+  on its way, and then the reload level, which stays up until a capture,
+  starts a second transfer two ``bc_clk`` cycles later.
+- The snapshot toggles, the held STATUS copy, its blank flag and the
+  synchronizer of the caught core reset are reset only while the bc reset
+  and their destination's reset are both asserted. A bc reset alone leaves
+  them as the destination last saw them, so it neither starts a capture nor
+  makes a finished one look pending, and STATUS keeps the last copy taken.
+  At power-up every reset is asserted, so they start from reset as before.
+  The gate's inputs come from different clocks, but while ``bc_clk`` is out
+  of reset its output stays high, and it rises asynchronously only during a
+  bc reset.
+- The held STATUS copy is no longer cleared while the core domain is in
+  reset as seen, because STATUS shows 0 then anyway and the copy must
+  survive the two cycles after a bc reset in which the register file takes
+  both domains as in reset.
+
+A fix that aligns each bc-side toggle with the acknowledge on the first
+cycle after the bc reset was set aside: a clock that restarts between the
+reset and that cycle still sees the toggle fall and starts a capture that
+nobody asked for. A fix that brings the bc reset into the destinations needs
+a catch flop and a new reset crossing in each of them.
+
+The fix takes eight spares of the two groups nearest to the register file's
+handshake logic, both in the north strip on ``VDD``: group 10 (``u_regs``,
+at the logic) and group 8 (``u_power_ctrl``, about 50 um south of it).
+``eco/spare_map.txt`` lists every connection by name.
+
+================================= ========================== ====================================== ==========================
+spare                             function                   inputs                                 output to
+================================= ========================== ====================================== ==========================
+``u_regs/spare_g10_nor2_0``       core start with the toggle ``_00844_`` (start, inverted),         the XOR2 below
+                                  equal to the acknowledge   ``_08624_`` (toggle and acknowledge
+                                                             differ)
+``u_regs/spare_g10_xor2_0``       next core configuration    ``u_regs/cfg_core_toggle``, the NOR2   D of ``cfg_core_toggle``
+                                  toggle                     above
+``u_power_ctrl/spare_g8_nor2_0``  tx start with the toggle   ``net20297`` (start, inverted),        B of ``_17041_``, the XOR2
+                                  equal to the acknowledge   ``_08582_`` (toggle and acknowledge    of the tx toggle
+                                                             differ)
+``u_regs/spare_g10_inv_0``        STATUS copy kept           ``_01526_`` (copy taken)               B2 of the four AOI22 of
+                                                                                                    ``status_held``
+``u_regs/spare_g10_nor2_1``       core side reset, NOR of    ``net20034`` (bc reset),               the inverter below
+                                  both resets                ``core_reset_north_0_10_net`` (core
+                                                             reset state)
+``u_regs/spare_g10_inv_1``        core side reset, active    the NOR2 above                         reset pins of the eight
+                                  low                                                               core-side flops
+``u_power_ctrl/spare_g8_nor2_1``  tx side reset, NOR of both ``net20034`` (bc reset), ``net16704``  the inverter below
+                                  resets                     (tx reset state)
+``u_power_ctrl/spare_g8_inv_0``   tx side reset, active low  the NOR2 above                         reset pin of
+                                                                                                    ``snap_tx_toggle``
+================================= ========================== ====================================== ==========================
+
+The eight reset pins of the core side are those of ``snap_core_toggle``,
+``status_held[0]`` to ``[3]``, ``status_blank`` and both stages of
+``u_status_reset_sync``. Fifteen pins of release 2.0's cells move to new
+nets: the D pin of ``cfg_core_toggle``, the B pin of ``_17041_``, the four
+B2 pins and the nine reset pins. The cells that the fix bypasses stay placed
+with their inputs on their nets: the XNOR2 ``_17053_`` that drove the core
+toggle's D pin and the AND2 ``_09907_`` that drove the B2 pins keep
+switching with their inputs and drive nothing. No spare flop is used, so no
+scan chain changes.
+
+By placement, the configuration and STATUS gates stand 13 to 73 um from the
+pins that they join, the core side's inverter up to 122 um from
+``snap_core_toggle``, and the tx side's 94 um from ``snap_tx_toggle``. The
+paths through the new gates are ``bc_clk`` paths of one 80 ns cycle, or
+reset paths, so their wire delay is small beside the cycle. The routed
+figures are in the ECO's record.
 
 Power grid
 ----------
