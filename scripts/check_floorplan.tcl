@@ -501,6 +501,94 @@ if {$routed} {
     "$aon_signal_nets always-on signal nets; wired over the fence: [expr {[llength $crossing] ? "[llength $crossing], such as [lrange $crossing 0 5]" : "none"}]"
 }
 
+# Read the spare record of a metal fix, if SPARE_RECORD names one
+set record_path [expr {[info exists ::env(SPARE_RECORD)] ? $::env(SPARE_RECORD) : ""}]
+set record_pins [dict create]
+set record_rewires {}
+set record_loads [dict create]
+set record_faults {}
+set record_counts [dict create connect 0 diode 0 rewire 0 rerouted 0]
+set spare_pattern {/spare_g([0-9]+)_([a-z0-9]+)_[0-9]+$}
+if {$record_path ne "" && ![file readable $record_path]} {
+  lappend record_faults "$record_path cannot be read"
+} elseif {$record_path ne ""} {
+  set inst_names [dict create]
+  foreach inst [$block getInsts] {
+    dict set inst_names [plain_name $inst] $inst
+  }
+  set fields_of {connect 4 diode 3 rewire 5}
+  set record [open $record_path]
+  set number 0
+  while {[gets $record line] >= 0} {
+    incr number
+    set fields [regexp -all -inline {\S+} [regsub {#.*} $line ""]]
+    set keyword [lindex $fields 0]
+    if {$keyword eq ""} {
+      continue
+    }
+    if {$keyword eq "rerouted"} {
+      dict incr record_counts rerouted
+      continue
+    }
+    if {![dict exists $fields_of $keyword] || [llength $fields] != [dict get $fields_of $keyword]} {
+      lappend record_faults "line $number unreadable"
+      continue
+    }
+    dict incr record_counts $keyword
+    set name [lindex $fields 1]
+    if {![dict exists $inst_names $name]} {
+      lappend record_faults "line $number names no instance of the layout"
+      continue
+    }
+    set inst [dict get $inst_names $name]
+    set spare [regexp $spare_pattern $name]
+    switch $keyword {
+      connect {
+        lassign $fields - - pin net
+      }
+      diode {
+        set net [lindex $fields 2]
+        set pin ""
+        foreach mterm [[$inst getMaster] getMTerms] {
+          if {[$mterm getSigType] eq "SIGNAL"} {
+            set pin [$mterm getName]
+          }
+        }
+        if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL"} {
+          lappend record_faults "line $number: $name is no diode"
+          continue
+        }
+      }
+      rewire {
+        lassign $fields - - pin old net
+      }
+    }
+    if {$keyword ne "rewire" && !$spare} {
+      lappend record_faults "line $number: $name is no spare"
+      continue
+    }
+    if {[$inst findITerm $pin] eq "NULL"} {
+      lappend record_faults "line $number: $name has no pin $pin"
+      continue
+    }
+    if {[dict exists $record_loads "$name $pin"]} {
+      lappend record_faults "line $number: $name/$pin listed twice"
+      continue
+    }
+    dict set record_loads "$name $pin" $net
+    if {$spare} {
+      dict set record_pins $name $pin $net
+    } else {
+      lappend record_rewires [list $name $pin $old $net]
+    }
+  }
+  close $record
+}
+set used_faults [dict create]
+dict for {name pins} $record_pins {
+  dict set used_faults $name {}
+}
+
 # Scan: trace each chain from scan_in through the flops to scan_out
 proc clock_of {inst} {
   set net [[$inst findITerm CLK] getNet]
@@ -575,6 +663,7 @@ foreach inst $cells {
 set chained 0
 set chain_faults {}
 set longest 0
+set chain_of [dict create]
 for {set index 0} {$index < $chain_count} {incr index} {
   set bterm [$block findBTerm "scan_in\[$index\]"]
   set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
@@ -594,6 +683,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
       break
     }
     incr length
+    dict set chain_of [plain_name $object] $index
     lappend kinds "[expr {[string match u_fec/* [plain_name $object]] ? "fec" : "aon"}] [clock_of $object]"
     set net [[$object findITerm Q] getNet]
   }
@@ -610,9 +700,34 @@ for {set index 0} {$index < $chain_count} {incr index} {
     lappend chain_faults "chain $index leaves the FEC domain without a clamp"
   }
 }
+
+# Spare flops out of their chains by the record. A flop whose scan input
+# or enable the record connects must be in no chain, and one whose output
+# it moves is out when no chain passes it
+set unchained {}
+set unscanned {}
+dict for {name pins} $record_pins {
+  if {![regexp $spare_pattern $name -> group kind] || $kind ne "flop"} {
+    continue
+  }
+  if {[dict exists $pins SCE]} {
+    lappend unscanned $name
+  }
+  if {[dict exists $pins SCD] || [dict exists $pins SCE]} {
+    if {[dict exists $chain_of $name]} {
+      lappend chain_faults "chain [dict get $chain_of $name] passes $name, which the record takes out"
+    } else {
+      lappend unchained $name
+    }
+  } elseif {[dict exists $pins Q] && ![dict exists $chain_of $name]} {
+    lappend unchained $name
+  }
+}
 report_item [expr {[llength $chain_faults] == 0}] scan_chains \
   "$chain_count chains, longest $longest of at most $chain_limit; faults: [expr {[llength $chain_faults] ? [lrange $chain_faults 0 5] : "none"}]"
-report_item [expr {$chained == $scan_flops && $scan_flops > 0}] scan_coverage "$chained of $scan_flops scan flops in chains"
+set to_chain [expr {$scan_flops - [llength $unchained]}]
+report_item [expr {$chained == $to_chain && $scan_flops > 0}] scan_coverage \
+  "$chained of $to_chain scan flops in chains[expr {[llength $unchained] ? "; out by the record: [join $unchained {, }]" : ""}]"
 
 # Scan outputs: each port driven, through buffers, by its own AND gate
 # with test_mode, outside the fence and near the port, so that it is 0 in
@@ -722,6 +837,9 @@ for {set depth 0} {$depth < 32 && [llength $nets] > 0} {incr depth} {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       if {[[$iterm getMTerm] getName] eq "SCE" && [$inst findITerm SCD] ne "NULL"} {
+        if {[dict exists $record_pins [plain_name $inst] SCE]} {
+          continue
+        }
         if {$parity} {
           incr inverted_sce
         } else {
@@ -740,8 +858,9 @@ for {set depth 0} {$depth < 32 && [llength $nets] > 0} {incr depth} {
   }
   set nets $next_nets
 }
-report_item [expr {$reached == $scan_flops && $inverted_sce == 0 && $widest <= $fanout_limit}] scan_enable \
-  "scan_en reaches $reached of $scan_flops scan flops ($inverted_sce inverted), widest net $widest loads, limit $fanout_limit"
+set to_enable [expr {$scan_flops - [llength $unscanned]}]
+report_item [expr {$reached == $to_enable && $inverted_sce == 0 && $widest <= $fanout_limit}] scan_enable \
+  "scan_en reaches $reached of $to_enable scan flops ($inverted_sce inverted), widest net $widest loads, limit $fanout_limit[expr {[llength $unscanned] ? "; on the record's enable: [join $unscanned {, }]" : ""}]"
 
 # Zones of the always-on units: the back channel, registers, TAP and power
 # controller with every register of bc_clk and tck in the north strip above
@@ -876,13 +995,125 @@ foreach blockage [$block getBlockages] {
   }
 }
 
+# Place faults, listed again under a used spare
+proc place_fault {list inst text} {
+  upvar #0 $list faults
+  lappend faults $text
+  if {[dict exists $::used_faults [plain_name $inst]]} {
+    dict lappend ::used_faults [plain_name $inst] $text
+  }
+}
+
+# Release 2.0's rule for a spare pin: inputs on a tie cell of the group,
+# outputs open, and a flop with data low, reset high, its clock from a port
+# and its output only into a scan input or a scan output's gate
+proc planned_pin_faults {kind group inst iterm} {
+  set pin [[$iterm getMTerm] getName]
+  set net [$iterm getNet]
+  set name "[plain_name $inst]/$pin"
+  if {$kind eq "flop" && $pin in {SCD SCE}} {
+    return {}
+  }
+  if {$kind eq "flop" && $pin eq "CLK"} {
+    if {$net eq "NULL" || [clock_of $inst] eq "none"} {
+      return [list "$name reaches no clock port"]
+    }
+    return {}
+  }
+  if {$kind eq "flop" && $pin eq "Q"} {
+    set faults {}
+    if {$net ne "NULL"} {
+      foreach load [$net getITerms] {
+        if {![$load isOutputSignal] && [[$load getMTerm] getName] ni {SCD A}} {
+          lappend faults "$name drives [plain_name [$load getInst]]/[[$load getMTerm] getName]"
+        }
+      }
+    }
+    return $faults
+  }
+  if {[$iterm isOutputSignal]} {
+    if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+      return [list "$name drives [expr {[llength [$net getITerms]] - 1}] pins"]
+    }
+    return {}
+  }
+  set want_tie [expr {$kind eq "flop" && $pin eq "RESET_B" ? "tiehi" : "tielo"}]
+  set tie {}
+  if {$net ne "NULL"} {
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set tie [$other getInst]
+      }
+    }
+  }
+  if {$tie eq {} || ![regexp "/spare_g${group}_${want_tie}_\[0-9\]+\$" [plain_name $tie]]} {
+    return [list "$name not on a $want_tie of its group"]
+  }
+  return {}
+}
+
+# The record's rule for a pin that it lists: on its net, an input driven,
+# an output the only driver, and every load named by the record but for a
+# flop's scan loads
+proc recorded_pin_faults {kind inst iterm want} {
+  set pin [[$iterm getMTerm] getName]
+  set net [$iterm getNet]
+  set name "[plain_name $inst]/$pin"
+  if {$net eq "NULL" || [plain_name $net] ne $want} {
+    return [list "$name on [expr {$net eq "NULL" ? "no net" : [plain_name $net]}], recorded $want"]
+  }
+  set drivers 0
+  set loads {}
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      incr drivers
+    } elseif {[$other isInputSignal]} {
+      lappend loads $other
+    }
+  }
+  set ports 0
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      incr drivers
+    } else {
+      incr ports
+    }
+  }
+  if {![$iterm isOutputSignal] && $drivers == 0} {
+    return [list "$name on $want, which nothing drives"]
+  }
+  if {![$iterm isOutputSignal]} {
+    return {}
+  }
+  set faults {}
+  if {$drivers > 1} {
+    lappend faults "$name drives $want with [expr {$drivers - 1}] other drivers"
+  }
+  if {[llength $loads] + $ports == 0} {
+    lappend faults "$name drives nothing on $want"
+  }
+  foreach load $loads {
+    set load_pin [[$load getMTerm] getName]
+    set load_name [plain_name [$load getInst]]
+    if {[dict exists $::record_loads "$load_name $load_pin"] && [dict get $::record_loads "$load_name $load_pin"] eq $want} {
+      continue
+    }
+    if {$kind eq "flop" && ($load_pin eq "SCD" || [string match u_scan_out_gate_* $load_name] ||
+                            [string match *_dlygate4sd* [[[$load getInst] getMaster] getName]])} {
+      continue
+    }
+    lappend faults "$want feeds $load_name/$load_pin, which the record does not name"
+  }
+  return $faults
+}
 # Collect the spares by group
 array set spare_groups {}
 foreach inst $cells {
-  if {[regexp {/spare_g([0-9]+)_([a-z0-9]+)_[0-9]+$} [plain_name $inst] -> group kind]} {
+  if {[regexp $spare_pattern [plain_name $inst] -> group kind]} {
     lappend spare_groups($group) [list $kind $inst]
   }
 }
+
 set group_faults {}
 set kind_faults {}
 set supply_faults {}
@@ -890,6 +1121,7 @@ set fence_faults {}
 set tie_faults {}
 set zone_groups [dict create]
 set group_sites {}
+set spare_zones [dict create]
 foreach group [lsort -integer [array names spare_groups]] {
   set members $spare_groups($group)
   set sum_x 0.0
@@ -910,6 +1142,9 @@ foreach group [lsort -integer [array names spare_groups]] {
   set zone [spare_zone $centre_x $centre_y]
   set rail [expr {$zone eq "fec" ? "VDD_FEC" : "VDD"}]
   lappend group_sites [list $rail $centre_x $centre_y $group]
+  foreach member $members {
+    dict set spare_zones [plain_name [lindex $member 1]] [list $zone $rail]
+  }
 
   # Mix: the general or FEC mix, or the control mix, with the tie cells
   # that its inputs need at eight loads each
@@ -949,16 +1184,16 @@ foreach group [lsort -integer [array names spare_groups]] {
         set net [$iterm getNet]
         set have [expr {$net eq "NULL" ? "none" : [$net getName]}]
         if {$have ne $rail} {
-          lappend supply_faults "[plain_name $inst]/[[$iterm getMTerm] getName]=$have in zone $zone"
+          place_fault supply_faults $inst "[plain_name $inst]/[[$iterm getMTerm] getName]=$have in zone $zone"
         }
       }
     }
     set in_fec [expr {[$inst getGroup] eq $fec_group && [inside $box $fec]}]
     if {($rail eq "VDD_FEC") != $in_fec} {
-      lappend fence_faults "[plain_name $inst] [expr {$in_fec ? "in" : "outside"}] the FEC fence"
+      place_fault fence_faults $inst "[plain_name $inst] [expr {$in_fec ? "in" : "outside"}] the FEC fence"
     }
     if {$zone eq "north" && ![inside $box $north_box]} {
-      lappend fence_faults "[plain_name $inst] outside the north fence"
+      place_fault fence_faults $inst "[plain_name $inst] outside the north fence"
     }
   }
   foreach channel $channel_sites {
@@ -972,63 +1207,31 @@ foreach group [lsort -integer [array names spare_groups]] {
     foreach keepout $spare_keepouts {
       lassign $keepout x0 y0 x1 y1 what
       if {[overlaps $box $x0 $y0 $x1 $y1]} {
-        lappend fence_faults "[plain_name [lindex $member 1]] in $what"
+        place_fault fence_faults [lindex $member 1] "[plain_name [lindex $member 1]] in $what"
       }
     }
   }
 
-  # Tie-offs: each input on a tie cell of this group, outputs open; a flop
-  # takes data low, reset high, its clock from a port and its output only
-  # into a scan input or a scan output's gate
+  # Tie-offs: release 2.0's rule for every pin, but the pins that the
+  # record lists for a used spare
   foreach member $members {
     lassign $member kind inst
-    if {$kind eq "tielo" || $kind eq "tiehi"} {
+    set spare [plain_name $inst]
+    set used [dict exists $record_pins $spare]
+    if {$kind in {tielo tiehi} && !$used} {
       continue
     }
     foreach iterm [$inst getITerms] {
-      set mterm [$iterm getMTerm]
-      if {[$mterm getSigType] ne "SIGNAL"} {
+      if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
         continue
       }
-      set pin [$mterm getName]
-      set net [$iterm getNet]
-      set name "[plain_name $inst]/$pin"
-      if {$kind eq "flop" && $pin in {SCD SCE}} {
-        continue
-      }
-      if {$kind eq "flop" && $pin eq "CLK"} {
-        if {$net eq "NULL" || [clock_of $inst] eq "none"} {
-          lappend tie_faults "$name reaches no clock port"
-        }
-        continue
-      }
-      if {$kind eq "flop" && $pin eq "Q"} {
-        if {$net ne "NULL"} {
-          foreach load [$net getITerms] {
-            if {![$load isOutputSignal] && [[$load getMTerm] getName] ni {SCD A}} {
-              lappend tie_faults "$name drives [plain_name [$load getInst]]/[[$load getMTerm] getName]"
-            }
-          }
-        }
-        continue
-      }
-      if {[$iterm isOutputSignal]} {
-        if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
-          lappend tie_faults "$name drives [expr {[llength [$net getITerms]] - 1}] pins"
-        }
-        continue
-      }
-      set want_tie [expr {$kind eq "flop" && $pin eq "RESET_B" ? "tiehi" : "tielo"}]
-      set tie {}
-      if {$net ne "NULL"} {
-        foreach other [$net getITerms] {
-          if {[$other isOutputSignal]} {
-            set tie [$other getInst]
-          }
-        }
-      }
-      if {$tie eq {} || ![regexp "/spare_g${group}_${want_tie}_\[0-9\]+\$" [plain_name $tie]]} {
-        lappend tie_faults "$name not on a $want_tie of its group"
+      set pin [[$iterm getMTerm] getName]
+      if {$used && [dict exists $record_pins $spare $pin]} {
+        dict lappend used_faults $spare {*}[recorded_pin_faults $kind $inst $iterm [dict get $record_pins $spare $pin]]
+      } elseif {$used && $kind ni {tielo tiehi}} {
+        dict lappend used_faults $spare {*}[planned_pin_faults $kind $group $inst $iterm]
+      } elseif {!$used} {
+        lappend tie_faults {*}[planned_pin_faults $kind $group $inst $iterm]
       }
     }
   }
@@ -1076,6 +1279,9 @@ foreach site $group_sites {
   }
   set want [majority_clock $near]
   foreach flop $flops {
+    if {[dict exists $record_pins [plain_name $flop] CLK]} {
+      continue
+    }
     set have [lindex [split [clock_of $flop] :] 0]
     if {$want eq "" || $have ne $want} {
       lappend clock_faults "[plain_name $flop] on $have, $basis on $want"
@@ -1111,6 +1317,102 @@ report_item [expr {[array size spare_groups] > 0 && [llength $fence_faults] == 0
   "spares outside their fence or in a pin channel: [expr {[llength $fence_faults] ? "[llength $fence_faults], such as [lrange $fence_faults 0 3]" : "none"}]"
 report_item [expr {[array size spare_groups] > 0 && [llength $tie_faults] == 0}] spares:ties \
   "spare pins not tied or not open as planned: [expr {[llength $tie_faults] ? "[llength $tie_faults], such as [lrange $tie_faults 0 3]" : "none"}]"
+
+# Spare places in a DEF's components, each as {master x y orient}
+proc spare_places {path} {
+  set orients {N R0 S R180 W R90 E R270 FN MY FS MX FW MXR90 FE MYR90}
+  set places [dict create]
+  set scale 1.0
+  set inside 0
+  set statement ""
+  set file [open $path]
+  while {[gets $file line] >= 0} {
+    if {!$inside} {
+      if {[regexp {^\s*UNITS\s+DISTANCE\s+MICRONS\s+([0-9]+)} $line -> units]} {
+        set scale [expr {double($::dbu) / $units}]
+      }
+      set inside [regexp {^\s*COMPONENTS\s} $line]
+      continue
+    }
+    if {[regexp {^\s*END\s+COMPONENTS} $line]} {
+      break
+    }
+    append statement " " $line
+    if {[string first ";" $line] < 0} {
+      continue
+    }
+    if {[string first spare_g $statement] >= 0 &&
+        [regexp {^\s*-\s+(\S+)\s+(\S+).*\+\s*(?:PLACED|FIXED)\s*\(\s*(-?[0-9]+)\s+(-?[0-9]+)\s*\)\s*(\S+)} $statement -> name master x y orient]} {
+      set orient [expr {[dict exists $orients $orient] ? [dict get $orients $orient] : $orient}]
+      dict set places [string map {\\ ""} $name] [list $master [expr {round($x * $scale)}] [expr {round($y * $scale)}] $orient]
+    }
+    set statement ""
+  }
+  close $file
+  return $places
+}
+
+# Used spares and moved pins, against the record and release 2.0's places
+if {$record_path ne ""} {
+  set base_path [expr {[info exists ::env(SPARE_BASE_DEF)] ? $::env(SPARE_BASE_DEF) : ""}]
+  set base_places [dict create]
+  if {$base_path eq "" || ![file readable $base_path]} {
+    lappend record_faults "no release 2.0 layout in SPARE_BASE_DEF to hold the spares' places to"
+    set base_path ""
+  } elseif {[dict size $record_pins] > 0} {
+    set base_places [spare_places $base_path]
+  }
+  if {[dict size $record_pins] == 0} {
+    lappend record_faults "no spare in use"
+  }
+  report_item [expr {[llength $record_faults] == 0}] spares:record \
+    "[dict get $record_counts connect] connect, [dict get $record_counts diode] diode and [dict get $record_counts rewire] rewire lines in $record_path for [dict size $record_pins] spares (rerouted lines not checked: [dict get $record_counts rerouted]), places from [expr {$base_path eq "" ? "nowhere" : $base_path}]; faults: [expr {[llength $record_faults] ? [lrange $record_faults 0 3] : "none"}]"
+
+  dict for {name pins} $record_pins {
+    set faults [dict get $used_faults $name]
+    set inst [dict get $inst_names $name]
+    set where "in no spare group"
+    if {[dict exists $spare_zones $name]} {
+      set where "zone [lindex [dict get $spare_zones $name] 0] on [lindex [dict get $spare_zones $name] 1]"
+    } else {
+      lappend faults "$name $where"
+    }
+    lassign [$inst getLocation] x y
+    set place "([um $x], [um $y]) [$inst getOrient]"
+    if {$base_path eq ""} {
+      append place ", not compared"
+    } elseif {![dict exists $base_places $name]} {
+      lappend faults "$name not in release 2.0's layout"
+    } else {
+      lassign [dict get $base_places $name] base_master base_x base_y base_orient
+      if {$base_master ne [[$inst getMaster] getName] || $base_x != $x || $base_y != $y || $base_orient ne [$inst getOrient]} {
+        lappend faults "$name [[$inst getMaster] getName] at $place, release 2.0 has $base_master at ([um $base_x], [um $base_y]) $base_orient"
+      } else {
+        append place " as in release 2.0"
+      }
+    }
+    set listed [join [lmap {pin net} $pins {string cat $pin " " $net}] {, }]
+    report_item [expr {[llength $faults] == 0}] spares:used:$name \
+      "$listed; $where at $place; faults: [expr {[llength $faults] ? "[llength $faults], such as [lrange $faults 0 3]" : "none"}]"
+  }
+
+  set rewire_faults {}
+  foreach rewire $record_rewires {
+    lassign $rewire name pin old new
+    set net [[[dict get $inst_names $name] findITerm $pin] getNet]
+    set have [expr {$net eq "NULL" ? "no net" : [plain_name $net]}]
+    if {$have eq $old} {
+      lappend rewire_faults "$name/$pin still on $old"
+    } elseif {$have ne $new} {
+      lappend rewire_faults "$name/$pin on $have, recorded $new"
+    } elseif {[lsearch -exact [lmap iterm [$net getITerms] {$iterm isOutputSignal}] 1] < 0 &&
+              [lsearch -exact [lmap bterm [$net getBTerms] {$bterm getIoType}] INPUT] < 0} {
+      lappend rewire_faults "$name/$pin on $new, which nothing drives"
+    }
+  }
+  report_item [expr {[llength $rewire_faults] == 0}] spares:rewires \
+    "[llength $record_rewires] pins of other cells on their recorded nets; faults: [expr {[llength $rewire_faults] ? "[llength $rewire_faults], such as [lrange $rewire_faults 0 3]" : "none"}]"
+}
 
 # Distance: from every placed logic cell to the nearest group of its rail
 set far [dict create]
