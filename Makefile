@@ -175,11 +175,11 @@ $(FINAL_DEF): $(ROUTE_DB)
 # Hand-off views of the final layout: the GDS, the abstract, a timing model
 # and the extracted wires of each corner, the netlist with its UPF, the
 # constraints of each mode standing alone, and sign-off's IR reports with
-# the supply trace. Each corner is written in a session of its own, because
-# with several corners loaded the fast model takes the slow clock-to-output.
-# The models take the fec mode, which holds test_mode and scan_en low, so
-# neither has an arc and nor has scan_out. VIEWS_SIGNOFF names the sign-off
-# run whose IR reports are handed over
+# the supply trace. Each corner's model is written in a session of its own,
+# because with several corners loaded the fast model takes the slow
+# clock-to-output. The models take the fec mode, which holds test_mode and
+# scan_en low, so neither has an arc and nor has scan_out. VIEWS_SIGNOFF
+# names the sign-off run whose IR reports are handed over
 VIEWS_DIR := $(FINAL_DIR)/views
 VIEWS_WORK := $(FLOW_DIR)/views
 VIEWS_MODE ?= fec
@@ -195,13 +195,20 @@ VIEWS_LIBS_fast = $(FAST_LIBS)
 VIEWS_CAPACITANCE_slow := 1.12
 VIEWS_CAPACITANCE_typ := 1
 VIEWS_CAPACITANCE_fast := 0.88
+VIEWS_CAPACITANCES = $(foreach corner,$(VIEWS_CORNERS),VIEW_CAPACITANCE_$(corner)=$(VIEWS_CAPACITANCE_$(corner)))
+
+# The wires are extracted in OpenROAD, as sign-off extracts them. On release
+# 2.0's layout the router's own extraction gave 3% more wire capacitance
+# than sign-off's, and the model's run 0.2 ns less setup slack
+VIEWS_EXTRACT = openroad -exit -no_splash -no_init -threads $(VIEWS_THREADS)
 
 VIEWS_SDC := $(VIEWS_WORK)/views_timing.sdc
+VIEWS_SPEF := $(VIEWS_CORNERS:%=$(VIEWS_DIR)/rtmr_%.spef)
 VIEWS_LAYOUT = $(LAYOUT_TCL) -threads $(VIEWS_THREADS)
 VIEWS_ENV = $(LAYOUT_VIEWS) VIEW_DIR=$(VIEWS_DIR) VIEW_WORK=$(VIEWS_WORK) VIEW_DEF=$(FINAL_DEF) \
   VIEW_LIBS_slow="$(VIEWS_LIBS_slow)" VIEW_LIBS_typ="$(VIEWS_LIBS_typ)" VIEW_LIBS_fast="$(VIEWS_LIBS_fast)"
 VIEWS_FILES := $(VIEWS_DIR)/rtmr.gds $(VIEWS_DIR)/rtmr.lef $(VIEWS_DIR)/rtmr.v $(VIEWS_DIR)/rtmr.upf \
-  $(VIEWS_CORNERS:%=$(VIEWS_DIR)/rtmr_%.lib) $(VIEWS_CORNERS:%=$(VIEWS_DIR)/rtmr_%.spef) \
+  $(VIEWS_CORNERS:%=$(VIEWS_DIR)/rtmr_%.lib) $(VIEWS_SPEF) \
   $(MODES:%=$(VIEWS_DIR)/rtmr_%.sdc) $(VIEWS_DIR)/ir/drop.txt $(VIEWS_DIR)/supply_trace.txt
 VIEWS_CHECKS := $(MODES:%=$(VIEWS_WORK)/sdc_%.pass)
 
@@ -212,8 +219,7 @@ RELEASE_PINS := flow/pins.txt
 .PHONY: views
 
 views: $(VIEWS_FILES) $(VIEWS_CHECKS)
-	$(VIEWS_ENV) VIEW_CAPACITANCE_slow=$(VIEWS_CAPACITANCE_slow) VIEW_CAPACITANCE_typ=$(VIEWS_CAPACITANCE_typ) \
-	  VIEW_CAPACITANCE_fast=$(VIEWS_CAPACITANCE_fast) VIEW_MODES="$(MODES)" \
+	$(VIEWS_ENV) $(VIEWS_CAPACITANCES) VIEW_MODES="$(MODES)" \
 	  $(VIEWS_LAYOUT) flow/check_views.tcl | tee $(VIEWS_WORK)/check_views.log
 	python3 scripts/abstract_pins.py compare $(RELEASE_PINS) $(VIEWS_DIR)/rtmr.lef
 	grep -q '^PASS views' $(VIEWS_WORK)/check_views.log
@@ -243,21 +249,27 @@ $(VIEWS_SDC): constraints/rtmr.sdc
 	mkdir -p $(VIEWS_WORK)
 	grep -v '^set_driving_cell' $< > $@
 
-# A timing model and SPEF of one corner
-$(VIEWS_DIR)/rtmr_%.lib $(VIEWS_DIR)/rtmr_%.spef: $(FINAL_DEF) $(VIEWS_SDC) flow/views.tcl
-	mkdir -p $(VIEWS_DIR)
-	$(VIEWS_ENV) VIEW_CORNER=$* VIEW_LIBS="$(VIEWS_LIBS_$*)" VIEW_CAPACITANCE=$(VIEWS_CAPACITANCE_$*) \
-	  VIEW_MODE=$(VIEWS_MODE) VIEW_SDC=$(VIEWS_SDC) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+# The wires of every corner from one extraction
+$(VIEWS_SPEF) &: $(FINAL_DEF) flow/views.tcl
+	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
+	$(VIEWS_ENV) VIEW_STEP=wires VIEW_CORNERS="$(VIEWS_CORNERS)" $(VIEWS_CAPACITANCES) \
+	  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  $(VIEWS_EXTRACT) flow/views.tcl > $(VIEWS_WORK)/wires.log \
+	  || (tail -20 $(VIEWS_WORK)/wires.log; false)
+	grep '^Wrote' $(VIEWS_WORK)/wires.log
+
+# A timing model of one corner
+$(VIEWS_DIR)/rtmr_%.lib: $(VIEWS_DIR)/rtmr_%.spef $(VIEWS_SDC) flow/views.tcl
+	$(VIEWS_ENV) VIEW_STEP=model VIEW_CORNER=$* VIEW_LIBS="$(VIEWS_LIBS_$*)" \
+	  VIEW_MODE=$(VIEWS_MODE) VIEW_SDC=$(VIEWS_SDC) \
 	  $(VIEWS_LAYOUT) flow/views.tcl > $(VIEWS_WORK)/views_$*.log \
 	  || (tail -20 $(VIEWS_WORK)/views_$*.log; false)
-	grep -e '^Timing' -e '^Wrote' $(VIEWS_WORK)/views_$*.log
+	grep -e '^Timing' -e '^Worst' -e '^Wrote' $(VIEWS_WORK)/views_$*.log
 
 # Each mode's constraints written out from the source with the sign-off
 # helper, then read back alone in a fresh session and compared with the
 # source: every port delay, clock, case value and exception, and the slack
 # at every endpoint
-VIEWS_SPEF := $(VIEWS_CORNERS:%=$(VIEWS_DIR)/rtmr_%.spef)
-
 $(VIEWS_DIR)/rtmr_%.sdc: $(VIEWS_SPEF) constraints/rtmr.sdc flow/views_sdc.tcl flow/sdc_facts.tcl
 	$(VIEWS_ENV) VIEW_MODE=$* VIEW_SOURCE_SDC=constraints/rtmr.sdc \
 	  $(VIEWS_LAYOUT) flow/views_sdc.tcl > $(VIEWS_WORK)/sdc_$*.log \

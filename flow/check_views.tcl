@@ -222,11 +222,12 @@ puts "LEF rtmr.lef: [um $width] by [um $height] um, [dict size $lef_signals] sig
  ($edge_text), taps VDD [lindex $tap_counts 0], VDD_FEC [lindex $tap_counts 1], VSS [lindex $tap_counts 2] on TopMetal2,\
  [join $layers {, }] obstructed over the block, TopMetal2 over $strap_count grid shapes in [llength $top_obstructions] rectangles"
 
-# Count the layout's signal nets now, because linking the model's wrapper
-# below replaces them
+# Count the layout's routed signal nets now, because linking the model's
+# wrapper below replaces them. The extraction writes no net without a wire,
+# such as an unread input that only its pin holds
 set net_count 0
 foreach net [$block getNets] {
-  if {![$net isSpecial]} {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     incr net_count
   }
 }
@@ -467,8 +468,8 @@ if {!$isolation} {
 puts "UPF rtmr.upf: supply ports [lsort $upf_ports] against the abstract's [lsort [dict keys $lef_supplies]],\
  FEC domain u_fec with $fec_cells cells in the netlist, clamps by [expr {$isolation ? $strategy : "none"}]"
 
-# SPEF: every net of the layout at each corner, the same wires with the
-# corner's capacitance unit
+# SPEF: every routed net of the layout at each corner, the same wires with
+# the corner's capacitance unit
 foreach corner $corners {
   set path $views/rtmr_$corner.spef
   set file [open $path]
@@ -480,7 +481,7 @@ foreach corner $corners {
   }
   set nets [exec grep -c {^\*D_NET} $path]
   if {$nets != $net_count} {
-    fault "rtmr_$corner.spef holds $nets nets, the layout $net_count signal nets"
+    fault "rtmr_$corner.spef holds $nets nets, the layout $net_count routed signal nets"
   }
   set differs "the reference"
   if {$corner ne "typ"} {
