@@ -47,10 +47,18 @@ read_sdc -read_dir $::env(SDC_DIR) $::env(SDC_FILE)
 set_dont_touch [get_cells -hierarchical *u_cell -filter "ref_name == sg13g2_slgcp_1"]
 set_dont_touch [get_cells -hierarchical u_clamp_*]
 
+# Hold the instances that SYNTH_KEEP_INSTANCES names as their source gives
+# them. An ECO reads an unchanged block as the release's netlist of it, so
+# that the ECO's netlist keeps the release's structure there
+if {[info exists ::env(SYNTH_KEEP_INSTANCES)] && $::env(SYNTH_KEEP_INSTANCES) ne ""} {
+  set_dont_touch [get_cells $::env(SYNTH_KEEP_INSTANCES)]
+}
+
 synthesize -stages $::env(SYNTH_DIR)/stages
 
 # Write the netlist and the reports
 write_netlist -flat -paths $::env(SYNTH_NETLIST)
+write_netlist $::env(SYNTH_DIR)/blocks.v
 write_register_record -flat $::env(SYNTH_DIR)/registers.tsv
 report_results > $::env(SYNTH_DIR)/results.txt
 report_cell_usage -flat > $::env(SYNTH_DIR)/cells.txt
