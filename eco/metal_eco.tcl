@@ -161,9 +161,14 @@ for {set round 0} {$round < 2} {incr round} {
         break
       }
     }
-    lappend tie_nets [[$pin getNet] getName]
+    set tie_net [$pin getNet]
+    lappend tie_nets [$tie_net getName]
     $diode setDoNotTouch 0
     move_pin $pin $net
+    if {[llength [$tie_net getITerms]] == 1} {
+      $tie_net setDoNotTouch 0
+      report "[$tie_net getName] lost its last load and keeps its tie cell, without dont_touch"
+    }
     lappend cells $diode
     lappend used_spares $diode
     lappend diodes [list ${spare}diode_0 [plain $name]]
