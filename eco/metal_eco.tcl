@@ -41,13 +41,20 @@ proc route_round {full kept cells} {
   }
 
   # Release the neighbours over the cells' pins that stay within the ECO's
-  # layers, and hold the others
+  # layers. Hold the others, and the clock nets, whose arrivals the clock
+  # report and sign-off judge as laid; the router reaches the pins beside
+  # their wires, and the checks below fail a pin that it does not reach
   set covering [covering_nets $cells $routed]
   set neighbours {}
   dict for {name pins} $covering {
-    set top [highest_layer [wire_items [$block findNet $name]]]
+    set net [$block findNet $name]
+    set top [highest_layer [wire_items $net]]
     if {$top > $::top_level} {
       report "held $name over [join [dict keys $pins]], since it has wire up to level $top"
+      continue
+    }
+    if {[$net getSigType] eq "CLOCK"} {
+      report "held the clock net $name over [join [dict keys $pins]]"
       continue
     }
     report "released $name over [join [dict keys $pins]]"
