@@ -1021,7 +1021,7 @@ spare                             function                   inputs             
 ``u_regs/spare_g10_inv_0``        STATUS copy kept           ``_01526_`` (copy taken)               B2 of the four AOI22 of
                                                                                                     ``status_held``
 ``u_regs/spare_g10_nor2_1``       core side reset, NOR of    ``net20034`` (bc reset),               the inverter below
-                                  both resets                ``core_reset_north_0_10_net`` (core
+                                  both resets                ``core_reset_north_0_3_net`` (core
                                                              reset state)
 ``u_regs/spare_g10_inv_1``        core side reset, active    the NOR2 above                         reset pins of the eight
                                   low                                                               core-side flops

@@ -34,7 +34,7 @@ rewire _09914_ B2 _01527_ eco2_status_keep
 # Reset of the bc-side state of core_clk's handshakes, asserted only while
 # the bc reset and the core reset are both asserted
 connect u_regs/spare_g10_nor2_1 A net20034
-connect u_regs/spare_g10_nor2_1 B core_reset_north_0_10_net
+connect u_regs/spare_g10_nor2_1 B core_reset_north_0_3_net
 connect u_regs/spare_g10_nor2_1 Y eco2_core_side_reset
 connect u_regs/spare_g10_inv_1 A eco2_core_side_reset
 connect u_regs/spare_g10_inv_1 Y eco2_core_side_rst_n
