@@ -42,17 +42,24 @@ module tb_bc_stopped;
   localparam int ACCESS_PHASES = 4;
   localparam int MEET_OFFSETS = 8;
   localparam int FLIGHT_PHASES = 4;
+  localparam int EARLY_OFFSETS = 8;
 
   localparam int SWEEP = 0;
   localparam int FIRST_ACCESS = 1;
   localparam int MEET = 2;
   localparam int IN_FLIGHT = 3;
+  localparam int EARLY = 4;
 
   localparam int SWEEP_ROUNDS = 2 * 2 * PHASES * LAST_EDGES;
   localparam int ACCESS_ROUNDS = 2 * 2 * ACCESS_KINDS * ACCESS_PHASES;
   localparam int MEET_ROUNDS = 2 * 2 * 2 * MEET_OFFSETS;
   localparam int FLIGHT_ROUNDS = 2 * 2 * 2 * FLIGHT_PHASES;
   localparam int ALL_ROUNDS = SWEEP_ROUNDS + ACCESS_ROUNDS + MEET_ROUNDS + FLIGHT_ROUNDS;
+
+  // With +early_restart, rounds that write in the first cycle after the
+  // reset and run the clock again before the first transfer starts, from
+  // just after bc_rst_n rises to past edge 5
+  localparam int EARLY_ROUNDS = 2 * 2 * EARLY_OFFSETS;
 
   localparam int ACCESS_WRITE = 0;
   localparam int ACCESS_READ = 1;
@@ -115,7 +122,7 @@ module tb_bc_stopped;
   localparam int PORT_GROUP = 6;
   localparam int BENCH_GROUP = 7;
 
-  string kind_name[4] = '{"sweep", "first access", "meets the restart", "in flight at the stop"};
+  string kind_name[5] = '{"sweep", "first access", "meets the restart", "in flight at the stop", "early restart"};
   string access_name[ACCESS_KINDS] = '{"configuration write", "configuration read", "STATUS", "counter read", "SNAPSHOT"};
   string clock_name[2] = '{"core_clk", "tx_clk"};
   string short_name[2] = '{"core", "tx"};
@@ -720,6 +727,7 @@ module tb_bc_stopped;
   int  ack_expected = 0;
   bit  port_live = 1'b0;
   real ack_time = 0.0;
+  int  ack_state = 0;
 
   always @(negedge bc_clk) begin
     if (port_live && $isunknown(reg_ack)) begin
@@ -757,6 +765,7 @@ module tb_bc_stopped;
     end
     ack_edge = bc_edges;
     ack_time = bc_rise;
+    ack_state = int'(power_state);
     value = reg_rdata;
     ack_expected++;
     @(negedge bc_clk);
@@ -919,8 +928,8 @@ module tb_bc_stopped;
       return;
     end else if (!held_between(pair, window_start(ack_time), ack_time)) begin
       fail(CORE * 3 + STATUS,
-           $sformatf("power_state %0d fec_path %0d on edge %0d after bc_rst_n rose, not held lately; the controller holds %0d%s",
-                     code, fec, after, power_state, still_stopped(CORE)));
+           $sformatf("power_state %0d fec_path %0d on edge %0d after bc_rst_n rose, not held lately; the controller held %0d at reg_ack%s",
+                     code, fec, after, ack_state, still_stopped(CORE)));
     end
   endtask
 
@@ -1061,6 +1070,10 @@ module tb_bc_stopped;
         if (rest >= MEET_ROUNDS) begin
           rest -= MEET_ROUNDS;
           round_kind = IN_FLIGHT;
+          if (rest >= FLIGHT_ROUNDS) begin
+            rest -= FLIGHT_ROUNDS;
+            round_kind = EARLY;
+          end
         end
       end
     end
@@ -1086,10 +1099,16 @@ module tb_bc_stopped;
         round_phase = (round_offset * 2 + round_snapshot) % PHASES;
         round_last_edge = round_offset % LAST_EDGES;
       end
-      default: begin
+      IN_FLIGHT: begin
         round_snapshot = rest % 2;
         round_phase = (rest / 2) * (PHASES / FLIGHT_PHASES) + 1;
         round_last_edge = 0;
+      end
+      default: begin
+        round_offset = rest;
+        round_access = ACCESS_WRITE;
+        round_phase = (rest * 2) % PHASES;
+        round_last_edge = rest % 2;
       end
     endcase
   endfunction
@@ -1122,7 +1141,7 @@ module tb_bc_stopped;
   endfunction
 
   // Tallies
-  int round_count[4] = '{default: 0};
+  int round_count[5] = '{default: 0};
   int ack_at_reset[2][2];
   int snap_at_reset[2][2];
   int status_at_stop[2] = '{0, 0};
@@ -1218,13 +1237,19 @@ module tb_bc_stopped;
     period = period_of(round_domain);
     snap_target = round_parity ^ round_last_edge[0];
     status_target = !(round_parity ^ round_phase[1]);
-    round_text = $sformatf(" [round %0d: %s, %s stopped, acknowledge %b, snapshot toggle %b, phase %0d, last edge %0d",
+    round_text = $sformatf(" [round %0d: %s, %s stopped, acknowledge %b, snapshot toggle %b, phase %0d",
                            index, kind_name[round_kind], clock_name[round_domain], round_parity, snap_target,
-                           round_phase, FIRST_LAST_EDGE + round_last_edge);
+                           round_phase);
+    if (round_kind != IN_FLIGHT) begin
+      round_text = {round_text, $sformatf(", last edge %0d", FIRST_LAST_EDGE + round_last_edge)};
+    end
     if (round_kind == FIRST_ACCESS) begin
       round_text = {round_text, ", ", access_name[round_access]};
     end else if (round_kind == MEET || round_kind == IN_FLIGHT) begin
       round_text = {round_text, ", ", meet_name[round_snapshot]};
+    end else if (round_kind == EARLY) begin
+      round_text = {round_text, $sformatf(", write in the first cycle, restart %0.1f cycles after the rise",
+                                          0.3 + 0.6 * round_offset)};
     end
     round_text = {round_text, "]"};
     prune_history($realtime - 40.0 * BC_PERIOD);
@@ -1300,10 +1325,20 @@ module tb_bc_stopped;
     due_edge[other] = edges[other];
     due_reason[other] = "bc_rst_n rose";
 
+    // Run the clock again before the first transfer starts, and hold the
+    // destination to the running domain's bound
+    if (round_kind == EARLY) begin
+      cfg_due_at_restart[round_domain] = 1'b0;
+      cfg_due[round_domain] = cfg_due[other];
+      due_edge[round_domain] = edges[round_domain];
+      due_reason[round_domain] = "bc_rst_n rose";
+      restart_at[round_domain] = clear_of_bc(bc_rise_time + (0.3 + 0.6 * round_offset) * BC_PERIOD);
+    end
+
     // Run the clock again once the first transfer has started, or around
     // the write or SNAPSHOT that meets the restart
     fork
-      begin
+      if (round_kind != EARLY) begin
         while (bc_edges < rise_edges + START_EDGE) begin
           @(negedge bc_clk);
         end
@@ -1327,7 +1362,7 @@ module tb_bc_stopped;
     join_none
 
     // Make the first access in the first cycle after the rise
-    if (round_kind == FIRST_ACCESS) begin
+    if (round_kind == FIRST_ACCESS || round_kind == EARLY) begin
       access_count[round_access]++;
       #0.1;
       case (round_access)
@@ -1386,11 +1421,14 @@ module tb_bc_stopped;
 
     round_count[round_kind]++;
     phase_count[round_phase]++;
-    edge_count[round_last_edge]++;
+    if (round_kind != IN_FLIGHT) begin
+      edge_count[round_last_edge]++;
+    end
     round_text = "";
   endtask
 
   int          rounds = 0;
+  bit          early_restart = 1'b0;
   logic [31:0] unused_word;
   int          dummy_edge;
 
@@ -1402,6 +1440,7 @@ module tb_bc_stopped;
 
     void'($value$plusargs("rounds=%d", rounds));
     reload_allowance = !$test$plusargs("no_reload_allowance");
+    early_restart = $test$plusargs("early_restart");
     total = (rounds > 0 && rounds < ALL_ROUNDS) ? rounds : ALL_ROUNDS;
     load_blocks();
 `ifndef NETLIST
@@ -1459,21 +1498,24 @@ module tb_bc_stopped;
     wait_captures();
 
     $display("bc stopped: %0d of %0d rounds", total, ALL_ROUNDS);
-    for (int count = 0; count < total; count++) begin
-      index = (count * ORDER_STEP) % ALL_ROUNDS;
+    if (early_restart) begin
+      $display("bc stopped: then %0d rounds with an early restart", EARLY_ROUNDS);
+    end
+    for (int count = 0; count < total + (early_restart ? EARLY_ROUNDS : 0); count++) begin
+      index = (count < total) ? (count * ORDER_STEP) % ALL_ROUNDS : ALL_ROUNDS + count - total;
       run_round(index);
-      if ((count + 1) % 64 == 0 || count + 1 == total) begin
+      if ((count + 1) % 64 == 0 || count + 1 == total || count + 1 == total + EARLY_ROUNDS) begin
         errors_seen = 0;
         for (int group = 0; group < GROUPS; group++) begin
           errors_seen += errors[group];
         end
-        $display("bc stopped: %0d of %0d rounds done, %0d errors", count + 1, total, errors_seen);
+        $display("bc stopped: %0d rounds done, %0d errors", count + 1, errors_seen);
       end
     end
 
     // Tallies
-    $display("bc stopped: rounds by kind: sweep %0d, first access %0d, meeting the restart %0d, in flight at the stop %0d",
-             round_count[SWEEP], round_count[FIRST_ACCESS], round_count[MEET], round_count[IN_FLIGHT]);
+    $display("bc stopped: rounds by kind: sweep %0d, first access %0d, meeting the restart %0d, in flight at the stop %0d, early restart %0d",
+             round_count[SWEEP], round_count[FIRST_ACCESS], round_count[MEET], round_count[IN_FLIGHT], round_count[EARLY]);
     for (int domain = CORE; domain <= TX; domain++) begin
       $display("bc stopped: %s stopped: configuration acknowledge 0/1 at the reset %0d/%0d, snapshot acknowledge 0/1 %0d/%0d, %0d with the counters off their snapshot",
                clock_name[domain], ack_at_reset[domain][0], ack_at_reset[domain][1], snap_at_reset[domain][0],
@@ -1500,7 +1542,7 @@ module tb_bc_stopped;
     for (int position = 0; position < LAST_EDGES; position++) begin
       text = {text, $sformatf(" %0d", edge_count[position])};
     end
-    $display("bc stopped: rounds by last edge, %0d to %0d periods from the fall:%s",
+    $display("bc stopped: rounds by the period of the last edge, %0d to %0d from the fall:%s",
              FIRST_LAST_EDGE, FIRST_LAST_EDGE + LAST_EDGES - 1, text);
     text = "";
     for (int kind = 0; kind < ACCESS_KINDS; kind++) begin
@@ -1526,7 +1568,7 @@ module tb_bc_stopped;
   initial begin
     real limit_ns;
     void'($value$plusargs("rounds=%d", rounds));
-    limit_ns = 1.0e6 + ((rounds > 0 && rounds < ALL_ROUNDS) ? rounds : ALL_ROUNDS) * 6.0e4;
+    limit_ns = 1.0e6 + ((rounds > 0 && rounds < ALL_ROUNDS) ? rounds : ALL_ROUNDS) * 6.0e4 + EARLY_ROUNDS * 6.0e4;
     #(limit_ns);
     $display("FAIL: bc_stopped timed out");
     $fatal(1, "timeout");
