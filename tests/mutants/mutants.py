@@ -16,6 +16,46 @@ CATCH = ("      status_core_caught <= 1'b0;\n"
          "      status_core_steady <= 1'b0;\n")
 SHOWN = "(core_ready && status_core_steady_sync && !status_blank)"
 CLEAR = "    end else if (core_ready && status_toggle_sync && !status_seen) begin\n"
+# Release 2.1's fix and its stopped-clock test, applied to a copy before
+# the edits of a mutant that names them as its base
+FIX = ["eco/bc_reset_rtl.patch", "eco/bc_stopped_test.patch"]
+CORE_SIDE = "  assign core_side_rst_n = rst_n || core_rst_state_n;\n"
+HELD_RESET = ("  always_ff @(posedge clk or negedge core_side_rst_n) begin\n"
+              "    if (!core_side_rst_n) begin\n"
+              "      status_held <= 4'd0;\n")
+HELD_TAKE = "    end else if (core_ready && status_toggle_sync != status_seen) begin\n"
+BLANK_RESET = ("  always_ff @(posedge clk or negedge core_side_rst_n) begin\n"
+               "    if (!core_side_rst_n) begin\n"
+               "      status_blank <= 1'b0;\n")
+SNAP_CORE_RESET = ("  always_ff @(posedge clk or negedge core_side_rst_n) begin\n"
+                   "    if (!core_side_rst_n) begin\n"
+                   "      snap_core_toggle <= 1'b0;\n")
+SNAP_TX_RESET = ("  always_ff @(posedge clk or negedge tx_side_rst_n) begin\n"
+                 "    if (!tx_side_rst_n) begin\n"
+                 "      snap_tx_toggle <= 1'b0;\n")
+SNAP_TX_TAKE = ("    end else if (snapshot_take) begin\n"
+                "      snap_tx_toggle <= !snap_tx_toggle;\n")
+PENDING_RESET = "    if (!rst_n) begin\n      core_pending <= 1'b1;\n"
+PENDING_WRITES = ("      // Collect writes\n"
+                  "      if (config_write && (reg_addr == ADDR_CONTROL || reg_addr == ADDR_SWITCH_TIMEOUT)) begin\n"
+                  "        core_pending <= 1'b1;\n"
+                  "      end else if (core_start) begin\n"
+                  "        core_pending <= 1'b0;\n"
+                  "      end\n")
+HELD_COPIES = "  // Held copies, loaded only when a transfer starts\n"
+PENDING_UNRESET = [
+    (REGS, PENDING_RESET, "    if (!rst_n) begin\n"),
+    (REGS, PENDING_WRITES, "      // Collect writes\n"),
+    (REGS, HELD_COPIES,
+     "  always_ff @(posedge clk) begin\n"
+     "    if (config_write && (reg_addr == ADDR_CONTROL || reg_addr == ADDR_SWITCH_TIMEOUT)) begin\n"
+     "      core_pending <= 1'b1;\n"
+     "    end else if (core_start) begin\n"
+     "      core_pending <= 1'b0;\n"
+     "    end\n"
+     "  end\n"
+     "\n" + HELD_COPIES),
+]
 REGS_PROOF = {
     "top": "rtmr_regs",
     "files": ["rtl/rtmr_pkg.sv", "rtl/rtmr_sync.sv", "rtl/rtmr_clock_gate.sv", "rtl/rtmr_regs.sv"],
@@ -60,28 +100,7 @@ MUTANTS = {
     },
     "108": {
         "change": "u_regs.core_pending is never reset",
-        "edits": [
-            (REGS, "    if (!rst_n) begin\n      core_pending <= 1'b1;\n", "    if (!rst_n) begin\n"),
-            (REGS,
-             "      // Collect writes\n"
-             "      if (config_write && (reg_addr == ADDR_CONTROL || reg_addr == ADDR_SWITCH_TIMEOUT)) begin\n"
-             "        core_pending <= 1'b1;\n"
-             "      end else if (core_start) begin\n"
-             "        core_pending <= 1'b0;\n"
-             "      end\n",
-             "      // Collect writes\n"),
-            (REGS,
-             "  // Held copies, loaded only when a transfer starts\n",
-             "  always_ff @(posedge clk) begin\n"
-             "    if (config_write && (reg_addr == ADDR_CONTROL || reg_addr == ADDR_SWITCH_TIMEOUT)) begin\n"
-             "      core_pending <= 1'b1;\n"
-             "    end else if (core_start) begin\n"
-             "      core_pending <= 1'b0;\n"
-             "    end\n"
-             "  end\n"
-             "\n"
-             "  // Held copies, loaded only when a transfer starts\n"),
-        ],
+        "edits": PENDING_UNRESET,
         "caught_by": None,
         "reason": "the reload level of the core receiver starts the same transfer on the same edge "
                   "while core_clk runs (tests/mutants/run_lockstep.sh)",
@@ -183,6 +202,140 @@ MUTANTS = {
         "caught_by": None,
         "reason": "a bc reset clears u_status_reset_sync, which sets the blank on the first edge anyway",
     },
+
+    # Release 2.1: a mutant of every changed line of eco/bc_reset_rtl.patch,
+    # on the patched copy
+    "core_side_bc": {
+        "change": "u_regs.core_side_rst_n follows the bc reset alone",
+        "base": FIX,
+        "edits": [(REGS, CORE_SIDE, "  assign core_side_rst_n = rst_n;\n")],
+        "caught_by": "bc_stopped",
+    },
+    "tx_side_bc": {
+        "change": "u_regs.tx_side_rst_n follows the bc reset alone",
+        "base": FIX,
+        "edits": [(REGS, "  assign tx_side_rst_n = rst_n || tx_rst_state_n;\n", "  assign tx_side_rst_n = rst_n;\n")],
+        "caught_by": "bc_stopped",
+    },
+    "held_bc_reset": {
+        "change": "u_regs.status_held reset by the bc reset alone",
+        "base": FIX,
+        "edits": [(REGS, HELD_RESET,
+                   "  always_ff @(posedge clk or negedge rst_n) begin\n"
+                   "    if (!rst_n) begin\n"
+                   "      status_held <= 4'd0;\n")],
+        "caught_by": "bc_stopped",
+    },
+    "held_reset_value": {
+        "change": "u_regs.status_held reset to FEC mode (fec_path 1, power_state 3)",
+        "base": FIX,
+        "edits": [(REGS, "      status_held <= 4'd0;\n", "      status_held <= 4'b1011;\n")],
+        "caught_by": None,
+        "reason": "the copy is reset only with the core domain, whose reset also clears "
+                  "u_status_reset_sync, so the blank is set on the first edge after it and the copy "
+                  "that ends the blank replaces the reset value on the same edge",
+    },
+    "held_cleared_unready": {
+        "change": "u_regs.status_held cleared again while core_ready is 0, as in release 2.0",
+        "base": FIX,
+        "edits": [(REGS, HELD_TAKE,
+                   "    end else if (!core_ready) begin\n"
+                   "      status_held <= 4'd0;\n"
+                   "    end else if (status_toggle_sync != status_seen) begin\n")],
+        "caught_by": "bc_stopped",
+    },
+    "held_unready": {
+        "change": "u_regs.core_ready stuck at 1 in the load of u_regs.status_held",
+        "base": FIX,
+        "edits": [(REGS, HELD_TAKE, "    end else if (status_toggle_sync != status_seen) begin\n")],
+        "caught_by": None,
+        "reason": "a copy taken while core_ready is 0 is never shown: status_shown reads 0 until "
+                  "core_ready rises, after a core reset the blank holds until a copy loaded after it "
+                  "replaces the held one, and after a bc reset the toggle's synchronizer and "
+                  "status_seen both start at 0, so no copy is taken before core_ready rises",
+    },
+    "steady_sync_bc": {
+        "change": "u_regs.u_status_reset_sync reset by the bc reset alone",
+        "base": FIX,
+        "edits": [(REGS, "    .rst_n(core_side_rst_n),\n", "    .rst_n(rst_n),\n")],
+        "caught_by": "bc_stopped",
+    },
+    "blank_bc_reset": {
+        "change": "u_regs.status_blank reset by the bc reset alone",
+        "base": FIX,
+        "edits": [(REGS, BLANK_RESET,
+                   "  always_ff @(posedge clk or negedge rst_n) begin\n"
+                   "    if (!rst_n) begin\n"
+                   "      status_blank <= 1'b0;\n")],
+        "caught_by": None,
+        "reason": "it changes STATUS only for a bc reset that falls after the core domain has left "
+                  "reset and ends early enough for reads to resume before the first copy loaded after "
+                  "the core reset is taken, about ten bc_clk cycles after core_rst_n rises; power_state "
+                  "then shows the copy from before the core reset. No unit test places a bc reset there",
+    },
+    "core_toggle_flip": {
+        "change": "u_regs.cfg_core_toggle inverted at a start, as in release 2.0, not set against the acknowledge",
+        "base": FIX,
+        "edits": [(REGS, "        cfg_core_toggle <= !core_ack_sync;\n", "        cfg_core_toggle <= !cfg_core_toggle;\n")],
+        "caught_by": "bc_stopped",
+    },
+    "tx_toggle_flip": {
+        "change": "u_regs.cfg_tx_toggle inverted at a start, as in release 2.0, not set against the acknowledge",
+        "base": FIX,
+        "edits": [(REGS, "        cfg_tx_toggle <= !tx_ack_sync;\n", "        cfg_tx_toggle <= !cfg_tx_toggle;\n")],
+        "caught_by": "bc_stopped",
+    },
+    "snap_core_bc": {
+        "change": "u_regs.snap_core_toggle reset by the bc reset alone",
+        "base": FIX,
+        "edits": [(REGS, SNAP_CORE_RESET,
+                   "  always_ff @(posedge clk or negedge rst_n) begin\n"
+                   "    if (!rst_n) begin\n"
+                   "      snap_core_toggle <= 1'b0;\n")],
+        "caught_by": "bc_stopped",
+    },
+    "snap_tx_bc": {
+        "change": "u_regs.snap_tx_toggle reset by the bc reset alone",
+        "base": FIX,
+        "edits": [(REGS, SNAP_TX_RESET,
+                   "  always_ff @(posedge clk or negedge rst_n) begin\n"
+                   "    if (!rst_n) begin\n"
+                   "      snap_tx_toggle <= 1'b0;\n")],
+        "caught_by": "bc_stopped",
+    },
+    "snap_tx_reset_value": {
+        "change": "u_regs.snap_tx_toggle reset to 1",
+        "base": FIX,
+        "edits": [(REGS, "      snap_tx_toggle <= 1'b0;\n", "      snap_tx_toggle <= 1'b1;\n")],
+        "caught_by": None,
+        "reason": "the toggle is reset only with the tx domain, whose receiver takes the toggle it "
+                  "finds in its first four cycles as acknowledged, without a capture, so the "
+                  "handshake starts quiet at 1 as at 0",
+    },
+    "snap_tx_untaken": {
+        "change": "u_regs.snapshot_take stuck at 0 at u_regs.snap_tx_toggle",
+        "base": FIX,
+        "edits": [(REGS, SNAP_TX_TAKE, "    end else if (1'b0) begin\n      snap_tx_toggle <= !snap_tx_toggle;\n")],
+        "caught_by": "bc_stopped",
+    },
+    "snap_tx_from_core": {
+        "change": "u_regs.snap_tx_toggle set to the inverse of u_regs.snap_core_toggle at a SNAPSHOT",
+        "base": FIX,
+        "edits": [(REGS, SNAP_TX_TAKE, "    end else if (snapshot_take) begin\n      snap_tx_toggle <= !snap_core_toggle;\n")],
+        "caught_by": None,
+        "reason": "the two toggles differ only after a bc reset that meets a reset of one counter "
+                  "domain and not the other; no unit test writes SNAPSHOT after such a pair of resets, "
+                  "after which the tx capture can be lost",
+    },
+    "108_fixed": {
+        "change": "u_regs.core_pending is never reset, on release 2.1's register file",
+        "base": FIX,
+        # Hold the flag through the reset rather than move it out of the
+        # reset block, so that the edit does not depend on how the fix
+        # clears it
+        "edits": [(REGS, PENDING_RESET, "    if (!rst_n) begin\n      core_pending <= core_pending;\n")],
+        "caught_by": "bc_stopped",
+    },
 }
 
 # What the unit tests read from the tree
@@ -202,6 +355,11 @@ def make_copy(name, folder, stream):
         else:
             os.makedirs(os.path.dirname(target), exist_ok=True)
             shutil.copy(source, target)
+    for patch in mutant.get("base", []):
+        result = subprocess.run(["patch", "-p1", "-s", "-d", folder, "-i", os.path.join(ROOT, patch)],
+                                stdin=subprocess.DEVNULL, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        if result.returncode != 0:
+            raise SystemExit("FAIL: mutant %s: %s does not apply: %s" % (name, patch, result.stdout.strip()))
     for file_name, text, new_text in mutant["edits"]:
         path = os.path.join(folder, file_name)
         with open(path) as handle:
@@ -211,7 +369,8 @@ def make_copy(name, folder, stream):
             raise SystemExit("FAIL: mutant %s: its text is found %d times in %s" % (name, count, file_name))
         with open(path, "w") as handle:
             handle.write(content.replace(text, new_text))
-    print("mutant %s: %s, applied in %s" % (name, mutant["change"], folder), file=stream, flush=True)
+    base = " on %s" % ", ".join(mutant["base"]) if mutant.get("base") else ""
+    print("mutant %s: %s, applied in %s%s" % (name, mutant["change"], folder, base), file=stream, flush=True)
 
 
 def rename_modules(folder, suffix, units):
