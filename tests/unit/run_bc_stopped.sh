@@ -31,7 +31,6 @@ files = json.load(open(sys.argv[1]))["files"]
 print("\n".join(name for name in files if name != "rtl/rtmr_sync.sv"))
 ' "$rtl_root/design.json")
   sources="$design $root/tests/unit/sync_late_model.sv"
-  rounds=${ROUNDS:-0}
 else
   if [ ! -f "$NETLIST" ]; then
     echo "FAIL: bc_stopped: no netlist $NETLIST"
@@ -102,7 +101,6 @@ if missing:
     sys.exit(1)
 EOF
   sources=$netlist
-  rounds=${ROUNDS:-48}
 fi
 
 list=$build/files.f
@@ -132,7 +130,8 @@ if [ -n "$list_only" ]; then
   exit 0
 fi
 
-# ROUNDS of 0 runs the whole sweep
+# Run the whole sweep unless ROUNDS asks for fewer rounds
+rounds=${ROUNDS:-0}
 plusargs="+cases=$root/tests/cases +rounds=$rounds $PLUSARGS"
 
 # Run the netlist in the four-state simulator, without late synchronizer
@@ -142,7 +141,7 @@ if [ $mode = netlist ]; then
     echo "FAIL: bc_stopped: NETLIST_SIMULATOR names no simulator"
     exit 1
   fi
-  echo "unit bc_stopped: running $netlist with seed $seed, $rounds rounds"
+  echo "unit bc_stopped: running $netlist with seed $seed"
   cd "$build"
   # shellcheck disable=SC2086
   exec $NETLIST_SIMULATOR -f "$list" --top tb_bc_stopped --seed "$seed" $plusargs

@@ -1344,7 +1344,7 @@ module tb_bc_stopped;
         end
         start_edge_time = bc_rise;
         if (in_flight[round_domain] !== 1'b1) begin
-          fail(BENCH_GROUP, $sformatf("no %s transfer in flight after edge %0d", clock_name[round_domain], START_EDGE));
+          fail(round_domain * 3 + CONFIGURATION, $sformatf("no transfer in flight after edge %0d", START_EDGE));
         end
         if (round_kind == MEET) begin
           restart = start_edge_time + BC_PERIOD + (-1.2 + 0.45 * round_offset + 0.1 * fraction()) * BC_PERIOD;
