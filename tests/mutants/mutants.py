@@ -36,26 +36,6 @@ SNAP_TX_RESET = ("  always_ff @(posedge clk or negedge tx_side_rst_n) begin\n"
 SNAP_TX_TAKE = ("    end else if (snapshot_take) begin\n"
                 "      snap_tx_toggle <= !snap_tx_toggle;\n")
 PENDING_RESET = "    if (!rst_n) begin\n      core_pending <= 1'b1;\n"
-PENDING_WRITES = ("      // Collect writes\n"
-                  "      if (config_write && (reg_addr == ADDR_CONTROL || reg_addr == ADDR_SWITCH_TIMEOUT)) begin\n"
-                  "        core_pending <= 1'b1;\n"
-                  "      end else if (core_start) begin\n"
-                  "        core_pending <= 1'b0;\n"
-                  "      end\n")
-HELD_COPIES = "  // Held copies, loaded only when a transfer starts\n"
-PENDING_UNRESET = [
-    (REGS, PENDING_RESET, "    if (!rst_n) begin\n"),
-    (REGS, PENDING_WRITES, "      // Collect writes\n"),
-    (REGS, HELD_COPIES,
-     "  always_ff @(posedge clk) begin\n"
-     "    if (config_write && (reg_addr == ADDR_CONTROL || reg_addr == ADDR_SWITCH_TIMEOUT)) begin\n"
-     "      core_pending <= 1'b1;\n"
-     "    end else if (core_start) begin\n"
-     "      core_pending <= 1'b0;\n"
-     "    end\n"
-     "  end\n"
-     "\n" + HELD_COPIES),
-]
 REGS_PROOF = {
     "top": "rtmr_regs",
     "files": ["rtl/rtmr_pkg.sv", "rtl/rtmr_sync.sv", "rtl/rtmr_clock_gate.sv", "rtl/rtmr_regs.sv"],
@@ -100,7 +80,28 @@ MUTANTS = {
     },
     "108": {
         "change": "u_regs.core_pending is never reset",
-        "edits": PENDING_UNRESET,
+        "edits": [
+            (REGS, "    if (!rst_n) begin\n      core_pending <= 1'b1;\n", "    if (!rst_n) begin\n"),
+            (REGS,
+             "      // Collect writes\n"
+             "      if (config_write && (reg_addr == ADDR_CONTROL || reg_addr == ADDR_SWITCH_TIMEOUT)) begin\n"
+             "        core_pending <= 1'b1;\n"
+             "      end else if (core_start) begin\n"
+             "        core_pending <= 1'b0;\n"
+             "      end\n",
+             "      // Collect writes\n"),
+            (REGS,
+             "  // Held copies, loaded only when a transfer starts\n",
+             "  always_ff @(posedge clk) begin\n"
+             "    if (config_write && (reg_addr == ADDR_CONTROL || reg_addr == ADDR_SWITCH_TIMEOUT)) begin\n"
+             "      core_pending <= 1'b1;\n"
+             "    end else if (core_start) begin\n"
+             "      core_pending <= 1'b0;\n"
+             "    end\n"
+             "  end\n"
+             "\n"
+             "  // Held copies, loaded only when a transfer starts\n"),
+        ],
         "caught_by": None,
         "reason": "the reload level of the core receiver starts the same transfer on the same edge "
                   "while core_clk runs (tests/mutants/run_lockstep.sh)",
