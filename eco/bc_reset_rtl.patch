@@ -60,7 +60,27 @@
        status_blank <= 1'b0;
      end else if (!status_core_steady_sync) begin
        status_blank <= 1'b1;
-@@ -398,15 +416,17 @@
+@@ -367,6 +385,8 @@
+   // flight. A second transfer that meets its late fall carries the same
+   // held values. Both start pending after a bc reset, so that the defaults
+   // go out without waiting for the reload level to cross.
++  // A start that finds the acknowledge still on its way leaves the toggle
++  // as it is, so the request stays pending and goes out again after it.
+   logic core_pending;
+   logic tx_pending;
+   logic core_in_flight;
+@@ -389,24 +409,26 @@
+       // Collect writes
+       if (config_write && (reg_addr == ADDR_CONTROL || reg_addr == ADDR_SWITCH_TIMEOUT)) begin
+         core_pending <= 1'b1;
+-      end else if (core_start) begin
++      end else if (core_start && core_ack_sync == cfg_core_toggle) begin
+         core_pending <= 1'b0;
+       end
+       if (config_write && reg_addr == ADDR_LATENCY) begin
+         tx_pending <= 1'b1;
+-      end else if (tx_start) begin
++      end else if (tx_start && tx_ack_sync == cfg_tx_toggle) begin
          tx_pending <= 1'b0;
        end
  
@@ -81,7 +101,7 @@
          tx_in_flight <= 1'b1;
        end else if (!tx_ready || tx_ack_sync == cfg_tx_toggle) begin
          tx_in_flight <= 1'b0;
-@@ -447,12 +467,18 @@
+@@ -447,12 +469,18 @@
  
    assign snapshot_take = take_write && snapshot_addr;
  

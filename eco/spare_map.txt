@@ -16,11 +16,21 @@ connect u_regs/spare_g10_xor2_0 B eco2_core_start_match
 connect u_regs/spare_g10_xor2_0 X eco2_core_toggle_next
 rewire u_regs/cfg_core_toggle$_DFFE_PP0P_ D _08673_ eco2_core_toggle_next
 
+# Core request kept pending when its start leaves the toggle as it was:
+# cleared only by start and (toggle == acknowledge)
+connect u_regs/spare_g10_nand2_0 A eco2_core_start_match
+connect u_regs/spare_g10_nand2_0 B eco2_core_start_match
+connect u_regs/spare_g10_nand2_0 Y eco2_core_pending_keep
+rewire _17007_ B2 net14326 eco2_core_pending_keep
+
 # Configuration toggle of tx_clk, the same rule
 connect u_power_ctrl/spare_g8_nor2_0 A net20297
 connect u_power_ctrl/spare_g8_nor2_0 B _08582_
 connect u_power_ctrl/spare_g8_nor2_0 Y eco2_tx_start_match
 rewire _17041_ B _00849_ eco2_tx_start_match
+
+# tx request kept pending in the same way
+rewire _14671_ A2 _00849_ eco2_tx_start_match
 
 # STATUS copy kept while the core domain is out of reset as seen: hold
 # unless a new copy is taken
