@@ -328,6 +328,20 @@ MUTANTS = {
                   "domain and not the other; no unit test writes SNAPSHOT after such a pair of resets, "
                   "after which the tx capture can be lost",
     },
+    "core_pending_any_start": {
+        "change": "u_regs.core_pending cleared by every start, as before the fix of design review V1",
+        "base": FIX,
+        "edits": [(REGS, "      end else if (core_start && core_ack_sync == cfg_core_toggle) begin\n        core_pending <= 1'b0;\n",
+                   "      end else if (core_start) begin\n        core_pending <= 1'b0;\n")],
+        "caught_by": "bc_stopped",
+    },
+    "tx_pending_any_start": {
+        "change": "u_regs.tx_pending cleared by every start, as before the fix of design review V1",
+        "base": FIX,
+        "edits": [(REGS, "      end else if (tx_start && tx_ack_sync == cfg_tx_toggle) begin\n        tx_pending <= 1'b0;\n",
+                   "      end else if (tx_start) begin\n        tx_pending <= 1'b0;\n")],
+        "caught_by": "bc_stopped",
+    },
     "108_fixed": {
         "change": "u_regs.core_pending is never reset, on release 2.1's register file",
         "base": FIX,

@@ -56,9 +56,9 @@ module tb_bc_stopped;
   localparam int FLIGHT_ROUNDS = 2 * 2 * 2 * FLIGHT_PHASES;
   localparam int ALL_ROUNDS = SWEEP_ROUNDS + ACCESS_ROUNDS + MEET_ROUNDS + FLIGHT_ROUNDS;
 
-  // With +early_restart, rounds that write in the first cycle after the
-  // reset and run the clock again before the first transfer starts, from
-  // just after bc_rst_n rises to past edge 5
+  // Then, unless +no_early_restart, rounds that write in the first cycle
+  // after the reset and run the clock again before the first transfer
+  // starts, from just after bc_rst_n rises to past edge 5
   localparam int EARLY_ROUNDS = 2 * 2 * EARLY_OFFSETS;
 
   localparam int ACCESS_WRITE = 0;
@@ -1440,7 +1440,7 @@ module tb_bc_stopped;
 
     void'($value$plusargs("rounds=%d", rounds));
     reload_allowance = !$test$plusargs("no_reload_allowance");
-    early_restart = $test$plusargs("early_restart");
+    early_restart = !$test$plusargs("no_early_restart");
     total = (rounds > 0 && rounds < ALL_ROUNDS) ? rounds : ALL_ROUNDS;
     load_blocks();
 `ifndef NETLIST
