@@ -217,7 +217,8 @@ a read if the core domain was in reset on both the third and the second
 core domain is in reset from the fall of ``core_rst_n`` to the second
 ``core_clk`` edge after it rises, so a shorter core reset may or may not set
 it. After a bc reset both fields read 0 until 5 ``bc_clk`` cycles after
-``bc_rst_n`` rises. Release 1.0 lacks the two flops, so there the state from
+``bc_rst_n`` rises (in release 2.1 the read on the fifth edge can show the
+last copy taken before the reset, see Stopped clocks). Release 1.0 lacks the two flops, so there the state from
 before a core reset can still be read until 10 ``bc_clk`` cycles after
 ``core_rst_n`` rises, also after a core reset too short for
 ``core_in_reset`` to show.
@@ -421,19 +422,29 @@ reset asserted meanwhile takes effect as usual. In release 2.1 a bc reset
 while ``core_clk`` or ``tx_clk`` is stopped has these outcomes, whatever
 transfers came before it:
 
-- Configuration. From the third edge of the destination's clock after it
-  runs again, the destination runs on the values that the registers hold,
-  the defaults or what was written after the reset.
+- Configuration. If the clock stopped before ``bc_rst_n`` fell, the
+  destination runs from the third edge of its clock after it runs again on
+  the values that the registers held when the bc side started its first
+  transfer after the reset: the defaults, or a write taken before that. A
+  write taken after it reaches the destination within five ``bc_clk``
+  cycles after the clock runs. If the clock stopped after ``bc_rst_n``
+  fell, the destination has seen part of the reset: when its clock runs it
+  asks for a reload, and it runs on the registers' values within eight
+  ``bc_clk`` cycles after the restart, as in release 2.0.
 - Snapshots. The core and tx snapshots stay those of the last SNAPSHOT
-  before the reset. A SNAPSHOT still to be captured in the stopped domain
-  when ``bc_rst_n`` falls is captured once the clock runs, and no other
-  capture starts until the next SNAPSHOT write.
-- STATUS. From the fifth ``bc_clk`` edge after ``bc_rst_n`` rises,
-  ``power_state`` and ``fec_path`` show the last copy that ``bc_clk`` took
-  before the reset. With ``core_clk`` stopped that is the state that the
-  power controller holds, or the one it held before it when the clock
-  stopped less than about four ``bc_clk`` cycles after the controller
-  changed state.
+  before the reset, and no capture starts until the next SNAPSHOT write. A
+  SNAPSHOT still to be captured in the stopped domain when ``bc_rst_n``
+  falls is captured if the clock runs again from the second ``bc_clk`` edge
+  after ``bc_rst_n`` rises, and is dropped if it runs earlier, while the
+  domain still sees the bc reset.
+- STATUS. A read acknowledged on the fifth ``bc_clk`` edge after
+  ``bc_rst_n`` rises shows the last copy that ``bc_clk`` took before the
+  reset. With ``core_clk`` running, reads from the sixth edge on again
+  return a state held in the 8 cycles before ``reg_ack``. With ``core_clk``
+  stopped they keep showing that copy, which is the state that the power
+  controller holds, or the one it held before it when the clock stopped
+  less than about four ``bc_clk`` cycles after the controller changed
+  state.
 - Counter reads. A read of the stopped domain's counters, or a SNAPSHOT,
   waits while its clock stays stopped only if a SNAPSHOT is still to be
   captured there, and is then acknowledged once the capture has arrived.
@@ -511,7 +522,8 @@ SNAPSHOT write cut by ``bc_rst_n``           not captured if ``bc_rst_n`` falls 
                                              ``reg_ack`` rises, captured if it falls after
                                              ``reg_ack`` has fallen, and while ``reg_ack``
                                              is high each of ``core_clk`` and ``tx_clk``
-                                             keeps either that capture or the one before
+                                             keeps either that capture or the one before;
+                                             in a stopped domain as given in Stopped clocks
 any access while ``bc_rst_n`` is asserted    no ``reg_ack`` before the third ``bc_clk``
                                              edge after the port rises, or the fifth for
                                              a core or tx counter or SNAPSHOT, then
@@ -540,15 +552,15 @@ BIST start while ``VDD_FEC`` is off          delay-buffer done and fail bits sta
                                              controllers are done or at the time-out
 ``bc_rst_n`` alone                           the defaults apply in ``core_clk`` and
                                              ``tx_clk`` through the reload
-``bc_rst_n`` while ``core_clk`` or ``tx_clk`` as given in Stopped clocks: the defaults
-is stopped                                   apply from the third edge after the clock
+``bc_rst_n`` while ``core_clk`` or           as given in Stopped clocks: the defaults
+``tx_clk`` is stopped                        apply from the third edge after the clock
                                              runs again, the snapshots and STATUS keep
                                              their last values (release 2.1)
 configuration write that meets the restart   the destination ends with the written value,
 of a stopped clock after a bc reset          whichever of the reset's transfer and the
                                              write's it takes first
-SNAPSHOT while ``core_clk`` or ``tx_clk`` is acknowledged as usual, and captured there
-stopped                                      once the clock runs; a read of that domain's
+SNAPSHOT while ``core_clk`` or ``tx_clk``    acknowledged as usual, and captured there
+is stopped                                   once the clock runs; a read of that domain's
                                              counters or another SNAPSHOT waits for it
 ``fec_pwr_ok`` high when FEC is turned on    ``fec_pwr_en`` rises only after it has been
 again                                        seen low, and the clamps release only after it

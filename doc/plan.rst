@@ -970,7 +970,7 @@ Release 2.1 mends, in the metal layers alone, what a bc reset does while
 Stopped clocks). In release 2.0 the bc reset returns the bc side of every
 handshake with those clocks to its reset state, while the stopped side keeps
 its acknowledge, so the bc side can take a stale acknowledge for a finished
-transfer. The fix changes three things in ``rtmr_regs``:
+transfer. The fix changes four things in ``rtmr_regs``:
 
 - Each configuration transfer sets its request toggle to the inverse of the
   synchronized acknowledge, in place of the inverse of the toggle. The two
@@ -982,6 +982,13 @@ transfer. The fix changes three things in ``rtmr_regs``:
   it can, for about three destination cycles, equal the acknowledge still
   on its way, and then the reload level, which stays up until a capture,
   starts a second transfer two ``bc_clk`` cycles later.
+- A start that leaves the toggle as it was, because the acknowledge was
+  still on its way, no longer clears the pending request, so the request
+  goes out again once that transfer has ended. Without it, a write taken
+  before the first transfer after a bc reset was lost when the stopped
+  clock ran again between the reset and that transfer: the destination
+  took the held defaults on the toggle's fall, and the start that followed
+  found the toggle already equal to the new acknowledge.
 - The snapshot toggles, the held STATUS copy, its blank flag and the
   synchronizer of the caught core reset are reset only while the bc reset
   and their destination's reset are both asserted. A bc reset alone leaves
@@ -1002,7 +1009,7 @@ reset and that cycle still sees the toggle fall and starts a capture that
 nobody asked for. A fix that brings the bc reset into the destinations needs
 a catch flop and a new reset crossing in each of them.
 
-The fix takes eight spares of the two groups nearest to the register file's
+The fix takes nine spares of the two groups nearest to the register file's
 handshake logic, both in the north strip on ``VDD``: group 10 (``u_regs``,
 at the logic) and group 8 (``u_power_ctrl``, about 50 um south of it).
 ``eco/spare_map.txt`` lists every connection by name.
@@ -1015,6 +1022,8 @@ spare                             function                   inputs             
                                                              differ)
 ``u_regs/spare_g10_xor2_0``       next core configuration    ``u_regs/cfg_core_toggle``, the NOR2   D of ``cfg_core_toggle``
                                   toggle                     above
+``u_regs/spare_g10_nand2_0``      core request kept pending  the first NOR2, on both inputs         B2 of ``_17007_``, the
+                                                                                                    AOI22 of ``core_pending``
 ``u_power_ctrl/spare_g8_nor2_0``  tx start with the toggle   ``net20297`` (start, inverted),        B of ``_17041_``, the XOR2
                                   equal to the acknowledge   ``_08582_`` (toggle and acknowledge    of the tx toggle
                                                              differ)
@@ -1033,20 +1042,37 @@ spare                             function                   inputs             
 
 The eight reset pins of the core side are those of ``snap_core_toggle``,
 ``status_held[0]`` to ``[3]``, ``status_blank`` and both stages of
-``u_status_reset_sync``. Fifteen pins of release 2.0's cells move to new
-nets: the D pin of ``cfg_core_toggle``, the B pin of ``_17041_``, the four
-B2 pins and the nine reset pins. The cells that the fix bypasses stay placed
+``u_status_reset_sync``. Seventeen pins of release 2.0's cells move to new
+nets: the D pin of ``cfg_core_toggle``, the B pin of ``_17041_``, the B2
+pin of ``_17007_`` and the A2 pin of ``_14671_`` (the tx request's OAI21,
+moved to the tx NOR2's output), the four B2 pins of ``status_held`` and the
+nine reset pins. The cells that the fix bypasses stay placed
 with their inputs on their nets: the XNOR2 ``_17053_`` that drove the core
 toggle's D pin and the AND2 ``_09907_`` that drove the B2 pins keep
-switching with their inputs and drive nothing. No spare flop is used, so no
-scan chain changes.
+switching with their inputs and drive nothing.
 
-By placement, the configuration and STATUS gates stand 13 to 73 um from the
-pins that they join, the core side's inverter up to 122 um from
-``snap_core_toggle``, and the tx side's 94 um from ``snap_tx_toggle``. The
-paths through the new gates are ``bc_clk`` paths of one 80 ns cycle, or
-reset paths, so their wire delay is small beside the cycle. The routed
-figures are in the ECO's record.
+The routed connections of run 21a, timed at the slow corner on the wires
+that sign-off extracts, are listed below by kind. Every path through the
+new gates is a ``bc_clk`` path of one 80 ns cycle or a reset path, so the
+longest wire delay, 30.6 ps, is 0.04% of the cycle. The new core request
+gate stands at the toggle logic, about 500 um east of ``_17007_``, because
+the acknowledge compare that it needs is there; its 572 um net has a slew
+of 1.11 ns, below the library's limit of 2.51 ns.
+
+=============================================== =============== ============ ===========
+connection                                      distance (um)   wire delay   slew (ps)
+                                                                (ps)
+=============================================== =============== ============ ===========
+configuration gates, inputs and outputs         4 to 85         0.4 to 5.7   158 to 414
+core request kept pending, to ``_17007_``       534             30.6         1,109
+STATUS copy kept, to the four AOI22             20 to 41        2.3 to 3.1   200 to 383
+core side reset, to its eight flops             26 to 116       5.3 to 12.9  453
+tx side reset, to ``snap_tx_toggle``            101             2.6          157
+reset states into the two NOR2                  25 to 238       1.6 to 9.5   89 to 371
+=============================================== =============== ============ ===========
+
+No flop of the fix is new, so no scan chain changes, and the spare flops of
+both groups stay in their chains.
 
 Power grid
 ----------
