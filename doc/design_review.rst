@@ -410,3 +410,134 @@ T9  low      An FEC group made at most    Two XOR2 and two XNOR2 in each ``spare
              three XORs, and an 8-bit     FEC group
              fold needs eight
 === ======== ============================ ============================== ===========================
+
+Release 2.1
+-----------
+
+Release 2.1 is the metal-only ECO of release 2.0 that mends a bc reset
+while ``core_clk`` or ``tx_clk`` is stopped (*Link retimer datapath*,
+section ECO notes). The change request was reviewed by reading before work
+began, against the requirements, release 2.0's interface, register file,
+receivers, spare plan and records and the sign-off command's notes on
+frozen layouts, equivalence and ECOs (U1 to U5). The fix and its hand
+mapping onto the spares were then reviewed by working stopped clocks,
+resets at every phase, restarts in mid-transfer, the new reset gating,
+scan and test mode and the map's nets through them, with a bench of the
+review's own on the patched RTL and on the mapped netlist (V1 to V5). V6
+was found by the new unit test. V1 and V4 changed the fix and the map, and
+V2, V3, V5 and V6 the interface, before the ECO's release run.
+
+Release 2.0's S4 and T7 are closed by this ECO: its new wires broke no
+antenna rule, so no spare diode was needed (the stage's diode path was
+tried once on a copy with a violation made by hand), and the stage clears
+``dont_touch`` on the nine spares that it uses and on no other cell. T8
+stays open: the fix uses no spare flop, so no flop has left a chain, and
+only ``make check-final``'s rule for such a flop was tried, on a copy
+made by hand.
+
+=== ======== ============================ ============================== ===========================
+id  severity failing case                 fix                            test or run
+=== ======== ============================ ============================== ===========================
+U1  high     After one SNAPSHOT since the The fix covers every           unit test bc_stopped at
+             last bc reset, with core_clk handshake: the snapshot        both acknowledge values for
+             stopped, a bc reset set the  toggles and the STATUS copy    each handshake and clock,
+             bc toggle back to 0:         with its blank flag keep their on the RTL and the final
+             snapshot_busy rose, a        state through a bc reset       netlists (make eco-unit,
+             DATA_BLOCKS read waited for  alone, and the interface       eco-netlist-test)
+             core_clk and the restart     states what a read of a
+             took a copy nobody asked     stopped domain's counters does
+             for. With the STATUS toggle
+             at 0, power_state read 0
+             while the controller held
+             state 3
+U2  medium   Release 2.0 fails only when  bc_stopped sets each           bc_stopped fails on release
+             the destination's            acknowledge by counted         2.0's RTL and final netlist
+             acknowledge stood at 1, no   transfers, probes the toggles  in all six groups
+             write followed and the clock it believes, restarts after    (eco/expect_failure.sh)
+             ran again after the bc       the first transfer and keeps
+             side's first transfer had    the write and restart rounds
+             started; a test keyed to the apart
+             number of writes, or
+             restarting early, passes on
+             2.0
+U3  medium   ANDing the bc reset into the The fix stays in bc_clk, and   sign-off crossings of
+             reset of a destination's     no bc reset enters a           rtmr_eco2 with its entry
+             source synchronizer made     destination. The destinations' and reason; no phase sweep
+             source_ready fall            reset states reach nine bc_clk is owed, since no bc reset
+             asynchronously into the      flops only through an OR with  enters a destination
+             capture enable, so a reset   the bc reset, which stays high
+             just before a core_clk edge  while bc_clk is out of reset
+             could store a mix of two
+             values
+U4  medium   make check-final required    check-final holds the used     make check-final: 63 of 63
+             every spare input on a tie   spares and moved pins to the   on release 2.0's layout, 74
+             cell and every output open,  ECO stage's record, and every  of 74 on release 2.1's with
+             so any used spare failed it  other spare to release 2.0's   the record; fault cases
+                                          rules                          from
+                                                                         scripts/spare_record_fault.tcl
+U5  medium   Holding every other wire     The bound counts the           frozen and goals of
+             shut new pins in (release    neighbours that cover the used rtmr_eco2 (35 nets
+             1.1, DRT-0073); a            spares' pins; the two changed  rerouted, Via4 and above
+             nets_rerouted bound from the nets with Metal5 wire are      unchanged); the rebuild's
+             patch alone, or a Metal1 to  joined with the upper layers   sums equal run 20a's
+             Metal4 aim with the flow's   blocked around them;
+             top layer lowered on a       runs/release-2.0.md5 comes
+             routed database, failed;     from a clean rebuild
+             runs/ held no sums of
+             release 2.0
+V1  high     core_clk stopped with the    A start that leaves the toggle bc_stopped's early-restart
+             acknowledge at 1; a bc       as it was keeps the request    rounds; mutants
+             reset; a CONTROL write taken pending, so it goes out again  core_pending_any_start and
+             on edge 3; core_clk runs     once that transfer ends        tx_pending_any_start, both
+             again at 300 ns: the         (spare_g10_nand2_0, and one    caught
+             destination took the held    more moved pin on each side)
+             defaults on the toggle's
+             fall, and the first transfer
+             on edge 5 found the toggle
+             equal to the new acknowledge
+             and cleared the request.
+             CONTROL read 3, the core ran
+             on 0
+V2  low      core_clk running, bc_rst_n   None in the logic. The         the interface, section
+             held low for 4 us while the  interface states that a read   Stopped clocks; no test
+             controller moved from state  on the fifth edge can show the
+             1 to 3: a STATUS read on     last copy taken before the
+             edge 5 returned state 1, the reset, and that the rule holds
+             copy kept through the reset, from the sixth
+             against the 8-cycle rule
+V3  low      core_clk stopped after a     None in the logic. The         the interface, section
+             SNAPSHOT was acknowledged,   interface states that such a   Stopped clocks; no test
+             then a bc reset; the clock   SNAPSHOT is captured only if
+             runs again within 440 ns of  the clock runs from the second
+             bc_rst_n falling:            bc_clk edge after bc_rst_n
+             u_core_stat still saw the bc rises
+             reset and acknowledged
+             without a capture, so the
+             SNAPSHOT was dropped
+V4  medium   The map took the core reset  core_reset_north_0_3_net, a    sign-off electrical of
+             state from                   leaf of the same tree with     rtmr_eco2 (run 21a passes)
+             core_reset_north_0_10_net,   seven loads, 48 um from the
+             which then drove nine loads  spare
+             against the fanout limit of
+             eight
+V5  low      core_clk stopped across a bc The interface states that the  bc_stopped, rounds with a
+             reset, and CONTROL written   destination runs on the values write that meets the
+             after the reset's own        held when the first transfer   restart
+             transfer started: the        started, and that a later
+             destination ran on the       write arrives within five
+             defaults from the third edge bc_clk cycles after the clock
+             after the restart and took   runs
+             the write 46 core cycles
+             later, not at once as the
+             interface first said
+V6  low      Found by bc_stopped: a clock None in the logic. The         bc_stopped with its bound
+             whose last edge came after   interface states the reload    of 8 bc_clk cycles;
+             bc_rst_n fell had taken part within eight bc_clk cycles for +no_reload_allowance shows
+             of the reset into its source a clock that stopped after     the 250 rounds per clock
+             synchronizer, so after the   bc_rst_n fell
+             restart it asked for a
+             reload and ran on the old
+             values for 37 to 60 edges,
+             as release 2.0 also does
+=== ======== ============================ ============================== ===========================
+
