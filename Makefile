@@ -26,6 +26,7 @@ ci: cases-check refmodel-test
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
 	$(MAKE) unit
 	$(MAKE) place check-floorplan check-floorplan-fault equiv signoff-early
+	$(MAKE) eco-ci
 
 # Bench on the RTL, as sign-off runs it
 bench:
@@ -421,15 +422,21 @@ status-reset-netlist:
 netsim: scan-shift xprop-bypass xprop-reset status-reset-netlist
 
 # Whole sign-off from a clean checkout: every layout stage to GDS, the sign-off
-# command in all four modes, and the project's own scripts on the final layout.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change of the figures
+# command in all four modes, and the project's own scripts on the final layout,
+# then release 2.0 held to its sums and the same for its ECO, release 2.1, on
+# its own layout. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change
+# of the figures
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: $(FINAL_DEF)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k check-final netsim owncheck || status=1; \
+	$(MAKE) release-check && $(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 clean:
-	rm -rf $(BUILD)/flow $(BUILD)/signoff
+	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/eco
+
+# The ECO of release 2.0
+include eco/eco.mk
