@@ -33,3 +33,20 @@ rtmr_eco1,setup_slack_ns,0.506491
 rtmr_eco1,synth_cells,43780
 rtmr_eco1,timed_endpoints,70973
 rtmr_eco1,wire_length_um,3.56511e+06
+rtmr_eco2,bench_bypass_latency_cycles,225
+rtmr_eco2,bench_bytes_per_cycle,8
+rtmr_eco2,bench_fec_latency_cycles,225
+rtmr_eco2,cell_area_um2,921071
+rtmr_eco2,core_area_um2,3.19743e+06
+rtmr_eco2,die_area_um2,3.42379e+06
+rtmr_eco2,excepted_endpoints,1120
+rtmr_eco2,exceptions,21
+rtmr_eco2,hold_slack_ns,0.076388
+rtmr_eco2,latency_mode_difference,0
+rtmr_eco2,max_delays_ns,127.273
+rtmr_eco2,period_ns,7.2727
+rtmr_eco2,power_mw,63.1533
+rtmr_eco2,setup_slack_ns,0.410493
+rtmr_eco2,synth_cells,43943
+rtmr_eco2,timed_endpoints,71113
+rtmr_eco2,wire_length_um,3.58636e+06
