@@ -120,13 +120,16 @@ eco-netlist-test: $(ECO_DESIGN) $(ECO_FINAL_DEF) $(RELEASE_CHECKED)
 	  $(CURDIR)/eco/expect_failure.sh $$? $(abspath $(ECO_DIR))/netlist-2.0.log "release 2.0's final netlist" $(ECO_TEST_CASES)
 
 # Hand-off views of the ECO's layout beside release 2.0's, and the ECO's
-# abstract held to release 1.0's pins and taps as release 2.0's is
+# abstract held to release 1.0's pins and taps as release 2.0's is. The views
+# are made afresh each time, since the layout is given to the inner make as
+# old, so that its rules for release 2.0's layout leave it alone
 ifndef ECO_VIEWS
 views: eco-views
 endif
 
 .PHONY: eco-views
 eco-views: $(ECO_FINAL_DEF) $(VIEWS_DIR)/rtmr.lef
+	rm -rf $(ECO_FINAL_DIR)/views $(ECO_DIR)/views
 	$(MAKE) views ECO_VIEWS=1 FINAL_DIR=$(ECO_FINAL_DIR) VIEWS_DIR=$(ECO_FINAL_DIR)/views VIEWS_WORK=$(ECO_DIR)/views \
 	  VIEWS_SIGNOFF=$(ECO_SIGNOFF_OUT) -o $(ECO_FINAL_DEF)
 	python3 eco/compare_abstract.py $(VIEWS_DIR)/rtmr.lef $(ECO_FINAL_DIR)/views/rtmr.lef

@@ -389,6 +389,11 @@ proc reach {start} {
     foreach load [dict get $::loads $net] {
       lassign $load instance pin
       set cell [dict get $::cells $instance]
+      # Skip a gate whose output is open, as those that a metal fix bypasses
+      set output [expr {[string match sg13g2_inv* $cell] ? "Y" : "X"}]
+      if {[regexp {^sg13g2_(buf|dlygate|dlyhold|inv|and2)} $cell] && ![dict exists $::pin_nets $instance $output]} {
+        continue
+      }
       if {!$gated && [string match sg13g2_sdf* $cell] && $pin eq "SCD"} {
         lappend found [list flop $instance]
       } elseif {[regexp {^sg13g2_(buf|dlygate|dlyhold)} $cell] && $pin eq "A"} {
