@@ -84,6 +84,11 @@ run commit           stage reached    WNS (ns)  TNS (ns) hold (ns)  overflow DRC
                      SIGNOFF PASS,
                      every script,
                      views pass
+21a 4e64dc6, ECO     metal-only ECO   +0.410    0        +0.076     0        0     1,496,277   46.80%
+    of 2.0           of 2.0, SIGNOFF
+                     PASS (rtmr_eco2)
+                     with --record,
+                     every script
 === ================ ================ ========= ======== ========== ======== ===== =========== =====
 
 The first four rows ran on working copies of c3ec6b8 with the change named
@@ -124,6 +129,11 @@ layout, with every project script. Run 20a is the release run of 2.0
 (record 020), ``make signoff`` and ``make views`` on a clean checkout of
 the tagged commit, in 31 minutes 56 s and 1 minute 49 s on 8 threads; its
 layout is byte for byte that of run 19c.
+Run 21a is record 021's: the whole sign-off of ``rtmr_eco2`` with
+``--record`` on the layout that ``make eco`` built from the map and patch
+of 4e64dc6, in 27 minutes 37 s, and every project script on that layout.
+The figures of its row are sign-off's on the ECO's layout, whose cells and
+area are release 2.0's.
 
 The whole flow from floorplan to GDS takes one and a half to two minutes on
 8 threads (clock trees 27 to 40 s, global routing 7 to 25 s, detailed
@@ -174,4 +184,7 @@ record                     what it decided
                            the reset trees held from repair, utilization
 020-release-2.0-run.rst    release 2.0: sign-off, project scripts and views
                            on a clean checkout of the tagged commit
+021-release-2.1.rst        release 2.1: the metal-only ECO of release 2.0 on
+                           nine spares, held wires, the FEC block kept in the
+                           ECO's synthesis, the views' extraction
 ========================== ==================================================
