@@ -13,7 +13,9 @@ datapath*, section Floorplan, 1.6 times as wide as it is tall.
 
 Every figure below that a layout run can change comes from the sign-off run
 of release 2.0 recorded in *Layout runs* (run 19c, record 019), on the layout
-that the main line builds. The figures are read from its final DEF, its
+that the main line builds first; release 2.1, the metal-only ECO built on
+it, has the same figures unless this section says otherwise (run 21a,
+record 021). The figures are read from its final DEF, its
 sign-off reports and the output of the project's scripts on the same
 layout. The release run (run 20a) builds the same layout again, byte for
 byte. Every pin and supply tap stands where release 1.0 has it (section
@@ -54,6 +56,30 @@ power, IR drop    63.15 mW on the workload (62.76 mW in release 1.0, 62.78 mW in
                   1.1). ``VDD`` 0.64%, ``VDD_FEC`` 1.06% and ``VSS`` 0.99% of
                   1.2 V at the workload's power, against 0.74%, 0.98% and 0.95%
                   in releases 1.0 and 1.1 (section Supplies)
+================= ===================================================================
+
+Release 2.1 is a metal-only ECO of release 2.0. It changes what a bc reset
+does while ``core_clk`` or ``tx_clk`` is stopped (*Link retimer interface*,
+section Stopped clocks), on nine spare cells of the north strip, and its
+views drop into the place of release 2.0's.
+
+================= ===================================================================
+view              release 2.1 against release 2.0
+================= ===================================================================
+netlist           the same cells under the same names, with nine spares of groups 10
+                  and 8 connected, 17 pins of release 2.0's cells moved to new nets,
+                  and two nets removed, so that the XNOR2 ``_17053_`` and the AND2
+                  ``_09907_`` have open outputs. The flops and scan chains are
+                  unchanged
+GDS, SPEF         Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4 differ on 35
+                  nets; cells, pins, Via4 and the layers above are release 2.0's
+timing models     sign-off's slack is unchanged (0.410 ns of setup in ``fec`` at the
+                  slow corner); the models are written from sign-off's extraction
+                  (section Hand-off views)
+abstract          equal to release 2.0's, and so to release 1.0's pins and taps
+constraints, UPF  unchanged
+power, IR drop    unchanged to the figures given: 63.15 mW on the workload, ``VDD``
+                  0.64%, ``VDD_FEC`` 1.06% and ``VSS`` 0.99%
 ================= ===================================================================
 
 Release 1.1 was an ECO of release 1.0 on every layer, made on release 1.0's
@@ -468,6 +494,12 @@ east SRAM column VDD      3      48    3 on ``tx_clk``
 total                     23     428   33
 ================ ======== ====== ===== ==========================================
 
+Release 2.1 uses nine of them: in group 10 (``u_regs``) both NOR2, one
+NAND2, the XOR2 and both inverters, and in group 8 (``u_power_ctrl``) both
+NOR2 and one inverter, with inputs on functional nets and outputs driving
+new nets named ``eco2_*`` (``eco/spare_map.txt``). The other 419 stay as
+release 2.0 left them, and no spare flop is used.
+
 The 428 cells are 33 flops (``sg13g2_sdfrbpq_1``), 46 NAND2, 46 NOR2, 46
 inverters, 5 BUF8, 18 BUF4, 23 MUX2, 21 XOR2, 16 XNOR2, 23 AOI21, 23
 OAI21, 23 antenna diodes and 105 tie cells. Each is named
@@ -574,7 +606,7 @@ on the asynchronous inputs are kept: ``core_rst_n``, ``tx_rst_n``,
 own clock and no hold arc.
 
 Each SPEF carries the wires extracted once with the kit's extraction
-rules, which hold a single process model (no corner and no temperature of
+rules, in the same extractor as sign-off's, which hold a single process model (no corner and no temperature of
 their own). The three files are the same but for their capacitance unit,
 ``*C_UNIT`` 1.12 PF in ``rtmr_slow.spef``, 1 PF in ``rtmr_typ.spef`` and
 0.88 PF in ``rtmr_fast.spef``, which scales every wire capacitance as
@@ -593,16 +625,20 @@ Points to know when using the views:
   netlist is flat, so there ``u_fec`` is not an instance but the prefix of
   every cell name of the domain (``\u_fec/...``): a tool that reads the UPF
   with ``rtmr.v`` must take the domain's cells by that prefix.
-- The slack that each model's own run prints (``make views``) differs
-  from sign-off's, since it is timed with the model's constraints and its
-  own extraction. In release 1.0 (run 15c) it was 0.495 ns of setup at the
-  slow corner against sign-off's 0.506 ns. On the layout of run 19c it is
-  0.209 ns against 0.410 ns, and hold at the fast corner 0.055 ns against
-  0.076 ns. The worst setup path is the same in both,
-  ``u_rx/stat_lost_block`` to ``u_core_stat/count[111]``, a status bit
-  that crosses from the west zone to the north strip, so the difference
-  lies in the view's own extraction and clock arrivals on that path; it
-  has not been traced further.
+- The slack that each model's own run prints (``make views``) is timed on
+  sign-off's wires with the model's constraints. On the layouts of releases
+  2.0 and 2.1 it is +0.415 ns of setup at the slow corner on sign-off's
+  worst path, ``u_rx/stat_lost_block`` to ``u_core_stat/count[111]``,
+  against sign-off's +0.410 ns. The 5 ps between them are the driving cell
+  (``sg13g2_buf_4``) that sign-off puts on the clock port ``core_clk``,
+  which the models leave out. The models first handed over with release 2.0
+  were written on the router's own extraction, which has 3.4% more wire
+  capacitance than sign-off's: their run gave +0.209 ns, and their
+  ``core_clk`` minimum period is 7.067 ns where sign-off's paths need
+  6.862 ns, so use the models of release 2.1, or release 2.0's rebuilt
+  from this line. In the model's run, port paths differ from sign-off by up
+  to 0.25 ns, because its inputs have no driving cell; the port budgets are
+  not part of the model.
 
 Every extra supply adds an owner, a source, a set of pins and a set of
 crossings, as section 13 of the same guide puts it, and the views name each

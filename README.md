@@ -23,11 +23,47 @@ output clamps, and the SRAM column with the four transmit-buffer SRAMs),
 the 23 groups of spare cells, the signal pins by interface on the west,
 north and east edges, and the 14 supply taps on TopMetal2 along the north
 edge. The shading is the density of placed cells in 20 um bins. Releases
-1.0 and 1.1 look the same without the spare groups.
+1.0 and 1.1 look the same without the spare groups, and release 2.1 is the
+same layout with 35 nets rewired on Metal1 to Metal4.
 
 ![Routed layout](doc/layout_routed.png)
 
 The same layout with its signal wires, drawn by the same target.
+
+## Release 2.1
+
+Release 2.1 is a metal-only ECO of release 2.0. It mends what a bc reset
+does while `core_clk` or `tx_clk` is stopped (*Link retimer interface*,
+section Stopped clocks): in release 2.0 the bc side of each handshake went
+back to its reset state while the stopped side kept its acknowledge, so the
+core domain could keep the programmed configuration while the registers
+read their defaults, a counter read could wait for the stopped clock and
+start a capture nobody asked for, and STATUS could show state 0 while the
+power controller held another. `core_clk` is recovered from the line, so it
+stops whenever the upstream link is lost.
+
+The fix is a patch of the register file (`eco/bc_reset_rtl.patch`), made
+in the metal layers on nine spare cells of two groups of the north strip
+(`eco/spare_map.txt`, and the plan's section ECO notes). No cell is added,
+removed, moved or resized, and no clock wire is new. The masks that change
+are **Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4**; Via4, Metal5,
+TopVia1, TopMetal1, TopVia2 and TopMetal2 are those of release 2.0. 35 nets
+are routed again: the 9 new ones, the 20 of release 2.0 whose pins change,
+and 6 neighbours whose low wires covered a used spare's pins.
+
+Release 2.1's figures come from run 21a in `runs/` (record 021), the
+sign-off command with `--record` and every project script on the ECO's
+layout.
+
+| release 2.1 target | bound and reason | measured (run 21a) | status |
+|---|---|---|---|
+| frozen layout | ports, pins, pin order, outline, placement, base layers and clock tree of release 2.0, with no exception | 0 changes in 13 items | met |
+| cells added, removed, resized, moved | 0 each, a metal-only change | 0, 0, 0, 0 | met |
+| nets rerouted | at most 35: the map's 9 new nets, 20 nets of release 2.0 whose pins change, 6 neighbours over the used spares' pins | 35 | met |
+| masks unchanged | Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2 | unchanged in the DEF and the GDS | met |
+| antennas | no violation, with a group's spare diode if one is needed | 0, no diode needed | met |
+| stopped-clock bc reset test | fails on release 2.0 in every handshake of both clocks, passes on release 2.1, at RTL and on the final netlists | as bounded, 720 rounds | met |
+| used spares | held to the ECO stage's record; every other spare to release 2.0's rules | `make check-final` 74 of 74 | met |
 
 ## Release 2.0
 
@@ -69,26 +105,32 @@ change records, documents and the reset report's corners only.
 | FEC reset tree | from the power controller into the fence from the north, buffers on `VDD_FEC` | 145 buffers in 5 levels; recovery +4.556 ns at slow, removal +0.519 ns at fast | met |
 | STATUS core-reset test | passes on the RTL and on the final netlist | passes on both | met |
 
-## Releases 1.1 and 1.0
+## Earlier releases
 
+The main line builds release 2.0 as it was and then release 2.1 on its
+database: `make final` gives release 2.0's layout, and `make signoff` holds
+it to the sums of `runs/release-2.0.md5` before the ECO. Release 2.0 also
+builds alone from its commit, 45ab3b7 (tag `v2.0`, records 019 and 020).
 Release 1.1 (commit a74c992, tag `v1.1`) is the all-layer ECO of release
 1.0 that fixed STATUS after a core reset (records 017 and 018). Release 1.0
 (commit 30c3f65, tag `v1.0`) is the first tape-out (records 015 and 016).
-Neither builds from the main line, whose RTL holds the fix. Rebuild them
-from their commits (or tags), each on a clean checkout:
+Neither builds from the main line, whose RTL holds the fix. Rebuild each
+from its commit (or tag) on a clean checkout:
 
+    git worktree add ../rtmr-2.0 45ab3b7 && cd ../rtmr-2.0 && make signoff THREADS=8 && make views THREADS=8
     git worktree add ../rtmr-1.0 30c3f65 && cd ../rtmr-1.0 && make signoff THREADS=8 && make views THREADS=8
     git worktree add ../rtmr-1.1 a74c992 && cd ../rtmr-1.1 && make signoff THREADS=8 && make views THREADS=8
 
 At release 1.1, `make signoff` rebuilds release 1.0 byte for byte, holds it to
 the sums in `runs/release-1.0.md5`, makes the ECO on its database and signs
 off both; `make views` builds both sets of views. Release 1.1's ECO
-scripts stay in `eco/` on the main line for the next ECO; its patches, make
-rules and sign-off configuration live at its commit.
+scripts stay in `eco/` on the main line; its patches, make rules and
+sign-off configuration live at its commit.
 
 ## Hand-off views
 
-`make views` writes the views of the final layout under
+`make views` writes the views of release 2.1's final layout under
+`build/eco/final/views/`, and those of release 2.0 under
 `build/flow/final/views/`:
 
 | view | file | built by |
@@ -106,38 +148,59 @@ rules and sign-off configuration live at its commit.
 `make views` ends with a read-back check (`PASS views`) that every view is
 complete and agrees with the others and with the source constraints, and
 with the check that the abstract's pins and taps equal release 1.0's
-(`flow/pins.txt`, from which the floorplan also places the pins). *Link retimer integration*
+(`flow/pins.txt`, from which the floorplan also places the pins); release
+2.1's abstract is also compared with release 2.0's. The SPEF files and the
+models' wires come from the same extraction as sign-off's, and each model's
+own run times the worst setup path within 5 ps of sign-off. *Link retimer integration*
 (`doc/integration.rst`) says how the block sits in the chip, what each view
 leaves out and what the spare cells look like to the integrator.
 
 ## Targets and results
 
-The figures of release 2.0 come from run 19c in `runs/` (record 019), those
-of release 1.1 from its release run 18a (record 018): each the sign-off
-command in all four modes at the slow (1.08 V, 125 C), typical and fast
-corners with extracted parasitics and 5% derates, then the project's own
-scripts on the same layout.
+The figures of release 2.1 come from run 21a in `runs/` (record 021), those
+of release 2.0 from run 19c (record 019): each the sign-off command in all
+four modes at the slow (1.08 V, 125 C), typical and fast corners with
+extracted parasitics and 5% derates, then the project's own scripts on the
+same layout. Release 2.1 signs off `rtmr_eco2`, whose limits are the
+specification's, as release 2.0's are.
 
-| target | specification | release 2.0 | release 1.1 | status |
+| target | specification | release 2.1 | release 2.0 | status |
 |---|---|---|---|---|
 | sustained throughput | 8 bytes per core cycle | 8.0 (`workload` run) | 8.0 | met |
 | forward latency, FEC on | at most 240 core cycles | 225 | 225 | met |
 | forward latency, bypass | equal to FEC on | 225 | 225 | met |
-| setup, all four modes, slow corner | slack at least 0 with 3% uncertainty and 5% derates | +0.410 ns | +0.506 ns | met |
-| hold, all four modes, every corner | slack at least 0 with 50 ps uncertainty | +0.076 ns | +0.061 ns | met |
-| reset recovery, all four modes, slow corner | slack at least 0 | +2.001 ns (`shift`), +2.607 ns in the functional modes | +1.093 ns | met |
-| static IR drop at the workload | at most 1.6% (2% at 1.25 times the workload) | VDD 0.64%, VDD_FEC 1.06%, VSS 0.99% | 0.74%, 0.98%, 0.95% | met |
-| idle power, standard cells with fill | at most 15% of full load | 10.7% (6.79 of 63.17 mW, typical corner) | 10.4% | met |
-| utilization | 47% of the core | 46.80% | 46.65% | met |
+| setup, all four modes, slow corner | slack at least 0 with 3% uncertainty and 5% derates | +0.410 ns | +0.410 ns | met |
+| hold, all four modes, every corner | slack at least 0 with 50 ps uncertainty | +0.076 ns | +0.076 ns | met |
+| reset recovery, all four modes, slow corner | slack at least 0 | +2.001 ns (`shift`), +2.607 ns in the functional modes | the same | met |
+| static IR drop at the workload | at most 1.6% (2% at 1.25 times the workload) | VDD 0.64%, VDD_FEC 1.06%, VSS 0.99% | the same | met |
+| idle power, standard cells with fill | at most 15% of full load | 10.7% (6.79 of 63.17 mW, typical corner) | 10.7% | met |
+| utilization | 47% of the core | 46.80% | 46.80% | met |
 | outline | 1.6:1, long east-west, 3,370,000 to 3,435,000 um2 | die 2,340.48 x 1,462.86 um, 3,423,795 um2 | the same | met |
-| cells | about 31,000 planned, 62,000 ceiling | 53,315 placed (without fill), 43,780 synthesized | 53,206 placed | under the ceiling |
+| cells | about 31,000 planned, 62,000 ceiling | 53,315 placed (without fill), 9 spares put to use | 53,315 placed, 43,780 synthesized | under the ceiling |
 | layers | signals on Metal1 to TopMetal1, TopMetal2 power only | 0 signal shapes on TopMetal2 | the same | met |
 | DRC, LVS, antennas, routing | no marker | 0 | 0 | met |
 | scan, BIST, four-state runs | chains shift, BIST passes on the final netlist, no output unknown | 32 chains in both power states, ten macros, bypass bit-exact with the FEC outputs unknown | the same | met |
-| coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 98.7% and 96.1%; 93% and 90% | 98.7% and 96.1%; 93% and 90% | met |
-| clock skew, project report | every register within 0.300 ns of its domain's mean, every clock and domain, slow and fast (the project's own limit) | 0.159 ns at worst (core_clk always-on, slow) | 0.142 ns | met |
+| coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 98.7% and 96.1%; 93% and 90% | the same | met |
+| clock skew, project report | every register within 0.300 ns of its domain's mean, every clock and domain, slow and fast (the project's own limit) | 0.159 ns at worst (core_clk always-on, slow) | 0.159 ns | met |
 
 ## What is closed and what is open
+
+Closed for release 2.1: sign-off gives **SIGNOFF PASS** for `rtmr_eco2` in
+run 21a, in all four modes at the slow, typical and fast corners, with 30
+checks passed, among them `frozen` (placement, base layers, clock tree and
+the masks from Via4 up held to release 2.0's layout with no exception),
+`goals` (no cell added, removed, resized or moved, 35 nets rerouted against
+35), `equiv` and `rtl` against the patched RTL, `antenna` and `drc`; the
+record check had no figures yet and wrote them. Every project script passed
+on the ECO's layout: scan shift through all 32 chains in both power states,
+the two four-state runs, the STATUS core-reset test and the stopped-clock
+test on the final netlist, idle power, the supply trace, the clock report,
+the reset report, and `make check-final` with the used spares held to the
+stage's record (74 of 74). The stopped-clock test fails on release 2.0's RTL
+and final netlist in every handshake of both clocks. The views of release
+2.1 pass their read-back check, and their abstract's pins and taps equal
+release 2.0's and release 1.0's. CI runs the patched copy's bench, its unit
+tests with the new one, and the new test on release 2.0's RTL.
 
 Closed for release 2.0: sign-off gives **SIGNOFF PASS** for `rtmr` on
 commit 45ab3b7 in its release run 20a, in all four modes (`fec`, `bypass`,
@@ -154,9 +217,9 @@ hand-off views pass their read-back check, and the abstract's pins and
 taps equal release 1.0's. CI's equivalence of the placed netlist passes
 with the 33 spare flops let through by name. `signoff/pending` is empty.
 
-Open: nothing that release 2.0 was asked for, but for the weaknesses
-below, among them design review T2 met in part and the metal-only fix not
-yet tried.
+Open: nothing that releases 2.0 and 2.1 were asked for, but for the
+weaknesses below, among them design review T2 met in part and T8 (a spare
+flop taken out of its chain) untried, since the fix uses no spare flop.
 
 Known weaknesses, listed rather than hidden:
 
@@ -167,10 +230,13 @@ Known weaknesses, listed rather than hidden:
   sign-off bench sees only the ports. Survivor 99 was shown to change no
   signal (design review R23). The unit test `regs` catches 11, and the
   equivalence checker proves that it changes no output of the core
-  configuration receiver and the power controller together (R28). No test
-  catches 108: a lockstep sweep of the register file and the core receiver
-  finds no port changed while core_clk runs at a period of 50 ns or less,
-  but no proof covers it (R29). `make mutant-check` repeats these runs. The
+  configuration receiver and the power controller together (R28). On
+  release 2.0's RTL no test catches 108: a lockstep sweep of the register
+  file and the core receiver finds no port changed while core_clk runs at a
+  period of 50 ns or less, but no proof covers it (R29). On release 2.1's
+  patched copy the stopped-clock test catches it, since there only
+  `core_pending`'s reset value starts the transfer of the defaults to a
+  stopped core domain. `make mutant-check` repeats these runs. The
   bypass valid stuck at 1, a survivor of the freeze's draw, is caught by the
   unit test `bypass_path`.
 - A counter read that meets the start of a core or tx reset may return bits
@@ -187,11 +253,33 @@ Known weaknesses, listed rather than hidden:
   release 2.0's RTL holds none either. Of 15 mutants of those lines made by
   hand, the unit tests `status_catch` and `status_reset` catch 11, and 4
   stay with their reasons (R30).
-- A bc reset while core_clk is stopped is not seen by the core domain. If
-  the configuration toggle stood at 1 before it, the core domain keeps the
-  programmed configuration when core_clk runs again, while the registers
-  read their defaults. The interface does not say whether core_clk may
-  stop, and no test checks the configuration after such a reset.
+- In release 2.0 a bc reset while core_clk or tx_clk is stopped can leave
+  a stale handshake (*Link retimer interface*, section Stopped clocks);
+  release 2.1 fixes it. In release 2.1 a clock that stopped after
+  `bc_rst_n` fell still takes up to eight `bc_clk` cycles after it runs
+  again to reload, a SNAPSHOT still to be captured is dropped if the clock
+  runs again before the second edge after `bc_rst_n` rises, and a STATUS
+  read on the fifth edge after a long bc reset can show the copy from
+  before it (design review V2, V3, V6); the interface states each, and no
+  test covers V2 and V3.
+- Of 17 mutants made by hand of release 2.1's patch, the stopped-clock
+  test catches 12; 5 stay with their reasons in `tests/mutants/mutants.py`
+  (the held copy's reset value and its load while the core domain is in
+  reset as seen, the blank flag reset by the bc reset alone, the tx
+  snapshot toggle's reset value, and the tx toggle taken from the core
+  toggle). Sign-off's mutant draw holds none of the patch's lines.
+- Release 2.1's synthesized netlist reads the FEC block as release 2.0's
+  netlist of it, since the equivalence check cannot pair 16 Chien
+  evaluator registers between two mappings of the same RTL (record 021);
+  the rtl check compares the ECO's final netlist with the patched RTL as a
+  whole.
+- The new reset gate of release 2.1 (the bc reset ORed with a
+  destination's reset state at nine `bc_clk` flops) is covered by sign-off's
+  timing of its `bc_clk` side and by reasoning; no simulation with delays
+  covers its release.
+- The transmit buffer's assertion on the write pointer's step fires when
+  tx_clk stops and runs again, so the stopped-clock test turns it off for
+  that unit.
 - The STATUS core-reset test draws late synchronizer cycles only on RTL. On
   the netlists it sees the timing of real two-flop synchronizers alone.
 - In release 1.1 the ECO's new cells moved up to 148 um from the centre of
@@ -213,10 +301,8 @@ Known weaknesses, listed rather than hidden:
   spare flops within 48 um, and the fourth and fifth that a fix of release
   1.1's size needs at 634 and 720 um, beyond the plan's 550 um (design
   review T2); on an 80 ns clock the longer wire costs about 1.2 ns.
-- No metal-only fix has been made on release 2.0's database, so the antenna
-  repair of its longer wires by the spare diodes (S4), the clearing of the
-  spares' `dont_touch` (T7) and the unchaining of a spare flop (T8) are
-  untried.
+- Release 2.1 needed no antenna diode, so a spare diode has been put to
+  use only on a trial copy with a violation made by hand (S4).
 - In two of the trial layouts the detailed router wired one always-on net
   up to 0.25 um inside the FEC fence beside a corner square, which the
   floorplan check failed; run 19c has none, but the cause is not mended.
@@ -224,7 +310,9 @@ Known weaknesses, listed rather than hidden:
   section Hand-off views: the timing models leave out the crossings'
   exceptions and time the `bc_clk` and `tx_clk` chains' scan inputs against
   their own clocks, and the SDC files name internal reference pins, so they
-  time the block flat.
+  time the block flat. The views now take their wires from the same
+  extraction as sign-off; the clock report and the reset report still use
+  the router's own, which gives about 3% more wire capacitance.
 
 ## Using the repository
 
@@ -236,18 +324,20 @@ calls on a clean clone, is `make ci`.
 
 | command | what it does |
 |---|---|
-| `make ci` | vectors and model self-test, bench, mutants and coverage through sign-off, unit tests, flow through placement, floorplan and spare check and its fault case, equivalence of the placed netlist, sign-off's constraint checks on it |
+| `make ci` | vectors and model self-test, bench, mutants and coverage through sign-off, unit tests, flow through placement, floorplan and spare check and its fault case, equivalence of the placed netlist, sign-off's constraint checks on it, and release 2.1's patched copy: its bench through sign-off, its unit tests with the stopped-clock test, and that test on release 2.0's RTL |
 | `make bench` | the bench on the RTL, all twelve runs |
 | `make unit` | the unit tests |
-| `make mutant-check` | mutants made by hand in copies of the RTL, sign-off's survivors and those of the STATUS catch, each judged by its unit test, an equivalence run or the lockstep sweep |
+| `make mutant-check` | mutants made by hand in copies of the RTL or of release 2.1's patched copy: sign-off's survivors, those of the STATUS catch and those of release 2.1's patch, each judged by its unit test, an equivalence run or the lockstep sweep |
 | `make place`, `make final` | the layout through placement, or to the final DEF, GDS and netlist, each stage saved under `build/flow` |
-| `make signoff` | the layout to GDS from a clean checkout, the sign-off command in all four modes and the project's own scripts on it |
+| `make signoff` | the layout to GDS from a clean checkout, the sign-off command in all four modes and the project's own scripts on it, then release 2.0 held to its sums and release 2.1's ECO made and signed off in the same way |
+| `make eco` | release 2.1's metal-only stage on release 2.0's final database, to the ECO's final DEF, GDS, netlist and SPEF under `build/eco/final` |
+| `make eco-unit`, `make eco-netlist-test` | the stopped-clock bc reset test on the patched RTL and on the ECO's final netlist, and on release 2.0's RTL and netlist, where it must fail |
 | `make netsim` | scan shift through every chain, the two four-state runs and the STATUS core-reset test, on the final netlist |
 | `make owncheck` | idle power ratio, supply trace with cut count, utilization and clock report, reset report |
 | `make check-final` | floorplan, domain, scan and spare targets on the final layout |
 | `make check-floorplan-fault` | the floorplan check on a copy with one FEC spare moved to `VDD`, which it must fail |
 | `make reset-report` | the core and FEC reset trees: levels, buffers, arrival spread, recovery and removal at the slow, typical and fast corners |
-| `make views` | hand-off views of the final layout: LEF, Liberty and SPEF per corner, netlist, SDC per mode, and the check that the abstract's pins and taps equal release 1.0's |
+| `make views` | hand-off views of release 2.0's and release 2.1's final layouts: LEF, Liberty and SPEF per corner, netlist, SDC per mode, and the check that the abstract's pins and taps equal release 1.0's |
 
 `make views` needs the final layout and the sign-off run's IR reports, so
 run it after `make signoff`; the section Hand-off views lists what it writes.
@@ -259,7 +349,7 @@ command. `doc/integration.rst` says how the block sits in the chip.
 | folder | content |
 |---|---|
 | `doc/` | specification (`plan.rst`), interface, integration notes, design review |
-| `eco/` | scripts of release 1.1's ECO stage, kept for the next ECO (cone copy, held wires, frozen lists, abstract compare) |
+| `eco/` | release 2.1's patches, spare map, metal-only stage and make rules, and the scripts of release 1.1's ECO stage |
 | `model/` | Python reference model and vector generator |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | top-level bench |
