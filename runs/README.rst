@@ -89,6 +89,11 @@ run commit           stage reached    WNS (ns)  TNS (ns) hold (ns)  overflow DRC
                      PASS (rtmr_eco2)
                      with --record,
                      every script
+21b aec0d97, v2.1    release run,     +0.410    0        +0.076     0        0     1,496,277   46.80%
+                     both levels
+                     SIGNOFF PASS,
+                     every script,
+                     views pass
 === ================ ================ ========= ======== ========== ======== ===== =========== =====
 
 The first four rows ran on working copies of c3ec6b8 with the change named
@@ -134,6 +139,10 @@ Run 21a is record 021's: the whole sign-off of ``rtmr_eco2`` with
 of 4e64dc6, in 27 minutes 37 s, and every project script on that layout.
 The figures of its row are sign-off's on the ECO's layout, whose cells and
 area are release 2.0's.
+Run 21b is the release run of 2.1 (record 022), ``make signoff`` and ``make
+views`` on a clean checkout of the tagged commit, in 63 minutes 16 s and 4
+minutes 7 s on 8 threads; release 2.0's layout is held to its sums, and the
+ECO's layout is byte for byte that of run 21a.
 
 The whole flow from floorplan to GDS takes one and a half to two minutes on
 8 threads (clock trees 27 to 40 s, global routing 7 to 25 s, detailed
@@ -187,4 +196,7 @@ record                     what it decided
 021-release-2.1.rst        release 2.1: the metal-only ECO of release 2.0 on
                            nine spares, held wires, the FEC block kept in the
                            ECO's synthesis, the views' extraction
+022-release-2.1-run.rst    release 2.1: both levels' sign-off, project
+                           scripts and views on a clean checkout of the
+                           tagged commit
 ========================== ==================================================

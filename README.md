@@ -51,9 +51,17 @@ TopVia1, TopMetal1, TopVia2 and TopMetal2 are those of release 2.0. 35 nets
 are routed again: the 9 new ones, the 20 of release 2.0 whose pins change,
 and 6 neighbours whose low wires covered a used spare's pins.
 
-Release 2.1's figures come from run 21a in `runs/` (record 021), the
-sign-off command with `--record` and every project script on the ECO's
-layout.
+Release 2.1 is commit aec0d97, tagged `v2.1`. Its figures come from run 21a
+in `runs/` (record 021), the sign-off command with `--record` and every
+project script on the ECO's layout. The release run, run 21b (record 022),
+ran `make signoff` and `make views` on a clean checkout of aec0d97 in 63
+and 4 minutes on 8 threads: SIGNOFF PASS for `rtmr` (30 checks) and for
+`rtmr_eco2` (31 checks, `lock` and `record` among them), release 2.0's
+layout held to its sums, every project script passing on both layouts,
+`PASS views` for both, and release 2.1's abstract equal to release 2.0's
+and to release 1.0's pins and taps. The ECO's DEF and netlists are byte for
+byte those of run 21a. Later commits on the main line change records and
+documents only.
 
 | release 2.1 target | bound and reason | measured (run 21a) | status |
 |---|---|---|---|
@@ -186,12 +194,13 @@ specification's, as release 2.0's are.
 ## What is closed and what is open
 
 Closed for release 2.1: sign-off gives **SIGNOFF PASS** for `rtmr_eco2` in
-run 21a, in all four modes at the slow, typical and fast corners, with 30
+run 21a and in the release run 21b on commit aec0d97, in all four modes at the slow, typical and fast corners, with 30
 checks passed, among them `frozen` (placement, base layers, clock tree and
 the masks from Via4 up held to release 2.0's layout with no exception),
 `goals` (no cell added, removed, resized or moved, 35 nets rerouted against
-35), `equiv` and `rtl` against the patched RTL, `antenna` and `drc`; the
-record check had no figures yet and wrote them. Every project script passed
+35), `equiv` and `rtl` against the patched RTL, `antenna` and `drc`; in run
+21a the record check wrote the figures, and in run 21b it found them
+unchanged. Every project script passed
 on the ECO's layout: scan shift through all 32 chains in both power states,
 the two four-state runs, the STATUS core-reset test and the stopped-clock
 test on the final netlist, idle power, the supply trace, the clock report,
