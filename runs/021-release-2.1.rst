@@ -27,7 +27,7 @@ by every project script on that layout (the owncheck and netlist scripts,
 ``make check-final`` with the stage's record, and the new test on both
 final netlists). Its figures are in ``runs/signoff.csv`` (49f4952). Run 21b
 is the release run: ``make signoff`` and ``make views`` on a clean checkout
-of 22200c9 (tag ``v2.1``), record 022.
+of aec0d97 (tag ``v2.1``), record 022.
 
 The ECO stage
 -------------

@@ -100,8 +100,8 @@ views` on a clean checkout of 45ab3b7 in 32 and 2 minutes on 8 threads:
 SIGNOFF PASS for `rtmr` with 30 checks, `lock` and `record` among them,
 every project script passing, `PASS views`, and the abstract's pins and
 taps equal to release 1.0's. Its synthesized netlist, final DEF and final
-netlist are byte for byte those of run 19c. Later commits on the main line
-change records, documents and the reset report's corners only.
+netlist are byte for byte those of run 19c. The main line has since added
+release 2.1, and still rebuilds release 2.0 byte for byte before the ECO.
 
 | release 2.0 target | bound and reason | measured (run 19c) | status |
 |---|---|---|---|
