@@ -3,7 +3,12 @@
 SHELL := /bin/bash
 BUILD := build
 SIGNOFF_CONFIG := signoff/rtmr.toml
+SIGNOFF_CONFIG_G156 := signoff/rtmr_g156.toml
 THREADS ?= 8
+
+# Grade of the layout and of the project's checks: the period of core_clk and
+# tx_clk in ns. The layout is built for 10 Gb/s and signed off at both grades
+export LINK_PERIOD ?= 6.4
 
 .PHONY: all ci refmodel-test cases cases-check bench signoff-function signoff-early check-floorplan-fault \
         synth floorplan place check-floorplan place-picture place-timing layout-picture \

@@ -10,6 +10,18 @@ if {![info exists MODE]} {
 }
 source /opt/signoff/sdc.tcl
 
+# Select the grade by the period of core_clk and tx_clk: 7.2727 ns for 8.8 Gb/s,
+# 6.4 ns for 10 Gb/s. There is no default, so that no run takes a grade unasked
+if {![info exists LINK_PERIOD]} {
+  if {![info exists ::env(LINK_PERIOD)]} {
+    error "LINK_PERIOD is not set: give the period of core_clk and tx_clk in ns (7.2727 or 6.4)"
+  }
+  set LINK_PERIOD $::env(LINK_PERIOD)
+}
+if {$LINK_PERIOD ni {7.2727 6.4}} {
+  error "LINK_PERIOD is $LINK_PERIOD ns, where the grades are 7.2727 and 6.4 ns"
+}
+
 # Clocks
 if {$MODE eq "shift"} {
   set core_period 40.0
@@ -18,11 +30,11 @@ if {$MODE eq "shift"} {
   set tck_period 40.0
   set setup_uncertainty 1.2
 } else {
-  set core_period 7.2727
-  set tx_period 7.2727
+  set core_period $LINK_PERIOD
+  set tx_period $LINK_PERIOD
   set bc_period 80.0
   set tck_period 40.0
-  set setup_uncertainty 0.2182
+  set setup_uncertainty [dict get {7.2727 0.2182 6.4 0.192} $LINK_PERIOD]
 }
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name tx_clk -period $tx_period [get_ports tx_clk]
@@ -185,14 +197,15 @@ if {$MODE eq "shift"} {
   set_output_delay -min 0.0 {*}[at_mean_arrival tck] $jtag_outputs
 
   # Test pins and the switch enable, a quarter of the core_clk period
-  set_input_delay -max 1.818 {*}[at_mean_arrival core_clk] $test_inputs
+  set quarter_period [expr {$core_period / 4.0}]
+  set_input_delay -max $quarter_period {*}[at_mean_arrival core_clk] $test_inputs
   set_input_delay -min 0.0 {*}[at_mean_arrival core_clk] $test_inputs
-  set_output_delay -max 1.818 {*}[at_mean_arrival core_clk] [concat $test_outputs [get_ports fec_pwr_en]]
+  set_output_delay -max $quarter_period {*}[at_mean_arrival core_clk] [concat $test_outputs [get_ports fec_pwr_en]]
   set_output_delay -min 0.0 {*}[at_mean_arrival core_clk] [concat $test_outputs [get_ports fec_pwr_en]]
 
   # Reset ports and the power-good are asynchronous: each reaches only a synchronizer,
   # so bound it to one period of the destination clock and drop its hold check
-  set_max_delay 7.2727 -from [get_ports {core_rst_n tx_rst_n fec_pwr_ok}]
+  set_max_delay $core_period -from [get_ports {core_rst_n tx_rst_n fec_pwr_ok}]
   set_false_path -hold -from [get_ports {core_rst_n tx_rst_n fec_pwr_ok}]
   set_max_delay 40.0 -from [get_ports trst_n]
   set_false_path -hold -from [get_ports trst_n]
@@ -201,20 +214,20 @@ if {$MODE eq "shift"} {
 
   # Clock-domain crossings: every crossing ends in a synchronizer or is held data qualified by one,
   # so bound each to one destination period without clock latency, and drop its hold check
-  foreach {from to period} {
-    core_clk tx_clk 7.2727
+  foreach {from to period} [subst {
+    core_clk tx_clk $tx_period
     core_clk bc_clk 80.0
     core_clk tck 40.0
-    tx_clk core_clk 7.2727
+    tx_clk core_clk $core_period
     tx_clk bc_clk 80.0
     tx_clk tck 40.0
-    bc_clk core_clk 7.2727
-    bc_clk tx_clk 7.2727
+    bc_clk core_clk $core_period
+    bc_clk tx_clk $tx_period
     bc_clk tck 40.0
-    tck core_clk 7.2727
-    tck tx_clk 7.2727
+    tck core_clk $core_period
+    tck tx_clk $tx_period
     tck bc_clk 80.0
-  } {
+  }] {
     set_max_delay $period -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
     set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
   }
