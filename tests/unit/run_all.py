@@ -31,6 +31,8 @@ def tests(simulator, build, seed):
     for unit in ["bypass_path", "fec_clocks_p2", "fec_clocks_p4"]:
         table.append((unit, [os.path.join(HERE, "run_idle.sh"), unit, str(seed)]))
     for p in [2, 4]:
+        table.append(("fec_bist_p%d" % p, [os.path.join(HERE, "run_fec_bist.sh"), str(p), str(seed)]))
+    for p in [2, 4]:
         kind = "other" if simulator else "verilator"
         table.append(("fec_p%d" % p, [os.path.join(HERE, "run_fec.sh"), kind, str(p), str(seed)]))
     for unit in ["kes", "chien_forney"]:
