@@ -9,6 +9,7 @@ module rtmr_delay_buf #(
   input  logic [15:0] write_data,
   input  logic        read,
   output logic [15:0] read_data,
+  input  logic [15:0] read_q,
 
   // Memory BIST
   input  logic        bist_busy,
@@ -27,6 +28,7 @@ module rtmr_delay_buf #(
   logic        write_men;
   logic        read_men;
   logic [15:0] a_dout;
+  logic [15:0] a_dout_q;
   logic        a_bist_en;
   logic        b_bist_en;
 
@@ -78,7 +80,13 @@ module rtmr_delay_buf #(
     .b_bist_din (bist_din)
   );
 
-  // Read data of the port under test
-  assign bist_dout = bist_port_b ? read_data : a_dout;
+  // Port A's read register. Port B's is read_q in the re-encoder, so the
+  // select between the ports stands behind both registers.
+  always_ff @(posedge clk) begin
+    a_dout_q <= a_dout;
+  end
+
+  // Registered read data of the port under test
+  assign bist_dout = bist_port_b ? read_q : a_dout_q;
 
 endmodule

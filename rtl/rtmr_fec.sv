@@ -213,8 +213,9 @@ module rtmr_fec
   logic [63:0] bist_dout;
 
   rtmr_mbist #(
-    .MACROS   (4),
-    .TWO_PORTS(1)
+    .MACROS         (4),
+    .TWO_PORTS      (1),
+    .DOUT_REGISTERED(1)
   ) u_bist (
     .clk      (clk),
     .rst_n    (rst_n),

@@ -54,6 +54,7 @@ module rtmr_fec_lane #(
   logic           reencode_enable;
   logic [15:0]    in_q;
   logic [15:0]    read_data;
+  logic [15:0]    read_q;
   logic           err_valid;
   logic [P*8-1:0] err_value;
   logic           verdict_valid;
@@ -74,8 +75,9 @@ module rtmr_fec_lane #(
     .gclk     (chien_clk)
   );
 
-  // Re-encode branch, from the first error value on, and during reset
-  assign reencode_enable = err_valid || stage_busy || !rst_n;
+  // Re-encode branch, from the first error value on, during reset, and
+  // while the BIST runs, because it compares port B's reads in read_q
+  assign reencode_enable = err_valid || stage_busy || bist_busy || !rst_n;
 
   rtmr_clock_gate u_reencode_gate (
     .clk      (clk),
@@ -110,6 +112,7 @@ module rtmr_fec_lane #(
     .write_data (in_q),
     .read       (read),
     .read_data  (read_data),
+    .read_q     (read_q),
     .bist_busy  (bist_busy),
     .bist_en    (bist_en),
     .bist_port_b(bist_port_b),
@@ -169,6 +172,7 @@ module rtmr_fec_lane #(
     .clk           (reencode_clk),
     .rst_n         (rst_n),
     .read_data     (read_data),
+    .read_q        (read_q),
     .error         (error),
     .correct_valid (correct_valid),
     .header        (correct_first),

@@ -2,7 +2,8 @@
 
 module rtmr_mbist #(
   parameter int MACROS = 4,
-  parameter bit TWO_PORTS = 1
+  parameter bit TWO_PORTS = 1,
+  parameter bit DOUT_REGISTERED = 0
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -211,11 +212,17 @@ module rtmr_mbist #(
   end
 
   // Register read data straight at the macro outputs, since clock to data
-  // out leaves no time for logic in front of the flop
+  // out leaves no time for logic in front of the flop. A unit that selects
+  // between two ports registers each port's pins itself and passes the
+  // registered data on, with DOUT_REGISTERED set.
   logic [MACROS*16-1:0] dout_q;
 
-  always_ff @(posedge clk) begin
-    dout_q <= bist_dout;
+  if (DOUT_REGISTERED) begin : g_registered
+    assign dout_q = bist_dout;
+  end else begin : g_register
+    always_ff @(posedge clk) begin
+      dout_q <= bist_dout;
+    end
   end
 
   // Compare with the background and keep failures

@@ -8,6 +8,7 @@ module rtmr_reencode #(
 
   // Correction stage: read data, its error values and the word's place
   input  logic [15:0] read_data,
+  output logic [15:0] read_q,
   input  logic [15:0] error,
   input  logic        correct_valid,
   input  logic        header,
@@ -69,7 +70,6 @@ module rtmr_reencode #(
 
   localparam logic [16*8-1:0] F = paired_factors();
 
-  logic [15:0]     read_q;
   logic [15:0]     fixed;
   logic [15:0]     corrected;
   logic [15:0]     corrected_q;
