@@ -1,0 +1,85 @@
+#!/bin/sh
+# Build and run the forward latency testbench on the whole block
+#
+# Usage: tests/unit/run_latency.sh [SEED]
+#        tests/unit/run_latency.sh --files   (print the file list for another simulator)
+#
+# The bench runs once at each grade's period, 7.2727 and 6.4 ns. PLUSARGS
+# adds plusargs for the testbench, UNIT_BUILD moves the build folder and
+# UNIT_SIMULATOR runs another simulator in place of Verilator ({files}, {top}
+# and {seed} in it stand for the file list, the bench and the seed).
+
+set -e
+
+if [ "$1" = "--files" ]; then
+  list_only=1
+  shift
+fi
+
+seed=${1:-1}
+root=$(cd "$(dirname "$0")/../.." && pwd)
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+build=${UNIT_BUILD:-$root/build/latency/unit}/latency
+mkdir -p "$build"
+
+# Take the design's files from design.json
+rtl=$(python3 -c '
+import json, sys
+print("\n".join(json.load(open(sys.argv[1]))["files"]))
+' "$root/design.json")
+
+list=$build/files.f
+: > "$list"
+echo "+define+FUNCTIONAL" >> "$list"
+for file in $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+            $sram/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
+            $cells/sg13g2_udp.v $cells/sg13g2_stdcell.v \
+            $rtl tests/unit/tb_latency.sv; do
+  case $file in
+    /*) path=$file ;;
+    *) path=$root/$file ;;
+  esac
+  if [ ! -f "$path" ]; then
+    echo "FAIL: latency: missing source $path"
+    exit 1
+  fi
+  echo "$path" >> "$list"
+done
+
+if [ -n "$list_only" ]; then
+  echo "$list"
+  exit 0
+fi
+
+plusargs="+cases=$root/tests/cases $PLUSARGS"
+
+# Run in another simulator, once for each period
+if [ -n "$UNIT_SIMULATOR" ]; then
+  command=$(echo "$UNIT_SIMULATOR" | sed -e "s|{files}|$list|g" -e "s|{top}|tb_latency|g" -e "s|{seed}|$seed|g")
+  cd "$build"
+  result=0
+  for period in 7.2727 6.4; do
+    echo "unit latency: running $command at $period ns"
+    # shellcheck disable=SC2086
+    $command $plusargs +period_ns=$period || result=1
+  done
+  exit $result
+fi
+
+# Compile with assertions on, and run
+echo "unit latency: building in $build"
+verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
+  -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD \
+  --top-module tb_latency -f "$list" --Mdir "$build/obj" > "$build/build.log" 2>&1 || {
+  tail -40 "$build/build.log"
+  echo "FAIL: latency does not build"
+  exit 1
+}
+result=0
+for period in 7.2727 6.4; do
+  echo "unit latency: running with seed $seed at $period ns"
+  # shellcheck disable=SC2086
+  "$build/obj/Vtb_latency" +verilator+seed+$seed +verilator+rand+reset+2 +period_ns=$period $plusargs || result=1
+done
+exit $result
