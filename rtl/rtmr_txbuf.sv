@@ -396,6 +396,20 @@ module rtmr_txbuf
     end
   end
 
+  // Stop elaboration above 240 cycles of forward latency. The worst case is
+  // LAG_MAX at the window's top edge, with the Gray pointer taken one tx_clk
+  // edge after the core_clk edge that moved it.
+  localparam int RECEIVE_STAGES = 5;
+  localparam int WRITE_STAGES = 1;
+  localparam int POINTER_STAGES = 3;
+  localparam int READ_STAGES = 3;
+  localparam int WORST_LATENCY = RECEIVE_STAGES + FEC_DELAY + WRITE_STAGES + POINTER_STAGES +
+                                 LAG_MAX + SLIP_WINDOW + READ_STAGES;
+
+  if (WORST_LATENCY > 240) begin : g_latency_limit
+    $error("rtmr_txbuf: worst forward latency %0d core cycles, above 240", WORST_LATENCY);
+  end
+
   // Read address, block framing and slips, tx_clk
 
   logic       started;

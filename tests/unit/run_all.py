@@ -28,6 +28,7 @@ def tests(simulator, build, seed):
     table.append(("bc_stopped", [os.path.join(HERE, "run_bc_stopped.sh"), str(seed)]))
     table.append(("reload", [os.path.join(HERE, "run_reload.sh"), str(seed)]))
     table.append(("snapshot", [os.path.join(HERE, "run_snapshot.sh"), str(seed)]))
+    table.extend((unit, [os.path.join(HERE, "run_%s.sh" % unit), str(seed)]) for unit in ["latency", "latency_check"])
     for unit in ["bypass_path", "fec_clocks_p2", "fec_clocks_p4"]:
         table.append((unit, [os.path.join(HERE, "run_idle.sh"), unit, str(seed)]))
     for p in [2, 4]:
