@@ -398,7 +398,9 @@ module rtmr_txbuf
 
   // Stop elaboration above 240 cycles of forward latency. The worst case is
   // LAG_MAX at the window's top edge, with the Gray pointer taken one tx_clk
-  // edge after the core_clk edge that moved it.
+  // edge after the core_clk edge that moved it. Verilator takes $error as a
+  // warning, which -Wno-fatal lets through, so a module that does not exist
+  // stops it too.
   localparam int RECEIVE_STAGES = 5;
   localparam int WRITE_STAGES = 1;
   localparam int POINTER_STAGES = 3;
@@ -408,6 +410,7 @@ module rtmr_txbuf
 
   if (WORST_LATENCY > 240) begin : g_latency_limit
     $error("rtmr_txbuf: worst forward latency %0d core cycles, above 240", WORST_LATENCY);
+    rtmr_latency_above_240 u_stop ();
   end
 
   // Read address, block framing and slips, tx_clk
