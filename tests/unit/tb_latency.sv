@@ -98,9 +98,9 @@ module tb_latency;
     $display("FAIL: %s (at %0.1f ns)", text, $realtime);
   endfunction
 
-  // Clocks. Edges are placed at absolute times, so that the tx_clk phase is
+  // Place the clock edges at absolute times, so that the tx_clk phase stays
   // exact after any drift. tx_shift is the time from a core_clk rising edge
-  // to the next tx_clk rising edge; drift_left moves it by at most
+  // to the next tx_clk rising edge, and drift_left moves it by at most
   // drift_step a cycle.
   real tx_shift;
   real drift_left = 0.0;
@@ -325,7 +325,6 @@ module tb_latency;
   real measure_from = 0.0;
   int  figures[$];
   real distances[$];
-  int  unmatched = 0;
 
   always @(negedge tx_clk) begin
     if (tx_valid === 1'b1 && tx_data[31:0] == SYNC_FIELD && tx_data != fill_header) begin
@@ -344,7 +343,6 @@ module tb_latency;
         end
       end
       if (found < 0) begin
-        unmatched++;
         if (measuring) begin
           fail($sformatf("data header 0x%016h on tx_data matches no received block in %s mode", tx_data,
                          mode == MODE_FEC ? "FEC" : "bypass"));
