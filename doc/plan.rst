@@ -10,7 +10,7 @@ the block through an elastic buffer to the downstream PHY on the east side on
 the local reference ``tx_clk``. Back-channel packets travel the other way on
 ``bc_clk``, and you configure the block through a request and acknowledge
 register port on the same clock. It is one flat level (top module ``rtmr``) in IHP
-SG13G2 at 137.5 MHz with ten two-port SRAMs, and its FEC engine sits on a
+SG13G2 at 137.5 MHz or 156.25 MHz with ten two-port SRAMs, and its FEC engine sits on a
 switched supply, ``VDD_FEC``.
 
 The ports, registers, back channel and the outcome of colliding requests are
@@ -356,6 +356,48 @@ state and outputs (clamp enable, ``fec_pwr_en``, FEC reset and the path
 levels) and ignores every functional input, so scan shifting can never
 switch the rail or release a clamp.
 
+Sequence timing
+~~~~~~~~~~~~~~~
+
+The power controller counts in ``core_clk`` cycles, so each step takes the
+same number of cycles at both grades and 12% less time at 156.25 MHz. Each
+step of 4 cycles ends on ``count`` = 3, and the output levels are
+registered from the next state, so every level changes on the edge that
+enters its step.
+
+================================================== ================== =========== ===========
+step (``rtmr_power_ctrl``)                         core cycles        137.5 MHz   156.25 MHz
+================================================== ================== =========== ===========
+power-good through two flops                       2 for a level to   14.5 ns     12.8 ns
+                                                   be seen
+stale check, ``fec_pwr_en`` low (``STALE_WAIT``)   at least 4, then   29.1 ns     25.6 ns
+                                                   until power-good
+                                                   is seen low
+wait for power-good                                no limit
+settle count (``SETTLE_CYCLES``)                   64, again from 0   465.5 ns    409.6 ns
+                                                   if power-good
+                                                   falls
+FEC clock with the FEC reset asserted              4                  29.1 ns     25.6 ns
+FEC reset released to clamps released              4                  29.1 ns     25.6 ns
+clamps released to the first FEC block             up to 120          872.7 ns    768.0 ns
+forced switch (``SWITCH_TIMEOUT`` of 1 to 255)     120 to 30,600,     0.87 to     0.77 to
+                                                   1,920 at reset     222.5 us    195.8 us
+drain after the last FEC word (``FEC_DELAY`` + 8)  210                1,527 ns    1,344 ns
+FEC clock stopped to clamps on                     4                  29.1 ns     25.6 ns
+clamps on to FEC reset asserted                    4                  29.1 ns     25.6 ns
+FEC reset asserted to ``fec_pwr_en`` low           4                  29.1 ns     25.6 ns
+================================================== ================== =========== ===========
+
+The clamps are thus closed for 8 cycles before ``fec_pwr_en`` falls (58.2
+ns or 51.2 ns), and the FEC domain sees 4 gated clock edges in reset before
+the reset is released. Only the settle count meets a time outside the
+block: after ``fec_pwr_ok`` rises the block trusts the rail after 409.6 ns
+at 156.25 MHz instead of 465.5 ns, so a switch whose rail needs longer
+than 409.6 ns to settle after it reports good must hold ``fec_pwr_ok`` back
+for the difference. The release of the FEC reset is a timed path of one
+``core_clk`` cycle through the FEC reset tree, with 4.466 ns of recovery
+slack in release 2.0 at 137.5 MHz and 3.619 ns at 156.25 MHz.
+
 Fill and idle power
 -------------------
 
@@ -426,16 +468,30 @@ its port's functional clock.
 Clocks, resets and crossings
 ----------------------------
 
-============ =========== ====================== ==================================================
-clock        period      source                 entry and tree
-============ =========== ====================== ==================================================
-``core_clk`` 7.2727 ns   upstream PHY           west edge, always-on trunk to the east zone through
-                                                the south channel, FEC tree below the root gate
-                                                with all its buffers inside the region
-``tx_clk``   7.2727 ns   transmit PLL           east edge, east zone only
-``bc_clk``   80 ns       back-channel PHY       north edge, north strip
-``tck``      40 ns       test controller        north edge, north strip
-============ =========== ====================== ==================================================
+============ =========== =========== ================ ==========================================
+clock        137.5 MHz   156.25 MHz  source           entry and tree
+             grade       grade
+============ =========== =========== ================ ==========================================
+``core_clk`` 7.2727 ns   6.4 ns      upstream PHY     west edge, always-on trunk to the east zone
+                                                      through the south channel, FEC tree below
+                                                      the root gate with all its buffers inside
+                                                      the region
+``tx_clk``   7.2727 ns   6.4 ns      transmit PLL     east edge, east zone only
+``bc_clk``   80 ns       80 ns       back-channel PHY north edge, north strip
+``tck``      40 ns       40 ns       test controller  north edge, north strip
+============ =========== =========== ================ ==========================================
+
+Release 3.0 runs one layout at two grades. At 137.5 MHz the 64-bit words
+carry 8.8 Gb/s, and at 156.25 MHz 10 Gb/s. ``core_clk`` and ``tx_clk``
+always have the same period, and ``constraints/rtmr.sdc`` takes it from
+``LINK_PERIOD`` (7.2727 or 6.4), with a setup uncertainty of 3% (0.2182 ns
+or 0.192 ns) and a hold uncertainty of 50 ps. ``signoff/rtmr.toml`` signs
+off the layout at 137.5 MHz and ``signoff/rtmr_g156.toml`` at 156.25 MHz,
+and the layout is built at 6.4 ns, the tighter grade. ``bc_clk``, ``tck``,
+the scan shift at 25 MHz and the port budgets in ns are the same at both
+grades. Going from 137.5 MHz to 156.25 MHz, a path within ``core_clk`` or
+``tx_clk`` loses 0.847 ns (0.873 ns of period less 0.026 ns of uncertainty),
+a crossing bound into either clock loses 0.873 ns, and hold does not change.
 
 The four clocks are mutually asynchronous, and none is divided or generated
 inside the block. Each clock domain has its own active-low reset, asserted
@@ -471,13 +527,16 @@ core_clk and tx_clk counters to bc_clk     snapshot with request and acknowledge
 power state and FEC path level to bc_clk   one held copy in core_clk, reloaded after each
                                            acknowledge and taken after the request toggle
                                            changes
-core_clk reset state to bc_clk, for the    two bc_clk flops in a chain that the reset clears
-power state (releases 1.1 to 2.1)          asynchronously, released on the second edge after
+core_clk reset state to bc_clk, STATUS     for the power state from release 1.1 on, two
+                                           bc_clk flops in a chain that the reset clears
+                                           asynchronously, released on the second edge after
                                            it, and a two-flop synchronizer behind them
-core_clk and tx_clk reset state at the bc  ORed with the bc reset at the reset pins of the
-side of their handshakes (release 2.1)     snapshot toggles, the STATUS copy, its blank flag
-                                           and the caught-reset synchronizer, so that these
-                                           are reset only while both resets are asserted
+reset states at the bc side                from release 2.1 on, the core_clk and tx_clk
+                                           reset states ORed with the bc reset at the reset
+                                           pins of the snapshot toggles, the STATUS copy, its
+                                           blank flag and the caught-reset synchronizer, so
+                                           that these are reset only while both resets are
+                                           asserted
 receive lock to bc_clk                     synchronizer
 bc_clk and tck BIST requests               pulses from a flop, synchronized into each
                                            controller's clock and taken on their rising edge,
@@ -489,6 +548,378 @@ bc_clk and tck BIST requests               pulses from a flop, synchronized into
 The constraints bound each crossing with ``set_max_delay
 -ignore_clock_latency`` of at most one destination period and set
 ``set_false_path -hold`` on it.
+
+Synchronizers
+~~~~~~~~~~~~~
+
+Every crossing passes a two-flop ``rtmr_sync`` or ``rtmr_reset_sync``, or
+is held data that one of them qualifies. The first stage is an
+``sg13g2_dfrbpq_1`` kept out of the scan chains, and the second an
+``sg13g2_sdfrbpq_1`` (an ``sg13g2_dfrbpq_1`` in the power-good and TAP
+synchronizers). The kit's Liberty gives no metastability figures, so no
+mean time between failures is claimed for any synchronizer. What can be
+stated is the time that a first stage has to settle: its clock's period
+less its clock to output, 0.294 ns, and the second stage's setup, 0.339 ns
+(0.197 ns for an ``sg13g2_dfrbpq_1``), at the slow corner.
+
+============ ===== ============================================== ========= ========== ==========
+destination  first bits crossing                                  bound     settling,  settling,
+             flops                                                (ns)      137.5 MHz  156.25 MHz
+============ ===== ============================================== ========= ========== ==========
+``core_clk`` 11    configuration and snapshot toggles, bc reset   7.2727 or 6.640      5.767
+                   state into both receivers and the STATUS copy, 6.4
+                   STATUS acknowledge, port B done, two BIST
+                   requests, ``fec_pwr_ok``, ``core_rst_n``
+``tx_clk``   19    Gray write pointer (8), descriptor pointer     7.2727 or 6.640      5.767
+                   (3), core alive, port A done, BIST running,    6.4
+                   configuration and snapshot toggles, bc reset
+                   state (2), ``tx_rst_n``
+``bc_clk``   26    handshake acknowledges and reload levels (6),  80        79.367     79.367
+                   core and tx reset state (2), lock, BIST busy
+                   and done (14), STATUS toggle, caught core
+                   reset, TAP BIST request, ``bc_rst_n``
+``tck``      11    BIST done (10), ``trst_n``                     40        39.509     39.509
+============ ===== ============================================== ========= ========== ==========
+
+Every path into a first stage is bounded by one period of its destination
+clock, so the crossings into ``core_clk`` and ``tx_clk``, and the reset
+ports and ``fec_pwr_ok``, which take one ``core_clk`` period, tighten to
+6.4 ns at 156.25 MHz. The Gray write pointer's bound of one ``tx_clk``
+period is also one ``core_clk`` period at both grades, so its bits never
+straddle two pointer values. On release 2.0's layout the tightest bounded
+path into ``core_clk`` or ``tx_clk`` is the bc reset state into
+``u_tx_stat/u_source_sync``, with 1.740 ns at 137.5 MHz and 0.867 ns at
+156.25 MHz. At 156.25 MHz a first stage on ``core_clk`` or ``tx_clk`` has
+0.873 ns less to settle, and between ``core_clk`` and ``tx_clk`` both the
+clock and the data rates are 14% higher, so that grade has the lower mean
+time between failures.
+
+Clock ratios
+~~~~~~~~~~~~
+
+A ``bc_clk`` cycle holds 11 core cycles at 137.5 MHz and 12.5 at 156.25
+MHz. A count in core cycles that must outlast some ``bc_clk`` edges
+therefore gets shorter at 156.25 MHz, and a rule in ``bc_clk`` edges that
+includes a few core cycles gets easier. The table lists every place where
+the RTL or *Link retimer interface* counts one clock in the other, with the
+part in core cycles at each grade. None breaks at 156.25 MHz, and every
+rule of the interface that is stated in ``bc_clk`` edges holds at both
+grades.
+
+====================== ============================================ ========== ========== ==============================
+place                  rule                                         137.5 MHz  156.25 MHz at 156.25 MHz
+====================== ============================================ ========== ========== ==============================
+STATUS first load      After a core reset the register file loads   421.8 ns   371.2 ns   holds, down to a ``core_clk``
+                       its STATUS copy on the 57th core edge after                        period of 5.52 ns
+                       the release (``status_settle`` counts 56),
+                       at least 58 core cycles after ``core_rst_n``
+                       falls. This must outlast the take of the
+                       toggle's fall, which ``bc_clk`` makes by its
+                       fourth edge after the reset (320 ns)
+STATUS renewal         ``bc_clk`` takes each copy by the fourth     21.8 ns    19.2 ns    holds, renewed within 4
+                       edge after its load, and the acknowledge                           ``bc_clk`` cycles
+                       returns within 3 core cycles, which must fit
+                       in one ``bc_clk`` cycle. A read then shows a
+                       state held in the 8 ``bc_clk`` cycles before
+                       ``reg_ack``
+STATUS after reset     the first copy after a core reset is taken   5.36 bc    4.72 bc    holds
+                       by the tenth ``bc_clk`` edge after           cycles,    cycles,
+                       ``core_rst_n`` rises: the release (2 core    edge 10    edge 9
+                       edges) and 57 core cycles, then 4 ``bc_clk``
+                       edges
+configuration          arrival within 12 ``bc_clk`` cycles of       21.8 ns    19.2 ns    holds, the destination's part
+                       ``reg_ack``, the reload after a destination                        stays far under one ``bc_clk``
+                       reset, and the stopped-clock rules of five                         cycle
+                       and eight ``bc_clk`` cycles: ``bc_clk``
+                       edges and 3 destination cycles to capture
+snapshots              toggle through two destination flops, copy   29.1 ns    25.6 ns    holds, the copy stands before
+                       two cycles later, acknowledge back through                         ``bc_clk`` sees the
+                       two ``bc_clk`` flops, which hold off counter                       acknowledge
+                       reads until then
+stopped snapshot       a SNAPSHOT pending in a stopped domain after no count   no count   holds
+                       a bc reset is taken or dropped by the bc
+                       reset state at the destination's first edge
+                       after it runs again
+BIST request           the register file's request lasts one        11 cycles  12.5       holds
+                       ``bc_clk`` cycle and is taken through two               cycles
+                       ``core_clk`` flops
+FEC BIST time-out      the FEC part of a BIST with ``VDD_FEC`` off  145.5 us   128.0 us   holds, the back channel's run
+                       ends 20,000 core cycles after the start                            of 2 x 2,560 ``bc_clk`` cycles
+                       (``rtmr_txbuf``)                                                   (409.6 us) still ends
+                                                                                          ``bist_busy``
+port B time-out        8,191 core cycles for port B's run of about  equal      equal      holds
+                       2,570 ``tx_clk`` cycles (``rtmr_txbuf``)     periods    periods
+``core_in_reset``      the core domain is in reset until the second 14.5 ns    12.8 ns    holds
+                       ``core_clk`` edge after ``core_rst_n`` rises
+power controller       every count in core cycles, section Sequence                       holds
+                       timing
+====================== ============================================ ========== ========== ==============================
+
+The first row is the one that a faster ``core_clk`` could break. The copy
+that the register file loads has no reset, so after a core reset the first
+load must wait until ``bc_clk`` has taken any toggle change from before the
+reset. The wait is counted in core cycles and the take in ``bc_clk`` edges:
+58 core cycles against 4 ``bc_clk`` edges leave 102 ns at 137.5 MHz and
+51 ns at 156.25 MHz.
+
+Timing budgets
+--------------
+
+Budgets are at the slow corner (1.08 V, 125 C) with 5% late and early
+derating on cells and wires, unless a corner is named. The slacks of
+release 2.0 are its final layout's on sign-off's extracted wires at 137.5
+MHz, and the same layout and wires timed again with ``LINK_PERIOD`` at 6.4
+for 156.25 MHz. The grade is bound by the SRAM reads. Timed at 6.4 ns,
+release 2.0's layout fails in four groups of endpoints and has two more at
+zero, and these six are the whole list of ``core_clk`` and ``tx_clk``
+endpoint groups below 0.1 ns at 156.25 MHz.
+
+==================== ============================================ ========= ========== ========== =============
+group                worst endpoint                               137.5 MHz 156.25 MHz below 0    first trial
+                                                                                       and 0.1 ns
+==================== ============================================ ========= ========== ========== =============
+SRAM reads           ``u_txbuf/u_bist_b/dout_q[18]`` from         +0.594    -0.253     12, 25     (first trial)
+                     ``u_ram1``
+read enables         ``u_txbuf/u_ram3/u_macro/B_MEN``             +0.687    -0.160     2, 2       (first trial)
+lost-block count     ``u_core_stat/count[111]`` from              +0.410    -0.436     3, 4       (first trial)
+                     ``u_rx/stat_lost_block``
+fill word            ``u_tx/tx_data[58]`` from                    +0.723    -0.123     2, 3       (first trial)
+                     ``u_txbuf/rd_index[1]``
+solver result        ``u_fec/u_kes/slot[364]`` from               +0.856    +0.009     0, 6       (first trial)
+                     ``u_fec/u_kes/delta[184]``
+syndromes            ``u_fec/u_lane3/u_syndrome/syndromes[60]``   +0.848    +0.001     0, 1       (first trial)
+                     from ``in_q[7]``
+==================== ============================================ ========= ========== ========== =============
+
+The SRAM reads and read enables are settled by placement, by the clock
+offset and by one register, as the next two sections derive. The lost-block
+count takes a register in the north strip, which costs nothing at the
+ports, since counters are read through snapshots. The fill
+word is five logic levels from ``rd_index`` through the fill decode, the
+data select and the scrambler's XOR into ``u_tx/tx_data``, but three of its
+nets carry 106 to 153 fF across the east column. It needs ``rd_index`` and
+``rd_fill`` placed with ``u_tx`` in the SRAM column's gap, beside the pin
+channels where the transmit SRAMs' read registers now stand. The solver
+result and the syndromes are taken up under Solver and syndrome trees.
+
+SRAM reads
+~~~~~~~~~~
+
+Every SRAM data output drives registers only, and each read register stands
+in its macro's pin channel, at most 30 um from its pin, with no logic and no
+buffer in front of it. The delay-buffer BIST chooses between its two ports
+behind the registers. A wire of 30 um has about 5 fF and under 1 ps of
+delay with the flow's wire values, so with a register's D pin (2.6 fF) a
+data output sees under 10 fF. The transmit SRAMs' ``B_DOUT`` pins drive
+both ``u_txbuf/rd_word`` and ``u_txbuf/u_bist_b/dout_q``, which adds about
+5 ps.
+
+The SRAM's Liberty at the slow corner
+(``RM_IHPSG13_2P_256x16_c2_bm_bist_slow_1p08V_125C``) gives ``A_DOUT`` and
+``B_DOUT`` 5.141 ns from the rising clock for a rising output at a clock
+slew of 0.107 ns and 10 fF (5.026 ns falling), and 5.40 ns with the 5% late
+derate. The read registers are ``sg13g2_sdfrbpq_1`` or ``_2`` after the
+scan swap, with the D input behind the scan multiplexer. At the output's
+slew of 0.08 ns and a clock slew of 0.05 ns either cell needs 0.333 ns of
+setup for rising data and 0.353 ns for falling data
+(``sg13g2_stdcell_slow_1p08V_125C``).
+
+================================================== ============ =============
+item (ns)                                          137.5 MHz    156.25 MHz
+================================================== ============ =============
+period                                             7.273        6.400
+setup uncertainty                                  -0.218       -0.192
+clock to data out, 5.141 with 5% late derate       -5.398       -5.398
+wire in the pin channel                            -0.010       -0.010
+setup of the read register                         -0.353       -0.353
+left with the clocks arriving together             1.293        0.447
+SRAM clock offset                                  +0.400       +0.400
+left for skew and clock-branch variation           1.693        0.847
+release 2.0, ``u_txbuf/rd_word[10]``, no offset    +0.619       -0.228
+first trial, worst read endpoint                   (first       (first trial)
+                                                   trial)
+================================================== ============ =============
+
+Release 2.0's read registers stood with the logic behind them, up to about
+400 um away, and the repair buffered the read nets (five buffers, 0.809 ns,
+on ``u_txbuf/rd_word[10]``). With the register at its pin the same read has
+0.447 ns left at 156.25 MHz when the macro and its registers get the clock
+together. The SRAM clock offset of 0.40 ns raises that to 0.847 ns, which
+covers the skew between a macro's clock pins and its read registers and the
+5% variation on the parts of their clock paths that are not shared. At the
+fast corner the data output takes at least 1.82 ns over the Liberty's table
+(1.73 ns early-derated), and release 2.0's tightest read hold was 1.689 ns,
+so the offset's 0.20 ns at that corner leaves about 1.49 ns.
+
+SRAM inputs and the clock offset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock script feeds each SRAM clock net of ``core_clk`` and ``tx_clk``
+from higher up its tree, so that the macro's clock pins (``A_CLK`` with
+``A_BIST_CLK``, and ``B_CLK`` with ``B_BIST_CLK``) see the clock 0.40 ns
+before the mean arrival at the registers that the port's data outputs
+drive, at the slow corner. The offset is made of tree buffers, which take
+0.69 and 0.50 times their slow delay at the typical and fast corners
+(``sg13g2_buf_8`` at 0.06 ns slew into 60 fF takes 0.143, 0.099 and 0.072
+ns), so it is about 0.28 ns and 0.20 ns there. The back-channel queues on
+``bc_clk`` keep their tree's arrival. The read gains the offset. Every SRAM
+input loses it in setup and gains it in hold, because the registers that
+drive the inputs are on the ordinary tree. A path bounded as a crossing with
+``-ignore_clock_latency`` neither gains nor loses.
+
+The SRAM's setup and hold, from its Liberty at a clock slew and a data slew
+of 0.107 ns and the larger of rising and falling data, are the same for
+port A, port B and their BIST pins:
+
+========== ====== ====== ======== ====== ====== ========
+pin        setup (ns)             hold (ns)
+---------- ---------------------- ----------------------
+\          slow   typ    fast     slow   typ    fast
+========== ====== ====== ======== ====== ====== ========
+ADDR       -0.60  -0.33  -0.18    0.85   0.52   0.34
+DIN, BM    -0.58  -0.22  -0.13    0.76   0.36   0.25
+MEN        0.45   0.29   0.20     0.38   0.25   0.17
+WEN        0.44   0.29   0.20     0.38   0.24   0.17
+REN        0.12   0.10   0.08     0.41   0.27   0.18
+========== ====== ====== ======== ====== ====== ========
+
+The tables range widely with slew. ``MEN`` needs from -0.21 to 0.97 ns of
+setup at the slow corner, most with a sharp clock and a slow data edge, and
+``ADDR`` up to 1.38 ns of hold, so hold repair keeps 0.2 ns at the SRAM
+pins. The next table gives release 2.0's worst slack at each kind of SRAM
+input, over the eight SRAMs on ``core_clk`` and ``tx_clk`` and the ``fec``,
+``bypass`` and ``mbist`` modes, moved to each grade and with the offset of
+each corner taken off in setup and added in hold.
+
+===================== ======= ======= ======= ======= ======= ======= ======= ======= =======
+SRAM inputs           setup, 137.5 MHz        setup, 156.25 MHz       hold, both grades
+--------------------- ----------------------- ----------------------- -----------------------
+\                     slow    typ     fast    slow    typ     fast    slow    typ     fast
+===================== ======= ======= ======= ======= ======= ======= ======= ======= =======
+ADDR                  4.04    5.14    5.74    3.19    4.30    4.90    0.82    0.53    0.36
+DIN                   4.73    5.56    6.10    3.89    4.71    5.26    0.91    0.62    0.34
+MEN, WEN              3.83    5.05    5.75    2.98    4.20    4.90    0.96    0.58    0.37
+REN                   4.16    5.25    5.87    3.31    4.40    5.02    1.18    0.74    0.48
+BIST pins             3.37    4.69    5.53    2.53    3.84    4.68    0.86    0.54    0.32
+``B_MEN`` of 2.0      0.29    2.92    4.42    -0.56   2.07    3.57    1.26    0.77    0.48
+``B_REN`` of 2.0      0.68    3.15    4.56    -0.17   2.30    3.71    1.22    0.75    0.47
+``B_MEN``, register   5.86    6.25    6.49    5.02    5.40    5.64    0.34    0.24    0.17
+===================== ======= ======= ======= ======= ======= ======= ======= ======= =======
+
+The transmit SRAMs' ``B_MEN`` and ``B_REN`` bound the offset. In release
+2.0 both are the read side's combinational read enable, which comes from
+``read_address`` through the level compare, the slip, the block framing and
+a fanout to four macros. ``u_txbuf/read_address[4]`` to
+``u_txbuf/u_ram3/u_macro/B_MEN`` takes 5.78 ns of logic and wire, of which
+0.45 ns are hold cells (``read_address`` also drives ``B_ADDR``, with its
+0.85 ns of hold) and 1.03 ns the fanout. With 0.687 ns at 137.5 MHz it
+fails at 156.25 MHz by 0.160 ns without an offset and by 0.560 ns with it,
+and ``B_REN`` fails by 0.165 ns with it.
+
+``B_MEN`` and ``B_REN`` of each transmit SRAM therefore come from a register
+of their own in that SRAM's pin channel, loaded with the read enable of the
+next cycle. The read side computes it from the next values of its registers
+(read address, synchronized write pointer, lag, descriptor head, block
+framing and the BIST state), so the macro sees the same enable in the same
+cycle as before. The forward path gains no cycle and the read side behaves
+as before. A simulation assertion compares the register with the
+combinational enable in every cycle, reset included. The row ``B_MEN``,
+register, is an estimate for that register (0.355 ns clock to output, 0.43
+ns of ``MEN`` setup). Its next-cycle enable has the cycle less the
+uncertainty and the register's setup, 5.86 ns at 156.25 MHz, for a path
+that took 4.3 ns in release 2.0 from the clock pin of ``read_address``
+without its hold cells and fanout, and a select between the slip and the
+ordinary step.
+
+With both enables registered, the next input to bound the offset is the
+transmit SRAMs' port B BIST data, with 2.53 ns at 156.25 MHz. The offset
+stays at 0.40 ns, because the read needs no more, a larger offset lengthens
+the clock branches that the macro and its registers do not share, and every
+SRAM input then keeps at least 2.5 ns of setup. Its gain in hold lets the
+repair take off part of the 122 hold cells (1,642 um2) that release 2.0 put
+on SRAM input nets. The offset that the first trial's clock tree reaches at
+each SRAM port is its figure: (first trial).
+
+Solver and syndrome trees
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The solver's iteration takes one cycle, as the specification requires. Its
+worst path in release 2.0 runs from ``gamma`` through the variable
+multiplier (the shifted copies of ``gamma``, the AND of a partial product
+and the XOR sum), the sum of the two products and the load select into
+``delta``. It has 9 logic levels and 5 buffers for ``gamma``'s fanout of
+200 inputs (25 cells of 8 bits), 5.370 ns from clock pin to D, and from
+``u_fec/u_kes/gamma[2]`` to ``u_fec/u_kes/delta[3]`` it has 1.229 ns at
+137.5 MHz and 0.382 ns at 156.25 MHz.
+
+The solver's worst endpoints are not in the iteration but in the lane
+result that loads ``slot`` at each hand-over. That path takes the OR of
+cells 17 to 24 (the overflow), the chain that finds the highest nonzero
+cell from 16 down to 8 and compares its degree with ``order``, and the
+select of the 72 locator bits, 17 logic levels and 3 buffers in 5.826 ns.
+``u_fec/u_kes/slot[364]`` from ``u_fec/u_kes/delta[184]`` has 0.856 ns at
+137.5 MHz and 0.009 ns at 156.25 MHz, and 30 ``slot`` endpoints are below
+0.3 ns. The chain is built of the kit's smallest gates (an
+``sg13g2_nand4_1`` into 27 fF, an ``sg13g2_nor2_1`` into 51 fF), so sizing
+has room.
+
+The syndrome XOR trees are wire-bound, as the specification warns. The
+worst, ``u_fec/u_lane3/u_syndrome/syndromes[60]`` from the lane's input
+register ``in_q[7]``, has 9 logic levels (the constant multiplications as
+XNOR and AND-OR gates, and the load select) and 3 buffers, but five of its
+nets carry 45 to 98 fF with slews up to 0.67 ns. It has 0.848 ns at 137.5
+MHz and 0.001 ns at 156.25 MHz, and 5 syndrome endpoints are below 0.3 ns.
+The Chien search keeps more. Its worst endpoint at 156.25 MHz is the
+locator load from ``u_fec/u_kes/done`` through 12 buffers of fanout to
+``u_fec/u_lane1/u_chien/g_locator[7].term[6]`` (1.038 ns), and its worst
+path within the search, into the Forney divisor
+``u_fec/u_lane3/u_chien/g_position[1].divisor[0]``, has 1.381 ns.
+
+None of these paths needs a register at 156.25 MHz on release 2.0's
+placement, but the solver result and the syndromes stand at zero, so the
+trial's repair must reach them first. Their margin in the first trial is
+its figure: (first trial).
+
+Ports
+~~~~~
+
+Port budgets count from the clock's mean arrival at the block's registers.
+Inside the block a port has its clock's period less the outside budget and
+the setup uncertainty. The ``rx_`` and ``tx_`` budgets stay 2.9 ns and 3.3
+ns, so the block's share falls by 0.847 ns at 156.25 MHz, and the test pins
+and ``fec_pwr_en`` take a quarter of the ``core_clk`` period, 1.6 ns at
+156.25 MHz, so theirs falls by 0.628 ns. The worst paths below are release
+2.0's, with ``sg13g2_buf_4`` driving each input and 20 fF on each output.
+
+========================= ========= ========= ========= ======================================== ========= =========
+ports                     outside   inside,   inside,   release 2.0's worst path                 slack,    slack,
+                          (ns)      137.5 MHz 156.25                                             137.5 MHz 156.25
+                                              MHz                                                          MHz
+========================= ========= ========= ========= ======================================== ========= =========
+``rx_data``, ``rx_valid`` 2.9       4.155     3.308     ``rx_data[49]`` to                       2.659     1.813
+                                                        ``u_rx/raw_word[49]``: input and hold
+                                                        cells 0.950, register clock 0.216 before
+                                                        the mean, setup 0.329
+``tx_data``, ``tx_valid`` 3.3       3.755     2.908     ``u_tx/tx_data[20]``: register clock     2.241     1.394
+                                                        0.046 after the mean, clock to output
+                                                        0.595, output buffer into 137 fF 0.815,
+                                                        wire 0.058
+``fec_pwr_en``            1.818 or  5.236     4.608     register clock 0.085 after the mean,     4.065     3.437
+                          1.6                           clock to output 0.450, output buffer
+                                                        into 97 fF 0.610, wire 0.027
+``scan_in``               1.818 or  5.236     4.608     ``scan_in[23]`` to a scan input in       3.491     2.863
+                          1.6                           ``u_fec``: port and input buffer into
+                                                        153 fF 0.894, wire 0.044, register clock
+                                                        0.253 before the mean, setup 0.553
+``tms``, ``tdi``, ``tdo`` 10        28.8      28.8      ``tdi`` to ``u_tap/dr_shift[19]``        27.779    27.779
+``bc_*``, ``reg_*``       40        37.6      37.6      ``reg_addr[0]`` through the read select  25.133    25.133
+                                                        to ``u_regs/reg_rdata[6]``
+========================= ========= ========= ========= ======================================== ========= =========
+
+The forward ports keep 1.39 ns or more at 156.25 MHz. Their largest items
+are the input buffer of each ``rx_`` port, which the hold repair made a
+delay cell (0.70 ns), and the output buffer that drives the wire to each
+``tx_`` pin. The back-channel, register and JTAG ports do not change.
 
 Modes
 -----
@@ -747,6 +1178,76 @@ inside it join its group, and buffers on always-on nets are legalized
 outside it. The pin channels in front of the SRAMs stay free of unrelated
 logic. A project script holds the placed design to these rules after every
 stage that adds cells.
+
+Area budget
+~~~~~~~~~~~
+
+Release 3.0 keeps release 1.0's outline, so the 156.25 MHz grade must fit in
+the room that release 2.0 left. The core is 3,197,426 um2 (2,280.00 by
+1,402.38 um), and 47% of it is 1,502,790 um2 of standard cells (without
+fill, decap and tap cells) and SRAMs. Release 2.0 fills 1,496,277 um2
+(46.80%, spares included) and leaves 6,513 um2. Area is recovered before
+anything is added. The recoveries are measured on release 2.0's final
+layout, and the additions are estimates until a trial measures them. A row
+adds to the room when positive and takes from it when negative.
+
+======================================== =========== =============
+item                                     area (um2)  first trial
+======================================== =========== =============
+limit, 47% of the core                   1,502,790
+ten SRAMs                                575,206
+standard cells of release 2.0            921,071
+room left by release 2.0                 6,513
+read-net buffers taken off               +3,572      (first trial)
+buffers behind the read registers        -1,000      (first trial)
+SRAM pin ties shared                     +3,484      (first trial)
+SRAM clock offset buffers                -377        (first trial)
+read enable registers                    -450        (first trial)
+lost-block register, clock enable        -300        (first trial)
+repair for 156.25 MHz                    -3,000      (first trial)
+left                                     8,442       (first trial)
+swing in repair between layouts          -3,000
+left after the swing                     5,442
+======================================== =========== =============
+
+- Read-net buffers. Release 2.0 has 299 buffers and inverters on the data
+  outputs of the ten SRAMs, 3,921 um2, of which 3,572 um2 are on the eight
+  SRAMs on ``core_clk`` and ``tx_clk`` (2,377 on the transmit buffer, 1,196
+  on the delay buffers). They go when each read register stands at its pin.
+  The wire then runs behind the register, where its path has the whole
+  cycle, and about 1,000 um2 of buffers may come back there.
+- Ties. Outside the spares release 2.0 has 1,586 tie cells. 734 of them
+  hold the 4,711 reset pins of registers without reset, 6.4 pins each and
+  514 of them at the fanout limit of 8, so sharing them fully would free no
+  more than 145 cells (1,052 um2), which the budget does not count. 840 tie
+  off one SRAM pin each: the mask pins (``A_BM``, ``B_BM``, ``A_BIST_BM``,
+  ``B_BIST_BM``, 640), ``B_DIN`` (160), ``A_DLY`` and ``B_DLY`` (20), and
+  ``B_WEN`` and ``A_REN`` (20). Pins of one kind on one SRAM grouped up to
+  the fanout limit within 15 um of each other need 360 cells, which frees
+  480 (3,484 um2), or 620 within 30 um and 690 within 60 um.
+- Clock offset. One ``sg13g2_buf_8`` (23.59 um2) drives the clock pins of
+  each of the 16 SRAM ports on ``core_clk`` and ``tx_clk``.
+- Read enables. Four ``sg13g2_sdfrbpq_1`` (63.50 um2) and the next-cycle
+  enable logic.
+- Lost-block register and clock enable. A register on the lost-block count
+  in the north strip and the logic of ``fec_clk_en`` beside the FEC root
+  gate.
+- Repair for 156.25 MHz. Outside the SRAM reads, the read enables and the
+  lost-block count, 48 endpoints of release 2.0 fall below 0.3 ns at 156.25
+  MHz: 30 in the solver result, 6 at the fill word, 5 in the syndromes, 4
+  in the receive unit, 2 in the re-encoder and 1 at the solver's locator
+  output. The allowance is about 60 um2 for each, for sizing along paths
+  that one repair has already passed.
+- Swing. Layouts whose inputs differ in a few cells vary by up to about
+  3,000 um2 in repair (section Spare cells, Room).
+
+A trial at 156.25 MHz is expected to place about 1,494,350 um2 (46.74%).
+Each trial reports its placed area against 1,502,790 um2 beside this table.
+A trial above 1,499,790 um2, the limit less the swing, recovers area before
+any register is added, and a grade that cannot fit stays a listed miss with
+its figure, in the same outline. The offset's gain in hold may also free
+part of the 1,642 um2 of hold cells on SRAM input nets, which the budget
+does not count.
 
 Spare cells
 -----------
