@@ -12,7 +12,9 @@ Inputs are timed with the input delay and outputs with the output delay
 shown, against the clock named. Each delay counts from that clock's mean
 arrival at the block's registers, not from its clock pin. Every port takes
 16 ns in the ``shift`` mode, where every clock runs at 40 ns. Asynchronous
-inputs pass a synchronizer inside the block.
+inputs pass a synchronizer inside the block. Figures that follow the
+``core_clk`` period are given for the 137.5 MHz grade, and section Grades
+gives them at 156.25 MHz.
 
 =============== ===== === ======== =========== ==================================================
 port            width dir clock    delay       meaning
@@ -60,6 +62,50 @@ asynchronously and released through two flops of their own clock. With
 ``test_mode`` at 1 the resets act directly, and scan shifts
 at 25 MHz with ``scan_en`` at 1. In functional operation ``test_mode`` and
 ``scan_en`` are 0.
+
+Grades
+------
+
+Release 3.0 runs at either of two grades on one layout, set by the period of
+``core_clk`` and ``tx_clk``, which must be the same: 7.2727 ns (137.5 MHz,
+8.8 Gb/s on the 64-bit words) or 6.4 ns (156.25 MHz, 10 Gb/s). No register
+tells the grade, and the block does the same at both, cycle for cycle. The
+Ports table gives the 137.5 MHz grade. These figures follow the core period:
+
+============================================================== ============ ============
+figure                                                         137.5 MHz    156.25 MHz
+============================================================== ============ ============
+``core_clk`` and ``tx_clk`` period                             7.2727 ns    6.4 ns
+setup uncertainty of ``core_clk`` and ``tx_clk``               0.2182 ns    0.192 ns
+``core_rst_n``, ``tx_rst_n``, ``fec_pwr_ok``, maximum          7.27 ns      6.4 ns
+``fec_pwr_en``, and the test pins in functional modes          1.82 ns      1.6 ns
+forward latency, 225 core cycles in both modes                 1,636 ns     1,440 ns
+forward latency at its limit of 240 core cycles                1,745 ns     1,536 ns
+slip window, 6 words either side of the lag                    43.6 ns      38.4 ns
+one block, the unit of ``SWITCH_TIMEOUT``                      872.7 ns     768.0 ns
+FEC part of a BIST with ``VDD_FEC`` off, 20,000 cycles         145.5 us     128.0 us
+settle count after ``fec_pwr_ok`` rises, 64 cycles             465.5 ns     409.6 ns
+shortest ``fec_pwr_ok`` level seen, 2 cycles                   14.5 ns      12.8 ns
+clamps closed before ``fec_pwr_en`` falls, 8 cycles            58.2 ns      51.2 ns
+core or tx domain in reset after its port rises, 2 edges       14.5 ns      12.8 ns
+``core_clk`` cycles in a ``bc_clk`` cycle                      11           12.5
+============================================================== ============ ============
+
+The rest stays as specified. ``bc_clk`` (80 ns), ``tck`` (40 ns) and the
+scan shift at 25 MHz do not change, nor do the port budgets of 2.9 ns on
+``rx_``, 3.3 ns on ``tx_``, 40 ns on ``bc_`` and ``reg_``, 10 ns on the
+JTAG pins and 16 ns in ``shift``. The forward latency, the lag and the slip
+window are the same numbers of core cycles and words. Every rule in this
+document that counts ``bc_clk`` edges holds at both grades. Where such a
+rule includes a few core cycles, as the configuration's arrival within 12
+``bc_clk`` cycles, the STATUS copy's age of 8 cycles and its return by the
+eleventh edge after a core reset, the stopped-clock rules and the hold-off
+of counter reads, the core cycles are shorter at 156.25 MHz and no rule
+needs more ``bc_clk`` edges. A switch on ``VDD_FEC`` sees the settle count
+shrink to 409.6 ns at 156.25 MHz, and one whose rail takes longer to settle
+after it reports good must hold ``fec_pwr_ok`` back for the difference. The
+transmit PLL must hold the phase wander between ``core_clk`` and ``tx_clk``
+to 38.4 ns either way at 156.25 MHz.
 
 Forward stream
 --------------
