@@ -152,7 +152,7 @@ module tb_fec_bist;
   int runs = 0;
 
   task automatic run_bist(string name, logic [3:0] expected_fail, int fail_edge,
-                          int flip_lane = -1, int flip_addr = 0);
+                          int flip_lane = -1, logic flip_port_b = 1'b0, int flip_addr = 0);
     int start_edge;
     int done_edge;
     int rise_edge;
@@ -177,7 +177,7 @@ module tb_fec_bist;
     fail_seen = 4'd0;
     while (done_edge < 0 && edges - start_edge <= DONE_EDGE + 2) begin
       @(negedge clk);
-      if (flip_lane >= 0 && edges - start_edge == PORT_CYCLES + FIRST_ACCESS + ELEMENT_START[5] - 1) begin
+      if (flip_lane >= 0 && edges - start_edge == (flip_port_b ? PORT_CYCLES : 0) + FIRST_ACCESS + ELEMENT_START[5] - 1) begin
         flip_cell(flip_lane, flip_addr, 4);
       end
       if (bist_fail !== fail_seen) begin
@@ -274,13 +274,20 @@ module tb_fec_bist;
       cell_on = 1'b0;
     end
 
-    // A bit flipped ahead of the last element of port B: its last read is
-    // of word 255, compared at the edge of done
-    $display("fec_bist: lane 2 word 255 flipped before the last element of port B");
-    run_bist("lane 2 last read of port B", 4'b0100, DONE_EDGE, 2, 255);
+    // A bit flipped ahead of the last element, which reads on every cycle,
+    // so only the read register of that cycle holds the bad word. Port B's
+    // last read is of word 255, compared at the edge of done.
+    $display("fec_bist: lane 3 word 0 flipped before the last element of port A");
+    run_bist("lane 3 first read of port A's last element", 4'b1000,
+             FIRST_ACCESS + ELEMENT_START[5] + COMPARE_DELAY, 3, 1'b0, 0);
+    $display("fec_bist: lane 0 word 128 flipped before the last element of port A");
+    run_bist("lane 0 read of port A's last element", 4'b0001,
+             FIRST_ACCESS + ELEMENT_START[5] + 128 + COMPARE_DELAY, 0, 1'b0, 128);
     $display("fec_bist: lane 1 word 0 flipped before the last element of port B");
-    run_bist("lane 1 first read of the last element", 4'b0010,
-             PORT_CYCLES + FIRST_ACCESS + ELEMENT_START[5] + COMPARE_DELAY, 1, 0);
+    run_bist("lane 1 first read of port B's last element", 4'b0010,
+             PORT_CYCLES + FIRST_ACCESS + ELEMENT_START[5] + COMPARE_DELAY, 1, 1'b1, 0);
+    $display("fec_bist: lane 2 word 255 flipped before the last element of port B");
+    run_bist("lane 2 last read of port B", 4'b0100, DONE_EDGE, 2, 1'b1, 255);
 
     // A clean run clears the results again
     run_bist("clean rerun", 4'd0, 0);

@@ -230,6 +230,23 @@ module tb_mbist;
     end
   end
 
+  // Flip one bit of word 0 once, just before the last element reads it.
+  // That element reads on every cycle, so only the read register of that
+  // cycle holds the bad word.
+  logic flip_a = 1'b0;
+  logic flip_b = 1'b0;
+
+  always @(negedge clk) begin
+    if (flip_a && a_reads + a_writes == ACCESSES_PER_PORT - 256) begin
+      g_ram[0].u_ram.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[0][9] ^= 1'b1;
+      flip_a = 1'b0;
+    end
+    if (flip_b && b_reads + b_writes == ACCESSES_PER_PORT - 256) begin
+      g_ram[1].u_ram.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[0][12] ^= 1'b1;
+      flip_b = 1'b0;
+    end
+  end
+
   task automatic pulse_start();
     @(negedge clk);
     start = 1'b1;
@@ -322,6 +339,14 @@ module tb_mbist;
     stuck_zero = 1'b1;
     run_and_check("stuck-at-0 in macro 0", 2'b01);
     stuck_zero = 1'b0;
+
+    // Flip one bit before the last element of each port
+    $display("mbist: bit 9 of word 0 in macro 0 flipped before the last element of port A");
+    flip_a = 1'b1;
+    run_and_check("flip before port A's last element", 2'b01);
+    $display("mbist: bit 12 of word 0 in macro 1 flipped before the last element of port B");
+    flip_b = 1'b1;
+    run_and_check("flip before port B's last element", 2'b10);
 
     // A clean rerun clears the results
     run_and_check("rerun without faults", 2'b00);
