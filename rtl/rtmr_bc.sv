@@ -118,8 +118,9 @@ module rtmr_bc (
   );
 
   rtmr_mbist #(
-    .MACROS   (2),
-    .TWO_PORTS(1)
+    .MACROS         (2),
+    .TWO_PORTS      (1),
+    .DOUT_REGISTERED(1)
   ) u_bist (
     .clk      (bist_clk),
     .rst_n    (rst_n),
@@ -137,7 +138,19 @@ module rtmr_bc (
     .bist_dout(bist_dout)
   );
 
-  assign bist_dout = bist_port_b ? {local_b_dout, far_b_dout} : {local_a_dout, far_a_dout};
+  // Port A's read registers. Port B's are the read path's far_q and
+  // local_q, so the select between the ports stands behind both registers.
+  logic [15:0] far_a_q;
+  logic [15:0] local_a_q;
+  logic [15:0] far_q;
+  logic [15:0] local_q;
+
+  always_ff @(posedge bist_clk) begin
+    far_a_q <= far_a_dout;
+    local_a_q <= local_a_dout;
+  end
+
+  assign bist_dout = bist_port_b ? {local_q, far_q} : {local_a_q, far_a_q};
 
   // Register the far-end input
   logic [15:0] rx_data_q;
@@ -285,8 +298,6 @@ module rtmr_bc (
   logic        s2_local;
   logic        s2_last;
   logic        s2_header;
-  logic [15:0] far_q;
-  logic [15:0] local_q;
 
   // Issue one read per cycle in the current mode
   assign far_read = (send_mode == SEND_FAR);
