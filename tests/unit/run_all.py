@@ -26,6 +26,7 @@ def tests(simulator, build, seed):
     table.append(("status", [os.path.join(HERE, "run_status.sh"), str(seed)]))
     table.append(("status_reset", [os.path.join(HERE, "run_status_reset.sh"), str(seed)]))
     table.append(("bc_stopped", [os.path.join(HERE, "run_bc_stopped.sh"), str(seed)]))
+    table.append(("fill_gap", [os.path.join(HERE, "run_fill_gap.sh"), str(seed)]))
     table.append(("reload", [os.path.join(HERE, "run_reload.sh"), str(seed)]))
     table.append(("snapshot", [os.path.join(HERE, "run_snapshot.sh"), str(seed)]))
     table.extend((unit, [os.path.join(HERE, "run_%s.sh" % unit), str(seed)]) for unit in ["latency", "latency_check"])
