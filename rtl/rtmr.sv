@@ -132,6 +132,8 @@ module rtmr
   // Power control
   logic        path_fec;
   logic        path_drop;
+  logic        fec_clk_allowed;
+  logic        fec_clk_hold;
   logic        fec_clk_en;
   logic        fec_pass;
   logic        fec_rst_n;
@@ -280,9 +282,11 @@ module rtmr
     .loaded     (tx_cfg_loaded)
   );
 
-  // Counters in core_clk
+  // Counters in core_clk. The receive unit's events come round the FEC
+  // region from the west zone, so they pass a register beside the counters.
   rtmr_stat_snap #(
-    .COUNTERS(7)
+    .COUNTERS  (7),
+    .REGISTERED(7'b101_0011)
   ) u_core_stat (
     .clk        (core_clk),
     .rst_n      (core_rst_sync_n),
@@ -353,19 +357,32 @@ module rtmr
     .cfg_switch_timeout(core_cfg[9:2]),
     .block_start       (block_start),
     .block_fill        (block_fill),
-    .fec_wake          (fec_wake),
     .fec_word_valid    (fec_in_valid),
     .bist_hold         (fec_bist_hold),
     .fec_pwr_ok        (fec_pwr_ok),
     .fec_pwr_en        (fec_pwr_en),
     .path_fec          (path_fec),
     .path_drop         (path_drop),
-    .fec_clk_en        (fec_clk_en),
+    .fec_clk_allowed   (fec_clk_allowed),
+    .fec_clk_hold      (fec_clk_hold),
     .fec_pass          (fec_pass),
     .fec_rst_n         (fec_rst_n),
     .state             (power_state),
     .stat_forced_switch(stat_forced_switch)
   );
+
+  // FEC root clock enable, beside the root gate. The wake and the input valid
+  // come straight from the receive unit, so that the first gated edge stays
+  // three cycles after a block is tagged FEC, one ahead of word 0. The power
+  // controller's terms arrive as levels a cycle old from the north strip.
+  // Like the controller, the flop holds while test_mode is set.
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      fec_clk_en <= 1'b0;
+    end else if (!test_mode) begin
+      fec_clk_en <= fec_clk_allowed && (fec_wake || fec_in_valid || fec_clk_hold);
+    end
+  end
 
   // FEC root clock gate, always-on side of the region's west edge
   rtmr_clock_gate u_fec_root_gate (

@@ -11,14 +11,14 @@ module rtmr_power_ctrl
   input  logic [7:0] cfg_switch_timeout,
   input  logic       block_start,
   input  logic       block_fill,
-  input  logic       fec_wake,
   input  logic       fec_word_valid,
   input  logic       bist_hold,
   input  logic       fec_pwr_ok,
   output logic       fec_pwr_en,
   output logic       path_fec,
   output logic       path_drop,
-  output logic       fec_clk_en,
+  output logic       fec_clk_allowed,
+  output logic       fec_clk_hold,
   output logic       fec_pass,
   output logic       fec_rst_n,
   output logic [2:0] state,
@@ -145,9 +145,14 @@ module rtmr_power_ctrl
               count_next = 6'd0;
             end
           end
+          // The root gate's enable is registered beside the gate, a cycle
+          // after the levels sent to it, so this step lasts one cycle more
+          // to keep four cycles of clock before the reset release
           RUN_CLOCK: begin
-            if (step_done) begin
+            count_next = count + 6'd1;
+            if (count == 6'(STEP_CYCLES)) begin
               step_next = RELEASE;
+              count_next = 6'd0;
             end
           end
           default: begin
@@ -194,9 +199,12 @@ module rtmr_power_ctrl
           switch_count_next = 8'd1;
         end
       end
+      // The path leaves FEC only at a fill block that follows a fill block,
+      // or through DROPPING, so the last FEC block started at least two
+      // blocks before this state and the drain alone tells when it is done
       ON_BYPASS: begin
         count_next = 6'd0;
-        if (!fec_wake && !draining && !bist_hold) begin
+        if (!draining && !bist_hold) begin
           state_next = STOPPING;
           step_next = CLOCK_OFF;
         end
@@ -236,7 +244,8 @@ module rtmr_power_ctrl
       last_fill <= 1'b0;
       drain <= '0;
       fec_pwr_en <= 1'b0;
-      fec_clk_en <= 1'b0;
+      fec_clk_allowed <= 1'b0;
+      fec_clk_hold <= 1'b0;
       fec_pass <= 1'b0;
       fec_reset_release <= 1'b0;
       stat_forced_switch <= 1'b0;
@@ -259,8 +268,8 @@ module rtmr_power_ctrl
         drain <= drain - 1'b1;
       end
       fec_pwr_en <= supply_next;
-      fec_clk_en <= clock_allowed && (fec_wake || fec_word_valid || draining || bist_hold ||
-                                      (state_next == POWERING));
+      fec_clk_allowed <= clock_allowed;
+      fec_clk_hold <= draining || bist_hold || (state_next == POWERING);
       fec_pass <= pass_next;
       fec_reset_release <= release_next;
       stat_forced_switch <= forced;

@@ -36,6 +36,8 @@ module tb_power_ctrl;
   logic       fec_pwr_en;
   logic       path_fec;
   logic       path_drop;
+  logic       fec_clk_allowed;
+  logic       fec_clk_hold;
   logic       fec_clk_en;
   logic       fec_pass;
   logic       fec_rst_n;
@@ -43,6 +45,16 @@ module tb_power_ctrl;
   logic       stat_forced_switch;
 
   rtmr_power_ctrl u_dut (.*);
+
+  // The FEC root clock enable as rtmr makes it beside the root gate, from
+  // the receive unit's wake and valid and the controller's levels
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fec_clk_en <= 1'b0;
+    end else if (!test_mode) begin
+      fec_clk_en <= fec_clk_allowed && (fec_wake || fec_word_valid || fec_clk_hold);
+    end
+  end
 
   always #4 clk = !clk;
 
