@@ -31,7 +31,6 @@ ci: cases-check refmodel-test
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
 	$(MAKE) unit
 	$(MAKE) place check-floorplan check-floorplan-fault equiv signoff-early
-	$(MAKE) eco-ci
 
 # Bench on the RTL, as sign-off runs it
 bench:
@@ -357,15 +356,16 @@ $(PLACE_NETLIST): $(PLACE_DEF)
 equiv: $(EQUIV_NETLIST)
 	$(PROVE_NETLIST) $(EQUIV_NETLIST) $(FLOW_DIR)/equiv
 
-# Mutants made by hand in copies under build/mutants: sign-off's survivors
-# and those of the STATUS catch, each judged by its unit test, the
-# equivalence runs of their units and the lockstep sweep of survivor 108
+# Mutants made by hand in copies under MUTANT_DIR: sign-off's survivors and
+# those of the STATUS catch and of the stopped-clock fix, each judged by its
+# unit test, the equivalence runs of their units, and the lockstep sweep of
+# mutant 108, which must show no difference while core_clk runs
 MUTANT_DIR ?= $(BUILD)/mutants
 MUTANT_PROOFS := 11 108 shown_ready clear_ready
 .PHONY: mutant-check
 
 mutant-check:
-	python3 tests/mutants/mutants.py catch all
+	MUTANT_BUILD=$(MUTANT_DIR) python3 tests/mutants/mutants.py catch all
 	for name in $(MUTANT_PROOFS); do $(PROVE_MUTANT) $$name $(MUTANT_DIR)/equiv_$$name || exit 1; done
 	MUTANT_BUILD=$(MUTANT_DIR) tests/mutants/run_lockstep.sh 108 +phases=4
 
@@ -408,7 +408,7 @@ owncheck: idle-power supply-trace clock-report reset-report
 # four-state runs, on the final netlist unless NETLIST names another
 NETSIM_DIR := $(BUILD)/netsim
 NETLIST ?= $(FINAL_DIR)/rtmr.v
-.PHONY: scan-shift xprop-bypass xprop-reset status-reset-netlist netsim
+.PHONY: scan-shift xprop-bypass xprop-reset status-reset-netlist bc-stopped-netlist netsim
 
 scan-shift:
 	python3 scripts/scan_shift.py --simulator "$(SIMULATE_NETLIST)" --build $(NETSIM_DIR)/scan_shift $(NETLIST)
@@ -424,24 +424,23 @@ status-reset-netlist:
 	NETLIST=$(abspath $(NETLIST)) UNIT_BUILD=$(abspath $(NETSIM_DIR))/status_reset \
 	  NETLIST_SIMULATOR='$(SIMULATE_NETLIST)' tests/unit/run_status_reset.sh 1
 
-netsim: scan-shift xprop-bypass xprop-reset status-reset-netlist
+# Stopped-clock bc reset test on a netlist, its whole sweep
+bc-stopped-netlist:
+	NETLIST=$(abspath $(NETLIST)) UNIT_BUILD=$(abspath $(NETSIM_DIR))/bc_stopped \
+	  NETLIST_SIMULATOR='$(SIMULATE_NETLIST)' tests/unit/run_bc_stopped.sh 1
+
+netsim: scan-shift xprop-bypass xprop-reset status-reset-netlist bc-stopped-netlist
 
 # Whole sign-off from a clean checkout: every layout stage to GDS, the sign-off
-# command in all four modes, and the project's own scripts on the final layout,
-# then release 2.0 held to its sums and the same for its ECO, release 2.1, on
-# its own layout. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change
-# of the figures
+# command in all four modes, and the project's own scripts on the final layout.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change of the figures
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: $(FINAL_DEF)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k check-final netsim owncheck || status=1; \
-	$(MAKE) release-check && $(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/eco
-
-# The ECO of release 2.0
-include eco/eco.mk

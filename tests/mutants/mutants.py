@@ -10,15 +10,13 @@ import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
+BUILD = os.environ.get("MUTANT_BUILD", os.path.join(ROOT, "build", "mutants"))
 
 REGS = "rtl/rtmr_regs.sv"
 CATCH = ("      status_core_caught <= 1'b0;\n"
          "      status_core_steady <= 1'b0;\n")
 SHOWN = "(core_ready && status_core_steady_sync && !status_blank)"
 CLEAR = "    end else if (core_ready && status_toggle_sync && !status_seen) begin\n"
-# Release 2.1's fix and its stopped-clock test, applied to a copy before
-# the edits of a mutant that names them as its base
-FIX = ["eco/bc_reset_rtl.patch", "eco/bc_stopped_test.patch"]
 CORE_SIDE = "  assign core_side_rst_n = rst_n || core_rst_state_n;\n"
 HELD_RESET = ("  always_ff @(posedge clk or negedge core_side_rst_n) begin\n"
               "    if (!core_side_rst_n) begin\n"
@@ -80,31 +78,16 @@ MUTANTS = {
     },
     "108": {
         "change": "u_regs.core_pending is never reset",
-        "edits": [
-            (REGS, "    if (!rst_n) begin\n      core_pending <= 1'b1;\n", "    if (!rst_n) begin\n"),
-            (REGS,
-             "      // Collect writes\n"
-             "      if (config_write && (reg_addr == ADDR_CONTROL || reg_addr == ADDR_SWITCH_TIMEOUT)) begin\n"
-             "        core_pending <= 1'b1;\n"
-             "      end else if (core_start) begin\n"
-             "        core_pending <= 1'b0;\n"
-             "      end\n",
-             "      // Collect writes\n"),
-            (REGS,
-             "  // Held copies, loaded only when a transfer starts\n",
-             "  always_ff @(posedge clk) begin\n"
-             "    if (config_write && (reg_addr == ADDR_CONTROL || reg_addr == ADDR_SWITCH_TIMEOUT)) begin\n"
-             "      core_pending <= 1'b1;\n"
-             "    end else if (core_start) begin\n"
-             "      core_pending <= 1'b0;\n"
-             "    end\n"
-             "  end\n"
-             "\n"
-             "  // Held copies, loaded only when a transfer starts\n"),
-        ],
-        "caught_by": None,
-        "reason": "the reload level of the core receiver starts the same transfer on the same edge "
-                  "while core_clk runs (tests/mutants/run_lockstep.sh)",
+        # Survivor 108 of sign-off's draw on release 2.0's RTL, where no unit
+        # test caught it: while core_clk runs, the reload level of the core
+        # receiver starts the same transfer on the same edge, and the lockstep
+        # sweep still finds no difference. Since the fix only the reset value
+        # starts the transfer of the defaults to a core domain whose clock
+        # stopped before the bc reset. The draw on the fixed RTL holds no such
+        # mutant. The flag is held through the reset, so that the edit does
+        # not depend on how the fix clears it.
+        "edits": [(REGS, PENDING_RESET, "    if (!rst_n) begin\n      core_pending <= core_pending;\n")],
+        "caught_by": "bc_stopped",
         # With the clocks free the checker finds the difference that a
         # stopped core_clk gives
         "proof": {
@@ -117,6 +100,13 @@ MUTANTS = {
             "constants": ["test_mode"],
             "expect": "different",
         },
+    },
+    "111": {
+        "change": "u_bypass.valid_1 stuck at 1",
+        "edits": [("rtl/rtmr_bypass.sv", "    .enable   (in_valid || valid_1 || valid_2),\n",
+                   "    .enable   (in_valid || 1'b1 || valid_2),\n"),
+                  ("rtl/rtmr_bypass.sv", "      valid_2 <= valid_1;\n", "      valid_2 <= 1'b1;\n")],
+        "caught_by": "bypass_path",
     },
     "catch_unreset": {
         "change": "u_regs.status_core_caught is never reset",
@@ -168,8 +158,11 @@ MUTANTS = {
         "change": "u_regs.core_ready stuck at 1 in status_shown",
         "edits": [(REGS, SHOWN, "(status_core_steady_sync && !status_blank)")],
         "caught_by": "status_reset",
-        # Only a late synchronizer cycle shows it, which the RTL cannot make
-        "proof": REGS_PROOF,
+        # On release 2.0's RTL only a late synchronizer cycle showed it, and
+        # the checker found the register file equal with it. The copy now
+        # outlives a bc reset alone, so a STATUS read in the two cycles
+        # before core_ready rises again shows it where the RTL reads 0
+        "proof": dict(REGS_PROOF, expect="different"),
     },
     "clear_toggle": {
         "change": "u_regs.status_toggle_sync stuck at 1 in the clear of u_regs.status_blank",
@@ -198,29 +191,27 @@ MUTANTS = {
     },
     "blank_reset_set": {
         "change": "u_regs.status_blank reset to 1",
-        "edits": [(REGS, "    if (!rst_n) begin\n      status_blank <= 1'b0;\n",
-                   "    if (!rst_n) begin\n      status_blank <= 1'b1;\n")],
+        "edits": [(REGS, "    if (!core_side_rst_n) begin\n      status_blank <= 1'b0;\n",
+                   "    if (!core_side_rst_n) begin\n      status_blank <= 1'b1;\n")],
         "caught_by": None,
-        "reason": "a bc reset clears u_status_reset_sync, which sets the blank on the first edge anyway",
+        "reason": "the reset of the blank also clears u_status_reset_sync, which sets the blank on the "
+                  "first edge anyway",
     },
 
-    # Release 2.1: a mutant of every changed line of eco/bc_reset_rtl.patch,
-    # on the patched copy
+    # Release 2.1's fix of a bc reset with core_clk or tx_clk stopped, one
+    # mutant for every line that it changed
     "core_side_bc": {
         "change": "u_regs.core_side_rst_n follows the bc reset alone",
-        "base": FIX,
         "edits": [(REGS, CORE_SIDE, "  assign core_side_rst_n = rst_n;\n")],
         "caught_by": "bc_stopped",
     },
     "tx_side_bc": {
         "change": "u_regs.tx_side_rst_n follows the bc reset alone",
-        "base": FIX,
         "edits": [(REGS, "  assign tx_side_rst_n = rst_n || tx_rst_state_n;\n", "  assign tx_side_rst_n = rst_n;\n")],
         "caught_by": "bc_stopped",
     },
     "held_bc_reset": {
         "change": "u_regs.status_held reset by the bc reset alone",
-        "base": FIX,
         "edits": [(REGS, HELD_RESET,
                    "  always_ff @(posedge clk or negedge rst_n) begin\n"
                    "    if (!rst_n) begin\n"
@@ -229,7 +220,6 @@ MUTANTS = {
     },
     "held_reset_value": {
         "change": "u_regs.status_held reset to FEC mode (fec_path 1, power_state 3)",
-        "base": FIX,
         "edits": [(REGS, "      status_held <= 4'd0;\n", "      status_held <= 4'b1011;\n")],
         "caught_by": None,
         "reason": "the copy is reset only with the core domain, whose reset also clears "
@@ -238,7 +228,6 @@ MUTANTS = {
     },
     "held_cleared_unready": {
         "change": "u_regs.status_held cleared again while core_ready is 0, as in release 2.0",
-        "base": FIX,
         "edits": [(REGS, HELD_TAKE,
                    "    end else if (!core_ready) begin\n"
                    "      status_held <= 4'd0;\n"
@@ -247,7 +236,6 @@ MUTANTS = {
     },
     "held_unready": {
         "change": "u_regs.core_ready stuck at 1 in the load of u_regs.status_held",
-        "base": FIX,
         "edits": [(REGS, HELD_TAKE, "    end else if (status_toggle_sync != status_seen) begin\n")],
         "caught_by": None,
         "reason": "a copy taken while core_ready is 0 is never shown: status_shown reads 0 until "
@@ -257,13 +245,11 @@ MUTANTS = {
     },
     "steady_sync_bc": {
         "change": "u_regs.u_status_reset_sync reset by the bc reset alone",
-        "base": FIX,
         "edits": [(REGS, "    .rst_n(core_side_rst_n),\n", "    .rst_n(rst_n),\n")],
         "caught_by": "bc_stopped",
     },
     "blank_bc_reset": {
         "change": "u_regs.status_blank reset by the bc reset alone",
-        "base": FIX,
         "edits": [(REGS, BLANK_RESET,
                    "  always_ff @(posedge clk or negedge rst_n) begin\n"
                    "    if (!rst_n) begin\n"
@@ -276,19 +262,16 @@ MUTANTS = {
     },
     "core_toggle_flip": {
         "change": "u_regs.cfg_core_toggle inverted at a start, as in release 2.0, not set against the acknowledge",
-        "base": FIX,
         "edits": [(REGS, "        cfg_core_toggle <= !core_ack_sync;\n", "        cfg_core_toggle <= !cfg_core_toggle;\n")],
         "caught_by": "bc_stopped",
     },
     "tx_toggle_flip": {
         "change": "u_regs.cfg_tx_toggle inverted at a start, as in release 2.0, not set against the acknowledge",
-        "base": FIX,
         "edits": [(REGS, "        cfg_tx_toggle <= !tx_ack_sync;\n", "        cfg_tx_toggle <= !cfg_tx_toggle;\n")],
         "caught_by": "bc_stopped",
     },
     "snap_core_bc": {
         "change": "u_regs.snap_core_toggle reset by the bc reset alone",
-        "base": FIX,
         "edits": [(REGS, SNAP_CORE_RESET,
                    "  always_ff @(posedge clk or negedge rst_n) begin\n"
                    "    if (!rst_n) begin\n"
@@ -297,7 +280,6 @@ MUTANTS = {
     },
     "snap_tx_bc": {
         "change": "u_regs.snap_tx_toggle reset by the bc reset alone",
-        "base": FIX,
         "edits": [(REGS, SNAP_TX_RESET,
                    "  always_ff @(posedge clk or negedge rst_n) begin\n"
                    "    if (!rst_n) begin\n"
@@ -306,7 +288,6 @@ MUTANTS = {
     },
     "snap_tx_reset_value": {
         "change": "u_regs.snap_tx_toggle reset to 1",
-        "base": FIX,
         "edits": [(REGS, "      snap_tx_toggle <= 1'b0;\n", "      snap_tx_toggle <= 1'b1;\n")],
         "caught_by": None,
         "reason": "the toggle is reset only with the tx domain, whose receiver takes the toggle it "
@@ -315,13 +296,11 @@ MUTANTS = {
     },
     "snap_tx_untaken": {
         "change": "u_regs.snapshot_take stuck at 0 at u_regs.snap_tx_toggle",
-        "base": FIX,
         "edits": [(REGS, SNAP_TX_TAKE, "    end else if (1'b0) begin\n      snap_tx_toggle <= !snap_tx_toggle;\n")],
         "caught_by": "bc_stopped",
     },
     "snap_tx_from_core": {
         "change": "u_regs.snap_tx_toggle set to the inverse of u_regs.snap_core_toggle at a SNAPSHOT",
-        "base": FIX,
         "edits": [(REGS, SNAP_TX_TAKE, "    end else if (snapshot_take) begin\n      snap_tx_toggle <= !snap_core_toggle;\n")],
         "caught_by": None,
         "reason": "the two toggles differ only after a bc reset that meets a reset of one counter "
@@ -330,25 +309,14 @@ MUTANTS = {
     },
     "core_pending_any_start": {
         "change": "u_regs.core_pending cleared by every start, as before the fix of design review V1",
-        "base": FIX,
         "edits": [(REGS, "      end else if (core_start && core_ack_sync == cfg_core_toggle) begin\n        core_pending <= 1'b0;\n",
                    "      end else if (core_start) begin\n        core_pending <= 1'b0;\n")],
         "caught_by": "bc_stopped",
     },
     "tx_pending_any_start": {
         "change": "u_regs.tx_pending cleared by every start, as before the fix of design review V1",
-        "base": FIX,
         "edits": [(REGS, "      end else if (tx_start && tx_ack_sync == cfg_tx_toggle) begin\n        tx_pending <= 1'b0;\n",
                    "      end else if (tx_start) begin\n        tx_pending <= 1'b0;\n")],
-        "caught_by": "bc_stopped",
-    },
-    "108_fixed": {
-        "change": "u_regs.core_pending is never reset, on release 2.1's register file",
-        "base": FIX,
-        # Hold the flag through the reset rather than move it out of the
-        # reset block, so that the edit does not depend on how the fix
-        # clears it
-        "edits": [(REGS, PENDING_RESET, "    if (!rst_n) begin\n      core_pending <= core_pending;\n")],
         "caught_by": "bc_stopped",
     },
 }
@@ -370,11 +338,6 @@ def make_copy(name, folder, stream):
         else:
             os.makedirs(os.path.dirname(target), exist_ok=True)
             shutil.copy(source, target)
-    for patch in mutant.get("base", []):
-        result = subprocess.run(["patch", "-p1", "-s", "-d", folder, "-i", os.path.join(ROOT, patch)],
-                                stdin=subprocess.DEVNULL, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-        if result.returncode != 0:
-            raise SystemExit("FAIL: mutant %s: %s does not apply: %s" % (name, patch, result.stdout.strip()))
     for file_name, text, new_text in mutant["edits"]:
         path = os.path.join(folder, file_name)
         with open(path) as handle:
@@ -384,8 +347,7 @@ def make_copy(name, folder, stream):
             raise SystemExit("FAIL: mutant %s: its text is found %d times in %s" % (name, count, file_name))
         with open(path, "w") as handle:
             handle.write(content.replace(text, new_text))
-    base = " on %s" % ", ".join(mutant["base"]) if mutant.get("base") else ""
-    print("mutant %s: %s, applied in %s%s" % (name, mutant["change"], folder, base), file=stream, flush=True)
+    print("mutant %s: %s, applied in %s" % (name, mutant["change"], folder), file=stream, flush=True)
 
 
 def rename_modules(folder, suffix, units):
@@ -460,7 +422,7 @@ def main():
                              "and print its proof unit as shell variables")
     parser.add_argument("name", choices=sorted(MUTANTS) + ["all"],
                         help="a mutant, or with catch every mutant")
-    parser.add_argument("--folder", help="folder of the copy (build/mutants/NAME)")
+    parser.add_argument("--folder", help="folder of the copy (NAME in MUTANT_BUILD, or in build/mutants)")
     parser.add_argument("--suffix", help="with copy: rename every module with this suffix")
     parser.add_argument("--unit", action="append", default=[],
                         help="with --suffix: a wrapper to copy and rename with the RTL")
@@ -472,7 +434,7 @@ def main():
             parser.error("all goes only with catch")
         missed = []
         for name in MUTANTS:
-            folder = os.path.join(ROOT, "build", "mutants", name)
+            folder = os.path.join(BUILD, name)
             make_copy(name, folder, sys.stdout)
             if not catch(name, folder):
                 missed.append(name)
@@ -483,7 +445,7 @@ def main():
         return 0
 
     # Keep the output of proof for the shell, and report on the error stream
-    folder = os.path.abspath(args.folder or os.path.join(ROOT, "build", "mutants", args.name))
+    folder = os.path.abspath(args.folder or os.path.join(BUILD, args.name))
     make_copy(args.name, folder, sys.stderr if args.action == "proof" else sys.stdout)
     if args.suffix:
         renamed = rename_modules(folder, args.suffix, [os.path.abspath(unit) for unit in args.unit])

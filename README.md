@@ -115,25 +115,31 @@ release 2.1, and still rebuilds release 2.0 byte for byte before the ECO.
 
 ## Earlier releases
 
-The main line builds release 2.0 as it was and then release 2.1 on its
-database: `make final` gives release 2.0's layout, and `make signoff` holds
-it to the sums of `runs/release-2.0.md5` before the ECO. Release 2.0 also
-builds alone from its commit, 45ab3b7 (tag `v2.0`, records 019 and 020).
-Release 1.1 (commit a74c992, tag `v1.1`) is the all-layer ECO of release
-1.0 that fixed STATUS after a core reset (records 017 and 018). Release 1.0
-(commit 30c3f65, tag `v1.0`) is the first tape-out (records 015 and 016).
-Neither builds from the main line, whose RTL holds the fix. Rebuild each
-from its commit (or tag) on a clean checkout:
+The main line builds release 3.0 alone. None of the earlier releases builds
+from it, because its RTL holds the fixes of both ECOs, so rebuild each from
+its commit (or tag) on a clean checkout:
 
+    git worktree add ../rtmr-2.1 v2.1 && cd ../rtmr-2.1 && make signoff THREADS=8 && make views THREADS=8
     git worktree add ../rtmr-2.0 45ab3b7 && cd ../rtmr-2.0 && make signoff THREADS=8 && make views THREADS=8
     git worktree add ../rtmr-1.0 30c3f65 && cd ../rtmr-1.0 && make signoff THREADS=8 && make views THREADS=8
     git worktree add ../rtmr-1.1 a74c992 && cd ../rtmr-1.1 && make signoff THREADS=8 && make views THREADS=8
 
-At release 1.1, `make signoff` rebuilds release 1.0 byte for byte, holds it to
-the sums in `runs/release-1.0.md5`, makes the ECO on its database and signs
-off both; `make views` builds both sets of views. Release 1.1's ECO
-scripts stay in `eco/` on the main line; its patches, make rules and
-sign-off configuration live at its commit.
+Release 2.1 (commit aec0d97, tag `v2.1`, records 021 and 022) is the
+metal-only ECO of release 2.0. In a clean clone, `git checkout v2.1 && make
+signoff` rebuilds release 2.0 byte for byte, holds it to the sums in
+`runs/release-2.0.md5`, makes the ECO on its database and signs off both;
+`make views` there builds both sets of views. Release 2.0 (commit 45ab3b7,
+tag `v2.0`, records 019 and 020) builds alone. Release 1.1 (commit a74c992,
+tag `v1.1`, records 017 and 018) is the all-layer ECO of release 1.0 that
+fixed STATUS after a core reset, and its `make signoff` rebuilds release 1.0
+byte for byte, holds it to the sums in `runs/release-1.0.md5`, makes the ECO
+and signs off both. Release 1.0 (commit 30c3f65, tag `v1.0`, records 015 and
+016) is the first tape-out.
+
+The scripts of both ECO stages stay in `eco/` on the main line for the next
+ECO, and so do the locked limits `signoff/rtmr_eco1.limits.toml` and
+`signoff/rtmr_eco2.limits.toml`. Each ECO's patches, make rules and sign-off
+configuration live at its tag.
 
 ## Hand-off views
 
