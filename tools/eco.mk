@@ -21,15 +21,3 @@ ECO_STAGE = $(ECO_STAGE_ENV) $(ECO_SETTINGS) $(LAYOUT_TCL) eco/eco_stage.tcl
 # The flow's final report and GDS merge, on the ECO's database as a variant
 # of its own
 ECO_FINISH = $(LAYOUT) FLOW_VARIANT=$(ECO_FLOW_VARIANT) do-6_report do-gds
-
-# The metal-only ECO of release 2.1: sessions of the router's own on release
-# 2.0's final database. Its detailed routes leave out the router's antenna
-# cure, which may add cells
-ECO2_LAYOUT_TCL = $(LAYOUT_TCL) -threads $(ECO2_THREADS)
-ECO2_ROUTE_ARGS := -skip_antennas
-
-# The flow's final report and GDS merge on the ECO's database, as a variant
-# of its own
-ECO2_FLOW_VARIANT := eco2
-ECO2_RESULTS = $(abspath $(FLOW_DIR))/results/ihp-sg13g2/rtmr/$(ECO2_FLOW_VARIANT)
-ECO2_FINISH = $(LAYOUT) FLOW_VARIANT=$(ECO2_FLOW_VARIANT) NUM_CORES=$(ECO2_THREADS) do-6_report do-gds
