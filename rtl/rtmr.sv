@@ -282,23 +282,34 @@ module rtmr
     .loaded     (tx_cfg_loaded)
   );
 
-  // Counters in core_clk. The receive unit's events come round the FEC
-  // region from the west zone, so they pass a register beside the counters.
+  // Receive events, registered beside the core counters, since they come
+  // round the FEC region from the west zone. They are counted a cycle later,
+  // which a snapshot, taken at no fixed cycle, cannot show.
+  logic [3:0] rx_events;
+
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      rx_events <= 4'd0;
+    end else begin
+      rx_events <= {stat_lost_block, stat_lock_loss, stat_fill_block, stat_data_block};
+    end
+  end
+
+  // Counters in core_clk
   rtmr_stat_snap #(
-    .COUNTERS  (7),
-    .REGISTERED(7'b101_0011)
+    .COUNTERS(7)
   ) u_core_stat (
     .clk        (core_clk),
     .rst_n      (core_rst_sync_n),
     .src_rst_n  (bc_rst_sync_n),
     .test_mode  (test_mode),
-    .increment  ({{5'b0, stat_lost_block},
+    .increment  ({{5'b0, rx_events[3]},
                   {5'b0, stat_forced_switch},
-                  {5'b0, stat_lock_loss},
+                  {5'b0, rx_events[2]},
                   (fec_stat_valid ? {3'b0, fec_stat_uncorrectable} : 6'd0),
                   (fec_stat_valid ? fec_stat_corrected : 6'd0),
-                  {5'b0, stat_fill_block},
-                  {5'b0, stat_data_block}}),
+                  {5'b0, rx_events[1]},
+                  {5'b0, rx_events[0]}}),
     .snap_toggle(snap_core_toggle),
     .ack_toggle (snap_core_ack),
     .snapshot   (snap_core_counts)

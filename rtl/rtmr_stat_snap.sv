@@ -1,8 +1,7 @@
 // Event counters with snapshot
 
 module rtmr_stat_snap #(
-  parameter int COUNTERS = 1,
-  parameter logic [COUNTERS-1:0] REGISTERED = '0
+  parameter int COUNTERS = 1
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -24,31 +23,10 @@ module rtmr_stat_snap #(
   logic count_clk;
   logic snapshot_clk;
 
-  // Register the increments that REGISTERED marks, so that events from a
-  // distant unit reach the adders from a flop beside them. They are counted
-  // a cycle later, which a snapshot, taken at no fixed cycle, cannot show.
-  logic [COUNTERS*6-1:0] late_mask;
-  logic [COUNTERS*6-1:0] increment_late;
-  logic [COUNTERS*6-1:0] counted;
-
-  for (genvar index = 0; index < COUNTERS; index++) begin : g_mask
-    assign late_mask[index*6 +: 6] = {6{REGISTERED[index]}};
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      increment_late <= '0;
-    end else begin
-      increment_late <= increment & late_mask;
-    end
-  end
-
-  assign counted = increment_late | (increment & ~late_mask);
-
   // Count events, wrapping at 16 bits, clocked only on an event
   rtmr_clock_gate u_count_gate (
     .clk      (clk),
-    .enable   ((|counted) || !rst_n),
+    .enable   ((|increment) || !rst_n),
     .test_mode(test_mode),
     .gclk     (count_clk)
   );
@@ -58,7 +36,7 @@ module rtmr_stat_snap #(
       if (!rst_n) begin
         count[index*16 +: 16] <= 16'd0;
       end else begin
-        count[index*16 +: 16] <= count[index*16 +: 16] + {10'd0, counted[index*6 +: 6]};
+        count[index*16 +: 16] <= count[index*16 +: 16] + {10'd0, increment[index*6 +: 6]};
       end
     end
   end
