@@ -92,19 +92,21 @@ module tb_fill_gap;
     .scan_out   (scan_out)
   );
 
-  // The gated FEC clock and the FEC input register's flags, by name in the
-  // RTL and by the flattened nets in a netlist
+  // The gated FEC clock, the FEC input register's flags and the FEC reset,
+  // by name in the RTL and by the flattened nets in a netlist
 `ifdef NETLIST
   `include "fill_gap_probes.svh"
 `else
   `define FEC_CLOCK dut.u_fec.clk
   `define FEC_VALID dut.u_rx.fec_valid
   `define FEC_FIRST dut.u_rx.fec_first
+  `define FEC_RELEASE dut.u_power_ctrl.fec_reset_release
 `endif
 
   wire fec_clock = `FEC_CLOCK;
   wire fec_valid = `FEC_VALID;
   wire fec_first = `FEC_FIRST;
+  wire fec_release = `FEC_RELEASE;
 
   int errors = 0;
   int reported = 0;
@@ -281,6 +283,40 @@ module tb_fill_gap;
     fec_rose = 1'b1;
   end
 
+  // FEC-on sequence: no gated edge while fec_pwr_en is low, and exactly 4
+  // edges that meet the FEC reset asserted before it is released
+  localparam int RESET_EDGES = 4;
+
+  bit release_before = 1'b0;
+  int reset_edges = 0;
+  int releases = 0;
+  int unpowered_edges = 0;
+
+  function automatic void check_power_on();
+    if (edge_gated && fec_pwr_en !== 1'b1) begin
+      unpowered_edges++;
+      if (unpowered_edges == 1) begin
+        fail("gated FEC edge while fec_pwr_en is low");
+      end
+    end
+    if (!$isunknown(fec_release)) begin
+      if (!release_before && edge_gated) begin
+        reset_edges++;
+      end
+      if (fec_release && !release_before) begin
+        releases++;
+        $display("fill gap: FEC reset released after %0d gated edges with it asserted", reset_edges);
+        if (reset_edges != RESET_EDGES) begin
+          fail($sformatf("FEC reset released after %0d gated edges, expected %0d", reset_edges, RESET_EDGES));
+        end
+      end
+      if (!fec_release) begin
+        reset_edges = release_before ? 0 : reset_edges;
+      end
+      release_before = fec_release;
+    end
+  endfunction
+
   // Word 0 of each planned block at the FEC input register, sampled after
   // the edge that loads it (n+3 from its tag in cycle n). That edge must be
   // the first gated one after a stop, and the next must take the word.
@@ -301,6 +337,7 @@ module tb_fill_gap;
       closed_before = 0;
       closed_edges++;
     end
+    check_power_on();
     if (checking) begin
       if (take_due) begin
         taken_at[take_block] = edge_gated;
@@ -507,6 +544,9 @@ module tb_fill_gap;
           fail($sformatf("%s: the FEC clock stopped while the last block drained", block_name(index)));
         end
       end
+    end
+    if (releases != 1) begin
+      fail($sformatf("the FEC reset was released %0d times, expected once", releases));
     end
     if (word0_count != PLAN_BLOCKS) begin
       fail($sformatf("word 0 of %0d of %0d data blocks reached the FEC input", word0_count, PLAN_BLOCKS));
