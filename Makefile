@@ -11,7 +11,7 @@ THREADS ?= 8
 export LINK_PERIOD ?= 6.4
 
 .PHONY: all ci refmodel-test cases cases-check bench signoff-function signoff-early check-floorplan-fault \
-        synth floorplan place check-floorplan place-picture place-timing layout-picture \
+        synth floorplan place check-floorplan place-picture place-timing place-classes cts-classes layout-picture \
         cts global-route route final check-final route-picture clean
 
 all: place
@@ -106,7 +106,7 @@ $(FLOOR_DB): $(SYNTH_NETLIST) flow/config.mk flow/tracks.tcl flow/fastroute.tcl 
 	$(LAYOUT) do-1_synth do-floorplan
 
 # Global placement, scan stitching, repair and legal placement, from the floorplan
-$(PLACE_DEF): $(FLOOR_DB) flow/post_global_place.tcl flow/spares.tcl flow/reset_trees.tcl flow/scan_stitch.tcl flow/domain_fix.tcl
+$(PLACE_DEF): $(FLOOR_DB) flow/post_global_place.tcl flow/sram_read_registers.tcl flow/spares.tcl flow/reset_trees.tcl flow/scan_stitch.tcl flow/domain_fix.tcl
 	$(LAYOUT) do-place
 	ODB_FILE=$(PLACE_DB) DEF_FILE=$@ $(LAYOUT_TCL) $(FLOW_HOME)/scripts/write_def.tcl
 
@@ -140,6 +140,30 @@ place-timing: $(PLACE_DEF)
 	done
 	cat $(FLOW_DIR)/place_timing.txt
 
+# Placed timing by class of path at the slow corner in the functional
+# modes, with the SRAM clock offset that the clock script lays modelled on
+# the ideal clocks
+PLACE_OFFSET ?= 0.4
+place-classes: $(PLACE_DEF) flow/timing_classes.tcl
+	for mode in fec mbist; do \
+	  $(LAYOUT_VIEWS) MODE=$$mode REPORT_DEF=$(PLACE_DEF) REPORT_SDC=$(FLOW_SDC) REPORT_IDEAL_OFFSET=$(PLACE_OFFSET) \
+	    REPORT_FILE=$(FLOW_DIR)/place_classes_$$mode.txt $(LAYOUT_TCL) flow/timing_classes.tcl \
+	    > $(FLOW_DIR)/place_classes_$$mode.log || exit 1; \
+	  cat $(FLOW_DIR)/place_classes_$$mode.txt; \
+	done
+
+# The same after the clock trees, on propagated clocks with wires estimated
+# from the placement
+CTS_DEF = $(LAYOUT_RESULTS)/4_cts.def
+cts-classes: $(CTS_DB) flow/timing_classes.tcl
+	ODB_FILE=$(CTS_DB) DEF_FILE=$(CTS_DEF) $(LAYOUT_TCL) $(FLOW_HOME)/scripts/write_def.tcl > /dev/null
+	for mode in fec mbist; do \
+	  $(LAYOUT_VIEWS) MODE=$$mode REPORT_DEF=$(CTS_DEF) REPORT_SDC=$(FLOW_SDC) REPORT_PROPAGATED=1 \
+	    REPORT_FILE=$(FLOW_DIR)/cts_classes_$$mode.txt $(LAYOUT_TCL) flow/timing_classes.tcl \
+	    > $(FLOW_DIR)/cts_classes_$$mode.log || exit 1; \
+	  cat $(FLOW_DIR)/cts_classes_$$mode.txt; \
+	done
+
 # Clock trees and timing repair behind them, from the placement
 CTS_DB := $(LAYOUT_RESULTS)/4_cts.odb
 GRT_DB := $(LAYOUT_RESULTS)/5_1_grt.odb
@@ -154,7 +178,7 @@ final: $(FINAL_DEF)
 
 $(CTS_DB): $(PLACE_DEF) flow/pre_cts.tcl flow/scan_port_buffers.tcl flow/clock_gates.tcl flow/clock_trunk.tcl \
            flow/domain_legalize.tcl flow/post_cts.tcl flow/clock_drive.tcl flow/clock_fence.tcl flow/clock_balance.tcl flow/fence_corners.tcl flow/scan_mode.tcl \
-           flow/sram_hold.tcl tools/layout.mk
+           flow/sram_hold.tcl flow/sram_clock_offset.tcl tools/layout.mk
 	$(LAYOUT) do-cts
 
 # Global routing with repair and antenna diodes, where a run is judged

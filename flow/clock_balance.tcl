@@ -6,7 +6,8 @@
 # and east column behind the trunk, and the FEC side up to 0.26 ns earlier
 # than the always-on side. Delay the pin's other loads until the two halves
 # of the always-on side meet within 50 ps, then the FEC root gate's clock
-# until the FEC registers meet the always-on side
+# until the FEC registers meet the always-on side. The FEC side must start
+# early enough for that, so the root gate takes its clock from the pin
 set ::balance_cell sg13g2_buf_4
 set balance_limit 0.05
 set block [ord::get_db_block]
@@ -55,19 +56,38 @@ proc group_means {} {
   return $means
 }
 
+# Delay buffers are held only once both loops are done, since a second
+# round puts its buffer ahead of the first
+set ::balance_buffers {}
 proc delay_loads {pins location} {
   set buffer [insert_buffer -buffer_cell $::balance_cell -load_pins $pins -location $location \
                 -buffer_name core_clk_delay -net_name core_clk_delay]
-  set_dont_touch $buffer
+  lappend ::balance_buffers $buffer
   estimate_parasitics -placement
 }
 
-# Delay the pin's loads other than the trunk
+# Feed the FEC root gate from the pin through a buffer of its own, so that
+# delaying the west zone's tree does not delay the FEC side with it. The
+# tree builder hung the gate on a leaf of that tree, three levels down
+set root_pin [get_pins u_fec_root_gate/u_cell/CLK]
+set root_inst [sta::sta_to_db_inst [get_cells u_fec_root_gate/u_cell]]
+lassign [$root_inst getLocation] root_x root_y
+set root_place [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]
+set root_feed [insert_buffer -buffer_cell $::balance_cell -load_pins $root_pin -location $root_place \
+                 -buffer_name core_clk_root -net_name core_clk_root]
+set feed_input [[sta::sta_to_db_inst $root_feed] findITerm A]
+$feed_input disconnect
+$feed_input connect [[$block findBTerm core_clk] getNet]
+set_dont_touch $root_feed
+estimate_parasitics -placement
+
+# Delay the pin's loads other than the trunk and the root gate's feed
 proc port_loads {} {
   set loads {}
   foreach iterm [[[[ord::get_db_block] findBTerm core_clk] getNet] getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && ![string match core_clk_trunk* [$inst getName]]} {
+    if {[$iterm isInputSignal] && ![string match core_clk_trunk* [$inst getName]] &&
+        ![string match core_clk_root* [$inst getName]]} {
       lappend loads [get_pins -of_objects [sta::db_inst_to_sta $inst] -filter "name == [[$iterm getMTerm] getName]"]
     }
   }
@@ -88,10 +108,6 @@ for {set round 0} {$round < 12} {incr round} {
 }
 
 # Delay the FEC root gate's clock
-set root_pin [get_pins u_fec_root_gate/u_cell/CLK]
-set root_inst [sta::sta_to_db_inst [get_cells u_fec_root_gate/u_cell]]
-lassign [$root_inst getLocation] root_x root_y
-set root_place [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]
 for {set round 0} {$round < 12} {incr round} {
   lassign [group_means] fec_mean fec_count near_mean near_count far_mean far_count
   set always_on_mean [expr {($near_mean * $near_count + $far_mean * $far_count) / ($near_count + $far_count)}]
@@ -101,6 +117,9 @@ for {set round 0} {$round < 12} {incr round} {
   }
   delay_loads $root_pin $root_place
   incr added
+}
+foreach buffer $::balance_buffers {
+  set_dont_touch $buffer
 }
 detailed_placement
 estimate_parasitics -placement

@@ -23,3 +23,26 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 puts "Clock cells upsized for nets stretched by legalization: $resized"
+
+# Drive the FEC root gate's output from a strong buffer just inside the
+# region beside it. The gate has a single drive strength, and the tree
+# builder put the FEC tree's first cell at the middle of its sinks, so the
+# gate drove 190 fF through a 1.2 ns slew and the whole FEC tree came 1.1 ns
+# after the always-on one at the slow corner
+set root_gate [$block findInst u_fec_root_gate/u_cell]
+set root_output [$root_gate findITerm GCLK]
+set root_loads {}
+foreach iterm [[$root_output getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend root_loads [get_pins -of_objects [sta::db_inst_to_sta [$iterm getInst]] -filter "name == [[$iterm getMTerm] getName]"]
+  }
+}
+set fec_edge [lindex [[$block findRegion fec] getBoundaries] 0]
+lassign [$root_gate getLocation] gate_x gate_y
+set root_buffer [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $root_loads \
+                   -location [list [expr {[$fec_edge xMin] / double([$block getDbUnitsPerMicron]) + 10}] \
+                                   [expr {$gate_y / double([$block getDbUnitsPerMicron])}]] \
+                   -buffer_name fec_root_drive -net_name fec_root_drive]
+set_dont_touch $root_buffer
+detailed_placement
+puts "FEC root gate: [llength $root_loads] loads behind [get_full_name $root_buffer]"

@@ -14,6 +14,7 @@ set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] scan_mode.tcl]
 source [file join [file dirname [info script]] sram_hold.tcl]
 estimate_parasitics -placement
+source [file join [file dirname [info script]] sram_clock_offset.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
 puts "Before repair: setup [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns,\
  hold [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns"

@@ -24,10 +24,38 @@ proc layout_buffer {inst} {
   return [expr {[regexp {_(buf|inv)_} [[$inst getMaster] getName]] && ![regexp {^(u_|_[0-9]+_$)} $name]}]
 }
 
-# Take the layout's buffers off a net and join every load to it again
+# Move a cell to the middle of the cells that it drives
+proc move_to_loads {inst} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$output getNet] getITerms] {
+      if {![$load isOutputSignal]} {
+        lassign [[$load getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+      }
+    }
+  }
+  if {$count > 0} {
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  }
+}
+
+# Take the layout's buffers off a net and join every load to it again.
+# Placement's timing repair may have put in an inverter that feeds logic
+# rebuilt for the inverted level, so an inverter stays as a load of the tree,
+# moved to the middle of its own loads, since the repair may have left it
+# in another zone
 proc strip_buffers {root} {
   set loads {}
   set buffers {}
+  set inverters 0
   set nets [list $root]
   while {[llength $nets] > 0} {
     set next {}
@@ -37,10 +65,11 @@ proc strip_buffers {root} {
           continue
         }
         set inst [$iterm getInst]
-        if {[layout_buffer $inst]} {
-          if {[regexp {_inv_} [[$inst getMaster] getName]]} {
-            utl::error FLW 950 "Reset net [$root getName] passes the inverter [$inst getName]."
-          }
+        if {[layout_buffer $inst] && [regexp {_inv_} [[$inst getMaster] getName]]} {
+          incr inverters
+          lappend loads $iterm
+          move_to_loads $inst
+        } elseif {[layout_buffer $inst]} {
           lappend buffers $inst
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -53,6 +82,9 @@ proc strip_buffers {root} {
       }
     }
     set nets $next
+  }
+  if {$inverters > 0} {
+    puts "Reset net [$root getName]: $inverters layout inverters kept as loads"
   }
   foreach iterm $loads {
     $iterm disconnect
@@ -240,6 +272,29 @@ if {$fec_driver eq {} || [$fec_driver getGroup] eq $fec_group} {
 # hangs its branch on the trunk buffer at its entry. No branch enters the
 # FEC region, whose registers take the FEC reset alone
 set core_loads [strip_buffers $core_root]
+
+# Take always-on loads that global placement left inside the region, where
+# a register that fans out to the lanes can be pulled, out to its nearest
+# edge, where the legalizer would put them
+set pulled 0
+set edge_gap [um 5]
+foreach iterm $core_loads {
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] x y
+  if {[zone_of $x $y] ne "fec" || [$inst getGroup] eq $fec_group} {
+    continue
+  }
+  set moves [list [list [expr {$y - [$fec_box yMin]}] $x [expr {[$fec_box yMin] - $edge_gap - [[$inst getMaster] getHeight]}]] \
+                  [list [expr {[$fec_box yMax] - $y}] $x [expr {[$fec_box yMax] + $edge_gap}]] \
+                  [list [expr {$x - [$fec_box xMin]}] [expr {[$fec_box xMin] - $edge_gap - [[$inst getMaster] getWidth]}] $y] \
+                  [list [expr {[$fec_box xMax] - $x}] [expr {[$fec_box xMax] + $edge_gap}] $y]]
+  lassign [lindex [lsort -integer -index 0 $moves] 0] - new_x new_y
+  $inst setLocation $new_x $new_y
+  incr pulled
+}
+if {$pulled > 0} {
+  puts "Core reset: $pulled always-on loads moved out of the FEC region to its nearest edge"
+}
 array set zone_loads {}
 foreach iterm $core_loads {
   lassign [[$iterm getInst] getLocation] x y

@@ -216,6 +216,37 @@ foreach inst $macros {
   }
   report_item [expr {$clear && $held}] channel:[plain_name $inst] \
     "y [um $cy0] to [um $cy1] in front of the pins, clear [expr {$clear ? "yes" : "no"}], soft blockage [expr {$held ? "yes" : "no"}]"
+
+  # Read registers: every data output drives only register D pins, each in
+  # the channel within 50 um of its pin along the edge, which the last pins
+  # at the core's edge need
+  set read_registers 0
+  set strays {}
+  foreach iterm [$inst getITerms] {
+    if {![string match {[AB]_DOUT*} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    foreach load [[$iterm getNet] getITerms] {
+      if {$load eq $iterm} {
+        continue
+      }
+      set load_inst [$load getInst]
+      set load_box [$load_inst getBBox]
+      set load_x [expr {([$load_box xMin] + [$load_box xMax]) / 2}]
+      if {[[$load getMTerm] getName] ne "D" || ![string match sg13g2_*df* [[$load_inst getMaster] getName]]} {
+        lappend strays "[[$iterm getMTerm] getName] drives [plain_name $load_inst]/[[$load getMTerm] getName]"
+      } elseif {![overlaps $load_box [expr {$cx0 - 50 * $dbu}] $cy0 [expr {$cx1 + 50 * $dbu}] $cy1] ||
+                abs($load_x - $pin_x) > 50 * $dbu} {
+        lappend strays "[[$iterm getMTerm] getName] drives [plain_name $load_inst] at [um $load_x], [um [$load_box yMin]]"
+      } else {
+        incr read_registers
+      }
+    }
+  }
+  report_item [expr {[llength $strays] == 0 && $read_registers > 0}] read:[plain_name $inst] \
+    "$read_registers read registers in the channel at their pins[expr {[llength $strays] ? ", [llength $strays] not: [lrange $strays 0 3]" : ""}]"
 }
 
 # Pins by interface and edge
