@@ -14,8 +14,8 @@
 # With NETLIST set, the bench runs on that flat netlist with the kit's cell
 # and SRAM models in the four-state simulator whose command NETLIST_SIMULATOR
 # gives (without timing checks). The FEC clock is probed at the output of the
-# root gate, the FEC input flags and the FEC reset at their registers, found
-# by name.
+# root gate, the FEC input flags, the FEC reset and the clamp enable at their
+# registers, found by name.
 
 set -e
 
@@ -75,6 +75,7 @@ probes = [
     ("FEC_VALID", "u_rx/fec_valid", "Q"),
     ("FEC_FIRST", "u_rx/fec_first", "Q"),
     ("FEC_RELEASE", "u_power_ctrl/fec_reset_release", "Q"),
+    ("FEC_PASS", "u_power_ctrl/fec_pass", "Q"),
 ]
 missing = []
 with open(sys.argv[2], "w") as handle:

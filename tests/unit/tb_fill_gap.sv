@@ -101,12 +101,14 @@ module tb_fill_gap;
   `define FEC_VALID dut.u_rx.fec_valid
   `define FEC_FIRST dut.u_rx.fec_first
   `define FEC_RELEASE dut.u_power_ctrl.fec_reset_release
+  `define FEC_PASS dut.u_power_ctrl.fec_pass
 `endif
 
   wire fec_clock = `FEC_CLOCK;
   wire fec_valid = `FEC_VALID;
   wire fec_first = `FEC_FIRST;
   wire fec_release = `FEC_RELEASE;
+  wire fec_pass = `FEC_PASS;
 
   int errors = 0;
   int reported = 0;
@@ -283,14 +285,18 @@ module tb_fill_gap;
     fec_rose = 1'b1;
   end
 
-  // FEC-on sequence: no gated edge while fec_pwr_en is low, and exactly 4
-  // edges that meet the FEC reset asserted before it is released
+  // FEC-on sequence: no gated edge while fec_pwr_en is low, exactly 4
+  // edges that meet the FEC reset asserted before it is released, and the
+  // clamps released 4 cycles after the reset
   localparam int RESET_EDGES = 4;
+  localparam int CLAMP_CYCLES = 4;
 
   bit release_before = 1'b0;
   int reset_edges = 0;
   int releases = 0;
   int unpowered_edges = 0;
+  int release_age = -1;
+  bit pass_before = 1'b0;
 
   function automatic void check_power_on();
     if (edge_gated && fec_pwr_en !== 1'b1) begin
@@ -313,7 +319,14 @@ module tb_fill_gap;
       if (!fec_release) begin
         reset_edges = release_before ? 0 : reset_edges;
       end
+      release_age = !fec_release ? -1 : (release_before ? release_age + 1 : 0);
       release_before = fec_release;
+    end
+    if (!$isunknown(fec_pass)) begin
+      if (fec_pass && !pass_before && release_age != CLAMP_CYCLES) begin
+        fail($sformatf("clamps released %0d cycles after the FEC reset, expected %0d", release_age, CLAMP_CYCLES));
+      end
+      pass_before = fec_pass;
     end
   endfunction
 
