@@ -335,6 +335,28 @@ $gate setOrient R0
 $gate setLocation [dbu $x] [dbu $y]
 $gate setPlacementStatus FIRM
 
+# Fix the FEC clock enable's flop beside the gate, on the row below it, so
+# that the enable's path from the flop to the gate stays a few microns long
+set enable_flops {}
+foreach inst [$block getInsts] {
+  if {[string match fec_clk_en* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+    lappend enable_flops $inst
+  }
+}
+if {[llength $enable_flops] != 1} {
+  utl::error FLW 935 "Found [llength $enable_flops] FEC clock enable flops, where the root gate needs one."
+}
+set enable_flop [lindex $enable_flops 0]
+set enable_x [expr {$x + $gate_width - [[$enable_flop getMaster] getWidth] / double($dbu)}]
+set enable_y [dbu [expr {$y - $row_height}]]
+foreach row [$block getRows] {
+  if {[lindex [$row getOrigin] 1] == $enable_y} {
+    $enable_flop setOrient [$row getOrient]
+  }
+}
+$enable_flop setLocation [dbu $enable_x] $enable_y
+$enable_flop setPlacementStatus FIRM
+
 # Place every signal pin where release 1.0 has it, so that the block drops
 # into the chip's floorplan as it is. Release 1.0 placed them by interface
 # and edge: forward receive west and forward transmit east at mid-height,

@@ -4,10 +4,11 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # Leave out the TAP with its reset synchronizer, the first stage of every
-# synchronizer, the flop that catches the core reset for STATUS, and the
-# power controller, so that shifting never moves the clamps, the FEC reset
-# or the supply switch and never samples an asynchronous input
-set excluded_patterns {u_tap/* u_tck_rst/* */stage1* u_regs/status_core_caught* u_power_ctrl/*}
+# synchronizer, the flop that catches the core reset for STATUS, the power
+# controller and the FEC clock enable beside the root gate, so that shifting
+# never moves the clamps, the FEC reset, the FEC clock or the supply switch
+# and never samples an asynchronous input
+set excluded_patterns {u_tap/* u_tck_rst/* */stage1* u_regs/status_core_caught* u_power_ctrl/* fec_clk_en*}
 
 # Map each flop to its scan twin, which adds the SCD and SCE pins
 set scan_twin {

@@ -13,6 +13,9 @@ set offset_target 0.4
 set offset_cell sg13g2_buf_8
 set fanout_limit 8
 set reach 400
+set far_reach 1500
+set window 0.4
+set tries 8
 set halo [expr {20 * $dbu}]
 
 proc late_arrival {pin} {
@@ -81,10 +84,14 @@ foreach inst [$block getInsts] {
   }
   foreach port {A B} {
     lassign [port_pins $inst $port] clock_pins register_clocks
+    # The tree builder may hang a port's two clock pins on different leaves.
+    # Join them on the functional pin's net, which the new buffer then drives
     set net [[lindex $clock_pins 0] getNet]
-    foreach pin $clock_pins {
+    foreach pin [lrange $clock_pins 1 end] {
       if {[$pin getNet] ne $net} {
-        utl::error FLW 970 "[$inst getName] has ${port}_CLK and ${port}_BIST_CLK on different nets."
+        $pin disconnect
+        $pin connect $net
+        puts "SRAM clock [$inst getName] ${port}: [[$pin getMTerm] getName] joined to [$net getName]"
       }
     }
     if {[llength $register_clocks] == 0} {
@@ -94,33 +101,58 @@ foreach inst [$block getInsts] {
     set before [late_arrival [timer_pin [lindex $clock_pins 0]]]
     set target [expr {$reference - $offset_target}]
 
-    # Walk up the tree through buffers and inverter pairs, never past a clock
-    # gate, and keep each net that a buffer within reach of the pins drives.
-    # The output of a clock gate or a port is no candidate: a long branch on
-    # the FEC root gate's output slowed the whole FEC tree by 1.1 ns
-    set candidates {}
-    set walk $net
-    set inverted 0
+    # Candidates: the nets of the same gated tree, from the clock gate's or
+    # the port's net down through buffers and inverter pairs and never past
+    # another gate, whose driving buffer stands within 400 um of the pins, or
+    # 1,500 um for one of drive 8 or more, and arrives early enough. The
+    # FEC tree's upper levels stand at the region's middle, up to 1,000 um
+    # from the delay SRAMs. The gate's or the port's own net is none: a
+    # long branch on the FEC root gate's output slowed the whole FEC tree by
+    # 1.1 ns
     set pin_box [[lindex $clock_pins 0] getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set source $net
+    set inverted 0
     while {1} {
-      set driver [net_driver $walk]
+      set driver [net_driver $source]
       if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
         break
       }
       set inverted [expr {$inverted ^ [regexp {_inv_} [[[$driver getInst] getMaster] getName]]}]
-      set walk [[[$driver getInst] findITerm A] getNet]
-      set upper [expr {$walk eq "NULL" ? "" : [net_driver $walk]}]
-      if {$upper eq "" || ![regexp {^sg13g2_(buf|inv)_} [[[$upper getInst] getMaster] getName]]} {
-        break
-      }
-      lassign [[$upper getInst] getLocation] driver_x driver_y
-      set distance [expr {(abs($driver_x - $pin_x) + abs($driver_y - $pin_y)) / double($dbu)}]
-      if {!$inverted && $distance <= $reach} {
-        lappend candidates [list $walk]
+      set source [[[$driver getInst] findITerm A] getNet]
+    }
+    set candidates {}
+    set walk [list [list $source $inverted]]
+    while {[llength $walk] > 0} {
+      lassign [lindex $walk 0] walk_net walk_inverted
+      set walk [lrange $walk 1 end]
+      foreach load [$walk_net getITerms] {
+        set load_inst [$load getInst]
+        if {[$load isOutputSignal] || ![regexp {^sg13g2_(buf|inv)_} [[$load_inst getMaster] getName]]} {
+          continue
+        }
+        set output [$load_inst findITerm [expr {[regexp {_inv_} [[$load_inst getMaster] getName]] ? "Y" : "X"}]]
+        set output_net [$output getNet]
+        if {$output_net eq "NULL" || $output_net eq $net} {
+          continue
+        }
+        set output_inverted [expr {$walk_inverted ^ [regexp {_inv_} [[$load_inst getMaster] getName]]}]
+        lappend walk [list $output_net $output_inverted]
+        lassign [$load_inst getLocation] driver_x driver_y
+        set distance [expr {(abs($driver_x - $pin_x) + abs($driver_y - $pin_y)) / double($dbu)}]
+        regexp {_([0-9]+)$} [[$load_inst getMaster] getName] -> drive
+        set in_reach [expr {$distance <= $reach || ($distance <= $far_reach && $drive >= 8)}]
+        if {$output_inverted == $inverted && $in_reach && ![string match sram_clock* [$load_inst getName]] &&
+            [llength [$output_net getITerms]] <= $fanout_limit} {
+          set arrival [late_arrival [timer_pin $output]]
+          if {$arrival ne "" && $arrival < $target && $arrival > $target - $window} {
+            lappend candidates [list $output_net $distance]
+          }
+        }
       }
     }
+    set candidates [lrange [lsort -real -index 1 $candidates] 0 [expr {$tries - 1}]]
 
     # Insert a buffer beside the pins, in the channel past the halo
     set pin_box [[lindex $clock_pins 0] getBBox]

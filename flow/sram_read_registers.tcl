@@ -120,34 +120,65 @@ foreach inst $macros {
     }
   }
 
-  # Pack the registers in pin order, each row filled from the west
-  foreach item [lsort -integer -index 0 $flops] {
-    lassign $item pin_x side flop
-    set width [[$flop getMaster] getWidth]
-    set want [expr {$pin_x - $width / 2}]
-    set best ""
-    for {set row 0} {$row < $row_limit} {incr row} {
-      set free [expr {[info exists row_free($side,$row)] ? $row_free($side,$row) : -1}]
-      set x [expr {max($want, $free)}]
-      if {$best eq "" || $x - $want < [lindex $best 1] - $want} {
-        set best [list $row $x]
-      }
-      if {$x - $want <= $spread_limit} {
-        break
-      }
-    }
-    lassign $best row x
-    set x [expr {min($x, [[$block getCoreArea] xMax] - $width)}]
-    set row_free($side,$row) [expr {$x + $width}]
-    if {$side eq "bottom"} {
-      set y [expr {[$box yMin] - $halo - ($row + 1) * $row_height}]
+  if {[llength $flops] == 0} {
+    continue
+  }
+
+  # Pack the registers in pin order in rows, those of the west half of the
+  # pins from the west and those of the east half from the east, so that
+  # the last pins at the core's or the fence's edge keep their registers
+  set east_limit [[$block getCoreArea] xMax]
+  set group [[lindex [lindex $flops 0] 2] getGroup]
+  if {$group ne "NULL" && [$group getRegion] ne "NULL"} {
+    set east_limit [expr {min($east_limit, [[lindex [[$group getRegion] getBoundaries] 0] xMax])}]
+  }
+  set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+  set west_half {}
+  set east_half {}
+  foreach item $flops {
+    if {[lindex $item 0] < $middle} {
+      lappend west_half $item
     } else {
-      set y [expr {[$box yMax] + $halo + $row * $row_height}]
+      lappend east_half $item
     }
-    $flop setLocation $x $y
-    $flop setPlacementStatus PLACED
-    set farthest [expr {max($farthest, abs($x - $want))}]
-    incr placed
+  }
+  foreach {half items} [list west [lsort -integer -index 0 $west_half] east [lsort -integer -decreasing -index 0 $east_half]] {
+    foreach item $items {
+      lassign $item pin_x side flop
+      set width [[$flop getMaster] getWidth]
+      set want [expr {$pin_x - $width / 2}]
+      set best ""
+      for {set row 0} {$row < $row_limit} {incr row} {
+        if {$half eq "west"} {
+          set free [expr {[info exists row_free($side,$row,west)] ? $row_free($side,$row,west) : -1}]
+          set x [expr {max($want, $free)}]
+        } else {
+          set free [expr {[info exists row_free($side,$row,east)] ? $row_free($side,$row,east) : $east_limit}]
+          set x [expr {min($want, $free - $width)}]
+        }
+        if {$best eq "" || abs($x - $want) < abs([lindex $best 1] - $want)} {
+          set best [list $row $x]
+        }
+        if {abs($x - $want) <= $spread_limit} {
+          break
+        }
+      }
+      lassign $best row x
+      if {$half eq "west"} {
+        set row_free($side,$row,west) [expr {$x + $width}]
+      } else {
+        set row_free($side,$row,east) $x
+      }
+      if {$side eq "bottom"} {
+        set y [expr {[$box yMin] - $halo - ($row + 1) * $row_height}]
+      } else {
+        set y [expr {[$box yMax] + $halo + $row * $row_height}]
+      }
+      $flop setLocation $x $y
+      $flop setPlacementStatus PLACED
+      set farthest [expr {max($farthest, abs($x - $want))}]
+      incr placed
+    }
   }
 }
 if {[llength $faults] > 0} {
