@@ -281,13 +281,22 @@ module tb_fill_gap;
   int closed_before = 0;
   bit checking = 1'b0;
 
-  always @(posedge fec_clock) begin
-    fec_rose = 1'b1;
+  // Take only clean rises, since the gate's output is unknown in four states
+  // until the core reset has reached its enable
+  logic fec_clock_last = 1'b0;
+
+  always @(fec_clock) begin
+    if (fec_clock === 1'b1 && fec_clock_last === 1'b0) begin
+      fec_rose = 1'b1;
+    end
+    fec_clock_last = fec_clock;
   end
 
   // FEC-on sequence: no gated edge while fec_pwr_en is low, exactly 4
   // edges that meet the FEC reset asserted before it is released, and the
-  // clamps released 4 cycles after the reset
+  // clamps released 4 cycles after the reset. The flops hold random or
+  // unknown values until the first core_clk edge applies the core reset, so
+  // the checks start two cycles later.
   localparam int RESET_EDGES = 4;
   localparam int CLAMP_CYCLES = 4;
 
@@ -297,8 +306,20 @@ module tb_fill_gap;
   int unpowered_edges = 0;
   int release_age = -1;
   bit pass_before = 1'b0;
+  bit clock_unknown = 1'b0;
+  int core_cycles = 0;
 
   function automatic void check_power_on();
+    core_cycles++;
+    if (core_cycles < 3) begin
+      release_before = (fec_release === 1'b1);
+      pass_before = (fec_pass === 1'b1);
+      return;
+    end
+    if (core_rst_n === 1'b1 && $isunknown(fec_clock) && !clock_unknown) begin
+      fail("FEC clock unknown after the core reset");
+      clock_unknown = 1'b1;
+    end
     if (edge_gated && fec_pwr_en !== 1'b1) begin
       unpowered_edges++;
       if (unpowered_edges == 1) begin
