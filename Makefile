@@ -405,26 +405,62 @@ OWNCHECK_VIEWS = $(LAYOUT_VIEWS) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
 TYP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_VIEWS)/lib/$(SRAM_CELL)_typ_1p20V_25C.lib
 SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_VIEWS)/lib/$(SRAM_CELL)_slow_1p08V_125C.lib
 FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_VIEWS)/lib/$(SRAM_CELL)_fast_1p32V_m55C.lib
-.PHONY: idle-power supply-trace clock-report reset-report owncheck
+.PHONY: idle-power supply-trace clock-report reset-report clock-report-fault owncheck owncheck-layout
 
-# Standard-cell power with the link sending fill against the workload's
+# Standard-cell power with the link sending fill against the workload's, at
+# each grade
+OWNCHECK_GRADES := 7.2727 6.4
 idle-power: $(OWNCHECK_DEF) $(OWNCHECK_NETLIST)
-	$(OWNCHECK_VIEWS) TYP_LIBS="$(TYP_LIBS)" python3 scripts/idle_power.py --netlist $(OWNCHECK_NETLIST) \
-	  --def $(OWNCHECK_DEF) --sdc $(OWNCHECK_SDC) --build $(OWNCHECK_DIR)/idle_power \
-	  --simulator "$(SIMULATE_NETLIST)" --layout "$(OWNCHECK_LAYOUT)"
+	status=0; for period in $(OWNCHECK_GRADES); do \
+	  $(OWNCHECK_VIEWS) TYP_LIBS="$(TYP_LIBS)" LINK_PERIOD=$$period python3 scripts/idle_power.py \
+	    --netlist $(OWNCHECK_NETLIST) --def $(OWNCHECK_DEF) --sdc $(OWNCHECK_SDC) --build $(OWNCHECK_DIR)/idle_power/$$period \
+	    --simulator "$(SIMULATE_NETLIST)" --layout "$(OWNCHECK_LAYOUT)" || status=1; \
+	done; exit $$status
 
-# Each rail from its taps to every supply pin, and the cuts at each crossing
+# Each rail from its taps to every supply pin, and the cuts at each crossing.
+# The trace reads no constraints, so one run holds for both grades
 supply-trace: $(OWNCHECK_DEF)
 	$(LAYOUT_VIEWS) LAYOUT_DEF=$(OWNCHECK_DEF) $(OWNCHECK_LAYOUT) scripts/supply_trace.tcl
 
-# Utilization, and skew and insertion delay of each clock and domain
-clock-report: $(OWNCHECK_DEF)
-	$(OWNCHECK_VIEWS) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" CLOCK_SDC=$(OWNCHECK_SDC) \
-	  CLOCK_BUILD=$(OWNCHECK_DIR)/clock_report LAYOUT_DEF=$(OWNCHECK_DEF) $(OWNCHECK_LAYOUT) scripts/clock_report.tcl
+# The wires of each corner for the clock and reset reports, extracted and
+# scaled as for the hand-off views. The layout's path is kept beside them, so
+# that another layout given the same folder is extracted anew
+OWNCHECK_WIRES = $(OWNCHECK_DIR)/wires
+OWNCHECK_SPEF = $(VIEWS_CORNERS:%=$(OWNCHECK_WIRES)/rtmr_%.spef)
 
-reset-report: $(OWNCHECK_DEF)
-	$(OWNCHECK_VIEWS) SLOW_LIBS="$(SLOW_LIBS)" TYP_LIBS="$(TYP_LIBS)" FAST_LIBS="$(FAST_LIBS)" RESET_SDC=$(OWNCHECK_SDC) \
-	  RESET_BUILD=$(OWNCHECK_DIR)/reset_report LAYOUT_DEF=$(OWNCHECK_DEF) $(OWNCHECK_LAYOUT) scripts/reset_report.tcl
+$(OWNCHECK_WIRES)/layout.txt: owncheck-layout
+	@mkdir -p $(@D)
+	@echo $(abspath $(OWNCHECK_DEF)) | cmp -s - $@ || echo $(abspath $(OWNCHECK_DEF)) > $@
+
+$(OWNCHECK_SPEF) &: $(OWNCHECK_DEF) $(OWNCHECK_WIRES)/layout.txt flow/views.tcl
+	$(LAYOUT_VIEWS) VIEW_STEP=wires VIEW_DEF=$(OWNCHECK_DEF) VIEW_DIR=$(OWNCHECK_WIRES) VIEW_WORK=$(OWNCHECK_WIRES) \
+	  VIEW_CORNERS="$(VIEWS_CORNERS)" $(VIEWS_CAPACITANCES) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  $(VIEWS_EXTRACT) flow/views.tcl > $(OWNCHECK_WIRES)/wires.log || (tail -20 $(OWNCHECK_WIRES)/wires.log; false)
+	grep '^Wrote' $(OWNCHECK_WIRES)/wires.log
+
+# Utilization, skew and insertion delay of each clock and domain, and the
+# SRAM clock offsets
+clock-report: $(OWNCHECK_DEF) $(OWNCHECK_SPEF)
+	$(LAYOUT_VIEWS) SLOW_LIBS="$(SLOW_LIBS)" TYP_LIBS="$(TYP_LIBS)" FAST_LIBS="$(FAST_LIBS)" CLOCK_SDC=$(OWNCHECK_SDC) \
+	  WIRES_DIR=$(OWNCHECK_WIRES) LAYOUT_DEF=$(OWNCHECK_DEF) $(OWNCHECK_LAYOUT) scripts/clock_report.tcl
+
+reset-report: $(OWNCHECK_DEF) $(OWNCHECK_SPEF)
+	$(LAYOUT_VIEWS) SLOW_LIBS="$(SLOW_LIBS)" TYP_LIBS="$(TYP_LIBS)" FAST_LIBS="$(FAST_LIBS)" RESET_SDC=$(OWNCHECK_SDC) \
+	  WIRES_DIR=$(OWNCHECK_WIRES) LAYOUT_DEF=$(OWNCHECK_DEF) $(OWNCHECK_LAYOUT) scripts/reset_report.tcl
+
+# The clock report on a copy of the layout whose first delay SRAM takes port
+# B's clock through a delay cell, which it must fail at every corner by that
+# port's offset
+SRAM_FAULT_DIR = $(OWNCHECK_DIR)/sram_fault
+SRAM_FAULT_PORT := u_fec/u_lane0/u_delay/u_ram/u_macro port B
+clock-report-fault: $(OWNCHECK_DEF)
+	mkdir -p $(SRAM_FAULT_DIR)
+	$(LAYOUT_VIEWS) LAYOUT_DEF=$(OWNCHECK_DEF) FAULT_DEF=$(SRAM_FAULT_DIR)/rtmr.def $(OWNCHECK_LAYOUT) scripts/sram_clock_fault.tcl
+	$(MAKE) --no-print-directory clock-report OWNCHECK_DEF=$(SRAM_FAULT_DIR)/rtmr.def OWNCHECK_DIR=$(SRAM_FAULT_DIR) \
+	  > $(SRAM_FAULT_DIR)/clock_report.log 2>&1; status=$$?; grep '^FAULT' $(SRAM_FAULT_DIR)/clock_report.log; \
+	if [ $$status -ne 0 ] && [ $$(grep -c '^FAULT $(SRAM_FAULT_PORT) at ' $(SRAM_FAULT_DIR)/clock_report.log) -eq 3 ]; then \
+	  echo "the clock report fails the SRAM clock offset of $(SRAM_FAULT_PORT) at every corner, as it must"; \
+	else echo "FAIL: the clock report does not fail the SRAM clock offset of $(SRAM_FAULT_PORT) at every corner"; exit 1; fi
 
 owncheck: idle-power supply-trace clock-report reset-report
 

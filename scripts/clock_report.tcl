@@ -17,7 +17,7 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
-set corners {slow fast}
+set corners {slow typ fast}
 define_corners {*}$corners
 foreach corner $corners {
   foreach lib $::env([string toupper $corner]_LIBS) {
@@ -40,6 +40,9 @@ proc fault {text} {
 # tighter than sign-off's rule for the port registers
 set utilization_limit 47.0
 set skew_limit 0.3
+
+# Judge skew at the slow and fast corners, which bound the typical one
+set skew_corners {slow fast}
 
 puts "Reporting [file tail $::env(LAYOUT_DEF)]"
 
@@ -83,13 +86,12 @@ foreach side {early late} {
   set_timing_derate -$side 1.0 -net_delay
 }
 
-# Parasitics by the router's own extraction, for both corners
-set spef [file join $::env(CLOCK_BUILD) clock_report.spef]
-file mkdir $::env(CLOCK_BUILD)
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-read_spef $spef
-puts "Parasitics extracted with [file tail $::env(RCX_RULES)]"
+# Wires of every corner from sign-off's extraction
+source [file join [file dirname [info script]] read_wires.tcl]
+set missing [read_wires $::env(WIRES_DIR) $corners]
+if {[llength $missing] > 0} {
+  fault "[llength $missing] routed nets have no wires in the extraction, such as [lrange $missing 0 3]"
+}
 
 # Trace a clock pin back through buffers, inverters and clock gates to its
 # source, listing the gates it passes
@@ -196,7 +198,7 @@ foreach clock [all_clocks] {
     dict set macros all [concat {*}[dict values $macros]]
   }
   puts "$clock_name: [llength [dict get $sinks [lindex $domains 0]]] registers, limit [format %.3f $limit] ns about the mean"
-  foreach corner $corners {
+  foreach corner $skew_corners {
     foreach domain $domains {
       set latencies {}
       foreach item [dict get $sinks $domain] {
@@ -253,6 +255,135 @@ foreach row $rows {
 }
 puts ""
 
+# SRAM clock offsets. The clock pins of each port of the SRAMs on core_clk
+# and tx_clk are laid ahead of the registers that the port's data outputs
+# drive, so that the read gains the offset. The bounds are the project's
+# own, to be replaced by the offset's range once the specification states it
+set offset_low 0.2
+set offset_high 0.7
+set sram_count 8
+set sram_rows {}
+set srams 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set cell [sta::db_inst_to_sta $inst]
+  set sram [get_full_name $cell]
+  set counted 0
+  foreach port {A B} {
+    # Take the port's clock from its clock pins, and leave the back-channel
+    # queues on bc_clk out, which keep their tree's arrival
+    set clock_pins {}
+    set clock_names {}
+    foreach name [list ${port}_CLK ${port}_BIST_CLK] {
+      set pin [get_pins -of_objects $cell -filter "name == $name"]
+      lappend clock_pins $pin
+      foreach clock [get_property $pin clocks] {
+        lappend clock_names [get_name $clock]
+      }
+    }
+    set clock_names [lsort -unique $clock_names]
+    if {$clock_names eq "bc_clk"} {
+      continue
+    }
+    if {[llength $clock_names] != 1 || $clock_names ni {core_clk tx_clk}} {
+      fault "$sram port $port is clocked by [expr {[llength $clock_names] ? [join $clock_names { and }] : {no clock}}]"
+      continue
+    }
+    set counted 1
+    set clock [get_clocks $clock_names]
+
+    # Collect the registers behind the data outputs
+    set registers {}
+    set others {}
+    foreach iterm [$inst getITerms] {
+      if {![string match ${port}_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isOutputSignal]} {
+          continue
+        }
+        set load_inst [$load getInst]
+        if {[$load_inst findITerm CLK] eq "NULL" || [[$load getMTerm] getName] ne "D"} {
+          lappend others "[string map {\\ ""} [$load_inst getName]]/[[$load getMTerm] getName]"
+          continue
+        }
+        set register_pin [get_pins -of_objects [sta::db_inst_to_sta $load_inst] -filter "name == CLK"]
+        if {$clock ni [get_property $register_pin clocks]} {
+          lappend others "[get_full_name $register_pin] on another clock"
+          continue
+        }
+        lappend registers $register_pin
+      }
+    }
+    if {[llength $others] > 0} {
+      fault "$sram port $port data outputs drive [llength $others] pins other than read registers of $clock_names, such as [lrange $others 0 2]"
+    }
+    if {[llength $registers] == 0} {
+      fault "$sram port $port drives no read register"
+      continue
+    }
+
+    # Take the offset at each corner as the mean register arrival less the
+    # latest clock pin, and less the earliest one for the upper bound
+    foreach corner $corners {
+      set pin_values {}
+      foreach pin $clock_pins {
+        lappend pin_values [arrival $pin $corner $clock rise]
+      }
+      set register_values {}
+      foreach pin $registers {
+        lappend register_values [arrival $pin $corner $clock rise]
+      }
+      if {"" in $pin_values || "" in $register_values} {
+        fault "$sram port $port has no arrival of $clock_names at its clock pins or read registers at the $corner corner"
+        continue
+      }
+      set mean [expr {[tcl::mathop::+ {*}$register_values] / double([llength $register_values])}]
+      set late [tcl::mathfunc::max {*}$pin_values]
+      set offset [expr {$mean - $late}]
+      set widest [expr {$mean - [tcl::mathfunc::min {*}$pin_values]}]
+      if {$corner eq "slow"} {
+        set low $offset_low
+        set high $offset_high
+        set bounds [format "%.3f-%.3f" $low $high]
+      } else {
+        set low 0.0
+        set high ""
+        set bounds [format "%.3f-" $low]
+      }
+      set verdict pass
+      if {$offset < $low} {
+        set verdict FAIL
+        fault [format "%s port %s at %s: clock pins at %.3f ns against read registers at %.3f ns, offset %.3f ns below %.3f ns" \
+                 $sram $port $corner $late $mean $offset $low]
+      }
+      if {$high ne "" && $widest > $high} {
+        set verdict FAIL
+        fault [format "%s port %s at %s: clock pins from %.3f ns against read registers at %.3f ns, offset %.3f ns above %.3f ns" \
+                 $sram $port $corner [expr {$mean - $widest}] $mean $widest $high]
+      }
+      lappend sram_rows [list $sram $port $clock_names $corner [llength $registers] $mean $late $offset $bounds $verdict]
+    }
+  }
+  incr srams $counted
+}
+if {$srams != $sram_count} {
+  fault "$srams SRAMs on core_clk and tx_clk, where the layout holds $sram_count"
+}
+
+# Table of SRAM clock offsets
+puts [format "SRAM clock offsets, bounded by %.3f to %.3f ns at the slow corner and by 0 ns at every corner. These bounds\
+ are the project's own until the specification states the offset's range" $offset_low $offset_high]
+puts [format "%-36s %-4s %-8s %-6s %9s %8s %8s %9s %-12s %s" SRAM port clock corner registers "mean ns" "pins ns" \
+        "offset ns" "bounds ns" verdict]
+foreach row $sram_rows {
+  puts [format "%-36s %-4s %-8s %-6s %9d %8.3f %8.3f %9.3f %-12s %s" {*}$row]
+}
+puts ""
+
 # Verdict
 set worst_row [lindex $rows 0]
 foreach row $rows {
@@ -264,6 +395,14 @@ set seconds [expr {[clock seconds] - $started}]
 set figure [format "utilization %.2f%% (limit %.0f%%); largest offset from the mean arrival %.3f ns at %s %s %s (limit %.3f ns)" \
               $utilization $utilization_limit [lindex $worst_row 8] [lindex $worst_row 0] [lindex $worst_row 1] \
               [lindex $worst_row 2] [lindex $worst_row 9]]
+set ranges {}
+foreach corner $corners {
+  set values [lmap row $sram_rows {expr {[lindex $row 3] eq $corner ? [lindex $row 7] : [continue]}}]
+  if {[llength $values] > 0} {
+    lappend ranges [format "%.3f to %.3f ns at %s" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $corner]
+  }
+}
+append figure "; SRAM clock offsets [join $ranges {, }]"
 if {[llength $failures] == 0} {
   puts "PASS clock report: $figure, $seconds s"
   exit 0

@@ -16,6 +16,8 @@ BLOCK_WORDS = 120
 SYNC_FIELD = 0xD8472EB5
 IDLE_LIMIT_PCT = 15.0
 CASES = ROOT / "tests" / "cases"
+BENCH = ROOT / "tests" / "netlist" / "idle_power_tb.sv"
+GRADES = ("7.2727", "6.4")
 
 
 def fail(message):
@@ -61,8 +63,22 @@ def workload_words(build):
     return path
 
 
+# A copy of the bench at the grade's period. The bench holds the period of
+# core_clk and tx_clk as a constant, and the copy changes that line alone
+def bench_at(period, build):
+    text = BENCH.read_text()
+    line = re.compile(r"^(\s*localparam real CORE_PERIOD = )[0-9.]+;", re.M)
+    if len(line.findall(text)) != 1:
+        fail(f"{BENCH.name} has no single CORE_PERIOD line to set")
+    path = build / "bench" / BENCH.name
+    path.parent.mkdir(parents=True, exist_ok=True)
+    path.write_text(line.sub(rf"\g<1>{period};", text))
+    print(f"Bench {BENCH.name} at a core period of {period} ns: {path}", flush=True)
+    return path
+
+
 # Simulate one load and return its dump and window
-def simulate(simulator, build, netlist, load, words, settle_blocks, window_blocks):
+def simulate(simulator, build, bench, netlist, load, words, settle_blocks, window_blocks):
     folder = build / load
     folder.mkdir(parents=True, exist_ok=True)
     dump = folder / f"{load}.vcd"
@@ -71,7 +87,7 @@ def simulate(simulator, build, netlist, load, words, settle_blocks, window_block
                 f"+settle_blocks={settle_blocks}", f"+window_blocks={window_blocks}"]
     if load == "workload":
         plusargs.append(f"+expected={CASES / 'workload.fec.hex'}")
-    if not run_simulation(simulator, folder, "idle_power_tb.sv", netlist, plusargs, log_name="sim.log"):
+    if not run_simulation(simulator, folder, bench, netlist, plusargs, log_name="sim.log"):
         fail(f"the {load} simulation failed, see {folder / 'sim.log'}")
     window = re.search(r"^WINDOW (\d+) (\d+) ps", (folder / "sim.log").read_text(), re.M)
     if not window or not dump.exists():
@@ -80,9 +96,9 @@ def simulate(simulator, build, netlist, load, words, settle_blocks, window_block
 
 
 # Power of the layout with the activity of one dump
-def layout_power(layout, build, load, layout_def, sdc, dump, begin, end):
+def layout_power(layout, build, load, layout_def, sdc, period, dump, begin, end):
     report = build / load / "power"
-    environment = dict(os.environ, LAYOUT_DEF=str(layout_def), POWER_SDC=str(sdc), POWER_VCD=str(dump),
+    environment = dict(os.environ, LINK_PERIOD=period, LAYOUT_DEF=str(layout_def), POWER_SDC=str(sdc), POWER_VCD=str(dump),
                        POWER_SCOPE="idle_power_tb/dut", POWER_BEGIN=str(begin), POWER_END=str(end),
                        POWER_REPORT=str(report))
     command = layout.split() + [str(ROOT / "scripts" / "idle_power.tcl")]
@@ -144,10 +160,14 @@ def main():
     parser.add_argument("--simulator", help="simulator command (default: $SIMULATE_NETLIST)")
     parser.add_argument("--layout", default=os.environ.get("LAYOUT_TCL"),
                         help="command that runs a Tcl script in the router (default: $LAYOUT_TCL)")
+    parser.add_argument("--period", default=os.environ.get("LINK_PERIOD"),
+                        help="period of core_clk and tx_clk in ns, 7.2727 or 6.4 (default: $LINK_PERIOD)")
     parser.add_argument("--settle-blocks", type=int, default=4, help="blocks played before the window")
     parser.add_argument("--window-blocks", type=int, default=26, help="blocks in the measured window")
     args = parser.parse_args()
     simulator = simulator_command(args.simulator)
+    if args.period not in GRADES:
+        fail(f"the period is {args.period!r}, where the grades are {' and '.join(GRADES)} ns (set LINK_PERIOD or give --period)")
     if not args.layout:
         fail("no router command (set LAYOUT_TCL or give --layout)")
     for needed in ("TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS", "TYP_LIBS", "RCX_RULES"):
@@ -161,17 +181,25 @@ def main():
     build.mkdir(parents=True, exist_ok=True)
     started = time.time()
 
-    # Simulate both loads with FEC on, for the same time
+    # Simulate both loads with FEC on, for the same time, at the grade's period
     print(f"Netlist {netlist}, layout {layout_def}", flush=True)
+    print(f"Grade: core_clk and tx_clk at {args.period} ns", flush=True)
+    bench = bench_at(args.period, build)
     loads = {"workload": workload_words(build), "fill": CASES / "fill.hex"}
     power = {}
     units = {}
     for load, words in loads.items():
-        dump, begin, end = simulate(simulator, build, netlist, load, words, args.settle_blocks,
+        dump, begin, end = simulate(simulator, build, bench, netlist, load, words, args.settle_blocks,
                                     args.window_blocks)
-        print(f"{load}: window {begin / 1000:.1f} to {end / 1000:.1f} ns, dump {dump.stat().st_size >> 20} MB",
-              flush=True)
-        groups, instances = layout_power(args.layout, build, load, layout_def, sdc, dump, begin, end)
+
+        # Check the window's cycles against the grade. The bench's 1 ps step
+        # rounds the half period, so 7.2727 ns runs as 7.272 ns
+        cycle = (end - begin) / 1000 / (args.window_blocks * BLOCK_WORDS)
+        print(f"{load}: window {begin / 1000:.1f} to {end / 1000:.1f} ns, core period {cycle:.4f} ns, "
+              f"dump {dump.stat().st_size >> 20} MB", flush=True)
+        if abs(cycle - float(args.period)) > 0.001:
+            fail(f"the {load} window ran at a core period of {cycle:.4f} ns, not {args.period} ns")
+        groups, instances = layout_power(args.layout, build, load, layout_def, sdc, args.period, dump, begin, end)
         power[load] = cell_power(groups)
         units[load] = by_unit(instances)
         print(f"{load}: standard cells {1000 * power[load]:.3f} mW, SRAM macros {1000 * groups['Macro']['total']:.3f} mW "
@@ -192,7 +220,7 @@ def main():
     ratio = 100 * power["fill"] / power["workload"]
     figure = (f"standard-cell power (SRAM macros left out) with fill {1000 * power['fill']:.3f} mW, "
               f"workload {1000 * power['workload']:.3f} mW, ratio {ratio:.1f}% (limit {IDLE_LIMIT_PCT:.0f}%), "
-              f"typical corner, {time.time() - started:.0f} s")
+              f"core period {args.period} ns, typical corner, {time.time() - started:.0f} s")
     if ratio <= IDLE_LIMIT_PCT:
         print(f"PASS idle power: {figure}")
         sys.exit(0)

@@ -25,6 +25,7 @@ read_def $::env(LAYOUT_DEF)
 set MODE fec
 read_sdc $::env(POWER_SDC)
 set_propagated_clock [all_clocks]
+puts "Constraints at a core_clk period of [get_property [get_clocks core_clk] period] ns"
 
 # Parasitics by the router's own extraction
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)

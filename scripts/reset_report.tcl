@@ -33,16 +33,17 @@ proc fault {text} {
   puts "FAULT $text"
 }
 
-# Functional FEC mode with the clocks through their trees, and the
-# parasitics by the router's own extraction
+# Functional FEC mode with the clocks through their trees
 set MODE fec
 read_sdc $::env(RESET_SDC)
 set_propagated_clock [all_clocks]
-file mkdir $::env(RESET_BUILD)
-set spef [file join $::env(RESET_BUILD) reset_report.spef]
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-read_spef $spef
+
+# Wires of every corner from sign-off's extraction
+source [file join [file dirname [info script]] read_wires.tcl]
+set missing [read_wires $::env(WIRES_DIR) $corners]
+if {[llength $missing] > 0} {
+  fault "[llength $missing] routed nets have no wires in the extraction, such as [lrange $missing 0 3]"
+}
 
 # The roots: the core reset behind its synchronizer's test-mode choice, and
 # the FEC reset at the root buffer beside the power controller's choice
