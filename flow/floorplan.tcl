@@ -183,7 +183,11 @@ foreach cell [get_cells u_clamp_*] {
 puts "Clamps: [llength [$clamp_group getInsts]] cells east of the region"
 
 # Fence the units of the slow clocks in the north strip: the back channel,
-# registers, TAP, power controller and every register of bc_clk and tck. Fence
+# registers, TAP, power controller and every register of bc_clk and tck, and
+# with them the registers that take the receive unit's and the decoder's
+# counter events on their way from the west zone and the clamps to the core
+# counters at the strip's east end, whose paths are too long for one 6.4 ns
+# cycle with the adders behind them. Fence
 # the tx_clk logic in the east SRAM column. The fences leave a band along the
 # die's edge to the pins' buffers, and the placer keeps every other cell out
 # of them
@@ -220,7 +224,7 @@ proc unit_fence {name x0 y0 x1 y1 patterns clocks} {
 set pin_band 25
 set fences [list \
   [unit_fence north $fec_x0 $fec_y1 $fec_x1 [expr {$core_y1 - $pin_band}] \
-     {u_bc/* u_regs/* u_tap/* u_power_ctrl/* u_bc_rst/* u_tck_rst/*} {bc_clk tck}] \
+     {u_bc/* u_regs/* u_tap/* u_power_ctrl/* u_bc_rst/* u_tck_rst/* u_core_stat/* rx_events* fec_events*} {bc_clk tck}] \
   [unit_fence east [expr {$core_x1 - $sram_column}] $core_y0 [expr {$core_x1 - $pin_band}] $core_y1 \
      {u_tx/* u_tx_cfg/* u_tx_stat/* u_tx_rst/*} {tx_clk}]]
 
@@ -356,6 +360,9 @@ foreach row [$block getRows] {
 }
 $enable_flop setLocation [dbu $enable_x] $enable_y
 $enable_flop setPlacementStatus FIRM
+if {[$enable_flop getGroup] ne "NULL"} {
+  [$enable_flop getGroup] removeInst $enable_flop
+}
 
 # Place every signal pin where release 1.0 has it, so that the block drops
 # into the chip's floorplan as it is. Release 1.0 placed them by interface

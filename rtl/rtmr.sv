@@ -295,6 +295,21 @@ module rtmr
     end
   end
 
+  // Decoder events, registered beside the core counters too, since they
+  // come from the clamps at the FEC region's east edge
+  logic [2:0] fec_events_uncorrectable;
+  logic [5:0] fec_events_corrected;
+
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      fec_events_uncorrectable <= 3'd0;
+      fec_events_corrected <= 6'd0;
+    end else begin
+      fec_events_uncorrectable <= fec_stat_valid ? fec_stat_uncorrectable : 3'd0;
+      fec_events_corrected <= fec_stat_valid ? fec_stat_corrected : 6'd0;
+    end
+  end
+
   // Counters in core_clk
   rtmr_stat_snap #(
     .COUNTERS(7)
@@ -306,8 +321,8 @@ module rtmr
     .increment  ({{5'b0, rx_events[3]},
                   {5'b0, stat_forced_switch},
                   {5'b0, rx_events[2]},
-                  (fec_stat_valid ? {3'b0, fec_stat_uncorrectable} : 6'd0),
-                  (fec_stat_valid ? fec_stat_corrected : 6'd0),
+                  {3'b0, fec_events_uncorrectable},
+                  fec_events_corrected,
                   {5'b0, rx_events[1]},
                   {5'b0, rx_events[0]}}),
     .snap_toggle(snap_core_toggle),
