@@ -29,12 +29,14 @@ cases-check:
 # The test command: everything that CI runs on a clean clone
 ci: cases-check refmodel-test
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
+	signoff run $(SIGNOFF_CONFIG_G156) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/ci_g156
 	$(MAKE) unit
 	$(MAKE) place check-floorplan check-floorplan-fault equiv signoff-early
 
 # Bench on the RTL, as sign-off runs it
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+	signoff run $(SIGNOFF_CONFIG_G156) --only lock,design,bench --out $(BUILD)/signoff/bench_g156
 
 # Unit testbenches in Verilator, or in the four-state simulator
 UNIT_JOBS ?= 4
@@ -366,6 +368,7 @@ layout-picture: $(PICTURE_DEF)
 
 # Constraints and taps on the placed design, in every mode
 signoff-early: $(PLACE_DEF)
+	signoff run $(SIGNOFF_CONFIG_G156) --early $(PLACE_DEF) --out $(BUILD)/signoff/early_g156
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(BUILD)/signoff/early
 
 # Placed netlist proved equal to the RTL
@@ -468,7 +471,7 @@ owncheck: idle-power supply-trace clock-report reset-report
 # four-state runs, on the final netlist unless NETLIST names another
 NETSIM_DIR := $(BUILD)/netsim
 NETLIST ?= $(FINAL_DIR)/rtmr.v
-.PHONY: scan-shift xprop-bypass xprop-reset status-reset-netlist bc-stopped-netlist netsim
+.PHONY: scan-shift xprop-bypass xprop-reset status-reset-netlist bc-stopped-netlist fill-gap-netlist netsim
 
 scan-shift:
 	python3 scripts/scan_shift.py --simulator "$(SIMULATE_NETLIST)" --build $(NETSIM_DIR)/scan_shift $(NETLIST)
@@ -489,17 +492,26 @@ bc-stopped-netlist:
 	NETLIST=$(abspath $(NETLIST)) UNIT_BUILD=$(abspath $(NETSIM_DIR))/bc_stopped \
 	  NETLIST_SIMULATOR='$(SIMULATE_NETLIST)' tests/unit/run_bc_stopped.sh 1
 
-netsim: scan-shift xprop-bypass xprop-reset status-reset-netlist bc-stopped-netlist
+# First data block after fill gaps of 0 to 3 blocks on a netlist
+fill-gap-netlist:
+	NETLIST=$(abspath $(NETLIST)) UNIT_BUILD=$(abspath $(NETSIM_DIR))/fill_gap \
+	  NETLIST_SIMULATOR='$(SIMULATE_NETLIST)' tests/unit/run_fill_gap.sh 1
+
+netsim: scan-shift xprop-bypass xprop-reset status-reset-netlist bc-stopped-netlist fill-gap-netlist
 
 # Whole sign-off from a clean checkout: every layout stage to GDS, the sign-off
-# command in all four modes, and the project's own scripts on the final layout.
+# command in all four modes at 156.25 MHz and at 137.5 MHz on the same layout,
+# and the project's own scripts on the final layout, with idle power at both
+# grades and the reset report's recovery at 137.5 MHz too.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change of the figures
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: $(FINAL_DEF)
 	status=0; \
+	signoff run $(SIGNOFF_CONFIG_G156) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k check-final netsim owncheck || status=1; \
+	$(MAKE) -k reset-report LINK_PERIOD=7.2727 || status=1; \
 	exit $$status
 
 clean:
