@@ -194,23 +194,9 @@ Forward latency
 
 Latency is counted from the ``core_clk`` edge that samples word 0 on
 ``rx_data`` to the ``tx_clk`` edge that launches it on ``tx_data``, with both
-clocks at the same period. The testbench prints it as ``FIGURE
-fec_latency_cycles`` and ``FIGURE bypass_latency_cycles``.
-
-=================================================== ========= =========
-stage                                               FEC mode  bypass
-=================================================== ========= =========
-input register, aligner, descrambler, fan-out       5         5
-FEC domain (``FEC_DELAY``) or bypass pipeline       202       3
-clamps                                              0
-transmit-buffer write register                      1         1
-wait in the buffer for the write pointer                      199
-Gray-coded write pointer into ``tx_clk``            3         3
-lag (``LATENCY`` at its reset value)                12        12
-SRAM read and read register                         2         2
-scrambler and output register                       2         2
-total                                               227       227
-=================================================== ========= =========
+clocks at the same period. The testbench prints it, rounded to whole core
+cycles, as ``FIGURE fec_latency_cycles`` and ``FIGURE
+bypass_latency_cycles``.
 
 The transmit buffer is addressed by slot, the value of a free-running 8-bit
 counter that advances every core cycle. The word that leaves the receive
@@ -218,24 +204,104 @@ unit in cycle t is written at address slot(t) by whichever path carries it.
 One write pointer serves both modes, wp = slot - ``FEC_DELAY`` (mod 256),
 which is the address the FEC path writes in the current cycle. It advances
 by one every cycle in both modes and through fill, and it is Gray coded into
-``tx_clk``. The read side follows it at one lag. A word is read at the same
-time whichever path wrote it, so the latency is equal in both modes by
+``tx_clk``. The read side reads word 0's address when the synchronized
+pointer stands the read level ahead of it. A word is therefore read at the
+same time whichever path wrote it, so the latency is equal in both modes by
 construction, and a mode change moves neither the pointer nor the lag. The
 bypass path writes about 202 words ahead of the pointer, so unread words
 span 205 + lag of the 256. Even at the largest lag and the edge of the slip
 window, 25 words remain before the bypass path could overwrite unread data.
 
-You set the lag through ``LATENCY``. The latency is at most ``FEC_DELAY`` +
-13 + lag core cycles, so the specification's limit of 240 cycles bounds the
-lag at 227 - ``FEC_DELAY``, which is 25 with ``FEC_DELAY`` = 202. ``LATENCY`` writes are clamped to 8
-to 20 (``LAG_MIN`` and ``LAG_MAX``), which keeps five cycles of margin for the
-Gray crossing and for a later change of ``FEC_DELAY``. Phase wander moves the
-read level within the slip window of plus or minus 6 words, and the latency
-with it. The bench measures 225 cycles at the reset lag of 12, so the largest
-lag of 20 gives 233 cycles and at most 239 at the edge of the window, also
-after a core reset, when the read side settles anywhere in the window. That crossing takes two or three cycles depending on the phase
-of the two clocks, so a measurement may also come out one cycle below the
-budget.
+The latency is a fixed sum of register stages plus the read level, and one
+cycle of it depends on the phase of ``tx_clk`` against ``core_clk``.
+
+================================================ ======================== ============== ==============
+stage                                            registers                FEC mode       bypass
+================================================ ======================== ============== ==============
+input register (the edge that samples word 0)    ``raw_word``             0              0
+previous word and aligner                        ``raw_previous``,        2              2
+                                                 ``aligned``
+descrambler                                      ``descrambled``          1              1
+delay stage, the FEC clock's warning             ``delayed``              1              1
+fan-out                                          ``fec_word``,            1              1
+                                                 ``byp_word``
+FEC domain (``FEC_DELAY``) or bypass pipeline                             202            3
+wait in the buffer for the write pointer                                                 199
+write register and Gray write pointer            ``write_data``,          1              1
+                                                 ``write_gray``
+first synchronizer flop                          ``u_write_sync``         0 or 1         0 or 1
+second synchronizer flop and write position      ``u_write_sync``,        2              2
+                                                 ``write_position``
+read level, until the read address is word 0's   ``read_address``         level          level
+macro read                                       port B of ``u_ram0``     1              1
+                                                 to ``u_ram3``
+read data register                               ``rd_word``              1              1
+scrambler and output register                    ``tx_data``              1              1
+total                                                                     213 + level,   213 + level,
+                                                                          214 + level    214 + level
+                                                                          when late      when late
+================================================ ======================== ============== ==============
+
+The first synchronizer flop takes the new Gray value at the first
+``tx_clk`` edge after the ``core_clk`` edge that moved it. When that edge
+closely follows the ``core_clk`` edge, the flop adds no cycle (the early
+phase). When a ``tx_clk`` edge meets the ``core_clk`` edge and the flop
+keeps the old value, it takes the new one a ``tx_clk`` edge later and adds
+one cycle (the late phase). Between the two the launch falls a fraction f
+of a cycle after the early case, so the latency is ``FEC_DELAY`` + 11 +
+level + f core cycles, with f from 0 to 1.
+
+The read level is wp_sync - rp, measured in ``tx_clk`` (section Transmit
+buffer). A restart of the read side (a tx reset, a slip, or the realignment
+after a core reset) sets it to the lag. Phase wander then moves it by one
+word for each cycle that ``tx_clk`` gains or loses against ``core_clk``.
+The lowest and highest levels that raise no slip are lag - 6 and lag + 6
+(``SLIP_WINDOW``), and a word whose level lies outside them is sent as fill
+and never read.
+
+You set the lag through ``LATENCY``, and writes are clamped to 8 to 20
+(``LAG_MIN`` and ``LAG_MAX``). At ``LAG_MAX`` the latency is:
+
+=============================== ============ ============
+read level                      early phase  late phase
+=============================== ============ ============
+14, bottom edge of the window   227          228
+20, after a restart             233          234
+26, top edge of the window      239          240
+=============================== ============ ============
+
+The worst forward latency is therefore 240 core cycles in both modes, with
+``LATENCY`` at 20, the read level at 26 and the pointer taken in the late
+phase. It equals the specification's limit, so the forward path has no
+cycle of room. One register more anywhere from ``rx_data`` to ``tx_data``,
+or a ``FEC_DELAY`` one larger, gives 241 at the top edge of the window with
+no slip raised. The limit bounds the lag at 240 - 18 - ``FEC_DELAY``, which
+is exactly ``LAG_MAX`` with ``FEC_DELAY`` at 202, so a change that adds a
+cycle must take one off elsewhere in the path or lower ``LAG_MAX`` or the
+window's top edge by one word. Releases 1.0 to 2.1 have the same stages and
+the same worst case of 240, so they meet the limit.
+
+The testbench measures 225 cycles at the reset lag of 12 with the level at
+12, after the restart. Its ``tx_clk`` rises 0.37 cycle after ``core_clk``,
+on the early side, so the launch falls at 225.37 cycles and rounds to 225.
+At ``LATENCY`` 20 the same conditions give 233. The testbench cannot see
+the worst case: with a register added it still passes, at 226.
+
+``rtmr_txbuf`` holds the sum at elaboration. It adds the stages for
+``LAG_MAX`` + ``SLIP_WINDOW`` in the late phase (5 receive, ``FEC_DELAY``, 1
+write, 3 pointer, 3 read) and stops elaboration above 240 with an
+``$error``, beside an instance of a module that no file defines, because
+Verilator takes an elaboration error as a warning under ``-Wno-fatal``. The
+unit test ``latency_check`` lints the RTL as it stands, which must pass, and
+a copy with ``FEC_DELAY`` one larger, which must stop on the check's message
+(241). The unit test ``latency`` runs the whole block at ``LATENCY`` 20 with
+the read level held at each edge of the window by a ``tx_clk`` period 1% off
+``core_clk``'s, with ``tx_clk`` 0.05 cycle after and before the ``core_clk``
+edge that moves the pointer, in both modes at 7.2727 and 6.4 ns. It requires
+each figure to equal the stage sum and to be at most 240 (227, 228, 239 and
+240 at the edges, 233 at the centre and 225 at the reset lag), and a slip
+one step past each edge. It fails on a copy whose write position takes one
+register more, with 241 at the top edge.
 
 Transmit buffer
 ---------------
@@ -363,7 +429,12 @@ The power controller counts in ``core_clk`` cycles, so each step takes the
 same number of cycles at both grades and 12% less time at 156.25 MHz. Each
 step of 4 cycles ends on ``count`` = 3, and the output levels are
 registered from the next state, so every level changes on the edge that
-enters its step.
+enters its step. The FEC clock is the exception. From release 3.0 the
+controller sends it two levels, which ``fec_clk_en`` beside the root gate
+registers once more (section Clock wake), so the clock starts and stops one
+edge after the step that sets the levels. The clock step therefore lasts 5
+cycles, so that the FEC domain still sees 4 gated edges with its reset
+asserted, and the clock stops 3 cycles before the clamps close instead of 4.
 
 ================================================== ================== =========== ===========
 step (``rtmr_power_ctrl``)                         core cycles        137.5 MHz   156.25 MHz
@@ -377,26 +448,32 @@ wait for power-good                                no limit
 settle count (``SETTLE_CYCLES``)                   64, again from 0   465.5 ns    409.6 ns
                                                    if power-good
                                                    falls
-FEC clock with the FEC reset asserted              4                  29.1 ns     25.6 ns
+FEC clock with the FEC reset asserted              5, of which 4      36.4 ns     32.0 ns
+                                                   gated edges
 FEC reset released to clamps released              4                  29.1 ns     25.6 ns
 clamps released to the first FEC block             up to 120          872.7 ns    768.0 ns
 forced switch (``SWITCH_TIMEOUT`` of 1 to 255)     120 to 30,600,     0.87 to     0.77 to
                                                    1,920 at reset     222.5 us    195.8 us
 drain after the last FEC word (``FEC_DELAY`` + 8)  210                1,527 ns    1,344 ns
-FEC clock stopped to clamps on                     4                  29.1 ns     25.6 ns
+last FEC word to ``fec_clk_en`` falling            213                1,549 ns    1,363 ns
+FEC clock stopped to clamps on                     3                  21.8 ns     19.2 ns
 clamps on to FEC reset asserted                    4                  29.1 ns     25.6 ns
 FEC reset asserted to ``fec_pwr_en`` low           4                  29.1 ns     25.6 ns
+``fec_bist_hold`` rising to ``fec_clk_en`` rising  2                  14.5 ns     12.8 ns
 ================================================== ================== =========== ===========
 
 The clamps are thus closed for 8 cycles before ``fec_pwr_en`` falls (58.2
 ns or 51.2 ns), and the FEC domain sees 4 gated clock edges in reset before
-the reset is released. Only the settle count meets a time outside the
-block: after ``fec_pwr_ok`` rises the block trusts the rail after 409.6 ns
-at 156.25 MHz instead of 465.5 ns, so a switch whose rail needs longer
-than 409.6 ns to settle after it reports good must hold ``fec_pwr_ok`` back
-for the difference. The release of the FEC reset is a timed path of one
-``core_clk`` cycle through the FEC reset tree, with 4.466 ns of recovery
-slack in release 2.0 at 137.5 MHz and 3.619 ns at 156.25 MHz.
+the reset is released. The BIST start still comes 4 cycles after
+``fec_bist_hold`` rises, so ``u_fec`` sees two gated edges before the one
+that takes the start. Only the settle count meets a time outside the block:
+after ``fec_pwr_ok`` rises the block trusts the rail after 409.6 ns at
+156.25 MHz instead of 465.5 ns, so a switch whose rail needs longer than
+409.6 ns to settle after it reports good must hold ``fec_pwr_ok`` back for
+the difference. The release of the FEC reset is a timed path of one
+``core_clk`` cycle through the FEC reset tree. Its recovery slack was
+4.466 ns in release 2.0 at 137.5 MHz. On the final layout of commit b9e2d3c
+the reset report gives 3.955 ns at 137.5 MHz and 3.109 ns at 156.25 MHz.
 
 Fill and idle power
 -------------------
@@ -409,8 +486,8 @@ branches can stop near the clock root.
 clock gate                             place                  open while
 ====================================== ====================== ==================================
 FEC root (``u_fec_root_gate``)         always-on, west edge   the domain is on and a data block
-                                       of the FEC region      is in the FEC path or draining, a
-                                                              sequence step needs the clock, or
+                                       of the FEC region,     is in the FEC path or draining, a
+                                       enable flop beside it  sequence step needs the clock, or
                                                               the FEC BIST runs
 syndrome, Chien and Forney, re-encode  lane band, beside the  that stage holds a data block
 (one each per lane)                    branch
@@ -434,6 +511,120 @@ counter and pointers, the transmit fill generator and scrambler and the
 clock trunks run. Standard-cell power must then be at most 15% of the
 workload's. Without the always-on gates their flops alone would take about
 16% of full load.
+
+Clock wake
+~~~~~~~~~~
+
+The FEC root gate is closed whenever the domain holds no data block, so the
+first data block after a fill gap wakes the FEC clock itself. Count the
+cycles from the one in which the receive unit tags the block's word 0 for
+the FEC path (``word_fec`` in ``rtmr_rx``), cycle n.
+
+======= ================================================================
+cycle   event
+======= ================================================================
+n       word 0 is tagged FEC
+n+1     ``u_rx/fec_wake`` is high
+n+2     ``fec_clk_en`` is high, in the flop beside the root gate
+n+3     first gated FEC edge, the spare one: it loads word 0 into the FEC
+        input register (``u_rx/fec_word``, ``fec_valid``, ``fec_first``)
+        while ``u_fec`` still sees ``in_valid`` low
+n+4     ``u_fec`` takes word 0
+======= ================================================================
+
+The loop has one spare edge. One more register on it moves the first gated
+edge onto n+4, which still takes word 0 but leaves no margin, and a second
+drops word 0 of the first data block after every gap long enough to stop
+the clock, so that the block leaves misframed. The first gated edge must
+stay at n+3.
+
+``fec_clk_en`` is a flop of ``rtmr`` itself, fixed beside
+``u_fec_root_gate`` in the west zone, reset by the core reset, held while
+``test_mode`` is 1 and kept out of the scan chains like the power
+controller's output flops:
+
+.. code-block:: text
+
+   fec_clk_en <= fec_clk_allowed && (fec_wake || fec_in_valid || fec_clk_hold)
+
+``fec_wake`` and ``fec_in_valid`` come straight from flops of the receive
+unit in the west zone. The power controller in the north strip sends its
+slow terms as two registered levels, which therefore arrive a cycle later
+than in release 2.1, where the controller made the enable itself and its
+path from ``u_rx/fec_wake`` detoured round the FEC fence.
+
+=================== ==================================================
+level               high while
+=================== ==================================================
+``fec_clk_allowed`` the controller's state lets the clock run: the
+                    domain is on (states 2 to 5), or the FEC-on
+                    sequence has reached its clock step
+``fec_clk_hold``    the drain runs after the last FEC word, the FEC
+                    BIST holds the clock, or the state is 1 (powering)
+=================== ==================================================
+
+The controller no longer reads ``fec_wake``. It decides the FEC-off
+sequence in state 2 on the drain and the BIST hold alone, because the path
+leaves FEC only at a fill block that follows a fill block, or through the
+two DROP blocks, so the last FEC block started at least two blocks before
+state 2 and ``fec_wake`` is always low there.
+
+The unit test ``fill_gap`` runs ``rtmr`` in FEC mode at 6.4 ns with the root
+gate closing in fill as in service. It sends the first data block after the
+FEC-on sequence, then data blocks after gaps of 0, 1, 2 and 3 fill blocks,
+three times each, and checks every block on ``tx_data`` bit-exact, word 0
+with its rewritten hop count included, that the clock stood still in every
+gap of 2 or 3 blocks and ran through the shorter ones, and that the first
+gated edge after a stop is the one at n+3. Through the FEC-on sequence it
+checks that no gated edge comes while ``fec_pwr_en`` is low, that exactly 4
+come with the FEC reset asserted, and that the clamps release exactly 4
+cycles after the reset. With a drain of 210 cycles the clock stands still
+for 120g - 213 edges in a gap of g blocks, 27 and 147 edges for 2 and 3.
+
+============================================== ===========================================
+RTL or netlist                                 result of ``fill_gap``
+============================================== ===========================================
+release 2.1's RTL                              passes, clock closed 28 and 148 edges
+release 3.0's RTL, Verilator and four states   passes, clock closed 27 and 147 edges,
+                                               seeds 1 to 9 at 6.4 ns and 1 to 3 at
+                                               7.2727 ns in Verilator
+release 3.0's synthesized netlist, four states passes
+one register added after the enable            fails: 3 gated edges in the FEC reset and
+                                               7 blocks with the load edge closed, all 13
+                                               blocks still bit-exact
+two registers added after the enable           fails: word 0 never taken, no block
+                                               bit-exact
+clock step back to 4 cycles                    fails on the gated edges in the FEC reset
+clock step whose count is not cleared          fails: the release step lasts 63 cycles
+enable that runs the clock before the supply   fails on a gated edge while
+is up                                          ``fec_pwr_en`` is low
+============================================== ===========================================
+
+``make netsim`` runs the test on the final netlist (``fill-gap-netlist``),
+where the probes are the root gate's output and the registers
+``u_rx/fec_valid``, ``u_rx/fec_first``, ``u_power_ctrl/fec_reset_release``
+and ``u_power_ctrl/fec_pass``.
+
+Counter events
+~~~~~~~~~~~~~~
+
+The core counters stand at the east end of the north strip, and their
+events come from the west zone and from the clamps at the FEC region's east
+edge. Both kinds pass a register of ``rtmr`` beside ``u_core_stat`` before
+the adders: ``rx_events`` for the receive unit's four events (data, fill,
+lock loss and lost block) and ``fec_events_corrected`` and
+``fec_events_uncorrectable`` for the decoder's counts. The long path then
+ends at a flop D pin with no logic, and the adders start from a flop beside
+them. ``FORCED_SWITCHES``, which the power controller makes in the north
+strip, goes to the counters as before. Each of the six counters therefore
+counts its event one ``core_clk`` cycle later than in release 2.1, which no
+rule of *Link retimer interface* can show. A SNAPSHOT is captured a few
+core cycles after its write at no fixed cycle of the traffic. A core reset
+clears the receive unit, the event registers and the counters together,
+and a bc reset touches none of them. While ``core_clk`` is stopped an event
+waits in its register and is counted on the first edge after the clock runs
+again, and a SNAPSHOT written meanwhile is captured at the fourth edge or
+later, so it includes the event.
 
 Memories
 --------
@@ -459,11 +650,40 @@ instance                      supply  port A          port B          content
 ``u_bc/u_local_ram``          VDD     write, bc_clk   read, bc_clk    local replies
 ============================= ======= =============== =============== ==========================
 
-Clock to data out is 5.14 ns at the slow corner, so read data goes straight
-into a flop with no logic in front of it. Address hold at the pins is up to
-0.85 ns, so hold repair must keep its margin there. The Liberty times read
-data from ``A_CLK`` and ``B_CLK`` only, so each ``*_BIST_CLK`` is tied to
-its port's functional clock.
+Clock to data out is 5.14 ns at the slow corner, so every ``A_DOUT`` and
+``B_DOUT`` pin drives flop D pins and nothing else (section Timing budgets,
+SRAM reads), and a unit that chooses between ports does so behind those
+flops. Address hold at the pins is up to 0.85 ns, so hold repair must keep
+its margin there. The Liberty times read data from ``A_CLK`` and ``B_CLK``
+only, so each ``*_BIST_CLK`` is tied to its port's functional clock. The
+read registers are these:
+
+=================== ======= ==================================================== ===========================
+macros              pins    read registers                                       clock
+=================== ======= ==================================================== ===========================
+delay buffers (4)   A_DOUT  ``u_fec/u_lane*/u_delay/a_dout_q``                   FEC ``core_clk``
+delay buffers (4)   B_DOUT  ``u_fec/u_lane*/u_reencode/read_q``                  re-encode branch clock
+transmit buffer (4) A_DOUT  ``u_txbuf/u_bist_a/dout_q``                          ``core_clk``, BIST gate
+transmit buffer (4) B_DOUT  ``u_txbuf/rd_word`` and ``u_txbuf/u_bist_b/dout_q``  ``tx_clk``, read and BIST
+                                                                                 gates
+queues (2)          A_DOUT  ``u_bc/far_a_q`` and ``u_bc/local_a_q``              ``bc_clk``, BIST gate
+queues (2)          B_DOUT  ``u_bc/far_q`` and ``u_bc/local_q``                  ``bc_clk``
+=================== ======= ==================================================== ===========================
+
+Port A of a delay buffer or a queue is read only by the BIST. Port B's
+register is the first register of the read path (the re-encoder's in a
+delay buffer), which the BIST shares with it. The transmit buffer has one
+controller a port, so each of its controllers registers its own pins. In
+releases 2.0 and 2.1 the BIST port selects of the delay buffers and the
+queues stood in front of the registers, and on their final netlists none of
+the 20 ports drove flops alone: all 192 pins of the delay buffers and the
+queues reached a port select, 84 of them behind a repair buffer or
+inverter, and 105 of the 128 pins of the transmit buffer reached their flops through
+repair buffers (41 on port A, all 64 on port B). The layout now stops where
+a data output reaches logic (``flow/sram_read_registers.tcl``), and
+``make check-floorplan`` and ``make check-final`` count the read registers
+of every macro at its pins. On the layouts of the main line they find 384
+of 384, 32 at each delay buffer and queue and 48 at each transmit SRAM.
 
 Clocks, resets and crossings
 ----------------------------
@@ -492,6 +712,15 @@ the scan shift at 25 MHz and the port budgets in ns are the same at both
 grades. Going from 137.5 MHz to 156.25 MHz, a path within ``core_clk`` or
 ``tx_clk`` loses 0.847 ns (0.873 ns of period less 0.026 ns of uncertainty),
 a crossing bound into either clock loses 0.873 ns, and hold does not change.
+
+The FEC root gate takes ``core_clk`` from the pin through a buffer of its
+own (``core_clk_root``), so that the balance rounds can delay the west
+zone's tree without the FEC side and then the FEC side alone. Its output
+drives the FEC tree through an ``sg13g2_buf_16`` (``fec_root_drive``) just
+inside the region beside it, because the gate has a single drive strength:
+driving the tree's first cell at the middle of the region, it saw 190 fF at
+a slew of 1.2 ns, and the whole FEC tree came 1.1 ns after the always-on
+registers at the slow corner.
 
 The four clocks are mutually asynchronous, and none is divided or generated
 inside the block. Each clock domain has its own active-low reset, asserted
@@ -589,7 +818,8 @@ period is also one ``core_clk`` period at both grades, so its bits never
 straddle two pointer values. On release 2.0's layout the tightest bounded
 path into ``core_clk`` or ``tx_clk`` is the bc reset state into
 ``u_tx_stat/u_source_sync``, with 1.740 ns at 137.5 MHz and 0.867 ns at
-156.25 MHz. At 156.25 MHz a first stage on ``core_clk`` or ``tx_clk`` has
+156.25 MHz. On the final layout of commit b9e2d3c it is the bc reset state
+into ``u_regs/u_status_ack_sync``, with 2.409 ns and 1.536 ns. At 156.25 MHz a first stage on ``core_clk`` or ``tx_clk`` has
 0.873 ns less to settle, and between ``core_clk`` and ``tx_clk`` both the
 clock and the data rates are 14% higher, so that grade has the lower mean
 time between failures.
@@ -672,47 +902,103 @@ MHz, and the same layout and wires timed again with ``LINK_PERIOD`` at 6.4
 for 156.25 MHz. The grade is bound by the SRAM reads. Timed at 6.4 ns,
 release 2.0's layout fails in four groups of endpoints and has two more at
 zero, and these six are the whole list of ``core_clk`` and ``tx_clk``
-endpoint groups below 0.1 ns at 156.25 MHz.
+endpoint groups below 0.1 ns at 156.25 MHz. The last column gives the
+worst slack of the group's class of path on release 3.0's final layout at
+156.25 MHz (commit b9e2d3c, table below).
 
-==================== ============================================ ========= ========== ========== =============
-group                worst endpoint                               137.5 MHz 156.25 MHz below 0    first trial
-                                                                                       and 0.1 ns
-==================== ============================================ ========= ========== ========== =============
-SRAM reads           ``u_txbuf/u_bist_b/dout_q[18]`` from         +0.594    -0.253     12, 25     (first trial)
+==================== ============================================ ========= ========== ========== ==========
+group                worst endpoint in release 2.0                137.5 MHz 156.25 MHz below 0    release
+                                                                                       and 0.1 ns 3.0
+==================== ============================================ ========= ========== ========== ==========
+SRAM reads           ``u_txbuf/u_bist_b/dout_q[18]`` from         +0.594    -0.253     12, 25     +0.731
                      ``u_ram1``
-read enables         ``u_txbuf/u_ram3/u_macro/B_MEN``             +0.687    -0.160     2, 2       (first trial)
-lost-block count     ``u_core_stat/count[111]`` from              +0.410    -0.436     3, 4       (first trial)
+read enables         ``u_txbuf/u_ram3/u_macro/B_MEN``             +0.687    -0.160     2, 2       +1.047
+lost-block count     ``u_core_stat/count[111]`` from              +0.410    -0.436     3, 4       +1.028
                      ``u_rx/stat_lost_block``
-fill word            ``u_tx/tx_data[58]`` from                    +0.723    -0.123     2, 3       (first trial)
-                     ``u_txbuf/rd_index[1]``
-solver result        ``u_fec/u_kes/slot[364]`` from               +0.856    +0.009     0, 6       (first trial)
+fill word            ``u_tx/tx_data[58]`` from                    +0.723    -0.123     2, 3       +0.439 or
+                     ``u_txbuf/rd_index[1]``                                                      more
+solver result        ``u_fec/u_kes/slot[364]`` from               +0.856    +0.009     0, 6       +0.542
                      ``u_fec/u_kes/delta[184]``
-syndromes            ``u_fec/u_lane3/u_syndrome/syndromes[60]``   +0.848    +0.001     0, 1       (first trial)
+syndromes            ``u_fec/u_lane3/u_syndrome/syndromes[60]``   +0.848    +0.001     0, 1       +1.196
                      from ``in_q[7]``
-==================== ============================================ ========= ========== ========== =============
+==================== ============================================ ========= ========== ========== ==========
 
-The SRAM reads and read enables are settled by placement, by the clock
-offset and by one register, as the next two sections derive. The lost-block
-count takes a register in the north strip, which costs nothing at the
-ports, since counters are read through snapshots. The fill
-word is five logic levels from ``rd_index`` through the fill decode, the
-data select and the scrambler's XOR into ``u_tx/tx_data``, but three of its
-nets carry 106 to 153 fF across the east column. It needs ``rd_index`` and
-``rd_fill`` placed with ``u_tx`` in the SRAM column's gap, beside the pin
-channels where the transmit SRAMs' read registers now stand. The solver
-result and the syndromes are taken up under Solver and syndrome trees.
+The SRAM reads and the read enables are settled by placement and by the
+clock offset, as the next two sections derive. The read enables needed no
+register of their own. The lost-block count and the other counter events
+take a register in the north strip beside the counters (section Counter
+events), which costs nothing at the ports, since counters are read through
+snapshots. The fill word is five logic levels from ``rd_index`` through the
+fill decode, the data select and the scrambler's XOR into ``u_tx/tx_data``,
+and three of its nets carried 106 to 153 fF across the east column in
+release 2.0. The solver result and the syndromes are taken up under Solver
+and syndrome trees.
+
+Timing by class
+~~~~~~~~~~~~~~~
+
+``make place-classes`` times the placed design on ideal clocks with the
+0.4 ns SRAM clock offset modelled on the macros' clock pins, and ``make
+cts-classes`` times it after the clock trees and the repair behind them on
+propagated clocks, both with wires estimated from the placement. Each gives
+the worst slack by class of path in the ``fec`` and ``mbist`` modes, which
+agree. The order of work for release 3.0 asks that no class place more
+than 5% of the period (0.32 ns) below zero before an RTL register is added.
+
+The first trial at 6.4 ns, on release 2.1's RTL with the delay buffers'
+BIST select moved behind its registers, placed with a worst slack of
+-0.736 ns in the power controller (``u_power_ctrl/fec_pass``), and after
+the tree and the repair every class met (+0.007 ns). On its first routed
+layout sign-off's slack passed at both grades. With the W4 change the core
+counters spread at placement from the west zone to the east column, and
+``rx_events`` into ``u_core_stat/count[79]`` read -1.35 ns and the
+decoder's corrected count into ``count[47]`` -1.05 ns at placement, until
+the counters and both event registers were fenced in the north strip. The
+table gives the main line at commit b9e2d3c. The placed and after-tree
+columns come from ``make cts-classes place-classes`` with 4 threads, and
+the final ones from ``flow/timing_classes.tcl`` on the final layout of the
+sign-off run of the same commit, with the slow corner's wires that ``make
+owncheck`` extracts as sign-off does, at each ``LINK_PERIOD``. The placed and tree databases are byte for
+byte those of that run.
+
+==================== =========== ========== ========== ========== ================================================
+class, worst slack   placed      after the  final,     final,     worst endpoint on the final layout
+(ns), ``fec`` mode   6.4 ns      tree,      6.4 ns     7.2727 ns
+                                 6.4 ns
+==================== =========== ========== ========== ========== ================================================
+SRAM read            +0.900      +0.343     +0.731     +1.577     ``u_txbuf/u_bist_b/dout_q[33]`` from
+                                                                  ``u_ram2`` ``B_DOUT[1]``
+SRAM input           -0.001      +0.845     +1.047     +1.893     ``u_txbuf/u_ram0/u_macro/B_MEN`` from
+                                                                  ``u_txbuf/write_position[0]``
+solver iteration     +0.868      +0.320     +0.542     +1.388     ``u_fec/u_kes/theta[105]``
+syndrome and Chien   +1.241      +1.194     +1.196     +2.043     ``u_fec/u_lane1/u_syndrome/syndromes[78]``
+counters and status  +0.163      +0.920     +1.028     +1.874     ``u_core_cfg/data[3]``
+power control        +0.623      +1.040     +1.417     +2.263     ``u_power_ctrl/fec_pass``
+other                +0.486      +0.525     +0.439     +1.285     ``u_rx/offset[0]`` from ``u_rx/sync_seen[62]``
+crossings            +1.090      +1.727     +1.536     +2.409     ``u_regs/u_status_ack_sync/stage1[1]``
+recovery             +1.516      +2.485     +2.912     +3.758     ``u_tx_stat/count[31]`` from ``u_tx_rst``
+==================== =========== ========== ========== ========== ================================================
+
+Placed timing meets 5% of the period in every class. Its worst endpoint is
+``u_txbuf/u_ram0/u_macro/B_MEN`` from ``u_txbuf/desc_read[0]`` at -0.001
+ns on ideal clocks, and after the tree the class keeps +0.845 ns. Sign-off's own slack on that layout is +0.439 ns of setup at
+156.25 MHz and +1.286 ns at 137.5 MHz, with +0.093 ns of hold, in all four
+modes and three corners. The class report times the ports from the clock's
+edge, not from its mean arrival as the port budgets do (section Ports), so
+its I/O class is left out of the table.
 
 SRAM reads
 ~~~~~~~~~~
 
 Every SRAM data output drives registers only, and each read register stands
-in its macro's pin channel, at most 30 um from its pin, with no logic and no
-buffer in front of it. The delay-buffer BIST chooses between its two ports
-behind the registers. A wire of 30 um has about 5 fF and under 1 ps of
-delay with the flow's wire values, so with a register's D pin (2.6 fF) a
-data output sees under 10 fF. The transmit SRAMs' ``B_DOUT`` pins drive
-both ``u_txbuf/rd_word`` and ``u_txbuf/u_bist_b/dout_q``, which adds about
-5 ps.
+in its macro's pin channel at its pin, with no logic and no buffer in front
+of it (section Memories). The registers of most pins stand within 30 um of
+them. Those of the last pins at the core's or a fence's east edge are packed
+from the east and stay within 50 um, which the floorplan check allows. A
+wire of 30 um has about 5 fF and under 1 ps of delay with the flow's wire
+values, so with a register's D pin (2.6 fF) a data output sees under 10 fF.
+The transmit SRAMs' ``B_DOUT`` pins drive both ``u_txbuf/rd_word`` and
+``u_txbuf/u_bist_b/dout_q``, which adds about 5 ps.
 
 The SRAM's Liberty at the slow corner
 (``RM_IHPSG13_2P_256x16_c2_bm_bist_slow_1p08V_125C``) gives ``A_DOUT`` and
@@ -736,8 +1022,7 @@ left with the clocks arriving together             1.293        0.447
 SRAM clock offset                                  +0.400       +0.400
 left for skew and clock-branch variation           1.693        0.847
 release 2.0, ``u_txbuf/rd_word[10]``, no offset    +0.619       -0.228
-first trial, worst read endpoint                   (first       (first trial)
-                                                   trial)
+release 3.0, worst read endpoint                   +1.577       +0.731
 ================================================== ============ =============
 
 Release 2.0's read registers stood with the logic behind them, up to about
@@ -754,18 +1039,52 @@ so the offset's 0.20 ns at that corner leaves about 1.49 ns.
 SRAM inputs and the clock offset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The clock script feeds each SRAM clock net of ``core_clk`` and ``tx_clk``
-from higher up its tree, so that the macro's clock pins (``A_CLK`` with
-``A_BIST_CLK``, and ``B_CLK`` with ``B_BIST_CLK``) see the clock 0.40 ns
-before the mean arrival at the registers that the port's data outputs
-drive, at the slow corner. The offset is made of tree buffers, which take
-0.69 and 0.50 times their slow delay at the typical and fast corners
-(``sg13g2_buf_8`` at 0.06 ns slew into 60 fF takes 0.143, 0.099 and 0.072
-ns), so it is about 0.28 ns and 0.20 ns there. The back-channel queues on
-``bc_clk`` keep their tree's arrival. The read gains the offset. Every SRAM
-input loses it in setup and gains it in hold, because the registers that
-drive the inputs are on the ordinary tree. A path bounded as a crossing with
+After the clock trees, ``flow/sram_clock_offset.tcl`` gives each SRAM clock
+net of ``core_clk`` and ``tx_clk`` a new ``sg13g2_buf_8`` beside the
+macro's clock pins (``A_CLK`` with ``A_BIST_CLK``, and ``B_CLK`` with
+``B_BIST_CLK``, joined where the tree builder split them). The buffer's
+input is tried on the nets of the pin's own gated tree and kept on the one
+that brings the pins nearest 0.40 ns ahead of the mean arrival at the
+port's read registers at the slow corner. A candidate net must be driven
+within 400 um of the pins, or 1,500 um for a driver of strength 8 or more,
+because the FEC tree's upper levels stand at the region's middle, and must
+have room under the fanout limit of 8. A clock gate's or a port's own net
+is no candidate. The buffer is then sized. The back-channel queues on
+``bc_clk`` keep their tree's arrival.
+
+The offset is made of tree buffers, which take 0.69 and 0.50 times their
+slow delay at the typical and fast corners (``sg13g2_buf_8`` at 0.06 ns
+slew into 60 fF takes 0.143, 0.099 and 0.072 ns), so it is about 0.28 ns
+and 0.20 ns there. The read gains the offset. Every SRAM input loses it in
+setup and gains it in hold, because the registers that drive the inputs are
+on the ordinary tree. A path bounded as a crossing with
 ``-ignore_clock_latency`` neither gains nor loses.
+
+The offset of each port, its macro's clock pins against the mean arrival at
+its read registers, must lie between 0.2 and 0.7 ns at the slow corner and
+must not fall below 0 at any corner. Below 0.2 ns the read keeps less than
+0.65 ns for skew and clock-branch variation at 156.25 MHz. Above 0.7 ns the
+branches that the macro and its registers do not share grow long, and every
+SRAM input gives the offset up in setup. A negative offset at any corner
+would take the read's hold margin. ``make clock-report`` times every port
+of the eight SRAMs on ``core_clk`` and ``tx_clk`` at the slow, typical and
+fast corners on sign-off's extracted wires and fails a port outside this
+range, and ``make clock-report-fault`` shows it failing one delay SRAM's
+port B clocked through a delay cell at every corner (-0.278, -0.172 and
+-0.119 ns).
+
+On the layout of the main line the script placed the sixteen ports 0.26 to
+0.42 ns ahead of their read registers at the slow corner by its own timing,
+against 0.07 to 0.67 ns when it searched only each pin's ancestors. On the
+final layout of commit b9e2d3c the clock report gives:
+
+========== ============== ===================================================
+corner     offsets (ns)   range
+========== ============== ===================================================
+slow       0.308 to 0.546 0.2 to 0.7
+typical    0.205 to 0.320 at least 0
+fast       0.138 to 0.204 at least 0
+========== ============== ===================================================
 
 The SRAM's setup and hold, from its Liberty at a clock slew and a data slew
 of 0.107 ns and the larger of rising and falling data, are the same for
@@ -789,7 +1108,8 @@ setup at the slow corner, most with a sharp clock and a slow data edge, and
 pins. The next table gives release 2.0's worst slack at each kind of SRAM
 input, over the eight SRAMs on ``core_clk`` and ``tx_clk`` and the ``fec``,
 ``bypass`` and ``mbist`` modes, moved to each grade and with the offset of
-each corner taken off in setup and added in hold.
+each corner taken off in setup and added in hold. It was the prediction
+before any layout of release 3.0.
 
 ===================== ======= ======= ======= ======= ======= ======= ======= ======= =======
 SRAM inputs           setup, 137.5 MHz        setup, 156.25 MHz       hold, both grades
@@ -803,42 +1123,32 @@ REN                   4.16    5.25    5.87    3.31    4.40    5.02    1.18    0.
 BIST pins             3.37    4.69    5.53    2.53    3.84    4.68    0.86    0.54    0.32
 ``B_MEN`` of 2.0      0.29    2.92    4.42    -0.56   2.07    3.57    1.26    0.77    0.48
 ``B_REN`` of 2.0      0.68    3.15    4.56    -0.17   2.30    3.71    1.22    0.75    0.47
-``B_MEN``, register   5.86    6.25    6.49    5.02    5.40    5.64    0.34    0.24    0.17
 ===================== ======= ======= ======= ======= ======= ======= ======= ======= =======
 
-The transmit SRAMs' ``B_MEN`` and ``B_REN`` bound the offset. In release
-2.0 both are the read side's combinational read enable, which comes from
-``read_address`` through the level compare, the slip, the block framing and
-a fanout to four macros. ``u_txbuf/read_address[4]`` to
-``u_txbuf/u_ram3/u_macro/B_MEN`` takes 5.78 ns of logic and wire, of which
-0.45 ns are hold cells (``read_address`` also drives ``B_ADDR``, with its
-0.85 ns of hold) and 1.03 ns the fanout. With 0.687 ns at 137.5 MHz it
-fails at 156.25 MHz by 0.160 ns without an offset and by 0.560 ns with it,
-and ``B_REN`` fails by 0.165 ns with it.
+The transmit SRAMs' ``B_MEN`` and ``B_REN`` are the read side's
+combinational read enable, which comes from ``read_address`` through the
+level compare, the slip, the block framing and a fanout to four macros. In
+release 2.0, ``u_txbuf/read_address[4]`` to ``u_txbuf/u_ram3/u_macro/B_MEN``
+took 5.78 ns of logic and wire, of which 0.45 ns were hold cells
+(``read_address`` also drives ``B_ADDR``, with its 0.85 ns of hold) and
+1.03 ns the fanout, so with the offset the prediction failed it at 156.25
+MHz by 0.56 ns and ``B_REN`` by 0.165 ns, and a register of their own,
+loaded with the next cycle's enable, was planned. Every layout of release
+3.0 has met both enables without that register, so none was added and the
+read side is release 2.1's. On the layout of the W4 change before the
+counters were fenced (commit 5bef67b) the SRAM input class stood at +0.30
+ns at placement and +0.42 ns after the tree at 6.4 ns. On the main line it stands at -0.001 ns placed,
++0.845 ns after the tree and +1.047 ns on the final layout at 156.25 MHz
+(+1.893 ns at 137.5 MHz), always at a transmit SRAM's ``B_MEN``, and
+sign-off's slack passes at both grades (section Timing by class). The
+difference from the prediction was not traced path by path.
 
-``B_MEN`` and ``B_REN`` of each transmit SRAM therefore come from a register
-of their own in that SRAM's pin channel, loaded with the read enable of the
-next cycle. The read side computes it from the next values of its registers
-(read address, synchronized write pointer, lag, descriptor head, block
-framing and the BIST state), so the macro sees the same enable in the same
-cycle as before. The forward path gains no cycle and the read side behaves
-as before. A simulation assertion compares the register with the
-combinational enable in every cycle, reset included. The row ``B_MEN``,
-register, is an estimate for that register (0.355 ns clock to output, 0.43
-ns of ``MEN`` setup). Its next-cycle enable has the cycle less the
-uncertainty and the register's setup, 5.86 ns at 156.25 MHz, for a path
-that took 4.3 ns in release 2.0 from the clock pin of ``read_address``
-without its hold cells and fanout, and a select between the slip and the
-ordinary step.
-
-With both enables registered, the next input to bound the offset is the
-transmit SRAMs' port B BIST data, with 2.53 ns at 156.25 MHz. The offset
-stays at 0.40 ns, because the read needs no more, a larger offset lengthens
-the clock branches that the macro and its registers do not share, and every
-SRAM input then keeps at least 2.5 ns of setup. Its gain in hold lets the
-repair take off part of the 122 hold cells (1,642 um2) that release 2.0 put
-on SRAM input nets. The offset that the first trial's clock tree reaches at
-each SRAM port is its figure: (first trial).
+The offset stays at 0.40 ns, because the read needs no more, a larger
+offset lengthens the clock branches that the macro and its registers do not
+share, and every SRAM input then keeps at least 2.5 ns of setup in the
+prediction. No SRAM read or SRAM input has a multicycle path. Its gain in
+hold lets the repair take off part of the 122 hold cells (1,642 um2) that
+release 2.0 put on SRAM input nets.
 
 Solver and syndrome trees
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -876,9 +1186,12 @@ path within the search, into the Forney divisor
 ``u_fec/u_lane3/u_chien/g_position[1].divisor[0]``, has 1.381 ns.
 
 None of these paths needs a register at 156.25 MHz on release 2.0's
-placement, but the solver result and the syndromes stand at zero, so the
-trial's repair must reach them first. Their margin in the first trial is
-its figure: (first trial).
+placement, but the solver result and the syndromes stood at zero, so the
+repair had to reach them first. It did without any RTL change. On the main
+line the solver's class keeps +0.868 ns placed, +0.320 ns after the tree
+and +0.542 ns on the final layout at 156.25 MHz, its worst endpoint there
+being ``u_fec/u_kes/theta[105]``, and the syndrome and Chien class keeps
++1.196 ns (section Timing by class).
 
 Ports
 ~~~~~
@@ -916,10 +1229,13 @@ ports                     outside   inside,   inside,   release 2.0's worst path
                                                         to ``u_regs/reg_rdata[6]``
 ========================= ========= ========= ========= ======================================== ========= =========
 
-The forward ports keep 1.39 ns or more at 156.25 MHz. Their largest items
-are the input buffer of each ``rx_`` port, which the hold repair made a
-delay cell (0.70 ns), and the output buffer that drives the wire to each
-``tx_`` pin. The back-channel, register and JTAG ports do not change.
+The forward ports keep 1.39 ns or more at 156.25 MHz on release 2.0's
+layout. Their largest items are the input buffer of each ``rx_`` port,
+which the hold repair made a delay cell (0.70 ns), and the output buffer
+that drives the wire to each ``tx_`` pin. The back-channel, register and
+JTAG ports do not change. The paths of this table were not timed again on
+release 3.0's layout, where sign-off's slack check, which holds the ports
+to these budgets, passes at both grades.
 
 Modes
 -----
@@ -944,10 +1260,11 @@ Scan is mux-D, swapped in after the floorplan and stitched by location after
 global placement into 32 chains (``scan_in[31:0]``, ``scan_out[31:0]``) of
 at most 400 flops. Each chain lies within one power domain and one clock
 domain, so no lockup latches are needed, and the FEC chains leave the domain
-through clamps. The TAP, the first stage of every synchronizer and the power
-controller's state and output flops stay out of the chains, and in releases
-1.1 and 2.0 so does the first of the two flops that catch the core reset for
-the power state. ``test_mode``
+through clamps. The TAP, the first stage of every synchronizer, the power
+controller's state and output flops and, from release 3.0 on, the FEC clock
+enable ``fec_clk_en`` stay out of the chains, and from release 1.1 on so
+does the first of the two flops that catch the core reset for the power
+state. ``test_mode``
 opens every clock gate through its ``SCE`` pin, passes the raw reset ports,
 and freezes the power controller. ``scan_en`` gets its own buffer tree. The
 RTL holds the scan ports with the outputs tied low, and after stitching each
@@ -971,9 +1288,63 @@ controller            clock    macros
 The transmit-buffer ports run in turn with the idle port's ``MEN`` and
 ``BIST_MEN`` low, because the macro has no conflict handling between its
 ports, and no access is made in the cycle before or after a ``*_BIST_EN``
-change. A running BIST holds the FEC root gate open, and the transmit side
-sends fill blocks while either transmit-buffer controller runs. Results stay
-static after done until the next start or reset.
+change. The transmit side sends fill blocks while either transmit-buffer
+controller runs. Results stay static after done until the next start or
+reset.
+
+Each controller compares a read in the cycle after the macro's data comes
+out, from a register at the macro's pins, so the read net carries no logic.
+The delay buffers' controller tests port A and then port B of all four
+macros at once and takes registered data (``DOUT_REGISTERED`` set): port
+A's from ``a_dout_q`` and port B's from the re-encoder's ``read_q``, with
+the port select behind both registers. The queues' controller works the
+same way with ``far_a_q``, ``local_a_q``, ``far_q`` and ``local_q``. The
+re-encode branch's clock gate of each lane is held open while the BIST is
+busy, so that ``read_q`` takes every BIST read, and it closes again in the
+cycle after done. The FEC root gate is held open from a few cycles before
+the start until the transmit buffer's side has seen done, or until a
+time-out of 20,000 cycles when the domain is off. The two transmit-buffer
+controllers register their pins themselves.
+
+The schedule of one controller is the same in every instance. Edges are
+counted from the rising edge of the controller's clock that takes the
+start pulse.
+
+=========================================== ==========================
+event                                       edge
+=========================================== ==========================
+busy set, lead of port A                    0
+macro takes access k of port A              5 + k, k = 0 to 2,559
+port B's lead (two-port controllers)        2,566
+macro takes access k of port B              2,571 + k
+fail set for a read taken at edge n         n + 2
+done set and busy cleared (two ports)       5,132
+done set and busy cleared (one port)        2,566
+=========================================== ==========================
+
+A port's accesses run in the order of the elements: 256 writes of element
+0, then 512 read and write pairs in each of elements 1 to 4 (read first),
+then 256 reads of element 5. The last read of port B is therefore compared
+at the edge at which done is set, and fail is final when done is seen.
+
+Three unit tests cover the compare. ``fec_bist`` (P = 2 and 4) runs the
+delay buffers' BIST through ``u_fec`` without traffic. It forces one bit of
+each macro's ``A_DOUT`` and ``B_DOUT`` in turn, at 1 or at 0, sticks one
+cell of each macro while only port A or only port B is under test, and
+flips one word just before the last element of a port, whose reads come on
+every cycle, so that only the read register of that cycle holds the bad
+word. Each run must report the faulty macro alone, set its fail at exactly
+the edge in the table above, set done at edge 5,132, hold both after done
+and leave no re-encode clock edge after done, and a clean run must pass.
+``mbist`` runs the controller with its own registers on two macros and on
+one, with a stuck cell of each macro and a flip before the last element of
+each port, and ``bc`` runs the queues' BIST with a stuck bit in the far
+queue, which reports fail 01. The flip catches a compare of unregistered
+pin data: ``mbist`` fails on a ``DOUT_REGISTERED`` default of 1 in the
+shared controller, and ``fec_bist`` on an unregistered port A in the delay
+buffer, both of which passed before the flip was added. ``fec_bist`` and
+``mbist`` pass on release 2.1's RTL too, where the port select stood in
+front of the registers, so the schedule above is release 2.1's.
 
 The TAP follows IEEE 1149.1. It samples ``tms`` and ``tdi`` on the rising
 edge of ``tck`` and changes ``tdo`` on the falling edge. The instruction
@@ -1179,6 +1550,25 @@ outside it. The pin channels in front of the SRAMs stay free of unrelated
 logic. A project script holds the placed design to these rules after every
 stage that adds cells.
 
+Release 3.0 adds these placements for the 156.25 MHz grade:
+
+- Every register that an SRAM data output drives is placed in the pin
+  channel at its pin after global placement, with the placement repair's
+  buffers on those nets taken off (section Memories). The registers of the
+  pins at the core's or a fence's east edge are packed from the east, so
+  that each stays within 50 um of its pin.
+- The FEC root gate's drive buffer (``fec_root_drive``, an
+  ``sg13g2_buf_16``) stands just inside the FEC region beside the gate, and
+  the gate's own feed from the ``core_clk`` pin (``core_clk_root``) beside
+  the gate (section Clocks, resets and crossings).
+- The FEC clock enable flop ``fec_clk_en`` is fixed on the row below the
+  root gate, so that its path to the gate stays a few microns long. The
+  scan swap and the floorplan check keep it out of the chains.
+- The north fence takes the core counters (``u_core_stat``) and both event
+  registers (``rx_events``, ``fec_events_*``) beside the back channel,
+  registers, TAP and power controller, so that each counter's bits stay
+  together at the strip's east end.
+
 Area budget
 ~~~~~~~~~~~
 
@@ -1187,51 +1577,63 @@ the room that release 2.0 left. The core is 3,197,426 um2 (2,280.00 by
 1,402.38 um), and 47% of it is 1,502,790 um2 of standard cells (without
 fill, decap and tap cells) and SRAMs. Release 2.0 fills 1,496,277 um2
 (46.80%, spares included) and leaves 6,513 um2. Area is recovered before
-anything is added. The recoveries are measured on release 2.0's final
-layout, and the additions are estimates until a trial measures them. A row
-adds to the room when positive and takes from it when negative.
+anything is added. The estimate below was made on release 2.0's final
+layout before any trial. A row adds to the room when positive and takes
+from it when negative.
 
-======================================== =========== =============
-item                                     area (um2)  first trial
-======================================== =========== =============
+======================================== =========== ====================================
+item                                     estimate    as built
+                                         (um2)
+======================================== =========== ====================================
 limit, 47% of the core                   1,502,790
 ten SRAMs                                575,206
 standard cells of release 2.0            921,071
 room left by release 2.0                 6,513
-read-net buffers taken off               +3,572      (first trial)
-buffers behind the read registers        -1,000      (first trial)
-SRAM pin ties shared                     +3,484      (first trial)
-SRAM clock offset buffers                -377        (first trial)
-read enable registers                    -450        (first trial)
-lost-block register, clock enable        -300        (first trial)
-repair for 156.25 MHz                    -3,000      (first trial)
-left                                     8,442       (first trial)
+read-net buffers taken off               +3,572      taken off at placement
+buffers behind the read registers        -1,000      not counted apart
+SRAM pin ties shared                     +3,484      tried, gained nothing, not in the
+                                                     flow
+SRAM clock offset buffers                -377        16 buffers
+read enable registers                    -450        not needed, none added
+event registers, clock enable            -300        4 + 9 event flops, ``fec_clk_en``
+repair for 156.25 MHz                    -3,000      not counted apart
+left                                     8,442
 swing in repair between layouts          -3,000
 left after the swing                     5,442
-======================================== =========== =============
+======================================== =========== ====================================
 
 - Read-net buffers. Release 2.0 has 299 buffers and inverters on the data
   outputs of the ten SRAMs, 3,921 um2, of which 3,572 um2 are on the eight
   SRAMs on ``core_clk`` and ``tx_clk`` (2,377 on the transmit buffer, 1,196
-  on the delay buffers). They go when each read register stands at its pin.
-  The wire then runs behind the register, where its path has the whole
-  cycle, and about 1,000 um2 of buffers may come back there.
-- Ties. Outside the spares release 2.0 has 1,586 tie cells. 734 of them
-  hold the 4,711 reset pins of registers without reset, 6.4 pins each and
-  514 of them at the fanout limit of 8, so sharing them fully would free no
-  more than 145 cells (1,052 um2), which the budget does not count. 840 tie
-  off one SRAM pin each: the mask pins (``A_BM``, ``B_BM``, ``A_BIST_BM``,
-  ``B_BIST_BM``, 640), ``B_DIN`` (160), ``A_DLY`` and ``B_DLY`` (20), and
-  ``B_WEN`` and ``A_REN`` (20). Pins of one kind on one SRAM grouped up to
-  the fanout limit within 15 um of each other need 360 cells, which frees
-  480 (3,484 um2), or 620 within 30 um and 690 within 60 um.
-- Clock offset. One ``sg13g2_buf_8`` (23.59 um2) drives the clock pins of
-  each of the 16 SRAM ports on ``core_clk`` and ``tx_clk``.
-- Read enables. Four ``sg13g2_sdfrbpq_1`` (63.50 um2) and the next-cycle
-  enable logic.
-- Lost-block register and clock enable. A register on the lost-block count
-  in the north strip and the logic of ``fec_clk_en`` beside the FEC root
-  gate.
+  on the delay buffers). They go when each read register stands at its pin,
+  and the layout takes off those that placement's repair puts there (268 in
+  the first trial). The wire then runs behind the register, where its path
+  has the whole cycle, and about 1,000 um2 of buffers may come back there.
+- Ties. The change request counted 1,609 tie cells on the reset pins of
+  4,706 registers without reset, about 2.9 pins each, and expected about
+  7,400 um2 from sharing them up to the fanout limit of 8. That premise was
+  wrong: the router's repair already merges the standard cells' tie cells
+  with their neighbours (3,958 of 5,595 removed at placement, 520 left at
+  the fanout limit), so release 2.0's 734 ties on 4,711 reset pins serve 6.4
+  pins each, and sharing them fully would free no more than 145 cells
+  (1,052 um2). What the repair leaves are 840 ties of single SRAM pins: the
+  mask pins (``A_BM``, ``B_BM``, ``A_BIST_BM``, ``B_BIST_BM``, 640),
+  ``B_DIN`` (160), ``A_DLY`` and ``B_DLY`` (20), and ``B_WEN`` and
+  ``A_REN`` (20). A script that grouped pins of one kind on one SRAM within
+  15 um removed 480 of them (3,484 um2), but the repair then put a buffer
+  behind each shared tie (480 buffers), and the trial placed 1,454,063 um2
+  against 1,454,030 um2 without the script. No tie script is in the flow,
+  and the tie recovery of release 3.0 is the repair's own.
+- Clock offset. One ``sg13g2_buf_8`` (23.59 um2), sized afterwards, drives
+  the clock pins of each of the 16 SRAM ports on ``core_clk`` and
+  ``tx_clk``.
+- Read enables. The planned register of each transmit SRAM's ``B_MEN`` and
+  ``B_REN`` was not needed (section SRAM inputs and the clock offset).
+- Event registers and clock enable. ``rx_events`` (4 flops) and the
+  decoder's event registers (9 flops) beside the core counters, and
+  ``fec_clk_en`` beside the FEC root gate. Synthesis at 6.4 ns gives 43,830
+  cells and 7,184 registers with the receive events and the enable (commit
+  5bef67b), against 43,809 and 7,178 before them.
 - Repair for 156.25 MHz. Outside the SRAM reads, the read enables and the
   lost-block count, 48 endpoints of release 2.0 fall below 0.3 ns at 156.25
   MHz: 30 in the solver result, 6 at the fill word, 5 in the syndromes, 4
@@ -1241,13 +1643,29 @@ left after the swing                     5,442
 - Swing. Layouts whose inputs differ in a few cells vary by up to about
   3,000 um2 in repair (section Spare cells, Room).
 
-A trial at 156.25 MHz is expected to place about 1,494,350 um2 (46.74%).
-Each trial reports its placed area against 1,502,790 um2 beside this table.
-A trial above 1,499,790 um2, the limit less the swing, recovers area before
-any register is added, and a grade that cannot fit stays a listed miss with
-its figure, in the same outline. The offset's gain in hold may also free
-part of the 1,642 um2 of hold cells on SRAM input nets, which the budget
-does not count.
+Without the tie sharing and the read enable registers the estimate leaves
+5,408 um2, and 2,408 um2 after the swing. Each layout is measured by the
+project's utilization report against 1,502,790 um2, and a layout above
+1,499,790 um2, the limit less the swing, recovers area before any register
+is added. A grade that cannot fit stays a listed miss with its figure, in
+the same outline.
+
+=========================================== ============ ========= ==========
+layout                                      cells and    of the    room
+                                            SRAMs (um2)  core      (um2)
+=========================================== ============ ========= ==========
+trials, placed                              1,454,030    45.48%    48,760
+trials, final                               1,496,240    46.80%    6,550
+main line (commit b9e2d3c), placed          1,455,293    45.51%    47,497
+main line, after the clock trees            1,488,623    46.56%    14,167
+main line, final                            1,494,316    46.73%    8,474
+=========================================== ============ ========= ==========
+
+The final layout of the main line holds 919,110 um2 of standard cells in
+52,619 cells, 1,961 um2 less than release 2.0 with the spares of release
+2.0 included, and stays 5,474 um2 below the limit less the swing. The
+offset's gain in hold may also free part of the 1,642 um2 of hold cells on
+SRAM input nets, which was not measured apart.
 
 Spare cells
 -----------
@@ -1512,8 +1930,9 @@ a catch flop and a new reset crossing in each of them.
 
 The fix takes nine spares of the two groups nearest to the register file's
 handshake logic, both in the north strip on ``VDD``: group 10 (``u_regs``,
-at the logic) and group 8 (``u_power_ctrl``, about 50 um south of it).
-``eco/spare_map.txt`` lists every connection by name.
+at the logic) and group 8 (``u_power_ctrl``, about 50 um south of it). The
+spare map ``eco/spare_map.txt`` of tag ``v2.1`` lists every connection by
+name.
 
 ================================= ========================== ====================================== ==========================
 spare                             function                   inputs                                 output to
@@ -1574,6 +1993,12 @@ reset states into the two NOR2                  25 to 238       1.6 to 9.5   89 
 
 No flop of the fix is new, so no scan chain changes, and the spare flops of
 both groups stay in their chains.
+
+From release 3.0 on the fix is part of ``rtl/rtmr_regs.sv`` and is built as
+ordinary logic, so the spare mapping above describes release 2.1's layout
+alone. Release 2.1 rebuilds from its tag ``v2.1``, which keeps the patches,
+the spare map, the ECO's make rules and its sign-off configuration. The
+scripts of both ECO stages stay in ``eco/`` for the next ECO.
 
 Power grid
 ----------
