@@ -107,6 +107,15 @@ after it reports good must hold ``fec_pwr_ok`` back for the difference. The
 transmit PLL must hold the phase wander between ``core_clk`` and ``tx_clk``
 to 38.4 ns either way at 156.25 MHz.
 
+At 137.5 MHz release 3.0 behaves at the ports as release 2.1 does, with
+two differences that no rule of this document can show. The FEC-on
+sequence takes one core cycle more, so ``STATUS.power_state`` holds state
+1 for one more cycle. DATA_BLOCKS, FILL_BLOCKS, CORRECTED_SYMBOLS,
+UNCORRECTABLE, LOCK_LOSSES and LOST_BLOCKS count each event one
+``core_clk`` cycle later, and a SNAPSHOT is captured at no fixed cycle of
+the traffic, so no read can tell the difference. The forward latency stays
+225 cycles in both modes.
+
 Forward stream
 --------------
 
@@ -240,7 +249,7 @@ sequences in *Link retimer datapath*, section Mode changes. They can miss a
 state that lasts less than the time between them, such as 6, or 4 and 2 in a
 normal switch. The other fields are independent single bits.
 
-In releases 1.1 and 2.0 resets change this as follows. Count the rising
+From release 1.1 on, resets change this as follows. Count the rising
 edges of ``bc_clk`` after ``core_rst_n`` falls, the first edge after the
 fall being edge 1. Every
 STATUS read acknowledged on edge 4 or later returns ``power_state`` and
@@ -263,7 +272,7 @@ a read if the core domain was in reset on both the third and the second
 core domain is in reset from the fall of ``core_rst_n`` to the second
 ``core_clk`` edge after it rises, so a shorter core reset may or may not set
 it. After a bc reset both fields read 0 until 5 ``bc_clk`` cycles after
-``bc_rst_n`` rises (in release 2.1 the read on the fifth edge can show the
+``bc_rst_n`` rises (from release 2.1 on the read on the fifth edge can show the
 last copy taken before the reset, see Stopped clocks). Release 1.0 lacks the two flops, so there the state from
 before a core reset can still be read until 10 ``bc_clk`` cycles after
 ``core_rst_n`` rises, also after a core reset too short for
@@ -464,7 +473,7 @@ Stopped clocks
 without a reset of their domain. ``core_clk`` is recovered from the line, so
 it stops whenever the upstream link is lost. A domain whose clock is stopped
 keeps its state and moves no handshake until its clock runs again, and a
-reset asserted meanwhile takes effect as usual. In release 2.1 a bc reset
+reset asserted meanwhile takes effect as usual. From release 2.1 on a bc reset
 while ``core_clk`` or ``tx_clk`` is stopped has these outcomes, whatever
 transfers came before it:
 
@@ -601,7 +610,7 @@ BIST start while ``VDD_FEC`` is off          delay-buffer done and fail bits sta
 ``bc_rst_n`` while ``core_clk`` or           as given in Stopped clocks: the defaults
 ``tx_clk`` is stopped                        apply from the third edge after the clock
                                              runs again, the snapshots and STATUS keep
-                                             their last values (release 2.1)
+                                             their last values (from release 2.1 on)
 configuration write that meets the restart   the destination ends with the written value,
 of a stopped clock after a bc reset          whichever of the reset's transfer and the
                                              write's it takes first
