@@ -11,18 +11,63 @@ and the south edge has no pins. The block is flat and is handed over as one
 hard macro with its own power grid. Its outline is the die of *Link retimer
 datapath*, section Floorplan, 1.6 times as wide as it is tall.
 
-Every figure below that a layout run can change comes from the sign-off run
-of release 2.0 recorded in *Layout runs* (run 19c, record 019), on the layout
-that the main line builds first; release 2.1, the metal-only ECO built on
-it, has the same figures unless this section says otherwise (run 21a,
-record 021). The figures are read from its final DEF, its
-sign-off reports and the output of the project's scripts on the same
-layout. The release run (run 20a) builds the same layout again, byte for
-byte. Every pin and supply tap stands where release 1.0 has it (section
-Pins).
+The main line builds release 3.0, which runs at 137.5 MHz or at 156.25 MHz
+on one layout (section Releases). Its layout figures in section Releases
+come from the sign-off run of commit b9e2d3c at both grades and the
+project's scripts on the same layout. The other figures that a layout run
+can change, in the sections Supplies, Clocks and port budgets, Resets, Scan
+test and Spare cells, come from the sign-off run of release 2.0 recorded in
+*Layout runs* (run 19c, record 019). Release 2.1, the metal-only ECO built
+on it, has the same figures unless a section says otherwise (run 21a,
+record 021). They are read from its final DEF, its sign-off reports and the
+output of the project's scripts on the same layout. Every pin and supply
+tap of every release stands where release 1.0 has it (section Pins).
 
 Releases
 --------
+
+Release 3.0 is a full build of the block from its RTL, in release 1.0's
+outline with its pins and taps, and adds the 10 Gb/s grade: ``core_clk``
+and ``tx_clk`` at 156.25 MHz (6.4 ns) beside 137.5 MHz (7.2727 ns). The one
+layout is built at 6.4 ns and signed off under ``signoff/rtmr_g156.toml``
+at 156.25 MHz and ``signoff/rtmr.toml`` at 137.5 MHz, with no register to
+tell the grades apart (*Link retimer interface*, section Grades). Release
+2.1's fix of a bc reset while a clock is stopped is part of its RTL. Every
+SRAM read register stands at its macro's pins, the macros' clocks come
+early by about 0.4 ns, the FEC clock enable is a flop beside the FEC root
+gate, and the core counters take their events through a register beside
+them (*Link retimer datapath*, sections Memories, Timing budgets and Clock
+wake). The forward latency stays 225 cycles in both modes.
+
+================= ===================================================================
+view              release 3.0 against release 2.1
+================= ===================================================================
+netlist           synthesized, placed, repaired and stitched anew: 52,619 cells
+                  placed without fill against 53,315, with the 428 spare cells of
+                  release 2.0 all unused and tied off again. 7,052 flops are scanned
+                  in 32 chains of at most 231, and ``fec_clk_en`` stays out of them
+GDS, SPEF         rebuilt, with every cell placed and every net routed anew
+timing            sign-off's worst setup slack is 0.439 ns at 156.25 MHz and 1.286 ns
+                  at 137.5 MHz, hold 0.093 ns, in all four modes at every corner
+utilization       46.73% (1,494,316 um2 of cells and SRAMs) against 46.80%
+power, IR drop    71.07 mW on the workload at 156.25 MHz and 63.24 mW at 137.5 MHz.
+                  Worst static drop at the workload's power at 156.25 MHz: ``VDD``
+                  0.83%, ``VDD_FEC`` 1.20%, ``VSS`` 1.07% of 1.2 V (0.74%, 1.07% and
+                  0.95% at 137.5 MHz), against the limit of 1.6%
+idle power        10.6% of the workload at 156.25 MHz (7.624 of 71.846 mW) and
+                  10.7% at 137.5 MHz (6.763 of 63.284 mW), standard cells at the
+                  typical corner, against 15%
+abstract          pins placed from release 1.0's list and taps as planned, as
+                  ``make check-final`` finds. ``make views``, which compares the
+                  abstract with release 1.0's, was not part of the run
+================= ===================================================================
+
+The same run failed sign-off's crossings check at both grades, on the
+reset-state gating of release 2.1's fix (the core and tx reset states ORed
+with the bc reset at nine ``bc_clk`` flops), whose crossing entry stayed in
+release 2.1's own sign-off configuration when the fix moved into the RTL.
+Its other 27 checks passed at each grade, and the project's scripts passed
+on the final layout.
 
 Release 2.0 is a full build of the block from its RTL. The STATUS fix of
 release 1.1 is part of that RTL, so the interface behaves as in release
@@ -86,8 +131,13 @@ Release 1.1 was an ECO of release 1.0 on every layer, made on release 1.0's
 routed database without spare cells, and it changed only the register
 file's STATUS logic. Release 1.0 can show the power state from before a
 core reset for up to 10 ``bc_clk`` cycles after ``core_rst_n`` rises, so
-software that may run on it must allow for that. Both releases stay
-buildable from their tags, ``v1.0`` and ``v1.1``.
+software that may run on it must allow for that.
+
+The main line builds release 3.0 alone. Each earlier release rebuilds from
+its tag on a clean checkout. ``v2.1`` rebuilds release 2.0 byte for byte,
+holds it to its sums and makes and signs off the metal-only ECO on it,
+``v1.1`` does the same for release 1.0 and its ECO, and ``v2.0`` and
+``v1.0`` build their releases alone.
 
 Pins
 ----
@@ -232,33 +282,36 @@ The switch is outside the block. ``fec_pwr_en`` asks for ``VDD_FEC`` and
 ``core_clk`` flop, so it is free of glitches. It is low while ``core_rst_n``
 is asserted and keeps its value while ``test_mode`` is 1. ``fec_pwr_ok``
 passes two ``core_clk`` flops, so each of its levels must last at least two
-``core_clk`` periods (14.5 ns) to be seen.
+``core_clk`` periods to be seen (14.5 ns at 137.5 MHz, 12.8 ns at 156.25
+MHz).
 
 The power controller changes the supply in these steps, counted in
-``core_clk`` cycles:
+``core_clk`` cycles, with the times at 137.5 MHz and 156.25 MHz:
 
 ========== ===================================================================
 change     steps in order
 ========== ===================================================================
 FEC on     wait at least 4 cycles and until ``fec_pwr_ok`` is seen low, raise
            ``fec_pwr_en``, wait for ``fec_pwr_ok`` high for as long as it
-           takes, count 64 settle cycles (465 ns), run the FEC clock for 4
-           cycles with the FEC reset asserted, release the FEC reset, after 4
-           more cycles release the clamps, and tag blocks FEC from the next
-           block start
+           takes, count 64 settle cycles (465.5 ns or 409.6 ns), run the FEC
+           clock for 4 gated edges with the FEC reset asserted (a step of 5
+           cycles), release the FEC reset, after 4 more cycles release the
+           clamps, and tag blocks FEC from the next block start
 FEC off    switch to bypass at a block start (after two fill blocks, or
            forced after ``SWITCH_TIMEOUT`` blocks), wait until the FEC path is
            empty (``FEC_DELAY`` + 8 cycles after its last word) and any
-           delay-buffer BIST has ended, stop the FEC clock, after 4 cycles
-           enable the clamps, after 4 more assert the FEC reset, and after 4
-           more drop ``fec_pwr_en``
+           delay-buffer BIST has ended, stop the FEC clock, after 3 cycles
+           enable the clamps (4 in releases 1.0 to 2.1), after 4 more assert
+           the FEC reset, and after 4 more drop ``fec_pwr_en``
 ========== ===================================================================
 
 The switch must therefore do this:
 
 - Connect ``VDD_FEC`` while ``fec_pwr_en`` is high. The ramp may take any
   time, and ``fec_pwr_ok`` rises only when ``VDD_FEC`` is within its
-  operating range.
+  operating range. The block trusts the rail after the settle count, 409.6
+  ns at 156.25 MHz, so a rail that needs longer to settle after it reports
+  good must have ``fec_pwr_ok`` held back for the difference.
 - Keep ``VDD_FEC`` up for as long as ``fec_pwr_en`` is high. The block
   watches ``fec_pwr_ok`` only during the settle count, which starts again
   from 0 when ``fec_pwr_ok`` falls and rises again. After the count the
@@ -267,8 +320,8 @@ The switch must therefore do this:
   transmit buffer until software clears ``CONTROL.fec_request`` or the chip
   asserts ``core_rst_n``, which closes the clamps at once.
 - Disconnect ``VDD_FEC`` at any time after ``fec_pwr_en`` falls. By then the
-  clamps have been closed for 8 cycles (58 ns) and the FEC reset asserted
-  for 4, so the rail may collapse at once.
+  clamps have been closed for 8 cycles (58.2 ns or 51.2 ns) and the FEC
+  reset asserted for 4, so the rail may collapse at once.
 - Drop ``fec_pwr_ok`` at some time after ``fec_pwr_en`` falls. It may stay
   high while the rail discharges (a stale power-good), but the next FEC-on
   sequence raises ``fec_pwr_en`` only after it has seen ``fec_pwr_ok`` low.
@@ -287,23 +340,34 @@ generated inside the block, so each port is timed to the clock that it
 enters with. Every input is timed with ``sg13g2_buf_4`` driving it and
 every output with 20 fF of load. Minimum delays are 0 ns on every port.
 
-============ ========== ================== ====================================
-clock        period     interface          maximum delay at the block's ports
-============ ========== ================== ====================================
-``core_clk`` 7.2727 ns  forward receive    2.9 ns on ``rx_data``, ``rx_valid``
-``core_clk`` 7.2727 ns  supply switch      1.818 ns on ``fec_pwr_en``
-``tx_clk``   7.2727 ns  forward transmit   3.3 ns on ``tx_data``, ``tx_valid``
-``bc_clk``   80 ns      back channel,      40 ns on ``bc_rx_*``, ``bc_tx_*``,
-                        register port      ``reg_*``
-``tck``      40 ns      JTAG               10 ns on ``tms``, ``tdi``, ``tdo``
-============ ========== ================== ====================================
+============ =========== ================== ====================================
+clock        period      interface          maximum delay at the block's ports
+============ =========== ================== ====================================
+``core_clk`` 7.2727 or   forward receive    2.9 ns on ``rx_data``, ``rx_valid``
+             6.4 ns
+``core_clk`` 7.2727 or   supply switch      1.818 ns or 1.6 ns on ``fec_pwr_en``,
+             6.4 ns                         a quarter of the period
+``tx_clk``   7.2727 or   forward transmit   3.3 ns on ``tx_data``, ``tx_valid``
+             6.4 ns
+``bc_clk``   80 ns       back channel,      40 ns on ``bc_rx_*``, ``bc_tx_*``,
+                         register port      ``reg_*``
+``tck``      40 ns       JTAG               10 ns on ``tms``, ``tdi``, ``tdo``
+============ =========== ================== ====================================
+
+``core_clk`` and ``tx_clk`` always have the same period, 7.2727 ns at the
+137.5 MHz grade and 6.4 ns at the 156.25 MHz grade, with a setup
+uncertainty of 3% (0.2182 ns or 0.192 ns). The block's constraints take the
+period from ``LINK_PERIOD``. The port budgets in ns are the same at both
+grades, so the block's share of a ``core_clk`` or ``tx_clk`` path shrinks at
+156.25 MHz.
 
 ``core_clk`` is the clock recovered by the upstream PHY, and ``rx_data``
 and ``rx_valid`` are launched from it. ``tx_clk`` comes from the transmit
 PLL, which follows the recovered clock in frequency on average. The
-transmit buffer absorbs phase wander within 6 words (44 ns) either side of
-the set lag, and a frequency offset that is not tracked out causes slips,
-each of which costs the block in flight. ``bc_clk`` is the back-channel PHY
+transmit buffer absorbs phase wander within 6 words either side of the set
+lag (43.6 ns at 137.5 MHz, 38.4 ns at 156.25 MHz), and a frequency offset
+that is not tracked out causes slips, each of which costs the block in
+flight. ``bc_clk`` is the back-channel PHY
 clock, also used by the register host, and ``tck`` the test clock of the
 chip's JTAG chain, at most 25 MHz.
 
@@ -314,16 +378,21 @@ insertion delay. The asynchronous inputs (the four resets and
 their clock, with no hold check. In scan shift every clock runs at 40 ns
 and every port takes 16 ns.
 
-============ ========== =========== ==========
-clock        sign-off's mean arrival (ns)
------------- ---------------------------------
-\            slow       typical     fast
-============ ========== =========== ==========
-``core_clk`` 2.139      1.358       0.919
-``tx_clk``   1.130      0.705       0.465
-``bc_clk``   0.806      0.511       0.341
-``tck``      0.500      0.315       0.210
-============ ========== =========== ==========
+The mean arrivals below are sign-off's on release 2.0's layout and the
+project's clock report's on release 3.0's (commit b9e2d3c), which times the
+trees on sign-off's extracted wires without the derates and reports the
+slow and fast corners only.
+
+============ ========== =========== ========== ========== ==========
+clock        release 2.0 (ns)                  release 3.0 (ns)
+------------ --------------------------------- ---------------------
+\            slow       typical     fast       slow       fast
+============ ========== =========== ========== ========== ==========
+``core_clk`` 2.139      1.358       0.919      2.391      1.019
+``tx_clk``   1.130      0.705       0.465      0.905      0.386
+``bc_clk``   0.806      0.511       0.341      0.901      0.377
+``tck``      0.500      0.315       0.210      0.587      0.257
+============ ========== =========== ========== ========== ==========
 
 Resets
 ------
@@ -370,7 +439,8 @@ inside the fence.
 
 The project's reset report gives each tree on the final layout in the
 ``fec`` mode. Arrivals are those of the reset's release at the reset pins,
-and the slacks are the worst recovery and removal checks among them.
+and the slacks are the worst recovery and removal checks among them. The
+first table is release 2.0's at 137.5 MHz.
 
 ====== ====== ====== ======= ======== ======== ======== ========== =========
 tree   loads  levels buffers corner   first    last     recovery   removal
@@ -386,6 +456,20 @@ FEC    995    5      145     slow     3.415    4.153    +4.556     +1.353
 The release spreads over the core reset's loads by 1.557 ns at the slow
 corner and 0.713 ns at the fast one, and over the FEC reset's by 0.738 ns
 and 0.318 ns.
+
+On release 3.0's layout (commit b9e2d3c) the trees have the same shape, and
+recovery is timed at both grades:
+
+====== ====== ====== ======= ======== ======== ======== =========== =========== =========
+tree   loads  levels buffers corner   first    last     recovery,   recovery,   removal
+                                      arrival  arrival  137.5 MHz   156.25 MHz  slack
+                                      (ns)     (ns)     (ns)        (ns)        (ns)
+====== ====== ====== ======= ======== ======== ======== =========== =========== =========
+core   630    10     104     slow     3.481    4.922    +4.193      +3.346      +1.172
+\      \      \      \       fast     1.421    2.021    +5.957      +5.110      +0.406
+FEC    995    5      145     slow     4.113    4.969    +3.955      +3.109      +1.713
+\      \      \      \       fast     1.751    2.079    +5.841      +4.995      +0.667
+====== ====== ====== ======= ======== ======== ======== =========== =========== =========
 
 Test access port
 ----------------
@@ -405,10 +489,12 @@ Scan test
 Scan uses 32 mux-D chains on ``scan_in[31:0]`` and ``scan_out[31:0]``. Each
 chain lies within one power domain and one clock domain, and the FEC chains
 end through clamps. The TAP, the first stage of every synchronizer, the
-power controller's state and output flops and, as in release 1.1, the first
-of the two flops that catch the core reset for STATUS
-(``u_regs/status_core_caught``) stay out of the chains. Of the 7,211 flops
-7,039 are scanned, 7,006 of the 7,178 registers and all 33 spare flops.
+power controller's state and output flops, from release 3.0 on the FEC
+clock enable ``fec_clk_en``, and from release 1.1 on the first of the two
+flops that catch the core reset for STATUS (``u_regs/status_core_caught``)
+stay out of the chains. In release 2.0, 7,039 of the 7,211 flops are
+scanned, 7,006 of the 7,178 registers and all 33 spare flops, in the chains
+below. Release 3.0 scans 7,052 flops, and its longest chain holds 231.
 
 ========= ============ ============================================ ========== =======
 domain    clock        chains                                       flops each flops
@@ -430,7 +516,8 @@ Drive the test pins as follows:
   FEC domain on through ``CONTROL`` first. With ``VDD_FEC`` off they read 0
   through their clamps.
 - ``scan_en`` is 1 to shift and 0 to capture, with all four clocks at
-  40 ns. The longest chain needs 229 shift cycles (9.16 us).
+  40 ns. The longest chain needs 231 shift cycles in release 3.0 (9.24 us)
+  and 229 in release 2.0.
 - Hold the four reset ports high while shifting, since under ``test_mode``
   they reach the flops directly.
 
@@ -468,7 +555,8 @@ after the start. The testbench measured 411.3 us from the ``reg_ack`` of the
 a run ``tx_data`` carries fill blocks while the transmit buffer is under
 test, and the back channel discards far-end packets while its queues are.
 With ``VDD_FEC`` off, the delay-buffer part
-ends by a time-out 20,000 ``core_clk`` cycles after the start and its done
+ends by a time-out 20,000 ``core_clk`` cycles after the start (145.5 us or
+128.0 us) and its done
 and fail bits stay 0. Run BIST with the link sending fill if you need the
 traffic intact.
 
@@ -497,8 +585,10 @@ total                     23     428   33
 Release 2.1 uses nine of them: in group 10 (``u_regs``) both NOR2, one
 NAND2, the XOR2 and both inverters, and in group 8 (``u_power_ctrl``) both
 NOR2 and one inverter, with inputs on functional nets and outputs driving
-new nets named ``eco2_*`` (``eco/spare_map.txt``). The other 419 stay as
-release 2.0 left them, and no spare flop is used.
+new nets named ``eco2_*`` (the spare map ``eco/spare_map.txt`` at tag
+``v2.1``). The other 419 stay as release 2.0 left them, and no spare flop is
+used. Release 3.0 holds the fix in its RTL, so its layout has all 428
+spares unused and tied off again, in the same 23 groups.
 
 The 428 cells are 33 flops (``sg13g2_sdfrbpq_1``), 46 NAND2, 46 NOR2, 46
 inverters, 5 BUF8, 18 BUF4, 23 MUX2, 21 XOR2, 16 XNOR2, 23 AOI21, 23
@@ -553,6 +643,11 @@ sign-off run its IR reports. Each view comes with the run that supports it,
 and a check that did not run supports no claim, as *Power Planning:
 Connectivity, Grid Creation, Checks and Handoff* (section 15, Acceptance,
 restore proof and handoff) requires.
+
+The views of release 3.0 were not part of its sign-off run, so the figures
+of this section are those of releases 2.0 and 2.1. The timing models and
+the SDC files are written for one ``core_clk`` period, and the main line
+builds them at the period that ``LINK_PERIOD`` gives.
 
 =============================================== ==================================================
 file                                            content
