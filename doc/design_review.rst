@@ -442,11 +442,11 @@ U1  high     After one SNAPSHOT since the The fix covers every           unit te
              last bc reset, with core_clk handshake: the snapshot        both acknowledge values for
              stopped, a bc reset set the  toggles and the STATUS copy    each handshake and clock,
              bc toggle back to 0:         with its blank flag keep their on the RTL and the final
-             snapshot_busy rose, a        state through a bc reset       netlists (make eco-unit,
-             DATA_BLOCKS read waited for  alone, and the interface       eco-netlist-test)
-             core_clk and the restart     states what a read of a
-             took a copy nobody asked     stopped domain's counters does
-             for. With the STATUS toggle
+             snapshot_busy rose, a        state through a bc reset       netlists (make eco-unit and
+             DATA_BLOCKS read waited for  alone, and the interface       eco-netlist-test at v2.1;
+             core_clk and the restart     states what a read of a        on the main line the unit
+             took a copy nobody asked     stopped domain's counters does tests and make
+             for. With the STATUS toggle                                 bc-stopped-netlist)
              at 0, power_state read 0
              while the controller held
              state 3
@@ -541,3 +541,179 @@ V6  low      Found by bc_stopped: a clock None in the logic. The         bc_stop
              as release 2.0 also does
 === ======== ============================ ============================== ===========================
 
+Release 3.0
+-----------
+
+Release 3.0 adds the 10 Gb/s grade, ``core_clk`` and ``tx_clk`` at 156.25
+MHz, beside 137.5 MHz on one layout (*Link retimer datapath*, sections
+Clocks, resets and crossings and Timing budgets). The change request was
+reviewed by reading before work began, against the requirements, the plan,
+release 2.1's specification, interface, RTL and run records, and the SRAM's
+timing model at the slow corner (W1 to W4). Slacks at 156.25 MHz were taken
+as those recorded at 137.5 MHz moved to the new period: the arrival stays,
+the required time loses 0.873 ns of period and regains 0.026 ns of
+uncertainty, so each slack falls by 0.847 ns. The review also found the
+request's order wrong in principle. It treated the grade as RTL pipelining
+within a latency budget, while the latency and area room were nearly spent
+and the worst path was the SRAM's own access time, so the request settled
+feasibility by placement and clocking in a first trial before any RTL
+change.
+
+=== ======== ============================ ============================== ===========================
+id  severity failing case                 fix                            test or run
+=== ======== ============================ ============================== ===========================
+W1  high     At 6.4 ns the SRAM reads     Feasibility by placement and   make check-floorplan and
+             miss, and no RTL change      clocking before any RTL        check-final (384 read
+             helps, since no logic stands change. Every read register    registers at their pins);
+             before the capture flop:     stands at its pin with no      the clock report at every
+             release 1.0's                logic before it, and the BIST  corner (0.308 to 0.546 ns
+             u_txbuf/rd_word[12] (+0.506  port selects of the delay      at slow) and make
+             ns) becomes -0.341 ns. Clock buffers and the queues are     clock-report-fault; make
+             to out is 5.40 ns derated,   behind the registers. The      place-classes and
+             which leaves 0.5 to 0.6 ns   clock script lays each SRAM    cts-classes; sign-off slack
+             for wire and skew, while the port's clock about 0.4 ns      of rtmr_g156 and rtmr on
+             released read nets over 200  early, held to 0.2 to 0.7 ns   one layout (setup +0.439
+             um took about 0.9 ns behind  at slow and to at least 0 at   and +1.286 ns, hold +0.093
+             buffers at the pin, and the  every corner. B_MEN and B_REN  ns, commit b9e2d3c)
+             delay buffers' BIST put a    met without a register of
+             port select before its       their own, so none was added.
+             register                     No SRAM path has a multicycle
+                                          exception
+W2  high     No latency room for added    No forward cycle is added. The unit test latency_check,
+             cycles. The plan's bound     plan derives the exact worst   shown failing on FEC_DELAY
+             FEC_DELAY + 13 + lag gave    latency from the stages, 240   one larger (241); unit test
+             241 at LAG_MAX and the       at LAG_MAX, read level 26 and  latency at both edges of
+             window's edge, against its   the late crossing phase, so    the window, both crossing
+             239 from the bench's figure, the limit is met with no cycle phases, both modes and both
+             and two forward cycles added to spare. rtmr_txbuf sums the  grades, which fails on a
+             in the FEC domain pass the   stages at elaboration and      copy with one more register
+             locked bench (227 at lag 12) stops above 240                (241)
+             yet exceed 240 at the
+             window's edge with no slip
+             raised
+W3  high     The outline has room for     An area budget against         the utilization report at
+             about one 64-bit register    1,502,790 um2 in the plan,     placement and on the final
+             stage: 47% of the core is    with area recovered before any layout: trials 1,454,030
+             1,502,790 um2, and release   register is added: the         um2 placed and 1,496,240
+             2.0 fills 1,496,277 um2.     read-net buffers come off, and um2 final; main line
+             Repair swings by about 3,000 no read enable register was    1,455,293 um2 placed and
+             um2 between layouts, before  needed. The tie recovery that  1,494,316 um2 (46.73%)
+             what 6.4 ns adds             the request counted on is the  final; make check-final for
+                                          router repair's own (X3), so   the spares
+                                          no tie script is in the flow
+W4  high     Always-on paths from the     fec_clk_en is a flop fixed     unit test fill_gap on the
+             west zone to the north strip beside the root gate and out   RTL in Verilator and four
+             fail at 6.4 ns, both round   of the chains, made from       states, and on the
+             the FEC fence:               fec_wake and fec_in_valid and  synthesized and final
+             u_rx/stat_lost_block into    two levels that the power      netlists (make netsim),
+             u_core_stat/count[111]       controller registers, whose    shown failing with one or
+             (-0.437 ns) and              clock step lasts a cycle more. two registers added on the
+             u_rx/fec_wake into the power The counter events pass        loop; sign-off setup of
+             controller (about -0.313     registers beside the core      rtmr_g156 and rtmr
+             ns). The FEC clock wake has  counters, fenced with them in
+             one spare edge, and a second the north strip
+             register on it drops word 0
+             of the first data block
+             after a fill gap
+=== ======== ============================ ============================== ===========================
+
+X1 to X9 were found while the release was built and signed off, in the
+plan, the request, the RTL's comments, the tests and the flow. X8 and X9
+are open.
+
+=== ======== ============================ ============================== ===========================
+id  severity failing case                 fix                            test or run
+=== ======== ============================ ============================== ===========================
+X1  low      The comment above            None in the logic. The rule is the plan's derivation
+             status_settle in             that the first STATUS load, at (section Clock ratios);
+             rtmr_regs.sv calls the wait  least 58 core cycles after     status_reset runs at 7.2727
+             of 56 core cycles five       core_rst_n falls, outlasts the ns only, the bench at both
+             bc_clk cycles, which holds   four bc_clk edges that take    grades
+             only at 137.5 MHz. At 156.25 the toggle's fall (320 ns). It
+             MHz 56 cycles are 4.48       holds at both grades, with 102
+             bc_clk cycles                ns and 51 ns to spare, down to
+                                          a 5.52 ns period. The comment
+                                          is still to be reworded
+X2  medium   The plan's latency bound     The plan gives the stage sum   unit test latency, which
+             FEC_DELAY + 13 + lag counted FEC_DELAY + 11 + level, one    holds every figure to the
+             one cycle too many, and its  more in the late phase, and    stage sum
+             239 at the window's edge     bounds the lag at 240 - 18 -
+             left out the late crossing   FEC_DELAY, which is LAG_MAX
+             phase, so the plan allowed a
+             lag of 25 and claimed five
+             cycles of margin where there
+             is none
+X3  medium   The request's tie premise    No tie script in the flow. The the trial with and without
+             (1,609 ties on reset pins at plan's area budget counts the  the script, by the
+             2.9 pins each, about 7,400   tie recovery as the repair's   utilization report at
+             um2 to gain) was wrong: the                                 placement
+             router's repair already
+             merges tie cells with their
+             neighbours (3,958 removed at
+             placement). Sharing the 840
+             ties of single SRAM pins by
+             script removed 480 of them,
+             but the repair put a buffer
+             behind each (480 buffers),
+             and the trial placed
+             1,454,063 um2 against
+             1,454,030 um2 without it
+X4  medium   The first elaboration check  The check's branch also        latency_check, which lints
+             of the latency stopped       instantiates a module that no  with -Wno-fatal as the unit
+             nothing in Verilator, which  file defines                   builds do; sign-off's
+             takes an elaboration $error  (rtmr_latency_above_240); the  design and bench checks
+             as a warning under the       synthesized netlist is byte    fail with FEC_DELAY one
+             bench's and unit tests'      for byte that without the      larger
+             -Wno-fatal: the bench ran    check
+             with FEC_DELAY one larger
+             and failed only on PARAMS
+X5  medium   The BIST unit tests could    Each test flips one word just  mbist and fec_bist, each
+             not see a compare of         before the last March element  shown failing on its fault,
+             unregistered pin data: mbist of each port, which reads on   and passing on the RTL
+             passed with DOUT_REGISTERED  every cycle, so only the read  before and after the
+             at 1 in the shared           register of that cycle holds   selects moved
+             controller by default, and   the bad word
+             fec_bist with an
+             unregistered port A in the
+             delay buffer
+X6  medium   No test that instantiates    fill_gap checks no gated edge  fill_gap, shown failing on
+             rtmr checked the FEC-on      while fec_pwr_en is low,       each of the three faults
+             sequence's clock: a clock    exactly 4 gated edges with the
+             step whose count is not      FEC reset asserted, and the
+             cleared stretched the        clamps released exactly 4
+             release step to 63 cycles,   cycles after the reset
+             and a clock step of 4 cycles
+             under the new enable or an
+             enable that runs the clock
+             before the supply is up
+             passed every unit test
+X7  low      Release 2.1's FEC clock      fec_clk_en* is among the scan  make check-floorplan and
+             enable stayed out of the     swap's exclusions and the      check-final,
+             scan chains only because it  floorplan check's              scan_exclusions
+             was a flop of u_power_ctrl,
+             so the enable beside the
+             root gate would have been
+             swapped and chained
+X8  medium   Sign-off's crossings check   Open. The entry and its reason sign-off's crossings check
+             fails at both grades on      belong in                      of rtmr_g156 and rtmr (23
+             release 3.0's layout: the    signoff/rtmr_common.toml       of 24 in the run of commit
+             core and tx reset states                                    b9e2d3c)
+             that gate the bc reset at
+             nine bc_clk flops
+             (u_regs.snap_core_toggle,
+             status_held, status_blank
+             and more) are reported as
+             first stages that feed more
+             than one flop, because their
+             crossing entry stayed in
+             rtmr_eco2.toml at v2.1 when
+             the fix moved into the RTL
+X9  low      make cts-classes on a fresh  Open. CTS_DB must be set above make cts-classes on a clean
+             build folder fails before it the rule. Until then run make  build folder
+             times anything: its          cts first
+             prerequisite $(CTS_DB) is
+             set further down the
+             Makefile, so the rule does
+             not build the tree database
+             that it reads
+=== ======== ============================ ============================== ===========================
