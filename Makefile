@@ -156,6 +156,7 @@ place-classes: $(PLACE_DEF) flow/timing_classes.tcl
 
 # The same after the clock trees, on propagated clocks with wires estimated
 # from the placement
+CTS_DB := $(LAYOUT_RESULTS)/4_cts.odb
 CTS_DEF = $(LAYOUT_RESULTS)/4_cts.def
 cts-classes: $(CTS_DB) flow/timing_classes.tcl
 	ODB_FILE=$(CTS_DB) DEF_FILE=$(CTS_DEF) $(LAYOUT_TCL) $(FLOW_HOME)/scripts/write_def.tcl > /dev/null
@@ -167,7 +168,6 @@ cts-classes: $(CTS_DB) flow/timing_classes.tcl
 	done
 
 # Clock trees and timing repair behind them, from the placement
-CTS_DB := $(LAYOUT_RESULTS)/4_cts.odb
 GRT_DB := $(LAYOUT_RESULTS)/5_1_grt.odb
 ROUTE_DB := $(LAYOUT_RESULTS)/5_route.odb
 FINAL_DIR := $(FLOW_DIR)/final

@@ -41,6 +41,15 @@ from = ["trst_n"]
 to = ["u_tck_rst.stage1", "u_tck_rst.stage2"]
 reason = "JTAG reset port, asserted asynchronously and released through its synchronizer"
 
+# The core and tx reset states gate the bc reset at nine bc_clk flops of the
+# handshakes. It comes first, because the entry below also names the core
+# and tx reset states
+[[crossing]]
+scheme = "other"
+from = ["u_core_rst.stage2", "u_tx_rst.stage2"]
+to = ["u_regs.snap_core_toggle", "u_regs.snap_tx_toggle", "u_regs.status_held", "u_regs.status_blank", "u_regs.u_status_reset_sync.stage1", "u_regs.u_status_reset_sync.stage2"]
+reason = "the core or tx reset state is ORed with the bc reset at these bc_clk flops' reset pins, so that they are reset only while both resets are asserted: while bc_clk is out of reset the pin stays high whatever the other domain does, and the pin rises asynchronously to bc_clk only while the bc domain is in reset, when each of these flops holds its value (the snapshot toggles, the held copy and the caught-reset synchronizer) or is set again on the next edge (the blank flag)"
+
 # Reset state of one domain read in another
 [[crossing]]
 scheme = "reset"
