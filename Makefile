@@ -217,6 +217,7 @@ VIEWS_MODE ?= fec
 VIEWS_CORNERS := slow typ fast
 VIEWS_THREADS ?= 4
 VIEWS_SIGNOFF ?= $(BUILD)/signoff/rtmr
+VIEWS_LIMITS ?= signoff/rtmr.limits.toml
 VIEWS_LIBS_slow = $(SLOW_LIBS)
 VIEWS_LIBS_typ = $(TYP_LIBS)
 VIEWS_LIBS_fast = $(FAST_LIBS)
@@ -247,9 +248,17 @@ VIEWS_CHECKS := $(MODES:%=$(VIEWS_WORK)/sdc_%.pass)
 # pins and taps are held to release 1.0's, from which the floorplan places
 # the pins
 RELEASE_PINS := flow/pins.txt
-.PHONY: views
+.PHONY: views views-grade
 
-views: $(VIEWS_FILES) $(VIEWS_CHECKS)
+# One set of views for each grade, since the models, the constraints and the
+# IR reports take the period
+views: $(FINAL_DEF)
+	$(MAKE) views-grade LINK_PERIOD=6.4 VIEWS_DIR=$(FINAL_DIR)/views_156 VIEWS_WORK=$(FLOW_DIR)/views_156 \
+	  VIEWS_SIGNOFF=$(BUILD)/signoff/rtmr_g156 VIEWS_LIMITS=signoff/rtmr_g156.limits.toml
+	$(MAKE) views-grade LINK_PERIOD=7.2727 VIEWS_DIR=$(FINAL_DIR)/views_138 VIEWS_WORK=$(FLOW_DIR)/views_138 \
+	  VIEWS_SIGNOFF=$(BUILD)/signoff/rtmr VIEWS_LIMITS=signoff/rtmr.limits.toml
+
+views-grade: $(VIEWS_FILES) $(VIEWS_CHECKS)
 	$(VIEWS_ENV) $(VIEWS_CAPACITANCES) VIEW_MODES="$(MODES)" \
 	  $(VIEWS_LAYOUT) flow/check_views.tcl | tee $(VIEWS_WORK)/check_views.log
 	python3 scripts/abstract_pins.py compare $(RELEASE_PINS) $(VIEWS_DIR)/rtmr.lef
@@ -318,14 +327,15 @@ $(VIEWS_WORK)/sdc_%.pass: $(VIEWS_DIR)/rtmr_%.sdc flow/check_sdc.tcl flow/sdc_fa
 # and sign-off's report, which names the layout that it judged
 VIEWS_IR_RAILS := VDD VDD_FEC VSS
 $(VIEWS_DIR)/ir/drop.txt: $(VIEWS_IR_RAILS:%=$(VIEWS_SIGNOFF)/ir/%.log) $(VIEWS_SIGNOFF)/report.json \
-                          signoff/rtmr.limits.toml
+                          $(VIEWS_LIMITS)
 	mkdir -p $(@D)
 	cp $(VIEWS_SIGNOFF)/report.json $(@D)
 	for rail in $(VIEWS_IR_RAILS); do \
 	  cp $(VIEWS_SIGNOFF)/ir/$$rail.log $(VIEWS_SIGNOFF)/ir/$$rail.voltage.csv $(@D) || exit 1; \
 	done
-	limit=$$(sed -n 's/^ir_drop_pct *= *//p' signoff/rtmr.limits.toml); \
-	{ echo "Static IR drop of the final layout at the workload's power, from sign-off's ir check."; \
+	limit=$$(sed -n 's/^ir_drop_pct *= *//p' $(VIEWS_LIMITS)); \
+	{ echo "Static IR drop of the final layout at the workload's power with core_clk and tx_clk at $(LINK_PERIOD) ns,"; \
+	  echo "from sign-off's ir check."; \
 	  echo "The specification allows 2% at 1.25 times the workload's power, which is $$limit%"; \
 	  echo "at the workload's power, because static drop is linear in current."; \
 	  echo; \
