@@ -94,6 +94,20 @@ run commit           stage reached    WNS (ns)  TNS (ns) hold (ns)  overflow DRC
                      SIGNOFF PASS,
                      every script,
                      views pass
+23a 35e078c, trial   placement,       -0.736    --       not run    --       --    1,454,030   45.47%
+    at 6.4 ns        placed timing
+23b 35e078c          final, sign-off  +0.383    0        +0.079     --       --    1,493,092   46.70%
+                     timing at 6.4 ns
+23c 1e4d468          final, sign-off  +0.428    0        +0.034     --       --    1,493,072   46.70%
+                     timing at 6.4 ns
+23d 5bef67b          final, sign-off  +0.392    0        +0.075     --       --    1,492,927   46.69%
+                     timing at 6.4 ns
+24a 744c9da          whole sign-off   +0.439    0        +0.093     0        0     1,494,316   46.73%
+                     of both grades
+                     with --record,
+                     SIGNOFF PASS,
+                     every script,
+                     views pass
 === ================ ================ ========= ======== ========== ======== ===== =========== =====
 
 The first four rows ran on working copies of c3ec6b8 with the change named
@@ -143,6 +157,14 @@ Run 21b is the release run of 2.1 (record 022), ``make signoff`` and ``make
 views`` on a clean checkout of the tagged commit, in 63 minutes 16 s and 4
 minutes 7 s on 8 threads; release 2.0's layout is held to its sums, and the
 ECO's layout is byte for byte that of run 21a.
+Runs 23a to 23d are record 023's, whole layouts at 6.4 ns on fixed copies
+of the RTL named, judged at placement or by sign-off's timing groups at
+6.4 ns; their setup is at 6.4 ns, and their overflow and DRC counts were not
+kept. Run 24a is release 3.0's run (record 024), ``make signoff`` with
+``--record`` on a clean checkout of 744c9da, in 51 minutes 38 s on 8
+threads, with ``make views`` on 96cb729 in 3 minutes 27 s. Its setup is
+``rtmr_g156``'s at 6.4 ns; ``rtmr`` gives +1.285 ns at 7.2727 ns on the same
+layout.
 
 The whole flow from floorplan to GDS takes one and a half to two minutes on
 8 threads (clock trees 27 to 40 s, global routing 7 to 25 s, detailed
@@ -199,4 +221,11 @@ record                     what it decided
 022-release-2.1-run.rst    release 2.1: both levels' sign-off, project
                            scripts and views on a clean checkout of the
                            tagged commit
+023-grade-156.rst          release 3.0: the first trial at 6.4 ns by class
+                           of path, the read registers at their pins, the
+                           SRAM clock offset, the FEC root gate's drive,
+                           the tie premise, the counters' fence
+024-release-3.0-run.rst    release 3.0: both grades' sign-off on one
+                           layout, project scripts and views, against
+                           release 2.0
 ========================== ==================================================
