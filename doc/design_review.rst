@@ -618,8 +618,7 @@ W4  high     Always-on paths from the     fec_clk_en is a flop fixed     unit te
 === ======== ============================ ============================== ===========================
 
 X1 to X9 were found while the release was built and signed off, in the
-plan, the request, the RTL's comments, the tests and the flow. X8 and X9
-are open.
+plan, the request, the RTL's comments, the tests and the flow.
 
 === ======== ============================ ============================== ===========================
 id  severity failing case                 fix                            test or run
@@ -694,26 +693,60 @@ X7  low      Release 2.1's FEC clock      fec_clk_en* is among the scan  make ch
              so the enable beside the
              root gate would have been
              swapped and chained
-X8  medium   Sign-off's crossings check   Open. The entry and its reason sign-off's crossings check
-             fails at both grades on      belong in                      of rtmr_g156 and rtmr (23
-             release 3.0's layout: the    signoff/rtmr_common.toml       of 24 in the run of commit
-             core and tx reset states                                    b9e2d3c)
-             that gate the bc reset at
-             nine bc_clk flops
+X8  medium   Sign-off's crossings check   The entry and its reason are   sign-off's crossings check
+             failed at both grades on     in signoff/rtmr_common.toml,   of rtmr_g156 and rtmr, 25
+             release 3.0's first sign-off ahead of the entry for reset   of 25 in run 24a (commit
+             run: the core and tx reset   states read in another domain  744c9da)
+             states that gate the bc
+             reset at nine bc_clk flops
              (u_regs.snap_core_toggle,
              status_held, status_blank
-             and more) are reported as
+             and more) were reported as
              first stages that feed more
              than one flop, because their
              crossing entry stayed in
              rtmr_eco2.toml at v2.1 when
              the fix moved into the RTL
-X9  low      make cts-classes on a fresh  Open. CTS_DB must be set above make cts-classes on a clean
-             build folder fails before it the rule. Until then run make  build folder
-             times anything: its          cts first
-             prerequisite $(CTS_DB) is
+X9  low      make cts-classes on a fresh  CTS_DB is set above the rule   make cts-classes on a clean
+             build folder failed before                                  build folder
+             it timed anything: its
+             prerequisite $(CTS_DB) was
              set further down the
-             Makefile, so the rule does
+             Makefile, so the rule did
              not build the tree database
              that it reads
+=== ======== ============================ ============================== ===========================
+
+A reviewer who had no part in the RTL and clock changes of release 3.0 read
+them against the plan, with the latency unit test and the clock scripts,
+and worked the latency through its stages with the crossing delays of the
+routed layout. Y1 and Y3 are open.
+
+=== ======== ============================ ============================== ===========================
+id  severity failing case                 fix                            test or run
+=== ======== ============================ ============================== ===========================
+Y1  high     At LATENCY 20, read level 26 Open in release 3.0, and a     none in release 3.0: the
+             and a tx_clk edge that falls fault of releases 1.0 to 2.1   bench measures 225 at its
+             inside the crossing delay    too. The fix caps the slip     lag, and the latency unit
+             after the core_clk edge that window's top edge at a read    test rounds its figures and
+             moves the write pointer      level of 25, counts the        has no crossing delay
+             (0.35 to 0.49 ns on the      crossing at its bound in the
+             layout), the first           elaboration check, and
+             synchronizer flop still      compares unrounded distances
+             misses the new pointer, so   in the latency test with a
+             the launch comes a full      crossing delay modelled. It
+             tx_clk cycle later: 240.03   needs a new layout
+             to 240.06 cycles, above the
+             limit. The plan's late phase
+             counted the crossing as one
+             cycle exactly
+Y2  low      The plan's latency text and  The plan derives the latency   read again in the plan
+             its FEC-off sequence did not stage by stage and gives the   (section Clocks, resets and
+             match the RTL as built       sequence's steps in cycles at  latency and Sequence timing)
+                                          both grades
+Y3  low      The unit test power_ctrl     Open                           none
+             does not check that the FEC
+             clock stops 3 cycles before
+             the clamps in the FEC-off
+             sequence
 === ======== ============================ ============================== ===========================

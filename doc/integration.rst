@@ -13,8 +13,8 @@ datapath*, section Floorplan, 1.6 times as wide as it is tall.
 
 The main line builds release 3.0, which runs at 137.5 MHz or at 156.25 MHz
 on one layout (section Releases). Its layout figures in section Releases
-come from the sign-off run of commit b9e2d3c at both grades and the
-project's scripts on the same layout. The other figures that a layout run
+come from the sign-off run of commit 744c9da at both grades (run 24a,
+record 024) and the project's scripts on the same layout. The other figures that a layout run
 can change, in the sections Supplies, Clocks and port budgets, Resets, Scan
 test and Spare cells, come from the sign-off run of release 2.0 recorded in
 *Layout runs* (run 19c, record 019). Release 2.1, the metal-only ECO built
@@ -47,7 +47,7 @@ netlist           synthesized, placed, repaired and stitched anew: 52,619 cells
                   release 2.0 all unused and tied off again. 7,052 flops are scanned
                   in 32 chains of at most 231, and ``fec_clk_en`` stays out of them
 GDS, SPEF         rebuilt, with every cell placed and every net routed anew
-timing            sign-off's worst setup slack is 0.439 ns at 156.25 MHz and 1.286 ns
+timing            sign-off's worst setup slack is 0.439 ns at 156.25 MHz and 1.285 ns
                   at 137.5 MHz, hold 0.093 ns, in all four modes at every corner
 utilization       46.73% (1,494,316 um2 of cells and SRAMs) against 46.80%
 power, IR drop    71.07 mW on the workload at 156.25 MHz and 63.24 mW at 137.5 MHz.
@@ -58,16 +58,12 @@ idle power        10.6% of the workload at 156.25 MHz (7.624 of 71.846 mW) and
                   10.7% at 137.5 MHz (6.763 of 63.284 mW), standard cells at the
                   typical corner, against 15%
 abstract          pins placed from release 1.0's list and taps as planned, as
-                  ``make check-final`` finds. ``make views``, which compares the
-                  abstract with release 1.0's, was not part of the run
+                  ``make check-final`` finds, and equal to release 1.0's as ``make
+                  views`` compares them at both grades
 ================= ===================================================================
 
-The same run failed sign-off's crossings check at both grades, on the
-reset-state gating of release 2.1's fix (the core and tx reset states ORed
-with the bc reset at nine ``bc_clk`` flops), whose crossing entry stayed in
-release 2.1's own sign-off configuration when the fix moved into the RTL.
-Its other 27 checks passed at each grade, and the project's scripts passed
-on the final layout.
+Sign-off passed at both grades with 28 checks each, and the project's
+scripts passed on the final layout.
 
 Release 2.0 is a full build of the block from its RTL. The STATUS fix of
 release 1.1 is part of that RTL, so the interface behaves as in release
@@ -379,7 +375,7 @@ their clock, with no hold check. In scan shift every clock runs at 40 ns
 and every port takes 16 ns.
 
 The mean arrivals below are sign-off's on release 2.0's layout and the
-project's clock report's on release 3.0's (commit b9e2d3c), which times the
+project's clock report's on release 3.0's (run 24a), which times the
 trees on sign-off's extracted wires without the derates and reports the
 slow and fast corners only.
 
@@ -457,7 +453,7 @@ The release spreads over the core reset's loads by 1.557 ns at the slow
 corner and 0.713 ns at the fast one, and over the FEC reset's by 0.738 ns
 and 0.318 ns.
 
-On release 3.0's layout (commit b9e2d3c) the trees have the same shape, and
+On release 3.0's layout (run 24a) the trees have the same shape, and
 recovery is timed at both grades:
 
 ====== ====== ====== ======= ======== ======== ======== =========== =========== =========
@@ -637,17 +633,21 @@ leaves its chain, which is then one flop shorter.
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views of the final layout under
-``build/flow/final/views``, after ``make final`` has built the layout and a
+``make views`` writes the hand-off views of the final layout for each
+grade, under ``build/flow/final/views_156`` (6.4 ns) and
+``build/flow/final/views_138`` (7.2727 ns), after ``make final`` has built the layout and a
 sign-off run its IR reports. Each view comes with the run that supports it,
 and a check that did not run supports no claim, as *Power Planning:
 Connectivity, Grid Creation, Checks and Handoff* (section 15, Acceptance,
 restore proof and handoff) requires.
 
-The views of release 3.0 were not part of its sign-off run, so the figures
-of this section are those of releases 2.0 and 2.1. The timing models and
-the SDC files are written for one ``core_clk`` period, and the main line
-builds them at the period that ``LINK_PERIOD`` gives.
+The timing models, the SDC files and the IR reports are written for one
+``core_clk`` period, so each grade has its own folder. The layout, the
+abstract, the netlist, the power intent and the parasitics are the same in
+both. Release 3.0's views were written after its sign-off run (run 24a),
+and each model's own run gave the worst setup at the slow corner as
+sign-off did, +0.439 ns at 6.4 ns and +1.285 ns at 7.2727 ns. The other
+figures of this section are those of releases 2.0 and 2.1.
 
 =============================================== ==================================================
 file                                            content
