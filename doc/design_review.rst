@@ -735,8 +735,8 @@ Y1  high     At LATENCY 20, read level 26 Open in release 3.0, and a     none in
              synchronizer flop still      compares unrounded distances
              misses the new pointer, so   in the latency test with a
              the launch comes a full      crossing delay modelled. It
-             tx_clk cycle later: 240.03   needs a new layout
-             to 240.06 cycles, above the
+             tx_clk cycle later: up to   needs a new layout, and
+             240.05 to 240.08 cycles,     stands in
              limit. The plan's late phase
              counted the crossing as one
              cycle exactly

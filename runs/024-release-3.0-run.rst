@@ -89,6 +89,6 @@ within the project's 0.300 ns.
 
 Not checked in this run: the latency corner case that the review of the RTL
 found (at ``LATENCY`` 20, read level 26 and a ``tx_clk`` edge inside the
-crossing delay, 240.03 to 240.06 cycles), which no bench or unit test of
+crossing delay, up to 240.05 to 240.08 cycles), which no bench or unit test of
 this commit reaches. The STATUS core-reset test ran at 7.2727 ns only. GDS
 files of two runs were not compared.
