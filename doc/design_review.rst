@@ -729,17 +729,18 @@ Y1  high     At LATENCY 20, read level 26 Open in release 3.0, and a     none in
              and a tx_clk edge that falls fault of releases 1.0 to 2.1   bench measures 225 at its
              inside the crossing delay    too. The fix caps the slip     lag, and the latency unit
              after the core_clk edge that window's top edge at a read    test rounds its figures and
-             moves the write pointer      level of 25, counts the        has no crossing delay
-             (0.35 to 0.49 ns on the      crossing at its bound in the
-             layout), the first           elaboration check, and
+             moves the write pointer      level of 25, counts the        has no crossing delay. The
+             (0.35 to 0.49 ns on the      crossing at its bound in the   patched test fails on 3.0's
+             layout), the first           elaboration check, and         RTL at 240.03 cycles
              synchronizer flop still      compares unrounded distances
              misses the new pointer, so   in the latency test with a
              the launch comes a full      crossing delay modelled. It
-             tx_clk cycle later: up to   needs a new layout, and
+             tx_clk cycle later, up to    needs a new layout, and
              240.05 to 240.08 cycles,     stands in
-             limit. The plan's late phase
-             counted the crossing as one
-             cycle exactly
+             above the limit. The plan's  eco/latency_cap.patch
+             late phase counted the
+             crossing as one cycle
+             exactly
 Y2  low      The plan's latency text and  The plan derives the latency   read again in the plan
              its FEC-off sequence did not stage by stage and gives the   (section Clocks, resets and
              match the RTL as built       sequence's steps in cycles at  latency and Sequence timing)
