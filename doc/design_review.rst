@@ -720,24 +720,24 @@ X9  low      make cts-classes on a fresh  CTS_DB is set above the rule   make ct
 A reviewer who had no part in the RTL and clock changes of release 3.0 read
 them against the plan, with the latency unit test and the clock scripts,
 and worked the latency through its stages with the crossing delays of the
-routed layout. Y1 and Y3 are open.
+routed layout. Y1 is fixed in the RTL after release 3.0, and Y3 is open.
 
 === ======== ============================ ============================== ===========================
 id  severity failing case                 fix                            test or run
 === ======== ============================ ============================== ===========================
-Y1  high     At LATENCY 20, read level 26 Open in release 3.0, and a     none in release 3.0: the
-             and a tx_clk edge that falls fault of releases 1.0 to 2.1   bench measures 225 at its
-             inside the crossing delay    too. The fix caps the slip     lag, and the latency unit
-             after the core_clk edge that window's top edge at a read    test rounds its figures and
-             moves the write pointer      level of 25, counts the        has no crossing delay. The
-             (0.35 to 0.49 ns on the      crossing at its bound in the   patched test fails on 3.0's
-             layout), the first           elaboration check, and         RTL at 240.03 cycles
-             synchronizer flop still      compares unrounded distances
-             misses the new pointer, so   in the latency test with a
-             the launch comes a full      crossing delay modelled. It
-             tx_clk cycle later, up to    needs a new layout, and
-             240.05 to 240.08 cycles,     stands in
-             above the limit. The plan's  eco/latency_cap.patch
+Y1  high     At LATENCY 20, read level 26 Fixed in the RTL after release The latency unit test
+             and a tx_clk edge that falls 3.0. The slip window's top     compares unrounded
+             inside the crossing delay    edge is capped at a read level distances with a crossing
+             after the core_clk edge that of 25, and the elaboration     delay of 0.49 ns modelled,
+             moves the write pointer      check counts the crossing at   at each window edge and
+             (0.35 to 0.49 ns on the      its bound, so the stage sum    both phases, and fails on
+             layout), the first           must stay below 240. Also a    3.0's RTL at 240.03 cycles.
+             synchronizer flop still      fault of releases 1.0 to 3.0   The release run of the fix
+             misses the new pointer, so                                  covers it on the layout
+             the launch comes a full
+             tx_clk cycle later, up to
+             240.05 to 240.08 cycles,
+             above the limit. The plan's
              late phase counted the
              crossing as one cycle
              exactly

@@ -81,7 +81,8 @@ setup uncertainty of ``core_clk`` and ``tx_clk``               0.2182 ns    0.19
 ``fec_pwr_en``, and the test pins in functional modes          1.82 ns      1.6 ns
 forward latency, 225 core cycles in both modes                 1,636 ns     1,440 ns
 forward latency at its limit of 240 core cycles                1,745 ns     1,536 ns
-slip window, 6 words either side of the lag                    43.6 ns      38.4 ns
+slip window, 6 words either side of a lag of 19 or less        43.6 ns      38.4 ns
+slip window above a lag of 20, 5 words                         36.4 ns      32.0 ns
 one block, the unit of ``SWITCH_TIMEOUT``                      872.7 ns     768.0 ns
 FEC part of a BIST with ``VDD_FEC`` off, 20,000 cycles         145.5 us     128.0 us
 settle count after ``fec_pwr_ok`` rises, 64 cycles             465.5 ns     409.6 ns
@@ -105,7 +106,8 @@ needs more ``bc_clk`` edges. A switch on ``VDD_FEC`` sees the settle count
 shrink to 409.6 ns at 156.25 MHz, and one whose rail takes longer to settle
 after it reports good must hold ``fec_pwr_ok`` back for the difference. The
 transmit PLL must hold the phase wander between ``core_clk`` and ``tx_clk``
-to 38.4 ns either way at 156.25 MHz.
+to 38.4 ns either way at 156.25 MHz, and to 32.0 ns of ``tx_clk`` falling
+behind when ``LATENCY`` is 20.
 
 At 137.5 MHz release 3.0 behaves at the ports as release 2.1 does, with
 two differences that no rule of this document can show. The FEC-on
@@ -148,6 +150,13 @@ than 120 words or mixes data and fill words only in these cases:
 
 No block leaves partly written by a mode change. A DROP block leaves as a
 fill block.
+
+The read side raises a slip when its read level, the synchronized write
+pointer less the read address, leaves the slip window around the lag set in
+``LATENCY``. The lowest level that raises no slip is the lag less 6. The
+highest is the lesser of the lag plus 6 and 25, so at a lag of 20 the window
+ends 5 words above it. The cap holds the forward latency within 240 core
+cycles at the window's top edge.
 
 Relock
 ~~~~~~

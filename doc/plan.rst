@@ -210,7 +210,7 @@ same time whichever path wrote it, so the latency is equal in both modes by
 construction, and a mode change moves neither the pointer nor the lag. The
 bypass path writes about 202 words ahead of the pointer, so unread words
 span 205 + lag of the 256. Even at the largest lag and the edge of the slip
-window, 25 words remain before the bypass path could overwrite unread data.
+window, 26 words remain before the bypass path could overwrite unread data.
 
 The latency is a fixed sum of register stages plus the read level, and one
 cycle of it depends on the phase of ``tx_clk`` against ``core_clk``.
@@ -249,37 +249,47 @@ phase). When a ``tx_clk`` edge meets the ``core_clk`` edge and the flop
 keeps the old value, it takes the new one a ``tx_clk`` edge later and adds
 one cycle (the late phase). Between the two the launch falls a fraction f
 of a cycle after the early case, so the latency is ``FEC_DELAY`` + 11 +
-level + f core cycles, with f from 0 to 1.
+level + f core cycles.
+
+On the layout the new pointer reaches the first synchronizer flop a
+crossing delay d after the ``core_clk`` edge, the clock-to-output of
+``write_gray`` plus the wire, 0.35 to 0.49 ns. A ``tx_clk`` edge up to d
+after the ``core_clk`` edge still takes the old value, so f runs from d/T
+to 1 + d/T (T the core period). The late phase therefore reaches 214 +
+level + d/T, which is 0.05 to 0.08 cycle above the stage sum in the table.
 
 The read level is wp_sync - rp, measured in ``tx_clk`` (section Transmit
 buffer). A restart of the read side (a tx reset, a slip, or the realignment
 after a core reset) sets it to the lag. Phase wander then moves it by one
 word for each cycle that ``tx_clk`` gains or loses against ``core_clk``.
-The lowest and highest levels that raise no slip are lag - 6 and lag + 6
-(``SLIP_WINDOW``), and a word whose level lies outside them is sent as fill
-and never read.
+The lowest level that raises no slip is lag - 6 (``SLIP_WINDOW``). The
+highest is the lesser of lag + 6 and 25 (``LEVEL_TOP`` in ``rtmr_txbuf``),
+so the window ends 6 words above a lag of up to 19 and 5 words above 20. A
+word whose level lies outside the window is sent as fill and never read.
 
 You set the lag through ``LATENCY``, and writes are clamped to 8 to 20
 (``LAG_MIN`` and ``LAG_MAX``). At ``LAG_MAX`` the latency is:
 
-=============================== ============ ============
+=============================== ============ ==================
 read level                      early phase  late phase
-=============================== ============ ============
-14, bottom edge of the window   227          228
-20, after a restart             233          234
-26, top edge of the window      239          240
-=============================== ============ ============
+=============================== ============ ==================
+14, bottom edge of the window   227          228 + d/T
+20, after a restart             233          234 + d/T
+25, top edge of the window      238          239 + d/T
+=============================== ============ ==================
 
-The worst forward latency is therefore 240 core cycles in both modes, with
-``LATENCY`` at 20, the read level at 26 and the pointer taken in the late
-phase. It equals the specification's limit, so the forward path has no
-cycle of room. One register more anywhere from ``rx_data`` to ``tx_data``,
-or a ``FEC_DELAY`` one larger, gives 241 at the top edge of the window with
-no slip raised. The limit bounds the lag at 240 - 18 - ``FEC_DELAY``, which
-is exactly ``LAG_MAX`` with ``FEC_DELAY`` at 202, so a change that adds a
-cycle must take one off elsewhere in the path or lower ``LAG_MAX`` or the
-window's top edge by one word. Releases 1.0 to 2.1 have the same stages and
-the same worst case of 240, so they meet the limit.
+The worst forward latency is therefore 239 + d/T core cycles in both
+modes, 239.05 to 239.08, with ``LATENCY`` at 20, the read level at 25 and
+the pointer taken in the late phase. Because d is above 0 and below one
+cycle, the stage sum must stay below the specification's limit of 240, and
+at 239 the forward path has no cycle of room. One register more anywhere
+from ``rx_data`` to ``tx_data``, or a ``FEC_DELAY`` one larger, gives 240 +
+d/T at the top edge of the window with no slip raised. The limit bounds
+the top edge at 227 - ``FEC_DELAY``, which is exactly ``LEVEL_TOP`` with
+``FEC_DELAY`` at 202, so a change that adds a cycle must take one off
+elsewhere in the path or lower ``LEVEL_TOP`` by one word. With the top edge
+at lag + 6, as in the earlier releases, a level of 26 at ``LATENCY`` 20
+reaches 240 + d/T, 240.05 to 240.08, above the limit.
 
 The testbench measures 225 cycles at the reset lag of 12 with the level at
 12, after the restart. Its ``tx_clk`` rises 0.37 cycle after ``core_clk``,
@@ -287,21 +297,43 @@ on the early side, so the launch falls at 225.37 cycles and rounds to 225.
 At ``LATENCY`` 20 the same conditions give 233. The testbench cannot see
 the worst case: with a register added it still passes, at 226.
 
-``rtmr_txbuf`` holds the sum at elaboration. It adds the stages for
-``LAG_MAX`` + ``SLIP_WINDOW`` in the late phase (5 receive, ``FEC_DELAY``, 1
-write, 3 pointer, 3 read) and stops elaboration above 240 with an
+``rtmr_txbuf`` holds the sum at elaboration. It adds the stages for the
+window's top edge at ``LAG_MAX`` in the late phase (5 receive,
+``FEC_DELAY``, 1 write, 3 pointer, the lesser of ``LAG_MAX`` +
+``SLIP_WINDOW`` and ``LEVEL_TOP``, 3 read). Because the crossing delay
+comes on top of that sum, it stops elaboration at 240 or more with an
 ``$error``, beside an instance of a module that no file defines, because
 Verilator takes an elaboration error as a warning under ``-Wno-fatal``. The
-unit test ``latency_check`` lints the RTL as it stands, which must pass, and
-a copy with ``FEC_DELAY`` one larger, which must stop on the check's message
-(241). The unit test ``latency`` runs the whole block at ``LATENCY`` 20 with
-the read level held at each edge of the window by a ``tx_clk`` period 1% off
-``core_clk``'s, with ``tx_clk`` 0.05 cycle after and before the ``core_clk``
-edge that moves the pointer, in both modes at 7.2727 and 6.4 ns. It requires
-each figure to equal the stage sum and to be at most 240 (227, 228, 239 and
-240 at the edges, 233 at the centre and 225 at the reset lag), and a slip
-one step past each edge. It fails on a copy whose write position takes one
-register more, with 241 at the top edge.
+unit test ``latency_check`` lints the RTL as it stands (239), which must
+pass, and a copy with ``FEC_DELAY`` one larger, which must stop on the
+check's message (240).
+
+The unit test ``latency`` runs the whole block at ``LATENCY`` 20 with
+``tests/unit/sync_delay_model.sv`` in place of ``rtmr_sync``, so that the
+write pointer reaches the first synchronizer flop 0.49 ns after
+``core_clk``. A ``tx_clk`` period 1% off ``core_clk``'s holds the read level
+at each edge of the window, with ``tx_clk`` 0.1 cycle after and before the
+``core_clk`` edge that moves the pointer, and at the top edge also halfway
+into the crossing delay, in both modes at 7.2727 and 6.4 ns. Each rounded
+figure must equal the stage sum, and each unrounded one must be at most
+240:
+
+=================================== ============ ============
+case                                7.2727 ns    6.4 ns
+=================================== ============ ============
+reset lag of 12, 0.37 cycle         225.37       225.37
+centre, level 20                    233.10       233.10
+bottom edge, level 14, early, late  227.10       227.10
+                                    227.90       227.90
+top edge, level 25, early, late     238.10       238.10
+                                    238.90       238.90
+top edge, in the crossing delay     239.03       239.04
+=================================== ============ ============
+
+A slip must follow one step past each edge, at levels 13 and 26. On the
+RTL with the top edge at 26 that level raises no slip, and the test
+measures it in the crossing delay at 240.03 (240.04 at 6.4 ns) and
+fails.
 
 Transmit buffer
 ---------------
@@ -325,8 +357,9 @@ fill block, so ``tx_data`` always carries whole blocks. A descriptor start
 that arrives during a self-framed fill block cuts it short, which is how the
 output realigns after the receiver relocks at a new block phase.
 
-The read side measures the level wp_sync - rp in ``tx_clk``. A level outside
-lag +/- 6 words is a slip. The read side then sets rp back to wp_sync - lag,
+The read side measures the level wp_sync - rp in ``tx_clk``. A level below
+lag - 6 or above the lesser of lag + 6 and 25 is a slip (section Forward
+latency). The read side then sets rp back to wp_sync - lag,
 sends the rest of the current block as fill words, starts the next block at
 the next descriptor and counts the slip in ``SLIPS``. The same window serves
 both modes. ``tx_clk`` follows the recovered clock on average because the

@@ -323,6 +323,7 @@ module rtmr_txbuf
   logic [5:0] lag_clamped;
   logic [5:0] lag_low;
   logic [5:0] lag_high;
+  logic [5:0] lag_top;
 
   rtmr_sync #(
     .WIDTH(8)
@@ -367,12 +368,21 @@ module rtmr_txbuf
 
   assign recenter = core_up_delay[1] && !core_up_delay[2];
 
+  // Cap the window's top edge. The pointer crossing adds a fraction of a
+  // cycle to the late phase, so a read level of 26 at LAG_MAX would exceed
+  // 240 cycles of forward latency.
+  localparam int LEVEL_TOP = 25;
+
   always_comb begin
     lag_clamped = cfg_lag;
     if (cfg_lag < 6'(LAG_MIN)) begin
       lag_clamped = 6'(LAG_MIN);
     end else if (cfg_lag > 6'(LAG_MAX)) begin
       lag_clamped = 6'(LAG_MAX);
+    end
+    lag_top = lag_clamped + 6'(SLIP_WINDOW);
+    if (lag_top > 6'(LEVEL_TOP)) begin
+      lag_top = 6'(LEVEL_TOP);
     end
   end
 
@@ -384,7 +394,7 @@ module rtmr_txbuf
       loaded <= 1'b0;
       lag <= 6'(LAG_DEFAULT);
       lag_low <= 6'(LAG_DEFAULT - SLIP_WINDOW);
-      lag_high <= 6'(LAG_DEFAULT + SLIP_WINDOW);
+      lag_high <= 6'((LAG_DEFAULT + SLIP_WINDOW < LEVEL_TOP) ? LAG_DEFAULT + SLIP_WINDOW : LEVEL_TOP);
     end else begin
       write_position <= write_sync_binary;
       core_up_delay <= {core_up_delay[1:0], core_up};
@@ -392,24 +402,27 @@ module rtmr_txbuf
       loaded <= cfg_loaded;
       lag <= lag_clamped;
       lag_low <= lag_clamped - 6'(SLIP_WINDOW);
-      lag_high <= lag_clamped + 6'(SLIP_WINDOW);
+      lag_high <= lag_top;
     end
   end
 
-  // Stop elaboration above 240 cycles of forward latency. The worst case is
-  // LAG_MAX at the window's top edge, with the Gray pointer taken one tx_clk
-  // edge after the core_clk edge that moved it. Verilator takes $error as a
-  // warning, which -Wno-fatal lets through, so a module that does not exist
-  // stops it too.
+  // Stop elaboration unless the forward latency stays within 240 cycles.
+  // The worst case is LAG_MAX at the window's top edge, with the Gray
+  // pointer taken one tx_clk edge after the core_clk edge that moved it.
+  // The crossing delay adds a fraction of a cycle to that sum, so the sum
+  // itself must stay below 240. Verilator takes $error as a warning, which
+  // -Wno-fatal lets through, so a module that does not exist stops it too.
   localparam int RECEIVE_STAGES = 5;
   localparam int WRITE_STAGES = 1;
   localparam int POINTER_STAGES = 3;
   localparam int READ_STAGES = 3;
+  localparam int WORST_LEVEL = (LAG_MAX + SLIP_WINDOW < LEVEL_TOP) ? LAG_MAX + SLIP_WINDOW : LEVEL_TOP;
   localparam int WORST_LATENCY = RECEIVE_STAGES + FEC_DELAY + WRITE_STAGES + POINTER_STAGES +
-                                 LAG_MAX + SLIP_WINDOW + READ_STAGES;
+                                 WORST_LEVEL + READ_STAGES;
 
-  if (WORST_LATENCY > 240) begin : g_latency_limit
-    $error("rtmr_txbuf: worst forward latency %0d core cycles, above 240", WORST_LATENCY);
+  if (WORST_LATENCY >= 240) begin : g_latency_limit
+    $error("rtmr_txbuf: worst forward latency %0d core cycles and a crossing delay, above 240",
+           WORST_LATENCY);
     rtmr_latency_above_240 u_stop ();
   end
 

@@ -4,7 +4,10 @@
 # Usage: tests/unit/run_latency.sh [SEED]
 #        tests/unit/run_latency.sh --files   (print the file list for another simulator)
 #
-# The bench runs once at each grade's period, 7.2727 and 6.4 ns. PLUSARGS
+# The bench runs once at each grade's period, 7.2727 and 6.4 ns. The RTL of
+# design.json is used as it stands, except that tests/unit/sync_delay_model.sv
+# replaces rtl/rtmr_sync.sv, so that the write pointer reaches the first
+# synchronizer flop 0.49 ns after its core_clk edge. PLUSARGS
 # adds plusargs for the testbench, UNIT_BUILD moves the build folder and
 # UNIT_SIMULATOR runs another simulator in place of Verilator ({files}, {top}
 # and {seed} in it stand for the file list, the bench and the seed).
@@ -23,10 +26,11 @@ cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 build=${UNIT_BUILD:-$root/build/latency/unit}/latency
 mkdir -p "$build"
 
-# Take the design's files from design.json
+# Take the design's files from design.json, without the synchronizer
 rtl=$(python3 -c '
 import json, sys
-print("\n".join(json.load(open(sys.argv[1]))["files"]))
+files = json.load(open(sys.argv[1]))["files"]
+print("\n".join(name for name in files if name != "rtl/rtmr_sync.sv"))
 ' "$root/design.json")
 
 list=$build/files.f
@@ -35,7 +39,7 @@ echo "+define+FUNCTIONAL" >> "$list"
 for file in $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
             $sram/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
             $cells/sg13g2_udp.v $cells/sg13g2_stdcell.v \
-            $rtl tests/unit/tb_latency.sv; do
+            $rtl tests/unit/sync_delay_model.sv tests/unit/tb_latency.sv; do
   case $file in
     /*) path=$file ;;
     *) path=$root/$file ;;
@@ -52,7 +56,7 @@ if [ -n "$list_only" ]; then
   exit 0
 fi
 
-plusargs="+cases=$root/tests/cases $PLUSARGS"
+plusargs="+cases=$root/tests/cases +delay_sync=u_txbuf.u_write_sync +sync_delay_ns=0.49 $PLUSARGS"
 
 # Run in another simulator, once for each period
 if [ -n "$UNIT_SIMULATOR" ]; then

@@ -14,7 +14,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 build=${UNIT_BUILD:-$root/build/latency_check/unit}/latency_check
-message="worst forward latency [0-9]* core cycles, above 240"
+message="worst forward latency 240 core cycles and a crossing delay, above 240"
 
 # Lint one copy of the RTL with warnings as the unit builds take them
 lint() {

@@ -6,11 +6,12 @@ module tb_latency;
 
   localparam int BLOCK = BLOCK_WORDS;
   localparam int LIMIT = 240;
+  localparam int LEVEL_TOP = (LAG_MAX + SLIP_WINDOW < 25) ? LAG_MAX + SLIP_WINDOW : 25;
 
   // Stages from the edge that samples word 0 on rx_data to the one that
   // launches it on tx_data. The first synchronizer flop adds no cycle when
-  // it takes the Gray pointer at the tx_clk edge that meets the core_clk edge
-  // that moved it, and one when it takes it at the next tx_clk edge.
+  // it takes the Gray pointer at the first tx_clk edge after the core_clk
+  // edge that moved it, and one when it takes it at the next tx_clk edge.
   localparam int RECEIVE_STAGES = 5;
   localparam int WRITE_STAGES = 1;
   localparam int POINTER_STAGES = 2;
@@ -27,6 +28,7 @@ module tb_latency;
   localparam int MODE_FEC = 1;
 
   real core_period = 7.2727;
+  real crossing_delay = 0.0;
 
   // Ports
   logic        core_clk = 1'b0;
@@ -434,7 +436,7 @@ module tb_latency;
   // Hold the level and phase, measure three data blocks and compare each
   // with the stage sum
   int   results = 0;
-  int   worst = 0;
+  real  worst = 0.0;
   string table_lines[$];
 
   task automatic measure(input string what, input int level);
@@ -444,8 +446,9 @@ module tb_latency;
     real phase;
     real started;
 
+    // A tx_clk edge inside the crossing delay misses the new pointer
     phase = tx_phase();
-    late = (phase > 0.5) ? 1 : 0;
+    late = (phase > 0.5 || phase * core_period < crossing_delay) ? 1 : 0;
     expected = FIXED_STAGES + level + late;
     slips_before = slips;
     figures.delete();
@@ -473,49 +476,56 @@ module tb_latency;
         fail($sformatf("%s: latency %0d core cycles, %0d for the first block", what, figures[index],
                        figures[0]));
       end
-      if (figures[index] > worst) begin
-        worst = figures[index];
+      if (distances[index] > real'(LIMIT)) begin
+        fail($sformatf("%s: latency %0.3f core cycles is above %0d", what, distances[index], LIMIT));
+      end
+      if (distances[index] > worst) begin
+        worst = distances[index];
       end
     end
     if (figures[0] != expected) begin
       fail($sformatf("%s: latency %0d core cycles (%0.2f), the stage sum gives %0d", what, figures[0],
                      distances[0], expected));
     end
-    if (figures[0] > LIMIT) begin
-      fail($sformatf("%s: latency %0d core cycles is above %0d", what, figures[0], LIMIT));
-    end
     results++;
-    table_lines.push_back($sformatf("%-7s %-30s level %2d  phase %4.2f  %3d cycles (%6.2f), stage sum %3d",
+    table_lines.push_back($sformatf("%-7s %-41s level %2d  phase %5.3f  %3d cycles (%7.3f), stage sum %3d",
                                     mode == MODE_FEC ? "FEC" : "bypass", what, level, phase, figures[0],
                                     distances[0], expected));
-    $display("latency: %s mode, %s: level %0d, tx_clk %0.2f cycle after core_clk, %0d core cycles (%0.2f), stage sum %0d",
+    $display("latency: %s mode, %s: level %0d, tx_clk %0.3f cycle after core_clk, %0d core cycles (%0.3f), stage sum %0d",
              mode == MODE_FEC ? "FEC" : "bypass", what, level, phase, figures[0], distances[0], expected);
   endtask
 
   // Expect exactly one slip from a drift past an edge, and the restart at the lag
-  task automatic expect_slip(input string what, input real periods);
+  task automatic expect_slip(input string what, input real periods, output bit slipped);
     int slips_before;
     slips_before = slips;
     drift(periods);
     repeat (8) @(negedge tx_clk);
+    slipped = (slips != slips_before);
     if (slips != slips_before + 1) begin
       fail($sformatf("%s: %0d slips, one expected", what, slips - slips_before));
     end
     if (read_level() != LAG_MAX) begin
       fail($sformatf("%s: read level %0d after the slip, the lag is %0d", what, read_level(), LAG_MAX));
     end
-    $display("latency: %s mode, %s: slip, level %0d after it", mode == MODE_FEC ? "FEC" : "bypass", what,
-             read_level());
+    $display("latency: %s mode, %s: %0d slips, level %0d after it", mode == MODE_FEC ? "FEC" : "bypass",
+             what, slips - slips_before, read_level());
   endtask
 
   // One mode: the reset lag at the bench's phase, then LAG_MAX at the
   // centre and at both edges of the window, each edge at both phases of the
-  // crossing. EDGE is the phase's distance from a core_clk edge.
-  localparam real EDGE = 0.05;
+  // crossing. EDGE is the phase's distance from a core_clk edge, and must
+  // be longer than the crossing delay at 6.4 ns. The top edge is also taken
+  // with tx_clk halfway into the crossing delay, the latest launch there is.
+  localparam real EDGE = 0.1;
 
   task automatic sweep();
     logic [31:0] value;
-    int slips_before;
+    int  slips_before;
+    bit  slipped;
+    real halfway;
+
+    halfway = crossing_delay / 2.0 / core_period;
 
     // Set the bench's phase, 0.37 cycle after core_clk
     drift(0.37 - tx_phase());
@@ -536,19 +546,30 @@ module tb_latency;
     drift(EDGE - tx_phase());
     measure("LAG_MAX, centre, early", LAG_MAX);
 
-    // Top edge: early, late, then one step past it
-    drift(SLIP_WINDOW);
-    measure("LAG_MAX, top edge, early", LAG_MAX + SLIP_WINDOW);
+    // Top edge: early, late, inside the crossing delay, then one step past it
+    drift(LEVEL_TOP - LAG_MAX);
+    measure("LAG_MAX, top edge, early", LEVEL_TOP);
     drift(1.0 - 2.0 * EDGE);
-    measure("LAG_MAX, top edge, late", LAG_MAX + SLIP_WINDOW);
-    expect_slip("past the top edge", 2.0 * EDGE);
+    measure("LAG_MAX, top edge, late", LEVEL_TOP);
+    drift(EDGE + halfway);
+    measure("LAG_MAX, top edge, in the crossing delay", LEVEL_TOP);
+    expect_slip("past the top edge", EDGE - halfway, slipped);
+
+    // Measure a level past the top edge that raised no slip, so that the
+    // failure shows the latency it lets through, then step on until it slips
+    if (!slipped) begin
+      drift(1.0 - EDGE + halfway);
+      measure("past the top edge, in the crossing delay", LEVEL_TOP + 1);
+      drift(EDGE - halfway);
+      repeat (8) @(negedge tx_clk);
+    end
 
     // Bottom edge: late, early, then one step past it
     drift(-(SLIP_WINDOW - 1 + 2.0 * EDGE));
     measure("LAG_MAX, bottom edge, late", LAG_MAX - SLIP_WINDOW);
     drift(-(1.0 - 2.0 * EDGE));
     measure("LAG_MAX, bottom edge, early", LAG_MAX - SLIP_WINDOW);
-    expect_slip("past the bottom edge", -2.0 * EDGE);
+    expect_slip("past the bottom edge", -2.0 * EDGE, slipped);
 
     // SLIPS counts what the transmit buffer raised since the tx reset
     write_register(ADDR_SNAPSHOT, 32'd0);
@@ -564,9 +585,16 @@ module tb_latency;
     if ($value$plusargs("period_ns=%f", period)) begin
       core_period = period;
     end
+    if (!$value$plusargs("sync_delay_ns=%f", crossing_delay) || crossing_delay <= 0.0 ||
+        crossing_delay >= EDGE * core_period) begin
+      $display("FAIL: latency needs +sync_delay_ns= above 0 and below %0.3f ns", EDGE * core_period);
+      $fatal(1, "no crossing delay");
+    end
     load_blocks();
-    $display("latency: core_clk and tx_clk %0.4f ns, FEC_DELAY %0d, LAG_MAX %0d, SLIP_WINDOW %0d",
-             core_period, FEC_DELAY, LAG_MAX, SLIP_WINDOW);
+    $display("latency: core_clk and tx_clk %0.4f ns, FEC_DELAY %0d, LAG_MAX %0d, SLIP_WINDOW %0d, top edge %0d",
+             core_period, FEC_DELAY, LAG_MAX, SLIP_WINDOW, LEVEL_TOP);
+    $display("latency: write pointer reaches the first synchronizer flop %0.3f ns (%0.3f cycle) after core_clk",
+             crossing_delay, crossing_delay / core_period);
 
     // Resets, then lock on the data blocks
     repeat (3) @(posedge bc_clk);
@@ -590,9 +618,9 @@ module tb_latency;
     foreach (table_lines[index]) begin
       $display("latency: %s", table_lines[index]);
     end
-    $display("latency: %0d figures, worst %0d core cycles, limit %0d", results, worst, LIMIT);
-    if (results != 12) begin
-      fail($sformatf("%0d of 12 figures measured", results));
+    $display("latency: %0d figures, worst %0.3f core cycles, limit %0d", results, worst, LIMIT);
+    if (results < 14) begin
+      fail($sformatf("%0d of 14 figures measured", results));
     end
     if (errors == 0) begin
       $display("PASS: latency");

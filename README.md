@@ -125,23 +125,16 @@ abstract's pins and taps equal release 1.0's. `signoff/pending` is empty.
 
 Open, listed rather than hidden:
 
-- The forward latency can exceed 240 core cycles by a fraction of a cycle
-  in one corner case: with `LATENCY` at 20, the read level at the window's
-  top edge (26) and a `tx_clk` edge that falls inside the crossing delay
-  after the `core_clk` edge that moves the write pointer (0.35 to 0.49 ns
-  on the layout), the launch comes a full `tx_clk` cycle later, up to 240.05
-  to 240.08 cycles. The plan's late phase counts the crossing as one
-  cycle exactly. The bench measures 225 at its lag and cannot reach the
-  case. The same holds for releases 1.0 to 2.1, which have the same
-  stages. The fix, a top edge of the slip window capped at 25 with the
-  elaboration check counting the crossing at its bound, needs a new
-  layout and is not in release 3.0. It stands in `eco/latency_cap.patch`
-  (RTL, the latency unit test with the crossing delay modelled, plan and
-  interface), for the next build: on the RTL with the patch applied, `make
-  unit` passes 28 of 28 and `make bench` passes at both grades, and the
-  patched latency test fails on release 3.0's RTL at 240.03 cycles at
-  7.2727 ns and 240.04 at 6.4 ns, with the top edge's slip missing.
-  Synthesis, layout and the four-state run were not tried with it.
+- Release 3.0's forward latency can exceed 240 core cycles by a fraction
+  of a cycle in one corner case: with `LATENCY` at 20, the read level at
+  the window's top edge (26) and a `tx_clk` edge that falls inside the
+  crossing delay after the `core_clk` edge that moves the write pointer
+  (0.35 to 0.49 ns on the layout), the launch comes a full `tx_clk` cycle
+  later, up to 240.05 to 240.08 cycles. Releases 1.0 to 2.1 have the same
+  stages. The main line caps the window's top edge at 25 and makes the
+  elaboration check count the crossing. Its latency unit test, with the
+  crossing delay modelled, fails on release 3.0's RTL at 240.03 cycles.
+  The main line's layout with the fix is not yet signed off.
 - Design review T2 is met in part: the STATUS logic has three `bc_clk`
   spare flops near it, and the fourth and fifth that a fix of release
   1.1's size needs stand beyond the plan's 550 um.
