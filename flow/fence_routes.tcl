@@ -148,16 +148,24 @@ lassign [route_around $aon_nets $routes_file] guides deep
 
 # Where the way around is far longer than the way over, the router keeps to
 # the fence. Buffer such nets at the corners on their way, so that each of
-# their pieces has a short way round, and route again
-if {[llength $deep] > 0} {
-  puts "Fence routes: [llength $deep] always-on nets still over the fence, such as [lrange $deep 0 3]"
+# their pieces has a short way round, and route again. Routing again can
+# take another net over the fence, such as a scan net that runs round one
+# corner, so repeat until none is left. A net left over the fence would be
+# wired across it, because its guides stop at the fence's edge
+set corner_script [file join [file dirname [info script]] fence_corners.tcl]
+set fix_script [file join [file dirname [info script]] domain_fix.tcl]
+for {set fence_round 1} {[llength $deep] > 0 && $fence_round <= 3} {incr fence_round} {
+  puts "Fence routes, round $fence_round: [llength $deep] always-on nets still over the fence, such as [lrange $deep 0 3]"
   set ::fence_corner_nets [lmap name $deep {$block findNet $name}]
-  source [file join [file dirname [info script]] fence_corners.tcl]
+  source $corner_script
   unset ::fence_corner_nets
-  source [file join [file dirname [info script]] domain_fix.tcl]
+  source $fix_script
   detailed_placement
   set aon_nets [always_on_nets]
   lassign [route_around $aon_nets $routes_file] guides deep
+}
+if {[llength $deep] > 0} {
+  utl::error FLW 970 "[llength $deep] always-on nets still routed over the FEC fence, such as [lrange $deep 0 3]."
 }
 
 # Write the guides of the other nets as they were, with the new ones, and
