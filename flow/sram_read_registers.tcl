@@ -126,12 +126,9 @@ foreach inst $macros {
 
   # Pack the registers in pin order in rows, those of the west half of the
   # pins from the west and those of the east half from the east, so that
-  # the last pins at the core's or the fence's edge keep their registers
-  set east_limit [[$block getCoreArea] xMax]
-  set group [[lindex [lindex $flops 0] 2] getGroup]
-  if {$group ne "NULL" && [$group getRegion] ne "NULL"} {
-    set east_limit [expr {min($east_limit, [[lindex [[$group getRegion] getBoundaries] 0] xMax])}]
-  }
+  # the last pins at the core's or the fence's edge keep their registers.
+  # Each register keeps to its own fence, since the transmit buffer's read
+  # registers and its BIST comparators have different ones
   set middle [expr {([$box xMin] + [$box xMax]) / 2}]
   set west_half {}
   set east_half {}
@@ -142,19 +139,28 @@ foreach inst $macros {
       lappend east_half $item
     }
   }
+  set core [$block getCoreArea]
   foreach {half items} [list west [lsort -integer -index 0 $west_half] east [lsort -integer -decreasing -index 0 $east_half]] {
     foreach item $items {
       lassign $item pin_x side flop
       set width [[$flop getMaster] getWidth]
       set want [expr {$pin_x - $width / 2}]
+      set west_limit [$core xMin]
+      set east_limit [$core xMax]
+      set group [$flop getGroup]
+      if {$group ne "NULL" && [$group getRegion] ne "NULL"} {
+        set region_box [lindex [[$group getRegion] getBoundaries] 0]
+        set west_limit [expr {max($west_limit, [$region_box xMin])}]
+        set east_limit [expr {min($east_limit, [$region_box xMax])}]
+      }
       set best ""
       for {set row 0} {$row < $row_limit} {incr row} {
         if {$half eq "west"} {
-          set free [expr {[info exists row_free($side,$row,west)] ? $row_free($side,$row,west) : -1}]
-          set x [expr {max($want, $free)}]
+          set free [expr {[info exists row_free($side,$row,west)] ? $row_free($side,$row,west) : $west_limit}]
+          set x [expr {max($want, $free, $west_limit)}]
         } else {
           set free [expr {[info exists row_free($side,$row,east)] ? $row_free($side,$row,east) : $east_limit}]
-          set x [expr {min($want, $free - $width)}]
+          set x [expr {min($want, min($free, $east_limit) - $width)}]
         }
         if {$best eq "" || abs($x - $want) < abs([lindex $best 1] - $want)} {
           set best [list $row $x]
