@@ -191,6 +191,34 @@ proc clear_of_srams {x width keepouts} {
   }
   return $x
 }
+
+# Take the free place on the gates' row nearest a point, clear of the SRAMs
+# and of the gates placed before, so that two gates pushed out of one SRAM's
+# span do not stack and get legalized far from their ports
+set ::row_taken {}
+proc row_place {x width keepouts} {
+  global row_taken
+  set x [clear_of_srams $x $width $keepouts]
+  for {set step 0} {$step < 400} {incr step} {
+    foreach candidate [list [expr {$x - $step * $width}] [expr {$x + $step * $width}]] {
+      if {[clear_of_srams $candidate $width $keepouts] != $candidate} {
+        continue
+      }
+      set free 1
+      foreach taken $row_taken {
+        if {$candidate + $width > [lindex $taken 0] && $candidate < [lindex $taken 1]} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        lappend row_taken [list $candidate [expr {$candidate + $width}]]
+        return $candidate
+      }
+    }
+  }
+  utl::error FLW 924 "No free place on the scan output row near x [expr {$x / double([[ord::get_db_block] getDbUnitsPerMicron])}] um."
+}
 set output_gates {}
 
 set clamp_master [[ord::get_db] findMaster sg13g2_and2_1]
@@ -228,7 +256,7 @@ foreach chain $chains port $ports {
   set gate [odb::dbInst_create $block $gate_master "u_scan_out_gate_$index"]
   odb::dbStringProperty_create $gate supply VDD
   set x [expr {[port_x "scan_out\[$index\]"] - $gate_width / 2}]
-  $gate setLocation [clear_of_srams $x $gate_width $north_keepouts] $gate_y
+  $gate setLocation [row_place $x $gate_width $north_keepouts] $gate_y
   $gate setPlacementStatus PLACED
   [$gate findITerm A] connect $net
   lappend output_gates $gate
@@ -264,7 +292,7 @@ for {set first 0} {$first < [llength $output_gates]} {incr first 8} {
     [$gate findITerm B] connect $net
   }
   set x [expr {$sum_x / [llength $group]}]
-  $buffer setLocation [clear_of_srams $x [$enable_master getWidth] $north_keepouts] $gate_y
+  $buffer setLocation [row_place $x [$enable_master getWidth] $north_keepouts] $gate_y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $test_mode
   [$buffer findITerm X] connect $net
