@@ -10,13 +10,24 @@ set dbu [$block getDbUnitsPerMicron]
 # more than once, and is clocked as that unit's registers are
 set spare_zones {
   fec    {groups 8 control {} grid {2 4} row 48}
-  north  {groups 5 control {u_regs u_regs u_power_ctrl} row 30}
+  north  {groups 5 control {status status u_power_ctrl} row 30}
   west   {groups 2 control {u_rx} row 30}
   south  {groups 3 control {u_rx} row 30}
   column {groups 2 control {} row 30}
   sram   {groups 3 control {} row 30}
 }
+# The register file's two groups serve the STATUS logic, which placement
+# splits either side of the far-end queue SRAM, so each stands at one side's
+# cells with five bc_clk flops, as many as release 1.1's fix used
+set control_sets {
+  status {
+    unit u_regs mix status clock bc_clk
+    cells {u_regs/status_* u_regs/u_status_reset_sync/* u_regs/u_status_toggle_sync/*
+           u_regs/u_status_ack_sync/* u_regs/reg_rdata\[[0-8]\]*}
+  }
+}
 set spare_mixes {
+  status  {flop 5 nand2 2 nor2 2 inv 2 buf8 1 mux2 1 xor2 1 aoi21 1 oai21 1 diode 1}
   control {flop 3 nand2 2 nor2 2 inv 2 buf8 1 mux2 1 xor2 1 aoi21 1 oai21 1 diode 1}
   general {flop 1 nand2 2 nor2 2 inv 2 buf4 1 mux2 1 aoi21 1 oai21 1 diode 1}
   fec     {flop 1 nand2 2 nor2 2 inv 2 buf4 1 mux2 1 xor2 2 xnor2 2 aoi21 1 oai21 1 diode 1}
@@ -386,20 +397,51 @@ foreach {zone setting} $spare_zones {
   set fixed_units {}
   set control [dict get $setting control]
   foreach unit [lsort -unique $control] {
+    set patterns [list "$unit/*"]
+    set set_unit $unit
+    set mix control
+    set set_clock {}
+    if {[dict exists $control_sets $unit]} {
+      set patterns [dict get $control_sets $unit cells]
+      set set_unit [dict get $control_sets $unit unit]
+      set mix [dict get $control_sets $unit mix]
+      set set_clock [dict get $control_sets $unit clock]
+    }
     set unit_cells {}
     foreach cell $cells {
-      if {[string match "$unit\\\\/*" [[lindex $cell 2] getName]]} {
-        lappend unit_cells $cell
+      set name [string map {"\\/" /} [[lindex $cell 2] getName]]
+      foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+          lappend unit_cells $cell
+          break
+        }
       }
     }
     if {[llength $unit_cells] == 0} {
       utl::error FLW 943 "No cell of $unit in zone $zone for a control group."
     }
-    set unit_cells [lsort -integer -index [long_axis $cells] $unit_cells]
+    set axis [long_axis $cells]
+    set unit_cells [lsort -integer -index $axis $unit_cells]
     set parts [llength [lsearch -all $control $unit]]
+
+    # Split a set at its widest gaps along the zone, where an SRAM parts
+    # its cells, and a unit into parts of equal count
+    set bounds {}
+    if {[dict exists $control_sets $unit]} {
+      set gaps {}
+      for {set index 1} {$index < [llength $unit_cells]} {incr index} {
+        lappend gaps [list [expr {[lindex $unit_cells $index $axis] - [lindex $unit_cells [expr {$index - 1}] $axis]}] $index]
+      }
+      set bounds [lsort -integer [lmap gap [lrange [lsort -integer -decreasing -index 0 $gaps] 0 [expr {$parts - 2}]] {lindex $gap 1}]]
+    } else {
+      for {set part 1} {$part < $parts} {incr part} {
+        lappend bounds [expr {$part * [llength $unit_cells] / $parts}]
+      }
+    }
+    set bounds [concat 0 $bounds [llength $unit_cells]]
     for {set part 0} {$part < $parts} {incr part} {
-      set first [expr {$part * [llength $unit_cells] / $parts}]
-      set last [expr {($part + 1) * [llength $unit_cells] / $parts - 1}]
+      set first [lindex $bounds $part]
+      set last [expr {[lindex $bounds [expr {$part + 1}]] - 1}]
       set sum_x 0.0
       set sum_y 0.0
       foreach cell [lrange $unit_cells $first $last] {
@@ -408,7 +450,7 @@ foreach {zone setting} $spare_zones {
       }
       set n [expr {$last - $first + 1}]
       lappend fixed [list [expr {round($sum_x / $n)}] [expr {round($sum_y / $n)}]]
-      lappend fixed_units [list $unit [lrange $unit_cells $first $last]]
+      lappend fixed_units [list $set_unit [lrange $unit_cells $first $last] $mix $set_clock]
     }
   }
   # Footprint of the zone's largest group, in rows of the zone's width, with
@@ -416,7 +458,7 @@ foreach {zone setting} $spare_zones {
   # pin channel into it when 3 um were left: the FEC groups lie in two rows
   set row_width [expr {[dict get $setting row] * $dbu}]
   set widest 0
-  foreach mix [concat [expr {$zone eq "fec" ? "fec" : "general"}] [expr {[llength $control] ? "control" : ""}]] {
+  foreach mix [concat [expr {$zone eq "fec" ? "fec" : "general"}] [lsort -unique [lmap unit $fixed_units {lindex $unit 2}]]] {
     set width 0
     dict for {kind number} [dict get $spare_mixes $mix] {
       set master [$db findMaster [dict get $spare_masters $kind]]
@@ -432,17 +474,24 @@ foreach {zone setting} $spare_zones {
   } else {
     set centres [zone_sites $cells $count $fixed]
   }
+  # Keep each group's footprint clear of the groups placed before it
   set sites {}
+  lassign $footprint half height
   foreach centre $centres {
-    lappend sites [free_site {*}$centre $zone]
+    lassign [free_site {*}$centre $zone] site_x site_y
+    lappend sites [list $site_x $site_y]
+    lappend obstacles [list [expr {$site_x - $half}] $site_y [expr {$site_x + $half}] [expr {$site_y + $height}]]
   }
 
   foreach site $sites index [lsearch -all $sites *] {
     lassign $site site_x site_y
     if {$index < [llength $fixed_units]} {
-      set mix control
-      lassign [lindex $fixed_units $index] unit unit_cells
-      set clock [clock_near $unit_cells $site_x $site_y]
+      lassign [lindex $fixed_units $index] unit unit_cells mix set_clock
+      if {$set_clock ne {}} {
+        set clock [[$block findBTerm $set_clock] getNet]
+      } else {
+        set clock [clock_near $unit_cells $site_x $site_y]
+      }
     } else {
       set mix [expr {$zone eq "fec" ? "fec" : "general"}]
       set unit [unit_near $cells $site_x $site_y]

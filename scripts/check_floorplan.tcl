@@ -941,14 +941,15 @@ dict for {zone rule} $zones {
 # group, every gate output open, and every placed cell within the plan's
 # distance of a group on its own rail
 set spare_plan {
-  fec    {8 0}
-  north  {5 3}
-  west   {2 1}
-  south  {3 1}
-  column {2 0}
-  sram   {3 0}
+  fec    {8 0 0}
+  north  {5 3 2}
+  west   {2 1 0}
+  south  {3 1 0}
+  column {2 0 0}
+  sram   {3 0 0}
 }
 set spare_mixes {
+  status  {flop 5 nand2 2 nor2 2 inv 2 buf8 1 mux2 1 xor2 1 aoi21 1 oai21 1 diode 1}
   control {flop 3 nand2 2 nor2 2 inv 2 buf8 1 mux2 1 xor2 1 aoi21 1 oai21 1 diode 1}
   general {flop 1 nand2 2 nor2 2 inv 2 buf4 1 mux2 1 aoi21 1 oai21 1 diode 1}
   fec     {flop 1 nand2 2 nor2 2 inv 2 buf4 1 mux2 1 xor2 2 xnor2 2 aoi21 1 oai21 1 diode 1}
@@ -1178,9 +1179,10 @@ foreach group [lsort -integer [array names spare_groups]] {
     dict set spare_zones [plain_name [lindex $member 1]] [list $zone $rail]
   }
 
-  # Mix: the general or FEC mix, or the control mix, with the tie cells
-  # that its inputs need at eight loads each
-  set mix [expr {[dict exists $kinds flop] && [dict get $kinds flop] == 3 ? "control" : ($zone eq "fec" ? "fec" : "general")}]
+  # Mix: the general or FEC mix, or the control or STATUS mix, with the tie
+  # cells that its inputs need at eight loads each
+  set flop_count [expr {[dict exists $kinds flop] ? [dict get $kinds flop] : 0}]
+  set mix [expr {$flop_count == 5 ? "status" : ($flop_count == 3 ? "control" : ($zone eq "fec" ? "fec" : "general"))}]
   dict lappend zone_groups $zone $mix
   set want [dict get $spare_mixes $mix]
   set low 0
@@ -1300,7 +1302,7 @@ foreach site $group_sites {
   if {[llength $flops] == 0} {
     continue
   }
-  if {[llength $flops] == 3} {
+  if {[llength $flops] >= 3} {
     regexp {^(.*)/spare_g} [plain_name [lindex $flops 0]] -> unit
     set near [lmap register $registers {expr {[string match $unit/* [lindex $register 2]] ? [lindex $register 3] : [continue]}}]
     set basis "unit $unit"
@@ -1325,11 +1327,12 @@ report_item [expr {[array size spare_groups] > 0 && [llength $clock_faults] == 0
 
 # Count the groups by zone against the plan
 dict for {zone setting} $spare_plan {
-  lassign $setting count control
+  lassign $setting count control status
   set mixes [expr {[dict exists $zone_groups $zone] ? [dict get $zone_groups $zone] : {}}]
-  set have_control [llength [lsearch -all $mixes control]]
-  if {[llength $mixes] != $count || $have_control != $control} {
-    lappend group_faults "$zone [llength $mixes] groups with $have_control control, planned $count with $control"
+  set have_control [llength [lsearch -all -regexp $mixes {^(control|status)$}]]
+  set have_status [llength [lsearch -all $mixes status]]
+  if {[llength $mixes] != $count || $have_control != $control || $have_status != $status} {
+    lappend group_faults "$zone [llength $mixes] groups with $have_control control, $have_status of them STATUS, planned $count with $control and $status"
   }
 }
 foreach zone [dict keys $zone_groups] {
@@ -1490,6 +1493,51 @@ foreach rail {VDD_FEC VDD} {
   report_item [expr {[llength $group_sites] > 0 && [llength $beyond] == 0}] spares:distance:$rail \
     "farthest cell [um $distance] um from a group on its rail ($name), limit [dict get $spare_distance $rail] um, $sram_pin_distance um for the tie cells at the transmit SRAMs' pins; beyond: [expr {[llength $beyond] ? "[llength $beyond], such as [lrange $beyond 0 3]" : "none"}]"
 }
+
+# STATUS logic: at least five bc_clk spare flops within the plan's distance
+# of each of its cells, as many as release 1.1's fix used
+set status_patterns {u_regs/status_* u_regs/u_status_reset_sync/* u_regs/u_status_toggle_sync/*
+                     u_regs/u_status_ack_sync/* u_regs/reg_rdata\[[0-8]\]*}
+set status_flops {}
+foreach group [array names spare_groups] {
+  foreach member $spare_groups($group) {
+    lassign $member kind inst
+    if {$kind eq "flop" && [clock_of $inst] eq "bc_clk:0"} {
+      set box [$inst getBBox]
+      lappend status_flops [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    }
+  }
+}
+set status_cells 0
+set status_worst {0 none}
+set status_far {}
+foreach inst $cells {
+  set name [plain_name $inst]
+  set status 0
+  foreach pattern $status_patterns {
+    if {[string match $pattern $name]} {
+      set status 1
+    }
+  }
+  if {!$status} {
+    continue
+  }
+  incr status_cells
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set distances [lsort -real [lmap flop $status_flops {expr {abs([lindex $flop 0] - $x) + abs([lindex $flop 1] - $y)}}]]
+  set fifth [expr {[llength $distances] >= 5 ? [lindex $distances 4] : 1e12}]
+  if {$fifth > [lindex $status_worst 0]} {
+    set status_worst [list $fifth $name]
+  }
+  if {$fifth > [dict get $spare_distance VDD] * $dbu} {
+    lappend status_far $name
+  }
+}
+lassign $status_worst distance name
+report_item [expr {$status_cells > 0 && [llength $status_flops] >= 5 && [llength $status_far] == 0}] spares:status \
+  "$status_cells STATUS cells, [llength $status_flops] bc_clk spare flops; farthest fifth flop [um $distance] um ($name), limit [dict get $spare_distance VDD] um; beyond: [expr {[llength $status_far] ? "[llength $status_far], such as [lrange $status_far 0 3]" : "none"}]"
 
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0 ? 1 : 0}]
