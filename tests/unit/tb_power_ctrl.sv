@@ -8,6 +8,8 @@ module tb_power_ctrl;
   localparam int SUPPLY_RISE = 30;
   localparam int SUPPLY_FALL = 20;
   localparam int MAX_BLOCKS = 512;
+  // The fec_clk_en flop beside the root gate adds one edge to the clock step
+  localparam int CLOCK_STOP_LEAD = 3;
 
   localparam int TAG_FEC = 0;
   localparam int TAG_BYPASS = 1;
@@ -281,6 +283,9 @@ module tb_power_ctrl;
         clamp_on = cycle;
         if (clock_off < 0 || clock_off >= cycle) begin
           fail($sformatf("%s: clamps not after the clock stopped", name));
+        end else if (cycle - clock_off != CLOCK_STOP_LEAD) begin
+          fail($sformatf("%s: clock stopped %0d cycles before the clamps, not %0d",
+                         name, cycle - clock_off, CLOCK_STOP_LEAD));
         end
         if (cycle - last_fec_word0 < FEC_DELAY + BLOCK_WORDS) begin
           fail($sformatf("%s: clamps %0d cycles after the last FEC word 0, path not empty",
@@ -303,7 +308,8 @@ module tb_power_ctrl;
     if (supply_off < 0 || state != OFF) begin
       fail($sformatf("%s: off sequence did not finish", name));
     end
-    $display("tb_power_ctrl: %s: clamps %0d cycles after the last FEC word 0", name, clamp_on - last_fec_word0);
+    $display("tb_power_ctrl: %s: clock stopped %0d cycles before the clamps, clamps %0d cycles after the last FEC word 0",
+             name, clamp_on - clock_off, clamp_on - last_fec_word0);
   endtask
 
   // Hold test_mode with every functional input moving; nothing may change
