@@ -373,12 +373,16 @@ T1  high     All five north groups were   A control group takes the      ``spare
              the power controller found   the power controller's is on
              no ``core_clk`` flop nearer  ``core_clk``
              than 416 um
-T2  medium   The register file's control  One control group at the       ``make check-final``; met
-             groups stood at its centre,  middle of each half of the     in part: the STATUS logic
-             619 um from the STATUS logic register file's cells          has three ``bc_clk`` spare
-             at its east end for two of                                  flops within 48 um, the
-             the five flops                                              fourth and fifth at 634 and
-                                                                         720 um (record 019)
+T2  medium   The register file's control  Both register-file groups      spares:status in make
+             groups stood at its centre,  stand at the STATUS logic, one check-final fails a STATUS
+             619 um from the STATUS logic on each side of the widest gap cell with fewer than five
+             at its east end for two of   in its cells (the far-end      bc_clk spare flops within
+             the five flops               queue SRAM), each with five    550 um; it failed on the
+                                          bc_clk flops                   first layout of release
+                                                                         3.1's RTL with the old
+                                                                         groups (fifth flop 834.8
+                                                                         um) and passes on the
+                                                                         release layout
 T3  medium   The aligner had one spare    A control group for the        ``spares:count`` (west and
              flop within 550 um in the    aligner in the west zone and   south hold one control group
              west zone and south channel  one in the south channel       each)
@@ -720,7 +724,7 @@ X9  low      make cts-classes on a fresh  CTS_DB is set above the rule   make ct
 A reviewer who had no part in the RTL and clock changes of release 3.0 read
 them against the plan, with the latency unit test and the clock scripts,
 and worked the latency through its stages with the crossing delays of the
-routed layout. Y1 is fixed in the RTL after release 3.0, and Y3 is open.
+routed layout. Y1 is fixed in the RTL and Y3 in the unit test after release 3.0.
 
 === ======== ============================ ============================== ===========================
 id  severity failing case                 fix                            test or run
@@ -745,9 +749,9 @@ Y2  low      The plan's latency text and  The plan derives the latency   read ag
              its FEC-off sequence did not stage by stage and gives the   (section Clocks, resets and
              match the RTL as built       sequence's steps in cycles at  latency and Sequence timing)
                                           both grades
-Y3  low      The unit test power_ctrl     Open                           none
-             does not check that the FEC
-             clock stops 3 cycles before
+Y3  low      The unit test power_ctrl     The unit test checks that the  power_ctrl in make unit; it
+             does not check that the FEC  clock stops exactly 3 cycles   fails when it expects
+             clock stops 3 cycles before  before the clamps              release 2.1's 4 cycles
              the clamps in the FEC-off
              sequence
 === ======== ============================ ============================== ===========================

@@ -1748,6 +1748,8 @@ mixes serve all zones:
 ============ ============================================================ ===== =======
 mix          cells                                                        count um2
 ============ ============================================================ ===== =======
+STATUS       5 flops, 2 NAND2, 2 NOR2, 2 inverters, 1 BUF8, 1 MUX2,        22    473.6
+             1 XOR2, 1 AOI21, 1 OAI21, 1 diode, 4 tie-low, 1 tie-high
 control      3 flops, 2 NAND2, 2 NOR2, 2 inverters, 1 BUF8, 1 MUX2,        20    346.6
              1 XOR2, 1 AOI21, 1 OAI21, 1 diode, 4 tie-low, 1 tie-high
 general      1 flop, 2 NAND2, 2 NOR2, 2 inverters, 1 BUF4, 1 MUX2,         16    188.7
@@ -1767,12 +1769,16 @@ Groups
 
 The groups are weighted to the units where a metal fix is likeliest. A
 control group stands at the middle of the placed cells of the unit that it
-serves and takes that unit's clock: two for the register file, one at the
-middle of each half of its cells along the strip, one for the power
-controller on ``core_clk``, and one for the aligner in each of the west
-zone and the south channel. The register file's two groups then hold six
-``bc_clk`` flops, as many as a fix of release 1.1's size needs and one
-more. The other groups stand where they cover the rest of their zone.
+serves and takes that unit's clock: one for the power controller on
+``core_clk``, and one for the aligner in each of the west zone and the
+south channel. The register file's two groups serve its STATUS logic
+(``u_regs/status_*``, the three STATUS synchronizers and read data bits 0
+to 8), which placement splits either side of the far-end queue SRAM, about
+500 um apart. The cells are sorted along the strip and parted at their
+widest gap, and a group stands at the middle of each part with five
+``bc_clk`` flops, so that a fix of release 1.1's size finds its five flops
+beside either side. The other groups stand where they cover the rest of
+their zone.
 
 ================ ======== ======= ======= ======= ===================================
 zone             supply   groups  control cells   where
@@ -1780,13 +1786,13 @@ zone             supply   groups  control cells   where
 FEC region       VDD_FEC  8       0       168     one in each half of each lane band,
                                                   the east ones beside the delay
                                                   SRAM's pin channel
-north strip      VDD      5       3       92      register file (2), power
+north strip      VDD      5       3       96      STATUS logic (2), power
                                                   controller, and two more
 west zone        VDD      2       1       36      aligner, and one more
 south channel    VDD      3       1       52      aligner, and two more
 east column      VDD      2       0       32      over the column's logic
 east SRAM column VDD      3       0       48      below, beside and above the gap
-total                     23      5       428     5,652 um2
+total                     23      5       432     5,906 um2
 ================ ======== ======= ======= ======= ===================================
 
 In the always-on zones the other sites are found from the placed logic of
