@@ -12,8 +12,32 @@ set fec_group [$block findGroup fec]
 set fec [lindex [[$block findRegion fec] getBoundaries] 0]
 set square [expr {400 * $dbu}]
 
+# In the SRAM column a gate's registers stand in the channels between the
+# transmit SRAMs, and one copy for registers in two channels let the tree
+# builder drive a flop in one channel from a leaf in the next, 0.4 ns late
+# by the way round the SRAM. Key the column's registers by channel instead
+set column_x [[$block getCoreArea] xMax]
+set sram_tops {}
+set east_box [lindex [[$block findRegion east] getBoundaries] 0]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] && [$box xMin] >= [$east_box xMin]} {
+    set column_x [expr {min($column_x, [$box xMin])}]
+    lappend sram_tops [$box yMax]
+  }
+}
+
 proc place_key {x y} {
-  upvar fec fec square square
+  upvar fec fec square square column_x column_x sram_tops sram_tops
+  if {$x >= $column_x} {
+    set band 0
+    foreach top $sram_tops {
+      if {$y >= $top} {
+        incr band
+      }
+    }
+    return "column_$band"
+  }
   if {$x < [$fec xMin]} {
     set zone west
   } elseif {$x > [$fec xMax]} {
