@@ -108,6 +108,22 @@ run commit           stage reached    WNS (ns)  TNS (ns) hold (ns)  overflow DRC
                      SIGNOFF PASS,
                      every script,
                      views pass
+25a 59e3698          final, floorplan +0.61     0        not run    --       0     not kept    --
+                     check fails
+25b d6d1608          final, floorplan +0.49     0        not run    --       0     not kept    --
+    (working copy)   check passes
+25c d6d1608          whole sign-off,  +0.270    0        +0.063     0        0     1,493,863   46.72%
+                     SIGNOFF PASS,
+                     clock report
+                     fails
+25d 0759f25          final, clock     +0.48     0        not run    --       0     not kept    46.69%
+    (working copy)   report passes
+25e 0759f25          whole sign-off   +0.217    0        +0.065     0        0     1,493,011   46.69%
+                     of both grades
+                     with --record,
+                     SIGNOFF PASS,
+                     every script,
+                     views pass
 === ================ ================ ========= ======== ========== ======== ===== =========== =====
 
 The first four rows ran on working copies of c3ec6b8 with the change named
@@ -165,6 +181,16 @@ kept. Run 24a is release 3.0's run (record 024), ``make signoff`` with
 threads, with ``make views`` on 96cb729 in 3 minutes 27 s. Its setup is
 ``rtmr_g156``'s at 6.4 ns; ``rtmr`` gives +1.285 ns at 7.2727 ns on the same
 layout.
+
+Runs 25a to 25e are record 025's. Runs 25a, 25b and 25d are ``make final``
+with the floorplan check, and 25d also the clock report, whose setup is the
+flow's final report at 6.4 ns. Run 25c is ``make signoff`` with
+``--record`` on a clean checkout of d6d1608, in 2 hours 5 minutes on 8
+threads beside a CI dry run, whose clock report failed. Run 25e is release
+3.1's run, ``make signoff`` with ``--record`` on a clean checkout of
+0759f25 in 2 hours 9 minutes 46 s on 8 threads, with ``make views`` on the
+same checkout. Their setup is ``rtmr_g156``'s at 6.4 ns. On this machine the
+flow to GDS takes 5 to 7 minutes and each sign-off about 55.
 
 The whole flow from floorplan to GDS takes one and a half to two minutes on
 8 threads (clock trees 27 to 40 s, global routing 7 to 25 s, detailed
@@ -228,4 +254,8 @@ record                     what it decided
 024-release-3.0-run.rst    release 3.0: both grades' sign-off on one
                            layout, project scripts and views, against
                            release 2.0
+025-release-3.1.rst        release 3.1: the slip window's cap, the four
+                           placements and the STATUS spare groups made by
+                           design, the clock gate copies by SRAM channel,
+                           and the release run against releases 2.0 and 3.0
 ========================== ==================================================
