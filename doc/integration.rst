@@ -11,10 +11,12 @@ and the south edge has no pins. The block is flat and is handed over as one
 hard macro with its own power grid. Its outline is the die of *Link retimer
 datapath*, section Floorplan, 1.6 times as wide as it is tall.
 
-The main line builds release 3.0, which runs at 137.5 MHz or at 156.25 MHz
+The main line builds release 3.1, which runs at 137.5 MHz or at 156.25 MHz
 on one layout (section Releases). Its layout figures in section Releases
-come from the sign-off run of commit 744c9da at both grades (run 24a,
-record 024) and the project's scripts on the same layout. The other figures that a layout run
+come from the sign-off run of commit 0759f25 at both grades (run 25e,
+record 025) and the project's scripts on the same layout, and release
+3.0's from run 24a (record 024). Where a later section gives release 3.0's
+figures, it names run 24a. The other figures that a layout run
 can change, in the sections Supplies, Clocks and port budgets, Resets, Scan
 test and Spare cells, come from the sign-off run of release 2.0 recorded in
 *Layout runs* (run 19c, record 019). Release 2.1, the metal-only ECO built
@@ -25,6 +27,33 @@ tap of every release stands where release 1.0 has it (section Pins).
 
 Releases
 --------
+
+Release 3.1 is release 3.0 with the slip window's top edge capped at a read
+level of 25, so that the forward latency stays within 240 core cycles in
+every case (*Link retimer interface*, section Forward stream, gives the
+window at each ``LATENCY``), and with the register file's two spare groups
+at the STATUS logic. Its layout is built anew with the same floorplan,
+pins and taps.
+
+================= ===================================================================
+view              release 3.1 against release 3.0
+================= ===================================================================
+netlist           43,882 cells synthesized, 52,621 placed without fill, with 432
+                  spare cells, all unused
+timing            sign-off's worst setup slack is 0.217 ns at 156.25 MHz and 1.064 ns
+                  at 137.5 MHz, hold 0.065 ns, in all four modes at every corner
+utilization       46.69% (1,493,011 um2 of cells and SRAMs)
+power, IR drop    71.60 mW on the workload at 156.25 MHz and 63.71 mW at 137.5 MHz.
+                  Worst static drop at 156.25 MHz: ``VDD`` 0.83%, ``VDD_FEC``
+                  1.08%, ``VSS`` 1.07% (0.74%, 0.96% and 0.96% at 137.5 MHz),
+                  against the limit of 1.6%
+idle power        10.9% of the workload at 156.25 MHz and 11.0% at 137.5 MHz,
+                  against 15%
+clocks            every register within 0.258 ns of its domain's mean arrival; SRAM
+                  clock offsets 0.240 to 0.534 ns at the slow corner
+abstract          equal to release 1.0's pins and taps, as ``make views`` compares
+                  them at both grades
+================= ===================================================================
 
 Release 3.0 is a full build of the block from its RTL, in release 1.0's
 outline with its pins and taps, and adds the 10 Gb/s grade: ``core_clk``
@@ -559,9 +588,10 @@ traffic intact.
 Spare cells
 -----------
 
-Release 2.0 carries 428 spare cells in 23 groups (5,652 um2), so that a
+Release 3.1 carries 432 spare cells in 23 groups (5,906 um2), so that a
 later fix can be made in the metal layers alone, with every cell where it
-is. *Link retimer datapath*, section Spare cells, derives their number,
+is. Releases 2.0 to 3.0 carried 428, with three flops in each of the
+register file's groups. *Link retimer datapath*, section Spare cells, derives their number,
 mix and places. Each group stands near the logic of its zone and on that
 logic's supply. The FEC groups stand inside the FEC region on ``VDD_FEC``,
 and the always-on groups on ``VDD``.
@@ -570,12 +600,12 @@ and the always-on groups on ``VDD``.
 zone             supply   groups cells spare flops
 ================ ======== ====== ===== ==========================================
 FEC region       VDD_FEC  8      168   8 on ``core_clk`` below the FEC root gate
-north strip      VDD      5      92    8 on ``bc_clk``, 3 on ``core_clk``
+north strip      VDD      5      96    12 on ``bc_clk``, 3 on ``core_clk``
 west zone        VDD      2      36    4 on ``core_clk``
 south channel    VDD      3      52    5 on ``core_clk``
 east column      VDD      2      32    2 on ``core_clk``
 east SRAM column VDD      3      48    3 on ``tx_clk``
-total                     23     428   33
+total                     23     432   37
 ================ ======== ====== ===== ==========================================
 
 Release 2.1 uses nine of them: in group 10 (``u_regs``) both NOR2, one
@@ -584,9 +614,12 @@ NOR2 and one inverter, with inputs on functional nets and outputs driving
 new nets named ``eco2_*`` (the spare map ``eco/spare_map.txt`` at tag
 ``v2.1``). The other 419 stay as release 2.0 left them, and no spare flop is
 used. Release 3.0 holds the fix in its RTL, so its layout has all 428
-spares unused and tied off again, in the same 23 groups.
+spares unused and tied off again, in the same 23 groups. In release 3.1
+the register file's two groups stand at the STATUS logic, one on each side
+of the far-end queue SRAM, with five ``bc_clk`` flops each (groups 8 and 9).
+All 432 spares are unused.
 
-The 428 cells are 33 flops (``sg13g2_sdfrbpq_1``), 46 NAND2, 46 NOR2, 46
+The 432 cells are 37 flops (``sg13g2_sdfrbpq_1``), 46 NAND2, 46 NOR2, 46
 inverters, 5 BUF8, 18 BUF4, 23 MUX2, 21 XOR2, 16 XNOR2, 23 AOI21, 23
 OAI21, 23 antenna diodes and 105 tie cells. Each is named
 ``UNIT/spare_gG_KIND_N`` after the unit that it serves or that most cells
@@ -603,14 +636,14 @@ netlist and the layout you will find them as follows:
   (section Scan test).
 - The FEC spares and their tie cells are named under ``u_fec/`` and are
   powered from ``VDD_FEC`` like the rest of the domain.
-- ``rtmr.v`` holds the 405 spares other than the antenna diodes. The 23
+- ``rtmr.v`` holds the 409 spares other than the antenna diodes. The 23
   diodes, like the router's, are in the DEF, the SPEF and the GDS only.
 
-The spares draw power while the block runs. All 428 cells leak, and the 33
-flops load their clock trees. The 25 always-on flops are clocked whenever
+The spares draw power while the block runs. All 432 cells leak, and the 37
+flops load their clock trees. The 29 always-on flops are clocked whenever
 their clock runs, and the 8 FEC flops stop with the FEC root gate when the
-FEC domain is off. In sign-off's power check of the workload the spare
-cells draw 0.15 mW, almost all of it in the flops' clock pins, and the
+FEC domain is off. In release 3.0's sign-off power check of the workload
+(run 24a, 33 flops) the spare cells draw 0.15 mW, almost all of it in the flops' clock pins, and the
 buffers and wires that clock them count with the clock trees. Every power,
 IR-drop and clock figure in this document includes them. With the link
 sending fill and the FEC domain on, the project's idle-power check measures
