@@ -93,10 +93,8 @@ value = "bench_fec_latency_cycles - bench_bypass_latency_cycles"
 min = 0
 max = 0
 
-# Outline at the RTL freeze: 1.6:1 with 30.24 um margins around a core that the
-# frozen design's 1,493,655 um2 of standard cells and SRAMs fill to 47%, give or
-# take half a percent of utilization (47.5% to 46.5%)
+# The outline of the chip's next revision: at most 3,300,000 um2 of die at 1.6:1,
+# with the standard cells and SRAMs filling 47% of its core
 [[goal]]
 figure = "die_area_um2"
-min = 3370000
-max = 3435000
+max = 3300000

@@ -95,9 +95,8 @@ value = "bench_fec_latency_cycles - bench_bypass_latency_cycles"
 min = 0
 max = 0
 
-# The outline, pins and taps of release 1.0, so that the block drops into the
-# chip's floorplan as it is
+# The outline of the chip's next revision: at most 3,300,000 um2 of die at 1.6:1,
+# with the standard cells and SRAMs filling 47% of its core
 [[goal]]
 figure = "die_area_um2"
-min = 3370000
-max = 3435000
+max = 3300000
