@@ -61,6 +61,7 @@ FLOW_SDC ?= constraints/rtmr.sdc
 RTL_PACKAGES := rtl/rtmr_pkg.sv rtl/rtmr_gf_pkg.sv
 RTL_FILES ?= $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(wildcard rtl/*.sv))
 include tools/tools.mk
+CELL_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 FLOOR_DB := $(LAYOUT_RESULTS)/2_floorplan.odb
 PLACE_DB := $(LAYOUT_RESULTS)/3_place.odb
@@ -74,28 +75,16 @@ place: $(PLACE_DEF)
 $(SYNTH_NETLIST): $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl
 	$(SYNTHESIZE)
 
-# Cells by unit: a second synthesis that keeps every module, in a folder of
-# its own, and a count of its cells by instance path. The layout never reads it
+# Cells and area by unit: a second synthesis that keeps every module, in a
+# folder of its own, and a count of its cells, flops and area by instance
+# path. The layout never reads it
 UNITS_DIR ?= $(FLOW_DIR)/synth_units
 .PHONY: synth-units
 
 synth-units: SYNTH_DIR = $(UNITS_DIR)
 synth-units:
 	export SYNTH_COUNT_UNITS=1; $(SYNTHESIZE)
-	@awk '$$1 ~ /^sg13g2_/ { \
-	    name = $$2; sub(/^\\/, "", name); depth = split(name, level, "/") - 1; \
-	    unit = (depth == 0) ? "top level" : level[1]; \
-	    if (unit == "u_fec" && depth > 1) { \
-	      unit = (level[2] ~ /^u_lane/) ? "u_fec/u_lane*" : "u_fec/" level[2]; \
-	      if (level[2] ~ /^u_lane/ && depth > 2) unit = unit "/" level[3]; \
-	      sub(/_gate$$/, "", unit); \
-	    } \
-	    cells[unit]++; total++; \
-	    if ($$1 ~ /dfrbp/) { flops[unit]++; registers++ } } \
-	  END { if (total == 0) { print "no cells counted in " FILENAME > "/dev/stderr"; exit 1 } \
-	    for (unit in cells) printf "%-24s %6d cells %5d flops\n", unit, cells[unit], flops[unit] | "sort"; \
-	    close("sort"); printf "%-24s %6d cells %5d flops\n", "total", total, registers }' $(UNITS_DIR)/rtmr.v \
-	  > $(UNITS_DIR)/cells_by_unit.txt
+	python3 scripts/area_by_unit.py $(UNITS_DIR)/rtmr.v $(CELL_LIBERTY) > $(UNITS_DIR)/cells_by_unit.txt
 	@cat $(UNITS_DIR)/cells_by_unit.txt
 
 # Floorplan, scan swap and grid, from the netlist
@@ -353,6 +342,21 @@ $(VIEWS_DIR)/supply_trace.txt: $(FINAL_DEF) scripts/supply_trace.tcl
 	$(MAKE) -s --no-print-directory supply-trace OWNCHECK_DEF=$(FINAL_DEF) -o $(FINAL_DEF) > $@.part
 	mv $@.part $@
 	tail -1 $@
+
+# Standard-cell area by kind at each saved stage of a layout, against the
+# synthesized netlist: what each stage adds and what it removes
+AREA_STAGES = synthesis:1_synth floorplan:2_floorplan placement:3_place clock-tree:4_cts \
+  global-route:5_1_grt final:6_final
+.PHONY: area-breakdown
+
+area-breakdown: $(FINAL_DEF)
+	mkdir -p $(FLOW_DIR)/area
+	for stage in $(AREA_STAGES); do \
+	  STAGE_DB=$(LAYOUT_RESULTS)/$${stage#*:}.odb CELL_FILE=$(FLOW_DIR)/area/$${stage%%:*}.cells \
+	    $(LAYOUT_TCL) scripts/area_stages.tcl | grep 'cells written' || exit 1; \
+	done
+	python3 scripts/area_breakdown.py $(foreach stage,$(AREA_STAGES),$(firstword $(subst :, ,$(stage)))=$(FLOW_DIR)/area/$(firstword $(subst :, ,$(stage))).cells) \
+	  | tee $(FLOW_DIR)/area_breakdown.txt
 
 # Floorplan, domain and scan targets on the final layout
 check-final: $(FINAL_DEF)
