@@ -97,7 +97,7 @@ $(FLOOR_DB): $(SYNTH_NETLIST) flow/config.mk flow/tracks.tcl flow/fastroute.tcl 
 	$(LAYOUT) do-1_synth do-floorplan
 
 # Global placement, scan stitching, repair and legal placement, from the floorplan
-$(PLACE_DEF): $(FLOOR_DB) flow/post_global_place.tcl flow/sram_read_registers.tcl flow/spares.tcl flow/reset_trees.tcl flow/scan_stitch.tcl flow/domain_fix.tcl
+$(PLACE_DEF): $(FLOOR_DB) flow/post_global_place.tcl flow/sram_read_registers.tcl flow/spares.tcl flow/reset_trees.tcl flow/scan_stitch.tcl flow/domain_fix.tcl flow/post_resize.tcl flow/tie_cells.tcl
 	$(LAYOUT) do-place
 	ODB_FILE=$(PLACE_DB) DEF_FILE=$@ $(LAYOUT_TCL) $(FLOW_HOME)/scripts/write_def.tcl
 

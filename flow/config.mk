@@ -43,7 +43,7 @@ export FASTROUTE_TCL = $(FLOW_SCRIPTS)fastroute.tcl
 # then new buffers sorted by domain
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)post_global_place.tcl
-export POST_RESIZE_TCL = $(FLOW_SCRIPTS)domain_fix.tcl
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)post_resize.tcl
 
 # Hold margin at the SRAM inputs, whose address hold is up to 0.85 ns
 export HOLD_SLACK_MARGIN = 0.1
