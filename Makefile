@@ -12,7 +12,7 @@ export LINK_PERIOD ?= 6.4
 
 .PHONY: all ci refmodel-test cases cases-check bench signoff-function signoff-early check-floorplan-fault \
         synth floorplan place check-floorplan place-picture place-timing place-classes cts-classes layout-picture \
-        cts global-route route final check-final route-picture clean
+        cts global-route route final check-final check-final-fault route-picture clean
 
 all: place
 
@@ -103,14 +103,14 @@ $(PLACE_DEF): $(FLOOR_DB) flow/post_global_place.tcl flow/sram_read_registers.tc
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(PLACE_DEF)
-	$(LAYOUT_VIEWS) FLOW_CONFIG=flow/config.mk LAYOUT_DEF=$(PLACE_DEF) $(LAYOUT_TCL) scripts/check_floorplan.tcl
+	$(LAYOUT_VIEWS) FLOW_CONFIG=flow/config.mk LAYOUT_STAGE=placed LAYOUT_DEF=$(PLACE_DEF) $(LAYOUT_TCL) scripts/check_floorplan.tcl
 
 # The floorplan check on a copy of the layout with one FEC spare moved to
 # VDD, which it must fail by its supply items alone
 CHECK_FAULT_DEF ?= $(PLACE_DEF)
 check-floorplan-fault: $(CHECK_FAULT_DEF)
 	$(LAYOUT_VIEWS) LAYOUT_DEF=$(CHECK_FAULT_DEF) FAULT_DEF=$(FLOW_DIR)/spare_fault.def $(LAYOUT_TCL) scripts/spare_fault.tcl
-	$(LAYOUT_VIEWS) FLOW_CONFIG=flow/config.mk LAYOUT_DEF=$(FLOW_DIR)/spare_fault.def $(LAYOUT_TCL) scripts/check_floorplan.tcl \
+	$(LAYOUT_VIEWS) FLOW_CONFIG=flow/config.mk LAYOUT_STAGE=placed LAYOUT_DEF=$(FLOW_DIR)/spare_fault.def $(LAYOUT_TCL) scripts/check_floorplan.tcl \
 	  > $(FLOW_DIR)/spare_fault.log 2>&1; status=$$?; grep '^FAIL' $(FLOW_DIR)/spare_fault.log; \
 	if [ $$status -ne 0 ] && grep -q '^FAIL spares:supply' $(FLOW_DIR)/spare_fault.log && \
 	   ! grep '^FAIL' $(FLOW_DIR)/spare_fault.log | grep -v -q -e '^FAIL supplies:' -e '^FAIL spares:supply:'; then \
@@ -360,7 +360,28 @@ area-breakdown: $(FINAL_DEF)
 
 # Floorplan, domain and scan targets on the final layout
 check-final: $(FINAL_DEF)
-	$(LAYOUT_VIEWS) FLOW_CONFIG=flow/config.mk LAYOUT_DEF=$(FINAL_DEF) $(LAYOUT_TCL) scripts/check_floorplan.tcl
+	$(LAYOUT_VIEWS) FLOW_CONFIG=flow/config.mk LAYOUT_STAGE=final LAYOUT_DEF=$(FINAL_DEF) $(LAYOUT_TCL) scripts/check_floorplan.tcl
+
+# The same check on a copy of the final layout whose rows at the west edge of
+# the core start 50 sites (24 um) further west, in the margin. The check takes
+# the core from the rows, so it must fail the utilization below 46.5% and
+# nothing else
+CORE_FAULT_DEF := $(FLOW_DIR)/core_fault.def
+CORE_FAULT_SITES := 50
+check-final-fault: $(FINAL_DEF)
+	awk -v sites=$(CORE_FAULT_SITES) \
+	  'FNR == NR { if ($$1 == "ROW" && (west == "" || $$4 < west)) west = $$4; next } \
+	   $$1 == "ROW" && $$4 == west && $$11 == "STEP" { $$4 -= sites * $$12; $$8 += sites; moved++ } { print } \
+	   END { if (moved == 0) { print "no rows in " FILENAME > "/dev/stderr"; exit 1 } \
+	     printf "core fault: %d rows moved %d sites west of x %d\n", moved, sites, west > "/dev/stderr" }' \
+	  $(FINAL_DEF) $(FINAL_DEF) > $(CORE_FAULT_DEF)
+	$(LAYOUT_VIEWS) FLOW_CONFIG=flow/config.mk LAYOUT_STAGE=final LAYOUT_DEF=$(CORE_FAULT_DEF) $(LAYOUT_TCL) \
+	  scripts/check_floorplan.tcl > $(FLOW_DIR)/core_fault.log 2>&1; status=$$?; \
+	grep -e '^FAIL' -e '^[A-Z]* utilization:' $(FLOW_DIR)/core_fault.log; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL utilization:' $(FLOW_DIR)/core_fault.log && \
+	   grep -q '^[0-9]* passed, 1 failed$$' $(FLOW_DIR)/core_fault.log; then \
+	  echo "the final layout's check fails the widened core by its utilization alone, as it must"; \
+	else echo "FAIL: the final layout's check does not fail the widened core by its utilization alone"; exit 1; fi
 
 # Picture of the routed design
 route-picture: $(FINAL_DEF)
@@ -524,7 +545,7 @@ signoff: $(FINAL_DEF)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG_G156) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k check-final netsim owncheck || status=1; \
+	$(MAKE) -k check-final check-final-fault netsim owncheck || status=1; \
 	$(MAKE) -k reset-report LINK_PERIOD=7.2727 || status=1; \
 	exit $$status
 

@@ -1482,9 +1482,10 @@ Floorplan
 
 The die is 1.6:1, long east-west, and its area follows from 47% utilization
 on the final layout, counting standard cells (without fill, decap or tap
-cells) plus macros over the core area. The core is sized from the final cell
-area, not the synthesized one, because scan swap, clock tree and repair add
-cells after synthesis.
+cells) plus macros over the core area. The final layout must hold 46.5% to
+47.0%, so that the outline is not padded, and the placed design at most
+47.0%. The core is sized from the final cell area, not the synthesized one,
+because scan swap, clock tree and repair add cells after synthesis.
 
 .. code-block:: text
 

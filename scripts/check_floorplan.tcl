@@ -1,4 +1,4 @@
-# Floorplan and scan check of the placed retimer
+# Floorplan and scan check of the retimer's layout
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
@@ -73,8 +73,10 @@ while {[gets $config line] >= 0} {
 }
 close $config
 
-# Limits from the specification and the plan
-set utilization_limit 0.47
+# Limits from the specification and the plan. The final layout must fill
+# its core to at least 46.5% as well, so that the outline is not padded
+set utilization_max 0.470
+set utilization_min 0.465
 set aspect_ratio 1.6
 set halo 20.0
 set pin_channel 80.0
@@ -82,7 +84,15 @@ set chain_count 32
 set chain_limit 400
 set fanout_limit 8
 
-puts "Checking [file tail $::env(LAYOUT_DEF)] against the floorplan and scan targets"
+# Take the stage of the layout from the caller
+set stage [expr {[info exists ::env(LAYOUT_STAGE)] ? $::env(LAYOUT_STAGE) : ""}]
+if {$stage ni {placed final}} {
+  puts "FAIL stage: LAYOUT_STAGE is '$stage', not placed or final"
+  puts "0 passed, 1 failed"
+  exit 1
+}
+
+puts "Checking the $stage layout [file tail $::env(LAYOUT_DEF)] against the floorplan and scan targets"
 
 # Outline and utilization: standard cells and macros over the core
 set die [$block getDieArea]
@@ -105,8 +115,15 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {$cell_area / ([$core dx] * double([$core dy]))}]
-report_item [expr {$utilization <= $utilization_limit}] utilization \
-  "[format %.1f [expr {100 * $utilization}]]% of the core in cells and macros, limit [expr {100 * $utilization_limit}]%"
+if {$stage eq "final"} {
+  set utilization_ok [expr {$utilization >= $utilization_min && $utilization <= $utilization_max}]
+  set utilization_rule [format "%.1f%% to %.1f%%" [expr {100 * $utilization_min}] [expr {100 * $utilization_max}]]
+} else {
+  set utilization_ok [expr {$utilization <= $utilization_max}]
+  set utilization_rule [format "at most %.1f%%" [expr {100 * $utilization_max}]]
+}
+report_item $utilization_ok utilization \
+  "[format %.2f [expr {100 * $utilization}]]% of the core of [um [$core dx]] x [um [$core dy]] um in cells and macros, $utilization_rule on the $stage layout"
 
 # Routing layers: signals up to TopMetal1, and TopMetal2 for power only
 set top_layer [dict get $settings MAX_ROUTING_LAYER]

@@ -102,7 +102,7 @@ run 24a (record 024) and release 2.0's from run 19c (record 019).
 | static IR drop at the workload | at most 1.6% on each rail | VDD 0.83%, VDD_FEC 1.08%, VSS 1.07% | 0.74%, 0.96%, 0.96% | 0.83%, 1.20%, 1.07% | 0.64%, 1.06%, 0.99% | met |
 | power at the workload, typical corner | (no limit) | 71.60 mW | 63.71 mW | 71.07 mW | 63.15 mW | -- |
 | idle power, standard cells with fill | at most 15% of full load | 10.9% (7.89 of 72.53 mW) | 11.0% (7.00 of 63.89 mW) | 10.6% | 10.7% | met |
-| utilization | at most 47% of the core | 46.69% (1,493,011 um2) | the same layout | 46.73% | 46.80% | met |
+| utilization | 46.5% to 47% of the core on the final layout, at most 47% placed | 46.69% (1,493,011 um2) | the same layout | 46.73% | 46.80% | met |
 | outline | 1.6:1, long east-west, 3,370,000 to 3,435,000 um2 | die 2,340.48 x 1,462.86 um, 3,423,795 um2, release 1.0's | the same | the same | the same | met |
 | pins and taps | release 1.0's | the abstract's 327 pins and taps equal release 1.0's | the same | the same | the same | met |
 | cells | about 31,000 planned, 62,000 ceiling | 43,882 synthesized, 52,621 placed without fill | the same | 43,714, 52,619 | 43,780, 53,315 | under the ceiling |
@@ -258,6 +258,7 @@ calls on a clean clone, is `make ci`.
 | `make owncheck` | idle power ratio at both grades, supply trace with cut count, utilization and clock report with the SRAM clock offsets, reset report |
 | `make clock-report-fault` | the clock report on a copy with one SRAM port clocked late, which it must fail |
 | `make check-final` | floorplan, domain, scan and spare targets on the final layout |
+| `make check-final-fault` | the same check on a copy with the core widened by 24 um, which it must fail by utilization alone |
 | `make check-floorplan-fault` | the floorplan check on a copy with one FEC spare moved to `VDD`, which it must fail |
 | `make reset-report` | the core and FEC reset trees: levels, buffers, arrival spread, recovery and removal at the slow, typical and fast corners |
 | `make views` | hand-off views of the final layout at both grades |
