@@ -517,10 +517,14 @@ xprop-bypass:
 xprop-reset:
 	python3 scripts/xprop_reset.py --simulator "$(SIMULATE_NETLIST)" --build $(NETSIM_DIR)/xprop_reset $(NETLIST)
 
-# STATUS core-reset test on a netlist
+# STATUS core-reset test on a netlist at each grade, since the first load
+# after a core reset waits a count of core_clk cycles against bc_clk edges
+NETSIM_GRADES := 7.2727 6.4
 status-reset-netlist:
-	NETLIST=$(abspath $(NETLIST)) UNIT_BUILD=$(abspath $(NETSIM_DIR))/status_reset \
-	  NETLIST_SIMULATOR='$(SIMULATE_NETLIST)' tests/unit/run_status_reset.sh 1
+	status=0; for period in $(NETSIM_GRADES); do \
+	  NETLIST=$(abspath $(NETLIST)) UNIT_BUILD=$(abspath $(NETSIM_DIR))/status_reset/$$period CORE_PERIOD=$$period \
+	    NETLIST_SIMULATOR='$(SIMULATE_NETLIST)' tests/unit/run_status_reset.sh 1 || status=1; \
+	done; exit $$status
 
 # Stopped-clock bc reset test on a netlist, its whole sweep
 bc-stopped-netlist:

@@ -8,7 +8,8 @@
 # On RTL the files of design.json are taken from RTL_ROOT (this tree if it
 # is not set), with tests/unit/sync_late_model.sv in place of
 # rtl/rtmr_sync.sv, so that every synchronizer of the register file draws
-# late cycles. ROUNDS sets the number of rounds (300), PLUSARGS adds
+# late cycles. ROUNDS sets the number of rounds (300), CORE_PERIOD the
+# period of core_clk and tx_clk in ns (7.2727), PLUSARGS adds
 # plusargs, UNIT_BUILD moves the build folder and UNIT_SIMULATOR runs another
 # simulator in place of Verilator ({files}, {top} and {seed} in it stand for
 # the file list, the bench and the seed).
@@ -99,6 +100,8 @@ fi
 list=$build/files.f
 : > "$list"
 echo "+define+FUNCTIONAL" >> "$list"
+period=${CORE_PERIOD:-7.2727}
+echo "+define+CORE_PERIOD_NS=$period" >> "$list"
 if [ $mode = netlist ]; then
   echo "+define+NETLIST" >> "$list"
   echo "+incdir+$build" >> "$list"
@@ -132,7 +135,7 @@ if [ $mode = netlist ]; then
     exit 1
   fi
   simulator=$NETLIST_SIMULATOR
-  echo "unit status_reset: running $netlist with seed $seed, $rounds rounds"
+  echo "unit status_reset: running $netlist at $period ns with seed $seed, $rounds rounds"
   cd "$build"
   # shellcheck disable=SC2086
   exec $simulator -f "$list" --top tb_status_reset --seed "$seed" $plusargs
@@ -159,6 +162,6 @@ verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
   echo "FAIL: status_reset does not build"
   exit 1
 }
-echo "unit status_reset: running with seed $seed, $rounds rounds"
+echo "unit status_reset: running at $period ns with seed $seed, $rounds rounds"
 # shellcheck disable=SC2086
 exec "$build/obj/Vtb_status_reset" +verilator+seed+$seed +verilator+rand+reset+2 $plusargs

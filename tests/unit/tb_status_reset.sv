@@ -3,7 +3,11 @@
 
 module tb_status_reset;
 
-  localparam real CORE_PERIOD = 7.2727;
+  // Grade: 7.2727 ns unless the build defines another core_clk period
+`ifndef CORE_PERIOD_NS
+`define CORE_PERIOD_NS 7.2727
+`endif
+  localparam real CORE_PERIOD = `CORE_PERIOD_NS;
   localparam real BC_PERIOD = 80.0;
   localparam int  BLOCK = 120;
 
@@ -1179,7 +1183,7 @@ module tb_status_reset;
       fail("the receiver does not lock");
     end
 
-    $display("status reset: %0d rounds", rounds);
+    $display("status reset: %0d rounds with core_clk at %0.4f ns", rounds, CORE_PERIOD);
     for (int round = 0; round < rounds && reported < 30; round++) begin
       run_round(round);
     end

@@ -137,10 +137,9 @@ abstract's pins and taps equal release 1.0's. `signoff/pending` is empty.
 
 Open, listed rather than hidden:
 
-- The STATUS core-reset test runs at 7.2727 ns only; the bench runs at
-  both grades. The comment above `status_settle` in `rtl/rtmr_regs.sv`
-  calls its wait five `bc_clk` cycles, which holds only at 137.5 MHz (the
-  wait itself holds at both grades, design review X1).
+- The comment above `status_settle` in `rtl/rtmr_regs.sv` calls its wait
+  five `bc_clk` cycles, which holds only at 137.5 MHz (the wait itself holds
+  at both grades, design review X1).
 - The latency unit test's stage counts are kept by hand beside the RTL's.
 - A trial layout of release 2.0 once had an always-on wire 0.25 um inside
   the fence. The case traced in release 3.1, a net left over the fence by
@@ -254,7 +253,7 @@ calls on a clean clone, is `make ci`.
 | `make place`, `make final` | the layout through placement, or to the final DEF, GDS and netlist, each stage saved under `build/flow` |
 | `make place-classes`, `make cts-classes` | timing at the slow corner by class of path, after placement or after the clock trees |
 | `make signoff` | the layout to GDS from a clean checkout, the sign-off command for both grades and the project's own scripts on it |
-| `make netsim` | scan shift through every chain, the two four-state runs, the STATUS core-reset test, the stopped-clock bc reset test and the fill-gap test, on the final netlist |
+| `make netsim` | scan shift through every chain, the two four-state runs, the STATUS core-reset test at both grades, the stopped-clock bc reset test and the fill-gap test, on the final netlist |
 | `make owncheck` | idle power ratio at both grades, supply trace with cut count, utilization and clock report with the SRAM clock offsets, reset report |
 | `make clock-report-fault` | the clock report on a copy with one SRAM port clocked late, which it must fail |
 | `make check-final` | floorplan, domain, scan and spare targets on the final layout |
