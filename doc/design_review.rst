@@ -629,14 +629,17 @@ id  severity failing case                 fix                            test or
 === ======== ============================ ============================== ===========================
 X1  low      The comment above            None in the logic. The rule is the plan's derivation
              status_settle in             that the first STATUS load, at (section Clock ratios);
-             rtmr_regs.sv calls the wait  least 58 core cycles after     status_reset at both grades
+             rtmr_regs.sv called the wait least 58 core cycles after     status_reset at both grades
              of 56 core cycles five       core_rst_n falls, outlasts the on the final netlist (make
-             bc_clk cycles, which holds   four bc_clk edges that take    netsim), the bench at both
+             bc_clk cycles, which held    four bc_clk edges that take    netsim), the bench at both
              only at 137.5 MHz. At 156.25 the toggle's fall (320 ns). It grades
              MHz 56 cycles are 4.48       holds at both grades, with 102
              bc_clk cycles                ns and 51 ns to spare, down to
                                           a 5.52 ns period. The comment
-                                          is still to be reworded
+                                          now gives the wait of 56
+                                          core_clk cycles as 5.09 bc_clk
+                                          cycles at 7.2727 ns and 4.48
+                                          at 6.4 ns
 X2  medium   The plan's latency bound     The plan gives the stage sum   unit test latency, which
              FEC_DELAY + 13 + lag counted FEC_DELAY + 11 + level, one    holds every figure to the
              one cycle too many, and its  more in the late phase, and    stage sum

@@ -166,9 +166,13 @@ module rtmr_regs
   assign status_settled = (status_settle == 6'd56);
   assign status_load = status_settled && (!status_bc_ready || status_ack_sync == status_toggle);
 
-  // Wait 56 core cycles (five bc_clk cycles) after a core reset before the
-  // first load, because the reset can cut short a toggle that bc_clk has
-  // still to take. By then bc_clk has taken it and its acknowledge is back.
+  // Wait 56 core_clk cycles after a core reset before the first load,
+  // because the reset can cut short a toggle that bc_clk has still to take.
+  // The wait is 5.09 bc_clk cycles at 7.2727 ns and 4.48 at 6.4 ns. With the
+  // two release edges the first load comes at least 58 core cycles after
+  // core_rst_n falls (421.8 ns and 371.2 ns). bc_clk takes the toggle's fall
+  // by its fourth edge (320 ns), so its acknowledge is back before the load
+  // at both grades.
   always_ff @(posedge core_clk or negedge core_rst_state_n) begin
     if (!core_rst_state_n) begin
       status_settle <= 6'd0;

@@ -137,9 +137,6 @@ abstract's pins and taps equal release 1.0's. `signoff/pending` is empty.
 
 Open, listed rather than hidden:
 
-- The comment above `status_settle` in `rtl/rtmr_regs.sv` calls its wait
-  five `bc_clk` cycles, which holds only at 137.5 MHz (the wait itself holds
-  at both grades, design review X1).
 - The latency unit test's stage counts are kept by hand beside the RTL's.
 - A trial layout of release 2.0 once had an always-on wire 0.25 um inside
   the fence. The case traced in release 3.1, a net left over the fence by
