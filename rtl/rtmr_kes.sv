@@ -57,7 +57,9 @@ module rtmr_kes
     end
   end
 
-  // Waiting syndromes, then finished lanes
+  // Waiting syndromes, then finished lanes. The last hand-over leaves the
+  // slots as they are, so that they hold lanes 0 to 2 from done to the next
+  // start, which comes at least BLOCK_WORDS cycles after the last one
   logic [LANES-2:0][RESULT_BYTES*8-1:0] slot;
   logic [RESULT_BYTES*8-1:0]            result;
 
@@ -66,7 +68,7 @@ module rtmr_kes
       for (int k = 1; k < LANES; k++) begin
         slot[k-1] <= {8'h00, syndromes[k*SYNDROMES*8 +: SYNDROMES*8]};
       end
-    end else if (handover) begin
+    end else if (handover && !finish) begin
       for (int k = 0; k < LANES - 2; k++) begin
         slot[k] <= slot[k+1];
       end
@@ -140,16 +142,22 @@ module rtmr_kes
 
   assign result = {solved ? delta[RESULT_BYTES*8-1:OMEGA_BITS] : {LAMBDA_BITS{1'b0}}, delta[OMEGA_BITS-1:0]};
 
-  // Publish all four lanes together
+  // Lane 3's result, beside lanes 0 to 2 in the slots
+  logic [RESULT_BYTES*8-1:0] last_result;
+
   always_ff @(posedge clk) begin
     if (finish) begin
-      for (int k = 0; k < LANES - 1; k++) begin
-        lambda[k*LAMBDA_BITS +: LAMBDA_BITS] <= slot[k][RESULT_BYTES*8-1:OMEGA_BITS];
-        omega[k*OMEGA_BITS +: OMEGA_BITS] <= slot[k][OMEGA_BITS-1:0];
-      end
-      lambda[(LANES-1)*LAMBDA_BITS +: LAMBDA_BITS] <= result[RESULT_BYTES*8-1:OMEGA_BITS];
-      omega[(LANES-1)*OMEGA_BITS +: OMEGA_BITS] <= result[OMEGA_BITS-1:0];
+      last_result <= result;
     end
+  end
+
+  always_comb begin
+    for (int k = 0; k < LANES - 1; k++) begin
+      lambda[k*LAMBDA_BITS +: LAMBDA_BITS] = slot[k][RESULT_BYTES*8-1:OMEGA_BITS];
+      omega[k*OMEGA_BITS +: OMEGA_BITS] = slot[k][OMEGA_BITS-1:0];
+    end
+    lambda[(LANES-1)*LAMBDA_BITS +: LAMBDA_BITS] = last_result[RESULT_BYTES*8-1:OMEGA_BITS];
+    omega[(LANES-1)*OMEGA_BITS +: OMEGA_BITS] = last_result[OMEGA_BITS-1:0];
   end
 
 endmodule

@@ -133,10 +133,12 @@ module kes_tb;
     end
   endtask
 
-  // Check the solver at the rising edge, and that its results hold between dones
+  // Check the solver at the rising edge, and that its results hold from
+  // done until the next start, by when the search has taken them
   logic [4*9*8-1:0] lambda_before;
   logic [4*8*8-1:0] omega_before;
   longint           launched;
+  bit               holding;
 
   always @(posedge clk) begin
     if (start) begin
@@ -162,9 +164,14 @@ module kes_tb;
     end else if (done !== 1'b0) begin
       failures++;
       $display("FAIL done unknown");
-    end else if (done_count > 0 && (lambda !== lambda_before || omega !== omega_before)) begin
+    end else if (holding && (lambda !== lambda_before || omega !== omega_before)) begin
       failures++;
-      $display("FAIL block %0d: results changed between dones", done_count);
+      $display("FAIL block %0d: results changed before the next start", done_count);
+    end
+    if (done === 1'b1) begin
+      holding = 1'b1;
+    end else if (start) begin
+      holding = 1'b0;
     end
     lambda_before = lambda;
     omega_before = omega;
