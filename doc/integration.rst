@@ -679,8 +679,10 @@ The timing models, the SDC files and the IR reports are written for one
 abstract, the netlist, the power intent and the parasitics are the same in
 both. Release 3.0's views were written after its sign-off run (run 24a),
 and each model's own run gave the worst setup at the slow corner as
-sign-off did, +0.439 ns at 6.4 ns and +1.285 ns at 7.2727 ns. The other
-figures of this section are those of releases 2.0 and 2.1.
+sign-off did, +0.439 ns at 6.4 ns and +1.285 ns at 7.2727 ns. Release 3.1's
+model runs (run 25e) gave +0.235 and +1.081 ns, 17.2 ps more than sign-off
+on the same path, for the reason given at the end of this section. The
+other figures of this section are those of releases 2.0 and 2.1.
 
 =============================================== ==================================================
 file                                            content
@@ -767,6 +769,20 @@ Points to know when using the views:
   from this line. In the model's run, port paths differ from sign-off by up
   to 0.25 ns, because its inputs have no driving cell; the port budgets are
   not part of the model.
+- The same driving cell costs more where a path's launch and capture
+  clocks part at the clock port itself. In release 3.1 the worst setup path,
+  ``u_rx/offset[5]`` to ``u_rx/aligned[0]``, is launched through
+  ``core_clk``'s delay buffer and the main tree and captured through the
+  trunk to the south, and the port is their only common point, so nothing
+  of the driver cancels. In sign-off the driver adds 73.8 ps to the launch
+  (late derate) and 69.0 ps to the capture (early derate), and its 0.108 ns
+  slew at the port slows the launch's first buffer (``sg13g2_buf_4``) by
+  61.6 ps and the capture's (``sg13g2_buf_16``) by 49.1 ps. With 0.1 ps
+  from the slew further down and -0.2 ps in the data path, the model's run
+  has 17.2 ps more setup slack at both grades. The wires, derates,
+  uncertainty, setup time and clock reconvergence (0) are the same in both
+  runs. The models are unaffected, because their arcs are tabled against
+  the clock pin's transition, which the chip's own driver sets.
 
 Every extra supply adds an owner, a source, a set of pins and a set of
 crossings, as section 13 of the same guide puts it, and the views name each

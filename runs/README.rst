@@ -190,7 +190,8 @@ threads beside a CI dry run, whose clock report failed. Run 25e is release
 3.1's run, ``make signoff`` with ``--record`` on a clean checkout of
 0759f25 in 2 hours 9 minutes 46 s on 8 threads, with ``make views`` on the
 same checkout. Their setup is ``rtmr_g156``'s at 6.4 ns. On this machine the
-flow to GDS takes 5 to 7 minutes and each sign-off about 55.
+flow to GDS takes 5 to 7 minutes and each sign-off about 55. Record 026
+traces the views' setup figure on run 25e's layout and adds no row.
 
 The whole flow from floorplan to GDS takes one and a half to two minutes on
 8 threads (clock trees 27 to 40 s, global routing 7 to 25 s, detailed

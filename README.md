@@ -142,9 +142,6 @@ Open, listed rather than hidden:
   the fence. The case traced in release 3.1, a net left over the fence by
   the rerouting, now stops the flow, but that trial's own case was not
   reproduced, and the floorplan check stays the guard.
-- The hand-off models' worst setup is 17 to 18 ps better than sign-off's
-  (see Hand-off views), not traced.
-
 - Sign-off's mutant draw keeps four survivors: 15 (a syndrome clock gate's
   enable stuck at 1), 99 (a stage-busy term), 11 (`u_core_cfg.loaded`
   stuck at 1) and 111 (`u_bypass.valid_1` stuck at 1). The unit tests
@@ -226,9 +223,13 @@ every view is complete and agrees with the others and with the source
 constraints, and with the check that the abstract's pins and taps equal
 release 1.0's (`flow/pins.txt`, from which the floorplan also places the
 pins). The SPEF files and the models' wires come from the same extraction
-as sign-off's. In run 25e the models' worst setup at the slow corner was
-+0.235 ns at 6.4 ns and +1.081 ns at 7.2727 ns, 18 and 17 ps better than
-sign-off's; the cause was not traced.
+as sign-off's. In run 25e the models' own runs gave a worst setup at the
+slow corner of +0.235 ns at 6.4 ns and +1.081 ns at 7.2727 ns, 17.2 ps
+better than sign-off's on the same path. The models' constraints have no
+driving cell, and that path's launch and capture clocks part at the
+`core_clk` port, so the port driver's delay and slew are not common to both
+(record 026). The models are right, and with the drivers put back the same
+run gives sign-off's +0.217 and +1.064 ns.
 *Link retimer integration* (`doc/integration.rst`) says how the block sits
 in the chip, what each view leaves out and what the spare cells look like
 to the integrator.
