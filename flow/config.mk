@@ -20,11 +20,12 @@ export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
 export CORNERS = slow fast
 
-# Die and core: the final layout's standard cells without fill and the ten
-# SRAMs, 1,495,700 um2 at run 06b, fill at most 47% of a core of whole rows
-# and sites, 371 by 4,750, and the die is 1.6 times as wide as tall
-export DIE_AREA = 0 0 2340.48 1462.86
-export CORE_AREA = 30.24 30.24 2310.24 1432.62
+# Die and core for release 4.0's outline, at most 3,300,000 um2: a core of
+# 4,660 sites of 0.48 um by 364 rows of 3.78 um (2,236.80 x 1,375.92 um)
+# inside a margin of 30.24 um (63 sites, 8 rows) on each side, so the die
+# is 2,297.28 x 1,436.40 um, 3,299,813 um2 and 1.599:1
+export DIE_AREA = 0 0 2297.28 1436.40
+export CORE_AREA = 30.24 30.24 2267.04 1406.16
 
 # Floorplan: FEC fence, SRAMs, unit fences, pins, then scan flops ahead of
 # the grid, and the grid's TopVia1 arrays after it
