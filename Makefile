@@ -31,7 +31,7 @@ ci: cases-check refmodel-test
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
 	signoff run $(SIGNOFF_CONFIG_G156) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/ci_g156
 	$(MAKE) unit
-	$(MAKE) place check-floorplan check-floorplan-fault equiv signoff-early
+	$(MAKE) pin-table-check place check-floorplan check-floorplan-fault equiv signoff-early
 
 # Bench on the RTL, as sign-off runs it
 bench:
@@ -87,9 +87,21 @@ synth-units:
 	python3 scripts/area_by_unit.py $(UNITS_DIR)/rtmr.v $(CELL_LIBERTY) > $(UNITS_DIR)/cells_by_unit.txt
 	@cat $(UNITS_DIR)/cells_by_unit.txt
 
+# Pin and tap table of the outline, spread from release 1.0's, and the check
+# that the committed table is the one the generator writes
+PIN_TABLE := flow/pins.txt
+PIN_TABLE_INPUTS := scripts/pin_table.py flow/pins_release1.txt flow/config.mk flow/floorplan.tcl
+.PHONY: pin-table pin-table-check
+
+pin-table: $(PIN_TABLE_INPUTS)
+	python3 scripts/pin_table.py --out $(PIN_TABLE)
+
+pin-table-check: $(PIN_TABLE_INPUTS)
+	python3 scripts/pin_table.py --out $(PIN_TABLE) --check
+
 # Floorplan, scan swap and grid, from the netlist
 $(FLOOR_DB): $(SYNTH_NETLIST) flow/config.mk flow/tracks.tcl flow/fastroute.tcl \
-             flow/floorplan.tcl flow/pins.txt flow/domain_fix.tcl flow/scan_swap.tcl flow/pdn.tcl \
+             flow/floorplan.tcl $(PIN_TABLE) flow/domain_fix.tcl flow/scan_swap.tcl flow/pdn.tcl \
              flow/grid_cuts.tcl
 	mkdir -p $(LAYOUT_RESULTS)
 	cp $(SYNTH_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v

@@ -364,11 +364,11 @@ if {[$enable_flop getGroup] ne "NULL"} {
   [$enable_flop getGroup] removeInst $enable_flop
 }
 
-# Place every signal pin where release 1.0 has it, so that the block drops
-# into the chip's floorplan as it is. Release 1.0 placed them by interface
-# and edge: forward receive west and forward transmit east at mid-height,
-# the back channel at the top of its PHY's side, the register port, test,
-# supply switch and scan pins north, each chain's pair side by side
+# Place every signal pin from the pin table, which spreads release 1.0's
+# pins over this outline's edges in their order. Release 1.0 placed them by
+# interface and edge: forward receive west and forward transmit east at
+# mid-height, the back channel at the top of its PHY's side, the register
+# port, test, supply switch and scan pins north, each chain's pair side by side
 set pin_table [file join [file dirname [info script]] pins.txt]
 set tech [[ord::get_db] getTech]
 set placed 0
@@ -394,7 +394,7 @@ foreach bterm [$block getBTerms] {
     utl::error FLW 902 "Pin [$bterm getName] has no place in [file tail $pin_table]."
   }
 }
-puts "Pins: $placed placed as in release 1.0"
+puts "Pins: $placed placed from [file tail $pin_table]"
 
 # Fix the pins so that later steps keep them
 foreach bterm [$block getBTerms] {

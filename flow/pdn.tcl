@@ -131,7 +131,8 @@ for {set band 1} {$band < 4} {incr band} {
 # header by a TopMetal1 jumper that passes the other headers without cuts.
 # Four VDD_FEC taps lie over the region, four VDD taps over the always-on
 # zones and six VSS taps along the edge. The jumper is 28 um wide, because
-# TopMetal1 wider than 30 um needs slits (rule Slt.c.TM1)
+# TopMetal1 wider than 30 um needs slits (rule Slt.c.TM1). The pin table's
+# generator lays the straps out the same way to place the taps
 set jumper_width 28.0
 set clearance 3.0
 
@@ -159,39 +160,31 @@ proc jumper_fits {net x0 x1} {
 }
 set ::taps {}
 set ::clearance $clearance
-set fec_width [expr {$fec_x1 - $fec_x0}]
-set core_width [expr {$core_x1 - $core_x0}]
-set tap_targets [list \
-  VDD_FEC [expr {$fec_x0 + $fec_width / 8}] VDD_FEC [expr {$fec_x0 + 3 * $fec_width / 8}] \
-  VDD_FEC [expr {$fec_x0 + 5 * $fec_width / 8}] VDD_FEC [expr {$fec_x0 + 7 * $fec_width / 8}] \
-  VDD [expr {$core_x0 + 60}] VDD [expr {$fec_x0 + $fec_width / 3}] \
-  VDD [expr {$fec_x0 + 2 * $fec_width / 3}] VDD [expr {($fec_x1 + $core_x1) / 2}]]
-for {set index 0} {$index < 6} {incr index} {
-  lappend tap_targets VSS [expr {$core_x0 + ($index + 0.5) * $core_width / 6}]
-}
-foreach {net target} $tap_targets {
-  set placed 0
-  for {set step 0} {$step < 400 && !$placed} {incr step} {
-    set offset [expr {($step % 2 ? 1 : -1) * (($step + 1) / 2) * 2.0}]
-    set x0 [expr {$target + $offset - $tap_width / 2}]
-    set x1 [expr {$x0 + $tap_width}]
-    set jumper_x0 [expr {$x0 + ($tap_width - $jumper_width) / 2}]
-    set jumper_x1 [expr {$jumper_x0 + $jumper_width}]
-    if {$x0 < $core_x0 || $x1 > $core_x1} {
-      continue
-    }
-    if {$net eq "VDD_FEC" && ($x0 < $fec_x0 || $x1 > $fec_x1)} {
-      continue
-    }
-    if {[jumper_fits $net $jumper_x0 $jumper_x1]} {
-      set placed 1
-    }
+
+# Take each tap from the pin table, which places them where their jumpers
+# fit, and refuse one that its header does not span or whose jumper would
+# touch another rail's strap
+set pin_table [file join [file dirname [info script]] pins.txt]
+set tap_count 0
+set table [open $pin_table]
+while {[gets $table line] >= 0} {
+  set fields [split [regsub -all {\s+} [string trim $line] " "] " "]
+  if {[llength $fields] != 7 || [lindex $fields 0] ni {VDD VDD_FEC VSS}} {
+    continue
   }
-  if {!$placed} {
-    utl::error FLW 930 "No room for a $net tap near x $target."
+  lassign $fields net layer_name rect x0 y0 x1 y1
+  if {$layer_name ne "TopMetal2" || $rect ne "RECT" || abs($x1 - $x0 - $tap_width) > 0.001 ||
+      abs($y1 - $die_y1) > 0.001 || abs($y1 - $y0 - $tap_height) > 0.001} {
+    utl::error FLW 931 "Tap $net at x $x0 in [file tail $pin_table] is not a $tap_width by $tap_height um TopMetal2 pin on the north edge."
+  }
+  lassign [dict get $header_x $net] header_x0 header_x1
+  set jumper_x0 [expr {$x0 + ($tap_width - $jumper_width) / 2}]
+  set jumper_x1 [expr {$jumper_x0 + $jumper_width}]
+  if {$x0 < $header_x0 || $x1 > $header_x1 || ![jumper_fits $net $jumper_x0 $jumper_x1]} {
+    utl::error FLW 930 "Tap $net at x $x0 to $x1 in [file tail $pin_table] does not reach its header clear of the other straps."
   }
   lappend ::taps [list $x0 $x1]
-  supply_shape $net TopMetal2 $x0 [expr {$die_y1 - $tap_height}] $x1 $die_y1
+  supply_shape $net TopMetal2 $x0 $y0 $x1 $y1
   supply_shape $net TopMetal1 $jumper_x0 [dict get $header_y0 $net] $jumper_x1 $die_y1
   set net_object [$block findNet $net]
   set bterm [$block findBTerm $net]
@@ -202,9 +195,14 @@ foreach {net target} $tap_targets {
     $bterm setSpecial
   }
   set bpin [odb::dbBPin_create $bterm]
-  odb::dbBox_create $bpin [$tech findLayer TopMetal2] [dbu $x0] [dbu [expr {$die_y1 - $tap_height}]] [dbu $x1] [dbu $die_y1]
+  odb::dbBox_create $bpin [$tech findLayer TopMetal2] [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
   $bpin setPlacementStatus FIRM
   puts [format "Tap %s at x %.2f" $net [expr {($x0 + $x1) / 2}]]
+  incr tap_count
+}
+close $table
+if {$tap_count != 14} {
+  utl::error FLW 932 "Found $tap_count taps in [file tail $pin_table], where 4 VDD, 4 VDD_FEC and 6 VSS are planned."
 }
 
 # Join the layers where shapes of one net cross: rails and SRAM stripes to
