@@ -185,23 +185,45 @@ proc free_site {x y zone} {
   utl::error FLW 940 "No free site for a spare group near ([microns $x], [microns $y]) in zone $zone."
 }
 
-# Choose each zone's sites as the centres of its logic: start from cells
-# spread along the zone's long side and move each centre to the middle of
-# the cells nearest it, so that every cell is near a group. The control
+# Choose each zone's sites as the centres of its logic: start from the cells
+# farthest from the groups already placed and move each centre to the middle
+# of the cells nearest it, so that every cell is near a group. The control
 # groups' sites stay where they are given
 proc long_axis {cells} {
   set xs [lsort -integer [lmap cell $cells {lindex $cell 0}]]
   set ys [lsort -integer [lmap cell $cells {lindex $cell 1}]]
   return [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
 }
-proc zone_sites {cells count fixed} {
+proc zone_sites {cells count fixed others} {
   set sorted [lsort -integer -index [long_axis $cells] $cells]
-  set total [llength $sorted]
   set centres $fixed
-  set moving [expr {$count - [llength $fixed]}]
-  for {set index 0} {$index < $moving} {incr index} {
-    set cell [lindex $sorted [expr {(2 * $index + 1) * $total / (2 * $moving)}]]
-    lappend centres [lrange $cell 0 1]
+  if {[llength $centres] == 0 && [llength $others] == 0} {
+    lappend centres [lrange [lindex $sorted [expr {[llength $sorted] / (2 * $count)}]] 0 1]
+  }
+
+  # Seed each further site at the cell farthest from the always-on groups so
+  # far, in this zone and the zones before it. Seeds spread evenly along the
+  # zone left the north strip's east end, beyond the far-end queue SRAM,
+  # 552 um from a group
+  while {[llength $centres] < $count} {
+    set farthest {}
+    set farthest_distance -1
+    foreach cell $cells {
+      lassign $cell x y
+      set nearest {}
+      foreach centre [concat $centres $others] {
+        lassign $centre cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$nearest eq {} || $distance < $nearest} {
+          set nearest $distance
+        }
+      }
+      if {$nearest > $farthest_distance} {
+        set farthest_distance $nearest
+        set farthest [list $x $y]
+      }
+    }
+    lappend centres $farthest
   }
   for {set round 0} {$round < 20} {incr round} {
     set sums [lrepeat $count {0 0 0}]
@@ -244,6 +266,38 @@ proc grid_sites {box columns rows} {
     }
   }
   return $sites
+}
+
+# Bring a site that falls on a delay SRAM or its halo down to the height of
+# the SRAM's pin channel, so that its group stands just west of the channel.
+# Beside the SRAM itself the group was 581 um from the cells east of the
+# channel in the bands of 262.71 um
+proc beside_channel {x y} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match {u_fec\\/*} [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set halo [$inst getHalo]
+    set margin [expr {$halo eq "NULL" ? 0 : [$halo xMin]}]
+    if {$x < [$box xMin] - $margin || $x > [$box xMax] + $margin ||
+        $y < [$box yMin] - $margin || $y > [$box yMax] + $margin} {
+      continue
+    }
+    set beside {}
+    foreach blockage [$block getBlockages] {
+      set channel [$blockage getBBox]
+      if {[$blockage isSoft] && [$channel xMin] == [$box xMin] && [$channel yMax] <= [$box yMin] &&
+          ($beside eq {} || [$channel yMax] > [lindex $beside 1])} {
+        set beside [list [$channel yMin] [$channel yMax]]
+      }
+    }
+    if {$beside ne {}} {
+      return [list $x [expr {([lindex $beside 0] + [lindex $beside 1]) / 2}]]
+    }
+  }
+  return [list $x $y]
 }
 
 # Name a group after the unit that most of the named cells around it belong
@@ -384,6 +438,7 @@ set spare_count 0
 set spare_area 0
 set group_index 0
 set flop_master [$db findMaster [dict get $spare_masters flop]]
+set aon_sites {}
 foreach {zone setting} $spare_zones {
   if {![info exists zone_cells($zone)]} {
     utl::error FLW 942 "Zone $zone holds no placed logic for spare cells."
@@ -470,9 +525,9 @@ foreach {zone setting} $spare_zones {
   set footprint [list [expr {$row_width / 2}] [expr {$rows * [$flop_master getHeight]}] [expr {8 * $dbu}]]
 
   if {[dict exists $setting grid]} {
-    set centres [grid_sites $fec_box {*}[dict get $setting grid]]
+    set centres [lmap centre [grid_sites $fec_box {*}[dict get $setting grid]] { beside_channel {*}$centre }]
   } else {
-    set centres [zone_sites $cells $count $fixed]
+    set centres [zone_sites $cells $count $fixed $aon_sites]
   }
   # Keep each group's footprint clear of the groups placed before it
   set sites {}
@@ -480,6 +535,9 @@ foreach {zone setting} $spare_zones {
   foreach centre $centres {
     lassign [free_site {*}$centre $zone] site_x site_y
     lappend sites [list $site_x $site_y]
+    if {$zone ne "fec"} {
+      lappend aon_sites [list $site_x $site_y]
+    }
     lappend obstacles [list [expr {$site_x - $half}] $site_y [expr {$site_x + $half}] [expr {$site_y + $height}]]
   }
 
