@@ -245,10 +245,8 @@ VIEWS_FILES := $(VIEWS_DIR)/rtmr.gds $(VIEWS_DIR)/rtmr.lef $(VIEWS_DIR)/rtmr.v $
   $(MODES:%=$(VIEWS_DIR)/rtmr_%.sdc) $(VIEWS_DIR)/ir/drop.txt $(VIEWS_DIR)/supply_trace.txt
 VIEWS_CHECKS := $(MODES:%=$(VIEWS_WORK)/sdc_%.pass)
 
-# The chip's floorplan takes the block as release 1.0 was, so the abstract's
-# pins and taps are held to release 1.0's, from which the floorplan places
-# the pins
-RELEASE_PINS := flow/pins.txt
+# The abstract's pins and taps, size included, are held to the pin table,
+# from which the floorplan placed the pins and the grid the taps
 .PHONY: views views-grade
 
 # One set of views for each grade, since the models, the constraints and the
@@ -260,9 +258,9 @@ views: $(FINAL_DEF)
 	  VIEWS_SIGNOFF=$(BUILD)/signoff/rtmr VIEWS_LIMITS=signoff/rtmr.limits.toml
 
 views-grade: $(VIEWS_FILES) $(VIEWS_CHECKS)
-	$(VIEWS_ENV) $(VIEWS_CAPACITANCES) VIEW_MODES="$(MODES)" \
+	$(VIEWS_ENV) $(VIEWS_CAPACITANCES) VIEW_MODES="$(MODES)" VIEW_PIN_TABLE=$(PIN_TABLE) \
 	  $(VIEWS_LAYOUT) flow/check_views.tcl | tee $(VIEWS_WORK)/check_views.log
-	python3 scripts/abstract_pins.py compare $(RELEASE_PINS) $(VIEWS_DIR)/rtmr.lef
+	python3 scripts/abstract_pins.py compare $(PIN_TABLE) $(VIEWS_DIR)/rtmr.lef
 	grep -q '^PASS views' $(VIEWS_WORK)/check_views.log
 	ls -l --time-style=+%H:%M:%S $(VIEWS_DIR) $(VIEWS_DIR)/ir
 

@@ -222,6 +222,55 @@ puts "LEF rtmr.lef: [um $width] by [um $height] um, [dict size $lef_signals] sig
  ($edge_text), taps VDD [lindex $tap_counts 0], VDD_FEC [lindex $tap_counts 1], VSS [lindex $tap_counts 2] on TopMetal2,\
  [join $layers {, }] obstructed over the block, TopMetal2 over $strap_count grid shapes in [llength $top_obstructions] rectangles"
 
+# Pin table: the abstract's size, and every pin and tap with its shapes,
+# equal to the table from which the floorplan and the grid placed them
+set table_size {}
+set table_shapes {}
+set table [open $::env(VIEW_PIN_TABLE)]
+while {[gets $table line] >= 0} {
+  set fields [regexp -all -inline {\S+} $line]
+  if {[llength $fields] == 0 || [string match #* [lindex $fields 0]]} {
+    continue
+  }
+  if {[lindex $fields 0] eq "SIZE" && [llength $fields] == 4} {
+    set table_size [list [expr {round([lindex $fields 1] * $dbu)}] [expr {round([lindex $fields 3] * $dbu)}]]
+  } elseif {[llength $fields] == 7 && [lindex $fields 2] eq "RECT"} {
+    lassign $fields name layer rect x0 y0 x1 y1
+    lappend table_shapes "$name $layer [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]"
+  } elseif {[llength $fields] != 3 || [lindex $fields 1] ni {DIRECTION USE}} {
+    fault "unparsed line in [file tail $::env(VIEW_PIN_TABLE)]: $line"
+  }
+}
+close $table
+set lef_shapes {}
+foreach term [$master getMTerms] {
+  foreach mpin [$term getMPins] {
+    foreach box [$mpin getGeometry] {
+      lappend lef_shapes "[$term getName] [[$box getTechLayer] getName] [rect $box]"
+    }
+  }
+}
+set lef_size [list [$master getWidth] [$master getHeight]]
+if {$table_size ne $lef_size} {
+  fault "the abstract is [join [lmap value $lef_size { um $value }] { by }] um, the pin table [join [lmap value $table_size { um $value }] { by }] um"
+}
+set table_shapes [lsort -unique $table_shapes]
+set lef_shapes [lsort -unique $lef_shapes]
+set missing [lmap shape $table_shapes { expr {$shape in $lef_shapes ? [continue] : $shape} }]
+set extra [lmap shape $lef_shapes { expr {$shape in $table_shapes ? [continue] : $shape} }]
+foreach shape [lrange $missing 0 4] {
+  fault "pin shape of the table missing from the abstract: $shape"
+}
+foreach shape [lrange $extra 0 4] {
+  fault "pin shape of the abstract not in the table: $shape"
+}
+if {[llength $table_shapes] == 0 || [llength $missing] || [llength $extra]} {
+  fault "the abstract's pins differ from [file tail $::env(VIEW_PIN_TABLE)]: [llength $missing] shapes missing, [llength $extra] new"
+}
+puts "Pin table [file tail $::env(VIEW_PIN_TABLE)]: [llength $table_shapes] shapes of pins and taps and the size\
+ [join [lmap value $table_size { um $value }] { by }] um against the abstract's [llength $lef_shapes] and\
+ [join [lmap value $lef_size { um $value }] { by }] um"
+
 # Count the layout's routed signal nets now, because linking the model's
 # wrapper below replaces them. The extraction writes no net without a wire,
 # such as an unread input that only its pin holds
