@@ -2,14 +2,19 @@
 
 # The SRAM's read takes 5.14 ns of the 6.4 ns period at the slow corner, so
 # every register that a data output drives is placed in the channel in front
-# of its pin, in rows from the halo's edge outward, before the placer's
-# detail pass legalizes them. A data output that reaches anything but a
+# of its pin, in rows from the halo's edge outward, and held there while the
+# placer's detail pass legalizes the cells around it. A data output that reaches anything but a
 # register's D pin stops the run, because no logic may stand ahead of it
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set halo [expr {20 * $dbu}]
-set row_height [[lindex [$block getRows] 0] getSite]
-set row_height [$row_height getHeight]
+set site [[lindex [$block getRows] 0] getSite]
+set row_height [$site getHeight]
+set site_width [$site getWidth]
+set row_orient [dict create]
+foreach row [$block getRows] {
+  dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+}
 set spread_limit [expr {8 * $dbu}]
 set row_limit 6
 
@@ -170,18 +175,35 @@ foreach inst $macros {
         }
       }
       lassign $best row x
+      set core_x0 [$core xMin]
+      set core_y0 [$core yMin]
       if {$half eq "west"} {
+        set x [expr {$core_x0 + int(ceil(($x - $core_x0) / double($site_width))) * $site_width}]
         set row_free($side,$row,west) [expr {$x + $width}]
       } else {
+        set x [expr {$core_x0 + int(floor(($x - $core_x0) / double($site_width))) * $site_width}]
         set row_free($side,$row,east) $x
       }
       if {$side eq "bottom"} {
-        set y [expr {[$box yMin] - $halo - ($row + 1) * $row_height}]
+        set first [expr {int(floor(([$box yMin] - $halo - $row_height - $core_y0) / double($row_height)))}]
+        set y [expr {$core_y0 + ($first - $row) * $row_height}]
       } else {
-        set y [expr {[$box yMax] + $halo + $row * $row_height}]
+        set first [expr {int(ceil(([$box yMax] + $halo - $core_y0) / double($row_height)))}]
+        set y [expr {$core_y0 + ($first + $row) * $row_height}]
       }
+      if {![dict exists $row_orient $y]} {
+        utl::error FLW 961 "No row at y [expr {$y / double($dbu)}] for read register [$flop getName]."
+      }
+
+      # Fix each register on its site and row through the detail pass, which
+      # swapped rd_word[39] with a neighbour and left it 50.2 um from its pin
+      # at the tx_clk fence's east edge. The clock-tree step releases them
+      $flop setOrient [dict get $row_orient $y]
       $flop setLocation $x $y
-      $flop setPlacementStatus PLACED
+      $flop setPlacementStatus FIRM
+      if {[odb::dbStringProperty_find $flop held] eq "NULL"} {
+        odb::dbStringProperty_create $flop held read_register
+      }
       set farthest [expr {max($farthest, abs($x - $want))}]
       incr placed
     }
