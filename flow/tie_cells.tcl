@@ -6,11 +6,14 @@
 # cells held one SRAM pin each. Share them by SRAM, up to eight pins each
 # by place along its edge, and join the ties of cells that the repair left
 # with fewer than eight pins. Ties on spare cells and on cells in the read
-# registers' own fences stay as they are
+# registers' own fences stay as they are. Later repairs split ties on SRAM
+# pins to one pin each again, so the repair hook holds those once their
+# domain is sorted
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tie_fanout 8
 set group_reach [expr {60 * $dbu}]
+set ::held_ties {}
 
 proc z_code {x y} {
   set code 0
@@ -132,6 +135,9 @@ foreach {master_name pin_name} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
       $tie setPlacementStatus PLACED
       if {$group ne "NULL"} {
         $group addInst $tie
+      }
+      if {[string match "macro *" $group_name]} {
+        lappend ::held_ties $tie $net
       }
       incr count
     }
