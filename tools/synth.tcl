@@ -54,7 +54,7 @@ if {[info exists ::env(SYNTH_KEEP_INSTANCES)] && $::env(SYNTH_KEEP_INSTANCES) ne
   set_dont_touch [get_cells $::env(SYNTH_KEEP_INSTANCES)]
 }
 
-synthesize -effort high -stages $::env(SYNTH_DIR)/stages
+synthesize -effort max -stages $::env(SYNTH_DIR)/stages
 
 # Write the netlist and the reports
 write_netlist -flat -paths $::env(SYNTH_NETLIST)
