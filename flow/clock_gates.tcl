@@ -120,7 +120,8 @@ puts "Clock gates: [llength $gates] placed by their registers, with $copies copi
 
 # Repair slew and capacitance again, since the copies' enable and test
 # nets now reach across their zones. Keep the scan enable tree as it was
-# built, whose leaves drive more than the library's fanout of 8 by design
+# built, whose leaves drive more than the library's fanout of 8 by design,
+# and the spare flops at their size
 set scan_en_nets {}
 foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
@@ -129,8 +130,11 @@ foreach net [$block getNets] {
     }
   }
 }
+set spare_flops [get_cells -hierarchical *spare_g*_flop_*]
 set_dont_touch $scan_en_nets
+set_dont_touch $spare_flops
 estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 unset_dont_touch $scan_en_nets
+unset_dont_touch $spare_flops
 detailed_placement

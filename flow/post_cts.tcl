@@ -19,6 +19,14 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 puts "Before repair: setup [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns,\
  hold [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns"
 
+# Hold the spare flops at their size: they sit on no timed path, yet the
+# repair once upsized two of them, which the spare plan's count refuses
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {spare_g[0-9]+_flop_[0-9]+$} [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # Repair setup and hold in both modes at both corners, then sort and
 # legalize the new cells
 repair_timing_helper
