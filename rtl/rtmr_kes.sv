@@ -85,7 +85,8 @@ module rtmr_kes
 
   // Processing cells
   logic [CELLS*8-1:0] delta;
-  logic [CELLS*8-1:0] theta;
+  logic [(CELLS-1)*8:0] theta;
+  logic [CELLS*8-1:0] theta_cells;
   logic [7:0]         gamma;
   logic signed [5:0]  order;
   logic [CELLS*8-1:0] delta_above;
@@ -93,24 +94,28 @@ module rtmr_kes
   logic               update;
 
   assign delta_above = {8'h00, delta[CELLS*8-1:8]};
+
+  // The top cell of theta is only ever the seed's one or a zero shifted in,
+  // so it keeps its lowest bit alone and the multiplier there is a gate
+  assign theta_cells = {7'd0, theta};
   assign update = (delta[7:0] != 8'h00) && (order >= 0);
 
   always_comb begin
     for (int i = 0; i < CELLS; i++) begin
-      delta_next[i*8 +: 8] = gf_mul(gamma, delta_above[i*8 +: 8]) ^ gf_mul(delta[7:0], theta[i*8 +: 8]);
+      delta_next[i*8 +: 8] = gf_mul(gamma, delta_above[i*8 +: 8]) ^ gf_mul(delta[7:0], theta_cells[i*8 +: 8]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (load) begin
       delta <= seed;
-      theta <= seed;
+      theta <= seed[(CELLS-1)*8:0];
       gamma <= 8'h01;
       order <= '0;
     end else begin
       delta <= delta_next;
       if (update) begin
-        theta <= delta_above;
+        theta <= delta_above[(CELLS-1)*8:0];
         gamma <= delta[7:0];
         order <= -order - 6'sd1;
       end else begin
