@@ -74,7 +74,7 @@ export LAYOUT_SDC_FILE = $(FLOW_SDC)
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)physical_cells.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)pre_detail_route.tcl
-export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)physical_cells.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)post_detail_route.tcl
 
 # Fill cells only: decap cells placed after routing break Metal1 spacing.
 # The fill step writes its database before its own hook, so the fill cells
