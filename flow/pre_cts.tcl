@@ -1,12 +1,5 @@
 # Clock-tree step set-up
 
-# Release the SRAM read registers that placement held on their sites
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[odb::dbStringProperty_find $inst held] ne "NULL"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-
 source [file join [file dirname [info script]] domain_legalize.tcl]
 source [file join [file dirname [info script]] scan_port_buffers.tcl]
 source [file join [file dirname [info script]] clock_gates.tcl]

@@ -2,9 +2,9 @@
 
 # The SRAM's read takes 5.14 ns of the 6.4 ns period at the slow corner, so
 # every register that a data output drives is placed in the channel in front
-# of its pin, in rows from the halo's edge outward, and held there while the
-# placer's detail pass legalizes the cells around it. A data output that reaches anything but a
-# register's D pin stops the run, because no logic may stand ahead of it
+# of its pin, in rows from the halo's edge outward, and held there to the
+# end of the flow. A data output that reaches anything but a register's D
+# pin stops the run, because no logic may stand ahead of it
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set halo [expr {20 * $dbu}]
@@ -195,9 +195,10 @@ foreach inst $macros {
         utl::error FLW 961 "No row at y [expr {$y / double($dbu)}] for read register [$flop getName]."
       }
 
-      # Fix each register on its site and row through the detail pass, which
-      # swapped rd_word[39] with a neighbour and left it 50.2 um from its pin
-      # at the tx_clk fence's east edge. The clock-tree step releases them
+      # Fix each register on its site and row. The detail pass swapped
+      # rd_word[39] with a neighbour and left it 50.2 um from its pin at the
+      # tx_clk fence's east edge, and the clock tree step's legalization
+      # moved a released BIST register 22.6 um from its place
       $flop setOrient [dict get $row_orient $y]
       $flop setLocation $x $y
       $flop setPlacementStatus FIRM
