@@ -192,7 +192,7 @@ $(GRT_DB): $(CTS_DB) flow/pre_global_route.tcl flow/scan_mode.tcl flow/sram_hold
 
 # Detailed routing and fill cells
 $(ROUTE_DB): $(GRT_DB) flow/pre_detail_route.tcl flow/late_repair.tcl flow/fence_routes.tcl \
-              flow/post_detail_route.tcl flow/fence_wires.tcl
+              flow/post_detail_route.tcl flow/fence_wires.tcl tools/routed_repair.tcl
 	$(LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database and its DEF and netlist, the GDS merged with the SRAM's, and

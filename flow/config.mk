@@ -74,6 +74,13 @@ export LAYOUT_SDC_FILE = $(FLOW_SDC)
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)physical_cells.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)pre_detail_route.tcl
+
+# Setup margin of the repair on the routed wires. Sign-off's slow corner
+# reads the wires later than the flow's own extraction: on the first
+# release 4.0 layout the receive unit's sync search met by 0.01 ns in the
+# flow and missed by 0.35 ns at sign-off, while 8 endpoints lay below
+# 0.4 ns in the flow
+export ROUTED_SETUP_MARGIN = 0.45
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)post_detail_route.tcl
 
 # Fill cells only: decap cells placed after routing break Metal1 spacing.
