@@ -142,6 +142,11 @@ steps at P symbols per cycle. A key-equation solver, the reformulated
 inversionless Berlekamp-Massey array (riBM, 3t+1 = 25 cells, 2t = 16
 iterations of one cycle each), serves the four lanes in turn and holds each
 lane's locator Lambda and evaluator Omega until the Chien search takes them.
+The slots that hold lanes 1 to 3's syndromes while lane 0 is solved take
+each finished lane in turn, and after the last hand-over they keep lanes 0
+to 2, while lane 3's result gets a register of its own. The search takes
+all four at ``done``, and the next start comes at least 120 cycles after
+the last, so the results hold long enough without a second copy.
 The Chien search visits positions s = 0 to 239 (location X = alpha^(239-s)),
 P per cycle in transmission order, and the Forney step gives each error
 value from Omega(X^-1) and Lambda'(X^-1) in the solver's own form. A codeword
@@ -1494,77 +1499,84 @@ because scan swap, clock tree and repair add cells after synthesis.
    die         = W x H with W = 1.6 H and (W - 60)(H - 60) = core area
 
 The 30 um margin on each side holds the pins and the north taps. The first
-estimate, 830,000 um2 of final cells and 575,206 um2 of macros, gives a core
-of 2.99 mm2 and a die of 2,265 by 1,415 um. The first synthesis replaced the
-estimate, and the die was sized again from the final cell area of a routed
-layout. The RTL freeze (commit 615c614) fixes the outline below.
+estimate, 830,000 um2 of final cells and 575,206 um2 of macros, gave a core
+of 2.99 mm2. Releases 1.0 to 3.1 kept the outline of the RTL freeze (commit
+615c614), a core of 2,280.00 by 1,402.38 um in a die of 2,340.48 by
+1,462.86 um (3,423,795 um2).
+
+Release 4.0 fits the chip's next revision, which gives the block at most
+3,300,000 um2 of die at about 1.6:1. The core is whole rows (3.78 um) and
+sites (0.48 um) inside the 30.24 um margin, and the largest such die under
+that goal is 4,660 sites by 364 rows:
+
+.. code-block:: text
+
+   core = 4,660 x 0.48 um by 364 x 3.78 um = 2,236.80 x 1,375.92 um = 3,077,658 um2
+   die  = 2,297.28 x 1,436.40 um = 3,299,813 um2, 1.5993:1
+   47% of the core = 1,446,499 um2, of which 575,206 um2 are the ten SRAMs
+
+so the standard cells may take at most 871,293 um2, against 917,805 um2 in
+release 3.1. The area was recovered first (section Area budget), and the
+outline follows from it.
 
 ============================================= ============ ======= ===================
 measured                                      cells        flops   area um2
 ============================================= ============ ======= ===================
 first synthesis, P = 2                        44,332       7,149   730,799 cells
 first synthesis, P = 4                        63,790       8,445   976,585 cells
-synthesis at the freeze, P = 2                43,729       7,155   726,042 cells
-final layout at the freeze (fill left out)    53,495       7,155   918,449 cells and
-                                                                   575,206 macros
 synthesis of release 1.0 (commit acc0f1a)     43,642       7,173   not kept
-final layout of release 1.0 (fill left out)   53,059       7,173   915,082 cells and
-                                                                   575,206 macros
-core at the freeze                                                 2,280.00 x 1,402.38 um
-die at the freeze                                                  2,340.48 x 1,462.86 um
+final layout of release 1.0 (fill left out)   53,059       7,173   915,082 cells
+synthesis of release 3.1 (commit 0759f25)     43,882       7,193   728,106 cells
+final layout of release 3.1 (fill left out)   52,621       7,230   917,805 cells
+synthesis of release 4.0                      39,803       6,778   681,953 cells
+final layout of release 4.0 (fill left out)   48,437       6,815   865,774 cells
 ============================================= ============ ======= ===================
 
-The final layout fills 46.7% of the core at the freeze and 46.6% in
-release 1.0. The changes after the freeze (the STATUS power state, the
-reload request and the snapshot reset of design review R21, R24 and R25)
-added 18 registers, and the release layout holds 436 standard cells fewer
-than that of the freeze; the outline is unchanged. The always-on zones are narrower
-than in the first estimate, because the FEC domain holds about 70% of the
-standard-cell area: the west zone is 120 um, the south channel 83.16 um (80
-um in whole pairs of rows) and the east column 150.08 um, while the north
-strip (245.70 um) and the SRAM column (460 um) keep their sizes. The FEC
-region takes the rest. The figures in the table are measured from the final
-DEF of the sign-off run of 615c614: its regions and fences, and the
-lower-left corners of the SRAMs. The final DEF of release 1.0 (commit
-acc0f1a) holds the same regions, SRAM corners and FEC root gate.
+The final layout of release 4.0 fills 46.82% of its core. Each zone keeps
+its width or height in um, and the FEC region takes the rest. The west zone
+is 120 um, the south channel 83.16 um (80 um in whole pairs of rows), the
+east column 150 um and the SRAM column 460 um, while the north strip is
+241.92 um, 3.78 um less than in release 3.1, because the region's top stays
+on a VSS rail. The figures are measured from the final DEF of the release
+run of release 4.0 (record 029): its regions and fences, and the
+lower-left corners of the SRAMs.
 
 ================ ======= ========================= ==========================================
 zone             supply  place in um (core x 30.24 content
-                         to 2,310.24, y 30.24 to
-                         1,432.62)
+                         to 2,267.04, y 30.24 to
+                         1,406.16)
 ================ ======= ========================= ==========================================
 west zone        VDD     x 30.24 to 150.24         ``rx_`` pins and ``core_clk`` at
                                                    mid-height, aligner, descrambler,
-                                                   fan-out, FEC root gate at (132.48,
-                                                   650.16), core reset synchronizer fenced
-                                                   at x 55.24 to 144.96, y 691.43 to
-                                                   771.43, ``bc_tx_`` pins at the top
-south channel    VDD     x 150.24 to 1,700.16,     bypass pipeline, always-on ``core_clk``
+                                                   fan-out, FEC root gate, core reset
+                                                   synchronizer fenced at x 55.24 to
+                                                   144.96, y 678.20 to 758.20,
+                                                   ``bc_tx_`` pins at the top
+south channel    VDD     x 150.24 to 1,656.96,     bypass pipeline, always-on ``core_clk``
                          y 30.24 to 113.40         trunk
-FEC region       VDD_FEC x 150.24 to 1,700.16,     four lane bands of 268.38 um, lane 0
-                         y 113.40 to 1,186.92,     lowest, delay SRAM k against the east
-                         exclusive fence           edge at x 1,260.00 and y 241.92, 510.30,
-                                                   778.68 and 1,047.06 (R0, pins south)
-north strip      VDD     x 150.24 to 1,700.16,     local queue SRAM at (250.08, 1,295.65)
-                         y 1,186.92 to 1,432.62,   and far queue SRAM at (1,180.32,
-                         fence up to y 1,407.62    1,295.65), R0, pins south, back channel,
+FEC region       VDD_FEC x 150.24 to 1,656.96,     four lane bands of 262.71 um, lane 0
+                         y 113.40 to 1,164.24,     lowest, delay SRAM k at x 1,216.80 and
+                         exclusive fence           y 238.14, 498.96, 763.56 and 1,024.38
+                                                   (R0, pins south)
+north strip      VDD     x 150.24 to 1,656.96,     local queue SRAM at (250.08, 1,269.19)
+                         y 1,164.24 to 1,406.16,   and far queue SRAM at (1,137.12,
+                         fence up to y 1,381.16    1,269.19), R0, pins south, back channel,
                                                    registers, TAP, power controller
-east column      VDD     x 1,700.16 to 1,850.24    clamps in a region at x 1,704.96 to
-                                                   1,734.96, y 133.40 to 1,166.92,
+east column      VDD     x 1,656.96 to 1,807.04    clamps in a region at x 1,661.76 to
+                                                   1,691.76, y 133.40 to 1,144.24,
                                                    transmit write side and BIST, buses
-east SRAM column VDD     x 1,850.24 to 2,310.24,   transmit SRAMs at x 1,890.24, 0 and 1
-                         fence up to x 2,285.24    at y 253.26 and 491.40 (MX, pins
-                                                   north), 2 and 3 at y 831.60 and
-                                                   1,069.74 (R0, pins south), around a gap
-                                                   from y 628.37 to 831.60 that holds the
-                                                   scrambler, output registers and ``tx_``
-                                                   pins
+east SRAM column VDD     x 1,807.04 to 2,267.04,   transmit SRAMs at x 1,847.04, 0 and 1
+                         fence up to x 2,242.04    at y 241.92 and 480.06 (MX, pins
+                                                   north), 2 and 3 at y 820.26 and
+                                                   1,058.40 (R0, pins south), around a gap
+                                                   that holds the scrambler, output
+                                                   registers and ``tx_`` pins
 ================ ======= ========================= ==========================================
 
 An SRAM slot is 237 um tall: the macro (136.97 um), a 20 um halo and an 80
-um channel in front of its pins. It fits the lane band of 268.38 um and the
-north strip of 245.70 um, and the east SRAM column's four slots and gap take
-1,148 of its 1,402.38 um. The east SRAM column is 460 um wide for the macro
+um channel in front of its pins. It fits the lane band of 262.71 um and the
+north strip of 241.92 um, and the east SRAM column's four slots and gap take
+1,148 of its 1,375.92 um. The east SRAM column is 460 um wide for the macro
 and its two halos (459.95 um), and ``tx_clk`` and ``bc_rx_`` pins sit on its
 east edge. The fences of the north strip and the east SRAM column stop 25 um
 short of the core's edge, where the pins' buffers stand. Each lane band
@@ -1605,6 +1617,41 @@ Release 3.0 adds these placements for the 156.25 MHz grade:
 
 Area budget
 ~~~~~~~~~~~
+
+Release 4.0's core holds at most 1,446,499 um2 of standard cells and SRAMs
+(47%), so at most 871,293 um2 of standard cells. Layouts whose inputs differ
+in a few cells vary by about 3,000 um2 in repair, so the budget is 868,293
+um2, and at least 49,512 um2 (5.4%) of release 3.1's 917,805 um2 had to be
+recovered before the outline was fixed. The area was first broken down by
+unit and by kind of cell at each layout stage (``make synth-units`` and
+``make area-breakdown``, record 027), and each change below names the line
+that it reduces. The figures are measured on trial layouts of the same
+flow (record 028), in um2 of standard cells.
+
+=========================================== ============ =====================================
+change                                      gain (um2)   line of the breakdown, how measured
+=========================================== ============ =====================================
+solver output registers removed: the        37,397       synthesized cells, scan swap, ties,
+search takes lanes 0 to 2 from the slots                 scan enable and clock leaves of 408
+and lane 3 from one register (section                    flops; final layouts of trials 28a
+Decoding)                                                and 28c
+synthesis at the highest effort             13,573       synthesized cells: 9,054 at high
+                                                         effort on release 3.1's RTL and
+                                                         4,519 more at the highest
+top theta cell of the solver kept as one    3,002        synthesized cells: 7 constant flops
+bit                                                      and one multiplier, at synthesis
+ties of SRAM pins shared, up to eight pins  5,560        tie cells: 840 ties of one SRAM pin
+on one SRAM, and held                                    each become 150; final layouts
+placement and repair settings that give     none         repair buffers: tried and left out
+slack for area, or drop placement's                      (trials 28b and 28e)
+buffers
+=========================================== ============ =====================================
+
+The gains were measured on different trials and overlap, so they add up to
+more than the release's. The release layout holds 865,774 um2 of standard
+cells, 52,031 um2 less than release 3.1 and 2,519 um2 below the budget, and fills 46.82% of the core
+(45.57% placed). No function, register-port behavior, test feature or spare
+group was removed, and no cycle was added to the forward path.
 
 Release 3.0 keeps release 1.0's outline, so the 156.25 MHz grade must fit in
 the room that release 2.0 left. The core is 3,197,426 um2 (2,280.00 by
@@ -1656,8 +1703,10 @@ left after the swing                     5,442
   ``A_REN`` (20). A script that grouped pins of one kind on one SRAM within
   15 um removed 480 of them (3,484 um2), but the repair then put a buffer
   behind each shared tie (480 buffers), and the trial placed 1,454,063 um2
-  against 1,454,030 um2 without the script. No tie script is in the flow,
-  and the tie recovery of release 3.0 is the repair's own.
+  against 1,454,030 um2 without the script. No tie script was in the flow
+  of release 3.0, and its tie recovery was the repair's own. Release 4.0
+  shares the ties of SRAM pins after placement and holds them, so that no
+  repair splits them or buffers behind them again.
 - Clock offset. One ``sg13g2_buf_8`` (23.59 um2), sized afterwards, drives
   the clock pins of each of the 16 SRAM ports on ``core_clk`` and
   ``tx_clk``.
@@ -1797,9 +1846,13 @@ total                     23      5       432     5,906 um2
 ================ ======== ======= ======= ======= ===================================
 
 In the always-on zones the other sites are found from the placed logic of
-their zone: they start spread along the zone's long side and move to the
-middle of the cells nearest them, with the control sites held where they
-are. A group's cells stand in rows above its site, 30 um wide (48 um in
+their zone: each starts at the cell farthest from the groups placed so far,
+its own zone's and earlier zones', and moves to the middle of the cells
+nearest it, with the control sites held where they are. Release 3.1 started
+them spread along the zone's long side, which in the smaller outline left
+the north strip's east end 550 to 552 um from a group in one trial of three.
+In the FEC region, a site that falls on a delay SRAM starts at the height of
+its pin channel, so that the east groups stand beside the channel. A group's cells stand in rows above its site, 30 um wide (48 um in
 the FEC region, so that a group fits in two rows), and the whole footprint,
 with 8 um to spare for legalization, must lie in its zone and clear of the
 SRAMs, their halos and the pin channels. A site that is not clear moves to
