@@ -11,19 +11,22 @@ and the south edge has no pins. The block is flat and is handed over as one
 hard macro with its own power grid. Its outline is the die of *Link retimer
 datapath*, section Floorplan, 1.6 times as wide as it is tall.
 
-The main line builds release 3.1, which runs at 137.5 MHz or at 156.25 MHz
-on one layout (section Releases). Its layout figures in section Releases
-come from the sign-off run of commit 0759f25 at both grades (run 25e,
-record 025) and the project's scripts on the same layout, and release
-3.0's from run 24a (record 024). Where a later section gives release 3.0's
-figures, it names run 24a. The other figures that a layout run
-can change, in the sections Supplies, Clocks and port budgets, Resets, Scan
-test and Spare cells, come from the sign-off run of release 2.0 recorded in
-*Layout runs* (run 19c, record 019). Release 2.1, the metal-only ECO built
-on it, has the same figures unless a section says otherwise (run 21a,
-record 021). They are read from its final DEF, its sign-off reports and the
-output of the project's scripts on the same layout. Every pin and supply
-tap of every release stands where release 1.0 has it (section Pins).
+The main line builds release 4.0, which runs at 137.5 MHz or at 156.25 MHz
+on one layout in a smaller outline than earlier releases (section
+Releases). Its layout figures in section Releases come from the sign-off
+run of commit 0ad1253 at both grades (run 29a, record 029) and the
+project's scripts on the same layout, release 3.1's from run 25e (record
+025) and release 3.0's from run 24a (record 024). Where a later section
+gives the figures of an earlier release, it names its run. The other
+figures that a layout run can change, in the sections Supplies, Clocks and
+port budgets, Resets, Scan test and Spare cells, come from the sign-off run
+of release 2.0 recorded in *Layout runs* (run 19c, record 019). Release
+2.1, the metal-only ECO built on it, has the same figures unless a section
+says otherwise (run 21a, record 021). They are read from its final DEF, its
+sign-off reports and the output of the project's scripts on the same
+layout. Releases 1.0 to 3.1 have release 1.0's outline, pins and taps.
+Release 4.0 keeps each edge's pins in release 1.0's order, spread over its
+own edges (section Pins).
 
 Releases
 --------
@@ -168,26 +171,31 @@ Pins
 ----
 
 The abstract carries the pins of the final DEF. The tables give release
-1.0's positions, and ``make views`` holds the abstract of every later
-release to them and fails on any pin or tap that differs. Signals use
-Metal2 on the north edge and Metal3 on the east and west edges, each pin
-0.20 by 0.72 um with its long side across the edge, and TopMetal2 carries
-power only. A position is the pin's centre along its edge, in um from the
-lower-left corner of the die. Route each interface to its own edge without
-crossing the block, so that a clock and the data it times arrive together.
+4.0's positions, which ``flow/pins.txt`` holds: ``scripts/pin_table.py``
+writes it from release 1.0's table (``flow/pins_release1.txt``), keeping
+each edge's signal pins in release 1.0's order and spreading them over the
+new edge on their layer's tracks, and ``make views`` holds the abstract to
+it and fails on any pin or tap that differs. Signals use Metal2 on the
+north edge and Metal3 on the east and west edges, each pin 0.20 by 0.72 um
+with its long side across the edge, and TopMetal2 carries power only. A
+position is the pin's centre along its edge, in um from the lower-left
+corner of the die (2,297.28 by 1,436.40 um). Route each interface to its
+own edge without crossing the block, so that a clock and the data it times
+arrive together. Releases 1.0 to 3.1 have the positions of release 1.0's
+table, in a die of 2,340.48 by 1,462.86 um.
 
 West edge, Metal3:
 
 ================= === ===== ========================
 port              dir width y (um)
 ================= === ===== ========================
-``rx_valid``      in  1     642.18
-``rx_data``       in  64    643.02 to 695.94
-``core_rst_n``    in  1     820.26
-``core_clk``      in  1     821.10
-``bc_tx_last``    out 1     1,198.26
-``bc_tx_valid``   out 1     1,201.62
-``bc_tx_data``    out 16    1,208.34 to 1,243.62
+``rx_valid``      in  1     630.42
+``rx_data``       in  64    631.26 to 684.18
+``core_rst_n``    in  1     805.56
+``core_clk``      in  1     806.40
+``bc_tx_last``    out 1     1,176.42
+``bc_tx_valid``   out 1     1,179.78
+``bc_tx_data``    out 16    1,186.50 to 1,220.94
 ================= === ===== ========================
 
 East edge, Metal3, in the gap between the transmit SRAMs and above them:
@@ -195,13 +203,13 @@ East edge, Metal3, in the gap between the transmit SRAMs and above them:
 ================= === ===== ========================
 port              dir width y (um)
 ================= === ===== ========================
-``tx_data``       out 64    642.18 to 695.10
-``tx_valid``      out 1     695.94
-``tx_clk``        in  1     708.54
-``tx_rst_n``      in  1     821.10
-``bc_rx_data``    in  16    1,289.82 to 1,325.10
-``bc_rx_last``    in  1     1,341.90
-``bc_rx_valid``   in  1     1,371.30
+``tx_data``       out 64    630.42 to 683.34
+``tx_valid``      out 1     684.18
+``tx_clk``        in  1     695.52
+``tx_rst_n``      in  1     806.40
+``bc_rx_data``    in  16    1,266.30 to 1,301.16
+``bc_rx_last``    in  1     1,317.54
+``bc_rx_valid``   in  1     1,346.52
 ================= === ===== ========================
 
 North edge, Metal2:
@@ -209,25 +217,25 @@ North edge, Metal2:
 ================= === ===== ========================================
 port              dir width x (um)
 ================= === ===== ========================================
-``scan_en``       in  1     450.72
-``reg_wdata``     in  32    451.68 to 1,372.32
-``bc_clk``        in  1     826.08
-``tms``           in  1     956.64
-``trst_n``        in  1     960.48
-``tdi``           in  1     961.44
-``tdo``           out 1     964.32
-``bc_rst_n``      in  1     966.24
-``tck``           in  1     977.76
-``fec_pwr_ok``    in  1     1,060.32
-``fec_pwr_en``    out 1     1,090.08
-``test_mode``     in  1     1,105.44
-``reg_rdata``     out 32    1,127.52 to 1,400.16
-``reg_addr``      in  12    1,153.44 to 1,385.76
-``reg_write``     in  1     1,369.44
-``reg_req``       in  1     1,395.36
-``reg_ack``       out 1     1,399.20
-``scan_in``       in  32    105.12 (chain 0) to 2,295.84 (chain 31)
-``scan_out``      out 32    106.08 (chain 0) to 2,294.88 (chain 31)
+``scan_en``       in  1     442.56
+``reg_wdata``     in  32    443.52 to 1,347.36
+``bc_clk``        in  1     810.72
+``tms``           in  1     938.88
+``trst_n``        in  1     942.72
+``tdi``           in  1     943.68
+``tdo``           out 1     946.56
+``bc_rst_n``      in  1     948.48
+``tck``           in  1     959.52
+``fec_pwr_ok``    in  1     1,040.64
+``fec_pwr_en``    out 1     1,069.92
+``test_mode``     in  1     1,084.80
+``reg_rdata``     out 32    1,106.88 to 1,375.20
+``reg_addr``      in  12    1,132.32 to 1,360.80
+``reg_write``     in  1     1,344.48
+``reg_req``       in  1     1,370.40
+``reg_ack``       out 1     1,374.24
+``scan_in``       in  32    103.20 (chain 0) to 2,253.60 (chain 31)
+``scan_out``      out 32    104.16 (chain 0) to 2,252.64 (chain 31)
 ================= === ===== ========================================
 
 The two scan pins of each chain lie side by side, 0.96 um apart, in chain
@@ -238,19 +246,31 @@ Supplies
 --------
 
 The block has 14 supply taps, all TopMetal2 pins of 60 by 20 um at the north
-edge of the die (y 1,442.86 to 1,462.86). The ``VDD_FEC`` taps lie over the
-FEC region and the ``VDD`` taps over the always-on zones.
+edge of the die (y 1,416.40 to 1,436.40 in release 4.0). The ``VDD_FEC``
+taps lie over the FEC region and the ``VDD`` taps over the always-on zones.
+The taps keep release 1.0's order among themselves, and each stands where
+its rail's header can be reached between the other rails' straps, at least
+5 um from the next. They are placed apart from the signal pins, which lie
+on Metal2 below them, so three taps now stand on the other side of a
+signal pin than in release 1.0: the second ``VSS`` tap west of
+``scan_in[7]``, the third ``VDD_FEC`` tap west of ``test_mode`` and the
+third ``VDD`` tap west of ``scan_in[16]``.
 
 =========== ====================================================================
-rail        taps, x from and to (um)
+rail        taps, x from and to (um), release 4.0
 =========== ====================================================================
-``VDD``     64.24 to 124.24, 636.88 to 696.88, 1,157.52 to 1,217.52,
-            1,975.20 to 2,035.20
-``VDD_FEC`` 313.98 to 373.98, 701.46 to 761.46, 1,090.94 to 1,150.94,
-            1,482.42 to 1,542.42
-``VSS``     190.24 to 250.24, 570.24 to 630.24, 950.24 to 1,010.24,
-            1,330.24 to 1,390.24, 1,710.24 to 1,770.24, 2,096.24 to 2,156.24
+``VDD``     64.24 to 124.24, 588.48 to 648.48, 1,112.72 to 1,172.72,
+            1,932.00 to 1,992.00
+``VDD_FEC`` 308.58 to 368.58, 697.26 to 757.26, 1,045.94 to 1,105.94,
+            1,438.62 to 1,498.62
+``VSS``     186.64 to 246.64, 523.44 to 583.44, 932.24 to 992.24,
+            1,305.04 to 1,365.04, 1,685.84 to 1,745.84, 2,054.64 to 2,114.64
 =========== ====================================================================
+
+Releases 1.0 to 3.1 have their taps at y 1,442.86 to 1,462.86, at x 64.24,
+636.88, 1,157.52 and 1,975.20 (``VDD``), 313.98, 701.46, 1,090.94 and
+1,482.42 (``VDD_FEC``) and 190.24, 570.24, 950.24, 1,330.24, 1,710.24 and
+2,096.24 (``VSS``), each 60 um wide from there.
 
 Feed every tap from the north with TopMetal2 at least as wide as the tap,
 and keep the chip's other TopMetal2 off the block, which the abstract
