@@ -758,3 +758,83 @@ Y3  low      The unit test power_ctrl     The unit test checks that the  power_c
              the clamps in the FEC-off
              sequence
 === ======== ============================ ============================== ===========================
+
+Release 4.0
+-----------
+
+Release 4.0 recovers standard-cell area so that the block fits a die of at
+most 3,300,000 um2 at the same 47% utilization. The change request was
+reviewed by reading, before it was filed, against the requirements, the
+plan and release 3.1's records, and was changed as Z1 to Z4 state.
+
+=== ======== ============================ ============================== ===========================
+id  severity failing case                 fix                            test or run
+=== ======== ============================ ============================== ===========================
+Z1  high     Only ``rtmr``'s limits were  Both limits files carry one    ``signoff lock`` on the
+             to take the new die goal.    goal, ``die_area_um2`` at      copied limits; SIGNOFF PASS
+             ``rtmr_g156`` kept its       most 3,300,000 with no         of ``rtmr_g156`` and
+             minimum of 3,370,000, so no  minimum                        ``rtmr`` on the release
+             layout could pass both                                      layout (run 29a)
+             grades
+Z2  medium   The budget of 871,370 um2    The core is 4,660 sites by     the area breakdown and the
+             left out the 3,000 um2 that  364 rows, 2,236.80 by          trials against the budget
+             repair swings and the grid   1,375.92 um, and the budget    (records 027 and 028); the
+             of rows and sites: 1.6 x 364 868,293 um2, so at least       release layout holds
+             rows is 3,301,192 um2 of     49,512 um2 were recovered      865,774 um2 (run 29a)
+             die, and 871,293 um2 plus    first
+             the swing reads 47.10%
+Z3  medium   A maximum die and an outline The utilization check holds    ``make check-final`` reads
+             that follows the area        the final layout to 46.5% to   46.82% on the release
+             conflict on a shortfall, and 47.0%, and the placed design   layout;
+             with too much recovered a    to at most 47.0%, so the       ``make check-final-fault``
+             3.3 mm2 die reads 46.24%     outline is neither padded nor  widens the core by 24 um and
+             and passes a check of at     overfilled                     fails on utilization alone
+             most 47% only                                               (46.39%)
+Z4  medium   The floorplan placed every   A pin and tap table for the    ``make views`` compares the
+             pin at release 1.0's         new outline, written by        abstract with the table;
+             absolute place, and the      ``scripts/pin_table.py`` from  ``make pin-table-check`` in
+             views check compared the     release 1.0's in its order on  CI; the floorplan check's
+             abstract with release 1.0's, each edge, from which the      pin sides
+             so the east pins fell 42.5   floorplan places and against
+             to 43.2 um outside the new   which the views check
+             die                          compares
+=== ======== ============================ ============================== ===========================
+
+A reviewer who had no part in them read the RTL and flow changes of
+release 4.0 against the plan and the interface: the solver's output
+registers, the top theta cell, the shared ties, the held spare flops and
+read registers, the outline, the pin table and its generator, the
+utilization band and the STATUS test at both grades. The reviewer worked
+the solver cycle by cycle from a start at cycle s (hand-overs at s+17,
+s+34 and s+51, finish at s+68, ``done`` at s+69) and found that the search
+takes the same values as before, that the next start cannot come before
+s+120 from ``in_count`` and ``in_first``, and that the top theta cell only
+ever holds 0x00 or 0x01. On a trial layout every shared tie stood in its
+domain and drove only that domain's pins. Two faults were found, both in
+how the new outline is documented.
+
+=== ======== ============================ ============================== ===========================
+id  severity failing case                 fix                            test or run
+=== ======== ============================ ============================== ===========================
+Z5  low      The integration notes, the   The integration notes give     read again in the notes
+             plan's zone table and the    release 4.0's pins, taps and   (section Pins and
+             README still gave release    die, the plan its zones and    Supplies), the plan
+             1.0's outline, pins and      the README its outline         (section Floorplan) and
+             taps, such as ``rx_valid``                                  the README's targets
+             at y 642.18 where the new
+             table has 630.42
+Z6  low      The table keeps release      The notes state that the taps  ``pin_table.py --check``
+             1.0's order among the        keep release 1.0's order among holds each order; the notes
+             signal pins and among the    themselves and are placed      (section Supplies) name the
+             taps, but not between them:  apart from the signal pins,    three taps
+             three taps now stand on the  which lie on Metal2 below
+             other side of a signal pin   them, and name the three
+             (the second ``VSS`` tap and
+             ``scan_in[7]``)
+=== ======== ============================ ============================== ===========================
+
+The reviewer left unchecked the setup at 6.4 ns of the slot flops that now
+drive three lanes' Chien loads directly (sign-off's timing of the release
+layout covers it), antennas on the held tie nets (sign-off's antenna check
+covers them), and whether the highest synthesis effort changes the
+four-state netlist runs (``make netsim`` on the release layout covers it).
