@@ -124,6 +124,26 @@ run commit           stage reached    WNS (ns)  TNS (ns) hold (ns)  overflow DRC
                      SIGNOFF PASS,
                      every script,
                      views pass
+28a 01b4c75, eecfa93 final, trial     +0.24     0        not run    --       0     1,492,402   46.68%
+28b 28a, slack for   final, trial     +0.09     0        not run    --       0     1,491,933   46.66%
+    area
+28c c1af5aa          final, trial     +0.35     0        not run    --       0     1,455,005   45.51%
+28d 6aaa657          final, trial     +0.27     0        not run    --       0     1,448,718   45.31%
+28e 28d, placement   final, trial     +0.16     0        not run    --       0     1,454,199   45.48%
+    keeps no repair
+28f 26593b0          final, trial     +0.25     0        not run    --       0     1,446,198   45.23%
+28g 4652ef8, new     final, floorplan +0.39     0        not run    --       0     1,437,710   46.71%
+    outline          check fails
+28h eca46b2 (new     final, floorplan meets     0        not run    10       0     1,491,646   48.47%
+    outline, 3.1's   check fails on
+    RTL)             utilization
+28i 0ad1253          sign-off of      -0.352    -0.850   not kept   --       0     1,440,980   46.82%
+                     rtmr_g156 fails
+                     slack and slew,
+                     stopped
+28j 8009402 (28i's   final, sign-off  +0.239    0        +0.083     --       0     1,441,108   46.82%
+    routes)          slack and
+                     electrical pass
 === ================ ================ ========= ======== ========== ======== ===== =========== =====
 
 The first four rows ran on working copies of c3ec6b8 with the change named
@@ -193,6 +213,16 @@ same checkout. Their setup is ``rtmr_g156``'s at 6.4 ns. On this machine the
 flow to GDS takes 5 to 7 minutes and each sign-off about 55. Record 026
 traces the views' setup figure on run 25e's layout and adds no row.
 
+Runs 28a to 28j are record 028's. Runs 28a to 28g are ``make final`` in
+scratch build folders at 3 to 5 threads, with the flow's final report of
+setup at 6.4 ns; 28b and 28e ran with a setting named in the commit column
+that is not in the flow, and 28a to 28f are in release 3.1's outline. Run
+28h is ``make final`` in the new outline at 4 threads. Run 28i is ``make
+signoff`` with ``--record`` on a clean checkout of 0ad1253, stopped after
+``rtmr_g156``'s timing groups failed. Run 28j is the routed timing repair
+on 28i's global routes, judged by ``signoff run --only slack,electrical``
+of ``rtmr_g156``. Record 027 breaks release 3.1's area down and adds no row.
+
 The whole flow from floorplan to GDS takes one and a half to two minutes on
 8 threads (clock trees 27 to 40 s, global routing 7 to 25 s, detailed
 routing 6 to 8 s, final report 5 s, GDS merge 11 s), sign-off's timing
@@ -259,4 +289,14 @@ record                     what it decided
                            placements and the STATUS spare groups made by
                            design, the clock gate copies by SRAM channel,
                            and the release run against releases 2.0 and 3.0
+026-views-setup.rst        the hand-off models' setup against sign-off's on
+                           release 3.1's layout, traced to the port driver
+027-area-breakdown.rst     release 4.0: release 3.1's standard-cell area by
+                           unit and by kind at each layout stage
+028-area-trials.rst        release 4.0: the area trials, the first layouts
+                           in the smaller outline and the first release
+                           run, which missed setup at 6.4 ns
+029-release-4.0-run.rst    release 4.0: both grades' sign-off on one
+                           layout, project scripts and views, against
+                           release 3.1
 ========================== ==================================================
