@@ -2,20 +2,20 @@ name,figure,value
 rtmr,bench_bypass_latency_cycles,225
 rtmr,bench_bytes_per_cycle,8
 rtmr,bench_fec_latency_cycles,225
-rtmr,cell_area_um2,917805
-rtmr,core_area_um2,3.19743e+06
-rtmr,die_area_um2,3.42379e+06
+rtmr,cell_area_um2,865902
+rtmr,core_area_um2,3.07766e+06
+rtmr,die_area_um2,3.29981e+06
 rtmr,excepted_endpoints,1120
 rtmr,exceptions,21
-rtmr,hold_slack_ns,0.06486
+rtmr,hold_slack_ns,0.083363
 rtmr,latency_mode_difference,0
 rtmr,max_delays_ns,127.273
 rtmr,period_ns,7.2727
-rtmr,power_mw,63.7096
-rtmr,setup_slack_ns,1.06385
-rtmr,synth_cells,43882
-rtmr,timed_endpoints,71272
-rtmr,wire_length_um,3.52215e+06
+rtmr,power_mw,62.5525
+rtmr,setup_slack_ns,1.08596
+rtmr,synth_cells,39803
+rtmr,timed_endpoints,67944
+rtmr,wire_length_um,3.41067e+06
 rtmr_eco1,bench_bypass_latency_cycles,225
 rtmr_eco1,bench_bytes_per_cycle,8
 rtmr_eco1,bench_fec_latency_cycles,225
@@ -53,17 +53,17 @@ rtmr_eco2,wire_length_um,3.58636e+06
 rtmr_g156,bench_bypass_latency_cycles,225
 rtmr_g156,bench_bytes_per_cycle,8
 rtmr_g156,bench_fec_latency_cycles,225
-rtmr_g156,cell_area_um2,917805
-rtmr_g156,core_area_um2,3.19743e+06
-rtmr_g156,die_area_um2,3.42379e+06
+rtmr_g156,cell_area_um2,865902
+rtmr_g156,core_area_um2,3.07766e+06
+rtmr_g156,die_area_um2,3.29981e+06
 rtmr_g156,excepted_endpoints,1120
 rtmr_g156,exceptions,21
-rtmr_g156,hold_slack_ns,0.06486
+rtmr_g156,hold_slack_ns,0.083363
 rtmr_g156,latency_mode_difference,0
 rtmr_g156,max_delays_ns,126.4
 rtmr_g156,period_ns,6.4
-rtmr_g156,power_mw,71.5995
-rtmr_g156,setup_slack_ns,0.217354
-rtmr_g156,synth_cells,43882
-rtmr_g156,timed_endpoints,71272
-rtmr_g156,wire_length_um,3.52215e+06
+rtmr_g156,power_mw,70.2988
+rtmr_g156,setup_slack_ns,0.239457
+rtmr_g156,synth_cells,39803
+rtmr_g156,timed_endpoints,67944
+rtmr_g156,wire_length_um,3.41067e+06
