@@ -780,7 +780,7 @@ Z2  medium   The budget of 871,370 um2    The core is 4,660 sites by     the are
              left out the 3,000 um2 that  364 rows, 2,236.80 by          trials against the budget
              repair swings and the grid   1,375.92 um, and the budget    (records 027 and 028); the
              of rows and sites: 1.6 x 364 868,293 um2, so at least       release layout holds
-             rows is 3,301,192 um2 of     49,512 um2 were recovered      865,774 um2 (run 29a)
+             rows is 3,301,192 um2 of     49,512 um2 were recovered      865,902 um2 (run 29a)
              die, and 871,293 um2 plus    first
              the swing reads 47.10%
 Z3  medium   A maximum die and an outline The utilization check holds    ``make check-final`` reads
@@ -789,7 +789,7 @@ Z3  medium   A maximum die and an outline The utilization check holds    ``make 
              with too much recovered a    to at most 47.0%, so the       ``make check-final-fault``
              3.3 mm2 die reads 46.24%     outline is neither padded nor  widens the core by 24 um and
              and passes a check of at     overfilled                     fails on utilization alone
-             most 47% only                                               (46.39%)
+             most 47% only                                               (46.33%)
 Z4  medium   The floorplan placed every   A pin and tap table for the    ``make views`` compares the
              pin at release 1.0's         new outline, written by        abstract with the table;
              absolute place, and the      ``scripts/pin_table.py`` from  ``make pin-table-check`` in

@@ -14,7 +14,7 @@ datapath*, section Floorplan, 1.6 times as wide as it is tall.
 The main line builds release 4.0, which runs at 137.5 MHz or at 156.25 MHz
 on one layout in a smaller outline than earlier releases (section
 Releases). Its layout figures in section Releases come from the sign-off
-run of commit 0ad1253 at both grades (run 29a, record 029) and the
+run of commit 8009402 at both grades (run 29a, record 029) and the
 project's scripts on the same layout, release 3.1's from run 25e (record
 025) and release 3.0's from run 24a (record 024). Where a later section
 gives the figures of an earlier release, it names its run. The other
@@ -30,6 +30,36 @@ own edges (section Pins).
 
 Releases
 --------
+
+Release 4.0 is release 3.1 in a smaller die, 2,297.28 by 1,436.40 um
+(3,299,813 um2) against 2,340.48 by 1,462.86 um, with the same edges, the
+pins of each edge in release 1.0's order spread over the new edge, and the
+14 taps on the new north edge (sections Pins and Supplies). To fit, it
+holds 5.7% fewer standard cells: the solver keeps each lane's result where
+it already stands instead of in a second register, synthesis runs at its
+highest effort, and the ties of SRAM pins are shared. Nothing seen at the
+ports changes, and the forward latency stays 225 cycles in both modes.
+
+================= ===================================================================
+view              release 4.0 against release 3.1
+================= ===================================================================
+abstract          new outline, pins and taps from ``flow/pins.txt``, as ``make views``
+                  compares them at both grades; release 1.0's order on each edge
+netlist           39,803 cells synthesized, 48,448 placed without fill, with 432
+                  spare cells, all unused (43,882 and 52,621)
+timing            sign-off's worst setup slack is 0.239 ns at 156.25 MHz and 1.086 ns
+                  at 137.5 MHz, hold 0.083 ns, in all four modes at every corner
+                  (0.217, 1.064 and 0.065 ns)
+utilization       46.82% of the smaller core (1,441,108 um2 of cells and SRAMs)
+power, IR drop    70.30 mW on the workload at 156.25 MHz and 62.55 mW at 137.5 MHz.
+                  Worst static drop at 156.25 MHz: ``VDD`` 0.78%, ``VDD_FEC``
+                  1.12%, ``VSS`` 0.93% (0.69%, 0.99% and 0.83% at 137.5 MHz),
+                  against the limit of 1.6%
+idle power        10.5% of the workload at 156.25 MHz and 10.6% at 137.5 MHz,
+                  against 15%
+clocks            every register within 0.215 ns of its domain's mean arrival; SRAM
+                  clock offsets 0.287 to 0.520 ns at the slow corner
+================= ===================================================================
 
 Release 3.1 is release 3.0 with the slip window's top edge capped at a read
 level of 25, so that the forward latency stays within 240 core cycles in
@@ -161,11 +191,12 @@ file's STATUS logic. Release 1.0 can show the power state from before a
 core reset for up to 10 ``bc_clk`` cycles after ``core_rst_n`` rises, so
 software that may run on it must allow for that.
 
-The main line builds release 3.0 alone. Each earlier release rebuilds from
-its tag on a clean checkout. ``v2.1`` rebuilds release 2.0 byte for byte,
-holds it to its sums and makes and signs off the metal-only ECO on it,
-``v1.1`` does the same for release 1.0 and its ECO, and ``v2.0`` and
-``v1.0`` build their releases alone.
+The main line builds release 4.0 alone. Each earlier release rebuilds from
+its commit on a clean checkout, as the README lists: 0759f25 (3.1),
+6e294ce (3.0), aec0d97 (2.1), 45ab3b7 (2.0), a74c992 (1.1) and 30c3f65
+(1.0). aec0d97 rebuilds release 2.0 byte for byte, holds it to its sums and
+makes and signs off the metal-only ECO on it, a74c992 does the same for
+release 1.0 and its ECO, and the others build their releases alone.
 
 Pins
 ----

@@ -1529,7 +1529,7 @@ final layout of release 1.0 (fill left out)   53,059       7,173   915,082 cells
 synthesis of release 3.1 (commit 0759f25)     43,882       7,193   728,106 cells
 final layout of release 3.1 (fill left out)   52,621       7,230   917,805 cells
 synthesis of release 4.0                      39,803       6,778   681,953 cells
-final layout of release 4.0 (fill left out)   48,437       6,815   865,774 cells
+final layout of release 4.0 (fill left out)   48,448       6,815   865,902 cells
 ============================================= ============ ======= ===================
 
 The final layout of release 4.0 fills 46.82% of its core. Each zone keeps
@@ -1648,8 +1648,8 @@ buffers
 =========================================== ============ =====================================
 
 The gains were measured on different trials and overlap, so they add up to
-more than the release's. The release layout holds 865,774 um2 of standard
-cells, 52,031 um2 less than release 3.1 and 2,519 um2 below the budget, and fills 46.82% of the core
+more than the release's. The release layout holds 865,902 um2 of standard
+cells, 51,903 um2 less than release 3.1 and 2,391 um2 below the budget, and fills 46.82% of the core
 (45.57% placed). No function, register-port behavior, test feature or spare
 group was removed, and no cycle was added to the forward path.
 
@@ -2101,6 +2101,16 @@ the workload's power. Static drop is linear in current, so this is 1.6%, or
 19.2 mV at 1.2 V, at the workload's power, for each of ``VDD``, ``VDD_FEC``
 and ``VSS``. The design is flat, so the limit is the block's whole share,
 and timing across levels is the same run as the top's.
+
+Release 4.0 builds the grid with the same script in a core 26.46 um
+shorter and 43.20 um narrower. The taps stand where the pin table puts
+them, and the grid script stops if a tap's jumper cannot reach its own
+rail's header clear of the other rails' straps. Sign-off measured 0.78%,
+1.12% and 0.93% on ``VDD``, ``VDD_FEC`` and ``VSS`` at 156.25 MHz (0.83%,
+1.08% and 1.07% in release 3.1) and 0.69%, 0.99% and 0.83% at 137.5 MHz.
+The drop on ``VDD_FEC`` rose slightly where the shorter straps were
+expected to lower it: its worst point moved to the region's east edge in
+lane 1, far from the nearest ``VDD_FEC`` tap.
 
 ============= ================================================================
 layer         use
