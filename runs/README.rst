@@ -144,6 +144,12 @@ run commit           stage reached    WNS (ns)  TNS (ns) hold (ns)  overflow DRC
 28j 8009402 (28i's   final, sign-off  +0.239    0        +0.083     --       0     1,441,108   46.82%
     routes)          slack and
                      electrical pass
+29a 8009402          whole sign-off   +0.239    0        +0.083     0        0     1,441,108   46.82%
+                     of both grades
+                     with --record,
+                     SIGNOFF PASS,
+                     every script,
+                     views pass
 === ================ ================ ========= ======== ========== ======== ===== =========== =====
 
 The first four rows ran on working copies of c3ec6b8 with the change named
@@ -221,7 +227,10 @@ that is not in the flow, and 28a to 28f are in release 3.1's outline. Run
 signoff`` with ``--record`` on a clean checkout of 0ad1253, stopped after
 ``rtmr_g156``'s timing groups failed. Run 28j is the routed timing repair
 on 28i's global routes, judged by ``signoff run --only slack,electrical``
-of ``rtmr_g156``. Record 027 breaks release 3.1's area down and adds no row.
+of ``rtmr_g156``. Record 027 breaks release 3.1's area down and adds no row. Run 29a is release
+4.0's run (record 029), ``make signoff`` with ``--record`` on a clean
+checkout of 8009402 in 2 hours 2 minutes 24 s on 8 threads, with ``make
+views`` on the same checkout; its setup is ``rtmr_g156``'s at 6.4 ns.
 
 The whole flow from floorplan to GDS takes one and a half to two minutes on
 8 threads (clock trees 27 to 40 s, global routing 7 to 25 s, detailed
