@@ -10,6 +10,16 @@ cells = 62000
 # because static drop scales linearly with current.
 ir_drop_pct = 1.6
 
+# Power, and the static drop at that power, under sustained traffic: from the
+# first data word of the workload on tx_data to its last on rx_data, every
+# codeword at the correction limit, in fec mode at the typical corner
+[power]
+mode = "fec"
+corner = "typ_1p20V_25C"
+workload = "+test=workload +cases=tests/cases"
+from_ns = "sustained_from_ns"
+to_ns = "sustained_to_ns"
+
 [routing]
 # Signals on Metal1 to TopMetal1; TopMetal2 carries power only
 top_layer = "TopMetal1"
@@ -98,3 +108,8 @@ max = 0
 [[goal]]
 figure = "die_area_um2"
 max = 3300000
+
+# The sustained window holds at least 2,800 core cycles at 7.2727 ns (137.5 MHz)
+[[goal]]
+figure = "workload_ns"
+min = 20363
