@@ -1315,6 +1315,14 @@ module rtmr_tb;
     latency = latency_constant(0);
     $display("FIGURE bytes_per_cycle %0.2f", rate);
     $display("FIGURE fec_latency_cycles %0d", latency);
+    // The sustained window for power: from the edge that sends the first data
+    // word on tx_data, when every unit holds a data block, to the edge that
+    // samples the last data word on rx_data (a data block's 120 words enter
+    // on consecutive edges from its word 0)
+    if (match_time.size() > 0 && expect_time.size() > 0 && expect_time[expect_time.size() - 1] >= 0.0) begin
+      $display("FIGURE sustained_from_ns %0.3f", match_time[0]);
+      $display("FIGURE sustained_to_ns %0.3f", expect_time[expect_time.size() - 1] + (BLOCK - 1) * core_period);
+    end
     if (rate < 7.99)
       fail($sformatf("%0.3f bytes a cycle over %0d back-to-back blocks, the line carries 8",
                      rate, run_blocks));
