@@ -369,6 +369,20 @@ area-breakdown: $(FINAL_DEF)
 	python3 scripts/area_breakdown.py $(foreach stage,$(AREA_STAGES),$(firstword $(subst :, ,$(stage)))=$(FLOW_DIR)/area/$(firstword $(subst :, ,$(stage))).cells) \
 	  | tee $(FLOW_DIR)/area_breakdown.txt
 
+# Power of each grade by kind of cell, by unit and by rail, from the instance
+# tables of sign-off's power step. The record is kept only if every table adds up
+POWER_REPORTS ?= rtmr_g156=$(BUILD)/signoff/rtmr_g156/power/instances.tsv \
+  rtmr=$(BUILD)/signoff/rtmr/power/instances.tsv
+POWER_BREAKDOWN ?= $(BUILD)/power_breakdown.txt
+.PHONY: power-breakdown
+
+power-breakdown:
+	mkdir -p $(dir $(POWER_BREAKDOWN))
+	rm -f $(POWER_BREAKDOWN) $(POWER_BREAKDOWN:.txt=.csv)
+	set -o pipefail; python3 scripts/power_breakdown.py $(POWER_REPORTS) --csv $(POWER_BREAKDOWN:.txt=.csv) \
+	  | tee $(POWER_BREAKDOWN).part
+	mv $(POWER_BREAKDOWN).part $(POWER_BREAKDOWN)
+
 # Floorplan, domain and scan targets on the final layout
 check-final: $(FINAL_DEF)
 	$(LAYOUT_VIEWS) FLOW_CONFIG=flow/config.mk LAYOUT_STAGE=final LAYOUT_DEF=$(FINAL_DEF) $(LAYOUT_TCL) scripts/check_floorplan.tcl
