@@ -383,6 +383,45 @@ power-breakdown:
 	  | tee $(POWER_BREAKDOWN).part
 	mv $(POWER_BREAKDOWN).part $(POWER_BREAKDOWN)
 
+# The power breakdown on damaged copies of the first 2,000 lines of a table,
+# each of which it must fail with its own message: a header it does not know,
+# a line cut short, a negative total, a total that is not the sum of its
+# parts, an instance listed twice, and a missing table. The undamaged copy
+# must pass first
+POWER_FAULT_TABLE ?= $(lastword $(subst =, ,$(firstword $(POWER_REPORTS))))
+POWER_FAULT_DIR ?= $(BUILD)/power_fault
+.PHONY: power-breakdown-fault
+
+define power_fault
+	python3 scripts/power_breakdown.py fault=$(POWER_FAULT_DIR)/$(1).tsv > $(POWER_FAULT_DIR)/$(1).log 2>&1; \
+	status=$$?; grep '^FAIL' $(POWER_FAULT_DIR)/$(1).log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL power breakdown: .*$(2)' $(POWER_FAULT_DIR)/$(1).log; then \
+	  echo "the power breakdown fails the $(1) copy, as it must"; \
+	else echo "FAIL: the power breakdown does not fail the $(1) copy with '$(2)'"; exit 1; fi
+endef
+
+power-breakdown-fault:
+	mkdir -p $(POWER_FAULT_DIR)
+	rm -f $(POWER_FAULT_DIR)/*.tsv $(POWER_FAULT_DIR)/*.log
+	head -n 2000 $(POWER_FAULT_TABLE) > $(POWER_FAULT_DIR)/intact.tsv
+	[ $$(wc -l < $(POWER_FAULT_DIR)/intact.tsv) -eq 2000 ] || { echo "FAIL: $(POWER_FAULT_TABLE) is too short"; exit 1; }
+	python3 scripts/power_breakdown.py intact=$(POWER_FAULT_DIR)/intact.tsv > $(POWER_FAULT_DIR)/intact.log 2>&1 \
+	  || { cat $(POWER_FAULT_DIR)/intact.log; echo "FAIL: the power breakdown fails the undamaged copy"; exit 1; }
+	sed '1s/total_w$$/total_mw/' $(POWER_FAULT_DIR)/intact.tsv > $(POWER_FAULT_DIR)/header.tsv
+	awk 'NR < 2000 { print } NR == 2000 { print substr($$0, 1, index($$0, "\t") + 4) }' \
+	  $(POWER_FAULT_DIR)/intact.tsv > $(POWER_FAULT_DIR)/cut.tsv
+	awk 'BEGIN { FS = OFS = "\t" } NR == 1000 { $$3 = -0.001; $$6 = sprintf("%.17g", $$3 + $$4 + $$5) } { print }' \
+	  $(POWER_FAULT_DIR)/intact.tsv > $(POWER_FAULT_DIR)/negative.tsv
+	awk 'BEGIN { FS = OFS = "\t" } NR == 1000 { $$6 = sprintf("%.17g", $$6 + 0.001) } { print }' \
+	  $(POWER_FAULT_DIR)/intact.tsv > $(POWER_FAULT_DIR)/parts.tsv
+	awk '{ print } NR == 1000 { print }' $(POWER_FAULT_DIR)/intact.tsv > $(POWER_FAULT_DIR)/twice.tsv
+	$(call power_fault,header,is not the sign-off instance table)
+	$(call power_fault,cut,cannot parse)
+	$(call power_fault,negative,has a negative total)
+	$(call power_fault,parts,leakage power add up to)
+	$(call power_fault,twice,is listed twice)
+	$(call power_fault,missing,no instance table at)
+
 # Floorplan, domain and scan targets on the final layout
 check-final: $(FINAL_DEF)
 	$(LAYOUT_VIEWS) FLOW_CONFIG=flow/config.mk LAYOUT_STAGE=final LAYOUT_DEF=$(FINAL_DEF) $(LAYOUT_TCL) scripts/check_floorplan.tcl
