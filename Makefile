@@ -370,17 +370,23 @@ area-breakdown: $(FINAL_DEF)
 	  | tee $(FLOW_DIR)/area_breakdown.txt
 
 # Power of each grade by kind of cell, by unit and by rail, from the instance
-# tables of sign-off's power step. The record is kept only if every table adds up
+# tables of sign-off's power step. The record is kept only if every table adds up.
+# Cells whose names carry no unit take the unit of the registers they drive in
+# POWER_NETLIST, which must be the netlist that sign-off read. Set it empty to
+# count them under top and u_fec instead
 POWER_REPORTS ?= rtmr_g156=$(BUILD)/signoff/rtmr_g156/power/instances.tsv \
   rtmr=$(BUILD)/signoff/rtmr/power/instances.tsv
+POWER_NETLIST ?= $(FINAL_DIR)/rtmr.v
+POWER_LIBERTY ?= $(TYP_LIBS)
 POWER_BREAKDOWN ?= $(BUILD)/power_breakdown.txt
 .PHONY: power-breakdown
 
 power-breakdown:
 	mkdir -p $(dir $(POWER_BREAKDOWN))
 	rm -f $(POWER_BREAKDOWN) $(POWER_BREAKDOWN:.txt=.csv)
-	set -o pipefail; python3 scripts/power_breakdown.py $(POWER_REPORTS) --csv $(POWER_BREAKDOWN:.txt=.csv) \
-	  | tee $(POWER_BREAKDOWN).part
+	set -o pipefail; python3 scripts/power_breakdown.py $(POWER_REPORTS) \
+	  $(if $(POWER_NETLIST),--netlist $(POWER_NETLIST) --liberty $(POWER_LIBERTY)) \
+	  --csv $(POWER_BREAKDOWN:.txt=.csv) | tee $(POWER_BREAKDOWN).part
 	mv $(POWER_BREAKDOWN).part $(POWER_BREAKDOWN)
 
 # The power breakdown on damaged copies of the first 2,000 lines of a table,
