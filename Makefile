@@ -392,14 +392,16 @@ power-breakdown:
 # The power breakdown on damaged copies of the first 2,000 lines of a table,
 # each of which it must fail with its own message: a header it does not know,
 # a line cut short, a negative total, a total that is not the sum of its
-# parts, an instance listed twice, and a missing table. The undamaged copy
-# must pass first
+# parts, an instance listed twice, and a missing table. The last case reads
+# the undamaged copy with the first three quarters of the netlist's lines.
+# The undamaged copy must pass first, alone and with the whole netlist
 POWER_FAULT_TABLE ?= $(lastword $(subst =, ,$(firstword $(POWER_REPORTS))))
+POWER_FAULT_NETLIST ?= $(POWER_NETLIST)
 POWER_FAULT_DIR ?= $(BUILD)/power_fault
 .PHONY: power-breakdown-fault
 
 define power_fault
-	python3 scripts/power_breakdown.py fault=$(POWER_FAULT_DIR)/$(1).tsv > $(POWER_FAULT_DIR)/$(1).log 2>&1; \
+	python3 scripts/power_breakdown.py fault=$(POWER_FAULT_DIR)/$(1).tsv $(3) > $(POWER_FAULT_DIR)/$(1).log 2>&1; \
 	status=$$?; grep '^FAIL' $(POWER_FAULT_DIR)/$(1).log; \
 	if [ $$status -eq 1 ] && grep -q '^FAIL power breakdown: .*$(2)' $(POWER_FAULT_DIR)/$(1).log; then \
 	  echo "the power breakdown fails the $(1) copy, as it must"; \
@@ -408,11 +410,15 @@ endef
 
 power-breakdown-fault:
 	mkdir -p $(POWER_FAULT_DIR)
-	rm -f $(POWER_FAULT_DIR)/*.tsv $(POWER_FAULT_DIR)/*.log
+	rm -f $(POWER_FAULT_DIR)/*.tsv $(POWER_FAULT_DIR)/*.log $(POWER_FAULT_DIR)/*.v
 	head -n 2000 $(POWER_FAULT_TABLE) > $(POWER_FAULT_DIR)/intact.tsv
 	[ $$(wc -l < $(POWER_FAULT_DIR)/intact.tsv) -eq 2000 ] || { echo "FAIL: $(POWER_FAULT_TABLE) is too short"; exit 1; }
+	[ -s $(POWER_FAULT_NETLIST) ] || { echo "FAIL: no netlist at $(POWER_FAULT_NETLIST)"; exit 1; }
 	python3 scripts/power_breakdown.py intact=$(POWER_FAULT_DIR)/intact.tsv > $(POWER_FAULT_DIR)/intact.log 2>&1 \
 	  || { cat $(POWER_FAULT_DIR)/intact.log; echo "FAIL: the power breakdown fails the undamaged copy"; exit 1; }
+	python3 scripts/power_breakdown.py intact=$(POWER_FAULT_DIR)/intact.tsv --netlist $(POWER_FAULT_NETLIST) \
+	  --liberty $(POWER_LIBERTY) > $(POWER_FAULT_DIR)/intact_netlist.log 2>&1 \
+	  || { cat $(POWER_FAULT_DIR)/intact_netlist.log; echo "FAIL: the power breakdown fails the undamaged copy with the netlist"; exit 1; }
 	sed '1s/total_w$$/total_mw/' $(POWER_FAULT_DIR)/intact.tsv > $(POWER_FAULT_DIR)/header.tsv
 	awk 'NR < 2000 { print } NR == 2000 { print substr($$0, 1, index($$0, "\t") + 4) }' \
 	  $(POWER_FAULT_DIR)/intact.tsv > $(POWER_FAULT_DIR)/cut.tsv
@@ -421,12 +427,15 @@ power-breakdown-fault:
 	awk 'BEGIN { FS = OFS = "\t" } NR == 1000 { $$6 = sprintf("%.17g", $$6 + 0.001) } { print }' \
 	  $(POWER_FAULT_DIR)/intact.tsv > $(POWER_FAULT_DIR)/parts.tsv
 	awk '{ print } NR == 1000 { print }' $(POWER_FAULT_DIR)/intact.tsv > $(POWER_FAULT_DIR)/twice.tsv
+	cp $(POWER_FAULT_DIR)/intact.tsv $(POWER_FAULT_DIR)/netlist.tsv
+	head -n $$(( $$(wc -l < $(POWER_FAULT_NETLIST)) * 3 / 4 )) $(POWER_FAULT_NETLIST) > $(POWER_FAULT_DIR)/netlist.v
 	$(call power_fault,header,is not the sign-off instance table)
 	$(call power_fault,cut,cannot parse)
 	$(call power_fault,negative,has a negative total)
 	$(call power_fault,parts,leakage power add up to)
 	$(call power_fault,twice,is listed twice)
 	$(call power_fault,missing,no instance table at)
+	$(call power_fault,netlist,before endmodule,--netlist $(POWER_FAULT_DIR)/netlist.v --liberty $(POWER_LIBERTY))
 
 # Floorplan, domain and scan targets on the final layout
 check-final: $(FINAL_DEF)

@@ -269,7 +269,7 @@ calls on a clean clone, is `make ci`.
 | `make layout-picture` | the README's two pictures |
 | `make synth-units` | cells, flops and standard-cell area of each unit, from a synthesis that keeps every module |
 | `make area-breakdown` | standard-cell area by kind at each saved layout stage against the synthesized netlist |
-| `make power-breakdown`, `make power-breakdown-fault` | each grade's power by kind of cell, by unit and by rail from sign-off's instance tables (`POWER_REPORTS`), with the cells that carry no unit in their names given the unit of the registers they drive in the final netlist (`POWER_NETLIST`), written to `build/power_breakdown.txt` and `.csv`, or the same script on six damaged copies of a table, which it must fail |
+| `make power-breakdown`, `make power-breakdown-fault` | each grade's power by kind of cell, by unit and by rail from sign-off's instance tables (`POWER_REPORTS`), with the cells that carry no unit in their names given the unit of the registers they drive in the final netlist (`POWER_NETLIST`), written to `build/power_breakdown.txt` and `.csv`, or the same script on six damaged copies of a table and on a netlist cut short, which it must fail |
 | `make pin-table`, `make pin-table-check` | write the pin and tap table of the outline from release 1.0's, or check that it is as written |
 
 `make views` needs the final layout and both sign-off runs' IR reports, so
