@@ -534,6 +534,31 @@ idle-power: $(OWNCHECK_DEF) $(OWNCHECK_NETLIST)
 	    --simulator "$(SIMULATE_NETLIST)" --layout "$(OWNCHECK_LAYOUT)" || status=1; \
 	done; exit $$status
 
+# Static drop of each rail from sign-off's instance powers, and where its
+# worst cell pin and macro pin spend it, by layer and cut. GRID_TRIAL_DEF
+# takes a layout's cells under the current grid scripts' grid instead
+GRID_TRACE_DIR ?= $(BUILD)/grid_trace
+GRID_TRACE_POWER ?= $(BUILD)/signoff/rtmr_g156/power/instances.tsv
+GRID_TRACE_DEF ?= $(OWNCHECK_DEF)
+GRID_TRIAL_DEF ?=
+.PHONY: grid-trace
+
+grid-trace:
+	mkdir -p $(GRID_TRACE_DIR)
+	rm -f $(GRID_TRACE_DIR)/*.sp $(GRID_TRACE_DIR)/*.txt
+	if [ -n "$(GRID_TRIAL_DEF)" ]; then \
+	  $(LAYOUT_VIEWS) LAYOUT_DEF=$(GRID_TRIAL_DEF) TRIAL_DEF=$(GRID_TRACE_DIR)/trial.def \
+	    $(LAYOUT_TCL) scripts/regrid.tcl > $(GRID_TRACE_DIR)/regrid.log 2>&1 || { tail -20 $(GRID_TRACE_DIR)/regrid.log; exit 1; }; \
+	  grep '^Strap' $(GRID_TRACE_DIR)/regrid.log; fi
+	$(LAYOUT_VIEWS) TYP_LIBS="$(TYP_LIBS)" POWER_TABLE=$(GRID_TRACE_POWER) PROBE_DIR=$(GRID_TRACE_DIR) \
+	  LAYOUT_DEF=$(if $(GRID_TRIAL_DEF),$(GRID_TRACE_DIR)/trial.def,$(GRID_TRACE_DEF)) \
+	  $(LAYOUT_TCL) scripts/ir_probe.tcl > $(GRID_TRACE_DIR)/probe.log 2>&1 || { tail -20 $(GRID_TRACE_DIR)/probe.log; exit 1; }
+	grep '^Instance powers\|^Sources\|^Drop' $(GRID_TRACE_DIR)/probe.log
+	status=0; for rail in VDD VDD_FEC VSS; do \
+	  python3 scripts/grid_share.py $(GRID_TRACE_DIR)/$$rail.sp $(GRID_TRACE_DIR)/$$rail > $(GRID_TRACE_DIR)/$$rail.txt 2>&1 & \
+	done; for rail in VDD VDD_FEC VSS; do wait -n || status=1; done; \
+	cat $(GRID_TRACE_DIR)/VDD.txt $(GRID_TRACE_DIR)/VDD_FEC.txt $(GRID_TRACE_DIR)/VSS.txt | grep -v ': solving'; exit $$status
+
 # Each rail from its taps to every supply pin, and the cuts at each crossing.
 # The trace reads no constraints, so one run holds for both grades
 supply-trace: $(OWNCHECK_DEF)
