@@ -85,37 +85,116 @@ foreach net {VSS VDD_FEC VDD} {
   supply_shape $net TopMetal2 $x0 $y0 $x1 [expr {$y0 + $header_height}]
 }
 
-# TopMetal1 straps, each starting at its rail's header: over the region
-# VDD_FEC and VSS 10 um wide and VDD 8 um wide every 196 um, VDD passing
-# over the region without cuts to feed the south channel; elsewhere VSS
-# 10 um and VDD 8 um every 200 um, with one pair in the west zone. The VDD
-# header is the lowest, so VDD straps go on past it to 2 um beyond the
-# core's top rail, room for the cuts onto that rail: the rows and the north
-# SRAMs' Metal5 stripes above the VDD header have no other way to VDD than
-# a tap's jumper
+# Taps from the pin table, with the TopMetal1 jumper that joins each to its
+# header. The straps are laid out around the jumpers, because the taps stay
+# where the table puts them
+set jumper_width 28.0
+set clearance 3.0
+set pin_table [file join [file dirname [info script]] pins.txt]
+set tap_rows {}
+set table [open $pin_table]
+while {[gets $table line] >= 0} {
+  set fields [split [regsub -all {\s+} [string trim $line] " "] " "]
+  if {[llength $fields] != 7 || [lindex $fields 0] ni {VDD VDD_FEC VSS}} {
+    continue
+  }
+  lappend tap_rows $fields
+}
+close $table
+set ::jumpers {}
+foreach fields $tap_rows {
+  lassign $fields net layer_name rect x0 y0 x1 y1
+  set jumper_x0 [expr {$x0 + ($tap_width - $jumper_width) / 2}]
+  lappend ::jumpers [list $net $jumper_x0 [expr {$jumper_x0 + $jumper_width}]]
+}
+
+# TopMetal1 straps, each starting at its rail's header. The VDD header is the
+# lowest, so VDD straps go on past it to 2 um beyond the core's top rail,
+# room for the cuts onto that rail: the rows and the north SRAMs' Metal5
+# stripes above the VDD header have no other way to VDD than a tap's jumper
 set ::straps {}
 set ::strap_top [expr {$core_y1 + 2.0}]
-proc add_strap {net x0 width y0} {
-  set y1 [expr {[dict get $::header_y0 $net] + $::header_height}]
-  if {$net eq "VDD"} {
-    set y1 $::strap_top
-  }
-  supply_shape $net TopMetal1 $x0 $y0 [expr {$x0 + $width}] $y1
-  lappend ::straps [list $net $x0 [expr {$x0 + $width}] $y0 $y1]
-}
 set ::header_y0 $header_y0
 set ::header_height $header_height
+set ::strap_gap 4.0
+set ::core_x0 $core_x0
+set ::clearance $clearance
+proc strap_top {net} {
+  if {$net eq "VDD"} {
+    return $::strap_top
+  }
+  return [expr {[dict get $::header_y0 $net] + $::header_height}]
+}
+
+# A strap keeps clear of other straps, and of every jumper that it would
+# cross on its way to its header, unless the jumper is of its own rail and
+# covers it
+proc strap_fits {net x0 x1} {
+  set top [strap_top $net]
+  foreach jumper $::jumpers {
+    lassign $jumper jumper_net jumper_x0 jumper_x1
+    set near [expr {$x0 < $jumper_x1 + $::clearance && $x1 > $jumper_x0 - $::clearance}]
+    set crosses [expr {$top > [dict get $::header_y0 $jumper_net]}]
+    set covered [expr {$jumper_net eq $net && $x0 >= $jumper_x0 && $x1 <= $jumper_x1}]
+    if {$near && $crosses && !$covered} {
+      return 0
+    }
+  }
+  foreach strap $::straps {
+    lassign $strap strap_net strap_x0 strap_x1
+    if {$x0 < $strap_x1 + $::strap_gap && $x1 > $strap_x0 - $::strap_gap} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Draw a strap at the nearest place to its planned one that fits, on whole
+# microns from the core's edge, where the grid generator keeps its cuts
+proc add_strap {net x0 width y0} {
+  set x0 [expr {$::core_x0 + round($x0 - $::core_x0)}]
+  for {set step 0} {$step <= 60} {incr step} {
+    foreach shift [list [expr {2.0 * $step}] [expr {-2.0 * $step}]] {
+      set x [expr {$x0 + $shift}]
+      if {[strap_fits $net $x [expr {$x + $width}]]} {
+        set y1 [strap_top $net]
+        supply_shape $net TopMetal1 $x $y0 [expr {$x + $width}] $y1
+        lappend ::straps [list $net $x [expr {$x + $width}] $y0 $y1]
+        puts [format "Strap %s at x %.2f, %.1f um wide" $net $x $width]
+        return
+      }
+    }
+  }
+  utl::error FLW 933 "No room for a $width um $net strap within 120 um of x $x0."
+}
+
+# West zone: one pair
 set bottom [expr {$core_y0 - 2.0}]
 add_strap VSS [expr {$core_x0 + 20}] 10.0 $bottom
 add_strap VDD [expr {$core_x0 + 70}] 8.0 $bottom
-for {set x [expr {$fec_x0 + 30}]} {$x + 150 < $fec_x1} {set x [expr {$x + 196}]} {
-  add_strap VDD_FEC $x 10.0 $fec_y0
-  add_strap VSS [expr {$x + 65}] 10.0 $bottom
-  add_strap VDD [expr {$x + 130}] 8.0 $bottom
+
+# FEC region: ten groups of a VDD_FEC and a VSS strap 14 um wide and a VDD
+# strap 8 um wide that passes over the region without cuts to feed the south
+# channel. The groups are spread evenly over the region's width, so that its
+# east end, beside the delay SRAMs, is fed as well as its middle
+set groups 10
+set group_pitch [expr {($fec_x1 - $fec_x0) / $groups}]
+for {set group 0} {$group < $groups} {incr group} {
+  set x [expr {$fec_x0 + $group * $group_pitch + 12.0}]
+  add_strap VDD_FEC $x 14.0 $fec_y0
+  add_strap VSS [expr {$x + $group_pitch / 3}] 14.0 $bottom
+  add_strap VDD [expr {$x + 2 * $group_pitch / 3}] 8.0 $bottom
 }
-for {set x [expr {$fec_x1 + 30}]} {$x + 110 < $core_x1} {set x [expr {$x + 200}]} {
-  add_strap VSS $x 10.0 $bottom
-  add_strap VDD [expr {$x + 100}] 8.0 $bottom
+
+# East of the region: five pairs of VSS and VDD straps 12 um wide over the
+# clamps, the transmit buffer's SRAM column and the east zone
+set east_x0 [expr {$fec_x1 + 30}]
+set east_pairs 5
+set east_pitch [expr {($core_x1 - 20 - $east_x0) / $east_pairs}]
+for {set pair 0} {$pair < $east_pairs} {incr pair} {
+  set x [expr {$east_x0 + $pair * $east_pitch}]
+  add_strap VSS $x 12.0 $bottom
+  add_strap VDD [expr {$x + $east_pitch / 2}] 12.0 $bottom
 }
 
 # Tie straps of VDD_FEC and VSS on TopMetal2 at the lane-band boundaries,
@@ -131,11 +210,10 @@ for {set band 1} {$band < 4} {incr band} {
 # header by a TopMetal1 jumper that passes the other headers without cuts.
 # Four VDD_FEC taps lie over the region, four VDD taps over the always-on
 # zones and six VSS taps along the edge. The jumper is 28 um wide, because
-# TopMetal1 wider than 30 um needs slits (rule Slt.c.TM1). The pin table's
-# generator lays the straps out the same way to place the taps
-set jumper_width 28.0
-set clearance 3.0
-
+# TopMetal1 wider than 30 um needs slits (rule Slt.c.TM1). The taps were
+# placed for release 4.0's straps and stay there; the straps above are laid
+# around their jumpers.
+#
 # A jumper may cover a strap of its own rail but must otherwise keep clear
 # of every strap, because a narrow gap to its own rail breaks TopMetal1
 # spacing, and a strap that sticks out of a jumper gets no cuts of its own

@@ -147,9 +147,10 @@ def signal_lines(pins, old_size, new_size):
 
 
 def strap_plan(core, fec_x0, fec_x1, die_height):
-    # Lay out the TopMetal1 straps as the grid script does, with the top end
-    # of each: VDD runs past its header to the core's top rail, the others
-    # stop at their headers
+    # Lay out the TopMetal1 straps of release 4.0's grid, for which the taps
+    # were placed, with the top end of each: VDD runs past its header to the
+    # core's top rail, the others stop at their headers. Later grids keep
+    # the taps and lay their straps around the jumpers
     core_x0, _, core_x1, core_y1 = core
     top = {"VSS": die_height - TAP_HEIGHT / 2 - HEADER_DROP["VSS"] + HEADER_HEIGHT / 2,
            "VDD_FEC": die_height - TAP_HEIGHT / 2 - HEADER_DROP["VDD_FEC"] + HEADER_HEIGHT / 2,
