@@ -334,16 +334,20 @@ $(VIEWS_DIR)/ir/drop.txt: $(VIEWS_IR_RAILS:%=$(VIEWS_SIGNOFF)/ir/%.log) $(VIEWS_
 	  cp $(VIEWS_SIGNOFF)/ir/$$rail.log $(VIEWS_SIGNOFF)/ir/$$rail.voltage.csv $(@D) || exit 1; \
 	done
 	limit=$$(sed -n 's/^ir_drop_pct *= *//p' $(VIEWS_LIMITS)); \
-	{ echo "Static IR drop of the final layout at the workload's power with core_clk and tx_clk at $(LINK_PERIOD) ns,"; \
-	  echo "from sign-off's ir check."; \
-	  echo "The specification allows 2% at 1.25 times the workload's power, which is $$limit%"; \
-	  echo "at the workload's power, because static drop is linear in current."; \
+	window=$$(python3 -c "import json, sys; f = json.load(open(sys.argv[1]))['figures']; \
+	  print(f\"{f['bench_sustained_from_ns']:.0f} to {f['bench_sustained_to_ns']:.0f} ns ({f['workload_ns']:.0f} ns)\")" \
+	  $(@D)/report.json) || exit 1; \
+	{ echo "Static IR drop of the final layout under sustained FEC-on traffic, with core_clk and tx_clk at"; \
+	  echo "$(LINK_PERIOD) ns, from sign-off's ir check. Power is the workload's from the first data word on"; \
+	  echo "tx_data to the last on rx_data, $$window of the run, at the typical corner."; \
+	  echo "The specification allows 2% at 1.25 times that power, which is $$limit% at that power,"; \
+	  echo "because static drop is linear in current."; \
 	  echo; \
-	  printf '%-8s %10s %16s %9s %10s\n' rail "power mW" "worst drop mV" "drop %" "limit %"; \
+	  printf '%-8s %10s %12s %16s %9s %10s\n' rail "power mW" "current mA" "worst drop mV" "drop %" "limit %"; \
 	  for rail in $(VIEWS_IR_RAILS); do \
 	    awk -F': *' -v rail=$$rail -v limit=$$limit '/^Total power/ { power = $$2 * 1000 } \
 	      /^Worstcase IR drop/ { drop = $$2 * 1000 } /^Percentage drop/ { percent = $$2 + 0 } \
-	      END { printf "%-8s %10.1f %16.2f %9.2f %10s\n", rail, power, drop, percent, limit }' $(@D)/$$rail.log; \
+	      END { printf "%-8s %10.1f %12.1f %16.2f %9.2f %10s\n", rail, power, power / 1.2, drop, percent, limit }' $(@D)/$$rail.log; \
 	  done; } > $@
 	cat $@
 
@@ -645,7 +649,8 @@ netsim: scan-shift xprop-bypass xprop-reset status-reset-netlist bc-stopped-netl
 # Whole sign-off from a clean checkout: every layout stage to GDS, the sign-off
 # command in all four modes at 156.25 MHz and at 137.5 MHz on the same layout,
 # and the project's own scripts on the final layout, with idle power at both
-# grades and the reset report's recovery at 137.5 MHz too.
+# grades, the reset report's recovery at 137.5 MHz too, and the power
+# breakdown and the grid trace from sign-off's instance powers.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change of the figures
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
@@ -653,7 +658,7 @@ signoff: $(FINAL_DEF)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG_G156) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k check-final check-final-fault netsim owncheck || status=1; \
+	$(MAKE) -k check-final check-final-fault netsim owncheck power-breakdown power-breakdown-fault grid-trace || status=1; \
 	$(MAKE) -k reset-report LINK_PERIOD=7.2727 || status=1; \
 	exit $$status
 

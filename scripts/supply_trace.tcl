@@ -600,9 +600,10 @@ proc count_crossings {rail pair cut_layers uppers lowers} {
 # grids, the Metal5 grids over the macros' Metal4 bars, and TopMetal1 down
 # to the Metal1 followpins through the stack
 puts "Counting cuts at the strap crossings. Each is held to the largest array that fits its overlap, as the"
-puts "specification's Power grid section sizes them: 250 from a tap or header to a 50 um jumper, 50 and 40 from"
-puts "a header to a 10 and an 8 um strap, 11 then 24 a layer from a 10 um strap to a followpin (8 um: 9 then 19),"
-puts "66 from a 10 um strap to a 5 um macro strap, and 90 or 60 from a macro strap to a 4.42 or 2.81 um bar"
+puts "specification's Power grid section sizes them: 140 from a tap or header to a 28 um jumper, 70, 60, 50 and 40"
+puts "from a 20 um header to a 14, 12, 10 and 8 um strap (35 from a 10 um tie strap to a 14 um strap), 16, 13, 11"
+puts "and 9 then 34, 29, 24 and 19 a layer from such a strap to a followpin, 96, 78 and 66 from a 14, 12 and 10 um"
+puts "strap to a 5 um macro strap, and 90 or 60 from a macro strap to a 4.42 or 2.81 um bar"
 set ::crossings [dict create]
 foreach rail $rails {
   set top2 [shapes_of $rail TopMetal2 *]
