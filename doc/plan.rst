@@ -2097,20 +2097,44 @@ Power grid
 ----------
 
 The grid is sized for the specification's IR-drop limit of 2% at 1.25 times
-the workload's power. Static drop is linear in current, so this is 1.6%, or
-19.2 mV at 1.2 V, at the workload's power, for each of ``VDD``, ``VDD_FEC``
-and ``VSS``. The design is flat, so the limit is the block's whole share,
-and timing across levels is the same run as the top's.
+the power of sustained FEC-on traffic with every codeword at the correction
+limit. Static drop is linear in current, so this is 1.6%, or 19.2 mV at
+1.2 V, at that power, for each of ``VDD``, ``VDD_FEC`` and ``VSS``. The
+design is flat, so the limit is the block's whole share.
 
-Release 4.0 builds the grid with the same script in a core 26.46 um
-shorter and 43.20 um narrower. The taps stand where the pin table puts
-them, and the grid script stops if a tap's jumper cannot reach its own
-rail's header clear of the other rails' straps. Sign-off measured 0.78%,
-1.12% and 0.93% on ``VDD``, ``VDD_FEC`` and ``VSS`` at 156.25 MHz (0.83%,
-1.08% and 1.07% in release 3.1) and 0.69%, 0.99% and 0.83% at 137.5 MHz.
-The drop on ``VDD_FEC`` rose slightly where the shorter straps were
-expected to lower it: its worst point moved to the region's east edge in
-lane 1, far from the nearest ``VDD_FEC`` tap.
+The load
+~~~~~~~~
+
+Sign-off takes the power of the workload test in mode ``fec`` at the typical
+corner, counted from the edge that sends the workload's first data word on
+``tx_data`` to the edge that samples its last data word on ``rx_data``. The
+bench prints the two edges as ``sustained_from_ns`` and ``sustained_to_ns``.
+The window holds 2,893 core cycles at both grades: the 26 data blocks of 120
+words less the FEC latency of 225 cycles. Every unit holds a data block
+throughout, and the eight streaming SRAMs write and read every cycle.
+
+============ =========== =========== ============ ============ ============
+grade        window      power       ``VDD_FEC``  ``VDD``      ``VSS``
+============ =========== =========== ============ ============ ============
+156.25 MHz   18,519 ns   124.8 mW    68.8 mA      35.2 mA      104.0 mA
+137.5 MHz    21,043 ns   109.9 mW    60.5 mA      31.0 mA      91.6 mA
+============ =========== =========== ============ ============ ============
+
+The figures are sign-off's on the release 4.1 layout (trial 31h), currents
+at 1.2 V. The SRAMs draw 41.3 mW of the 124.8, half on each supply: the four
+delay SRAMs in the FEC region and the four transmit SRAMs in the east
+column.
+
+Up to release 4.0 sign-off averaged power over the whole workload run,
+about half of which carries no data, and the grid was judged at 70.3 mW.
+Under the window, release 4.0's layout reads 2.03% on ``VDD_FEC`` and 1.68%
+on ``VSS`` at 156.25 MHz and 1.79% on ``VDD_FEC`` at 137.5 MHz, so the IR
+target was missed in releases 1.0 to 4.0. Release 4.1 redesigns the straps
+for the sustained load. Record 030 traces release 4.0's drop, and record
+031 the trials.
+
+Layers and taps
+~~~~~~~~~~~~~~~
 
 ============= ================================================================
 layer         use
@@ -2134,11 +2158,14 @@ be a closed network that no current enters, as *Power Planning:
 Connectivity, Grid Creation, Checks and Handoff* (section 4, Supply entry)
 points out. Below the taps each rail has a TopMetal2 header 20 um tall
 across its extent in the north strip, centred 30 um (``VSS``), 55 um
-(``VDD_FEC``) and 80 um (``VDD``) below the taps' centre line. A tap reaches its own header through a TopMetal1
-jumper 50 um wide that passes under the other headers without cuts, and
-every TopMetal1 strap of the rail starts at its header. Tie straps of
-``VDD_FEC`` and ``VSS`` on TopMetal2 at the lane-band boundaries spread
-uneven current between straps and are left out of the estimate.
+(``VDD_FEC``) and 80 um (``VDD``) below the taps' centre line. A tap reaches
+its own header through a TopMetal1 jumper 28 um wide that passes under the
+other headers without cuts, and every TopMetal1 strap of the rail starts at
+its header. Tie straps of ``VDD_FEC`` and ``VSS`` on TopMetal2, 10 um tall at
+the lane-band boundaries, share current between the region's straps. The
+taps stand where the pin table puts them (release 4.0's), and the grid
+script stops if a tap's jumper cannot reach its header clear of the other
+rails' straps.
 
 Cell supply pins are connected by domain, those inside ``u_fec`` to
 ``VDD_FEC``. A blanket connection by pin name would short the two supplies
@@ -2147,30 +2174,57 @@ Violations on Auto-generated layout using Innovus* shows the opposite
 failure, where its first reply traces short markers on VDD to cell supply
 pins that were not tied to the global supply net.
 
+Straps
+~~~~~~
+
+=================== ============================== ========== =============
+zone                straps                         pitch      TopMetal1
+                                                              power metal
+=================== ============================== ========== =============
+FEC region          10 groups: ``VDD_FEC`` 14 um,  150.7 um   24%
+(1,506.72 um wide)  ``VSS`` 14 um, ``VDD`` 8 um
+                    passing over
+east of the region  5 pairs: ``VSS`` 12 um,        112.0 um   21%
+(clamps, transmit   ``VDD`` 12 um
+SRAMs, east zone)
+west zone           1 pair: ``VSS`` 10 um,         --         15%
+                    ``VDD`` 8 um
+=================== ============================== ========== =============
+
+The groups are spread evenly over the region's whole width, the first 12 um
+in from its west edge, so that the east end beside the delay SRAMs is fed
+as well as the middle. Release 4.0's layout of a group every 196 um, placed
+only while a whole group fitted, left the east 291 um of the region without
+a ``VDD_FEC`` strap once the core had narrowed. Within a group ``VSS`` and
+``VDD`` follow a third and two thirds of the pitch after ``VDD_FEC``. A strap
+that would come within 3 um of another rail's jumper, or cross its own
+rail's jumper without lying inside it, moves in 2 um steps to the nearest
+place that clears it, keeping 4 um from other straps. Eleven straps move so,
+by 2 to 24 um. Straps stand on whole microns from the core's west edge:
+off that grid the grid generator drops cut arrays.
+
 As read from the kit's technology LEF (``sg13g2_tech.lef``), the sheet
 resistances are 0.135 ohm/sq on Metal1, 0.103 ohm/sq on Metal2 to Metal5,
 0.021 ohm/sq on TopMetal1 and 0.0145 ohm/sq on TopMetal2. A cut is 20 ohm on
 Via1 to Via4 (0.19 um, spaced 0.22 um in a row and 0.29 um in an array),
 4 ohm on TopVia1 (0.42 um, spaced 0.42 um) and 2.2 ohm on TopVia2 (0.9 um,
-spaced 1.06 um).
-
-The first estimate of the workload is 95 mW, about 53 mA on ``VDD_FEC``
-over the FEC region (1.37 mm2, 38.7 mA/mm2), 28 mA on ``VDD`` over the
-always-on zones (1.62 mm2, 17.3 mA/mm2) and 81 mA returning on ``VSS``. Each
-crossing needs a cut array, because a single Via1 cut is worth 20 ohm. The
-arrays follow the bound per axis of section 9.2 of the guide, floor((span -
-2 x enclosure + spacing) / (cut + spacing)), which you can use to check any
-crossing, and the project's supply trace counts them against this table.
+spaced 1.06 um). Each crossing needs a cut array, because a single Via1 cut
+is worth 20 ohm. The arrays follow the bound per axis of section 9.2 of the
+guide, floor((span - 2 x enclosure + spacing) / (cut + spacing)), and the
+project's supply trace counts every crossing against it.
 
 =================================================== =========================== ==============
 crossing                                            array                       resistance
 =================================================== =========================== ==============
-tap or header to 50 um jumper (TopVia2)             25 x 10 = 250               0.009 ohm
-header to 10 um strap (TopVia2)                     5 x 10 = 50                 0.044 ohm
-header to 8 um strap (TopVia2)                      4 x 10 = 40                 0.055 ohm
-10 um strap to followpin (TopVia1, Via4 to Via1)    11, then 24 on each layer   3.70 ohm
+tap or header to 28 um jumper (TopVia2)             14 x 10 = 140               0.016 ohm
+20 um header to 14 um strap (TopVia2)               7 x 10 = 70                 0.031 ohm
+20 um header to 12, 10 or 8 um strap (TopVia2)      60, 50 or 40                0.037 to 0.055 ohm
+10 um tie strap to 14 um strap (TopVia2)            7 x 5 = 35                  0.063 ohm
+14 um strap to followpin (TopVia1, Via4 to Via1)    16, then 34 on each layer   2.60 ohm
+12 um strap to followpin                            13, then 29 on each layer   3.07 ohm
 8 um strap to followpin                             9, then 19 on each layer    4.65 ohm
-10 um strap to 5 um Metal5 macro strap (TopVia1)    11 x 6 = 66                 0.061 ohm
+14 or 12 um strap to 5 um Metal5 macro strap        96 or 78                    0.042 or 0.051 ohm
+(TopVia1)
 Metal5 strap to 4.42 um or 2.81 um bar (Via4)       10 x 9 = 90 or 10 x 6 = 60  0.22 or 0.33 ohm
 =================================================== =========================== ==============
 
@@ -2179,55 +2233,80 @@ pad under TopVia1 is widened to 0.62 um to enclose a cut. Each macro has
 Metal5 straps 5 um wide for each rail, crossing both its ``VDD!`` bars
 (y 0 to 47 um) and its ``VDDARRAY!`` bars (y 53 to 137 um).
 
+Estimate
+~~~~~~~~
+
 A strap fed at one end carries the current I_s of its share of the zone. It
 drops I_s x R over its unloaded length L_u and half of I_s x R over the
-loaded length L_l, with R = 0.021 / w ohm per um. The straps dominate, so
-they get most of the budget. The rest goes to the taps, jumpers and headers
-(tap current split both ways along a 20 um header), the strap cuts, and the
-followpins between straps (j x r x (p/2)^2 / 2 at mid-pitch, with j the
-current per um of rail over two rows of 3.78 um).
+loaded length L_l, with R = 0.021 / w ohm per um. The rest goes to the taps,
+jumpers and headers, the strap cuts, and the followpins between straps
+(j x r x (p/2)^2 / 2 at mid-pitch, with j the current per um of rail over two
+rows of 3.78 um).
 
 .. code-block:: text
 
-   VDD_FEC  7 straps, w 10 um, pitch 196 um, I_s = 53 / 7 = 7.57 mA
-            L_u = 210 um (header to region), L_l = 1,000 um
-            strap   7.57 x 0.021 / 10 x (210 + 500)           11.29 mV
-            entry   13.25 mA a tap, jumper 55 um, header       0.95 mV
-            cuts    7.57 mA x 0.044 ohm                        0.33 mV
-            rails   0.45 mV followpin, 0.22 mV stack           0.67 mV
-            total                                             13.2 mV
-   VSS      as VDD_FEC over the region, pitch 200 um elsewhere
-            region straps, cuts and rails                     12.3 mV
-            return of the north strip and south channel        1.17 mV
-            entry   13.5 mA a tap, jumper 30 um, header        0.86 mV
-            total                                             14.3 mV
-   VDD      w 8 um, pitch 200 um, one strap in the west zone
-            west zone, 4.48 mA below the header, L_l = 1,295 um
-            strap   4.48 x 0.021 / 8 x 1,295 / 2              7.62 mV
-            entry   7 mA a tap, jumper 80 um, header           0.71 mV
-            cuts and rails                                     0.58 mV
-            total                                              8.9 mV
-            south channel over the region, 0.37 mA a strap     1.21 mV
+   VDD_FEC  10 straps, w 14 um, pitch 150.7 um, I_s = 68.8 / 10 = 6.88 mA
+            L_u = 200 um (header to region), L_l = 1,051 um
+            strap   6.88 x 0.021 / 14 x (200 + 525)            7.48 mV
+            entry   17.2 mA a tap, jumper 55 um, header        1.24 mV
+            cuts    6.88 mA x 0.031 ohm                        0.21 mV
+            rails   0.30 mV followpin, 0.14 mV stack           0.44 mV
+            total                                              9.4 mV
+   VSS      as VDD_FEC over the region, L_u = 222 um           7.71 mV
+            entry   17.3 mA a tap, jumper 30 um, header        1.10 mV
+            cuts and rails                                     0.65 mV
+            total                                              9.5 mV
+   VDD      east of the region, 5 straps of 12 um, 24.8 mA
+            in the zone, L_l = 1,310 um from the header
+            strap   5.0 x 0.021 / 12 x 1,310 / 2               5.73 mV
+            entry   8.8 mA a tap, jumper 80 um, header          0.80 mV
+            cuts and rails                                     0.60 mV
+            total                                              7.1 mV
 
-========== ============= ============= =================== ====================
-rail       strap width   pitch         drop at workload    reserve of 19.2 mV
-========== ============= ============= =================== ====================
-VDD_FEC    10 um         196 um        13.2 mV             6.0 mV
-VSS        10 um         196 to 200 um 14.3 mV             4.9 mV
-VDD        8 um          200 um        8.9 mV              10.3 mV
-========== ============= ============= =================== ====================
+The estimate holds the region's current as uniform. Sign-off measured
+8.74 mV (0.73%) on ``VDD_FEC``, 9.48 mV (0.79%) on ``VSS`` and 8.18 mV
+(0.68%) on ``VDD`` at 156.25 MHz, and 0.64%, 0.70% and 0.60% at 137.5 MHz,
+on the release layout. Every current stays below a tenth of the LEF's
+average current-density limits (0.49 mA/um on a 14 um ``VDD_FEC`` strap
+against 15 mA/um).
 
-The reserve covers current that is not uniform, the solver column and the
-syndrome trees in the region and the receive aligner in the west zone. The
-``VDD`` reserve holds the west zone at twice the average density (17.1 mV).
-Over the FEC region TopMetal1 carries 14% power metal (10 + 10 + 8 um every
-200 um), and 9% elsewhere. A ``VDD_FEC`` coverage of 3.5%, the first guess,
-would spend the whole budget on the straps. Every current stays below a
-tenth of the LEF's average current-density limits (0.76 mA/um on a
-``VDD_FEC`` strap against 15 mA/um).
+Where the drop is spent
+~~~~~~~~~~~~~~~~~~~~~~~
 
-This is a hand estimate that sizes the grid. As section 11 of the guide
-says, it is not a result. Sign-off's grid and ir checks measure the drop on
-each rail from the taps with the workload's activity, and a project script
-traces each rail from its taps to every cell and macro supply pin and counts
-the cuts at every strap crossing.
+``make grid-trace`` solves each rail's network at sign-off's instance
+powers, fed at the taps, and splits the drop of the worst cell pin and the
+worst SRAM supply pin over layers and cuts. Its solver reads 1.07 to 1.27
+times sign-off's drop, so it compares grids and locates the drop but does
+not replace sign-off's figure. At 156.25 MHz on the release layout:
+
+=========================== ========= ========= ========= ========= ========= =========
+stage, mV                   VDD_FEC   VDD_FEC   VSS cell  VSS       VDD cell  VDD
+                            cell      SRAM                SRAM                SRAM
+=========================== ========= ========= ========= ========= ========= =========
+TopMetal1 straps, jumpers   6.88      7.75      8.44      7.63      5.87      5.82
+Metal1 followpins           2.63      0.04      1.00      0.09      1.03      0.36
+TopMetal2 taps, headers     0.55      0.53      0.49      0.34      0.61      0.61
+TopVia2 cuts                0.71      0.69      0.61      0.59      0.51      0.51
+Metal5 macro grids          0.03      0.33      0.09      0.17      0.31      0.41
+Via1 to Via4, TopVia1       0.27      0.06      0.29      0.09      0.21      0.06
+Metal2 to Metal4            0.05      0.09      0.15      0.24      0.10      0.11
+total                       11.16     9.48      11.07     9.15      8.71      7.92
+place (um)                  1192, 594 1628, 239 905, 38   1234, 239 2252, 216 2259, 243
+=========================== ========= ========= ========= ========= ========= =========
+
+Each rail's worst point is fed from its taps through the 28 um jumper (140
+TopVia2 cuts at each end), the rail's header, the header's 70 TopVia2 cuts
+into a 14 um strap (60 into a 12 um strap east of the region), the strap
+down to the point's row, and 16 TopVia1 and 34 cuts of each of Via4 to Via1
+into the followpin, or for an SRAM pin 96 TopVia1 cuts into a 5 um Metal5
+strap and 90 or 60 Via4 cuts into the bar. The ``VDD_FEC`` cell lies in
+lane 1 west of the delay SRAM, the ``VDD_FEC`` SRAM pin at the east end of
+lane 0's delay SRAM, the ``VSS`` cell in the south channel, and the ``VDD``
+points at the south-east corner in the transmit SRAM column. The straps
+take two thirds to four fifths of every path, and cuts at the crossings
+under 1.2 mV.
+
+This sizes and locates the drop. Sign-off's grid and ir checks measure it
+on each rail from the taps with the workload's activity, and the project's
+supply trace follows each rail from its taps to every cell and macro supply
+pin and counts the cuts at every strap crossing.
