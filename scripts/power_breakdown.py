@@ -16,9 +16,10 @@ HEADER = ['instance', 'cell', 'internal_w', 'switching_w', 'leakage_w', 'total_w
 SUPPLY_V = 1.2
 FEC_PREFIX = 'u_fec/'
 
-# The power tool reports the antenna diodes at about -0.5 pW, so totals down
-# to -10 pW are taken as rounding noise.
-NEGATIVE_NOISE_W = 1e-11
+# The antenna diode's Liberty tables give it a small negative internal power
+# on a toggling net (-53 pW on the tx_clk input's diode at 6.4 ns), so
+# totals down to -1 nW are taken as the tables' own and not as a fault.
+NEGATIVE_NOISE_W = 1e-9
 
 # The power tool keeps a cell's power in single precision, so a macro's total
 # can differ from its three parts by about 1e-7 of itself.
