@@ -549,7 +549,7 @@ GRID_TRIAL_DEF ?=
 
 grid-trace:
 	mkdir -p $(GRID_TRACE_DIR)
-	rm -f $(GRID_TRACE_DIR)/*.sp $(GRID_TRACE_DIR)/*.txt
+	rm -rf $(GRID_TRACE_DIR)/*.sp $(GRID_TRACE_DIR)/*.txt $(GRID_TRACE_DIR)/VDD $(GRID_TRACE_DIR)/VDD_FEC $(GRID_TRACE_DIR)/VSS
 	if [ -n "$(GRID_TRIAL_DEF)" ]; then \
 	  $(LAYOUT_VIEWS) LAYOUT_DEF=$(GRID_TRIAL_DEF) TRIAL_DEF=$(GRID_TRACE_DIR)/trial.def \
 	    $(LAYOUT_TCL) scripts/regrid.tcl > $(GRID_TRACE_DIR)/regrid.log 2>&1 || { tail -20 $(GRID_TRACE_DIR)/regrid.log; exit 1; }; \

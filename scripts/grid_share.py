@@ -47,6 +47,9 @@ def read_network(path):
 
 
 def solve(lines, stem):
+    for old in (stem + '.raw', stem + '.log'):
+        if os.path.exists(old):
+            os.remove(old)
     with open(stem + '.cir', 'w') as deck:
         deck.write('* supply network\n')
         deck.writelines(lines)

@@ -44,6 +44,9 @@ while {[gets $table line] >= 0} {
   if {$inst eq "NULL"} {
     error "instance $name of the power table is not in the layout"
   }
+  if {[info exists seen([$inst getName])]} {
+    error "instance $name is listed twice in the power table"
+  }
   set_pdnsim_inst_power -inst $name -power $power
   set seen([$inst getName]) 1
   set total [expr {$total + $power}]
