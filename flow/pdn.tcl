@@ -149,23 +149,24 @@ proc strap_fits {net x0 x1} {
   return 1
 }
 
-# Draw a strap at the nearest place to its planned one that fits, on whole
-# microns from the core's edge, where the grid generator keeps its cuts
+# Draw a strap at the nearest place to its planned one that fits, at most
+# 30 um away. Straps stand on whole microns from the core's west edge: a
+# trial off that grid lost 406 cut arrays in the grid generator
 proc add_strap {net x0 width y0} {
   set x0 [expr {$::core_x0 + round($x0 - $::core_x0)}]
-  for {set step 0} {$step <= 60} {incr step} {
+  for {set step 0} {$step <= 15} {incr step} {
     foreach shift [list [expr {2.0 * $step}] [expr {-2.0 * $step}]] {
       set x [expr {$x0 + $shift}]
       if {[strap_fits $net $x [expr {$x + $width}]]} {
         set y1 [strap_top $net]
         supply_shape $net TopMetal1 $x $y0 [expr {$x + $width}] $y1
         lappend ::straps [list $net $x [expr {$x + $width}] $y0 $y1]
-        puts [format "Strap %s at x %.2f, %.1f um wide" $net $x $width]
+        puts [format "Strap %s at x %.2f, %.1f um wide, %+.0f um from its plan" $net $x $width $shift]
         return
       }
     }
   }
-  utl::error FLW 933 "No room for a $width um $net strap within 120 um of x $x0."
+  utl::error FLW 933 "No room for a $width um $net strap within 30 um of x $x0."
 }
 
 # West zone: one pair
