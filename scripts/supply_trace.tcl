@@ -603,7 +603,8 @@ puts "Counting cuts at the strap crossings. Each is held to the largest array th
 puts "specification's Power grid section sizes them: 140 from a tap or header to a 28 um jumper, 70, 60, 50 and 40"
 puts "from a 20 um header to a 14, 12, 10 and 8 um strap (35 from a 10 um tie strap to a 14 um strap), 16, 13, 11"
 puts "and 9 then 34, 29, 24 and 19 a layer from such a strap to a followpin, 96, 78 and 66 from a 14, 12 and 10 um"
-puts "strap to a 5 um macro strap, and 90 or 60 from a macro strap to a 4.42 or 2.81 um bar"
+puts "strap to a 5 um macro strap (54 from an 8 um strap), 32 then 68 a layer from a 28 um jumper to a followpin"
+puts "and 192 to a macro strap, and 90 or 60 from a macro strap to a 4.42 or 2.81 um bar"
 set ::crossings [dict create]
 foreach rail $rails {
   set top2 [shapes_of $rail TopMetal2 *]
