@@ -629,14 +629,15 @@ foreach mode $modes {
 
 # IR: sign-off's report of each rail within the limit stated beside it
 set drop [read_file $views/ir/drop.txt]
-if {![regexp {2% at 1.25 times the workload's power, which is (\S+)%} $drop -> limit] || abs($limit * 1.25 - 2.0) > 1e-9} {
-  fault "ir/drop.txt does not state the specification's 2% at 1.25 times the workload's power beside its limit"
+if {![regexp {2% at 1.25 times that power, which is (\S+)% at that power} $drop -> limit] || abs($limit * 1.25 - 2.0) > 1e-9 ||
+    ![regexp {from the first data word on\s+tx_data to the last on rx_data} $drop]} {
+  fault "ir/drop.txt does not state the sustained window and the specification's 2% at 1.25 times its power beside its limit"
   set limit 0
 }
 set figures {}
 foreach rail {VDD VDD_FEC VSS} {
   set log [read_file $views/ir/$rail.log]
-  if {![regexp {Percentage drop\s*:\s*(\S+) %} $log -> percent] || ![regexp -line "^$rail\\s+\\S+\\s+\\S+\\s+(\\S+)\\s" $drop -> stated]} {
+  if {![regexp {Percentage drop\s*:\s*(\S+) %} $log -> percent] || ![regexp -line "^$rail\\s+\\S+\\s+\\S+\\s+\\S+\\s+(\\S+)\\s" $drop -> stated]} {
     fault "the IR report of $rail is missing or unread"
     continue
   }
@@ -653,7 +654,7 @@ if {![regexp {"[^"]*rtmr\.def":\s*"([0-9a-f]+)"} $report -> judged] || $judged n
 if {![regexp {"ir":\s*\{\s*"status":\s*"(\w+)"} $report -> status] || $status ne "pass"} {
   fault "sign-off's ir check did not pass in the run of the IR reports"
 }
-puts "IR ir/drop.txt: [join $figures {, }] at the workload's power, against $limit%, which is the specification's 2% at 1.25 times that power"
+puts "IR ir/drop.txt: [join $figures {, }] under sustained traffic, against $limit%, which is the specification's 2% at 1.25 times that power"
 
 # Supply trace: the project's trace of every rail, with its cut counts
 set trace [string trim [read_file $views/supply_trace.txt]]
