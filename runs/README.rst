@@ -150,6 +150,16 @@ run commit           stage reached    WNS (ns)  TNS (ns) hold (ns)  overflow DRC
                      SIGNOFF PASS,
                      every script,
                      views pass
+31h 013cb16 (4.0's   final, sign-off  +0.286    0        +0.073     0        0     1,440,952   46.82%
+    netlist)         power, IR,
+                     slack and
+                     electrical pass
+32a 358e139          whole sign-off   +0.286    0        +0.073     0        0     1,440,952   46.82%
+                     of both grades
+                     with --record,
+                     SIGNOFF PASS,
+                     every script,
+                     views pass
 === ================ ================ ========= ======== ========== ======== ===== =========== =====
 
 The first four rows ran on working copies of c3ec6b8 with the change named
@@ -231,6 +241,19 @@ of ``rtmr_g156``. Record 027 breaks release 3.1's area down and adds no row. Run
 4.0's run (record 029), ``make signoff`` with ``--record`` on a clean
 checkout of 8009402 in 2 hours 2 minutes 24 s on 8 threads, with ``make
 views`` on the same checkout; its setup is ``rtmr_g156``'s at 6.4 ns.
+
+Records 030 and 031 measure release 4.0's layout under sustained traffic
+and compare grids for it. Run 30a is ``signoff run --only power,ir`` of both
+grades on release 4.0's final layout and run 30b ``make grid-trace`` on it;
+runs 31a to 31g draw trial grids under release 4.0's cells and add no row,
+since they build no layout. Run 31h is ``make final THREADS=8`` at 013cb16
+in a scratch build folder holding release 4.0's synthesized netlist, 12
+minutes 52 s to GDS, judged by ``signoff run --only power,ir`` of both
+grades and ``--only slack,electrical`` of ``rtmr_g156``; global routing left
+20 tracks over on 19 gcell edges, none short of tracks (11 on 9 in release
+4.0). Run 32a is release 4.1's run (record 032), ``make signoff`` with
+``--record`` on a clean checkout of 358e139 in 2 hours 53 minutes 20 s on 8 threads, with
+``make views`` on the same checkout; its setup is ``rtmr_g156``'s at 6.4 ns.
 
 The whole flow from floorplan to GDS takes one and a half to two minutes on
 8 threads (clock trees 27 to 40 s, global routing 7 to 25 s, detailed
