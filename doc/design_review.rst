@@ -838,3 +838,136 @@ drive three lanes' Chien loads directly (sign-off's timing of the release
 layout covers it), antennas on the held tie nets (sign-off's antenna check
 covers them), and whether the highest synthesis effort changes the
 four-state netlist runs (``make netsim`` on the release layout covers it).
+
+Release 4.1
+-----------
+
+Release 4.1 windows sign-off's power, and the IR check with it, to
+sustained traffic and mends the grid where a rail misses. The change
+request was reviewed by reading, before it was filed, against the
+requirements, the plan, release 4.0's records, sign-off configuration,
+bench, case files, idle-power script and SRAM Liberty, and was split as P1
+to P5 state. P2 and P4 belong to the power recovery after this release.
+
+=== ======== ============================ ============================== ===========================
+id  severity failing case                 fix                            test or run
+=== ======== ============================ ============================== ===========================
+P1  high     Sign-off averaged power over Both limits files window power ``signoff run --only
+             the whole workload run, of   from the bench's FIGURE        power,ir`` on release
+             which about half carries no  ``sustained_from_ns`` (first   4.0's layout at both
+             data, and judged the IR drop data word out on ``tx_data``)  grades: 2.03% on
+             at that power, well below    to ``sustained_to_ns`` (last   ``VDD_FEC`` and 1.68% on
+             the sustained load, since    data word in on ``rx_data``),  ``VSS`` at 6.4 ns (run
+             release 1.0                  at least 2,800 core cycles.    30a); the grid trials
+                                          The grid is redesigned for the (record 031); the release
+                                          load                           run, SIGNOFF PASS at both
+                                                                         grades (run 32a)
+P2  high     The utilization check holds  The check holds die and core   the power recovery's
+             the final layout to 46.5% to equal to release 4.0's and at  ``make check-final`` and
+             47.0%, so a power recovery   most 47.0%, and its fault case ``make check-final-fault``;
+             that removes about 10,000    fails on the outline           not in release 4.1, whose
+             um2 fails it in the chip's                                  layout holds release 4.0's
+             fixed outline                                               cells and passes the band
+P3  high     The measurement was left     The locked ``[power]`` names   ``signoff validate`` of
+             open: the project's files    the workload with its          both configurations and
+             could add a power window, a  plusargs and the window keys,  ``signoff lock`` (pass);
+             typical corner with another  ``fill.hex`` is locked with    the project's
+             Liberty or extraction, or a  the workload's case files, and configuration files hold
+             macro Liberty, and the       the project's files add no     no ``[power]``,
+             unlocked design file could   ``[power]``, ``[[corner]]`` or ``[[corner]]`` or macro
+             point the workload at other  macro ``lib``                  ``lib``, and the bench's
+             case files                                                  plusargs name no case
+                                                                         folder; record 030 quotes
+                                                                         the Liberty files of
+                                                                         sign-off's power log
+P4  medium   The SRAMs' share is fixed by The recovery's budget is       the power recovery's
+             the traffic, so a 10% cut    written against standard-cell  breakdown and budget;
+             needs about 17% of           power under traffic, 137.5 MHz release 4.1's breakdown
+             standard-cell power, and a   binding, and every trial is    (``make power-breakdown``,
+             saving that scales with the  measured with sign-off's power records 030 and 032) gives
+             clock shrinks at 137.5 MHz   at both grades                 the standard-cell power
+P5  medium   A power goal locked before   No power goal is locked in     the lock carries no goal
+             the breakdown could not be   release 4.1; its breakdown     on ``power_mw``; records
+             mended                       comes first                    030 and 032
+=== ======== ============================ ============================== ===========================
+
+A reviewer who had no part in them read the bench, grid and flow changes
+of release 4.1 against the plan and the records, parsed the trial layout's
+DEF and compared the grid trace pin by pin with sign-off's voltages. The
+bench change is the only one in the bench, and the two figures mark the
+edge that sends the first data word and the edge that samples the last. If
+no data block is matched the figures are not printed, the bench fails, and
+sign-off stops on the missing figure. Every strap keeps 3.02 to 4.8 um from
+another rail's jumper, the five straps under their own rail's jumper lie
+inside it, the closest straps are 14 um apart, no ``VDD`` cut lies in the
+FEC region, and the split of the drop is exact on the network it solves,
+ground rail included. The grid costs 8% of global routing's capacity on
+Metal2 and Metal4 and 15% on TopMetal1; use rose from 22.6% to 24.0% and
+timing did not suffer.
+
+=== ======== ============================ ============================== ===========================
+id  severity failing case                 fix                            test or run
+=== ======== ============================ ============================== ===========================
+W1  high     The power breakdown stopped  Negative totals down to -1 nW  ``make power-breakdown``
+             on the new layout's tables:  are taken as the tables' own;  and its fault cases on
+             the antenna diode on the     the fault copy's -1 mW still   trial 31h's tables; the
+             ``tx_clk`` input draws -53   fails                          release run's ``make
+             pW by its Liberty tables, so                                signoff`` (run 32a)
+             ``make signoff`` would have
+             ended in a failure
+W2  medium   The grid trace reads 1.07 to The trace is stated as an      record 031 gives both on
+             1.27 times sign-off's drop   estimate that compares grids   the routed trial; the plan
+             and puts the worst           and locates the drop; every    and the tools notes state
+             ``VDD_FEC`` pin mid-region   figure judged against the      the ratio
+             where sign-off finds it at   limit is sign-off's
+             the east edge; its split is
+             exact only on its own
+             network
+W3  low      ``sustained_to_ns`` adds 119 None: the error is 0.0004% of  record 032
+             periods of 7.2727 ns to word the window and the bench is
+             0's edge, but the simulator  locked again
+             runs the clock at 7.272 ns,
+             so the figure is 83 ps late
+W4  low      The comment that straps on   The comment states only what   read in ``flow/pdn.tcl``
+             whole microns keep their     was seen: a trial off that
+             cuts was not shown: release  grid lost 406 cut arrays
+             4.0's east straps were not
+             on whole microns
+W5  low      A strap could move up to 120 Each strap's move is reported, the floorplan log of the
+             um from its plan, unseen;    and more than 30 um stops the  release run
+             the largest move leaves 173  grid (the largest is 24 um)
+             um between two ``VDD_FEC``
+             straps
+W6  low      The region's last            None in release 4.1, whose     open in the README
+             ``VDD_FEC`` strap stands 125 worst drop is 0.79%
+             um from its east edge (12 at
+             the west), east of the
+             region the last ``VSS`` and
+             ``VDD`` straps stand 120 and
+             64 um from the core's edge,
+             where the worst ``VDD`` and
+             ``VSS`` pins lie, and nine
+             ``VSS`` straps have no cuts
+             to the core's top rail
+W7  low      The grid trace could read an Each rail's folder and each    ``make grid-trace`` in the
+             earlier run's solution if    solution are cleared first,    release run
+             the circuit simulator wrote  and a row listed twice stops
+             none, and an instance listed the probe
+             twice was counted twice
+W8  low      926 um of clock wire on 6    None: sign-off's clock and     the release run's
+             nets lost its non-default    electrical checks judge the    ``clocks`` and
+             rule (17 um in release 4.0), wires                          ``electrical`` (run 32a);
+             890 um of it on a ``tx_clk``                                open in the README
+             branch's TopMetal1 run over
+             the transmit SRAM column
+W9  low      ``scripts/pin_table.py``     Its comment says so; a new     read in the script
+             places taps for release      outline must lay out straps
+             4.0's straps, which are no   and taps together again
+             longer drawn
+W10 low      The README's targets table   Added                          read in the README and the
+             had no line for ``make                                      supply trace's heading
+             grid-trace``, and the supply
+             trace's heading left out the
+             jumpers' and 8 um straps'
+             arrays
+=== ======== ============================ ============================== ===========================

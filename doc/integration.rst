@@ -11,25 +11,62 @@ and the south edge has no pins. The block is flat and is handed over as one
 hard macro with its own power grid. Its outline is the die of *Link retimer
 datapath*, section Floorplan, 1.6 times as wide as it is tall.
 
-The main line builds release 4.0, which runs at 137.5 MHz or at 156.25 MHz
-on one layout in a smaller outline than earlier releases (section
-Releases). Its layout figures in section Releases come from the sign-off
-run of commit 8009402 at both grades (run 29a, record 029) and the
-project's scripts on the same layout, release 3.1's from run 25e (record
-025) and release 3.0's from run 24a (record 024). Where a later section
-gives the figures of an earlier release, it names its run. The other
-figures that a layout run can change, in the sections Supplies, Clocks and
-port budgets, Resets, Scan test and Spare cells, come from the sign-off run
-of release 2.0 recorded in *Layout runs* (run 19c, record 019). Release
-2.1, the metal-only ECO built on it, has the same figures unless a section
-says otherwise (run 21a, record 021). They are read from its final DEF, its
-sign-off reports and the output of the project's scripts on the same
-layout. Releases 1.0 to 3.1 have release 1.0's outline, pins and taps.
-Release 4.0 keeps each edge's pins in release 1.0's order, spread over its
-own edges (section Pins).
+The main line builds release 4.1, which runs at 137.5 MHz or at 156.25 MHz
+on one layout in release 4.0's outline (section Releases). Its layout
+figures in sections Releases and Supplies come from the sign-off run of
+commit 358e139 at both grades (run 32a, record 032) and the project's
+scripts on the same layout, release 4.0's from run 29a (record 029) and
+its power and drop under sustained traffic from run 30a (record 030),
+release 3.1's from run 25e (record 025) and release 3.0's from run 24a
+(record 024). Where a later section gives the figures of an earlier
+release, it names its run. The other figures that a layout run can change,
+in the sections Clocks and port budgets, Resets, Scan test and Spare cells,
+come from the sign-off run of release 2.0 recorded in *Layout runs* (run
+19c, record 019). Release 2.1, the metal-only ECO built on it, has the same
+figures unless a section says otherwise (run 21a, record 021). They are
+read from its final DEF, its sign-off reports and the output of the
+project's scripts on the same layout. Releases 1.0 to 3.1 have release 1.0's outline, pins and taps.
+Releases 4.0 and 4.1 keep each edge's pins in release 1.0's order, spread
+over their own edges (section Pins).
 
 Releases
 --------
+
+Release 4.1 is release 4.0 with a power grid sized for sustained traffic.
+Sign-off now takes power, and the IR drop with it, from the workload's
+first data word on ``tx_data`` to its last on ``rx_data``, where every unit
+holds data and the eight streaming SRAMs write and read every cycle. Up to
+release 4.0 it averaged the whole workload run, about half of which is fill,
+reset and register reads. Under the window release 4.0's grid drops 2.03%
+on ``VDD_FEC`` and 1.68% on ``VSS`` at 156.25 MHz, over the limit of 1.6%, so
+releases 1.0 to 4.0 missed the specification's IR target. Release 4.1 has
+ten groups of wider TopMetal1 straps over the FEC region, spread over its
+whole width, and five pairs east of it. The taps, pins, outline, abstract,
+function and RTL are release 4.0's.
+
+================= ===================================================================
+view              release 4.1 against release 4.0
+================= ===================================================================
+abstract          the same outline, pins and taps (``flow/pins.txt``), as ``make
+                  views`` compares them at both grades
+netlist           the same synthesized netlist, 39,803 cells; 48,591 placed without
+                  fill (48,448)
+timing            sign-off's worst setup slack is 0.286 ns at 156.25 MHz and 1.133 ns
+                  at 137.5 MHz, hold 0.073 ns, in all four modes at every corner
+                  (0.239, 1.086 and 0.083 ns)
+utilization       46.82% (1,440,952 um2) of the same core (46.82%, 1,441,108 um2)
+power, IR drop    under sustained traffic 124.78 mW at 156.25 MHz and 109.90 mW at
+                  137.5 MHz (release 4.0: 125.53 and 110.55 mW; 70.30 and 62.55 mW
+                  over the whole run). Worst static drop at 156.25 MHz: ``VDD``
+                  0.68%, ``VDD_FEC`` 0.73%, ``VSS`` 0.79% (0.60%, 0.64% and 0.70%
+                  at 137.5 MHz), against the limit of 1.6%. Release 4.0 under the
+                  same window: 1.40%, 2.03% and 1.68% (1.24%, 1.79% and 1.48%)
+idle power        11.2% of the workload at 156.25 MHz and 11.3% at 137.5 MHz,
+                  against 15% (10.5% and 10.6%)
+clocks            every register within 0.208 ns of its domain's mean arrival; SRAM
+                  clock offsets 0.318 to 0.454 ns at the slow corner (0.215 ns;
+                  0.287 to 0.520 ns)
+================= ===================================================================
 
 Release 4.0 is release 3.1 in a smaller die, 2,297.28 by 1,436.40 um
 (3,299,813 um2) against 2,340.48 by 1,462.86 um, with the same edges, the
@@ -311,44 +348,54 @@ drop. ``VDD`` and ``VSS`` come from the chip's always-on grid. ``VDD_FEC``
 comes from the output of the chip's switch and must never be tied to
 ``VDD``. Both run at 1.2 V, so the block has no level shifters.
 
-Sign-off's power check measured 63.15 mW on the workload run (sustained
-FEC-on video with error bursts at the correction limit) at the typical
-corner. The check splits it by instance, as the grid connects them. Every
-cell and SRAM inside ``u_fec`` draws from ``VDD_FEC``, every other one from
-``VDD``, and ``VSS`` returns both.
+Sign-off's power check measures the workload under sustained traffic: FEC
+on, every codeword at the correction limit, counted from the first data
+word on ``tx_data`` to the last on ``rx_data`` (2,893 core cycles at either
+grade), at the typical corner. The check splits it by instance, as the grid
+connects them. Every cell and SRAM inside ``u_fec`` draws from ``VDD_FEC``,
+every other one from ``VDD``, and ``VSS`` returns both. The SRAMs draw a
+third of it, half on each supply.
 
-=========== =========== ============== =================== ===============
-rail        power (mW)  current (mA)   current at 1.25     cells and SRAMs
-                        at the         times the workload
-                        workload       (mA)
-=========== =========== ============== =================== ===============
-``VDD_FEC`` 40.53       33.8           42.2                ``u_fec``
-``VDD``     22.63       18.9           23.6                the rest
-``VSS``     63.15       52.6           65.8                all
-=========== =========== ============== =================== ===============
+=========== ============ ============ ============ ============ ===============
+rail        156.25 MHz   156.25 MHz   137.5 MHz    137.5 MHz    cells and SRAMs
+            power (mW)   current (mA) power (mW)   current (mA)
+=========== ============ ============ ============ ============ ===============
+``VDD_FEC`` 82.54        68.8         72.64        60.5         ``u_fec``
+``VDD``     42.25        35.2         37.26        31.0         the rest
+``VSS``     124.78       104.0        109.90       91.6         all
+=========== ============ ============ ============ ============ ===============
+
+At 1.25 times these, the currents the chip's grid must deliver to the taps
+are 86.0, 44.0 and 130.0 mA at 156.25 MHz. Releases up to 4.0
+gave the whole run's average, about 57% of these figures (release 2.0: 40.53,
+22.63 and 63.15 mW at 137.5 MHz), so a chip budget taken from them is short.
 
 The specification allows a static drop of 2% on each rail at 1.25 times
-the workload's power. The block is flat, so it was held to the whole 2%,
-and no part of the limit was kept back for a level above it. Static drop is
-linear in current, so the limit is 1.6% at the workload's power, where
-sign-off's ir check measured it from ideal sources at the taps.
+that power. The block is flat, so it was held to the whole 2%, and no part
+of the limit was kept back for a level above it. Static drop is linear in
+current, so the limit is 1.6% at the sustained power, where sign-off's ir
+check measured it from ideal sources at the taps.
 
-=========== ================ ============== ===============================
-rail        worst drop (mV)  % of 1.2 V     % at 1.25 times the workload,
-                                            against 2%
-=========== ================ ============== ===============================
-``VDD``     7.69             0.64           0.80
-``VDD_FEC`` 12.77            1.06           1.33
-``VSS``     11.94            0.99           1.24
-=========== ================ ============== ===============================
+=========== ================= =========== ================= =========== ==============
+rail        156.25 MHz worst  % of 1.2 V  137.5 MHz worst   % of 1.2 V  % at 1.25
+            drop (mV)                     drop (mV)                     times, 156.25
+                                                                        MHz, against 2%
+=========== ================= =========== ================= =========== ==============
+``VDD``     8.18              0.68        7.20              0.60        0.85
+``VDD_FEC`` 8.74              0.73        7.69              0.64        0.91
+``VSS``     9.48              0.79        8.35              0.70        0.99
+=========== ================= =========== ================= =========== ==============
 
 The figures check against each other. The power of the two supplies adds
-up, to rounding, to the 63.15 mW that ``VSS`` returns, each current is its
+up, to rounding, to the power that ``VSS`` returns, each current is its
 power over 1.2 V, and each percentage is its drop over 1.2 V. The drop of
 the chip's own grid from its supply to the taps comes on top of the
-block's. The block leaves 0.67% of its 2% unused on its worst rail
-(``VDD_FEC``), so the chip's budget must hold the chip's drop to the taps
-and the block's drop together.
+block's. The block leaves 1.01% of its 2% unused on its worst rail
+(``VSS`` at 156.25 MHz), so the chip's budget must hold the chip's drop to
+the taps and the block's drop together. Under the same load release 4.0's
+grid dropped 2.03% on ``VDD_FEC`` and 1.68% on ``VSS`` at 156.25 MHz (run 30a),
+which its views' IR reports, written at the whole run's power, did not
+show.
 
 FEC supply switch
 -----------------

@@ -2120,7 +2120,7 @@ grade        window      power       ``VDD_FEC``  ``VDD``      ``VSS``
 137.5 MHz    21,043 ns   109.9 mW    60.5 mA      31.0 mA      91.6 mA
 ============ =========== =========== ============ ============ ============
 
-The figures are sign-off's on the release 4.1 layout (trial 31h), currents
+The figures are sign-off's on the release 4.1 layout (run 32a, whose layout is trial 31h's), currents
 at 1.2 V. The SRAMs draw 41.3 mW of the 124.8, half on each supply: the four
 delay SRAMs in the FEC region and the four transmit SRAMs in the east
 column.
