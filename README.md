@@ -16,8 +16,8 @@ switches off for short cables. One layout serves two speed grades:
 
 ![Floorplan of the final layout](doc/layout.png)
 
-The floorplan of release 4.0, drawn by `make layout-picture` from a query
-of the final layout of run 29a: the FEC region on `VDD_FEC` with its fence
+The floorplan of release 4.1, drawn by `make layout-picture` from a query
+of the final layout of run 32a: the FEC region on `VDD_FEC` with its fence
 and its four delay SRAMs against its east edge, the always-on zones on
 `VDD` with their fences (west zone with the core reset synchronizer, south
 channel, north strip with the two back-channel SRAMs, the counters and
@@ -31,116 +31,144 @@ of placed cells in 20 um bins.
 
 The same layout with its signal wires, drawn by the same target.
 
-## Release 4.0
+## Release 4.1
 
-Release 4.0 is release 3.1 in the smaller slot of the chip's next
-revision: a die of 2,297.28 by 1,436.40 um (3,299,813 um2, at most
-3,300,000 um2), 3.6% smaller than release 3.1's, still 1.6:1 and at 47%
-utilization. Both grades are signed off on one layout, as before
-(`signoff/rtmr_g156.toml` at 156.25 MHz and `signoff/rtmr.toml` at 137.5
-MHz). To fit, 51,903 um2 (5.7%) of standard cells were recovered, each
-change at the cause that an area breakdown of release 3.1 named (records
-027 and 028):
+Release 4.1 is release 4.0 with its power and IR drop measured under
+sustained traffic, as the specification states them, and a power grid
+redesigned for that load. Up to release 4.0, sign-off averaged power over
+the whole workload run, about half of which carries no data, and judged the
+IR drop at that power. Sign-off now counts power from the workload's first
+data word on `tx_data` to its last on `rx_data` (2,893 core cycles at both
+grades, FEC on, every codeword at the correction limit), where every unit
+holds data and the eight streaming SRAMs write and read every cycle; the
+bench prints the two edges, its only change.
 
-- The solver's output registers are gone. They held each lane's locator
-  and evaluator for the one cycle until the Chien search took them; the
-  search now takes lanes 0 to 2 from the slots where they already stand
-  and lane 3 from one register (408 flops fewer). The top theta cell keeps
-  one bit, since it only ever holds 0 or 1. The search sees the same values
-  at the same cycle, and the forward latency is unchanged.
-- Synthesis runs at its highest effort.
-- The ties of SRAM pins are shared, up to eight pins on one SRAM, and held
-  so that no later repair splits them again (840 tie cells become 150).
-- The outline, pins and taps: the core is 4,660 sites by 364 rows, and a
-  new pin and tap table, written by `scripts/pin_table.py` from release
-  1.0's, keeps each edge's pins in release 1.0's order, spread over the new
-  edges. The floorplan places from it and `make views` compares the
-  abstract with it (*Link retimer integration*, section Pins).
-- The flow repairs timing on the routed wires with a setup margin of 0.45
-  ns, because sign-off's slow corner reads the wires later than the flow's
-  own extraction (a first release run missed setup by 0.35 ns at 6.4 ns),
-  and a scripted stage on the routed database routes any always-on net that
-  lies over the FEC fence again. The SRAM read registers and the spare
-  flops are held in place and size to the end of the flow.
-- The final layout's utilization is held to 46.5% to 47.0%, so that the
-  outline is not padded, and a copy with a wider core fails the check.
-- The STATUS core-reset test runs on the final netlist at both grades.
+Measured so on release 4.0's layout (run 30a, record 030), power is 125.53
+mW at 156.25 MHz and 110.55 mW at 137.5 MHz, against 70.30 and 62.55 mW over
+the whole run, and the drop is 2.03% on `VDD_FEC` and 1.68% on `VSS` at
+156.25 MHz and 1.79% on `VDD_FEC` at 137.5 MHz, over the limit of 1.6%. That
+is a miss of the specification's IR target in releases 1.0 to 4.0 (section
+Earlier releases), found by this release. The trace of each rail (`make
+grid-trace`) put the cause in the TopMetal1 straps: the grid script placed a
+group of straps every 196 um only while a whole group fitted, so in release
+4.0's narrower core the FEC region's east 291 um, beside the delay SRAMs,
+had no `VDD_FEC` or `VSS` strap and was fed along the followpins, and the
+straps elsewhere were 10 um every 196 um for a current nearly twice what
+they had been judged at.
 
-No function, register-port behavior, test feature or spare group was
-removed. Release 4.0's figures come from run 29a in `runs/` (record 029):
-`make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a clean checkout of
-commit 8009402, in 2 hours 2 minutes 24 s on 8 threads, which built the layout, ran the
-sign-off command for both configurations with `--record`, and every
-project script; `make views THREADS=8` then wrote both grades' views on
-the same checkout. Later commits change documents, records and pictures
-only.
+The grid now has ten groups of straps spread over the FEC region's whole
+width (`VDD_FEC` and `VSS` 14 um, `VDD` 8 um passing over, every 150.7 um)
+and five `VSS` and `VDD` pairs of 12 um east of it, laid around the taps'
+jumpers so that the 14 taps stay where release 4.0's pin table puts them
+(*Link retimer datapath*, section Power grid). Seven grids were compared on
+release 4.0's cells and one was built (record 031). Everything else is
+release 4.0's: outline, pins, taps, abstract, RTL, synthesized netlist,
+function and latency. A make target breaks power down by kind of cell, by
+unit and by rail from sign-off's instance powers, for the power recovery
+that follows.
+
+Release 4.1's figures come from run 32a in `runs/` (record 032): `make
+signoff THREADS=8 SIGNOFF_FLAGS=--record` on a clean checkout of commit
+358e139, in 2 hours 53 minutes 20 s on 8 threads, which built the layout, ran the sign-off
+command for both configurations with `--record`, and every project script;
+`make views THREADS=8` on the same checkout first failed its read-back
+check, which read the views' new IR report in its old columns; commit
+ceed18a mends that check alone (no layout or sign-off input changes), and
+`make views THREADS=8` at ceed18a then passed at both grades. The tag
+`v4.1` names ceed18a. Later commits change documents, records and pictures
+only. CI's dry run on a clean clone of 358e139 passed in 32 minutes beside
+the release run (about 18 alone).
 
 ## Targets and results
 
 Each figure is sign-off's in all four modes at the slow (1.08 V, 125 C),
 typical and fast corners with extracted parasitics and 5% derates, or a
-project script's on the same layout, from run 29a; release 3.1's are from
-run 25e (record 025).
+project script's on the same layout, from run 32a. Release 4.0's are from
+run 29a (record 029), and its power and drop under sustained traffic from
+run 30a (record 030).
 
-| target | specification | 4.0 at 156.25 MHz | 4.0 at 137.5 MHz | 3.1 at 156.25 MHz | 3.1 at 137.5 MHz | status |
+| target | specification | 4.1 at 156.25 MHz | 4.1 at 137.5 MHz | 4.0 at 156.25 MHz | 4.0 at 137.5 MHz | status |
 |---|---|---|---|---|---|---|
 | sustained throughput | 8 bytes per core cycle | 8.0 (`workload` run) | 8.0 | 8.0 | 8.0 | met |
 | forward latency, FEC on | at most 240 core cycles | 225 in the bench; below 240 at the worst case by the stage sum and the latency unit test | 225 | 225 | 225 | met |
 | forward latency, bypass | equal to FEC on | 225 | 225 | 225 | 225 | met |
-| setup, all four modes, slow corner | slack at least 0 with 3% uncertainty | +0.239 ns | +1.086 ns | +0.217 ns | +1.064 ns | met |
-| hold, all four modes, every corner | slack at least 0 with 50 ps | +0.083 ns | +0.083 ns | +0.065 ns | +0.065 ns | met |
-| reset recovery, slow corner | slack at least 0 | +1.493 ns (`shift`), +2.064 ns functional | +1.493 ns, +2.910 ns | +1.688 ns, +2.040 ns | +1.688 ns, +2.886 ns | met |
-| static IR drop at the workload | at most 1.6% on each rail | VDD 0.78%, VDD_FEC 1.12%, VSS 0.93% | 0.69%, 0.99%, 0.83% | 0.83%, 1.08%, 1.07% | 0.74%, 0.96%, 0.96% | met |
-| power at the workload, typical corner | (no limit) | 70.30 mW | 62.55 mW | 71.60 mW | 63.71 mW | -- |
-| idle power, standard cells with fill | at most 15% of full load | 10.5% (7.48 of 71.04 mW) | 10.6% (6.64 of 62.57 mW) | 10.9% | 11.0% | met |
-| die | at most 3,300,000 um2, 1.6:1, long east-west | 2,297.28 x 1,436.40 um, 3,299,813 um2, 1.599:1 | the same layout | 3,423,795 um2 | the same | met |
-| utilization | 46.5% to 47.0% of the core on the final layout, at most 47% placed | 46.82% (1,441,108 um2), 45.57% placed | the same layout | 46.69% | the same | met |
-| standard-cell area | at most 868,293 um2 (the budget, 47% less the repair swing) | 865,902 um2 | the same | 917,805 um2 | the same | met |
-| pins and taps | release 1.0's order on each edge, spread over the new edges | the abstract's 327 pins and taps equal the table in `flow/pins.txt` | the same | release 1.0's | the same | met |
-| cells | about 31,000 planned, 62,000 ceiling | 39,803 synthesized, 48,448 placed without fill | the same | 43,882, 52,621 | the same | under the ceiling |
+| setup, all four modes, slow corner | slack at least 0 with 3% uncertainty | +0.286 ns | +1.133 ns | +0.239 ns | +1.086 ns | met |
+| hold, all four modes, every corner | slack at least 0 with 50 ps | +0.073 ns | +0.073 ns | +0.083 ns | +0.083 ns | met |
+| reset recovery, slow corner | slack at least 0 | +0.624 ns (`shift`), +1.231 ns functional | +0.624 ns, +2.077 ns | +1.493 ns (`shift`), +2.064 ns functional | +1.493 ns, +2.910 ns | met |
+| static IR drop under sustained traffic | at most 1.6% on each rail (2% at 1.25 times the power) | VDD 0.68%, VDD_FEC 0.73%, VSS 0.79% | 0.60%, 0.64%, 0.70% | 1.40%, **2.03%**, **1.68%** (0.78%, 1.12%, 0.93% over the whole run) | 1.24%, **1.79%**, 1.48% (0.69%, 0.99%, 0.83%) | met in 4.1, missed in 4.0 |
+| power under sustained traffic, typical corner | (no limit) | 124.78 mW | 109.90 mW | 125.53 mW (70.30 over the whole run) | 110.55 mW (62.55) | -- |
+| current under sustained traffic | (no limit) | VDD_FEC 68.8, VDD 35.2, VSS 104.0 mA | 60.5, 31.0, 91.6 mA | 69.7, 34.9, 104.6 mA | 61.3, 30.8, 92.1 mA | -- |
+| sustained window | at least 2,800 core cycles | 18,519 ns (2,893 cycles) | 21,043 ns (2,893 cycles) | the same bench | the same | met |
+| idle power, standard cells with fill | at most 15% of full load | 11.2% (7.90 of 70.36 mW) | 11.3% (7.01 of 61.97 mW) | 10.5% | 10.6% | met |
+| die | at most 3,300,000 um2, 1.6:1, long east-west | 2,297.28 x 1,436.40 um, 3,299,813 um2, 1.599:1 | the same layout | the same | the same | met |
+| utilization | 46.5% to 47.0% of the core on the final layout, at most 47% placed | 46.82% (1,440,952 um2) | the same layout | 46.82% (1,441,108 um2) | the same | met |
+| standard-cell area | at most 868,293 um2 (the budget, 47% less the repair swing) | 865,746 um2 | the same | 865,902 um2 | the same | met |
+| pins and taps | release 4.0's table | the abstract's 327 pins and taps equal the table in `flow/pins.txt` | the same | the same | the same | met |
+| cells | about 31,000 planned, 62,000 ceiling | 39,803 synthesized, 48,591 placed without fill | the same | 39,803, 48,448 | the same | under the ceiling |
+| routing | no overflow at global routing | 23.99% of capacity used, 18 edges over, none short of tracks | the same | 22.61% of capacity used, 11 edges over | the same | met |
 | layers | signals on Metal1 to TopMetal1 | 0 signal shapes on TopMetal2 | the same | the same | the same | met |
 | DRC, LVS, antennas, routing | no marker | 0 | 0 | 0 | 0 | met |
-| SRAM clock offset, project report | 0.2 to 0.7 ns at slow, at least 0 at every corner | 0.287 to 0.520 ns slow, 0.135 ns lowest (fast) | the same layout | 0.240 to 0.534 ns, 0.121 ns | the same | met |
-| clock arrivals, project report | every register within 0.300 ns of its domain's mean (the project's own limit) | 0.215 ns (`core_clk`, slow) | the same | 0.258 ns | the same | met |
+| SRAM clock offset, project report | 0.2 to 0.7 ns at slow, at least 0 at every corner | 0.318 to 0.454 ns slow, 0.132 ns lowest (fast) | the same layout | 0.287 to 0.520 ns slow, 0.135 ns lowest (fast) | the same | met |
+| clock arrivals, project report | every register within 0.300 ns of its domain's mean (the project's own limit) | 0.208 ns (`core_clk` in the FEC domain, slow) | the same | 0.215 ns | the same | met |
 | scan, BIST, four-state runs | chains shift, BIST passes at speed on the final netlist, no output unknown | 32 chains in both power states, ten macros at 156.25 MHz, bypass bit-exact with the FEC outputs unknown | the same | the same | the same | met |
-| coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 98.7% and 96.2%; 93% and 90% | the same | the same | the same | met |
-| spare cells | 23 groups, each cell within 550 um of a group on its rail | 432 cells; 511 um on `VDD_FEC`, 516 um on `VDD` | the same | 432 cells; 524 and 515 um | the same | met |
-| STATUS spare flops (design review T2) | five `bc_clk` spare flops within 550 um of each STATUS cell (the plan's) | fifth flop at most 74.3 um | the same | 100.2 um | the same | met |
+| coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 98.7% and 96.2%; 93% and 90% | the same | 98.7% and 96.2%; 93% and 90% | the same | met |
+| spare cells | 23 groups, each cell within 550 um of a group on its rail | 432 cells; 507 um on `VDD_FEC`, 513 um on `VDD` | the same | 432 cells; 511 um on `VDD_FEC`, 516 um on `VDD` | the same | met |
+| STATUS spare flops (design review T2) | five `bc_clk` spare flops within 550 um of each STATUS cell (the plan's) | fifth flop at most 72.4 um | the same | 74.3 um | the same | met |
 
 ## What is closed and what is open
 
-Closed for release 4.0: sign-off gives **SIGNOFF PASS** for `rtmr_g156`
-(156.25 MHz) and for `rtmr` (137.5 MHz) on one layout in run 29a, each in
+Closed for release 4.1: sign-off gives **SIGNOFF PASS** for `rtmr_g156`
+(156.25 MHz) and for `rtmr` (137.5 MHz) on one layout in run 32a, each in
 all four modes (`fec`, `bypass`, `shift`, `mbist`) at the slow, typical and
-fast corners with 28 checks passed, the die goal of 3,300,000 um2 among
-them; `lock` is not applicable to a run in a checkout without the lock
-beside it (`signoff lock` passes in the project), `record` wrote both
-configurations' figures to `runs/signoff.csv`, and `frozen`, `rebuilt`,
-`levels` and `faults` had nothing to judge. Every project script passed on
-the same layout: the floorplan, domain, scan and spare check of the final
-layout with the utilization band (74 items) and its fault case, scan shift
-through all 32 chains in both power states, the two four-state runs, the
-STATUS core-reset test at both grades, the stopped-clock bc reset test and
-the fill-gap test on the final netlist, idle power at both grades, the
-supply trace, the clock report with the SRAM clock offsets at every corner,
-and the reset report at both grades. The views of both grades pass their
-read-back check, and the abstract's pins and taps equal the new table.
-`signoff/pending` is empty. The STATUS core-reset test on the final netlist
-now runs at both grades, the comment above `status_settle` gives the wait
-at both grades (design review X1), and the hand-off models' setup, 15 to 17
-ps better than sign-off's, is traced to the clock port's driver that the
-models leave out (record 026).
+fast corners with 28 checks passed, the windowed power and IR drop and
+the window's length among them; `lock` is not applicable to a run in a
+checkout without the lock beside it (`signoff lock` passes in the project),
+`record` wrote both configurations' figures to `runs/signoff.csv`, and
+`frozen`, `rebuilt`, `levels` and `faults` had nothing to judge. Every
+project script passed on the same layout: the floorplan, domain, scan and
+spare check of the final layout with the utilization band (74 items) and
+its fault case, scan shift through all 32 chains in both power states, the
+two four-state runs, the STATUS core-reset test at both grades, the
+stopped-clock bc reset test and the fill-gap test on the final netlist,
+idle power at both grades, the supply trace with its cut counts, the clock
+report with the SRAM clock offsets at every corner, the reset report at
+both grades, the power breakdown at both grades and its fault cases, and
+the grid trace. The views of both grades pass their read-back check and
+carry the windowed IR reports. `signoff/pending` is empty. The rise of
+release 4.0's `VDD_FEC` drop in the smaller outline is traced: it was the
+FEC region's east end left without straps (record 030).
 
 Open, listed rather than hidden:
 
+- Releases 1.0 to 4.0 missed the IR target under sustained traffic. Only
+  release 4.0 was measured with the window; releases 1.0 to 3.1, with the
+  same grid design in a larger core, were not measured again.
+- Sign-off's power is counted from a simulation without cell delays, so
+  glitch power is left out, as in every release.
+- The grid trace (`make grid-trace`) is the project's own solver at
+  sign-off's instance powers. It reads 1.07 to 1.27 times sign-off's drop,
+  so it compares grids and locates the drop; the figures are sign-off's.
+- East of the FEC region the last `VSS` strap stands 120 um and the last
+  `VDD` strap 64 um from the core's east edge, and the worst `VDD` and `VSS`
+  points of the release layout lie there (0.68% and 0.79% at 156.25 MHz).
+- In the FEC region the last `VDD_FEC` strap stands 125 um from the
+  region's east edge, against 12 um at the west, and nine `VSS` straps have
+  no cuts onto the core's top rail (design review W6).
+- 926 um of clock wire on six nets lost its non-default rule in routing
+  (17 um in release 4.0), 890 um of it on a `tx_clk` branch's TopMetal1 run
+  over the transmit SRAM column; sign-off's clock and electrical checks
+  pass on it (design review W8).
+- `scripts/pin_table.py` places taps for release 4.0's straps; a new outline
+  must lay out straps and taps together again (design review W9).
+- `sustained_to_ns` adds 119 periods to the edge of the last block's first
+  word; at 7.2727 ns the simulator's 1 ps grid runs the clock at 7.272 ns,
+  so the figure is 83 ps late, 0.0004% of the window (design review W3).
 - The latency unit test's stage counts are kept by hand beside the RTL's.
 - The flow's own extraction reads the slow corner's wires earlier than
-  sign-off's, by about 0.36 ns on the worst path of the first release run,
-  so the routed repair aims at 0.45 ns. That margin is measured on one
-  layout, not derived, and a layout whose gap is larger could miss.
-- The drop on `VDD_FEC` rose from 1.08% to 1.12% at 156.25 MHz in the
-  smaller outline, where the plan expected the shorter straps to lower it.
-  It was not traced further.
+  sign-off's, by about 0.36 ns on the worst path of release 4.0's first
+  release run, so the routed repair aims at 0.45 ns. That margin is
+  measured on one layout, not derived, and a layout whose gap is larger
+  could miss.
 - Sign-off's mutant draw keeps four survivors: 15 (a syndrome clock gate's
   enable stuck at 1), 99 (a stage-busy term), 11 (`u_core_cfg.loaded`
   stuck at 1) and 111 (`u_bypass.valid_1` stuck at 1). The unit tests
@@ -159,37 +187,50 @@ Open, listed rather than hidden:
   `bc_clk` cycles after it runs again to reload, and the interface states
   the other stopped-clock limits (design review V2, V3, V6).
 - The clock tree is balanced on placement estimates. Utilization is 46.82%
-  against 47%, about 5,400 um2 of room, and the repair varies by about
-  3,000 um2 between layouts. A metal-only fix adds no cell.
+  against 47%, and the repair varies by about 3,000 um2 between layouts. A
+  metal-only fix adds no cell.
 - The taps keep release 1.0's order among themselves and the signal pins
-  among themselves, but three taps now stand on the other side of a signal
-  pin than in release 1.0 (design review Z6).
+  among themselves, but three taps stand on the other side of a signal pin
+  than in release 1.0 (design review Z6).
 - The hand-off views have the limits listed in *Link retimer integration*,
   section Hand-off views: the timing models leave out the crossings'
   exceptions and time the `bc_clk` and `tx_clk` chains' scan inputs against
   their own clocks, and the SDC files name internal reference pins, so they
   time the block flat.
+- The power recovery that follows owns two items of the design review: the
+  utilization check's floor of 46.5%, which a smaller layout in the same
+  outline would fail (P2), and a budget written against standard-cell power
+  under traffic with 137.5 MHz binding (P4). Standard cells draw 83.44 mW
+  at 156.25 MHz and 73.51 mW at 137.5 MHz in the window, SRAMs the rest.
 
 ## Earlier releases
 
-Release 3.1 (commit 0759f25, records 025 and 026) is the last in release
-1.0's outline, with the latency cap and the floorplan's weaknesses mended.
-Release 3.0 (commit 6e294ce, records 023 and 024) is the first build of
-the 10 Gb/s grade, whose latency can exceed 240 core cycles by a fraction
-of a cycle in one corner case. Release 2.1 (commit aec0d97, records 021 and
-022) is a metal-only ECO of release 2.0 that mends a bc reset while
-`core_clk` or `tx_clk` is stopped, on nine spare cells of the north strip.
-Release 2.0 (commit 45ab3b7, records 019 and 020) is the block's second
-tape-out, a full build with the spare cells and the designed reset trees.
-Release 1.1 (commit a74c992, records 017 and 018) is the all-layer ECO of
-release 1.0 that fixed STATUS after a core reset. Release 1.0 (commit
-30c3f65, records 015 and 016) is the first tape-out. Each README at its
-commit gives its targets and results, and each commit carries its own
-copy of the limits.
+Release 4.0 (commit 8009402, records 027 to 029) is release 3.1 in the
+chip's smaller slot. Its sign-off judged power and IR drop over the whole
+workload run; under sustained traffic its grid drops 2.03% on `VDD_FEC` and
+1.68% on `VSS` at 156.25 MHz (record 030), over the specification's 1.6%.
+This is a finding of release 4.1 and holds for the grid of every earlier
+release too, whose sign-off averaged the same way (releases 1.0 to 3.1 were
+not measured again). Release 3.1 (commit 0759f25, records 025 and 026) is
+the last in release 1.0's outline, with the latency cap and the floorplan's
+weaknesses mended. Release 3.0 (commit 6e294ce, records 023 and 024) is the
+first build of the 10 Gb/s grade, whose latency can exceed 240 core cycles
+by a fraction of a cycle in one corner case. Release 2.1 (commit aec0d97,
+records 021 and 022) is a metal-only ECO of release 2.0 that mends a bc
+reset while `core_clk` or `tx_clk` is stopped, on nine spare cells of the
+north strip. Release 2.0 (commit 45ab3b7, records 019 and 020) is the
+block's second tape-out, a full build with the spare cells and the designed
+reset trees. Release 1.1 (commit a74c992, records 017 and 018) is the
+all-layer ECO of release 1.0 that fixed STATUS after a core reset. Release
+1.0 (commit 30c3f65, records 015 and 016) is the first tape-out. Each
+README at its commit gives its targets and results, and each commit carries
+its own copy of the limits, so a rebuild is judged by its own release's
+limits: before release 4.1 those average power over the whole run.
 
-The main line builds release 4.0 alone. Rebuild each earlier release from
+The main line builds release 4.1 alone. Rebuild each earlier release from
 its commit on a clean checkout, which needs no tag:
 
+    git worktree add ../rtmr-4.0 8009402 && cd ../rtmr-4.0 && make signoff THREADS=8 && make views THREADS=8
     git worktree add ../rtmr-3.1 0759f25 && cd ../rtmr-3.1 && make signoff THREADS=8 && make views THREADS=8
     git worktree add ../rtmr-3.0 6e294ce && cd ../rtmr-3.0 && make signoff THREADS=8 && make views THREADS=8
     git worktree add ../rtmr-2.1 aec0d97 && cd ../rtmr-2.1 && make signoff THREADS=8 && make views THREADS=8
@@ -200,7 +241,7 @@ its commit on a clean checkout, which needs no tag:
 At aec0d97, `make signoff` rebuilds release 2.0 byte for byte, holds it to
 the sums in `runs/release-2.0.md5`, makes the ECO on its database and signs
 off both, and `make views` builds both sets of views; at a74c992 it does
-the same for release 1.0 and its ECO. The tags `v1.0` to `v3.1` and `v4.0`
+the same for release 1.0 and its ECO. The tags `v1.0` to `v3.1`, `v4.0` and `v4.1`
 name the same commits where a clone has them. The scripts of both ECO
 stages stay in `eco/` on the main line for the next ECO, and so do the
 locked limits `signoff/rtmr_eco1.limits.toml` and
@@ -221,7 +262,7 @@ locked limits `signoff/rtmr_eco1.limits.toml` and
 | power intent: `VDD`, `VDD_FEC`, `VSS`, clamps | `rtmr.upf` | `make views` |
 | parasitics of each corner | `rtmr_slow.spef`, `rtmr_typ.spef`, `rtmr_fast.spef` | `make views` |
 | constraints of each mode, standing alone | `rtmr_fec.sdc`, `rtmr_bypass.sdc`, `rtmr_shift.sdc`, `rtmr_mbist.sdc` | `make views` |
-| static IR reports of the three rails at the grade's workload, with their limit | `ir/` | `make views`, from the grade's sign-off run |
+| static IR reports of the three rails under sustained traffic at the grade, with each rail's power, current and limit | `ir/` | `make views`, from the grade's sign-off run |
 | supply trace with cut counts | `supply_trace.txt` | `make views` |
 
 The layout, abstract, netlist, power intent and parasitics are the same in
@@ -230,13 +271,14 @@ every view is complete and agrees with the others and with the source
 constraints, and with the check that the abstract's pins and taps equal
 the pin and tap table in `flow/pins.txt`, from which the floorplan also
 places the pins. The SPEF files and the models' wires come from the same extraction
-as sign-off's. In run 29a the models' own runs gave a worst setup at the
-slow corner of +0.254 ns at 6.4 ns and +1.101 ns at 7.2727 ns, 15 ps
-better than sign-off's. The models' constraints have no driving cell, and
-the worst path's launch and capture clocks part at the `core_clk` port, so
-the port driver's delay and slew are not common to both (record 026, traced
-on release 3.1's layout, where the gap was 17.2 ps). The models are right,
-and with the drivers put back the same run gives sign-off's figures.
+as sign-off's. In run 32a the models' own runs gave a worst setup at the
+slow corner of +0.302 ns at 6.4 ns and +1.149 ns at 7.2727 ns, against
+sign-off's +0.286 and +1.133 ns. The models' constraints have no driving
+cell, and the worst path's launch and capture clocks part at the
+`core_clk` port, so the port driver's delay and slew are not common to
+both (record 026, traced on release 3.1's layout, where the gap was 17.2
+ps). The models are right, and with the drivers put back the same run
+gives sign-off's figures.
 *Link retimer integration* (`doc/integration.rst`) says how the block sits
 in the chip, what each view leaves out and what the spare cells look like
 to the integrator.
@@ -270,6 +312,7 @@ calls on a clean clone, is `make ci`.
 | `make synth-units` | cells, flops and standard-cell area of each unit, from a synthesis that keeps every module |
 | `make area-breakdown` | standard-cell area by kind at each saved layout stage against the synthesized netlist |
 | `make power-breakdown`, `make power-breakdown-fault` | each grade's power by kind of cell, by unit and by rail from sign-off's instance tables (`POWER_REPORTS`), with the cells that carry no unit in their names given the unit of the registers they drive in the final netlist (`POWER_NETLIST`), written to `build/power_breakdown.txt` and `.csv`, or the same script on six damaged copies of a table and on a netlist cut short, which it must fail |
+| `make grid-trace` | each rail's static drop from sign-off's instance powers at 156.25 MHz (`GRID_TRACE_POWER`), and the split of its worst cell pin's and SRAM pin's drop over layers and cuts; with `GRID_TRIAL_DEF`, the current grid drawn under another layout's cells first |
 | `make pin-table`, `make pin-table-check` | write the pin and tap table of the outline from release 1.0's, or check that it is as written |
 
 `make views` needs the final layout and both sign-off runs' IR reports, so
