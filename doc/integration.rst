@@ -403,7 +403,8 @@ FEC supply switch
 The switch is outside the block. ``fec_pwr_en`` asks for ``VDD_FEC`` and
 ``fec_pwr_ok`` reports that it is up. ``fec_pwr_en`` comes from a
 ``core_clk`` flop, so it is free of glitches. It is low while ``core_rst_n``
-is asserted and keeps its value while ``test_mode`` is 1. ``fec_pwr_ok``
+is asserted, also with ``test_mode`` at 1, and otherwise keeps its value
+while ``test_mode`` is 1. ``fec_pwr_ok``
 passes two ``core_clk`` flops, so each of its levels must last at least two
 ``core_clk`` periods to be seen (14.5 ns at 137.5 MHz, 12.8 ns at 156.25
 MHz).
@@ -653,8 +654,9 @@ Memory BIST
 Memory BIST runs March C- on all ten SRAMs, each port in its own clock and at
 speed. You start it by writing 1 to bit 0 of ``BIST_CONTROL``, or through
 the TAP with an Update-DR of ``MBIST_START`` holding 1, which keeps its
-request up for four ``tck`` cycles. A start reaches all four controllers
-together. You read the result in ``BIST_STATUS`` (done in [9:0], fail in
+request up for four ``tck`` cycles. A start reaches the delay-buffer,
+port A and queue controllers together, and port B starts when port A is
+done. You read the result in ``BIST_STATUS`` (done in [9:0], fail in
 [25:16]) or in the 20-bit ``MBIST_STATUS`` register of the TAP (done in
 [9:0], fail in [19:10]). *Link retimer datapath*, section Test, lists the
 instructions.

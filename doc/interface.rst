@@ -137,7 +137,10 @@ the block that was in progress leaves as a fill block.
 ``tx_valid`` is low while ``tx_rst_n`` is asserted and until the read side
 starts reading, and high for every word after that. ``tx_data`` has no
 meaning while ``tx_valid`` is low. Every block on ``tx_data`` starts with
-word 0 and carries the unscrambled sync field in bits 31:0 of it. A data
+word 0 and carries the unscrambled sync field in bits 31:0 of it, except
+that in bypass a data block's word 0 leaves as received, a damaged sync
+field included. In FEC mode a damaged sync byte is corrected with its
+codeword, so it can leave damaged when that codeword is uncorrectable. A data
 block leaves corrected in FEC mode and as received in bypass, and every
 other block slot carries the fill block. A block on ``tx_data`` is shorter
 than 120 words or mixes data and fill words only in these cases:
@@ -242,8 +245,10 @@ addr  name              acc  reset value    fields and side effects
 
 STATUS is read live, so each field lags its source by a few cycles. It reads
 0 after every reset when no domain is in reset. ``fec_path`` is 1 while
-blocks are tagged FEC, and ``power_state`` holds the power controller's state
-code from the table below. ``core_in_reset`` and ``tx_in_reset`` are 1 while
+the next block will be tagged FEC, from the clamp release to the block start
+before the first block tagged BYPASS or DROP, and ``power_state`` holds the
+power controller's state code from the table below.
+``core_in_reset`` and ``tx_in_reset`` are 1 while
 that domain is in reset as seen in ``bc_clk``. ``snapshot_busy`` is 1 from a
 SNAPSHOT write until both clock domains have captured their counters.
 ``bist_busy`` is 1 while any BIST controller runs.
@@ -303,12 +308,19 @@ code state        meaning
 6    stopping     FEC-off sequence: clock, clamps, reset, supply
 ==== ============ ============================================================
 
-Code 7 is not used.
+Code 7 is not used. State 3 begins at the clamp release, and states 2 and 5
+at the block start before the first block that they tag, because each block
+is tagged from the levels set at the block start before it. State 2 also
+begins at the clamp release when a request for bypass is taken at the end of
+the FEC-on sequence.
 
 The macro order of BIST_STATUS is delay buffers 0 to 3, transmit buffer 0 to
 3, far queue, local queue. A done bit is 1 once its controller has finished,
 and the fail bit beside it is 1 if that macro failed. Both stay until the
-next start or the controller's reset. The bits of the delay buffers read 0
+next start or the controller's reset. The transmit-buffer bits keep the
+previous run's values until port B starts, on the third or fourth ``tx_clk``
+edge after port A is done, which is 2,566 core cycles after port A starts.
+Poll ``bist_busy`` for the end of a run. The bits of the delay buffers read 0
 while the FEC domain is clamped.
 
 A BIST is requested by writing BIST_CONTROL with bit 0 at 1, or by an
@@ -634,4 +646,5 @@ count
 ============================================ ==============================================
 
 If you need the traffic intact, run the memory BIST with the link sending
-fill or with the FEC domain idle. A start reaches all four controllers together.
+fill or with the FEC domain idle. A start reaches the delay-buffer, port A and
+queue controllers together, and port B starts when port A is done.

@@ -128,7 +128,8 @@ in every cycle. It locks when the sync field is seen at the same offset three
 times, 120 words apart. The block whose word 0 carries the third sighting is
 the first block passed on. Once locked, a sync field that is missing at the
 expected word 0 is counted, and the fourth miss in a row drops lock at that
-word 0 and restarts the hunt (``LOCK_LOSSES``). A block with a missing sync
+word 0 and restarts the hunt with the next word (``LOCK_LOSSES``).
+A block with a missing sync
 field is still passed on while lock holds, and its sync bytes are corrected
 like any other symbols. ``rx_valid`` low drops lock at once. A block once
 started is always completed to 120 words, and a block broken by ``rx_valid``
@@ -198,7 +199,9 @@ Forward latency
 ---------------
 
 Latency is counted from the ``core_clk`` edge that samples word 0 on
-``rx_data`` to the ``tx_clk`` edge that launches it on ``tx_data``, with both
+``rx_data`` (for a block that starts at a bit offset above 0, the edge that
+samples the word holding bit 0 of word 0)
+to the ``tx_clk`` edge that launches it on ``tx_data``, with both
 clocks at the same period. The testbench prints it, rounded to whole core
 cycles, as ``FIGURE fec_latency_cycles`` and ``FIGURE
 bypass_latency_cycles``.
@@ -404,7 +407,9 @@ last part of the FEC-on sequence. The power controller takes
 sequence. It starts the FEC-on sequence as soon as the request reaches
 ``core_clk``, and takes an FEC-off request only at the first block start
 after that, since every path change is decided at a block start. A write during a sequence is taken when the sequence ends, and the
-latest value wins.
+latest value wins. The FEC-on sequence ends at the clamp release. A request
+for bypass taken there goes straight to state 2 and the FEC-off sequence,
+and no block is tagged FEC.
 
 Power domains and sequences
 ---------------------------
@@ -425,9 +430,10 @@ through a two-flop synchronizer.
 sequence   steps in order
 ========== ===================================================================
 FEC off    switch to bypass (normal or forced), wait until the FEC path is empty
-           (``FEC_DELAY`` + 120 cycles after the last FEC block's word 0),
-           stop the FEC root clock, enable the clamps, assert the FEC reset,
-           deassert ``fec_pwr_en``
+           (``FEC_DELAY`` + 8 cycles after the last word that entered the FEC
+           path, and fill blocks enter none), so the stop can begin before the
+           first BYPASS block, then stop the FEC root clock, enable the
+           clamps, assert the FEC reset, deassert ``fec_pwr_en``
 FEC on     wait until the synchronized ``fec_pwr_ok`` is low, assert
            ``fec_pwr_en``, wait for the synchronized ``fec_pwr_ok`` high,
            count 64 settle cycles and go back to that wait whenever
@@ -446,9 +452,10 @@ reloaded ``fec_request`` is 1. ``STATUS.power_state`` reports its state.
 code state        meaning
 ==== ============ ============================================================
 0    off          ``VDD_FEC`` off, clamps on, FEC reset asserted, blocks BYPASS
-1    powering     the FEC-on sequence up to the first FEC block
+1    powering     the FEC-on sequence, up to the clamp release
 2    on, bypass   domain on, blocks BYPASS, FEC path draining
-3    on, FEC      blocks tagged FEC
+3    on, FEC      clamps released, blocks tagged FEC from the next block
+                  start
 4    switching    request for bypass taken, waiting for a normal or forced
                   switch
 5    dropping     forced switch, the two blocks tagged DROP
