@@ -626,6 +626,12 @@ BIST start while ``VDD_FEC`` is off          delay-buffer done and fail bits sta
                                              core cycles after the start, so
                                              ``bist_busy`` falls when the other
                                              controllers are done or at the time-out
+``tx_rst_n`` during a BIST run               in port A's run, port B starts when port A is
+                                             done. In port B's run, port B stops untested,
+                                             the transmit-buffer done and fail bits read 0
+                                             until the next start, and fill blocks are
+                                             sent until port B's time-out of 8,191 core
+                                             cycles, counted from port A's done
 ``bc_rst_n`` alone                           the defaults apply in ``core_clk`` and
                                              ``tx_clk`` through the reload
 ``bc_rst_n`` while ``core_clk`` or           as given in Stopped clocks: the defaults

@@ -354,7 +354,21 @@ module rtmr_txbuf
 
   assign write_sync_binary = gray_to_binary(write_sync);
   assign desc_write_tx = 3'(gray_to_binary({5'd0, desc_sync}));
-  assign b_start = running_tx && a_done_tx && !a_done_tx_last;
+
+  // Take port A's done as found for three cycles after a tx reset, because
+  // the core side can still be in its port B phase with done at 1
+  logic [2:0] b_settle;
+
+  always_ff @(posedge tx_clk or negedge tx_rst_n) begin
+    if (!tx_rst_n) begin
+      b_settle <= 3'b000;
+    end else begin
+      b_settle <= {b_settle[1:0], 1'b1};
+    end
+  end
+
+  assign b_start = b_settle[2] && running_tx && a_done_tx && !a_done_tx_last;
+
   assign bist_active = running_tx || b_busy;
 
   // Send fill and drop descriptors while a BIST runs or the write side is in reset
