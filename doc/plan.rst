@@ -713,9 +713,13 @@ transmit buffer (4) B_DOUT  ``u_txbuf/rd_word`` and ``u_txbuf/u_bist_b/dout_q`` 
                                                                                  gates
 queues (2)          A_DOUT  ``u_bc/far_a_q`` and ``u_bc/local_a_q``              ``bc_clk``, BIST gate
 queues (2)          B_DOUT  ``u_bc/far_q`` and ``u_bc/local_q``                  ``bc_clk``
+local queue         A_DOUT  ``u_bc/head_data`` (bits 5 to 0)                     ``bc_clk``
 =================== ======= ==================================================== ===========================
 
-Port A of a delay buffer or a queue is read only by the BIST. Port B's
+Port A of a delay buffer or of the far queue is read only by the BIST.
+Port A of the local queue also reads the length word of the next closed
+reply, in a cycle without a write, so that the length is known at the end
+of a reply that port B is still sending. Port B's
 register is the first register of the read path (the re-encoder's in a
 delay buffer), which the BIST shares with it. The transmit buffer has one
 controller a port, so each of its controllers registers its own pins. In

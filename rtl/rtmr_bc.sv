@@ -232,6 +232,7 @@ module rtmr_bc (
   logic        local_write;
   logic [7:0]  local_write_addr;
   logic [15:0] local_write_data;
+  logic [7:0]  local_a_addr;
 
   assign local_used = local_wr - local_rd;
 
@@ -275,6 +276,8 @@ module rtmr_bc (
   // Read side state
   logic [1:0]  send_mode;
   logic [6:0]  send_remaining;
+  logic [8:0]  head_addr;
+  logic [5:0]  head_data;
   logic        head_valid;
   logic [5:0]  head_words;
   logic        head_read_busy;
@@ -304,7 +307,11 @@ module rtmr_bc (
   assign far_read_last = far_read && far_last[far_rd[7:0]];
   assign local_read = (send_mode == SEND_LOCAL);
   assign local_read_last = local_read && (send_remaining == 7'd1);
-  assign header_read = (send_mode != SEND_LOCAL) && !head_valid && !head_read_busy && (local_rd != local_commit) && !bist_hold;
+
+  // Fetch the next length word on port A in a cycle without a local write,
+  // so that it arrives while a reply is still being sent on port B
+  assign header_read = !head_valid && !head_read_busy && (head_addr != local_commit) && !bist_hold && !local_push && !local_end && !header_write;
+  assign local_a_addr = header_read ? head_addr[7:0] : local_write_addr;
 
   // Choose the next packet at a boundary. A reply goes first only when the
   // far-end queue can still take a longest packet after the reply has gone.
@@ -321,6 +328,7 @@ module rtmr_bc (
       send_remaining <= 7'd0;
       far_rd <= 9'd0;
       local_rd <= 9'd0;
+      head_addr <= 9'd0;
       head_valid <= 1'b0;
       head_words <= 6'd0;
       head_read_busy <= 1'b0;
@@ -345,7 +353,7 @@ module rtmr_bc (
       end
       if (s2_header) begin
         head_valid <= 1'b1;
-        head_words <= local_q[5:0];
+        head_words <= head_data;
         head_read_busy <= 1'b0;
       end
 
@@ -356,7 +364,8 @@ module rtmr_bc (
         end else if (local_ready) begin
           send_mode <= SEND_LOCAL;
           send_remaining <= {1'b0, head_words} + 7'd1;
-          local_rd <= local_rd + 9'd1;
+          local_rd <= head_addr + 9'd1;
+          head_addr <= head_addr + {3'd0, head_words} + 9'd2;
           head_valid <= 1'b0;
         end else if (far_ready) begin
           send_mode <= SEND_FAR;
@@ -369,6 +378,7 @@ module rtmr_bc (
       if (bist_start) begin
         far_rd <= 9'd0;
         local_rd <= 9'd0;
+        head_addr <= 9'd0;
         head_valid <= 1'b0;
       end
     end
@@ -515,6 +525,7 @@ module rtmr_bc (
   always_ff @(posedge clk) begin
     far_q <= far_b_dout;
     local_q <= local_b_dout;
+    head_data <= local_a_dout[5:0];
   end
 
   // Output register
@@ -564,10 +575,10 @@ module rtmr_bc (
 
   rtmr_sram_2p u_local_ram (
     .a_clk      (clk),
-    .a_men      (local_write),
+    .a_men      (local_write || header_read),
     .a_wen      (local_write),
-    .a_ren      (1'b0),
-    .a_addr     (local_write_addr),
+    .a_ren      (header_read),
+    .a_addr     (local_a_addr),
     .a_din      (local_write_data),
     .a_dout     (local_a_dout),
     .a_bist_en  (bist_en && !bist_port_b),
@@ -577,9 +588,9 @@ module rtmr_bc (
     .a_bist_addr(bist_addr),
     .a_bist_din (bist_din),
     .b_clk      (clk),
-    .b_men      (local_read || header_read),
+    .b_men      (local_read),
     .b_wen      (1'b0),
-    .b_ren      (local_read || header_read),
+    .b_ren      (local_read),
     .b_addr     (local_rd[7:0]),
     .b_din      (16'd0),
     .b_dout     (local_b_dout),

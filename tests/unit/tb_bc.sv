@@ -608,6 +608,114 @@ module tb_bc;
     if (stuck && bist_busy) dut.u_far_ram.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[99][3] = 1'b1;
   end
 
+  // Count edges, and log the first word and edges of each packet sent
+  int edge_count = 0;
+  logic [15:0] start_word[$];
+  int start_edge[$];
+  int last_edge[$];
+  bit tx_busy = 0;
+
+  always @(posedge clk) edge_count = edge_count + 1;
+
+  always @(negedge clk) begin
+    if (bc_tx_valid) begin
+      if (!tx_busy) begin
+        start_word.push_back(bc_tx_data);
+        start_edge.push_back(edge_count);
+      end
+      tx_busy = !bc_tx_last;
+      if (bc_tx_last) last_edge.push_back(edge_count);
+    end
+  end
+
+  // Find the packet that starts with a word, logged from an index on
+  task automatic wait_start(input logic [15:0] word, input int from, output int index);
+    int cycles;
+    cycles = 0;
+    index = -1;
+    while (index < 0 && cycles < 2000) begin
+      @(posedge clk);
+      cycles = cycles + 1;
+      for (int entry = from; entry < start_word.size(); entry++) begin
+        if (index < 0 && start_word[entry] == word) index = entry;
+      end
+    end
+    if (index < 0) fail($sformatf("packet 0x%04h never started", word));
+  endtask
+
+  // Push a reply's words on consecutive cycles, as fast as the unit takes them
+  task automatic local_burst(input logic [15:0] first, input int words);
+    for (int index = 0; index < words; index++) begin
+      @(negedge clk);
+      local_data = (index == 0) ? first : 16'($urandom);
+      local_push = 1'b1;
+      open_reply.push_back(local_data);
+    end
+    @(negedge clk);
+    local_push = 1'b0;
+  endtask
+
+  // Raise LOCAL_END so that the unit samples it on the edge after ack_edge,
+  // as it does when the register file acknowledges on ack_edge
+  task automatic local_close_after(input int ack_edge);
+    while (edge_count < ack_edge) @(negedge clk);
+    if (edge_count != ack_edge) fail($sformatf("LOCAL_END for edge %0d raised after edge %0d", ack_edge, edge_count));
+    local_end = 1'b1;
+    @(negedge clk);
+    local_end = 1'b0;
+    open_reply.push_back(crc_of(open_reply));
+    expected_local.push_back(open_reply);
+    open_reply = {};
+    open_bad = 0;
+  endtask
+
+  // Send a 41-word packet, a reply or a far packet, close a reply_words
+  // reply so that its LOCAL_END is acknowledged lead edges before the
+  // choice at that packet's end, and report which packet follows it
+  localparam int FIRST_WORDS = 41;
+  localparam logic [15:0] REPLY_TAG = 16'h1C42;
+
+  task automatic merge_case(input bit first_local, input int lead, input int far_count,
+                            input int far_words, input int reply_words, output bit reply_first);
+    logic [15:0] first_tag;
+    int first_index;
+    int next_index;
+    int from;
+    from = start_word.size();
+    first_tag = first_local ? 16'h1C40 : 16'hFA40;
+    if (first_local) begin
+      local_word(first_tag);
+      for (int index = 1; index < FIRST_WORDS - 1; index++) local_word(16'($urandom));
+      local_close();
+    end
+    fork
+      begin
+        int index;
+        if (first_local) wait_start(first_tag, from, index);
+        else far_packet(make_packet(FIRST_WORDS - 1, first_tag), 1, 0);
+        for (int packet = 0; packet < far_count; packet++) far_packet(make_packet(far_words - 1, 16'hFA11 + 16'(packet)), 1, 0);
+        far_idle(1);
+      end
+      begin
+        for (int index = 0; index < reply_words; index++) local_word((index == 0) ? REPLY_TAG : 16'($urandom));
+        wait_start(first_tag, from, first_index);
+
+        // The choice at the end is made two edges before the last word leaves
+        local_close_after(start_edge[first_index] + FIRST_WORDS - 3 - lead);
+      end
+    join
+    while (start_word.size() <= first_index + 1) @(posedge clk);
+    next_index = first_index + 1;
+    reply_first = (start_word[next_index] == REPLY_TAG);
+    if (start_edge[next_index] != last_edge[first_index] + 1) begin
+      fail($sformatf("gap of %0d cycles after the first packet", start_edge[next_index] - last_edge[first_index] - 1));
+    end
+    $display("bc: after a %s, reply acknowledged %0d edges before the choice: %s goes next",
+             first_local ? "reply" : "far packet", lead, reply_first ? "the reply" : "a far packet");
+    drain("merge order");
+    check_counts("merge order");
+  endtask
+
   initial begin
     if (!$value$plusargs("cases=%s", cases_dir)) cases_dir = "tests/cases";
     #1;
@@ -739,6 +847,126 @@ module tb_bc;
     $display("bc: source reset after an odd number of requests");
     source_reset(0, "register source reset");
     source_reset(1, "TAP source reset");
+
+    // A reply closed after reset takes part from the sixth edge after the
+    // acknowledge, so its first word leaves on the ninth
+    $display("bc: reply order at packet boundaries");
+    rst_n = 1'b0;
+    repeat (2) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (4) @(negedge clk);
+    begin
+      int index;
+      int ack_edge;
+      local_burst(16'h1C01, 2);
+      ack_edge = edge_count + 2;
+      local_close_after(ack_edge);
+      wait_start(16'h1C01, start_word.size(), index);
+      $display("bc: after reset, reply out %0d edges after its acknowledge", start_edge[index] - ack_edge);
+      if (start_edge[index] - ack_edge != 9) fail($sformatf("after reset, reply out %0d edges after its acknowledge, expected 9", start_edge[index] - ack_edge));
+      drain("after reset");
+    end
+
+    // An 11-word far packet and a 2-word reply both wait at the end of a
+    // 40-word reply; the reply goes first
+    begin
+      bit reply_first;
+      merge_case(1, 30, 1, 11, 2, reply_first);
+      if (!reply_first) fail("after a 40-word reply, an 11-word far packet went before a 2-word reply closed 32 cycles before its end");
+      merge_case(1, 30, 3, 2, 2, reply_first);
+      if (!reply_first) fail("after a 40-word reply, 2-word far packets went before a 2-word reply");
+    end
+
+    // Find the latest acknowledge that still takes part, after a reply and
+    // after a far packet, and check that both are the same
+    for (int first_local = 0; first_local < 2; first_local++) begin
+      for (int lead = 3; lead <= 8; lead++) begin
+        bit reply_first;
+        merge_case(first_local[0], lead, 1, 11, 2, reply_first);
+        if (reply_first != (lead >= 6)) begin
+          fail($sformatf("after a %s, reply acknowledged %0d edges before the choice %s, expected %s",
+                         first_local ? "reply" : "far packet", lead, reply_first ? "went first" : "waited",
+                         (lead >= 6) ? "first" : "to wait"));
+        end
+      end
+    end
+
+    // Under full-rate 64-word far traffic, a 40-word reply delays the far
+    // packets, and a 63-word reply that does not fit behind the next
+    // 63-word reply waits for the oldest far packet
+    begin
+      int first_index;
+      int next_index;
+      int choice_free;
+      int choice_needed;
+      choice_free = -1;
+      choice_needed = -1;
+      fork
+        begin
+          for (int index = 0; index < 4; index++) far_packet(make_packet(63, 16'hFAA0 + 16'(index)), 1, 0);
+          far_idle(1);
+        end
+        begin
+          local_burst(16'h1C4F, 40);
+          local_close_after(edge_count);
+          repeat (8) @(negedge clk);
+          local_burst(16'h1C50, 63);
+          local_close_after(edge_count);
+          repeat (8) @(negedge clk);
+          local_burst(16'h1C51, 63);
+          local_close_after(edge_count);
+        end
+        begin
+          wait_start(16'h1C50, start_word.size(), first_index);
+          @(negedge clk);
+          while (!(dut.local_read_last && dut.boundary)) @(negedge clk);
+          choice_free = QUEUE_WORDS - int'(dut.far_used);
+          choice_needed = dut.head_valid ? int'(dut.head_words) + 1 + HEADROOM : -1;
+        end
+      join
+      $display("bc: at the end of the first 63-word reply, %0d far words free, %0d needed by the next reply",
+               choice_free, choice_needed);
+      if (choice_needed < 0 || choice_free >= choice_needed) fail("space rule: the next reply was not waiting without room at the end of the first");
+      while (start_word.size() <= first_index + 1) @(posedge clk);
+      next_index = first_index + 1;
+      if (start_word[next_index][15:8] != 8'hFA) fail($sformatf("space rule: packet 0x%04h went after the first 63-word reply", start_word[next_index]));
+      else $display("bc: the 63-word reply without room waited for far packet 0x%04h", start_word[next_index]);
+      drain("space rule");
+      check_counts("space rule");
+    end
+
+    // A packet that fails its CRC stops counting against the free space
+    // for the choice on the second edge after the one that samples its
+    // last word
+    begin
+      packet_t bad;
+      int last_edge_in;
+      int held;
+      int cycles;
+      bad = make_packet(9, 16'hFA77);
+      bad[3] = bad[3] ^ 16'h0010;
+      for (int index = 0; index < bad.size(); index++) begin
+        @(negedge clk);
+        bc_rx_valid = 1'b1;
+        bc_rx_data = bad[index];
+        bc_rx_last = (index == bad.size() - 1);
+      end
+      last_edge_in = edge_count + 1;
+      expected_crc_errors = expected_crc_errors + 1;
+      far_idle(0);
+      held = dut.far_used;
+      cycles = 0;
+      while (dut.far_used != 0 && cycles < 20) begin
+        @(negedge clk);
+        cycles = cycles + 1;
+      end
+      $display("bc: a discarded packet held %0d words until the choice on edge %0d after its last word",
+               held, edge_count + 1 - last_edge_in);
+      if (held < bad.size() - 1) fail($sformatf("discarded packet held only %0d words before its last was checked", held));
+      if (edge_count + 1 - last_edge_in != 2) fail($sformatf("discarded packet counted until the choice on edge %0d after its last word, expected 2", edge_count + 1 - last_edge_in));
+      drain("discard");
+      check_counts("discard");
+    end
 
     if (errors == 0) begin
       $display("PASS: bc");
