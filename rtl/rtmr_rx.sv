@@ -170,7 +170,8 @@ module rtmr_rx
             block_begin = 1'b1;
           end else if (boundary && sync_ok) begin
             hits_next = hits + 2'd1;
-          end else if (boundary && found) begin
+          end else if (found) begin
+            // Restart on any other sighting
             offset_next = found_offset;
             position_next = 7'd1;
             hits_next = 2'd1;

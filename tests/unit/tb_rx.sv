@@ -4,8 +4,8 @@
 module tb_rx;
   import rtmr_pkg::*;
 
-  localparam int MAX_RAW = 16384;
-  localparam int MAX_BLOCKS = 128;
+  localparam int MAX_RAW = 131072;
+  localparam int MAX_BLOCKS = 512;
   localparam int LATENCY = 5;
 
   localparam int TAG_FEC = 0;
@@ -168,6 +168,20 @@ module tb_rx;
     pair = {aligned, carry} << offset;
     feed(pair[127:64], 1'b1);
     segment_block = -1;
+  endtask
+
+  // Send the first words of one data block delayed by offset bits
+  task automatic send_prefix(int offset, int words);
+    logic [63:0] aligned;
+    logic [127:0] pair;
+    carry = {$urandom, $urandom};
+    make_block("D", 0);
+    for (int word = 0; word < words; word++) begin
+      aligned = plain[word] ^ key[word];
+      pair = {aligned, carry} << offset;
+      feed(pair[127:64], 1'b1);
+      carry = aligned;
+    end
   endtask
 
   function automatic logic [63:0] expected_word(int raw_index, int offset, int word);
@@ -409,6 +423,37 @@ module tb_rx;
 
   int phase_start;
   int old_phase;
+  int short_offset;
+  int new_offset;
+  int rounds = 0;
+  int rounds_on_time = 0;
+
+  // Check that the first block passed on in the last segment is block 2,
+  // whose word 0 carries the third sync field of the segment's phase
+  task automatic check_first_block(int words, int short_at, int new_at);
+    int first;
+    int late;
+    first = -1;
+    for (int index = got_count - 1; index >= 0; index--) begin
+      if (got_cycle[index] - LATENCY < raw_cycle[block_raw[0]]) begin
+        break;
+      end
+      first = index;
+    end
+    rounds++;
+    if (first < 0) begin
+      fail($sformatf("%0d words at offset %0d, then blocks at offset %0d: no block passed on",
+                     words, short_at, new_at));
+      return;
+    end
+    late = got_cycle[first] - LATENCY - raw_cycle[block_raw[2]];
+    if (late != 0) begin
+      fail($sformatf("%0d words at offset %0d, then blocks at offset %0d: first block passed on starts %0d words after the third sync field",
+                     words, short_at, new_at, late));
+    end else begin
+      rounds_on_time++;
+    end
+  endtask
 
   initial begin
     $display("tb_rx: aligner, lock, descrambler and tagging");
@@ -557,6 +602,32 @@ module tb_rx;
     expect_at(9, 50, TAG_FEC, 0, 0);
     gap(10);
     want_losses++;
+
+    // After a loss by four missing sync fields, 20 to 79 words of a block at
+    // one phase, then blocks at another whose first sync field falls inside
+    // the short block's 120 words. Some rounds keep the offset and move only
+    // the word position.
+    $display("tb_rx: loss by four misses, then 20 to 79 words at one phase and blocks at another");
+    send_segment(9, "DDDDXXXX");
+    for (int block = 2; block < 7; block++) begin
+      expect_at(block, 9, TAG_FEC, 0, 0);
+    end
+    want_losses++;
+    for (int words = 20; words < 80; words++) begin
+      short_offset = (words * 37) % 64;
+      new_offset = (words % 4 == 0) ? short_offset : (words * 23 + 11) % 64;
+      send_prefix(short_offset, words);
+      send_segment(new_offset, "DDDDXXXX");
+      check_first_block(words, short_offset, new_offset);
+      for (int block = 2; block < 7; block++) begin
+        expect_at(block, new_offset, TAG_FEC, 0, 0);
+      end
+      want_losses++;
+      if (words % 20 == 19) begin
+        $display("tb_rx: short blocks of up to %0d words, %0d of %0d rounds passed on the third sighting's block",
+                 words, rounds_on_time, rounds);
+      end
+    end
 
     // Compare with the plan
     check_blocks();
