@@ -765,17 +765,17 @@ module rtmr_txbuf
   assign bist_done = b_done;
   assign bist_fail = a_fail_tx | b_fail;
 
-  // Check the crossing in simulation: away from a reset of either side,
-  // the synchronized write pointer moves at most one step a tx cycle
+  // Check the crossing in simulation at the Gray source. Away from a core
+  // reset, write_gray changes at most one bit a core_clk edge. The
+  // synchronized value may step by more, by two when two core_clk edges
+  // fall in one tx_clk period and by the length of a tx_clk stop.
   property write_pointer_step;
-    @(posedge tx_clk) disable iff (!tx_rst_n || !core_rst_n)
-      ($past(tx_rst_n, 3) && $past(core_rst_n, 1) && $past(core_rst_n, 2) &&
-       $past(core_rst_n, 3) && $past(core_rst_n, 4))
-      |-> (8'(write_sync_binary - $past(write_sync_binary)) <= 8'd1);
+    @(posedge core_clk) disable iff (!core_rst_n)
+      (core_alive && $past(core_alive)) |-> $onehot0(write_gray ^ $past(write_gray));
   endproperty
 
   assert property (write_pointer_step)
-    else $error("rtmr_txbuf: synchronized write pointer stepped from %0d to %0d",
-                $past(write_sync_binary), write_sync_binary);
+    else $error("rtmr_txbuf: Gray write pointer changed from %h to %h in one core cycle",
+                $past(write_gray), write_gray);
 
 endmodule

@@ -27,6 +27,7 @@ def tests(simulator, build, seed):
     table.append(("status_reset", [os.path.join(HERE, "run_status_reset.sh"), str(seed)]))
     table.append(("bc_stopped", [os.path.join(HERE, "run_bc_stopped.sh"), str(seed)]))
     table.append(("fill_gap", [os.path.join(HERE, "run_fill_gap.sh"), str(seed)]))
+    table.append(("tx_stop", [os.path.join(HERE, "run_tx_stop.sh"), str(seed)]))
     table.append(("reload", [os.path.join(HERE, "run_reload.sh"), str(seed)]))
     table.append(("snapshot", [os.path.join(HERE, "run_snapshot.sh"), str(seed)]))
     table.append(("txbuf_bist", [os.path.join(HERE, "run_txbuf_bist.sh"), str(seed)]))

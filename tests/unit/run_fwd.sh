@@ -102,8 +102,8 @@ $bench $PLUSARGS > "$build/pointer.log" 2>&1 && {
   echo "FAIL: txbuf_pointer: the forced pointer jump was not caught"
   exit 1
 }
-if grep -q "synchronized write pointer stepped" "$build/pointer.log"; then
-  grep -m1 "synchronized write pointer stepped" "$build/pointer.log"
+if grep -q "Gray write pointer changed" "$build/pointer.log"; then
+  grep -m1 "Gray write pointer changed" "$build/pointer.log"
   echo "PASS: txbuf_pointer"
 else
   tail -5 "$build/pointer.log"

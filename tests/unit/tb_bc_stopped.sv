@@ -1443,11 +1443,6 @@ module tb_bc_stopped;
     early_restart = !$test$plusargs("no_early_restart");
     total = (rounds > 0 && rounds < ALL_ROUNDS) ? rounds : ALL_ROUNDS;
     load_blocks();
-`ifndef NETLIST
-    // The transmit buffer checks that its synchronized write pointer moves
-    // one step a cycle, which a stopped tx_clk breaks
-    $assertoff(0, dut.u_txbuf);
-`endif
     for (int domain = CORE; domain <= TX; domain++) begin
       cfg_expect[domain] = register_value(domain);
       cfg_old[domain] = cfg_expect[domain];

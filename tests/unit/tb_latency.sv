@@ -156,20 +156,13 @@ module tb_latency;
     return cycles - $floor(cycles);
   endfunction
 
-  // Move tx_clk by a number of core periods, later when positive. The
-  // synchronized write pointer steps by two once a period while tx_clk runs
-  // slow, which the crossing assertion takes for a broken pointer, so it is
-  // off for a slow drift.
+  // Move tx_clk by a number of core periods, later when positive
   task automatic drift(input real periods);
-    if (periods > 0.0) begin
-      $assertoff(0, dut.u_txbuf);
-    end
     drift_left = periods * core_period;
     while (drift_left != 0.0) begin
       @(negedge tx_clk);
     end
     repeat (4) @(negedge tx_clk);
-    $asserton(0, dut.u_txbuf);
   endtask
 
   // Supply switch: power-good follows the request after 30 core cycles

@@ -1,0 +1,87 @@
+#!/bin/sh
+# Build and run the tx_clk wander and stop testbench
+#
+# Usage: tests/unit/run_tx_stop.sh [SEED]
+#        tests/unit/run_tx_stop.sh --files   (print the file list for another simulator)
+#
+# The bench runs once at each grade's period, 6.4 and 7.2727 ns, with
+# tx_clk 0.97 cycle after core_clk and the stops of tx_clk alone given
+# below. PLUSARGS adds plusargs, UNIT_BUILD moves the build folder and
+# UNIT_SIMULATOR runs another simulator in place of Verilator ({files},
+# {top} and {seed} in it stand for the file list, the bench and the seed).
+
+set -e
+
+if [ "$1" = "--files" ]; then
+  list_only=1
+  shift
+fi
+
+seed=${1:-1}
+root=$(cd "$(dirname "$0")/../.." && pwd)
+kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
+sram=$kit/sg13g2_sram/verilog
+cells=$kit/sg13g2_stdcell/verilog
+build=${UNIT_BUILD:-$root/build/tx_stop/unit}/tx_stop
+mkdir -p "$build"
+
+# Take the design's files from design.json
+rtl=$(python3 -c '
+import json, sys
+print("\n".join(json.load(open(sys.argv[1]))["files"]))
+' "$root/design.json")
+
+list=$build/files.f
+: > "$list"
+echo "+define+FUNCTIONAL" >> "$list"
+for file in $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+            $sram/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
+            $cells/sg13g2_udp.v $cells/sg13g2_stdcell.v \
+            $rtl tests/unit/tb_tx_stop.sv; do
+  case $file in
+    /*) path=$file ;;
+    *) path=$root/$file ;;
+  esac
+  if [ ! -f "$path" ]; then
+    echo "FAIL: tx_stop: missing source $path"
+    exit 1
+  fi
+  echo "$path" >> "$list"
+done
+
+if [ -n "$list_only" ]; then
+  echo "$list"
+  exit 0
+fi
+
+# Stops of tx_clk alone at each period, in tx_clk cycles
+runs="6.4:3,50 7.2727:3,50"
+
+if [ -n "$UNIT_SIMULATOR" ]; then
+  bench=$(echo "$UNIT_SIMULATOR" | sed -e "s|{files}|$list|g" -e "s|{top}|tb_tx_stop|g" -e "s|{seed}|$seed|g")
+  cd "$build"
+else
+  echo "unit tx_stop: building in $build"
+  verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
+    -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD \
+    --top-module tb_tx_stop -f "$list" --Mdir "$build/obj" > "$build/build.log" 2>&1 || {
+    tail -40 "$build/build.log"
+    echo "FAIL: tx_stop does not build"
+    exit 1
+  }
+  bench="$build/obj/Vtb_tx_stop +verilator+seed+$seed +verilator+rand+reset+2"
+fi
+
+# Run each period, and fail if any run does
+result=0
+for run in $runs; do
+  period=${run%%:*}
+  stops=${run#*:}
+  echo "unit tx_stop: running with seed $seed at $period ns, stops of $stops cycles"
+  # shellcheck disable=SC2086
+  $bench +cases=$root/tests/cases +period_ns=$period +tx_phase=0.97 +stops=$stops $PLUSARGS || result=1
+done
+if [ $result -ne 0 ]; then
+  echo "FAIL: tx_stop: a run stopped with an error"
+fi
+exit $result
