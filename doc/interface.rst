@@ -537,6 +537,22 @@ read waited for the stopped clock and was followed by a capture that nobody
 asked for, and with the STATUS copy's toggle at 0 ``power_state`` and
 ``fec_path`` read 0 until ``core_clk`` ran again.
 
+When ``tx_clk`` stops alone while ``core_clk`` runs and the line keeps
+sending, the write side goes on writing and pushing descriptors. When
+``tx_clk`` runs again, the read side slips once if the read level has left
+the slip window or more than one descriptor is waiting, drops the waiting
+descriptors and sends self-framed fill blocks until the next descriptor
+start. The block in progress when the clock stopped ends in fill words, but
+up to five of its words sent after the restart, before the slip takes
+effect, can carry data written while the clock was stopped. The blocks of
+the dropped descriptors are not sent, and every later block leaves whole
+and bit-exact within the forward latency limit. A stop that leaves the level
+inside the window (6 cycles or less at the lag) only delays the stream. The
+read side cannot measure a stop, so one within a few cycles of a multiple
+of 256 cycles that also leaves 0 or 1 descriptors waiting on the 3-bit
+pointer (1,024 cycles, for example) raises no slip, and the block in
+progress then leaves misframed.
+
 ``trst_n``. The TAP goes to Test-Logic-Reset with IDCODE selected. ``tms``
 is ignored on the first two rising edges of ``tck`` after ``trst_n`` rises,
 so the TAP stays in Test-Logic-Reset on them, where ``tms`` at 1 would also

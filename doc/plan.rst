@@ -374,7 +374,16 @@ lag - 6 or above the lesser of lag + 6 and 25 is a slip (section Forward
 latency). The read side then sets rp back to wp_sync - lag,
 sends the rest of the current block as fill words, starts the next block at
 the next descriptor and counts the slip in ``SLIPS``. The same window serves
-both modes. ``tx_clk`` follows the recovered clock on average because the
+both modes.
+
+A descriptor waits at most about 110 cycles for rp to reach its start, and
+the next one is pushed 120 cycles after it, so in service the queue holds
+no more than one. More than one waiting descriptor means that ``tx_clk``
+stood still while the write side ran on, and their entries may have been
+overwritten. The read side registers that count beside the level, so both
+show a stop in the same cycle, and then slips once and drops every waiting
+descriptor. A start address more than 128 words from rp therefore never
+reaches the head of the queue, where it would be taken for one ahead. ``tx_clk`` follows the recovered clock on average because the
 chip's transmit PLL tracks it, so the window only absorbs phase wander.
 
 Mode changes

@@ -448,6 +448,8 @@ module rtmr_txbuf
   logic       last_fill;
   logic       last_self;
   logic [2:0] desc_read;
+  logic [2:0] desc_behind;
+  logic       desc_crowded;
   logic       head_valid;
   logic [7:0] head_addr;
   logic       head_fill;
@@ -471,8 +473,13 @@ module rtmr_txbuf
   assign head_start = head_valid && (head_distance == 8'd0);
   assign head_stale = head_valid && head_distance[7];
 
+  // Slip when the queue holds more than one descriptor. Only a stop of
+  // tx_clk leaves it so full, and by then its entries may be overwritten
+  // and their start addresses a lap behind, so all of them are dropped.
+  assign desc_behind = desc_write_tx - desc_read;
+
   assign level = write_position - read_address;
-  assign slip_seen = started && ((level < {2'd0, lag_low}) || (level > {2'd0, lag_high}));
+  assign slip_seen = started && ((level < {2'd0, lag_low}) || (level > {2'd0, lag_high}) || desc_crowded);
   assign slip = slip_seen || (started && recenter);
 
   // A descriptor opens a block at the end of a block or inside a
@@ -493,9 +500,11 @@ module rtmr_txbuf
       last_fill <= 1'b1;
       last_self <= 1'b1;
       desc_read <= 3'd0;
+      desc_crowded <= 1'b0;
       stat_slip <= 1'b0;
     end else begin
       stat_slip <= slip_seen;
+      desc_crowded <= !slip && !hold_fill && (desc_behind > 3'd1);
       if (!started) begin
         started <= loaded;
         read_address <= write_position + 8'd1 - {2'd0, lag};
@@ -509,7 +518,7 @@ module rtmr_txbuf
         last_fill <= this_fill;
         last_self <= this_self;
       end
-      if (!started || hold_fill) begin
+      if (!started || hold_fill || desc_crowded) begin
         desc_read <= desc_write_tx;
       end else if (head_start || head_stale) begin
         desc_read <= desc_read + 3'd1;

@@ -55,7 +55,7 @@ if [ -n "$list_only" ]; then
 fi
 
 # Stops of tx_clk alone at each period, in tx_clk cycles
-runs="6.4:3,50 7.2727:3,50"
+runs="6.4:3,50,600 7.2727:3,50,3600"
 
 if [ -n "$UNIT_SIMULATOR" ]; then
   bench=$(echo "$UNIT_SIMULATOR" | sed -e "s|{files}|$list|g" -e "s|{top}|tb_tx_stop|g" -e "s|{seed}|$seed|g")

@@ -303,11 +303,19 @@ module tb_tx_stop;
   // Transmit monitor: frame blocks by the sync field. Each block must be
   // the fill block, a received data block, bit-exact, within LIMIT core
   // cycles of its word 0 on rx_data, or, where a slip came during it, a
-  // received data block whose rest is fill words.
+  // received data block whose rest is fill words. In the block that a stop
+  // of tx_clk cuts, the word that leaves at the restart was read before
+  // the stop. The next RESTART_WORDS words were read from the macros after
+  // the write side had passed them, before the slip took effect.
+  localparam int RESTART_WORDS = 4;
+
+  real stop_from = -1.0;
+  real stop_to = -1.0;
   int  mode = MODE_BYPASS;
   logic [63:0] tx_block[BLOCK];
   int  tx_count = 0;
   real tx_start = 0.0;
+  real tx_times[BLOCK];
   bit  tx_fill_so_far = 1'b0;
   int  fill_blocks = 0;
   int  exact = 0;
@@ -322,8 +330,11 @@ module tb_tx_stop;
   function automatic void tx_classify(input int length);
     int  found;
     int  prefix;
+    int  first_fill;
+    int  restart_word;
     real distance;
     bit  is_fill;
+    bit  straddle;
 
     is_fill = 1'b1;
     for (int index = 0; index < length; index++) begin
@@ -358,16 +369,25 @@ module tb_tx_stop;
       prefix++;
     end
     distance = (tx_start - rx_time[found]) / core_period;
+    straddle = (stop_to > 0.0) && (tx_start < stop_to + 3.5 * core_period) && (tx_times[BLOCK - 1] >= stop_to);
+    restart_word = 0;
+    while (restart_word < BLOCK && tx_times[restart_word] < stop_to) begin
+      restart_word++;
+    end
+    first_fill = prefix;
+    if (straddle && prefix >= restart_word && prefix <= restart_word + RESTART_WORDS) begin
+      first_fill = restart_word + 1 + RESTART_WORDS;
+    end
     if (prefix < BLOCK) begin
-      for (int index = prefix; index < BLOCK; index++) begin
+      for (int index = first_fill; index < BLOCK; index++) begin
         if (tx_block[index] !== fill_tx[index]) begin
-          fail($sformatf("data block %0d, %0.1f core cycles after its word 0: word %0d is %h, expected %h",
+          fail($sformatf("data block %0d, %0.1f core cycles after its word 0: word %0d is %h, expected %h, and word %0d is not fill (restart at word %0d)",
                          rx_block[found], distance, prefix, tx_block[prefix],
-                         expected_word(rx_block[found], prefix)));
+                         expected_word(rx_block[found], prefix), index, restart_word));
           return;
         end
       end
-      if (slip_time < tx_start - 8.0 * core_period) begin
+      if (!straddle && slip_time < tx_start - 8.0 * core_period) begin
         fail($sformatf("data block %0d ends in fill words from word %0d without a slip", rx_block[found], prefix));
         return;
       end
@@ -375,6 +395,13 @@ module tb_tx_stop;
     end else begin
       exact++;
       rx_sent[found] = 1'b1;
+    end
+    if (straddle && prefix < BLOCK) begin
+      $display("tx stop: data block %0d cut by the stop, %0d of its words bit-exact, fill from word %0d",
+               rx_block[found], prefix, first_fill);
+    end
+    if (straddle) begin
+      return;
     end
     if (distance > real'(LIMIT)) begin
       fail($sformatf("data block %0d left %0.1f core cycles after its word 0, above %0d", rx_block[found],
@@ -398,6 +425,7 @@ module tb_tx_stop;
         tx_count = 0;
       end else if (tx_count == 0 && tx_data[31:0] != SYNC_FIELD) begin
         fail($sformatf("word on tx_data outside a block: %h", tx_data));
+        aligned = 1'b0;
       end else begin
         if (tx_count != 0 && tx_data[31:0] == SYNC_FIELD && !(tx_fill_so_far && tx_data == fill_tx[tx_count])) begin
           tx_classify(tx_count);
@@ -408,6 +436,7 @@ module tb_tx_stop;
         end
         tx_fill_so_far = (tx_count == 0 || tx_fill_so_far) && tx_data == fill_tx[tx_count];
         tx_block[tx_count] = tx_data;
+        tx_times[tx_count] = tx_rise_time;
         tx_count++;
         if (tx_count == BLOCK) begin
           tx_count = 0;
@@ -521,6 +550,8 @@ module tb_tx_stop;
     @(negedge tx_clk);
     stopped = $realtime;
     @(posedge tx_clk);
+    stop_from = stopped;
+    stop_to = $realtime;
     $display("tx stop: %s from %0.1f to %0.1f ns", what, stopped, $realtime);
     exempt_from.push_back(stopped - real'(LIMIT + BLOCK + 10) * core_period);
     exempt_to.push_back($realtime + 10.0 * core_period);
