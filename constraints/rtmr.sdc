@@ -213,7 +213,9 @@ if {$MODE eq "shift"} {
   set_false_path -hold -from [get_ports bc_rst_n]
 
   # Clock-domain crossings: every crossing ends in a synchronizer or is held data qualified by one,
-  # so bound each to one destination period without clock latency, and drop its hold check
+  # or is a reset pin that another domain's reset state gates only while the flop's own domain
+  # is in reset, when the flop holds its value, so bound each to one destination period without
+  # clock latency, and drop its hold check
   foreach {from to period} [subst {
     core_clk tx_clk $tx_period
     core_clk bc_clk 80.0

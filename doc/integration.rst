@@ -614,9 +614,10 @@ Scan uses 32 mux-D chains on ``scan_in[31:0]`` and ``scan_out[31:0]``. Each
 chain lies within one power domain and one clock domain, and the FEC chains
 end through clamps. The TAP, the first stage of every synchronizer, the
 power controller's state and output flops, from release 3.0 on the FEC
-clock enable ``fec_clk_en``, and from release 1.1 on the first of the two
-flops that catch the core reset for STATUS (``u_regs/status_core_caught``)
-stay out of the chains. In release 2.0, 7,039 of the 7,211 flops are
+clock enable ``fec_clk_en``, from release 1.1 on the first of the two
+flops that catch the core reset for STATUS (``u_regs/status_core_caught``),
+and the first of the two that catch the tx reset for the tx counters
+(``u_regs/tx_reset_caught``) stay out of the chains. In release 2.0, 7,039 of the 7,211 flops are
 scanned, 7,006 of the 7,178 registers and all 33 spare flops, in the chains
 below. Release 3.0 scans 7,052 flops, and its longest chain holds 231.
 

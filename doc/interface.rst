@@ -341,8 +341,30 @@ domain's counters waits for the copy, as does a second SNAPSHOT. After a
 reset of ``core_clk``, ``tx_clk`` or ``bc_clk``, that domain's counters read
 0 until the next SNAPSHOT. A bc reset changes neither the core and tx
 counters nor their snapshots, so after it their reads return the last
-SNAPSHOT taken before it, whatever the number of SNAPSHOT writes. The counts
-are these:
+SNAPSHOT taken before it, whatever the number of SNAPSHOT writes.
+
+A core or tx reset clears that domain's counters at once. Its snapshot is
+kept through the reset and is cleared only while the bc domain is in reset
+too, so a read never meets a clear. The register file shows 0 in its place
+from the time it has seen the reset. Count the ``bc_clk`` edges after
+``core_rst_n`` or ``tx_rst_n`` falls, the first as edge 1:
+
+================================== ==============================================
+counter read                       outcome
+================================== ==============================================
+``reg_ack`` on edge 1 or 2         returns the last SNAPSHOT
+``reg_ack`` on edge 3              returns the last SNAPSHOT, or is held off
+request sampled on edge 4 or later held off until the register file sees the
+                                   domain out of reset, then returns 0
+================================== ==============================================
+
+A SNAPSHOT is held off in the same way. Reads return 0 from then on until
+the next SNAPSHOT. The register file sees the domain as out of reset on the
+fifth ``bc_clk`` edge after the domain leaves reset, or on the sixth where
+the first of these edges comes too close to the release. This holds for a
+reset of any length, one too short to show in ``core_in_reset`` or
+``tx_in_reset`` included. A reset with no SNAPSHOT on the way leaves
+``snapshot_busy`` at 0. The counts are these:
 
 ================= ===========================================================
 counter           counts
@@ -448,11 +470,11 @@ controller returns to state 0 at once, with the clamps on, the FEC reset
 asserted and ``fec_pwr_en`` low, so the switch turns ``VDD_FEC`` off. The
 write pointer stops, and the read side discards the descriptors it holds.
 The block being sent may end in fill words, fill blocks follow, and
-``SLIPS`` may count slips whose number is not specified. Core counters and
-their snapshot are cleared, and an access to 0x020 to 0x026 or to SNAPSHOT
-is held off. After the reset the read side sets its address at the lag
-once, when the restarted write pointer has reached it, like a slip that
-``SLIPS`` does not count. The core domain reloads the held configuration
+``SLIPS`` may count slips whose number is not specified. Core counters are
+cleared and read 0 until the next SNAPSHOT, and an access to 0x020 to 0x026
+or to SNAPSHOT is held off as given in Registers. After the reset the read
+side sets its address at the lag once, when the restarted write pointer has
+reached it, like a slip that ``SLIPS`` does not count. The core domain reloads the held configuration
 after a reset of any length, one too short to show in ``core_in_reset``
 included. The receiver hunts and locks, and blocks go by the bypass path. If
 ``fec_request`` is 1 the FEC-on sequence runs again, starting with the wait
@@ -460,12 +482,13 @@ for ``fec_pwr_ok`` low, and FEC mode returns at a block boundary.
 The first data block sent after the reset is the first one received after
 it, and every block from then on is whole.
 
-``tx_rst_n``. ``tx_valid`` is low. The read side, the tx counters and their
-snapshot and the port B BIST are cleared, and an access to 0x028, 0x029 or
-SNAPSHOT is held off. The core side keeps writing. After a reset of any
-length the tx domain reloads the lag, the read side starts at the write
-pointer less the lag and sends self-framed fill blocks until the first
-descriptor start it reaches. Blocks whose start passed during the reset are not sent.
+``tx_rst_n``. ``tx_valid`` is low. The read side, the tx counters and the
+port B BIST are cleared, the tx counters read 0 until the next SNAPSHOT,
+and an access to 0x028, 0x029 or SNAPSHOT is held off as given in
+Registers. The core side keeps writing. After a reset of any length the tx
+domain reloads the lag, the read side starts at the write pointer less the
+lag and sends self-framed fill blocks until the first descriptor start it
+reaches. Blocks whose start passed during the reset are not sent.
 
 ``bc_rst_n``. No ``reg_ack`` is given and ``reg_req`` is ignored. The
 registers return to their reset values, the bc counters and their snapshot
@@ -570,8 +593,9 @@ logic behind it has left reset, and gets exactly one ``reg_ack``. After
 ``bc_rst_n``, ``reg_ack`` rises on the third ``bc_clk`` edge after the port
 rises, and on the fifth for a counter of ``core_clk`` or ``tx_clk`` (0x020
 to 0x026, 0x028, 0x029) or SNAPSHOT. After ``core_rst_n`` or
-``tx_rst_n`` an access to that domain's registers waits until its
-``STATUS`` bit has fallen, and a read then returns 0. A configuration write
+``tx_rst_n`` an access to that domain's counters or to SNAPSHOT waits until
+the fifth ``bc_clk`` edge after the domain leaves reset (Registers gives
+the edges), and a read then returns 0. A configuration write
 in that cycle is acknowledged at once, and the destination ends with the
 written value whichever of reload and transfer comes first.
 
@@ -605,11 +629,13 @@ access to 0x020 to 0x026 (core) or 0x028,    ``reg_ack`` held off until that dom
 on the way                                   0x027 is undefined and never held off
 SNAPSHOT while ``snapshot_busy`` is 1        ``reg_ack`` held off until the capture in
                                              progress has arrived, then a new capture
-SNAPSHOT while core or tx is in reset        ``reg_ack`` held off until both domains are
-                                             out of reset, then captured
-access to 0x020 to 0x026 or 0x028, 0x029     ``reg_ack`` held off until the domain is out
-while that domain is in reset                of reset, then a read returns the cleared
-                                             snapshot (0)
+SNAPSHOT while core or tx is in reset        ``reg_ack`` held off until the register file
+                                             sees both domains out of reset, then captured
+access to 0x020 to 0x026 or 0x028, 0x029     the last SNAPSHOT on the first two
+while that domain is in reset                ``bc_clk`` edges after the reset falls, then
+                                             ``reg_ack`` held off until the register file
+                                             sees the domain out of reset, and a read
+                                             returns 0 (see Registers)
 SNAPSHOT write cut by ``bc_rst_n``           not captured if ``bc_rst_n`` falls before
                                              ``reg_ack`` rises, captured if it falls after
                                              ``reg_ack`` has fallen, and while ``reg_ack``

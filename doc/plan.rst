@@ -814,20 +814,25 @@ bc_clk reset state to core_clk and tx_clk  synchronizer, the configuration and s
                                            snapshot toggle is compared a cycle later so
                                            that its fall at the reset starts no capture
 core_clk and tx_clk reset state to bc_clk  synchronizer
-core_clk and tx_clk counters to bc_clk     snapshot with request and acknowledge toggles
+core_clk and tx_clk counters to bc_clk     snapshot with request and acknowledge toggles,
+                                           kept through a reset of its own domain and read
+                                           as 0 from the caught reset to the next SNAPSHOT
 power state and FEC path level to bc_clk   one held copy in core_clk, reloaded after each
                                            acknowledge and taken after the request toggle
                                            changes
-core_clk reset state to bc_clk, STATUS     for the power state from release 1.1 on, two
-                                           bc_clk flops in a chain that the reset clears
-                                           asynchronously, released on the second edge after
-                                           it, and a two-flop synchronizer behind them
+core_clk and tx_clk reset state to         for the power state from release 1.1 on, and for
+bc_clk, STATUS and counters                the counters, two bc_clk flops in a chain that
+                                           the reset clears asynchronously, released on the
+                                           second edge after it, and a two-flop
+                                           synchronizer behind them
 reset states at the bc side                from release 2.1 on, the core_clk and tx_clk
                                            reset states ORed with the bc reset at the reset
                                            pins of the snapshot toggles, the STATUS copy, its
-                                           blank flag and the caught-reset synchronizer, so
-                                           that these are reset only while both resets are
-                                           asserted
+                                           blank flag, the counters' clear flags and the
+                                           caught-reset synchronizers, and the bc reset state
+                                           ORed with the core and tx resets at the counter
+                                           units' acknowledges and snapshots, so that these
+                                           are reset only while both resets are asserted
 receive lock to bc_clk                     synchronizer
 bc_clk and tck BIST requests               pulses from a flop, synchronized into each
                                            controller's clock and taken on their rising edge,
@@ -865,10 +870,11 @@ destination  first bits crossing                                  bound     sett
                    (3), core alive, port A done, BIST running,    6.4
                    configuration and snapshot toggles, bc reset
                    state (2), ``tx_rst_n``
-``bc_clk``   26    handshake acknowledges and reload levels (6),  80        79.367     79.367
+``bc_clk``   27    handshake acknowledges and reload levels (6),  80        79.367     79.367
                    core and tx reset state (2), lock, BIST busy
                    and done (14), STATUS toggle, caught core
-                   reset, TAP BIST request, ``bc_rst_n``
+                   and tx resets (2), TAP BIST request,
+                   ``bc_rst_n``
 ``tck``      11    BIST done (10), ``trst_n``                     40        39.509     39.509
 ============ ===== ============================================== ========= ========== ==========
 

@@ -4,11 +4,11 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # Leave out the TAP with its reset synchronizer, the first stage of every
-# synchronizer, the flop that catches the core reset for STATUS, the power
+# synchronizer, the flops that catch the core and tx resets, the power
 # controller and the FEC clock enable beside the root gate, so that shifting
 # never moves the clamps, the FEC reset, the FEC clock or the supply switch
 # and never samples an asynchronous input
-set excluded_patterns {u_tap/* u_tck_rst/* */stage1* u_regs/status_core_caught* u_power_ctrl/* fec_clk_en*}
+set excluded_patterns {u_tap/* u_tck_rst/* */stage1* u_regs/status_core_caught* u_regs/tx_reset_caught* u_power_ctrl/* fec_clk_en*}
 
 # Map each flop to its scan twin, which adds the SCD and SCE pins
 set scan_twin {

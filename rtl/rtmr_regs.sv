@@ -232,7 +232,7 @@ module rtmr_regs
   // Catch every core reset, however short, in two flops that it clears. The
   // second falls with the reset and rises on the second bc_clk edge after
   // it, so the synchronizer behind it always takes it. No test bypass is
-  // needed, since the flops only blank read data.
+  // needed, since the flops only blank read data and hold off accesses.
   logic status_core_caught;
   logic status_core_steady;
   logic status_core_steady_sync;
@@ -271,6 +271,37 @@ module rtmr_regs
 
   assign status_shown = (core_ready && status_core_steady_sync && !status_blank) ? status_held : 4'd0;
 
+  // Catch every tx reset in the same way, for the tx counters
+  logic tx_reset_caught;
+  logic tx_reset_steady;
+  logic tx_reset_steady_sync;
+
+  always_ff @(posedge clk or negedge tx_rst_state_n) begin
+    if (!tx_rst_state_n) begin
+      tx_reset_caught <= 1'b0;
+      tx_reset_steady <= 1'b0;
+    end else begin
+      tx_reset_caught <= 1'b1;
+      tx_reset_steady <= tx_reset_caught;
+    end
+  end
+
+  rtmr_sync u_tx_reset_sync (
+    .clk  (clk),
+    .rst_n(tx_side_rst_n),
+    .in   (tx_reset_steady),
+    .out  (tx_reset_steady_sync)
+  );
+
+  // Serve a domain's counters only once both synchronizers show it out of
+  // reset, so that a reset too short for core_ready or tx_ready is waited
+  // out too
+  logic core_counts_ready;
+  logic tx_counts_ready;
+
+  assign core_counts_ready = core_ready && status_core_steady_sync;
+  assign tx_counts_ready = tx_ready && tx_reset_steady_sync;
+
   // Snapshot progress per domain
   logic core_snap_busy;
   logic tx_snap_busy;
@@ -299,13 +330,13 @@ module rtmr_regs
   // still on the way, so that every value read is static
   always_comb begin
     allowed = 1'b1;
-    if (core_snap_addr && (!core_ready || core_snap_busy)) begin
+    if (core_snap_addr && (!core_counts_ready || core_snap_busy)) begin
       allowed = 1'b0;
     end
-    if (tx_snap_addr && (!tx_ready || tx_snap_busy)) begin
+    if (tx_snap_addr && (!tx_counts_ready || tx_snap_busy)) begin
       allowed = 1'b0;
     end
-    if (snapshot_addr && (!core_ready || !tx_ready || snapshot_busy)) begin
+    if (snapshot_addr && (!core_counts_ready || !tx_counts_ready || snapshot_busy)) begin
       allowed = 1'b0;
     end
   end
@@ -489,6 +520,32 @@ module rtmr_regs
     end
   end
 
+  // The counter units keep their snapshots through a reset of their own
+  // domain, so that a read never meets a clear. Read a domain's counters as
+  // 0 instead from its caught reset until the next SNAPSHOT.
+  logic core_counts_clear;
+  logic tx_counts_clear;
+
+  always_ff @(posedge clk or negedge core_side_rst_n) begin
+    if (!core_side_rst_n) begin
+      core_counts_clear <= 1'b1;
+    end else if (!status_core_steady_sync) begin
+      core_counts_clear <= 1'b1;
+    end else if (snapshot_take) begin
+      core_counts_clear <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge tx_side_rst_n) begin
+    if (!tx_side_rst_n) begin
+      tx_counts_clear <= 1'b1;
+    end else if (!tx_reset_steady_sync) begin
+      tx_counts_clear <= 1'b1;
+    end else if (snapshot_take) begin
+      tx_counts_clear <= 1'b0;
+    end
+  end
+
   // Back-channel counters, clocked only on an event
   logic [BC_COUNTERS-1:0]    bc_event;
   logic [BC_COUNTERS*16-1:0] bc_count;
@@ -581,10 +638,10 @@ module rtmr_regs
         read_value[8] = |bist_busy_sync;
       end
       ADDR_SLIPS: begin
-        read_value[15:0] = snap_tx_counts[15:0];
+        read_value[15:0] = tx_counts_clear ? 16'd0 : snap_tx_counts[15:0];
       end
       ADDR_SENT_BLOCKS: begin
-        read_value[15:0] = snap_tx_counts[31:16];
+        read_value[15:0] = tx_counts_clear ? 16'd0 : snap_tx_counts[31:16];
       end
       ADDR_LOCAL_STATUS: begin
         read_value[8:0] = local_level;
@@ -595,7 +652,7 @@ module rtmr_regs
         read_value[25:16] = bist_fail & bist_done_sync;
       end
       default: begin
-        if (core_snap_addr) begin
+        if (core_snap_addr && !core_counts_clear) begin
           read_value[15:0] = snap_core_counts[reg_addr[2:0]*16 +: 16];
         end
         if (reg_addr >= 12'h030 && reg_addr <= 12'h034) begin

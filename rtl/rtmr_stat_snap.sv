@@ -14,6 +14,7 @@ module rtmr_stat_snap #(
 );
 
   logic [COUNTERS*16-1:0] count;
+  logic shared_rst_n;
   logic toggle_sync;
   logic toggle_late;
   logic toggle_seen;
@@ -64,11 +65,9 @@ module rtmr_stat_snap #(
     if (!rst_n) begin
       toggle_late <= 1'b0;
       toggle_seen <= 1'b0;
-      ack_toggle <= 1'b0;
     end else begin
       toggle_late <= toggle_sync;
       toggle_seen <= toggle_late;
-      ack_toggle <= toggle_late;
     end
   end
 
@@ -84,16 +83,32 @@ module rtmr_stat_snap #(
 
   assign take = settle[3] && source_ready && (toggle_late != toggle_seen);
 
+  // Reset the acknowledge and the snapshot only while the bc domain is in
+  // reset too, as the register file resets the request toggle. A reset of
+  // this domain alone leaves both as the register file last saw them, so
+  // that a read never meets their clear. The pin rises asynchronously to clk
+  // only while this domain is in reset, when both hold their values.
+  assign shared_rst_n = rst_n || src_rst_n;
+
+  // Acknowledge the request level from the end of the settle time
+  always_ff @(posedge clk or negedge shared_rst_n) begin
+    if (!shared_rst_n) begin
+      ack_toggle <= 1'b0;
+    end else if (settle[3]) begin
+      ack_toggle <= toggle_late;
+    end
+  end
+
   // Copy all counters at once
   rtmr_clock_gate u_snapshot_gate (
     .clk      (clk),
-    .enable   (take || !rst_n),
+    .enable   (take || !shared_rst_n),
     .test_mode(test_mode),
     .gclk     (snapshot_clk)
   );
 
-  always_ff @(posedge snapshot_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge snapshot_clk or negedge shared_rst_n) begin
+    if (!shared_rst_n) begin
       snapshot <= '0;
     end else begin
       snapshot <= count;

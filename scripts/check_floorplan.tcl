@@ -856,12 +856,13 @@ foreach inst $cells {
   }
   if {[$inst findITerm SCD] ne "NULL" && ([string match u_tap/* $name] || [string match u_power_ctrl/* $name] ||
                                            [string match fec_clk_en* $name] ||
-                                           [string match */stage1* $name] || [string match u_regs/status_core_caught* $name])} {
+                                           [string match */stage1* $name] || [string match u_regs/status_core_caught* $name] ||
+                                           [string match u_regs/tx_reset_caught* $name])} {
     lappend wrongly_scanned $name
   }
 }
 report_item [expr {[llength $wrongly_scanned] == 0}] scan_exclusions \
-  "TAP, power controller, FEC clock enable, synchronizer first stages and the STATUS core reset catch in chains: [expr {[llength $wrongly_scanned] ? [lrange $wrongly_scanned 0 5] : "none"}]"
+  "TAP, power controller, FEC clock enable, synchronizer first stages and the core and tx reset catches in chains: [expr {[llength $wrongly_scanned] ? [lrange $wrongly_scanned 0 5] : "none"}]"
 
 # Scan enable: a tree of buffers and inverter pairs from the port to every
 # scan flop, no net of it over the fanout limit

@@ -41,14 +41,21 @@ from = ["trst_n"]
 to = ["u_tck_rst.stage1", "u_tck_rst.stage2"]
 reason = "JTAG reset port, asserted asynchronously and released through its synchronizer"
 
-# The core and tx reset states gate the bc reset at nine bc_clk flops of the
-# handshakes. It comes first, because the entry below also names the core
-# and tx reset states
+# The core and tx reset states gate the bc reset at bc_clk flops of the
+# handshakes, and the bc reset state gates the core and tx resets at the
+# counter units' acknowledges and snapshots. These come first, because the
+# entry below also names the reset states
 [[crossing]]
 scheme = "other"
 from = ["u_core_rst.stage2", "u_tx_rst.stage2"]
-to = ["u_regs.snap_core_toggle", "u_regs.snap_tx_toggle", "u_regs.status_held", "u_regs.status_blank", "u_regs.u_status_reset_sync.stage1", "u_regs.u_status_reset_sync.stage2"]
-reason = "the core or tx reset state is ORed with the bc reset at these bc_clk flops' reset pins, so that they are reset only while both resets are asserted: while bc_clk is out of reset the pin stays high whatever the other domain does, and the pin rises asynchronously to bc_clk only while the bc domain is in reset, when each of these flops holds its value (the snapshot toggles, the held copy and the caught-reset synchronizer) or is set again on the next edge (the blank flag)"
+to = ["u_regs.snap_core_toggle", "u_regs.snap_tx_toggle", "u_regs.status_held", "u_regs.status_blank", "u_regs.u_status_reset_sync.stage1", "u_regs.u_status_reset_sync.stage2", "u_regs.core_counts_clear", "u_regs.tx_counts_clear", "u_regs.u_tx_reset_sync.stage1", "u_regs.u_tx_reset_sync.stage2"]
+reason = "the core or tx reset state is ORed with the bc reset at these bc_clk flops' reset pins, so that they are reset only while both resets are asserted: while bc_clk is out of reset the pin stays high whatever the other domain does, and the pin rises asynchronously to bc_clk only while the bc domain is in reset, when each of these flops holds its value (the snapshot toggles, the held copy and the caught-reset synchronizers) or is set again on the next edge (the blank and counts-clear flags)"
+
+[[crossing]]
+scheme = "other"
+from = ["u_bc_rst.stage2"]
+to = ["u_core_stat.ack_toggle", "u_core_stat.snapshot", "u_tx_stat.ack_toggle", "u_tx_stat.snapshot"]
+reason = "the bc reset state is ORed with the counter unit's own reset at these flops' reset pins, as the register file resets the snapshot toggle, so that a core or tx reset alone keeps the acknowledge and the snapshot that bc_clk reads: while the unit's domain is out of reset the pin stays high, and the pin rises asynchronously to the unit's clock only while that domain is in reset, when the acknowledge waits for the settle time and the snapshot's clock gate is closed"
 
 # Reset state of one domain read in another
 [[crossing]]
@@ -101,7 +108,7 @@ reason = "held configuration, captured by the destination after its synchronized
 [[crossing]]
 scheme = "qualified"
 from = ["u_core_stat.snapshot", "u_tx_stat.snapshot"]
-reason = "counter snapshots, held from the capture and read only after the synchronized acknowledge toggle changes"
+reason = "counter snapshots, held from the capture and read only after the synchronized acknowledge toggle changes; a core or tx reset leaves them as they are, and reads show 0 from the synchronized caught reset until the next SNAPSHOT"
 
 [[crossing]]
 scheme = "qualified"

@@ -31,6 +31,7 @@ def tests(simulator, build, seed):
     table.append(("reload", [os.path.join(HERE, "run_reload.sh"), str(seed)]))
     table.append(("snapshot", [os.path.join(HERE, "run_snapshot.sh"), str(seed)]))
     table.append(("txbuf_bist", [os.path.join(HERE, "run_txbuf_bist.sh"), str(seed)]))
+    table.append(("snap_reset", [os.path.join(HERE, "run_snap_reset.sh"), str(seed)]))
     table.extend((unit, [os.path.join(HERE, "run_%s.sh" % unit), str(seed)]) for unit in ["latency", "latency_check"])
     for unit in ["bypass_path", "fec_clocks_p2", "fec_clocks_p4"]:
         table.append((unit, [os.path.join(HERE, "run_idle.sh"), unit, str(seed)]))

@@ -28,6 +28,12 @@ module tb_reload;
   localparam int BC_REGISTER_ACK = 1;
   localparam int HELD_ACK_LIMIT = 8;
 
+  // A counter read served up to the third bc_clk edge after its domain's
+  // reset falls, counting the first edge after the fall as 1, may come
+  // before the register file has seen the reset and return the snapshot
+  // that the counter unit keeps through it
+  localparam int KEPT_EDGES = 3;
+
   // Ports
   logic        core_clk = 1'b0;
   logic        core_rst_n = 1'b0;
@@ -444,13 +450,27 @@ module tb_reload;
     wait_fec_on({label, ", FEC on again"}, 40000.0, ok);
   endtask
 
+  // Count bc_clk edges, and keep the one that raised the last reg_ack
+  int bc_edges = 0;
+  int ack_edge = 0;
+
+  always @(posedge bc_clk) begin
+    bc_edges++;
+    #0.001;
+    if (reg_ack === 1'b1) begin
+      ack_edge = bc_edges;
+    end
+  end
+
   // Pulse one reset for a number of its own clock cycles, at a random phase
-  // against bc_clk
+  // against bc_clk, and keep the edge count at its fall
   real reset_end;
+  int  fall_edges;
 
   task automatic pulse_reset(input bit core, input int width);
     @(posedge bc_clk);
     #($urandom_range(79999) / 1000.0);
+    fall_edges = bc_edges;
     if (core) begin
       core_rst_n = 1'b0;
       #(width * CORE_PERIOD);
@@ -469,6 +489,7 @@ module tb_reload;
     int cycles;
     int choice;
     int counter;
+    logic [15:0] kept;
 
     choice = $urandom_range(6);
     @(negedge bc_clk);
@@ -499,8 +520,14 @@ module tb_reload;
       5: begin
         counter = core ? int'(ADDR_DATA_BLOCKS) + $urandom_range(6) : int'(ADDR_SLIPS) + $urandom_range(1);
         access(1'b0, 12'(counter), '0, value, cycles);
-        if (value !== 32'd0) begin
-          fail($sformatf("%s: counter 0x%03h reads 0x%08h after its domain's reset", label, counter, value));
+        if (core) begin
+          kept = dut.u_core_stat.snapshot[(counter - int'(ADDR_DATA_BLOCKS)) * 16 +: 16];
+        end else begin
+          kept = dut.u_tx_stat.snapshot[(counter - int'(ADDR_SLIPS)) * 16 +: 16];
+        end
+        if (value !== 32'd0 && !(ack_edge - fall_edges <= KEPT_EDGES && value === {16'd0, kept})) begin
+          fail($sformatf("%s: counter 0x%03h reads 0x%08h after its domain's reset, on edge %0d after its fall",
+                         label, counter, value, ack_edge - fall_edges));
         end
       end
       default: begin

@@ -180,12 +180,11 @@ Open, listed rather than hidden:
   decides, and an off decision without the BIST hold has no test.
 - The rtl check rests 24 of its compare points (Chien evaluators) on
   20,000 random cycles, as in earlier releases.
-- A counter read that meets the start of a core or tx reset may return bits
-  that the reset is clearing, and at the start of a bc reset a receiver may
-  take the defaults at its start rather than its end (the final values are
-  the same). A clock that stopped after `bc_rst_n` fell takes up to eight
-  `bc_clk` cycles after it runs again to reload, and the interface states
-  the other stopped-clock limits (design review V2, V3, V6).
+- At the start of a bc reset a receiver may take the defaults at its start
+  rather than its end (the final values are the same). A clock that
+  stopped after `bc_rst_n` fell takes up to eight `bc_clk` cycles after it
+  runs again to reload, and the interface states the other stopped-clock
+  limits (design review V2, V3, V6).
 - The clock tree is balanced on placement estimates. Utilization is 46.82%
   against 47%, and the repair varies by about 3,000 um2 between layouts. A
   metal-only fix adds no cell.
