@@ -5,12 +5,11 @@
 #        tests/unit/run_snapshot.sh --files   (print the file list for another simulator)
 #
 # The RTL of design.json is used as it stands, except that
-# tests/unit/sync_late_model.sv replaces rtl/rtmr_sync.sv. The bench runs
-# twice, with late cycles drawn first in the register file's synchronizers
-# and then in those of the counter units. PLUSARGS adds
-# plusargs for the testbench, UNIT_BUILD moves the build folder and
-# UNIT_SIMULATOR runs another simulator in place of Verilator ({files}, {top}
-# and {seed} in it stand for the file list, the bench and the seed).
+# tests/unit/sync_late_model.sv replaces rtl/rtmr_sync.sv and every
+# synchronizer draws late cycles. PLUSARGS adds plusargs for the testbench,
+# UNIT_BUILD moves the build folder and UNIT_SIMULATOR runs another simulator
+# in place of Verilator ({files}, {top} and {seed} in it stand for the file
+# list, the bench and the seed).
 
 set -e
 
@@ -58,17 +57,13 @@ fi
 
 plusargs="+cases=$root/tests/cases $PLUSARGS"
 
-# Run in another simulator, once for each scope of late cycles
+# Run in another simulator
 if [ -n "$UNIT_SIMULATOR" ]; then
   command=$(echo "$UNIT_SIMULATOR" | sed -e "s|{files}|$list|g" -e "s|{top}|tb_snapshot|g" -e "s|{seed}|$seed|g")
+  echo "unit snapshot: running $command"
   cd "$build"
-  result=0
-  for scope in u_regs _stat; do
-    echo "unit snapshot: running $command, late synchronizer cycles in $scope"
-    # shellcheck disable=SC2086
-    $command $plusargs +late_sync=$scope || result=1
-  done
-  exit $result
+  # shellcheck disable=SC2086
+  exec $command $plusargs
 fi
 
 # Compile with assertions on, and run
@@ -80,10 +75,6 @@ verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
   echo "FAIL: snapshot does not build"
   exit 1
 }
-result=0
-for scope in u_regs _stat; do
-  echo "unit snapshot: running with seed $seed, late synchronizer cycles in $scope"
-  # shellcheck disable=SC2086
-  "$build/obj/Vtb_snapshot" +verilator+seed+$seed +verilator+rand+reset+2 +late_sync=$scope $plusargs || result=1
-done
-exit $result
+echo "unit snapshot: running with seed $seed"
+# shellcheck disable=SC2086
+exec "$build/obj/Vtb_snapshot" +verilator+seed+$seed +verilator+rand+reset+2 $plusargs

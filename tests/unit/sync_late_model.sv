@@ -1,6 +1,6 @@
 // Two-flop synchronizer with a random late cycle
 
-// Stands in for rtl/rtmr_sync.sv in the status test. A bit whose input has
+// Stands in for rtl/rtmr_sync.sv in the unit tests. A bit whose input has
 // changed since the last edge may keep its old value in the first stage for
 // one more cycle, drawn independently for every bit and every change, as a
 // metastable first stage can. An input that stands still, as when the
@@ -22,6 +22,7 @@ module rtmr_sync #(
   logic [WIDTH-1:0] held;
   logic [WIDTH-1:0] previous;
   bit               random_late;
+  int               late_cycles = 0;
   string            scope;
   string            path;
 
@@ -60,6 +61,19 @@ module rtmr_sync #(
         end
       end
       stage2 <= stage1;
+    end
+  end
+
+  // Count and report the late cycles drawn
+  always @(posedge clk) begin
+    if (rst_n) begin
+      late_cycles += $countones(held);
+    end
+  end
+
+  final begin
+    if (random_late) begin
+      $display("late_sync: %0d late cycles in %s", late_cycles, path);
     end
   end
 
