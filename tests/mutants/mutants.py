@@ -136,7 +136,8 @@ MUTANTS = {
     },
     "blank_unset": {
         "change": "'!status_core_steady_sync' stuck at 0 as the condition that sets u_regs.status_blank",
-        "edits": [(REGS, "    end else if (!status_core_steady_sync) begin\n", "    end else if (1'b0) begin\n")],
+        "edits": [(REGS, "    end else if (!status_core_steady_sync) begin\n      status_blank <= 1'b1;\n",
+                   "    end else if (1'b0) begin\n      status_blank <= 1'b1;\n")],
         "caught_by": "status_catch",
     },
     "blank_uncleared": {
