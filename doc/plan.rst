@@ -731,8 +731,9 @@ local queue         A_DOUT  ``u_bc/head_data`` (bits 5 to 0)                    
 
 Port A of a delay buffer or of the far queue is read only by the BIST.
 Port A of the local queue also reads the length word of the next closed
-reply, in a cycle without a write, so that the length is known at the end
-of a reply that port B is still sending. Port B's
+reply, in a cycle without a write, while port B is still sending a reply.
+The length arrives three cycles after the choice, so at the end of a reply
+of 1 or 2 words the merge sends nothing until it has arrived. Port B's
 register is the first register of the read path (the re-encoder's in a
 delay buffer), which the BIST shares with it. The transmit buffer has one
 controller a port, so each of its controllers registers its own pins. In

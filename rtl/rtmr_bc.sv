@@ -286,6 +286,7 @@ module rtmr_bc (
   logic        local_read;
   logic        local_read_last;
   logic        header_read;
+  logic        head_pending;
   logic        boundary;
   logic [8:0]  far_rd_next;
   logic        far_ready;
@@ -310,11 +311,14 @@ module rtmr_bc (
 
   // Fetch the next length word on port A in a cycle without a local write,
   // so that it arrives while a reply is still being sent on port B
-  assign header_read = !head_valid && !head_read_busy && (head_addr != local_commit) && !bist_hold && !local_push && !local_end && !header_write;
+  assign head_pending = !head_valid && (head_addr != local_commit);
+  assign header_read = head_pending && !head_read_busy && !bist_hold && !local_push && !local_end && !header_write;
   assign local_a_addr = header_read ? head_addr[7:0] : local_write_addr;
 
   // Choose the next packet at a boundary. A reply goes first only when the
   // far-end queue can still take a longest packet after the reply has gone.
+  // Choose nothing while a closed reply's length word is still on its way,
+  // because a reply of 1 or 2 words ends before the next one is fetched.
   assign boundary = (send_mode == SEND_NONE) || far_read_last || local_read_last;
   assign far_rd_next = far_read ? far_rd + 9'd1 : far_rd;
   assign far_ready = (far_commit != far_rd_next);
@@ -367,7 +371,7 @@ module rtmr_bc (
           local_rd <= head_addr + 9'd1;
           head_addr <= head_addr + {3'd0, head_words} + 9'd2;
           head_valid <= 1'b0;
-        end else if (far_ready) begin
+        end else if (far_ready && !head_pending) begin
           send_mode <= SEND_FAR;
         end else begin
           send_mode <= SEND_NONE;

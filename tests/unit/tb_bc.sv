@@ -628,6 +628,13 @@ module tb_bc;
     end
   end
 
+  // Log the edges that choose at the end of a packet
+  int end_choice_edge[$];
+
+  always @(negedge clk) begin
+    if (dut.boundary && (dut.far_read_last || dut.local_read_last)) end_choice_edge.push_back(edge_count + 1);
+  end
+
   // Find the packet that starts with a word, logged from an index on
   task automatic wait_start(input logic [15:0] word, input int from, output int index);
     int cycles;
@@ -671,12 +678,14 @@ module tb_bc;
 
   // Send a 41-word packet, a reply or a far packet, close a reply_words
   // reply so that its LOCAL_END is acknowledged lead edges before the
-  // choice at that packet's end, and report which packet follows it
+  // choice at that packet's end, and report which packet follows it and
+  // the idle cycles between them
   localparam int FIRST_WORDS = 41;
   localparam logic [15:0] REPLY_TAG = 16'h1C42;
 
   task automatic merge_case(input bit first_local, input int lead, input int far_count,
-                            input int far_words, input int reply_words, output bit reply_first);
+                            input int far_words, input int reply_words, output bit reply_first,
+                            output int gap);
     logic [15:0] first_tag;
     int first_index;
     int next_index;
@@ -707,13 +716,136 @@ module tb_bc;
     while (start_word.size() <= first_index + 1) @(posedge clk);
     next_index = first_index + 1;
     reply_first = (start_word[next_index] == REPLY_TAG);
-    if (start_edge[next_index] != last_edge[first_index] + 1) begin
-      fail($sformatf("gap of %0d cycles after the first packet", start_edge[next_index] - last_edge[first_index] - 1));
+    gap = start_edge[next_index] - last_edge[first_index] - 1;
+    if (!(last_edge[first_index] - 2 inside {end_choice_edge})) begin
+      fail($sformatf("no choice on edge %0d, two edges before the first packet's last word", last_edge[first_index] - 2));
     end
-    $display("bc: after a %s, reply acknowledged %0d edges before the choice: %s goes next",
-             first_local ? "reply" : "far packet", lead, reply_first ? "the reply" : "a far packet");
+    $display("bc: after a %s, reply acknowledged %0d edges before the choice: %s goes next, %0d idle cycles",
+             first_local ? "reply" : "far packet", lead, reply_first ? "the reply" : "a far packet", gap);
     drain("merge order");
     check_counts("merge order");
+  endtask
+
+  // Send a 63-word reply, and while it leaves close the given replies in
+  // turn and send far packets. Check that the replies follow it in order
+  // with no far packet between them, each after the idle cycles that the
+  // fetch of its length word needs behind a reply of fewer than 3 words.
+  task automatic reply_train(input int lengths[$], input int far_count, input int far_words);
+    string name;
+    int first_index;
+    int total;
+    int cycles;
+    int count;
+    count = lengths.size();
+    name = $sformatf("%0d", lengths[0]);
+    for (int reply = 1; reply < count; reply++) name = {name, $sformatf(", %0d", lengths[reply])};
+    name = $sformatf("replies of %s words with %0d %0d-word far packets", name, far_count, far_words);
+    $display("bc: %s", name);
+    first_index = start_word.size();
+    local_burst(16'h1C60, 62);
+    local_close_after(edge_count);
+    fork
+      begin
+        int index;
+        wait_start(16'h1C60, first_index, index);
+        for (int packet = 0; packet < far_count; packet++) far_packet(make_packet(far_words - 1, 16'hFA21 + 16'(packet)), 1, 0);
+        far_idle(1);
+      end
+      begin
+        int index;
+        wait_start(16'h1C60, first_index, index);
+        for (int reply = 0; reply < count; reply++) begin
+          for (int word = 0; word < lengths[reply]; word++) local_word((word == 0) ? 16'h1C61 + 16'(reply) : 16'($urandom));
+          local_close();
+        end
+      end
+    join
+
+    // Wait for every packet to start, then check the order and the gaps
+    total = 1 + count + far_count;
+    cycles = 0;
+    while (start_word.size() < first_index + total && cycles < 2000) begin
+      @(posedge clk);
+      cycles = cycles + 1;
+    end
+    if (start_word.size() < first_index + total) fail($sformatf("%s: only %0d of %0d packets left", name, start_word.size() - first_index, total));
+    begin
+      int previous;
+      previous = first_index;
+      for (int reply = 0; reply < count; reply++) begin
+        int index;
+        int gap;
+        int expected_gap;
+        index = -1;
+        for (int entry = previous + 1; entry < start_word.size(); entry++) begin
+          if (index < 0 && start_word[entry] == 16'h1C61 + 16'(reply)) index = entry;
+        end
+        if (index < 0) begin
+          fail($sformatf("%s: reply %0d never left", name, reply + 1));
+          break;
+        end
+        gap = start_edge[index] - last_edge[index - 1] - 1;
+        expected_gap = (reply == 0 || lengths[reply - 1] >= 3) ? 0 : 3 - lengths[reply - 1];
+        $display("bc: %s: reply %0d left %0d packets after the one before, after %0d idle cycles",
+                 name, reply + 1, index - previous, gap);
+        if (index != previous + 1) begin
+          fail($sformatf("%s: %0d far packets went between reply %0d of %0d words and reply %0d",
+                         name, index - previous - 1, reply, (reply == 0) ? 62 : lengths[reply - 1], reply + 1));
+        end else if (gap != expected_gap) begin
+          fail($sformatf("%s: reply %0d left after %0d idle cycles, expected %0d", name, reply + 1, gap, expected_gap));
+        end
+        previous = index;
+      end
+    end
+    drain(name);
+    check_counts(name);
+  endtask
+
+  // Close a reply on each edge around the choice, after a reply and after
+  // a far packet. A reply acknowledged 3 or more edges before the choice
+  // takes part, and the choice waits for its length word until the sixth
+  // edge after the acknowledge.
+  task automatic run_merge_sweep();
+    for (int first_local = 0; first_local < 2; first_local++) begin
+      for (int lead = -1; lead <= 8; lead++) begin
+        bit reply_first;
+        int gap;
+        int expected_gap;
+        merge_case(first_local[0], lead, 1, 11, 2, reply_first, gap);
+        expected_gap = (lead >= 3 && lead < 6) ? 6 - lead : 0;
+        if (reply_first != (lead >= 3)) begin
+          fail($sformatf("after a %s, reply acknowledged %0d edges before the choice %s, expected %s",
+                         first_local ? "reply" : "far packet", lead, reply_first ? "went first" : "waited",
+                         (lead >= 3) ? "first" : "to wait"));
+        end else if (gap != expected_gap) begin
+          fail($sformatf("after a %s, reply acknowledged %0d edges before the choice: %0d idle cycles, expected %0d",
+                         first_local ? "reply" : "far packet", lead, gap, expected_gap));
+        end
+      end
+    end
+  endtask
+
+  // Queue short replies behind one another with far packets waiting
+  task automatic run_reply_trains();
+    for (int plan = 0; plan < 5; plan++) begin
+      int lengths[$];
+      int far_count;
+      int far_words;
+      far_count = 3;
+      far_words = 2;
+      case (plan)
+        0: lengths = '{1, 1};
+        1: lengths = '{1, 2};
+        2: begin
+          lengths = '{1, 3};
+          far_count = 1;
+          far_words = 11;
+        end
+        3: lengths = '{1, 2, 3};
+        default: lengths = '{3, 2, 1};
+      endcase
+      reply_train(lengths, far_count, far_words);
+    end
   endtask
 
   initial begin
@@ -871,25 +1003,15 @@ module tb_bc;
     // 40-word reply; the reply goes first
     begin
       bit reply_first;
-      merge_case(1, 30, 1, 11, 2, reply_first);
-      if (!reply_first) fail("after a 40-word reply, an 11-word far packet went before a 2-word reply closed 32 cycles before its end");
-      merge_case(1, 30, 3, 2, 2, reply_first);
-      if (!reply_first) fail("after a 40-word reply, 2-word far packets went before a 2-word reply");
+      int gap;
+      merge_case(1, 30, 1, 11, 2, reply_first, gap);
+      if (!reply_first || gap != 0) fail("after a 40-word reply, an 11-word far packet went before a 2-word reply closed 32 cycles before its end");
+      merge_case(1, 30, 3, 2, 2, reply_first, gap);
+      if (!reply_first || gap != 0) fail("after a 40-word reply, 2-word far packets went before a 2-word reply");
     end
 
-    // Find the latest acknowledge that still takes part, after a reply and
-    // after a far packet, and check that both are the same
-    for (int first_local = 0; first_local < 2; first_local++) begin
-      for (int lead = 3; lead <= 8; lead++) begin
-        bit reply_first;
-        merge_case(first_local[0], lead, 1, 11, 2, reply_first);
-        if (reply_first != (lead >= 6)) begin
-          fail($sformatf("after a %s, reply acknowledged %0d edges before the choice %s, expected %s",
-                         first_local ? "reply" : "far packet", lead, reply_first ? "went first" : "waited",
-                         (lead >= 6) ? "first" : "to wait"));
-        end
-      end
-    end
+    run_merge_sweep();
+    run_reply_trains();
 
     // Under full-rate 64-word far traffic, a 40-word reply delays the far
     // packets, and a 63-word reply that does not fit behind the next
