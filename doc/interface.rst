@@ -444,6 +444,18 @@ At each packet boundary the merge chooses:
 2. otherwise the oldest checked far-end packet,
 3. otherwise nothing until the next cycle.
 
+The choice is made on the second ``bc_clk`` edge before the edge that puts
+the previous packet's last word on ``bc_tx``, and the chosen packet's first
+word follows with no idle cycle. A reply takes part in every choice from
+the third edge after the edge on which the ``reg_ack`` of its LOCAL_END
+rises. A choice that falls on the third to fifth edge after it waits for
+the reply's length word and takes the reply on the sixth, after 3 to 1 idle
+cycles. The merge waits in the same way at the end of a reply of 1 or 2
+words with another closed reply behind it (2 or 1 idle cycles). With no packet being sent, a reply closed alone
+leaves on the ninth edge after that ``reg_ack``. A far-end packet that is
+discarded stops counting in the free space from the choice on the second
+edge after the edge that samples its last word.
+
 Free space is 256 minus every word the far queue holds, the packet being
 received and the unsent words of the packet being sent included. While a
 reply is sent, far-end words keep arriving at up to one per cycle. The rule
