@@ -573,20 +573,26 @@ asked for, and with the STATUS copy's toggle at 0 ``power_state`` and
 ``fec_path`` read 0 until ``core_clk`` ran again.
 
 When ``tx_clk`` stops alone while ``core_clk`` runs and the line keeps
-sending, the write side goes on writing and pushing descriptors. When
-``tx_clk`` runs again, the read side slips once if the read level has left
-the slip window or more than one descriptor is waiting, drops the waiting
-descriptors and sends self-framed fill blocks until the next descriptor
-start. The block in progress when the clock stopped ends in fill words, but
-up to five of its words sent after the restart, before the slip takes
-effect, can carry data written while the clock was stopped. The blocks of
-the dropped descriptors are not sent, and every later block leaves whole
-and bit-exact within the forward latency limit. A stop that leaves the level
-inside the window (6 cycles or less at the lag) only delays the stream. The
-read side cannot measure a stop, so one within a few cycles of a multiple
-of 256 cycles that also leaves 0 or 1 descriptors waiting on the 3-bit
-pointer (1,024 cycles, for example) raises no slip, and the block in
-progress then leaves misframed.
+sending, the write side goes on writing and pushing descriptors. The write
+side also watches ``tx_clk``, and takes it as stalled after 16 core cycles
+without a ``tx_clk`` edge. When ``tx_clk`` runs again, the read side slips
+once if ``tx_clk`` was stalled, the read level has left the slip window or
+more than one descriptor is waiting, and in the last case it drops the
+waiting descriptors. It then sends fill until the next descriptor start
+that falls at a block boundary. The block in
+progress when the clock stopped ends in fill words, but up to five of its
+words sent after the restart, before the slip takes effect, can carry data
+written while the clock was stopped. The blocks of the dropped descriptors
+are not sent, and every later block leaves whole and bit-exact within the
+forward latency limit. A stop that leaves the level inside the window (6
+cycles or less at a lag of 12) only delays the stream, and every longer
+stop gives exactly one slip, whatever its length.
+
+A stop that begins within 15 ``tx_clk`` cycles after a slip or after a tx
+reset, or within 16 cycles after an earlier stop of more than 16 cycles
+ended, is caught only by the level and the descriptor count. A tx reset
+during or around a stop realigns the read side and adds no slip. A stop of
+``core_clk`` alone raises no stall.
 
 ``trst_n``. The TAP goes to Test-Logic-Reset with IDCODE selected. ``tms``
 is ignored on the first two rising edges of ``tck`` after ``trst_n`` rises,

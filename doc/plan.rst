@@ -383,8 +383,38 @@ stood still while the write side ran on, and their entries may have been
 overwritten. The read side registers that count beside the level, so both
 show a stop in the same cycle, and then slips once and drops every waiting
 descriptor. A start address more than 128 words from rp therefore never
-reaches the head of the queue, where it would be taken for one ahead. ``tx_clk`` follows the recovered clock on average because the
-chip's transmit PLL tracks it, so the window only absorbs phase wander.
+reaches the head of the queue, where it would be taken for one ahead.
+
+A stop of ``tx_clk`` that is close to a multiple of 256 cycles brings the
+level back into the window, and one of a multiple of about 1,024 cycles
+also leaves 0 or 1 descriptors on the 3-bit pointer, so the read side
+cannot see it. The write side therefore watches ``tx_clk`` itself:
+
+========================= ========= ===============================================
+register                  clock     function
+========================= ========= ===============================================
+``tx_beat``               tx_clk    toggles at every edge, synchronized into core_clk
+``watch_count`` (4 bits)  core_clk  core cycles without a move of the toggle, then
+                                    moves of the toggle while stalled
+``tx_stalled``            core_clk  set after 16 cycles without a move, cleared after
+                                    16 moves, synchronized into tx_clk
+``stall_rise``            tx_clk    rise of the synchronized level, registered so
+                                    that it meets the level after the restart in
+                                    the same cycle
+``stall_guard`` (4 bits)  tx_clk    15 after a slip or a tx reset, counting down
+========================= ========= ===============================================
+
+Sampling a running ``tx_clk`` leaves at most 3 core cycles without a move,
+and a stop that the window absorbs at most 8. The read side takes a rise
+with the guard at 0 as a slip. A stop that the level or the descriptor
+count already shows slips in the same cycle, and a rise that comes up to 6
+cycles later, when the stall was taken just as the clock restarted, finds
+the guard still running. The guard also drops the rise after a tx reset,
+which has realigned the read side already. The 16 moves of the hold are
+more than the 9 ``tx_clk`` edges that the read side needs to take the rise
+in the latest case. ``tx_clk`` follows the recovered clock on average
+because the chip's transmit PLL tracks it, so the window only absorbs phase
+wander.
 
 Mode changes
 ------------
@@ -807,6 +837,9 @@ crossing                                   scheme
 ========================================== ====================================================
 core_clk to tx_clk, data and descriptors   qualified by the Gray-coded write and descriptor
                                            pointers, synchronized in tx_clk
+tx_clk run state to core_clk and back      a toggle of every tx_clk edge, synchronized in
+                                           core_clk, and the stalled level derived from it,
+                                           synchronized in tx_clk
 bc_clk to core_clk and tx_clk, settings    held registers, toggle handshake, and a reload
                                            request level that the destination's reset sets
                                            and its next capture clears
@@ -863,14 +896,15 @@ less its clock to output, 0.294 ns, and the second stage's setup, 0.339 ns
 destination  first bits crossing                                  bound     settling,  settling,
              flops                                                (ns)      137.5 MHz  156.25 MHz
 ============ ===== ============================================== ========= ========== ==========
-``core_clk`` 11    configuration and snapshot toggles, bc reset   7.2727 or 6.640      5.767
+``core_clk`` 12    configuration and snapshot toggles, bc reset   7.2727 or 6.640      5.767
                    state into both receivers and the STATUS copy, 6.4
                    STATUS acknowledge, port B done, two BIST
-                   requests, ``fec_pwr_ok``, ``core_rst_n``
-``tx_clk``   19    Gray write pointer (8), descriptor pointer     7.2727 or 6.640      5.767
+                   requests, tx_clk toggle, ``fec_pwr_ok``,
+                   ``core_rst_n``
+``tx_clk``   20    Gray write pointer (8), descriptor pointer     7.2727 or 6.640      5.767
                    (3), core alive, port A done, BIST running,    6.4
-                   configuration and snapshot toggles, bc reset
-                   state (2), ``tx_rst_n``
+                   tx_clk stalled, configuration and snapshot
+                   toggles, bc reset state (2), ``tx_rst_n``
 ``bc_clk``   27    handshake acknowledges and reload levels (6),  80        79.367     79.367
                    core and tx reset state (2), lock, BIST busy
                    and done (14), STATUS toggle, caught core

@@ -257,6 +257,46 @@ module rtmr_txbuf
     end
   end
 
+  // tx_clk watch, core_clk
+
+  logic       tx_beat;
+  logic       beat_core;
+  logic       beat_last;
+  logic       beat_moved;
+  logic [3:0] watch_count;
+  logic       tx_stalled;
+
+  rtmr_sync u_beat_sync (
+    .clk  (core_clk),
+    .rst_n(core_rst_n),
+    .in   (tx_beat),
+    .out  (beat_core)
+  );
+
+  assign beat_moved = beat_core ^ beat_last;
+
+  // Raise tx_stalled after 16 core cycles without a move of the tx_clk
+  // toggle, where a running tx_clk leaves at most 3, and a stop the slip
+  // window absorbs at most 8. Hold it for 16 moves after the restart, which
+  // is longer than the read side needs to take it.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      beat_last <= 1'b0;
+      watch_count <= 4'd0;
+      tx_stalled <= 1'b0;
+    end else begin
+      beat_last <= beat_core;
+      if (!tx_stalled && beat_moved) begin
+        watch_count <= 4'd0;
+      end else if (!tx_stalled || beat_moved) begin
+        watch_count <= watch_count + 4'd1;
+      end
+      if ((watch_count == 4'd15) && (tx_stalled == beat_moved)) begin
+        tx_stalled <= !tx_stalled;
+      end
+    end
+  end
+
   // Descriptor queue, core_clk
 
   logic [7:0]  entry_addr [4];
@@ -313,6 +353,7 @@ module rtmr_txbuf
   logic [2:0] desc_write_tx;
   logic       running_tx;
   logic       core_up;
+  logic       stall_tx;
   logic       hold_fill;
   logic       a_done_tx;
   logic       a_done_tx_last;
@@ -350,6 +391,13 @@ module rtmr_txbuf
     .rst_n(tx_rst_n),
     .in   ({core_alive, a_done, bist_running}),
     .out  ({core_up, a_done_tx, running_tx})
+  );
+
+  rtmr_sync u_stall_sync (
+    .clk  (tx_clk),
+    .rst_n(tx_rst_n),
+    .in   (tx_stalled),
+    .out  (stall_tx)
   );
 
   assign write_sync_binary = gray_to_binary(write_sync);
@@ -402,6 +450,7 @@ module rtmr_txbuf
 
   always_ff @(posedge tx_clk or negedge tx_rst_n) begin
     if (!tx_rst_n) begin
+      tx_beat <= 1'b0;
       write_position <= 8'd0;
       core_up_delay <= 3'b000;
       a_done_tx_last <= 1'b0;
@@ -410,6 +459,7 @@ module rtmr_txbuf
       lag_low <= 6'(LAG_DEFAULT - SLIP_WINDOW);
       lag_high <= 6'((LAG_DEFAULT + SLIP_WINDOW < LEVEL_TOP) ? LAG_DEFAULT + SLIP_WINDOW : LEVEL_TOP);
     end else begin
+      tx_beat <= !tx_beat;
       write_position <= write_sync_binary;
       core_up_delay <= {core_up_delay[1:0], core_up};
       a_done_tx_last <= a_done_tx;
@@ -450,6 +500,10 @@ module rtmr_txbuf
   logic [2:0] desc_read;
   logic [2:0] desc_behind;
   logic       desc_crowded;
+  logic       stall_last;
+  logic       stall_rise;
+  logic [3:0] stall_guard;
+  logic       stall_slip;
   logic       head_valid;
   logic [7:0] head_addr;
   logic       head_fill;
@@ -478,8 +532,14 @@ module rtmr_txbuf
   // and their start addresses a lap behind, so all of them are dropped.
   assign desc_behind = desc_write_tx - desc_read;
 
+  // Slip on the rise of tx_stalled, which the rise register puts in the same
+  // cycle as the level after the restart. The guard drops a rise that comes
+  // up to 15 cycles after a slip or a tx reset, because that slip or reset
+  // has already realigned the read side.
+  assign stall_slip = stall_rise && (stall_guard == 4'd0);
+
   assign level = write_position - read_address;
-  assign slip_seen = started && ((level < {2'd0, lag_low}) || (level > {2'd0, lag_high}) || desc_crowded);
+  assign slip_seen = started && ((level < {2'd0, lag_low}) || (level > {2'd0, lag_high}) || desc_crowded || stall_slip);
   assign slip = slip_seen || (started && recenter);
 
   // A descriptor opens a block at the end of a block or inside a
@@ -501,10 +561,20 @@ module rtmr_txbuf
       last_self <= 1'b1;
       desc_read <= 3'd0;
       desc_crowded <= 1'b0;
+      stall_last <= 1'b0;
+      stall_rise <= 1'b0;
+      stall_guard <= 4'd15;
       stat_slip <= 1'b0;
     end else begin
       stat_slip <= slip_seen;
       desc_crowded <= !slip && !hold_fill && (desc_behind > 3'd1);
+      stall_last <= stall_tx;
+      stall_rise <= stall_tx && !stall_last;
+      if (slip) begin
+        stall_guard <= 4'd15;
+      end else if (stall_guard != 4'd0) begin
+        stall_guard <= stall_guard - 4'd1;
+      end
       if (!started) begin
         started <= loaded;
         read_address <= write_position + 8'd1 - {2'd0, lag};

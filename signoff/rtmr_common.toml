@@ -94,6 +94,11 @@ scheme = "synchroniser"
 from = ["u_txbuf.write_gray", "u_txbuf.desc_write_gray"]
 reason = "Gray-coded write and descriptor pointers of the transmit buffer, one bit changing per core_clk cycle"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_txbuf.tx_beat", "u_txbuf.tx_stalled"]
+reason = "tx_clk stop detection of the transmit buffer: a single-bit toggle of every tx_clk edge into core_clk, and the single-bit stalled level that core_clk derives from it back into tx_clk"
+
 # Held data qualified by a synchronized control
 [[crossing]]
 scheme = "qualified"

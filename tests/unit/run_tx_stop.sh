@@ -54,8 +54,14 @@ if [ -n "$list_only" ]; then
   exit 0
 fi
 
-# Stops of tx_clk alone at each period, in tx_clk cycles
-runs="6.4:3,50,600 7.2727:3,50,3600"
+# Stops of tx_clk alone at each period, in tx_clk cycles: short and block
+# lengths, stops around the 16 core cycles that raise tx_stalled, stops
+# that bring the 8-bit level and the 3-bit descriptor count back near where
+# they were, and two lengths from 1,000 to 5,000 drawn from the seed
+draw_first=$(( 1000 + (seed * 7919 + 1543) % 4001 ))
+draw_second=$(( 1000 + (seed * 104729 + 3607) % 4001 ))
+stops="14,15,16,17,18,768,1024,1792,2048,$draw_first,$draw_second"
+runs="6.4:3,50,600,$stops 7.2727:3,50,3600,$stops"
 
 if [ -n "$UNIT_SIMULATOR" ]; then
   bench=$(echo "$UNIT_SIMULATOR" | sed -e "s|{files}|$list|g" -e "s|{top}|tb_tx_stop|g" -e "s|{seed}|$seed|g")

@@ -559,6 +559,41 @@ module tb_tx_stop;
     wait_blocks(3);
   endtask
 
+  // Reset the tx domain for a number of core periods, with tx_clk running
+  // or inside a stop of tx_clk. The reset realigns the read side, so SLIPS
+  // must count nothing, and the partial block is dropped from the monitor.
+  task automatic reset_tx(input int cycles, input int stop);
+    int  slips_before;
+    real stopped;
+    real asserted;
+    string what;
+    what = (stop > 0) ? $sformatf("tx reset of %0d cycles inside a stop of %0d", cycles, stop)
+                      : $sformatf("tx reset of %0d cycles", cycles);
+    slips_before = slips;
+    wait_blocks(2);
+    @(posedge tx_clk);
+    stop_cycles = stop;
+    @(negedge tx_clk);
+    stopped = $realtime;
+    if (stop > 0) begin
+      #(real'(stop / 3) * core_period);
+    end
+    asserted = $realtime;
+    tx_rst_n = 1'b0;
+    aligned = 1'b0;
+    tx_count = 0;
+    #(real'(cycles) * core_period);
+    tx_rst_n = 1'b1;
+    if (stop > 0) begin
+      @(posedge tx_clk);
+    end
+    $display("tx stop: %s from %0.1f to %0.1f ns", what, asserted, $realtime);
+    exempt_from.push_back(stopped - real'(LIMIT + BLOCK + 10) * core_period);
+    exempt_to.push_back($realtime + real'(LIMIT + 10) * core_period);
+    expect_slips(what, slips_before, 0);
+    wait_blocks(3);
+  endtask
+
   // Phase wander: tx_clk 10 ps long for 60 cycles and 10 ps short for 60
   task automatic wander();
     int slips_before;
@@ -612,6 +647,9 @@ module tb_tx_stop;
       end
       offset = comma + 1;
     end
+    reset_tx(14, 0);
+    reset_tx(40, 0);
+    reset_tx(100, 1024);
     drift_slow();
     wait_blocks(4);
     close_check(name);
