@@ -99,10 +99,12 @@ module rtmr_stat_snap #(
     end
   end
 
-  // Copy all counters at once
+  // Copy all counters at once. The reset is left out of the enable, since
+  // the bc reset state in it would reach the gate's latch unsynchronized,
+  // and the flops clear without a clock.
   rtmr_clock_gate u_snapshot_gate (
     .clk      (clk),
-    .enable   (take || !shared_rst_n),
+    .enable   (take),
     .test_mode(test_mode),
     .gclk     (snapshot_clk)
   );
