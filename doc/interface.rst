@@ -576,22 +576,32 @@ When ``tx_clk`` stops alone while ``core_clk`` runs and the line keeps
 sending, the write side goes on writing and pushing descriptors. The write
 side also watches ``tx_clk``, and takes it as stalled after 16 core cycles
 without a ``tx_clk`` edge. When ``tx_clk`` runs again, the read side slips
-once if ``tx_clk`` was stalled, the read level has left the slip window or
-more than one descriptor is waiting, and in the last case it drops the
-waiting descriptors. It then sends fill until the next descriptor start
-that falls at a block boundary. The block in
-progress when the clock stopped ends in fill words, but up to five of its
-words sent after the restart, before the slip takes effect, can carry data
-written while the clock was stopped. The blocks of the dropped descriptors
-are not sent, and every later block leaves whole and bit-exact within the
-forward latency limit. A stop that leaves the level inside the window (6
-cycles or less at a lag of 12) only delays the stream, and every longer
-stop gives exactly one slip, whatever its length.
+once, on the fourth ``tx_clk`` edge after the restart, if ``tx_clk`` was
+stalled, the read level has left the slip window or more than one
+descriptor is waiting. If more than one descriptor is waiting at the slip,
+it drops them all. It then sends fill until the next descriptor start that
+falls at a block boundary.
+
+After a stop that slips, the words read on the first three edges after the
+restart were read at the level from before the stop. The third leaves as a
+fill word. If the stall was taken before ``tx_clk`` ran again, which is the
+case for every stop of 18 cycles or more, the first two also leave as fill
+words, because the write side may have overwritten their addresses. After a
+shorter stop they leave as data, delayed by the stop. The block in progress
+when the clock stopped thus leaves bit-exact up to a word and as fill words
+from there on. So does a block that starts on the first two edges after the
+restart, which after a stop of 18 cycles or more leaves as a fill block. The
+blocks of the dropped descriptors are not sent, and every later block
+leaves whole and bit-exact within the forward latency limit. A stop that
+leaves the level inside the window (6 cycles or less at a lag of 12) only
+delays the stream, and every longer stop gives exactly one slip, whatever
+its length.
 
 A stop that begins within 15 ``tx_clk`` cycles after a slip or after a tx
 reset, or within 16 cycles after an earlier stop of more than 16 cycles
-ended, is caught only by the level and the descriptor count. A tx reset
-during or around a stop realigns the read side and adds no slip. A stop of
+ended, is caught only by the level and the descriptor count, and the first
+two words read after its restart leave as data. A tx reset during or
+around a stop realigns the read side and adds no slip. A stop of
 ``core_clk`` alone raises no stall.
 
 ``trst_n``. The TAP goes to Test-Logic-Reset with IDCODE selected. ``tms``

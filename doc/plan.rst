@@ -383,7 +383,11 @@ stood still while the write side ran on, and their entries may have been
 overwritten. The read side registers that count beside the level, so both
 show a stop in the same cycle, and then slips once and drops every waiting
 descriptor. A start address more than 128 words from rp therefore never
-reaches the head of the queue, where it would be taken for one ahead.
+reaches the head of the queue, where it would be taken for one ahead. The
+descriptors are dropped at every slip that finds more than one waiting,
+whatever raised it. The count leaves out a cycle in which the head is
+taken, so a stale head that is dropped just as a new descriptor arrives
+after the slip raises no second slip.
 
 A stop of ``tx_clk`` that is close to a multiple of 256 cycles brings the
 level back into the window, and one of a multiple of about 1,024 cycles
@@ -415,6 +419,16 @@ more than the 9 ``tx_clk`` edges that the read side needs to take the rise
 in the latest case. ``tx_clk`` follows the recovered clock on average
 because the chip's transmit PLL tracks it, so the window only absorbs phase
 wander.
+
+Up to the slip, on the fourth edge after the restart, the read side runs on
+the level from before the stop, and after a stop of about 240 cycles or more
+the write side has overwritten the words that it reads. The first cycle of
+the synchronized ``tx_stalled`` with the guard at 0 (``stall_start``) comes
+on the third edge after any stop of 18 cycles or more. It turns the two
+words then in the read pipeline into fill, the one on ``rd_fill`` through an
+OR after its register and the one behind it in that register, and the slip
+turns the next word. After such a stop, a descriptor start that the read
+side reaches on the first three edges starts no data block on ``tx_data``.
 
 Mode changes
 ------------

@@ -499,11 +499,13 @@ module rtmr_txbuf
   logic       last_self;
   logic [2:0] desc_read;
   logic [2:0] desc_behind;
+  logic       desc_excess;
   logic       desc_crowded;
   logic       stall_last;
   logic       stall_rise;
   logic [3:0] stall_guard;
   logic       stall_slip;
+  logic       stall_start;
   logic       head_valid;
   logic [7:0] head_addr;
   logic       head_fill;
@@ -527,16 +529,20 @@ module rtmr_txbuf
   assign head_start = head_valid && (head_distance == 8'd0);
   assign head_stale = head_valid && head_distance[7];
 
-  // Slip when the queue holds more than one descriptor. Only a stop of
-  // tx_clk leaves it so full, and by then its entries may be overwritten
-  // and their start addresses a lap behind, so all of them are dropped.
+  // Slip when more than one descriptor waits and the head is not taken in
+  // this cycle. Only a stop of tx_clk leaves the queue so full, and by then
+  // its entries may be overwritten and their start addresses a lap behind,
+  // so all of them are dropped, also at a slip that the level or the stall
+  // raised.
   assign desc_behind = desc_write_tx - desc_read;
+  assign desc_excess = (desc_behind > 3'd1);
 
   // Slip on the rise of tx_stalled, which the rise register puts in the same
   // cycle as the level after the restart. The guard drops a rise that comes
   // up to 15 cycles after a slip or a tx reset, because that slip or reset
   // has already realigned the read side.
   assign stall_slip = stall_rise && (stall_guard == 4'd0);
+  assign stall_start = stall_tx && !stall_last && (stall_guard == 4'd0);
 
   assign level = write_position - read_address;
   assign slip_seen = started && ((level < {2'd0, lag_low}) || (level > {2'd0, lag_high}) || desc_crowded || stall_slip);
@@ -567,7 +573,7 @@ module rtmr_txbuf
       stat_slip <= 1'b0;
     end else begin
       stat_slip <= slip_seen;
-      desc_crowded <= !slip && !hold_fill && (desc_behind > 3'd1);
+      desc_crowded <= !slip && !hold_fill && desc_excess && !head_start && !head_stale;
       stall_last <= stall_tx;
       stall_rise <= stall_tx && !stall_last;
       if (slip) begin
@@ -588,7 +594,7 @@ module rtmr_txbuf
         last_fill <= this_fill;
         last_self <= this_self;
       end
-      if (!started || hold_fill || desc_crowded) begin
+      if (!started || hold_fill || desc_crowded || (slip && desc_excess)) begin
         desc_read <= desc_write_tx;
       end else if (head_start || head_stale) begin
         desc_read <= desc_read + 3'd1;
@@ -596,11 +602,16 @@ module rtmr_txbuf
     end
   end
 
-  // Read data register follows the macro, two cycles after the address
+  // Read data register follows the macro, two cycles after the address.
+  // The words read on the first three edges after a restart of tx_clk used
+  // the stale level, and after a long stop the write side has lapped their
+  // addresses. stall_start turns the first two into fill, one after the
+  // register and one in it, and the slip on the next edge turns the third.
   logic       read_issued;
   logic [6:0] stage_index;
   logic       stage_fill;
   logic       stage_valid;
+  logic       output_fill;
   logic       read_clk;
   logic [3:0][15:0] b_lane_dout;
   logic [63:0] b_dout;
@@ -612,7 +623,7 @@ module rtmr_txbuf
       stage_fill <= 1'b1;
       stage_valid <= 1'b0;
       rd_index <= 7'd0;
-      rd_fill <= 1'b1;
+      output_fill <= 1'b1;
       rd_valid <= 1'b0;
     end else begin
       read_issued <= read_enable;
@@ -620,10 +631,12 @@ module rtmr_txbuf
       stage_fill <= this_fill;
       stage_valid <= started;
       rd_index <= stage_index;
-      rd_fill <= stage_fill;
+      output_fill <= stage_fill || slip || stall_start;
       rd_valid <= stage_valid;
     end
   end
+
+  assign rd_fill = output_fill || stall_start;
 
   rtmr_clock_gate u_read_gate (
     .clk      (tx_clk),

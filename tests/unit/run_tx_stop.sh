@@ -4,9 +4,9 @@
 # Usage: tests/unit/run_tx_stop.sh [SEED]
 #        tests/unit/run_tx_stop.sh --files   (print the file list for another simulator)
 #
-# The bench runs once at each grade's period, 6.4 and 7.2727 ns, with
-# tx_clk 0.97 cycle after core_clk and the stops of tx_clk alone given
-# below. PLUSARGS adds plusargs, UNIT_BUILD moves the build folder and
+# The bench runs at each grade's period, 6.4 and 7.2727 ns, with tx_clk
+# 0.1, 0.5 and 0.97 cycle after core_clk and the stops of tx_clk alone
+# given below. PLUSARGS adds plusargs, UNIT_BUILD moves the build folder and
 # UNIT_SIMULATOR runs another simulator in place of Verilator ({files},
 # {top} and {seed} in it stand for the file list, the bench and the seed).
 
@@ -55,13 +55,24 @@ if [ -n "$list_only" ]; then
 fi
 
 # Stops of tx_clk alone at each period, in tx_clk cycles: short and block
-# lengths, stops around the 16 core cycles that raise tx_stalled, stops
-# that bring the 8-bit level and the 3-bit descriptor count back near where
-# they were, and two lengths from 1,000 to 5,000 drawn from the seed
+# lengths, stops on both sides of the slip window's edge, stops around the
+# 16 core cycles that raise tx_stalled, stops around the buffer's 256 words,
+# stops that bring the 8-bit level and the 3-bit descriptor count back near
+# where they were, and two lengths from 1,000 to 5,000 drawn from the seed.
+# A stop of 6 or less comes first or after one that slips, so that it finds
+# the level at the lag.
 draw_first=$(( 1000 + (seed * 7919 + 1543) % 4001 ))
 draw_second=$(( 1000 + (seed * 104729 + 3607) % 4001 ))
-stops="14,15,16,17,18,768,1024,1792,2048,$draw_first,$draw_second"
-runs="6.4:3,50,600,$stops 7.2727:3,50,3600,$stops"
+stops="5,8,10,12,14,15,16,17,18,20,25,30,40,64,100,128,250,255,256,257,500"
+stops="$stops,768,1023,1024,1025,1792,2048,$draw_first,$draw_second"
+
+# Then stops of 100 and 300 cycles from every word of a received block, so
+# that the restart meets every point of a block on tx_data
+sweep="+sweep=100,300"
+runs=""
+for phase in 0.1 0.5 0.97; do
+  runs="$runs 6.4:$phase:3,50,600,$stops 7.2727:$phase:3,50,3600,$stops"
+done
 
 if [ -n "$UNIT_SIMULATOR" ]; then
   bench=$(echo "$UNIT_SIMULATOR" | sed -e "s|{files}|$list|g" -e "s|{top}|tb_tx_stop|g" -e "s|{seed}|$seed|g")
@@ -82,10 +93,12 @@ fi
 result=0
 for run in $runs; do
   period=${run%%:*}
-  stops=${run#*:}
-  echo "unit tx_stop: running with seed $seed at $period ns, stops of $stops cycles"
+  phase=${run#*:}
+  phase=${phase%%:*}
+  stops=${run##*:}
+  echo "unit tx_stop: running with seed $seed at $period ns, tx_clk $phase cycle late, stops of $stops cycles, $sweep"
   # shellcheck disable=SC2086
-  $bench +cases=$root/tests/cases +period_ns=$period +tx_phase=0.97 +stops=$stops $PLUSARGS || result=1
+  $bench +cases=$root/tests/cases +period_ns=$period +tx_phase=$phase +stops=$stops $sweep $PLUSARGS || result=1
 done
 if [ $result -ne 0 ]; then
   echo "FAIL: tx_stop: a run stopped with an error"

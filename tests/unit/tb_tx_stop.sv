@@ -302,13 +302,9 @@ module tb_tx_stop;
 
   // Transmit monitor: frame blocks by the sync field. Each block must be
   // the fill block, a received data block, bit-exact, within LIMIT core
-  // cycles of its word 0 on rx_data, or, where a slip came during it, a
-  // received data block whose rest is fill words. In the block that a stop
-  // of tx_clk cuts, the word that leaves at the restart was read before
-  // the stop. The next RESTART_WORDS words were read from the macros after
-  // the write side had passed them, before the slip took effect.
-  localparam int RESTART_WORDS = 4;
-
+  // cycles of its word 0 on rx_data, or, where a slip or a stop of tx_clk
+  // came during it, a bit-exact start of a received data block whose rest
+  // is fill words.
   real stop_from = -1.0;
   real stop_to = -1.0;
   int  mode = MODE_BYPASS;
@@ -330,7 +326,6 @@ module tb_tx_stop;
   function automatic void tx_classify(input int length);
     int  found;
     int  prefix;
-    int  first_fill;
     int  restart_word;
     real distance;
     bit  is_fill;
@@ -374,12 +369,8 @@ module tb_tx_stop;
     while (restart_word < BLOCK && tx_times[restart_word] < stop_to) begin
       restart_word++;
     end
-    first_fill = prefix;
-    if (straddle && prefix >= restart_word && prefix <= restart_word + RESTART_WORDS) begin
-      first_fill = restart_word + 1 + RESTART_WORDS;
-    end
     if (prefix < BLOCK) begin
-      for (int index = first_fill; index < BLOCK; index++) begin
+      for (int index = prefix; index < BLOCK; index++) begin
         if (tx_block[index] !== fill_tx[index]) begin
           fail($sformatf("data block %0d, %0.1f core cycles after its word 0: word %0d is %h, expected %h, and word %0d is not fill (restart at word %0d)",
                          rx_block[found], distance, prefix, tx_block[prefix],
@@ -397,8 +388,8 @@ module tb_tx_stop;
       rx_sent[found] = 1'b1;
     end
     if (straddle && prefix < BLOCK) begin
-      $display("tx stop: data block %0d cut by the stop, %0d of its words bit-exact, fill from word %0d",
-               rx_block[found], prefix, first_fill);
+      $display("tx stop: data block %0d cut by the stop, %0d of its words bit-exact and the rest fill, restart at word %0d",
+               rx_block[found], prefix, restart_word);
     end
     if (straddle) begin
       return;
@@ -413,13 +404,19 @@ module tb_tx_stop;
   endfunction
 
   // A sync field inside a fill block starts a new block, since a descriptor
-  // start cuts a self-framed fill block short
+  // start cuts a self-framed fill block short. Take no word while tx_rst_n
+  // is low, because reset_tx asserts it on this edge and tx_valid can still
+  // read 1 here.
   always @(negedge tx_clk) begin
-    if (checking && !aligned && tx_valid === 1'b1 && tx_data[31:0] == SYNC_FIELD) begin
+    if (tx_rst_n !== 1'b1) begin
+      aligned = 1'b0;
+      tx_count = 0;
+    end
+    if (checking && tx_rst_n === 1'b1 && !aligned && tx_valid === 1'b1 && tx_data[31:0] == SYNC_FIELD) begin
       aligned = 1'b1;
       tx_count = 0;
     end
-    if (checking && aligned && tx_valid === 1'b1) begin
+    if (checking && tx_rst_n === 1'b1 && aligned && tx_valid === 1'b1) begin
       if ($isunknown(tx_data)) begin
         fail("tx_data unknown while tx_valid is 1");
         tx_count = 0;
@@ -537,14 +534,21 @@ module tb_tx_stop;
     end
   endtask
 
-  // Stop tx_clk alone for a number of its cycles
-  task automatic stop_tx(input int cycles);
+  // Stop tx_clk alone for a number of its cycles. With word at 0 or more
+  // the stop begins at the first tx_clk edge after that word of a received
+  // block, which places it at a chosen point of the blocks on tx_data, and
+  // the next stop of the sweep follows without the last wait.
+  task automatic stop_tx(input int cycles, input int word);
     int  slips_before;
     real stopped;
     string what;
-    what = $sformatf("tx_clk stopped for %0d cycles", cycles);
+    what = (word < 0) ? $sformatf("tx_clk stopped for %0d cycles", cycles)
+                      : $sformatf("tx_clk stopped for %0d cycles after received word %0d", cycles, word);
     slips_before = slips;
     wait_blocks(2);
+    while (word >= 0 && word_index != word) begin
+      @(negedge core_clk);
+    end
     @(posedge tx_clk);
     stop_cycles = cycles;
     @(negedge tx_clk);
@@ -556,7 +560,9 @@ module tb_tx_stop;
     exempt_from.push_back(stopped - real'(LIMIT + BLOCK + 10) * core_period);
     exempt_to.push_back($realtime + 10.0 * core_period);
     expect_slips(what, slips_before, (cycles > 6) ? 1 : 0);
-    wait_blocks(3);
+    if (word < 0) begin
+      wait_blocks(3);
+    end
   endtask
 
   // Reset the tx domain for a number of core periods, with tx_clk running
@@ -625,27 +631,48 @@ module tb_tx_stop;
     expect_slips("tx_clk 0.5% slow through the top edge", slips_before, 1);
   endtask
 
-  task automatic run_mode(input string name);
+  // Read a comma-separated list of stop lengths from a plusarg
+  function automatic void read_lengths(input string name, ref int lengths[$]);
     string text;
-    int value;
     int offset;
-    open_check();
-    wait_blocks(3);
-    wander();
     text = "";
-    void'($value$plusargs("stops=%s", text));
+    void'($value$plusargs({name, "=%s"}, text));
     offset = 0;
     while (offset < text.len()) begin
       int comma;
+      int value;
       comma = offset;
       while (comma < text.len() && text[comma] != ",") begin
         comma++;
       end
       value = text.substr(offset, comma - 1).atoi();
       if (value > 0) begin
-        stop_tx(value);
+        lengths.push_back(value);
       end
       offset = comma + 1;
+    end
+  endfunction
+
+  // Run the stops of +stops, then each length of +sweep from every
+  // +sweep_step-th word of a received block
+  task automatic run_mode(input string name);
+    int lengths[$];
+    int sweep[$];
+    int step;
+    open_check();
+    wait_blocks(3);
+    wander();
+    read_lengths("stops", lengths);
+    foreach (lengths[index]) begin
+      stop_tx(lengths[index], -1);
+    end
+    read_lengths("sweep", sweep);
+    step = 1;
+    void'($value$plusargs("sweep_step=%d", step));
+    foreach (sweep[index]) begin
+      for (int word = 0; word < BLOCK; word += step) begin
+        stop_tx(sweep[index], word);
+      end
     end
     reset_tx(14, 0);
     reset_tx(40, 0);
@@ -711,7 +738,7 @@ module tb_tx_stop;
   end
 
   initial begin
-    #(4000000.0);
+    #(40000000.0);
     $display("FAIL: tx_stop: watchdog");
     $finish;
   end
