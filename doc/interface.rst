@@ -574,9 +574,10 @@ asked for, and with the STATUS copy's toggle at 0 ``power_state`` and
 
 When ``tx_clk`` stops alone while ``core_clk`` runs and the line keeps
 sending, the write side goes on writing and pushing descriptors. The write
-side also watches ``tx_clk``, and takes it as stalled after 16 core cycles
-without a ``tx_clk`` edge. When ``tx_clk`` runs again, the read side slips
-once, on the fourth ``tx_clk`` edge after the restart, if ``tx_clk`` was
+side also watches ``tx_clk`` through a flop that toggles at every second
+``tx_clk`` edge, and takes it as stalled after 16 core cycles without a move
+of that flop. When ``tx_clk`` runs again, the read side slips once, on the
+fourth ``tx_clk`` edge after the restart, if ``tx_clk`` was
 stalled, the read level has left the slip window or more than one
 descriptor is waiting. If more than one descriptor is waiting at the slip,
 it drops them all. It then sends fill until the next descriptor start that
@@ -595,14 +596,19 @@ blocks of the dropped descriptors are not sent, and every later block
 leaves whole and bit-exact within the forward latency limit. A stop that
 leaves the level inside the window (6 cycles or less at a lag of 12) only
 delays the stream, and every longer stop gives exactly one slip, whatever
-its length.
+its length, unless it follows an earlier stop or a tx reset as described
+below.
 
 A stop that begins within 15 ``tx_clk`` cycles after a slip or after a tx
-reset, or within 16 cycles after an earlier stop of more than 16 cycles
-ended, is caught only by the level and the descriptor count, and the first
-two words read after its restart leave as data. A tx reset during or
-around a stop realigns the read side and adds no slip. A stop of
-``core_clk`` alone raises no stall.
+reset, or within about 36 cycles after an earlier stop of 13 cycles or more
+ended, is seen only by the level and the descriptor count, and the first two
+words read after its restart leave as data. If neither shows it, as after a
+stop close to a multiple of 256 cycles (1,024 or 2,048, say), it gives no
+slip and no count in ``SLIPS``. The data on ``tx_data`` stay right, because
+the read side is then still sending fill after the earlier slip or reset,
+and no block can start before the frame of the block it cut has ended. A tx
+reset during or around a stop realigns the read side and adds no slip. A
+stop of ``core_clk`` alone raises no stall.
 
 ``trst_n``. The TAP goes to Test-Logic-Reset with IDCODE selected. ``tms``
 is ignored on the first two rising edges of ``tck`` after ``trst_n`` rises,

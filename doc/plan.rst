@@ -397,26 +397,36 @@ cannot see it. The write side therefore watches ``tx_clk`` itself:
 ========================= ========= ===============================================
 register                  clock     function
 ========================= ========= ===============================================
-``tx_beat``               tx_clk    toggles at every edge, synchronized into core_clk
+``tx_half``               tx_clk    toggles at every edge
+``tx_beat``               tx_clk    toggles at every second edge, when ``tx_half``
+                                    is 1, synchronized into core_clk
 ``watch_count`` (4 bits)  core_clk  core cycles without a move of the toggle, then
                                     moves of the toggle while stalled
 ``tx_stalled``            core_clk  set after 16 cycles without a move, cleared after
-                                    16 moves, synchronized into tx_clk
+                                    16 moves (32 tx_clk edges), synchronized into
+                                    tx_clk
 ``stall_rise``            tx_clk    rise of the synchronized level, registered so
                                     that it meets the level after the restart in
                                     the same cycle
 ``stall_guard`` (4 bits)  tx_clk    15 after a slip or a tx reset, counting down
 ========================= ========= ===============================================
 
-Sampling a running ``tx_clk`` leaves at most 3 core cycles without a move,
-and a stop that the window absorbs at most 8. The read side takes a rise
-with the guard at 0 as a slip. A stop that the level or the descriptor
-count already shows slips in the same cycle, and a rise that comes up to 6
+A toggle at every edge would change at every core_clk sample. With the
+clocks in phase, a point that the phase wander inside the window reaches,
+each sample falls on either side of the edge at random, and a run of 16
+samples reading no move comes about once in 2^16 cycles. At every second
+edge, sampling a running ``tx_clk`` leaves at most 3 core cycles without a
+move whichever side of an edge each sample falls on, and a stop that the
+window absorbs at most 9, because the toggle may last move up to one edge
+before the stop and first move up to two edges after the restart. A stop
+of 13 cycles or more can therefore raise the stall. The read side takes a
+rise with the guard at 0 as a slip. A stop that the level or the descriptor
+count already shows slips in the same cycle, and a rise that comes up to 7
 cycles later, when the stall was taken just as the clock restarted, finds
 the guard still running. The guard also drops the rise after a tx reset,
-which has realigned the read side already. The 16 moves of the hold are
-more than the 9 ``tx_clk`` edges that the read side needs to take the rise
-in the latest case. ``tx_clk`` follows the recovered clock on average
+which has realigned the read side already. The 16 moves of the hold, 32
+``tx_clk`` edges, are more than the 10 that the read side needs to take the
+rise in the latest case. ``tx_clk`` follows the recovered clock on average
 because the chip's transmit PLL tracks it, so the window only absorbs phase
 wander.
 

@@ -259,6 +259,7 @@ module rtmr_txbuf
 
   // tx_clk watch, core_clk
 
+  logic       tx_half;
   logic       tx_beat;
   logic       beat_core;
   logic       beat_last;
@@ -277,8 +278,8 @@ module rtmr_txbuf
 
   // Raise tx_stalled after 16 core cycles without a move of the tx_clk
   // toggle, where a running tx_clk leaves at most 3, and a stop the slip
-  // window absorbs at most 8. Hold it for 16 moves after the restart, which
-  // is longer than the read side needs to take it.
+  // window absorbs at most 9. Hold it for 16 moves (32 tx_clk edges) after
+  // the restart, which is longer than the read side needs to take it.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       beat_last <= 1'b0;
@@ -450,6 +451,7 @@ module rtmr_txbuf
 
   always_ff @(posedge tx_clk or negedge tx_rst_n) begin
     if (!tx_rst_n) begin
+      tx_half <= 1'b0;
       tx_beat <= 1'b0;
       write_position <= 8'd0;
       core_up_delay <= 3'b000;
@@ -459,7 +461,11 @@ module rtmr_txbuf
       lag_low <= 6'(LAG_DEFAULT - SLIP_WINDOW);
       lag_high <= 6'((LAG_DEFAULT + SLIP_WINDOW < LEVEL_TOP) ? LAG_DEFAULT + SLIP_WINDOW : LEVEL_TOP);
     end else begin
-      tx_beat <= !tx_beat;
+      // Toggle tx_beat at every second edge. A toggle at every edge, sampled
+      // by a core_clk of the same frequency and phase, can read as still for
+      // 16 cycles in a row while tx_clk runs.
+      tx_half <= !tx_half;
+      tx_beat <= tx_beat ^ tx_half;
       write_position <= write_sync_binary;
       core_up_delay <= {core_up_delay[1:0], core_up};
       a_done_tx_last <= a_done_tx;

@@ -6,7 +6,8 @@
 #
 # The bench runs at each grade's period, 6.4 and 7.2727 ns, with tx_clk
 # 0.1, 0.5 and 0.97 cycle after core_clk and the stops of tx_clk alone
-# given below. PLUSARGS adds plusargs, UNIT_BUILD moves the build folder and
+# given below, then with tx_clk in phase with core_clk, 5 ps of jitter and
+# steady traffic. PLUSARGS adds plusargs, UNIT_BUILD moves the build folder and
 # UNIT_SIMULATOR runs another simulator in place of Verilator ({files},
 # {top} and {seed} in it stand for the file list, the bench and the seed).
 
@@ -100,6 +101,15 @@ for run in $runs; do
   # shellcheck disable=SC2086
   $bench +cases=$root/tests/cases +period_ns=$period +tx_phase=$phase +stops=$stops $sweep $PLUSARGS || result=1
 done
+# Steady traffic with the rising edges of both clocks together and 5 ps of
+# jitter on each tx_clk edge, for 240,000 core cycles in each mode, where the
+# watch of tx_clk must never take it as stalled
+for period in 6.4 7.2727; do
+  echo "unit tx_stop: running with seed $seed at $period ns, tx_clk in phase with 5 ps jitter, steady traffic for 2000 blocks"
+  # shellcheck disable=SC2086
+  $bench +cases=$root/tests/cases +period_ns=$period +tx_phase=0 +jitter_ps=5 +steady=2000 $PLUSARGS || result=1
+done
+
 if [ $result -ne 0 ]; then
   echo "FAIL: tx_stop: a run stopped with an error"
 fi

@@ -9,6 +9,8 @@ module tb_tx_stop;
 
   localparam logic [11:0] ADDR_CONTROL = 12'h002;
   localparam logic [11:0] ADDR_STATUS  = 12'h010;
+  localparam logic [11:0] ADDR_SNAPSHOT = 12'h011;
+  localparam logic [11:0] ADDR_SLIPS   = 12'h028;
   localparam logic [31:0] SYNC_FIELD = 32'hD847_2EB5;
 
   localparam int MODE_BYPASS = 0;
@@ -92,15 +94,19 @@ module tb_tx_stop;
 
   // Clocks at absolute times. tx_clk rises tx_shift after a core_clk edge,
   // each tx period is core_period + tx_stretch, and stop_cycles holds it
-  // low for that many of its periods.
+  // low for that many of its periods. Each rising edge of tx_clk moves by
+  // up to jitter_ps either way, drawn evenly on the 1 ps grid.
   real tx_shift = 0.37;
   real tx_stretch = 0.0;
+  int  jitter_ps = 0;
   int  stop_cycles = 0;
   real tx_rise_time = 0.0;
   longint tx_edges = 0;
 
+  // Both clocks wait for #0, so that they start on the period of +period_ns
   initial begin : core_clock
     real next;
+    #0;
     next = core_period;
     forever begin
       #(next - $realtime) core_clk = 1'b1;
@@ -114,7 +120,12 @@ module tb_tx_stop;
     #0;
     next = core_period + tx_shift * core_period;
     forever begin
-      #(next - $realtime) tx_clk = 1'b1;
+      real jitter;
+      jitter = 0.0;
+      if (jitter_ps > 0) begin
+        jitter = real'($urandom_range(2 * jitter_ps)) / 1000.0 - real'(jitter_ps) / 1000.0;
+      end
+      #(next + jitter - $realtime) tx_clk = 1'b1;
       tx_rise_time = $realtime;
       tx_edges++;
       #(next + core_period / 2.0 - $realtime) tx_clk = 1'b0;
@@ -300,6 +311,14 @@ module tb_tx_stop;
     end
   end
 
+  // Rises of the tx_clk watch, a diagnostic for the steady case
+  int stall_rises = 0;
+
+  always @(posedge dut.u_txbuf.tx_stalled) begin
+    stall_rises++;
+    $display("tx stop: tx_stalled rose at %0.1f ns", $realtime);
+  end
+
   // Transmit monitor: frame blocks by the sync field. Each block must be
   // the fill block, a received data block, bit-exact, within LIMIT core
   // cycles of its word 0 on rx_data, or, where a slip or a stop of tx_clk
@@ -463,6 +482,23 @@ module tb_tx_stop;
     value = reg_rdata;
     reg_req = 1'b0;
     @(negedge bc_clk);
+  endtask
+
+  // Read SLIPS through a snapshot
+  task automatic read_slips(output int count);
+    logic [31:0] value;
+    int waited;
+    access(1'b1, ADDR_SNAPSHOT, 32'h0, value);
+    waited = 0;
+    do begin
+      access(1'b0, ADDR_STATUS, 32'h0, value);
+      waited++;
+    end while (value[7] && waited < 50);
+    if (value[7]) begin
+      fail("snapshot_busy stays 1");
+    end
+    access(1'b0, ADDR_SLIPS, 32'h0, value);
+    count = int'(value[15:0]);
   endtask
 
   task automatic wait_blocks(input int count);
@@ -653,14 +689,41 @@ module tb_tx_stop;
     end
   endfunction
 
-  // Run the stops of +stops, then each length of +sweep from every
+  // Steady traffic with tx_clk running: SLIPS must not move and no data
+  // block may be cut
+  task automatic steady(input int blocks);
+    int slips_before;
+    int slips_after;
+    int cut_before;
+    int rises_before;
+    read_slips(slips_before);
+    cut_before = cut;
+    rises_before = stall_rises;
+    $display("tx stop: steady traffic for %0d blocks from %0.1f ns", blocks, $realtime);
+    wait_blocks(blocks);
+    read_slips(slips_after);
+    $display("tx stop: steady traffic: SLIPS from %0d to %0d, %0d data blocks cut, %0d rises of tx_stalled",
+             slips_before, slips_after, cut - cut_before, stall_rises - rises_before);
+    if (slips_after != slips_before) begin
+      fail($sformatf("steady traffic: SLIPS counted %0d slips, expected 0", slips_after - slips_before));
+    end
+    if (cut != cut_before) begin
+      fail($sformatf("steady traffic: %0d data blocks cut to fill", cut - cut_before));
+    end
+  endtask
+
+  // Run +steady blocks of steady traffic, the stops of +stops, then each length of +sweep from every
   // +sweep_step-th word of a received block
   task automatic run_mode(input string name);
     int lengths[$];
     int sweep[$];
     int step;
+    int blocks;
     open_check();
     wait_blocks(3);
+    if ($value$plusargs("steady=%d", blocks)) begin
+      steady(blocks);
+    end
     wander();
     read_lengths("stops", lengths);
     foreach (lengths[index]) begin
@@ -688,9 +751,10 @@ module tb_tx_stop;
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
     void'($value$plusargs("tx_phase=%f", tx_shift));
+    void'($value$plusargs("jitter_ps=%d", jitter_ps));
     load_vectors();
-    $display("tx stop: core_clk and tx_clk %0.4f ns, tx_clk %0.2f cycle after core_clk, stops %s",
-             core_period, tx_shift, $test$plusargs("stops=") ? "given" : "none");
+    $display("tx stop: core_clk and tx_clk %0.4f ns, tx_clk %0.2f cycle after core_clk, jitter %0d ps, stops %s",
+             core_period, tx_shift, jitter_ps, $test$plusargs("stops=") ? "given" : "none");
 
     // Resets, then lock in bypass
     repeat (4) @(negedge bc_clk);
