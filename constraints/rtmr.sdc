@@ -233,4 +233,11 @@ if {$MODE eq "shift"} {
     set_max_delay $period -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
     set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
   }
+
+  # Layout flow: scan_en is left free only for the shift paths' hold repair. Its setup into the
+  # tx_clk, bc_clk and tck registers is no crossing, since every functional mode holds it low and
+  # shift times it at 40 ns, so drop that check rather than buffer the net to a core_clk bound
+  if {$MODE eq "flow"} {
+    set_false_path -setup -from [get_ports scan_en] -to [get_clocks {tx_clk bc_clk tck}]
+  }
 }
