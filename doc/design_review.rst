@@ -971,3 +971,44 @@ W10 low      The README's targets table   Added                          read in
              jumpers' and 8 um straps'
              arrays
 === ======== ============================ ============================== ===========================
+
+Release 4.2
+-----------
+
+Release 4.2 repairs seven faults of release 4.1's RTL and adds a
+``tx_clk`` watch and its return crossing to the transmit buffer. The
+repairs were reviewed against the interface, the plan and the RTL by a
+reviewer who had no part in them, with a failing case worked through or
+simulated for each finding.
+
+=== ======== ============================ ============================== ===========================
+id  severity failing case                 fix                            test or run
+=== ======== ============================ ============================== ===========================
+R1  high     The ``tx_clk`` watch toggled ``tx_beat`` toggles on every   ``tx_stop``: a run at each
+             at every ``tx_clk`` edge, so second ``tx_clk`` edge, so a   grade with the edges
+             ``core_clk`` sampled it at   running clock shows a move     together, 5 ps of jitter
+             twice its rate. With the     within 2 core cycles           and 2,000 blocks in each
+             edges together and 5 ps of                                  mode; it counted 1 and 2
+             jitter, 16 samples without                                  slips before the fix and
+             a move came about every                                     none after
+             2^16 cycles, raising a
+             stall and a slip that cut a
+             data block while
+             ``tx_clk`` ran
+R2  low      The interface said every     The interface says that a      the review's simulation of
+             stop longer than the window  second stop near a multiple    about 360 such pairs of
+             slips once, but a second     of 256 cycles within the watch stops; no data word was
+             stop near a multiple of 256  window gives no slip and no    wrong
+             cycles that follows an       count, and that the read side
+             earlier one within the       is still sending fill
+             watch's window gives no slip
+=== ======== ============================ ============================== ===========================
+
+The review found sound the descriptor drop at a slip, the output fill
+after a restart, the guard after a tx reset, the merge's length-word fetch
+and its bounded wait, port B's start after a tx reset, the counter units'
+shared reset and the read clear, and the hunt on a clean fill line. It did
+not check a core reset that begins and ends inside a stop of ``tx_clk``
+with ``tx_clk`` restarting less than about 19 core cycles after it, the
+glitch-free release of the shared reset, or the timing tables in the
+documents, which rest on the unit tests.
