@@ -160,6 +160,31 @@ run commit           stage reached    WNS (ns)  TNS (ns) hold (ns)  overflow DRC
                      SIGNOFF PASS,
                      every script,
                      views pass
+33a 73c52d4          final, sign-off  +0.521    0        +0.070     --       --    1,454,257   47.25%
+                     timing
+33b 719c34a          whole sign-off   +0.665    0        +0.057     0        0     1,445,845   46.98%
+                     of rtmr_g156
+                     fails crossings
+33c 1abfd84          final, sign-off  +0.243    0        +0.068     --       --    1,441,340   46.83%
+                     crossings and
+                     slack pass
+33d 0ff2a9d          whole sign-off   +0.291    0        +0.074     0        0     1,444,867   46.95%
+                     of rtmr_g156
+                     passes, stopped
+33e 89be83e          final, stopped   met       0        met        --       --    1,446,774   47.01%
+                     over the
+                     utilization
+                     limit
+33f 4e00b3a          final, floorplan --        --       --         --       --    1,439,902   46.79%
+                     check passes
+34a 4e00b3a          whole sign-off   +0.319    0        +0.080     0        0     1,439,902   46.79%
+                     of both grades
+                     with --record,
+                     SIGNOFF PASS,
+                     every script
+                     but the clock
+                     report, views
+                     pass
 === ================ ================ ========= ======== ========== ======== ===== =========== =====
 
 The first four rows ran on working copies of c3ec6b8 with the change named
@@ -255,6 +280,16 @@ grades and ``--only slack,electrical`` of ``rtmr_g156``; global routing left
 ``--record`` on a clean checkout of 358e139 in 2 hours 53 minutes 20 s on 8 threads, with
 ``make views`` on the same checkout; its setup is ``rtmr_g156``'s at 6.4 ns.
 
+Runs 33a to 33f are the trial layouts of release 4.2's RTL repairs (record
+033), each ``make final THREADS=8`` on a clean clone in 7 to 8 minutes to
+GDS, judged by the sign-off groups named in the row at 6.4 ns; the setup
+and hold of 33d are from its ``--only`` run, and run 33d's whole sign-off
+of ``rtmr_g156`` was the first release attempt on the same DEF. Run 34a is
+release 4.2's run (record 034), ``make signoff`` with ``--record`` on a
+clean checkout of 4e00b3a in 62 minutes on 8 threads, with ``make views`` on
+the same checkout; its setup is ``rtmr_g156``'s at 6.4 ns, and global
+routing left 17 tracks over on 16 gcell edges, all with free tracks.
+
 The whole flow from floorplan to GDS takes one and a half to two minutes on
 8 threads (clock trees 27 to 40 s, global routing 7 to 25 s, detailed
 routing 6 to 8 s, final report 5 s, GDS merge 11 s), sign-off's timing
@@ -264,71 +299,82 @@ always-on nets again before detailed routing, and sign-off's timing groups
 took 7 minutes with other jobs on the machine. In run 15c the layout stages from
 floorplan to GDS took 266 s together on 8 threads.
 
-========================== ==================================================
-record                     what it decided
-========================== ==================================================
-001-clock-trunk.rst        core_clk's trunk laid by hand through the south
-                           channel, skew bound 0.2 ns, no buffer distance
-002-first-route.rst        grid jumpers kept clear of their own straps, fill
-                           supply before the final report
-003-clock-corners.rst      corner buffers keep always-on clock nets off the
-                           FEC region
-004-signoff-timing.rst     scan shift timed beside the flow's mode, buffers
-                           at the scan ports kept through repair
-005-signoff-layout.rst     final layout passes placement, macros, grid,
-                           routing and antenna
-006-sram-hold.rst          0.1 ns more hold asked for at the SRAM inputs
-007-grid-cuts.rst          six rows of TopVia1 cuts over the macro straps,
-                           jumpers that cover their own straps, VDD straps
-                           up to the core's top
-008-outline.rst            die and core from the final cell area
-009-unit-fences.rst        north and east units fenced, with their unnamed
-                           logic
-010-fence-wires.rst        always-on nets routed around the FEC region
-011-signoff-10c.rst        sign-off timing and layout checks of run 10c
-012-first-signoff.rst      first whole sign-off: bench's power run on the
-                           netlist, TopMetal1 jumpers over 30 um
-013-reset-recovery.rst     core reset synchronizer fenced in the west zone
-014-signoff-release.rst    whole runs to SIGNOFF PASS: configuration copies
-                           load by an enable
-015-closure.rst            clock gates split by zone and balanced, STATUS,
-                           reload and snapshot fixes; whole sign-off with
-                           every project script passing
-016-release.rst            release 1.0: sign-off, project scripts and views
-                           on a clean checkout of the tagged commit
-017-eco1.rst               release 1.1: the STATUS fix as an ECO of release
-                           1.0's database, with unchanged wires held
-018-release-1.1.rst        release 1.1: both levels' sign-off, project scripts
-                           and views on a clean checkout of the tagged commit
-019-release-2.0.rst        release 2.0: spare cells and reset trees by script,
-                           the reset trees held from repair, utilization
-020-release-2.0-run.rst    release 2.0: sign-off, project scripts and views
-                           on a clean checkout of the tagged commit
-021-release-2.1.rst        release 2.1: the metal-only ECO of release 2.0 on
-                           nine spares, held wires, the FEC block kept in the
-                           ECO's synthesis, the views' extraction
-022-release-2.1-run.rst    release 2.1: both levels' sign-off, project
-                           scripts and views on a clean checkout of the
-                           tagged commit
-023-grade-156.rst          release 3.0: the first trial at 6.4 ns by class
-                           of path, the read registers at their pins, the
-                           SRAM clock offset, the FEC root gate's drive,
-                           the tie premise, the counters' fence
-024-release-3.0-run.rst    release 3.0: both grades' sign-off on one
-                           layout, project scripts and views, against
-                           release 2.0
-025-release-3.1.rst        release 3.1: the slip window's cap, the four
-                           placements and the STATUS spare groups made by
-                           design, the clock gate copies by SRAM channel,
-                           and the release run against releases 2.0 and 3.0
-026-views-setup.rst        the hand-off models' setup against sign-off's on
-                           release 3.1's layout, traced to the port driver
-027-area-breakdown.rst     release 4.0: release 3.1's standard-cell area by
-                           unit and by kind at each layout stage
-028-area-trials.rst        release 4.0: the area trials, the first layouts
-                           in the smaller outline and the first release
-                           run, which missed setup at 6.4 ns
-029-release-4.0-run.rst    release 4.0: both grades' sign-off on one
-                           layout, project scripts and views, against
-                           release 3.1
-========================== ==================================================
+=========================== ==================================================
+record                      what it decided
+=========================== ==================================================
+001-clock-trunk.rst         core_clk's trunk laid by hand through the south
+                            channel, skew bound 0.2 ns, no buffer distance
+002-first-route.rst         grid jumpers kept clear of their own straps, fill
+                            supply before the final report
+003-clock-corners.rst       corner buffers keep always-on clock nets off the
+                            FEC region
+004-signoff-timing.rst      scan shift timed beside the flow's mode, buffers
+                            at the scan ports kept through repair
+005-signoff-layout.rst      final layout passes placement, macros, grid,
+                            routing and antenna
+006-sram-hold.rst           0.1 ns more hold asked for at the SRAM inputs
+007-grid-cuts.rst           six rows of TopVia1 cuts over the macro straps,
+                            jumpers that cover their own straps, VDD straps
+                            up to the core's top
+008-outline.rst             die and core from the final cell area
+009-unit-fences.rst         north and east units fenced, with their unnamed
+                            logic
+010-fence-wires.rst         always-on nets routed around the FEC region
+011-signoff-10c.rst         sign-off timing and layout checks of run 10c
+012-first-signoff.rst       first whole sign-off: bench's power run on the
+                            netlist, TopMetal1 jumpers over 30 um
+013-reset-recovery.rst      core reset synchronizer fenced in the west zone
+014-signoff-release.rst     whole runs to SIGNOFF PASS: configuration copies
+                            load by an enable
+015-closure.rst             clock gates split by zone and balanced, STATUS,
+                            reload and snapshot fixes; whole sign-off with
+                            every project script passing
+016-release.rst             release 1.0: sign-off, project scripts and views
+                            on a clean checkout of the tagged commit
+017-eco1.rst                release 1.1: the STATUS fix as an ECO of release
+                            1.0's database, with unchanged wires held
+018-release-1.1.rst         release 1.1: both levels' sign-off, project scripts
+                            and views on a clean checkout of the tagged commit
+019-release-2.0.rst         release 2.0: spare cells and reset trees by script,
+                            the reset trees held from repair, utilization
+020-release-2.0-run.rst     release 2.0: sign-off, project scripts and views
+                            on a clean checkout of the tagged commit
+021-release-2.1.rst         release 2.1: the metal-only ECO of release 2.0 on
+                            nine spares, held wires, the FEC block kept in the
+                            ECO's synthesis, the views' extraction
+022-release-2.1-run.rst     release 2.1: both levels' sign-off, project
+                            scripts and views on a clean checkout of the
+                            tagged commit
+023-grade-156.rst           release 3.0: the first trial at 6.4 ns by class
+                            of path, the read registers at their pins, the
+                            SRAM clock offset, the FEC root gate's drive,
+                            the tie premise, the counters' fence
+024-release-3.0-run.rst     release 3.0: both grades' sign-off on one
+                            layout, project scripts and views, against
+                            release 2.0
+025-release-3.1.rst         release 3.1: the slip window's cap, the four
+                            placements and the STATUS spare groups made by
+                            design, the clock gate copies by SRAM channel,
+                            and the release run against releases 2.0 and 3.0
+026-views-setup.rst         the hand-off models' setup against sign-off's on
+                            release 3.1's layout, traced to the port driver
+027-area-breakdown.rst      release 4.0: release 3.1's standard-cell area by
+                            unit and by kind at each layout stage
+028-area-trials.rst         release 4.0: the area trials, the first layouts
+                            in the smaller outline and the first release
+                            run, which missed setup at 6.4 ns
+029-release-4.0-run.rst     release 4.0: both grades' sign-off on one
+                            layout, project scripts and views, against
+                            release 3.1
+030-sustained-power-4.0.rst release 4.0's power and IR drop under sustained
+                            traffic, a miss of the IR target
+031-grid-trials.rst         the grid of release 4.1, compared on release
+                            4.0's cells and routed in trial 31h
+032-release-4.1-run.rst     release 4.1: both grades' sign-off, project
+                            scripts and views, against release 4.0
+033-rtl-repairs.rst         release 4.2: the RTL repairs, their trial
+                            layouts and the flow's ``scan_en`` check
+034-release-4.2-run.rst     release 4.2: both grades' sign-off, project
+                            scripts and views, against release 4.1, and
+                            the clock report's miss
+=========================== ==================================================
