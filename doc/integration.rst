@@ -11,11 +11,12 @@ and the south edge has no pins. The block is flat and is handed over as one
 hard macro with its own power grid. Its outline is the die of *Link retimer
 datapath*, section Floorplan, 1.6 times as wide as it is tall.
 
-The main line builds release 4.1, which runs at 137.5 MHz or at 156.25 MHz
+The main line builds release 4.2, which runs at 137.5 MHz or at 156.25 MHz
 on one layout in release 4.0's outline (section Releases). Its layout
 figures in sections Releases and Supplies come from the sign-off run of
-commit 358e139 at both grades (run 32a, record 032) and the project's
-scripts on the same layout, release 4.0's from run 29a (record 029) and
+commit 4e00b3a at both grades (run 34a, record 034) and the project's
+scripts on the same layout, release 4.1's from run 32a (record 032),
+release 4.0's from run 29a (record 029) and
 its power and drop under sustained traffic from run 30a (record 030),
 release 3.1's from run 25e (record 025) and release 3.0's from run 24a
 (record 024). Where a later section gives the figures of an earlier
@@ -26,11 +27,53 @@ come from the sign-off run of release 2.0 recorded in *Layout runs* (run
 figures unless a section says otherwise (run 21a, record 021). They are
 read from its final DEF, its sign-off reports and the output of the
 project's scripts on the same layout. Releases 1.0 to 3.1 have release 1.0's outline, pins and taps.
-Releases 4.0 and 4.1 keep each edge's pins in release 1.0's order, spread
+Releases 4.0 to 4.2 keep each edge's pins in release 1.0's order, spread
 over their own edges (section Pins).
 
 Releases
 --------
+
+Release 4.2 is release 4.1 with seven faults of its RTL repaired. What you
+see at the ports changes in these cases, as *Link retimer interface*
+states them:
+
+- A stop of ``tx_clk`` alone gives one slip at the restart and then whole,
+  bit-exact blocks. The write side watches ``tx_clk`` through a new
+  ``tx_clk`` to ``core_clk`` synchronizer and a stall level back.
+- At the end of a local reply a closed reply behind it goes first when the
+  space rule holds, and the merge may send up to 3 idle cycles while it
+  fetches that reply's length word.
+- A tx reset during port B's transmit-buffer BIST run no longer starts port
+  B again.
+- ``STATUS.snapshot_busy`` stays 0 after a core or tx reset with no
+  SNAPSHOT on the way, and a counter read at the start of such a reset
+  returns the last SNAPSHOT or, from the caught reset on, waits and
+  returns 0.
+- A second phase change inside the first sighted block no longer delays
+  lock by a block.
+
+================= ===================================================================
+view              release 4.2 against release 4.1
+================= ===================================================================
+abstract          the same outline, pins and taps (``flow/pins.txt``), as ``make
+                  views`` compares them at both grades
+netlist           40,058 cells synthesized, 48,647 placed without fill (39,803 and
+                  48,591)
+timing            sign-off's worst setup slack is 0.319 ns at 156.25 MHz and 1.165 ns
+                  at 137.5 MHz, hold 0.080 ns, in all four modes at every corner
+                  (0.286, 1.133 and 0.073 ns)
+utilization       46.79% (1,439,902 um2) of the same core (46.82%, 1,440,952 um2)
+power, IR drop    under sustained traffic 124.89 mW at 156.25 MHz and 110.00 mW at
+                  137.5 MHz (124.78 and 109.90 mW). Worst static drop at 156.25
+                  MHz: ``VDD`` 0.68%, ``VDD_FEC`` 0.75%, ``VSS`` 0.85% (0.60%,
+                  0.66% and 0.75% at 137.5 MHz), against the limit of 1.6%
+idle power        11.2% of the workload at 156.25 MHz and 11.3% at 137.5 MHz,
+                  against 15% (the same)
+clocks            ``core_clk`` registers up to 0.340 ns from their mean arrival at
+                  the slow corner, over the project's own 0.300 ns; SRAM clock
+                  offsets 0.233 to 0.480 ns at the slow corner (0.208 ns; 0.318 to
+                  0.454 ns)
+================= ===================================================================
 
 Release 4.1 is release 4.0 with a power grid sized for sustained traffic.
 Sign-off now takes power, and the IR drop with it, from the workload's
@@ -360,13 +403,13 @@ third of it, half on each supply.
 rail        156.25 MHz   156.25 MHz   137.5 MHz    137.5 MHz    cells and SRAMs
             power (mW)   current (mA) power (mW)   current (mA)
 =========== ============ ============ ============ ============ ===============
-``VDD_FEC`` 82.54        68.8         72.64        60.5         ``u_fec``
-``VDD``     42.25        35.2         37.26        31.0         the rest
-``VSS``     124.78       104.0        109.90       91.6         all
+``VDD_FEC`` 82.65        68.9         72.74        60.6         ``u_fec``
+``VDD``     42.24        35.2         37.26        31.1         the rest
+``VSS``     124.89       104.1        110.00       91.7         all
 =========== ============ ============ ============ ============ ===============
 
 At 1.25 times these, the currents the chip's grid must deliver to the taps
-are 86.0, 44.0 and 130.0 mA at 156.25 MHz. Releases up to 4.0
+are 86.1, 44.0 and 130.1 mA at 156.25 MHz. Releases up to 4.0
 gave the whole run's average, about 57% of these figures (release 2.0: 40.53,
 22.63 and 63.15 mW at 137.5 MHz), so a chip budget taken from them is short.
 
@@ -381,16 +424,16 @@ rail        156.25 MHz worst  % of 1.2 V  137.5 MHz worst   % of 1.2 V  % at 1.2
             drop (mV)                     drop (mV)                     times, 156.25
                                                                         MHz, against 2%
 =========== ================= =========== ================= =========== ==============
-``VDD``     8.18              0.68        7.20              0.60        0.85
-``VDD_FEC`` 8.74              0.73        7.69              0.64        0.91
-``VSS``     9.48              0.79        8.35              0.70        0.99
+``VDD``     8.14              0.68        7.17              0.60        0.85
+``VDD_FEC`` 9.01              0.75        7.93              0.66        0.94
+``VSS``     10.17             0.85        8.95              0.75        1.06
 =========== ================= =========== ================= =========== ==============
 
 The figures check against each other. The power of the two supplies adds
 up, to rounding, to the power that ``VSS`` returns, each current is its
 power over 1.2 V, and each percentage is its drop over 1.2 V. The drop of
 the chip's own grid from its supply to the taps comes on top of the
-block's. The block leaves 1.01% of its 2% unused on its worst rail
+block's. The block leaves 0.94% of its 2% unused on its worst rail
 (``VSS`` at 156.25 MHz), so the chip's budget must hold the chip's drop to
 the taps and the block's drop together. Under the same load release 4.0's
 grid dropped 2.03% on ``VDD_FEC`` and 1.68% on ``VSS`` at 156.25 MHz (run 30a),

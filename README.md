@@ -16,8 +16,8 @@ switches off for short cables. One layout serves two speed grades:
 
 ![Floorplan of the final layout](doc/layout.png)
 
-The floorplan of release 4.1, drawn by `make layout-picture` from a query
-of the final layout of run 32a: the FEC region on `VDD_FEC` with its fence
+The floorplan of release 4.2, drawn by `make layout-picture` from a query
+of the final layout of run 34a: the FEC region on `VDD_FEC` with its fence
 and its four delay SRAMs against its east edge, the always-on zones on
 `VDD` with their fences (west zone with the core reset synchronizer, south
 channel, north strip with the two back-channel SRAMs, the counters and
@@ -31,133 +31,152 @@ of placed cells in 20 um bins.
 
 The same layout with its signal wires, drawn by the same target.
 
-## Release 4.1
+## Release 4.2
 
-Release 4.1 is release 4.0 with its power and IR drop measured under
-sustained traffic, as the specification states them, and a power grid
-redesigned for that load. Up to release 4.0, sign-off averaged power over
-the whole workload run, about half of which carries no data, and judged the
-IR drop at that power. Sign-off now counts power from the workload's first
-data word on `tx_data` to its last on `rx_data` (2,893 core cycles at both
-grades, FEC on, every codeword at the correction limit), where every unit
-holds data and the eight streaming SRAMs write and read every cycle; the
-bench prints the two edges, its only change.
+Release 4.2 is release 4.1 with seven faults of its RTL repaired, each
+found at the ports of `rtmr` and each with a unit test that fails on
+release 4.1's RTL and passes on this one (record 033):
 
-Measured so on release 4.0's layout (run 30a, record 030), power is 125.53
-mW at 156.25 MHz and 110.55 mW at 137.5 MHz, against 70.30 and 62.55 mW over
-the whole run, and the drop is 2.03% on `VDD_FEC` and 1.68% on `VSS` at
-156.25 MHz and 1.79% on `VDD_FEC` at 137.5 MHz, over the limit of 1.6%. That
-is a miss of the specification's IR target in releases 1.0 to 4.0 (section
-Earlier releases), found by this release. The trace of each rail (`make
-grid-trace`) put the cause in the TopMetal1 straps: the grid script placed a
-group of straps every 196 um only while a whole group fitted, so in release
-4.0's narrower core the FEC region's east 291 um, beside the delay SRAMs,
-had no `VDD_FEC` or `VSS` strap and was fed along the followpins, and the
-straps elsewhere were 10 um every 196 um for a current nearly twice what
-they had been judged at.
+| fault in release 4.1 | repair |
+|---|---|
+| a stop of `tx_clk` alone sent blocks a buffer lap late or misframed | more than one waiting descriptor counts as a slip and drops them; the write side watches `tx_clk` and the read side slips once when it was stalled; words read at the old level after the restart leave as fill |
+| the transmit buffer's pointer-step assertion fired on legal phase wander and on any stop of `tx_clk` | it checks one bit of the Gray write pointer changing per `core_clk` edge, at the source |
+| at the end of a local reply the merge sent a far-end packet ahead of an older closed reply that had room | the next reply's length word is fetched on the local queue's second port while a reply is sent, and the merge waits while it is on the way |
+| a tx reset during port B's transmit-buffer BIST run started port B again | port B takes port A's done as found for three cycles after a tx reset |
+| `STATUS.snapshot_busy` read 1 after a short core or tx reset | the counter units keep their acknowledge and snapshot through a reset of their own domain |
+| a counter read at the start of a core or tx reset was acknowledged in reset, on bits being cleared | the snapshot is kept, reads return 0 from the caught reset until the next SNAPSHOT, and the hold-off waits for the catch |
+| a second phase change inside the first sighted block delayed lock by a block | any sighting away from the candidate starts a new candidate |
 
-The grid now has ten groups of straps spread over the FEC region's whole
-width (`VDD_FEC` and `VSS` 14 um, `VDD` 8 um passing over, every 150.7 um)
-and five `VSS` and `VDD` pairs of 12 um east of it, laid around the taps'
-jumpers so that the 14 taps stay where release 4.0's pin table puts them
-(*Link retimer datapath*, section Power grid). Seven grids were compared on
-release 4.0's cells and one was built (record 031). Everything else is
-release 4.0's: outline, pins, taps, abstract, RTL, synthesized netlist,
-function and latency. A make target breaks power down by kind of cell, by
-unit and by rail from sign-off's instance powers, for the power recovery
-that follows.
+The reload and snapshot tests now draw late synchronizer cycles on every
+synchronizer, the transmit buffer's included. The interface states the new
+timings (merge, counter reads at a reset, stops of `tx_clk`), and nine
+corrections of the specification's text came with them. The flow's own
+constraints no longer time `scan_en` into the `tx_clk`, `bc_clk` and `tck`
+registers as a `core_clk` crossing, a path that sign-off never sees; with
+it, the repair buffered `scan_en` heavily and one trial layout came out
+0.01% over the utilization limit.
+Outline, pins, taps, grid and abstract are release 4.1's.
 
-Release 4.1's figures come from run 32a in `runs/` (record 032): `make
+Release 4.2's figures come from run 34a in `runs/` (record 034): `make
 signoff THREADS=8 SIGNOFF_FLAGS=--record` on a clean checkout of commit
-358e139, in 2 hours 53 minutes 20 s on 8 threads, which built the layout, ran the sign-off
-command for both configurations with `--record`, and every project script;
-`make views THREADS=8` on the same checkout first failed its read-back
-check, which read the views' new IR report in its old columns; commit
-ceed18a mends that check alone (no layout or sign-off input changes), and
-`make views THREADS=8` at ceed18a then passed at both grades. The tag
-`v4.1` names ceed18a. Later commits change documents, records and pictures
-only. CI's dry run on a clean clone of 358e139 passed in 32 minutes beside
-the release run (about 18 alone).
+4e00b3a with an empty home folder, in 62 minutes on 8 threads, which built
+the layout, ran the sign-off command for both configurations with
+`--record` and every project script (all passed but the clock report),
+and `make views THREADS=8` on the
+same checkout, which passed at both grades. Later commits change
+documents, records and pictures only. CI's dry run on a clean clone of
+4e00b3a passed in 665 s.
 
 ## Targets and results
 
 Each figure is sign-off's in all four modes at the slow (1.08 V, 125 C),
 typical and fast corners with extracted parasitics and 5% derates, or a
-project script's on the same layout, from run 32a. Release 4.0's are from
-run 29a (record 029), and its power and drop under sustained traffic from
-run 30a (record 030).
+project script's on the same layout, from run 34a. Release 4.1's are from
+run 32a (record 032).
 
-| target | specification | 4.1 at 156.25 MHz | 4.1 at 137.5 MHz | 4.0 at 156.25 MHz | 4.0 at 137.5 MHz | status |
+| target | specification | 4.2 at 156.25 MHz | 4.2 at 137.5 MHz | 4.1 at 156.25 MHz | 4.1 at 137.5 MHz | status |
 |---|---|---|---|---|---|---|
 | sustained throughput | 8 bytes per core cycle | 8.0 (`workload` run) | 8.0 | 8.0 | 8.0 | met |
-| forward latency, FEC on | at most 240 core cycles | 225 in the bench; below 240 at the worst case by the stage sum and the latency unit test | 225 | 225 | 225 | met |
+| forward latency, FEC on | at most 240 core cycles | 225 in the bench; below 240 at the worst case by the stage sum and the latency unit test | 225 | 225 | 225 | met, but see the open items on stops of `tx_clk` |
 | forward latency, bypass | equal to FEC on | 225 | 225 | 225 | 225 | met |
-| setup, all four modes, slow corner | slack at least 0 with 3% uncertainty | +0.286 ns | +1.133 ns | +0.239 ns | +1.086 ns | met |
-| hold, all four modes, every corner | slack at least 0 with 50 ps | +0.073 ns | +0.073 ns | +0.083 ns | +0.083 ns | met |
-| reset recovery, slow corner | slack at least 0 | +0.624 ns (`shift`), +1.231 ns functional | +0.624 ns, +2.077 ns | +1.493 ns (`shift`), +2.064 ns functional | +1.493 ns, +2.910 ns | met |
-| static IR drop under sustained traffic | at most 1.6% on each rail (2% at 1.25 times the power) | VDD 0.68%, VDD_FEC 0.73%, VSS 0.79% | 0.60%, 0.64%, 0.70% | 1.40%, **2.03%**, **1.68%** (0.78%, 1.12%, 0.93% over the whole run) | 1.24%, **1.79%**, 1.48% (0.69%, 0.99%, 0.83%) | met in 4.1, missed in 4.0 |
-| power under sustained traffic, typical corner | (no limit) | 124.78 mW | 109.90 mW | 125.53 mW (70.30 over the whole run) | 110.55 mW (62.55) | -- |
-| current under sustained traffic | (no limit) | VDD_FEC 68.8, VDD 35.2, VSS 104.0 mA | 60.5, 31.0, 91.6 mA | 69.7, 34.9, 104.6 mA | 61.3, 30.8, 92.1 mA | -- |
+| setup, all four modes, slow corner | slack at least 0 with 3% uncertainty | +0.319 ns | +1.165 ns | +0.286 ns | +1.133 ns | met |
+| hold, all four modes, every corner | slack at least 0 with 50 ps | +0.080 ns | +0.080 ns | +0.073 ns | +0.073 ns | met |
+| reset recovery, slow corner | slack at least 0 | +1.685 ns (`shift`), +1.430 ns functional | +1.685 ns, +2.277 ns | +0.624 ns (`shift`), +1.231 ns functional | +0.624 ns, +2.077 ns | met |
+| static IR drop under sustained traffic | at most 1.6% on each rail (2% at 1.25 times the power) | VDD 0.68%, VDD_FEC 0.75%, VSS 0.85% | 0.60%, 0.66%, 0.75% | 0.68%, 0.73%, 0.79% | 0.60%, 0.64%, 0.70% | met |
+| power under sustained traffic, typical corner | (no limit) | 124.89 mW | 110.00 mW | 124.78 mW | 109.90 mW | -- |
+| current under sustained traffic | (no limit) | VDD_FEC 68.9, VDD 35.2, VSS 104.1 mA | 60.6, 31.1, 91.7 mA | 68.8, 35.2, 104.0 mA | 60.5, 31.0, 91.6 mA | -- |
 | sustained window | at least 2,800 core cycles | 18,519 ns (2,893 cycles) | 21,043 ns (2,893 cycles) | the same bench | the same | met |
-| idle power, standard cells with fill | at most 15% of full load | 11.2% (7.90 of 70.36 mW) | 11.3% (7.01 of 61.97 mW) | 10.5% | 10.6% | met |
+| idle power, standard cells with fill | at most 15% of full load | 11.2% (7.89 of 70.40 mW) | 11.3% (7.00 of 62.02 mW) | 11.2% | 11.3% | met |
 | die | at most 3,300,000 um2, 1.6:1, long east-west | 2,297.28 x 1,436.40 um, 3,299,813 um2, 1.599:1 | the same layout | the same | the same | met |
-| utilization | 46.5% to 47.0% of the core on the final layout, at most 47% placed | 46.82% (1,440,952 um2) | the same layout | 46.82% (1,441,108 um2) | the same | met |
-| standard-cell area | at most 868,293 um2 (the budget, 47% less the repair swing) | 865,746 um2 | the same | 865,902 um2 | the same | met |
-| pins and taps | release 4.0's table | the abstract's 327 pins and taps equal the table in `flow/pins.txt` | the same | the same | the same | met |
-| cells | about 31,000 planned, 62,000 ceiling | 39,803 synthesized, 48,591 placed without fill | the same | 39,803, 48,448 | the same | under the ceiling |
-| routing | no overflow at global routing | 23.99% of capacity used, 18 edges over, none short of tracks | the same | 22.61% of capacity used, 11 edges over | the same | met |
+| utilization | 46.5% to 47.0% of the core on the final layout, at most 47% placed | 46.79% (1,439,902 um2) | the same layout | 46.82% (1,440,952 um2) | the same | met |
+| standard-cell area | at most 868,293 um2 (the budget, 47% less the repair swing) | 864,696 um2 | the same | 865,746 um2 | the same | met |
+| pins and taps | release 4.0's table | the abstract's 324 pins and 14 taps (338 shapes) equal the table in `flow/pins.txt` | the same | the same table | the same | met |
+| cells | about 31,000 planned, 62,000 ceiling | 40,058 synthesized, 48,647 placed without fill | the same | 39,803, 48,591 | the same | under the ceiling |
+| routing | no overflow at global routing | 24.05% of capacity used, 16 edges over, none short of tracks | the same | 23.99% of capacity used, 18 edges over | the same | met |
 | layers | signals on Metal1 to TopMetal1 | 0 signal shapes on TopMetal2 | the same | the same | the same | met |
 | DRC, LVS, antennas, routing | no marker | 0 | 0 | 0 | 0 | met |
-| SRAM clock offset, project report | 0.2 to 0.7 ns at slow, at least 0 at every corner | 0.318 to 0.454 ns slow, 0.132 ns lowest (fast) | the same layout | 0.287 to 0.520 ns slow, 0.135 ns lowest (fast) | the same | met |
-| clock arrivals, project report | every register within 0.300 ns of its domain's mean (the project's own limit) | 0.208 ns (`core_clk` in the FEC domain, slow) | the same | 0.215 ns | the same | met |
+| SRAM clock offset, project report | 0.2 to 0.7 ns at slow, at least 0 at every corner | 0.233 to 0.480 ns slow, 0.108 ns lowest (fast) | the same layout | 0.318 to 0.454 ns slow, 0.132 ns lowest (fast) | the same | met |
+| clock arrivals, project report | every register within 0.300 ns of its domain's mean (the project's own limit) | **0.340 ns** (`core_clk`, slow) | the same | 0.208 ns | the same | **missed** |
 | scan, BIST, four-state runs | chains shift, BIST passes at speed on the final netlist, no output unknown | 32 chains in both power states, ten macros at 156.25 MHz, bypass bit-exact with the FEC outputs unknown | the same | the same | the same | met |
-| coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 98.7% and 96.2%; 93% and 90% | the same | 98.7% and 96.2%; 93% and 90% | the same | met |
-| spare cells | 23 groups, each cell within 550 um of a group on its rail | 432 cells; 507 um on `VDD_FEC`, 513 um on `VDD` | the same | 432 cells; 511 um on `VDD_FEC`, 516 um on `VDD` | the same | met |
-| STATUS spare flops (design review T2) | five `bc_clk` spare flops within 550 um of each STATUS cell (the plan's) | fifth flop at most 72.4 um | the same | 74.3 um | the same | met |
+| coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 98.8% and 96.4%; 93% and 90% | the same | 98.7% and 96.2%; 93% and 90% | the same | met |
+| spare cells | 23 groups, each cell within 550 um of a group on its rail | 432 cells; 510 um on `VDD_FEC`, 501 um on `VDD` | the same | 432 cells; 507 um on `VDD_FEC`, 513 um on `VDD` | the same | met |
+| STATUS spare flops (design review T2) | five `bc_clk` spare flops within 550 um of each STATUS cell (the plan's) | fifth flop at most 74.3 um | the same | 72.4 um | the same | met |
 
 ## What is closed and what is open
 
-Closed for release 4.1: sign-off gives **SIGNOFF PASS** for `rtmr_g156`
-(156.25 MHz) and for `rtmr` (137.5 MHz) on one layout in run 32a, each in
-all four modes (`fec`, `bypass`, `shift`, `mbist`) at the slow, typical and
-fast corners with 28 checks passed, the windowed power and IR drop and
-the window's length among them; `lock` is not applicable to a run in a
-checkout without the lock beside it (`signoff lock` passes in the project),
-`record` wrote both configurations' figures to `runs/signoff.csv`, and
-`frozen`, `rebuilt`, `levels` and `faults` had nothing to judge. Every
-project script passed on the same layout: the floorplan, domain, scan and
-spare check of the final layout with the utilization band (74 items) and
-its fault case, scan shift through all 32 chains in both power states, the
-two four-state runs, the STATUS core-reset test at both grades, the
-stopped-clock bc reset test and the fill-gap test on the final netlist,
-idle power at both grades, the supply trace with its cut counts, the clock
-report with the SRAM clock offsets at every corner, the reset report at
-both grades, the power breakdown at both grades and its fault cases, and
-the grid trace. The views of both grades pass their read-back check and
-carry the windowed IR reports. `signoff/pending` is empty. The rise of
-release 4.0's `VDD_FEC` drop in the smaller outline is traced: it was the
-FEC region's east end left without straps (record 030).
+Closed for release 4.2: the seven RTL faults above, each with its unit
+test (31 unit tests pass in both simulators), and the late synchronizer
+cycles on every synchronizer. Sign-off gives **SIGNOFF PASS** for
+`rtmr_g156` (156.25 MHz) and for `rtmr` (137.5 MHz) on one layout in run
+34a, each in all four modes (`fec`, `bypass`, `shift`, `mbist`) at the
+slow, typical and fast corners with 28 checks passed; `lock` is not
+applicable to a run in a checkout without the lock beside it (`signoff
+lock` passes in the project), `record` wrote both configurations' figures
+to `runs/signoff.csv`, and `frozen`, `rebuilt`, `levels` and `faults` had
+nothing to judge. Every project script but one passed on the same layout:
+the floorplan, domain, scan and spare check of the final layout with the
+utilization band (74 items) and its fault case, scan shift through all 32
+chains in both power states, the two four-state runs, the STATUS
+core-reset test at both grades, the stopped-clock bc reset test and the
+fill-gap test on the final netlist, idle power at both grades, the supply
+trace with its cut counts, the SRAM clock offsets at every corner, the
+reset report at both grades, the power breakdown at both grades and its
+fault cases, and the grid trace. The views of both grades pass their
+read-back check.
 
 Open, listed rather than hidden:
 
-- Releases 1.0 to 4.0 missed the IR target under sustained traffic. Only
-  release 4.0 was measured with the window; releases 1.0 to 3.1, with the
-  same grid design in a larger core, were not measured again.
+- **The clock report misses on release 4.2's layout**: `core_clk`
+  registers spread up to 0.340 ns from their mean arrival at the slow
+  corner, against the project's own 0.300 ns (0.208 ns in release 4.1).
+  Lane 3's Chien search registers (170 beyond the limit) sit behind a clock
+  gate that the tree builder hung on a leaf of the FEC tree, and 12
+  registers of the north strip share one late leaf. Trials of the same
+  flow read 0.191 and 0.255 ns, and no flow step limits the spread inside
+  the FEC side. Sign-off's `clocks` check passes at both grades. The miss
+  stands in `signoff/pending` (record 034).
+- After a stop of `tx_clk` alone of 7 to 17 cycles the stall may not be
+  raised before the restart, and then up to two words read at the old
+  level leave as data up to 242 core cycles after their block's word 0,
+  over the 240-cycle latency limit, before that block ends in fill words.
+  A second stop within about 36 `tx_clk` cycles of an earlier one, or
+  within 15 of a slip or a tx reset, is seen only by the level and the
+  descriptor count, and near a multiple of 256 cycles gives no slip and no
+  count (design review R2). The interface states both.
+- After a tx reset during port B's BIST run the transmit side sends fill
+  until port B's time-out of 8,191 core cycles, and the transmit-buffer
+  fail bits read 0 even if port A failed, since the reset clears them.
+- The merge's fetch of a reply's length word waits for a cycle without a
+  write to the local queue, which the register port's spacing of writes
+  bounds; a cycle-by-cycle writer of the unit alone could hold it off.
+- In the hunt a sync field seen anywhere in a candidate's block starts a
+  new candidate, so a false match in data delays lock; no test places two
+  sightings in one word or a candidate's own sighting beside another.
+- A SNAPSHOT capture on the very edge where a core or tx reset falls could
+  take a mix of old and new counts, seen only if two synchronizers resolve
+  one edge apart. No test times a counter read's hold-off from the fourth
+  `bc_clk` edge after a reset.
+- The reload and snapshot tests print the late cycles drawn on each
+  synchronizer but do not check them; in these tests some synchronizers
+  never see a change (`u_tap.u_done_sync`, `u_bc.u_tap_req_sync`, and in
+  the snapshot test `u_txbuf.u_state_sync` at most 3 times).
 - Sign-off's power is counted from a simulation without cell delays, so
   glitch power is left out, as in every release.
+- Releases 1.0 to 4.0 missed the IR target under sustained traffic. Only
+  release 4.0 was measured with the window.
 - The grid trace (`make grid-trace`) is the project's own solver at
-  sign-off's instance powers. It reads 1.07 to 1.27 times sign-off's drop,
-  so it compares grids and locates the drop; the figures are sign-off's.
+  sign-off's instance powers. It reads 0.73%, 0.92% and 0.93% on `VDD`,
+  `VDD_FEC` and `VSS` at 156.25 MHz, 1.08 to 1.23 times sign-off's, so it
+  compares grids and locates the drop; the figures are sign-off's.
 - East of the FEC region the last `VSS` strap stands 120 um and the last
   `VDD` strap 64 um from the core's east edge, and the worst `VDD` and `VSS`
-  points of the release layout lie there (0.68% and 0.79% at 156.25 MHz).
+  points of the release layout lie there (0.68% and 0.85% at 156.25 MHz).
 - In the FEC region the last `VDD_FEC` strap stands 125 um from the
   region's east edge, against 12 um at the west, and nine `VSS` straps have
   no cuts onto the core's top rail (design review W6).
-- 926 um of clock wire on six nets lost its non-default rule in routing
-  (17 um in release 4.0), 890 um of it on a `tx_clk` branch's TopMetal1 run
-  over the transmit SRAM column; sign-off's clock and electrical checks
-  pass on it (design review W8).
+- The router wrote 85 um of clock wire with a non-default rule as taper
+  (926 um on six nets in release 4.1); sign-off's clock and electrical
+  checks pass on it (design review W8).
 - `scripts/pin_table.py` places taps for release 4.0's straps; a new outline
   must lay out straps and taps together again (design review W9).
 - `sustained_to_ns` adds 119 periods to the edge of the last block's first
@@ -185,9 +204,10 @@ Open, listed rather than hidden:
   stopped after `bc_rst_n` fell takes up to eight `bc_clk` cycles after it
   runs again to reload, and the interface states the other stopped-clock
   limits (design review V2, V3, V6).
-- The clock tree is balanced on placement estimates. Utilization is 46.82%
-  against 47%, and the repair varies by about 3,000 um2 between layouts. A
-  metal-only fix adds no cell.
+- The clock tree is balanced on placement estimates. Utilization is 46.79%
+  against 47%, and the repair's area varied by up to 14,000 um2 between
+  the trial layouts of release 4.2 (record 033). A metal-only fix adds no
+  cell.
 - The taps keep release 1.0's order among themselves and the signal pins
   among themselves, but three taps stand on the other side of a signal pin
   than in release 1.0 (design review Z6).
@@ -199,12 +219,15 @@ Open, listed rather than hidden:
 - The power recovery that follows owns two items of the design review: the
   utilization check's floor of 46.5%, which a smaller layout in the same
   outline would fail (P2), and a budget written against standard-cell power
-  under traffic with 137.5 MHz binding (P4). Standard cells draw 83.44 mW
-  at 156.25 MHz and 73.51 mW at 137.5 MHz in the window, SRAMs the rest.
+  under traffic with 137.5 MHz binding (P4). Standard cells draw 83.55 mW
+  at 156.25 MHz and 73.61 mW at 137.5 MHz in the window, SRAMs the rest.
 
 ## Earlier releases
 
-Release 4.0 (commit 8009402, records 027 to 029) is release 3.1 in the
+Release 4.1 (commit ceed18a, records 030 to 032) is release 4.0 with its
+power and IR drop judged under sustained traffic and a power grid sized for
+it. Its RTL has the seven faults that release 4.2 repairs. Release 4.0
+(commit 8009402, records 027 to 029) is release 3.1 in the
 chip's smaller slot. Its sign-off judged power and IR drop over the whole
 workload run; under sustained traffic its grid drops 2.03% on `VDD_FEC` and
 1.68% on `VSS` at 156.25 MHz (record 030), over the specification's 1.6%.
@@ -226,9 +249,10 @@ README at its commit gives its targets and results, and each commit carries
 its own copy of the limits, so a rebuild is judged by its own release's
 limits: before release 4.1 those average power over the whole run.
 
-The main line builds release 4.1 alone. Rebuild each earlier release from
+The main line builds release 4.2 alone. Rebuild each earlier release from
 its commit on a clean checkout, which needs no tag:
 
+    git worktree add ../rtmr-4.1 ceed18a && cd ../rtmr-4.1 && make signoff THREADS=8 && make views THREADS=8
     git worktree add ../rtmr-4.0 8009402 && cd ../rtmr-4.0 && make signoff THREADS=8 && make views THREADS=8
     git worktree add ../rtmr-3.1 0759f25 && cd ../rtmr-3.1 && make signoff THREADS=8 && make views THREADS=8
     git worktree add ../rtmr-3.0 6e294ce && cd ../rtmr-3.0 && make signoff THREADS=8 && make views THREADS=8
@@ -241,7 +265,8 @@ At aec0d97, `make signoff` rebuilds release 2.0 byte for byte, holds it to
 the sums in `runs/release-2.0.md5`, makes the ECO on its database and signs
 off both, and `make views` builds both sets of views; at a74c992 it does
 the same for release 1.0 and its ECO. The tags `v1.0` to `v3.1`, `v4.0` and `v4.1`
-name the same commits where a clone has them. The scripts of both ECO
+name the same commits where a clone has them, and `v4.2` names the commit
+of this README, whose build inputs are those of 4e00b3a. The scripts of both ECO
 stages stay in `eco/` on the main line for the next ECO, and so do the
 locked limits `signoff/rtmr_eco1.limits.toml` and
 `signoff/rtmr_eco2.limits.toml`.
@@ -270,9 +295,9 @@ every view is complete and agrees with the others and with the source
 constraints, and with the check that the abstract's pins and taps equal
 the pin and tap table in `flow/pins.txt`, from which the floorplan also
 places the pins. The SPEF files and the models' wires come from the same extraction
-as sign-off's. In run 32a the models' own runs gave a worst setup at the
-slow corner of +0.302 ns at 6.4 ns and +1.149 ns at 7.2727 ns, against
-sign-off's +0.286 and +1.133 ns. The models' constraints have no driving
+as sign-off's. In run 34a the models' own runs gave a worst setup at the
+slow corner of +0.334 ns at 6.4 ns and +1.181 ns at 7.2727 ns, against
+sign-off's +0.319 and +1.165 ns. The models' constraints have no driving
 cell, and the worst path's launch and capture clocks part at the
 `core_clk` port, so the port driver's delay and slew are not common to
 both (record 026, traced on release 3.1's layout, where the gap was 17.2
