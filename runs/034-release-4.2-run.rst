@@ -61,7 +61,7 @@ figure                             release 4.1 (32a)         release 4.2 (34a)
 ================================== ========================= =========================
 power in the window, 6.4 / 7.27 ns 124.78, 109.90 mW         124.89, 110.00 mW
 registers, SRAMs at 6.4 ns         46.81, 41.34 mW           46.84, 41.34 mW
-current VDD_FEC, VDD, VSS, 6.4 ns  68.8, 35.2, 104.0 mA      68.8, 35.2, 104.2 mA
+current VDD_FEC, VDD, VSS, 6.4 ns  68.8, 35.2, 104.0 mA      68.9, 35.2, 104.1 mA
 IR at 6.4 ns: VDD, VDD_FEC, VSS    0.68, 0.73, 0.79%         0.68, 0.75, 0.85%
 IR at 7.2727 ns                    0.60, 0.64, 0.70%         0.60, 0.66, 0.75%
 setup at 6.4 ns, 7.2727 ns         +0.286, +1.133 ns         +0.319, +1.165 ns
