@@ -456,8 +456,10 @@ leaves on the ninth edge after that ``reg_ack``. A far-end packet that is
 discarded stops counting in the free space from the choice on the second
 edge after the edge that samples its last word.
 
-Free space is 256 minus every word the far queue holds, the packet being
-received and the unsent words of the packet being sent included. While a
+Free space at the choice is 256 minus the words in the far queue. A far-end
+word counts from the second edge after the edge that samples it, the packet
+being received included, and a word of the packet being sent stops counting
+when it is read, two edges before the edge that puts it on ``bc_tx``. While a
 reply is sent, far-end words keep arriving at up to one per cycle. The rule
 keeps room for those and for one whole longest packet, so the far queue
 never overflows at full rate, and a reply waits for gaps in the far-end
