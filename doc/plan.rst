@@ -126,11 +126,18 @@ half, and takes its output word at a bit offset k from 0 to 63 (window bits
 k+63 down to k). While hunting it compares the sync field at all 64 offsets
 in every cycle. It locks when the sync field is seen at the same offset three
 times, 120 words apart. The block whose word 0 carries the third sighting is
-the first block passed on. Any sighting that is not at the candidate's offset
-120 words after its last one starts a new candidate with that sighting as its
-first. Where the candidate's own sighting and another one fall in the same
-word, the candidate is kept, and where several offsets show the sync field in
-one word, the lowest offset is taken. Once locked, a sync field that is missing at the
+the first block passed on. The hunt follows up to two candidates at once.
+A sighting starts a candidate, with itself as the first of three, and the
+candidate is dropped when the word 120 words after its last sighting shows
+no sync field at its offset. A false match in data therefore starts a second
+candidate beside the true one, and the first candidate to reach three
+sightings locks. A sighting is not followed when it falls in the expected
+word of a candidate that is kept or when two candidates are already held,
+and where several offsets show the sync field in one word, the lowest offset
+is taken. When a candidate with two sightings expects its third in the word
+just before the expected word of a candidate at another offset, the aligner
+stays at the first candidate's offset, and the other candidate is compared
+one block later with its count unchanged. Once locked, a sync field that is missing at the
 expected word 0 is counted, and the fourth miss in a row drops lock at that
 word 0 and restarts the hunt with the next word (``LOCK_LOSSES``).
 A block with a missing sync

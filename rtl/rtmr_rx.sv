@@ -124,13 +124,15 @@ module rtmr_rx
     end
   end
 
-  // Hunt, verify and keep lock
+  // Hunt, verify and keep lock. Two candidates are followed at once, so
+  // that a false match in data neither drops a true candidate nor keeps a
+  // new one from starting.
+  localparam int CANDIDATES = 2;
+
   logic [1:0] lock_state;
   logic [1:0] lock_state_next;
   logic [6:0] position;
   logic [6:0] position_next;
-  logic [1:0] hits;
-  logic [1:0] hits_next;
   logic [1:0] misses;
   logic [1:0] misses_next;
   logic [5:0] offset_next;
@@ -139,59 +141,122 @@ module rtmr_rx
   logic       block_begin;
   logic       lock_lost;
 
-  assign boundary = (position == 7'd0);
+  logic [CANDIDATES-1:0] held;
+  logic [CANDIDATES-1:0] held_next;
+  logic [5:0]            held_offset [CANDIDATES];
+  logic [5:0]            held_offset_next [CANDIDATES];
+  logic [6:0]            held_position [CANDIDATES];
+  logic [6:0]            held_position_next [CANDIDATES];
+  logic [1:0]            held_hits [CANDIDATES];
+  logic [1:0]            held_hits_next [CANDIDATES];
+  logic [CANDIDATES-1:0] held_due;
+  logic                  aligned_ready;
+  logic                  aligned_ready_next;
+  logic                  start_blocked;
+  logic                  started;
+  logic                  lock_hold;
+  logic                  offset_load;
+
   assign sync_ok = (aligned[31:0] == SYNC_FIELD);
+
+  for (genvar index = 0; index < CANDIDATES; index++) begin : g_due
+    assign held_due[index] = held[index] && (held_position[index] == 7'd0);
+  end
+
+  assign boundary = (lock_state == LOCKED) ? (position == 7'd0) : |held_due;
 
   always_comb begin
     lock_state_next = lock_state;
     offset_next = offset;
     position_next = (position == 7'(LAST_WORD)) ? 7'd0 : position + 7'd1;
-    hits_next = hits;
     misses_next = misses;
     block_begin = 1'b0;
     lock_lost = 1'b0;
+    held_next = held;
+    for (int index = 0; index < CANDIDATES; index++) begin
+      held_offset_next[index] = held_offset[index];
+      held_position_next[index] = (held_position[index] == 7'(LAST_WORD)) ? 7'd0 : held_position[index] + 7'd1;
+      held_hits_next[index] = held_hits[index];
+    end
+    aligned_ready_next = 1'b0;
+    start_blocked = 1'b0;
+    started = 1'b0;
+    lock_hold = 1'b0;
+    offset_load = 1'b0;
+
     if (!aligned_valid) begin
       lock_state_next = SEARCH;
       lock_lost = (lock_state == LOCKED);
+      held_next = '0;
+    end else if (lock_state == LOCKED) begin
+      if (boundary && sync_ok) begin
+        misses_next = 2'd0;
+        block_begin = 1'b1;
+      end else if (boundary && misses == 2'd3) begin
+        lock_state_next = SEARCH;
+        lock_lost = 1'b1;
+      end else if (boundary) begin
+        misses_next = misses + 2'd1;
+        block_begin = 1'b1;
+      end
     end else begin
-      case (lock_state)
-        SEARCH: begin
-          if (found) begin
-            lock_state_next = VERIFY;
-            offset_next = found_offset;
-            position_next = 7'd1;
-            hits_next = 2'd1;
+      // Compare each candidate at its expected word. The aligned word is at
+      // the candidate's offset unless an earlier candidate with two hits
+      // held it, and the candidate then waits a block unchanged.
+      for (int index = 0; index < CANDIDATES; index++) begin
+        if (held_due[index]) begin
+          if (!aligned_ready) begin
+            start_blocked = 1'b1;
+          end else if (sync_ok && held_hits[index] == 2'd2) begin
+            block_begin = 1'b1;
+          end else if (sync_ok) begin
+            held_hits_next[index] = held_hits[index] + 2'd1;
+            start_blocked = 1'b1;
+          end else begin
+            held_next[index] = 1'b0;
           end
         end
-        VERIFY: begin
-          if (boundary && sync_ok && hits == 2'd2) begin
-            lock_state_next = LOCKED;
-            misses_next = 2'd0;
-            block_begin = 1'b1;
-          end else if (boundary && sync_ok) begin
-            hits_next = hits + 2'd1;
-          end else if (found) begin
-            // Restart on any other sighting
-            offset_next = found_offset;
-            position_next = 7'd1;
-            hits_next = 2'd1;
-          end else if (boundary) begin
-            lock_state_next = SEARCH;
+      end
+
+      // Start a new candidate in the first free place. A sighting in the
+      // word of a kept candidate, or with both places taken, is not followed.
+      if (found && !start_blocked && !block_begin) begin
+        for (int index = 0; index < CANDIDATES; index++) begin
+          if (!held_next[index] && !started) begin
+            held_next[index] = 1'b1;
+            held_offset_next[index] = found_offset;
+            held_position_next[index] = 7'd1;
+            held_hits_next[index] = 2'd1;
+            started = 1'b1;
           end
         end
-        default: begin
-          if (boundary && sync_ok) begin
-            misses_next = 2'd0;
-            block_begin = 1'b1;
-          end else if (boundary && misses == 2'd3) begin
-            lock_state_next = SEARCH;
-            lock_lost = 1'b1;
-          end else if (boundary) begin
-            misses_next = misses + 2'd1;
-            block_begin = 1'b1;
-          end
+      end
+
+      // Align to the candidate due two words ahead, but keep the offset for
+      // one with two hits due next, whose word 1 follows if it locks
+      for (int index = 0; index < CANDIDATES; index++) begin
+        if (held[index] && held_position[index] == 7'(LAST_WORD)) begin
+          aligned_ready_next = (offset == held_offset[index]);
+          lock_hold = lock_hold || (held_hits[index] == 2'd2);
         end
-      endcase
+      end
+      for (int index = 0; index < CANDIDATES; index++) begin
+        if (held[index] && held_position[index] == 7'(LAST_WORD - 1) && !lock_hold && !block_begin && !offset_load) begin
+          offset_next = held_offset[index];
+          offset_load = 1'b1;
+        end
+      end
+
+      if (block_begin) begin
+        lock_state_next = LOCKED;
+        position_next = 7'd1;
+        misses_next = 2'd0;
+        held_next = '0;
+      end else if (|held_next) begin
+        lock_state_next = VERIFY;
+      end else begin
+        lock_state_next = SEARCH;
+      end
     end
   end
 
@@ -200,16 +265,28 @@ module rtmr_rx
       lock_state <= SEARCH;
       offset <= 6'd0;
       position <= 7'd0;
-      hits <= 2'd0;
       misses <= 2'd0;
       locked <= 1'b0;
+      aligned_ready <= 1'b0;
+      held <= '0;
+      for (int index = 0; index < CANDIDATES; index++) begin
+        held_offset[index] <= 6'd0;
+        held_position[index] <= 7'd0;
+        held_hits[index] <= 2'd0;
+      end
     end else begin
       lock_state <= lock_state_next;
       offset <= offset_next;
       position <= position_next;
-      hits <= hits_next;
       misses <= misses_next;
       locked <= (lock_state_next == LOCKED);
+      aligned_ready <= aligned_ready_next;
+      held <= held_next;
+      for (int index = 0; index < CANDIDATES; index++) begin
+        held_offset[index] <= held_offset_next[index];
+        held_position[index] <= held_position_next[index];
+        held_hits[index] <= held_hits_next[index];
+      end
     end
   end
 

@@ -4,9 +4,10 @@
 module tb_rx;
   import rtmr_pkg::*;
 
-  localparam int MAX_RAW = 131072;
-  localparam int MAX_BLOCKS = 512;
+  localparam int MAX_RAW = 262144;
+  localparam int MAX_BLOCKS = 1536;
   localparam int LATENCY = 5;
+  localparam int LAST_WORD_INDEX = BLOCK_WORDS - 1;
 
   localparam int TAG_FEC = 0;
   localparam int TAG_BYPASS = 1;
@@ -121,12 +122,18 @@ module tb_rx;
   endtask
 
   // Plain block of a kind: D data, F fill, N data header one byte off
-  // the fill header, G fill header with one bit flipped, X data with a bad sync
+  // the fill header, G fill header with one bit flipped, X data with a bad
+  // sync, S data whose word false_word is false_plain
   logic [63:0] plain [BLOCK_WORDS];
+  int          false_word = 2;
+  logic [63:0] false_plain;
 
   task automatic make_block(byte kind, int number);
     for (int word = 1; word < BLOCK_WORDS; word++) begin
       plain[word] = (kind == "F") ? 64'd0 : {$urandom, $urandom};
+    end
+    if (kind == "S") begin
+      plain[false_word] = false_plain;
     end
     case (kind)
       "F": plain[0] = FILL_HEADER;
@@ -140,6 +147,8 @@ module tb_rx;
   // Send whole blocks delayed by offset bits, with random bits ahead and
   // one spare word behind. Returns the raw index of each block's word 0.
   int block_raw [64];
+  bit lead_set = 1'b0;
+  logic [63:0] lead_word;
   int segment_block = -1;
   int segment_word = 0;
   logic [63:0] carry;
@@ -148,7 +157,7 @@ module tb_rx;
                               int gap_cycles = 2);
     logic [63:0] aligned;
     logic [127:0] pair;
-    carry = {$urandom, $urandom};
+    carry = lead_set ? lead_word : {$urandom, $urandom};
     for (int block = 0; block < kinds.len(); block++) begin
       make_block(kinds[block], block);
       block_raw[block] = raw_count;
@@ -421,6 +430,22 @@ module tb_rx;
     end
   endtask
 
+  // Send one segment whose S blocks carry the sync pattern at bit
+  // bit_position of word, as it stands on the line, and expect lock at block 2
+  task automatic false_sync_round(string kinds, int word, int bit_position, int offset, string round_name);
+    logic [63:0] line;
+    line = {$urandom, $urandom};
+    line[bit_position +: 32] = SYNC_FIELD;
+    false_word = word;
+    false_plain = line ^ key[word];
+    send_segment(offset, kinds);
+    check_first_block($sformatf("%s, word %0d bit %0d, offset %0d", round_name, word, bit_position, offset));
+    for (int block = 2; block < kinds.len() - 1; block++) begin
+      expect_at(block, offset, TAG_FEC, 0, 0);
+    end
+    want_losses++;
+  endtask
+
   int phase_start;
   int old_phase;
   int short_offset;
@@ -430,7 +455,7 @@ module tb_rx;
 
   // Check that the first block passed on in the last segment is block 2,
   // whose word 0 carries the third sync field of the segment's phase
-  task automatic check_first_block(int words, int short_at, int new_at);
+  task automatic check_first_block(string round_name, int first_block = 2);
     int first;
     int late;
     first = -1;
@@ -442,14 +467,13 @@ module tb_rx;
     end
     rounds++;
     if (first < 0) begin
-      fail($sformatf("%0d words at offset %0d, then blocks at offset %0d: no block passed on",
-                     words, short_at, new_at));
+      fail($sformatf("%s: no block passed on", round_name));
       return;
     end
-    late = got_cycle[first] - LATENCY - raw_cycle[block_raw[2]];
+    late = got_cycle[first] - LATENCY - raw_cycle[block_raw[first_block]];
     if (late != 0) begin
-      fail($sformatf("%0d words at offset %0d, then blocks at offset %0d: first block passed on starts %0d words after the third sync field",
-                     words, short_at, new_at, late));
+      fail($sformatf("%s: first block passed on starts %0d words after the third sync field",
+                     round_name, late));
     end else begin
       rounds_on_time++;
     end
@@ -603,22 +627,23 @@ module tb_rx;
     gap(10);
     want_losses++;
 
-    // After a loss by four missing sync fields, 20 to 79 words of a block at
+    // After a loss by four missing sync fields, 1 to 119 words of a block at
     // one phase, then blocks at another whose first sync field falls inside
     // the short block's 120 words. Some rounds keep the offset and move only
     // the word position.
-    $display("tb_rx: loss by four misses, then 20 to 79 words at one phase and blocks at another");
+    $display("tb_rx: loss by four misses, then 1 to 119 words at one phase and blocks at another");
     send_segment(9, "DDDDXXXX");
     for (int block = 2; block < 7; block++) begin
       expect_at(block, 9, TAG_FEC, 0, 0);
     end
     want_losses++;
-    for (int words = 20; words < 80; words++) begin
+    for (int words = 1; words < 120; words++) begin
       short_offset = (words * 37) % 64;
       new_offset = (words % 4 == 0) ? short_offset : (words * 23 + 11) % 64;
       send_prefix(short_offset, words);
       send_segment(new_offset, "DDDDXXXX");
-      check_first_block(words, short_offset, new_offset);
+      check_first_block($sformatf("%0d words at offset %0d, then blocks at offset %0d",
+                                  words, short_offset, new_offset));
       for (int block = 2; block < 7; block++) begin
         expect_at(block, new_offset, TAG_FEC, 0, 0);
       end
@@ -628,6 +653,67 @@ module tb_rx;
                  words, rounds_on_time, rounds);
       end
     end
+
+    // After a loss, blocks at a new phase whose word j carries the sync
+    // pattern at bit q, the same in every block. The false sightings repeat
+    // 120 words apart at their own offset, but the true ones reach three
+    // first, at block 2.
+    $display("tb_rx: data word 2 to 110 that carries the sync pattern in every block");
+    rounds = 0;
+    rounds_on_time = 0;
+    for (int round = 0; round < 24; round++) begin
+      false_sync_round("SSSSXXXX", 2 + round * 108 / 23, round * 7 % 33, (round * 27 + 63) % 64,
+                       "false sync in every block");
+    end
+    $display("tb_rx: false sync in every block, %0d of %0d rounds passed on the third sighting's block",
+             rounds_on_time, rounds);
+
+    // Only block 0 or only block 1 carries the false sync, between the
+    // first and second or the second and third true sightings. Five good
+    // blocks let a lock that comes one or two blocks late still show.
+    for (int block = 0; block < 2; block++) begin
+      $display("tb_rx: data word 2 to 110 that carries the sync pattern in block %0d alone", block);
+      rounds = 0;
+      rounds_on_time = 0;
+      for (int round = 0; round < 12; round++) begin
+        false_sync_round((block == 0) ? "SDDDDXXXX" : "DSDDDXXXX", 2 + round * 108 / 11,
+                         (block == 0) ? round * 32 / 11 : 32 - round * 32 / 11,
+                         (round * 21 + block * 37) % 64,
+                         $sformatf("false sync in block %0d", block));
+      end
+      $display("tb_rx: false sync in block %0d, %0d of %0d rounds passed on the third sighting's block",
+               block, rounds_on_time, rounds);
+    end
+
+    // A false match seen twice in the word just before the true sync
+    // field's word, in a word sent ahead of block 0 and in word 119 of
+    // block 0, holds the aligner at its offset for the word before the true
+    // third sighting. It misses in block 1, and the true candidate locks
+    // one block late. Bit and offset add up to less than 64, so the false
+    // match falls in the word before the true one, at another offset.
+    $display("tb_rx: false match seen twice just ahead of the true sync field");
+    rounds = 0;
+    rounds_on_time = 0;
+    for (int round = 0; round < 4; round++) begin
+      logic [127:0] lead_pair;
+      new_offset = round * 13 + 5;
+      lead_word = {$urandom, $urandom};
+      lead_word[round * 6 + 1 +: 32] = SYNC_FIELD;
+      false_word = LAST_WORD_INDEX;
+      false_plain = lead_word ^ key[LAST_WORD_INDEX];
+      lead_pair = {lead_word, $urandom, $urandom} << new_offset;
+      feed(lead_pair[127:64], 1'b1);
+      lead_set = 1'b1;
+      send_segment(new_offset, "SDDDDXXXX");
+      lead_set = 1'b0;
+      check_first_block($sformatf("false match ahead of block 0 and in its word 119, bit %0d, offset %0d",
+                                  round * 6 + 1, new_offset), 3);
+      for (int block = 3; block < 8; block++) begin
+        expect_at(block, new_offset, TAG_FEC, 0, 0);
+      end
+      want_losses++;
+    end
+    $display("tb_rx: false match ahead, %0d of %0d rounds passed on block 3", rounds_on_time, rounds);
 
     // Compare with the plan
     check_blocks();
@@ -661,7 +747,7 @@ module tb_rx;
 
   // Bound the run
   initial begin
-    #2ms;
+    #5ms;
     $display("FAIL: tb_rx timed out");
     $fatal(1, "timeout");
   end
