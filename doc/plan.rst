@@ -131,14 +131,20 @@ A sighting starts a candidate, with itself as the first of three, and the
 candidate is dropped when the word 120 words after its last sighting shows
 no sync field at its offset. A false match in data therefore starts a second
 candidate beside the true one, and the first candidate to reach three
-sightings locks. A sighting is not followed when it falls in the expected
-word of a candidate that is kept or when two candidates are already held,
-and where several offsets show the sync field in one word, the lowest offset
-is taken. When a candidate with two sightings expects its third in the word
-just before the expected word of a candidate at another offset, the aligner
-stays at the first candidate's offset, and the other candidate is compared
-one block later with its count unchanged. Once locked, a sync field that is missing at the
-expected word 0 is counted, and the fourth miss in a row drops lock at that
+sightings locks. Each candidate is compared at its own offset, so two can
+share a word. In one word only the lowest and the highest offset that show
+the sync field start candidates, lowest first, and only while a place is
+free. A third sighting locks only when the aligner is at the candidate's
+offset. The aligner moves to a candidate with two sightings two words before
+its expected word, to the lower offset where two such candidates share that
+word, and it does not move at a lock or in the word before a candidate with
+two sightings is expected. A candidate whose third sighting finds the
+aligner at another offset keeps its two sightings and is compared again one
+block later. Note that a payload word that carries the sync field at the
+same bits in every block cannot be told from the sync field. A hunt that
+starts between word 0 and that word locks on the false field and keeps
+that lock. Once locked, a sync field that is missing at the expected word 0
+is counted, and the fourth miss in a row drops lock at that
 word 0 and restarts the hunt with the next word (``LOCK_LOSSES``).
 A block with a missing sync
 field is still passed on while lock holds, and its sync bytes are corrected

@@ -109,24 +109,34 @@ module rtmr_rx
     end
   end
 
-  // Lowest offset that shows the sync field
+  // Lowest and highest offsets that show the sync field
   logic       found;
-  logic [5:0] found_offset;
+  logic [5:0] found_low;
+  logic [5:0] found_high;
 
   assign found = |sync_seen;
 
   always_comb begin
-    found_offset = 6'd0;
+    found_low = 6'd0;
     for (int position = 63; position >= 0; position--) begin
       if (sync_seen[position]) begin
-        found_offset = 6'(position);
+        found_low = 6'(position);
       end
     end
   end
 
-  // Hunt, verify and keep lock. Two candidates are followed at once, so
-  // that a false match in data neither drops a true candidate nor keeps a
-  // new one from starting.
+  always_comb begin
+    found_high = 6'd0;
+    for (int position = 0; position < 64; position++) begin
+      if (sync_seen[position]) begin
+        found_high = 6'(position);
+      end
+    end
+  end
+
+  // Hunt, verify and keep lock. Two candidates are followed at once, each
+  // compared at its own offset, so a false match in data never drops the
+  // true candidate.
   localparam int CANDIDATES = 2;
 
   logic [1:0] lock_state;
@@ -150,17 +160,21 @@ module rtmr_rx
   logic [1:0]            held_hits [CANDIDATES];
   logic [1:0]            held_hits_next [CANDIDATES];
   logic [CANDIDATES-1:0] held_due;
-  logic                  aligned_ready;
-  logic                  aligned_ready_next;
-  logic                  start_blocked;
-  logic                  started;
+  logic [CANDIDATES-1:0] held_hit;
+  logic [CANDIDATES-1:0] held_ready;
+  logic [CANDIDATES-1:0] held_ready_next;
+  logic                  start_low;
+  logic                  start_high;
   logic                  lock_hold;
   logic                  offset_load;
+  logic [5:0]            offset_wanted;
 
   assign sync_ok = (aligned[31:0] == SYNC_FIELD);
 
-  for (genvar index = 0; index < CANDIDATES; index++) begin : g_due
+  for (genvar index = 0; index < CANDIDATES; index++) begin : g_candidate
     assign held_due[index] = held[index] && (held_position[index] == 7'd0);
+    assign held_hit[index] = sync_seen[held_offset[index]];
+    assign held_ready_next[index] = (offset == held_offset[index]);
   end
 
   assign boundary = (lock_state == LOCKED) ? (position == 7'd0) : |held_due;
@@ -178,11 +192,11 @@ module rtmr_rx
       held_position_next[index] = (held_position[index] == 7'(LAST_WORD)) ? 7'd0 : held_position[index] + 7'd1;
       held_hits_next[index] = held_hits[index];
     end
-    aligned_ready_next = 1'b0;
-    start_blocked = 1'b0;
-    started = 1'b0;
+    start_low = 1'b0;
+    start_high = 1'b0;
     lock_hold = 1'b0;
     offset_load = 1'b0;
+    offset_wanted = offset;
 
     if (!aligned_valid) begin
       lock_state_next = SEARCH;
@@ -200,51 +214,58 @@ module rtmr_rx
         block_begin = 1'b1;
       end
     end else begin
-      // Compare each candidate at its expected word. The aligned word is at
-      // the candidate's offset unless an earlier candidate with two hits
-      // held it, and the candidate then waits a block unchanged.
+      // Compare each candidate at its expected word. A third sighting locks
+      // only with the aligned word at its offset, and otherwise waits a
+      // block with two.
+      start_low = found;
+      start_high = found && (found_high != found_low);
       for (int index = 0; index < CANDIDATES; index++) begin
-        if (held_due[index]) begin
-          if (!aligned_ready) begin
-            start_blocked = 1'b1;
-          end else if (sync_ok && held_hits[index] == 2'd2) begin
-            block_begin = 1'b1;
-          end else if (sync_ok) begin
+        if (held_due[index] && !held_hit[index]) begin
+          held_next[index] = 1'b0;
+        end else if (held_due[index]) begin
+          start_low = start_low && (held_offset[index] != found_low);
+          start_high = start_high && (held_offset[index] != found_high);
+          if (held_hits[index] != 2'd2) begin
             held_hits_next[index] = held_hits[index] + 2'd1;
-            start_blocked = 1'b1;
-          end else begin
-            held_next[index] = 1'b0;
+          end else if (held_ready[index]) begin
+            block_begin = 1'b1;
           end
         end
       end
 
-      // Start a new candidate in the first free place. A sighting in the
-      // word of a kept candidate, or with both places taken, is not followed.
-      if (found && !start_blocked && !block_begin) begin
-        for (int index = 0; index < CANDIDATES; index++) begin
-          if (!held_next[index] && !started) begin
-            held_next[index] = 1'b1;
-            held_offset_next[index] = found_offset;
-            held_position_next[index] = 7'd1;
-            held_hits_next[index] = 2'd1;
-            started = 1'b1;
-          end
+      // Start new candidates in free places, the lowest offset first. Only
+      // the lowest and highest offsets of a word are followed.
+      for (int index = 0; index < CANDIDATES; index++) begin
+        if (!held_next[index] && start_low) begin
+          held_next[index] = 1'b1;
+          held_offset_next[index] = found_low;
+          held_position_next[index] = 7'd1;
+          held_hits_next[index] = 2'd1;
+          start_low = 1'b0;
+        end else if (!held_next[index] && start_high) begin
+          held_next[index] = 1'b1;
+          held_offset_next[index] = found_high;
+          held_position_next[index] = 7'd1;
+          held_hits_next[index] = 2'd1;
+          start_high = 1'b0;
         end
       end
 
-      // Align to the candidate due two words ahead, but keep the offset for
-      // one with two hits due next, whose word 1 follows if it locks
+      // Align two words ahead of a candidate with two sightings, the lower
+      // offset first. Stay at a lock and while one is expected next, since
+      // word 1 follows a lock.
       for (int index = 0; index < CANDIDATES; index++) begin
-        if (held[index] && held_position[index] == 7'(LAST_WORD)) begin
-          aligned_ready_next = (offset == held_offset[index]);
-          lock_hold = lock_hold || (held_hits[index] == 2'd2);
+        if (held[index] && held_hits[index] == 2'd2 && held_position[index] == 7'(LAST_WORD)) begin
+          lock_hold = 1'b1;
         end
-      end
-      for (int index = 0; index < CANDIDATES; index++) begin
-        if (held[index] && held_position[index] == 7'(LAST_WORD - 1) && !lock_hold && !block_begin && !offset_load) begin
-          offset_next = held_offset[index];
+        if (held[index] && held_hits[index] == 2'd2 && held_position[index] == 7'(LAST_WORD - 1) &&
+            (!offset_load || held_offset[index] < offset_wanted)) begin
+          offset_wanted = held_offset[index];
           offset_load = 1'b1;
         end
+      end
+      if (offset_load && !lock_hold && !block_begin) begin
+        offset_next = offset_wanted;
       end
 
       if (block_begin) begin
@@ -267,8 +288,8 @@ module rtmr_rx
       position <= 7'd0;
       misses <= 2'd0;
       locked <= 1'b0;
-      aligned_ready <= 1'b0;
       held <= '0;
+      held_ready <= '0;
       for (int index = 0; index < CANDIDATES; index++) begin
         held_offset[index] <= 6'd0;
         held_position[index] <= 7'd0;
@@ -280,8 +301,8 @@ module rtmr_rx
       position <= position_next;
       misses <= misses_next;
       locked <= (lock_state_next == LOCKED);
-      aligned_ready <= aligned_ready_next;
       held <= held_next;
+      held_ready <= held_ready_next;
       for (int index = 0; index < CANDIDATES; index++) begin
         held_offset[index] <= held_offset_next[index];
         held_position[index] <= held_position_next[index];

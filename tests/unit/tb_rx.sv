@@ -446,6 +446,31 @@ module tb_rx;
     want_losses++;
   endtask
 
+  // Send a segment at offset whose word 0 window also shows the sync field
+  // at window_offset, from the word ahead of it. Arrangement 0 has nothing
+  // more, 1 sends a block of 120 words at window_offset ahead, and 2 repeats
+  // the false match in word 119 of block 0.
+  task automatic shared_word_round(int arrangement, int window_offset, int offset);
+    int first_block;
+    first_block = (arrangement == 2) ? 3 : 2;
+    lead_word = {$urandom, $urandom};
+    lead_word[64 - offset + window_offset +: 32] = SYNC_FIELD;
+    false_word = LAST_WORD_INDEX;
+    false_plain = lead_word ^ key[LAST_WORD_INDEX];
+    if (arrangement == 1) begin
+      send_prefix(window_offset, BLOCK_WORDS);
+    end
+    lead_set = 1'b1;
+    send_segment(offset, (arrangement == 2) ? "SDDDDXXXX" : "DDDDXXXX");
+    lead_set = 1'b0;
+    check_first_block($sformatf("false match at window offset %0d in arrangement %0d, offset %0d",
+                                window_offset, arrangement, offset), first_block);
+    for (int block = first_block; block < ((arrangement == 2) ? 8 : 7); block++) begin
+      expect_at(block, offset, TAG_FEC, 0, 0);
+    end
+    want_losses++;
+  endtask
+
   int phase_start;
   int old_phase;
   int short_offset;
@@ -714,6 +739,36 @@ module tb_rx;
       want_losses++;
     end
     $display("tb_rx: false match ahead, %0d of %0d rounds passed on block 3", rounds_on_time, rounds);
+
+    // A false match in data word 1 of every block, one or two words after
+    // the true sync field's word at another offset. It has two sightings
+    // when the true candidate locks, and block 2's words 1 and 2 must still
+    // come out at the true offset.
+    $display("tb_rx: data word 1 that carries the sync pattern in every block");
+    rounds = 0;
+    rounds_on_time = 0;
+    for (int round = 0; round < 8; round++) begin
+      short_offset = 1 + round * 4;
+      new_offset = (round < 4) ? 5 + round * 14 : 63 - round * 3;
+      false_sync_round("SSSSXXXX", 1, short_offset, new_offset, "false sync in word 1");
+    end
+    $display("tb_rx: false sync in word 1, %0d of %0d rounds passed on the third sighting's block",
+             rounds_on_time, rounds);
+
+    // A false match and the true sync field in one word, the false one at
+    // the lower offset: both are followed. With a block of 120 words ahead
+    // at the false offset the false candidate is due in that word; with the
+    // false match again in word 119 of block 0 both have two sightings in
+    // one word, the aligner takes the lower offset and the true candidate
+    // locks one block late.
+    $display("tb_rx: false match in the true sync field's word");
+    rounds = 0;
+    rounds_on_time = 0;
+    for (int round = 0; round < 12; round++) begin
+      shared_word_round(round % 3, round * 2, 32 + round * 2 + round % 3);
+    end
+    $display("tb_rx: false match in the same word, %0d of %0d rounds passed on the expected block",
+             rounds_on_time, rounds);
 
     // Compare with the plan
     check_blocks();
