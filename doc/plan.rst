@@ -124,33 +124,42 @@ The line is serial with bit 0 of ``rx_data`` first. The aligner keeps the
 current and the previous word as a 128-bit window, previous word in the low
 half, and takes its output word at a bit offset k from 0 to 63 (window bits
 k+63 down to k). While hunting it compares the sync field at all 64 offsets
-in every cycle. It locks when the sync field is seen at the same offset three
-times, 120 words apart. The block whose word 0 carries the third sighting is
-the first block passed on. The hunt follows up to two candidates at once.
-A sighting starts a candidate, with itself as the first of three, and the
-candidate is dropped when the word 120 words after its last sighting shows
-no sync field at its offset. A false match in data therefore starts a second
-candidate beside the true one, and the first candidate to reach three
-sightings locks. Each candidate is compared at its own offset, so two can
-share a word. In one word only the lowest and the highest offset that show
-the sync field start candidates, lowest first, and only while a place is
-free. A third sighting locks only when the aligner is at the candidate's
-offset. The aligner moves to a candidate with two sightings two words before
-its expected word, to the lower offset where two such candidates share that
-word, and it does not move at a lock or in the word before a candidate with
-two sightings is expected. A candidate whose third sighting finds the
-aligner at another offset keeps its two sightings and is compared again one
-block later. Note that a payload word that carries the sync field at the
-same bits in every block cannot be told from the sync field. A hunt that
-starts between word 0 and that word locks on the false field and keeps
-that lock. Once locked, a sync field that is missing at the expected word 0
-is counted, and the fourth miss in a row drops lock at that
-word 0 and restarts the hunt with the next word (``LOCK_LOSSES``).
-A block with a missing sync
-field is still passed on while lock holds, and its sync bytes are corrected
-like any other symbols. ``rx_valid`` low drops lock at once. A block once
-started is always completed to 120 words, and a block broken by ``rx_valid``
-low is marked fill in its descriptor.
+in every cycle. It locks when the sync field is seen at the same offset
+three times, 120 words apart. The block whose word 0 carries the third
+sighting is the first block passed on. Once locked, a sync field that is
+missing at the expected word 0 is counted, and the fourth miss in a row
+drops lock at that word 0 and restarts the hunt with the next word
+(``LOCK_LOSSES``). A block with a missing sync field is still passed on
+while lock holds, and its sync bytes are corrected like any other symbols.
+``rx_valid`` low drops lock at once. A block once started is always
+completed to 120 words, and a block broken by ``rx_valid`` low is marked
+fill in its descriptor.
+
+The hunt follows up to two candidates at once. A sighting starts a
+candidate, with itself as the first of three, and the candidate is dropped
+when the word 120 words after its last sighting has no sighting at its
+offset. A false match in data therefore starts a second candidate beside the
+true one, and the first candidate to reach three sightings locks. Only the
+lowest and the highest offset that show the sync field in a word count as
+sightings. Each candidate is compared at its own offset with them, so two
+candidates can share a word, and those that no candidate takes start new
+candidates, lowest first, while a place is free. The third sighting is read
+from the aligned word, so it locks only when the aligner stood at the
+candidate's offset in the word before. The aligner moves to a candidate with
+two sightings two words before its expected word, to the lower offset where
+two such candidates share that word, and it does not move at a lock or in
+the word before a candidate with two sightings is expected. A candidate with
+two sightings that is seen again while the aligner stands at another offset
+keeps its two sightings and is compared again one block later, so in this
+case alone the first block passed on is the one after the block that carries
+the third sighting.
+
+Note that a data or parity word that carries the sync field at the same bits
+in every block cannot be told from the sync field. A hunt that starts after
+word 0 and before that word locks on the false field and keeps that lock,
+and so does every hunt where that field falls in the sync field's word at a
+lower offset. A loss by four missing sync fields restarts the hunt just
+after word 0, so on a line that keeps its phase such a word is always taken.
 
 Decoding
 --------

@@ -116,33 +116,60 @@ module rtmr_rx
 
   assign found = |sync_seen;
 
+  // Search each group of eight offsets, then the groups, to keep the
+  // priority chains short
+  logic [7:0] group_found;
+  logic [2:0] group_low [8];
+  logic [2:0] group_high [8];
+
+  for (genvar group = 0; group < 8; group++) begin : g_group
+    assign group_found[group] = |sync_seen[group * 8 +: 8];
+
+    always_comb begin
+      group_low[group] = 3'd0;
+      for (int position = 7; position >= 0; position--) begin
+        if (sync_seen[group * 8 + position]) begin
+          group_low[group] = 3'(position);
+        end
+      end
+    end
+
+    always_comb begin
+      group_high[group] = 3'd0;
+      for (int position = 0; position < 8; position++) begin
+        if (sync_seen[group * 8 + position]) begin
+          group_high[group] = 3'(position);
+        end
+      end
+    end
+  end
+
   always_comb begin
     found_low = 6'd0;
-    for (int position = 63; position >= 0; position--) begin
-      if (sync_seen[position]) begin
-        found_low = 6'(position);
+    for (int group = 7; group >= 0; group--) begin
+      if (group_found[group]) begin
+        found_low = {3'(group), group_low[group]};
       end
     end
   end
 
   always_comb begin
     found_high = 6'd0;
-    for (int position = 0; position < 64; position++) begin
-      if (sync_seen[position]) begin
-        found_high = 6'(position);
+    for (int group = 0; group < 8; group++) begin
+      if (group_found[group]) begin
+        found_high = {3'(group), group_high[group]};
       end
     end
   end
 
   // Hunt, verify and keep lock. Two candidates are followed at once, each
-  // compared at its own offset, so a false match in data never drops the
-  // true candidate.
+  // compared at its own offset with the lowest and highest sightings of
+  // its word, so a false match in data never drops the true candidate.
   localparam int CANDIDATES = 2;
 
   logic [1:0] lock_state;
   logic [1:0] lock_state_next;
   logic [6:0] position;
-  logic [6:0] position_next;
   logic [1:0] misses;
   logic [1:0] misses_next;
   logic [5:0] offset_next;
@@ -157,12 +184,15 @@ module rtmr_rx
   logic [5:0]            held_offset_next [CANDIDATES];
   logic [6:0]            held_position [CANDIDATES];
   logic [6:0]            held_position_next [CANDIDATES];
-  logic [1:0]            held_hits [CANDIDATES];
-  logic [1:0]            held_hits_next [CANDIDATES];
+  logic [CANDIDATES-1:0] held_second;
+  logic [CANDIDATES-1:0] held_second_next;
   logic [CANDIDATES-1:0] held_due;
+  logic [CANDIDATES-1:0] held_low;
+  logic [CANDIDATES-1:0] held_high;
   logic [CANDIDATES-1:0] held_hit;
   logic [CANDIDATES-1:0] held_ready;
   logic [CANDIDATES-1:0] held_ready_next;
+  logic [CANDIDATES-1:0] held_lock;
   logic                  start_low;
   logic                  start_high;
   logic                  lock_hold;
@@ -173,24 +203,28 @@ module rtmr_rx
 
   for (genvar index = 0; index < CANDIDATES; index++) begin : g_candidate
     assign held_due[index] = held[index] && (held_position[index] == 7'd0);
-    assign held_hit[index] = sync_seen[held_offset[index]];
+    assign held_low[index] = found && (held_offset[index] == found_low);
+    assign held_high[index] = found && (held_offset[index] == found_high);
+    assign held_hit[index] = held_low[index] || held_high[index];
     assign held_ready_next[index] = (offset == held_offset[index]);
+    assign held_lock[index] = held_due[index] && held_second[index] && held_ready[index];
   end
 
+  // The first place's position also counts the words of a locked block
+  assign position = held_position[0];
   assign boundary = (lock_state == LOCKED) ? (position == 7'd0) : |held_due;
 
   always_comb begin
     lock_state_next = lock_state;
     offset_next = offset;
-    position_next = (position == 7'(LAST_WORD)) ? 7'd0 : position + 7'd1;
     misses_next = misses;
     block_begin = 1'b0;
     lock_lost = 1'b0;
     held_next = held;
+    held_second_next = held_second;
     for (int index = 0; index < CANDIDATES; index++) begin
       held_offset_next[index] = held_offset[index];
       held_position_next[index] = (held_position[index] == 7'(LAST_WORD)) ? 7'd0 : held_position[index] + 7'd1;
-      held_hits_next[index] = held_hits[index];
     end
     start_low = 1'b0;
     start_high = 1'b0;
@@ -214,22 +248,20 @@ module rtmr_rx
         block_begin = 1'b1;
       end
     end else begin
-      // Compare each candidate at its expected word. A third sighting locks
-      // only with the aligned word at its offset, and otherwise waits a
-      // block with two.
+      // Compare each candidate at its expected word. The third sighting is
+      // read from the aligned word, and locks only if the aligner stood at
+      // the candidate's offset in the word before; otherwise the candidate
+      // keeps two sightings for another block.
       start_low = found;
       start_high = found && (found_high != found_low);
+      block_begin = |held_lock && sync_ok;
       for (int index = 0; index < CANDIDATES; index++) begin
         if (held_due[index] && !held_hit[index]) begin
           held_next[index] = 1'b0;
         end else if (held_due[index]) begin
-          start_low = start_low && (held_offset[index] != found_low);
-          start_high = start_high && (held_offset[index] != found_high);
-          if (held_hits[index] != 2'd2) begin
-            held_hits_next[index] = held_hits[index] + 2'd1;
-          end else if (held_ready[index]) begin
-            block_begin = 1'b1;
-          end
+          start_low = start_low && !held_low[index];
+          start_high = start_high && !held_high[index];
+          held_second_next[index] = 1'b1;
         end
       end
 
@@ -240,13 +272,13 @@ module rtmr_rx
           held_next[index] = 1'b1;
           held_offset_next[index] = found_low;
           held_position_next[index] = 7'd1;
-          held_hits_next[index] = 2'd1;
+          held_second_next[index] = 1'b0;
           start_low = 1'b0;
         end else if (!held_next[index] && start_high) begin
           held_next[index] = 1'b1;
           held_offset_next[index] = found_high;
           held_position_next[index] = 7'd1;
-          held_hits_next[index] = 2'd1;
+          held_second_next[index] = 1'b0;
           start_high = 1'b0;
         end
       end
@@ -255,10 +287,10 @@ module rtmr_rx
       // offset first. Stay at a lock and while one is expected next, since
       // word 1 follows a lock.
       for (int index = 0; index < CANDIDATES; index++) begin
-        if (held[index] && held_hits[index] == 2'd2 && held_position[index] == 7'(LAST_WORD)) begin
+        if (held[index] && held_second[index] && held_position[index] == 7'(LAST_WORD)) begin
           lock_hold = 1'b1;
         end
-        if (held[index] && held_hits[index] == 2'd2 && held_position[index] == 7'(LAST_WORD - 1) &&
+        if (held[index] && held_second[index] && held_position[index] == 7'(LAST_WORD - 1) &&
             (!offset_load || held_offset[index] < offset_wanted)) begin
           offset_wanted = held_offset[index];
           offset_load = 1'b1;
@@ -270,7 +302,7 @@ module rtmr_rx
 
       if (block_begin) begin
         lock_state_next = LOCKED;
-        position_next = 7'd1;
+        held_position_next[0] = 7'd1;
         misses_next = 2'd0;
         held_next = '0;
       end else if (|held_next) begin
@@ -285,28 +317,26 @@ module rtmr_rx
     if (!rst_n) begin
       lock_state <= SEARCH;
       offset <= 6'd0;
-      position <= 7'd0;
       misses <= 2'd0;
       locked <= 1'b0;
       held <= '0;
+      held_second <= '0;
       held_ready <= '0;
       for (int index = 0; index < CANDIDATES; index++) begin
         held_offset[index] <= 6'd0;
         held_position[index] <= 7'd0;
-        held_hits[index] <= 2'd0;
       end
     end else begin
       lock_state <= lock_state_next;
       offset <= offset_next;
-      position <= position_next;
       misses <= misses_next;
       locked <= (lock_state_next == LOCKED);
       held <= held_next;
+      held_second <= held_second_next;
       held_ready <= held_ready_next;
       for (int index = 0; index < CANDIDATES; index++) begin
         held_offset[index] <= held_offset_next[index];
         held_position[index] <= held_position_next[index];
-        held_hits[index] <= held_hits_next[index];
       end
     end
   end

@@ -154,12 +154,19 @@ module tb_rx;
   logic [63:0] carry;
 
   task automatic send_segment(int offset, string kinds, int gap_block = -1, int gap_word = 0,
-                              int gap_cycles = 2);
+                              int gap_cycles = 2, int slip_block = -1);
     logic [63:0] aligned;
     logic [127:0] pair;
     carry = lead_set ? lead_word : {$urandom, $urandom};
     for (int block = 0; block < kinds.len(); block++) begin
       make_block(kinds[block], block);
+      // Slip the line by one whole word ahead of this block
+      if (block == slip_block) begin
+        aligned = {$urandom, $urandom};
+        pair = {aligned, carry} << offset;
+        feed(pair[127:64], 1'b1);
+        carry = aligned;
+      end
       block_raw[block] = raw_count;
       for (int word = 0; word < BLOCK_WORDS; word++) begin
         segment_block = block;
@@ -180,11 +187,11 @@ module tb_rx;
   endtask
 
   // Send the first words of one data block delayed by offset bits
-  task automatic send_prefix(int offset, int words);
+  task automatic send_prefix(int offset, int words, byte kind = "D");
     logic [63:0] aligned;
     logic [127:0] pair;
     carry = {$urandom, $urandom};
-    make_block("D", 0);
+    make_block(kind, 0);
     for (int word = 0; word < words; word++) begin
       aligned = plain[word] ^ key[word];
       pair = {aligned, carry} << offset;
@@ -754,6 +761,69 @@ module tb_rx;
     end
     $display("tb_rx: false sync in word 1, %0d of %0d rounds passed on the third sighting's block",
              rounds_on_time, rounds);
+
+    // A false match seen once, in word 119 of block 0, is due in the word
+    // before the true third sighting with one sighting only. It must not
+    // hold the aligner, so block 2 is still the first passed on.
+    $display("tb_rx: false match seen once just ahead of the true third sighting");
+    rounds = 0;
+    rounds_on_time = 0;
+    for (int round = 0; round < 4; round++) begin
+      false_sync_round("SDDDDXXXX", LAST_WORD_INDEX, round * 6 + 1, round * 13 + 5, "false match once ahead");
+    end
+    $display("tb_rx: false match once ahead, %0d of %0d rounds passed on the third sighting's block",
+             rounds_on_time, rounds);
+
+    // Both places are taken by a block of 120 words at another phase, whose
+    // sync field is due in the true field's first word, and by a false
+    // match in its word 50. The first candidate misses there, and its place
+    // must take the true sighting in that same word.
+    $display("tb_rx: both places held when the true sync field is first seen");
+    rounds = 0;
+    rounds_on_time = 0;
+    for (int round = 0; round < 4; round++) begin
+      logic [63:0] line;
+      short_offset = round * 16 + 3;
+      new_offset = round * 11 + 20;
+      line = {$urandom, $urandom};
+      line[round * 7 +: 32] = SYNC_FIELD;
+      false_word = 50;
+      false_plain = line ^ key[50];
+      send_prefix(short_offset, BLOCK_WORDS, "S");
+      send_segment(new_offset, "DDDDXXXX");
+      check_first_block($sformatf("places held by offset %0d and a false match, then blocks at offset %0d",
+                                  short_offset, new_offset));
+      for (int block = 2; block < 7; block++) begin
+        expect_at(block, new_offset, TAG_FEC, 0, 0);
+      end
+      want_losses++;
+    end
+    $display("tb_rx: places held, %0d of %0d rounds passed on the third sighting's block",
+             rounds_on_time, rounds);
+
+    // The line slips by one word ahead of block 2, after two true sightings
+    // and two of a false match in data word 1. The true field then falls in
+    // the false candidate's expected word, at the offset the aligner holds,
+    // but that candidate's own offset shows nothing, so it is dropped and the
+    // true field starts again, locking at block 4.
+    $display("tb_rx: one-word slip ahead of the third sighting, beside a false candidate");
+    rounds = 0;
+    rounds_on_time = 0;
+    for (int round = 0; round < 4; round++) begin
+      new_offset = 7 + round * 12;
+      lead_word = {$urandom, $urandom};
+      lead_word[round * 5 + 3 +: 32] = SYNC_FIELD;
+      false_word = 1;
+      false_plain = lead_word ^ key[1];
+      send_segment(new_offset, "SSDDDDXXXX", -1, 0, 2, 2);
+      check_first_block($sformatf("slip ahead of block 2, false match at bit %0d of word 1, offset %0d",
+                                  round * 5 + 3, new_offset), 4);
+      for (int block = 4; block < 9; block++) begin
+        expect_at(block, new_offset, TAG_FEC, 0, 0);
+      end
+      want_losses++;
+    end
+    $display("tb_rx: one-word slip, %0d of %0d rounds passed on block 4", rounds_on_time, rounds);
 
     // A false match and the true sync field in one word, the false one at
     // the lower offset: both are followed. With a block of 120 words ahead
