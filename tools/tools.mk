@@ -27,6 +27,8 @@ SYNTHESIZE = mkdir -p $(SYNTH_DIR) && $(SYNTH_ENV) gatesyn --run-record $(SYNTH_
 # The synthesized netlist is handed in as the flow's own, which make must not rebuild
 LAYOUT_EXE := $(shell command -v laypnr)
 LAYOUT_RESULTS = $(abspath $(FLOW_DIR))/results/ihp-sg13g2/rtmr/base
+TIMING_ECO_VARIANT := timing
+TIMING_ECO_RESULTS = $(abspath $(FLOW_DIR))/results/ihp-sg13g2/rtmr/$(TIMING_ECO_VARIANT)
 LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) \
   WORK_HOME=$(abspath $(FLOW_DIR)) \
