@@ -195,15 +195,46 @@ $(ROUTE_DB): $(GRT_DB) flow/pre_detail_route.tcl flow/late_repair.tcl flow/fence
               flow/post_detail_route.tcl flow/fence_wires.tcl tools/routed_repair.tcl
 	$(LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Final database and its DEF and netlist, the GDS merged with the SRAM's, and
-# the copies that sign-off reads
-$(FINAL_DEF): $(ROUTE_DB)
-	$(LAYOUT) do-finish do-gds
+# The flow's final database and its DEF
+ROUTED_DEF := $(LAYOUT_RESULTS)/6_final.def
+$(ROUTED_DEF): $(ROUTE_DB)
+	$(LAYOUT) do-finish
+
+# Sign-off's wires of that layout at the slow corner, from the extraction
+# that the hand-off views use
+TIMING_ECO_DIR := $(FLOW_DIR)/timing_eco
+TIMING_ECO_SPEF := $(TIMING_ECO_DIR)/rtmr_slow.spef
+$(TIMING_ECO_SPEF): $(ROUTED_DEF) flow/views.tcl
+	mkdir -p $(TIMING_ECO_DIR)
+	$(LAYOUT_VIEWS) VIEW_STEP=wires VIEW_DEF=$(ROUTED_DEF) VIEW_DIR=$(TIMING_ECO_DIR) VIEW_WORK=$(TIMING_ECO_DIR) \
+	  VIEW_CORNERS=slow VIEW_CAPACITANCE_slow=$(VIEWS_CAPACITANCE_slow) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  $(VIEWS_EXTRACT) flow/views.tcl > $(TIMING_ECO_DIR)/wires.log || (tail -20 $(TIMING_ECO_DIR)/wires.log; false)
+
+# Setup repair of the routed layout on those wires at 6.4 ns, as a variant
+# of the flow's results, with the flow's final report and GDS merge on it
+TIMING_ECO_DEF := $(TIMING_ECO_RESULTS)/6_final.def
+TIMING_ECO_MARGIN := 0.15
+$(TIMING_ECO_DEF): $(TIMING_ECO_SPEF) flow/timing_eco.tcl flow/fastroute.tcl flow/fence_wires.tcl flow/physical_cells.tcl
+	mkdir -p $(TIMING_ECO_RESULTS)
+	LINK_PERIOD=6.4 ECO_START_DB=$(LAYOUT_RESULTS)/6_final.odb ECO_OUT_DB=$(TIMING_ECO_RESULTS)/6_1_fill.odb \
+	  ECO_THREADS=$(FLOW_THREADS) ECO_LIBS="$(SLOW_LIBS)" ECO_SDC=$(FLOW_SDC) ECO_SPEF=$(TIMING_ECO_SPEF) \
+	  ECO_SETUP_MARGIN=$(TIMING_ECO_MARGIN) ECO_FASTROUTE=flow/fastroute.tcl ECO_FENCE_WIRES=flow/fence_wires.tcl \
+	  ECO_PHYSICAL_CELLS=flow/physical_cells.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
+	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" \
+	  $(LAYOUT_TCL) -threads $(FLOW_THREADS) flow/timing_eco.tcl > $(TIMING_ECO_DIR)/eco.log \
+	  || (tail -20 $(TIMING_ECO_DIR)/eco.log; false)
+	grep '^timing eco' $(TIMING_ECO_DIR)/eco.log
+	cp $(LAYOUT_RESULTS)/6_final.sdc $(TIMING_ECO_RESULTS)/6_1_fill.sdc
+	cp $(LAYOUT_RESULTS)/6_final.sdc $(TIMING_ECO_RESULTS)/6_final.sdc
+	$(LAYOUT) FLOW_VARIANT=$(TIMING_ECO_VARIANT) do-6_report do-gds
+
+# The copies that sign-off reads: DEF, netlist and the GDS merged with the SRAM's
+$(FINAL_DEF): $(TIMING_ECO_DEF)
 	mkdir -p $(FINAL_DIR)
-	cp $(LAYOUT_RESULTS)/6_final.gds $(FINAL_DIR)/rtmr.gds
-	cp $(LAYOUT_RESULTS)/6_final.v $(FINAL_DIR)/rtmr.v
-	cp $(LAYOUT_RESULTS)/6_final.sdc $(FINAL_DIR)/rtmr.sdc
-	cp $(LAYOUT_RESULTS)/6_final.def $@
+	cp $(TIMING_ECO_RESULTS)/6_final.gds $(FINAL_DIR)/rtmr.gds
+	cp $(TIMING_ECO_RESULTS)/6_final.v $(FINAL_DIR)/rtmr.v
+	cp $(TIMING_ECO_RESULTS)/6_final.sdc $(FINAL_DIR)/rtmr.sdc
+	cp $(TIMING_ECO_DEF) $@
 
 # Hand-off views of the final layout: the GDS, the abstract, a timing model
 # and the extracted wires of each corner, the netlist with its UPF, the
@@ -360,14 +391,14 @@ $(VIEWS_DIR)/supply_trace.txt: $(FINAL_DEF) scripts/supply_trace.tcl
 
 # Standard-cell area by kind at each saved stage of a layout, against the
 # synthesized netlist: what each stage adds and what it removes
-AREA_STAGES = synthesis:1_synth floorplan:2_floorplan placement:3_place clock-tree:4_cts \
-  global-route:5_1_grt final:6_final
+AREA_STAGES = synthesis:base/1_synth floorplan:base/2_floorplan placement:base/3_place clock-tree:base/4_cts \
+  global-route:base/5_1_grt routed:base/6_final final:$(TIMING_ECO_VARIANT)/6_final
 .PHONY: area-breakdown
 
 area-breakdown: $(FINAL_DEF)
 	mkdir -p $(FLOW_DIR)/area
 	for stage in $(AREA_STAGES); do \
-	  STAGE_DB=$(LAYOUT_RESULTS)/$${stage#*:}.odb CELL_FILE=$(FLOW_DIR)/area/$${stage%%:*}.cells \
+	  STAGE_DB=$(LAYOUT_RESULTS)/../$${stage#*:}.odb CELL_FILE=$(FLOW_DIR)/area/$${stage%%:*}.cells \
 	    $(LAYOUT_TCL) scripts/area_stages.tcl | grep 'cells written' || exit 1; \
 	done
 	python3 scripts/area_breakdown.py $(foreach stage,$(AREA_STAGES),$(firstword $(subst :, ,$(stage)))=$(FLOW_DIR)/area/$(firstword $(subst :, ,$(stage))).cells) \
