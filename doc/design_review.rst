@@ -1012,3 +1012,79 @@ not check a core reset that begins and ends inside a stop of ``tx_clk``
 with ``tx_clk`` restarting less than about 19 core cycles after it, the
 glitch-free release of the shared reset, or the timing tables in the
 documents, which rest on the unit tests.
+
+Release 4.3
+-----------
+
+Release 4.3 changes the receive hunt to follow two candidates at once. The
+change was reviewed twice against the plan's section Receive alignment and
+lock and the RTL by reviewers who had no part in it. Each compared a
+word-level model of the plan's paragraph with the RTL over thousands of
+arrangements of a true and a false sync field and worked the failing cases
+below through in simulation. The second review ran on the design as changed
+after the first.
+
+=== ======== ============================ ============================== ===========================
+id  severity failing case                 fix                            test or run
+=== ======== ============================ ============================== ===========================
+H1  medium   A data word that carries the None in the design, since the  the reviews' simulation; no
+             sync field at the same bits  lock rule cannot tell the two  unit test
+             in every block locks the     apart. The plan states the
+             hunt on it when the hunt     limit.
+             starts between word 0 and
+             that word (15 of 30 starts
+             with the field in word 60),
+             and the lock holds
+H2  low      A second offset in the word  The lowest and the highest     ``tb_rx``: 12 rounds of a
+             that started a candidate,    offset of a word start         false match in the true
+             and any sighting in a kept   candidates, and a kept         field's word
+             candidate's expected word,   candidate takes only its own
+             were not followed, so lock   offset
+             came a block late
+H3  low      A candidate's second         First and second sightings     ``tb_rx``: 4 rounds of a
+             sighting waited a block      are compared at each           false match seen once just
+             while the aligner served     candidate's own offset. The    ahead of the true third
+             another candidate            aligner serves the lock alone  sighting
+H4  low      Two false matches that move  None. The plan states the      the reviews' simulation
+             one word a block hold both   bound of two places
+             places, and lock never comes
+H5  medium   No round put a candidate in  Rounds of a false match one    ``tb_rx``: 8 rounds of a
+             the word after a lock, so    or two words after the true    false match in data word 1
+             word 1 was never checked.    field. Their first run found
+             A mutant that moved the      the aligner moving at the
+             aligner under the hold       lock itself to a candidate due
+             passed                       two words later, which the
+                                          RTL now forbids
+H6  low      The hunt's comment said a    Reworded                       reading
+             false match never keeps a
+             new candidate from starting
+H7  low      A candidate with two         None in the design, since a    ``tb_rx``: 4 rounds of a
+             sightings whose third finds  second shifter and register    false match seen twice just
+             the aligner at another       cost about as much area as the ahead and 4 rounds of two
+             offset locks a block late,   hunt. The plan states the      sightings in one word, both
+             against the lock rule (96    case as the one exception      expecting block 3
+             arrangements of the second
+             review's sweep)
+H8  low      Two mutants passed           Rounds that kill them, and a   ``tb_rx``: the rounds of H3,
+             ``tb_rx``: a one-sighting    third mutant found while       4 rounds with both places
+             candidate holding the        writing them (a lock without   held when the true field is
+             aligner, and a place freed   the ready flag)                first seen, and 4 rounds of
+             in a word that could not                                    a one-word slip of the line
+             take that word's sighting
+H9  low      A false field in a parity    None. The plan states both     the second review's
+             word inside word 0's window                                 simulation
+             at a lower offset locks
+             every hunt, and a loss by
+             four missing fields
+             restarts the hunt just after
+             word 0, so on a line that
+             keeps its phase a fixed
+             false word is always taken
+=== ======== ============================ ============================== ===========================
+
+The reviews found the RTL and the plan's paragraph in agreement on every
+arrangement they ran (9,862 of two candidates at phase distances 0 to 3, 118
+and 119 with same, lower and higher offsets, 5,055 of three candidates,
+4,600 with ``rx_valid`` gaps), every word of every block passed on right,
+and every clean line locked at the third sighting. They did not check a
+false field that changes from block to block while a candidate holds it.
