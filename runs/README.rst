@@ -185,6 +185,26 @@ run commit           stage reached    WNS (ns)  TNS (ns) hold (ns)  overflow DRC
                      but the clock
                      report, views
                      pass
+35a 9a1ae17          final, sign-off  +0.354    0        +0.078     --       --    1,440,977   46.82%
+                     timing
+35b b3be281          final, floorplan --        --       --         --       --    1,446,880   47.01%
+                     check fails
+                     utilization
+35c working copy     final, floorplan --        --       --         --       --    1,448,077   47.05%
+    of b3be281       check fails
+                     utilization
+35d ac7860c          final, sign-off  -0.208    -0.425   +0.060     --       0     1,444,022   46.92%
+                     timing fails
+                     at 6.4 ns
+35e e84ce64          final with the   +0.352    0        +0.060     --       0     1,445,691   46.97%
+                     timing ECO,
+                     sign-off timing
+36a e84ce64          whole sign-off   +0.352    0        +0.060     0        0     1,445,691   46.97%
+                     of both grades
+                     with --record,
+                     SIGNOFF PASS,
+                     every script,
+                     views pass
 === ================ ================ ========= ======== ========== ======== ===== =========== =====
 
 The first four rows ran on working copies of c3ec6b8 with the change named
@@ -290,6 +310,18 @@ clean checkout of 4e00b3a in 62 minutes on 8 threads, with ``make views`` on
 the same checkout; its setup is ``rtmr_g156``'s at 6.4 ns, and global
 routing left 17 tracks over on 16 gcell edges, all with free tracks.
 
+Runs 35a to 35e are the trial layouts of release 4.3's hunt (record 035),
+each ``make final THREADS=8`` on a clean clone, judged by sign-off's timing
+groups at both grades where the row says so; their setup is the worst at
+6.4 ns. Run 35c ran on a working copy of b3be281 whose candidates were
+compared with the lowest and highest sighting of a word. Run 35e is run
+35d's layout after the timing ECO stage, and its DEF is the one that
+release run 36a built. Run 36a is release 4.3's run (record 036), ``make
+signoff`` with ``--record`` on a clean checkout of e84ce64 in 76 minutes
+on 8 threads, with ``make views`` on the same checkout; its setup is
+``rtmr_g156``'s at 6.4 ns, and global routing left 10 tracks over on 10
+gcell edges, all with free tracks.
+
 The whole flow from floorplan to GDS takes one and a half to two minutes on
 8 threads (clock trees 27 to 40 s, global routing 7 to 25 s, detailed
 routing 6 to 8 s, final report 5 s, GDS merge 11 s), sign-off's timing
@@ -377,4 +409,9 @@ record                      what it decided
 034-release-4.2-run.rst     release 4.2: both grades' sign-off, project
                             scripts and views, against release 4.1, and
                             the clock report's miss
+035-hunt-candidates.rst     release 4.3: the hunt's two candidates, their
+                            area in synthesis, the trial layouts and the
+                            timing ECO stage
+036-release-4.3-run.rst     release 4.3: both grades' sign-off, project
+                            scripts and views, against release 4.2
 =========================== ==================================================
