@@ -4,20 +4,20 @@ rtmr,bench_bytes_per_cycle,8
 rtmr,bench_fec_latency_cycles,225
 rtmr,bench_sustained_from_ns,11248.8
 rtmr,bench_sustained_to_ns,32291.4
-rtmr,cell_area_um2,864696
+rtmr,cell_area_um2,870486
 rtmr,core_area_um2,3.07766e+06
 rtmr,die_area_um2,3.29981e+06
 rtmr,excepted_endpoints,2050
 rtmr,exceptions,21
-rtmr,hold_slack_ns,0.08001
+rtmr,hold_slack_ns,0.060453
 rtmr,latency_mode_difference,0
 rtmr,max_delays_ns,127.273
 rtmr,period_ns,7.2727
-rtmr,power_mw,109.997
-rtmr,setup_slack_ns,1.16521
-rtmr,synth_cells,40058
-rtmr,timed_endpoints,68420
-rtmr,wire_length_um,3.47206e+06
+rtmr,power_mw,110.611
+rtmr,setup_slack_ns,0.890978
+rtmr,synth_cells,40351
+rtmr,timed_endpoints,68680
+rtmr,wire_length_um,3.53053e+06
 rtmr_eco1,bench_bypass_latency_cycles,225
 rtmr_eco1,bench_bytes_per_cycle,8
 rtmr_eco1,bench_fec_latency_cycles,225
@@ -57,17 +57,17 @@ rtmr_g156,bench_bytes_per_cycle,8
 rtmr_g156,bench_fec_latency_cycles,225
 rtmr_g156,bench_sustained_from_ns,9899.97
 rtmr_g156,bench_sustained_to_ns,28419.2
-rtmr_g156,cell_area_um2,864696
+rtmr_g156,cell_area_um2,870486
 rtmr_g156,core_area_um2,3.07766e+06
 rtmr_g156,die_area_um2,3.29981e+06
 rtmr_g156,excepted_endpoints,2050
 rtmr_g156,exceptions,21
-rtmr_g156,hold_slack_ns,0.08001
+rtmr_g156,hold_slack_ns,0.060453
 rtmr_g156,latency_mode_difference,0
 rtmr_g156,max_delays_ns,126.4
 rtmr_g156,period_ns,6.4
-rtmr_g156,power_mw,124.89
-rtmr_g156,setup_slack_ns,0.318706
-rtmr_g156,synth_cells,40058
-rtmr_g156,timed_endpoints,68420
-rtmr_g156,wire_length_um,3.47206e+06
+rtmr_g156,power_mw,125.591
+rtmr_g156,setup_slack_ns,0.352322
+rtmr_g156,synth_cells,40351
+rtmr_g156,timed_endpoints,68680
+rtmr_g156,wire_length_um,3.53053e+06
