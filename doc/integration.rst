@@ -11,11 +11,12 @@ and the south edge has no pins. The block is flat and is handed over as one
 hard macro with its own power grid. Its outline is the die of *Link retimer
 datapath*, section Floorplan, 1.6 times as wide as it is tall.
 
-The main line builds release 4.2, which runs at 137.5 MHz or at 156.25 MHz
+The main line builds release 4.3, which runs at 137.5 MHz or at 156.25 MHz
 on one layout in release 4.0's outline (section Releases). Its layout
 figures in sections Releases and Supplies come from the sign-off run of
-commit 4e00b3a at both grades (run 34a, record 034) and the project's
-scripts on the same layout, release 4.1's from run 32a (record 032),
+commit e84ce64 at both grades (run 36a, record 036) and the project's
+scripts on the same layout, release 4.2's from run 34a (record 034),
+release 4.1's from run 32a (record 032),
 release 4.0's from run 29a (record 029) and
 its power and drop under sustained traffic from run 30a (record 030),
 release 3.1's from run 25e (record 025) and release 3.0's from run 24a
@@ -27,11 +28,41 @@ come from the sign-off run of release 2.0 recorded in *Layout runs* (run
 figures unless a section says otherwise (run 21a, record 021). They are
 read from its final DEF, its sign-off reports and the output of the
 project's scripts on the same layout. Releases 1.0 to 3.1 have release 1.0's outline, pins and taps.
-Releases 4.0 to 4.2 keep each edge's pins in release 1.0's order, spread
+Releases 4.0 to 4.3 keep each edge's pins in release 1.0's order, spread
 over their own edges (section Pins).
 
 Releases
 --------
+
+Release 4.3 is release 4.2 with its receive hunt repaired. The hunt follows
+two candidates, so a data word that carries the sync pattern in every
+block, or a single false match, no longer keeps or delays lock, as *Link
+retimer datapath*, section Receive alignment and lock, states with its
+limits. Nothing else changes at the ports. The layout gains a timing ECO
+stage on the routed database, which buffered the receive unit's shifter.
+
+================= ===================================================================
+view              release 4.3 against release 4.2
+================= ===================================================================
+abstract          the same outline, pins and taps (``flow/pins.txt``), as ``make
+                  views`` compares them at both grades
+netlist           40,351 cells synthesized, 49,107 placed without fill (40,058 and
+                  48,647)
+timing            sign-off's worst setup slack is 0.352 ns at 156.25 MHz and 1.199 ns
+                  at 137.5 MHz, hold 0.060 ns, in all four modes at every corner
+                  (0.319, 1.165 and 0.080 ns)
+utilization       46.97% (1,445,691 um2) of the same core (46.79%, 1,439,902 um2)
+power, IR drop    under sustained traffic 125.59 mW at 156.25 MHz and 110.61 mW at
+                  137.5 MHz (124.89 and 110.00 mW). Worst static drop at 156.25
+                  MHz: ``VDD`` 0.69%, ``VDD_FEC`` 0.81%, ``VSS`` 0.82% (0.61%,
+                  0.71% and 0.72% at 137.5 MHz), against the limit of 1.6%
+idle power        11.5% of the workload at 156.25 MHz and 11.6% at 137.5 MHz,
+                  against 15% (11.2% and 11.3%)
+clocks            ``core_clk`` registers up to 0.272 ns from their mean arrival at
+                  the slow corner, within the project's own 0.300 ns; SRAM clock
+                  offsets 0.300 to 0.487 ns at the slow corner (0.340 ns; 0.233 to
+                  0.480 ns)
+================= ===================================================================
 
 Release 4.2 is release 4.1 with seven faults of its RTL repaired. What you
 see at the ports changes in these cases, as *Link retimer interface*
@@ -403,13 +434,13 @@ third of it, half on each supply.
 rail        156.25 MHz   156.25 MHz   137.5 MHz    137.5 MHz    cells and SRAMs
             power (mW)   current (mA) power (mW)   current (mA)
 =========== ============ ============ ============ ============ ===============
-``VDD_FEC`` 82.65        68.9         72.74        60.6         ``u_fec``
-``VDD``     42.24        35.2         37.26        31.1         the rest
-``VSS``     124.89       104.1        110.00       91.7         all
+``VDD_FEC`` 82.77        69.0         72.85        60.7         ``u_fec``
+``VDD``     42.82        35.7         37.76        31.5         the rest
+``VSS``     125.59       104.7        110.61       92.2         all
 =========== ============ ============ ============ ============ ===============
 
 At 1.25 times these, the currents the chip's grid must deliver to the taps
-are 86.1, 44.0 and 130.1 mA at 156.25 MHz. Releases up to 4.0
+are 86.2, 44.6 and 130.8 mA at 156.25 MHz. Releases up to 4.0
 gave the whole run's average, about 57% of these figures (release 2.0: 40.53,
 22.63 and 63.15 mW at 137.5 MHz), so a chip budget taken from them is short.
 

@@ -16,8 +16,8 @@ switches off for short cables. One layout serves two speed grades:
 
 ![Floorplan of the final layout](doc/layout.png)
 
-The floorplan of release 4.2, drawn by `make layout-picture` from a query
-of the final layout of run 34a: the FEC region on `VDD_FEC` with its fence
+The floorplan of release 4.3, drawn by `make layout-picture` from a query
+of the final layout of run 36a: the FEC region on `VDD_FEC` with its fence
 and its four delay SRAMs against its east edge, the always-on zones on
 `VDD` with their fences (west zone with the core reset synchronizer, south
 channel, north strip with the two back-channel SRAMs, the counters and
@@ -31,110 +31,112 @@ of placed cells in 20 um bins.
 
 The same layout with its signal wires, drawn by the same target.
 
-## Release 4.2
+## Release 4.3
 
-Release 4.2 is release 4.1 with seven faults of its RTL repaired, each
-found at the ports of `rtmr` and each with a unit test that fails on
-release 4.1's RTL and passes on this one (record 033):
+Release 4.3 is release 4.2 with its receive hunt repaired, found at the
+ports of `rtmr`, with unit test rounds that fail on release 4.2's RTL and
+pass on this one (record 035):
 
-| fault in release 4.1 | repair |
+| fault in release 4.2 | repair |
 |---|---|
-| a stop of `tx_clk` alone sent blocks a buffer lap late or misframed | more than one waiting descriptor counts as a slip and drops them; the write side watches `tx_clk` and the read side slips once when it was stalled; words read at the old level after the restart leave as fill |
-| the transmit buffer's pointer-step assertion fired on legal phase wander and on any stop of `tx_clk` | it checks one bit of the Gray write pointer changing per `core_clk` edge, at the source |
-| at the end of a local reply the merge sent a far-end packet ahead of an older closed reply that had room | the next reply's length word is fetched on the local queue's second port while a reply is sent, and the merge waits while it is on the way |
-| a tx reset during port B's transmit-buffer BIST run started port B again | port B takes port A's done as found for three cycles after a tx reset |
-| `STATUS.snapshot_busy` read 1 after a short core or tx reset | the counter units keep their acknowledge and snapshot through a reset of their own domain |
-| a counter read at the start of a core or tx reset was acknowledged in reset, on bits being cleared | the snapshot is kept, reads return 0 from the caught reset until the next SNAPSHOT, and the hold-off waits for the catch |
-| a second phase change inside the first sighted block delayed lock by a block | any sighting away from the candidate starts a new candidate |
+| a data word that carries the sync pattern in every block kept the receiver from locking at all, and a single false match between the true sightings delayed lock by one or two blocks | the hunt follows two candidates, each compared at its own offset; the lowest and highest offset that show the sync field in a word start candidates while a place is free, and a false match never drops the true candidate |
 
-The reload and snapshot tests now draw late synchronizer cycles on every
-synchronizer, the transmit buffer's included. The interface states the new
-timings (merge, counter reads at a reset, stops of `tx_clk`), and nine
-corrections of the specification's text came with them. The flow's own
-constraints no longer time `scan_en` into the `tx_clk`, `bc_clk` and `tck`
-registers as a `core_clk` crossing, a path that sign-off never sees; with
-it, the repair buffered `scan_en` heavily and one trial layout came out
-0.01% over the utilization limit.
+*Link retimer datapath*, section Receive alignment and lock, states the
+rule, the one case in which lock comes a block after the third sighting,
+and the limits (design review H1 to H9). The layout flow gains a timing
+ECO stage on the routed database: it extracts the flow's final layout as
+sign-off does and repairs setup where the slow corner at 6.4 ns leaves less
+than 0.15 ns. On this layout it mended a miss of 0.210 ns in the receive
+unit's shifter with 185 buffers. *Link retimer interface*, section Back
+channel, now states the far queue's free space as the merge counts it.
 Outline, pins, taps, grid and abstract are release 4.1's.
 
-Release 4.2's figures come from run 34a in `runs/` (record 034): `make
+Release 4.3's figures come from run 36a in `runs/` (record 036): `make
 signoff THREADS=8 SIGNOFF_FLAGS=--record` on a clean checkout of commit
-4e00b3a with an empty home folder, in 62 minutes on 8 threads, which built
+e84ce64 with an empty home folder, in 76 minutes on 8 threads, which built
 the layout, ran the sign-off command for both configurations with
-`--record` and every project script (all passed but the clock report),
-and `make views THREADS=8` on the
-same checkout, which passed at both grades. Later commits change
-documents, records and pictures only. CI's dry run on a clean clone of
-4e00b3a passed in 665 s.
+`--record` and every project script (all passed), and `make views
+THREADS=8` on the same checkout, which passed at both grades. Later
+commits change documents, records and pictures only. CI's dry run on a
+clean clone of e84ce64 passed in 676 s.
 
 ## Targets and results
 
 Each figure is sign-off's in all four modes at the slow (1.08 V, 125 C),
 typical and fast corners with extracted parasitics and 5% derates, or a
-project script's on the same layout, from run 34a. Release 4.1's are from
-run 32a (record 032).
+project script's on the same layout, from run 36a. Release 4.2's are from
+run 34a (record 034).
 
-| target | specification | 4.2 at 156.25 MHz | 4.2 at 137.5 MHz | 4.1 at 156.25 MHz | 4.1 at 137.5 MHz | status |
+| target | specification | 4.3 at 156.25 MHz | 4.3 at 137.5 MHz | 4.2 at 156.25 MHz | 4.2 at 137.5 MHz | status |
 |---|---|---|---|---|---|---|
 | sustained throughput | 8 bytes per core cycle | 8.0 (`workload` run) | 8.0 | 8.0 | 8.0 | met |
 | forward latency, FEC on | at most 240 core cycles | 225 in the bench; below 240 at the worst case by the stage sum and the latency unit test | 225 | 225 | 225 | met, but see the open items on stops of `tx_clk` |
 | forward latency, bypass | equal to FEC on | 225 | 225 | 225 | 225 | met |
-| setup, all four modes, slow corner | slack at least 0 with 3% uncertainty | +0.319 ns | +1.165 ns | +0.286 ns | +1.133 ns | met |
-| hold, all four modes, every corner | slack at least 0 with 50 ps | +0.080 ns | +0.080 ns | +0.073 ns | +0.073 ns | met |
-| reset recovery, slow corner | slack at least 0 | +1.685 ns (`shift`), +1.430 ns functional | +1.685 ns, +2.277 ns | +0.624 ns (`shift`), +1.231 ns functional | +0.624 ns, +2.077 ns | met |
-| static IR drop under sustained traffic | at most 1.6% on each rail (2% at 1.25 times the power) | VDD 0.68%, VDD_FEC 0.75%, VSS 0.85% | 0.60%, 0.66%, 0.75% | 0.68%, 0.73%, 0.79% | 0.60%, 0.64%, 0.70% | met |
-| power under sustained traffic, typical corner | (no limit) | 124.89 mW | 110.00 mW | 124.78 mW | 109.90 mW | -- |
-| current under sustained traffic | (no limit) | VDD_FEC 68.9, VDD 35.2, VSS 104.1 mA | 60.6, 31.1, 91.7 mA | 68.8, 35.2, 104.0 mA | 60.5, 31.0, 91.6 mA | -- |
+| setup, all four modes, slow corner | slack at least 0 with 3% uncertainty | +0.352 ns | +1.199 ns | +0.319 ns | +1.165 ns | met |
+| hold, all four modes, every corner | slack at least 0 with 50 ps | +0.060 ns | +0.060 ns | +0.080 ns | +0.080 ns | met |
+| reset recovery, slow corner | slack at least 0 | +0.891 ns (`shift`), +1.683 ns functional | +0.891 ns, +2.529 ns | +1.685 ns (`shift`), +1.430 ns functional | +1.685 ns, +2.277 ns | met |
+| static IR drop under sustained traffic | at most 1.6% on each rail (2% at 1.25 times the power) | VDD 0.69%, VDD_FEC 0.81%, VSS 0.82% | 0.61%, 0.71%, 0.72% | 0.68%, 0.75%, 0.85% | 0.60%, 0.66%, 0.75% | met |
+| power under sustained traffic, typical corner | (no limit) | 125.59 mW | 110.61 mW | 124.89 mW | 110.00 mW | -- |
+| current under sustained traffic | (no limit) | VDD_FEC 69.0, VDD 35.7, VSS 104.7 mA | 60.7, 31.5, 92.2 mA | 68.9, 35.2, 104.1 mA | 60.6, 31.1, 91.7 mA | -- |
 | sustained window | at least 2,800 core cycles | 18,519 ns (2,893 cycles) | 21,043 ns (2,893 cycles) | the same bench | the same | met |
-| idle power, standard cells with fill | at most 15% of full load | 11.2% (7.89 of 70.40 mW) | 11.3% (7.00 of 62.02 mW) | 11.2% | 11.3% | met |
+| idle power, standard cells with fill | at most 15% of full load | 11.5% (8.16 of 71.03 mW) | 11.6% (7.24 of 62.56 mW) | 11.2% | 11.3% | met |
 | die | at most 3,300,000 um2, 1.6:1, long east-west | 2,297.28 x 1,436.40 um, 3,299,813 um2, 1.599:1 | the same layout | the same | the same | met |
-| utilization | 46.5% to 47.0% of the core on the final layout, at most 47% placed | 46.79% (1,439,902 um2) | the same layout | 46.82% (1,440,952 um2) | the same | met |
-| standard-cell area | at most 868,293 um2 (the budget, 47% less the repair swing) | 864,696 um2 | the same | 865,746 um2 | the same | met |
+| utilization | 46.5% to 47.0% of the core on the final layout, at most 47% placed | 46.97% (1,445,691 um2) | the same layout | 46.79% (1,439,902 um2) | the same | met |
+| standard-cell area | at most 868,293 um2 (the budget, 47% less the repair swing) | **870,486 um2** | the same | 864,696 um2 | the same | **over the budget**, within 47% |
 | pins and taps | release 4.0's table | the abstract's 324 pins and 14 taps (338 shapes) equal the table in `flow/pins.txt` | the same | the same table | the same | met |
-| cells | about 31,000 planned, 62,000 ceiling | 40,058 synthesized, 48,647 placed without fill | the same | 39,803, 48,591 | the same | under the ceiling |
-| routing | no overflow at global routing | 24.05% of capacity used, 16 edges over, none short of tracks | the same | 23.99% of capacity used, 18 edges over | the same | met |
+| cells | about 31,000 planned, 62,000 ceiling | 40,351 synthesized, 49,107 placed without fill | the same | 40,058, 48,647 | the same | under the ceiling |
+| routing | no overflow at global routing | 24.43% of capacity used, 10 edges over, none short of tracks | the same | 24.05% of capacity used, 16 edges over | the same | met |
 | layers | signals on Metal1 to TopMetal1 | 0 signal shapes on TopMetal2 | the same | the same | the same | met |
 | DRC, LVS, antennas, routing | no marker | 0 | 0 | 0 | 0 | met |
-| SRAM clock offset, project report | 0.2 to 0.7 ns at slow, at least 0 at every corner | 0.233 to 0.480 ns slow, 0.108 ns lowest (fast) | the same layout | 0.318 to 0.454 ns slow, 0.132 ns lowest (fast) | the same | met |
-| clock arrivals, project report | every register within 0.300 ns of its domain's mean (the project's own limit) | **0.340 ns** (`core_clk`, slow) | the same | 0.208 ns | the same | **missed** |
+| SRAM clock offset, project report | 0.2 to 0.7 ns at slow, at least 0 at every corner | 0.300 to 0.487 ns slow, 0.120 ns lowest (fast) | the same layout | 0.233 to 0.480 ns slow, 0.108 ns lowest (fast) | the same | met |
+| clock arrivals, project report | every register within 0.300 ns of its domain's mean (the project's own limit) | 0.272 ns (`core_clk`, slow) | the same | **0.340 ns** | the same | met |
 | scan, BIST, four-state runs | chains shift, BIST passes at speed on the final netlist, no output unknown | 32 chains in both power states, ten macros at 156.25 MHz, bypass bit-exact with the FEC outputs unknown | the same | the same | the same | met |
-| coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 98.8% and 96.4%; 93% and 90% | the same | 98.7% and 96.2%; 93% and 90% | the same | met |
-| spare cells | 23 groups, each cell within 550 um of a group on its rail | 432 cells; 510 um on `VDD_FEC`, 501 um on `VDD` | the same | 432 cells; 507 um on `VDD_FEC`, 513 um on `VDD` | the same | met |
-| STATUS spare flops (design review T2) | five `bc_clk` spare flops within 550 um of each STATUS cell (the plan's) | fifth flop at most 74.3 um | the same | 72.4 um | the same | met |
+| coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 98.6% and 96.4%; 93% and 90% | the same | 98.8% and 96.4%; 93% and 90% | the same | met |
+| spare cells | 23 groups, each cell within 550 um of a group on its rail | 432 cells; 517 um on `VDD_FEC`, 507 um on `VDD` | the same | 432 cells; 510 um on `VDD_FEC`, 501 um on `VDD` | the same | met |
+| STATUS spare flops (design review T2) | five `bc_clk` spare flops within 550 um of each STATUS cell (the plan's) | fifth flop at most 100.5 um | the same | 74.3 um | the same | met |
 
 ## What is closed and what is open
 
-Closed for release 4.2: the seven RTL faults above, each with its unit
-test (31 unit tests pass in both simulators), and the late synchronizer
-cycles on every synchronizer. Sign-off gives **SIGNOFF PASS** for
-`rtmr_g156` (156.25 MHz) and for `rtmr` (137.5 MHz) on one layout in run
-34a, each in all four modes (`fec`, `bypass`, `shift`, `mbist`) at the
-slow, typical and fast corners with 28 checks passed; `lock` is not
-applicable to a run in a checkout without the lock beside it (`signoff
-lock` passes in the project), `record` wrote both configurations' figures
-to `runs/signoff.csv`, and `frozen`, `rebuilt`, `levels` and `faults` had
-nothing to judge. Every project script but one passed on the same layout:
-the floorplan, domain, scan and spare check of the final layout with the
-utilization band (74 items) and its fault case, scan shift through all 32
-chains in both power states, the two four-state runs, the STATUS
-core-reset test at both grades, the stopped-clock bc reset test and the
-fill-gap test on the final netlist, idle power at both grades, the supply
-trace with its cut counts, the SRAM clock offsets at every corner, the
-reset report at both grades, the power breakdown at both grades and its
-fault cases, and the grid trace. The views of both grades pass their
-read-back check.
+Closed for release 4.3: the hunt above, with its test rounds in the
+receive unit's test (31 unit tests pass in both simulators), and the clock
+report, which missed on release 4.2's layout and passes on this one at
+0.272 ns. Sign-off gives **SIGNOFF PASS** for `rtmr_g156` (156.25 MHz) and
+for `rtmr` (137.5 MHz) on one layout in run 36a, each in all four modes
+(`fec`, `bypass`, `shift`, `mbist`) at the slow, typical and fast corners
+with 28 checks passed; `lock` is not applicable to a run in a checkout
+without the lock beside it (`signoff lock` passes in the project), `record`
+wrote both configurations' figures to `runs/signoff.csv`, and `frozen`,
+`rebuilt`, `levels` and `faults` had nothing to judge. Every project script
+passed on the same layout: the floorplan, domain, scan and spare check of
+the final layout with the utilization band (74 items) and its fault case,
+scan shift through all 32 chains in both power states, the two four-state
+runs, the STATUS core-reset test at both grades, the stopped-clock bc
+reset test and the fill-gap test on the final netlist, idle power at both
+grades, the supply trace with its cut counts, the clock report with the
+SRAM clock offsets at every corner, the reset report at both grades, the
+power breakdown at both grades and its fault cases, and the grid trace.
+The views of both grades pass their read-back check.
 
 Open, listed rather than hidden:
 
-- **The clock report misses on release 4.2's layout**: `core_clk`
-  registers spread up to 0.340 ns from their mean arrival at the slow
-  corner, against the project's own 0.300 ns (0.208 ns in release 4.1).
-  Lane 3's Chien search registers (170 beyond the limit) sit behind a clock
-  gate that the tree builder hung on a leaf of the FEC tree, and 12
-  registers of the north strip share one late leaf. Trials of the same
-  flow read 0.191 and 0.255 ns, and no flow step limits the spread inside
-  the FEC side. Sign-off's `clocks` check passes at both grades. The miss
-  stands in `signoff/pending` (record 034).
+- **Standard cells stand 2,193 um2 over the area budget** of 868,293 um2
+  (870,486 um2), of which the timing ECO's buffers are about 1,670 um2.
+  Utilization, which the specification limits, is 46.97% against 47%, so
+  the next change that adds area has almost no room (record 036).
+- The hunt's limits, which the plan states (design review H1, H4, H7, H9):
+  a data or parity word that carries the sync field at the same bits in
+  every block locks the receiver on it when the hunt starts between word 0
+  and that word, or when it shares the sync field's word at a lower
+  offset, and after a loss by four missing sync fields on a line that
+  keeps its phase it is always taken; two false matches that move from
+  block to block can hold both places and keep lock off; a candidate whose
+  third sighting finds the aligner at another offset locks a block late.
+  The middle one of three sightings in one word is not counted. No unit
+  test covers the moving matches, the shared word with the false field in
+  every block, or three sightings in one word.
+- The timing ECO stage's margin of 0.15 ns rests on one layout, as does
+  the routed repair's 0.45 ns, and the ECO adds buffers without a bound on
+  their number.
 - After a stop of `tx_clk` alone of 7 to 17 cycles the stall may not be
   raised before the restart, and then up to two words read at the old
   level leave as data up to 242 core cycles after their block's word 0,
@@ -149,9 +151,6 @@ Open, listed rather than hidden:
 - The merge's fetch of a reply's length word waits for a cycle without a
   write to the local queue, which the register port's spacing of writes
   bounds; a cycle-by-cycle writer of the unit alone could hold it off.
-- In the hunt a sync field seen anywhere in a candidate's block starts a
-  new candidate, so a false match in data delays lock; no test places two
-  sightings in one word or a candidate's own sighting beside another.
 - A SNAPSHOT capture on the very edge where a core or tx reset falls could
   take a mix of old and new counts, seen only if two synchronizers resolve
   one edge apart. No test times a counter read's hold-off from the fourth
@@ -197,17 +196,18 @@ Open, listed rather than hidden:
   `tests/mutants/mutants.py`. Of two made by hand of the FEC clock wake,
   the FEC input valid stuck at 0 changes nothing that the power controller
   decides, and an off decision without the BIST hold has no test.
-- The rtl check rests 24 of its compare points (Chien evaluators) on
+- The rtl check rests 21 of its compare points (Chien evaluators) on
   20,000 random cycles, as in earlier releases.
 - At the start of a bc reset a receiver may take the defaults at its start
   rather than its end (the final values are the same). A clock that
   stopped after `bc_rst_n` fell takes up to eight `bc_clk` cycles after it
   runs again to reload, and the interface states the other stopped-clock
   limits (design review V2, V3, V6).
-- The clock tree is balanced on placement estimates. Utilization is 46.79%
-  against 47%, and the repair's area varied by up to 14,000 um2 between
-  the trial layouts of release 4.2 (record 033). A metal-only fix adds no
-  cell.
+- The clock tree is balanced on placement estimates, and the clock
+  report's spread changes with the placement (0.340 ns on release 4.2's
+  layout, 0.194 to 0.272 ns on release 4.3's trials). The repair's area
+  varied by up to 14,000 um2 between the trial layouts of release 4.2
+  (record 033). A metal-only fix adds no cell.
 - The taps keep release 1.0's order among themselves and the signal pins
   among themselves, but three taps stand on the other side of a signal pin
   than in release 1.0 (design review Z6).
@@ -219,12 +219,18 @@ Open, listed rather than hidden:
 - The power recovery that follows owns two items of the design review: the
   utilization check's floor of 46.5%, which a smaller layout in the same
   outline would fail (P2), and a budget written against standard-cell power
-  under traffic with 137.5 MHz binding (P4). Standard cells draw 83.55 mW
-  at 156.25 MHz and 73.61 mW at 137.5 MHz in the window, SRAMs the rest.
+  under traffic with 137.5 MHz binding (P4). Standard cells draw 84.25 mW
+  at 156.25 MHz and 74.23 mW at 137.5 MHz in the window, SRAMs the rest.
 
 ## Earlier releases
 
-Release 4.1 (commit ceed18a, records 030 to 032) is release 4.0 with its
+Release 4.2 (commit 322cb68, records 033 and 034) is release 4.1 with
+seven faults of its RTL repaired: stops of `tx_clk` alone, the transmit
+buffer's pointer-step assertion, the merge after a reply, port B's BIST
+after a tx reset, `STATUS.snapshot_busy` and counter reads at a core or tx
+reset, and the hunt after a second phase change. Its hunt has the fault
+that release 4.3 repairs, and its layout missed the project's clock report
+at 0.340 ns. Release 4.1 (commit ceed18a, records 030 to 032) is release 4.0 with its
 power and IR drop judged under sustained traffic and a power grid sized for
 it. Its RTL has the seven faults that release 4.2 repairs. Release 4.0
 (commit 8009402, records 027 to 029) is release 3.1 in the
@@ -249,9 +255,10 @@ README at its commit gives its targets and results, and each commit carries
 its own copy of the limits, so a rebuild is judged by its own release's
 limits: before release 4.1 those average power over the whole run.
 
-The main line builds release 4.2 alone. Rebuild each earlier release from
+The main line builds release 4.3 alone. Rebuild each earlier release from
 its commit on a clean checkout, which needs no tag:
 
+    git worktree add ../rtmr-4.2 322cb68 && cd ../rtmr-4.2 && make signoff THREADS=8 && make views THREADS=8
     git worktree add ../rtmr-4.1 ceed18a && cd ../rtmr-4.1 && make signoff THREADS=8 && make views THREADS=8
     git worktree add ../rtmr-4.0 8009402 && cd ../rtmr-4.0 && make signoff THREADS=8 && make views THREADS=8
     git worktree add ../rtmr-3.1 0759f25 && cd ../rtmr-3.1 && make signoff THREADS=8 && make views THREADS=8
@@ -264,9 +271,10 @@ its commit on a clean checkout, which needs no tag:
 At aec0d97, `make signoff` rebuilds release 2.0 byte for byte, holds it to
 the sums in `runs/release-2.0.md5`, makes the ECO on its database and signs
 off both, and `make views` builds both sets of views; at a74c992 it does
-the same for release 1.0 and its ECO. The tags `v1.0` to `v3.1`, `v4.0` and `v4.1`
-name the same commits where a clone has them, and `v4.2` names the commit
-of this README, whose build inputs are those of 4e00b3a. The scripts of both ECO
+the same for release 1.0 and its ECO. The tags `v1.0` to `v3.1`, `v4.0` to `v4.2`
+name the same commits where a clone has them (`v4.2` is 322cb68, whose
+build inputs are those of 4e00b3a), and `v4.3` names the commit of this
+README, whose build inputs are those of e84ce64. The scripts of both ECO
 stages stay in `eco/` on the main line for the next ECO, and so do the
 locked limits `signoff/rtmr_eco1.limits.toml` and
 `signoff/rtmr_eco2.limits.toml`.
@@ -295,9 +303,9 @@ every view is complete and agrees with the others and with the source
 constraints, and with the check that the abstract's pins and taps equal
 the pin and tap table in `flow/pins.txt`, from which the floorplan also
 places the pins. The SPEF files and the models' wires come from the same extraction
-as sign-off's. In run 34a the models' own runs gave a worst setup at the
-slow corner of +0.334 ns at 6.4 ns and +1.181 ns at 7.2727 ns, against
-sign-off's +0.319 and +1.165 ns. The models' constraints have no driving
+as sign-off's. In run 36a the models' own runs gave a worst setup at the
+slow corner of +0.369 ns at 6.4 ns and +1.215 ns at 7.2727 ns, against
+sign-off's +0.352 and +1.199 ns. The models' constraints have no driving
 cell, and the worst path's launch and capture clocks part at the
 `core_clk` port, so the port driver's delay and slew are not common to
 both (record 026, traced on release 3.1's layout, where the gap was 17.2
@@ -321,7 +329,7 @@ calls on a clean clone, is `make ci`.
 | `make bench` | the bench on the RTL, all twelve runs, at both grades |
 | `make unit` | the unit tests |
 | `make mutant-check` | mutants made by hand in copies of the RTL: sign-off's survivors, those of the STATUS catch and those of the bc reset fix, each judged by its unit test, an equivalence run or the lockstep sweep |
-| `make place`, `make final` | the layout through placement, or to the final DEF, GDS and netlist, each stage saved under `build/flow` |
+| `make place`, `make final` | the layout through placement, or to the final DEF, GDS and netlist with the timing ECO stage on the routed database, each stage saved under `build/flow` |
 | `make place-classes`, `make cts-classes` | timing at the slow corner by class of path, after placement or after the clock trees |
 | `make signoff` | the layout to GDS from a clean checkout, the sign-off command for both grades and the project's own scripts on it |
 | `make netsim` | scan shift through every chain, the two four-state runs, the STATUS core-reset test at both grades, the stopped-clock bc reset test and the fill-gap test, on the final netlist |
