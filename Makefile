@@ -210,11 +210,13 @@ $(TIMING_ECO_SPEF): $(ROUTED_DEF) flow/views.tcl
 	  VIEW_CORNERS=slow VIEW_CAPACITANCE_slow=$(VIEWS_CAPACITANCE_slow) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	  $(VIEWS_EXTRACT) flow/views.tcl > $(TIMING_ECO_DIR)/wires.log || (tail -20 $(TIMING_ECO_DIR)/wires.log; false)
 
-# Setup repair of the routed layout on those wires at 6.4 ns, as a variant
-# of the flow's results, with the flow's final report and GDS merge on it
+# Setup repair of the routed layout on those wires at 6.4 ns, then the
+# TopMetal2 tie straps moved to their final place, as a variant of the
+# flow's results, with the flow's final report and GDS merge on it
 TIMING_ECO_DEF := $(TIMING_ECO_RESULTS)/6_final.def
 TIMING_ECO_MARGIN := 0.15
-$(TIMING_ECO_DEF): $(TIMING_ECO_SPEF) flow/timing_eco.tcl flow/fastroute.tcl flow/fence_wires.tcl flow/physical_cells.tcl
+$(TIMING_ECO_DEF): $(TIMING_ECO_SPEF) flow/timing_eco.tcl flow/fastroute.tcl flow/fence_wires.tcl flow/physical_cells.tcl \
+                   flow/tie_straps.tcl
 	mkdir -p $(TIMING_ECO_RESULTS)
 	LINK_PERIOD=6.4 ECO_START_DB=$(LAYOUT_RESULTS)/6_final.odb ECO_OUT_DB=$(TIMING_ECO_RESULTS)/6_1_fill.odb \
 	  ECO_THREADS=$(FLOW_THREADS) ECO_LIBS="$(SLOW_LIBS)" ECO_SDC=$(FLOW_SDC) ECO_SPEF=$(TIMING_ECO_SPEF) \
@@ -224,6 +226,9 @@ $(TIMING_ECO_DEF): $(TIMING_ECO_SPEF) flow/timing_eco.tcl flow/fastroute.tcl flo
 	  $(LAYOUT_TCL) -threads $(FLOW_THREADS) flow/timing_eco.tcl > $(TIMING_ECO_DIR)/eco.log \
 	  || (tail -20 $(TIMING_ECO_DIR)/eco.log; false)
 	grep '^timing eco' $(TIMING_ECO_DIR)/eco.log
+	TIE_DB=$(TIMING_ECO_RESULTS)/6_1_fill.odb $(LAYOUT_TCL) flow/tie_straps.tcl > $(TIMING_ECO_DIR)/tie_straps.log \
+	  || (tail -20 $(TIMING_ECO_DIR)/tie_straps.log; false)
+	grep '^tie straps' $(TIMING_ECO_DIR)/tie_straps.log
 	cp $(LAYOUT_RESULTS)/6_final.sdc $(TIMING_ECO_RESULTS)/6_1_fill.sdc
 	cp $(LAYOUT_RESULTS)/6_final.sdc $(TIMING_ECO_RESULTS)/6_final.sdc
 	$(LAYOUT) FLOW_VARIANT=$(TIMING_ECO_VARIANT) do-6_report do-gds

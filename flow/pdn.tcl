@@ -199,7 +199,10 @@ for {set pair 0} {$pair < $east_pairs} {incr pair} {
 }
 
 # Tie straps of VDD_FEC and VSS on TopMetal2 at the lane-band boundaries,
-# which share current between the straps of the region
+# which share current between the straps of the region. Release 4.3 was
+# placed with each pair 4 um apart, and the detailed placer reads their
+# cuts, so they are drawn here as then. The routed layout's tie step
+# (tie_straps.tcl) moves them 6 um apart, as kit rule TM2.bR asks
 set band_height [expr {($fec_y1 - $fec_y0) / 4}]
 for {set band 1} {$band < 4} {incr band} {
   set y [expr {$fec_y0 + $band * $band_height}]
