@@ -12,7 +12,8 @@ export LINK_PERIOD ?= 6.4
 
 .PHONY: all ci refmodel-test cases cases-check bench signoff-function signoff-early check-floorplan-fault \
         synth floorplan place check-floorplan place-picture place-timing place-classes cts-classes layout-picture \
-        cts global-route route final check-final check-final-fault route-picture clean
+        cts global-route route final check-final check-final-fault wide-metal-space \
+        wide-metal-space-fault route-picture clean
 
 all: place
 
@@ -502,6 +503,23 @@ check-final-fault: $(FINAL_DEF)
 	  echo "the final layout's check fails the widened core by its utilization alone, as it must"; \
 	else echo "FAIL: the final layout's check does not fail the widened core by its utilization alone"; exit 1; fi
 
+# TopMetal2 space beside wide lines on the final GDS: 5 um where a line is
+# wider than 5 um and the run is longer than 50 um (kit rule TM2.bR), which
+# the sign-off command's deck run does not report
+WIDE_SPACE_GDS := $(FINAL_DIR)/rtmr.gds
+wide-metal-space: $(FINAL_DEF)
+	$(PYTHON_EXE) scripts/wide_metal_space.py $(WIDE_SPACE_GDS) --top rtmr
+
+# The same check with one line 10 um wide and 200 um long added 4 um below
+# the VDD header (y 1,336.40 to 1,356.40), which it must find alone
+wide-metal-space-fault: $(FINAL_DEF)
+	$(PYTHON_EXE) scripts/wide_metal_space.py $(WIDE_SPACE_GDS) --top rtmr --fault 1000 1322.4 1200 1332.4 \
+	  > $(FLOW_DIR)/wide_space_fault.log; status=$$?; cat $(FLOW_DIR)/wide_space_fault.log; \
+	if [ $$status -ne 0 ] && grep -q '^  4.00 um at (1100.00, 1334.40)$$' $(FLOW_DIR)/wide_space_fault.log && \
+	   grep -q '^FAIL wide metal space: 1 place ' $(FLOW_DIR)/wide_space_fault.log; then \
+	  echo "the wide metal check fails the added line alone, as it must"; \
+	else echo "FAIL: the wide metal check does not fail the added line alone"; exit 1; fi
+
 # Picture of the routed design
 route-picture: $(FINAL_DEF)
 	$(LAYOUT_VIEWS) PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=$(FLOW_DIR)/route.png PICTURE_WIRES=1 $(PICTURE_TCL) flow/picture.tcl
@@ -694,7 +712,7 @@ signoff: $(FINAL_DEF)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG_G156) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k check-final check-final-fault netsim owncheck power-breakdown power-breakdown-fault grid-trace || status=1; \
+	$(MAKE) -k check-final check-final-fault wide-metal-space wide-metal-space-fault netsim owncheck power-breakdown power-breakdown-fault grid-trace || status=1; \
 	$(MAKE) -k reset-report LINK_PERIOD=7.2727 || status=1; \
 	exit $$status
 
