@@ -416,7 +416,10 @@ Releases 1.0 to 3.1 have their taps at y 1,442.86 to 1,462.86, at x 64.24,
 
 Feed every tap from the north with TopMetal2 at least as wide as the tap,
 and keep the chip's other TopMetal2 off the block, which the abstract
-obstructs. The block's grid was analysed with all 14 taps as its only
+obstructs. Keep 5 um between the feeds of neighbouring taps where they run
+side by side for more than 50 um, as kit rule TM2.bR asks beside a
+TopMetal2 line wider than 5 um. The technology LEF gives TopMetal2 a
+spacing of 2 um only, so a router does not hold the chip to it. The block's grid was analysed with all 14 taps as its only
 sources, so a tap left open moves its current to the others and raises the
 drop. ``VDD`` and ``VSS`` come from the chip's always-on grid. ``VDD_FEC``
 comes from the output of the chip's switch and must never be tied to

@@ -2274,6 +2274,14 @@ its own header through a TopMetal1 jumper 28 um wide that passes under the
 other headers without cuts, and every TopMetal1 strap of the rail starts at
 its header. Tie straps of ``VDD_FEC`` and ``VSS`` on TopMetal2, 10 um tall at
 the lane-band boundaries, share current between the region's straps. The
+two straps of a boundary stand 6 um apart, 3 to 13 um from it, because a
+TopMetal2 line wider than 5 um needs 5 um of space where it runs beside
+another for more than 50 um (kit rule TM2.bR). The headers, 20 um tall on
+a 25 um pitch, keep exactly 5 um. The floorplan draws the tie straps 4 um
+apart, as in release 4.3, whose placement is kept: the detailed placer
+reads their cuts, and drawing them apart from the start gave a new
+layout over the utilization limit (record 037). A step after the timing
+ECO stage moves each strap and its cuts 1 um away from the boundary. The
 taps stand where the pin table puts them (release 4.0's), and the grid
 script stops if a tap's jumper cannot reach its header clear of the other
 rails' straps.
