@@ -205,6 +205,20 @@ run commit           stage reached    WNS (ns)  TNS (ns) hold (ns)  overflow DRC
                      SIGNOFF PASS,
                      every script,
                      views pass
+37a working copy     final, sign-off  +0.438    0        +0.080     --       0     1,446,666   47.01%
+    of 605910c,      timing; fails
+    straps in the    slew and
+    grid script      utilization
+37b 605910c with     final, wide      --        --       --         --       0     1,445,691   46.97%
+    the flow files   metal check
+    of 32fe0b3       and its fault
+                     case
+37c 32fe0b3          whole sign-off   +0.352    0        +0.060     0        0     1,445,691   46.97%
+                     of both grades
+                     with --record,
+                     SIGNOFF PASS,
+                     every script,
+                     views pass
 === ================ ================ ========= ======== ========== ======== ===== =========== =====
 
 The first four rows ran on working copies of c3ec6b8 with the change named
@@ -322,6 +336,17 @@ on 8 threads, with ``make views`` on the same checkout; its setup is
 ``rtmr_g156``'s at 6.4 ns, and global routing left 10 tracks over on 10
 gcell edges, all with free tracks.
 
+Runs 37a and 37b are record 037's, each ``make final THREADS=8`` on a
+clean clone. Run 37a drew the TopMetal2 tie straps 6 um apart in the grid
+script, which gave a new placement, and was judged by sign-off's
+``--only slack,electrical`` at both grades and by the floorplan check. Run
+37b moves them on the routed layout instead; its final DEF is release
+4.3's but for the straps and their cuts, and was not timed. Run 37c is
+release 4.4's run, ``make signoff`` with ``--record`` on a clean checkout
+of 32fe0b3 in 68 minutes on 8 threads, with ``make views`` on the same
+checkout; its final DEF is 37b's byte for byte, its setup is
+``rtmr_g156``'s at 6.4 ns, and global routing is release 4.3's.
+
 The whole flow from floorplan to GDS takes one and a half to two minutes on
 8 threads (clock trees 27 to 40 s, global routing 7 to 25 s, detailed
 routing 6 to 8 s, final report 5 s, GDS merge 11 s), sign-off's timing
@@ -414,4 +439,8 @@ record                      what it decided
                             timing ECO stage
 036-release-4.3-run.rst     release 4.3: both grades' sign-off, project
                             scripts and views, against release 4.2
+037-topmetal2-space.rst     release 4.4: the tie straps' space on
+                            TopMetal2, the trial that drew them apart in
+                            the grid script, the step that moves them on
+                            the routed layout, and the release run
 =========================== ==================================================
