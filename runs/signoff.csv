@@ -13,7 +13,7 @@ rtmr,hold_slack_ns,0.060453
 rtmr,latency_mode_difference,0
 rtmr,max_delays_ns,127.273
 rtmr,period_ns,7.2727
-rtmr,power_mw,110.611
+rtmr,power_mw,110.61
 rtmr,setup_slack_ns,0.890978
 rtmr,synth_cells,40351
 rtmr,timed_endpoints,68680
@@ -66,7 +66,7 @@ rtmr_g156,hold_slack_ns,0.060453
 rtmr_g156,latency_mode_difference,0
 rtmr_g156,max_delays_ns,126.4
 rtmr_g156,period_ns,6.4
-rtmr_g156,power_mw,125.591
+rtmr_g156,power_mw,125.59
 rtmr_g156,setup_slack_ns,0.352322
 rtmr_g156,synth_cells,40351
 rtmr_g156,timed_endpoints,68680
