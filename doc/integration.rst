@@ -11,11 +11,12 @@ and the south edge has no pins. The block is flat and is handed over as one
 hard macro with its own power grid. Its outline is the die of *Link retimer
 datapath*, section Floorplan, 1.6 times as wide as it is tall.
 
-The main line builds release 4.3, which runs at 137.5 MHz or at 156.25 MHz
+The main line builds release 4.4, which runs at 137.5 MHz or at 156.25 MHz
 on one layout in release 4.0's outline (section Releases). Its layout
 figures in sections Releases and Supplies come from the sign-off run of
-commit e84ce64 at both grades (run 36a, record 036) and the project's
-scripts on the same layout, release 4.2's from run 34a (record 034),
+commit 32fe0b3 at both grades (run 37c, record 037) and the project's
+scripts on the same layout, release 4.3's from run 36a (record 036),
+release 4.2's from run 34a (record 034),
 release 4.1's from run 32a (record 032),
 release 4.0's from run 29a (record 029) and
 its power and drop under sustained traffic from run 30a (record 030),
@@ -28,11 +29,33 @@ come from the sign-off run of release 2.0 recorded in *Layout runs* (run
 figures unless a section says otherwise (run 21a, record 021). They are
 read from its final DEF, its sign-off reports and the output of the
 project's scripts on the same layout. Releases 1.0 to 3.1 have release 1.0's outline, pins and taps.
-Releases 4.0 to 4.3 keep each edge's pins in release 1.0's order, spread
+Releases 4.0 to 4.4 keep each edge's pins in release 1.0's order, spread
 over their own edges (section Pins).
 
 Releases
 --------
+
+Release 4.4 is release 4.3 with its TopMetal2 tie straps 6 um apart. At
+each of the three lane-band boundaries of the FEC region the ``VDD_FEC``
+and ``VSS`` tie straps, 10 um wide, stood 4 um apart, which breaks kit rule
+TM2.bR (5 um beside a line wider than 5 um over a run of more than 50 um).
+Each strap moved 1 um away from its boundary with its cuts, on the routed
+layout, so the cells, the wires and the netlist are release 4.3's.
+
+================= ===================================================================
+view              release 4.4 against release 4.3
+================= ===================================================================
+abstract          the same outline, pins and taps; the TopMetal2 obstructions over
+                  the tie straps now span y 363.11 to 373.11 and 379.11 to 389.11
+                  um, 625.82 to 635.82 and 641.82 to 651.82 um, and 888.53 to
+                  898.53 and 904.53 to 914.53 um, each from x 150.24 to 1,656.96 um
+                  (1 um further from each boundary)
+netlist, timing   the same netlist and the same timing figures at both grades
+power, IR drop    the same power and currents. Worst static drop at 156.25 MHz:
+                  ``VDD`` 0.69%, ``VDD_FEC`` 0.81%, ``VSS`` 0.83% (0.61%, 0.71%
+                  and 0.73% at 137.5 MHz), against the limit of 1.6% (0.69%,
+                  0.81%, 0.82%; 0.61%, 0.71%, 0.72%)
+================= ===================================================================
 
 Release 4.3 is release 4.2 with its receive hunt repaired. The hunt follows
 two candidates, so a data word that carries the sync pattern in every
@@ -458,16 +481,16 @@ rail        156.25 MHz worst  % of 1.2 V  137.5 MHz worst   % of 1.2 V  % at 1.2
             drop (mV)                     drop (mV)                     times, 156.25
                                                                         MHz, against 2%
 =========== ================= =========== ================= =========== ==============
-``VDD``     8.14              0.68        7.17              0.60        0.85
-``VDD_FEC`` 9.01              0.75        7.93              0.66        0.94
-``VSS``     10.17             0.85        8.95              0.75        1.06
+``VDD``     8.29              0.69        7.29              0.61        0.86
+``VDD_FEC`` 9.66              0.81        8.50              0.71        1.01
+``VSS``     9.94              0.83        8.75              0.73        1.04
 =========== ================= =========== ================= =========== ==============
 
 The figures check against each other. The power of the two supplies adds
 up, to rounding, to the power that ``VSS`` returns, each current is its
 power over 1.2 V, and each percentage is its drop over 1.2 V. The drop of
 the chip's own grid from its supply to the taps comes on top of the
-block's. The block leaves 0.94% of its 2% unused on its worst rail
+block's. The block leaves 0.96% of its 2% unused on its worst rail
 (``VSS`` at 156.25 MHz), so the chip's budget must hold the chip's drop to
 the taps and the block's drop together. Under the same load release 4.0's
 grid dropped 2.03% on ``VDD_FEC`` and 1.68% on ``VSS`` at 156.25 MHz (run 30a),
