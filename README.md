@@ -16,9 +16,10 @@ switches off for short cables. One layout serves two speed grades:
 
 ![Floorplan of the final layout](doc/layout.png)
 
-The floorplan of release 4.3, drawn by `make layout-picture` from a query
-of the final layout of run 36a: the FEC region on `VDD_FEC` with its fence
-and its four delay SRAMs against its east edge, the always-on zones on
+The floorplan of release 4.4, drawn by `make layout-picture` from a query
+of the final layout of run 37c, the same picture as release 4.3's: the FEC
+region on `VDD_FEC` with its fence and its four delay SRAMs against its
+east edge, the always-on zones on
 `VDD` with their fences (west zone with the core reset synchronizer, south
 channel, north strip with the two back-channel SRAMs, the counters and
 the register file, east column with the output clamps, and the SRAM column
@@ -31,77 +32,82 @@ of placed cells in 20 um bins.
 
 The same layout with its signal wires, drawn by the same target.
 
-## Release 4.3
+## Release 4.4
 
-Release 4.3 is release 4.2 with its receive hunt repaired, found at the
-ports of `rtmr`, with unit test rounds that fail on release 4.2's RTL and
-pass on this one (record 035):
+Release 4.4 is release 4.3 with its TopMetal2 tie straps spaced to the
+kit's rule TM2.bR, which asks 5 um beside a TopMetal2 line wider than 5 um
+over a run of more than 50 um. At each of the FEC region's three lane-band
+boundaries the `VDD_FEC` and `VSS` tie straps, 10 um wide, stood 4 um
+apart over the region's width of 1,506.72 um, so the GDS broke the rule at
+(903.60, 376.11), (903.60, 638.82) and (903.60, 901.53) um at both grades
+(`rtmr:drc:rule/TM2.bR` and `rtmr_g156:drc:rule/TM2.bR`). The straps now
+stand 6 um apart. A step on the routed layout, after the timing ECO stage,
+moves each strap and its cuts 1 um away from its boundary, so the
+placement, the wires and the netlist are release 4.3's (record 037).
+Drawing the straps apart before placement gave a new placement, since the
+detailed placer reads the grid's cuts, and that layout missed the
+utilization limit (47.01%) and sign-off's slew limit at four pins.
+Sign-off's drc does not report TM2.bR on either layout, so `make
+wide-metal-space` checks the rule on the final GDS in `make signoff`, and
+its fault case must fail on an added line. The abstract's TopMetal2
+obstructions over the tie straps move with them. Outline, pins, taps,
+function and timing models are release 4.3's.
 
-| fault in release 4.2 | repair |
-|---|---|
-| a data word that carries the sync pattern in every block kept the receiver from locking at all, and a single false match between the true sightings delayed lock by one or two blocks | the hunt follows two candidates, each compared at its own offset; the lowest and highest offset that show the sync field in a word start candidates while a place is free, and a false match never drops the true candidate |
-
-*Link retimer datapath*, section Receive alignment and lock, states the
-rule, the one case in which lock comes a block after the third sighting,
-and the limits (design review H1 to H9). The layout flow gains a timing
-ECO stage on the routed database: it extracts the flow's final layout as
-sign-off does and repairs setup where the slow corner at 6.4 ns leaves less
-than 0.15 ns. On this layout it mended a miss of 0.210 ns in the receive
-unit's shifter with 185 buffers. *Link retimer interface*, section Back
-channel, now states the far queue's free space as the merge counts it.
-Outline, pins, taps, grid and abstract are release 4.1's.
-
-Release 4.3's figures come from run 36a in `runs/` (record 036): `make
+Release 4.4's figures come from run 37c in `runs/` (record 037): `make
 signoff THREADS=8 SIGNOFF_FLAGS=--record` on a clean checkout of commit
-e84ce64 with an empty home folder, in 76 minutes on 8 threads, which built
+32fe0b3 with an empty home folder, in 68 minutes on 8 threads, which built
 the layout, ran the sign-off command for both configurations with
 `--record` and every project script (all passed), and `make views
 THREADS=8` on the same checkout, which passed at both grades. Later
-commits change documents, records and pictures only. CI's dry run on a
-clean clone of e84ce64 passed in 676 s.
+commits change documents and records only. CI's dry run on a clean clone
+of 32fe0b3 passed in 703 s.
 
 ## Targets and results
 
 Each figure is sign-off's in all four modes at the slow (1.08 V, 125 C),
 typical and fast corners with extracted parasitics and 5% derates, or a
-project script's on the same layout, from run 36a. Release 4.2's are from
-run 34a (record 034).
+project script's on the same layout, from run 37c. Release 4.3's are from
+run 36a (record 036), where the layout is the same but for the tie
+straps.
 
-| target | specification | 4.3 at 156.25 MHz | 4.3 at 137.5 MHz | 4.2 at 156.25 MHz | 4.2 at 137.5 MHz | status |
+| target | specification | 4.4 at 156.25 MHz | 4.4 at 137.5 MHz | 4.3 at 156.25 MHz | 4.3 at 137.5 MHz | status |
 |---|---|---|---|---|---|---|
-| sustained throughput | 8 bytes per core cycle | 8.0 (`workload` run) | 8.0 | 8.0 | 8.0 | met |
-| forward latency, FEC on | at most 240 core cycles | 225 in the bench; below 240 at the worst case by the stage sum and the latency unit test | 225 | 225 | 225 | met, but see the open items on stops of `tx_clk` |
-| forward latency, bypass | equal to FEC on | 225 | 225 | 225 | 225 | met |
-| setup, all four modes, slow corner | slack at least 0 with 3% uncertainty | +0.352 ns | +1.199 ns | +0.319 ns | +1.165 ns | met |
-| hold, all four modes, every corner | slack at least 0 with 50 ps | +0.060 ns | +0.060 ns | +0.080 ns | +0.080 ns | met |
-| reset recovery, slow corner | slack at least 0 | +0.891 ns (`shift`), +1.683 ns functional | +0.891 ns, +2.529 ns | +1.685 ns (`shift`), +1.430 ns functional | +1.685 ns, +2.277 ns | met |
-| static IR drop under sustained traffic | at most 1.6% on each rail (2% at 1.25 times the power) | VDD 0.69%, VDD_FEC 0.81%, VSS 0.82% | 0.61%, 0.71%, 0.72% | 0.68%, 0.75%, 0.85% | 0.60%, 0.66%, 0.75% | met |
-| power under sustained traffic, typical corner | (no limit) | 125.59 mW | 110.61 mW | 124.89 mW | 110.00 mW | -- |
-| current under sustained traffic | (no limit) | VDD_FEC 69.0, VDD 35.7, VSS 104.7 mA | 60.7, 31.5, 92.2 mA | 68.9, 35.2, 104.1 mA | 60.6, 31.1, 91.7 mA | -- |
-| sustained window | at least 2,800 core cycles | 18,519 ns (2,893 cycles) | 21,043 ns (2,893 cycles) | the same bench | the same | met |
-| idle power, standard cells with fill | at most 15% of full load | 11.5% (8.16 of 71.03 mW) | 11.6% (7.24 of 62.56 mW) | 11.2% | 11.3% | met |
+| sustained throughput | 8 bytes per core cycle | 8.0 (`workload` run) | 8.0 | the same | the same | met |
+| forward latency, FEC on | at most 240 core cycles | 225 in the bench; below 240 at the worst case by the stage sum and the latency unit test | 225 | the same | the same | met, but see the open items on stops of `tx_clk` |
+| forward latency, bypass | equal to FEC on | 225 | 225 | the same | the same | met |
+| setup, all four modes, slow corner | slack at least 0 with 3% uncertainty | +0.352 ns | +1.199 ns | the same | the same | met |
+| hold, all four modes, every corner | slack at least 0 with 50 ps | +0.060 ns | +0.060 ns | the same | the same | met |
+| reset recovery, slow corner | slack at least 0 | +0.891 ns (`shift`), +1.683 ns functional | +0.891 ns, +2.529 ns | the same | the same | met |
+| static IR drop under sustained traffic | at most 1.6% on each rail (2% at 1.25 times the power) | VDD 0.69%, VDD_FEC 0.81%, VSS 0.83% | 0.61%, 0.71%, 0.73% | 0.69%, 0.81%, 0.82% | 0.61%, 0.71%, 0.72% | met |
+| power under sustained traffic, typical corner | (no limit) | 125.59 mW | 110.61 mW | the same | the same | -- |
+| current under sustained traffic | (no limit) | VDD_FEC 69.0, VDD 35.7, VSS 104.7 mA | 60.7, 31.5, 92.2 mA | the same | the same | -- |
+| sustained window | at least 2,800 core cycles | 18,519 ns (2,893 cycles) | 21,043 ns (2,893 cycles) | the same | the same | met |
+| idle power, standard cells with fill | at most 15% of full load | 11.5% (8.16 of 71.03 mW) | 11.6% (7.24 of 62.56 mW) | the same | the same | met |
 | die | at most 3,300,000 um2, 1.6:1, long east-west | 2,297.28 x 1,436.40 um, 3,299,813 um2, 1.599:1 | the same layout | the same | the same | met |
-| utilization | 46.5% to 47.0% of the core on the final layout, at most 47% placed | 46.97% (1,445,691 um2) | the same layout | 46.79% (1,439,902 um2) | the same | met |
-| standard-cell area | at most 868,293 um2 (the budget, 47% less the repair swing) | **870,486 um2** | the same | 864,696 um2 | the same | **over the budget**, within 47% |
-| pins and taps | release 4.0's table | the abstract's 324 pins and 14 taps (338 shapes) equal the table in `flow/pins.txt` | the same | the same table | the same | met |
-| cells | about 31,000 planned, 62,000 ceiling | 40,351 synthesized, 49,107 placed without fill | the same | 40,058, 48,647 | the same | under the ceiling |
-| routing | no overflow at global routing | 24.43% of capacity used, 10 edges over, none short of tracks | the same | 24.05% of capacity used, 16 edges over | the same | met |
+| utilization | 46.5% to 47.0% of the core on the final layout, at most 47% placed | 46.97% (1,445,691 um2) | the same layout | the same | the same | met |
+| standard-cell area | at most 868,293 um2 (the budget, 47% less the repair swing) | **870,486 um2** | the same | the same | the same | **over the budget**, within 47% |
+| pins and taps | release 4.0's table | the abstract's 324 pins and 14 taps (338 shapes) equal the table in `flow/pins.txt` | the same | the same | the same | met |
+| cells | about 31,000 planned, 62,000 ceiling | 40,351 synthesized, 49,107 placed without fill | the same | the same | the same | under the ceiling |
+| routing | no overflow at global routing | 24.43% of capacity used, 10 edges over, none short of tracks | the same | the same | the same | met |
 | layers | signals on Metal1 to TopMetal1 | 0 signal shapes on TopMetal2 | the same | the same | the same | met |
-| DRC, LVS, antennas, routing | no marker | 0 | 0 | 0 | 0 | met |
-| SRAM clock offset, project report | 0.2 to 0.7 ns at slow, at least 0 at every corner | 0.300 to 0.487 ns slow, 0.120 ns lowest (fast) | the same layout | 0.233 to 0.480 ns slow, 0.108 ns lowest (fast) | the same | met |
-| clock arrivals, project report | every register within 0.300 ns of its domain's mean (the project's own limit) | 0.272 ns (`core_clk`, slow) | the same | **0.340 ns** | the same | met |
+| DRC, LVS, antennas, routing | no marker | 0 | 0 | the same | the same | met |
+| TopMetal2 beside wide lines (kit rule TM2.bR), project check | 5 um of space beside a line wider than 5 um over more than 50 um | 0 places; the tie straps 6 um apart | the same layout | **3 places of 4.00 um** (sign-off reports none) | the same | met |
+| SRAM clock offset, project report | 0.2 to 0.7 ns at slow, at least 0 at every corner | 0.300 to 0.487 ns slow, 0.120 ns lowest (fast) | the same layout | the same | the same | met |
+| clock arrivals, project report | every register within 0.300 ns of its domain's mean (the project's own limit) | 0.271 ns (`core_clk`, slow) | the same | 0.272 ns | the same | met |
 | scan, BIST, four-state runs | chains shift, BIST passes at speed on the final netlist, no output unknown | 32 chains in both power states, ten macros at 156.25 MHz, bypass bit-exact with the FEC outputs unknown | the same | the same | the same | met |
-| coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 98.6% and 96.4%; 93% and 90% | the same | 98.8% and 96.4%; 93% and 90% | the same | met |
-| spare cells | 23 groups, each cell within 550 um of a group on its rail | 432 cells; 517 um on `VDD_FEC`, 507 um on `VDD` | the same | 432 cells; 510 um on `VDD_FEC`, 501 um on `VDD` | the same | met |
-| STATUS spare flops (design review T2) | five `bc_clk` spare flops within 550 um of each STATUS cell (the plan's) | fifth flop at most 100.5 um | the same | 74.3 um | the same | met |
+| coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 98.6% and 96.4%; 93% and 90% | the same | the same | the same | met |
+| spare cells | 23 groups, each cell within 550 um of a group on its rail | 432 cells; 517 um on `VDD_FEC`, 507 um on `VDD` | the same | the same | the same | met |
+| STATUS spare flops (design review T2) | five `bc_clk` spare flops within 550 um of each STATUS cell (the plan's) | fifth flop at most 100.5 um | the same | the same | the same | met |
 
 ## What is closed and what is open
 
-Closed for release 4.3: the hunt above, with its test rounds in the
-receive unit's test (31 unit tests pass in both simulators), and the clock
-report, which missed on release 4.2's layout and passes on this one at
-0.272 ns. Sign-off gives **SIGNOFF PASS** for `rtmr_g156` (156.25 MHz) and
-for `rtmr` (137.5 MHz) on one layout in run 36a, each in all four modes
+Closed for release 4.4: kit rule TM2.bR at the tie straps, reported as
+`rtmr:drc:rule/TM2.bR` and `rtmr_g156:drc:rule/TM2.bR` with three places
+each on release 4.3's GDS. The project's own check finds none on this
+layout, and it stands in for sign-off's drc, which passes both layouts
+and reports no marker of this rule on either. Sign-off gives **SIGNOFF
+PASS** for `rtmr_g156` (156.25 MHz) and for `rtmr` (137.5 MHz) on one
+layout in run 37c, each in all four modes
 (`fec`, `bypass`, `shift`, `mbist`) at the slow, typical and fast corners
 with 28 checks passed; `lock` is not applicable to a run in a checkout
 without the lock beside it (`signoff lock` passes in the project), `record`
@@ -109,7 +115,7 @@ wrote both configurations' figures to `runs/signoff.csv`, and `frozen`,
 `rebuilt`, `levels` and `faults` had nothing to judge. Every project script
 passed on the same layout: the floorplan, domain, scan and spare check of
 the final layout with the utilization band (74 items) and its fault case,
-scan shift through all 32 chains in both power states, the two four-state
+the TopMetal2 space check and its fault case, scan shift through all 32 chains in both power states, the two four-state
 runs, the STATUS core-reset test at both grades, the stopped-clock bc
 reset test and the fill-gap test on the final netlist, idle power at both
 grades, the supply trace with its cut counts, the clock report with the
@@ -117,12 +123,15 @@ SRAM clock offsets at every corner, the reset report at both grades, the
 power breakdown at both grades and its fault cases, and the grid trace.
 The views of both grades pass their read-back check.
 
-Open, listed rather than hidden:
+### Known issues
+
+Open, listed rather than hidden. None of them comes from the kit's rules:
 
 - **Standard cells stand 2,193 um2 over the area budget** of 868,293 um2
   (870,486 um2), of which the timing ECO's buffers are about 1,670 um2.
   Utilization, which the specification limits, is 46.97% against 47%, so
-  the next change that adds area has almost no room (record 036).
+  the next change that adds area has almost no room (record 036). A change
+  of the grid before placement also draws a new placement (record 037).
 - The hunt's limits, which the plan states (design review H1, H4, H7, H9):
   a data or parity word that carries the sync field at the same bits in
   every block locks the receiver on it when the hunt starts between word 0
@@ -164,12 +173,15 @@ Open, listed rather than hidden:
 - Releases 1.0 to 4.0 missed the IR target under sustained traffic. Only
   release 4.0 was measured with the window.
 - The grid trace (`make grid-trace`) is the project's own solver at
-  sign-off's instance powers. It reads 0.73%, 0.92% and 0.93% on `VDD`,
-  `VDD_FEC` and `VSS` at 156.25 MHz, 1.08 to 1.23 times sign-off's, so it
-  compares grids and locates the drop; the figures are sign-off's.
+  sign-off's instance powers. In run 37c it reads 0.74%, 0.98% and 0.96%
+  on `VDD`, `VDD_FEC` and `VSS` at 156.25 MHz, 1.07 to 1.21 times
+  sign-off's, so it compares grids and locates the drop; the figures are
+  sign-off's.
 - East of the FEC region the last `VSS` strap stands 120 um and the last
-  `VDD` strap 64 um from the core's east edge, and the worst `VDD` and `VSS`
-  points of the release layout lie there (0.68% and 0.85% at 156.25 MHz).
+  `VDD` strap 64 um from the core's east edge. The worst `VDD` point lies
+  there (0.69% at 156.25 MHz), and so did the worst `VSS` point of release
+  4.3 (0.82%). In release 4.4 the worst `VSS` point is a cell at
+  (1062.13, 150.95) um in the FEC region (0.83%).
 - In the FEC region the last `VDD_FEC` strap stands 125 um from the
   region's east edge, against 12 um at the west, and nine `VSS` straps have
   no cuts onto the core's top rail (design review W6).
@@ -224,7 +236,12 @@ Open, listed rather than hidden:
 
 ## Earlier releases
 
-Release 4.2 (commit 322cb68, records 033 and 034) is release 4.1 with
+Release 4.3 (commit 605910c, records 035 and 036) is release 4.2 with its
+receive hunt repaired: the hunt follows two candidates, so a data word that
+carries the sync pattern in every block, or a single false match between
+the true sightings, no longer keeps or delays lock. Its layout gained the
+timing ECO stage, and its GDS breaks kit rule TM2.bR at the three tie strap
+pairs that release 4.4 moves apart. Release 4.2 (commit 322cb68, records 033 and 034) is release 4.1 with
 seven faults of its RTL repaired: stops of `tx_clk` alone, the transmit
 buffer's pointer-step assertion, the merge after a reply, port B's BIST
 after a tx reset, `STATUS.snapshot_busy` and counter reads at a core or tx
@@ -255,9 +272,10 @@ README at its commit gives its targets and results, and each commit carries
 its own copy of the limits, so a rebuild is judged by its own release's
 limits: before release 4.1 those average power over the whole run.
 
-The main line builds release 4.3 alone. Rebuild each earlier release from
+The main line builds release 4.4 alone. Rebuild each earlier release from
 its commit on a clean checkout, which needs no tag:
 
+    git worktree add ../rtmr-4.3 605910c && cd ../rtmr-4.3 && make signoff THREADS=8 && make views THREADS=8
     git worktree add ../rtmr-4.2 322cb68 && cd ../rtmr-4.2 && make signoff THREADS=8 && make views THREADS=8
     git worktree add ../rtmr-4.1 ceed18a && cd ../rtmr-4.1 && make signoff THREADS=8 && make views THREADS=8
     git worktree add ../rtmr-4.0 8009402 && cd ../rtmr-4.0 && make signoff THREADS=8 && make views THREADS=8
@@ -271,10 +289,11 @@ its commit on a clean checkout, which needs no tag:
 At aec0d97, `make signoff` rebuilds release 2.0 byte for byte, holds it to
 the sums in `runs/release-2.0.md5`, makes the ECO on its database and signs
 off both, and `make views` builds both sets of views; at a74c992 it does
-the same for release 1.0 and its ECO. The tags `v1.0` to `v3.1`, `v4.0` to `v4.2`
+the same for release 1.0 and its ECO. The tags `v1.0` to `v3.1`, `v4.0` to `v4.3`
 name the same commits where a clone has them (`v4.2` is 322cb68, whose
-build inputs are those of 4e00b3a), and `v4.3` names the commit of this
-README, whose build inputs are those of e84ce64. The scripts of both ECO
+build inputs are those of 4e00b3a, and `v4.3` is 605910c, whose build
+inputs are those of e84ce64), and `v4.4` names the commit of this README,
+whose build inputs are those of 32fe0b3. The scripts of both ECO
 stages stay in `eco/` on the main line for the next ECO, and so do the
 locked limits `signoff/rtmr_eco1.limits.toml` and
 `signoff/rtmr_eco2.limits.toml`.
@@ -303,7 +322,7 @@ every view is complete and agrees with the others and with the source
 constraints, and with the check that the abstract's pins and taps equal
 the pin and tap table in `flow/pins.txt`, from which the floorplan also
 places the pins. The SPEF files and the models' wires come from the same extraction
-as sign-off's. In run 36a the models' own runs gave a worst setup at the
+as sign-off's. In run 37c the models' own runs gave a worst setup at the
 slow corner of +0.369 ns at 6.4 ns and +1.215 ns at 7.2727 ns, against
 sign-off's +0.352 and +1.199 ns. The models' constraints have no driving
 cell, and the worst path's launch and capture clocks part at the
@@ -329,7 +348,7 @@ calls on a clean clone, is `make ci`.
 | `make bench` | the bench on the RTL, all twelve runs, at both grades |
 | `make unit` | the unit tests |
 | `make mutant-check` | mutants made by hand in copies of the RTL: sign-off's survivors, those of the STATUS catch and those of the bc reset fix, each judged by its unit test, an equivalence run or the lockstep sweep |
-| `make place`, `make final` | the layout through placement, or to the final DEF, GDS and netlist with the timing ECO stage on the routed database, each stage saved under `build/flow` |
+| `make place`, `make final` | the layout through placement, or to the final DEF, GDS and netlist with the timing ECO stage and the tie straps' move on the routed database, each stage saved under `build/flow` |
 | `make place-classes`, `make cts-classes` | timing at the slow corner by class of path, after placement or after the clock trees |
 | `make signoff` | the layout to GDS from a clean checkout, the sign-off command for both grades and the project's own scripts on it |
 | `make netsim` | scan shift through every chain, the two four-state runs, the STATUS core-reset test at both grades, the stopped-clock bc reset test and the fill-gap test, on the final netlist |
@@ -337,6 +356,7 @@ calls on a clean clone, is `make ci`.
 | `make clock-report-fault` | the clock report on a copy with one SRAM port clocked late, which it must fail |
 | `make check-final` | floorplan, domain, scan and spare targets on the final layout |
 | `make check-final-fault` | the same check on a copy with the core widened by 24 um, which it must fail by utilization alone |
+| `make wide-metal-space`, `make wide-metal-space-fault` | TopMetal2 space beside lines wider than 5 um on the final GDS (kit rule TM2.bR), or the same check with one line added 4 um below the `VDD` header, which it must fail on that line alone |
 | `make check-floorplan-fault` | the floorplan check on a copy with one FEC spare moved to `VDD`, which it must fail |
 | `make reset-report` | the core and FEC reset trees: levels, buffers, arrival spread, recovery and removal at the slow, typical and fast corners |
 | `make views` | hand-off views of the final layout at both grades |
